@@ -1,0 +1,31 @@
+// ================================================================
+// fakeregfile_64x64.v - behavioural model of the fakeregfile_64x64 macro
+// ================================================================
+
+// Reads return the word before a same-cycle write. The read port keeps its
+// last word while ren_in is low.
+module fakeregfile_64x64 (
+  input              rclk,
+  input              ren_in,
+  input  [5:0]       raddr_in,
+  output reg [63:0]   rdata_out,
+  input              wclk,
+  input              wen_in,
+  input  [5:0]       waddr_in,
+  input  [63:0]      wdata_in,
+  input  [63:0]      wmask_in
+);
+
+  reg [63:0] mem [0:63];
+
+  always @(posedge rclk) begin
+    if (ren_in)
+      rdata_out <= mem[raddr_in];
+  end
+
+  always @(posedge wclk) begin
+    if (wen_in)
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+endmodule
