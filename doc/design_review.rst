@@ -1,0 +1,200 @@
+***************************
+Boarfish-COMP design review
+***************************
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. A second review followed the first fixes.
+Each finding below is stated with its failing case, its severity, the fix or
+the reason for none, and the test or run that covers it. The section numbers
+refer to the Boarfish-COMP specification. Results of the runs are kept with
+the runs, not here.
+
+The bench runs are selected by ``+test=NAME`` on the top's testbench. The
+builder unit test compares the Huffman builder with the model, and the
+floorplan check runs in CI on the placed design.
+
+
+-----------------
+1. First review
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Decoder rounding. With R = 100, v = 2.125 quantizes to 213, and the
+       nearest FP32 to 213/100 is 2.1300001, which is 0.0050001 from v and
+       beyond the bound of 0.005.
+     - high
+     - The reconstruction is defined as the FP32 value nearest to q/R, and a
+       value with ``|X - q| > 0.5 - |q| 2^-24`` is kept raw (section 2.3).
+       Checks compare decoded FP32 values.
+     - test=edges (rounding ties, range edge, subnormal inputs, decoded)
+   * - R2
+     - Outlier store size. At 1% outliers a partition-tile makes about 31
+       records, and the records of tiles n to n+4 wait for tile n's emission,
+       about 138 records against 128 words of one record each.
+     - high
+     - Three 21-bit records a word, 384 a partition. Occupancy derived from
+       record rate and waiting time (section 12.3).
+     - test=workload (24 values a cycle without a forced close); model report
+       of peak occupancy
+   * - R3
+     - Builder rate. A tile using all 256 symbols needs about 1,800 to 2,560
+       store accesses against the 1,024 that two single-port build stores give
+       in 512 cycles, so a run of such tiles misses the code deadline.
+     - high
+     - The builder ranks symbols on a rounded count and builds the tree on
+       rounded weights, in four pipelined stages of under 512 cycles each,
+       using 509 of the 1,024 store accesses a tile. It is scheduled cycle by
+       cycle with an access table, and its loss against exact lengths is
+       stated (section 13).
+     - builder unit test on 256-symbol tiles; test=worst (back-to-back
+       256-symbol tiles, code latency)
+   * - R4
+     - Merge write rate. A merged word of four bins takes two writes into a
+       32-bit build store, so data touching all 64 words stall the input at
+       least 128 cycles a tile, not 64.
+     - medium
+     - The builder stores the four bucket keys of a merged word in one write,
+       so the merge takes one word a cycle. The worst-case rate is derived from
+       readout, merge and builder together (section 12.4).
+     - test=worst (measures ``values_per_cycle`` against the derived rate)
+   * - R5
+     - R missing from the header. Tensor A at R = 100 and tensor 2A at R = 50
+       give identical streams, so a tile cannot be decoded alone.
+     - medium
+     - R is in every header.
+     - test=registers (R changed mid-stream, every tile decoded from the stream
+       alone)
+   * - R6
+     - Disagreeing marks. A row mark at beat 70 overwrites line-buffer words;
+       a missing tile mark grows a chunk past the output stages; an early row
+       mark leaves stale neighbours.
+     - high
+     - Close at the mark or the count, whichever comes first. An early row
+       mark also closes the tile, line-buffer words carry valid bits, and a
+       sticky status bit records the mismatch (section 6).
+     - test=marks (late, missing and early marks, decoded)
+   * - R7
+     - Reset behind clock gates. With ``out_ready`` low the encoder's gate is
+       closed, a core reset never reaches the bit pointer, and the next chunk
+       starts behind stale bits.
+     - high
+     - Every gate opens while its domain's reset is asserted, and the reset's
+       minimum length covers the gate latch (section 8.3).
+     - test=reset_core (reset during output back-pressure); four-state reset
+       simulation
+   * - R8
+     - Outlier credit at the ingress. The records of a beat reach the east
+       column about 16 cycles later, when 16 more beats of the tile are already
+       stored in every partition, so the tile cannot be closed at the beat that
+       overflows.
+     - high
+     - Space is reserved at the ingress for every beat in flight, and the
+       ingress closes the tile before the next beat when the reserve is not
+       free (section 6.3).
+     - test=outliers (bursts that force short tiles, decoded)
+   * - R9
+     - Configuration at tile boundaries. 300 beats at R = 50, enable cleared,
+       R written to 5, enable set, and beats 300 to 511 join the same tile at
+       R = 5.
+     - medium
+     - R is captured for each tile at its first beat, and clearing the enable
+       closes the open tile (sections 6.2, 6.5).
+     - test=registers (R and enable changed mid-tile, both parts decoded)
+   * - R10
+     - Handshakes at reset edges. ``rst_n`` falls within a cycle with
+       ``in_valid`` and ``in_ready`` high, and the source counts a beat that
+       the reset discards. A register write answered with ``reg_error`` still
+       takes effect when the core leaves reset with ``reg_req`` high.
+     - medium
+     - ``in_ready``, ``out_valid`` and ``reg_ack`` are ANDed with the raw reset
+       level. Requests cross as toggles, and the core ignores a toggle level
+       unchanged since its reset ended (section 8).
+     - test=handshake; test=reset_core; test=reset_fab; test=reset_reg;
+       test=reset_min (each reset at its minimum length, alone and together,
+       in each cycle of a crossing)
+   * - R11
+     - Outline and partition shape. A 509 x 318 um die put the top's cells at
+       35%, and at 54% two rows of 142 um partitions and a channel (296 um) do
+       not fit the narrower height of about 290 um.
+     - high
+     - Outline from the 54% rule, flat partitions of about 209 x 139 um, to be
+       redone from the trial netlist (section 12.1).
+     - floorplan check in CI
+   * - R12
+     - Throughput on free read cycles. The histogram readout uses only cycles
+       in which the lane's read port is free, so data that touch a new word in
+       every cycle stall the input.
+     - note
+     - None, because it is a property of the chosen port use. The worst case
+       is derived and stated (section 12.4).
+     - test=workload; test=worst
+
+
+------------------
+2. Second review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A change of R reaches the partitions out of step with its tile. With R
+       held in a configuration register that changes at the ingress's tile
+       boundary, a partition whose input FIFO still holds the last beats of
+       tile n quantizes them with the R of tile n+1, while the header carries
+       the old R.
+     - high
+     - R travels with every beat on ``in_scale`` (section 6.2).
+     - test=registers; test=stalls (SCALE writes while partition FIFOs are
+       unevenly filled)
+   * - 2
+     - Outlier credits counted in records while the store fills by words. A
+       tile closed after one beat with one record takes a whole word, so a run
+       of short tiles fills the 128 words while the record count shows two
+       thirds free, and records are lost.
+     - high
+     - Credits count 64-bit words, 2 reserved for each beat in flight and
+       returned by the packer and the egress (section 6.3).
+     - test=outliers (short tiles with records in every partition)
+   * - 3
+     - Column order within a beat undefined. The model and the RTL can place
+       lane l of beat b at different strip columns, which changes every
+       residual, and a decoder of either cannot read the other's stream.
+     - medium
+     - Value 6p+l of beat b is row column 384p+6b+l (section 1.2).
+     - test=workload and every other run (the bench decodes with the specified
+       order)
+   * - 4
+     - The outlier store cannot sustain 24 values a cycle at 5% outliers. A
+       partition-tile then makes 154 records (52 words), and the window from a
+       tile's first beat to its emission needs about 256 words against 128.
+     - medium
+     - None yet. The limit is derived as
+       ``(126 - P - 2 D_p) / (2f (C_b + L + E))`` beats a cycle, at most 0.47
+       (11.3 values a cycle) at the specified bounds, and is stated as a known
+       limit (section 12.3).
+     - test=outliers (measures the rate at 5%)
+   * - 5
+     - Marks reported as errors after a forced close. A position counter that
+       restarts at a forced close in the middle of a row expects that row to
+       end late, so the source's correct ``in_row_end`` at beat 64 is flagged.
+     - medium
+     - The source position is counted apart from the compressed tile's and is
+       kept across a forced close (section 6.1).
+     - test=marks; test=outliers (correct marks across forced closes, no error
+       bit set)

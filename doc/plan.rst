@@ -1,0 +1,736 @@
+***************************
+Boarfish-COMP specification
+***************************
+
+.. sectnum::
+
+Boarfish-COMP is an error-bounded lossy compressor for BF16 training tensors.
+It accepts one 384-bit beat of 24 BF16 values in every core cycle at 1.0 GHz
+and emits compressed tiles on a 256-bit port. Every value that is not kept
+exactly is reconstructed within the programmed bound ``E = 1/(2R)``, and every
+tile decodes without reference to any other tile. The block is built in ASAP7
+as a top level (``bfc_top``) with four placements of one hardened lane
+partition (``bfc_part``, instances ``u_part0`` to ``u_part3``). A 512-bit
+pass-through bus of the collective engine crosses the block on its own clock.
+
+The ports, registers, stream format and the outcome of every collision seen
+at the ports are specified in the Boarfish-COMP interface document. This
+document gives the function, the arithmetic and the physical plan, and
+derives the main sizes and margins.
+
+
+########
+Function
+########
+
+=========
+Data flow
+=========
+
+A beat is split into four slices of six values, one slice for each partition.
+Inside a partition each value is quantized to a 16-bit integer, a 2-D Lorenzo
+residual is formed against its left and upper neighbours, and the residual
+becomes an 8-bit symbol or an outlier record. Symbols are counted in per-lane
+histograms and kept in tile buffers. Outlier records go to a store in the
+top. When a tile is complete, the top merges the 24 lane histograms, builds
+one canonical Huffman code of at most 12 bits for the tile, and broadcasts it
+to every lane's codebook. Each partition's encoder then turns the tile's
+symbols into a chunk of code bits. The top emits the tile as a header, the
+outlier records and the four chunks in partition order.
+
+The partition contains the units below, in data-flow order.
+
+=====================  ====================================================  ==============================
+Unit                   Function                                              Memories
+=====================  ====================================================  ==============================
+``bfc_part_ingress``   input FIFO, credit checks, beat bus                   none
+``bfc_quant`` (x6)     exact product, rounding, raw detection                none
+``bfc_predict``        Lorenzo residual, symbol or record                    2 x fakeregfile_64x64
+``bfc_hist`` (x6)      per-lane count and readout                            6 x fakeregfile_128x64
+``bfc_hist_merge``     sum of the six lane streams                           none
+``bfc_tile_buffer``    ring of five tile buffers                             5 x fakeram_256x128
+``bfc_codebook`` (x6)  current and next code of one lane                     6 x fakeregfile_128x64
+``bfc_encoder``        lookup, prefix sum, bit pointer, scatter              none
+``bfc_outlier_pack``   three records to a 64-bit word                        none
+=====================  ====================================================  ==============================
+
+The top contains the units below.
+
+=================  ======  ==================================================  ==============================
+Unit               Place   Function                                            Memories
+=================  ======  ==================================================  ==============================
+``bfc_ingress``    west    input slice, source position, credits, split        none
+``bfc_pass``       west,   pass-through bus, two stages on ``fab_clk``         none
+                   east
+``bfc_merge``      east    sum of the four partition histogram streams         none
+``bfc_huff``       east    code lengths, canonical codes, broadcast            2 x fakeram7_256x32
+``bfc_outlier``    east    one record store per partition                      4 x fakeregfile_128x64
+``bfc_egress``     east    header, records, chunk order, output port           2 x fakeram7_256x256
+``bfc_regs``       east    register port and its crossing to ``clk``           none
+=================  ======  ==================================================  ==============================
+
+Every memory is reached through a ``bfc_sram_<macro>`` wrapper, every clock
+gate through ``bfc_clock_gate`` and every crossing through ``bfc_sync`` or
+``bfc_reset_sync``. The block holds 84 SRAMs (19 in each partition, 8 in the
+top).
+
+=================
+Tiles and columns
+=================
+
+A tile is 8 rows of 1,536 values. A row takes 64 beats, so a full tile takes
+512 beats. Value ``i`` of a beat is carried at ``in_data[16i+15:16i]``.
+Value ``6p+l`` of beat ``b`` of a row (partition ``p`` = 0..3, lane
+``l`` = 0..5, ``b`` = 0..63) is row column ``384p + 6b + l``. Partition ``p``
+therefore owns a strip of 384 columns, and within the strip the value sits
+at strip column ``c = 6b + l``. The strips are compressed independently.
+
+
+############
+Quantization
+############
+
+====================
+Product and rounding
+====================
+
+R is the programmed FP32 reciprocal of twice the error bound. It must be a
+positive, normal, finite value (exponent 1..254, sign 0). Each BF16 input
+``v`` (sign ``s``, exponent ``e``, mantissa ``m``) is quantized as follows.
+
+1. Significands ``Mv = {e != 0, m}`` (8 bits) and ``Mr = {1, R.mantissa}``
+   (24 bits) are multiplied exactly, giving ``P = Mv * Mr`` (32 bits).
+   A subnormal input is taken exactly with exponent 1.
+2. The magnitude is ``X = |v * R| = P * 2^k`` with
+   ``k = max(e,1) + R.exponent - 127 - 127 - 7 - 23``.
+3. ``q_mag = floor(X + 0.5)``, which rounds half away from zero.
+4. ``q = s ? -q_mag : q_mag``, in the range -32767..32767.
+
+A product of zero gives ``q = 0`` and is never raw. A negative zero is
+therefore reconstructed as +0.0.
+
+==========
+Raw values
+==========
+
+A value is kept raw (its BF16 bits are stored exactly) in these cases:
+
+* ``e = 255`` (NaN or infinity),
+* ``X >= 32767.5``,
+* ``|X - q_mag| > 0.5 - q_mag * 2^-24``.
+
+The last comparison is exact. After scaling by ``2^48`` every term is an
+integer, because ``k >= -47`` whenever ``X >= 2^-16``. For ``k < -47`` the
+product is below ``2^-16``, so ``q = 0`` and the value is not raw. A raw
+value takes ``q = 0`` for prediction.
+
+============================
+Derivation of the guard band
+============================
+
+The decoder's reconstruction of a non-raw value is defined as the FP32 value
+nearest to ``q/R`` (IEEE rounding to nearest, ties to even), and +0.0 for
+``q = 0``. That
+rounding moves the value by at most half a unit in the last place, that is by
+at most ``|q/R| * 2^-24``. The reconstruction error is then bounded by
+
+``|x - v| <= |q/R - v| + |q/R| * 2^-24 = (|q - vR| + |q| * 2^-24) / R``.
+
+The bound ``|x - v| <= 1/(2R)`` holds exactly when
+``|X - q_mag| + q_mag * 2^-24 <= 0.5``, which is the complement of the third
+raw condition. Rounding ``X`` alone is not enough. With ``R = 100`` and
+``v = 2.125`` the product 212.5 rounds to 213, and the FP32 quotient
+2.1300001 lies 0.0050001 from ``v``, beyond the bound of 0.005. The guard band
+keeps such a value raw. Raw values decode to their BF16 bits exactly, so the
+guarantee covers every input.
+
+The derivation assumes that ``q/R`` is a normal, finite FP32 value, which
+holds for ``2^-120 <= R < 2^126``. For a smaller R a quotient near the BF16
+maximum can round to infinity (``R = 2^-126`` and the largest BF16 value give
+``q = 4`` and ``q/R = 2^128``), and for a larger R a quotient can be subnormal,
+whose rounding error is not bounded by ``|q/R| * 2^-24``. The register accepts
+these values of R, and the bound is not guaranteed for them.
+
+
+######################
+Prediction and symbols
+######################
+
+Prediction runs per partition strip and per compressed tile on the quantized
+integers, so it needs no feedback from reconstructed values. The residual of
+the value at strip column ``c`` in source row ``y`` is
+
+``r = q(c,y) - q(c-1,y) - q(c,y-1) + q(c-1,y-1)``.
+
+A neighbour reads as 0 when it lies outside the strip (``c-1 < 0``) or outside
+the compressed tile, that is at a source position before the tile's first
+beat. Positions are defined in section 6. Because every ``|q| <= 32767``, the
+residual fits 18 bits signed.
+
+A raw value, or a residual with ``|r| > 127``, gives symbol 255 (outlier).
+Every other residual is mapped in zigzag order, ``sym = 2r`` for ``r >= 0``
+and ``sym = -2r - 1`` otherwise, which gives symbols 0..254.
+
+The previous row of each strip is kept in two line buffers of 64 words, each
+word holding three lanes of 16 bits. Their contents are marked invalid when a
+compressed tile closes, so a value of an earlier tile always reads as 0.
+
+
+###############
+Outlier records
+###############
+
+Every value with symbol 255 produces one 21-bit record. Bit 20 is the raw
+flag. A raw record carries the BF16 bits in bits 15:0 and zeros in bits
+19:16. Any other record carries ``r`` in two's complement in bits 17:0 and
+zeros in bits 19:18. Records leave a partition in stream order (beat order,
+then lane 0..5), three to a 64-bit word, and each partition's records are
+kept in its own store in the top until the tile is emitted.
+
+
+############
+Huffman code
+############
+
+For each compressed tile the 24 lane histograms are added into one
+histogram of 256 bins. A bin counts at most 12,288 symbols and fits 16 bits.
+Every used symbol receives a code length of 1 to 12 bits by the algorithm of
+section 13, and the model reproduces that algorithm bit for bit. A tile that
+uses a single symbol gives it length 1 and code 0.
+
+Codes are canonical. The used symbols are sorted by length, then by symbol
+value. The first code is 0 and
+``code(i+1) = (code(i) + 1) << (len(i+1) - len(i))``. In the stream the first
+(most significant) bit of a code takes the lowest bit position, so each
+codebook entry holds its code bit-reversed within its length, and the
+encoder places ``code_rev << offset``. A codebook entry is 16 bits,
+``{len[3:0], code_rev[11:0]}``, where length 0 marks an unused symbol.
+
+The code of a tile is ready in every codebook within 1,536 cycles of the
+tile's last beat, and one code is finished every 512 cycles.
+
+
+#######
+Framing
+#######
+
+===============
+Source position
+===============
+
+``bfc_ingress`` counts the source's own position from the marks and the
+64-beat rule. The position is ``row * 64 + beat``, with ``row`` the row within
+the source tile (0..7) and ``beat`` the beat within the row (0..63).
+
+* A source row closes at its 64th beat or at a beat with ``in_row_end``,
+  whichever comes first.
+* A source tile closes at the end of its 8th row or at a beat with
+  ``in_tile_end``, whichever comes first.
+
+A forced close (section 6.3) never changes the source position. Marks are
+checked against the source position only.
+
+================
+Compressed tiles
+================
+
+A compressed tile is a run of consecutive source beats of one source tile.
+It ends at the first of these events:
+
+* the source tile closes,
+* a source row closes before its 64th beat (an early row mark closes the
+  row and the compressed tile),
+* a forced close for outlier space,
+* ``CTRL.enable`` is cleared.
+
+The header gives the tile's first beat (the source position of its first
+beat) and its beat count, which together define its shape. The rows of a
+compressed tile follow the source rows. Every row is full except possibly
+the first, which begins mid-row after a forced close, and the last.
+
+R is captured for each compressed tile at its first beat and travels with
+every beat of the tile to the partitions. A SCALE write therefore takes
+effect at the next compressed tile, and no tile mixes two values of R.
+
+=============
+Forced closes
+=============
+
+The top holds each admitted beat in the output register of ``bfc_ingress``
+until the next beat is admitted or a close is decided. A close is thus
+flagged on the tile's last beat, and the partitions never see a separate
+close token. Note that a tile whose source pauses stays open, with its last
+beat held, until the source continues, a mark arrives or the enable is
+cleared.
+
+``bfc_ingress`` keeps, for each partition, the number of free 64-bit words
+in that partition's outlier store (128 after reset). Admitting a beat
+reserves 2 words in every partition, enough for the six records that the
+beat can produce. When the partition's packer has handled the beat, it
+returns the 2 words minus those it newly opened for the beat (a word is
+opened when its first record slot is used, and padding the last word of a
+tile opens nothing). Each word that ``bfc_egress`` reads out of a store
+returns one word. Before admitting a beat the ingress needs 2 free words in
+every partition. If any partition lacks them while the open compressed tile
+has beats, the ingress closes that tile on its held beat and then waits for
+space. The error bound is never traded for space.
+
+=====
+Marks
+=====
+
+A mark that disagrees with the source position sets a sticky status bit.
+
+=======================  ===============================================================
+Bit                      Set when
+=======================  ===============================================================
+``row_mark_error``       ``in_row_end`` arrives on a beat that is not the source row's
+                         64th
+``tile_mark_error``      ``in_tile_end`` arrives on a beat that is not the source
+                         tile's last by count, or the 8th row ends without
+                         ``in_tile_end``
+=======================  ===============================================================
+
+The row or tile is closed at the mark or by the count, whichever comes
+first. ``in_row_end`` is optional on a row's 64th beat, and ``in_tile_end`` is
+expected on the last beat of the 8th row.
+
+======
+Enable
+======
+
+``CTRL.enable`` resets to 0. While it is 0 no beat is admitted, and the input
+takes at most the two beats that its buffer holds. Clearing it
+closes the open compressed tile on its held beat, so software can flush a
+tile whose source has paused. Setting it again starts a new compressed tile
+at the current source position.
+
+
+######
+Clocks
+######
+
+The block has three mutually asynchronous clocks.
+
+=============  ==========  ==========  ======================================================
+Clock          Period      Shift       Domain
+=============  ==========  ==========  ======================================================
+``clk``        1.0 ns      10 ns       the partitions and every top unit not listed
+                                       below
+``fab_clk``    1.0 ns      10 ns       the two pass-through stages
+``reg_clk``    4.0 ns      10 ns       the register-port side of ``bfc_regs``
+=============  ==========  ==========  ======================================================
+
+A register request crosses from ``reg_clk`` to ``clk`` as a toggle through
+``bfc_sync``, and the answer returns as a toggle. Address, write data and
+answer data are held stable in their source domain from the toggle until the
+other side has answered, so they cross without synchronizers. The core's
+synchronized reset is passed to ``reg_clk`` through one more ``bfc_sync``, so
+the port refuses a request without sending it while it sees the core in
+reset. No other signal crosses between domains. The pass-through
+bus has no crossing, because it enters and leaves on ``fab_clk``.
+
+``clk`` enters at the middle of the south edge, climbs the vertical channel
+and branches along the horizontal channel to the four partitions' clock pins
+and to both columns. The top's tree is balanced against each partition's
+insertion delay, so registers at the top's ports, in the top and inside the
+partitions see the same mean arrival. ``fab_clk`` has its own trunk to the two
+pass-through stages, and ``reg_clk`` stays at the south end of the east
+column.
+
+
+######
+Resets
+######
+
+=========
+Structure
+=========
+
+Each domain has one active-low reset pin (``rst_n``, ``fab_rst_n``,
+``reg_rst_n``) and one ``bfc_reset_sync`` in the top, which asserts
+asynchronously and releases through two stages on the domain's clock. In
+``test_mode`` the synchronizer is bypassed so that scan controls the reset.
+The synchronizer output feeds every synchronous reset of its domain, and the
+partitions receive the core one on their ``rst_n`` pin, where it is
+registered once. Every clock gate opens while its domain's reset is
+asserted, so registers behind a closed gate still see the edges that apply
+their reset. ``in_ready``, ``out_valid`` and ``reg_ack`` are each the AND of a
+register and the raw level of their domain's reset pin, so a reset that falls
+within a cycle cannot complete a handshake.
+
+=========================
+Reset of one domain alone
+=========================
+
+A reset of the core domain (``rst_n``) discards every beat, record, code and
+chunk in the block, returns ``CTRL``, ``SCALE``, ``STATUS`` and ``TILES`` to
+their reset values, and restarts the source position, the tile sequence
+number and all credits. The pass-through bus keeps running. The register
+port keeps answering. While in reset, the core answers every change of the
+request toggle with ``reg_error = 1`` and no effect, and takes the toggle's
+level as seen, so after the reset it acts only on a toggle that changes
+later.
+
+A reset of the fabric domain (``fab_rst_n``) clears the valid bits of both
+pass-through stages. Words presented during the reset are lost, and the core
+and register domains are not disturbed.
+
+A reset of the register domain (``reg_rst_n``) clears the register port's
+side of ``bfc_regs``, including its request toggle and the held request,
+whose reset value is a read of ``CTRL``. If the toggle was set, the core takes
+its return to 0 as a request and performs that read, which has no effect,
+and answers it. The port takes a new request only once the answer toggle
+matches its request toggle. A request interrupted by the reset therefore
+takes effect in the core once or not at all. The compressor and the
+pass-through bus keep running.
+
+===============
+Minimum lengths
+===============
+
+Each reset must be held low until every register it clears has seen an
+applied edge and every crossing it must realign has settled, counted from
+the pin's fall and without relying on the synchronizer's release. The first edge after the fall is not counted,
+because the fall is asynchronous to the clock.
+
+The core domain's longest chain runs to registers behind a clock gate inside
+a partition: the partition's reset register loads the reset at the second
+edge, the gate's latch opens during the following low phase, and the gated
+register is cleared at the third edge. The register request needs no extra
+length, because the core answers requests while it is in reset.
+
+The fabric domain's chain is the gate of a pass-through stage, whose latch
+opens in the low phase after the first edge, so the stage is cleared at the
+second edge.
+
+The register domain must also cover one round trip across ``clk``, so that
+the port leaves reset only after the last answer toggle caused by the reset
+has passed its synchronizer, and never takes a stale answer for a new
+request. The request toggle is cleared at the second edge. The core sees the
+new level after its two synchronizer stages and answers at the next ``clk``
+edge, which takes at most four ``clk`` cycles (one ``reg_clk`` cycle). The
+answer toggle then needs two ``reg_clk`` stages to return.
+
+The minimum lengths are listed below.
+
+=============  ================================================  ==========  =======  ===========  ===========  =============
+Reset          Chain (edges of its own clock)                    Own cycles  ns       ``clk``      ``fab_clk``  ``reg_clk``
+=============  ================================================  ==========  =======  ===========  ===========  =============
+``rst_n``      fall 1, partition register 1, gate latch 1        3           3        3            3            0.75
+``fab_rst_n``  fall 1, gate latch 1                              2           2        2            2            0.5
+``reg_rst_n``  fall 1, toggle 1, core alignment 1, return 2      5           20       20           20           5
+=============  ================================================  ==========  =======  ===========  ===========  =============
+
+The resets may be asserted and released in any order and with any overlap.
+Each domain's outcome is then the same as for its own reset alone. Every
+clock must run while its reset is asserted.
+
+After the pin rises, each domain stays in reset for two more edges of its
+clock (three inside a partition). After a core reset no beat is admitted
+until software sets ``CTRL.enable``.
+
+
+##############
+Modes and scan
+##############
+
+The block has two modes, ``func`` and ``shift``. In ``shift`` every clock
+runs at 10 ns from its own pin, ``test_mode`` and ``scan_en`` are high, the
+reset synchronizers are bypassed and every clock gate is held open through
+its test enable.
+
+The design is fully scanned. Every register has a synchronous reset or none,
+so every flop maps to a scan flop. Only the two flops of each reset
+synchronizer are asynchronous, and they stay off the chains. A chain holds
+flops of one clock domain only and at most 512 flops, and chains are
+stitched after placement. The RTL ties ``scan_out`` low. The chains are
+allocated as below.
+
+==============  =======  ========================  ============  ====================
+Level           Chains   Ports                     Domain        Flops at most
+==============  =======  ========================  ============  ====================
+``bfc_part``    20       ``scan_in[19:0]``         ``clk``       10,240
+``bfc_top``     12       ``scan_in[11:0]``         ``clk``       6,144
+``bfc_top``     3        ``scan_in[14:12]``        ``fab_clk``   1,536
+``bfc_top``     1        ``scan_in[15]``           ``reg_clk``   512
+==============  =======  ========================  ============  ====================
+
+The fabric domain holds two stages of 513 flops (1,026), which needs three
+chains. The top's ``clk`` domain is not yet known to fit its 12 chains. The
+builder and merge alone hold about 6,100 flops (section 13.8), and the input
+slice of ``bfc_ingress`` holds about 1,600 more, so the top's own ``clk`` flops
+are expected to exceed 6,144. The top then needs more chains than the 16 that
+its scan ports carry, and the count is decided from the trial netlist.
+
+Partition ``p``'s chains are on ``scan_in[16+20p+19 : 16+20p]`` of the
+top, and its ``scan_out`` pins on the same bits of ``scan_out``.
+
+
+#########
+Floorplan
+#########
+
+The outline is a 1.6:1 rectangle, long west to east. The partitions sit in a
+2 x 2 grid, ``u_part0`` north-west and ``u_part1`` north-east in orientation
+N, ``u_part2`` south-west and ``u_part3`` south-east in FS, so that every
+partition's south edge faces the horizontal channel. The vertical and
+horizontal channels are 12 um wide. A thin west column holds ``bfc_ingress``
+and pass-through stage 1 beside the west pins. An east column holds the
+output stages, outlier stores, build stores, ``bfc_merge``, ``bfc_huff``,
+``bfc_egress``, pass-through stage 2 and, at its south end, ``bfc_regs``. The
+two output stages are stacked (168 um) beside stacks of the narrower macros.
+SRAM pins face the logic that uses them.
+
+A strip 6% of the die height along the north edge is kept free of
+partitions, macros, pins and placed cells. The narrower revision removes that
+strip by moving only the north edge, then re-places and re-routes the top.
+Every west and east pin therefore lies below the strip, and no pin is on the
+north edge.
+
+The pin sides and layers are listed below.
+
+====================  ================================================  ==========  ========
+Pins                  Ports                                             Edge        Layers
+====================  ================================================  ==========  ========
+input stream          ``in_*``                                          west        M4, M6
+pass-through in       ``pt_in_*``                                       west        M4, M6
+output stream         ``out_*``                                         east        M4, M6
+pass-through out      ``pt_out_*``                                      east        M4, M6
+register port         ``reg_*``                                         south       M5, M7
+clocks and resets     ``clk``, ``fab_clk``, ``reg_clk``, ``*rst_n``     south       M5, M7
+test                  ``test_mode``, ``scan_en``, ``scan_in``,          south       M5, M7
+                      ``scan_out``
+partition west        ``in_*``                                          west        M4
+partition east        ``hist_*``, ``cb_*``, ``olr_*``, ``enc_*``,       east        M4
+                      ``sts_*``
+partition control     ``clk``, ``rst_n``, ``test_mode``, ``scan_en``,   south       M5
+                      ``scan_in``, ``scan_out``
+====================  ================================================  ==========  ========
+
+Partitions route on M1 to M5. The top routes signals on M1 to M7, over the
+partitions on M6 and M7 only. The pass-through bus runs on M6 from stage 1 in
+the west column to stage 2 in the east column, with repeaters in the
+vertical channel where the wire needs them.
+
+
+#####
+Power
+#####
+
+The top carries its supply mesh on M8 and M9 and drops to each partition's
+M5 straps. Partitions bring their supply pins up on M5 and use nothing
+above it. Supply enters from bumps on a 50 um array, VDD and VSS alternating
+by row.
+
+The static IR drop is shared out between the levels, since their drops add.
+
+===========  ==========  ============================
+Level        Share       At the nominal 0.7 V
+===========  ==========  ============================
+partition    0.8%        5.6 mV
+top          2.2%        15.4 mV
+together     3.0%        21.0 mV
+===========  ==========  ============================
+
+Every SRAM counts at 2.5 mW in the IR analysis, which gives 47.5 mW for the
+19 macros of a partition, 20 mW for the 8 of the top and 210 mW for the
+block. Logic power comes from the workload run's activity and is not known
+yet.
+
+
+#################
+Sizes and margins
+#################
+
+=======
+Outline
+=======
+
+The outline is fixed at RTL freeze by the 54% rule. The partitions are placed
+at 50% utilization (cells, taps and macros over the partition's core), and the
+top's own cells and macros fill 54% of the area that remains outside the
+partitions and channels in the narrower outline. The base outline only adds
+the empty strip, so the top's density is the same in both revisions. With
+``W`` the width, ``H`` the base height and ``w_p x h_p`` a partition:
+
+=============================  =============================================================
+Quantity                       Rule
+=============================  =============================================================
+partition area ``A_p``         ``(N_p * a_cell + M_p) / 0.50``
+top's own area ``A_t``         ``(N_t * a_cell + M_t) / 0.54``
+channel area ``A_ch``          ``12 * (2 w_p + 12) + 12 * 2 h_p``
+narrower outline               ``W * 0.94 H = 4 A_p + A_ch + A_t``
+shape                          ``W = 1.6 H``
+partition height               ``2 h_p + 12 <= 0.94 H``
+columns                        ``W - 2 w_p - 12``, shared east and west
+=============================  =============================================================
+
+``N`` is a cell count, ``a_cell`` the mean cell area and ``M`` the macro area.
+The macro areas follow from the platform's abstracts (fakeregfile_128x64
+280.9 um², fakeregfile_64x64 234.1 um², fakeram_256x128 1,404.5 um²,
+fakeram7_256x32 351.1 um², fakeram7_256x256 2,793.0 um²), which gives
+``M_p = 10,861 um²`` and ``M_t = 7,412 um²``.
+
+The first estimate uses the architecture's cell counts (24,000 a partition,
+17,000 in the top) at 0.13 um² a cell. It gives ``A_p = 27,963 um²`` and
+``A_t = 17,818 um²``. With flat partitions of about 209 x 139 um (48%
+utilization) the base outline is about 493 x 308 um and the narrower one
+about 493 x 290 um, and the columns share about 63 um (48 um east, 15 um
+west). At these figures the two rows and the channel fill the narrower
+height to within 1 um. All of these figures are estimates. They are redone
+from the measured cell areas of the trial netlist, solving the height
+condition together with the area rule, and a partition shape that cannot
+meet them is changed before the partition is hardened.
+
+============
+Tile buffers
+============
+
+A partition needs one buffer for the tile being written, one for each tile
+that waits for its code, and one for the tile being encoded. A code is ready
+within 1,536 cycles of the tile's last beat, three tile times at full rate,
+so up to three tiles wait. The ring therefore holds ``1 + 1536/512 + 1 = 5``
+buffers. A buffer of 256 words of 128 bits holds 512 beats at two beats a
+word. The histogram banks (two per lane) and codebook banks (two per lane)
+cover the tile being counted and the one being read out, and the current and
+next code.
+
+=============
+Outlier store
+=============
+
+A record waits in its partition's store from its beat until ``bfc_egress``
+reads it, right after the tile's header. With ``f`` the outlier fraction,
+``alpha`` the admitted beats a cycle, ``B`` the tile's beats, ``L`` the cycles
+from the tile's last beat to its code, ``E`` the cycles from the code to the
+tile's first record word leaving the store, ``P`` the padded words of the
+tiles in the store and ``D_p`` the beats whose reservation has not come back
+from the packer, the store holds at its peak, just before tile ``n``'s first
+word leaves,
+
+``O = 2f * (B + alpha * (L + E)) + P + 2 * D_p`` words,
+
+because a beat makes ``6f`` records and a word holds three. The ingress admits
+a beat only while ``O <= 126`` (two words must stay free).
+
+On the workload (``f = 1%``, ``alpha = 1``, ``B = 512``) a partition-tile
+makes 30.7 records in 11 words. With the specified bounds ``L = 1536`` and
+``E <= 512`` (a tile's output fits in its tile time), the records of tiles
+``n`` to ``n+4`` make about 56 words including padding, so the workload runs
+without a forced close while ``D_p <= 34`` beats. ``D_p`` is to be measured
+(partition front latency plus the ``olr_release`` path), and the model
+reports the peak occupancy on the workload.
+
+At ``f = 5%`` a full tile makes 153.6 records (52 words), and at full rate
+the window of ``512 + L + E`` cycles would need about 256 words, twice the
+store. The ingress then closes tiles early and stalls. Tiles cannot be
+shorter on average than the beats admitted in one builder period ``C_b``
+(cycles per code), so ``B >= alpha * C_b`` and the highest sustainable rate
+is
+
+``alpha_max = (126 - P - 2 * D_p) / (2f * (C_b + L + E))``.
+
+At the specified bounds (``C_b = 512``, ``L = 1536``, ``E = 512``) the
+denominator is 256 words at 5%, so ``alpha_max`` cannot exceed 0.47 beats a
+cycle (11.3 values a cycle) even with ``D_p = 0`` and ``P = 5``. With the
+builder's own bounds (``C_b = 464``, ``L = 1,090`` plus a readout of 80
+cycles, section 13.6) and ``E = 512`` it is 0.56 beats (13.5 values) a cycle,
+and with its measured worst case (``C_b = 365``, ``L = 892``) 0.68 beats
+(16.4 values) a cycle. These figures still take ``D_p = 0`` and the bound on
+``E``, so the limit with the measured ``E`` and ``D_p`` is to be measured.
+The ingress also admits at most 8 compressed tiles between admission and
+emission, and each partition holds at most 5 in its tile buffers, which the
+formula does not need at these tile lengths. This is a known limit of the 384-record
+store, and the bench's outlier run (``test=outliers``) measures it.
+
+=====================
+Worst-case input rate
+=====================
+
+A lane histogram's read port is taken by its read-modify-write in every cycle
+that brings a symbol of a word not already in the update pipeline, and the
+readout of the finished bank uses only the other cycles. On data whose
+symbols touch a new word in every lane and every cycle, no read cycle is free
+while beats flow. The bank of tile ``n`` is needed again at the first beat of
+tile ``n+2``, so the partition stalls there until tile ``n``'s readout is
+done and ``hist_bank_free`` has returned the credit.
+
+The readout is paced by the merge in the top. ``bfc_merge`` takes one word of
+each partition a cycle, and the builder's count stage stores the four 7-bit
+bucket keys of a merged word in one write (sections 13.2 and 13.6), so a
+tile touching all 64 words takes 64 cycles of readout. A design that stored
+the 16-bit bins in the 32-bit build store would need two writes a word and
+128 cycles. The stall per tile is
+
+``H = D_front + 64 + D_free``,
+
+with ``D_front`` the cycles from the ingress to the last histogram update
+(quantizer, predictor and histogram pipeline) and ``D_free`` the cycles from
+the last word read to the credit's return at the partition ingress. The
+builder takes a new tile every ``C_b`` cycles, the longest of its stage times
+(section 13.6: depth stage at most 464, code stage at most 163, tree stage
+365 in the worst measured case), and the egress must send the tile's
+``W_out`` words. A tile period is therefore
+
+``T = max(512 + H, C_b, W_out)``
+
+and the worst-case rate is ``24 * 512 / T`` values a cycle. With the output
+below one word a cycle the first term decides, and the rate is at most
+``24 * 512 / 576 = 21.3`` values a cycle, less the latencies ``D_front`` and
+``D_free``, which are to be measured. The bench's worst-case run
+(``test=worst``) measures the rate on such data.
+
+On such data the readout of tile ``n`` waits for the stall at the start of
+tile ``n+2``, so its code is ready about ``512 + 2H + L_b`` cycles after its
+last beat, where ``L_b`` is the builder's latency after the readout. At the
+builder's stage bounds ``L_b`` is 1,026 cycles (section 13.6 less the count
+stage's 64 key cycles), which gives more than 1,536 cycles. At its measured
+worst case (892 cycles including a readout of 80) ``L_b`` is 812, which gives
+``1,452 + 2 (D_front + D_free)`` cycles. The latency stays below three tile
+periods ``T`` in both cases, which is what the five tile buffers need, but
+the 1,536-cycle target can be missed on this data. The latency is to be
+measured in the same run.
+
+
+============
+Port budgets
+============
+
+Every partition input and output is registered inside the partition, so every
+path between a partition and the top runs from flop to flop. The cycle is
+split 35% on the top's side and 65% inside the partition, in both directions.
+
+===================================  ==================  ==================
+Path                                 Inside partition    Top's side
+===================================  ==================  ==================
+top flop to partition input flop     650 ps              350 ps
+partition output flop to top flop    650 ps              350 ps
+===================================  ==================  ==================
+
+Each side's share includes the clock uncertainty of 30 ps. A top path that
+cannot cross the die in 350 ps takes a register stage in the channel.
+
+The budgets at the top's own ports are set by the neighbours' delays.
+
+================  ========  =================  =====================
+Interface         Clock     Outside the block  Inside, less 30 ps
+================  ========  =================  =====================
+``in_*``          ``clk``   400 ps             570 ps
+``out_*``         ``clk``   500 ps             470 ps
+``pt_*``          fab_clk   550 ps             420 ps
+``reg_*``         reg_clk   1.6 ns             2.37 ns
+test ports        shift     2.0 ns             7.97 ns
+================  ========  =================  =====================
+
+==============
+SRAM read path
+==============
+
+The SRAMs have a typical-only timing model with a clock-to-output of 218 ps.
+With a 10% derate the read data arrives 240 ps after the clock, which leaves
+about 700 ps of the cycle after uncertainty and setup. Every SRAM output is
+registered before heavy logic. Figures that rest on this model are estimates.
+
+
+.. include:: builder.rst
