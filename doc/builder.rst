@@ -143,9 +143,10 @@ Organization
 
 The builder has four stages, each holding one tile at a time. A stage passes a
 token (slots, used-symbol count, outlier counts) to the next through one
-register, which is freed when the next stage starts the tile. The code stage
-frees the token of the depth stage only when its pass ends, because it reads
-the boundaries in place. The stages are listed below.
+register, which is freed when the next stage starts the tile. The depth stage
+writes the boundaries and first codes straight into the registers that the
+code stage reads, so it waits, before it forms them, until the code stage has
+finished the previous tile. The stages are listed below.
 
 ==================  ================================================================
 Module              Work
@@ -211,11 +212,15 @@ stage's record writes, the count stage's key writes and the code stage's key
 reads. A stage that loses a cycle waits and retries, so only its own time
 grows.
 
-Three key slots suffice because the count stage starts a tile only when its
-token is free, which means the depth stage has taken the tile before the
-previous one and the code stage has finished the tile before that. The same
-chain covers the bucket size slots (read by the tree and the depth stages) and
-the record slots (written by the tree, read by the depth stage).
+The count stage starts a tile only when its token is free. The tree stage has
+then started the previous tile and finished the one before it, and the depth
+stage has started that one and finished the tile three back, bucket scan
+included. This keeps the bucket sizes of
+the three tiles in flight apart, and the record slots of the two tiles between
+the tree and the depth stage. Key slots need one more condition, because the
+code stage may still read the keys of the tile three back: the count stage
+also waits while the depth stage's token, which the code stage holds until
+its pass ends, names the key slot it is about to fill.
 
 
 =========================
@@ -236,9 +241,10 @@ tree     255 merge steps                      255 plus waits            <= 128 W
                                                                         <= 128 R
 depth    records, 16 words                    16 x (2 + 8) = 160                     16 R
 depth    excess and limit                     E + 2
+depth    wait for the code stage              0 in steady state
 depth    suffix sums and first codes          13
 depth    bucket scan, three a cycle           33                        31 R
-depth    token out                            2
+depth    token out                            1
 code     keys, lengths, codes, broadcast      64 + 3 (+ store waits)                 64 R
 =======  ===================================  ========================  ===========  ===========
 
@@ -278,12 +284,12 @@ the streams at full rate, the worst latency over 32 back-to-back tiles was 892
 cycles. These figures assume a bank credit is free when the code stage starts.
 
 
-==================================
+===================================
 Codebook broadcast and bank credits
-==================================
+===================================
 
 The code stage starts a tile only while it holds a credit for every
-partition. Each partition starts with two credits, one is spent by every
+partition and the egress has taken the previous record. Each partition starts with two credits, one is spent by every
 broadcast, and one returns with each ``cb_free`` pulse of that partition,
 which is registered before it is counted. The 64 words of a broadcast are sent
 in order, one a cycle except where the code stage waits for the key store,
@@ -305,12 +311,12 @@ Module              Flops  Cells   Area (um2)    Main registers
 ``bfc_merge``       1,772  7,876   1,088         four queues of 6 x 55 bits
 ``bfc_huff_count``  1,003  6,728   820           92 bucket counters, token
 ``bfc_huff_tree``   722    6,027   674           leaf, bucket and internal queues
-``bfc_huff_depth``  1,106  7,540   919           depth counts, boundaries, token
+``bfc_huff_depth``  798    6,307   752           depth counts, boundaries, first codes
 ``bfc_huff_code``   1,461  8,322   1,064         length record (1,024), code counters
-``bfc_huff`` total  4,304  28,443  3,486         including 12 credit flops
+``bfc_huff`` total  3,996  27,432  3,331         including 12 credit flops
 ==================  =====  ======  ============  ====================================
 
-The merge and the builder together hold 6,076 flops in about 36,300 cells,
+The merge and the builder together hold 5,768 flops in about 35,300 cells,
 which is more than twice the share of the top's 17,000-cell estimate that any
 one unit can take, and above the estimate as a whole. The largest single items
 are the 1,024-flop length record, which exists only for the egress interface,

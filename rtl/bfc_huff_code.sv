@@ -1,0 +1,193 @@
+// ================================================================
+// bfc_huff_code.sv - code lengths, canonical codes, codebook words
+// ================================================================
+
+module bfc_huff_code (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // Tile token from the depth stage
+  input  logic             depth_valid,
+  output logic             depth_accept,
+  input  logic [11*7-1:0]  boundary_key,
+  input  logic [11*9-1:0]  boundary_offset,
+  input  logic [12*12-1:0] first_code,
+  input  logic [1:0]       key_slot,
+  input  logic [47:0]      outliers,
+
+  // Bank credits
+  input  logic             credits_ready,
+  output logic             credits_spend,
+
+  // Key store port (last priority)
+  output logic             key_request,
+  output logic [7:0]       key_address,
+  input  logic             key_grant,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]      key_read_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Codebook broadcast
+  output logic             cb_valid,
+  output logic [5:0]       cb_index,
+  output logic [63:0]      cb_data,
+  output logic             cb_last,
+
+  // Code record to the egress
+  output logic             code_valid,
+  input  logic             code_ready,
+  output logic [1023:0]    code_lengths,
+  output logic [47:0]      code_outliers,
+  output logic             busy
+);
+
+  localparam int MAX_LENGTH = 12;
+
+  logic         running;
+  logic [6:0]   read_word;
+  logic         data_valid;
+  logic [5:0]   data_index;
+  logic         key_valid;
+  logic [5:0]   key_index;
+  logic [27:0]  keys;
+  logic         length_valid;
+  logic [5:0]   length_index;
+  logic [15:0]  lengths;
+  logic [8:0]   seen [1:MAX_LENGTH-1];
+  logic [11:0]  next_code [1:MAX_LENGTH];
+
+  // Symbol lengths from the rank boundaries
+  logic [15:0]  lengths_next;
+  logic [8:0]   seen_next [1:MAX_LENGTH-1];
+
+  always_comb begin
+    logic [3:0] hit [1:MAX_LENGTH-1];
+    for (int l = 1; l < MAX_LENGTH; l++) begin
+      for (int i = 0; i < 4; i++)
+        hit[l][i] = keys[7*i +: 7] == boundary_key[7*(l-1) +: 7];
+      seen_next[l] = seen[l] + 9'(hit[l][0]) + 9'(hit[l][1]) + 9'(hit[l][2]) + 9'(hit[l][3]);
+    end
+
+    for (int i = 0; i < 4; i++) begin
+      logic [3:0] length;
+      length = 4'd1;
+      for (int l = 1; l < MAX_LENGTH; l++) begin
+        logic [1:0] earlier;
+        earlier = 2'd0;
+        for (int j = 0; j < i; j++)
+          earlier = earlier + 2'(hit[l][j]);
+        if (keys[7*i +: 7] < boundary_key[7*(l-1) +: 7]
+            || (hit[l][i] && seen[l] + 9'(earlier) < boundary_offset[9*(l-1) +: 9]))
+          length = length + 4'd1;
+      end
+      lengths_next[4*i +: 4] = keys[7*i +: 7] == 7'd0 ? 4'd0 : length;
+    end
+  end
+
+  // Canonical codes, in symbol order within a length
+  logic [63:0]  entries;
+  logic [11:0]  code_next [1:MAX_LENGTH];
+
+  function automatic logic [11:0] reverse_code(input logic [11:0] code, input logic [3:0] length);
+    logic [11:0] aligned;
+    logic [11:0] reversed;
+    aligned = code << (4'(MAX_LENGTH) - length);
+    for (int b = 0; b < MAX_LENGTH; b++)
+      reversed[b] = aligned[MAX_LENGTH - 1 - b];
+    return reversed;
+  endfunction
+
+  always_comb begin
+    for (int l = 1; l <= MAX_LENGTH; l++) begin
+      code_next[l] = next_code[l];
+      for (int i = 0; i < 4; i++)
+        code_next[l] = code_next[l] + 12'(lengths[4*i +: 4] == 4'(l));
+    end
+
+    for (int i = 0; i < 4; i++) begin
+      logic [3:0]  length;
+      logic [1:0]  earlier;
+      logic [11:0] code;
+      length  = lengths[4*i +: 4];
+      earlier = 2'd0;
+      for (int j = 0; j < i; j++)
+        earlier = earlier + 2'(lengths[4*j +: 4] == length);
+      code = 12'd0;
+      for (int l = 1; l <= MAX_LENGTH; l++)
+        if (length == 4'(l))
+          code = next_code[l];
+      code = code + 12'(earlier);
+      entries[16*i +: 16] = length == 4'd0 ? 16'd0 : {length, reverse_code(code, length)};
+    end
+  end
+
+  // Pass control
+  assign depth_accept  = running && length_valid && length_index == 6'd63;
+  assign credits_spend = !running && depth_valid && credits_ready && !code_valid;
+  assign key_request   = running && !read_word[6];
+  assign key_address   = {key_slot, read_word[5:0]};
+  assign busy          = running || code_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running      <= 1'b0;
+      data_valid   <= 1'b0;
+      key_valid    <= 1'b0;
+      length_valid <= 1'b0;
+      cb_valid     <= 1'b0;
+      code_valid   <= 1'b0;
+    end
+    else begin
+      if (credits_spend)
+        running <= 1'b1;
+      if (depth_accept) begin
+        running    <= 1'b0;
+        code_valid <= 1'b1;
+      end
+      if (code_valid && code_ready)
+        code_valid <= 1'b0;
+      data_valid   <= key_request && key_grant;
+      key_valid    <= data_valid;
+      length_valid <= key_valid;
+      cb_valid     <= length_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (credits_spend) begin
+      read_word     <= 7'd0;
+      code_outliers <= outliers;
+      for (int l = 1; l < MAX_LENGTH; l++)
+        seen[l] <= 9'd0;
+      for (int l = 1; l <= MAX_LENGTH; l++)
+        next_code[l] <= first_code[12*(l-1) +: 12];
+    end
+    else begin
+      if (key_request && key_grant)
+        read_word <= read_word + 7'd1;
+      if (key_valid)
+        for (int l = 1; l < MAX_LENGTH; l++)
+          seen[l] <= seen_next[l];
+      if (length_valid)
+        for (int l = 1; l <= MAX_LENGTH; l++)
+          next_code[l] <= code_next[l];
+    end
+
+    data_index <= read_word[5:0];
+    if (data_valid) begin
+      keys      <= key_read_data[27:0];
+      key_index <= data_index;
+    end
+    if (key_valid) begin
+      lengths      <= lengths_next;
+      length_index <= key_index;
+      code_lengths[16*key_index +: 16] <= lengths_next;
+    end
+    if (length_valid) begin
+      cb_index <= length_index;
+      cb_data  <= entries;
+      cb_last  <= length_index == 6'd63;
+    end
+  end
+
+endmodule

@@ -1,0 +1,310 @@
+// ================================================================
+// bfc_huff_depth.sv - leaf depths, 12-bit limit, length boundaries
+// ================================================================
+
+module bfc_huff_depth (
+  input  logic            clk,
+  input  logic            rst_n,
+
+  // Tile token from the tree stage
+  input  logic            tree_valid,
+  output logic            tree_accept,
+  input  logic [8:0]      tree_used,
+  input  logic [1:0]      tree_key_slot,
+  input  logic [1:0]      tree_count_slot,
+  input  logic            tree_record_slot,
+  input  logic [47:0]     tree_outliers,
+
+  // Record store port (first priority)
+  output logic            record_request,
+  output logic [7:0]      record_address,
+  input  logic [31:0]     record_read_data,
+
+  // Bucket size store port (first priority)
+  output logic            bucket_request,
+  output logic [7:0]      bucket_address,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]     bucket_read_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // Tile token to the code stage
+  output logic            code_valid,
+  input  logic            code_accept,
+  output logic [11*7-1:0] code_boundary_key,
+  output logic [11*9-1:0] code_boundary_offset,
+  output logic [12*12-1:0] code_first,
+  output logic [1:0]      code_key_slot,
+  output logic [47:0]     code_outliers,
+  output logic            busy
+);
+
+  localparam int MAX_LENGTH = 12;
+
+  typedef enum logic [3:0] {IDLE, FETCH, WAIT, WALK, EXCESS, LIMIT, HOLD, PREPARE, SCAN} state_t;
+
+  state_t       state;
+  logic [1:0]   count_slot;
+  logic         record_slot;
+  logic [1:0]   key_slot;
+  logic [47:0]  outliers;
+
+  // Reverse walk over merge steps
+  logic [8:0]   step_index;
+  logic [8:0]   steps_left;
+  logic [31:0]  record;
+  logic [3:0]   depth;
+  logic [8:0]   remaining;
+  logic [8:0]   below;
+  logic [8:0]   length_count [1:MAX_LENGTH];
+  logic [19:0]  excess;
+
+  // Boundaries and first codes
+  logic [3:0]   prepare_index;
+  logic [8:0]   above [1:MAX_LENGTH-1];
+  logic [8:0]   above_sum;
+  logic [12:0]  code_sum;
+  logic [11:0]  first [1:MAX_LENGTH];
+  logic [5:0]   scan_word;
+  logic         scan_data_valid;
+  logic         scan_process;
+  logic [26:0]  scan_data;
+  logic [4:0]   scan_bucket_word;
+  logic [8:0]   prefix;
+  logic [6:0]   boundary_key [1:MAX_LENGTH-1];
+  logic [8:0]   boundary_offset [1:MAX_LENGTH-1];
+  logic [MAX_LENGTH-1:1] boundary_found;
+
+  // Two reverse steps a cycle
+  logic [3:0]   walk_depth;
+  logic [8:0]   walk_remaining;
+  logic [8:0]   walk_below;
+  logic [8:0]   walk_count [1:MAX_LENGTH];
+  logic [1:0]   walk_steps;
+
+  always_comb begin
+    walk_depth     = depth;
+    walk_remaining = remaining;
+    walk_below     = below;
+    for (int d = 1; d <= MAX_LENGTH; d++)
+      walk_count[d] = length_count[d];
+    walk_steps = (step_index[3:0] != 4'd0 && steps_left >= 9'd2) ? 2'd2 : 2'd1;
+
+    for (int s = 0; s < 2; s++) begin
+      logic [1:0] leaves;
+      logic [3:0] child;
+      leaves = record[2*(step_index[3:0] - 4'(s)) +: 2];
+      child  = walk_depth == 4'(MAX_LENGTH) ? 4'(MAX_LENGTH) : walk_depth + 4'd1;
+      if (s < 32'(walk_steps)) begin
+        walk_count[child] = walk_count[child] + {7'd0, leaves};
+        walk_below        = walk_below + {7'd0, 2'd2 - leaves};
+        walk_remaining    = walk_remaining - 9'd1;
+        if (walk_remaining == 9'd0) begin
+          walk_depth     = child;
+          walk_remaining = walk_below;
+          walk_below     = 9'd0;
+        end
+      end
+    end
+  end
+
+  // Kraft sum in units of 2^-12
+  logic [19:0]  kraft;
+  logic [3:0]   split;
+
+  always_comb begin
+    kraft = 20'd0;
+    for (int d = 1; d <= MAX_LENGTH; d++)
+      kraft = kraft + (20'(length_count[d]) << (MAX_LENGTH - d));
+    split = 4'd1;
+    for (int d = 1; d < MAX_LENGTH; d++)
+      if (length_count[d] != 9'd0)
+        split = 4'(d);
+  end
+
+  // Bucket scan, three buckets a word
+  logic [8:0]   scan_prefix [4];
+  logic [6:0]   scan_key_next [1:MAX_LENGTH-1];
+  logic [8:0]   scan_offset_next [1:MAX_LENGTH-1];
+  logic [MAX_LENGTH-1:1] scan_found_next;
+
+  always_comb begin
+    scan_prefix[0] = prefix;
+    for (int b = 0; b < 3; b++)
+      scan_prefix[b+1] = scan_prefix[b] + scan_data[9*b +: 9];
+    for (int l = 1; l < MAX_LENGTH; l++) begin
+      scan_key_next[l]    = boundary_key[l];
+      scan_offset_next[l] = boundary_offset[l];
+      scan_found_next[l]  = boundary_found[l];
+      for (int b = 0; b < 3; b++)
+        if (!scan_found_next[l] && above[l] < scan_prefix[b+1]) begin
+          scan_key_next[l]    = 7'(3 * scan_bucket_word + 5'(b));
+          scan_offset_next[l] = above[l] - scan_prefix[b];
+          scan_found_next[l]  = 1'b1;
+        end
+    end
+  end
+
+  assign tree_accept    = state == IDLE && tree_valid;
+  assign record_request = state == FETCH;
+  assign record_address = {3'b110, record_slot, step_index[7:4]};
+  assign bucket_request = state == SCAN && scan_word < 6'd31;
+  assign bucket_address = {3'd2 + {1'b0, count_slot}, scan_word[4:0]};
+  assign busy           = state != IDLE || code_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state      <= IDLE;
+      code_valid <= 1'b0;
+    end
+    else begin
+      if (code_accept)
+        code_valid <= 1'b0;
+
+      case (state)
+        IDLE:
+          if (tree_valid)
+            state <= tree_used >= 9'd2 ? FETCH : EXCESS;
+
+        FETCH:
+          state <= WAIT;
+
+        WAIT:
+          state <= WALK;
+
+        WALK:
+          if (steps_left == {7'd0, walk_steps})
+            state <= EXCESS;
+          else if (step_index[3:0] < 4'(walk_steps))
+            state <= FETCH;
+
+        EXCESS:
+          state <= LIMIT;
+
+        LIMIT:
+          if (excess == 20'd0)
+            state <= HOLD;
+
+        // The code stage reads the boundaries and first codes in place
+        HOLD:
+          if (!code_valid)
+            state <= PREPARE;
+
+        PREPARE:
+          if (prepare_index == 4'(MAX_LENGTH))
+            state <= SCAN;
+
+        default:
+          if (scan_process && scan_bucket_word == 5'd30) begin
+            state      <= IDLE;
+            code_valid <= 1'b1;
+          end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    case (state)
+      IDLE: begin
+        count_slot <= tree_count_slot;
+        record_slot <= tree_record_slot;
+        key_slot   <= tree_key_slot;
+        outliers   <= tree_outliers;
+        step_index <= tree_used - 9'd2;
+        steps_left <= tree_used - 9'd1;
+        depth      <= 4'd0;
+        remaining  <= 9'd1;
+        below      <= 9'd0;
+        for (int d = 1; d <= MAX_LENGTH; d++)
+          length_count[d] <= (d == 1 && tree_used == 9'd1) ? 9'd1 : 9'd0;
+      end
+
+      WAIT:
+        record <= record_read_data;
+
+      WALK: begin
+        depth      <= walk_depth;
+        remaining  <= walk_remaining;
+        below      <= walk_below;
+        for (int d = 1; d <= MAX_LENGTH; d++)
+          length_count[d] <= walk_count[d];
+        step_index <= step_index - {7'd0, walk_steps};
+        steps_left <= steps_left - {7'd0, walk_steps};
+      end
+
+      EXCESS:
+        excess <= kraft > 20'd4096 ? kraft - 20'd4096 : 20'd0;
+
+      HOLD:
+        if (!code_valid) begin
+          code_key_slot <= key_slot;
+          code_outliers <= outliers;
+        end
+
+      LIMIT: begin
+        if (excess != 20'd0) begin
+          length_count[split]        <= length_count[split] - 9'd1;
+          length_count[split + 4'd1] <= length_count[split + 4'd1] + 9'd2;
+          length_count[MAX_LENGTH]   <= length_count[MAX_LENGTH] - 9'd1
+                                        + (split == 4'(MAX_LENGTH - 1) ? 9'd2 : 9'd0);
+          excess <= excess - 20'd1;
+        end
+        prepare_index <= 4'd0;
+        above_sum     <= 9'd0;
+        code_sum      <= 13'd0;
+      end
+
+      PREPARE: begin
+        // Suffix sums from the longest length down, first codes from the shortest up
+        if (prepare_index != 4'(MAX_LENGTH)) begin
+          above_sum <= above_sum + length_count[4'(MAX_LENGTH) - prepare_index];
+          if (prepare_index != 4'(MAX_LENGTH - 1))
+            above[4'(MAX_LENGTH - 1) - prepare_index] <= above_sum + length_count[4'(MAX_LENGTH) - prepare_index];
+          first[prepare_index + 4'd1] <= code_sum[11:0];
+          prepare_index <= prepare_index + 4'd1;
+          code_sum <= (code_sum + {4'd0, length_count[prepare_index + 4'd1]}) << 1;
+        end
+        scan_word       <= 6'd0;
+        scan_data_valid <= 1'b0;
+        scan_process    <= 1'b0;
+        scan_bucket_word <= 5'd0;
+        prefix          <= 9'd0;
+        boundary_found  <= '0;
+        for (int l = 1; l < MAX_LENGTH; l++) begin
+          boundary_key[l]    <= 7'd127;
+          boundary_offset[l] <= 9'd0;
+        end
+      end
+
+      SCAN: begin
+        if (bucket_request)
+          scan_word <= scan_word + 6'd1;
+        scan_data_valid <= bucket_request;
+        scan_process    <= scan_data_valid;
+        if (scan_data_valid)
+          scan_data <= bucket_read_data[26:0];
+        if (scan_process) begin
+          scan_bucket_word <= scan_bucket_word + 5'd1;
+          prefix           <= scan_prefix[3];
+          boundary_found   <= scan_found_next;
+          for (int l = 1; l < MAX_LENGTH; l++) begin
+            boundary_key[l]    <= scan_key_next[l];
+            boundary_offset[l] <= scan_offset_next[l];
+          end
+        end
+      end
+
+      default: ;
+    endcase
+  end
+
+  // Boundaries and first codes are the token itself
+  always_comb begin
+    for (int l = 1; l < MAX_LENGTH; l++) begin
+      code_boundary_key[7*(l-1) +: 7]    = boundary_key[l];
+      code_boundary_offset[9*(l-1) +: 9] = boundary_offset[l];
+    end
+    for (int l = 1; l <= MAX_LENGTH; l++)
+      code_first[12*(l-1) +: 12] = first[l];
+  end
+
+endmodule
