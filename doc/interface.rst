@@ -245,8 +245,8 @@ Address    Name        Access  Reset         Fields
 Unlisted bits read 0 and ignore writes. A read of any listed register
 answers with ``reg_error = 0``. The errors are these:
 
-* A write to ``SCALE`` of a value that is not a positive, normal, finite FP32
-  (exponent 1..254, sign 0) is refused with ``reg_error = 1`` and leaves
+* A write to ``SCALE`` of a value with the sign set or an exponent field
+  outside 7..252 (R below 2^-120 or from 2^126 up) is refused with ``reg_error = 1`` and leaves
   ``SCALE`` unchanged.
 * A read or write of any address from 0x05 to 0xFF reads 0, writes nothing and
   answers with ``reg_error = 1``.

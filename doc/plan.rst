@@ -95,7 +95,8 @@ Product and rounding
 ====================
 
 R is the programmed FP32 reciprocal of twice the error bound. It must be a
-positive, normal, finite value (exponent 1..254, sign 0). Each BF16 input
+positive, normal, finite value with an exponent field of 7..252 (sign 0).
+Each BF16 input
 ``v`` (sign ``s``, exponent ``e``, mantissa ``m``) is quantized as follows.
 
 1. Significands ``Mv = {e != 0, m}`` (8 bits) and ``Mr = {1, R.mantissa}``
@@ -148,8 +149,9 @@ The derivation assumes that ``q/R`` is a normal, finite FP32 value, which
 holds for ``2^-120 <= R < 2^126``. For a smaller R a quotient near the BF16
 maximum can round to infinity (``R = 2^-126`` and the largest BF16 value give
 ``q = 4`` and ``q/R = 2^128``), and for a larger R a quotient can be subnormal,
-whose rounding error is not bounded by ``|q/R| * 2^-24``. The register accepts
-these values of R, and the bound is not guaranteed for them.
+whose rounding error is not bounded by ``|q/R| * 2^-24``. The register
+therefore refuses such R: an exponent field outside 7..252 is answered with
+``reg_error`` and leaves ``SCALE`` unchanged.
 
 
 ######################

@@ -37,5 +37,7 @@ package bfc_pkg;
   localparam logic [7:0] REG_ID     = 8'h04;
   localparam logic [31:0] BLOCK_ID  = 32'h4246_4301;
   localparam logic [31:0] SCALE_ONE = 32'h3F80_0000;
+  localparam logic [7:0]  SCALE_EXP_MIN = 8'd7;
+  localparam logic [7:0]  SCALE_EXP_MAX = 8'd252;
 
 endpackage

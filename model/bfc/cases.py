@@ -174,6 +174,9 @@ def marks_case():
         early_row = options.get("early_row")
         for position in range(BEATS_PER_TILE):
             row, beat_in_row = divmod(position, BEATS_PER_ROW)
+            # an early row mark ends the row; the source tile goes on with the next row
+            if early_row is not None and row == early_row[0] and beat_in_row > early_row[1]:
+                continue
             row_end = options.get("row_marks", True) and beat_in_row == BEATS_PER_ROW - 1
             if options.get("skip_row_mark") == row:
                 row_end = False
@@ -182,7 +185,7 @@ def marks_case():
             tile_end = position == last
             values = grid[(grid_row + row) % len(grid)][24 * beat_in_row:24 * beat_in_row + 24]
             beats.append(Beat(list(values), row_end, tile_end))
-            if tile_end or early_row == (row, beat_in_row) or position == BEATS_PER_TILE - 1:
+            if tile_end:
                 break
         grid_row += 8
     return beats, [WORKLOAD_SCALE] * len(plan)

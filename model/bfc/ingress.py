@@ -72,13 +72,16 @@ def split(beats, scales, forced_closes=()):
         # row and tile close, whichever comes first
         row_close = beat.row_end or beat_in_row == BEATS_PER_ROW - 1
         early_row = beat.row_end and beat_in_row != BEATS_PER_ROW - 1
-        source_close = beat.tile_end or early_row or (row_close and row == ROWS_PER_TILE - 1)
+        source_close = beat.tile_end or (row_close and row == ROWS_PER_TILE - 1)
 
+        # an early row mark closes the compressed tile; the source tile goes on
         if source_close:
-            open_tile.close = "tile mark" if beat.tile_end else ("row mark" if early_row else "count")
+            open_tile.close = "tile mark" if beat.tile_end else "count"
+        elif early_row:
+            open_tile.close = "row mark"
         elif index in forced:
             open_tile.close = "forced"
-        if source_close or index in forced:
+        if source_close or early_row or index in forced:
             result.tiles.append(open_tile)
             open_tile = None
 

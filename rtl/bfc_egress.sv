@@ -1,0 +1,961 @@
+// ================================================================
+// bfc_egress.sv - tile assembly and output port
+// ================================================================
+
+module bfc_egress
+  import bfc_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              rst_n_pin,
+  input  logic                              test_mode,
+
+  // Tile records from the ingress
+  input  logic                              tile_valid,
+  output logic                              tile_done,
+  input  logic [31:0]                       tile_scale,
+  input  logic [8:0]                        tile_first_beat,
+  input  logic [9:0]                        tile_beat_count,
+  input  logic [15:0]                       tile_sequence,
+
+  // Code records from the builder
+  input  logic                              code_valid,
+  output logic                              code_ready,
+  input  logic [1023:0]                     code_lengths,
+  input  logic [47:0]                       code_outliers,
+
+  // Chunk words from the partitions
+  input  logic [PARTITIONS-1:0]             enc_valid,
+  input  logic [PARTITIONS-1:0][ENC_WIDTH-1:0] enc_data,
+  input  logic [PARTITIONS-1:0]             enc_last,
+  input  logic [PARTITIONS-1:0][15:0]       enc_bits,
+  output logic [PARTITIONS-1:0]             enc_ready,
+
+  // Outlier stores
+  output logic                              store_read_request,
+  output logic [1:0]                        store_read_partition,
+  input  logic                              store_read_valid,
+  input  logic [63:0]                       store_read_data,
+  input  logic [PARTITIONS-1:0][7:0]        stored_words,
+
+  // Output stream
+  output logic                              out_valid,
+  input  logic                              out_ready,
+  output logic [OUT_WIDTH-1:0]              out_data,
+  output logic                              out_tile_end,
+
+  // Status
+  output logic [31:0]                       tiles_emitted,
+  output logic                              busy
+);
+
+  localparam int ENC_DEPTH    = 6;
+  localparam int BLOCKS       = 30;
+  localparam int CHUNK_BLOCKS = 9;
+  localparam int RING_SLOTS   = 8;
+  localparam int OUT_DEPTH    = 3;
+
+  typedef struct packed {
+    logic                 last;
+    logic [15:0]          bits;
+    logic [ENC_WIDTH-1:0] data;
+  } enc_entry_t;
+
+  typedef struct packed {
+    logic [4:0]  start;
+    logic [15:0] bits;
+  } chunk_t;
+
+  typedef enum logic [2:0] {
+    EMIT_IDLE,
+    EMIT_HEADER,
+    EMIT_LENGTHS,
+    EMIT_OUTLIERS,
+    EMIT_CHUNK_LENGTH,
+    EMIT_CHUNK_DATA
+  } emit_state_t;
+
+  logic reset;
+
+  assign reset = ~rst_n;
+
+  // ------------------------------------------------------------
+  // Shared state declared ahead of use
+  // ------------------------------------------------------------
+
+  logic [BLOCKS-1:0]              free_blocks;
+  logic [5:0]                     free_count;
+  logic [BLOCKS-1:0][4:0]         next_block;
+  logic [PARTITIONS-1:0][3:0]     chunks_received;
+  logic [3:0]                     tiles_finished;
+  logic [1:0]                     oldest;
+  logic                           read_issue;
+  logic [7:0]                     read_row;
+  logic                           read_bank;
+  logic                           block_release;
+  logic [4:0]                     released_block;
+
+  // ------------------------------------------------------------
+  // Chunk word queues, one per partition
+  // ------------------------------------------------------------
+
+  logic [PARTITIONS-1:0][ENC_DEPTH-1:0] enc_slot_clk;
+  enc_entry_t [PARTITIONS-1:0][ENC_DEPTH-1:0] enc_queue;
+  logic [PARTITIONS-1:0][2:0]     enc_head;
+  logic [PARTITIONS-1:0][2:0]     enc_tail;
+  logic [PARTITIONS-1:0][2:0]     enc_count;
+  logic [PARTITIONS-1:0][2:0]     enc_count_next;
+  logic [PARTITIONS-1:0][1:0]     enc_pop;
+  enc_entry_t [PARTITIONS-1:0]    head_first;
+  enc_entry_t [PARTITIONS-1:0]    head_second;
+  logic [PARTITIONS-1:0]          pair_ready;
+  logic [PARTITIONS-1:0][255:0]   pair_data;
+  logic [PARTITIONS-1:0]          pair_last;
+  logic [PARTITIONS-1:0][15:0]    pair_bits;
+
+  function automatic logic [2:0] ring_add(input logic [2:0] pointer, input logic [1:0] step);
+    logic [3:0] sum;
+    sum = {1'b0, pointer} + {2'd0, step};
+    if (sum >= 4'(ENC_DEPTH)) begin
+      sum = sum - 4'(ENC_DEPTH);
+    end
+    return sum[2:0];
+  endfunction
+
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_queue
+    for (genvar e = 0; e < ENC_DEPTH; e++) begin : g_slot
+      bfc_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (enc_valid[p] && (enc_tail[p] == 3'(e))),
+        .reset     (reset),
+        .test_mode (test_mode),
+        .clk_gated (enc_slot_clk[p][e])
+      );
+
+      enc_entry_t slot;
+
+      always_ff @(posedge enc_slot_clk[p][e]) begin
+        slot.data <= enc_data[p];
+        slot.bits <= enc_bits[p];
+        slot.last <= enc_last[p];
+      end
+
+      assign enc_queue[p][e] = slot;
+    end
+
+    assign head_first[p]  = enc_queue[p][enc_head[p]];
+    assign head_second[p] = enc_queue[p][ring_add(enc_head[p], 2'd1)];
+
+    // Two queue words make one output word. A chunk with an odd word
+    // count ends with a half word, upper half zero.
+    always_comb begin
+      if (head_first[p].last) begin
+        pair_ready[p] = (enc_count[p] != 3'd0);
+        pair_data[p]  = {128'd0, head_first[p].data};
+        pair_last[p]  = 1'b1;
+        pair_bits[p]  = head_first[p].bits;
+      end
+      else begin
+        pair_ready[p] = (enc_count[p] >= 3'd2);
+        pair_data[p]  = {head_second[p].data, head_first[p].data};
+        pair_last[p]  = head_second[p].last;
+        pair_bits[p]  = head_second[p].bits;
+      end
+    end
+
+    assign enc_count_next[p] = enc_count[p] + {2'd0, enc_valid[p]} - {1'b0, enc_pop[p]};
+
+    // Ready stays high only while four more words fit beyond those received
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        enc_head[p]  <= 3'd0;
+        enc_tail[p]  <= 3'd0;
+        enc_count[p] <= 3'd0;
+        enc_ready[p] <= 1'b0;
+      end
+      else begin
+        enc_head[p]  <= ring_add(enc_head[p], enc_pop[p]);
+        enc_tail[p]  <= ring_add(enc_tail[p], {1'b0, enc_valid[p]});
+        enc_count[p] <= enc_count_next[p];
+        enc_ready[p] <= (enc_count_next[p] <= 3'(ENC_DEPTH - 4));
+      end
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Oldest incomplete chunk in emission order
+  // ------------------------------------------------------------
+
+  // Registered to keep the search off the allocation path. The oldest only
+  // changes when a chunk completes or a tile finishes, so its exemption is
+  // withheld for the one cycle after either.
+  logic [PARTITIONS-1:0][5:0] chunk_order;
+  logic [1:0]                 oldest_search;
+  logic                       oldest_stable;
+  logic [PARTITIONS-1:0]      chunk_complete;
+
+  always_comb begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      chunk_order[p] = {chunks_received[p] - tiles_finished, 2'(p)};
+    end
+    oldest_search = 2'd0;
+    for (int p = 1; p < PARTITIONS; p++) begin
+      if (chunk_order[p] < chunk_order[oldest_search]) begin
+        oldest_search = 2'(p);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      oldest        <= 2'd0;
+      oldest_stable <= 1'b0;
+    end
+    else begin
+      oldest        <= oldest_search;
+      oldest_stable <= (chunk_complete == '0) && !tile_done;
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Block allocation
+  // ------------------------------------------------------------
+
+  // A chunk other than the oldest incomplete one takes a block only while
+  // the oldest could still get all of its blocks, so it always finishes.
+  logic [PARTITIONS-1:0]      tail_open;
+  logic [PARTITIONS-1:0][4:0] tail_block;
+  logic [PARTITIONS-1:0][3:0] tail_offset;
+  logic [PARTITIONS-1:0]      chunk_open;
+  logic [PARTITIONS-1:0][4:0] chunk_start;
+  logic [PARTITIONS-1:0]      block_wanted;
+  logic                       allocate;
+  logic [1:0]                 allocate_partition;
+  logic [4:0]                 allocated_block;
+  logic                       block_found;
+
+  always_comb begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      block_wanted[p] = pair_ready[p] && !tail_open[p] && (free_count != 6'd0)
+                     && (((2'(p) == oldest) && oldest_stable) || (free_count > 6'(CHUNK_BLOCKS)));
+    end
+    allocate           = 1'b0;
+    allocate_partition = oldest;
+    for (int i = PARTITIONS - 1; i >= 0; i--) begin
+      if (block_wanted[2'(oldest + 2'(i))]) begin
+        allocate           = 1'b1;
+        allocate_partition = 2'(oldest + 2'(i));
+      end
+    end
+    block_found     = 1'b0;
+    allocated_block = 5'd0;
+    for (int b = BLOCKS - 1; b >= 0; b--) begin
+      if (free_blocks[b]) begin
+        block_found     = 1'b1;
+        allocated_block = 5'(b);
+      end
+    end
+    allocate = allocate && block_found;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free_blocks <= {BLOCKS{1'b1}};
+      free_count  <= 6'(BLOCKS);
+    end
+    else begin
+      for (int b = 0; b < BLOCKS; b++) begin
+        if (allocate && (allocated_block == 5'(b))) begin
+          free_blocks[b] <= 1'b0;
+        end
+        else if (block_release && (released_block == 5'(b))) begin
+          free_blocks[b] <= 1'b1;
+        end
+      end
+      free_count <= free_count + {5'd0, block_release} - {5'd0, allocate};
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Writes into the output stages
+  // ------------------------------------------------------------
+
+  logic [1:0]                 bank_write_valid;
+  logic [1:0][7:0]            bank_write_row;
+  logic [1:0][255:0]          bank_write_data;
+  logic [1:0]                 bank_write_done;
+  logic [1:0]                 bank_load;
+  logic [1:0][7:0]            bank_load_row;
+  logic [1:0][255:0]          bank_load_data;
+  logic [PARTITIONS-1:0]      pair_taken;
+  logic                       code_pending;
+  logic [1:0]                 code_word;
+  logic                       code_word_taken;
+  logic [2:0]                 ring_write;
+  logic [2:0]                 ring_read;
+  logic [3:0]                 ring_count;
+  logic [RING_SLOTS-1:0][47:0] ring_outliers;
+  logic [1:0]                 bank_data_clk;
+
+  assign code_pending = code_valid && (ring_count < 4'(RING_SLOTS));
+
+  logic [PARTITIONS-1:0]      even_candidate;
+  logic [PARTITIONS-1:0]      odd_candidate;
+  logic [PARTITIONS-1:0]      candidates;
+  logic [1:0]                 candidate;
+  logic [1:0]                 chosen;
+  logic [PARTITIONS-1:0][7:0] tail_row;
+
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_candidate
+    assign even_candidate[p] = pair_ready[p] && tail_open[p] && !tail_offset[p][0];
+    assign odd_candidate[p]  = pair_ready[p] && tail_open[p] && tail_offset[p][0];
+    assign tail_row[p]       = {tail_block[p], tail_offset[p][3:1]};
+  end
+
+  always_comb begin
+    bank_load           = 2'b00;
+    bank_load_row       = '0;
+    bank_load_data      = '0;
+    pair_taken          = '0;
+    code_word_taken     = 1'b0;
+    candidates          = '0;
+    candidate           = 2'd0;
+    chosen              = 2'd0;
+    for (int b = 0; b < 2; b++) begin
+      if (!bank_write_valid[b] || bank_write_done[b]) begin
+        if (code_pending && (code_word[0] == 1'(b))) begin
+          bank_load[b]      = 1'b1;
+          bank_load_row[b]  = {4'hF, ring_write, code_word[1]};
+          bank_load_data[b] = code_lengths[256*code_word +: 256];
+          code_word_taken   = 1'b1;
+        end
+        else begin
+          candidates = (b == 0) ? even_candidate : odd_candidate;
+          for (int i = PARTITIONS - 1; i >= 0; i--) begin
+            candidate = oldest + 2'(i);
+            if (candidates[candidate]) begin
+              bank_load[b] = 1'b1;
+              chosen       = candidate;
+            end
+          end
+          if (bank_load[b]) begin
+            bank_load_row[b]   = tail_row[chosen];
+            bank_load_data[b]  = pair_data[chosen];
+            pair_taken[chosen] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  assign code_ready = code_word_taken && (code_word == 2'd3);
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank_write
+    assign bank_write_done[b] = bank_write_valid[b] && !(read_issue && (read_bank == 1'(b)));
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        bank_write_valid[b] <= 1'b0;
+        bank_write_row[b]   <= 8'd0;
+      end
+      else begin
+        if (bank_load[b]) begin
+          bank_write_valid[b] <= 1'b1;
+          bank_write_row[b]   <= bank_load_row[b];
+        end
+        else if (bank_write_done[b]) begin
+          bank_write_valid[b] <= 1'b0;
+        end
+      end
+    end
+
+    bfc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (bank_load[b]),
+      .reset     (reset),
+      .test_mode (test_mode),
+      .clk_gated (bank_data_clk[b])
+    );
+
+    always_ff @(posedge bank_data_clk[b]) begin
+      bank_write_data[b] <= bank_load_data[b];
+    end
+  end
+
+  // Code records
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      code_word <= 2'd0;
+    end
+    else if (code_word_taken) begin
+      code_word <= code_word + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (code_ready) begin
+      ring_outliers[ring_write] <= code_outliers;
+    end
+  end
+
+  // Tails and chunk completion
+
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_tail
+    assign enc_pop[p]        = pair_taken[p] ? (head_first[p].last ? 2'd1 : 2'd2) : 2'd0;
+    assign chunk_complete[p] = pair_taken[p] && pair_last[p];
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        tail_open[p]       <= 1'b0;
+        tail_block[p]      <= 5'd0;
+        tail_offset[p]     <= 4'd0;
+        chunk_open[p]      <= 1'b0;
+        chunk_start[p]     <= 5'd0;
+        chunks_received[p] <= 4'd0;
+      end
+      else begin
+        if (allocate && (allocate_partition == 2'(p))) begin
+          tail_open[p]   <= 1'b1;
+          tail_block[p]  <= allocated_block;
+          tail_offset[p] <= 4'd0;
+          if (!chunk_open[p]) begin
+            chunk_open[p]  <= 1'b1;
+            chunk_start[p] <= allocated_block;
+          end
+        end
+        else if (pair_taken[p]) begin
+          tail_offset[p] <= tail_offset[p] + 4'd1;
+          if ((tail_offset[p] == 4'd15) || pair_last[p]) begin
+            tail_open[p] <= 1'b0;
+          end
+          if (pair_last[p]) begin
+            chunk_open[p]      <= 1'b0;
+            chunks_received[p] <= chunks_received[p] + 4'd1;
+          end
+        end
+      end
+    end
+  end
+
+  // Block links inside a chunk
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BLOCKS; b++) begin
+      if (allocate && chunk_open[allocate_partition] && (tail_block[allocate_partition] == 5'(b))) begin
+        next_block[b] <= allocated_block;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Completed chunks, one queue per partition
+  // ------------------------------------------------------------
+
+  chunk_t [PARTITIONS-1:0]                 chunk_queue_head;
+  logic [PARTITIONS-1:0][2:0]              chunk_queue_write;
+  logic [PARTITIONS-1:0][2:0]              chunk_queue_read;
+  logic [PARTITIONS-1:0][3:0]              chunk_queue_count;
+  logic [PARTITIONS-1:0]                   chunk_queue_pop;
+
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_chunk_queue
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        chunk_queue_write[p] <= 3'd0;
+        chunk_queue_read[p]  <= 3'd0;
+        chunk_queue_count[p] <= 4'd0;
+      end
+      else begin
+        if (chunk_complete[p]) begin
+          chunk_queue_write[p] <= chunk_queue_write[p] + 3'd1;
+        end
+        if (chunk_queue_pop[p]) begin
+          chunk_queue_read[p] <= chunk_queue_read[p] + 3'd1;
+        end
+        chunk_queue_count[p] <= chunk_queue_count[p] + {3'd0, chunk_complete[p]} - {3'd0, chunk_queue_pop[p]};
+      end
+    end
+
+    chunk_t queue [RING_SLOTS];
+
+    always_ff @(posedge clk) begin
+      if (chunk_complete[p]) begin
+        queue[chunk_queue_write[p]] <= {chunk_start[p], pair_bits[p]};
+      end
+    end
+
+    assign chunk_queue_head[p] = queue[chunk_queue_read[p]];
+  end
+
+  // ------------------------------------------------------------
+  // Outlier words: reads, slot packing
+  // ------------------------------------------------------------
+
+  logic [47:0]      tile_outliers;
+  logic             outliers_present;
+  logic             outlier_start;
+  logic             reader_active;
+  logic [1:0]       reader_partition;
+  logic [11:0]      reader_left;
+  logic             reader_issue;
+  logic             reader_last;
+  logic [1:0]       following_partition;
+  logic             following_found;
+  logic             request_last;
+  logic [1:0]       tag_pipe;
+  logic [2:0]       reads_in_flight;
+  logic [2:0]       packer_count;
+  logic             packer_done;
+  logic             packer_last;
+  logic [3:0][63:0] packer_slots;
+  logic             packer_move;
+  logic             slot_arrives;
+  logic [1:0]       slot_position;
+  logic             slot_last;
+  logic             word_valid;
+  logic             word_last;
+  logic [255:0]     word_data;
+  logic             word_taken;
+  logic [3:0]       slots_committed;
+  logic             packer_clk;
+  logic             word_clk;
+  logic [7:0]       reader_stored;
+
+  assign tile_outliers    = ring_outliers[ring_read];
+  assign outliers_present = (tile_outliers != 48'd0);
+
+  always_comb begin
+    following_found     = 1'b0;
+    following_partition = 2'd3;
+    for (int p = PARTITIONS - 1; p >= 0; p--) begin
+      if ((2'(p) > reader_partition) && (tile_outliers[12*p +: 12] != 12'd0)) begin
+        following_found     = 1'b1;
+        following_partition = 2'(p);
+      end
+    end
+  end
+
+  assign reader_stored   = stored_words[reader_partition];
+  assign slots_committed = {1'b0, reads_in_flight} + {1'b0, packer_count} + (word_valid ? 4'd4 : 4'd0);
+  assign reader_issue    = reader_active
+                        && (reader_stored > {7'd0, store_read_request && (store_read_partition == reader_partition)})
+                        && (slots_committed < 4'd8);
+  assign reader_last     = (reader_left <= 12'd3) && !following_found;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reader_active        <= 1'b0;
+      reader_partition     <= 2'd0;
+      reader_left          <= 12'd0;
+      store_read_request   <= 1'b0;
+      store_read_partition <= 2'd0;
+      request_last         <= 1'b0;
+      tag_pipe             <= 2'b00;
+      reads_in_flight      <= 3'd0;
+    end
+    else begin
+      store_read_request   <= reader_issue;
+      store_read_partition <= reader_partition;
+      request_last         <= reader_issue && reader_last;
+      tag_pipe             <= {tag_pipe[0], request_last};
+      reads_in_flight      <= reads_in_flight + {2'd0, reader_issue} - {2'd0, store_read_valid};
+      if (outlier_start) begin
+        reader_active <= outliers_present;
+        for (int p = PARTITIONS - 1; p >= 0; p--) begin
+          if (tile_outliers[12*p +: 12] != 12'd0) begin
+            reader_partition <= 2'(p);
+            reader_left      <= tile_outliers[12*p +: 12];
+          end
+        end
+      end
+      else if (reader_issue) begin
+        if (reader_left > 12'd3) begin
+          reader_left <= reader_left - 12'd3;
+        end
+        else if (following_found) begin
+          reader_partition <= following_partition;
+          reader_left      <= tile_outliers[12*following_partition +: 12];
+        end
+        else begin
+          reader_active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Packing four slots to a word; the first slot clears the others so a
+  // short last word is zero-padded.
+  assign slot_arrives  = store_read_valid;
+  assign slot_last     = tag_pipe[1];
+  assign packer_move   = packer_done && (!word_valid || word_taken);
+  assign slot_position = packer_done ? 2'd0 : packer_count[1:0];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      packer_count <= 3'd0;
+      packer_done  <= 1'b0;
+      packer_last  <= 1'b0;
+      word_valid   <= 1'b0;
+      word_last    <= 1'b0;
+    end
+    else begin
+      if (slot_arrives) begin
+        packer_count <= {1'b0, slot_position} + 3'd1;
+        packer_done  <= (slot_position == 2'd3) || slot_last;
+        packer_last  <= slot_last;
+      end
+      else if (packer_move) begin
+        packer_count <= 3'd0;
+        packer_done  <= 1'b0;
+        packer_last  <= 1'b0;
+      end
+      if (packer_move) begin
+        word_valid <= 1'b1;
+        word_last  <= packer_last;
+      end
+      else if (word_taken) begin
+        word_valid <= 1'b0;
+      end
+    end
+  end
+
+  bfc_clock_gate u_packer_gate (
+    .clk       (clk),
+    .enable    (slot_arrives),
+    .reset     (reset),
+    .test_mode (test_mode),
+    .clk_gated (packer_clk)
+  );
+
+  always_ff @(posedge packer_clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (slot_position == 2'(s)) begin
+        packer_slots[s] <= store_read_data;
+      end
+      else if (slot_position == 2'd0) begin
+        packer_slots[s] <= 64'd0;
+      end
+    end
+  end
+
+  bfc_clock_gate u_word_gate (
+    .clk       (clk),
+    .enable    (packer_move),
+    .reset     (reset),
+    .test_mode (test_mode),
+    .clk_gated (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word_data <= packer_slots;
+  end
+
+  // ------------------------------------------------------------
+  // Emission sequence
+  // ------------------------------------------------------------
+
+  emit_state_t emit_state;
+  logic [1:0]  emit_partition;
+  logic [1:0]  emit_step;
+  logic [4:0]  data_block;
+  logic [3:0]  data_offset;
+  logic [7:0]  data_left;
+  logic        issue_room;
+  logic        issue;
+  logic        issue_side;
+  logic        issue_tile_end;
+  logic [255:0] side_word;
+  chunk_t      chunk_head;
+  logic [7:0]  chunk_head_words;
+  logic [1:0]  out_count;
+  logic        land_valid;
+  logic        land_side;
+  logic        land_bank;
+  logic        land_tile_end;
+  logic [255:0] side_register;
+  logic        side_clk;
+
+  assign chunk_head       = chunk_queue_head[emit_partition];
+  assign chunk_head_words = chunk_head.bits[15:8] + {7'd0, chunk_head.bits[7:0] != 8'd0};
+
+  // Every word lands two cycles after its issue, so three output entries
+  // keep one word a cycle flowing.
+  assign issue_room = ({1'b0, out_count} + {2'd0, land_valid}) <= 3'd2;
+
+  always_comb begin
+    issue          = 1'b0;
+    issue_side     = 1'b0;
+    issue_tile_end = 1'b0;
+    side_word      = 256'd0;
+    read_issue     = 1'b0;
+    read_row       = 8'd0;
+    read_bank      = 1'b0;
+    word_taken     = 1'b0;
+    outlier_start  = 1'b0;
+    block_release  = 1'b0;
+    released_block = data_block;
+    tile_done      = 1'b0;
+    chunk_queue_pop = '0;
+    case (emit_state)
+      EMIT_IDLE: begin
+        outlier_start = tile_valid && (ring_count != 4'd0);
+      end
+      EMIT_HEADER: begin
+        issue      = issue_room;
+        issue_side = 1'b1;
+        side_word  = {141'd0, tile_sequence, tile_outliers, tile_beat_count, tile_first_beat, tile_scale};
+      end
+      EMIT_LENGTHS: begin
+        issue      = issue_room;
+        read_issue = issue_room;
+        read_row   = {4'hF, ring_read, emit_step[1]};
+        read_bank  = emit_step[0];
+      end
+      EMIT_OUTLIERS: begin
+        issue      = issue_room && word_valid;
+        issue_side = 1'b1;
+        side_word  = word_data;
+        word_taken = issue;
+      end
+      EMIT_CHUNK_LENGTH: begin
+        issue      = issue_room && (chunk_queue_count[emit_partition] != 4'd0);
+        issue_side = 1'b1;
+        side_word  = {240'd0, chunk_head.bits};
+      end
+      default: begin
+        issue          = issue_room;
+        read_issue     = issue_room;
+        read_row       = {data_block, data_offset[3:1]};
+        read_bank      = data_offset[0];
+        block_release  = issue_room && ((data_offset == 4'd15) || (data_left == 8'd1));
+        chunk_queue_pop[emit_partition] = issue_room && (data_left == 8'd1);
+        issue_tile_end = (data_left == 8'd1) && (emit_partition == 2'd3);
+        tile_done      = issue_room && issue_tile_end;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      emit_state     <= EMIT_IDLE;
+      emit_partition <= 2'd0;
+      emit_step      <= 2'd0;
+      data_block     <= 5'd0;
+      data_offset    <= 4'd0;
+      data_left      <= 8'd0;
+      tiles_finished  <= 4'd0;
+      ring_write     <= 3'd0;
+      ring_read      <= 3'd0;
+      ring_count     <= 4'd0;
+    end
+    else begin
+      if (code_ready) begin
+        ring_write <= ring_write + 3'd1;
+      end
+      if (tile_done) begin
+        ring_read     <= ring_read + 3'd1;
+        tiles_finished <= tiles_finished + 4'd1;
+      end
+      ring_count <= ring_count + {3'd0, code_ready} - {3'd0, tile_done};
+
+      case (emit_state)
+        EMIT_IDLE: begin
+          if (outlier_start) begin
+            emit_state <= EMIT_HEADER;
+          end
+        end
+        EMIT_HEADER: begin
+          if (issue) begin
+            emit_state <= EMIT_LENGTHS;
+            emit_step  <= 2'd0;
+          end
+        end
+        EMIT_LENGTHS: begin
+          if (issue) begin
+            emit_step <= emit_step + 2'd1;
+            if (emit_step == 2'd3) begin
+              emit_partition <= 2'd0;
+              if (outliers_present) begin
+                emit_state <= EMIT_OUTLIERS;
+              end
+              else begin
+                emit_state <= EMIT_CHUNK_LENGTH;
+              end
+            end
+          end
+        end
+        EMIT_OUTLIERS: begin
+          if (issue && word_last) begin
+            emit_state <= EMIT_CHUNK_LENGTH;
+          end
+        end
+        EMIT_CHUNK_LENGTH: begin
+          if (issue) begin
+            data_block  <= chunk_head.start;
+            data_offset <= 4'd0;
+            data_left   <= chunk_head_words;
+            emit_state  <= EMIT_CHUNK_DATA;
+          end
+        end
+        default: begin
+          if (issue) begin
+            data_left <= data_left - 8'd1;
+            if (data_left == 8'd1) begin
+              emit_partition <= emit_partition + 2'd1;
+              if (emit_partition == 2'd3) begin
+                emit_state <= EMIT_IDLE;
+              end
+              else begin
+                emit_state <= EMIT_CHUNK_LENGTH;
+              end
+            end
+            else if (data_offset == 4'd15) begin
+              data_block  <= next_block[data_block];
+              data_offset <= 4'd0;
+            end
+            else begin
+              data_offset <= data_offset + 4'd1;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Output stages
+  // ------------------------------------------------------------
+
+  logic [1:0]         bank_enable;
+  logic [1:0]         bank_write;
+  logic [1:0][7:0]    bank_address;
+  logic [1:0][255:0]  bank_read_data;
+
+  for (genvar b = 0; b < 2; b++) begin : g_stage
+    assign bank_write[b]   = bank_write_done[b];
+    assign bank_enable[b]  = bank_write_done[b] || (read_issue && (read_bank == 1'(b)));
+    assign bank_address[b] = bank_write_done[b] ? bank_write_row[b] : read_row;
+
+    bfc_sram_fakeram7_256x256 u_stage (
+      .clk          (clk),
+      .enable       (bank_enable[b]),
+      .write_enable (bank_write[b]),
+      .address      (bank_address[b]),
+      .write_data   (bank_write_data[b]),
+      .read_data    (bank_read_data[b])
+    );
+  end
+
+  // ------------------------------------------------------------
+  // Landing and output queue
+  // ------------------------------------------------------------
+
+  logic [OUT_DEPTH-1:0]              out_entry_valid;
+  logic [OUT_DEPTH-1:0][OUT_WIDTH:0] out_entry;
+  logic [OUT_DEPTH-1:0]              out_entry_clk;
+  logic [OUT_DEPTH-1:0]              out_entry_load;
+  logic [OUT_DEPTH-1:0]              out_entry_shift;
+  logic [OUT_WIDTH:0]                land_word;
+  logic                              pop;
+  logic [1:0]                        kept;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      land_valid    <= 1'b0;
+      land_side     <= 1'b0;
+      land_bank     <= 1'b0;
+      land_tile_end <= 1'b0;
+    end
+    else begin
+      land_valid    <= issue;
+      land_side     <= issue_side;
+      land_bank     <= read_bank;
+      land_tile_end <= issue_tile_end;
+    end
+  end
+
+  bfc_clock_gate u_side_gate (
+    .clk       (clk),
+    .enable    (issue && issue_side),
+    .reset     (reset),
+    .test_mode (test_mode),
+    .clk_gated (side_clk)
+  );
+
+  always_ff @(posedge side_clk) begin
+    side_register <= side_word;
+  end
+
+  assign land_word = {land_tile_end, land_side ? side_register : bank_read_data[land_bank]};
+  assign pop       = out_valid && out_ready;
+  assign kept      = out_count - {1'b0, pop};
+
+  for (genvar e = 0; e < OUT_DEPTH; e++) begin : g_out_entry
+    assign out_entry_shift[e] = pop && (2'(e) < kept);
+    assign out_entry_load[e]  = out_entry_shift[e] || (land_valid && (2'(e) == kept));
+
+    bfc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (out_entry_load[e]),
+      .reset     (reset),
+      .test_mode (test_mode),
+      .clk_gated (out_entry_clk[e])
+    );
+
+    logic [OUT_WIDTH:0] entry;
+
+    if (e < OUT_DEPTH - 1) begin : g_shift
+      always_ff @(posedge out_entry_clk[e]) begin
+        entry <= out_entry_shift[e] ? out_entry[e+1] : land_word;
+      end
+    end
+    else begin : g_last
+      always_ff @(posedge out_entry_clk[e]) begin
+        entry <= land_word;
+      end
+    end
+
+    assign out_entry[e] = entry;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        out_entry_valid[e] <= 1'b0;
+      end
+      else begin
+        out_entry_valid[e] <= (2'(e) < (kept + {1'b0, land_valid}));
+      end
+    end
+  end
+
+  always_comb begin
+    out_count = 2'd0;
+    for (int e = 0; e < OUT_DEPTH; e++) begin
+      out_count = out_count + {1'b0, out_entry_valid[e]};
+    end
+  end
+
+  assign out_valid    = out_entry_valid[0] & rst_n_pin;
+  assign out_data     = out_entry[0][OUT_WIDTH-1:0];
+  assign out_tile_end = out_entry[0][OUT_WIDTH];
+
+  // ------------------------------------------------------------
+  // Status
+  // ------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tiles_emitted <= 32'd0;
+    end
+    else if (pop && out_tile_end) begin
+      tiles_emitted <= tiles_emitted + 32'd1;
+    end
+  end
+
+  always_comb begin
+    busy = (emit_state != EMIT_IDLE) || (out_entry_valid != '0) || land_valid || (ring_count != 4'd0);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if ((enc_count[p] != 3'd0) || chunk_open[p] || (chunk_queue_count[p] != 4'd0)) begin
+        busy = 1'b1;
+      end
+    end
+  end
+
+endmodule

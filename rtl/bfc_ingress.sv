@@ -1,0 +1,411 @@
+// ================================================================
+// bfc_ingress.sv - input port, tile framing and outlier credits
+// ================================================================
+
+module bfc_ingress
+  import bfc_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        rst_n_pin,
+  input  logic                        test_mode,
+
+  // Input stream
+  input  logic                        in_valid,
+  input  logic [IN_WIDTH-1:0]         in_data,
+  input  logic                        in_row_end,
+  input  logic                        in_tile_end,
+  output logic                        in_ready,
+
+  // Configuration
+  input  logic                        cfg_enable,
+  input  logic [31:0]                 cfg_scale,
+
+  // Beats to the partitions, one 96-bit slice each
+  output logic                        beat_valid,
+  output logic [IN_WIDTH-1:0]         beat_data,
+  output logic [31:0]                 beat_scale,
+  output logic [5:0]                  beat_index,
+  output logic                        beat_row_end,
+  output logic                        beat_tile_end,
+  input  logic [PARTITIONS-1:0]       beat_ready,
+
+  // Outlier store credits
+  input  logic [PARTITIONS-1:0][1:0]  olr_release,
+  input  logic [PARTITIONS-1:0]       word_return,
+
+  // Tile records to the egress
+  output logic                        tile_valid,
+  input  logic                        tile_done,
+  output logic [31:0]                 tile_scale,
+  output logic [8:0]                  tile_first_beat,
+  output logic [9:0]                  tile_beat_count,
+  output logic [15:0]                 tile_sequence,
+
+  // Status
+  output logic                        row_mark_error,
+  output logic                        tile_mark_error,
+  output logic                        busy
+);
+
+  localparam int TILE_RECORDS = 8;
+
+  logic reset;
+
+  assign reset = ~rst_n;
+
+  // ------------------------------------------------------------
+  // Input register slice, two entries
+  // ------------------------------------------------------------
+
+  logic [1:0]                entry_valid;
+  logic [1:0][IN_WIDTH-1:0]  entry_data;
+  logic [1:0]                entry_row_end;
+  logic [1:0]                entry_tile_end;
+  logic                      ready_q;
+  logic                      take;
+  logic                      admit;
+  logic [1:0]                load_entry;
+  logic [1:0]                next_valid;
+  logic                      entry0_from_port;
+  logic [1:0]                entry_clk;
+
+  assign in_ready = ready_q & rst_n_pin;
+  assign take     = in_valid & in_ready;
+
+  always_comb begin
+    next_valid       = entry_valid;
+    load_entry       = 2'b00;
+    entry0_from_port = 1'b1;
+    if (admit) begin
+      next_valid = {1'b0, entry_valid[1]};
+      if (entry_valid[1]) begin
+        load_entry[0]    = 1'b1;
+        entry0_from_port = 1'b0;
+      end
+    end
+    if (take) begin
+      if (!next_valid[0]) begin
+        load_entry[0] = 1'b1;
+        next_valid[0] = 1'b1;
+      end
+      else begin
+        load_entry[1] = 1'b1;
+        next_valid[1] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      entry_valid <= 2'b00;
+      ready_q     <= 1'b0;
+    end
+    else begin
+      entry_valid <= next_valid;
+      ready_q     <= ~next_valid[1];
+    end
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : g_entry_gate
+    bfc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (load_entry[e]),
+      .reset     (reset),
+      .test_mode (test_mode),
+      .clk_gated (entry_clk[e])
+    );
+  end
+
+  always_ff @(posedge entry_clk[0]) begin
+    if (entry0_from_port) begin
+      entry_data[0]     <= in_data;
+      entry_row_end[0]  <= in_row_end;
+      entry_tile_end[0] <= in_tile_end;
+    end
+    else begin
+      entry_data[0]     <= entry_data[1];
+      entry_row_end[0]  <= entry_row_end[1];
+      entry_tile_end[0] <= entry_tile_end[1];
+    end
+  end
+
+  always_ff @(posedge entry_clk[1]) begin
+    entry_data[1]     <= in_data;
+    entry_row_end[1]  <= in_row_end;
+    entry_tile_end[1] <= in_tile_end;
+  end
+
+  // ------------------------------------------------------------
+  // Configuration, readies and credit returns, registered
+  // ------------------------------------------------------------
+
+  logic                       enable_q;
+  logic [31:0]                scale_q;
+  logic [PARTITIONS-1:0]      ready_copy;
+  logic [PARTITIONS-1:0][1:0] release_q;
+  logic [PARTITIONS-1:0]      return_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      enable_q   <= 1'b0;
+      scale_q    <= SCALE_ONE;
+      ready_copy <= '0;
+      release_q  <= '0;
+      return_q   <= '0;
+    end
+    else begin
+      enable_q   <= cfg_enable;
+      scale_q    <= cfg_scale;
+      ready_copy <= beat_ready;
+      release_q  <= olr_release;
+      return_q   <= word_return;
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Admission, source position and close decisions
+  // ------------------------------------------------------------
+
+  logic [5:0]                 source_beat;
+  logic [2:0]                 source_row;
+  logic                       hold_valid;
+  logic [IN_WIDTH-1:0]        hold_data;
+  logic [5:0]                 hold_beat;
+  logic                       hold_row_end;
+  logic                       hold_tile_end;
+  logic [PARTITIONS-1:0][7:0] credits;
+  logic                       credits_ok;
+  logic [3:0]                 tiles_reserved;
+  logic                       tile_starts;
+  logic                       ready_all;
+  logic                       row_full;
+  logic                       row_close;
+  logic                       source_tile_close;
+  logic                       early_row_end;
+  logic                       natural_end;
+  logic                       force_close;
+  logic                       release_hold;
+  logic                       push_record;
+  logic                       hold_clk;
+
+  assign ready_all = &ready_copy;
+
+  always_comb begin
+    credits_ok = 1'b1;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (credits[p] < 8'd2) begin
+        credits_ok = 1'b0;
+      end
+    end
+  end
+
+  assign tile_starts = !hold_valid || hold_tile_end;
+
+  // A new tile needs a free record slot, so the egress never meets more
+  // tiles in flight than its header ring holds.
+  assign admit = entry_valid[0]
+              && enable_q
+              && credits_ok
+              && (!tile_starts || (tiles_reserved < 4'(TILE_RECORDS)))
+              && (!hold_valid || ready_all);
+
+  assign force_close = hold_valid
+                    && !hold_tile_end
+                    && (!enable_q || (entry_valid[0] && !credits_ok));
+
+  assign release_hold = hold_valid && ready_all && (admit || hold_tile_end);
+  assign push_record  = release_hold && hold_tile_end;
+
+  // Mark check against the source position
+  assign row_full          = (source_beat == 6'd63);
+  assign row_close         = row_full || entry_row_end[0];
+  assign source_tile_close = entry_tile_end[0] || ((source_row == 3'd7) && row_close);
+  assign early_row_end     = entry_row_end[0] && !row_full;
+  assign natural_end       = source_tile_close || early_row_end;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      source_beat     <= 6'd0;
+      source_row      <= 3'd0;
+      row_mark_error  <= 1'b0;
+      tile_mark_error <= 1'b0;
+    end
+    else begin
+      row_mark_error  <= admit && early_row_end;
+      tile_mark_error <= admit && (entry_tile_end[0] != ((source_row == 3'd7) && row_close));
+      if (admit) begin
+        if (source_tile_close) begin
+          source_beat <= 6'd0;
+          source_row  <= 3'd0;
+        end
+        else if (row_close) begin
+          source_beat <= 6'd0;
+          source_row  <= source_row + 3'd1;
+        end
+        else begin
+          source_beat <= source_beat + 6'd1;
+        end
+      end
+    end
+  end
+
+  // Held beat
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hold_valid    <= 1'b0;
+      hold_tile_end <= 1'b0;
+    end
+    else begin
+      if (admit) begin
+        hold_valid    <= 1'b1;
+        hold_tile_end <= natural_end;
+      end
+      else if (release_hold) begin
+        hold_valid    <= 1'b0;
+        hold_tile_end <= 1'b0;
+      end
+      else if (force_close) begin
+        hold_tile_end <= 1'b1;
+      end
+    end
+  end
+
+  bfc_clock_gate u_hold_gate (
+    .clk       (clk),
+    .enable    (admit),
+    .reset     (reset),
+    .test_mode (test_mode),
+    .clk_gated (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_data    <= entry_data[0];
+    hold_beat    <= source_beat;
+    hold_row_end <= row_close || natural_end;
+  end
+
+  // Credits per partition
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (reset) begin
+        credits[p] <= 8'(OUTLIER_WORDS);
+      end
+      else begin
+        credits[p] <= credits[p]
+                    + {6'd0, release_q[p]}
+                    + {7'd0, return_q[p]}
+                    - (admit ? 8'd2 : 8'd0);
+      end
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Tile of the held beat
+  // ------------------------------------------------------------
+
+  logic [31:0] open_scale;
+  logic [8:0]  open_first_beat;
+  logic [9:0]  open_beat_count;
+  logic [15:0] open_sequence;
+  logic [15:0] next_sequence;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      open_scale      <= SCALE_ONE;
+      open_first_beat <= 9'd0;
+      open_beat_count <= 10'd0;
+      open_sequence   <= 16'd0;
+      next_sequence   <= 16'd0;
+    end
+    else if (admit) begin
+      if (tile_starts) begin
+        open_scale      <= scale_q;
+        open_first_beat <= {source_row, source_beat};
+        open_beat_count <= 10'd1;
+        open_sequence   <= next_sequence;
+        next_sequence   <= next_sequence + 16'd1;
+      end
+      else begin
+        open_beat_count <= open_beat_count + 10'd1;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Output register to the partitions
+  // ------------------------------------------------------------
+
+  logic output_clk;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      beat_valid <= 1'b0;
+    end
+    else begin
+      beat_valid <= release_hold;
+    end
+  end
+
+  bfc_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (release_hold),
+    .reset     (reset),
+    .test_mode (test_mode),
+    .clk_gated (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    beat_data     <= hold_data;
+    beat_scale    <= open_scale;
+    beat_index    <= hold_beat;
+    beat_row_end  <= hold_row_end || hold_tile_end;
+    beat_tile_end <= hold_tile_end;
+  end
+
+  // ------------------------------------------------------------
+  // Tile record queue
+  // ------------------------------------------------------------
+
+  logic [TILE_RECORDS-1:0][66:0] record_store;
+  logic [2:0]                    record_write;
+  logic [2:0]                    record_read;
+  logic [3:0]                    record_count;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      record_write   <= 3'd0;
+      record_read    <= 3'd0;
+      record_count   <= 4'd0;
+      tiles_reserved <= 4'd0;
+    end
+    else begin
+      if (push_record) begin
+        record_write <= record_write + 3'd1;
+      end
+      if (tile_done) begin
+        record_read <= record_read + 3'd1;
+      end
+      record_count   <= record_count + {3'd0, push_record} - {3'd0, tile_done};
+      tiles_reserved <= tiles_reserved + {3'd0, admit && tile_starts} - {3'd0, tile_done};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push_record) begin
+      record_store[record_write] <= {open_sequence, open_beat_count, open_first_beat, open_scale};
+    end
+  end
+
+  logic [66:0] record_head;
+
+  assign record_head     = record_store[record_read];
+  assign tile_valid      = (record_count != 4'd0);
+  assign tile_scale      = record_head[31:0];
+  assign tile_first_beat = record_head[40:32];
+  assign tile_beat_count = record_head[50:41];
+  assign tile_sequence   = record_head[66:51];
+
+  assign busy = (entry_valid != 2'b00) || hold_valid || beat_valid;
+
+endmodule

@@ -1,0 +1,60 @@
+#!/bin/bash
+# ================================================================
+# run.sh - unit tests of the top-level units
+# ================================================================
+# Usage: tests/unit/top_rtl/run.sh [build folder]
+set -u
+cd "$(dirname "$0")/../../.."
+out=${1:-build/unit_top_rtl}
+mkdir -p "$out"
+threads=2
+rtl=rtl
+common="$rtl/bfc_pkg.sv sim/macros/*.v sim/cells/*.v $rtl/bfc_sram_*.sv $rtl/bfc_clock_gate.sv $rtl/bfc_sync.sv $rtl/bfc_reset_sync.sv"
+status=0
+
+build() {
+  local name=$1
+  shift
+  if ! verilator --binary --timing -j $threads -Wno-fatal -Wno-lint -Wno-style \
+       --Mdir "$out/$name" $common "$@" tests/unit/top_rtl/$name.sv \
+       --top-module $name -o $name > "$out/$name.build.log" 2>&1; then
+    echo "FAIL $name: build, see $out/$name.build.log"
+    status=1
+    return 1
+  fi
+}
+
+check() {
+  local name=$1
+  shift
+  local result
+  result=$("$out/$name/$name" "$@" | grep -E "^(PASS|FAIL)")
+  echo "${result:-FAIL $name: no verdict} ($*)"
+  case "$result" in
+    PASS*) ;;
+    *) status=1 ;;
+  esac
+}
+
+# Egress packing, back-pressure, chunk sizes up to 144 words
+if build tb_egress $rtl/bfc_outlier.sv $rtl/bfc_egress.sv; then
+  for seed in 1 2 3; do
+    check tb_egress +verilator+seed+$seed
+  done
+  check tb_egress +verilator+seed+4 +slow0
+  check tb_egress +verilator+seed+5 +fast +always_ready
+fi
+
+# Ingress framing, marks, credits, enable
+if build tb_ingress $rtl/bfc_ingress.sv; then
+  for seed in 1 2 3; do
+    check tb_ingress +verilator+seed+$seed
+  done
+fi
+
+# Register port
+if build tb_regs $rtl/bfc_regs.sv; then
+  check tb_regs +verilator+seed+1
+fi
+
+exit $status

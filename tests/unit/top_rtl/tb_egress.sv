@@ -1,0 +1,398 @@
+// ================================================================
+// tb_egress.sv - egress packing against a reference stream
+// ================================================================
+
+module tb_egress;
+  import bfc_pkg::*;
+
+  localparam int TILES     = 48;
+  localparam int IN_FLIGHT = 8;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  always #1 clk = ~clk;
+
+  // DUT nets
+  logic                                  tile_valid;
+  logic                                  tile_done;
+  logic [31:0]                           tile_scale;
+  logic [8:0]                            tile_first_beat;
+  logic [9:0]                            tile_beat_count;
+  logic [15:0]                           tile_sequence;
+  logic                                  code_valid;
+  logic                                  code_ready;
+  logic [1023:0]                         code_lengths;
+  logic [47:0]                           code_outliers;
+  logic [PARTITIONS-1:0]                 enc_valid;
+  logic [PARTITIONS-1:0][ENC_WIDTH-1:0]  enc_data;
+  logic [PARTITIONS-1:0]                 enc_last;
+  logic [PARTITIONS-1:0][15:0]           enc_bits;
+  logic [PARTITIONS-1:0]                 enc_ready;
+  logic                                  store_read_request;
+  logic [1:0]                            store_read_partition;
+  logic                                  store_read_valid;
+  logic [63:0]                           store_read_data;
+  logic [PARTITIONS-1:0][7:0]            stored_words;
+  logic [PARTITIONS-1:0]                 olr_valid;
+  logic [PARTITIONS-1:0][63:0]           olr_data;
+  logic [PARTITIONS-1:0]                 word_return;
+  logic                                  out_valid;
+  logic                                  out_ready;
+  logic [OUT_WIDTH-1:0]                  out_data;
+  logic                                  out_tile_end;
+  logic [31:0]                           tiles_emitted;
+  logic                                  busy;
+
+  bfc_egress u_dut (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .rst_n_pin            (rst_n),
+    .test_mode            (1'b0),
+    .tile_valid           (tile_valid),
+    .tile_done            (tile_done),
+    .tile_scale           (tile_scale),
+    .tile_first_beat      (tile_first_beat),
+    .tile_beat_count      (tile_beat_count),
+    .tile_sequence        (tile_sequence),
+    .code_valid           (code_valid),
+    .code_ready           (code_ready),
+    .code_lengths         (code_lengths),
+    .code_outliers        (code_outliers),
+    .enc_valid            (enc_valid),
+    .enc_data             (enc_data),
+    .enc_last             (enc_last),
+    .enc_bits             (enc_bits),
+    .enc_ready            (enc_ready),
+    .store_read_request   (store_read_request),
+    .store_read_partition (store_read_partition),
+    .store_read_valid     (store_read_valid),
+    .store_read_data      (store_read_data),
+    .stored_words         (stored_words),
+    .out_valid            (out_valid),
+    .out_ready            (out_ready),
+    .out_data             (out_data),
+    .out_tile_end         (out_tile_end),
+    .tiles_emitted        (tiles_emitted),
+    .busy                 (busy)
+  );
+
+  bfc_outlier u_outlier (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .test_mode      (1'b0),
+    .olr_valid      (olr_valid),
+    .olr_data       (olr_data),
+    .read_request   (store_read_request),
+    .read_partition (store_read_partition),
+    .read_valid     (store_read_valid),
+    .read_data      (store_read_data),
+    .stored_words   (stored_words),
+    .word_return    (word_return)
+  );
+
+  // ------------------------------------------------------------
+  // Tile contents
+  // ------------------------------------------------------------
+
+  int unsigned   outliers [TILES][PARTITIONS];
+  int unsigned   bits     [TILES][PARTITIONS];
+  logic [1023:0] lengths  [TILES];
+  logic [31:0]   scales   [TILES];
+  logic [8:0]    firsts   [TILES];
+  logic [9:0]    counts   [TILES];
+  // Flat stores with per tile and partition bases
+  logic [63:0]   slot_store  [$];
+  logic [127:0]  chunk_store [$];
+  int unsigned   slot_base   [TILES][PARTITIONS];
+  int unsigned   slot_count  [TILES][PARTITIONS];
+  int unsigned   chunk_base  [TILES][PARTITIONS];
+  int unsigned   chunk_count [TILES][PARTITIONS];
+  logic [256:0]  expected [$];
+
+  function automatic int unsigned pick_bits(int t, int p);
+    int unsigned r;
+    r = $urandom_range(0, 99);
+    if (t % 7 == 3) return 36864;
+    if (r < 25) return $urandom_range(1, 600);
+    if (r < 60) return $urandom_range(600, 20000);
+    if (r < 80) return 36864;
+    if (r < 90) return $urandom_range(20000, 36864);
+    case ($urandom_range(0, 5))
+      0: return 128;
+      1: return 129;
+      2: return 255;
+      3: return 256;
+      4: return 257;
+      default: return 384;
+    endcase
+  endfunction
+
+  function automatic int unsigned pick_outliers(int t, int p);
+    int unsigned r;
+    r = $urandom_range(0, 99);
+    if (t % 5 == 0) return 0;
+    if (t % 11 == 4) return (p == 1) ? 384 : 0;
+    if (r < 30) return 0;
+    if (r < 70) return $urandom_range(1, 12);
+    if (r < 90) return $urandom_range(13, 120);
+    return $urandom_range(121, 300);
+  endfunction
+
+  initial begin
+    logic [255:0] word;
+    logic [63:0]  flat [$];
+    int           position;
+    for (int t = 0; t < TILES; t++) begin
+      scales[t] = $urandom();
+      firsts[t] = 9'($urandom());
+      counts[t] = 10'($urandom_range(1, 512));
+      for (int k = 0; k < 32; k++) begin
+        lengths[t][32*k +: 32] = $urandom();
+      end
+      for (int p = 0; p < PARTITIONS; p++) begin
+        outliers[t][p] = pick_outliers(t, p);
+        bits[t][p]     = pick_bits(t, p);
+        slot_base[t][p]   = slot_store.size();
+        slot_count[t][p]  = (outliers[t][p] + 2) / 3;
+        chunk_base[t][p]  = chunk_store.size();
+        chunk_count[t][p] = (bits[t][p] + 127) / 128;
+        for (int s = 0; s < slot_count[t][p]; s++) begin
+          slot_store.push_back({$urandom(), $urandom()});
+        end
+        for (int w = 0; w < chunk_count[t][p]; w++) begin
+          chunk_store.push_back({$urandom(), $urandom(), $urandom(), $urandom()});
+        end
+      end
+    end
+
+    // Reference stream
+    for (int t = 0; t < TILES; t++) begin
+      word = '0;
+      word[31:0]   = scales[t];
+      word[40:32]  = firsts[t];
+      word[50:41]  = counts[t];
+      for (int p = 0; p < PARTITIONS; p++) begin
+        word[51 + 12*p +: 12] = 12'(outliers[t][p]);
+      end
+      word[114:99] = 16'(t);
+      expected.push_back({1'b0, word});
+      for (int k = 0; k < 4; k++) begin
+        expected.push_back({1'b0, lengths[t][256*k +: 256]});
+      end
+      flat.delete();
+      for (int p = 0; p < PARTITIONS; p++) begin
+        for (int s = 0; s < slot_count[t][p]; s++) flat.push_back(slot_store[slot_base[t][p] + s]);
+      end
+      position = 0;
+      word = '0;
+      for (int s = 0; s < flat.size(); s++) begin
+        word[64*position +: 64] = flat[s];
+        position++;
+        if (position == 4) begin
+          expected.push_back({1'b0, word});
+          word = '0;
+          position = 0;
+        end
+      end
+      if (position != 0) expected.push_back({1'b0, word});
+      for (int p = 0; p < PARTITIONS; p++) begin
+        expected.push_back({1'b0, 240'd0, 16'(bits[t][p])});
+        for (int w = 0; w < chunk_count[t][p]; w += 2) begin
+          if (w + 1 < chunk_count[t][p])
+            expected.push_back({1'b0, chunk_store[chunk_base[t][p] + w + 1], chunk_store[chunk_base[t][p] + w]});
+          else
+            expected.push_back({1'b0, 128'd0, chunk_store[chunk_base[t][p] + w]});
+        end
+      end
+      expected[expected.size()-1][256] = 1'b1;
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Ingress side: tile records
+  // ------------------------------------------------------------
+
+  int tiles_done_count = 0;
+
+  assign tile_valid      = (tiles_done_count < TILES);
+  assign tile_scale      = scales[tiles_done_count % TILES];
+  assign tile_first_beat = firsts[tiles_done_count % TILES];
+  assign tile_beat_count = counts[tiles_done_count % TILES];
+  assign tile_sequence   = 16'(tiles_done_count);
+
+  always @(posedge clk) begin
+    if (rst_n && tile_done) tiles_done_count <= tiles_done_count + 1;
+  end
+
+  // ------------------------------------------------------------
+  // Builder side: one record at a time, in tile order
+  // ------------------------------------------------------------
+
+  int code_tile = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      code_valid <= 1'b0;
+    end
+    else begin
+      if (code_valid && code_ready) begin
+        code_valid <= 1'b0;
+        code_tile  <= code_tile + 1;
+      end
+      else if (!code_valid && (code_tile < TILES) && (code_tile < tiles_done_count + IN_FLIGHT)
+               && ($urandom_range(0, 3) == 0)) begin
+        code_valid    <= 1'b1;
+        code_lengths  <= lengths[code_tile];
+        for (int p = 0; p < PARTITIONS; p++) code_outliers[12*p +: 12] <= 12'(outliers[code_tile][p]);
+      end
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Partitions: chunk words under rule F, records into the stores
+  // ------------------------------------------------------------
+
+  int            send_tile [PARTITIONS];
+  int            send_word [PARTITIONS];
+  logic [3:0]    ready_copy;
+  int            record_tile [PARTITIONS];
+  int            record_slot [PARTITIONS];
+  int            store_used  [PARTITIONS];
+  int            rate        [PARTITIONS];
+
+  initial begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      send_tile[p] = 0;
+      send_word[p] = 0;
+      record_tile[p] = 0;
+      record_slot[p] = 0;
+      store_used[p] = 0;
+      rate[p] = 1 + p;
+    end
+    if ($test$plusargs("fast")) begin
+      for (int p = 0; p < PARTITIONS; p++) rate[p] = 0;
+    end
+    // Partition 0 slow, the others at full rate, to fill the stages
+    if ($test$plusargs("slow0")) begin
+      rate[0] = 12;
+      rate[1] = 0;
+      rate[2] = 0;
+      rate[3] = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      enc_valid  <= '0;
+      ready_copy <= '0;
+      olr_valid  <= '0;
+    end
+    else begin
+      ready_copy <= enc_ready;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        // chunk words
+        enc_valid[p] <= 1'b0;
+        if (ready_copy[p] && (send_tile[p] < TILES) && (send_tile[p] < tiles_done_count + IN_FLIGHT)
+            && ($urandom_range(0, rate[p]) == 0)) begin
+          enc_valid[p] <= 1'b1;
+          enc_data[p]  <= chunk_store[chunk_base[send_tile[p]][p] + send_word[p]];
+          enc_last[p]  <= (send_word[p] == chunk_count[send_tile[p]][p] - 1);
+          enc_bits[p]  <= (send_word[p] == chunk_count[send_tile[p]][p] - 1) ? 16'(bits[send_tile[p]][p]) : 16'hxxxx;
+          if (send_word[p] == chunk_count[send_tile[p]][p] - 1) begin
+            send_word[p] <= 0;
+            send_tile[p] <= send_tile[p] + 1;
+          end
+          else begin
+            send_word[p] <= send_word[p] + 1;
+          end
+        end
+
+        // record words, never beyond the store
+        olr_valid[p] <= 1'b0;
+        if ((record_tile[p] < TILES) && (record_slot[p] >= slot_count[record_tile[p]][p])) begin
+          record_tile[p] <= record_tile[p] + 1;
+          record_slot[p] <= 0;
+        end
+        else if ((record_tile[p] < TILES) && (record_tile[p] < tiles_done_count + IN_FLIGHT)
+                 && (store_used[p] + (olr_valid[p] ? 1 : 0) < 128) && ($urandom_range(0, 2) == 0)) begin
+          olr_valid[p]   <= 1'b1;
+          olr_data[p]    <= slot_store[slot_base[record_tile[p]][p] + record_slot[p]];
+          record_slot[p] <= record_slot[p] + 1;
+        end
+        store_used[p] <= store_used[p] + (olr_valid[p] ? 1 : 0) - (word_return[p] ? 1 : 0);
+      end
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Output side: back-pressure and checks
+  // ------------------------------------------------------------
+
+  int            received = 0;
+  int            errors = 0;
+  int            cycle = 0;
+  int            ready_mode = 0;
+  logic          last_stalled = 1'b0;
+  logic [256:0]  last_word;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if ((cycle % 500 == 0) && !$test$plusargs("always_ready")) ready_mode <= $urandom_range(0, 3);
+    case (ready_mode)
+      0: out_ready <= 1'b1;
+      1: out_ready <= ($urandom_range(0, 1) == 0);
+      2: out_ready <= ($urandom_range(0, 9) == 0);
+      default: out_ready <= ($urandom_range(0, 9) != 0);
+    endcase
+    if (rst_n) begin
+      if (last_stalled && (!out_valid || ({out_tile_end, out_data} != last_word))) begin
+        $display("ERROR cycle %0d: output changed while stalled", cycle);
+        errors++;
+      end
+      last_stalled <= out_valid && !out_ready;
+      last_word    <= {out_tile_end, out_data};
+      if (out_valid && out_ready) begin
+        if (received >= expected.size()) begin
+          $display("ERROR cycle %0d: extra word", cycle);
+          errors++;
+        end
+        else if ({out_tile_end, out_data} !== expected[received]) begin
+          if (errors < 10)
+            $display("ERROR cycle %0d: word %0d got %h/%0d expected %h/%0d", cycle, received,
+                     out_data, out_tile_end, expected[received][255:0], expected[received][256]);
+          errors++;
+        end
+        received <= received + 1;
+      end
+    end
+  end
+
+  initial begin
+    int peak_wait;
+    repeat (5) @(posedge clk);
+    rst_n = 1'b1;
+    peak_wait = 0;
+    while ((received < expected.size()) && (peak_wait < 200000)) begin
+      @(posedge clk);
+      peak_wait++;
+    end
+    repeat (20) @(posedge clk);
+    if (received != expected.size()) begin
+      $display("ERROR: %0d of %0d words after %0d cycles (deadlock or loss)", received, expected.size(), peak_wait);
+      errors++;
+    end
+    if (tiles_emitted != TILES) begin
+      $display("ERROR: TILES count %0d", tiles_emitted);
+      errors++;
+    end
+    if (busy) begin
+      $display("ERROR: busy after the last tile");
+      errors++;
+    end
+    if (errors == 0) $display("PASS tb_egress: %0d tiles, %0d words, %0d cycles", TILES, received, peak_wait);
+    else             $display("FAIL tb_egress: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
