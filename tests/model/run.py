@@ -149,10 +149,11 @@ for v, scale, note in ((0x0020, 0x7F000001, "subnormal q/R"), (0x7F7F, 0x0080000
 beats, scales = cases.marks_case()
 ingress = split(beats, scales)
 check([(t.first_index, t.count) for t in ingress.tiles] ==
-      [(0, 512), (512, 512), (1024, 149), (1173, 263), (1436, 512), (1948, 6), (1954, 301), (2255, 512)],
+      [(0, 512), (512, 512), (1024, 149), (1173, 320), (1493, 263), (1756, 192), (1948, 512),
+       (2460, 6), (2466, 301), (2767, 512)],
       "marks case tile places")
-check(ingress.row_mark_error_beats == [1172, 1435], "row mark errors")
-check(ingress.tile_mark_error_beats == [1947, 1953, 2254], "tile mark errors")
+check(ingress.row_mark_error_beats == [1172, 1755], "row mark errors")
+check(ingress.tile_mark_error_beats == [2459, 2465, 2766], "tile mark errors")
 forced = split(beats, scales, forced_closes=[100, 1100])
 check([(t.first_position, t.count) for t in forced.tiles[:5]] ==
       [(0, 101), (101, 411), (0, 512), (0, 77), (77, 72)], "forced close keeps the source position")
