@@ -51,7 +51,7 @@ module bfc_part (
 
   localparam int LANES         = bfc_pkg::LANES;
   localparam int QUANT_LATENCY = 3;
-  localparam int PACK_DEPTH    = 16;
+  localparam int PACK_DEPTH    = 21;
 
   // Scan chains are stitched after placement
   assign scan_out = '0;
