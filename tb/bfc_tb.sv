@@ -1,0 +1,2139 @@
+// ================================================================
+// bfc_tb.sv - top-level self-checking testbench of bfc_top
+// ================================================================
+
+`timescale 1ns/1ps
+
+module bfc_tb;
+
+  import bfc_tb_pkg::*;
+
+  // ==============================================================
+  // Run settings
+  // ==============================================================
+
+  string test_name;
+  int    seed;
+  real   clk_period;
+  int    max_errors_shown = 30;
+  int    error_count = 0;
+  real   watchdog_ns = 200000.0;
+
+  localparam real FAB_PERIOD  = 1.0;
+  localparam real REG_PERIOD  = 4.0;
+
+  // Minimum reset lengths of the specification
+  localparam real CORE_RESET_NS = 3.0;
+  localparam real FAB_RESET_NS  = 2.0;
+  localparam real REG_RESET_NS  = 20.0;
+
+  // ==============================================================
+  // Clocks and resets
+  // ==============================================================
+
+  logic clk;
+  logic fab_clk;
+  logic reg_clk;
+  logic rst_n;
+  logic fab_rst_n;
+  logic reg_rst_n;
+
+  // The three clocks start at different phases, so no edges coincide
+  initial begin
+    clk = 1'b0;
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    fab_clk = 1'b0;
+    #0.337;
+    forever #(FAB_PERIOD / 2.0) fab_clk = ~fab_clk;
+  end
+
+  initial begin
+    reg_clk = 1'b0;
+    #1.171;
+    forever #(REG_PERIOD / 2.0) reg_clk = ~reg_clk;
+  end
+
+  // ==============================================================
+  // Design under test
+  // ==============================================================
+
+  logic         in_valid;
+  logic         in_ready;
+  logic [383:0] in_data;
+  logic         in_row_end;
+  logic         in_tile_end;
+  logic         out_valid;
+  logic         out_ready;
+  logic [255:0] out_data;
+  logic         out_tile_end;
+  logic         pt_in_valid;
+  logic [511:0] pt_in_data;
+  logic         pt_out_valid;
+  logic [511:0] pt_out_data;
+  logic         reg_req;
+  logic         reg_write;
+  logic [7:0]   reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         reg_error;
+  logic         test_mode;
+  logic         scan_en;
+  logic [95:0]  scan_in;
+  logic [95:0]  scan_out;
+
+  assign test_mode = 1'b0;
+  assign scan_en   = 1'b0;
+  assign scan_in   = '0;
+
+  bfc_top dut (
+    .clk          (clk),
+    .fab_clk      (fab_clk),
+    .reg_clk      (reg_clk),
+    .rst_n        (rst_n),
+    .fab_rst_n    (fab_rst_n),
+    .reg_rst_n    (reg_rst_n),
+    .in_valid     (in_valid),
+    .in_ready     (in_ready),
+    .in_data      (in_data),
+    .in_row_end   (in_row_end),
+    .in_tile_end  (in_tile_end),
+    .out_valid    (out_valid),
+    .out_ready    (out_ready),
+    .out_data     (out_data),
+    .out_tile_end (out_tile_end),
+    .pt_in_valid  (pt_in_valid),
+    .pt_in_data   (pt_in_data),
+    .pt_out_valid (pt_out_valid),
+    .pt_out_data  (pt_out_data),
+    .reg_req      (reg_req),
+    .reg_write    (reg_write),
+    .reg_addr     (reg_addr),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_rdata    (reg_rdata),
+    .reg_error    (reg_error),
+    .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // ==============================================================
+  // Reporting
+  // ==============================================================
+
+  function automatic void fail(input string message);
+    error_count = error_count + 1;
+    if (error_count <= max_errors_shown)
+      $display("ERROR %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  function automatic void note(input string message);
+    $display("note %0.3f ns: %s", $realtime, message);
+  endfunction
+
+  // ==============================================================
+  // Core-domain bookkeeping
+  // ==============================================================
+
+  typedef struct packed {
+    logic [383:0] data;
+    logic         row_end;
+    logic         tile_end;
+  } source_beat_t;
+
+  source_beat_t source_queue[$];
+  logic [255:0] tile_words[$];
+
+  longint cycle = 0;
+  longint first_accept_cycle = 0;
+  longint last_accept_cycle = 0;
+  longint beats_accepted = 0;
+  longint values_checked = 0;
+  longint raw_checked = 0;
+  longint tiles_decoded = 0;
+  longint tiles_since_reset;
+  longint forced_closes = 0;
+  longint words_received = 0;
+  longint last_output_cycle = 0;
+  int     expected_sequence;
+
+  // Source position by the marks and the 64-beat rule
+  int source_row;
+  int source_beat;
+  bit expect_row_error;
+  bit expect_tile_error;
+
+  // Per-tile expectations
+  logic [31:0] scale_a;
+  logic [31:0] scale_b;
+  int          epoch = 0;
+  int          enable_state;
+  bit          strict_framing = 1'b1;
+  bit          flush_source;
+  int          valid_gap_percent = 0;
+  int          ready_low_percent = 0;
+  bit          hold_out_ready_low = 1'b0;
+
+  // Model stream comparison
+  logic [256:0] model_words[8192];
+  int           model_word_count = 0;
+  bit           compare_words = 1'b0;
+  bit           no_compare = 1'b0;
+
+  typedef struct packed {
+    logic [383:0] data;
+    logic [9:0]   position;
+    logic         must_end;
+    logic [31:0]  scale_a;
+    logic [31:0]  scale_b;
+    logic [63:0]  cycle;
+    logic [15:0]  epoch;
+    logic         held;
+    logic         epoch_any;
+  } expected_beat_t;
+
+  int accepted_while_disabled = 0;
+
+  expected_beat_t pending[$];
+
+  // ==============================================================
+  // Input driver and acceptance
+  // ==============================================================
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+
+    if (in_valid && in_ready) begin
+      expected_beat_t entry;
+      bit row_closes;
+      bit tile_closes;
+      if (!rst_n)
+        fail("in_ready high with rst_n low");
+      // The input buffer takes two beats while the enable is clear
+      if (enable_state == 0) begin
+        accepted_while_disabled = accepted_while_disabled + 1;
+        if (accepted_while_disabled > 2)
+          fail("third beat accepted while CTRL.enable is clear");
+      end
+
+      row_closes  = source_beat == 63 || in_row_end;
+      tile_closes = (row_closes && source_row == 7) || in_tile_end;
+      if (in_row_end && source_beat != 63)
+        expect_row_error = 1'b1;
+      if ((in_tile_end && !(row_closes && source_row == 7)) || (row_closes && source_row == 7 && !in_tile_end))
+        expect_tile_error = 1'b1;
+
+      entry.data     = in_data;
+      entry.position = 10'(source_row * 64 + source_beat);
+      entry.must_end = tile_closes || (row_closes && source_beat != 63);
+      entry.scale_a  = scale_a;
+      entry.scale_b  = scale_b;
+      entry.cycle    = 64'(cycle);
+      entry.epoch    = 16'(epoch);
+      entry.held     = enable_state == 0 || enable_state == 3;
+      entry.epoch_any = enable_state == 3;
+      pending.push_back(entry);
+
+      if (tile_closes) begin
+        source_row  = 0;
+        source_beat = 0;
+      end
+      else if (row_closes) begin
+        source_row  = source_row + 1;
+        source_beat = 0;
+      end
+      else begin
+        source_beat = source_beat + 1;
+      end
+
+      if (beats_accepted == 0)
+        first_accept_cycle = cycle;
+      last_accept_cycle = cycle;
+      beats_accepted = beats_accepted + 1;
+      void'(source_queue.pop_front());
+    end
+
+    // Next beat, held until accepted
+    if (flush_source) begin
+      source_queue.delete();
+      flush_source = 1'b0;
+      in_valid    <= 1'b0;
+      in_row_end  <= 1'b0;
+      in_tile_end <= 1'b0;
+    end
+    else if (in_valid && !in_ready) begin
+      in_valid <= 1'b1;
+    end
+    else if (source_queue.size() > 0 && ($urandom % 100) >= valid_gap_percent) begin
+      in_valid    <= 1'b1;
+      in_data     <= source_queue[0].data;
+      in_row_end  <= source_queue[0].row_end;
+      in_tile_end <= source_queue[0].tile_end;
+    end
+    else begin
+      in_valid    <= 1'b0;
+      in_data     <= {12{$urandom}};
+      in_row_end  <= 1'($urandom);
+      in_tile_end <= 1'($urandom);
+    end
+  end
+
+  // ==============================================================
+  // Output port: ready, stability, decoding
+  // ==============================================================
+
+  logic         last_out_valid;
+  logic         last_out_ready;
+  logic [255:0] last_out_data;
+  logic         last_out_tile_end;
+  logic         last_rst_n;
+
+  always @(posedge clk) begin
+    if (!rst_n && out_valid)
+      fail("out_valid high with rst_n low");
+    if (!rst_n && in_ready)
+      fail("in_ready high with rst_n low");
+
+    // Held word must stay until taken
+    if (rst_n && last_rst_n && last_out_valid && !last_out_ready) begin
+      if (!out_valid)
+        fail("out_valid dropped before out_ready");
+      else if (out_data != last_out_data || out_tile_end != last_out_tile_end)
+        fail("out_data changed while out_valid && !out_ready");
+    end
+    last_out_valid    <= out_valid;
+    last_out_ready    <= out_ready;
+    last_out_data     <= out_data;
+    last_out_tile_end <= out_tile_end;
+    last_rst_n        <= rst_n;
+
+    if (out_valid && out_ready && rst_n) begin
+      if (compare_words && !no_compare) begin
+        if (words_received >= model_word_count)
+          fail($sformatf("output word %0d beyond the model stream of %0d words", words_received, model_word_count));
+        else if ({out_tile_end, out_data} !== model_words[words_received])
+          fail($sformatf("output word %0d differs from the model: %h %h, model %h", words_received, out_tile_end, out_data, model_words[words_received]));
+      end
+      words_received = words_received + 1;
+      last_output_cycle = cycle;
+      tile_words.push_back(out_data);
+      if (out_tile_end) begin
+        decode_tile();
+        tile_words.delete();
+      end
+      else if (tile_words.size() > 2000) begin
+        fail("no out_tile_end within 2000 words");
+        tile_words.delete();
+      end
+    end
+
+    if (hold_out_ready_low)
+      out_ready <= 1'b0;
+    else
+      out_ready <= ($urandom % 100) >= ready_low_percent;
+  end
+
+  // Asynchronous edges of the core reset
+  always @(negedge rst_n) begin
+    #0.001;
+    if (in_ready)
+      fail("in_ready high just after rst_n fell");
+    if (out_valid)
+      fail("out_valid high just after rst_n fell");
+    core_reset_bookkeeping();
+  end
+
+  function automatic void core_reset_bookkeeping();
+    if (tile_words.size() > 0)
+      note($sformatf("core reset drops a partial tile of %0d words", tile_words.size()));
+    tile_words.delete();
+    pending.delete();
+    flush_source      = 1'b1;
+    expected_sequence = 0;
+    tiles_since_reset = 0;
+    source_row        = 0;
+    source_beat       = 0;
+    expect_row_error  = 1'b0;
+    expect_tile_error = 1'b0;
+    scale_a           = SCALE_ONE;
+    scale_b           = SCALE_ONE;
+    enable_state      = 0;
+    epoch             = epoch + 1;
+    accepted_while_disabled = 0;
+  endfunction
+
+  // ==============================================================
+  // Tile decoder
+  // ==============================================================
+
+  // Loop bounds held in variables, so the compiler keeps these loops rolled
+  int partition_count = 4;
+  int lane_count      = 6;
+  int value_count     = 24;
+
+  int q_values[4][3072];
+  int lengths[256];
+  int length_count[16];
+  int first_code[16];
+  int first_index[16];
+  int sorted_symbols[256];
+  int symbol_count[256];
+
+  function automatic bit stream_bit(input int word_index, input int bit_index);
+    return tile_words[word_index + bit_index / 256][bit_index % 256];
+  endfunction
+
+  function automatic void decode_tile();
+    logic [255:0] header;
+    logic [31:0]  scale;
+    int           first_beat;
+    int           beat_count;
+    int           outlier_count[4];
+    int           sequence_number;
+    int           word_count;
+    int           slots;
+    int           slot_base[4];
+    int           outlier_words;
+    int           chunk_base;
+    int           kraft;
+    int           used;
+    int           ones;
+    expected_beat_t beats[$];
+    string        where;
+    int           tile_epoch;
+
+    word_count = tile_words.size();
+    tiles_decoded = tiles_decoded + 1;
+    where = $sformatf("tile %0d", tiles_decoded - 1);
+    if (word_count < 5) begin
+      fail($sformatf("%s: only %0d words", where, word_count));
+      return;
+    end
+
+    // Header word 0
+    header          = tile_words[0];
+    scale           = header[31:0];
+    first_beat      = int'(header[40:32]);
+    beat_count      = int'(header[50:41]);
+    sequence_number = int'(header[114:99]);
+    for (int p = 0; p < 4; p++)
+      outlier_count[p] = int'(header[51 + 12 * p +: 12]);
+    if (header[255:115] != 0)
+      fail($sformatf("%s: header bits 255:115 not zero", where));
+    if (sequence_number != (expected_sequence & 16'hFFFF))
+      fail($sformatf("%s: sequence %0d, expected %0d", where, sequence_number, expected_sequence & 16'hFFFF));
+    expected_sequence = expected_sequence + 1;
+    tiles_since_reset = tiles_since_reset + 1;
+    if (!scale_valid(scale)) begin
+      fail($sformatf("%s: header R %h is not a valid scale", where, scale));
+      return;
+    end
+    if (beat_count < 1 || beat_count > 512 || first_beat + beat_count > 512) begin
+      fail($sformatf("%s: first beat %0d, beat count %0d", where, first_beat, beat_count));
+      return;
+    end
+
+    // Beats of this tile
+    if (pending.size() < beat_count) begin
+      fail($sformatf("%s: %0d beats in the header, only %0d accepted and not yet emitted", where, beat_count, pending.size()));
+      pending.delete();
+      return;
+    end
+    for (int i = 0; i < beat_count; i++)
+      beats.push_back(pending.pop_front());
+    tile_epoch = -1;
+    if (scale != beats[0].scale_a && scale != beats[0].scale_b)
+      fail($sformatf("%s: R %h, the first beat expects %h or %h", where, scale, beats[0].scale_a, beats[0].scale_b));
+    for (int i = 0; i < beat_count; i++) begin
+      if (int'(beats[i].position) != first_beat + i) begin
+        fail($sformatf("%s: beat %0d is at source position %0d, the header gives %0d", where, i, beats[i].position, first_beat + i));
+        break;
+      end
+      if (i < beat_count - 1 && beats[i].must_end) begin
+        fail($sformatf("%s: the tile runs past the close at source position %0d", where, beats[i].position));
+        break;
+      end
+      if (!beats[i].epoch_any) begin
+        if (tile_epoch < 0)
+          tile_epoch = int'(beats[i].epoch);
+        else if (int'(beats[i].epoch) != tile_epoch) begin
+          fail($sformatf("%s: the tile spans a disable of CTRL.enable", where));
+          break;
+        end
+      end
+    end
+    if (!beats[beat_count - 1].must_end) begin
+      forced_closes = forced_closes + 1;
+      if (strict_framing)
+        fail($sformatf("%s: tile ends at source position %0d without a mark or count close", where, beats[beat_count - 1].position));
+    end
+
+    // Code lengths and canonical codes
+    for (int l = 0; l < 16; l++)
+      length_count[l] = 0;
+    kraft = 0;
+    used  = 0;
+    for (int s = 0; s < 256; s++) begin
+      lengths[s] = int'(tile_words[1 + s / 64][4 * (s % 64) +: 4]);
+      symbol_count[s] = 0;
+      if (lengths[s] > 12)
+        fail($sformatf("%s: symbol %0d has length %0d", where, s, lengths[s]));
+      else if (lengths[s] > 0) begin
+        length_count[lengths[s]] = length_count[lengths[s]] + 1;
+        kraft = kraft + (1 << (12 - lengths[s]));
+        used = used + 1;
+      end
+    end
+    if (kraft > 4096) begin
+      fail($sformatf("%s: code lengths break the Kraft inequality (%0d/4096)", where, kraft));
+      return;
+    end
+    if (used == 1 && kraft != 2048)
+      fail($sformatf("%s: a single used symbol must have length 1", where));
+    begin
+      int code;
+      int index;
+      code  = 0;
+      index = 0;
+      for (int l = 1; l <= 12; l++) begin
+        first_code[l]  = code;
+        first_index[l] = index;
+        for (int s = 0; s < 256; s++)
+          if (lengths[s] == l) begin
+            sorted_symbols[index] = s;
+            index = index + 1;
+          end
+        code = (code + length_count[l]) << 1;
+      end
+    end
+
+    // Outlier words
+    slots = 0;
+    for (int p = 0; p < 4; p++) begin
+      slot_base[p] = slots;
+      slots = slots + (outlier_count[p] + 2) / 3;
+    end
+    outlier_words = (slots + 3) / 4;
+    chunk_base    = 5 + outlier_words;
+    if (chunk_base > word_count) begin
+      fail($sformatf("%s: %0d outlier words do not fit in %0d words", where, outlier_words, word_count));
+      return;
+    end
+    for (int i = 0; i < outlier_words * 4; i++) begin
+      logic [63:0] slot;
+      slot = tile_words[5 + i / 4][64 * (i % 4) +: 64];
+      if (i >= slots && slot != 0)
+        fail($sformatf("%s: outlier padding slot %0d not zero", where, i));
+      if (slot[63])
+        fail($sformatf("%s: outlier slot %0d bit 63 set", where, i));
+    end
+    for (int p = 0; p < 4; p++)
+      if (outlier_count[p] % 3 != 0) begin
+        logic [63:0] slot;
+        slot = tile_words[5 + (slot_base[p] + outlier_count[p] / 3) / 4][64 * ((slot_base[p] + outlier_count[p] / 3) % 4) +: 64];
+        for (int j = outlier_count[p] % 3; j < 3; j++)
+          if (slot[21 * j +: 21] != 0)
+            fail($sformatf("%s: unused record %0d of partition %0d not zero", where, j, p));
+      end
+
+    // Chunks, in partition order
+    begin
+      int word_index;
+      word_index = chunk_base;
+      for (int p = 0; p < partition_count; p++) begin
+        logic [255:0] length_word;
+        int           chunk_bits;
+        int           data_words;
+        int           bit_pointer;
+        int           records_used;
+        int           escapes;
+        if (word_index >= word_count) begin
+          fail($sformatf("%s: stream ends before chunk %0d", where, p));
+          return;
+        end
+        length_word = tile_words[word_index];
+        chunk_bits  = int'(length_word[15:0]);
+        data_words  = (chunk_bits + 255) / 256;
+        if (length_word[255:16] != 0)
+          fail($sformatf("%s: chunk %0d length word has bits above 15", where, p));
+        if (word_index + 1 + data_words > word_count) begin
+          fail($sformatf("%s: chunk %0d of %0d bits runs past the tile's last word", where, p, chunk_bits));
+          return;
+        end
+        bit_pointer  = 0;
+        records_used = 0;
+        escapes      = 0;
+        for (int i = 0; i < beat_count; i++) begin
+          int position;
+          position = first_beat + i;
+          for (int lane = 0; lane < lane_count; lane++) begin
+            int symbol;
+            int code;
+            int index;
+            int q;
+            int prediction;
+            int residual;
+            bit raw;
+            logic [15:0] raw_value;
+            logic [15:0] value;
+
+            // One canonical code, first bit lowest
+            symbol = -1;
+            code   = 0;
+            for (int l = 1; l <= 12; l++) begin
+              if (bit_pointer >= chunk_bits) begin
+                fail($sformatf("%s: chunk %0d runs out of bits at beat %0d lane %0d", where, p, i, lane));
+                return;
+              end
+              code = (code << 1) | int'(stream_bit(word_index + 1, bit_pointer));
+              bit_pointer = bit_pointer + 1;
+              if (length_count[l] > 0 && code >= first_code[l] && code - first_code[l] < length_count[l]) begin
+                symbol = sorted_symbols[first_index[l] + code - first_code[l]];
+                break;
+              end
+            end
+            if (symbol < 0) begin
+              fail($sformatf("%s: chunk %0d holds no valid code at bit %0d", where, p, bit_pointer));
+              return;
+            end
+            symbol_count[symbol] = symbol_count[symbol] + 1;
+
+            // Prediction from the neighbours inside the tile
+            index = position * 6 + lane;
+            prediction = 0;
+            if (lane > 0 || position % 64 > 0)
+              if (index - 1 >= first_beat * 6)
+                prediction = prediction + q_values[p][index - 1];
+            if (index - 384 >= first_beat * 6)
+              prediction = prediction + q_values[p][index - 384];
+            if ((lane > 0 || position % 64 > 0) && index - 385 >= first_beat * 6)
+              prediction = prediction - (q_values[p][index - 385]);
+
+            raw = 1'b0;
+            raw_value = 16'h0;
+            if (symbol == 255) begin
+              logic [20:0] record;
+              int slot_index;
+              escapes = escapes + 1;
+              if (records_used >= outlier_count[p]) begin
+                fail($sformatf("%s: partition %0d has more escapes than its %0d records", where, p, outlier_count[p]));
+                return;
+              end
+              slot_index = slot_base[p] + records_used / 3;
+              record = tile_words[5 + slot_index / 4][64 * (slot_index % 4) + 21 * (records_used % 3) +: 21];
+              records_used = records_used + 1;
+              if (record[20]) begin
+                raw = 1'b1;
+                raw_value = record[15:0];
+                if (record[19:16] != 0)
+                  fail($sformatf("%s: raw record bits 19:16 not zero", where));
+                q = 0;
+              end
+              else begin
+                if (record[19:18] != 0)
+                  fail($sformatf("%s: residual record bits 19:18 not zero", where));
+                residual = int'(signed'(record[17:0]));
+                if (residual >= -127 && residual <= 127)
+                  fail($sformatf("%s: residual record %0d fits a symbol", where, residual));
+                q = prediction + residual;
+              end
+            end
+            else begin
+              residual = (symbol % 2 == 0) ? symbol / 2 : -(symbol + 1) / 2;
+              q = prediction + residual;
+            end
+            q_values[p][index] = q;
+
+            // Value against the beat that was sent
+            value = beats[i].data[16 * (6 * p + lane) +: 16];
+            check_value(where, p, i, lane, value, scale, raw, raw_value, q);
+          end
+        end
+        if (bit_pointer != chunk_bits)
+          fail($sformatf("%s: chunk %0d holds %0d bits, the codes use %0d", where, p, chunk_bits, bit_pointer));
+        for (int b = chunk_bits; b < data_words * 256; b++)
+          if (stream_bit(word_index + 1, b))
+            fail($sformatf("%s: chunk %0d padding bit %0d set", where, p, b));
+        if (records_used != outlier_count[p])
+          fail($sformatf("%s: partition %0d used %0d of %0d records", where, p, records_used, outlier_count[p]));
+        word_index = word_index + 1 + data_words;
+      end
+      if (word_index != word_count)
+        fail($sformatf("%s: %0d words, the fields account for %0d", where, word_count, word_index));
+    end
+
+    // Every symbol with a length is used, and every used symbol has one
+    for (int s = 0; s < 256; s++)
+      if ((symbol_count[s] > 0) != (lengths[s] > 0))
+        fail($sformatf("%s: symbol %0d used %0d times with length %0d", where, s, symbol_count[s], lengths[s]));
+  endfunction
+
+  // One value: raw decision, q and the bound
+  function automatic void check_value(input string where, input int p, input int beat, input int lane,
+                                      input logic [15:0] value, input logic [31:0] scale,
+                                      input bit raw, input logic [15:0] raw_value, input int q);
+    int          q_expected;
+    bit          raw_expected;
+    logic [31:0] x;
+    {raw_expected, q_expected} = quantize(value, scale);
+    values_checked = values_checked + 1;
+    if (raw) begin
+      raw_checked = raw_checked + 1;
+      if (raw_value != value)
+        fail($sformatf("%s: beat %0d value %0d raw %h, sent %h", where, beat, 6 * p + lane, raw_value, value));
+      if (!raw_expected)
+        fail($sformatf("%s: beat %0d value %0d (%h, R %h) came back raw, expected q %0d", where, beat, 6 * p + lane, value, scale, q_expected));
+      return;
+    end
+    if (q < -32767 || q > 32767)
+      fail($sformatf("%s: beat %0d value %0d decodes to q %0d", where, beat, 6 * p + lane, q));
+    if (raw_expected)
+      fail($sformatf("%s: beat %0d value %0d (%h, R %h) must be raw, decoded q %0d", where, beat, 6 * p + lane, value, scale, q));
+    else if (q != q_expected)
+      fail($sformatf("%s: beat %0d value %0d (%h, R %h) decodes to q %0d, expected %0d", where, beat, 6 * p + lane, value, scale, q, q_expected));
+    x = reconstruct(q, scale);
+    if (!within_bound(x, value, scale))
+      fail($sformatf("%s: beat %0d value %0d (%h, R %h) decodes to %h, outside 1/(2R)", where, beat, 6 * p + lane, value, scale, x));
+  endfunction
+
+  // ==============================================================
+  // Pass-through
+  // ==============================================================
+
+  logic         pt_history_valid[3];
+  logic [511:0] pt_history_data[3];
+  bit           pt_history_quiet[3];
+  int           fab_edges_since_release = 0;
+  bit           fab_low_last_edge = 1'b0;
+  bit           fab_low_two_edges = 1'b0;
+  int           pt_valid_percent = 70;
+  longint       pt_checked = 0;
+  longint       pt_dropped = 0;
+
+  always @(posedge fab_clk) begin
+    bit quiet;
+    bit in_window;
+
+    // Output against the input two cycles back
+    in_window = !pt_history_quiet[1] || !fab_rst_n || fab_low_last_edge;
+    if (fab_low_two_edges && pt_out_valid)
+      fail("pt_out_valid high after the second fab_clk edge of fab_rst_n");
+    else if (pt_out_valid) begin
+      if (!pt_history_valid[1])
+        fail("pt_out_valid without pt_in_valid two fab_clk cycles earlier");
+      else if (pt_out_data != pt_history_data[1])
+        fail("pt_out_data differs from pt_in_data two fab_clk cycles earlier");
+      else
+        pt_checked = pt_checked + 1;
+    end
+    else if (pt_history_valid[1]) begin
+      if (in_window)
+        pt_dropped = pt_dropped + 1;
+      else
+        fail("pt_in beat lost or delayed");
+    end
+
+    // Input of this cycle
+    if (!fab_rst_n)
+      fab_edges_since_release = 0;
+    else if (fab_edges_since_release < 100)
+      fab_edges_since_release = fab_edges_since_release + 1;
+    quiet = fab_rst_n && fab_edges_since_release > 3;
+    pt_history_valid[1] <= pt_history_valid[0];
+    pt_history_data[1]  <= pt_history_data[0];
+    pt_history_quiet[1] <= pt_history_quiet[0] && quiet;
+    pt_history_valid[0] <= pt_in_valid;
+    pt_history_data[0]  <= pt_in_data;
+    pt_history_quiet[0] <= quiet;
+    fab_low_two_edges   <= fab_low_last_edge && !fab_rst_n;
+    fab_low_last_edge   <= !fab_rst_n;
+
+    // Next input
+    pt_in_valid <= ($urandom % 100) < pt_valid_percent;
+    for (int i = 0; i < 16; i++)
+      pt_in_data[32 * i +: 32] <= $urandom;
+  end
+
+  // ==============================================================
+  // Register port
+  // ==============================================================
+
+  logic        last_reg_req;
+  logic        last_reg_ack;
+  logic [31:0] last_reg_rdata;
+  logic        last_reg_error;
+  logic        last_reg_rst_n;
+
+  always @(posedge reg_clk) begin
+    if (!reg_rst_n && reg_ack)
+      fail("reg_ack high with reg_rst_n low");
+    if (reg_rst_n && last_reg_rst_n) begin
+      if (reg_ack && !last_reg_ack && !last_reg_req)
+        fail("reg_ack rose without reg_req");
+      if (!reg_ack && last_reg_ack && last_reg_req)
+        fail("reg_ack fell while reg_req was high");
+      if (reg_ack && last_reg_ack && (reg_rdata != last_reg_rdata || reg_error != last_reg_error))
+        fail("reg_rdata or reg_error changed while reg_ack was high");
+    end
+    last_reg_req   <= reg_req;
+    last_reg_ack   <= reg_ack;
+    last_reg_rdata <= reg_rdata;
+    last_reg_error <= reg_error;
+    last_reg_rst_n <= reg_rst_n;
+  end
+
+  always @(negedge reg_rst_n) begin
+    #0.001;
+    if (reg_ack)
+      fail("reg_ack high just after reg_rst_n fell");
+  end
+
+  // Extra sampling of the reset rules between the slow clock's edges
+  always @(posedge clk) begin
+    if (!reg_rst_n && reg_ack)
+      fail("reg_ack high with reg_rst_n low");
+  end
+
+  logic [31:0] register_rdata;
+  bit          register_error;
+  bit          register_aborted;
+
+  // Four-phase access; aborted when reg_rst_n cuts it
+  task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] wdata,
+                            input bit immediate = 1'b0);
+    int waited;
+    register_aborted = 1'b0;
+    register_error   = 1'b0;
+    register_rdata   = 32'h0;
+
+    // Immediate requests start between reg_clk edges, right after a reset ends
+    if (immediate) begin
+      reg_req   = 1'b1;
+      reg_write = write;
+      reg_addr  = address;
+      reg_wdata = wdata;
+    end
+    else begin
+      @(posedge reg_clk);
+      reg_req   <= 1'b1;
+      reg_write <= write;
+      reg_addr  <= address;
+      reg_wdata <= wdata;
+    end
+    waited = 0;
+    forever begin
+      @(posedge reg_clk);
+      if (!reg_rst_n) begin
+        register_aborted = 1'b1;
+        break;
+      end
+      if (reg_ack)
+        break;
+      waited = waited + 1;
+      if (waited > 200) begin
+        fail($sformatf("no reg_ack within 200 reg_clk cycles (address %h)", address));
+        register_aborted = 1'b1;
+        break;
+      end
+    end
+    register_rdata     = reg_rdata;
+    register_error     = reg_error;
+    reg_req   <= 1'b0;
+    reg_write <= $urandom;
+    reg_addr  <= $urandom;
+    reg_wdata <= $urandom;
+    if (register_aborted)
+      return;
+    waited = 0;
+    forever begin
+      @(posedge reg_clk);
+      if (!reg_ack || !reg_rst_n)
+        break;
+      waited = waited + 1;
+      if (waited > 200) begin
+        fail("reg_ack stays high after reg_req fell");
+        break;
+      end
+    end
+  endtask
+
+  // Writes with the tile expectations they imply
+  task automatic reg_write_checked(input logic [7:0] address, input logic [31:0] wdata, output bit error,
+                                   input bit immediate = 1'b0);
+    if (address == 8'h01 && scale_valid(wdata))
+      scale_b = wdata;
+    if (address == 8'h00 && !wdata[0] && enable_state != 0)
+      enable_state = 3;
+    if (address == 8'h00 && wdata[0])
+      enable_state = enable_state == 0 ? 2 : enable_state;
+    reg_access(1'b1, address, wdata, immediate);
+    error = register_error;
+    if (register_aborted) begin
+      error = 1'b1;
+      return;
+    end
+    if (address == 8'h01) begin
+      if (!error) begin
+        scale_a = wdata;
+        scale_b = wdata;
+      end
+      else begin
+        scale_b = scale_a;
+      end
+    end
+    if (address == 8'h00) begin
+      if (!error && !wdata[0]) begin
+        if (enable_state != 0)
+          epoch = epoch + 1;
+        enable_state = 0;
+        accepted_while_disabled = 0;
+      end
+      else if (!error && wdata[0]) begin
+        // Beats held while disabled start the new tile under the current R
+        foreach (pending[i])
+          if (pending[i].held) begin
+            pending[i].scale_b = scale_b;
+            pending[i].held    = 1'b0;
+          end
+        enable_state = 1;
+        accepted_while_disabled = 0;
+      end
+    end
+    if (address == 8'h02 && !error) begin
+      if (wdata[0])
+        expect_row_error = 1'b0;
+      if (wdata[1])
+        expect_tile_error = 1'b0;
+    end
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] data, output bit error);
+    reg_access(1'b0, address, 32'h0);
+    data  = register_rdata;
+    error = register_error || register_aborted;
+  endtask
+
+  task automatic expect_read(input logic [7:0] address, input logic [31:0] expected, input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    bit error;
+    reg_read(address, data, error);
+    if (error)
+      fail($sformatf("read of %h answered with reg_error", address));
+    else if ((data & mask) != (expected & mask))
+      fail($sformatf("read of %h gave %h, expected %h (mask %h)", address, data, expected, mask));
+  endtask
+
+  task automatic expect_write(input logic [7:0] address, input logic [31:0] wdata, input bit expected_error);
+    bit error;
+    reg_write_checked(address, wdata, error);
+    if (error != expected_error)
+      fail($sformatf("write of %h to %h: reg_error %0d, expected %0d", wdata, address, error, expected_error));
+  endtask
+
+  // ==============================================================
+  // Stimulus
+  // ==============================================================
+
+  // Field in quantization steps; kind 0 smooth with noise and spikes, 1 uniform steps
+  int  field_kind = 0;
+  real noise_steps = 4.0;
+  int  spike_per_mille = 2;
+  int  tile_counter = 0;
+
+  function automatic real field_steps(input int tile, input int row, input int column);
+    real base;
+    real noise;
+    base = 90.0 * $sin(0.011 * column + 0.7 * tile + 0.05 * row) * $cos(0.031 * row + 0.0013 * column);
+    noise = 0.0;
+    for (int i = 0; i < 3; i++)
+      noise = noise + (real'($urandom % 65536) / 32768.0 - 1.0);
+    noise = noise * noise_steps;
+    if (($urandom % 1000) < spike_per_mille)
+      noise = noise + (($urandom % 2) ? 1.0 : -1.0) * real'(300 + $urandom % 3000);
+    return base + noise;
+  endfunction
+
+  function automatic logic [383:0] make_beat(input logic [31:0] scale, input int tile, input int position);
+    logic [383:0] beat;
+    real r;
+    r = scale_real(scale);
+    for (int v = 0; v < value_count; v++) begin
+      int column;
+      column = 384 * (v / 6) + 6 * (position % 64) + v % 6;
+      if (field_kind == 1)
+        beat[16 * v +: 16] = to_bf16(real'(int'($urandom % 64) - 31));
+      else
+        beat[16 * v +: 16] = to_bf16(field_steps(tile, position / 64, column) / r);
+    end
+    return beat;
+  endfunction
+
+  // One instance of the field arithmetic serves every run, at a clk edge
+  logic [31:0]  generator_scale;
+  int           generator_tile;
+  int           generator_first;
+  int           generator_count;
+  bit           generator_busy = 1'b0;
+  logic [383:0] generated[$];
+
+  always @(posedge clk) begin
+    if (generator_busy) begin
+      for (int i = 0; i < generator_count; i++)
+        generated.push_back(make_beat(generator_scale, generator_tile, generator_first + i));
+      generator_busy = 1'b0;
+    end
+  end
+
+  task automatic generate_beats(input logic [31:0] scale, input int tile, input int first, input int count);
+    generated.delete();
+    generator_scale = scale;
+    generator_tile  = tile;
+    generator_first = first;
+    generator_count = count;
+    generator_busy  = 1'b1;
+    wait (!generator_busy);
+  endtask
+
+  // A source tile of 512 beats with marks
+  task automatic push_tile(input logic [31:0] scale, input bit row_marks = 1'b1, input bit tile_mark = 1'b1);
+    generate_beats(scale, tile_counter, 0, 512);
+    for (int b = 0; b < 512; b++) begin
+      source_beat_t beat;
+      beat.data     = generated.pop_front();
+      beat.row_end  = row_marks && b % 64 == 63;
+      beat.tile_end = tile_mark && b == 511;
+      source_queue.push_back(beat);
+    end
+    tile_counter = tile_counter + 1;
+  endtask
+
+  task automatic push_beat(input logic [383:0] data, input bit row_end, input bit tile_end);
+    source_beat_t beat;
+    beat.data     = data;
+    beat.row_end  = row_end;
+    beat.tile_end = tile_end;
+    source_queue.push_back(beat);
+  endtask
+
+  task automatic wait_accepted(input int timeout_cycles = 200000);
+    int waited;
+    waited = 0;
+    while (source_queue.size() > 0 || in_valid) begin
+      @(posedge clk);
+      waited = waited + 1;
+      if (waited > timeout_cycles) begin
+        fail($sformatf("input stalled with %0d beats left", source_queue.size()));
+        return;
+      end
+    end
+  endtask
+
+  // Every accepted beat decoded, output quiet
+  task automatic wait_drained(input int quiet_cycles = 6000);
+    wait_accepted();
+    while (pending.size() > 0 || tile_words.size() > 0) begin
+      @(posedge clk);
+      if (cycle - last_output_cycle > quiet_cycles && cycle - last_accept_cycle > quiet_cycles) begin
+        fail($sformatf("output stopped with %0d beats not emitted", pending.size()));
+        pending.delete();
+        tile_words.delete();
+        return;
+      end
+    end
+    repeat (20) @(posedge clk);
+  endtask
+
+  task automatic wait_clk(input int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  // Registers after the output drained
+  task automatic check_idle_registers();
+    logic [31:0] data;
+    bit error;
+    reg_read(8'h02, data, error);
+    if (error)
+      fail("STATUS read answered with reg_error");
+    else begin
+      if (data[0] != expect_row_error || data[1] != expect_tile_error)
+        fail($sformatf("STATUS %h, expected row_mark_error %0d tile_mark_error %0d", data, expect_row_error, expect_tile_error));
+      if (data[8])
+        fail("STATUS.busy set with nothing in flight");
+    end
+    expect_read(8'h03, 32'(tiles_since_reset));
+  endtask
+
+  task automatic enable_core(input logic [31:0] scale);
+    expect_write(8'h01, scale, 1'b0);
+    expect_write(8'h00, 32'h1, 1'b0);
+  endtask
+
+  // ==============================================================
+  // Resets
+  // ==============================================================
+
+  task automatic pulse_core_reset(input real length_ns);
+    rst_n = 1'b0;
+    #(length_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_fab_reset(input real length_ns);
+    fab_rst_n = 1'b0;
+    #(length_ns);
+    fab_rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_reg_reset(input real length_ns);
+    reg_rst_n = 1'b0;
+    #(length_ns);
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic power_up(input real length_ns);
+    rst_n     = 1'b0;
+    fab_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    #(length_ns + 0.213);
+    rst_n     = 1'b1;
+    #0.29;
+    fab_rst_n = 1'b1;
+    #0.53;
+    reg_rst_n = 1'b1;
+  endtask
+
+  // ==============================================================
+  // Runs
+  // ==============================================================
+
+  // Scales used by the runs
+  localparam logic [31:0] SCALE_FOUR    = 32'h4083_3333;
+  localparam logic [31:0] SCALE_FIFTY   = 32'h4249_999A;
+  localparam logic [31:0] SCALE_FIVE    = 32'h40A3_3333;
+  localparam logic [31:0] SCALE_HUNDRED = 32'h42C8_0000;
+
+  // Run times
+  real run_start_ns;
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload": run_workload();
+      "edges":    run_edges();
+      "scale":    run_scale();
+      "marks":    run_marks();
+      "outliers": run_outliers();
+      "worst":    run_worst();
+      "stalls":   run_stalls();
+      "rst_core": run_rst_core();
+      "rst_fab":  run_rst_fab();
+      "rst_reg":  run_rst_reg();
+      "rst_min":  run_rst_min();
+      "rst_edge": run_rst_edge();
+      default:    fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  function automatic void print_rate(input string figure);
+    real rate;
+    longint span;
+    span = last_accept_cycle - first_accept_cycle + 1;
+    rate = real'(beats_accepted * 24) / real'(span);
+    $display("FIGURE %s %0.3f", figure, rate);
+    $display("FIGURE cycles %0d", span);
+  endfunction
+
+  // ------------------------------------------------------------
+  // Sustained workload, output always ready
+  // ------------------------------------------------------------
+
+  task automatic run_workload();
+    watchdog_ns = 60000.0;
+    power_up(20.0);
+    wait_clk(10);
+    load_model_case("workload");
+    if (model_beat_count == 0) begin
+      note("no model case tests/cases/workload, the bench generates the field");
+      enable_core(SCALE_FOUR);
+      for (int t = 0; t < 8; t++)
+        push_tile(SCALE_FOUR);
+    end
+    else begin
+      compare_words = model_word_count > 0;
+      enable_core(model_scales[0]);
+      push_model_beats();
+    end
+    wait_drained();
+    check_idle_registers();
+    if (forced_closes != 0)
+      fail($sformatf("%0d forced closes on the workload", forced_closes));
+    print_rate("values_per_cycle");
+  endtask
+
+  // ------------------------------------------------------------
+  // Ties and range edges, checked after decoding
+  // ------------------------------------------------------------
+
+  logic [15:0] special_values[$];
+  int          specials_skipped;
+
+  function automatic void add_special(input logic [15:0] value, input logic [31:0] scale);
+    special_values.push_back(value);
+  endfunction
+
+  // Values whose nearest FP32 overflows cannot meet the bound, so they are left out
+  logic [31:0] filter_scale;
+  bit          filter_busy = 1'b0;
+  logic [15:0] filter_kept[$];
+
+  always @(posedge clk) begin
+    if (filter_busy) begin
+      filter_kept.delete();
+      foreach (special_values[i]) begin
+        logic [32:0] quantized;
+        quantized = quantize(special_values[i], filter_scale);
+        if (!quantized[32] && quantized[31:0] != 0 && reconstruct(int'(quantized[31:0]), filter_scale)[30:23] == 8'hFF)
+          specials_skipped = specials_skipped + 1;
+        else
+          filter_kept.push_back(special_values[i]);
+      end
+      special_values = filter_kept;
+      filter_busy = 1'b0;
+    end
+  end
+
+  // Zeros carrying the special values, one per partition and beat, ended by a tile mark
+  task automatic push_special_tiles(input logic [31:0] scale);
+    int count;
+    filter_scale = scale;
+    filter_busy  = 1'b1;
+    wait (!filter_busy);
+    count = (special_values.size() + 3) / 4 + 1;
+    if (count > 512)
+      count = 512;
+    wait_accepted();
+    expect_write(8'h01, scale, 1'b0);
+    for (int b = 0; b < count; b++) begin
+      logic [383:0] data;
+      data = '0;
+      for (int p = 0; p < 4; p++)
+        if (special_values.size() > 0)
+          data[16 * (6 * p + int'($urandom % 6)) +: 16] = special_values.pop_front();
+      push_beat(data, b % 64 == 63, b == count - 1);
+    end
+    if (special_values.size() > 0)
+      push_special_tiles(scale);
+  endtask
+
+  task automatic run_edges();
+    logic [31:0] scale;
+    watchdog_ns = 120000.0;
+    strict_framing = 1'b0;
+    specials_skipped = 0;
+    power_up(20.0);
+    wait_clk(10);
+    enable_core(SCALE_ONE);
+
+    // Model case, word for word
+    load_model_case("edges");
+    if (model_beat_count > 0) begin
+      compare_words = model_word_count > 0;
+      push_model_beats();
+      wait_drained();
+      compare_words = 1'b0;
+    end
+    else begin
+      note("no model case tests/cases/edges");
+    end
+
+    // Every exponent, ties at k + 1/2, symbol edges, 32767.5
+    scale = SCALE_ONE;
+    for (int e = 0; e < 256; e++)
+      for (int m = 0; m < 4; m++)
+        for (int s = 0; s < 2; s++)
+          add_special({1'(s), 8'(e), 7'(m == 0 ? 7'h00 : m == 1 ? 7'h01 : m == 2 ? 7'h40 : 7'h7F)}, scale);
+    for (int k = 0; k < 128; k++) begin
+      add_special(to_bf16(real'(k) + 0.5), scale);
+      add_special(to_bf16(-real'(k) - 0.5), scale);
+    end
+    for (int i = 0; i < 10; i++) begin
+      int magnitude;
+      magnitude = i == 0 ? 126 : i == 1 ? 127 : i == 2 ? 128 : i == 3 ? 129 : i == 4 ? 254 :
+                  i == 5 ? 255 : i == 6 ? 256 : i == 7 ? 32512 : i == 8 ? 32640 : 32768;
+      add_special(to_bf16(real'(magnitude)), scale);
+      add_special(to_bf16(-real'(magnitude)), scale);
+    end
+    push_special_tiles(scale);
+
+    // Exact ties with R = 3
+    scale = 32'h4040_0000;
+    for (int k = 0; k < 128; k++) begin
+      add_special(to_bf16(real'(k) + 0.5), scale);
+      add_special(to_bf16(-real'(k) - 0.5), scale);
+      add_special(to_bf16((real'(k) + 0.5) / 3.0), scale);
+    end
+    push_special_tiles(scale);
+
+    // 32640 x (1 + 2^-8) is exactly 32767.5, one step below it gives 32767
+    for (int j = 0; j < 2; j++) begin
+      scale = j == 0 ? 32'h3F80_8000 : 32'h3F80_7FFF;
+      for (int v = 16'h46F8; v <= 16'h4701; v++) begin
+        add_special(16'(v), scale);
+        add_special(16'(v) | 16'h8000, scale);
+      end
+      push_special_tiles(scale);
+    end
+
+    // Subnormal inputs under the largest R
+    scale = 32'h7F00_0000;
+    for (int m = 1; m < 128; m++) begin
+      add_special(16'(m), scale);
+      add_special(16'(m) | 16'h8000, scale);
+    end
+    for (int e = 1; e < 12; e++)
+      for (int m = 0; m < 128; m += 21)
+        add_special({1'b0, 8'(e), 7'(m)}, scale);
+    push_special_tiles(scale);
+
+    // Largest inputs under a small R
+    scale = 32'h0200_0000;
+    for (int e = 230; e < 255; e++)
+      for (int m = 0; m < 128; m += 9) begin
+        add_special({1'b0, 8'(e), 7'(m)}, scale);
+        add_special({1'b1, 8'(e), 7'(m)}, scale);
+      end
+    push_special_tiles(scale);
+
+    // The review's case (R 100, v 2.125) and values near ties under R 100
+    scale = SCALE_HUNDRED;
+    add_special(16'h4008, scale);
+    add_special(16'hC008, scale);
+    for (int k = 0; k < 400; k++)
+      add_special(to_bf16((real'(k) + 0.5) / 100.0), scale);
+    push_special_tiles(scale);
+
+    wait_drained();
+    check_idle_registers();
+    note($sformatf("%0d values left out because their nearest FP32 overflows", specials_skipped));
+  endtask
+
+  // ------------------------------------------------------------
+  // R changed mid-stream, enable cleared mid-tile, register map
+  // ------------------------------------------------------------
+
+  task automatic run_scale();
+    longint start;
+    logic [31:0] data;
+    bit error;
+    int tiles_before;
+    watchdog_ns = 100000.0;
+    strict_framing = 1'b0;
+    power_up(20.0);
+    wait_clk(10);
+    enable_core(SCALE_FIFTY);
+
+    // SCALE written while a tile is in flight
+    for (int t = 0; t < 3; t++)
+      push_tile(SCALE_FIFTY);
+    wait (beats_accepted >= 700);
+    expect_write(8'h01, SCALE_FIVE, 1'b0);
+    reg_read(8'h02, data, error);
+    if (error || !data[8])
+      fail($sformatf("STATUS.busy clear during traffic (%h, error %0d)", data, error));
+    for (int t = 0; t < 2; t++)
+      push_tile(SCALE_FIVE);
+
+    // Back-to-back SCALE writes across tiles
+    wait (beats_accepted >= 1900);
+    for (int i = 0; i < 4; i++)
+      expect_write(8'h01, i == 0 ? 32'h4124_CCCD : i == 1 ? 32'h4202_CCCD : i == 2 ? 32'h3F02_8F5C : SCALE_FIFTY, 1'b0);
+    wait_drained();
+
+    // 300 beats at R 50, enable cleared, R 5, enable set
+    start = beats_accepted;
+    push_tile(SCALE_FIFTY);
+    wait (beats_accepted >= start + 300);
+    expect_write(8'h00, 32'h0, 1'b0);
+    expect_write(8'h01, SCALE_FIVE, 1'b0);
+    wait_clk(100);
+    expect_write(8'h00, 32'h1, 1'b0);
+    wait_drained();
+    if (forced_closes == 0)
+      fail("clearing CTRL.enable closed no tile");
+
+    // Refused SCALE values leave SCALE unchanged
+    for (int i = 0; i < 7; i++) begin
+      logic [31:0] bad;
+      bad = i == 0 ? 32'h0000_0000 : i == 1 ? 32'h8000_0000 : i == 2 ? 32'hBF80_0000 : i == 3 ? 32'h7F80_0000 :
+            i == 4 ? 32'h7FC0_0000 : i == 5 ? 32'h0040_0000 : 32'hFF80_0000;
+      expect_write(8'h01, bad, 1'b1);
+      expect_read(8'h01, SCALE_FIVE);
+    end
+
+    // Register map
+    expect_read(8'h04, BLOCK_ID);
+    expect_read(8'h00, 32'h1, 32'h1);
+    for (int i = 0; i < 4; i++) begin
+      logic [7:0] address;
+      address = i == 0 ? 8'h05 : i == 1 ? 8'h06 : i == 2 ? 8'h41 : 8'hFF;
+      reg_read(address, data, error);
+      if (!error || data != 0)
+        fail($sformatf("read of unmapped %h gave %h, reg_error %0d", address, data, error));
+      expect_write(address, 32'hFFFF_FFFF, 1'b1);
+    end
+    reg_write_checked(8'h03, 32'h1234_5678, error);
+    reg_write_checked(8'h04, 32'h1234_5678, error);
+    expect_read(8'h04, BLOCK_ID);
+    expect_read(8'h01, SCALE_FIVE);
+    check_idle_registers();
+
+    // One more tile under the final R
+    push_tile(SCALE_FIVE);
+    wait_drained();
+    check_idle_registers();
+  endtask
+
+  // ------------------------------------------------------------
+  // Late, missing and early marks
+  // ------------------------------------------------------------
+
+  task automatic expect_status(input bit row_error, input bit tile_error);
+    logic [31:0] data;
+    bit error;
+    if (row_error != expect_row_error || tile_error != expect_tile_error)
+      fail($sformatf("bench mark model gives %0d %0d, the case expects %0d %0d", expect_row_error, expect_tile_error, row_error, tile_error));
+    reg_read(8'h02, data, error);
+    if (error || data[0] != row_error || data[1] != tile_error)
+      fail($sformatf("STATUS %h, expected row_mark_error %0d tile_mark_error %0d", data, row_error, tile_error));
+  endtask
+
+  task automatic clear_status(input logic [31:0] bits);
+    expect_write(8'h02, bits, 1'b0);
+  endtask
+
+  // Beats of one source tile; rows may end early or late
+  task automatic push_marked(input int count, input int row_mark_at[$], input int tile_mark_at);
+    generate_beats(SCALE_FOUR, tile_counter, 0, count);
+    for (int b = 0; b < count; b++) begin
+      bit row_end;
+      row_end = 1'b0;
+      foreach (row_mark_at[i])
+        if (row_mark_at[i] == b)
+          row_end = 1'b1;
+      push_beat(generated.pop_front(), row_end, b == tile_mark_at);
+    end
+    tile_counter = tile_counter + 1;
+  endtask
+
+  task automatic run_marks();
+    int marks[$];
+    watchdog_ns = 150000.0;
+    spike_per_mille = 0;
+    power_up(20.0);
+    wait_clk(10);
+    enable_core(SCALE_FOUR);
+
+    // Marks as counted
+    push_tile(SCALE_FOUR);
+    wait_drained();
+    expect_status(0, 0);
+
+    // Early row mark: row 2 has 40 beats
+    marks = {63, 127, 167, 231, 295, 359, 423, 487};
+    push_marked(488, marks, 487);
+    wait_drained();
+    expect_status(1, 0);
+    clear_status(32'h1);
+    expect_status(0, 0);
+
+    // Late row mark: row 0 unmarked, mark on beat 5 of row 1
+    marks = {69, 133, 197, 261, 325, 389, 453};
+    push_marked(454, marks, 453);
+    wait_drained();
+    expect_status(1, 0);
+    clear_status(32'h3);
+
+    // Rows without marks
+    marks = {};
+    push_marked(512, marks, 511);
+    wait_drained();
+    expect_status(0, 0);
+
+    // Missing tile mark
+    marks = {63, 127, 191, 255, 319, 383, 447, 511};
+    push_marked(512, marks, -1);
+    wait_drained();
+    expect_status(0, 1);
+    clear_status(32'h2);
+    expect_status(0, 0);
+
+    // Early tile mark inside row 1, then a full tile
+    marks = {63};
+    push_marked(100, marks, 99);
+    push_tile(SCALE_FOUR);
+    wait_drained();
+    expect_status(0, 1);
+    clear_status(32'h1);
+    expect_status(0, 1);
+    clear_status(32'h2);
+
+    // Late tile mark: on beat 4 of the next tile
+    marks = {63, 127, 191, 255, 319, 383, 447, 511};
+    push_marked(512, marks, -1);
+    marks = {};
+    push_marked(5, marks, 4);
+    push_tile(SCALE_FOUR);
+    wait_drained();
+    expect_status(0, 1);
+
+    // Both marks early on one beat; partial clears
+    marks = {63, 127, 191, 202};
+    push_marked(203, marks, 202);
+    wait_drained();
+    expect_status(1, 1);
+    clear_status(32'h1);
+    expect_status(0, 1);
+    clear_status(32'h0);
+    expect_status(0, 1);
+    clear_status(32'h102);
+    expect_status(0, 0);
+    push_tile(SCALE_FOUR);
+    wait_drained();
+    check_idle_registers();
+  endtask
+
+  // ------------------------------------------------------------
+  // Outlier bursts that force short tiles
+  // ------------------------------------------------------------
+
+  task automatic run_outliers();
+    watchdog_ns = 150000.0;
+    strict_framing = 1'b0;
+    ready_low_percent = 30;
+    power_up(20.0);
+    wait_clk(10);
+    enable_core(SCALE_ONE);
+    for (int t = 0; t < 3; t++) begin
+      generate_beats(SCALE_ONE, t, 0, 512);
+      for (int b = 0; b < 512; b++) begin
+        logic [383:0] data;
+        data = generated.pop_front();
+        if (b >= 40 + 30 * t && b < 240 + 30 * t)
+          for (int v = 0; v < 24; v++)
+            case ($urandom % 8)
+              0:       data[16 * v +: 16] = 16'h7FC1;
+              1:       data[16 * v +: 16] = 16'hFF80;
+              2:       data[16 * v +: 16] = 16'h4780;
+              default: data[16 * v +: 16] = to_bf16((($urandom % 2) ? 1.0 : -1.0) * real'(200 + $urandom % 20000));
+            endcase
+        push_beat(data, b % 64 == 63, b == 511);
+      end
+    end
+    wait_drained();
+    check_idle_registers();
+    if (forced_closes == 0)
+      fail("no tile was closed early by outlier space");
+    else
+      note($sformatf("%0d tiles closed early", forced_closes));
+  endtask
+
+  // ------------------------------------------------------------
+  // Worst case: every histogram word touched
+  // ------------------------------------------------------------
+
+  task automatic run_worst();
+    watchdog_ns = 100000.0;
+    power_up(20.0);
+    wait_clk(10);
+    load_model_case("worst");
+    if (model_beat_count == 0) begin
+      note("no model case tests/cases/worst, the bench draws uniform steps");
+      field_kind = 1;
+      enable_core(SCALE_ONE);
+      for (int t = 0; t < 4; t++)
+        push_tile(SCALE_ONE);
+    end
+    else begin
+      compare_words = model_word_count > 0;
+      enable_core(model_scales[0]);
+      push_model_beats();
+    end
+    wait_drained();
+    check_idle_registers();
+
+    // SCALE writes between source tiles pause the input; those cycles are left out
+    last_accept_cycle = last_accept_cycle - paused_cycles;
+    print_rate("worst_values_per_cycle");
+  endtask
+
+  // ------------------------------------------------------------
+  // Random gaps and output stalls
+  // ------------------------------------------------------------
+
+  task automatic run_stalls();
+    watchdog_ns = 150000.0;
+    valid_gap_percent = 30;
+    ready_low_percent = 40;
+    spike_per_mille = 10;
+    pt_valid_percent = 50;
+    power_up(20.0);
+    wait_clk(10);
+    enable_core(SCALE_HUNDRED);
+    for (int t = 0; t < 4; t++)
+      push_tile(SCALE_HUNDRED);
+    wait (beats_accepted >= 600);
+    hold_out_ready_low = 1'b1;
+    wait_clk(2500);
+    hold_out_ready_low = 1'b0;
+    wait (beats_accepted >= 1500);
+    ready_low_percent = 90;
+    wait_clk(3000);
+    ready_low_percent = 10;
+    wait_drained();
+    check_idle_registers();
+  endtask
+
+  // ------------------------------------------------------------
+  // Core reset alone, mid-traffic and under back-pressure
+  // ------------------------------------------------------------
+
+  // Feeds full tiles while enabled
+  bit feeder_on;
+
+  task automatic feeder(input logic [31:0] scale);
+    forever begin
+      @(posedge clk);
+      if (feeder_on && source_queue.size() < 64 && !flush_source)
+        push_tile_rest(scale);
+    end
+  endtask
+
+  int feed_position;
+
+  // Continues the source tile after a reset restarted it
+  task automatic push_tile_rest(input logic [31:0] scale);
+    int count;
+    count = 512 - feed_position < 128 ? 512 - feed_position : 128;
+    generate_beats(scale, tile_counter, feed_position, count);
+    for (int b = feed_position; b < feed_position + count; b++) begin
+      source_beat_t beat;
+      beat.data     = generated.pop_front();
+      beat.row_end  = b % 64 == 63;
+      beat.tile_end = b == 511;
+      source_queue.push_back(beat);
+    end
+    feed_position = feed_position + count;
+    if (feed_position >= 512) begin
+      feed_position = 0;
+      tile_counter  = tile_counter + 1;
+    end
+  endtask
+
+  always @(negedge rst_n)
+    feed_position = 0;
+
+  // Completes the source tile, then stops
+  task automatic stop_feeder();
+    feeder_on = 1'b0;
+    @(posedge clk);
+    while (feed_position != 0)
+      push_tile_rest(SCALE_FOUR);
+  endtask
+
+  // Enable after a core reset; a refused write is repeated
+  task automatic reenable(input logic [31:0] scale);
+    bit error;
+    for (int i = 0; i < 20; i++) begin
+      reg_write_checked(8'h01, scale, error);
+      if (!error)
+        break;
+    end
+    for (int i = 0; i < 20; i++) begin
+      reg_write_checked(8'h00, 32'h1, error);
+      if (!error)
+        break;
+    end
+    if (error)
+      fail("CTRL write refused twenty times after reset");
+  endtask
+
+  task automatic run_rst_core();
+    logic [31:0] data;
+    bit error;
+    watchdog_ns = 120000.0;
+    power_up(20.0);
+    wait_clk(10);
+    enable_core(SCALE_FOUR);
+    feeder_on = 1'b1;
+    fork
+      feeder(SCALE_FOUR);
+    join_none
+
+    // Mid-traffic
+    for (int i = 0; i < 3; i++) begin
+      wait_clk(700 + 300 * i + int'($urandom % 200));
+      #0.123;
+      pulse_core_reset(30.0 + 10.0 * i);
+      reenable(SCALE_FOUR);
+    end
+
+    // Register requests while the core is in reset
+    wait_clk(500);
+    #0.41;
+    rst_n = 1'b0;
+    wait_clk(20);
+    reg_write_checked(8'h01, SCALE_FIVE, error);
+    if (!error)
+      fail("SCALE write during core reset answered without reg_error");
+    reg_read(8'h04, data, error);
+    if (!error)
+      fail("ID read during core reset answered without reg_error");
+    wait_clk(7);
+    #0.211;
+    rst_n = 1'b1;
+
+    // First cycle after release: register write and a waiting beat
+    reg_write_checked(8'h00, 32'h1, error, 1'b1);
+    expect_read(8'h01, SCALE_ONE);
+    expect_read(8'h00, 32'(!error), 32'h1);
+    if (error)
+      note("CTRL write in the first cycle after reset was refused");
+    reenable(SCALE_FOUR);
+
+    // Under output back-pressure: encoder gates closed
+    wait_clk(300);
+    hold_out_ready_low = 1'b1;
+    wait_clk(3000);
+    #0.377;
+    pulse_core_reset(20.0);
+    wait_clk(50);
+    hold_out_ready_low = 1'b0;
+    reenable(SCALE_FOUR);
+    wait_clk(2500);
+    hold_out_ready_low = 1'b1;
+    wait_clk(1500);
+    #0.61;
+    pulse_core_reset(CORE_RESET_NS);
+    hold_out_ready_low = 1'b0;
+    reenable(SCALE_FOUR);
+    wait_clk(2000);
+    stop_feeder();
+    wait_drained();
+    check_idle_registers();
+  endtask
+
+  // ------------------------------------------------------------
+  // Fabric reset alone
+  // ------------------------------------------------------------
+
+  task automatic run_rst_fab();
+    watchdog_ns = 80000.0;
+    power_up(20.0);
+    wait_clk(10);
+    enable_core(SCALE_FOUR);
+    for (int t = 0; t < 3; t++)
+      push_tile(SCALE_FOUR);
+    for (int i = 0; i < 8; i++) begin
+      wait_clk(150 + int'($urandom % 100));
+      pt_valid_percent = 100;
+      #(0.05 * real'(i));
+      pulse_fab_reset(i < 3 ? FAB_RESET_NS : 4.0 + 5.0 * real'(i));
+      wait_clk(5);
+      pt_valid_percent = 70;
+    end
+    wait_drained();
+    check_idle_registers();
+  endtask
+
+  // ------------------------------------------------------------
+  // Register reset alone
+  // ------------------------------------------------------------
+
+  task automatic run_rst_reg();
+    logic [31:0] data;
+    logic [31:0] old_scale;
+    logic [31:0] new_scale;
+    bit error;
+    watchdog_ns = 100000.0;
+    power_up(20.0);
+    wait_clk(10);
+    enable_core(SCALE_FOUR);
+    for (int t = 0; t < 4; t++)
+      push_tile(SCALE_FOUR);
+    for (int i = 0; i < 12; i++) begin
+      old_scale = scale_a;
+      new_scale = 32'h4080_3333 + 32'((i + 1) << 19);
+      fork
+        reg_write_checked(8'h01, new_scale, error);
+        begin
+          wait (reg_req);
+          #(2.3 * real'(i) + 0.1);
+          pulse_reg_reset(REG_RESET_NS + 4.0 * real'(i % 3));
+        end
+      join
+
+      // First reg_clk cycle after release
+      reg_read(8'h01, data, error);
+      if (error)
+        fail("SCALE read after reg_rst_n answered with reg_error");
+      else if (data != old_scale && data != new_scale)
+        fail($sformatf("SCALE %h after reg_rst_n, expected %h or %h", data, old_scale, new_scale));
+      else begin
+        scale_a = data;
+        scale_b = data;
+      end
+      expect_read(8'h04, BLOCK_ID);
+      expect_read(8'h00, 32'h1, 32'h1);
+      wait_clk(100);
+    end
+    wait_drained();
+    check_idle_registers();
+  endtask
+
+  // ------------------------------------------------------------
+  // Minimum-length resets, alone, together, across a register request
+  // ------------------------------------------------------------
+
+  task automatic run_rst_min();
+    logic [31:0] data;
+    logic [31:0] old_scale;
+    logic [31:0] new_scale;
+    bit error;
+    bit write_error;
+    watchdog_ns = 150000.0;
+
+    // Together from the power-up state
+    rst_n     = 1'b0;
+    fab_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    #0.213;
+    #(FAB_RESET_NS);
+    fab_rst_n = 1'b1;
+    #(CORE_RESET_NS - FAB_RESET_NS);
+    rst_n     = 1'b1;
+    reg_rst_n = 1'b1;
+    reenable(SCALE_FOUR);
+    feeder_on = 1'b1;
+    fork
+      feeder(SCALE_FOUR);
+    join_none
+    wait_clk(800);
+
+    // Alone at random points
+    for (int i = 0; i < 3; i++) begin
+      #(real'($urandom % 1000) / 1000.0 * 0.8 + 0.113);
+      pulse_core_reset(CORE_RESET_NS);
+      reenable(SCALE_FOUR);
+      wait_clk(200 + int'($urandom % 300));
+      pulse_fab_reset(FAB_RESET_NS);
+      wait_clk(100 + int'($urandom % 300));
+      pulse_reg_reset(REG_RESET_NS);
+      expect_read(8'h04, BLOCK_ID);
+      wait_clk(100 + int'($urandom % 300));
+    end
+
+    // In each cycle of a SCALE write crossing to the core and back
+    for (int kind = 0; kind < 3; kind++)
+      for (int delay = 0; delay < 24; delay++) begin
+        old_scale = scale_a;
+        new_scale = 32'h4000_3333 + 32'((kind * 32 + delay + 1) << 14);
+        fork
+          reg_write_checked(8'h01, new_scale, write_error);
+          begin
+            wait (reg_req);
+            #(real'(delay) + 0.07);
+            if (kind == 0)
+              pulse_core_reset(CORE_RESET_NS);
+            else if (kind == 1)
+              pulse_reg_reset(REG_RESET_NS);
+            else
+              fork
+                pulse_core_reset(CORE_RESET_NS);
+                pulse_reg_reset(REG_RESET_NS);
+                pulse_fab_reset(FAB_RESET_NS);
+              join
+          end
+        join
+        for (int tries = 0; tries < 20; tries++) begin
+          reg_read(8'h01, data, error);
+          if (!error)
+            break;
+        end
+        if (error)
+          fail("SCALE read refused twenty times after reset");
+        else if (kind == 0 && data != SCALE_ONE && !(data == new_scale && !write_error))
+          fail($sformatf("SCALE %h after core reset at %0d ns into a write (reg_error %0d)", data, delay, write_error));
+        else if (kind == 1 && data != old_scale && data != new_scale)
+          fail($sformatf("SCALE %h after reg_rst_n at %0d ns into a write, expected %h or %h", data, delay, old_scale, new_scale));
+        else if (kind == 2 && data != SCALE_ONE)
+          fail($sformatf("SCALE %h after all resets at %0d ns into a write", data, delay));
+        scale_a = data;
+        scale_b = data;
+        if (kind != 1)
+          reenable(SCALE_FOUR);
+        wait_clk(30 + int'($urandom % 40));
+      end
+    stop_feeder();
+    wait_drained();
+    check_idle_registers();
+  endtask
+
+  // ------------------------------------------------------------
+  // Resets within a cycle of a handshake, access right after
+  // ------------------------------------------------------------
+
+  task automatic at_clk_offset(input real offset);
+    @(posedge clk);
+    if (offset < 0.0)
+      #(clk_period + offset);
+    else
+      #(offset);
+  endtask
+
+  task automatic run_rst_edge();
+    logic [31:0] data;
+    bit error;
+    watchdog_ns = 100000.0;
+    power_up(20.0);
+    wait_clk(10);
+    enable_core(SCALE_FOUR);
+    feeder_on = 1'b1;
+    fork
+      feeder(SCALE_FOUR);
+    join_none
+
+    // Core reset around an input or output transfer
+    for (int i = 0; i < 5; i++) begin
+      real offset;
+      offset = i == 0 ? -0.3 : i == 1 ? -0.05 : i == 2 ? 0.02 : i == 3 ? 0.25 : 0.5;
+      wait_clk(400);
+      wait (in_valid && in_ready);
+      at_clk_offset(offset);
+      pulse_core_reset(CORE_RESET_NS);
+      reenable(SCALE_FOUR);
+      wait_clk(2600);
+      wait (out_valid && out_ready);
+      at_clk_offset(offset);
+      pulse_core_reset(CORE_RESET_NS);
+      reenable(SCALE_FOUR);
+    end
+
+    // Register reset around reg_ack
+    for (int i = 0; i < 8; i++) begin
+      fork
+        reg_read(8'h04, data, error);
+        begin
+          wait (reg_ack);
+          #(real'(i) * 0.5 + 0.01);
+          pulse_reg_reset(REG_RESET_NS);
+        end
+      join
+
+      // Request raised in the first reg_clk cycle after release
+      reg_req   = 1'b1;
+      reg_write = 1'b0;
+      reg_addr  = 8'h04;
+      begin
+        int waited;
+        waited = 0;
+        while (!reg_ack && waited < 200) begin
+          @(posedge reg_clk);
+          waited = waited + 1;
+        end
+        if (!reg_ack)
+          fail("no reg_ack for a request raised as reg_rst_n ended");
+        else if (reg_error || reg_rdata != BLOCK_ID)
+          fail($sformatf("ID read raised as reg_rst_n ended gave %h, reg_error %0d", reg_rdata, reg_error));
+        @(posedge reg_clk);
+        reg_req = 1'b0;
+        while (reg_ack)
+          @(posedge reg_clk);
+      end
+    end
+
+    // Fabric reset around a pass-through beat, beat in the first cycle after
+    for (int i = 0; i < 6; i++) begin
+      pt_valid_percent = 100;
+      @(posedge fab_clk);
+      #(0.1 + 0.15 * real'(i));
+      pulse_fab_reset(FAB_RESET_NS);
+      wait_clk(10);
+      pt_valid_percent = 70;
+      wait_clk(50);
+    end
+
+    stop_feeder();
+    wait_drained();
+    check_idle_registers();
+  endtask
+
+  // ------------------------------------------------------------
+  // Model case files
+  // ------------------------------------------------------------
+
+  logic [385:0] model_beats[8192];
+  logic [31:0]  model_scales[256];
+  int           model_beat_count = 0;
+  int           model_scale_count = 0;
+  longint       paused_cycles = 0;
+
+  // Data lines of a hex file, comments and blank lines skipped
+  function automatic int count_lines(input string path);
+    int    handle;
+    int    count;
+    string line;
+    handle = $fopen(path, "r");
+    if (handle == 0)
+      return 0;
+    count = 0;
+    while ($fgets(line, handle) > 0) begin
+      int start;
+      start = 0;
+      while (start < line.len() && (line[start] == " " || line[start] == "\t"))
+        start = start + 1;
+      if (start < line.len() && line[start] != "/" && line[start] != "\n" && line[start] != "\r")
+        count = count + 1;
+    end
+    $fclose(handle);
+    return count;
+  endfunction
+
+  // Reads tests/cases/NAME: input.hex, scale.hex and expect.hex if present
+  task automatic load_model_case(input string name);
+    string directory;
+    directory = {"tests/cases/", name, "/"};
+    model_beat_count  = count_lines({directory, "input.hex"});
+    model_scale_count = count_lines({directory, "scale.hex"});
+    model_word_count  = count_lines({directory, "expect.hex"});
+    if (model_beat_count > 8192 || model_scale_count > 256 || model_word_count > 8192) begin
+      fail($sformatf("case %s is larger than the bench's arrays", name));
+      model_beat_count  = 0;
+      model_scale_count = 0;
+      model_word_count  = 0;
+      return;
+    end
+    if (model_beat_count > 0)
+      $readmemh({directory, "input.hex"}, model_beats, 0, model_beat_count - 1);
+    if (model_scale_count > 0)
+      $readmemh({directory, "scale.hex"}, model_scales, 0, model_scale_count - 1);
+    if (model_word_count > 0)
+      $readmemh({directory, "expect.hex"}, model_words, 0, model_word_count - 1);
+    if (model_beat_count > 0 && model_scale_count == 0)
+      fail($sformatf("case %s has beats but no scale.hex", name));
+    $display("bfc_tb: case %s, %0d beats, %0d source tiles, %0d expected words", name, model_beat_count, model_scale_count, model_word_count);
+  endtask
+
+  // Source tiles of the case, SCALE written between them while the input is idle
+  task automatic push_model_beats();
+    int tile;
+    int row;
+    int beat;
+    longint pause_start;
+    tile = 0;
+    row  = 0;
+    beat = 0;
+    for (int i = 0; i < model_beat_count; i++) begin
+      bit row_closes;
+      bit tile_closes;
+      if (row == 0 && beat == 0) begin
+        if (tile >= model_scale_count) begin
+          fail("case has more source tiles than scales");
+          return;
+        end
+        if (model_scales[tile] != scale_a) begin
+          pause_start = cycle;
+          wait_accepted();
+          if (beats_accepted > 0)
+            pause_start = last_accept_cycle;
+          expect_write(8'h01, model_scales[tile], !scale_valid(model_scales[tile]));
+          if (beats_accepted > 0)
+            paused_cycles = paused_cycles + cycle - pause_start;
+        end
+      end
+      push_beat(model_beats[i][383:0], model_beats[i][384], model_beats[i][385]);
+      row_closes  = beat == 63 || model_beats[i][384];
+      tile_closes = (row_closes && row == 7) || model_beats[i][385];
+      if (tile_closes) begin
+        row  = 0;
+        beat = 0;
+        tile = tile + 1;
+      end
+      else if (row_closes) begin
+        row = row + 1;
+        beat = 0;
+      end
+      else begin
+        beat = beat + 1;
+      end
+    end
+  endtask
+
+  // ==============================================================
+  // Main
+  // ==============================================================
+
+  initial begin
+    clk_period = 1.0;
+    void'($value$plusargs("period_ns=%f", clk_period));
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    no_compare = $test$plusargs("nocompare");
+    for (int i = 0; i < 3; i++) begin
+      pt_history_valid[i] = 1'b0;
+      pt_history_quiet[i] = 1'b0;
+    end
+
+    rst_n       = 1'b0;
+    fab_rst_n   = 1'b0;
+    reg_rst_n   = 1'b0;
+    in_valid    = 1'b0;
+    in_data     = '0;
+    in_row_end  = 1'b0;
+    in_tile_end = 1'b0;
+    out_ready   = 1'b0;
+    pt_in_valid = 1'b0;
+    pt_in_data  = '0;
+    reg_req     = 1'b0;
+    reg_write   = 1'b0;
+    reg_addr    = 8'h0;
+    reg_wdata   = 32'h0;
+
+    core_reset_bookkeeping();
+    flush_source = 1'b0;
+
+    $display("bfc_tb: test %s, seed %0d, clk period %0.3f ns", test_name, seed, clk_period);
+    run_test(test_name);
+    finish_run();
+  end
+
+  initial begin
+    #1;
+    while ($realtime < watchdog_ns)
+      #1000;
+    fail($sformatf("watchdog at %0.0f ns", watchdog_ns));
+    finish_run();
+  end
+
+  task automatic finish_run();
+    $display("bfc_tb: %0d beats accepted, %0d tiles decoded, %0d values checked (%0d raw), %0d forced closes",
+             beats_accepted, tiles_decoded, values_checked, raw_checked, forced_closes);
+    $display("bfc_tb: %0d pass-through beats checked, %0d dropped at fab_rst_n", pt_checked, pt_dropped);
+    if (pt_checked == 0)
+      fail("no pass-through beat checked");
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("bfc_tb: %0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+endmodule
