@@ -58,10 +58,15 @@ module bfc_ingress
   // Input register slice, two entries
   // ------------------------------------------------------------
 
+  // Each entry keeps the SCALE value in effect when its beat was accepted,
+  // because a tile's first beat can wait here for a free tile record while
+  // later register writes complete.
+
   logic [1:0]                entry_valid;
   logic [1:0][IN_WIDTH-1:0]  entry_data;
   logic [1:0]                entry_row_end;
   logic [1:0]                entry_tile_end;
+  logic [1:0][31:0]          entry_scale;
   logic                      ready_q;
   logic                      take;
   logic                      admit;
@@ -122,11 +127,13 @@ module bfc_ingress
       entry_data[0]     <= in_data;
       entry_row_end[0]  <= in_row_end;
       entry_tile_end[0] <= in_tile_end;
+      entry_scale[0]    <= cfg_scale;
     end
     else begin
       entry_data[0]     <= entry_data[1];
       entry_row_end[0]  <= entry_row_end[1];
       entry_tile_end[0] <= entry_tile_end[1];
+      entry_scale[0]    <= entry_scale[1];
     end
   end
 
@@ -134,6 +141,7 @@ module bfc_ingress
     entry_data[1]     <= in_data;
     entry_row_end[1]  <= in_row_end;
     entry_tile_end[1] <= in_tile_end;
+    entry_scale[1]    <= cfg_scale;
   end
 
   // ------------------------------------------------------------
@@ -141,7 +149,6 @@ module bfc_ingress
   // ------------------------------------------------------------
 
   logic                       enable_q;
-  logic [31:0]                scale_q;
   logic [PARTITIONS-1:0]      ready_copy;
   logic [PARTITIONS-1:0][1:0] release_q;
   logic [PARTITIONS-1:0]      return_q;
@@ -149,14 +156,12 @@ module bfc_ingress
   always_ff @(posedge clk) begin
     if (reset) begin
       enable_q   <= 1'b0;
-      scale_q    <= SCALE_ONE;
       ready_copy <= '0;
       release_q  <= '0;
       return_q   <= '0;
     end
     else begin
       enable_q   <= cfg_enable;
-      scale_q    <= cfg_scale;
       ready_copy <= beat_ready;
       release_q  <= olr_release;
       return_q   <= word_return;
@@ -320,7 +325,7 @@ module bfc_ingress
     end
     else if (admit) begin
       if (tile_starts) begin
-        open_scale      <= scale_q;
+        open_scale      <= entry_scale[0];
         open_first_beat <= {source_row, source_beat};
         open_beat_count <= 10'd1;
         open_sequence   <= next_sequence;

@@ -1185,7 +1185,8 @@ module bfc_tb;
     special_values.push_back(value);
   endfunction
 
-  // Values whose nearest FP32 overflows cannot meet the bound, so they are left out
+  // Values whose nearest FP32 would overflow are counted; the accepted range of R
+  // leaves none, so any count fails the run
   logic [31:0] filter_scale;
   bit          filter_busy = 1'b0;
   logic [15:0] filter_kept[$];
@@ -1288,8 +1289,8 @@ module bfc_tb;
       push_special_tiles(scale);
     end
 
-    // Subnormal inputs under the largest R
-    scale = 32'h7F00_0000;
+    // Subnormal inputs under the largest R accepted
+    scale = 32'h7E7F_FFFF;
     for (int m = 1; m < 128; m++) begin
       add_special(16'(m), scale);
       add_special(16'(m) | 16'h8000, scale);
@@ -1299,8 +1300,8 @@ module bfc_tb;
         add_special({1'b0, 8'(e), 7'(m)}, scale);
     push_special_tiles(scale);
 
-    // Largest inputs under a small R
-    scale = 32'h0200_0000;
+    // Largest inputs under the smallest R accepted
+    scale = 32'h0380_0000;
     for (int e = 230; e < 255; e++)
       for (int m = 0; m < 128; m += 9) begin
         add_special({1'b0, 8'(e), 7'(m)}, scale);
@@ -1318,7 +1319,8 @@ module bfc_tb;
 
     wait_drained();
     check_idle_registers();
-    note($sformatf("%0d values left out because their nearest FP32 overflows", specials_skipped));
+    if (specials_skipped != 0)
+      fail($sformatf("%0d values decode to an overflowing FP32 under an accepted R", specials_skipped));
   endtask
 
   // ------------------------------------------------------------
@@ -1366,10 +1368,11 @@ module bfc_tb;
       fail("clearing CTRL.enable closed no tile");
 
     // Refused SCALE values leave SCALE unchanged
-    for (int i = 0; i < 7; i++) begin
+    for (int i = 0; i < 11; i++) begin
       logic [31:0] bad;
       bad = i == 0 ? 32'h0000_0000 : i == 1 ? 32'h8000_0000 : i == 2 ? 32'hBF80_0000 : i == 3 ? 32'h7F80_0000 :
-            i == 4 ? 32'h7FC0_0000 : i == 5 ? 32'h0040_0000 : 32'hFF80_0000;
+            i == 4 ? 32'h7FC0_0000 : i == 5 ? 32'h0040_0000 : i == 6 ? 32'hFF80_0000 :
+            i == 7 ? 32'h7E80_0000 : i == 8 ? 32'h7F00_0000 : i == 9 ? 32'h037F_FFFF : 32'h0080_0000;
       expect_write(8'h01, bad, 1'b1);
       expect_read(8'h01, SCALE_FIVE);
     end
@@ -1576,6 +1579,9 @@ module bfc_tb;
 
   task automatic run_stalls();
     watchdog_ns = 150000.0;
+    // A long output stall fills the outlier stores, so the block may close
+    // tiles early here; values are still checked after decoding.
+    strict_framing = 1'b0;
     valid_gap_percent = 30;
     ready_low_percent = 40;
     spike_per_mille = 10;

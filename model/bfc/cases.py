@@ -193,7 +193,7 @@ def marks_case():
 
 CASES = {
     "workload": lambda: workload(8, seed=1),
-    "worst": lambda: worst(4),
+    "worst": lambda: worst(6, scales=(0x3F800000,)),
     "edges": edges_case,
     "marks": marks_case,
     "burst": lambda: burst(4),
