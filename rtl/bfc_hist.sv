@@ -12,13 +12,13 @@ module bfc_hist (
   input  logic [7:0]           sym_symbol,
   input  logic                 sym_tile_end,
 
-  // Readout, driven in step by the merge
+  // Readout stream in word order, popped by the merge
   output logic                 readout_ready,
   output logic                 readout_pending,
+  output logic                 readout_valid,
   output logic [5:0]           readout_index,
   output logic                 readout_last,
-  output logic                 readout_free,
-  input  logic                 readout_go,
+  input  logic                 readout_pop,
   output logic [63:0]          readout_data,
   input  logic                 bank_done
 );
@@ -37,16 +37,22 @@ module bfc_hist (
     logic       hit_older;
   } update_t;
 
-  update_t    stage0;
-  update_t    stage1;
-  update_t    stage2;
-  logic [1:0] finished;
-  logic       gated_clk;
+  localparam int QUEUE = 3;
+
+  update_t          stage0;
+  update_t          stage1;
+  update_t          stage2;
+  logic [1:0]       finished;
+  logic             read_1;
+  logic [1:0]       queue_count;
+  logic [QUEUE-1:0] popped;
+  logic             gated_clk;
 
   bfc_clock_gate u_gate (
     .clk       (clk),
     .enable    (sym_valid | stage0.valid | stage1.valid | stage2.valid
-                | (finished != 2'd0) | bank_done),
+                | (finished != 2'd0) | bank_done | read_1 | (queue_count != 2'd0)
+                | (popped != '0)),
     .reset     (reset),
     .test_mode (test_mode),
     .clk_gated (gated_clk)
@@ -99,20 +105,26 @@ module bfc_hist (
   // ------------------------------------------------------------
   // Read port: update reads first, readout in free cycles
   // ------------------------------------------------------------
+  // The readout takes a free cycle while the lane holds a finished bank
+  // with unread words and the queue has room for the word in flight.
+  logic        read_go;
+  logic [5:0]  read_index;
+  logic        read_pending;
+  logic        read_last;
+  logic        queue_space;
   logic        read_enable;
   logic [6:0]  read_address;
   logic [63:0] read_data;
   logic [63:0] read_word;
 
-  assign readout_free = !stage0.need_read;
-  assign read_enable  = stage0.need_read || readout_go;
-  assign read_address = stage0.need_read ? stage0.address : {read_bank, readout_index};
+  assign queue_space  = 3'(queue_count) + 3'(read_1) < 3'(QUEUE);
+  assign read_go      = (finished != 2'd0) && read_pending && !stage0.need_read && queue_space;
+  assign read_enable  = stage0.need_read || read_go;
+  assign read_address = stage0.need_read ? stage0.address : {read_bank, read_index};
 
   always_ff @(posedge gated_clk) begin
     read_word <= read_data;
   end
-
-  assign readout_data = read_word;
 
   // ------------------------------------------------------------
   // Count and write back
@@ -173,8 +185,8 @@ module bfc_hist (
     if (sym_valid) begin
       touched_next[entry_address] = 1'b1;
     end
-    if (readout_go) begin
-      touched_next[{read_bank, readout_index}] = 1'b0;
+    if (read_go) begin
+      touched_next[{read_bank, read_index}] = 1'b0;
     end
   end
 
@@ -209,25 +221,88 @@ module bfc_hist (
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      touched         <= '0;
-      read_bank       <= 1'b0;
-      finished        <= '0;
-      readout_index   <= '0;
-      readout_pending <= 1'b0;
+      touched      <= '0;
+      read_bank    <= 1'b0;
+      finished     <= '0;
+      read_index   <= '0;
+      read_pending <= 1'b0;
     end else begin
-      touched         <= touched_next;
-      read_bank       <= read_bank_next;
-      finished        <= finished + 2'(stage2.valid && stage2.tile_end) - 2'(bank_done);
-      readout_index   <= first_index;
-      readout_pending <= first_any;
+      touched      <= touched_next;
+      read_bank    <= read_bank_next;
+      finished     <= finished + 2'(stage2.valid && stage2.tile_end) - 2'(bank_done);
+      read_index   <= first_index;
+      read_pending <= first_any;
     end
   end
 
-  assign readout_ready = finished != 2'd0;
+  assign readout_ready   = finished != 2'd0;
+  assign readout_pending = read_pending;
 
   // Last word of the bank: no other touched bit remains
-  assign pending_now  = read_bank ? touched[127:64] : touched[63:0];
-  assign readout_last = (pending_now & ~(64'd1 << readout_index)) == 64'd0;
+  assign pending_now = read_bank ? touched[127:64] : touched[63:0];
+  assign read_last   = (pending_now & ~(64'd1 << read_index)) == 64'd0;
+
+  // ------------------------------------------------------------
+  // Readout queue
+  // ------------------------------------------------------------
+  // The macro output is written straight into the queue, one cycle after
+  // the read, so that a lane reading every cycle needs only three entries.
+  // A popped slot is held for one cycle and drives readout_data, which is
+  // zero in every other cycle. The slot cannot be refilled in that cycle,
+  // because the read that would refill it starts after the pop.
+  logic [63:0] queue_data  [QUEUE];
+  logic [5:0]  queue_index [QUEUE];
+  logic        queue_last  [QUEUE];
+  logic [1:0]  queue_head;
+  logic [1:0]  queue_tail;
+  logic [5:0]  read_index_1;
+  logic        read_last_1;
+
+  always_ff @(posedge gated_clk) begin
+    read_index_1 <= read_index;
+    read_last_1  <= read_last;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (read_1) begin
+      queue_data[queue_tail]  <= read_data;
+      queue_index[queue_tail] <= read_index_1;
+      queue_last[queue_tail]  <= read_last_1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      read_1      <= 1'b0;
+      queue_head  <= '0;
+      queue_tail  <= '0;
+      queue_count <= '0;
+      popped      <= '0;
+    end else begin
+      read_1 <= read_go;
+      if (read_1) begin
+        queue_tail <= (queue_tail == 2'(QUEUE - 1)) ? 2'd0 : queue_tail + 2'd1;
+      end
+      if (readout_pop) begin
+        queue_head <= (queue_head == 2'(QUEUE - 1)) ? 2'd0 : queue_head + 2'd1;
+      end
+      queue_count <= queue_count + 2'(read_1) - 2'(readout_pop);
+      popped      <= readout_pop ? QUEUE'(1) << queue_head : '0;
+    end
+  end
+
+  assign readout_valid = queue_count != 2'd0;
+  assign readout_index = queue_index[queue_head];
+  assign readout_last  = queue_last[queue_head];
+
+  always_comb begin
+    readout_data = '0;
+    for (int slot = 0; slot < QUEUE; slot++) begin
+      if (popped[slot]) begin
+        readout_data = readout_data | queue_data[slot];
+      end
+    end
+  end
 
   // The read decision is used in the entry stage only
   logic unused_bits;

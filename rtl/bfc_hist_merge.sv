@@ -6,17 +6,18 @@ module bfc_hist_merge (
   input  logic                 clk,
   input  logic                 reset,
 
-  // Lane readout, lane l at the l-th slice
+  // Lane readout streams, lane l at the l-th slice
   input  logic [5:0]           lane_ready,
   input  logic [5:0]           lane_pending,
+  input  logic [5:0]           lane_valid,
   input  logic [6*6-1:0]       lane_index,
   input  logic [5:0]           lane_last,
-  input  logic [5:0]           lane_free,
-  output logic [5:0]           lane_go,
+  output logic [5:0]           lane_pop,
   input  logic [6*64-1:0]      lane_data,
 
   // Bank release, to the lanes and the ingress
   output logic                 hist_bank_free,
+  output logic                 busy,
 
   // Merged stream, rule F
   output logic                 hist_valid,
@@ -30,85 +31,97 @@ module bfc_hist_merge (
   localparam int DEPTH = 3;
 
   // ------------------------------------------------------------
-  // Lowest pending word over the lanes
+  // Lowest head over the lanes
   // ------------------------------------------------------------
-  // Every lane with the lowest index reads in the same cycle, so the
-  // merge waits until all of them have a free read port.
-  logic [5:0]       index [LANES];
+  // A lane that has sent its last word of the tile drops out until every
+  // lane has. Every other lane must show a head word before the lowest
+  // index can be known.
+  logic [LANES-1:0] done;
+  logic [LANES-1:0] active;
   logic [LANES-1:0] lowest;
+  logic [5:0]       index [LANES];
   logic [5:0]       lowest_index;
-  logic             all_free;
+  logic             heads_known;
   logic             tile_last;
   logic             space;
   logic             issue;
 
   always_comb begin
     lowest_index = '0;
-    all_free     = 1'b1;
+    heads_known  = 1'b1;
     tile_last    = 1'b1;
     for (int lane = 0; lane < LANES; lane++) begin
       index[lane]  = lane_index[6*lane +: 6];
+      active[lane] = lane_valid[lane] && !done[lane];
     end
     for (int lane = 0; lane < LANES; lane++) begin
-      lowest[lane] = lane_pending[lane];
+      lowest[lane] = active[lane];
       for (int other = 0; other < LANES; other++) begin
-        if (other != lane && lane_pending[other] && index[other] < index[lane]) begin
+        if (other != lane && active[other] && index[other] < index[lane]) begin
           lowest[lane] = 1'b0;
         end
       end
       if (lowest[lane]) begin
         lowest_index = lowest_index | index[lane];
       end
-      if (lowest[lane] && !lane_free[lane]) begin
-        all_free = 1'b0;
+      if (!done[lane] && !lane_valid[lane]) begin
+        heads_known = 1'b0;
       end
-      if (lane_pending[lane] && !(lowest[lane] && lane_last[lane])) begin
+      if (!done[lane] && !(lowest[lane] && lane_last[lane])) begin
         tile_last = 1'b0;
       end
     end
   end
 
   // ------------------------------------------------------------
-  // Issue, two cycles to the lane read registers
+  // Issue and pop
   // ------------------------------------------------------------
-  logic [1:0]       count;
-  logic             pop;
-  logic [LANES-1:0] go_1;
-  logic [LANES-1:0] go_2;
-  logic [5:0]       index_1;
-  logic [5:0]       index_2;
-  logic             last_1;
-  logic             last_2;
+  logic [1:0] count;
+  logic       pop;
+  logic       issue_1;
+  logic [5:0] index_1;
+  logic       last_1;
 
-  assign pop   = hist_ready && (count != 2'd0);
-  assign space = 3'(count) + 3'(|go_1) + 3'(|go_2) < 3'(DEPTH) + 3'(pop);
-  assign issue = (&lane_ready) && (|lane_pending) && all_free && space;
-
-  assign lane_go = issue ? lowest : '0;
+  assign pop      = hist_ready && (count != 2'd0);
+  assign space    = 3'(count) + 3'(issue_1) < 3'(DEPTH) + 3'(pop);
+  assign issue    = heads_known && space;
+  assign lane_pop = issue ? lowest : '0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      go_1           <= '0;
-      go_2           <= '0;
-      hist_bank_free <= 1'b0;
+      done    <= '0;
+      issue_1 <= 1'b0;
     end else begin
-      go_1           <= lane_go;
-      go_2           <= go_1;
-      hist_bank_free <= issue && tile_last;
+      if (issue) begin
+        done <= tile_last ? '0 : done | (lowest & lane_last);
+      end
+      issue_1 <= issue;
     end
   end
 
   always_ff @(posedge clk) begin
     index_1 <= lowest_index;
-    index_2 <= index_1;
     last_1  <= tile_last;
-    last_2  <= last_1;
+  end
+
+  // ------------------------------------------------------------
+  // Bank release
+  // ------------------------------------------------------------
+  // The lanes see the pulse in the cycle it is high and show the next
+  // bank one cycle later, so a pulse is never repeated back to back.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      hist_bank_free <= 1'b0;
+    end else begin
+      hist_bank_free <= (&(lane_ready & ~lane_pending)) && !hist_bank_free;
+    end
   end
 
   // ------------------------------------------------------------
   // Bin sums
   // ------------------------------------------------------------
-  // Six terms per bin through four carry-save stages and one adder
+  // A lane drives zero unless it was popped in the previous cycle. Six
+  // terms per bin through four carry-save stages and one adder.
   logic [63:0] sum;
 
   function automatic logic [31:0] compress(logic [15:0] a, logic [15:0] b, logic [15:0] c);
@@ -127,7 +140,7 @@ module bfc_hist_merge (
       logic [31:0] level_3;
       logic [31:0] level_4;
       for (int lane = 0; lane < LANES; lane++) begin
-        term[lane] = go_2[lane] ? lane_data[64*lane + 16*bin +: 16] : 16'd0;
+        term[lane] = lane_data[64*lane + 16*bin +: 16];
       end
       level_1 = compress(term[0], term[1], term[2]);
       level_2 = compress(term[3], term[4], term[5]);
@@ -145,11 +158,11 @@ module bfc_hist_merge (
   logic [1:0]  tail;
   logic        push;
 
-  assign push = |go_2;
+  assign push = issue_1;
 
   always_ff @(posedge clk) begin
     if (push) begin
-      queue[tail] <= {last_2, index_2, sum};
+      queue[tail] <= {last_1, index_1, sum};
     end
   end
 
@@ -182,5 +195,8 @@ module bfc_hist_merge (
       {hist_last, hist_index, hist_data} <= queue[head];
     end
   end
+
+  // Words still held by the lanes or on their way to the port
+  assign busy = (|lane_ready) | (|lane_pending) | (|lane_valid) | issue_1 | (count != 2'd0);
 
 endmodule

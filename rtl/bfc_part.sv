@@ -206,11 +206,12 @@ module bfc_part (
 
   logic [LANES-1:0]      lane_ready;
   logic [LANES-1:0]      lane_pending;
+  logic [LANES-1:0]      lane_valid;
   logic [LANES*6-1:0]    lane_index;
   logic [LANES-1:0]      lane_last;
-  logic [LANES-1:0]      lane_free;
-  logic [LANES-1:0]      lane_go;
+  logic [LANES-1:0]      lane_pop;
   logic [LANES*64-1:0]   lane_data;
+  logic                  hist_busy;
   logic                  hist_valid_next;
   logic [5:0]            hist_index_next;
   logic [63:0]           hist_data_next;
@@ -226,10 +227,10 @@ module bfc_part (
       .sym_tile_end    (sym_tile_end),
       .readout_ready   (lane_ready[l]),
       .readout_pending (lane_pending[l]),
+      .readout_valid   (lane_valid[l]),
       .readout_index   (lane_index[6*l+5:6*l]),
       .readout_last    (lane_last[l]),
-      .readout_free    (lane_free[l]),
-      .readout_go      (lane_go[l]),
+      .readout_pop     (lane_pop[l]),
       .readout_data    (lane_data[64*l+63:64*l]),
       .bank_done       (hist_bank_free)
     );
@@ -240,12 +241,13 @@ module bfc_part (
     .reset          (reset),
     .lane_ready     (lane_ready),
     .lane_pending   (lane_pending),
+    .lane_valid     (lane_valid),
     .lane_index     (lane_index),
     .lane_last      (lane_last),
-    .lane_free      (lane_free),
-    .lane_go        (lane_go),
+    .lane_pop       (lane_pop),
     .lane_data      (lane_data),
     .hist_bank_free (hist_bank_free),
+    .busy           (hist_busy),
     .hist_valid     (hist_valid_next),
     .hist_ready     (hist_ready_q),
     .hist_index     (hist_index_next),
@@ -403,7 +405,7 @@ module bfc_part (
       olr_valid   <= olr_valid_next;
       olr_release <= olr_release_next;
       enc_valid   <= enc_valid_next;
-      sts_busy    <= ingress_busy | (|beat_flight) | (|lane_ready) | (|lane_pending)
+      sts_busy    <= ingress_busy | (|beat_flight) | hist_busy
                    | hist_valid_next | olr_valid_next | buffer_busy | encoder_busy;
     end
   end

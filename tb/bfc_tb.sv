@@ -1810,6 +1810,10 @@ module bfc_tb;
     logic [31:0] new_scale;
     bit error;
     bit write_error;
+    // Output back-pressure and dense outliers around the resets can fill an
+    // outlier store, and the block then closes tiles early; values are still
+    // checked after decoding.
+    strict_framing = 1'b0;
     watchdog_ns = 150000.0;
 
     // Together from the power-up state
@@ -1903,6 +1907,10 @@ module bfc_tb;
   task automatic run_rst_edge();
     logic [31:0] data;
     bit error;
+    // Output back-pressure and dense outliers around the resets can fill an
+    // outlier store, and the block then closes tiles early; values are still
+    // checked after decoding.
+    strict_framing = 1'b0;
     watchdog_ns = 100000.0;
     power_up(20.0);
     wait_clk(10);

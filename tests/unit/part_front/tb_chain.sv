@@ -68,9 +68,10 @@ module tb_chain;
   logic [5:0]   lane_pending;
   logic [35:0]  lane_index;
   logic [5:0]   lane_last;
-  logic [5:0]   lane_free;
-  logic [5:0]   lane_go;
+  logic [5:0]   lane_valid;
+  logic [5:0]   lane_pop;
   logic [383:0] lane_data;
+  logic         hist_busy;
   logic         hist_valid;
   logic [5:0]   hist_index;
   logic [63:0]  hist_data;
@@ -87,15 +88,15 @@ module tb_chain;
       .readout_ready   (lane_ready[lane]),
       .readout_pending (lane_pending[lane]),
       .readout_index   (lane_index[6*lane +: 6]),
+      .readout_valid   (lane_valid[lane]),
       .readout_last    (lane_last[lane]),
-      .readout_free    (lane_free[lane]),
-      .readout_go      (lane_go[lane]),
+      .readout_pop     (lane_pop[lane]),
       .readout_data    (lane_data[64*lane +: 64]),
       .bank_done       (hist_bank_free)
     );
   end
 
-  bfc_hist_merge u_merge (.*, .hist_ready(1'b1));
+  bfc_hist_merge u_merge (.*, .hist_ready(1'b1), .busy(hist_busy));
 
   logic         olr_valid;
   logic [63:0]  olr_data;

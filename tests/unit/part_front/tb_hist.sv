@@ -24,10 +24,11 @@ module tb_hist;
   logic [5:0]       lane_pending;
   logic [35:0]      lane_index;
   logic [5:0]       lane_last;
-  logic [5:0]       lane_free;
-  logic [5:0]       lane_go;
+  logic [5:0]       lane_valid;
+  logic [5:0]       lane_pop;
   logic [383:0]     lane_data;
   logic             hist_bank_free;
+  logic             hist_busy;
   logic             hist_valid;
   logic             hist_ready_copy;
   logic [5:0]       hist_index;
@@ -45,9 +46,9 @@ module tb_hist;
       .readout_ready   (lane_ready[lane]),
       .readout_pending (lane_pending[lane]),
       .readout_index   (lane_index[6*lane +: 6]),
+      .readout_valid   (lane_valid[lane]),
       .readout_last    (lane_last[lane]),
-      .readout_free    (lane_free[lane]),
-      .readout_go      (lane_go[lane]),
+      .readout_pop     (lane_pop[lane]),
       .readout_data    (lane_data[64*lane +: 64]),
       .bank_done       (hist_bank_free)
     );
@@ -59,11 +60,12 @@ module tb_hist;
     .lane_ready     (lane_ready),
     .lane_pending   (lane_pending),
     .lane_index     (lane_index),
+    .lane_valid     (lane_valid),
     .lane_last      (lane_last),
-    .lane_free      (lane_free),
-    .lane_go        (lane_go),
+    .lane_pop       (lane_pop),
     .lane_data      (lane_data),
     .hist_bank_free (hist_bank_free),
+    .busy           (hist_busy),
     .hist_valid     (hist_valid),
     .hist_ready     (hist_ready_copy),
     .hist_index     (hist_index),
