@@ -1213,21 +1213,21 @@ module bfc_tb;
     filter_scale = scale;
     filter_busy  = 1'b1;
     wait (!filter_busy);
-    count = (special_values.size() + 3) / 4 + 1;
-    if (count > 512)
-      count = 512;
-    wait_accepted();
-    expect_write(8'h01, scale, 1'b0);
-    for (int b = 0; b < count; b++) begin
-      logic [383:0] data;
-      data = '0;
-      for (int p = 0; p < 4; p++)
-        if (special_values.size() > 0)
-          data[16 * (6 * p + int'($urandom % 6)) +: 16] = special_values.pop_front();
-      push_beat(data, b % 64 == 63, b == count - 1);
-    end
-    if (special_values.size() > 0)
-      push_special_tiles(scale);
+    do begin
+      count = (special_values.size() + 3) / 4 + 1;
+      if (count > 512)
+        count = 512;
+      wait_accepted();
+      expect_write(8'h01, scale, 1'b0);
+      for (int b = 0; b < count; b++) begin
+        logic [383:0] data;
+        data = '0;
+        for (int p = 0; p < 4; p++)
+          if (special_values.size() > 0)
+            data[16 * (6 * p + int'($urandom % 6)) +: 16] = special_values.pop_front();
+        push_beat(data, b % 64 == 63, b == count - 1);
+      end
+    end while (special_values.size() > 0);
   endtask
 
   task automatic run_edges();
