@@ -258,8 +258,10 @@ A write to ``TILES`` or ``ID``, and bit 8 of a ``STATUS`` write, are ignored
 without error.
 
 ``enable`` admits beats while it is 1. Clearing it closes the open compressed
-tile. ``SCALE`` is captured by each compressed tile at its first beat, so a
-write applies from the next tile, and a read returns the last value written.
+tile. A compressed tile uses the ``SCALE`` value in effect when its first beat
+was accepted at ``in_``, so a write applies from the next tile whose first
+beat is accepted after the write's ``reg_ack``, and a read returns the last
+value written.
 ``busy`` is 1 while the block holds any admitted beat, record, code or chunk of
 a tile that has not been fully emitted, including a beat held at the input.
 ``TILES`` counts up when the word with ``out_tile_end`` is transferred.

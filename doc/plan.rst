@@ -250,8 +250,11 @@ beat) and its beat count, which together define its shape. The rows of a
 compressed tile follow the source rows. Every row is full except possibly
 the first, which begins mid-row after a forced close, and the last.
 
-R is captured for each compressed tile at its first beat and travels with
-every beat of the tile to the partitions. A SCALE write therefore takes
+Each beat keeps the SCALE value in effect when it was accepted at ``in_``,
+and a compressed tile takes R from its first beat. R then travels with every
+beat of the tile to the partitions. A first beat can wait in the input slice
+for a free tile record while later register writes complete, which is why
+the value is kept from acceptance. A SCALE write therefore takes
 effect at the next compressed tile, and no tile mixes two values of R.
 
 =============
