@@ -1,0 +1,117 @@
+# ================================================================
+# Makefile - Boarfish-COMP implementation flow
+# ================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD     ?= build
+NUM_CORES ?= 4
+
+ROOT      := $(CURDIR)
+BUILD_DIR := $(abspath $(BUILD))
+
+# ----------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------
+
+TOP_RTL  := $(wildcard rtl/bfc_top.sv rtl/bfc_ingress*.sv rtl/bfc_pass*.sv \
+              rtl/bfc_merge*.sv rtl/bfc_huff*.sv rtl/bfc_outlier.sv \
+              rtl/bfc_egress*.sv rtl/bfc_regs*.sv)
+PART_RTL := rtl/bfc_pkg.sv $(filter-out rtl/bfc_pkg.sv $(TOP_RTL),$(wildcard rtl/*.sv))
+
+# The top reads the partition as a black box, so only the files it uses
+TOP_SHARED := rtl/bfc_pkg.sv rtl/bfc_clock_gate.sv rtl/bfc_sync.sv rtl/bfc_reset_sync.sv \
+              rtl/bfc_sram_fakeregfile_128x64.sv rtl/bfc_sram_fakeram7_256x32.sv \
+              rtl/bfc_sram_fakeram7_256x256.sv
+
+# ----------------------------------------------------------------
+# Flow
+# ----------------------------------------------------------------
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command
+# line. DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
+  BFC_ROOT=$(ROOT) \
+  BFC_BUILD=$(BUILD_DIR) \
+  VERILOG_FILES="$(abspath $(2))" \
+  WORK_HOME=$(BUILD_DIR)/$(1) \
+  RESULTS_DIR=$(BUILD_DIR)/$(1) \
+  LOG_DIR=$(BUILD_DIR)/$(1)/logs \
+  REPORTS_DIR=$(BUILD_DIR)/$(1)/reports \
+  OBJECTS_DIR=$(BUILD_DIR)/$(1)/objects \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS="$(DONT_USE)"
+
+.PHONY: synth-part floorplan-part place-part abstract-part cts-part
+.PHONY: synth-top floorplan-top place-top
+.PHONY: floorplan-check constraints-check clean-part clean-top
+
+# ----------------------------------------------------------------
+# Partition
+# ----------------------------------------------------------------
+
+synth-part:
+	$(call orfs,bfc_part,$(PART_RTL)) synth
+	@tclsh scripts/cell_count.tcl $(BUILD_DIR)/bfc_part/reports/synth_stat.txt 24000
+
+floorplan-part: synth-part
+	$(call orfs,bfc_part,$(PART_RTL)) floorplan
+
+place-part: floorplan-part
+	$(call orfs,bfc_part,$(PART_RTL)) place
+
+# Abstract and timing views for the top, from the placed partition, one
+# corner a session
+abstract-part: place-part
+	for corner in slow typical fast; do \
+	  CHECK_DB=$(BUILD_DIR)/bfc_part/3_place.odb ABSTRACT_CORNER=$$corner \
+	  ABSTRACT_DIR=$(BUILD_DIR)/bfc_part FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_init -threads $(NUM_CORES) scripts/write_abstract.tcl || exit 1; \
+	done
+
+cts-part: place-part
+	$(call orfs,bfc_part,$(PART_RTL)) cts
+
+clean-part:
+	rm -rf $(BUILD_DIR)/bfc_part
+
+# ----------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------
+
+synth-top: abstract-part
+	$(call orfs,bfc_top,$(TOP_SHARED) $(TOP_RTL)) synth
+	@tclsh scripts/cell_count.tcl $(BUILD_DIR)/bfc_top/reports/synth_stat.txt 17000
+
+floorplan-top: synth-top
+	$(call orfs,bfc_top,$(TOP_SHARED) $(TOP_RTL)) floorplan
+
+place-top: floorplan-top
+	$(call orfs,bfc_top,$(TOP_SHARED) $(TOP_RTL)) place
+
+clean-top:
+	rm -rf $(BUILD_DIR)/bfc_top
+
+# ----------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------
+
+# The placed databases by default; the top is checked once it is placed.
+PART_PLACED ?= $(BUILD_DIR)/bfc_part/3_place.odb
+TOP_PLACED  ?= $(BUILD_DIR)/bfc_top/3_place.odb
+
+floorplan-check:
+	CHECK_DB=$(PART_PLACED) CHECK_LEVEL=bfc_part \
+	  openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
+	if [ -f $(TOP_PLACED) ]; then \
+	  CHECK_DB=$(TOP_PLACED) CHECK_LEVEL=bfc_top \
+	    openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl; \
+	fi
+
+constraints-check:
+	for mode in func shift; do \
+	  CHECK_DB=$(PART_PLACED) CHECK_LEVEL=bfc_part CHECK_MODE=$$mode FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_init -threads $(NUM_CORES) scripts/check_constraints.tcl || exit 1; \
+	done

@@ -1,0 +1,81 @@
+# ================================================================
+# config.mk - flow settings of the lane partition
+# ================================================================
+
+# The project's Makefile sets BFC_ROOT, VERILOG_FILES and the build folders.
+
+# ----------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------
+
+export DESIGN_NAME       = bfc_part
+export DESIGN_NICKNAME   = bfc_part
+export PLATFORM          = asap7
+export SDC_FILE          = $(BFC_ROOT)/constraints/bfc_part.func.sdc
+export BFC_SDC           = $(SDC_FILE)
+
+export ADDITIONAL_LEFS   = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                           $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+                           $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS   = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                           $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+                           $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export GDS_ALLOW_EMPTY   = fake.*
+
+# ----------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------
+
+# Low threshold voltage first: it gives the flops and the clock buffers.
+export ASAP7_USE_VT          = LVT RVT SLVT
+export CORNER                = WC
+export SYNTH_HDL_FRONTEND    = slang
+export SYNTH_HIERARCHICAL    = 1
+export SYNTH_ARGS            = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# The stock full and half adder cells are slower than mapped gates here.
+export ADDER_MAP_FILE        =
+
+# ----------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------
+
+# Outline at 50% utilization from the trial netlist: 7,534 um2 of cells,
+# 582 um2 more for scan flops, about 150 um2 of taps and 10,861 um2 of macros
+# give a core of 38,254 um2, which is 239.3 x 159.8 um at 1.5:1. The die adds
+# four rows all round.
+export DIE_AREA          = 0 0 241.488 162.000
+export CORE_AREA         = 1.080 1.080 240.408 160.920
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M5
+
+export PRE_FLOORPLAN_TCL     = $(BFC_ROOT)/flow/bfc_part/setup.tcl
+export FOOTPRINT_TCL         = $(BFC_ROOT)/flow/bfc_part/pins.tcl
+export MACRO_PLACEMENT_TCL   = $(BFC_ROOT)/flow/bfc_part/floorplan.tcl
+export MACRO_PLACE_HALO      = 4 4
+export PDN_TCL               = $(BFC_ROOT)/flow/bfc_part/pdn.tcl
+
+# ----------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(BFC_ROOT)/flow/bfc_part/place.tcl
+export POST_DETAIL_PLACE_TCL = $(BFC_ROOT)/flow/common/place_repair.tcl
+export TNS_END_PERCENT       = 100
+export SKIP_REPORT_METRICS   = 1
+
+# ----------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------
+
+export CORNERS               = WC BC
+export WC_LIB_FILES          = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export BC_LIB_FILES          = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL           = $(BFC_ROOT)/flow/bfc_part/clock.tcl
+export POST_CTS_TCL          = $(BFC_ROOT)/flow/bfc_part/clock.tcl
+export HOLD_SLACK_MARGIN     = 15

@@ -1,0 +1,77 @@
+# ================================================================
+# floorplan.tcl - partitions and macros of the top level
+# ================================================================
+
+source $::env(BFC_ROOT)/flow/common/macros.tcl
+
+# Data crosses the block west to east. The four partitions form a 2 x 2
+# grid with 12 um channels, their south edges on the horizontal channel, so
+# the south pair is flipped (FS). A thin west column holds the ingress and
+# the first pass-through stage, the east column the output stages, the
+# outlier and build stores and the units that use them, with the register
+# port at its south end. Nothing enters the north strip.
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+set core_left   [expr {[$core xMin] / double($dbu)}]
+set core_right  [expr {[$core xMax] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set strip       [expr {0.94 * [$die yMax] / double($dbu)}]
+set channel     12.0
+
+# Partitions in name order: 0 north-west, 1 north-east, 2 south-west, 3 south-east
+set partitions [bfc_macros bfc_part]
+if {[llength $partitions] != 4} {
+  error "the top must hold four partitions"
+}
+set master [[lindex $partitions 0] getMaster]
+set part_width  [expr {[$master getWidth] / double($dbu)}]
+set part_height [expr {[$master getHeight] / double($dbu)}]
+if {$core_bottom + 2 * $part_height + $channel > $strip} {
+  error "two partition rows and the channel reach into the north strip"
+}
+
+# The columns share what the partitions leave, a quarter of it west.
+set columns [expr {$core_right - $core_left - 2 * $part_width - $channel}]
+set west_column [expr {round(0.24 * $columns / 0.054) * 0.054}]
+set west_x  [expr {$core_left + $west_column}]
+set east_x  [expr {$west_x + $part_width + $channel}]
+set south_y $core_bottom
+set north_y [expr {$south_y + $part_height + $channel}]
+lassign $partitions part0 part1 part2 part3
+place_macro -macro_name [$part0 getName] -location [list $west_x $north_y] -orientation R0
+place_macro -macro_name [$part1 getName] -location [list $east_x $north_y] -orientation R0
+place_macro -macro_name [$part2 getName] -location [list $west_x $south_y] -orientation MX
+place_macro -macro_name [$part3 getName] -location [list $east_x $south_y] -orientation MX
+
+# East column: the output stages stacked against the east edge below the
+# strip, then two stacks of the narrow stores below them. Every SRAM's pins
+# face west, towards the column's logic.
+set top_y [expr {$north_y + $part_height}]
+set output_stages [bfc_macros fakeram7_256x256]
+set outliers      [bfc_macros fakeregfile_128x64]
+set builders      [bfc_macros fakeram7_256x32]
+if {[llength $output_stages] != 2 || [llength $outliers] != 4 || [llength $builders] != 2} {
+  error "the top must hold 2 output stages, 4 outlier stores and 2 build stores"
+}
+set stage_width [expr {[[[lindex $output_stages 0] getMaster] getWidth] / double($dbu)}]
+set store_width [expr {[[[lindex $outliers 0] getMaster] getWidth] / double($dbu)}]
+set below [bfc_place_column $output_stages [expr {$core_right - $stage_width}] $top_y 2.0 R0]
+
+set outer_x [expr {$core_right - $store_width}]
+set inner_x [expr {$outer_x - 10.0 - $store_width}]
+bfc_place_column [list [lindex $outliers 0] [lindex $outliers 1] [lindex $builders 0]] \
+  $outer_x [expr {$below - 4.0}] 2.0 R0
+bfc_place_column [list [lindex $outliers 2] [lindex $outliers 3] [lindex $builders 1]] \
+  $inner_x [expr {$below - 4.0}] 2.0 R0
+
+# The north strip holds nothing: its rows go, so that no tap or cell can
+# be placed there.
+set strip_dbu [expr {round($strip * $dbu)}]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMax] > $strip_dbu} {
+    odb::dbRow_destroy $row
+  }
+}

@@ -1,0 +1,42 @@
+# ================================================================
+# pins.tcl - pin placement of the top level
+# ================================================================
+
+source $::env(BFC_ROOT)/flow/common/pins.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set width  [expr {[$die dx] / double($dbu)}]
+set height [expr {[$die dy] / double($dbu)}]
+
+# West and east pins stay below the north strip (6% of the height), so
+# that the narrower revision keeps every one of them. Streams take M4 and
+# the pass-through bus M6, each spread over the same span.
+set low  [expr {0.02 * $height}]
+set high [expr {0.92 * $height}]
+
+# West: input stream and pass-through in
+bfc_place_edge [bfc_ports {in_valid in_row_end in_tile_end in_data* in_ready}] west M4 $low $high
+bfc_place_edge [bfc_ports {pt_in_valid pt_in_data*}] west M6 $low $high
+
+# East: output stream and pass-through out
+bfc_place_edge [bfc_ports {out_valid out_tile_end out_ready out_data*}] east M4 $low $high
+bfc_place_edge [bfc_ports {pt_out_valid pt_out_data*}] east M6 $low $high
+
+# South: clocks and resets in the middle, where the trunk enters, test to
+# the west and the register port at the east end under bfc_regs
+bfc_place_edge [bfc_ports {scan_in* scan_en test_mode scan_out*}] south M5 \
+  [expr {0.05 * $width}] [expr {0.45 * $width}]
+bfc_place_edge [bfc_ports {fab_rst_n fab_clk rst_n clk reg_clk reg_rst_n}] south M7 \
+  [expr {0.47 * $width}] [expr {0.53 * $width}]
+bfc_place_edge [bfc_ports {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_error reg_rdata*}] south M5 \
+  [expr {0.80 * $width}] [expr {0.97 * $width}]
+
+# Every port must have a place
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    error "port [$bterm getName] has no pin side"
+  }
+}
