@@ -149,7 +149,11 @@ module bfc_hist (
     base_count = base_word[16*stage2.bin +: 16];
     new_count  = base_count + 16'd1;
     new_word   = base_word;
-    new_word[16*stage2.bin +: 16] = new_count;
+    // Decoded count write: Yosys turns a variable part-select into a shift
+    // whose written-back form simulates wrong.
+    for (int b = 0; b < 4; b++)
+      if (stage2.bin == 2'(b))
+        new_word[16*b +: 16] = new_count;
   end
 
   always_ff @(posedge gated_clk) begin

@@ -181,7 +181,11 @@ module bfc_huff_code (
     if (key_valid) begin
       lengths      <= lengths_next;
       length_index <= key_index;
-      code_lengths[16*key_index +: 16] <= lengths_next;
+      // Decoded word write: Yosys turns a variable part-select into a shift
+      // whose written-back form simulates wrong.
+      for (int w = 0; w < 64; w++)
+        if (key_index == 6'(w))
+          code_lengths[16*w +: 16] <= lengths_next;
     end
     if (length_valid) begin
       cb_index <= length_index;

@@ -443,11 +443,17 @@ module bfc_huff_tree (
       // Step and record
       if (step) begin
         steps_left <= steps_left - 9'd1;
-        record_shift[2*record_fill +: 2] <= step_leaves;
+        // Decoded field writes: Yosys turns a variable part-select into a
+        // shift whose written-back form simulates wrong.
+        for (int f = 0; f < 16; f++)
+          if (record_fill == 4'(f))
+            record_shift[2*f +: 2] <= step_leaves;
         record_fill <= record_fill + 4'd1;
         if (record_fill == 4'd15 || steps_left == 9'd1) begin
-          record_data    <= record_shift;
-          record_data[2*record_fill +: 2] <= step_leaves;
+          record_data <= record_shift;
+          for (int f = 0; f < 16; f++)
+            if (record_fill == 4'(f))
+              record_data[2*f +: 2] <= step_leaves;
           record_address <= {3'b110, record_slot, record_word};
           record_word    <= record_word + 4'd1;
         end
