@@ -46,7 +46,8 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: synth-part floorplan-part place-part abstract-part cts-part
 .PHONY: synth-top floorplan-top place-top
-.PHONY: floorplan-check constraints-check clean-part clean-top
+.PHONY: floorplan-check floorplan-check-part floorplan-check-top constraints-check clean-part clean-top
+.PHONY: ci ci-model ci-function ci-flow
 
 # ----------------------------------------------------------------
 # Partition
@@ -102,16 +103,45 @@ clean-top:
 PART_PLACED ?= $(BUILD_DIR)/bfc_part/3_place.odb
 TOP_PLACED  ?= $(BUILD_DIR)/bfc_top/3_place.odb
 
-floorplan-check:
+floorplan-check: floorplan-check-part floorplan-check-top
+
+floorplan-check-part:
 	CHECK_DB=$(PART_PLACED) CHECK_LEVEL=bfc_part \
 	  openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
-	if [ -f $(TOP_PLACED) ]; then \
-	  CHECK_DB=$(TOP_PLACED) CHECK_LEVEL=bfc_top \
-	    openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl; \
-	fi
+
+floorplan-check-top:
+	CHECK_DB=$(TOP_PLACED) CHECK_LEVEL=bfc_top \
+	  openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
 constraints-check:
 	for mode in func shift; do \
 	  CHECK_DB=$(PART_PLACED) CHECK_LEVEL=bfc_part CHECK_MODE=$$mode FLOW_HOME=$(FLOW_HOME) \
 	    openroad -exit -no_init -threads $(NUM_CORES) scripts/check_constraints.tcl || exit 1; \
 	done
+
+# ----------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------
+
+# The three parts run side by side (make -j3 ci); each keeps its own log.
+CI_DIR := $(BUILD_DIR)/ci
+
+ci:
+	mkdir -p $(CI_DIR)
+	$(MAKE) --no-print-directory -j3 ci-model ci-function ci-flow
+
+ci-model:
+	python3 tests/model/run.py > $(CI_DIR)/model.log 2>&1 || { tail -20 $(CI_DIR)/model.log; exit 1; }
+	tail -1 $(CI_DIR)/model.log
+
+ci-function:
+	signoff run signoff/bfc_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/so_top \
+	  > $(CI_DIR)/so_top.log 2>&1 || { cat $(CI_DIR)/so_top.log; exit 1; }
+	cat $(CI_DIR)/so_top.log
+	signoff run signoff/bfc_part.toml --only lock,design,bench --out $(CI_DIR)/so_part \
+	  > $(CI_DIR)/so_part.log 2>&1 || { cat $(CI_DIR)/so_part.log; exit 1; }
+	cat $(CI_DIR)/so_part.log
+
+ci-flow:
+	BUILD=$(BUILD) NUM_CORES=8 scripts/ci_flow.sh > $(CI_DIR)/flow.log 2>&1 || { tail -60 $(CI_DIR)/flow.log; exit 1; }
+	grep -E "SIGNOFF|PASS|FAIL" $(CI_DIR)/flow.log | tail -40

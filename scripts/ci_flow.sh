@@ -15,7 +15,7 @@ make place-part BUILD="$build" NUM_CORES="${NUM_CORES:-4}"
 
 # Constraints, floorplan and scan on the placed partition
 make constraints-check BUILD="$build" PART_PLACED="$placed"
-make floorplan-check BUILD="$build" PART_PLACED="$placed"
+make floorplan-check-part BUILD="$build" PART_PLACED="$placed"
 
 # Sign-off's early checks at both levels
 signoff run signoff/bfc_part.toml --early "$placed"

@@ -34,6 +34,15 @@ model = ["sim/macros/fakeregfile_64x64.v"]
 name  = "fakeram_256x128"
 model = ["sim/macros/fakeram_256x128.v"]
 
+# Macros of the top, which the partition's bench instantiates around it
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["sim/macros/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["sim/macros/fakeram7_256x256.v"]
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
