@@ -78,8 +78,8 @@ Value ``6p+l`` of beat ``b`` of a row is row column ``384p + 6b + l``.
 
 ``in_ready`` is low while ``rst_n`` is low (the pin's level, within the cycle)
 and while the core domain is still in reset after ``rst_n`` has risen.
-Otherwise it is high while the input buffer of two beats has space. A beat in
-the buffer is admitted only while all of these hold:
+Otherwise it is high while ``CTRL.enable`` is 1 and the input buffer of two
+beats has space. A beat in the buffer is admitted only while all of these hold:
 
 * ``CTRL.enable`` is 1 (its reset value is 0),
 * every partition can take another beat,
@@ -87,8 +87,10 @@ the buffer is admitted only while all of these hold:
 * for a tile's first beat, fewer than 8 compressed tiles are between
   admission and emission.
 
-While admission is stopped the buffer fills and ``in_ready`` falls, so up to
-two beats can be transferred before ``CTRL.enable`` is first set.
+While admission is stopped the buffer fills and ``in_ready`` falls. No beat is
+transferred while ``CTRL.enable`` is 0, so every beat is taken with the
+``SCALE`` value in effect at its transfer. Beats already in the buffer when
+``CTRL.enable`` is cleared are admitted once it is set again.
 
 A source that pauses in mid-tile leaves the tile's last admitted beat held in
 the block. The tile is completed when the source continues, when a mark or
@@ -279,7 +281,7 @@ Reset          Seen at the ports
 =============  ===========================================================================
 ``rst_n``      ``in_ready`` and ``out_valid`` fall with the pin. A tile being sent is cut
                off without ``out_tile_end``. The registers return to their reset values,
-               so at most two beats are taken until ``CTRL.enable`` is set. The next tile
+               so no beat is taken until ``CTRL.enable`` is set. The next tile
                has sequence number 0 and first beat 0. Register requests that reach the
                core during the reset are answered with ``reg_error = 1``. The
                pass-through bus is not affected.

@@ -304,8 +304,8 @@ expected on the last beat of the 8th row.
 Enable
 ======
 
-``CTRL.enable`` resets to 0. While it is 0 no beat is admitted, and the input
-takes at most the two beats that its buffer holds. Clearing it
+``CTRL.enable`` resets to 0. While it is 0 no beat is accepted at ``in_`` and
+none is admitted; beats already in the input buffer wait there. Clearing it
 closes the open compressed tile on its held beat, so software can flush a
 tile whose source has paused. Setting it again starts a new compressed tile
 at the current source position.

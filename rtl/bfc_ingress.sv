@@ -58,7 +58,8 @@ module bfc_ingress
   // Input register slice, two entries
   // ------------------------------------------------------------
 
-  // Each entry keeps the SCALE value in effect when its beat was accepted,
+  // No beat is accepted while CTRL.enable is 0. Each entry keeps the SCALE
+  // value in effect when its beat was accepted,
   // because a tile's first beat can wait here for a free tile record while
   // later register writes complete.
 
@@ -108,7 +109,7 @@ module bfc_ingress
     end
     else begin
       entry_valid <= next_valid;
-      ready_q     <= ~next_valid[1];
+      ready_q     <= ~next_valid[1] & cfg_enable;
     end
   end
 
