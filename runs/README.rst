@@ -1,0 +1,44 @@
+====
+Runs
+====
+
+Each row is a run that decided something. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV, 30 ps setup uncertainty and ideal clocks
+before the clock tree; WNS and TNS are setup, hold is the worst hold slack.
+Placement figures use placement parasitics. A dash means the run did not
+reach that stage or did not measure the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - bench, commit 1c45fc1 and f887c57
+     - top RTL
+     - simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench-histogram-readout.rst
+   * - bench, commit ada7f26
+     - top RTL
+     - simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench-scale-capture.rst
+RUN_ROWS
