@@ -127,14 +127,15 @@ constraints-check:
 CI_DIR := $(BUILD_DIR)/ci
 
 ci:
-	mkdir -p $(CI_DIR)
 	$(MAKE) --no-print-directory -j3 ci-model ci-function ci-flow
 
 ci-model:
+	mkdir -p $(CI_DIR)
 	python3 tests/model/run.py > $(CI_DIR)/model.log 2>&1 || { tail -20 $(CI_DIR)/model.log; exit 1; }
 	tail -1 $(CI_DIR)/model.log
 
 ci-function:
+	mkdir -p $(CI_DIR)
 	signoff run signoff/bfc_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/so_top \
 	  > $(CI_DIR)/so_top.log 2>&1 || { cat $(CI_DIR)/so_top.log; exit 1; }
 	cat $(CI_DIR)/so_top.log
@@ -143,5 +144,6 @@ ci-function:
 	cat $(CI_DIR)/so_part.log
 
 ci-flow:
+	mkdir -p $(CI_DIR)
 	BUILD=$(BUILD) NUM_CORES=8 scripts/ci_flow.sh > $(CI_DIR)/flow.log 2>&1 || { tail -60 $(CI_DIR)/flow.log; exit 1; }
 	grep -E "SIGNOFF|PASS|FAIL" $(CI_DIR)/flow.log | tail -40
