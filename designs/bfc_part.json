@@ -13,8 +13,6 @@
   "rtl/bfc_predict.sv",
   "rtl/bfc_quant.sv",
   "rtl/bfc_reset_sync.sv",
-  "rtl/bfc_sram_fakeram7_256x256.sv",
-  "rtl/bfc_sram_fakeram7_256x32.sv",
   "rtl/bfc_sram_fakeram_256x128.sv",
   "rtl/bfc_sram_fakeregfile_128x64.sv",
   "rtl/bfc_sram_fakeregfile_64x64.sv",
@@ -37,6 +35,8 @@
  "bench": {
   "top": "bfc_tb",
   "files": [
+   "rtl/bfc_sram_fakeram7_256x32.sv",
+   "rtl/bfc_sram_fakeram7_256x256.sv",
    "rtl/bfc_egress.sv",
    "rtl/bfc_huff.sv",
    "rtl/bfc_huff_code.sv",
