@@ -41,4 +41,33 @@ reach that stage or did not measure the figure.
      - -
      - -
      - bench-scale-capture.rst
-RUN_ROWS
+   * - trial synthesis and placement, build of 934f7cb
+     - bfc_part
+     - detailed placement
+     - +75
+     - 0
+     - -1.2
+     - -
+     - -
+     - 52.4%
+     - trial-synthesis.rst
+   * - trial placement, build of 6b3e800
+     - bfc_top
+     - global placement (detailed placement failed on one cell)
+     - not meaningful
+     - -
+     - -
+     - -
+     - -
+     - 54.5% of own area
+     - top-outline.rst
+   * - mutants, commits 6b3e800 and 8753ea8
+     - top RTL
+     - simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - yosys-readback.rst
