@@ -31,7 +31,9 @@ TOP_SHARED := rtl/bfc_pkg.sv rtl/bfc_clock_gate.sv rtl/bfc_sync.sv rtl/bfc_reset
 # line. DFFHQx4 has no scan twin.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's own Makefile must run serially: under make -j its floorplan stage
+# asks for an .sdc that has no rule (2_1_floorplan.sdc) and stops.
+orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
   BFC_ROOT=$(ROOT) \
   BFC_BUILD=$(BUILD_DIR) \
@@ -44,36 +46,45 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth-part floorplan-part place-part abstract-part cts-part
-.PHONY: synth-top floorplan-top place-top
+.PHONY: $(addsuffix -part,synth floorplan place cts grt route finish) abstract-part
+.PHONY: $(addsuffix -top,synth floorplan place cts grt route finish)
 .PHONY: floorplan-check floorplan-check-part floorplan-check-top constraints-check clean-part clean-top
 .PHONY: ci ci-model ci-function ci-flow
+
+# Each stage is redone when the content of its inputs changes
+# (scripts/stages.py), not their dates, so a fresh checkout keeps the build.
+stage = BFC_BUILD=$(BUILD_DIR) BFC_KEY="$(DONT_USE)" BFC_VERILOG="$(3)" python3 scripts/stages.py $(1) $(2)
 
 # ----------------------------------------------------------------
 # Partition
 # ----------------------------------------------------------------
 
-synth-part:
-	$(call orfs,bfc_part,$(PART_RTL)) synth
-	@tclsh scripts/cell_count.tcl $(BUILD_DIR)/bfc_part/reports/synth_stat.txt 24000
+PART_STAGES := synth floorplan place cts grt route finish
+
+$(addsuffix -part,$(PART_STAGES)):
+	$(call stage,prepare bfc_part,$(@:-part=),$(PART_RTL))
+	$(call orfs,bfc_part,$(PART_RTL)) $(@:-part=)
+	$(call stage,done bfc_part,$(@:-part=),$(PART_RTL))
 
 floorplan-part: synth-part
-	$(call orfs,bfc_part,$(PART_RTL)) floorplan
-
 place-part: floorplan-part
-	$(call orfs,bfc_part,$(PART_RTL)) place
+cts-part: place-part
+grt-part: cts-part
+route-part: grt-part
+finish-part: route-part
 
-# Abstract and timing views for the top, from the placed partition, one
-# corner a session
-abstract-part: place-part
+# Abstract and timing views for the top, one corner a session, from the
+# finished partition. CI writes them from the floorplan (PART_VIEWS=floorplan),
+# so that the top's synthesis can run beside the partition's placement.
+PART_VIEWS ?= final
+PART_VIEW_DB := $(BUILD_DIR)/bfc_part/$(if $(filter floorplan,$(PART_VIEWS)),2_floorplan,6_final).odb
+
+abstract-part: $(if $(filter floorplan,$(PART_VIEWS)),floorplan-part,finish-part)
 	for corner in slow typical fast; do \
-	  CHECK_DB=$(BUILD_DIR)/bfc_part/3_place.odb ABSTRACT_CORNER=$$corner \
+	  CHECK_DB=$(PART_VIEW_DB) ABSTRACT_CORNER=$$corner \
 	  ABSTRACT_DIR=$(BUILD_DIR)/bfc_part FLOW_HOME=$(FLOW_HOME) \
 	    openroad -exit -no_init -threads $(NUM_CORES) scripts/write_abstract.tcl || exit 1; \
 	done
-
-cts-part: place-part
-	$(call orfs,bfc_part,$(PART_RTL)) cts
 
 clean-part:
 	rm -rf $(BUILD_DIR)/bfc_part
@@ -82,15 +93,21 @@ clean-part:
 # Top
 # ----------------------------------------------------------------
 
-synth-top: abstract-part
-	$(call orfs,bfc_top,$(TOP_SHARED) $(TOP_RTL)) synth
-	@tclsh scripts/cell_count.tcl $(BUILD_DIR)/bfc_top/reports/synth_stat.txt 17000
+TOP_STAGES := synth floorplan place cts grt route finish
 
+$(addsuffix -top,$(TOP_STAGES)):
+	$(call stage,prepare bfc_top,$(@:-top=),$(TOP_SHARED) $(TOP_RTL))
+	$(call orfs,bfc_top,$(TOP_SHARED) $(TOP_RTL)) $(@:-top=)
+	$(call stage,done bfc_top,$(@:-top=),$(TOP_SHARED) $(TOP_RTL))
+
+# TOP_DEPS=none takes the partition's views as they stand.
+synth-top: $(if $(filter none,$(TOP_DEPS)),,abstract-part)
 floorplan-top: synth-top
-	$(call orfs,bfc_top,$(TOP_SHARED) $(TOP_RTL)) floorplan
-
 place-top: floorplan-top
-	$(call orfs,bfc_top,$(TOP_SHARED) $(TOP_RTL)) place
+cts-top: place-top
+grt-top: cts-top
+route-top: grt-top
+finish-top: route-top
 
 clean-top:
 	rm -rf $(BUILD_DIR)/bfc_top

@@ -81,20 +81,20 @@ set_input_delay  {*}$register -min 0    [get_ports reg_* -filter "direction == i
 set_output_delay {*}$register -max 1600 [get_ports reg_* -filter "direction == output"]
 set_output_delay {*}$register -min 0    [get_ports reg_* -filter "direction == output"]
 
-# South: test. Chains 0-11 and the partitions' 16-95 shift on clk, 12-14 on
-# fab_clk and 15 on reg_clk. scan_en and test_mode reach every domain.
+# South: test. Chains 0-43 and the partitions' 48-127 shift on clk, 44-46 on
+# fab_clk and 47 on reg_clk. scan_en and test_mode reach every domain.
 set core_bits {}
-for {set bit 0} {$bit < 96} {incr bit} {
-  if {$bit < 12 || $bit > 15} {
+for {set bit 0} {$bit < 128} {incr bit} {
+  if {$bit < 44 || $bit > 47} {
     lappend core_bits $bit
   }
 }
 set core_scan_in      [get_ports [lmap bit $core_bits {format {scan_in[%d]} $bit}]]
 set core_scan_out     [get_ports [lmap bit $core_bits {format {scan_out[%d]} $bit}]]
-set fabric_scan_in    [get_ports {scan_in[12] scan_in[13] scan_in[14]}]
-set fabric_scan_out   [get_ports {scan_out[12] scan_out[13] scan_out[14]}]
-set register_scan_in  [get_ports {scan_in[15]}]
-set register_scan_out [get_ports {scan_out[15]}]
+set fabric_scan_in    [get_ports {scan_in[44] scan_in[45] scan_in[46]}]
+set fabric_scan_out   [get_ports {scan_out[44] scan_out[45] scan_out[46]}]
+set register_scan_in  [get_ports {scan_in[47]}]
+set register_scan_out [get_ports {scan_out[47]}]
 set test_controls     [get_ports {scan_en test_mode}]
 
 set_input_delay  {*}$core     -max 500 $core_scan_in

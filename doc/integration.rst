@@ -95,7 +95,7 @@ the workload is to be measured.
 5. Test
 -----------------
 
-The block is fully scanned with 96 chains, 16 of the top and 20 in each
+The block is fully scanned with 128 chains, 48 of the top and 20 in each
 partition, each of at most 512 flops and one clock domain. In ``shift`` the
 chip drives ``test_mode`` and ``scan_en`` high and every clock at 10 ns. The
 chain assignment is in the Boarfish-COMP specification, section 9.

@@ -47,12 +47,12 @@ Port                Dir    Width  Clock        Description
 ``reg_error``       out    1      ``reg_clk``  request refused, valid while ``reg_ack`` is high
 ``test_mode``       in     1                   0 in ``func``, 1 in ``shift``
 ``scan_en``         in     1                   0 in ``func``, 1 in ``shift``
-``scan_in``         in     96                  chain inputs, see below
-``scan_out``        out    96                  chain outputs, see below
+``scan_in``         in     128                 chain inputs, see below
+``scan_out``        out    128                 chain outputs, see below
 ==================  =====  =====  ===========  ==============================================================
 
-Bits 15:0 of ``scan_in`` and ``scan_out`` are the top's own chains, and bits
-``16+20p+19 : 16+20p`` are those of partition ``p``. The chain assignment is
+Bits 47:0 of ``scan_in`` and ``scan_out`` are the top's own chains, and bits
+``48+20p+19 : 48+20p`` are those of partition ``p``. The chain assignment is
 given in the Boarfish-COMP specification, section 9. In ``func`` the scan
 outputs carry no meaning.
 

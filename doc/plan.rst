@@ -456,19 +456,17 @@ allocated as below.
 Level           Chains   Ports                     Domain        Flops at most
 ==============  =======  ========================  ============  ====================
 ``bfc_part``    20       ``scan_in[19:0]``         ``clk``       10,240
-``bfc_top``     12       ``scan_in[11:0]``         ``clk``       6,144
-``bfc_top``     3        ``scan_in[14:12]``        ``fab_clk``   1,536
-``bfc_top``     1        ``scan_in[15]``           ``reg_clk``   512
+``bfc_top``     44       ``scan_in[43:0]``         ``clk``       22,528
+``bfc_top``     3        ``scan_in[46:44]``        ``fab_clk``   1,536
+``bfc_top``     1        ``scan_in[47]``           ``reg_clk``   512
 ==============  =======  ========================  ============  ====================
 
 The fabric domain holds two stages of 513 flops (1,026), which needs three
-chains. The top's ``clk`` domain is not yet known to fit its 12 chains. The
-builder and merge alone hold about 6,100 flops (section 13.8), and the input
-slice of ``bfc_ingress`` holds about 1,600 more, so the top's own ``clk`` flops
-are expected to exceed 6,144. The top then needs more chains than the 16 that
-its scan ports carry, and the count is decided from the trial netlist.
+chains. The trial netlist of the top holds about 20,960 flops, of which about
+19,400 are in the ``clk`` domain, so that domain takes 44 chains with some
+room for repair and the top carries 48 chains of its own.
 
-Partition ``p``'s chains are on ``scan_in[16+20p+19 : 16+20p]`` of the
+Partition ``p``'s chains are on ``scan_in[48+20p+19 : 48+20p]`` of the
 top, and its ``scan_out`` pins on the same bits of ``scan_out``.
 
 

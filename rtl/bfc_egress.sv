@@ -57,7 +57,6 @@ module bfc_egress
 
   typedef struct packed {
     logic                 last;
-    logic [15:0]          bits;
     logic [ENC_WIDTH-1:0] data;
   } enc_entry_t;
 
@@ -94,6 +93,7 @@ module bfc_egress
   logic                           read_bank;
   logic                           block_release;
   logic [4:0]                     released_block;
+  logic [PARTITIONS-1:0]          locked;
 
   // ------------------------------------------------------------
   // Chunk word queues, one per partition
@@ -105,21 +105,14 @@ module bfc_egress
   logic [PARTITIONS-1:0][2:0]     enc_tail;
   logic [PARTITIONS-1:0][2:0]     enc_count;
   logic [PARTITIONS-1:0][2:0]     enc_count_next;
-  logic [PARTITIONS-1:0][1:0]     enc_pop;
-  enc_entry_t [PARTITIONS-1:0]    head_first;
-  enc_entry_t [PARTITIONS-1:0]    head_second;
+  logic [PARTITIONS-1:0]          enc_pop;
+  enc_entry_t [PARTITIONS-1:0]    head_word;
+  logic [PARTITIONS-1:0]          second_last;
   logic [PARTITIONS-1:0]          pair_ready;
-  logic [PARTITIONS-1:0][255:0]   pair_data;
   logic [PARTITIONS-1:0]          pair_last;
-  logic [PARTITIONS-1:0][15:0]    pair_bits;
 
-  function automatic logic [2:0] ring_add(input logic [2:0] pointer, input logic [1:0] step);
-    logic [3:0] sum;
-    sum = {1'b0, pointer} + {2'd0, step};
-    if (sum >= 4'(ENC_DEPTH)) begin
-      sum = sum - 4'(ENC_DEPTH);
-    end
-    return sum[2:0];
+  function automatic logic [2:0] ring_next(input logic [2:0] pointer);
+    return (pointer == 3'(ENC_DEPTH - 1)) ? 3'd0 : pointer + 3'd1;
   endfunction
 
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_queue
@@ -136,34 +129,20 @@ module bfc_egress
 
       always_ff @(posedge enc_slot_clk[p][e]) begin
         slot.data <= enc_data[p];
-        slot.bits <= enc_bits[p];
         slot.last <= enc_last[p];
       end
 
       assign enc_queue[p][e] = slot;
     end
 
-    assign head_first[p]  = enc_queue[p][enc_head[p]];
-    assign head_second[p] = enc_queue[p][ring_add(enc_head[p], 2'd1)];
+    // Words leave one at a time, so only the head word is read out. A
+    // chunk with an odd word count ends with a half row, upper half zero.
+    assign head_word[p]   = enc_queue[p][enc_head[p]];
+    assign second_last[p] = enc_queue[p][ring_next(enc_head[p])].last;
+    assign pair_ready[p]  = head_word[p].last ? (enc_count[p] != 3'd0) : (enc_count[p] >= 3'd2);
+    assign pair_last[p]   = head_word[p].last || second_last[p];
 
-    // Two queue words make one output word. A chunk with an odd word
-    // count ends with a half word, upper half zero.
-    always_comb begin
-      if (head_first[p].last) begin
-        pair_ready[p] = (enc_count[p] != 3'd0);
-        pair_data[p]  = {128'd0, head_first[p].data};
-        pair_last[p]  = 1'b1;
-        pair_bits[p]  = head_first[p].bits;
-      end
-      else begin
-        pair_ready[p] = (enc_count[p] >= 3'd2);
-        pair_data[p]  = {head_second[p].data, head_first[p].data};
-        pair_last[p]  = head_second[p].last;
-        pair_bits[p]  = head_second[p].bits;
-      end
-    end
-
-    assign enc_count_next[p] = enc_count[p] + {2'd0, enc_valid[p]} - {1'b0, enc_pop[p]};
+    assign enc_count_next[p] = enc_count[p] + {2'd0, enc_valid[p]} - {2'd0, enc_pop[p]};
 
     // Ready stays high only while four more words fit beyond those received
     always_ff @(posedge clk) begin
@@ -174,8 +153,12 @@ module bfc_egress
         enc_ready[p] <= 1'b0;
       end
       else begin
-        enc_head[p]  <= ring_add(enc_head[p], enc_pop[p]);
-        enc_tail[p]  <= ring_add(enc_tail[p], {1'b0, enc_valid[p]});
+        if (enc_pop[p]) begin
+          enc_head[p] <= ring_next(enc_head[p]);
+        end
+        if (enc_valid[p]) begin
+          enc_tail[p] <= ring_next(enc_tail[p]);
+        end
         enc_count[p] <= enc_count_next[p];
         enc_ready[p] <= (enc_count_next[p] <= 3'(ENC_DEPTH - 4));
       end
@@ -236,7 +219,7 @@ module bfc_egress
 
   always_comb begin
     for (int p = 0; p < PARTITIONS; p++) begin
-      block_wanted[p] = pair_ready[p] && !tail_open[p] && (free_count != 6'd0)
+      block_wanted[p] = pair_ready[p] && !tail_open[p] && !locked[p] && (free_count != 6'd0)
                      && (((2'(p) == oldest) && oldest_stable) || (free_count > 6'(CHUNK_BLOCKS)));
     end
     allocate           = 1'b0;
@@ -280,13 +263,25 @@ module bfc_egress
   // Writes into the output stages
   // ------------------------------------------------------------
 
-  logic [1:0]                 bank_write_valid;
-  logic [1:0][7:0]            bank_write_row;
-  logic [1:0][255:0]          bank_write_data;
-  logic [1:0]                 bank_write_done;
-  logic [1:0]                 bank_load;
-  logic [1:0][7:0]            bank_load_row;
-  logic [1:0][255:0]          bank_load_data;
+  // A row is gathered in two steps. The first word of a pair waits in the
+  // bank's low half, and the second is written straight from its queue head
+  // together with it. A code row is written straight from the record.
+  logic [1:0]                 low_valid;
+  logic [1:0]                 low_last;
+  logic [1:0][1:0]            low_partition;
+  logic [1:0][7:0]            low_row;
+  logic [1:0][127:0]          low_data;
+  logic [1:0]                 low_clk;
+  logic [1:0]                 bank_read;
+  logic [1:0]                 bank_write;
+  logic [1:0]                 code_write;
+  logic [1:0]                 pair_write;
+  logic [1:0]                 low_load;
+  logic [1:0][1:0]            source;
+  logic [1:0][7:0]            write_row;
+  logic [1:0][255:0]          write_data;
+  logic [1:0][127:0]          bus;
+  logic [255:0]               code_row;
   logic [PARTITIONS-1:0]      pair_taken;
   logic                       code_pending;
   logic [1:0]                 code_word;
@@ -295,54 +290,69 @@ module bfc_egress
   logic [2:0]                 ring_read;
   logic [3:0]                 ring_count;
   logic [RING_SLOTS-1:0][47:0] ring_outliers;
-  logic [1:0]                 bank_data_clk;
 
   assign code_pending = code_valid && (ring_count < 4'(RING_SLOTS));
+  assign code_row     = code_lengths[256*code_word +: 256];
 
   logic [PARTITIONS-1:0]      even_candidate;
   logic [PARTITIONS-1:0]      odd_candidate;
   logic [PARTITIONS-1:0]      candidates;
   logic [1:0]                 candidate;
-  logic [1:0]                 chosen;
   logic [PARTITIONS-1:0][7:0] tail_row;
 
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_candidate
-    assign even_candidate[p] = pair_ready[p] && tail_open[p] && !tail_offset[p][0];
-    assign odd_candidate[p]  = pair_ready[p] && tail_open[p] && tail_offset[p][0];
+    assign even_candidate[p] = pair_ready[p] && tail_open[p] && !locked[p] && !tail_offset[p][0];
+    assign odd_candidate[p]  = pair_ready[p] && tail_open[p] && !locked[p] && tail_offset[p][0];
     assign tail_row[p]       = {tail_block[p], tail_offset[p][3:1]};
   end
 
   always_comb begin
-    bank_load           = 2'b00;
-    bank_load_row       = '0;
-    bank_load_data      = '0;
-    pair_taken          = '0;
-    code_word_taken     = 1'b0;
-    candidates          = '0;
-    candidate           = 2'd0;
-    chosen              = 2'd0;
+    locked = '0;
     for (int b = 0; b < 2; b++) begin
-      if (!bank_write_valid[b] || bank_write_done[b]) begin
-        if (code_pending && (code_word[0] == 1'(b))) begin
-          bank_load[b]      = 1'b1;
-          bank_load_row[b]  = {4'hF, ring_write, code_word[1]};
-          bank_load_data[b] = code_lengths[256*code_word +: 256];
-          code_word_taken   = 1'b1;
+      if (low_valid[b] && !low_last[b]) begin
+        locked[low_partition[b]] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    bank_read       = '0;
+    code_write      = '0;
+    pair_write      = '0;
+    low_load        = '0;
+    source          = low_partition;
+    write_row       = low_row;
+    pair_taken      = '0;
+    enc_pop         = '0;
+    code_word_taken = 1'b0;
+    candidates      = '0;
+    candidate       = 2'd0;
+    for (int b = 0; b < 2; b++) begin
+      bank_read[b] = read_issue && (read_bank == 1'(b));
+      if (low_valid[b]) begin
+        pair_write[b] = !bank_read[b];
+        if (pair_write[b] && !low_last[b]) begin
+          enc_pop[low_partition[b]] = 1'b1;
         end
-        else begin
-          candidates = (b == 0) ? even_candidate : odd_candidate;
-          for (int i = PARTITIONS - 1; i >= 0; i--) begin
-            candidate = oldest + 2'(i);
-            if (candidates[candidate]) begin
-              bank_load[b] = 1'b1;
-              chosen       = candidate;
-            end
+      end
+      else if (code_pending && (code_word[0] == 1'(b)) && !bank_read[b]) begin
+        code_write[b]   = 1'b1;
+        write_row[b]    = {4'hF, ring_write, code_word[1]};
+        code_word_taken = 1'b1;
+      end
+      // The bus carries the waiting pair's second word until it is written
+      if (!low_valid[b] || (pair_write[b] && low_last[b])) begin
+        candidates = (b == 0) ? even_candidate : odd_candidate;
+        for (int i = PARTITIONS - 1; i >= 0; i--) begin
+          candidate = oldest + 2'(i);
+          if (candidates[candidate]) begin
+            low_load[b] = 1'b1;
+            source[b]   = candidate;
           end
-          if (bank_load[b]) begin
-            bank_load_row[b]   = tail_row[chosen];
-            bank_load_data[b]  = pair_data[chosen];
-            pair_taken[chosen] = 1'b1;
-          end
+        end
+        if (low_load[b]) begin
+          pair_taken[source[b]] = 1'b1;
+          enc_pop[source[b]]    = 1'b1;
         end
       end
     end
@@ -351,34 +361,41 @@ module bfc_egress
   assign code_ready = code_word_taken && (code_word == 2'd3);
 
   for (genvar b = 0; b < 2; b++) begin : g_bank_write
-    assign bank_write_done[b] = bank_write_valid[b] && !(read_issue && (read_bank == 1'(b)));
+    assign bus[b]        = head_word[source[b]].data;
+    assign bank_write[b] = code_write[b] || pair_write[b];
+    assign write_data[b] = code_write[b] ? code_row
+                         : {low_last[b] ? 128'd0 : bus[b], low_data[b]};
 
     always_ff @(posedge clk) begin
       if (reset) begin
-        bank_write_valid[b] <= 1'b0;
-        bank_write_row[b]   <= 8'd0;
+        low_valid[b]     <= 1'b0;
+        low_last[b]      <= 1'b0;
+        low_partition[b] <= 2'd0;
+        low_row[b]       <= 8'd0;
       end
       else begin
-        if (bank_load[b]) begin
-          bank_write_valid[b] <= 1'b1;
-          bank_write_row[b]   <= bank_load_row[b];
+        if (low_load[b]) begin
+          low_valid[b]     <= 1'b1;
+          low_last[b]      <= head_word[source[b]].last;
+          low_partition[b] <= source[b];
+          low_row[b]       <= tail_row[source[b]];
         end
-        else if (bank_write_done[b]) begin
-          bank_write_valid[b] <= 1'b0;
+        else if (pair_write[b]) begin
+          low_valid[b] <= 1'b0;
         end
       end
     end
 
     bfc_clock_gate u_gate (
       .clk       (clk),
-      .enable    (bank_load[b]),
+      .enable    (low_load[b]),
       .reset     (reset),
       .test_mode (test_mode),
-      .clk_gated (bank_data_clk[b])
+      .clk_gated (low_clk[b])
     );
 
-    always_ff @(posedge bank_data_clk[b]) begin
-      bank_write_data[b] <= bank_load_data[b];
+    always_ff @(posedge low_clk[b]) begin
+      low_data[b] <= bus[b];
     end
   end
 
@@ -392,17 +409,33 @@ module bfc_egress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (code_ready) begin
-      ring_outliers[ring_write] <= code_outliers;
+  for (genvar r = 0; r < RING_SLOTS; r++) begin : g_ring
+    logic        ring_clk;
+    logic [47:0] counts;
+
+    bfc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (code_ready && (ring_write == 3'(r))),
+      .reset     (reset),
+      .test_mode (test_mode),
+      .clk_gated (ring_clk)
+    );
+
+    always_ff @(posedge ring_clk) begin
+      counts <= code_outliers;
     end
+
+    assign ring_outliers[r] = counts;
   end
 
-  // Tails and chunk completion
+  // Tails and chunk completion. A chunk is complete for block allocation
+  // when its last pair starts, and for emission when its last word has left
+  // the queue, which is when its last row is written or held.
+  logic [PARTITIONS-1:0] chunk_push;
 
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_tail
-    assign enc_pop[p]        = pair_taken[p] ? (head_first[p].last ? 2'd1 : 2'd2) : 2'd0;
     assign chunk_complete[p] = pair_taken[p] && pair_last[p];
+    assign chunk_push[p]     = enc_pop[p] && head_word[p].last;
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -438,23 +471,38 @@ module bfc_egress
   end
 
   // Block links inside a chunk
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BLOCKS; b++) begin
-      if (allocate && chunk_open[allocate_partition] && (tail_block[allocate_partition] == 5'(b))) begin
-        next_block[b] <= allocated_block;
-      end
+  for (genvar b = 0; b < BLOCKS; b++) begin : g_link
+    logic       link_clk;
+    logic [4:0] link;
+
+    bfc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (allocate && chunk_open[allocate_partition] && (tail_block[allocate_partition] == 5'(b))),
+      .reset     (reset),
+      .test_mode (test_mode),
+      .clk_gated (link_clk)
+    );
+
+    always_ff @(posedge link_clk) begin
+      link <= allocated_block;
     end
+
+    assign next_block[b] = link;
   end
 
   // ------------------------------------------------------------
   // Completed chunks, one queue per partition
   // ------------------------------------------------------------
 
+  // The bit count of a chunk is kept from its last word's arrival. At most
+  // eight tiles are between admission and emission, so the ring of eight
+  // never overruns the chunks still to be emitted.
   chunk_t [PARTITIONS-1:0]                 chunk_queue_head;
   logic [PARTITIONS-1:0][2:0]              chunk_queue_write;
   logic [PARTITIONS-1:0][2:0]              chunk_queue_read;
   logic [PARTITIONS-1:0][3:0]              chunk_queue_count;
   logic [PARTITIONS-1:0]                   chunk_queue_pop;
+  logic [PARTITIONS-1:0][2:0]              bits_write;
 
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_chunk_queue
     always_ff @(posedge clk) begin
@@ -462,27 +510,60 @@ module bfc_egress
         chunk_queue_write[p] <= 3'd0;
         chunk_queue_read[p]  <= 3'd0;
         chunk_queue_count[p] <= 4'd0;
+        bits_write[p]        <= 3'd0;
       end
       else begin
-        if (chunk_complete[p]) begin
+        if (chunk_push[p]) begin
           chunk_queue_write[p] <= chunk_queue_write[p] + 3'd1;
+        end
+        if (enc_valid[p] && enc_last[p]) begin
+          bits_write[p] <= bits_write[p] + 3'd1;
         end
         if (chunk_queue_pop[p]) begin
           chunk_queue_read[p] <= chunk_queue_read[p] + 3'd1;
         end
-        chunk_queue_count[p] <= chunk_queue_count[p] + {3'd0, chunk_complete[p]} - {3'd0, chunk_queue_pop[p]};
+        chunk_queue_count[p] <= chunk_queue_count[p] + {3'd0, chunk_push[p]} - {3'd0, chunk_queue_pop[p]};
       end
     end
 
-    chunk_t queue [RING_SLOTS];
+    logic [RING_SLOTS-1:0][4:0]  start_queue;
+    logic [RING_SLOTS-1:0][15:0] bits_queue;
 
-    always_ff @(posedge clk) begin
-      if (chunk_complete[p]) begin
-        queue[chunk_queue_write[p]] <= {chunk_start[p], pair_bits[p]};
+    for (genvar e = 0; e < RING_SLOTS; e++) begin : g_entry
+      logic        start_clk;
+      logic        bits_clk;
+      logic [4:0]  start;
+      logic [15:0] bits;
+
+      bfc_clock_gate u_start_gate (
+        .clk       (clk),
+        .enable    (chunk_push[p] && (chunk_queue_write[p] == 3'(e))),
+        .reset     (reset),
+        .test_mode (test_mode),
+        .clk_gated (start_clk)
+      );
+
+      bfc_clock_gate u_bits_gate (
+        .clk       (clk),
+        .enable    (enc_valid[p] && enc_last[p] && (bits_write[p] == 3'(e))),
+        .reset     (reset),
+        .test_mode (test_mode),
+        .clk_gated (bits_clk)
+      );
+
+      always_ff @(posedge start_clk) begin
+        start <= chunk_start[p];
       end
+
+      always_ff @(posedge bits_clk) begin
+        bits <= enc_bits[p];
+      end
+
+      assign start_queue[e] = start;
+      assign bits_queue[e]  = bits;
     end
 
-    assign chunk_queue_head[p] = queue[chunk_queue_read[p]];
+    assign chunk_queue_head[p] = {start_queue[chunk_queue_read[p]], bits_queue[chunk_queue_read[p]]};
   end
 
   // ------------------------------------------------------------
@@ -825,21 +906,19 @@ module bfc_egress
   // ------------------------------------------------------------
 
   logic [1:0]         bank_enable;
-  logic [1:0]         bank_write;
   logic [1:0][7:0]    bank_address;
   logic [1:0][255:0]  bank_read_data;
 
   for (genvar b = 0; b < 2; b++) begin : g_stage
-    assign bank_write[b]   = bank_write_done[b];
-    assign bank_enable[b]  = bank_write_done[b] || (read_issue && (read_bank == 1'(b)));
-    assign bank_address[b] = bank_write_done[b] ? bank_write_row[b] : read_row;
+    assign bank_enable[b]  = bank_write[b] || bank_read[b];
+    assign bank_address[b] = bank_write[b] ? write_row[b] : read_row;
 
     bfc_sram_fakeram7_256x256 u_stage (
       .clk          (clk),
       .enable       (bank_enable[b]),
       .write_enable (bank_write[b]),
       .address      (bank_address[b]),
-      .write_data   (bank_write_data[b]),
+      .write_data   (write_data[b]),
       .read_data    (bank_read_data[b])
     );
   end
@@ -950,7 +1029,8 @@ module bfc_egress
   end
 
   always_comb begin
-    busy = (emit_state != EMIT_IDLE) || (out_entry_valid != '0) || land_valid || (ring_count != 4'd0);
+    busy = (emit_state != EMIT_IDLE) || (out_entry_valid != '0) || land_valid || (ring_count != 4'd0)
+        || (low_valid != '0);
     for (int p = 0; p < PARTITIONS; p++) begin
       if ((enc_count[p] != 3'd0) || chunk_open[p] || (chunk_queue_count[p] != 4'd0)) begin
         busy = 1'b1;

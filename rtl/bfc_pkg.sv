@@ -21,7 +21,7 @@ package bfc_pkg;
 
   // Scan chains
   localparam int PART_CHAINS    = 20;
-  localparam int TOP_CHAINS     = 16;
+  localparam int TOP_CHAINS     = 48;
   localparam int SCAN_PORTS     = TOP_CHAINS + PARTITIONS * PART_CHAINS;
 
   // Code and records

@@ -82,8 +82,8 @@ module bfc_tb;
   logic         reg_error;
   logic         test_mode;
   logic         scan_en;
-  logic [95:0]  scan_in;
-  logic [95:0]  scan_out;
+  logic [127:0] scan_in;
+  logic [127:0] scan_out;
 
   assign test_mode = 1'b0;
   assign scan_en   = 1'b0;

@@ -38,8 +38,16 @@ set columns [expr {$core_right - $core_left - 2 * $part_width - $channel}]
 set west_column [expr {round(0.24 * $columns / 0.054) * 0.054}]
 set west_x  [expr {$core_left + $west_column}]
 set east_x  [expr {$west_x + $part_width + $channel}]
-set south_y $core_bottom
+# The room left below the strip becomes a band of rows under the south
+# partitions, so that the south pins (test, clocks, register port) reach
+# rows of their own instead of lying under a partition.
+set band    [expr {floor(($strip - $core_bottom - 2 * $part_height - $channel) / 0.27) * 0.27}]
+set south_y [expr {$core_bottom + $band}]
 set north_y [expr {$south_y + $part_height + $channel}]
+puts "Floorplan: band of [format %.3f $band] um below the south partitions"
+if {$band < 5.4} {
+  error "less than 5.4 um of rows below the south partitions"
+}
 lassign $partitions part0 part1 part2 part3
 place_macro -macro_name [$part0 getName] -location [list $west_x $north_y] -orientation R0
 place_macro -macro_name [$part1 getName] -location [list $east_x $north_y] -orientation R0

@@ -13,6 +13,6 @@ set stray [expr {[llength [bfc_scan_flops]] - [llength $core] - [llength $fabric
 if {$stray} {
   error "$stray scan flops have no clock port behind them"
 }
-bfc_stitch_chains $core     0  12
-bfc_stitch_chains $fabric   12 3
-bfc_stitch_chains $register 15 1
+bfc_stitch_chains $core     0  44
+bfc_stitch_chains $fabric   44 3
+bfc_stitch_chains $register 47 1

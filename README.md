@@ -37,7 +37,7 @@ ideal clocks and placement parasitics, since nothing is routed yet.
 | Partition placed timing | within 5% of 1.0 ns | WNS +75 ps, TNS 0, hold -1.2 ps before the tree | build of 934f7cb, scripts/report_timing.tcl |
 | Top placed timing | within 5% of 1.0 ns | not measured: detailed placement fails on one cell left under a partition (DPL-0036), and the partition's timing view, written before its clock tree, makes top paths through it meaningless | runs/top-outline.rst |
 | SLVT share | at most 32% | partition 24.3% of synthesized cells; top not measured | build of 934f7cb |
-| Scan chains | one domain, at most 512 flops | partition: 20 chains of 483 to 484 flops; top: 16 chains of 1,310 flops, over the limit | `make floorplan-check` |
+| Scan chains | one domain, at most 512 flops | partition: 20 chains of 483 to 484 flops; top: 48 chains of its own, not yet stitched on a legal placement | `make floorplan-check` |
 | Outline | 1.6:1, partitions at 50%, top's own at 54% in the narrower outline | base 594.4 x 371.5 um (220,823 um2), narrower 594.4 x 349.2 um (207,574 um2); top's own area at 54.5% in the trial placement | runs/top-outline.rst |
 | Channels between partitions | at most 12 um | 12 um | flow/bfc_top/floorplan.tcl |
 | North strip | 6% of the height, free | kept free in the top floorplan (keep-out check passes on the trial placement) | `make floorplan-check` |
@@ -106,9 +106,9 @@ provides cells, SRAM macros and rules; none of its files are copied here.
 - **Area.** Both levels are well over their estimates; the top's synthesized
   netlist (87,257 cells) is over its size bar. `bfc_egress` and `bfc_huff`
   are the next work on area (runs/trial-synthesis.rst).
-- **Top scan chains.** The top's 16 chains of its own would hold 1,310 flops
-  each against the limit of 512; the chain count of the top, fixed in the
-  RTL ports, has to grow.
+- **Top scan chains.** The top now carries 48 chains of its own (44 on
+  `clk`, 3 on `fab_clk`, 1 on `reg_clk`), room for about 22,500 `clk` flops
+  at 512 a chain; they are not yet stitched on a legal placement.
 - **Partition timing view.** The partition's Liberty views are written from
   the placed database, before its clock tree, so top-level timing through
   the partitions is not meaningful yet.
