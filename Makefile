@@ -7,6 +7,9 @@ BUILD     ?= build
 NUM_CORES ?= 4
 
 ROOT      := $(CURDIR)
+
+# The project's own checks that make signoff runs after the sign-off command
+OWN_CHECKS ?= floorplan-check constraints-check
 BUILD_DIR := $(abspath $(BUILD))
 
 # ----------------------------------------------------------------
@@ -135,6 +138,123 @@ constraints-check:
 	  CHECK_DB=$(PART_PLACED) CHECK_LEVEL=bfc_part CHECK_MODE=$$mode FLOW_HOME=$(FLOW_HOME) \
 	    openroad -exit -no_init -threads $(NUM_CORES) scripts/check_constraints.tcl || exit 1; \
 	done
+
+# ----------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------
+
+# Every level from its sources to GDS, then the sign-off command and the
+# project's own checks. Each step runs even when an earlier one fails, and
+# the target fails at the end if any did.
+SIGNOFF_DIR := $(BUILD_DIR)/signoff-run
+
+.PHONY: signoff signoff-part signoff-top
+
+signoff: finish-part abstract-part finish-top
+	mkdir -p $(SIGNOFF_DIR)
+	status=0; \
+	signoff run signoff/bfc_part.toml --out $(SIGNOFF_DIR)/bfc_part > $(SIGNOFF_DIR)/bfc_part.log 2>&1 || status=1; \
+	tail -3 $(SIGNOFF_DIR)/bfc_part.log; \
+	signoff run signoff/bfc_top.toml --out $(SIGNOFF_DIR)/bfc_top > $(SIGNOFF_DIR)/bfc_top.log 2>&1 || status=1; \
+	tail -3 $(SIGNOFF_DIR)/bfc_top.log; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > $(SIGNOFF_DIR)/$$check.log 2>&1 || status=1; \
+	  echo "$$check: $$(tail -1 $(SIGNOFF_DIR)/$$check.log)"; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------
+# Own measurements
+# ----------------------------------------------------------------
+
+# Figures that the sign-off command does not measure, on the routed
+# databases by default. Flat timing reads each level's netlist and
+# parasitics, written into FLAT_DIR from its database.
+MEASURE_PART ?= $(BUILD_DIR)/bfc_part/6_final.odb
+MEASURE_TOP  ?= $(BUILD_DIR)/bfc_top/6_final.odb
+FLAT_DIR     ?= $(BUILD_DIR)/flat
+FLAT_CORNERS ?= slow fast
+FLAT_SDC     ?= constraints/bfc_top.func.sdc
+EXTRACT_MODE ?= rcx
+
+FLAT_TOP_NETLIST  ?= $(FLAT_DIR)/bfc_top.v
+FLAT_PART_NETLIST ?= $(FLAT_DIR)/bfc_part.v
+FLAT_TOP_SPEF     ?= $(FLAT_DIR)/bfc_top.spef
+FLAT_PART_SPEF    ?= $(FLAT_DIR)/bfc_part.spef
+FLAT_FILES := $(FLAT_TOP_NETLIST) $(FLAT_PART_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_PART_SPEF)
+
+.PHONY: measure-utilization measure-channels measure-slvt measure-clock-arrival flat-timing measure-cases
+
+measure = MEASURE_DB=$(1) openroad -exit -no_init -threads $(NUM_CORES) scripts/measure_$(2).tcl
+
+flat_sta = FLAT_CORNER=$(1) FLAT_SDC=$(FLAT_SDC) FLOW_HOME=$(FLOW_HOME) \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) \
+  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PART_SPEF=$(FLAT_PART_SPEF) \
+  sta -no_init -no_splash -exit -threads $(NUM_CORES) scripts/$(2).tcl
+
+measure-utilization measure-slvt:
+	status=0; \
+	$(call measure,$(MEASURE_PART),$(subst measure-,,$@)) || status=1; \
+	$(call measure,$(MEASURE_TOP),$(subst measure-,,$@)) || status=1; \
+	exit $$status
+
+measure-channels:
+	$(call measure,$(MEASURE_TOP),channels)
+
+$(FLAT_DIR)/bfc_part.v $(FLAT_DIR)/bfc_part.spef &: $(MEASURE_PART)
+	MEASURE_DB=$< EXTRACT_DIR=$(FLAT_DIR) EXTRACT_MODE=$(EXTRACT_MODE) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_init -threads $(NUM_CORES) scripts/extract_level.tcl
+
+$(FLAT_DIR)/bfc_top.v $(FLAT_DIR)/bfc_top.spef &: $(MEASURE_TOP)
+	MEASURE_DB=$< EXTRACT_DIR=$(FLAT_DIR) EXTRACT_MODE=$(EXTRACT_MODE) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_init -threads $(NUM_CORES) scripts/extract_level.tcl
+
+# One session a corner, each with its own log
+measure-clock-arrival flat-timing: $(FLAT_FILES)
+	mkdir -p $(FLAT_DIR)
+	status=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  FLAT_REPORT=$(FLAT_DIR)/paths_$$corner.rpt \
+	    $(call flat_sta,$$corner,$(subst -,_,$@)) > $(FLAT_DIR)/$@_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|NOTE|Error)|passed, [0-9]+ failed" $(FLAT_DIR)/$@_$$corner.log \
+	    || echo "FAIL $@ $$corner: no result, see $(FLAT_DIR)/$@_$$corner.log"; \
+	done; \
+	exit $$status
+
+# Each script on its bad input in tests/cases/measure
+measure-cases:
+	tests/cases/measure/run.sh $(BUILD_DIR)/measure-cases
+
+# ----------------------------------------------------------------
+# Scan shift and four-state reset
+# ----------------------------------------------------------------
+
+# A shift through every chain of SCAN_LEVEL, from its database or from a
+# netlist written from one (SCAN_NETLIST). At the top each partition is a
+# stand-in whose chains are traced in SCAN_PART_DB.
+SCAN_LEVEL    ?= bfc_part
+SCAN_DB       ?= $(BUILD_DIR)/$(SCAN_LEVEL)/6_final.odb
+SCAN_NETLIST  ?=
+SCAN_PART_DB  ?= $(PART_FINAL)
+SCAN_PART_LEF ?= $(BUILD_DIR)/bfc_part/bfc_part.lef
+SCAN_DIR      ?= $(BUILD_DIR)/scan-shift/$(SCAN_LEVEL)
+
+# The RTL by default, or the top's and the partition's netlists
+FOUR_STATE_DIR          ?= $(BUILD_DIR)/four-state
+FOUR_STATE_PATCH        ?=
+FOUR_STATE_NETLIST      ?=
+FOUR_STATE_PART_NETLIST ?=
+
+.PHONY: scan-shift four-state
+
+scan-shift:
+	SCAN_LEVEL=$(SCAN_LEVEL) SCAN_DB=$(if $(SCAN_NETLIST),,$(SCAN_DB)) SCAN_NETLIST=$(SCAN_NETLIST) \
+	  SCAN_PART_DB=$(SCAN_PART_DB) SCAN_PART_LEF=$(SCAN_PART_LEF) SCAN_DIR=$(SCAN_DIR) \
+	  FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(NUM_CORES) scripts/scan_shift.tcl
+
+four-state:
+	FOUR_STATE_DIR=$(FOUR_STATE_DIR) FOUR_STATE_PATCH=$(FOUR_STATE_PATCH) FOUR_STATE_NETLIST=$(FOUR_STATE_NETLIST) \
+	  FOUR_STATE_PART_NETLIST=$(FOUR_STATE_PART_NETLIST) FLOW_HOME=$(FLOW_HOME) tclsh scripts/four_state.tcl
 
 # ----------------------------------------------------------------
 # Continuous integration

@@ -22,40 +22,59 @@ proc check {name ok detail} {
   }
 }
 
-# Times print in ps whatever unit the libraries set
+# Path slacks come in the libraries' unit, whole-design figures in seconds.
 proc ps {time} {
   return [format "%.1f ps" [expr {[sta::time_ui_sta $time] * 1e12}]]
+}
+proc ps_of_seconds {time} {
+  return [format "%.1f ps" [expr {$time * 1e12}]]
 }
 
 # ----------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------
 
-# Every driven net of both levels must carry extracted parasitics.
-set annotation [sta::with_output_to_variable report_parasitic_annotation]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
-    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+# Every loaded net of both levels must carry extracted parasitics. A
+# driver without loads (an unused output) needs none.
+sta::with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} \
+        $annotation -> unannotated listed partial]} {
   puts "FAIL parasitics $corner: report_parasitic_annotation not understood"
   puts $annotation
   exit 1
 }
-check "parasitics $corner" [expr {$unannotated == 0 && $partial == 0}] \
-  "$unannotated unannotated and $partial partly annotated drivers, limit none"
+set missing {}
+set unloaded 0
+foreach name [split [string trim $listed] "\n"] {
+  set name [string trim $name]
+  set pin [sta::find_pin $name]
+  if {$pin ne "NULL"} {
+    set net [get_nets -of_objects $pin]
+    set loads [concat [get_pins -of_objects $net -filter "direction == input"] [get_ports -of_objects $net]]
+    if {![llength $loads]} {
+      incr unloaded
+      continue
+    }
+  }
+  lappend missing $name
+}
+check "parasitics $corner" [expr {[llength $missing] == 0 && $partial == 0}] \
+  "[llength $missing] loaded nets unannotated [lrange $missing 0 4], $partial partly annotated, $unloaded unloaded drivers without parasitics, limit none"
 
 # ----------------------------------------------------------------
 # Whole design
 # ----------------------------------------------------------------
 
-set setup_slack [worst_slack -max]
-set hold_slack  [worst_slack -min]
-if {$setup_slack eq "" || $hold_slack eq "" || abs($setup_slack) > 1e6 || abs($hold_slack) > 1e6} {
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack  [sta::worst_slack_cmd min]
+if {$setup_slack eq "" || $hold_slack eq "" || abs($setup_slack) > 1 || abs($hold_slack) > 1} {
   puts "FAIL flat $corner: no constrained path found"
   exit 1
 }
 check "setup $corner" [expr {$setup_slack >= 0}] \
-  "worst slack [ps $setup_slack], TNS [ps [total_negative_slack -max]], limit 0 ps"
+  "worst slack [ps_of_seconds $setup_slack], TNS [ps_of_seconds [sta::total_negative_slack_cmd max]], limit 0 ps"
 check "hold $corner" [expr {$hold_slack >= 0}] \
-  "worst slack [ps $hold_slack], TNS [ps [total_negative_slack -min]], limit 0 ps"
+  "worst slack [ps_of_seconds $hold_slack], TNS [ps_of_seconds [sta::total_negative_slack_cmd min]], limit 0 ps"
 
 # ----------------------------------------------------------------
 # Paths across a partition edge
@@ -79,17 +98,22 @@ set edge_pins [get_pins -of_objects [get_cells $flat_partitions] -filter "direct
 set report_file [expr {[info exists ::env(FLAT_REPORT)] ? $::env(FLAT_REPORT) : ""}]
 if {$report_file ne ""} {
   file mkdir [file dirname $report_file]
-  set report [open $report_file w]
+  close [open $report_file w]
 }
 
+# Paths are read out before anything else is timed, because a new search
+# frees the ones returned. Pins stay valid.
 foreach {delay check_name} {max setup min hold} {
   set paths [find_timing_paths -path_delay $delay -through $edge_pins \
                -group_path_count 20000 -endpoint_path_count 1 -sort_by_slack]
+  set searched [llength $paths]
   set worst {}
   set negative {into 0 out 0 between 0}
   foreach path $paths {
-    set start [owner [get_property $path startpoint]]
-    set end   [owner [get_property $path endpoint]]
+    set start_pin [get_property $path startpoint]
+    set end_pin   [get_property $path endpoint]
+    set start [owner $start_pin]
+    set end   [owner $end_pin]
     if {$start eq $end} continue
     if {$start eq "top"} {
       set kind into
@@ -103,13 +127,11 @@ foreach {delay check_name} {max setup min hold} {
       dict incr negative $kind
     }
     if {![dict exists $worst $kind]} {
-      dict set worst $kind $path
-      if {$report_file ne ""} {
-        puts $report "# $check_name $corner, worst path $kind a partition"
-        puts $report [sta::with_output_to_variable report_path_end $path]
-      }
+      dict set worst $kind [list $slack $start_pin $end_pin]
     }
   }
+  unset paths
+
   if {![dict size $worst]} {
     puts "FAIL $check_name $corner: no path across a partition edge found"
     exit 1
@@ -122,15 +144,15 @@ foreach {delay check_name} {max setup min hold} {
       }
       continue
     }
-    set path [dict get $worst $kind]
-    set slack [get_property $path slack]
+    lassign [dict get $worst $kind] slack start_pin end_pin
     check "$check_name $corner $label" [expr {$slack >= 0}] \
-      "worst slack [ps $slack] from [get_full_name [get_property $path startpoint]] to [get_full_name [get_property $path endpoint]],\
- [dict get $negative $kind] of [llength $paths] endpoints searched below 0, limit 0 ps"
+      "worst slack [ps $slack] from [get_full_name $start_pin] to [get_full_name $end_pin],\
+ [dict get $negative $kind] of $searched endpoints searched below 0, limit 0 ps"
+    if {$report_file ne ""} {
+      report_checks -path_delay $delay -from [get_cells -of_objects $start_pin] -to $end_pin \
+        -format full_clock_expanded >> $report_file
+    }
   }
-}
-if {$report_file ne ""} {
-  close $report
 }
 
 puts "$passed passed, $failed failed"

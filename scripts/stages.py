@@ -54,7 +54,7 @@ STAGES = {
         ("cts", ["4_"], ["flow/bfc_top/clock.tcl", "flow/common/clock.tcl"]),
         ("grt", ["5_1_"], ["flow/bfc_top/route.tcl", "flow/common/route.tcl"]),
         ("route", ["5_2_", "5_3_", "5_route"], []),
-        ("finish", ["6_"], ["flow/common/final.tcl"]),
+        ("finish", ["6_"], ["flow/bfc_top/final.tcl"]),
     ],
 }
 

@@ -8,7 +8,7 @@ patience = 3
 
 # Views
 [files]
-synth = "build/bfc_part/1_synth.v"
+synth = "build/bfc_part/1_2_yosys.v"
 odb   = "build/bfc_part/6_final.odb"
 gds   = "build/bfc_part/6_final.gds"
 

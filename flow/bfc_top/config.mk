@@ -98,3 +98,12 @@ export WC_LIB_FILES          = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export BC_LIB_FILES          = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(BFC_BUILD)/bfc_part/bfc_part_fast.lib
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN     = 15
+export PRE_CTS_TCL           = $(BFC_ROOT)/flow/bfc_top/clock.tcl
+export POST_CTS_TCL          = $(BFC_ROOT)/flow/bfc_top/clock.tcl
+
+# ----------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------
+
+# The platform gives M8 and M9 no resistance, which stops the drop analysis.
+export PRE_FINAL_REPORT_TCL  = $(BFC_ROOT)/flow/bfc_top/final.tcl

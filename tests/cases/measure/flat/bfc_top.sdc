@@ -1,4 +1,7 @@
-# Clock and port delays of the small top, in ps and fF
+# ================================================================
+# bfc_top.sdc - constraints of the small top
+# ================================================================
+
 create_clock -name clk -period 1000 [get_ports clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]

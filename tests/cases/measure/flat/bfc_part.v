@@ -1,5 +1,7 @@
-// Partition whose port registers are clocked through six buffers, far
-// later than the top's registers
+// ================================================================
+// bfc_part.v - partition with late port registers
+// ================================================================
+
 module bfc_part (clk, in_data, hist_data);
   input clk;
   input in_data;

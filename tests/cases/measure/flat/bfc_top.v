@@ -1,4 +1,7 @@
-// Top with four partitions fed and read by registers on the bare clock
+// ================================================================
+// bfc_top.v - top of four late-clocked partitions
+// ================================================================
+
 module bfc_top (clk, in_data, out_data);
   input clk;
   input [3:0] in_data;
