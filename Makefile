@@ -9,7 +9,8 @@ NUM_CORES ?= 4
 ROOT      := $(CURDIR)
 
 # The project's own checks that make signoff runs after the sign-off command
-OWN_CHECKS ?= floorplan-check constraints-check
+OWN_CHECKS ?= floorplan-check constraints-check measure-utilization measure-channels measure-slvt \
+              measure-clock-arrival flat-timing scan-shift four-state
 BUILD_DIR := $(abspath $(BUILD))
 
 # ----------------------------------------------------------------
@@ -50,7 +51,7 @@ orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: $(addsuffix -part,synth floorplan place cts grt route finish) abstract-part
-.PHONY: $(addsuffix -top,synth floorplan place cts grt route finish)
+.PHONY: $(addsuffix -top,synth floorplan place cts grt route finish) bumps
 .PHONY: floorplan-check floorplan-check-part floorplan-check-top constraints-check clean-part clean-top
 .PHONY: ci ci-model ci-function ci-flow
 
@@ -111,6 +112,11 @@ cts-top: place-top
 grt-top: cts-top
 route-top: grt-top
 finish-top: route-top
+
+# Sign-off's IR feed points under the bump array, from the top's grid
+bumps: floorplan-top
+	CHECK_DB=$(BUILD_DIR)/bfc_top/2_floorplan.odb BUMP_FILE=signoff/bfc_top.bumps.toml \
+	  openroad -exit -no_init -threads $(NUM_CORES) scripts/bump_sources.tcl
 
 clean-top:
 	rm -rf $(BUILD_DIR)/bfc_top
@@ -273,10 +279,10 @@ ci-model:
 
 ci-function:
 	mkdir -p $(CI_DIR)
-	signoff run signoff/bfc_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/so_top \
+	signoff run signoff/bfc_top.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/so_top \
 	  > $(CI_DIR)/so_top.log 2>&1 || { cat $(CI_DIR)/so_top.log; exit 1; }
 	cat $(CI_DIR)/so_top.log
-	signoff run signoff/bfc_part.toml --only lock,design,bench --out $(CI_DIR)/so_part \
+	signoff run signoff/bfc_part.toml --only lock,design,bench,coverage --out $(CI_DIR)/so_part \
 	  > $(CI_DIR)/so_part.log 2>&1 || { cat $(CI_DIR)/so_part.log; exit 1; }
 	cat $(CI_DIR)/so_part.log
 

@@ -24,7 +24,7 @@ foreach name {VDD VSS} {
   }
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[[$box getTechLayer] getName] ne "M9" || [$box isVia]} continue
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
       dict lappend straps $name [list \
         [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
         [expr {[$box yMin] / double($dbu)}] \

@@ -2,7 +2,7 @@
 # bfc_top.toml - sign-off configuration of the top level
 # ================================================================
 
-include = "signoff/bfc_top.limits.toml"
+include = ["signoff/bfc_top.limits.toml", "signoff/bfc_top.bumps.toml"]
 design = "designs/bfc_top.json"
 patience = 3
 

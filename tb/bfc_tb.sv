@@ -85,7 +85,6 @@ module bfc_tb;
   logic [127:0] scan_in;
   logic [127:0] scan_out;
 
-  assign test_mode = 1'b0;
   assign scan_en   = 1'b0;
   assign scan_in   = '0;
 
@@ -708,6 +707,10 @@ module bfc_tb;
   logic         pt_history_valid[3];
   logic [511:0] pt_history_data[3];
   bit           pt_history_quiet[3];
+  bit           pt_history_first[3];
+  bit           pt_history_bypass[3];
+  bit           pt_release_check = 1'b0;
+  longint       pt_release_checked = 0;
   int           fab_edges_since_release = 0;
   bit           fab_low_last_edge = 1'b0;
   bit           fab_low_two_edges = 1'b0;
@@ -738,7 +741,21 @@ module bfc_tb;
         fail("pt_in beat lost or delayed");
     end
 
+    // First word after fab_rst_n rises passes only with the synchronizer bypassed
+    if (pt_history_first[1] && pt_history_valid[1]) begin
+      if (pt_history_bypass[1] && !pt_out_valid)
+        fail("test_mode: pt_in word of the first fab_clk edge after fab_rst_n rose was lost");
+      else if (!pt_history_bypass[1] && pt_out_valid)
+        fail("pt_in word of the first fab_clk edge after fab_rst_n rose was passed");
+      else
+        pt_release_checked = pt_release_checked + 1;
+    end
+
     // Input of this cycle
+    pt_history_first[1]  <= pt_history_first[0];
+    pt_history_bypass[1] <= pt_history_bypass[0];
+    pt_history_first[0]  <= pt_release_check && fab_rst_n && fab_edges_since_release == 0;
+    pt_history_bypass[0] <= test_mode;
     if (!fab_rst_n)
       fab_edges_since_release = 0;
     else if (fab_edges_since_release < 100)
@@ -1578,6 +1595,7 @@ module bfc_tb;
   // ------------------------------------------------------------
 
   task automatic run_stalls();
+    longint held_from;
     watchdog_ns = 150000.0;
     // A long output stall fills the outlier stores, so the block may close
     // tiles early here; values are still checked after decoding.
@@ -1599,6 +1617,21 @@ module bfc_tb;
     ready_low_percent = 90;
     wait_clk(3000);
     ready_low_percent = 10;
+    wait_drained();
+    check_idle_registers();
+
+    // Output held while seven tiles without outliers arrive. The outlier
+    // stores stay empty, so the input stops only when the tile pipeline is full.
+    spike_per_mille = 0;
+    noise_steps = 12.0;
+    valid_gap_percent = 0;
+    hold_out_ready_low = 1'b1;
+    held_from = beats_accepted;
+    for (int t = 0; t < 7; t++)
+      push_tile(SCALE_HUNDRED);
+    wait_clk(8000);
+    note($sformatf("%0d beats accepted behind the held output, %0d waiting", beats_accepted - held_from, source_queue.size()));
+    hold_out_ready_low = 1'b0;
     wait_drained();
     check_idle_registers();
   endtask
@@ -1753,6 +1786,40 @@ module bfc_tb;
     end
     wait_drained();
     check_idle_registers();
+    check_reset_bypass();
+  endtask
+
+  // The core is held in reset while test_mode is high, because every
+  // clock gate then stays open and the compressor's state means nothing.
+  task automatic check_reset_bypass();
+    longint checked;
+    rst_n = 1'b0;
+    wait_clk(4);
+    checked = pt_release_checked;
+    pt_valid_percent = 100;
+    for (int bypass = 0; bypass < 2; bypass++) begin
+      test_mode = 1'(bypass);
+      repeat (4) @(posedge fab_clk);
+      #0.3;
+      fab_rst_n = 1'b0;
+      repeat (3) @(posedge fab_clk);
+      #0.3;
+      pt_release_check = 1'b1;
+      fab_rst_n = 1'b1;
+      repeat (2) @(posedge fab_clk);
+      pt_release_check = 1'b0;
+      repeat (4) @(posedge fab_clk);
+    end
+    test_mode = 1'b0;
+    pt_valid_percent = 70;
+    if (pt_release_checked - checked != 2)
+      fail($sformatf("%0d of 2 words after fab_rst_n checked for the test_mode bypass", pt_release_checked - checked));
+
+    wait_clk(4);
+    rst_n = 1'b1;
+    wait_clk(10);
+    expect_read(8'h00, 32'h0);
+    expect_read(8'h01, SCALE_ONE);
   endtask
 
   // ------------------------------------------------------------
@@ -2100,13 +2167,16 @@ module bfc_tb;
     void'($urandom(seed));
     no_compare = $test$plusargs("nocompare");
     for (int i = 0; i < 3; i++) begin
-      pt_history_valid[i] = 1'b0;
-      pt_history_quiet[i] = 1'b0;
+      pt_history_valid[i]  = 1'b0;
+      pt_history_quiet[i]  = 1'b0;
+      pt_history_first[i]  = 1'b0;
+      pt_history_bypass[i] = 1'b0;
     end
 
     rst_n       = 1'b0;
     fab_rst_n   = 1'b0;
     reg_rst_n   = 1'b0;
+    test_mode   = 1'b0;
     in_valid    = 1'b0;
     in_data     = '0;
     in_row_end  = 1'b0;
@@ -2139,6 +2209,8 @@ module bfc_tb;
     $display("bfc_tb: %0d beats accepted, %0d tiles decoded, %0d values checked (%0d raw), %0d forced closes",
              beats_accepted, tiles_decoded, values_checked, raw_checked, forced_closes);
     $display("bfc_tb: %0d pass-through beats checked, %0d dropped at fab_rst_n", pt_checked, pt_dropped);
+    if (pt_release_checked > 0)
+      $display("bfc_tb: %0d first words after fab_rst_n checked against test_mode", pt_release_checked);
     if (pt_checked == 0)
       fail("no pass-through beat checked");
     if (error_count == 0)

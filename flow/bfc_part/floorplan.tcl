@@ -43,10 +43,13 @@ proc row_channel {insts from to} {
   return [expr {(($to - $from) * $core_width - $used) / [llength $insts]}]
 }
 
-# South row: line buffers, then the tile ring
+# South row: line buffers, then the tile ring. Each tile buffer's channel
+# carries its 128 write and 128 read bits up to the middle band, since
+# nothing crosses the row on M2 to M4. At 9.6 um the channels overflowed in
+# global routing, so the row spans 86% of the core for about 15 um.
 set south [concat $line_buffers $tile_buffers]
-set channel [row_channel $south 0.18 0.88]
-bfc_place_row $south [expr {$core_left + 0.18 * $core_width + $channel}] $core_bottom $channel R0
+set channel [row_channel $south 0.06 0.92]
+bfc_place_row $south [expr {$core_left + 0.06 * $core_width + $channel}] $core_bottom $channel R0
 
 # North row: histograms, then codebooks, in lane order. The row hangs one
 # cell row below the core's top, since place_macro moves a macro up onto

@@ -85,6 +85,7 @@ export PDN_TCL               = $(BFC_ROOT)/flow/bfc_top/pdn.tcl
 
 export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(BFC_ROOT)/flow/bfc_top/place.tcl
+export PRE_DETAIL_PLACE_TCL  = $(BFC_ROOT)/flow/bfc_top/legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(BFC_ROOT)/flow/common/place_repair.tcl
 export TNS_END_PERCENT       = 100
 export SKIP_REPORT_METRICS   = 1
@@ -99,6 +100,7 @@ export BC_LIB_FILES          = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(BFC_BUILD)/bf
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN     = 15
 export PRE_CTS_TCL           = $(BFC_ROOT)/flow/bfc_top/clock.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(BFC_ROOT)/flow/bfc_top/legalize.tcl
 export POST_CTS_TCL          = $(BFC_ROOT)/flow/bfc_top/clock.tcl
 
 # ----------------------------------------------------------------
