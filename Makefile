@@ -10,7 +10,7 @@ ROOT      := $(CURDIR)
 
 # The project's own checks that make signoff runs after the sign-off command
 OWN_CHECKS ?= floorplan-check constraints-check measure-utilization measure-channels measure-slvt \
-              measure-clock-arrival flat-timing scan-shift four-state
+              measure-clock-arrival flat-timing scan-shift-part scan-shift-top four-state
 BUILD_DIR := $(abspath $(BUILD))
 
 # ----------------------------------------------------------------
@@ -257,6 +257,13 @@ scan-shift:
 	SCAN_LEVEL=$(SCAN_LEVEL) SCAN_DB=$(if $(SCAN_NETLIST),,$(SCAN_DB)) SCAN_NETLIST=$(SCAN_NETLIST) \
 	  SCAN_PART_DB=$(SCAN_PART_DB) SCAN_PART_LEF=$(SCAN_PART_LEF) SCAN_DIR=$(SCAN_DIR) \
 	  FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(NUM_CORES) scripts/scan_shift.tcl
+
+# Both levels, for make signoff
+scan-shift-part:
+	$(MAKE) --no-print-directory scan-shift SCAN_LEVEL=bfc_part SCAN_DIR=$(BUILD_DIR)/scan-shift/bfc_part
+
+scan-shift-top:
+	$(MAKE) --no-print-directory scan-shift SCAN_LEVEL=bfc_top SCAN_DIR=$(BUILD_DIR)/scan-shift/bfc_top
 
 four-state:
 	FOUR_STATE_DIR=$(FOUR_STATE_DIR) FOUR_STATE_PATCH=$(FOUR_STATE_PATCH) FOUR_STATE_NETLIST=$(FOUR_STATE_NETLIST) \

@@ -325,10 +325,11 @@ if {[llength $off_chain]} {
 }
 set unused {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || ![string match u_part* [$inst getName]]} continue
+  if {[[$inst getMaster] getName] ne "bfc_part"} continue
   dict for {bit -} $part_chains {
-    if {![info exists seen([$inst getName] $bit)]} {
-      lappend unused "[$inst getName] $bit"
+    set key "[$inst getName] $bit"
+    if {![info exists seen($key)]} {
+      lappend unused $key
     }
   }
 }
@@ -438,9 +439,9 @@ if {$level eq "bfc_top"} {
   set part_model [file join $work part_model.v]
   set part_master [[ord::get_db] findMaster bfc_part]
   set file [open $part_model w]
-  set ports [port_list [$part_master getMTerms]]
-  puts $file "module bfc_part ([join [lmap port $ports {lindex $port 0}] {, }]);"
-  foreach port $ports {
+  set part_ports [port_list [$part_master getMTerms]]
+  puts $file "module bfc_part ([join [lmap port $part_ports {lindex $port 0}] {, }]);"
+  foreach port $part_ports {
     lassign $port name direction width
     puts $file [format "  %-6s %-8s %s;" $direction [expr {$width > 1 ? "\[[expr {$width - 1}]:0\]" : ""}] $name]
     if {$direction eq "output" && $name ne "scan_out"} {
@@ -486,8 +487,18 @@ foreach port [port_list [$block getBTerms]] {
 set file [open [file join $work scan_shift_dut.svh] w]
 puts $file "localparam int CHAINS = $ports;"
 puts $file "localparam int LONGEST = [tcl::mathfunc::max {*}$lengths];"
-puts $file "localparam int LENGTH \[CHAINS\] = '{[join $lengths {, }]};"
-puts $file "localparam bit INVERTED \[CHAINS\] = '{[join $inversions {, }]};"
+foreach {function type values} [list chain_length int $lengths chain_inverted bit $inversions] {
+  puts $file "function automatic $type $function\(input int chain\);"
+  puts $file "  case (chain)"
+  set index 0
+  foreach value $values {
+    puts $file "    $index: return $value;"
+    incr index
+  }
+  puts $file "    default: return 0;"
+  puts $file "  endcase"
+  puts $file "endfunction"
+}
 puts $file "logic \[CHAINS-1:0\] scan_in;"
 puts $file "wire  \[CHAINS-1:0\] scan_out;"
 puts $file "$level dut (\n  [join $connections ",\n  "]\n);"
@@ -497,26 +508,24 @@ close $file
 # Simulation
 # ----------------------------------------------------------------
 
-set objects [file join $work obj]
-file delete -force $objects
 set sources [list $cells [file join $work extra_cells.v] {*}$macro_models $netlist {*}$part_model \
   [file join $root scripts scan_shift_tb.sv]]
+set program [file join $work shift.vvp]
 set start [clock seconds]
-if {[catch {exec verilator --binary --timing --top-module scan_shift_tb -j 2 \
-    -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT \
-    -Mdir $objects -I$work -CFLAGS -O1 {*}$sources > [file join $work verilator.log] 2>@1} message]} {
-  fail "verilator: [lindex [split $message \n] 0], see [file join $work verilator.log]"
+if {[catch {exec iverilog -g2012 -s scan_shift_tb -I$work -o $program {*}$sources \
+    > [file join $work iverilog.log] 2>@1} message]} {
+  fail "iverilog: [lindex [split $message \n] 0], see [file join $work iverilog.log]"
   puts "SCAN SHIFT FAIL"
   exit 1
 }
 set built [clock seconds]
-catch {exec [file join $objects Vscan_shift_tb] 2>@1} output
+catch {exec vvp -n $program 2>@1} output
 set finished [clock seconds]
 set file [open [file join $work simulation.log] w]
 puts $file $output
 close $file
 puts $output
-puts "Simulation: built in [expr {$built - $start}] s, ran in [expr {$finished - $built}] s"
+puts "Simulation: compiled in [expr {$built - $start}] s, ran in [expr {$finished - $built}] s"
 if {![regexp -line {^SHIFT PASS} $output]} {
   fail "shift simulation, see [file join $work simulation.log]"
 }

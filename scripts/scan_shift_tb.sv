@@ -2,15 +2,17 @@
 // scan_shift_tb.sv - shift bench for every traced scan chain
 // ================================================================
 
+`timescale 1ns / 1ps
+
 module scan_shift_tb;
+
+  logic clock = 1'b0;
+  always #5 clock = ~clock;
 
   // Chain table and design, written by scan_shift.tcl
   `include "scan_shift_dut.svh"
 
   localparam int CYCLES = LONGEST + 64;
-
-  logic clock = 1'b0;
-  always #5 clock = ~clock;
 
   logic [CYCLES-1:0] sent [CHAINS];
   int unsigned       state [CHAINS];
@@ -29,8 +31,9 @@ module scan_shift_tb;
   endfunction
 
   initial begin
-    int failures = 0;
+    int failures;
 
+    failures = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       state[chain] = 32'h9e37_79b9 * (chain + 1);
       compared[chain] = 0;
@@ -43,9 +46,9 @@ module scan_shift_tb;
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       @(negedge clock);
       for (int chain = 0; chain < CHAINS; chain++) begin
-        if (cycle >= LENGTH[chain]) begin
+        if (cycle >= chain_length(chain)) begin
           compared[chain]++;
-          if (scan_out[chain] !== (sent[chain][cycle - LENGTH[chain]] ^ INVERTED[chain]))
+          if (scan_out[chain] !== (sent[chain][cycle - chain_length(chain)] ^ chain_inverted(chain)))
             mismatches[chain]++;
         end
         sent[chain][cycle] = next_bit(chain);
@@ -58,11 +61,14 @@ module scan_shift_tb;
       if (mismatches[chain] != 0 || compared[chain] < 64) begin
         failures++;
         $display("FAIL chain %0d: %0d of %0d bits wrong after %0d flops", chain,
-                 mismatches[chain], compared[chain], LENGTH[chain]);
+                 mismatches[chain], compared[chain], chain_length(chain));
       end
     end
     $display("Shift: %0d chains, %0d cycles of 10 ns, %0d chains wrong", CHAINS, CYCLES, failures);
-    $display(failures == 0 ? "SHIFT PASS" : "SHIFT FAIL");
+    if (failures == 0)
+      $display("SHIFT PASS");
+    else
+      $display("SHIFT FAIL");
     $finish;
   end
 
