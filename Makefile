@@ -263,7 +263,7 @@ scan-shift-part:
 	$(MAKE) --no-print-directory scan-shift SCAN_LEVEL=bfc_part SCAN_DIR=$(BUILD_DIR)/scan-shift/bfc_part
 
 scan-shift-top:
-	$(MAKE) --no-print-directory scan-shift SCAN_LEVEL=bfc_top SCAN_DIR=$(BUILD_DIR)/scan-shift/bfc_top
+	$(MAKE) --no-print-directory scan-shift SCAN_LEVEL=bfc_top SCAN_PART_DB=$(BUILD_DIR)/bfc_part/6_final.odb SCAN_DIR=$(BUILD_DIR)/scan-shift/bfc_top
 
 four-state:
 	FOUR_STATE_DIR=$(FOUR_STATE_DIR) FOUR_STATE_PATCH=$(FOUR_STATE_PATCH) FOUR_STATE_NETLIST=$(FOUR_STATE_NETLIST) \

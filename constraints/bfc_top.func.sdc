@@ -39,6 +39,13 @@ set_timing_derate -late  -cell_delay 1.10 $sram_cells
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
+} else {
+  # In the flow, setup at the functional clock on the test ports is not a
+  # real path: the controls change only between modes, and the chain ports
+  # shift at 10 ns, which the shift mode checks. Hold stays, for the shift
+  # paths.
+  set_false_path -setup -from [get_ports {scan_en test_mode scan_in*}]
+  set_false_path -setup -to [get_ports scan_out*]
 }
 
 # ----------------------------------------------------------------

@@ -16,28 +16,34 @@ exact counts.
 Interface to the egress
 =========================
 
-One record is passed per compressed tile, in tile order, with a valid and
-ready handshake on ``clk``. The record is taken in a cycle in which both
+The egress receives the code lengths of a tile from the codebook broadcast
+(section 13.7), which it sees on the same ``cb_`` signals as the partitions.
+The top four bits of each 16-bit codebook entry are the symbol's length, so
+codebook word ``w`` carries the lengths of symbols ``4w`` to ``4w+3``, and
+words ``16k`` to ``16k+15`` make header word ``1+k``. One record with the
+outlier counts is then passed per compressed tile, in tile order, with a valid
+and ready handshake on ``clk``. The record is taken in a cycle in which both
 ``code_valid`` and ``code_ready`` are high. The signals are listed below.
 
 =================  ===  =====  =================================================================
 Signal             Dir  Width  Description
 =================  ===  =====  =================================================================
+``code_room``      in   1      the egress has a free header slot, from a register
 ``code_valid``     out  1      a record is offered, from a register
 ``code_ready``     in   1      the egress takes the record
-``code_lengths``   out  1024   length of symbol ``s`` at ``[4s+3:4s]``, 0 for an unused symbol
 ``code_outliers``  out  48     count of symbol 255 in partition ``p`` at ``[12p+11:12p]``
 =================  ===  =====  =================================================================
 
-Every record bit comes from a register and is held while ``code_valid`` is
-high and ``code_ready`` is low. Bits ``[256k+255:256k]`` of ``code_lengths``
-are header word ``1+k`` as they stand, and the four outlier counts fill header
-word 0 bits 98:51 in the same order. ``code_valid`` rises in the cycle after
-the last codebook word of the tile is sent. The builder holds one record and
-stops its last stage while that record is not taken, so the egress is expected
-to take each record soon after it is offered. ``code_ready`` may be driven
-by logic in the egress, because the builder never feeds it back to the egress
-in the same cycle. After reset ``code_valid`` is low.
+The code stage starts a broadcast only while ``code_room`` is high, because
+the egress writes the length rows into that slot as the words pass. Every
+record bit comes from a register and is held while ``code_valid`` is high and
+``code_ready`` is low. The four outlier counts fill header word 0 bits 98:51
+in partition order. ``code_valid`` rises in the same cycle as the last
+codebook word of the tile, and the egress takes the record once it has
+written the fourth length row. The builder holds one record and stops its
+last stage while that record is not taken. ``code_ready`` may be driven by
+logic in the egress, because the builder never feeds it back to the egress in
+the same cycle. After reset ``code_valid`` is low.
 
 
 =================
@@ -151,15 +157,21 @@ finished the previous tile. The stages are listed below.
 ==================  ================================================================
 Module              Work
 ==================  ================================================================
-``bfc_huff_count``  bucket keys of every word into the key store, bucket sizes
+``bfc_huff_count``  bucket keys of every word into the key store, bucket sizes from
+                    a second pass over the keys
 ``bfc_huff_tree``   two-queue merge of step 2, merge records
 ``bfc_huff_depth``  steps 3 and 4, rank boundaries, first codes
 ``bfc_huff_code``   lengths and codes in symbol order, codebook words, record
 ==================  ================================================================
 
-The count stage keeps the 92 bucket sizes in 9-bit counters, adding the four
-keys of a merged word in one cycle. At the end of the tile it writes them to
-the queue store, three to a word, and clears them.
+The count stage takes one merged word a cycle and writes its four keys to the
+key store, keeping one bit a word for words that hold a used symbol. It then
+reads those words back, one read every four cycles, and counts their keys one
+a cycle into the 92 bucket sizes (9-bit counters). Words without a used symbol
+are passed over in one cycle without a read. At the end of the tile it writes
+the sizes to the queue store, three to a word, and clears them. The bucket,
+leaf and head queues of the tree stage are rings that are written behind
+their last entry and read at the front.
 
 The tree stage reads the bucket sizes back in key order into a queue of
 twelve nonempty buckets, from which a leaf generator makes up to two leaf
@@ -184,9 +196,10 @@ canonical code of each length, and reads the bucket sizes once more. For each
 
 The code stage reads the keys of the tile in word order, four symbols a word.
 Its length is 1 plus the number of lengths ``L`` that the symbol exceeds, with
-a counter per ``L`` of the symbols of bucket ``K(L)`` seen so far. The code of
-a symbol is the next code of its length, and these counters start at the
-first codes. Each word gives one codebook word and four record lengths.
+a counter per ``L`` that starts at ``O(L)`` and counts down the symbols of
+bucket ``K(L)`` seen so far. The code of a symbol is the next code of its
+length, and these counters start at the first codes. Each word gives one
+codebook word.
 
 
 =============
@@ -208,8 +221,8 @@ key store      192 + 16r + i    merge records, slot ``r`` (0 or 1)
 Each store has a fixed priority. On the queue store the depth stage's bucket
 reads go first, then the tree stage, then the count stage's bucket writes.
 On the key store the depth stage's record reads go first, then the tree
-stage's record writes, the count stage's key writes and the code stage's key
-reads. A stage that loses a cycle waits and retries, so only its own time
+stage's record writes, the count stage's key writes and key reads, and the
+code stage's key reads. A stage that loses a cycle waits and retries, so only its own time
 grows.
 
 The count stage starts a tile only when its token is free. The tree stage has
@@ -235,6 +248,7 @@ tile, 117 for the largest test case, at most 254).
 Stage    Step                                 Cycles                    Queue store  Key store
 =======  ===================================  ========================  ===========  ===========
 count    keys of words 0 to 63                64 (one a merged word)                 64 W
+count    count pass, four keys a read         4 x 64 + 2                             64 R
 count    bucket sizes                         31                        31 W
 tree     bucket read                          within the merge          31 R
 tree     255 merge steps                      255 plus waits            <= 128 W,    16 W
@@ -249,7 +263,7 @@ code     keys, lengths, codes, broadcast      64 + 3 (+ store waits)            
 =======  ===================================  ========================  ===========  ===========
 
 In one tile time the stores therefore see at most 349 accesses on the queue
-store and 160 on the key store, 509 of the 1,024 available. The waits of the
+store and 224 on the key store, 573 of the 1,024 available. The waits of the
 tree stage come from three sources: leaf generation across runs of
 single-symbol buckets, internal nodes that are still in the ring (a run of
 internal-internal steps needs one read and half a write a step, so it runs at
@@ -260,10 +274,10 @@ worst case is given below, together with the bounds of the other stages.
 ==========  ==============================  ============================
 Stage       Cycles a tile (bound)           Worst measured, 256 symbols
 ==========  ==============================  ============================
-count       64 + 31 + queue store waits     not separately measured
+count       353 + store waits               not separately measured
 tree        255 + waits                     365 (flat-like and deep tiles)
 depth       210 + E, at most 464            326 (E = 117)
-code        67 + key store waits, <= 163    71
+code        67 + key store waits, <= 227    157
 ==========  ==============================  ============================
 
 Every stage holds a tile for less than 512 cycles, and a tile moves on as soon
@@ -275,13 +289,15 @@ bits.
 
 The latency from the tile's last beat is the partition readout plus the sum
 of the stage times, since no stage is still busy with the previous tile when a
-tile arrives: 3 cycles of merge, 95 of the count stage, 365 of the tree, 464
-of the depth stage and 163 of the code stage, 1,090 cycles in all. The
-partitions' readout of their lane histograms and their own merge may
-therefore take up to 446 cycles for a code to be ready within 1,536 cycles.
-In the unit test, with the readout starting 16 cycles after the last beat and
-the streams at full rate, the worst latency over 32 back-to-back tiles was 892
-cycles. These figures assume a bank credit is free when the code stage starts.
+tile arrives: 3 cycles of merge, 353 of the count stage, 365 of the tree, 464
+of the depth stage and 227 of the code stage, 1,412 cycles in all. The code
+stage's bound counts one lost cycle for each of the 160 higher-priority key
+store accesses of a tile. The partitions' readout of their lane histograms
+and their own merge may therefore take up to 124 cycles for a code to be ready
+within 1,536 cycles. In the unit test, with the readout starting 16 cycles
+after the last beat and the streams at full rate, the worst latency over 32
+back-to-back tiles was 1,209 cycles. These figures assume a bank credit is
+free when the code stage starts.
 
 
 ===================================
@@ -289,7 +305,8 @@ Codebook broadcast and bank credits
 ===================================
 
 The code stage starts a tile only while it holds a credit for every
-partition and the egress has taken the previous record. Each partition starts with two credits, one is spent by every
+partition, the egress has taken the previous record and ``code_room`` is
+high. Each partition starts with two credits, one is spent by every
 broadcast, and one returns with each ``cb_free`` pulse of that partition,
 which is registered before it is counted. The 64 words of a broadcast are sent
 in order, one a cycle except where the code stage waits for the key store,
@@ -302,28 +319,24 @@ Register budget
 ==================
 
 The flops and cells of each module were counted with Yosys, mapping to the
-ASAP7 RVT library without sizing or buffering, with the two store macros and
-the clock gate left as black boxes. The table gives the counts.
+ASAP7 RVT library without sizing or buffering, with the two store macros as
+black boxes and each clock gate counted as one cell. The table gives the
+counts.
 
 ==================  =====  ======  ============  ====================================
 Module              Flops  Cells   Area (um2)    Main registers
 ==================  =====  ======  ============  ====================================
-``bfc_merge``       1,772  7,876   1,088         four queues of 6 x 55 bits
-``bfc_huff_count``  1,003  6,728   820           92 bucket counters, token
-``bfc_huff_tree``   722    6,027   674           leaf, bucket and internal queues
-``bfc_huff_depth``  798    6,307   752           depth counts, boundaries, first codes
-``bfc_huff_code``   1,461  8,322   1,064         length record (1,024), code counters
-``bfc_huff`` total  3,996  27,432  3,331         including 12 credit flops
+``bfc_merge``       1,772  3,843   832           four queues of 6 x 55 bits
+``bfc_huff_count``  1,072  4,895   691           92 bucket counters, used words
+``bfc_huff_tree``   736    3,990   545           leaf, bucket and internal queues
+``bfc_huff_depth``  798    5,765   692           depth counts, boundaries, first codes
+``bfc_huff_code``   437    4,161   465           code counters, codebook word
+``bfc_huff`` total  3,055  18,629  2,390         including 12 credit flops
 ==================  =====  ======  ============  ====================================
 
-The merge and the builder together hold 5,768 flops in about 35,300 cells,
-which is more than twice the share of the top's 17,000-cell estimate that any
-one unit can take, and above the estimate as a whole. The largest single items
-are the 1,024-flop length record, which exists only for the egress interface,
-the four merge queues, which the registered-ready rule sizes, and the 92
-bucket counters. The estimate of the top must be raised, or the record moved
-to the egress (which can collect the lengths from the codebook words it sees
-on ``cb_``), before the outline is fixed.
+The merge and the builder together hold 4,827 flops in about 22,500 cells.
+The largest single items are the four merge queues, which the
+registered-ready rule sizes, and the 92 bucket counters.
 
 
 ===========

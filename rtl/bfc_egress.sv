@@ -18,10 +18,16 @@ module bfc_egress
   input  logic [9:0]                        tile_beat_count,
   input  logic [15:0]                       tile_sequence,
 
-  // Code records from the builder
+  // Codebook broadcast and code records from the builder
+  input  logic                              cb_valid,
+  input  logic [5:0]                        cb_index,
+  // Only the length fields of the codebook entries are read
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [63:0]                       cb_data,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                              code_valid,
   output logic                              code_ready,
-  input  logic [1023:0]                     code_lengths,
+  output logic                              code_room,
   input  logic [47:0]                       code_outliers,
 
   // Chunk words from the partitions
@@ -137,7 +143,14 @@ module bfc_egress
 
     // Words leave one at a time, so only the head word is read out. A
     // chunk with an odd word count ends with a half row, upper half zero.
-    assign head_word[p]   = enc_queue[p][enc_head[p]];
+    // Wide selections are written as AND-OR over decoded selects, which
+    // maps to far fewer cells than an indexed mux.
+    always_comb begin
+      head_word[p] = '0;
+      for (int e = 0; e < ENC_DEPTH; e++) begin
+        head_word[p] = head_word[p] | (enc_queue[p][e] & {(ENC_WIDTH + 1){enc_head[p] == 3'(e)}});
+      end
+    end
     assign second_last[p] = enc_queue[p][ring_next(enc_head[p])].last;
     assign pair_ready[p]  = head_word[p].last ? (enc_count[p] != 3'd0) : (enc_count[p] >= 3'd2);
     assign pair_last[p]   = head_word[p].last || second_last[p];
@@ -265,7 +278,8 @@ module bfc_egress
 
   // A row is gathered in two steps. The first word of a pair waits in the
   // bank's low half, and the second is written straight from its queue head
-  // together with it. A code row is written straight from the record.
+  // together with it. Length rows are gathered from the codebook broadcast,
+  // row r of a tile in the register of bank r[0].
   logic [1:0]                 low_valid;
   logic [1:0]                 low_last;
   logic [1:0][1:0]            low_partition;
@@ -281,18 +295,26 @@ module bfc_egress
   logic [1:0][7:0]            write_row;
   logic [1:0][255:0]          write_data;
   logic [1:0][127:0]          bus;
-  logic [255:0]               code_row;
   logic [PARTITIONS-1:0]      pair_taken;
-  logic                       code_pending;
-  logic [1:0]                 code_word;
-  logic                       code_word_taken;
+  logic [1:0][255:0]          length_row;
+  logic [1:0]                 length_full;
+  logic [1:0]                 length_high;
+  logic [1:0]                 length_clk;
+  logic [2:0]                 rows_written;
   logic [2:0]                 ring_write;
   logic [2:0]                 ring_read;
   logic [3:0]                 ring_count;
   logic [RING_SLOTS-1:0][47:0] ring_outliers;
 
-  assign code_pending = code_valid && (ring_count < 4'(RING_SLOTS));
-  assign code_row     = code_lengths[256*code_word +: 256];
+  // The builder starts a broadcast only while a ring slot is free
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      code_room <= 1'b0;
+    end
+    else begin
+      code_room <= (ring_count + {3'd0, code_ready} - {3'd0, tile_done}) < 4'(RING_SLOTS);
+    end
+  end
 
   logic [PARTITIONS-1:0]      even_candidate;
   logic [PARTITIONS-1:0]      odd_candidate;
@@ -324,21 +346,21 @@ module bfc_egress
     write_row       = low_row;
     pair_taken      = '0;
     enc_pop         = '0;
-    code_word_taken = 1'b0;
     candidates      = '0;
     candidate       = 2'd0;
     for (int b = 0; b < 2; b++) begin
+      // A full length row goes first, because the next row for the bank
+      // arrives 16 codebook words later.
       bank_read[b] = read_issue && (read_bank == 1'(b));
-      if (low_valid[b]) begin
+      if (length_full[b]) begin
+        code_write[b] = !bank_read[b];
+        write_row[b]  = {4'hF, ring_write, length_high[b]};
+      end
+      else if (low_valid[b]) begin
         pair_write[b] = !bank_read[b];
         if (pair_write[b] && !low_last[b]) begin
           enc_pop[low_partition[b]] = 1'b1;
         end
-      end
-      else if (code_pending && (code_word[0] == 1'(b)) && !bank_read[b]) begin
-        code_write[b]   = 1'b1;
-        write_row[b]    = {4'hF, ring_write, code_word[1]};
-        code_word_taken = 1'b1;
       end
       // The bus carries the waiting pair's second word until it is written
       if (!low_valid[b] || (pair_write[b] && low_last[b])) begin
@@ -358,12 +380,18 @@ module bfc_egress
     end
   end
 
-  assign code_ready = code_word_taken && (code_word == 2'd3);
+  assign code_ready = code_valid && (rows_written == 3'd4);
 
   for (genvar b = 0; b < 2; b++) begin : g_bank_write
-    assign bus[b]        = head_word[source[b]].data;
+    always_comb begin
+      bus[b] = '0;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        bus[b] = bus[b] | (head_word[p].data & {ENC_WIDTH{source[b] == 2'(p)}});
+      end
+    end
+
     assign bank_write[b] = code_write[b] || pair_write[b];
-    assign write_data[b] = code_write[b] ? code_row
+    assign write_data[b] = code_write[b] ? length_row[b]
                          : {low_last[b] ? 128'd0 : bus[b], low_data[b]};
 
     always_ff @(posedge clk) begin
@@ -399,13 +427,58 @@ module bfc_egress
     end
   end
 
-  // Code records
+  // Length rows from the broadcast, four lengths a codebook word
+  logic [15:0] cb_lengths;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      cb_lengths[4*i +: 4] = cb_data[16*i+12 +: 4];
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_length
+    bfc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (cb_valid && (cb_index[4] == 1'(b))),
+      .reset     (reset),
+      .test_mode (test_mode),
+      .clk_gated (length_clk[b])
+    );
+
+    logic [255:0] row;
+
+    always_ff @(posedge length_clk[b]) begin
+      row <= {cb_lengths, row[255:16]};
+    end
+
+    assign length_row[b] = row;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        length_full[b] <= 1'b0;
+        length_high[b] <= 1'b0;
+      end
+      else begin
+        if (cb_valid && (cb_index[4] == 1'(b)) && (cb_index[3:0] == 4'd15)) begin
+          length_full[b] <= 1'b1;
+          length_high[b] <= cb_index[5];
+        end
+        else if (code_write[b]) begin
+          length_full[b] <= 1'b0;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      code_word <= 2'd0;
+      rows_written <= 3'd0;
     end
-    else if (code_word_taken) begin
-      code_word <= code_word + 2'd1;
+    else if (code_ready) begin
+      rows_written <= 3'd0;
+    end
+    else begin
+      rows_written <= rows_written + {2'd0, code_write[0]} + {2'd0, code_write[1]};
     end
   end
 
@@ -563,7 +636,13 @@ module bfc_egress
       assign bits_queue[e]  = bits;
     end
 
-    assign chunk_queue_head[p] = {start_queue[chunk_queue_read[p]], bits_queue[chunk_queue_read[p]]};
+    always_comb begin
+      chunk_queue_head[p] = '0;
+      for (int e = 0; e < RING_SLOTS; e++) begin
+        chunk_queue_head[p] = chunk_queue_head[p]
+                            | ({start_queue[e], bits_queue[e]} & {21{chunk_queue_read[p] == 3'(e)}});
+      end
+    end
   end
 
   // ------------------------------------------------------------
@@ -600,7 +679,13 @@ module bfc_egress
   logic             word_clk;
   logic [7:0]       reader_stored;
 
-  assign tile_outliers    = ring_outliers[ring_read];
+  always_comb begin
+    tile_outliers = 48'd0;
+    for (int r = 0; r < RING_SLOTS; r++) begin
+      tile_outliers = tile_outliers | (ring_outliers[r] & {48{ring_read == 3'(r)}});
+    end
+  end
+
   assign outliers_present = (tile_outliers != 48'd0);
 
   always_comb begin
@@ -963,7 +1048,9 @@ module bfc_egress
     side_register <= side_word;
   end
 
-  assign land_word = {land_tile_end, land_side ? side_register : bank_read_data[land_bank]};
+  assign land_word = {land_tile_end, (side_register & {OUT_WIDTH{land_side}})
+                                    | (bank_read_data[0] & {OUT_WIDTH{!land_side && !land_bank}})
+                                    | (bank_read_data[1] & {OUT_WIDTH{!land_side && land_bank}})};
   assign pop       = out_valid && out_ready;
   assign kept      = out_count - {1'b0, pop};
 

@@ -25,7 +25,7 @@ module bfc_huff (
   // Code record to the egress
   output logic            code_valid,
   input  logic            code_ready,
-  output logic [1023:0]   code_lengths,
+  input  logic            code_room,
   output logic [47:0]     code_outliers,
   output logic            busy
 );
@@ -106,6 +106,7 @@ module bfc_huff (
   logic [1:0]       count_count_slot;
   logic [47:0]      count_outliers;
   logic             key_write_request;
+  logic             key_write_store;
   logic             key_write_grant;
   logic [7:0]       key_write_address;
   logic [31:0]      key_write_value;
@@ -157,7 +158,7 @@ module bfc_huff (
 
   // Key store: record walk, then record writes, key writes, key reads
   assign key_enable        = record_request || tree_record_request || key_write_request || code_request;
-  assign key_write         = !record_request && (tree_record_request || key_write_request);
+  assign key_write         = !record_request && (tree_record_request || (key_write_request && key_write_store));
   assign key_address       = record_request ? record_address
                            : tree_record_request ? tree_record_address
                            : key_write_request ? key_write_address
@@ -170,6 +171,7 @@ module bfc_huff (
   bfc_huff_count u_count (
     .clk               (builder_clk),
     .rst_n             (rst_n),
+    .test_mode         (test_mode),
     .merged_valid      (merged_valid),
     .merged_ready      (merged_ready),
     .merged_index      (merged_index),
@@ -185,9 +187,11 @@ module bfc_huff (
     .token_outliers    (count_outliers),
     .busy              (count_busy),
     .key_request       (key_write_request),
+    .key_write         (key_write_store),
     .key_grant         (key_write_grant),
     .key_address       (key_write_address),
     .key_write_data    (key_write_value),
+    .key_read_data     (key_read_data),
     .bucket_request    (dump_request),
     .bucket_grant      (dump_grant),
     .bucket_address    (dump_address),
@@ -197,6 +201,7 @@ module bfc_huff (
   bfc_huff_tree u_tree (
     .clk               (builder_clk),
     .rst_n             (rst_n),
+    .test_mode         (test_mode),
     .count_valid       (count_valid),
     .count_accept      (count_accept),
     .count_used        (count_used),
@@ -226,6 +231,7 @@ module bfc_huff (
   bfc_huff_depth u_depth (
     .clk                  (builder_clk),
     .rst_n                (rst_n),
+    .test_mode            (test_mode),
     .tree_valid           (tree_valid),
     .tree_accept          (tree_accept),
     .tree_used            (tree_used),
@@ -261,6 +267,7 @@ module bfc_huff (
     .outliers        (depth_outliers),
     .credits_ready   (credits_ready),
     .credits_spend   (credits_spend),
+    .code_room       (code_room),
     .key_request     (code_request),
     .key_address     (code_address),
     .key_grant       (code_grant),
@@ -271,7 +278,6 @@ module bfc_huff (
     .cb_last         (cb_last),
     .code_valid      (code_valid),
     .code_ready      (code_ready),
-    .code_lengths    (code_lengths),
     .code_outliers   (code_outliers),
     .busy            (code_busy)
   );

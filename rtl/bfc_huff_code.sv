@@ -15,9 +15,10 @@ module bfc_huff_code (
   input  logic [1:0]       key_slot,
   input  logic [47:0]      outliers,
 
-  // Bank credits
+  // Bank credits and a free record slot in the egress
   input  logic             credits_ready,
   output logic             credits_spend,
+  input  logic             code_room,
 
   // Key store port (last priority)
   output logic             key_request,
@@ -36,7 +37,6 @@ module bfc_huff_code (
   // Code record to the egress
   output logic             code_valid,
   input  logic             code_ready,
-  output logic [1023:0]    code_lengths,
   output logic [47:0]      code_outliers,
   output logic             busy
 );
@@ -53,19 +53,24 @@ module bfc_huff_code (
   logic         length_valid;
   logic [5:0]   length_index;
   logic [15:0]  lengths;
-  logic [8:0]   seen [1:MAX_LENGTH-1];
+  logic [8:0]   left [1:MAX_LENGTH-1];
   logic [11:0]  next_code [1:MAX_LENGTH];
 
   // Symbol lengths from the rank boundaries
   logic [15:0]  lengths_next;
-  logic [8:0]   seen_next [1:MAX_LENGTH-1];
+  logic [8:0]   left_next [1:MAX_LENGTH-1];
 
+  // The symbols of bucket K(L) still above rank Q(L) are counted down
+  // from O(L), so each symbol compares its two-bit place in the word
+  // against what is left.
   always_comb begin
     logic [3:0] hit [1:MAX_LENGTH-1];
     for (int l = 1; l < MAX_LENGTH; l++) begin
+      logic [2:0] hits;
       for (int i = 0; i < 4; i++)
         hit[l][i] = keys[7*i +: 7] == boundary_key[7*(l-1) +: 7];
-      seen_next[l] = seen[l] + 9'(hit[l][0]) + 9'(hit[l][1]) + 9'(hit[l][2]) + 9'(hit[l][3]);
+      hits = 3'(hit[l][0]) + 3'(hit[l][1]) + 3'(hit[l][2]) + 3'(hit[l][3]);
+      left_next[l] = (left[l] > 9'(hits)) ? left[l] - 9'(hits) : 9'd0;
     end
 
     for (int i = 0; i < 4; i++) begin
@@ -77,7 +82,7 @@ module bfc_huff_code (
         for (int j = 0; j < i; j++)
           earlier = earlier + 2'(hit[l][j]);
         if (keys[7*i +: 7] < boundary_key[7*(l-1) +: 7]
-            || (hit[l][i] && seen[l] + 9'(earlier) < boundary_offset[9*(l-1) +: 9]))
+            || (hit[l][i] && 9'(earlier) < left[l]))
           length = length + 4'd1;
       end
       lengths_next[4*i +: 4] = keys[7*i +: 7] == 7'd0 ? 4'd0 : length;
@@ -123,7 +128,7 @@ module bfc_huff_code (
 
   // Pass control
   assign depth_accept  = running && length_valid && length_index == 6'd63;
-  assign credits_spend = !running && depth_valid && credits_ready && !code_valid;
+  assign credits_spend = !running && depth_valid && credits_ready && code_room && !code_valid;
   assign key_request   = running && !read_word[6];
   assign key_address   = {key_slot, read_word[5:0]};
   assign busy          = running || code_valid;
@@ -158,7 +163,7 @@ module bfc_huff_code (
       read_word     <= 7'd0;
       code_outliers <= outliers;
       for (int l = 1; l < MAX_LENGTH; l++)
-        seen[l] <= 9'd0;
+        left[l] <= boundary_offset[9*(l-1) +: 9];
       for (int l = 1; l <= MAX_LENGTH; l++)
         next_code[l] <= first_code[12*(l-1) +: 12];
     end
@@ -167,7 +172,7 @@ module bfc_huff_code (
         read_word <= read_word + 7'd1;
       if (key_valid)
         for (int l = 1; l < MAX_LENGTH; l++)
-          seen[l] <= seen_next[l];
+          left[l] <= left_next[l];
       if (length_valid)
         for (int l = 1; l <= MAX_LENGTH; l++)
           next_code[l] <= code_next[l];
@@ -181,11 +186,6 @@ module bfc_huff_code (
     if (key_valid) begin
       lengths      <= lengths_next;
       length_index <= key_index;
-      // Decoded word write: Yosys turns a variable part-select into a shift
-      // whose written-back form simulates wrong.
-      for (int w = 0; w < 64; w++)
-        if (key_index == 6'(w))
-          code_lengths[16*w +: 16] <= lengths_next;
     end
     if (length_valid) begin
       cb_index <= length_index;

@@ -5,6 +5,7 @@
 module bfc_huff_count (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            test_mode,
 
   // Merged histogram
   input  logic            merged_valid,
@@ -28,9 +29,14 @@ module bfc_huff_count (
 
   // Key store port
   output logic            key_request,
+  output logic            key_write,
   input  logic            key_grant,
   output logic [7:0]      key_address,
   output logic [31:0]     key_write_data,
+  // Key words hold four 7-bit keys in bits 27:0
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]     key_read_data,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Bucket size store port
   output logic            bucket_request,
@@ -41,7 +47,7 @@ module bfc_huff_count (
 
   localparam int BUCKETS = 93;
 
-  typedef enum logic [1:0] {IDLE, KEYS, DUMP} state_t;
+  typedef enum logic [1:0] {IDLE, KEYS, COUNT, DUMP} state_t;
 
   state_t       state;
   logic [5:0]   word;
@@ -58,7 +64,7 @@ module bfc_huff_count (
   logic [5:0]   key_index;
   logic [27:0]  key_word;
 
-  logic         key_write;
+  logic         key_store;
   logic         zero_write;
   logic         key_pop;
   logic         accept;
@@ -84,18 +90,46 @@ module bfc_huff_count (
     end
   end
 
-  // Store requests
-  assign key_write  = state == KEYS && key_valid && key_index == word;
-  assign zero_write = state == KEYS && !key_write && ((key_valid && key_index > word) || seen_last);
-  assign key_pop    = key_write && key_grant;
+  // Count pass: the keys are read back a word at a time and counted one
+  // key a cycle. Words without a used symbol are passed over unread.
+  logic [63:0]  word_used;
+  logic         read_request;
+  logic         read_skip;
+  logic         read_done;
+  logic         read_valid;
+  logic         count_valid;
+  logic [1:0]   key_position;
+  logic [6:0]   count_key_value;
+  logic         word_step;
 
-  assign key_request    = key_write || zero_write;
+  assign read_request = state == COUNT && !read_done && word_used[0] && !read_valid
+                        && (!count_valid || key_position[1]);
+  assign read_skip    = state == COUNT && !read_done && !word_used[0];
+  always_comb begin
+    count_key_value = 7'd0;
+    for (int j = 0; j < 4; j++)
+      count_key_value = count_key_value | (key_word[7*j +: 7] & {7{key_position == 2'(j)}});
+  end
+
+  // Store requests
+  assign key_store  = state == KEYS && key_valid && key_index == word;
+  assign zero_write = state == KEYS && !key_store && ((key_valid && key_index > word) || seen_last);
+  assign key_pop    = key_store && key_grant;
+  assign word_step  = ((key_store || zero_write || read_request) && key_grant) || read_skip;
+
+  assign key_request    = key_store || zero_write || read_request;
+  assign key_write      = state == KEYS;
   assign key_address    = {key_slot, word};
-  assign key_write_data = key_write ? {4'd0, key_word} : 32'd0;
+  assign key_write_data = key_store ? {4'd0, key_word} : 32'd0;
 
   assign bucket_request    = state == DUMP;
   assign bucket_address    = {3'd2 + {1'b0, count_slot}, dump_word};
-  assign bucket_write_data = {5'd0, bucket_counts[27*dump_word +: 27]};
+  // AND-OR over the decoded word, which maps smaller than an indexed select
+  always_comb begin
+    bucket_write_data = 32'd0;
+    for (int w = 0; w < 31; w++)
+      bucket_write_data[26:0] = bucket_write_data[26:0] | (bucket_counts[27*w +: 27] & {27{dump_word == 5'(w)}});
+  end
 
   assign accept       = (state == KEYS || (state == IDLE && !token_valid && !key_slot_busy[key_slot])) && !seen_last;
   assign merged_ready = accept && (!key_valid || key_pop);
@@ -113,8 +147,42 @@ module bfc_huff_count (
   always_ff @(posedge clk) begin
     if (merged_valid && merged_ready) begin
       key_index <= merged_index;
-      key_word  <= merged_keys;
       key_used  <= merged_used;
+    end
+    if (merged_valid && merged_ready)
+      key_word <= merged_keys;
+    else if (read_valid)
+      key_word <= key_read_data[27:0];
+  end
+
+  // Used words, shifted in as the keys are written and out as they are read
+  always_ff @(posedge clk) begin
+    if (word_step)
+      word_used <= {key_store && key_used != 3'd0, word_used[63:1]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid   <= 1'b0;
+      count_valid  <= 1'b0;
+      read_done    <= 1'b0;
+      key_position <= 2'd0;
+    end
+    else begin
+      read_valid <= read_request && key_grant;
+      if (state == KEYS)
+        read_done <= 1'b0;
+      else if (state == COUNT && word_step && word == 6'd63)
+        read_done <= 1'b1;
+      if (read_valid) begin
+        count_valid  <= 1'b1;
+        key_position <= 2'd0;
+      end
+      else if (count_valid) begin
+        key_position <= key_position + 2'd1;
+        if (key_position == 2'd3)
+          count_valid <= 1'b0;
+      end
     end
   end
 
@@ -148,11 +216,18 @@ module bfc_huff_count (
         KEYS: begin
           if (key_pop)
             used_count <= used_count + {6'd0, key_used};
-          if ((key_write || zero_write) && key_grant) begin
+          if (word_step) begin
             word <= word + 6'd1;
             if (word == 6'd63)
-              state <= DUMP;
+              state <= COUNT;
           end
+        end
+
+        COUNT: begin
+          if (word_step)
+            word <= word + 6'd1;
+          if (read_done && !read_valid && !count_valid)
+            state <= DUMP;
         end
 
         default: begin
@@ -186,16 +261,25 @@ module bfc_huff_count (
   end
 
   // Bucket sizes
-  always_ff @(posedge clk) begin
+  logic bucket_clear;
+  logic bucket_clk;
+
+  assign bucket_clear = !rst_n || (state == DUMP && bucket_grant && dump_word == 5'd30);
+
+  bfc_clock_gate u_bucket_gate (
+    .clk       (clk),
+    .enable    (count_valid || bucket_clear),
+    .reset     (!rst_n),
+    .test_mode (test_mode),
+    .clk_gated (bucket_clk)
+  );
+
+  always_ff @(posedge bucket_clk) begin
     for (int k = 1; k < BUCKETS; k++) begin
-      logic [2:0] hits;
-      hits = 3'd0;
-      for (int j = 0; j < 4; j++)
-        hits = hits + {2'd0, key_word[7*j +: 7] == 7'(k)};
-      if (!rst_n || (state == DUMP && bucket_grant && dump_word == 5'd30))
+      if (bucket_clear)
         bucket[k] <= 9'd0;
-      else if (key_pop)
-        bucket[k] <= bucket[k] + {6'd0, hits};
+      else
+        bucket[k] <= bucket[k] + {8'd0, count_key_value == 7'(k)};
     end
   end
 

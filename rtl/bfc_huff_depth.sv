@@ -5,6 +5,7 @@
 module bfc_huff_depth (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            test_mode,
 
   // Tile token from the tree stage
   input  logic            tree_valid,
@@ -78,34 +79,41 @@ module bfc_huff_depth (
   logic [3:0]   walk_depth;
   logic [8:0]   walk_remaining;
   logic [8:0]   walk_below;
-  logic [8:0]   walk_count [1:MAX_LENGTH];
   logic [1:0]   walk_steps;
+  logic [1:0]   walk_leaves [2];
+  logic [3:0]   walk_child [2];
 
   always_comb begin
     walk_depth     = depth;
     walk_remaining = remaining;
     walk_below     = below;
-    for (int d = 1; d <= MAX_LENGTH; d++)
-      walk_count[d] = length_count[d];
     walk_steps = (step_index[3:0] != 4'd0 && steps_left >= 9'd2) ? 2'd2 : 2'd1;
 
     for (int s = 0; s < 2; s++) begin
-      logic [1:0] leaves;
-      logic [3:0] child;
-      leaves = record[2*(step_index[3:0] - 4'(s)) +: 2];
-      child  = walk_depth == 4'(MAX_LENGTH) ? 4'(MAX_LENGTH) : walk_depth + 4'd1;
+      walk_leaves[s] = record[2*(step_index[3:0] - 4'(s)) +: 2];
+      walk_child[s]  = walk_depth == 4'(MAX_LENGTH) ? 4'(MAX_LENGTH) : walk_depth + 4'd1;
       if (s < 32'(walk_steps)) begin
-        walk_count[child] = walk_count[child] + {7'd0, leaves};
-        walk_below        = walk_below + {7'd0, 2'd2 - leaves};
-        walk_remaining    = walk_remaining - 9'd1;
+        walk_below     = walk_below + {7'd0, 2'd2 - walk_leaves[s]};
+        walk_remaining = walk_remaining - 9'd1;
         if (walk_remaining == 9'd0) begin
-          walk_depth     = child;
+          walk_depth     = walk_child[s];
           walk_remaining = walk_below;
           walk_below     = 9'd0;
         end
       end
     end
   end
+
+  // Depth counts. The walk goes down level by level, so a second step one
+  // level further down meets a count that is still zero. Each update reads
+  // the counts it changes once, so one adder serves every depth.
+  logic [8:0]   length_count_next [1:MAX_LENGTH];
+  logic [8:0]   walk_count;
+  logic [8:0]   split_count;
+  logic [8:0]   split_below_count;
+  logic         walk_second;
+  logic         walk_apart;
+  logic         length_clk;
 
   // Kraft sum in units of 2^-12
   logic [19:0]  kraft;
@@ -121,6 +129,59 @@ module bfc_huff_depth (
         split = 4'(d);
   end
 
+  always_comb begin
+    walk_count        = 9'd0;
+    split_count       = 9'd0;
+    split_below_count = 9'd0;
+    for (int d = 1; d <= MAX_LENGTH; d++) begin
+      walk_count        = walk_count | (length_count[d] & {9{walk_child[0] == 4'(d)}});
+      split_count       = split_count | (length_count[d] & {9{split == 4'(d)}});
+      split_below_count = split_below_count | (length_count[d] & {9{split + 4'd1 == 4'(d)}});
+    end
+    walk_second = walk_steps == 2'd2;
+    walk_apart  = walk_second && walk_child[1] != walk_child[0];
+
+    for (int d = 1; d <= MAX_LENGTH; d++) begin
+      length_count_next[d] = length_count[d];
+      case (state)
+        IDLE:
+          length_count_next[d] = (d == 1 && tree_used == 9'd1) ? 9'd1 : 9'd0;
+
+        WALK:
+          if (walk_child[0] == 4'(d))
+            length_count_next[d] = walk_count + {7'd0, walk_leaves[0]}
+                                   + ((walk_second && !walk_apart) ? {7'd0, walk_leaves[1]} : 9'd0);
+          else if (walk_apart && walk_child[1] == 4'(d))
+            length_count_next[d] = {7'd0, walk_leaves[1]};
+
+        LIMIT:
+          if (excess != 20'd0) begin
+            if (split == 4'(d))
+              length_count_next[d] = split_count - 9'd1;
+            else if (split + 4'd1 == 4'(d))
+              length_count_next[d] = split_below_count + ((d == MAX_LENGTH) ? 9'd1 : 9'd2);
+            else if (d == MAX_LENGTH)
+              length_count_next[d] = length_count[d] - 9'd1;
+          end
+
+        default: ;
+      endcase
+    end
+  end
+
+  bfc_clock_gate u_length_gate (
+    .clk       (clk),
+    .enable    (state == IDLE || state == WALK || state == LIMIT),
+    .reset     (!rst_n),
+    .test_mode (test_mode),
+    .clk_gated (length_clk)
+  );
+
+  always_ff @(posedge length_clk) begin
+    for (int d = 1; d <= MAX_LENGTH; d++)
+      length_count[d] <= length_count_next[d];
+  end
+
   // Bucket scan, three buckets a word
   logic [8:0]   scan_prefix [4];
   logic [6:0]   scan_key_next [1:MAX_LENGTH-1];
@@ -131,16 +192,22 @@ module bfc_huff_depth (
     scan_prefix[0] = prefix;
     for (int b = 0; b < 3; b++)
       scan_prefix[b+1] = scan_prefix[b] + scan_data[9*b +: 9];
+    // One subtraction for each length, on the prefix of the bucket found
     for (int l = 1; l < MAX_LENGTH; l++) begin
-      scan_key_next[l]    = boundary_key[l];
-      scan_offset_next[l] = boundary_offset[l];
-      scan_found_next[l]  = boundary_found[l];
+      logic [8:0] start;
+      logic       found;
+      scan_key_next[l] = boundary_key[l];
+      scan_found_next[l] = boundary_found[l];
+      start = 9'd0;
+      found = 1'b0;
       for (int b = 0; b < 3; b++)
         if (!scan_found_next[l] && above[l] < scan_prefix[b+1]) begin
-          scan_key_next[l]    = 7'(3 * scan_bucket_word + 5'(b));
-          scan_offset_next[l] = above[l] - scan_prefix[b];
-          scan_found_next[l]  = 1'b1;
+          scan_key_next[l]   = 7'(3 * scan_bucket_word + 5'(b));
+          scan_found_next[l] = 1'b1;
+          start = scan_prefix[b];
+          found = 1'b1;
         end
+      scan_offset_next[l] = found ? above[l] - start : boundary_offset[l];
     end
   end
 
@@ -214,8 +281,6 @@ module bfc_huff_depth (
         depth      <= 4'd0;
         remaining  <= 9'd1;
         below      <= 9'd0;
-        for (int d = 1; d <= MAX_LENGTH; d++)
-          length_count[d] <= (d == 1 && tree_used == 9'd1) ? 9'd1 : 9'd0;
       end
 
       WAIT:
@@ -225,8 +290,6 @@ module bfc_huff_depth (
         depth      <= walk_depth;
         remaining  <= walk_remaining;
         below      <= walk_below;
-        for (int d = 1; d <= MAX_LENGTH; d++)
-          length_count[d] <= walk_count[d];
         step_index <= step_index - {7'd0, walk_steps};
         steps_left <= steps_left - {7'd0, walk_steps};
       end
@@ -241,13 +304,8 @@ module bfc_huff_depth (
         end
 
       LIMIT: begin
-        if (excess != 20'd0) begin
-          length_count[split]        <= length_count[split] - 9'd1;
-          length_count[split + 4'd1] <= length_count[split + 4'd1] + 9'd2;
-          length_count[MAX_LENGTH]   <= length_count[MAX_LENGTH] - 9'd1
-                                        + (split == 4'(MAX_LENGTH - 1) ? 9'd2 : 9'd0);
+        if (excess != 20'd0)
           excess <= excess - 20'd1;
-        end
         prepare_index <= 4'd0;
         above_sum     <= 9'd0;
         code_sum      <= 13'd0;

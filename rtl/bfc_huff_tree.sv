@@ -5,6 +5,7 @@
 module bfc_huff_tree (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            test_mode,
 
   // Tile token from the count stage
   input  logic            count_valid,
@@ -63,20 +64,24 @@ module bfc_huff_tree (
   logic         bucket_word_valid;
   logic [4:0]   bucket_word_index;
   logic [26:0]  bucket_word;
-  logic [6:0]   fifo_key [FIFO_DEPTH];
-  logic [8:0]   fifo_size [FIFO_DEPTH];
+  logic [6:0]   fifo_key [2];
+  logic [8:0]   fifo_size [2];
   logic [3:0]   fifo_count;
+  logic [3:0]   fifo_read;
+  logic [3:0]   fifo_write;
 
   // Leaf generator
   logic [6:0]   generate_key;
   logic [8:0]   generate_left;
-  logic [13:0]  leaf [LEAF_DEPTH];
+  logic [13:0]  leaf [2];
   logic [2:0]   leaf_count;
+  logic [2:0]   leaf_read;
   logic [8:0]   leaves_left;
 
   // Internal node queue: head registers, store words, tail pair
-  logic [13:0]  head [HEAD_DEPTH];
+  logic [13:0]  head [2];
   logic [3:0]   head_count;
+  logic [2:0]   head_read;
   logic [13:0]  tail [2];
   logic [1:0]   tail_count;
   logic [5:0]   store_read_pointer;
@@ -190,10 +195,11 @@ module bfc_huff_tree (
   logic [1:0]   item_count;
   logic [3:0]   head_kept;
   logic [1:0]   moved;
-  logic [13:0]  head_next [HEAD_DEPTH];
   logic [3:0]   head_count_next;
   logic [13:0]  tail_next [2];
   logic [1:0]   tail_count_next;
+  logic [13:0]  head_value [3];
+  logic [1:0]   head_writes;
 
   // Nodes go to the head registers only while the ring is empty and no read
   // is pending, because an older node in the ring must leave it first. A pair
@@ -214,13 +220,9 @@ module bfc_huff_tree (
     end
 
     head_kept = head_count - {2'd0, inner_taken};
-    for (int i = 0; i < HEAD_DEPTH; i++)
-      head_next[i] = (i + 32'(inner_taken) < HEAD_DEPTH) ? head[i + 32'(inner_taken)] : head[i];
 
     moved = 2'd0;
     if (read_pending) begin
-      head_next[head_kept[2:0]]        = store_read_data[13:0];
-      head_next[head_kept[2:0] + 3'd1] = store_read_data[29:16];
       head_count_next = head_kept + 4'd2;
     end
     else begin
@@ -228,11 +230,16 @@ module bfc_huff_tree (
       if (direct && !pair_written)
         for (int i = 0; i < 3; i++)
           if (i < 32'(item_count) && head_count_next < 4'(HEAD_DEPTH)) begin
-            head_next[head_count_next[2:0]] = items[i];
             head_count_next = head_count_next + 4'd1;
             moved = moved + 2'd1;
           end
     end
+
+    // Values written behind the last head entry this cycle
+    head_value[0] = read_pending ? store_read_data[13:0] : items[0];
+    head_value[1] = read_pending ? store_read_data[29:16] : items[1];
+    head_value[2] = items[2];
+    head_writes   = read_pending ? 2'd2 : moved;
 
     case (moved)
       2'd0: begin
@@ -251,13 +258,55 @@ module bfc_huff_tree (
     tail_count_next = item_count - moved;
   end
 
+  // Head entries as a ring of eight. Entries are written in place behind
+  // the last one and read at the front, so nothing shifts.
+  logic [2:0]   head_write;
+  logic [13:0]  head_entry [HEAD_DEPTH];
+
+  assign head_write = head_read + head_count[2:0];
+
+  for (genvar e = 0; e < HEAD_DEPTH; e++) begin : g_head
+    logic        entry_clk;
+    logic [2:0]  entry_write;
+    logic [13:0] entry;
+
+    always_comb begin
+      for (int k = 0; k < 3; k++)
+        entry_write[k] = state == RUN && k < 32'(head_writes) && head_write + 3'(k) == 3'(e);
+    end
+
+    bfc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (entry_write != 3'd0),
+      .reset     (!rst_n),
+      .test_mode (test_mode),
+      .clk_gated (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= (head_value[0] & {14{entry_write[0]}})
+             | (head_value[1] & {14{entry_write[1]}})
+             | (head_value[2] & {14{entry_write[2]}});
+    end
+
+    assign head_entry[e] = entry;
+  end
+
+  always_comb begin
+    head[0] = 14'd0;
+    head[1] = 14'd0;
+    for (int e = 0; e < HEAD_DEPTH; e++) begin
+      head[0] = head[0] | (head_entry[e] & {14{head_read == 3'(e)}});
+      head[1] = head[1] | (head_entry[e] & {14{head_read + 3'd1 == 3'(e)}});
+    end
+  end
+
   // Leaf generator: the next two leaves of the current bucket and the two queued after it
   logic [1:0]   pushed;
   logic [1:0]   from_current;
   logic [1:0]   from_first;
   logic         from_second;
   logic [1:0]   popped;
-  logic [13:0]  leaf_next [LEAF_DEPTH];
   logic [2:0]   leaf_kept;
   logic [13:0]  push_weight [2];
   logic [6:0]   generate_key_next;
@@ -297,32 +346,126 @@ module bfc_huff_tree (
     end
 
     leaf_kept = leaf_count - {1'b0, leaves_taken};
-    for (int i = 0; i < LEAF_DEPTH; i++)
-      leaf_next[i] = (i + 32'(leaves_taken) < LEAF_DEPTH) ? leaf[i + 32'(leaves_taken)] : leaf[i];
-    if (pushed != 2'd0)
-      leaf_next[leaf_kept] = push_weight[0];
-    if (pushed == 2'd2)
-      leaf_next[leaf_kept + 3'd1] = push_weight[1];
   end
 
-  // Bucket queue update
-  logic [6:0]   fifo_key_next [FIFO_DEPTH];
-  logic [8:0]   fifo_size_next [FIFO_DEPTH];
-  logic [3:0]   fifo_count_next;
+  // Leaf queue as a ring of five, written behind the last entry
+  logic [13:0]  leaf_entry [LEAF_DEPTH];
+  logic [2:0]   leaf_write;
+
+  function automatic logic [2:0] leaf_wrap(input logic [3:0] position);
+    return (position >= 4'(LEAF_DEPTH)) ? 3'(position - 4'(LEAF_DEPTH)) : position[2:0];
+  endfunction
+
+  assign leaf_write = leaf_wrap({1'b0, leaf_read} + {1'b0, leaf_count});
+
+  for (genvar e = 0; e < LEAF_DEPTH; e++) begin : g_leaf
+    logic        entry_clk;
+    logic [1:0]  entry_write;
+    logic [13:0] entry;
+
+    assign entry_write[0] = state == RUN && pushed != 2'd0 && leaf_write == 3'(e);
+    assign entry_write[1] = state == RUN && pushed == 2'd2 && leaf_wrap({1'b0, leaf_write} + 4'd1) == 3'(e);
+
+    bfc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (entry_write != 2'd0),
+      .reset     (!rst_n),
+      .test_mode (test_mode),
+      .clk_gated (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= (push_weight[0] & {14{entry_write[0]}})
+             | (push_weight[1] & {14{entry_write[1]}});
+    end
+
+    assign leaf_entry[e] = entry;
+  end
 
   always_comb begin
-    for (int i = 0; i < FIFO_DEPTH; i++) begin
-      fifo_key_next[i]  = (i + 32'(popped) < FIFO_DEPTH) ? fifo_key[i + 32'(popped)] : fifo_key[i];
-      fifo_size_next[i] = (i + 32'(popped) < FIFO_DEPTH) ? fifo_size[i + 32'(popped)] : fifo_size[i];
+    logic [2:0] second;
+    second  = leaf_wrap({1'b0, leaf_read} + 4'd1);
+    leaf[0] = 14'd0;
+    leaf[1] = 14'd0;
+    for (int e = 0; e < LEAF_DEPTH; e++) begin
+      leaf[0] = leaf[0] | (leaf_entry[e] & {14{leaf_read == 3'(e)}});
+      leaf[1] = leaf[1] | (leaf_entry[e] & {14{second == 3'(e)}});
     end
-    fifo_count_next = fifo_count - {2'd0, popped};
-    if (bucket_word_valid)
+  end
+
+  // Bucket queue as a ring of twelve, written behind the last entry and
+  // read at the front
+  logic [3:0]   fifo_count_next;
+  logic [6:0]   insert_key [3];
+  logic [8:0]   insert_size [3];
+  logic [3:0]   insert_slot [3];
+  logic [2:0]   insert_valid;
+  logic [1:0]   insert_count;
+  logic [6:0]   fifo_key_entry [FIFO_DEPTH];
+  logic [8:0]   fifo_size_entry [FIFO_DEPTH];
+
+  function automatic logic [3:0] fifo_wrap(input logic [4:0] position);
+    return (position >= 5'(FIFO_DEPTH)) ? 4'(position - 5'(FIFO_DEPTH)) : position[3:0];
+  endfunction
+
+  always_comb begin
+    insert_count = 2'd0;
+    for (int b = 0; b < 3; b++) begin
+      insert_key[b]   = 7'(3 * bucket_word_index + 5'(b));
+      insert_size[b]  = bucket_word[9*b +: 9];
+      insert_valid[b] = state == RUN && bucket_word_valid && bucket_word[9*b +: 9] != 9'd0;
+      insert_slot[b]  = fifo_wrap({1'b0, fifo_write} + {3'd0, insert_count});
+      if (insert_valid[b])
+        insert_count = insert_count + 2'd1;
+    end
+    fifo_count_next = fifo_count - {2'd0, popped} + {2'd0, insert_count};
+  end
+
+  for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_fifo
+    logic       entry_clk;
+    logic [2:0] entry_write;
+    logic [6:0] key;
+    logic [8:0] size;
+
+    always_comb begin
       for (int b = 0; b < 3; b++)
-        if (bucket_word[9*b +: 9] != 9'd0) begin
-          fifo_key_next[fifo_count_next]  = 7'(3 * bucket_word_index + 5'(b));
-          fifo_size_next[fifo_count_next] = bucket_word[9*b +: 9];
-          fifo_count_next = fifo_count_next + 4'd1;
-        end
+        entry_write[b] = insert_valid[b] && insert_slot[b] == 4'(e);
+    end
+
+    bfc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (entry_write != 3'd0),
+      .reset     (!rst_n),
+      .test_mode (test_mode),
+      .clk_gated (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      key  <= (insert_key[0] & {7{entry_write[0]}})
+            | (insert_key[1] & {7{entry_write[1]}})
+            | (insert_key[2] & {7{entry_write[2]}});
+      size <= (insert_size[0] & {9{entry_write[0]}})
+            | (insert_size[1] & {9{entry_write[1]}})
+            | (insert_size[2] & {9{entry_write[2]}});
+    end
+
+    assign fifo_key_entry[e]  = key;
+    assign fifo_size_entry[e] = size;
+  end
+
+  always_comb begin
+    logic [3:0] second;
+    second = fifo_wrap({1'b0, fifo_read} + 5'd1);
+    for (int i = 0; i < 2; i++) begin
+      fifo_key[i]  = 7'd0;
+      fifo_size[i] = 9'd0;
+    end
+    for (int e = 0; e < FIFO_DEPTH; e++) begin
+      fifo_key[0]  = fifo_key[0] | (fifo_key_entry[e] & {7{fifo_read == 4'(e)}});
+      fifo_size[0] = fifo_size[0] | (fifo_size_entry[e] & {9{fifo_read == 4'(e)}});
+      fifo_key[1]  = fifo_key[1] | (fifo_key_entry[e] & {7{second == 4'(e)}});
+      fifo_size[1] = fifo_size[1] | (fifo_size_entry[e] & {9{second == 4'(e)}});
+    end
   end
 
   // Sequence and counters
@@ -381,11 +524,15 @@ module bfc_huff_tree (
       bucket_inflight     <= 1'b0;
       bucket_word_valid   <= 1'b0;
       fifo_count          <= 4'd0;
+      fifo_read           <= 4'd0;
+      fifo_write          <= 4'd0;
       generate_key        <= 7'd0;
       generate_left       <= 9'd0;
       leaf_count          <= 3'd0;
+      leaf_read           <= 3'd0;
       leaves_left         <= count_used;
       head_count          <= 4'd0;
+      head_read           <= 3'd0;
       tail_count          <= 2'd0;
       store_read_pointer  <= 6'd0;
       store_write_pointer <= 6'd0;
@@ -408,23 +555,19 @@ module bfc_huff_tree (
         bucket_word       <= store_read_data[26:0];
         bucket_word_index <= bucket_read_word - 5'd1;
       end
-      for (int i = 0; i < FIFO_DEPTH; i++) begin
-        fifo_key[i]  <= fifo_key_next[i];
-        fifo_size[i] <= fifo_size_next[i];
-      end
       fifo_count <= fifo_count_next;
+      fifo_read  <= fifo_wrap({1'b0, fifo_read} + {3'd0, popped});
+      fifo_write <= fifo_wrap({1'b0, fifo_write} + {3'd0, insert_count});
 
       // Generator
       generate_key  <= generate_key_next;
       generate_left <= generate_left_next;
-      for (int i = 0; i < LEAF_DEPTH; i++)
-        leaf[i] <= leaf_next[i];
+      leaf_read   <= leaf_wrap({1'b0, leaf_read} + {2'd0, leaves_taken});
       leaf_count  <= leaf_kept + {1'b0, pushed};
       leaves_left <= leaves_left - {7'd0, leaves_taken};
 
       // Internal queue
-      for (int i = 0; i < HEAD_DEPTH; i++)
-        head[i] <= head_next[i];
+      head_read  <= head_read + 3'(inner_taken);
       head_count <= head_count_next;
       tail[0]    <= tail_next[0];
       tail[1]    <= tail_next[1];

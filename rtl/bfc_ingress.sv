@@ -397,15 +397,34 @@ module bfc_ingress
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push_record) begin
-      record_store[record_write] <= {open_sequence, open_beat_count, open_first_beat, open_scale};
+  for (genvar r = 0; r < TILE_RECORDS; r++) begin : g_record
+    logic        record_clk;
+    logic [66:0] record;
+
+    bfc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (push_record && (record_write == 3'(r))),
+      .reset     (reset),
+      .test_mode (test_mode),
+      .clk_gated (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      record <= {open_sequence, open_beat_count, open_first_beat, open_scale};
     end
+
+    assign record_store[r] = record;
   end
 
   logic [66:0] record_head;
 
-  assign record_head     = record_store[record_read];
+  always_comb begin
+    record_head = '0;
+    for (int r = 0; r < TILE_RECORDS; r++) begin
+      record_head = record_head | (record_store[r] & {67{record_read == 3'(r)}});
+    end
+  end
+
   assign tile_valid      = (record_count != 4'd0);
   assign tile_scale      = record_head[31:0];
   assign tile_first_beat = record_head[40:32];

@@ -5,6 +5,7 @@
 module bfc_merge (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          test_mode,
 
   // Partition streams, partition p in field p
   input  logic [3:0]    hist_valid,
@@ -57,12 +58,19 @@ module bfc_merge (
   logic         sum_advance;
   logic [47:0]  outlier_count;
 
+  // Queue heads as AND-OR over the decoded read pointer, which maps
+  // smaller than an indexed select
   always_comb begin
     for (int p = 0; p < 4; p++) begin
       head_valid[p] = queue_count[p] != 3'd0;
-      head_index[p] = queue_index[p][queue_read[p]];
-      head_bins[p]  = queue_bins[p][queue_read[p]];
-      head_last[p]  = queue_last[p][queue_read[p]];
+      head_index[p] = 6'd0;
+      head_bins[p]  = 48'd0;
+      head_last[p]  = 1'b0;
+      for (int e = 0; e < DEPTH; e++) begin
+        head_index[p] = head_index[p] | (queue_index[p][e] & {6{queue_read[p] == 3'(e)}});
+        head_bins[p]  = head_bins[p] | (queue_bins[p][e] & {48{queue_read[p] == 3'(e)}});
+        head_last[p]  = head_last[p] | (queue_last[p][e] & (queue_read[p] == 3'(e)));
+      end
     end
   end
 
@@ -92,13 +100,30 @@ module bfc_merge (
 
     assign count_next = queue_count[p] + {2'd0, hist_valid[p]} - {2'd0, take[p]};
 
-    always_ff @(posedge clk) begin
-      if (hist_valid[p]) begin
-        queue_index[p][queue_write[p]] <= hist_index[6*p +: 6];
-        queue_bins[p][queue_write[p]]  <= {hist_data[64*p+48 +: 12], hist_data[64*p+32 +: 12],
-                                           hist_data[64*p+16 +: 12], hist_data[64*p +: 12]};
-        queue_last[p][queue_write[p]]  <= hist_last[p];
+    for (genvar e = 0; e < DEPTH; e++) begin : g_slot
+      logic        slot_clk;
+      logic [5:0]  slot_index;
+      logic [47:0] slot_bins;
+      logic        slot_last;
+
+      bfc_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (hist_valid[p] && (queue_write[p] == 3'(e))),
+        .reset     (!rst_n),
+        .test_mode (test_mode),
+        .clk_gated (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        slot_index <= hist_index[6*p +: 6];
+        slot_bins  <= {hist_data[64*p+48 +: 12], hist_data[64*p+32 +: 12],
+                       hist_data[64*p+16 +: 12], hist_data[64*p +: 12]};
+        slot_last  <= hist_last[p];
       end
+
+      assign queue_index[p][e] = slot_index;
+      assign queue_bins[p][e]  = slot_bins;
+      assign queue_last[p][e]  = slot_last;
     end
 
     always_ff @(posedge clk) begin
@@ -140,17 +165,26 @@ module bfc_merge (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (merge_step) begin
-      pick_index <= lowest;
-      pick_last  <= tile_end;
-      for (int p = 0; p < 4; p++) begin
-        pick_bins[p] <= take[p] ? head_bins[p] : 48'd0;
-        if (take[p] && head_index[p] == 6'd63)
-          pick_outliers[12*p +: 12] <= head_bins[p][47:36];
-        else
-          pick_outliers[12*p +: 12] <= outlier_count[12*p +: 12];
-      end
+  logic pick_clk;
+  logic sum_clk;
+
+  bfc_clock_gate u_pick_gate (
+    .clk       (clk),
+    .enable    (merge_step),
+    .reset     (!rst_n),
+    .test_mode (test_mode),
+    .clk_gated (pick_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
+    pick_index <= lowest;
+    pick_last  <= tile_end;
+    for (int p = 0; p < 4; p++) begin
+      pick_bins[p] <= take[p] ? head_bins[p] : 48'd0;
+      if (take[p] && head_index[p] == 6'd63)
+        pick_outliers[12*p +: 12] <= head_bins[p][47:36];
+      else
+        pick_outliers[12*p +: 12] <= outlier_count[12*p +: 12];
     end
   end
 
@@ -162,15 +196,21 @@ module bfc_merge (
       merged_valid <= pick_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (sum_advance && pick_valid) begin
-      merged_index    <= pick_index;
-      merged_last     <= pick_last;
-      merged_outliers <= pick_outliers;
-      for (int j = 0; j < 4; j++)
-        merged_bins[14*j +: 14] <= 14'(pick_bins[0][12*j +: 12]) + 14'(pick_bins[1][12*j +: 12])
-                                 + 14'(pick_bins[2][12*j +: 12]) + 14'(pick_bins[3][12*j +: 12]);
-    end
+  bfc_clock_gate u_sum_gate (
+    .clk       (clk),
+    .enable    (sum_advance && pick_valid),
+    .reset     (!rst_n),
+    .test_mode (test_mode),
+    .clk_gated (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    merged_index    <= pick_index;
+    merged_last     <= pick_last;
+    merged_outliers <= pick_outliers;
+    for (int j = 0; j < 4; j++)
+      merged_bins[14*j +: 14] <= 14'(pick_bins[0][12*j +: 12]) + 14'(pick_bins[1][12*j +: 12])
+                               + 14'(pick_bins[2][12*j +: 12]) + 14'(pick_bins[3][12*j +: 12]);
   end
 
 endmodule

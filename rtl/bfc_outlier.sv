@@ -124,7 +124,10 @@ module bfc_outlier
   );
 
   always_ff @(posedge output_clk) begin
-    read_data <= store_data[data_partition];
+    read_data <= (store_data[0] & {64{data_partition == 2'd0}})
+               | (store_data[1] & {64{data_partition == 2'd1}})
+               | (store_data[2] & {64{data_partition == 2'd2}})
+               | (store_data[3] & {64{data_partition == 2'd3}});
   end
 
 endmodule

@@ -113,7 +113,7 @@ module bfc_top
   logic [PARTITIONS-1:0]            cb_free;
   logic                             code_valid;
   logic                             code_ready;
-  logic [1023:0]                    code_lengths;
+  logic                             code_room;
   logic [47:0]                      code_outliers;
 
   // Outlier records
@@ -375,6 +375,7 @@ module bfc_top
   bfc_merge u_merge (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
     .hist_valid      (hist_valid),
     .hist_ready      (hist_ready),
     .hist_index      (hist_index),
@@ -405,7 +406,7 @@ module bfc_top
     .cb_free         (cb_free),
     .code_valid      (code_valid),
     .code_ready      (code_ready),
-    .code_lengths    (code_lengths),
+    .code_room       (code_room),
     .code_outliers   (code_outliers),
     .busy            (builder_busy)
   );
@@ -435,9 +436,12 @@ module bfc_top
     .tile_first_beat      (tile_first_beat),
     .tile_beat_count      (tile_beat_count),
     .tile_sequence        (tile_sequence),
+    .cb_valid             (cb_valid),
+    .cb_index             (cb_index),
+    .cb_data              (cb_data),
     .code_valid           (code_valid),
     .code_ready           (code_ready),
-    .code_lengths         (code_lengths),
+    .code_room            (code_room),
     .code_outliers        (code_outliers),
     .enc_valid            (enc_valid),
     .enc_data             (enc_data),

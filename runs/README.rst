@@ -71,3 +71,13 @@ reach that stage or did not measure the figure.
      - -
      - -
      - yosys-readback.rst
+   * - synthesis after the area changes
+     - bfc_top
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 56,108 own cells, 8,950.7 um2
+     - top-area.rst

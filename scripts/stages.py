@@ -44,9 +44,9 @@ STAGES = {
         ("finish", ["6_"], ["flow/common/final.tcl"]),
     ],
     "bfc_top": [
-        ("synth", ["1_"], ["$VERILOG", "constraints/bfc_top.*.sdc", "flow/bfc_top/config.mk",
-                           "build/bfc_part/bfc_part.lef", "build/bfc_part/bfc_part_*.lib"]),
-        ("floorplan", ["2_"], ["flow/bfc_top/setup.tcl", "flow/bfc_top/pins.tcl",
+        ("synth", ["1_"], ["$VERILOG", "constraints/bfc_top.*.sdc", "flow/bfc_top/config.mk"]),
+        ("floorplan", ["2_"], ["build/bfc_part/bfc_part.lef", "build/bfc_part/bfc_part_*.lib",
+                               "flow/bfc_top/setup.tcl", "flow/bfc_top/pins.tcl",
                                "flow/bfc_top/floorplan.tcl", "flow/bfc_top/pdn.tcl",
                                "flow/common/scan.tcl", "flow/common/pins.tcl",
                                "flow/common/macros.tcl"]),

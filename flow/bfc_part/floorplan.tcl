@@ -51,6 +51,19 @@ set south [concat $line_buffers $tile_buffers]
 set channel [row_channel $south 0.06 0.92]
 bfc_place_row $south [expr {$core_left + 0.06 * $core_width + $channel}] $core_bottom $channel R0
 
+# The placer fills the channels beside the tile buffers with logic that
+# serves other channels, and those nets then cross the macros in global
+# routing. Soft blockages keep the channels to the buffers' own pin logic.
+set previous [expr {$core_left + 0.06 * $core_width}]
+foreach inst $south {
+  set box [$inst getBBox]
+  if {[lsearch $tile_buffers $inst] >= 0} {
+    set blockage [odb::dbBlockage_create $block [expr {round($previous * $dbu)}] [$box yMin] [$box xMin] [$box yMax]]
+    $blockage setSoft
+  }
+  set previous [expr {[$box xMax] / double($dbu)}]
+}
+
 # North row: histograms, then codebooks, in lane order. The row hangs one
 # cell row below the core's top, since place_macro moves a macro up onto
 # the M4 tracks.

@@ -44,31 +44,31 @@ export ADDER_MAP_FILE        =
 # Floorplan
 # ----------------------------------------------------------------
 
-# Outline by the floorplan rule of the plan, from measured areas. The
-# narrower outline (W x 0.94 H) holds the four partitions, the channels and
-# the top's own cells, taps and macros at 54%; the base adds the empty north
-# strip and is 1.6 times as wide as it is high. The top's own cells are
-# those of a trial placement of the synthesized netlist after buffering,
-# before timing repair. W and H are rounded up to the site (0.054 um) and
-# row (0.27 um) grid.
+# Outline by the floorplan rule of the plan, from measured areas at RTL
+# freeze. The narrower outline (W x 0.94 H) holds the four partitions, the
+# channels and the top's own cells, taps and macros at 54%; the base adds
+# the empty north strip and is 1.6 times as wide as it is high. The top's
+# own placed area is the frozen netlist's synthesized cell area (8,951 um2)
+# scaled by the ratio of placed to synthesized area in the trial netlist
+# (14,570 / 12,226). W and H are rounded up to the site (0.054 um) and row
+# (0.27 um) grid.
 #
 #   partition, measured           241.488 x 162.000 um                            39,121 um2
 #   four partitions                                                              156,484 um2
 #   channels, 12 um wide          12 (2 x 241.488 + 12) + 12 x 2 x 162.000         9,828 um2
-#   top's own cells, placed                                                       14,570 um2
+#   top's own cells, placed       8,951 x 14,570 / 12,226                         10,667 um2
 #   top's own taps                                                                   288 um2
 #   top's own macros                                                               7,412 um2
-#   top's own area at 54%         22,270 / 0.54                                   41,241 um2
-#   narrower outline, W x 0.94 H  sum of the above                               207,553 um2
-#   H                             sqrt(207,553 / (1.6 x 0.94))                    371.485 um
-#   W                             1.6 H                                           594.376 um
-#   base die, on the grid         594.378 x 371.520 um                           220,823 um2
-#   narrower die                  594.378 x 349.229 um                           207,574 um2
-#   top's own utilization         narrower die                                        54.0 %
-#   columns beside partitions     594.378 - 2.16 - 2 x 241.488 - 12                97.242 um
-#   room below the strip          349.229 - 1.08 - 2 x 162.000 - 12                12.149 um
-export DIE_AREA          = 0 0 594.378 371.520
-export CORE_AREA         = 1.080 1.080 593.298 370.440
+#   top's own area at 54%         18,367 / 0.54                                   34,013 um2
+#   narrower outline, W x 0.94 H  sum of the above                               200,325 um2
+#   H                             sqrt(200,325 / (1.6 x 0.94))                    364.959 um
+#   W                             1.6 H                                           583.934 um
+#   base die, on the grid         583.956 x 365.040 um                           213,167 um2
+#   narrower die                  583.956 x 343.138 um                           200,377 um2
+#   columns beside partitions     583.956 - 2.16 - 2 x 241.488 - 12                86.820 um
+#   room below the strip          343.138 - 1.08 - 2 x 162.000 - 12                 6.058 um
+export DIE_AREA          = 0 0 583.956 365.040
+export CORE_AREA         = 1.080 1.080 582.876 363.960
 
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4

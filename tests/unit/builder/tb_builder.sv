@@ -58,13 +58,14 @@ module tb_builder;
   logic [3:0]    cb_free;
   logic          code_valid;
   logic          code_ready;
-  logic [1023:0] code_lengths;
+  logic          code_room;
   logic [47:0]   code_outliers;
   logic          busy;
 
   bfc_merge u_merge (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (1'b0),
     .hist_valid      (hist_valid),
     .hist_ready      (hist_ready),
     .hist_index      (hist_index),
@@ -95,7 +96,7 @@ module tb_builder;
     .cb_free         (cb_free),
     .code_valid      (code_valid),
     .code_ready      (code_ready),
-    .code_lengths    (code_lengths),
+    .code_room       (code_room),
     .code_outliers   (code_outliers),
     .busy            (busy)
   );
@@ -185,18 +186,14 @@ module tb_builder;
     end
   end
 
-  // Egress model
+  // Egress model. The lengths reach the egress in the codebook words,
+  // which are checked above.
   always @(posedge clk) begin
     code_ready <= rst_n && !(egress_slow && ($urandom % 8 != 0));
+    code_room  <= rst_n && !(egress_slow && ($urandom % 4 == 0));
     if (rst_n && code_valid && code_ready) begin
       int tile;
       tile = run_tile[recorded_tiles];
-      for (int s = 0; s < 256; s++)
-        if (code_lengths[4*s +: 4] !== entry_of(tile, s)[15:12]) begin
-          $display("ERROR tile %0d: symbol %0d length %0d, expected %0d", tile, s,
-                   code_lengths[4*s +: 4], entry_of(tile, s)[15:12]);
-          errors++;
-        end
       for (int p = 0; p < 4; p++)
         if (int'(code_outliers[12*p +: 12]) != bin_of(tile, p, 255)) begin
           $display("ERROR tile %0d: partition %0d outliers %0d, expected %0d", tile, p,
@@ -294,6 +291,7 @@ module tb_builder;
     hist_valid = 4'd0;
     cb_free    = 4'd0;
     code_ready = 1'b0;
+    code_room  = 1'b0;
     repeat (8) @(posedge clk);
     rst_n <= 1'b1;
     repeat (4) @(posedge clk);

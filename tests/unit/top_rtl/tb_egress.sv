@@ -20,9 +20,12 @@ module tb_egress;
   logic [8:0]                            tile_first_beat;
   logic [9:0]                            tile_beat_count;
   logic [15:0]                           tile_sequence;
+  logic                                  cb_valid;
+  logic [5:0]                            cb_index;
+  logic [63:0]                           cb_data;
   logic                                  code_valid;
   logic                                  code_ready;
-  logic [1023:0]                         code_lengths;
+  logic                                  code_room;
   logic [47:0]                           code_outliers;
   logic [PARTITIONS-1:0]                 enc_valid;
   logic [PARTITIONS-1:0][ENC_WIDTH-1:0]  enc_data;
@@ -55,9 +58,12 @@ module tb_egress;
     .tile_first_beat      (tile_first_beat),
     .tile_beat_count      (tile_beat_count),
     .tile_sequence        (tile_sequence),
+    .cb_valid             (cb_valid),
+    .cb_index             (cb_index),
+    .cb_data              (cb_data),
     .code_valid           (code_valid),
     .code_ready           (code_ready),
-    .code_lengths         (code_lengths),
+    .code_room            (code_room),
     .code_outliers        (code_outliers),
     .enc_valid            (enc_valid),
     .enc_data             (enc_data),
@@ -226,25 +232,45 @@ module tb_egress;
   end
 
   // ------------------------------------------------------------
-  // Builder side: one record at a time, in tile order
+  // Builder side: one broadcast and record at a time, in tile order
   // ------------------------------------------------------------
 
+  // The 64 codebook words carry the lengths in their entries' top four
+  // bits, the code bits are random. The record is offered with the last
+  // word, as the builder does.
   int code_tile = 0;
+  int cb_word   = -1;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       code_valid <= 1'b0;
+      cb_valid   <= 1'b0;
+      cb_word    <= -1;
     end
     else begin
+      cb_valid <= 1'b0;
       if (code_valid && code_ready) begin
         code_valid <= 1'b0;
         code_tile  <= code_tile + 1;
       end
-      else if (!code_valid && (code_tile < TILES) && (code_tile < tiles_done_count + IN_FLIGHT)
-               && ($urandom_range(0, 3) == 0)) begin
-        code_valid    <= 1'b1;
-        code_lengths  <= lengths[code_tile];
-        for (int p = 0; p < PARTITIONS; p++) code_outliers[12*p +: 12] <= 12'(outliers[code_tile][p]);
+      else if (!code_valid && (cb_word < 0) && code_room && (code_tile < TILES)
+               && (code_tile < tiles_done_count + IN_FLIGHT) && ($urandom_range(0, 3) == 0)) begin
+        cb_word <= 0;
+      end
+      else if ((cb_word >= 0) && ($urandom_range(0, 3) != 0)) begin
+        cb_valid <= 1'b1;
+        cb_index <= 6'(cb_word);
+        for (int i = 0; i < 4; i++) begin
+          cb_data[16*i +: 16] <= {lengths[code_tile][16*cb_word + 4*i +: 4], 12'($urandom())};
+        end
+        if (cb_word == 63) begin
+          cb_word    <= -1;
+          code_valid <= 1'b1;
+          for (int p = 0; p < PARTITIONS; p++) code_outliers[12*p +: 12] <= 12'(outliers[code_tile][p]);
+        end
+        else begin
+          cb_word <= cb_word + 1;
+        end
       end
     end
   end
