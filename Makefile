@@ -41,6 +41,7 @@ orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
   BFC_ROOT=$(ROOT) \
   BFC_BUILD=$(BUILD_DIR) \
+  BFC_PART_VIEWS=$(PART_VIEW_DIR) \
   VERILOG_FILES="$(abspath $(2))" \
   WORK_HOME=$(BUILD_DIR)/$(1) \
   RESULTS_DIR=$(BUILD_DIR)/$(1) \
@@ -57,7 +58,7 @@ orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 
 # Each stage is redone when the content of its inputs changes
 # (scripts/stages.py), not their dates, so a fresh checkout keeps the build.
-stage = BFC_BUILD=$(BUILD_DIR) BFC_KEY="$(DONT_USE)" BFC_VERILOG="$(3)" python3 scripts/stages.py $(1) $(2)
+stage = BFC_BUILD=$(BUILD_DIR) BFC_PART_VIEWS=$(PART_VIEW_DIR) BFC_KEY="$(DONT_USE)" BFC_VERILOG="$(3)" python3 scripts/stages.py $(1) $(2)
 
 # ----------------------------------------------------------------
 # Partition
@@ -77,16 +78,21 @@ grt-part: cts-part
 route-part: grt-part
 finish-part: route-part
 
-# Abstract and timing views for the top, one corner a session, from the
-# finished partition. CI writes them from the floorplan (PART_VIEWS=floorplan),
-# so that the top's synthesis can run beside the partition's placement.
+# Abstract and timing views for the top, one corner a session. By default
+# they come from the finished partition into build/bfc_part. PART_VIEWS=cts
+# writes them from the partition's clock tree into a folder of their own, so
+# that the top can start before the partition is routed, and CI writes them
+# from the floorplan (PART_VIEWS=floorplan), so that the top's synthesis runs
+# beside the partition's placement.
 PART_VIEWS ?= final
-PART_VIEW_DB := $(BUILD_DIR)/bfc_part/$(if $(filter floorplan,$(PART_VIEWS)),2_floorplan,6_final).odb
+PART_VIEW_STAGE := $(if $(filter floorplan,$(PART_VIEWS)),2_floorplan,$(if $(filter cts,$(PART_VIEWS)),4_cts,6_final))
+PART_VIEW_DIR := $(BUILD_DIR)/bfc_part$(if $(filter final,$(PART_VIEWS)),,/views_$(PART_VIEWS))
 
-abstract-part: $(if $(filter floorplan,$(PART_VIEWS)),floorplan-part,finish-part)
+abstract-part: $(if $(filter floorplan,$(PART_VIEWS)),floorplan-part,$(if $(filter cts,$(PART_VIEWS)),cts-part,finish-part))
+	mkdir -p $(PART_VIEW_DIR)
 	for corner in slow typical fast; do \
-	  CHECK_DB=$(PART_VIEW_DB) ABSTRACT_CORNER=$$corner \
-	  ABSTRACT_DIR=$(BUILD_DIR)/bfc_part FLOW_HOME=$(FLOW_HOME) \
+	  CHECK_DB=$(BUILD_DIR)/bfc_part/$(PART_VIEW_STAGE).odb ABSTRACT_CORNER=$$corner \
+	  ABSTRACT_DIR=$(PART_VIEW_DIR) FLOW_HOME=$(FLOW_HOME) \
 	    openroad -exit -no_init -threads $(NUM_CORES) scripts/write_abstract.tcl || exit 1; \
 	done
 

@@ -14,7 +14,7 @@ placed=$build/bfc_part/3_place.odb
 make abstract-part BUILD="$build" NUM_CORES="$cores" PART_VIEWS=floorplan
 
 # The top's synthesis runs beside the partition's placement.
-make synth-top BUILD="$build" NUM_CORES=2 TOP_DEPS=none > "$build/ci_synth_top.log" 2>&1 &
+make synth-top BUILD="$build" NUM_CORES=2 TOP_DEPS=none PART_VIEWS=floorplan > "$build/ci_synth_top.log" 2>&1 &
 top=$!
 
 # Flow, to the legalized placement: the checks need cells off the macros
@@ -31,4 +31,4 @@ if ! wait $top; then
   tail -40 "$build/ci_synth_top.log"
   exit 1
 fi
-signoff run signoff/bfc_top.toml --early "$build/bfc_top/1_2_yosys.v"
+signoff run signoff/bfc_top.toml --early "$build/bfc_top/1_2_yosys.v" -D views=$build/bfc_part/views_floorplan

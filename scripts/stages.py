@@ -17,7 +17,8 @@
 #                                   hashes of every stage up to STAGE
 #   stages.py show LEVEL            prints each stage's state
 #
-# Environment: BFC_BUILD (the build folder), BFC_VERILOG (the RTL files of the
+# Environment: BFC_BUILD (the build folder), BFC_PART_VIEWS (the partition's
+# views that the top reads), BFC_VERILOG (the RTL files of the
 # level) and BFC_KEY (flow settings given on make's command line), both hashed
 # into the first stage.
 
@@ -45,7 +46,7 @@ STAGES = {
     ],
     "bfc_top": [
         ("synth", ["1_"], ["$VERILOG", "constraints/bfc_top.*.sdc", "flow/bfc_top/config.mk"]),
-        ("floorplan", ["2_"], ["build/bfc_part/bfc_part.lef", "build/bfc_part/bfc_part_*.lib",
+        ("floorplan", ["2_"], ["$VIEWS/bfc_part.lef", "$VIEWS/bfc_part_*.lib",
                                "flow/bfc_top/setup.tcl", "flow/bfc_top/pins.tcl",
                                "flow/bfc_top/floorplan.tcl", "flow/bfc_top/pdn.tcl",
                                "flow/common/scan.tcl", "flow/common/pins.tcl",
@@ -75,6 +76,16 @@ def stage_hashes(level):
                     h.update(path.encode())
                     with open(os.path.join(ROOT, path), "rb") as f:
                         h.update(hashlib.sha256(f.read()).digest())
+                continue
+            if pattern.startswith("$VIEWS/"):
+                full = os.path.join(os.environ.get("BFC_PART_VIEWS", os.path.join(build_dir(), "bfc_part")),
+                                    pattern[len("$VIEWS/"):])
+                for path in sorted(glob.glob(full)):
+                    h.update(os.path.basename(path).encode())
+                    with open(path, "rb") as f:
+                        h.update(hashlib.sha256(f.read()).digest())
+                if not glob.glob(full):
+                    h.update(("absent:" + pattern).encode())
                 continue
             if pattern.startswith("build/"):
                 full = os.path.join(build_dir(), pattern[len("build/"):])

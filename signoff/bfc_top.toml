@@ -6,6 +6,10 @@ include = ["signoff/bfc_top.limits.toml", "signoff/bfc_top.bumps.toml"]
 design = "designs/bfc_top.json"
 patience = 3
 
+# The partition's views: the finished partition's by default
+[vars]
+views = "build/bfc_part"
+
 # Views
 [files]
 synth = "build/bfc_top/1_2_yosys.v"
@@ -44,9 +48,9 @@ model = ["sim/macros/fakeram7_256x256.v"]
 
 [[macro]]
 name = "bfc_part"
-lef  = "build/bfc_part/bfc_part.lef"
+lef  = "$views/bfc_part.lef"
 gds  = "build/bfc_part/6_final.gds"
-lib  = { slow = "build/bfc_part/bfc_part_slow.lib", fast = "build/bfc_part/bfc_part_fast.lib", typical = "build/bfc_part/bfc_part_typical.lib" }
+lib  = { slow = "$views/bfc_part_slow.lib", fast = "$views/bfc_part_fast.lib", typical = "$views/bfc_part_typical.lib" }
 
 # Scan
 [[inserted]]

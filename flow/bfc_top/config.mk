@@ -2,8 +2,9 @@
 # config.mk - flow settings of the top level
 # ================================================================
 
-# The project's Makefile sets BFC_ROOT, BFC_BUILD, VERILOG_FILES and the
-# build folders. The partition enters as the abstract and timing views
+# The project's Makefile sets BFC_ROOT, BFC_BUILD, BFC_PART_VIEWS (the
+# partition's abstract and timing views), VERILOG_FILES and the build
+# folders. The partition enters as the abstract and timing views
 # written from its placed database, so its RTL is not read here.
 
 # ----------------------------------------------------------------
@@ -19,13 +20,13 @@ export BFC_SDC           = $(SDC_FILE)
 export ADDITIONAL_LEFS   = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
                            $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
                            $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
-                           $(BFC_BUILD)/bfc_part/bfc_part.lef
+                           $(BFC_PART_VIEWS)/bfc_part.lef
 export SRAM_LIBS         = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
                            $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
                            $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib
 
 # Synthesis takes the partition as the black box of its slow view.
-export ADDITIONAL_LIBS   = $(SRAM_LIBS) $(BFC_BUILD)/bfc_part/bfc_part_slow.lib
+export ADDITIONAL_LIBS   = $(SRAM_LIBS) $(BFC_PART_VIEWS)/bfc_part_slow.lib
 export GDS_ALLOW_EMPTY   = fake.*
 
 # ----------------------------------------------------------------
@@ -96,7 +97,7 @@ export SKIP_REPORT_METRICS   = 1
 
 export CORNERS               = WC BC
 export WC_LIB_FILES          = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export BC_LIB_FILES          = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(BFC_BUILD)/bfc_part/bfc_part_fast.lib
+export BC_LIB_FILES          = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(BFC_PART_VIEWS)/bfc_part_fast.lib
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN     = 15
 export PRE_CTS_TCL           = $(BFC_ROOT)/flow/bfc_top/clock.tcl
