@@ -26,7 +26,8 @@ foreach {- name} [regexp -all -inline {lib/NLDM/(\w+)\.lib} $config] {
   read_liberty $platform/lib/NLDM/$name.lib
 }
 if {$level eq "bfc_top"} {
-  read_liberty [file join [file dirname $database] .. bfc_part bfc_part_slow.lib]
+  set views [expr {[info exists ::env(CHECK_VIEWS)] ? $::env(CHECK_VIEWS) : [file join [file dirname $database] .. bfc_part]}]
+  read_liberty [file join $views bfc_part_slow.lib]
 }
 read_db $database
 

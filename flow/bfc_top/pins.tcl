@@ -24,12 +24,16 @@ bfc_place_edge [bfc_ports {pt_in_valid pt_in_data*}] west M6 $low $high
 bfc_place_edge [bfc_ports {out_valid out_tile_end out_ready out_data*}] east M4 $low $high
 bfc_place_edge [bfc_ports {pt_out_valid pt_out_data*}] east M6 $low $high
 
-# South: clocks and resets in the middle, where the trunk enters, test to
-# the west and the register port at the east end under bfc_regs
+# South: core and fabric clocks and resets in the middle, where the trunks
+# enter, test to the west, and the register port with its own clock and
+# reset at the east end under bfc_regs. reg_rst_n reaches reg_ack through
+# one gate, so it stays beside it.
 bfc_place_edge [bfc_ports {scan_in* scan_en test_mode scan_out*}] south M5 \
   [expr {0.05 * $width}] [expr {0.45 * $width}]
-bfc_place_edge [bfc_ports {fab_rst_n fab_clk rst_n clk reg_clk reg_rst_n}] south M7 \
+bfc_place_edge [bfc_ports {fab_rst_n fab_clk rst_n clk}] south M7 \
   [expr {0.47 * $width}] [expr {0.53 * $width}]
+bfc_place_edge [bfc_ports {reg_clk reg_rst_n}] south M7 \
+  [expr {0.78 * $width}] [expr {0.79 * $width}]
 bfc_place_edge [bfc_ports {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_error reg_rdata*}] south M5 \
   [expr {0.80 * $width}] [expr {0.97 * $width}]
 
