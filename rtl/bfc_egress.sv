@@ -1016,10 +1016,12 @@ module bfc_egress
   logic [OUT_DEPTH-1:0][OUT_WIDTH:0] out_entry;
   logic [OUT_DEPTH-1:0]              out_entry_clk;
   logic [OUT_DEPTH-1:0]              out_entry_load;
-  logic [OUT_DEPTH-1:0]              out_entry_shift;
+  logic [OUT_DEPTH-1:0]              load_on_pop;
+  logic [OUT_DEPTH-1:0]              load_on_hold;
+  logic [OUT_DEPTH-1:0]              valid_on_pop;
+  logic [OUT_DEPTH-1:0]              valid_on_hold;
   logic [OUT_WIDTH:0]                land_word;
   logic                              pop;
-  logic [1:0]                        kept;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1052,11 +1054,34 @@ module bfc_egress
                                     | (bank_read_data[0] & {OUT_WIDTH{!land_side && !land_bank}})
                                     | (bank_read_data[1] & {OUT_WIDTH{!land_side && land_bank}})};
   assign pop       = out_valid && out_ready;
-  assign kept      = out_count - {1'b0, pop};
 
+  // out_ready arrives late from the port, so it only picks between load and
+  // valid terms prepared from the entry flags. An entry takes its upper
+  // neighbour when that one is valid and the landing word otherwise, which
+  // keeps the data select off out_ready.
   for (genvar e = 0; e < OUT_DEPTH; e++) begin : g_out_entry
-    assign out_entry_shift[e] = pop && (2'(e) < kept);
-    assign out_entry_load[e]  = out_entry_shift[e] || (land_valid && (2'(e) == kept));
+    logic upper_valid;
+    logic lower_valid;
+
+    if (e < OUT_DEPTH - 1) begin : g_upper
+      assign upper_valid = out_entry_valid[e+1];
+    end
+    else begin : g_top
+      assign upper_valid = 1'b0;
+    end
+
+    if (e > 0) begin : g_lower
+      assign lower_valid = out_entry_valid[e-1];
+    end
+    else begin : g_bottom
+      assign lower_valid = 1'b1;
+    end
+
+    assign load_on_pop[e]   = out_entry_valid[e] && (upper_valid || land_valid);
+    assign load_on_hold[e]  = land_valid && lower_valid && !out_entry_valid[e];
+    assign valid_on_pop[e]  = upper_valid || (land_valid && out_entry_valid[e]);
+    assign valid_on_hold[e] = out_entry_valid[e] || (land_valid && lower_valid);
+    assign out_entry_load[e] = pop ? load_on_pop[e] : load_on_hold[e];
 
     bfc_clock_gate u_gate (
       .clk       (clk),
@@ -1070,7 +1095,7 @@ module bfc_egress
 
     if (e < OUT_DEPTH - 1) begin : g_shift
       always_ff @(posedge out_entry_clk[e]) begin
-        entry <= out_entry_shift[e] ? out_entry[e+1] : land_word;
+        entry <= upper_valid ? out_entry[e+1] : land_word;
       end
     end
     else begin : g_last
@@ -1086,7 +1111,7 @@ module bfc_egress
         out_entry_valid[e] <= 1'b0;
       end
       else begin
-        out_entry_valid[e] <= (2'(e) < (kept + {1'b0, land_valid}));
+        out_entry_valid[e] <= pop ? valid_on_pop[e] : valid_on_hold[e];
       end
     end
   end

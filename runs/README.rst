@@ -81,3 +81,13 @@ reach that stage or did not measure the figure.
      - -
      - 56,108 own cells, 8,950.7 um2
      - top-area.rst
+   * - merge and output queue depth
+     - top RTL
+     - unit synthesis, simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-rtl-timing.rst

@@ -58,9 +58,3 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
-
-# Coverage
-[[coverage.exclude]]
-module = "bfc_merge"
-text   = ["if (take[p] && head_index[p] == 6'd63)"]
-reason = "hist_index increases within a tile, so a partition's word 63 is always its last. Taking it completes every partition at once, which is the tile_end cycle, so the else arm never sees it"
