@@ -31,7 +31,29 @@ their loads, 2,639 are scan-in pins and 2,705 other hold buffers, so most
 of them mend shift paths between neighbours on different clock leaves. They
 add to the crowding but were not the cause of the overflow.
 
-The fix widens the south macro row from 70% to 86% of the core width, so
-that each channel is about 15 um, and leaves the east end of the row free
-for the encoder and the east pins. The run was restarted from the
-floorplan, with synthesis kept.
+Three floorplans were tried, each judged by a global route of its
+``4_cts.odb`` with five extra iterations:
+
+===================================================  ===============  ===================  =========================
+South macro row                                      Total overflow   In zero-capacity     Main nets
+                                                                      GCells
+===================================================  ===============  ===================  =========================
+row over 70% of the core, 9.6 um channels            22,997           20,236 of 21,536     ``ram_data``, outlier packer
+row over 86% of the core, 15 um channels             18,272           17,066               ``ram_data``, outlier packer
+the same with soft blockages in the channels         21,737           21,440               ``ram_data`` (15,594)
+===================================================  ===============  ===================  =========================
+
+The flow's own global route did not converge in any of them (stopped after
+20, 30 and 27 of 30 extra iterations). Wider channels were not the cure.
+``ram_data`` is each tile buffer's read word, and bit ``i`` of the five
+words meets in one AND-OR gate of the read multiplexer. The five pins of a
+bit lie at the same height on five west edges, so every such net wants to
+run east-west through the row, and M2 to M4 are blocked there.
+
+The fourth floorplan turns the tile buffers (R90) and stacks them in a
+column, pins facing south into channels of their own. Bit ``i`` of all five
+words then lies at the same x, so its nets run north-south on M5, which
+is free over the macros, and the channels become east-west corridors for
+the rest of the logic. The macros are put on the site and row grid, since
+the legalizer stopped with ``bad optional access`` on the first attempt,
+whose column was off the row grid.

@@ -140,7 +140,11 @@ def prepare(level, stage):
     fresh = True
     for i, (name, prefixes, digest) in enumerate(hashes):
         files = results(level, prefixes)
-        if fresh and read_stamp(level, name) == digest and files and i <= last:
+        if fresh and i > last:
+            # Later stages stay as they are while everything up to the
+            # target is current.
+            continue
+        if fresh and read_stamp(level, name) == digest and files:
             if i == 0:
                 for path in objects + [os.path.join(build_dir(), level, "clock_period.txt"),
                                        os.path.join(build_dir(), level, "mem.json")]:
@@ -152,7 +156,7 @@ def prepare(level, stage):
                 os.utime(path, (moment, moment))
             print("stages: %s %s unchanged, kept" % (level, name))
             continue
-        if fresh and i <= last:
+        if fresh:
             print("stages: %s %s inputs changed or not built, redone from here" % (level, name))
         fresh = False
         # This stage and every later one are stale.
