@@ -30,8 +30,9 @@ if {[llength $line_buffers] != 2 || [llength $tile_buffers] != 5 ||
   error "the partition must hold 2 line buffers, 5 tile buffers, 6 histograms and 6 codebooks"
 }
 
-# Every macro has its pins on its west edge (M4), so each stands in R0 with
-# a channel on its west side for the logic that drives and reads it. A row
+# Every macro has its pins on its west edge (M4). The line buffers, the
+# histograms and the codebooks stand in R0 with a channel on that side for
+# the logic that drives and reads them. A row
 # spans a fixed share of the core width, and its channels share what the
 # macros leave.
 proc row_channel {insts from to} {
