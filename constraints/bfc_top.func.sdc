@@ -117,6 +117,13 @@ set_output_delay {*}$fabric   -min 0   $fabric_scan_out
 set_output_delay {*}$register -max 500 $register_scan_out
 set_output_delay {*}$register -min 0   $register_scan_out
 
+# In func, scan_en is held low, so the partitions' and the top's flops
+# select D and no scan_in bit reaches a register, and scan_out carries
+# nothing that the chip uses. The partitions' views keep their scan pins'
+# checks whatever scan_en is, so the chain ports are timed in shift only.
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
+
 set_input_delay  {*}$core     -max 500 $test_controls
 set_input_delay  {*}$core     -min 0   $test_controls
 set_input_delay  {*}$fabric   -max 500 $test_controls -add_delay
