@@ -486,14 +486,9 @@ two output stages are stacked (168 um) beside stacks of the narrower macros.
 SRAM pins face the logic that uses them.
 
 Inside a partition the histograms and codebooks form a row along the north
-edge and the line buffers stand at the south edge beside the predictor, all
-with their pins to the west. The five tile buffers are turned (R90) and
-stacked in a column east of the middle, each with its pins facing south into
-a channel of about 7.7 um. Bit ``i`` of the five read and write words then
-lies at the same x in every buffer, so those nets run north to south on M5
-over the column, and the channels carry the traffic from west to east. A row
-of tile buffers, whose shared bits had to cross the macros on M2 to M4,
-overflowed in global routing at every channel width that was tried.
+edge, and the line buffers and the five tile buffers a row along the south
+edge, all with their pins to the west and a channel of about 15 um on that
+side.
 
 A strip 6% of the die height along the north edge is kept free of
 partitions, macros, pins and placed cells. The narrower revision removes that

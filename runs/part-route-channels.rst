@@ -57,3 +57,56 @@ is free over the macros, and the channels become east-west corridors for
 the rest of the logic. The macros are put on the site and row grid, since
 the legalizer stopped with ``bad optional access`` on the first attempt,
 whose column was off the row grid.
+
+Turned column: result
+=====================
+
+The column floorplan placed and built its clock tree (no setup violation
+after placement, 8,151 hold buffers after the tree). A global route of its
+``3_place.odb`` with five extra iterations, before the tree, gave:
+
+.. code-block:: text
+
+   M2              738180        289345           39.20%             4 /  0 / 1163
+   M3              977485        333216           34.09%             1 /  5 / 7991
+   M4              748893        166415           22.22%             4 /  0 / 934
+   M5              713511         72197           10.12%             0 /  2 / 64
+
+The overflow fell from about 20,000 to 10,152, now mostly on M3 over the
+column (y = 80 to 100 um), where M3 is blocked and M5 is nearly empty.
+
+The flow's global route of the column stopped before routing, in pin
+access, on one pin of each tile buffer:
+
+.. code-block:: text
+
+   [ERROR DRT-0073] No access point for u_tile_buffer/g_buffer\[0\].u_ram/u_macro/rd_out[0] (fakeram_256x128).
+
+``rd_out[0]`` is the pin next to the turned macro's corner (216.660 to
+216.684 um, on the macro's south edge at y = 8.640 um, 0.048 um from its
+east edge). Every other pin found an access point. The cause was not found
+in this session, so the partition has no routed database yet. Candidates
+are the mirrored turn (MYR90), which puts that pin at the west end of the
+edge, and a column edge off the row boundary, where the M2 rail runs.
+
+Figures of the runs:
+
+==========================================  ========================  ===============================
+Run (build of)                               Stage reached             Result
+==========================================  ========================  ===============================
+row, 9.6 um channels (b2eaf3c)               global route, stopped     overflow did not converge
+row, 15 um channels (f3ce2e2)                global route, stopped     overflow did not converge
+row, soft blockages (7436326)                global route, stopped     overflow did not converge
+column (floorplan of 0316208)               global route, failed      DRT-0073 on 5 pins
+==========================================  ========================  ===============================
+
+A pin-access test on the column's floorplan database (``pin_access`` after
+turning the five macros) failed on ``rd_out[0]`` in every turned
+orientation (R90, MYR90, MXR90, R270) and with the column moved by half a
+row. The turn has a second fault that decided against it: the macro's
+supply bars are on M4 along its long side, so turned they run north-south,
+parallel to the partition's M5 straps, and the grid can no longer reach
+them on M5, the partition's top layer. The floorplan went back to the row
+with 15 um channels, and global routing now hands its remaining overflow to
+the detailed router (``-allow_congestion``, at most 20 detailed-routing
+iterations).

@@ -233,9 +233,8 @@ check pin_sides [expr {[llength $misplaced] == 0}] \
 # Macros
 # ----------------------------------------------------------------
 
-# Macro pins are on M4 along one edge. The partition's tile buffers are
-# turned (R90), pins to the south, and every other macro may be mirrored but
-# never turned. Each lies in the core, on the placement grid, fixed, and
+# Macro pins are on M4 along one vertical edge, so a macro may be mirrored
+# but never turned. Each lies in the core, on the placement grid, fixed, and
 # apart from the others and from every standard cell.
 set macros {}
 set faults {}
@@ -245,11 +244,7 @@ foreach inst [$block getInsts] {
   lappend macros $inst
   set name [$inst getName]
   set box  [$inst getBBox]
-  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
-    if {[$inst getOrient] ne "R90"} {
-      lappend faults "$name not turned R90 ([$inst getOrient])"
-    }
-  } elseif {[$inst getOrient] ni {R0 MY MX R180}} {
+  if {[$inst getOrient] ni {R0 MY MX R180}} {
     lappend faults "$name turned [$inst getOrient]"
   }
   if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {

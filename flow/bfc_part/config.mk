@@ -64,10 +64,6 @@ export PDN_TCL               = $(BFC_ROOT)/flow/bfc_part/pdn.tcl
 
 export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(BFC_ROOT)/flow/bfc_part/place.tcl
-
-# The placement optimizer after legalization stops with 'bad optional
-# access' beside the turned tile buffers, so it is left out.
-export ENABLE_DPO            = 0
 export POST_DETAIL_PLACE_TCL = $(BFC_ROOT)/flow/common/place_repair.tcl
 export TNS_END_PERCENT       = 100
 export SKIP_REPORT_METRICS   = 1
@@ -87,9 +83,10 @@ export POST_CTS_TCL          = $(BFC_ROOT)/flow/bfc_part/clock.tcl
 # Routing
 # ----------------------------------------------------------------
 
-# Global routing leaves some overflow over the tile-buffer column for the
-# detailed router, which has M5 over the macros, and the detailed router's
-# iterations are bounded so that a run ends. ASAP7 has no antenna rules.
+# Global routing cannot clear the overflow beside the tile buffers
+# (runs/part-route-channels.rst), so it hands what is left to the detailed
+# router, whose iterations are bounded so that a run ends. ASAP7 has no
+# antenna rules.
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 20
 export SKIP_ANTENNA_REPAIR   = 1

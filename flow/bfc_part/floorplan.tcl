@@ -30,9 +30,8 @@ if {[llength $line_buffers] != 2 || [llength $tile_buffers] != 5 ||
   error "the partition must hold 2 line buffers, 5 tile buffers, 6 histograms and 6 codebooks"
 }
 
-# Every macro has its pins on its west edge (M4). The line buffers, the
-# histograms and the codebooks stand in R0 with a channel on that side for
-# the logic that drives and reads them. A row
+# Every macro has its pins on its west edge (M4), so each stands in R0 with
+# a channel on its west side for the logic that drives and reads it. A row
 # spans a fixed share of the core width, and its channels share what the
 # macros leave.
 proc row_channel {insts from to} {
@@ -44,38 +43,13 @@ proc row_channel {insts from to} {
   return [expr {(($to - $from) * $core_width - $used) / [llength $insts]}]
 }
 
-# Line buffers along the south edge, beside the predictor
-set channel [row_channel $line_buffers 0.10 0.28]
-bfc_place_row $line_buffers [expr {$core_left + 0.10 * $core_width + $channel}] $core_bottom $channel R0
-
-# Tile buffers: a column of five, turned (R90) so that their pins face
-# south into a channel of their own. Each read and write bit then lies at
-# the same x in all five, so its nets run north-south on M5 over the
-# column, and the channels carry the west-to-east traffic. Side by side in
-# a row, the shared bits had to cross the macros on M2 to M4 and global
-# routing overflowed.
-set tile_master [[lindex $tile_buffers 0] getMaster]
-set tile_width  [expr {[$tile_master getHeight] / double($dbu)}]
-set tile_height [expr {[$tile_master getWidth] / double($dbu)}]
-set column_top  [expr {$core_top - 33.6 - 2 * 2.0 - 0.27}]
-set gap [expr {($column_top - $core_bottom - 5 * $tile_height) / 5}]
-set column_x [expr {$core_left + 0.55 * $core_width}]
-set y [expr {$core_bottom + $gap}]
-foreach inst $tile_buffers {
-  # place_macro checks a turned macro against its unturned size
-  $inst setOrient R90
-  # On the site and row grid, which the legalizer expects of a block
-  set grid_x [expr {$core_left + round(($column_x - $core_left) / 0.054) * 0.054}]
-  set grid_y [expr {$core_bottom + round(($y - $core_bottom) / 0.27) * 0.27}]
-  $inst setLocation [expr {round($grid_x * $dbu)}] [expr {round($grid_y * $dbu)}]
-  $inst setPlacementStatus FIRM
-  set box [$inst getBBox]
-  if {[$box yMax] > [$core yMax] || [$box xMax] > [$core xMax]} {
-    error "tile buffer [$inst getName] lies outside the core"
-  }
-  set y [expr {$y + $tile_height + $gap}]
-}
-puts "Floorplan: tile column at x = [format %.2f $column_x] um, channels of [format %.2f $gap] um"
+# South row: line buffers, then the tile ring. Each tile buffer's channel
+# carries its 128 write and 128 read bits up to the middle band, since
+# nothing crosses the row on M2 to M4. At 9.6 um the channels overflowed in
+# global routing, so the row spans 86% of the core for about 15 um.
+set south [concat $line_buffers $tile_buffers]
+set channel [row_channel $south 0.06 0.92]
+bfc_place_row $south [expr {$core_left + 0.06 * $core_width + $channel}] $core_bottom $channel R0
 
 # North row: histograms, then codebooks, in lane order. The row hangs one
 # cell row below the core's top, since place_macro moves a macro up onto

@@ -21,36 +21,31 @@ description [doc/interface.rst](doc/interface.rst), the review table
 ## Targets and measured results
 
 Figures name the commit or the run record behind them. Timing is at the
-slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty,
-ideal clocks and placement parasitics, since nothing is routed yet.
+slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Values accepted a cycle, workload | 24 | 24.000 (4,096 beats in 4,096 cycles) | `signoff --only bench` at 8753ea8, runs/bench-histogram-readout.rst |
-| Error bound after decoding | every value within 1/(2R) | all values of all twelve bench runs within the bound, raw values bit-exact | bench at 8753ea8 |
-| Worst-case rate | derived in the specification (section 12) | 24.000 on the worst-case data, which does not reach the derived bound | bench `test=worst` at 8753ea8 |
-| Pass-through latency | 2 `fab_clk` cycles | 2, checked in every run | bench at 8753ea8 |
-| Mutants caught | 26 of 30 and 14 of 20 | bars met, one survivor (tb/README.rst) | `signoff --only mutants` at 8753ea8 |
+| Values accepted a cycle, workload | 24 | 24.000 (4,096 beats in 4,096 cycles) | `signoff --only design,bench,coverage` at 21b7a0a |
+| Error bound after decoding | every value within 1/(2R) | all values of all twelve bench runs within the bound, raw values bit-exact | bench at 21b7a0a |
+| Worst-case rate | derived in the specification (section 12) | 24.000 on the worst-case data, which does not reach the derived bound | bench `test=worst` at 21b7a0a |
+| Pass-through latency | 2 `fab_clk` cycles | 2, checked in every run | bench at 21b7a0a |
+| Coverage | 90% of lines and branches | top 100% lines, 100% branches; partition 100% lines, 99.2% branches (before the last merge and egress change) | `signoff --only coverage`, tb/README.rst |
+| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 (one survivor in `bfc_encoder`) | `signoff --only mutants` on the area RTL, runs/top-area.rst |
 | Cells, partition | 24,000 (estimate) | 60,989 and 4,809 buffers | runs/trial-synthesis.rst |
-| Cells, top's own | 17,000 (estimate) | 87,257 (86,900 at the first synthesis), over the size bar of 51,000 | runs/trial-synthesis.rst |
-| Partition utilization | 50% | 52.4% placed | build of 934f7cb, `make floorplan-check` |
-| Partition placed timing | within 5% of 1.0 ns | WNS +75 ps, TNS 0, hold -1.2 ps before the tree | build of 934f7cb, scripts/report_timing.tcl |
-| Top placed timing | within 5% of 1.0 ns | not measured: detailed placement fails on one cell left under a partition (DPL-0036), and the partition's timing view, written before its clock tree, makes top paths through it meaningless | runs/top-outline.rst |
-| SLVT share | at most 32% | partition 24.3% of synthesized cells; top not measured | build of 934f7cb |
-| Scan chains | one domain, at most 512 flops | partition: 20 chains of 483 to 484 flops; top: 48 chains of its own, not yet stitched on a legal placement | `make floorplan-check` |
-| Outline | 1.6:1, partitions at 50%, top's own at 54% in the narrower outline | base 594.4 x 371.5 um (220,823 um2), narrower 594.4 x 349.2 um (207,574 um2); top's own area at 54.5% in the trial placement | runs/top-outline.rst |
-| Channels between partitions | at most 12 um | 12 um | flow/bfc_top/floorplan.tcl |
-| North strip | 6% of the height, free | kept free in the top floorplan (keep-out check passes on the trial placement) | `make floorplan-check` |
-| Port budgets and constraints | limits files | `signoff --early` passes lock, placement (taps), sdc, constrained and exceptions on the placed partition | build of 934f7cb |
-| Setup and hold at SS and FF, extracted | no negative slack | not run | |
-| Static IR drop | 0.8% partition, 2.2% top | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| Cells, top's own | 17,000 (estimate), size bar 51,000 | 56,108 (87,257 before the area work), over the bar | runs/top-area.rst |
+| SLVT share | at most 32% | partition 19.2%, top 13.2% of cells (trial databases) | `make measure-slvt` |
+| Scan chains | one domain, at most 512 flops | partition 20 chains of 483 to 484 flops, shifted in simulation; top 48 chains of its own | `make scan-shift`, `make floorplan-check` |
+| Outline at RTL freeze | 1.6:1, partitions at 50%, top's own at 54% in the narrower outline | base 583.956 x 365.040 um (213,167 um2), narrower 583.956 x 343.138 um (200,377 um2) | flow/bfc_top/config.mk |
+| Channels between partitions | at most 12 um | 12.000 um by construction | flow/bfc_top/floorplan.tcl, `make measure-channels` |
+| North strip | 6% of the height, free | kept free; the keep-out check passes on the trial placement | `make floorplan-check` |
 
-The design is **not signed off**. The partition is placed and meets placed
-timing; the top is globally placed but not yet legal. Clock trees, routing,
-GDS, extraction and the full `signoff run` at each level have not been run;
-what is open is listed under [Open items](#open-items) and in
-`signoff/pending`.
+## RTL freeze
+
+The RTL is frozen at commit 21b7a0a. Its last changes were made for
+reports of the first placed top: the area of `bfc_egress` and `bfc_huff`
+(runs/top-area.rst) and the logic depth of `bfc_merge` and of the output
+handshake (runs/top-rtl-timing.rst). The outline above is derived from
+that netlist by the specification's floorplan rule.
 
 ## Building and testing
 
@@ -58,26 +53,43 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's self-test, `signoff run --only lock,design,bench,mutants`
-at the top and `--only lock,design,bench` at the partition, and the flow
-through placement of `bfc_part` with the floorplan, scan and constraint
-checks and `signoff run --early` at both levels. Other targets:
+It runs the model's self-test, `signoff run --only
+lock,design,bench,coverage,mutants` at the top and `--only
+lock,design,bench,coverage` at the partition, and the flow through placement
+of `bfc_part` with the floorplan, scan and constraint checks and `signoff run
+--early` at both levels (the top on its synthesized netlist). Other targets:
 
 | Target | Result |
 |---|---|
-| `make place-part` | partition synthesized, floorplanned and placed, one database a stage under `build/bfc_part/` |
-| `make abstract-part` | the partition's LEF and one Liberty view a corner, each from its own session |
-| `make place-top` | the top on the partitions' abstracts, to placement under `build/bfc_top/` |
-| `make floorplan-check` | the placed levels against the floorplan and scan targets |
+| `make finish-part` | the partition to GDS, one database a stage under `build/bfc_part/` |
+| `make abstract-part` | the partition's LEF and one Liberty view a corner, each from its own session (`PART_VIEWS=cts` writes them from its clock tree) |
+| `make finish-top` | the top on the partition's views, to GDS under `build/bfc_top/` |
+| `make signoff` | every level to GDS, `signoff run` at each level and the project's own checks below |
+| `make bumps` | the IR feed points under the bump array, from the top's grid |
+
+A stage of the flow is redone when the content of its inputs changes
+(`scripts/stages.py`), not their dates, so a fresh checkout keeps a build.
+
+The project's own checks cover what `signoff` does not. Each is seen to
+fail on a bad input kept in `tests/cases/`.
+
+| Target | Check |
+|---|---|
+| `make floorplan-check` | utilization, keep-outs, pin sides and layers, macro orientation, chains, routing layers of a placed level |
 | `make constraints-check` | unconstrained endpoints and unmatched constraints in each mode |
+| `make scan-shift-part`, `scan-shift-top` | a pattern shifted through every chain in simulation |
+| `make four-state` | no control output unknown after the resets (Icarus, four-state) |
+| `make measure-utilization`, `measure-channels`, `measure-slvt` | utilization by the specification's definition, channel widths and strip, SLVT share |
+| `make flat-timing`, `measure-clock-arrival` | setup and hold across the partitions' edges with both netlists and their parasitics, and clock arrival at port registers across levels |
 
 `build/` holds everything built; make rebuilds it from committed files.
 
 Tools the project needs, as installed on the build machine: `signoff` (the
 project's sign-off command; only its SIGNOFF PASS is a sign-off), OpenROAD
 and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`,
-Verilator, KLayout and Python 3.11. The ASAP7 platform of the flow scripts
-provides cells, SRAM macros and rules; none of its files are copied here.
+Verilator, Icarus Verilog, KLayout and Python 3.11. The ASAP7 platform of
+the flow scripts provides cells, SRAM macros and rules; none of its files
+are copied here.
 
 ## Repository
 
