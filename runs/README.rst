@@ -91,3 +91,43 @@ reach that stage or did not measure the figure.
      - -
      - -
      - top-rtl-timing.rst
+   * - partition routing trials, floorplans of b2eaf3c to 0316208
+     - bfc_part
+     - global route (overflow; pin access on the turned column)
+     - no violation placed
+     - 0
+     - 8,151 to 9,143 hold buffers
+     - 10,152 to 22,997
+     - -
+     - 52.1 to 52.4%
+     - part-route-channels.rst
+   * - first pass, RTL 21b7a0a
+     - bfc_top
+     - clock tree, stopped in hold repair (RSZ-0060)
+     - -2,287 placed
+     - -147,462 placed
+     - -299
+     - -
+     - -
+     - 55.4%
+     - top-first-pass.rst
+   * - legalization over partitions, trial netlist 6b3e800
+     - bfc_top
+     - detailed placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-legalization.rst
+   * - CI, commit f53d67c
+     - flow
+     - floorplan (make -j3)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ci-serial-flow.rst

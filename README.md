@@ -11,7 +11,9 @@ in ASAP7 as four placements of one hardened lane partition (`bfc_part`) and a
 top level (`bfc_top`) with the shared logic, a 512-bit pass-through bus and
 the pins.
 
-![top level after global placement and buffering; detailed placement still fails on one cell](runs/bfc_top_placed.png)
+![the top level placed: four partitions (orange, 2 x 2), the east column of SRAMs, the top's own cells (blue) and the empty north strip](runs/bfc_top_placed.png)
+
+The picture is drawn by `scripts/layout_png.py` from the first-pass top placement (runs/top-first-pass.rst).
 
 The specification is [doc/plan.rst](doc/plan.rst), the port and register
 description [doc/interface.rst](doc/interface.rst), the review table
@@ -38,6 +40,13 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Outline at RTL freeze | 1.6:1, partitions at 50%, top's own at 54% in the narrower outline | base 583.956 x 365.040 um (213,167 um2), narrower 583.956 x 343.138 um (200,377 um2) | flow/bfc_top/config.mk |
 | Channels between partitions | at most 12 um | 12.000 um by construction | flow/bfc_top/floorplan.tcl, `make measure-channels` |
 | North strip | 6% of the height, free | kept free; the keep-out check passes on the trial placement | `make floorplan-check` |
+| Top placed, floorplan targets | utilization 54% of the top's own area, keep-outs, pin sides, macros, chains | 55.4% (11,191 um2 of cells, 277 of taps, 7,412 of macros), every item passes, 48 chains of the top's own of at most 342 flops | `make floorplan-check-top` on the first-pass top, runs/top-first-pass.rst |
+| Top placed timing | within 5% of 1.0 ns | WNS -2,287 ps (`reg_rst_n` to `reg_ack`, a conflict of limits), next -294 ps (`pt_in_data`), TNS -147 ns | runs/top-first-pass.rst |
+| Partition placed timing | within 5% of 1.0 ns | no setup violation after placement (15 um channels); 8,151 to 9,143 hold buffers after the tree | runs/part-route-channels.rst |
+| Partition utilization | 50% | 52.1% placed (column floorplan), 52.4% (first row floorplan) | `make floorplan-check-part` |
+| Routing, GDS, extraction | both levels routed, clean | not reached: the partition's global route overflows beside the tile buffers; the top's tree stopped in hold repair (RSZ-0060) | runs/part-route-channels.rst, runs/top-first-pass.rst |
+| Setup and hold at SS and FF, extracted; IR drop; DRC, LVS | limits files | not run, no routed database | |
+| `signoff --early` | passes | partition on its placed database, top on its synthesized netlist: lock, sdc, constrained, exceptions (and taps) pass | this session, after commit 700d95a |
 
 ## RTL freeze
 
@@ -110,28 +119,38 @@ are copied here.
 
 ## Open items
 
-- **Top placement.** Detailed placement of `bfc_top` fails on one cell left
-  under a partition: the south scan pins lie under the south-west partition,
-  which sits on the core's bottom edge, so buffers on those nets have no row.
-  A band of rows below the south partitions, or scan pins only in channels,
-  is the next change (runs/top-outline.rst).
-- **Area.** Both levels are well over their estimates; the top's synthesized
-  netlist (87,257 cells) is over its size bar. `bfc_egress` and `bfc_huff`
-  are the next work on area (runs/trial-synthesis.rst).
-- **Top scan chains.** The top now carries 48 chains of its own (44 on
-  `clk`, 3 on `fab_clk`, 1 on `reg_clk`), room for about 22,500 `clk` flops
-  at 512 a chain; they are not yet stitched on a legal placement.
-- **Partition timing view.** The partition's Liberty views are written from
-  the placed database, before its clock tree, so top-level timing through
-  the partitions is not meaningful yet.
+The design is **not signed off**. Neither level has a routed database, so
+the full `signoff run`, flat timing, the routed views and the measurements
+on final databases have not been run. Every miss stands in
+`signoff/pending`.
+
+- **Partition routing.** Global routing overflows beside the five tile
+  buffers, whose read bits meet in one multiplexer across the row. A turned
+  column of tile buffers failed pin access and cannot reach its supply bars
+  on M5. The row with 15 um channels now hands the overflow to the detailed
+  router (runs/part-route-channels.rst); that run had not ended at the time
+  of writing.
+- **Top clock tree.** Hold repair after the tree ran out of buffers
+  (RSZ-0060) at -299 ps on scan-in pins between flops under different clock
+  gates (runs/top-first-pass.rst). The chains need stitching by clock leaf
+  after the tree.
+- **Register-port reset.** `reg_rst_n` to `reg_ack` (an AND in the
+  interface) cannot meet the 1.0 ns bound on asynchronous inputs together
+  with `reg_ack`'s 1.6 ns output budget.
+- **Area.** The top's own netlist (56,108 cells) is over the size bar of
+  51,000 (runs/top-area.rst); the builder's latency bound on worst-case
+  data rose with the serial key count.
+- **Outline.** The outline uses an estimate of the top's placed area
+  (10,667 um2); the first placement measured 11,191 um2, so the top's own
+  utilization is 55.4% against 54%.
 - **Outlier rate.** At 5% outliers the 384-record stores limit the input to
   at most 11.3 to 16.4 values a cycle (specification, section 12), the open
   case of the design review.
-- **Mutation survivor.** One mutant of `bfc_huff_depth` survives
-  (tb/README.rst).
-- **Not built yet.** Clock trees, routing, GDS, the partition's routed
-  views, the narrower revision, the scan shift simulation, the four-state
-  simulation, flat timing and coverage.
+- **Tests.** The register-port unit test (`tests/unit/top_rtl`, `tb_regs`)
+  fails with 3 errors, before and after the area changes; one mutant of
+  `bfc_encoder` survives (tb/README.rst). The four-state simulation of the
+  netlists (not of the RTL) shows unknown control outputs; its cause is not
+  known.
 - **CI time.** The flow part of CI places the partition and synthesizes the
-  top for the early check, about 40 minutes at four threads, over the
-  20-minute aim.
+  top for the early check, over the 20-minute aim.
+- **Narrower revision** is not built.
