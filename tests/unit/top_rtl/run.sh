@@ -52,9 +52,10 @@ if build tb_ingress $rtl/bfc_ingress.sv; then
   done
 fi
 
-# Register port
+# Register port, also with clk slower than reg_clk
 if build tb_regs $rtl/bfc_regs.sv; then
   check tb_regs +verilator+seed+1
+  check tb_regs +verilator+seed+2 +clk_half_period=5 +req_hold=2
 fi
 
 exit $status
