@@ -135,12 +135,19 @@ set_input_delay  {*}$register -min 0   $test_controls -add_delay
 # Resets
 # ----------------------------------------------------------------
 
-# The reset pins assert asynchronously. Their paths into the synchronizers
-# and into the handshake outputs (in_ready, out_valid, reg_ack) are bounded
-# to one core cycle, and hold is not checked against a pin that has no clock.
-set reset_pins [get_ports {rst_n fab_rst_n reg_rst_n}]
+# rst_n and fab_rst_n assert asynchronously. Their paths into the
+# synchronizers and into the handshake outputs (in_ready, out_valid) are
+# bounded to one core cycle, and hold is not checked against a pin that has
+# no clock.
+set reset_pins [get_ports {rst_n fab_rst_n}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
+
+# reg_rst_n is not in that list. It carries the register port's budget on
+# reg_clk (above), so its paths are timed as clocked ones: recovery and
+# removal at its synchronizer, and the register port's cycle into reg_ack.
+# A one-cycle bound on top of the 1.6 ns budgets at both ends could not be
+# met by any path.
 
 # ----------------------------------------------------------------
 # Crossings

@@ -62,8 +62,10 @@ export PDN_TCL               = $(BFC_ROOT)/flow/bfc_part/pdn.tcl
 # Placement
 # ----------------------------------------------------------------
 
-export PLACE_DENSITY         = 0.60
+# The blocked macro channels leave about 18,000 um2 for 9,000 um2 of cells.
+export PLACE_DENSITY         = 0.70
 export POST_GLOBAL_PLACE_TCL = $(BFC_ROOT)/flow/bfc_part/place.tcl
+export PRE_DETAIL_PLACE_TCL  = $(BFC_ROOT)/flow/common/legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(BFC_ROOT)/flow/common/place_repair.tcl
 export TNS_END_PERCENT       = 100
 export SKIP_REPORT_METRICS   = 1
@@ -78,6 +80,7 @@ export BC_LIB_FILES          = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL           = $(BFC_ROOT)/flow/bfc_part/clock.tcl
 export POST_CTS_TCL          = $(BFC_ROOT)/flow/bfc_part/clock.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(BFC_ROOT)/flow/common/legalize.tcl
 
 # ----------------------------------------------------------------
 # Routing

@@ -3,6 +3,7 @@
 # ================================================================
 
 source $::env(BFC_ROOT)/flow/common/macros.tcl
+source $::env(BFC_ROOT)/flow/common/fences.tcl
 
 # Data flows west to east. The quantizers and the predictor fill the west
 # part, the line buffers and the tile ring stand along the south edge, the
@@ -31,29 +32,55 @@ if {[llength $line_buffers] != 2 || [llength $tile_buffers] != 5 ||
 }
 
 # Every macro has its pins on its west edge (M4), so each stands in R0 with
-# a channel on its west side for the logic that drives and reads it. A row
-# spans a fixed share of the core width, and its channels share what the
-# macros leave.
-proc row_channel {insts from to} {
-  global core_width dbu
-  set used 0.0
+# a channel on its west side that carries its pins up to the logic.
+set dbu_block [$block getDbUnitsPerMicron]
+
+# Cells placed in a channel between macros have nets that can only run
+# east-west across the macros, where M2 to M4 are blocked and M5 is
+# vertical, so global routing overflowed there in every earlier floorplan.
+# A hard blockage over each channel keeps cells out, and the channel is
+# left to routing alone. It leaves the macro itself out, since the macro
+# placer that runs after this script counts such an overlap twice and
+# finds no room for the cells (MPL-0065).
+proc block_row {insts channel} {
+  global dbu_block
+  set block [ord::get_db_block]
   foreach inst $insts {
-    set used [expr {$used + [[$inst getMaster] getWidth] / double($dbu)}]
+    set box [$inst getBBox]
+    set left   [expr {[$box xMin] - round($channel * $dbu_block)}]
+    set bottom [expr {[$box yMin] - $dbu_block}]
+    set top    [expr {[$box yMax] + $dbu_block}]
+    odb::dbBlockage_create $block $left $bottom [$box xMin] $top
   }
-  return [expr {(($to - $from) * $core_width - $used) / [llength $insts]}]
 }
 
-# South row: line buffers, then the tile ring. Each tile buffer's channel
-# carries its 128 write and 128 read bits up to the middle band, since
-# nothing crosses the row on M2 to M4. At 9.6 um the channels overflowed in
-# global routing, so the row spans 86% of the core for about 15 um.
-set south [concat $line_buffers $tile_buffers]
-set channel [row_channel $south 0.06 0.92]
-bfc_place_row $south [expr {$core_left + 0.06 * $core_width + $channel}] $core_bottom $channel R0
+# South row: line buffers, then the tile ring. A tile buffer's channel
+# carries about 230 used pins north on M3 and M5, and 12.5 um leaves room
+# for them with the layer adjustment and the M5 straps.
+set line_channel 9.0
+set tile_channel 12.5
+set x [expr {$core_left + 0.06 * $core_width + $line_channel}]
+set x [bfc_place_row $line_buffers $x $core_bottom $line_channel R0]
+set x [expr {$x - $line_channel + $tile_channel}]
+bfc_place_row $tile_buffers $x $core_bottom $tile_channel R0
+block_row $line_buffers $line_channel
+block_row $tile_buffers $tile_channel
+
+# The tile ring's logic (read multiplexer, write registers) is fenced for
+# global placement into a strip just north of the ring. Placed freely, its
+# gates sat beside the ring at the height of the pins they read, first east
+# of it and, with that strip blocked, west of it, and every read bit ran
+# straight through the macros (15,533 and 20,019 report entries on
+# ram_data).
+set ring_top [expr {[[[lindex $tile_buffers 0] getBBox] yMax] / double($dbu)}]
+set ring_left [expr {[[[lindex $tile_buffers 0] getBBox] xMin] / double($dbu) - $tile_channel}]
+bfc_fence u_tile_buffer $ring_left [expr {$ring_top + 1.0}] [expr {$core_left + $core_width}] [expr {$ring_top + 9.0}]
 
 # North row: histograms, then codebooks, in lane order. The row hangs one
 # cell row below the core's top, since place_macro moves a macro up onto
 # the M4 tracks.
 set north [concat $histograms $codebooks]
-set channel [row_channel $north 0.14 0.97]
-bfc_place_row $north [expr {$core_left + 0.14 * $core_width + $channel}] [expr {$core_top - 0.27}] $channel R0 1
+set north_channel 6.5
+set x [expr {$core_left + 0.14 * $core_width + $north_channel}]
+bfc_place_row $north $x [expr {$core_top - 0.27}] $north_channel R0 1
+block_row $north $north_channel

@@ -6,5 +6,11 @@
 # partitions' insertion delay from their views. fab_clk gets a tree of its
 # own to the two pass-through stages, and reg_clk stays local to bfc_regs.
 # Sourced before and after clock_tree_synthesis.
-source $::env(BFC_ROOT)/flow/bfc_top/legalize.tcl
+source $::env(BFC_ROOT)/flow/common/legalize.tcl
+# Clock gates split to groups of at most 40 sinks
+set ::bfc_gate_sinks 40
+
+# Chains of the top's own flops, by clock
+set ::bfc_chain_groups {{clk 0 44} {fab_clk 44 3} {reg_clk 47 1}}
+
 source $::env(BFC_ROOT)/flow/common/clock.tcl

@@ -29,6 +29,9 @@ export SRAM_LIBS         = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
 export ADDITIONAL_LIBS   = $(SRAM_LIBS) $(BFC_PART_VIEWS)/bfc_part_slow.lib
 export GDS_ALLOW_EMPTY   = fake.*
 
+# The finished partition's layout is merged into the top's GDS.
+export ADDITIONAL_GDS    = $(BFC_BUILD)/bfc_part/6_final.gds
+
 # ----------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------
@@ -86,7 +89,7 @@ export PDN_TCL               = $(BFC_ROOT)/flow/bfc_top/pdn.tcl
 
 export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(BFC_ROOT)/flow/bfc_top/place.tcl
-export PRE_DETAIL_PLACE_TCL  = $(BFC_ROOT)/flow/bfc_top/legalize.tcl
+export PRE_DETAIL_PLACE_TCL  = $(BFC_ROOT)/flow/common/legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(BFC_ROOT)/flow/common/place_repair.tcl
 export TNS_END_PERCENT       = 100
 export SKIP_REPORT_METRICS   = 1
@@ -101,7 +104,7 @@ export BC_LIB_FILES          = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(BFC_PART_VIEW
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN     = 15
 export PRE_CTS_TCL           = $(BFC_ROOT)/flow/bfc_top/clock.tcl
-export PRE_GLOBAL_ROUTE_TCL  = $(BFC_ROOT)/flow/bfc_top/legalize.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(BFC_ROOT)/flow/common/legalize.tcl
 export POST_CTS_TCL          = $(BFC_ROOT)/flow/bfc_top/clock.tcl
 
 # ----------------------------------------------------------------

@@ -3,6 +3,7 @@
 # ================================================================
 
 source $::env(BFC_ROOT)/flow/common/macros.tcl
+source $::env(BFC_ROOT)/flow/common/fences.tcl
 
 # Data crosses the block west to east. The four partitions form a 2 x 2
 # grid with 12 um channels, their south edges on the horizontal channel, so
@@ -83,3 +84,13 @@ foreach row [$block getRows] {
     odb::dbRow_destroy $row
   }
 }
+
+# Pass-through stages beside their pins. Placed freely, stage 2 spread
+# along the whole bus between the columns, and its paths to the east pins
+# (450 ps of the cycle) came out 157 ps short. Each stage is fenced into a
+# 4 um strip, at the west edge and west of the east SRAMs beyond their
+# 10 um placement halo, and the bus
+# between them keeps the full cycle.
+set sram_x [expr {$core_right - $stage_width}]
+bfc_fence u_pass_west $core_left $core_bottom [expr {$core_left + 4.0}] $strip
+bfc_fence u_pass_east [expr {$sram_x - 16.0}] $core_bottom [expr {$sram_x - 12.0}] $strip

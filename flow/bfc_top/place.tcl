@@ -4,6 +4,9 @@
 
 source $::env(BFC_ROOT)/flow/common/scan.tcl
 
+source $::env(BFC_ROOT)/flow/common/fences.tcl
+bfc_drop_fences
+
 # The top's own chains, one clock domain each, stitched by location. The
 # partitions' chains are wired to their ports in the RTL.
 set core     [bfc_domain_flops clk]

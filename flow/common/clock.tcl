@@ -30,6 +30,80 @@ if {![info exists ::bfc_sram_clocks]} {
   }
   puts "Clock: [llength $::bfc_sram_clocks] SRAM clock pins held off the tree"
 
+  # The tree builder balances a clock gate like a macro, by the latency of
+  # its own subtree, so a gate that clocks hundreds of flops across a
+  # column is clocked 300 to 450 ps before the flops that drive its enable,
+  # and its enable path loses that much. A level that sets
+  # ::bfc_gate_sinks splits each larger gate into copies with the same
+  # inputs, one for each group of at most that many sinks, cut by location
+  # and placed at the group's centre.
+  proc bfc_sink_groups {sinks limit} {
+    if {[llength $sinks] <= $limit} {
+      return [list $sinks]
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$span_x >= $span_y ? 1 : 2}] $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [bfc_sink_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                   [bfc_sink_groups [lrange $sorted $half end] $limit]]
+  }
+
+  if {[info exists ::bfc_gate_sinks]} {
+    set block [ord::get_db_block]
+    set gates {}
+    foreach inst [$block getInsts] {
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+      }
+    }
+    set copies 0
+    foreach gate $gates {
+      set gated [[$gate findITerm GCLK] getNet]
+      if {$gated eq "NULL"} continue
+      set sinks {}
+      foreach iterm [$gated getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm $x $y]
+      }
+      if {[llength $sinks] <= $::bfc_gate_sinks} continue
+      set index 0
+      foreach group [bfc_sink_groups $sinks $::bfc_gate_sinks] {
+        set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+        if {$index == 0} {
+          set copy $gate
+        } else {
+          set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split$index"]
+          foreach pin {CLK ENA SE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+          }
+          set net [odb::dbNet_create $block "[$gated getName]_split$index"]
+          $net setSigType CLOCK
+          [$copy findITerm GCLK] connect $net
+          foreach sink $group {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $net
+          }
+          incr copies
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr index
+      }
+    }
+    global_connect
+    puts "Clock: $copies clock-gate copies added, at most $::bfc_gate_sinks sinks a gate"
+
+    # The enables now drive the copies too.
+    estimate_parasitics -placement
+    repair_design
+  }
+
 } else {
 
   # ----------------------------------------------------------------
@@ -111,6 +185,20 @@ if {![info exists ::bfc_sram_clocks]} {
     }
     $iterm connect $best
   }
+
+  # Chains cut again in tree order, each level's groups of ports as its
+  # clock hook lists them
+  source $::env(BFC_ROOT)/flow/common/scan.tcl
+  foreach group $::bfc_chain_groups {
+    lassign $group clock first count
+    set flops [expr {$clock eq "" ? [bfc_scan_flops] : [bfc_domain_flops $clock]}]
+    bfc_restitch_chains $flops $first $count
+  }
+
+  # The platform bars every xp cell, the hold buffers HB1xp67 to HB4xp67
+  # among them. Each gives several buffers' delay in one cell, so hold
+  # repair may use them.
+  unset_dont_use [get_lib_cells */HB*xp67*]
 
   # Port budgets count from the built tree's mean arrival, so the
   # constraints are read again before repair.

@@ -178,3 +178,172 @@ proc bfc_domain_flops {clock} {
   }
   return $found
 }
+
+# ----------------------------------------------------------------
+# Restitching after the clock tree
+# ----------------------------------------------------------------
+
+# The tree cells from the root down to a clock net, as one sort key
+proc bfc_clock_path {net} {
+  global bfc_clock_paths
+  set name [$net getName]
+  if {[info exists bfc_clock_paths($name)]} {
+    return $bfc_clock_paths($name)
+  }
+  set path ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set cell [$iterm getInst]
+    if {![regexp {^(BUF|INV|ICG|HB|CKINV)} [[$cell getMaster] getName]]} break
+    set input [expr {[$cell findITerm CLK] ne "NULL" ? [$cell findITerm CLK] : [$cell findITerm A]}]
+    if {[$input getNet] ne "NULL"} {
+      set path "[bfc_clock_path [$input getNet]]\x01[$cell getName]"
+    }
+  }
+  set bfc_clock_paths($name) $path
+  return $path
+}
+
+# The net and the pin where a chain enters at scan_in and leaves at
+# scan_out, through any port buffers
+proc bfc_chain_ends {port} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$port\]"] getNet]
+  set head ""
+  for {set depth 0} {$depth < 8 && $head eq ""} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        set head $net
+      } elseif {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    if {$head eq ""} {
+      if {$next eq ""} break
+      set net $next
+    }
+  }
+  if {$head eq ""} {
+    error "scan_in\[$port\] reaches no scan flop"
+  }
+
+  set load [$block findBTerm "scan_out\[$port\]"]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set net [$load getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} break
+    set cell [$driver getInst]
+    if {[string match SDFH* [[$cell getMaster] getName]]} {
+      return [list $head $load]
+    }
+    if {![string match BUF* [[$cell getMaster] getName]]} break
+    set load [$cell findITerm A]
+  }
+  error "scan_out\[$port\] is not driven by a scan flop"
+}
+
+# Buffers left without loads once scan-in pins move, back to their source
+proc bfc_remove_dead_buffers {nets} {
+  set removed 0
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[llength [$net getBTerms]]} continue
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    if {$input ne "NULL"} {
+      lappend nets $input
+    }
+  }
+  return $removed
+}
+
+# Chains first to first + count - 1 are cut again from the same flops, in
+# the order of the clock tree (flops of one leaf together, leaves of one
+# branch together), so that each shift path runs between flops of one
+# leaf or of neighbouring leaves. Stitched by location before the tree,
+# neighbours sat under different clock gates and leaves, and the shift
+# paths between them needed thousands of hold buffers.
+proc bfc_restitch_chains {flops first count} {
+  global bfc_clock_paths
+  array unset bfc_clock_paths
+  set block [ord::get_db_block]
+
+  set ends {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    lappend ends [bfc_chain_ends [expr {$first + $chain}]]
+  }
+
+  # Scan-in pins and chain ends come off their nets
+  set names {}
+  foreach inst $flops {
+    dict set names [$inst getName] $inst
+  }
+  set touched {}
+  foreach inst $flops {
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne "NULL"} {
+      lappend touched [$si getNet]
+    }
+    $si disconnect
+  }
+  foreach end $ends {
+    set load [lindex $end 1]
+    lappend touched [$load getNet]
+    $load disconnect
+  }
+  set touched [lsort -unique $touched]
+  set removed [bfc_remove_dead_buffers $touched]
+
+  # Units in tree order, synchronizer stages kept together
+  set units {}
+  foreach inst $flops {
+    set name [$inst getName]
+    if {[regexp {^(.*sync.*)/stage2(.*)$} $name -> prefix suffix] &&
+        [dict exists $names $prefix/stage1$suffix]} continue
+    set unit [list $inst]
+    if {[regexp {^(.*sync.*)/stage1(.*)$} $name -> prefix suffix] &&
+        [dict exists $names $prefix/stage2$suffix]} {
+      lappend unit [dict get $names $prefix/stage2$suffix]
+    }
+    lassign [$inst getLocation] x y
+    set key [bfc_clock_path [[$inst findITerm CLK] getNet]]
+    lappend units [list $key $x $y $unit]
+  }
+  set units [lsort -integer -index 2 $units]
+  set units [lsort -integer -index 1 $units]
+  set units [lsort -index 0 $units]
+  set total [llength $units]
+
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set start [expr {$chain * $total / $count}]
+    set end   [expr {($chain + 1) * $total / $count - 1}]
+    set order [concat {*}[lmap entry [lrange $units $start $end] {lindex $entry 3}]]
+    lassign [lindex $ends $chain] net load
+    foreach inst $order {
+      [$inst findITerm SI] connect $net
+      set net [bfc_net_of [$inst findITerm QN] "[$inst getName]_scan"]
+    }
+    $load connect $net
+    puts "Scan: chain [expr {$first + $chain}] restitched in tree order, [llength $order] flops"
+  }
+  puts "Scan: $removed buffers without loads removed"
+}

@@ -1,0 +1,74 @@
+=============================================
+Top: clock gates on the macro tree, and chains
+=============================================
+
+The first top clock tree (runs/top-first-pass.rst) stopped in hold repair
+with RSZ-0060 at -299 ps on scan-in pins. The next attempt, with the chains
+restitched in tree order after the tree, was stopped during setup repair,
+which had spent 430 passes at -868 ps on one clock-gate enable:
+
+.. code-block:: text
+
+   [INFO CTS-0011]  Clock net "clk" for macros has 187 sinks.
+   [INFO CTS-0011]  Clock net "clk_regs" for registers has 782 sinks.
+   [INFO CTS-0011]  Clock net "u_huff.builder_clk" for macros has 27 sinks.
+        0* | ... | -1392.335 | ... | u_huff.u_tree/g_head\[2\].u_gate.u_icg/ENA
+       430* | ... |  -868.081 | ... | clone_1_u_ingress/g_entry_gate\[0\].u_gate.u_icg/ENA
+
+A separate run of the tree on the same placement (``lead`` probe, slow
+corner, placement parasitics) showed the cause. The tree builder puts all
+213 clock gates on the macro tree together with the four partitions, and
+balances each gate by the latency of its own subtree. The register tree is
+delayed to match the partitions' insertion delay (344 to 526 ps in their
+views), through a chain of about 27 delay buffers. A gate that clocks
+hundreds of flops spread over a column therefore receives its clock 300 to
+450 ps before the flops that drive its enable:
+
+============================================  ==================  ==================
+Path                                          launch clock (ps)   gate clock (ps)
+============================================  ==================  ==================
+core reset to ``u_ingress`` entry gate         1,135               821
+fabric reset to ``u_pass_east`` data gate        680               241
+============================================  ==================  ==================
+
+The flops below a gate and the ungated flops were balanced against each
+other, so the gates' enable paths took the whole loss. Setup repair cannot
+recover clock skew, which is why it stalled.
+
+Fixes in the next run:
+
+- Each clock gate with more than 40 sinks is split before the tree into
+  copies with the same clock, enable and test enable, one for each group of
+  at most 40 sinks cut by location (``flow/common/clock.tcl``,
+  ``::bfc_gate_sinks`` set by ``flow/bfc_top/clock.tcl``). A copy sits at
+  its group's centre, so its own subtree is short, and it is clocked close
+  to the flops that drive its enable. The split added 376 gates to 213 on
+  the placed top.
+- The chains are cut again after the tree in tree order
+  (``bfc_restitch_chains`` in ``flow/common/scan.tcl``). At the partition
+  this took hold repair after the tree from 8,884 buffers to 50.
+- Hold repair may use the delay cells HB1xp67 to HB4xp67, which the
+  platform's list of cells not to use bars with every xp cell.
+- The two pass-through stages are fenced into 4 um strips beside their
+  pins. Placed freely, stage 2 spread along the bus and its paths to the
+  east pins were 157 ps short at placement (run below).
+
+Placed timing of the run before these fixes (RTL 21b7a0a, partition views
+from an earlier partition's clock tree), from ``scripts/report_timing.tcl``:
+
+.. code-block:: text
+
+   worst slack max -156.62
+   tns max -3400.06
+   slack  -156.6 ps  levels   4  u_pass_east.out_data[*]$_DFF_P_ -> pt_out_data[*]
+   slack  -125.2 ps  levels  14  out_ready -> u_egress/tiles_emitted[*]$_SDFFE_PN0P_
+   slack   -17.9 ps  levels   4  u_pass_east.out_valid$_SDFF_PN0_ -> pt_out_valid
+
+The register-port reset no longer appears: ``reg_rst_n`` now carries only
+the register port's budget on ``reg_clk`` (constraints/bfc_top.func.sdc,
+resets), where its path into ``reg_ack`` has +339 ps after the tree.
+
+Two fence attempts failed before the strips: fences over whole columns
+left the other cells no room (GPL-0301, 124% utilization), and a strip
+1 um from the east SRAMs lay inside their 10 um placement halo (DPL-0008,
+381 cells outside their region).
