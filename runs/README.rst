@@ -131,3 +131,43 @@ reach that stage or did not measure the figure.
      - -
      - -
      - ci-serial-flow.rst
+   * - partition, channels blocked, east strip open (64f4a5d's parent)
+     - bfc_part
+     - clock tree; global route probe
+     - +0.9 placed, -46.6 after the tree
+     - -81 after the tree
+     - 50 hold buffers
+     - 44,422 (3 iterations)
+     - -
+     - 52.0% utilization
+     - part-channel-blockages.rst
+   * - partition, channels and east strip blocked
+     - bfc_part
+     - global route, overflow
+     - +0.2 after the tree
+     - 0
+     - 13 hold buffers
+     - 18,096 (5 iterations)
+     - -
+     - -
+     - part-channel-blockages.rst
+   * - partition, ring logic fenced (64f4a5d)
+     - bfc_part
+     - global placement, GPL-0307
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - part-channel-blockages.rst
+   * - top, gates split, chains restitched, pass stages fenced
+     - bfc_top
+     - clock tree; global route not finished
+     - -61.5 placed, -895 after the tree
+     - -14,685 placed
+     - 93 hold buffers, -374 left
+     - -
+     - -
+     - 57.4% own utilization
+     - top-clock-gates.rst

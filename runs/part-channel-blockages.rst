@@ -50,13 +50,36 @@ the pins they read:
    u_tile_buffer/ram_data\[537\]: .../g_buffer\[0\].u_ram/u_macro/rd_out[25]@(62.7,8.4)  u_tile_buffer/_1093_/A2@(200.3,8.5)
 
 so each read bit ran straight through the macros. The strip east of the
-ring is now blocked up to the ring's top as well, and the place density
-goes from 0.60 to 0.70 for the smaller free area.
+ring was then blocked up to the ring's top as well, with the place density
+raised from 0.60 to 0.70 for the smaller free area (66.5% of it used).
+That run placed and built its tree with setup met (+0.2 ps) and 13 hold
+buffers, but the flow's global route still overflowed, 18,096 units after
+five extra iterations, 17,539 of them in zero-capacity GCells and 20,019
+report entries on ``ram_data``. The gates had moved to the west strip, again
+at the height of their pins:
 
-=====================================  ============  =============  =============
+.. code-block:: text
+
+   u_tile_buffer/ram_data\[543\]: .../g_buffer\[0\].u_ram/u_macro/rd_out[31]@(62.7,10.1) u_tile_buffer/_1079_/A2@(13.1,10.7)
+   u_tile_buffer/ram_data\[285\]: .../g_buffer\[2\].u_ram/u_macro/rd_out[29]@(121.1,9.5)  u_tile_buffer/_1084_/B1@(3.2,9.6)
+
+The global placer minimizes wire length only, and any open area beside the
+row at pin height draws the multiplexer. A fence that held the tile ring's
+logic (1,094 cells) in an 8 um strip north of the ring, with the east strip
+open again, made global placement diverge (GPL-0307, HPWL +51%), and the
+session ended there. The committed floorplan is the one with the east strip
+blocked, which places and builds its tree but does not route. The next
+candidates are a fence that global placement can converge with (wider, or
+the multiplexer's gates only) and a blockage over the open area west of
+the ring at the ring's height.
+
+=====================================  ============  =============  ==========================
 Run                                    Placed WNS    Hold buffers   GRT overflow
-=====================================  ============  =============  =============
+=====================================  ============  =============  ==========================
 row, 15 um channels, open              0 ps          8,884          18,272
-channels blocked, east strip open      +0.9 ps       50             44,422 (3 it.)
-channels and east strip blocked        see below
-=====================================  ============  =============  =============
+channels blocked, east strip open      +0.9 ps       50             44,422 (3 iterations)
+channels and east strip blocked        +0.9 ps       13             18,096 (5 iterations)
+ring logic fenced, east strip open     GPL-0307      not reached    not reached
+=====================================  ============  =============  ==========================
+
+Not run: detailed routing, GDS and sign-off of the partition.

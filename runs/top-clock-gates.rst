@@ -72,3 +72,37 @@ Two fence attempts failed before the strips: fences over whole columns
 left the other cells no room (GPL-0301, 124% utilization), and a strip
 1 um from the east SRAMs lay inside their 10 um placement halo (DPL-0008,
 381 cells outside their region).
+
+Result of the run with these fixes (working tree after commit 64f4a5d,
+partition views from an earlier partition's clock tree,
+``PART_VIEWS=cts``). The run used an earlier form of the fence removal
+with the same commands as ``bfc_drop_fences``.
+
+.. code-block:: text
+
+   worst slack max -61.55
+   tns max -14684.81
+   slack   -61.5 ps  levels  12  out_ready -> u_egress/tiles_emitted[*]$_SDFFE_PN0P_
+   slack   -53.8 ps  levels   5  u_ingress/ready_q$_SDFF_PN0_ -> in_ready
+   slack   -45.0 ps  levels  19  u_huff.u_tree/head_read[*]$_SDFFE_PP0P_ -> u_huff.u_tree/g_head[*].entry[*]$_DFF_P_
+   FAIL utilization: 57.4% (cells 11865, taps 277, macros 7412 over 34065 um2; target 51% to 57%)
+   Clock: 376 clock-gate copies added, at most 40 sinks a gate
+   final | 34 | 1733 | 234 | 5 | 99 | +0.0% | -895.215 | -322625.6 | ... | u_ingress/g_entry_gate\[1\].u_gate.u_icg/ENA
+   [INFO RSZ-0032] Inserted 93 hold buffers.
+
+=========================================  =================  =================
+Figure                                     before the fixes   with the fixes
+=========================================  =================  =================
+placed WNS                                 -156.6 ps          -61.5 ps
+hold buffers after the tree                16,325 (RSZ-0060)  93
+setup after the tree and repair            -868 ps, stopped   -895 ps
+=========================================  =================  =================
+
+Placed timing is now within 7% of the period, and the shift paths need
+almost no hold buffers, but the clock-gate enables still miss by up to
+895 ps after the tree: splitting the gates did not bring their clock
+close to the launching flops, so the gate is still clocked early on the
+macro tree. Hold repair ended at -374 ps on an output-stage SRAM data pin
+(``u_egress/g_stage[0].u_stage/u_macro/wd_in[7]``). The top's own
+utilization rose to 57.4%, just over the check's window. The run was in
+global routing when the session ended; it has no routed database.

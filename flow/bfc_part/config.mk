@@ -62,7 +62,8 @@ export PDN_TCL               = $(BFC_ROOT)/flow/bfc_part/pdn.tcl
 # Placement
 # ----------------------------------------------------------------
 
-# The blocked macro channels leave about 18,000 um2 for 9,000 um2 of cells.
+# The blocked macro channels and the strip east of the tile ring leave
+# about 14,400 um2 for 9,600 um2 of cells.
 export PLACE_DENSITY         = 0.70
 export POST_GLOBAL_PLACE_TCL = $(BFC_ROOT)/flow/bfc_part/place.tcl
 export PRE_DETAIL_PLACE_TCL  = $(BFC_ROOT)/flow/common/legalize.tcl

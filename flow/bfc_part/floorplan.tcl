@@ -3,7 +3,6 @@
 # ================================================================
 
 source $::env(BFC_ROOT)/flow/common/macros.tcl
-source $::env(BFC_ROOT)/flow/common/fences.tcl
 
 # Data flows west to east. The quantizers and the predictor fill the west
 # part, the line buffers and the tile ring stand along the south edge, the
@@ -66,15 +65,15 @@ bfc_place_row $tile_buffers $x $core_bottom $tile_channel R0
 block_row $line_buffers $line_channel
 block_row $tile_buffers $tile_channel
 
-# The tile ring's logic (read multiplexer, write registers) is fenced for
-# global placement into a strip just north of the ring. Placed freely, its
-# gates sat beside the ring at the height of the pins they read, first east
-# of it and, with that strip blocked, west of it, and every read bit ran
-# straight through the macros (15,533 and 20,019 report entries on
-# ram_data).
-set ring_top [expr {[[[lindex $tile_buffers 0] getBBox] yMax] / double($dbu)}]
-set ring_left [expr {[[[lindex $tile_buffers 0] getBBox] xMin] / double($dbu) - $tile_channel}]
-bfc_fence u_tile_buffer $ring_left [expr {$ring_top + 1.0}] [expr {$core_left + $core_width}] [expr {$ring_top + 9.0}]
+# The read multiplexer and the encoder's first registers were placed east
+# of the ring at the height of the tile buffers' pins, so each read bit ran
+# straight through the macros (15,533 of 20,983 overflow units on ram_data
+# in the next global route). The strip east of the ring is blocked as well.
+# The gates then moved west of the ring at the same height, which still
+# overflows (runs/part-channel-blockages.rst).
+set ring_box [[lindex $tile_buffers end] getBBox]
+odb::dbBlockage_create $block [$ring_box xMax] [expr {[$ring_box yMin] - $dbu}] \
+  [$core xMax] [expr {[$ring_box yMax] + $dbu}]
 
 # North row: histograms, then codebooks, in lane order. The row hangs one
 # cell row below the core's top, since place_macro moves a macro up onto

@@ -3,8 +3,6 @@
 # ================================================================
 
 source $::env(BFC_ROOT)/flow/common/scan.tcl
-source $::env(BFC_ROOT)/flow/common/fences.tcl
-bfc_drop_fences
 
 # Twenty chains on clk, stitched by location
 bfc_stitch_chains [bfc_scan_flops] 0 20

@@ -41,10 +41,10 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Channels between partitions | at most 12 um | 12.000 um by construction | flow/bfc_top/floorplan.tcl, `make measure-channels` |
 | North strip | 6% of the height, free | kept free; the keep-out check passes on the trial placement | `make floorplan-check` |
 | Top placed, floorplan targets | utilization 54% of the top's own area, keep-outs, pin sides, macros, chains | 55.4% (11,191 um2 of cells, 277 of taps, 7,412 of macros), every item passes, 48 chains of the top's own of at most 342 flops | `make floorplan-check-top` on the first-pass top, runs/top-first-pass.rst |
-| Top placed timing | within 5% of 1.0 ns | WNS -2,287 ps (`reg_rst_n` to `reg_ack`, a conflict of limits), next -294 ps (`pt_in_data`), TNS -147 ns | runs/top-first-pass.rst |
-| Partition placed timing | within 5% of 1.0 ns | no setup violation after placement (15 um channels); 8,151 to 9,143 hold buffers after the tree | runs/part-route-channels.rst |
-| Partition utilization | 50% | 52.1% placed (column floorplan), 52.4% (first row floorplan) | `make floorplan-check-part` |
-| Routing, GDS, extraction | both levels routed, clean | not reached: the partition's global route overflows beside the tile buffers; the top's tree stopped in hold repair (RSZ-0060) | runs/part-route-channels.rst, runs/top-first-pass.rst |
+| Top placed timing | within 5% of 1.0 ns | WNS -61.5 ps (`out_ready` to `tiles_emitted`), TNS -14.7 ns; -894 ps after the tree on clock-gate enables | runs/top-clock-gates.rst (working tree after 64f4a5d) |
+| Partition placed timing | within 5% of 1.0 ns | +0.9 ps placed; +0.2 ps after the tree with 13 hold buffers (8,884 before the chains were restitched in tree order) | runs/part-channel-blockages.rst |
+| Partition utilization | 50% | 52.0% placed (blocked channels) | `make floorplan-check-part`, runs/part-channel-blockages.rst |
+| Routing, GDS, extraction | both levels routed, clean | not reached: the partition's global route overflows on the tile buffers' read bits (18,096 after five iterations); the top's global route had not ended | runs/part-channel-blockages.rst, runs/top-clock-gates.rst |
 | Setup and hold at SS and FF, extracted; IR drop; DRC, LVS | limits files | not run, no routed database | |
 | `signoff --early` | passes | partition on its placed database, top on its synthesized netlist: lock, sdc, constrained, exceptions (and taps) pass | this session, after commit 700d95a |
 
@@ -124,19 +124,22 @@ the full `signoff run`, flat timing, the routed views and the measurements
 on final databases have not been run. Every miss stands in
 `signoff/pending`.
 
-- **Partition routing.** Global routing overflows beside the five tile
-  buffers, whose read bits meet in one multiplexer across the row. A turned
-  column of tile buffers failed pin access and cannot reach its supply bars
-  on M5. The row with 15 um channels now hands the overflow to the detailed
-  router (runs/part-route-channels.rst); that run had not ended at the time
-  of writing.
-- **Top clock tree.** Hold repair after the tree ran out of buffers
-  (RSZ-0060) at -299 ps on scan-in pins between flops under different clock
-  gates (runs/top-first-pass.rst). The chains need stitching by clock leaf
-  after the tree.
-- **Register-port reset.** `reg_rst_n` to `reg_ack` (an AND in the
-  interface) cannot meet the 1.0 ns bound on asynchronous inputs together
-  with `reg_ack`'s 1.6 ns output budget.
+- **Partition routing.** Global routing overflows on the tile buffers'
+  read bits. With the macro channels blocked the placer puts the read
+  multiplexer beside the ring at the height of the pins, east of it or,
+  with that strip blocked too, west of it, and the bits run through the
+  macros. A fence north of the ring made global placement diverge
+  (runs/part-channel-blockages.rst).
+- **Top clock tree.** Hold is repaired with 93 buffers now that chains are
+  restitched in tree order, but clock gates sit on the tree builder's macro
+  tree and are clocked up to 895 ps before the flops that drive their
+  enables, even split into groups of 40 sinks (runs/top-clock-gates.rst).
+  Hold repair ended at -374 ps on an output-stage SRAM pin.
+- **Top utilization.** 57.4% of the top's own area, just over the floorplan
+  check's window (51% to 57%).
+- **Register-port reset.** `reg_rst_n` is now timed on its `reg_clk` budget
+  rather than a one-cycle bound that no path could meet; it has not been
+  through a sign-off run yet.
 - **Area.** The top's own netlist (56,108 cells) is over the size bar of
   51,000 (runs/top-area.rst); the builder's latency bound on worst-case
   data rose with the serial key count.
@@ -146,9 +149,13 @@ on final databases have not been run. Every miss stands in
 - **Outlier rate.** At 5% outliers the 384-record stores limit the input to
   at most 11.3 to 16.4 values a cycle (specification, section 12), the open
   case of the design review.
-- **Tests.** The register-port unit test (`tests/unit/top_rtl`, `tb_regs`)
-  fails with 3 errors, before and after the area changes; one mutant of
-  `bfc_encoder` survives (tb/README.rst). The four-state simulation of the
+- **Tests.** The register-port unit test expected SCALE exponents 1 and 254
+  to be accepted, against the interface's range of 7 to 252; it was
+  corrected and gained a slow-core run that catches an early acknowledge.
+  An acknowledge one `reg_clk` early (the synchronizer's first stage) is
+  still not caught, and the specification's extra synchronizer of the core
+  reset into `reg_clk` is not in `bfc_regs`. One mutant of `bfc_encoder`
+  survives (tb/README.rst). The four-state simulation of the
   netlists (not of the RTL) shows unknown control outputs; its cause is not
   known.
 - **CI time.** The flow part of CI places the partition and synthesizes the
