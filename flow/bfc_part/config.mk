@@ -63,8 +63,10 @@ export PDN_TCL               = $(BFC_ROOT)/flow/bfc_part/pdn.tcl
 # ----------------------------------------------------------------
 
 # The blocked macro channels and the strip east of the tile ring leave
-# about 14,400 um2 for 9,600 um2 of cells.
+# about 14,400 um2 for 9,600 um2 of cells. The tile ring's cells are held
+# north of the ring during global placement (flow/bfc_part/legalize.tcl).
 export PLACE_DENSITY         = 0.70
+export PRE_GLOBAL_PLACE_TCL  = $(BFC_ROOT)/flow/bfc_part/global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(BFC_ROOT)/flow/bfc_part/place.tcl
 export PRE_DETAIL_PLACE_TCL  = $(BFC_ROOT)/flow/common/legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(BFC_ROOT)/flow/common/place_repair.tcl

@@ -55,7 +55,8 @@ proc block_row {insts channel} {
 
 # South row: line buffers, then the tile ring. A tile buffer's channel
 # carries about 230 used pins north on M3 and M5, and 12.5 um leaves room
-# for them with the layer adjustment and the M5 straps.
+# for them with the layer adjustment and the M5 straps. The ring's logic
+# stands north of the ring (flow/bfc_part/legalize.tcl).
 set line_channel 9.0
 set tile_channel 12.5
 set x [expr {$core_left + 0.06 * $core_width + $line_channel}]
@@ -68,9 +69,8 @@ block_row $tile_buffers $tile_channel
 # The read multiplexer and the encoder's first registers were placed east
 # of the ring at the height of the tile buffers' pins, so each read bit ran
 # straight through the macros (15,533 of 20,983 overflow units on ram_data
-# in the next global route). The strip east of the ring is blocked as well.
-# The gates then moved west of the ring at the same height, which still
-# overflows (runs/part-channel-blockages.rst).
+# in the next global route). The strip east of the ring is blocked as well,
+# and the ring's cells are held north of the ring during global placement.
 set ring_box [[lindex $tile_buffers end] getBBox]
 odb::dbBlockage_create $block [$ring_box xMax] [expr {[$ring_box yMin] - $dbu}] \
   [$core xMax] [expr {[$ring_box yMax] + $dbu}]
@@ -83,3 +83,35 @@ set north_channel 6.5
 set x [expr {$core_left + 0.14 * $core_width + $north_channel}]
 bfc_place_row $north $x [expr {$core_top - 0.27}] $north_channel R0 1
 block_row $north $north_channel
+
+# Rows under hard blockages
+# The rows under a blocked channel would get taps and end caps that serve
+# no cell, and rows without them fail the tap check, so every row is cut
+# where it crosses a hard blockage before the taps go in.
+set cut 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set area [$blockage getBBox]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= [$area yMin] || [$box yMin] >= [$area yMax]} continue
+    if {[$box xMax] <= [$area xMin] || [$box xMin] >= [$area xMax]} continue
+    set site  [$row getSite]
+    set pitch [$row getSpacing]
+    set name  [$row getName]
+    set left_sites  [expr {([$area xMin] - [$box xMin]) / $pitch}]
+    set right_start [expr {[$box xMin] + (([$area xMax] - [$box xMin] + $pitch - 1) / $pitch) * $pitch}]
+    set right_sites [expr {([$box xMax] - $right_start) / $pitch}]
+    set orient [$row getOrient]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    if {$left_sites > 0} {
+      odb::dbRow_create $block ${name}_w $site [$box xMin] $y $orient HORIZONTAL $left_sites $pitch
+    }
+    if {$right_sites > 0} {
+      odb::dbRow_create $block ${name}_e $site $right_start $y $orient HORIZONTAL $right_sites $pitch
+    }
+    incr cut
+  }
+}
+puts "Floorplan: $cut row segments cut at hard blockages"

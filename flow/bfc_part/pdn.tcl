@@ -6,25 +6,6 @@
 # pins. The top joins them from its M6 straps. Nothing goes above M5.
 
 # Supply nets
-# Taps in the blocked macro channels serve no cell, and the legalizer's
-# row check fails on them (DPL-0004), so they go.
-set block [ord::get_db_block]
-set removed 0
-foreach inst [$block getInsts] {
-  if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
-  set box [$inst getBBox]
-  foreach blockage [$block getBlockages] {
-    set area [$blockage getBBox]
-    if {[$box xMin] < [$area xMax] && [$box xMax] > [$area xMin] &&
-        [$box yMin] < [$area yMax] && [$box yMax] > [$area yMin]} {
-      odb::dbInst_destroy $inst
-      incr removed
-      break
-    }
-  }
-}
-puts "Floorplan: $removed taps removed from blocked channels"
-
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect

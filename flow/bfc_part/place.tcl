@@ -4,5 +4,15 @@
 
 source $::env(BFC_ROOT)/flow/common/scan.tcl
 
+# Tile ring cells free again for repair and legalization. Timing-driven
+# placement removes buffers, some of them held ones.
+set block [ord::get_db_block]
+foreach name $::bfc_held_cells {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Twenty chains on clk, stitched by location
 bfc_stitch_chains [bfc_scan_flops] 0 20

@@ -108,6 +108,21 @@ export PRE_GLOBAL_ROUTE_TCL  = $(BFC_ROOT)/flow/common/legalize.tcl
 export POST_CTS_TCL          = $(BFC_ROOT)/flow/bfc_top/clock.tcl
 
 # ----------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------
+
+# Global routing hands what overflow is left after ten extra iterations to
+# the detailed router, whose iterations are bounded so that a run ends.
+# Timing repair after global routing is skipped in this pass: after the
+# tree the clock-gate enables miss by up to 965 ps through clock skew
+# (runs/top-clock-gates.rst), which repair cannot recover, and it ran for
+# hours. The misses stand in signoff/pending. ASAP7 has no antenna rules.
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 20
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR   = 1
+
+# ----------------------------------------------------------------
 # Final report
 # ----------------------------------------------------------------
 

@@ -141,7 +141,9 @@ if {![info exists ::bfc_sram_clocks]} {
     return ""
   }
 
-  # Leaf nets of the tree that clock scan flops, by the net they descend from
+  # Leaf nets of the tree that clock scan flops, by the net they descend
+  # from, with their arrival
+  estimate_parasitics -placement
   set roots {}
   foreach entry $::bfc_sram_clocks {
     dict set roots [lindex $entry 1] {}
@@ -163,27 +165,47 @@ if {![info exists ::bfc_sram_clocks]} {
       set root [bfc_tree_root $net $roots]
       if {$root eq ""} continue
       lassign [$inst getLocation] x y
-      dict lappend leaves $root [list $x $y $net]
+      set time [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+      if {![string is double -strict $time]} {
+        error "clock leaf [$inst getName] has no arrival ($time)"
+      }
+      dict lappend leaves $root [list $x $y $net $time]
     }
   }
 
-  # Each SRAM clock pin joins the nearest leaf of its own net, or the net
-  # itself where the tree left it unbuffered.
+  # Leaf for each SRAM clock pin
+  # The tree builder delays some leaves by chains of buffers, and an SRAM
+  # on the nearest leaf was clocked up to 350 ps after the flops that
+  # write it at the top; a leaf chosen by arrival alone, up to 80 um away,
+  # clocked the partition's tile buffers 70 to 125 ps late through the wire
+  # to the pin. Each SRAM clock pin joins the leaf of its own net with the
+  # least sum of its arrival's distance from the median leaf and 1 ps for
+  # every micron between leaf and pin, or the net itself where the tree
+  # left it unbuffered.
+  set median {}
+  foreach name [dict keys $leaves] {
+    set sorted [lsort -real [lmap leaf [dict get $leaves $name] {lindex $leaf 3}]]
+    dict set median $name [lindex $sorted [expr {[llength $sorted] / 2}]]
+  }
+  set dbu [$block getDbUnitsPerMicron]
   foreach entry $::bfc_sram_clocks {
     lassign $entry iterm name
     lassign [$iterm getAvgXY] found x y
     set best [$block findNet $name]
-    set distance ""
+    set cost ""
     if {[dict exists $leaves $name]} {
       foreach leaf [dict get $leaves $name] {
-        set d [expr {abs([lindex $leaf 0] - $x) + abs([lindex $leaf 1] - $y)}]
-        if {$distance eq "" || $d < $distance} {
-          set distance $d
-          set best [lindex $leaf 2]
+        lassign $leaf leaf_x leaf_y net time
+        set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
+        set c [expr {abs($time - [dict get $median $name]) + $distance}]
+        if {$cost eq "" || $c < $cost} {
+          set cost $c
+          set best $net
         }
       }
     }
     $iterm connect $best
+    puts "Clock: [[$iterm getInst] getName] on [$best getName]"
   }
 
   # Chains cut again in tree order, each level's groups of ports as its
@@ -205,6 +227,9 @@ if {![info exists ::bfc_sram_clocks]} {
   set ::clock_tree_built 1
   read_sdc $::env(BFC_SDC)
   estimate_parasitics -placement
-  repair_timing_helper
+  if {![info exists ::bfc_repair_args]} {
+    set ::bfc_repair_args {}
+  }
+  repair_timing_helper {*}$::bfc_repair_args
   detailed_placement
 }

@@ -78,10 +78,19 @@ if {[info commands bfc_stock_detailed_placement] eq ""} {
   }
 
   proc detailed_placement {args} {
+    if {[info commands bfc_level_legalize] ne ""} {
+      bfc_level_legalize
+    }
     bfc_move_off_keepouts
     if {[catch {bfc_stock_detailed_placement {*}$args} message]} {
       puts "Legalize: stock reach failed ($message), retrying with 130 x 90 um"
       bfc_stock_detailed_placement -max_displacement {130 90} {*}$args
     }
+  }
+
+  # A level's own moves ahead of the stock ones
+  set level_file $::env(BFC_ROOT)/flow/$::env(DESIGN_NAME)/legalize.tcl
+  if {[file exists $level_file]} {
+    source $level_file
   }
 }

@@ -1,0 +1,138 @@
+# ================================================================
+# legalize.tcl - tile ring cells north of the ring
+# ================================================================
+
+# Sourced by flow/common/legalize.tcl ahead of every detailed placement,
+# and ahead of global placement by flow/bfc_part/global_place.tcl.
+# The tile buffers' pins face west into blocked channels, and M2 to M4 are
+# blocked over the macros, so a net between a tile buffer and a cell beside
+# the ring at pin height can only cross the other macros. The global placer
+# and the repair buffers put the write drivers and the read multiplexer
+# there (runs/part-channel-blockages.rst).
+
+source $::env(BFC_ROOT)/flow/common/macros.tcl
+
+# One buffer a macro pin on shared nets
+# A net that reaches the same pin of several macros in a row (the tile
+# ring's write data and address, the codebooks' broadcast) has its pins at
+# one height, and its shortest tree runs straight through the macros. The
+# global router then spent its iterations on thousands of crossings of
+# zero-capacity GCells. Each such pin gets a buffer of its own at the mouth
+# of its channel, on the side of the band between the rows, so that only
+# the buffer's own net enters the channel.
+proc bfc_split_macro_nets {} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set core   [$block getCoreArea]
+  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+
+  set shared {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+      set tied 0
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+      if {$tied} continue
+      dict lappend shared [$net getName] $iterm
+    }
+  }
+
+  set added 0
+  dict for {name iterms} $shared {
+    set macros [lsort -unique [lmap iterm $iterms {[$iterm getInst] getName}]]
+    if {[llength $macros] < 2} continue
+    set net [$block findNet $name]
+    foreach iterm $iterms {
+      set macro [$iterm getInst]
+      set box   [$macro getBBox]
+      lassign [$iterm getAvgXY] found x y
+      set buffer_name "split_[llength [$block getInsts]]"
+      set buffer [odb::dbInst_create $block $master $buffer_name]
+      set branch [odb::dbNet_create $block "${buffer_name}_net"]
+      $iterm disconnect
+      $iterm connect $branch
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $branch
+      set x [expr {$x - 5 * $dbu}]
+      if {[$box yMin] < $middle} {
+        set y [expr {[$box yMax] + 2 * $dbu}]
+      } else {
+        set y [expr {[$box yMin] - 3 * $dbu}]
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+  }
+  if {$added > 0} {
+    global_connect
+  }
+  puts "Legalize: $added buffers on macro pins of shared nets"
+}
+
+# Tile ring cells north of the ring
+# Every cell on a tile buffer's signal net is put in the band north of the
+# ring, above the mean of the pins that it uses, spread over the band's
+# first twelve rows. Ahead of global placement all of them are moved and
+# held (FIRM), so that the encoder and the predictor are placed around
+# them; ahead of each legalization only those that lie below the ring's
+# top are moved.
+proc bfc_lift_ring_cells {hold} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set rams  [bfc_macros fakeram_256x128]
+  if {[llength $rams] == 0} {
+    return
+  }
+
+  set ring_left  [[[lindex $rams 0] getBBox] xMin]
+  set ring_right [[[lindex $rams end] getBBox] xMax]
+  set ring_top   [[[lindex $rams 0] getBBox] yMax]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+  # Pin positions that each cell uses
+  set pins {}
+  foreach ram $rams {
+    foreach iterm [$ram getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+      lassign [$iterm getAvgXY] found x y
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+        dict lappend pins [$inst getName] $x
+      }
+    }
+  }
+
+  set lifted 0
+  dict for {name xs} $pins {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    if {!$hold && $y >= $ring_top} continue
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set x [expr {min(max($x, $ring_left), $ring_right)}]
+    set y [expr {$ring_top + 2 * $dbu + ($lifted % 12) * $row_height}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus [expr {$hold ? "FIRM" : "PLACED"}]
+    if {$hold} {
+      lappend ::bfc_held_cells $name
+    }
+    incr lifted
+  }
+  puts "Legalize: $lifted tile ring cells moved north of the ring"
+}
+
+proc bfc_level_legalize {} {
+  bfc_split_macro_nets
+  bfc_lift_ring_cells 0
+}
