@@ -83,17 +83,22 @@ export BC_LIB_FILES          = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL           = $(BFC_ROOT)/flow/bfc_part/clock.tcl
 export POST_CTS_TCL          = $(BFC_ROOT)/flow/bfc_part/clock.tcl
-export PRE_GLOBAL_ROUTE_TCL  = $(BFC_ROOT)/flow/common/legalize.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(BFC_ROOT)/flow/common/route.tcl
 
 # ----------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------
 
-# Global routing cannot clear the overflow beside the tile buffers
-# (runs/part-route-channels.rst), so it hands what is left to the detailed
+# Global routing leaves about 300 units of overflow after ten extra
+# iterations (runs/part-ring-logic.rst) and hands them to the detailed
 # router, whose iterations are bounded so that a run ends. ASAP7 has no
 # antenna rules.
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 20
+
+# Each incremental global route after the repairs took as long as the first
+# (about 18 minutes with its extra iterations), so this pass skips the
+# repairs after global routing; setup and hold were met after the tree.
+export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR   = 1
 export HOLD_SLACK_MARGIN     = 15

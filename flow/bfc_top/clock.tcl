@@ -11,9 +11,11 @@ source $::env(BFC_ROOT)/flow/common/legalize.tcl
 set ::bfc_gate_sinks 40
 
 # Setup repair after the tree spent hours on clock-gate enables that miss
-# by up to 965 ps through clock skew, which it cannot recover, so its
-# passes are bounded. Hold repair runs in full.
-set ::bfc_repair_args {-max_passes 200}
+# by up to 1,090 ps through clock skew, which it cannot recover (900
+# iterations with no gain, and neither -max_passes nor -max_iterations
+# ended it). This pass repairs hold only, and the setup misses stand in
+# signoff/pending.
+set ::bfc_repair_args {-hold}
 
 # Chains of the top's own flops, by clock
 set ::bfc_chain_groups {{clk 0 44} {fab_clk 44 3} {reg_clk 47 1}}
