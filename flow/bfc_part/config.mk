@@ -96,9 +96,11 @@ export PRE_GLOBAL_ROUTE_TCL  = $(BFC_ROOT)/flow/common/route.tcl
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 20
 
-# Each incremental global route after the repairs took as long as the first
-# (about 18 minutes with its extra iterations), so this pass skips the
-# repairs after global routing; setup and hold were met after the tree.
+# Timing repair with global-route parasitics worked through 2,786 endpoints
+# at about one a second with WNS held at -55 ps, so this pass skips the
+# repairs after global routing and leaves the misses to an ECO on the
+# routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
+
 export SKIP_ANTENNA_REPAIR   = 1
 export HOLD_SLACK_MARGIN     = 15

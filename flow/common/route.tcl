@@ -17,3 +17,17 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "Route: non-default rules taken off $cleared clock nets"
+
+# Incremental routes that may end with overflow
+# The flow's incremental routes after each repair carry no
+# -allow_congestion, so the stage stopped on the overflow that the first
+# route leaves to the detailed router (GRT-0116).
+if {[info commands bfc_stock_global_route] eq ""} {
+  rename global_route bfc_stock_global_route
+  proc global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    bfc_stock_global_route {*}$args
+  }
+}
