@@ -171,3 +171,33 @@ reach that stage or did not measure the figure.
      - -
      - 57.4% own utilization
      - top-clock-gates.rst
+   * - partition D3, MX tile buffers, ring cells moved before legalization
+     - bfc_part
+     - global route
+     - -13.6 placed, -130.5 after the tree
+     - -
+     - -104 at FF, 231 hold buffers
+     - 556
+     - -
+     - -
+     - part-ring-logic.rst
+   * - partition E2, ring cells held during placement (cc2c417 to 200a363)
+     - bfc_part
+     - detailed routing (not ended at the commit)
+     - +56.7 placed, +3.9 after the tree, -55.5 at global route
+     - 0 placed
+     - met after the tree, 1,687 hold buffers
+     - 451
+     - 33,242 after the first pass of the router
+     - 52.1%
+     - part-ring-logic.rst
+   * - top, second pass (cc2c417 to 200a363)
+     - bfc_top
+     - global route
+     - -57.7 placed, -1,090 after the tree
+     - -2,189 placed
+     - -327.8 after 12,379 hold buffers
+     - -
+     - -
+     - 57.4% own utilization
+     - top-clock-gates.rst

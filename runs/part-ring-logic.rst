@@ -32,8 +32,8 @@ B           previous pass: channels and east strip blocked            +0.9 ps   
 D1          tile buffers in MX (read pins toward the band)            -           -             10,296         -
 D2          D1, ring cells lifted once after global placement         -           -             13,108         -
 D3          D1, ring cells moved north before each legalization       -13.6 ps    -130.5 ps     7,119          556
-E           R0, one buffer a macro pin on shared nets, D3's move      -95.4 ps    -134.5 ps     9,709          see below
-E2          E, ring cells held north of the ring during placement     see below   +3.9 ps       -              see below
+E           R0, one buffer a macro pin on shared nets, D3's move      -95.4 ps    -134.5 ps     9,709          stopped
+E2          E, ring cells held north of the ring during placement     +56.7 ps    +3.9 ps       -              303, then 451
 ==========  =======================================================  ==========  ============  =============  ===================
 
 D1 turned the tile buffers to MX so that their read pins, the lower 37 um
@@ -83,3 +83,28 @@ The SRAM clock pins now join the leaf of their net with the least sum of
 arrival error against the median leaf and distance (1 ps a micron). In D3,
 with arrival alone within 80 um, a codebook was clocked late; at the top the
 nearest leaf had clocked an output stage 350 ps after its flops.
+
+E2 placed with setup met (+56.7 ps, ``scripts/report_timing.tcl`` on the
+placed database of a clean checkout of cc2c417, which also passed every
+item of the CI flow's checks). Its first global route ended at 303 units
+of overflow after 18 minutes, and then spent over an hour in the flow's
+incremental routes after repair. Two causes were found in the log:
+
+.. code-block:: text
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_clk_regs
+   [INFO GRT-0102] Start extra iteration 1/10
+   ...
+   [ERROR GRT-0116] Global routing finished with congestion.
+   Error: global_route.tcl, 121 GRT-0116
+
+The router takes the clock tree's non-default rule off one net each time
+its extra iterations leave overflow, and starts them again (6 of the 46
+nets in 75 minutes), and the flow's incremental routes carry no
+``-allow_congestion``, so the stage stopped on the overflow meant for the
+detailed router. ``flow/common/route.tcl`` now takes the rules off before
+routing and adds ``-allow_congestion`` to incremental routes. With those,
+the global route took 6 minutes and ended at 451 units. Timing repair with
+global-route parasitics then worked through 2,786 endpoints at about one a
+second with WNS held at -55.5 ps (``u_hist_merge/queue``), so this pass
+skips it and leaves the misses to an ECO on the routed database.

@@ -106,3 +106,43 @@ macro tree. Hold repair ended at -374 ps on an output-stage SRAM data pin
 (``u_egress/g_stage[0].u_stage/u_macro/wd_in[7]``). The top's own
 utilization rose to 57.4%, just over the check's window. The run was in
 global routing when the session ended; it has no routed database.
+
+Second pass (commits cc2c417 to 200a363)
+========================================
+
+The top was placed again by the committed flow (partition views from an
+earlier partition's clock tree, ``PART_VIEWS=cts``). Placed WNS was
+-57.7 ps (``u_egress/tiles_emitted[31]``), TNS -2.19 ns. A probe of the
+tree on that placement (slow corner, placement parasitics) measured the
+clock arrival at each kind of sink:
+
+==============================  =======  =========  =======  =========
+Sinks                           count    10th pct.  median   max
+==============================  =======  =========  =======  =========
+top flops                       15,730   1,098 ps   1,137 ps 1,358 ps
+clock gates                     591      980 ps     1,035 ps 1,089 ps
+partition clock pins            4        523 ps     548 ps   564 ps
+==============================  =======  =========  =======  =========
+
+The register tree is delayed by about 590 ps (441 delay buffers) so that
+the top's flops meet the partitions' flops, whose pins are reached at
+about 550 ps through the macro tree and which add their own insertion
+delay. The worst gate enable in the probe was a nested gate of the
+builder, 875 ps of logic from ``u_huff.u_tree/fifo_read[1]`` into
+``u_huff.u_tree/g_leaf[0].u_gate.u_icg/ENA`` with the gate clocked 210 ps
+before the launching flop (-102 ps); after the flow's repair the worst
+enable was -1,090 ps (``u_ingress/g_entry_gate[1]`` copy 14). Setup repair
+after the tree ran 900 and then 596 iterations with no gain, with
+``-max_passes 200`` and then ``-max_iterations 300`` given, and was
+stopped both times. This pass repairs hold only after the tree
+(``flow/bfc_top/clock.tcl``): 12,379 hold buffers, ending at -327.8 ps
+on ``u_egress/g_stage[0].u_stage/u_macro/wd_in[244]``
+(RSZ-0064). Timing repair after global routing is skipped as well
+(``flow/bfc_top/config.mk``).
+
+Next for the tree, from these figures: the partitions' clock pins should
+be reached early by a trunk of their own from the root (the plan's route
+up the vertical channel and along the horizontal one), and the register
+tree delayed once at its root, instead of a macro tree that also carries
+the 591 gates; the nested builder gates need their enable logic shortened
+or their gate clocked with the flops that drive it.

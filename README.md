@@ -41,12 +41,12 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Channels between partitions | at most 12 um | 12.000 um by construction | flow/bfc_top/floorplan.tcl, `make measure-channels` |
 | North strip | 6% of the height, free | kept free; the keep-out check passes on the trial placement | `make floorplan-check` |
 | Top placed, floorplan targets | utilization 54% of the top's own area, keep-outs, pin sides, macros, chains | 55.4% (11,191 um2 of cells, 277 of taps, 7,412 of macros), every item passes, 48 chains of the top's own of at most 342 flops | `make floorplan-check-top` on the first-pass top, runs/top-first-pass.rst |
-| Top placed timing | within 5% of 1.0 ns | WNS -61.5 ps (`out_ready` to `tiles_emitted`), TNS -14.7 ns; -894 ps after the tree on clock-gate enables | runs/top-clock-gates.rst (working tree after 64f4a5d) |
-| Partition placed timing | within 5% of 1.0 ns | +0.9 ps placed; +0.2 ps after the tree with 13 hold buffers (8,884 before the chains were restitched in tree order) | runs/part-channel-blockages.rst |
-| Partition utilization | 50% | 52.0% placed (blocked channels) | `make floorplan-check-part`, runs/part-channel-blockages.rst |
-| Routing, GDS, extraction | both levels routed, clean | not reached: the partition's global route overflows on the tile buffers' read bits (18,096 after five iterations); the top's global route had not ended | runs/part-channel-blockages.rst, runs/top-clock-gates.rst |
+| Top placed timing | within 5% of 1.0 ns | WNS -57.7 ps (`out_ready` to `tiles_emitted[31]`), TNS -2.19 ns; after the tree clock-gate enables miss by up to 1,090 ps, hold ends at -327.8 ps after 12,379 buffers | runs/top-clock-gates.rst (second pass, cc2c417 to 200a363) |
+| Partition placed timing | within 5% of 1.0 ns | +56.7 ps placed; +3.9 ps after the tree with 1,687 hold buffers; -55.5 ps with global-route parasitics | runs/part-ring-logic.rst (run E2, CI flow of cc2c417) |
+| Partition utilization | 50% | 52.1% placed | `make floorplan-check-part` in the CI flow of cc2c417 |
+| Routing, GDS, extraction | both levels routed, clean | partition: global route ends at 451 units of overflow, detailed routing started with 33,242 violations and had not ended at this commit; top: in global routing | runs/part-ring-logic.rst, runs/top-clock-gates.rst |
 | Setup and hold at SS and FF, extracted; IR drop; DRC, LVS | limits files | not run, no routed database | |
-| `signoff --early` | passes | partition on its placed database, top on its synthesized netlist: lock, sdc, constrained, exceptions (and taps) pass | this session, after commit 700d95a |
+| `signoff --early` | passes | partition on its placed database (placement with taps, exceptions, constrained, sdc) and top on its synthesized netlist pass | CI flow on a clean checkout of cc2c417 |
 
 ## RTL freeze
 
@@ -124,17 +124,18 @@ the full `signoff run`, flat timing, the routed views and the measurements
 on final databases have not been run. Every miss stands in
 `signoff/pending`.
 
-- **Partition routing.** Global routing overflows on the tile buffers'
-  read bits. With the macro channels blocked the placer puts the read
-  multiplexer beside the ring at the height of the pins, east of it or,
-  with that strip blocked too, west of it, and the bits run through the
-  macros. A fence north of the ring made global placement diverge
-  (runs/part-channel-blockages.rst).
-- **Top clock tree.** Hold is repaired with 93 buffers now that chains are
-  restitched in tree order, but clock gates sit on the tree builder's macro
-  tree and are clocked up to 895 ps before the flops that drive their
-  enables, even split into groups of 40 sinks (runs/top-clock-gates.rst).
-  Hold repair ended at -374 ps on an output-stage SRAM pin.
+- **Partition routing.** The tile ring's logic is now held north of the
+  ring and the shared macro nets get one buffer a pin, so global routing
+  ends at 451 units of overflow in six minutes; detailed routing is the
+  open step, and setup with global-route parasitics is -55.5 ps, left to
+  an ECO (runs/part-ring-logic.rst).
+- **Top clock tree.** The register tree is delayed about 590 ps to meet the
+  partitions, whose clock pins hang on a macro tree with the 591 clock
+  gates. Gate enables miss by up to 1,090 ps after the tree, setup repair
+  does not end on them, so this pass repairs hold only, and hold ends at
+  -327.8 ps on an output-stage SRAM pin after 12,379 buffers
+  (runs/top-clock-gates.rst). A trunk of its own to the partitions' pins
+  is the next change.
 - **Top utilization.** 57.4% of the top's own area, just over the floorplan
   check's window (51% to 57%).
 - **Register-port reset.** `reg_rst_n` is now timed on its `reg_clk` budget
