@@ -197,7 +197,7 @@ reach that stage or did not measure the figure.
      - -57.7 placed, -1,090 after the tree
      - -2,189 placed
      - -327.8 after 12,379 hold buffers
-     - -
+     - 550,580
      - -
      - 57.4% own utilization
      - top-clock-gates.rst

@@ -146,3 +146,20 @@ up the vertical channel and along the horizontal one), and the register
 tree delayed once at its root, instead of a macro tree that also carries
 the 591 gates; the nested builder gates need their enable logic shortened
 or their gate clocked with the flops that drive it.
+
+The top's global route of this pass (10 extra iterations, 62 minutes)
+ended far from routable, so its detailed routing was stopped at once:
+
+.. code-block:: text
+
+   M2             1352400        683536           50.54%            31 /  3 / 159041
+   M6             2282938        993324           43.51%            26 /  1 / 100646
+   Total         11742929       4355074           37.09%            94 / 74 / 550580
+
+Of the first 20,000 entries of the congestion report (154,458 units),
+73,197 lie in the 50 um square at the south-east corner (x 550 to 584 um,
+y 0 to 50 um) and 124,872 within 100 um of it, where the east column's
+south end holds ``bfc_regs``, the output stages' data pins and the east
+output pins. The 12,379 hold buffers of this pass were legalized beside
+the output stages' pins there. Global routing of the top is judged again
+once the tree no longer needs those buffers.
