@@ -183,12 +183,12 @@ reach that stage or did not measure the figure.
      - part-ring-logic.rst
    * - partition E2, ring cells held during placement (cc2c417 to 200a363)
      - bfc_part
-     - detailed routing (not ended at the commit)
+     - detailed routing, ten passes (not ended)
      - +56.7 placed, +3.9 after the tree, -55.5 at global route
      - 0 placed
      - met after the tree, 1,687 hold buffers
      - 451
-     - 33,242 after the first pass of the router
+     - 33,242 after the first pass, 700 after the tenth
      - 52.1%
      - part-ring-logic.rst
    * - top, second pass (cc2c417 to 200a363)

@@ -108,3 +108,26 @@ the global route took 6 minutes and ended at 451 units. Timing repair with
 global-route parasitics then worked through 2,786 endpoints at about one a
 second with WNS held at -55.5 ps (``u_hist_merge/queue``), so this pass
 skips it and leaves the misses to an ECO on the routed database.
+
+Detailed routing of E2 (8 threads, at most 20 passes) had not ended when
+the session closed. The violation count after each pass:
+
+=====  ==========
+Pass   Violations
+=====  ==========
+0      33,242
+1      7,833
+2      7,424
+3      1,679
+4      1,022
+5      897
+6      859
+7      750
+8      722
+9      700
+=====  ==========
+
+The first pass took about 30 minutes and each later one about 20, with the
+count falling by under 5% a pass from the fifth on, so the bounded router
+would have ended with several hundred violations. No routed database was
+written, and where the remaining violations lie was not read.

@@ -44,7 +44,7 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Top placed timing | within 5% of 1.0 ns | WNS -57.7 ps (`out_ready` to `tiles_emitted[31]`), TNS -2.19 ns; after the tree clock-gate enables miss by up to 1,090 ps, hold ends at -327.8 ps after 12,379 buffers | runs/top-clock-gates.rst (second pass, cc2c417 to 200a363) |
 | Partition placed timing | within 5% of 1.0 ns | +56.7 ps placed; +3.9 ps after the tree with 1,687 hold buffers; -55.5 ps with global-route parasitics | runs/part-ring-logic.rst (run E2, CI flow of cc2c417) |
 | Partition utilization | 50% | 52.1% placed | `make floorplan-check-part` in the CI flow of cc2c417 |
-| Routing, GDS, extraction | both levels routed, clean | partition: global route ends at 451 units of overflow, detailed routing started with 33,242 violations and had not ended at this commit; top: global route ends at 550,580 units, most of it beside the output stages in the south-east corner, where the hold buffers stand; not detail-routed | runs/part-ring-logic.rst, runs/top-clock-gates.rst |
+| Routing, GDS, extraction | both levels routed, clean | partition: global route ends at 451 units of overflow, detailed routing went from 33,242 to 700 violations in ten passes and had not ended; top: global route ends at 550,580 units, most of it beside the output stages in the south-east corner, where the hold buffers stand; not detail-routed | runs/part-ring-logic.rst, runs/top-clock-gates.rst |
 | Setup and hold at SS and FF, extracted; IR drop; DRC, LVS | limits files | not run, no routed database | |
 | `signoff --early` | passes | partition on its placed database (placement with taps, exceptions, constrained, sdc) and top on its synthesized netlist pass | CI flow on a clean checkout of cc2c417 |
 
