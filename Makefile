@@ -51,7 +51,7 @@ orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: $(addsuffix -part,synth floorplan place cts grt route finish) abstract-part
+.PHONY: $(addsuffix -part,synth floorplan place cts grt route eco finish) abstract-part
 .PHONY: $(addsuffix -top,synth floorplan place cts grt route finish) bumps
 .PHONY: floorplan-check floorplan-check-part floorplan-check-top constraints-check clean-part clean-top
 .PHONY: ci ci-model ci-function ci-flow
@@ -76,7 +76,28 @@ place-part: floorplan-part
 cts-part: place-part
 grt-part: cts-part
 route-part: grt-part
-finish-part: route-part
+eco-part: route-part
+finish-part: eco-part
+
+# Timing repair on the routed database (scripts/eco.tcl), from the router's
+# own result into 5_4_eco.odb, which the finish stage reads as 5_route.odb
+PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+corner_libs = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(PLATFORM_LIB)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)))
+PART_MACRO_LIBS := $(addprefix $(PLATFORM_LIB)/,fakeregfile_128x64.lib fakeregfile_64x64.lib fakeram_256x128.lib)
+PART_DIR := $(BUILD_DIR)/bfc_part
+
+eco-part:
+	$(call stage,prepare bfc_part,eco,$(PART_RTL))
+	ECO_IN=$(PART_DIR)/5_3_fillcell.odb ECO_OUT=$(PART_DIR)/5_4_eco.odb \
+	  ECO_SDC=constraints/bfc_part.func.sdc ECO_HOLD_MARGIN=15 ECO_THREADS=$(NUM_CORES) \
+	  ECO_LIBS_SLOW="$(call corner_libs,SS) $(PART_MACRO_LIBS)" \
+	  ECO_LIBS_FAST="$(call corner_libs,FF) $(PART_MACRO_LIBS)" \
+	  DONT_USE_CELLS="$(DONT_USE)" FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_init -threads $(NUM_CORES) scripts/eco.tcl > $(PART_DIR)/logs/5_4_eco.log 2>&1 \
+	  || { tail -40 $(PART_DIR)/logs/5_4_eco.log; exit 1; }
+	grep "^ECO:" $(PART_DIR)/logs/5_4_eco.log
+	cp $(PART_DIR)/5_4_eco.odb $(PART_DIR)/5_route.odb
+	$(call stage,done bfc_part,eco,$(PART_RTL))
 
 # Abstract and timing views for the top, one corner a session. By default
 # they come from the finished partition into build/bfc_part. PART_VIEWS=cts

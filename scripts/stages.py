@@ -44,6 +44,7 @@ STAGES = {
         ("cts", ["4_"], ["flow/bfc_part/clock.tcl", "flow/common/clock.tcl", "flow/bfc_part/legalize.tcl"]),
         ("grt", ["5_1_"], ["flow/common/legalize.tcl", "flow/bfc_part/legalize.tcl", "flow/common/route.tcl"]),
         ("route", ["5_2_", "5_3_", "5_route"], []),
+        ("eco", ["5_4_"], ["scripts/eco.tcl"]),
         ("finish", ["6_"], ["flow/common/final.tcl"]),
     ],
     "bfc_top": [
@@ -54,7 +55,7 @@ STAGES = {
                                "flow/common/scan.tcl", "flow/common/pins.tcl",
                                "flow/common/macros.tcl"]),
         ("place", ["3_"], ["flow/bfc_top/place.tcl", "flow/common/legalize.tcl", "flow/common/place_repair.tcl"]),
-        ("cts", ["4_"], ["flow/bfc_top/clock.tcl", "flow/common/clock.tcl"]),
+        ("cts", ["4_"], ["flow/bfc_top/clock.tcl", "flow/bfc_top/trunk.tcl", "flow/common/clock.tcl"]),
         ("grt", ["5_1_"], ["flow/common/legalize.tcl", "flow/common/route.tcl"]),
         ("route", ["5_2_", "5_3_", "5_route"], []),
         ("finish", ["6_"], ["flow/bfc_top/final.tcl"]),

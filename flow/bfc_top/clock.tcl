@@ -2,11 +2,19 @@
 # clock.tcl - clock trees of the top level
 # ================================================================
 
-# clk enters at the middle of the south edge and is balanced against the
-# partitions' insertion delay from their views. fab_clk gets a tree of its
-# own to the two pass-through stages, and reg_clk stays local to bfc_regs.
-# Sourced before and after clock_tree_synthesis.
+# clk enters at the middle of the south edge. The tree builder clocks the
+# top's own registers; the partitions get a trunk of their own, balanced
+# against their insertion delay from the slow view (flow/bfc_top/trunk.tcl).
+# fab_clk gets a tree of its own to the two pass-through stages, and
+# reg_clk stays local to bfc_regs. Sourced before and after
+# clock_tree_synthesis.
 source $::env(BFC_ROOT)/flow/common/legalize.tcl
+source $::env(BFC_ROOT)/flow/bfc_top/trunk.tcl
+if {![info exists ::bfc_sram_clocks]} {
+  bfc_hold_partition_clocks
+} else {
+  bfc_build_trunk
+}
 # Clock gates split to groups of at most 40 sinks
 set ::bfc_gate_sinks 40
 

@@ -88,6 +88,12 @@ export PDN_TCL               = $(BFC_ROOT)/flow/bfc_top/pdn.tcl
 # ----------------------------------------------------------------
 
 export PLACE_DENSITY         = 0.60
+
+# With the stock step bound (1.05) global placement diverged and reverted
+# to a snapshot at 18.8% overflow, which left 19,925 cells over the
+# partitions for the legalizer; at 1.02 it converged to 10% overflow with
+# 196 cells over macros (runs/top-trunk.rst).
+export MAX_PLACE_STEP_COEF   = 1.02
 export POST_GLOBAL_PLACE_TCL = $(BFC_ROOT)/flow/bfc_top/place.tcl
 export PRE_DETAIL_PLACE_TCL  = $(BFC_ROOT)/flow/common/legalize.tcl
 export POST_DETAIL_PLACE_TCL = $(BFC_ROOT)/flow/common/place_repair.tcl

@@ -16,8 +16,9 @@ if {![info exists ::bfc_sram_clocks]} {
 
   # The tree builder gives SRAMs a macro tree of their own, clocked far from
   # the flops. Their clock pins leave the net now and join the nearest
-  # register leaf of the same net afterwards. Hardened partitions stay on
-  # the tree, which balances them by their views' insertion delay.
+  # register leaf of the same net afterwards. The top holds its hardened
+  # partitions' clock pins off the tree too, for a trunk of their own
+  # (flow/bfc_top/trunk.tcl).
   set ::bfc_sram_clocks {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match fake* [[$inst getMaster] getName]]} continue
@@ -114,7 +115,7 @@ if {![info exists ::bfc_sram_clocks]} {
 
   # The net that a tree net descends from, through buffers and inverters
   proc bfc_tree_root {net roots} {
-    for {set depth 0} {$depth < 40} {incr depth} {
+    for {set depth 0} {$depth < 80} {incr depth} {
       if {[dict exists $roots [$net getName]]} {
         return [$net getName]
       }

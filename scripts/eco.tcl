@@ -1,0 +1,239 @@
+# ================================================================
+# eco.tcl - timing repair on a routed database
+# ================================================================
+
+set design_in  $::env(ECO_IN)
+set design_out $::env(ECO_OUT)
+set platform   $::env(FLOW_HOME)/platforms/asap7
+set_thread_count $::env(ECO_THREADS)
+
+# Libraries of both corners
+define_corners slow fast
+foreach file $::env(ECO_LIBS_SLOW) {
+  read_liberty -corner slow $file
+}
+foreach file $::env(ECO_LIBS_FAST) {
+  read_liberty -corner fast $file
+}
+
+# Routed database
+if {![file isfile $design_in]} {
+  error "ECO: no database at $design_in"
+}
+read_db $design_in
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+if {![design_is_routed]} {
+  error "ECO: $design_in has unrouted nets"
+}
+
+# Constraints
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+source $platform/setRC.tcl
+
+# Extracted parasitics, one read a corner
+# extract_parasitics rewrites the routed wires it reads (one net went from
+# 14 wire segments to 2), and detailed routing after it failed its
+# connectivity check on about a hundred nets. Each database is therefore
+# extracted in a session of its own. The extractor also leaves the timer
+# without parasitics, and a SPEF read without -corner times one corner
+# only, so each corner reads the SPEF.
+set spef [file rootname $design_out].spef
+proc eco_extract {database spef} {
+  set script [file rootname $spef]_extract.tcl
+  set file [open $script w]
+  puts $file [list read_db $database]
+  puts $file [list extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules]
+  puts $file [list write_spef $spef]
+  close $file
+  exec [info nameofexecutable] -exit -no_init -threads $::env(ECO_THREADS) $script >@ stdout 2>@ stderr
+  file delete $script
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc eco_timing {} {
+  return [list \
+    [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
+    [sta::worst_slack -corner fast -min] [sta::total_negative_slack -corner fast -min]]
+}
+
+eco_extract $design_in $spef
+set before [eco_timing]
+puts [format "ECO: before, setup %.2f ps TNS %.2f ps (slow), hold %.2f ps TNS %.2f ps (fast)" {*}$before]
+
+# Filler cells out
+# The flow fills after detailed routing (5_3_fillcell, copied to
+# 5_route.odb), and the fillers would leave no sites for new cells.
+set filler_masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isFiller] && [$master getName] ni $filler_masters} {
+    lappend filler_masters [$master getName]
+  }
+}
+remove_fillers
+
+# Pins of every net before repair
+proc eco_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+      [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set net_pins {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set net_pins [$net getName] [eco_pins $net]
+  }
+}
+set cell_masters {}
+foreach inst [$block getInsts] {
+  dict set cell_masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Cells repair may use
+# As in the flow's repair after the tree, the hold buffers HB1xp67 to
+# HB4xp67 are taken out of the platform's xp ban.
+if {[info exists ::env(DONT_USE_CELLS)]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+} else {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+}
+unset_dont_use [get_lib_cells -quiet */HB*xp67*]
+
+# Routing layers of the flow
+set layers {}
+foreach level [list [$block getMinRoutingLayer] [$block getMaxRoutingLayer] \
+    [$block getMinLayerForClock] [$block getMaxLayerForClock]] {
+  set layer [$tech findRoutingLayer $level]
+  if {$layer eq "NULL"} {
+    error "ECO: $design_in keeps no routing layers"
+  }
+  lappend layers [$layer getName]
+}
+lassign $layers bottom top clock_bottom clock_top
+set_global_routing_layer_adjustment $bottom-$top 0.25
+set_routing_layers -signal $bottom-$top -clock $clock_bottom-$clock_top
+
+# Repair
+# repair_timing stopped on RSZ-0074 (no route tree for a net with two pins
+# in one gcell) unless global-route parasitics were estimated first. The
+# extracted ones are read back over them, so only the nets that repair
+# changes are timed on estimates.
+global_route -start_incremental
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+repair_timing -setup -max_passes 50 -max_iterations 200 -skip_last_gasp -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -max_passes 50 -max_iterations 200 -max_buffer_percent 5 -verbose
+
+# Legalize new and resized cells only
+set added 0
+set resized 0
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cell_masters $name]} {
+    incr added
+  } elseif {[dict get $cell_masters $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Wires off changed nets
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [eco_pins $net]} {
+    incr changed
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+puts "ECO: $added cells added, $resized resized, wires taken off $changed nets"
+
+global_route -end_incremental -allow_congestion
+
+# Detailed routing
+# An ECO route on a routed block has stopped with DRT-1231 (a pin without
+# an access point) on nets that repair had not touched. The wires of the
+# named pins' nets come off too, and routing runs once more.
+set route_args [list \
+  -droute_end_iter 20 \
+  -output_drc [file rootname $design_out]_drc.rpt \
+  -verbose 1]
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+  if {$attempt > 1 || $pins eq ""} {
+    error "ECO: detailed routing failed: $message"
+  }
+  foreach {- pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL"} {
+      set net [$iterm getNet]
+    } else {
+      set bterm [$block findBTerm [regsub {^PIN/} $pin ""]]
+      if {$bterm eq "NULL"} {
+        error "ECO: DRT-1231 names $pin, which is not in the block"
+      }
+      set net [$bterm getNet]
+    }
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      puts "ECO: wires taken off [$net getName] for DRT-1231 on $pin"
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+set violations [drt::detailed_route_num_drvs]
+
+# Fillers back in
+if {$filler_masters ne ""} {
+  filler_placement $filler_masters
+  check_placement
+} else {
+  puts "ECO: $design_in has no filler cells, none placed"
+}
+global_connect
+write_db $design_out
+
+eco_extract $design_out $spef
+set after [eco_timing]
+
+# Summary
+puts "ECO: cells added $added, resized $resized"
+puts [format "ECO: setup WNS %.2f -> %.2f ps, TNS %.2f -> %.2f ps (slow)" \
+  [lindex $before 0] [lindex $after 0] [lindex $before 1] [lindex $after 1]]
+puts [format "ECO: hold WNS %.2f -> %.2f ps, TNS %.2f -> %.2f ps (fast)" \
+  [lindex $before 2] [lindex $after 2] [lindex $before 3] [lindex $after 3]]
+puts "ECO: drc violations $violations"
