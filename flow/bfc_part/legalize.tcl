@@ -78,6 +78,49 @@ proc bfc_split_macro_nets {} {
   puts "Legalize: $added buffers on macro pins of shared nets"
 }
 
+# Tie cells of macro pins at the channel mouth
+# The legalizer moves a tie out of the blocked channel to the nearest free
+# row, which beside the codebook row is east of the macro, so its net
+# crossed the macro (42 units of overflow at codebook 5). Each tie that
+# drives macro pins is put at the mouth of the pins' channel instead.
+proc bfc_place_macro_ties {} {
+  set block  [ord::get_db_block]
+  set dbu    [$block getDbUnitsPerMicron]
+  set core   [$block getCoreArea]
+  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set output [$iterm getNet]
+      }
+    }
+    if {$output eq ""} continue
+    set target ""
+    foreach load [$output getITerms] {
+      set macro [$load getInst]
+      if {![[$macro getMaster] isBlock]} continue
+      set box [$macro getBBox]
+      lassign [$load getAvgXY] found x y
+      set x [expr {$x - 5 * $dbu}]
+      if {[$box yMin] < $middle} {
+        set y [expr {[$box yMax] + 2 * $dbu}]
+      } else {
+        set y [expr {[$box yMin] - 3 * $dbu}]
+      }
+      set target [list $x $y]
+      break
+    }
+    if {$target eq ""} continue
+    $inst setLocation {*}$target
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  puts "Legalize: $moved tie cells of macro pins moved to their channel mouths"
+}
+
 # Tile ring cells north of the ring
 # Every cell on a tile buffer's signal net is put in the band north of the
 # ring, above the mean of the pins that it uses, spread over the band's
@@ -133,6 +176,7 @@ proc bfc_lift_ring_cells {hold} {
 }
 
 proc bfc_level_legalize {} {
+  bfc_place_macro_ties
   bfc_split_macro_nets
   bfc_lift_ring_cells 0
 }

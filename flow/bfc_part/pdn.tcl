@@ -5,6 +5,29 @@
 # Rails on M1 and M2, straps on M5 that also serve as the partition's supply
 # pins. The top joins them from its M6 straps. Nothing goes above M5.
 
+# Row pieces narrower than the strap pitch
+# The macro halos leave pieces 2.4 um wide in the north row's channel
+# mouths. One of them lay between two straps, so its rails and the cells
+# on them were cut off from the grid (PSM-0069 in the final report). Such
+# pieces go, with their taps and end caps.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box dx] >= 5.4 * $dbu} continue
+  foreach inst [$block getInsts] {
+    set cell [$inst getBBox]
+    if {[$cell xMin] >= [$box xMin] && [$cell xMax] <= [$box xMax] &&
+        [$cell yMin] >= [$box yMin] && [$cell yMax] <= [$box yMax]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  odb::dbRow_destroy $row
+  incr removed
+}
+puts "Floorplan: $removed row pieces under 5.4 um removed"
+
 # Supply nets
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
