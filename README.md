@@ -11,9 +11,9 @@ in ASAP7 as four placements of one hardened lane partition (`bfc_part`) and a
 top level (`bfc_top`) with the shared logic, a 512-bit pass-through bus and
 the pins.
 
-![the top level placed: four partitions (orange, 2 x 2), the east column of SRAMs, the top's own cells (blue) and the empty north strip](runs/bfc_top_placed.png)
+![the top level after its clock tree: four partitions (orange, 2 x 2), the east column of SRAMs, the top's own cells (blue), which also fill the channels, and the empty north strip](runs/bfc_top_cts.png)
 
-The picture is drawn by `scripts/layout_png.py` from the first-pass top placement (runs/top-first-pass.rst).
+The picture is drawn by `scripts/layout_png.py` from the third pass's clock-tree database of the top (runs/top-trunk.rst).
 
 The specification is [doc/plan.rst](doc/plan.rst), the port and register
 description [doc/interface.rst](doc/interface.rst), the review table
@@ -40,8 +40,8 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Outline at RTL freeze | 1.6:1, partitions at 50%, top's own at 54% in the narrower outline | base 583.956 x 365.040 um (213,167 um2), narrower 583.956 x 343.138 um (200,377 um2) | flow/bfc_top/config.mk |
 | Channels between partitions | at most 12 um | 12.000 um by construction | flow/bfc_top/floorplan.tcl, `make measure-channels` |
 | North strip | 6% of the height, free | kept free; the keep-out check passes on the trial placement | `make floorplan-check` |
-| Top placed, floorplan targets | utilization 54% of the top's own area, keep-outs, pin sides, macros, chains | 55.4% (11,191 um2 of cells, 277 of taps, 7,412 of macros), every item passes, 48 chains of the top's own of at most 342 flops | `make floorplan-check-top` on the first-pass top, runs/top-first-pass.rst |
-| Top placed timing | within 5% of 1.0 ns | WNS -57.7 ps (`out_ready` to `tiles_emitted[31]`), TNS -2.19 ns; after the tree clock-gate enables miss by up to 1,090 ps, hold ends at -327.8 ps after 12,379 buffers | runs/top-clock-gates.rst (second pass, cc2c417 to 200a363) |
+| Top placed, floorplan targets | utilization 54% of the top's own area, keep-outs, pin sides, macros, chains | 57.7% (11,964 um2 of cells, 277 of taps, 7,412 of macros), over the check's window of 51% to 57%; the other 13 items pass | `make floorplan-check-top` on the third pass, runs/top-trunk.rst |
+| Top placed timing | within 5% of 1.0 ns | WNS -169.5 ps (`out_ready` to `tiles_emitted[*]`), TNS -106.5 ns; after the tree gate enables miss by up to 1,052 ps (placement parasitics), hold ends at -277.8 ps after 9,849 buffers | runs/top-trunk.rst (third pass, dc9f963) |
 | Partition placed timing | within 5% of 1.0 ns | +56.7 ps placed; +3.9 ps after the tree with 1,687 hold buffers; -55.5 ps with global-route parasitics | runs/part-ring-logic.rst (run E2, CI flow of cc2c417) |
 | Partition utilization | 50% | 52.1% placed | `make floorplan-check-part` in the CI flow of cc2c417 |
 | Routing, GDS, extraction | both levels routed, clean | partition: global route ends at 451 units of overflow, detailed routing went from 33,242 to 700 violations in ten passes and had not ended; top: global route ends at 550,580 units, most of it beside the output stages in the south-east corner, where the hold buffers stand; not detail-routed | runs/part-ring-logic.rst, runs/top-clock-gates.rst |
