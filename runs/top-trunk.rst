@@ -134,7 +134,19 @@ global placer fills as the nearest rows to the partitions' pins, 89 of
 them hold buffers. Their nets then cross the partitions on M6 and M7.
 The picture of the tree's database (``runs/bfc_top_cts.png``, drawn by
 ``scripts/layout_png.py``) shows both channels filled with the top's
-cells. The next floorplan change is the partition's own remedy: block the
-channels for cells (runs/part-channel-blockages.rst), except for strips
-that the clock trunk and the pass-through repeaters need. Detailed
-routing of this pass was not started.
+cells. The partition's remedy, channels blocked for cells
+(runs/part-channel-blockages.rst), was tried once as soft blockages over
+both channels, so that the trunk and repair buffers could still be
+legalized there. Global placement then failed:
+
+.. code-block:: text
+
+   1710 |   1.0745 |  2.831414e+07 |   -3.61% |  6.46e-01 |  (u_pass_east)
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+The top's own cells no longer fit the columns and the band at the
+placement density of 0.6 with the channels taken away, so the next
+attempt needs either room in the columns (the outline rule's 54% leaves
+the columns 20.8 and 66.0 um wide) or blockages over part of each
+channel only. That change is not committed. Detailed routing of this
+pass was not started.

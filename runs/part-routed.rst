@@ -1,0 +1,112 @@
+==========================================
+Partition: detailed routing and final view
+==========================================
+
+Run R1: the committed flow of 05e762b
+=====================================
+
+The partition was rebuilt from a clean build folder with the committed
+flow (8 threads to the global route, 7 for detailed routing, at most 8
+router passes given on the command line with a violation report after
+each). Placement, tree and global route repeated the E2 figures of
+runs/part-ring-logic.rst exactly (the same repair messages, 451 units
+of overflow). Detailed routing took 75 minutes:
+
+=====  ==========
+Pass   Violations
+=====  ==========
+0      7,942
+1      7,061
+2      1,511
+3      1,136
+4      857
+5      806
+6      763
+7      713
+=====  ==========
+
+Of the 713 violations left, 532 lie in the 20 um square at x 120 to
+140 um, y 80 to 100 um, and 93 in the square west of it, the mouth of
+the channel of tile buffer 2 above the ring (shorts and end-of-line
+spacing on M2 to M4 between ``write_data``, ``ram_data`` and the tile
+buffer's own nets). The cells there fill 93 to 99% of the rows: 72 hold
+buffers (HB4xp67), 131 BUFx3 and the read multiplexer's gates. The hold
+buffers of a tile buffer's pins are put back above the ring at the pins'
+x before each legalization, so all of them start at one point.
+
+The final report then stopped on the grid:
+
+.. code-block:: text
+
+   [WARNING PSM-0038] Unconnected shape on net VDD at (185.220um, 125.541um) - (187.650um, 125.559um), layer: M1.
+   [WARNING PSM-0039] Unconnected instance split_67871/VDD at location (187.326um, 125.550um).
+   [ERROR PSM-0069] Check connectivity failed on VDD.
+
+The macro halos cut the rows below the north row into pieces 2.4 um
+wide in the channel mouths, and the piece at x 185.2 um lay between two
+M5 straps, so its rails were not joined to the grid. A separate session
+on the routed database with extracted parasitics (OpenROAD's extractor,
+one SPEF read for each corner) measured:
+
+.. code-block:: text
+
+   setup WNS -245.9 ps  TNS -69,040.6 ps   (slow)
+   hold  WNS  -27.3 ps  TNS  -1,016.5 ps   (fast)
+   -245.91  u_hist_merge/queue[1][47]$_DFFE_PP_/D, through g_hist[5].u_hist/_3363_ (OA222x2, 226 ps)
+   -221.77  g_hist[4].u_hist/u_gate.u_icg/ENA
+    -27.27  g_codebook[4].u_codebook.u_table/u_macro/raddr_in[1] (hold)
+
+against -55.5 ps with global-route parasitics: the routed nets from the
+histogram row to the merge detour round the macro rows.
+
+Run R2: ties at the channel mouths, short rows removed (33f024d)
+=================================================================
+
+Two changes followed, each run from its stage:
+
+- The tie cells of macro pins are put at the mouth of their pins' channel
+  before each legalization. Left to the legalizer, the codebook masks'
+  ties went east of codebook 5 and their nets crossed it (42 units of
+  overflow in R1).
+- Row pieces narrower than the strap pitch (5.4 um) are removed with
+  their taps and end caps before the grid is built (37 pieces).
+
+A third change, spreading the lifted hold buffers and the split buffers
+over a window 20 um wide above each channel mouth, raised the global
+route's overflow from 274 to 666 units and was not kept.
+
+The table gives the hold buffers left in the tree's database (cells
+named ``hold*``; the repair's own message counts its last pass only) and
+the global route's overflow after ten extra iterations.
+
+=========================================  ==========  =================
+Run                                        Hold bufs   Global route
+=========================================  ==========  =================
+R1, committed flow of 05e762b              897         451
+ties at the mouths                         -           274
+ties, spread mouths                        -           666
+R2, ties, short rows removed               835         313
+=========================================  ==========  =================
+
+R2 was detail-routed with the same bound (8 threads, 67 minutes):
+
+=====  ==========  ==========
+Pass   R1          R2
+=====  ==========  ==========
+0      7,942       8,498
+1      7,061       8,123
+2      1,511       1,472
+3      1,136       807
+4      857         548
+5      806         417
+6      763         386
+7      713         345
+=====  ==========  ==========
+
+Of R2's 345 violations, 263 lie in the same square at tile buffer 2's
+channel mouth and 36 west of it, mostly shorts and end-of-line spacing on
+M2 to M4. The mouth's congestion is the open item of the partition's
+routing: its hold and repair buffers and the read multiplexer share a
+few rows with the channel's 266 nets. R2's routed database is the
+partition of record (commit 33f024d, with the bound of 8 passes now in
+``flow/bfc_part/config.mk``).
