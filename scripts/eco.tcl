@@ -183,8 +183,9 @@ global_route -end_incremental -allow_congestion
 # An ECO route on a routed block has stopped with DRT-1231 (a pin without
 # an access point) on nets that repair had not touched. The wires of the
 # named pins' nets come off too, and routing runs once more.
+set route_iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 20}]
 set route_args [list \
-  -droute_end_iter 20 \
+  -droute_end_iter $route_iterations \
   -output_drc [file rootname $design_out]_drc.rpt \
   -verbose 1]
 for {set attempt 1} {1} {incr attempt} {

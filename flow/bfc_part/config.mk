@@ -90,11 +90,11 @@ export PRE_GLOBAL_ROUTE_TCL  = $(BFC_ROOT)/flow/common/route.tcl
 # ----------------------------------------------------------------
 
 # Global routing leaves about 300 units of overflow after ten extra
-# iterations (runs/part-ring-logic.rst) and hands them to the detailed
-# router, whose iterations are bounded so that a run ends. ASAP7 has no
-# antenna rules.
+# iterations (runs/part-routed.rst) and hands them to the detailed router.
+# Its passes are bounded at 8: from the fifth on each took off under 7%
+# of what was left, near one channel mouth. ASAP7 has no antenna rules.
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 20
+export DETAILED_ROUTE_END_ITERATION = 8
 
 # Timing repair with global-route parasitics worked through 2,786 endpoints
 # at about one a second with WNS held at -55 ps, so this pass skips the
