@@ -201,3 +201,43 @@ reach that stage or did not measure the figure.
      - -
      - 57.4% own utilization
      - top-clock-gates.rst
+   * - partition R1, committed flow of 05e762b, clean build
+     - bfc_part
+     - detailed routing, 8 passes; final report stopped (PSM-0069)
+     - -245.9 routed and extracted
+     - -69,041 routed
+     - -27.3 at FF routed
+     - 451
+     - 713 after the eighth pass
+     - -
+     - part-routed.rst
+   * - partition R2, ties at the channel mouths, short rows removed (33f024d)
+     - bfc_part
+     - GDS and full sign-off (SIGNOFF FAIL), no ECO stage
+     - +34.5 placed, -168.7 routed at SS
+     - 0 placed
+     - -28.1 at FF (211 endpoints)
+     - 313
+     - 345 after the eighth pass; 22 DRC markers, 34 shorts and 8 opens
+     - 52.1%
+     - part-routed.rst
+   * - top, third pass: placement step 1.02, clock trunk (dc9f963)
+     - bfc_top
+     - global route
+     - -169.5 placed, -1,052 after the tree
+     - -106,492 placed
+     - -277.8 after 9,849 hold buffers
+     - 363,988
+     - -
+     - 57.7% own utilization
+     - top-trunk.rst
+   * - top, soft blockages over the channels (not committed)
+     - bfc_top
+     - global placement failed (GPL-0305)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-trunk.rst

@@ -110,3 +110,68 @@ routing: its hold and repair buffers and the read multiplexer share a
 few rows with the channel's 266 nets. R2's routed database is the
 partition of record (commit 33f024d, with the bound of 8 passes now in
 ``flow/bfc_part/config.mk``).
+
+Final database and sign-off
+===========================
+
+R2's routed database was finished by the flow's own finish stage (fill,
+final report, GDS), without the ECO stage, and its grid check passed:
+
+.. code-block:: text
+
+   [INFO PSM-0040] All shapes on net VDD are connected.
+   [INFO PSM-0040] All shapes on net VSS are connected.
+
+``signoff run signoff/bfc_part.toml`` on that database, both modes:
+
+.. code-block:: text
+
+   OPEN  slack        30 of 36 items passed
+           fail setup/func/SS: -0.16873 ns (at least 0), reset$_DFF_P_/QN to g_codebook[5].u_codebook.entry_select[1]$_DFFE_PP_/D; 507 of 20950 endpoints miss
+           fail hold/func/FF: -0.028137 ns (at least 0), g_quant[5].u_quant/out_q[2]$_SDFF_PP0_/QN to u_predict/g_line[1].u_line/u_macro/wdata_in[34]; 211 of 20950 endpoints miss
+   OPEN  equiv        4 of 6 items passed
+           fail registers: 14 of 9674 registers' next states differ from the synthesised netlist: u_tile_buffer.complete_count[0], ...
+           fail macros: 4 of 2735 macro inputs differ from the synthesised netlist: u_tile_buffer.g_buffer[3].u_ram.u_macro/addr_in[0], ...
+   FAIL  constrained  17 of 19 items passed
+           fail endpoints/func: 8 endpoints are unconstrained: u_hist_merge/hist_data[33]$_DFFE_PP_/SI, ...
+   OPEN  lvs          5 of 7 items passed
+           fail shorts: 34 shorts ...
+           fail opens: 8 of 71020 nets open: g_codebook[1].u_codebook.u_table/net8962 (u_hist_merge/hist_data[33]$_DFFE_PP_/SI ... does not reach g_codebook[1].u_codebook.u_table/u_macro/raddr_in[2]), ...
+   OPEN  drc          3 of 7 items passed
+           fail rule/M4.S.2: 12 of 'Min. horizontal spacing between M4 : 40nm' at (120.99, 90.54) ...
+   SIGNOFF FAIL bfc_part (not signed off): 7 passed; failed: crossings, placement, macros, grid, antenna, corners, parasitics, constrained, rebuilt; open: mutants, gatesim, equiv, rtl, structure, routing, power, ir, drc, lvs, slack, clocks, electrical, record
+
+The checks under "failed" other than ``constrained`` failed only because
+their rows in ``signoff/pending`` had nothing left to hold (placement,
+grid, antenna, macros, crossings, corners, parasitics and rebuilt pass
+now); those rows were removed. The rest are listed there with their
+figures. Three findings were not explained in this session: the 14
+registers and four address pins that differ between the synthesized and
+the final netlist, the 8 scan-in pins whose nets also reach codebook
+read-address pins, and the gate-level workload, which fails on the
+synthesized netlist as well as on the final one. The power and IR checks
+did not run, because their activity comes from that workload.
+
+The routed layout, with fill, is ``runs/bfc_part_routed.png``
+(``scripts/layout_png.py``).
+
+ECO stage
+=========
+
+``scripts/eco.tcl`` was run once on R2's routed database, outside make
+and into a folder of its own (8 threads), while the sign-off ran on the
+database without it. Its repair, timed on the extracted parasitics:
+
+.. code-block:: text
+
+   ECO: before, setup -231.62 ps TNS -300234.21 ps (slow), hold -28.14 ps TNS -2240.96 ps (fast)
+       final |      21 |     661 |      114 |     35 |     0 |    +0.1% | -123.492 |     -971.3 |   -21241.3 |   1514 | g_hist\[3\].u_hist/u_gate.u_icg/ENA
+       final |       2 |     221 |            0 |    +0.4% | -15.915 | -39.464 | g_hist[5].u_hist/u_bins/u_macro/wdata_in[63]
+   ECO: 991 cells added, 317 resized, wires taken off 4987 nets
+   [ERROR DRT-1231] Pin u_outlier_pack/entries\[12\]\[11\]$_DFFE_PP_/SE does not have access point
+   ECO: wires taken off net8770 for DRT-1231 on u_outlier_pack/entries\[12\]\[11\]$_DFFE_PP_/SE
+
+Repair took setup from -231.6 to -123.5 ps and hold from -28.1 to
+-15.9 ps with estimated parasitics on the changed nets. Its detailed
+route stopped once on DRT-1231 and was started again with that net's
+wires taken off.

@@ -42,10 +42,11 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | North strip | 6% of the height, free | kept free; the keep-out check passes on the trial placement | `make floorplan-check` |
 | Top placed, floorplan targets | utilization 54% of the top's own area, keep-outs, pin sides, macros, chains | 57.7% (11,964 um2 of cells, 277 of taps, 7,412 of macros), over the check's window of 51% to 57%; the other 13 items pass | `make floorplan-check-top` on the third pass, runs/top-trunk.rst |
 | Top placed timing | within 5% of 1.0 ns | WNS -169.5 ps (`out_ready` to `tiles_emitted[*]`), TNS -106.5 ns; after the tree gate enables miss by up to 1,052 ps (placement parasitics), hold ends at -277.8 ps after 9,849 buffers | runs/top-trunk.rst (third pass, dc9f963) |
-| Partition placed timing | within 5% of 1.0 ns | +56.7 ps placed; +3.9 ps after the tree with 1,687 hold buffers; -55.5 ps with global-route parasitics | runs/part-ring-logic.rst (run E2, CI flow of cc2c417) |
-| Partition utilization | 50% | 52.1% placed | `make floorplan-check-part` in the CI flow of cc2c417 |
-| Routing, GDS, extraction | both levels routed, clean | partition: global route ends at 451 units of overflow, detailed routing went from 33,242 to 700 violations in ten passes and had not ended; top: global route ends at 550,580 units, most of it beside the output stages in the south-east corner, where the hold buffers stand; not detail-routed | runs/part-ring-logic.rst, runs/top-clock-gates.rst |
-| Setup and hold at SS and FF, extracted; IR drop; DRC, LVS | limits files | not run, no routed database | |
+| Partition placed timing | within 5% of 1.0 ns | +34.5 ps placed (R2); routed and extracted -168.7 ps at SS, see below | runs/part-routed.rst (R2, 33f024d) |
+| Partition utilization | 50% | 52.1% placed | `make floorplan-check-part` on R2, runs/part-routed.rst |
+| Routing, GDS, extraction | both levels routed, clean | partition routed with GDS: global route 313 units of overflow, 345 detailed-routing violations left after 8 passes (263 at one channel mouth); top: global route 363,988 units, most of it around the horizontal channel that 15,446 of its cells fill; not detail-routed | runs/part-routed.rst (R2), runs/top-trunk.rst |
+| Setup and hold at SS and FF, extracted; IR drop; DRC, LVS | limits files | partition (final database without the ECO stage): setup -168.7 ps at SS (507 endpoints), hold -28.1 ps at FF (211 endpoints), DRC 22 markers in 4 rules, LVS 34 shorts and 8 opens, IR and power not run (the workload fails on the netlist), equivalence with the synthesized netlist fails on 14 registers; `signoff run` SIGNOFF FAIL, 7 checks passed; top not run | `signoff run signoff/bfc_part.toml` on R2, runs/part-routed.rst |
+| Clock arrival, partitions against the top's flops | same mean arrival | partition pins 432.9 ps plus the view's mean insertion 432.4 ps against 870.7 ps at the top's flops (slow, placement parasitics), 5 delay buffers | runs/top-trunk.rst (tree step of dc9f963) |
 | `signoff --early` | passes | partition on its placed database (placement with taps, exceptions, constrained, sdc) and top on its synthesized netlist pass | CI flow on a clean checkout of cc2c417 |
 
 ## RTL freeze
@@ -70,6 +71,7 @@ of `bfc_part` with the floorplan, scan and constraint checks and `signoff run
 
 | Target | Result |
 |---|---|
+| `make eco-part` | timing repair on the routed partition (`scripts/eco.tcl`), into `5_4_eco.odb`, which the finish stage reads |
 | `make finish-part` | the partition to GDS, one database a stage under `build/bfc_part/` |
 | `make abstract-part` | the partition's LEF and one Liberty view a corner, each from its own session (`PART_VIEWS=cts` writes them from its clock tree) |
 | `make finish-top` | the top on the partition's views, to GDS under `build/bfc_top/` |
@@ -119,25 +121,37 @@ are copied here.
 
 ## Open items
 
-The design is **not signed off**. Neither level has a routed database, so
-the full `signoff run`, flat timing, the routed views and the measurements
-on final databases have not been run. Every miss stands in
-`signoff/pending`.
+The design is **not signed off**. The partition is routed, streamed to
+GDS and run through the full `signoff run` (SIGNOFF FAIL); the top has
+no routed database, so its sign-off run, flat timing, the views from a
+final partition in the top and the measurements on final databases have
+not been run. Every miss stands in `signoff/pending`.
 
-- **Partition routing.** The tile ring's logic is now held north of the
-  ring and the shared macro nets get one buffer a pin, so global routing
-  ends at 451 units of overflow in six minutes; detailed routing is the
-  open step, and setup with global-route parasitics is -55.5 ps, left to
-  an ECO (runs/part-ring-logic.rst).
-- **Top clock tree.** The register tree is delayed about 590 ps to meet the
-  partitions, whose clock pins hang on a macro tree with the 591 clock
-  gates. Gate enables miss by up to 1,090 ps after the tree, setup repair
-  does not end on them, so this pass repairs hold only, and hold ends at
-  -327.8 ps on an output-stage SRAM pin after 12,379 buffers
-  (runs/top-clock-gates.rst). A trunk of its own to the partitions' pins
-  is the next change.
-- **Top utilization.** 57.4% of the top's own area, just over the floorplan
-  check's window (51% to 57%).
+- **Partition routing.** 345 violations are left after the bounded
+  detailed route, 263 of them at the mouth of tile buffer 2's channel,
+  where the hold and repair buffers of the ring, the read multiplexer and
+  the channel's 266 nets meet (runs/part-routed.rst).
+- **Partition timing.** Routed and extracted, setup misses by 168.7 ps
+  at SS on the histogram-to-merge paths and clock-gate enables, and hold
+  by 28.1 ps at FF on the line buffers' inputs. The ECO stage
+  (`make eco-part`, scripts/eco.tcl) was not part of the final database
+  that was signed off.
+- **Partition equivalence.** The sign-off's equivalence check finds 14
+  registers of the tile buffer and the address LSB of four tile buffers
+  different between the synthesized and the final netlist, 8 scan-in
+  pins on nets that also reach codebook read-address pins, and the
+  gate-level workload fails on both netlists. The cause was not found.
+- **Top clock tree.** The partitions now have a trunk of their own,
+  balanced with the top's flops. The clock gates still sit on a macro
+  tree, their enables miss by up to 1,052 ps, and hold repair ends at
+  -277.8 ps after 9,849 buffers, mostly on the output stages, whose clock
+  pins hang on a distant leaf (runs/top-trunk.rst).
+- **Top placement.** 15,446 of the top's cells fill the channels between
+  the partitions, which leaves the global route at 363,988 units of
+  overflow; blocking the channels made global placement fail, since the
+  columns cannot hold the cells at the placement density. Placed WNS is
+  -169.5 ps and the top's own utilization 57.7%, over the window of 51%
+  to 57%.
 - **Register-port reset.** `reg_rst_n` is now timed on its `reg_clk` budget
   rather than a one-cycle bound that no path could meet; it has not been
   through a sign-off run yet.
