@@ -152,6 +152,16 @@ read-address pins, and the gate-level workload, which fails on the
 synthesized netlist as well as on the final one. The power and IR checks
 did not run, because their activity comes from that workload.
 
+The project's own measurements on the final database:
+
+.. code-block:: text
+
+   FAIL utilization bfc_part: 53.8% (cells 9637, taps 69, macros 10861 over a core of 38254 um2), target 50% (47% to 53%)
+   PASS slvt bfc_part: 19.0% of cells (13223 of 69766), 15.3% of cell area (1476.7 of 9637.5 um2), limit at most 32% of cells
+
+Flat timing and the clock arrival across levels need the top's final
+database and were not run.
+
 The routed layout, with fill, is ``runs/bfc_part_routed.png``
 (``scripts/layout_png.py``).
 

@@ -35,7 +35,7 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 (one survivor in `bfc_encoder`) | `signoff --only mutants` on the area RTL, runs/top-area.rst |
 | Cells, partition | 24,000 (estimate) | 60,989 and 4,809 buffers | runs/trial-synthesis.rst |
 | Cells, top's own | 17,000 (estimate), size bar 51,000 | 56,108 (87,257 before the area work), over the bar | runs/top-area.rst |
-| SLVT share | at most 32% | partition 19.2%, top 13.2% of cells (trial databases) | `make measure-slvt` |
+| SLVT share | at most 32% | partition 19.0% of cells (final database of R2); top 13.2% of cells (trial database) | `make measure-slvt`, runs/part-routed.rst |
 | Scan chains | one domain, at most 512 flops | partition 20 chains of 483 to 484 flops, shifted in simulation; top 48 chains of its own | `make scan-shift`, `make floorplan-check` |
 | Outline at RTL freeze | 1.6:1, partitions at 50%, top's own at 54% in the narrower outline | base 583.956 x 365.040 um (213,167 um2), narrower 583.956 x 343.138 um (200,377 um2) | flow/bfc_top/config.mk |
 | Channels between partitions | at most 12 um | 12.000 um by construction | flow/bfc_top/floorplan.tcl, `make measure-channels` |
@@ -43,7 +43,7 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Top placed, floorplan targets | utilization 54% of the top's own area, keep-outs, pin sides, macros, chains | 57.7% (11,964 um2 of cells, 277 of taps, 7,412 of macros), over the check's window of 51% to 57%; the other 13 items pass | `make floorplan-check-top` on the third pass, runs/top-trunk.rst |
 | Top placed timing | within 5% of 1.0 ns | WNS -169.5 ps (`out_ready` to `tiles_emitted[*]`), TNS -106.5 ns; after the tree gate enables miss by up to 1,052 ps (placement parasitics), hold ends at -277.8 ps after 9,849 buffers | runs/top-trunk.rst (third pass, dc9f963) |
 | Partition placed timing | within 5% of 1.0 ns | +34.5 ps placed (R2); routed and extracted -168.7 ps at SS, see below | runs/part-routed.rst (R2, 33f024d) |
-| Partition utilization | 50% | 52.1% placed | `make floorplan-check-part` on R2, runs/part-routed.rst |
+| Partition utilization | 50% | 52.1% placed, 53.8% in the final database (over the own check's 47% to 53%) | `make floorplan-check-part` and `measure-utilization` on R2, runs/part-routed.rst |
 | Routing, GDS, extraction | both levels routed, clean | partition routed with GDS: global route 313 units of overflow, 345 detailed-routing violations left after 8 passes (263 at one channel mouth); top: global route 363,988 units, most of it around the horizontal channel that 15,446 of its cells fill; not detail-routed | runs/part-routed.rst (R2), runs/top-trunk.rst |
 | Setup and hold at SS and FF, extracted; IR drop; DRC, LVS | limits files | partition (final database without the ECO stage): setup -168.7 ps at SS (507 endpoints), hold -28.1 ps at FF (211 endpoints), DRC 22 markers in 4 rules, LVS 34 shorts and 8 opens, IR and power not run (the workload fails on the netlist), equivalence with the synthesized netlist fails on 14 registers; `signoff run` SIGNOFF FAIL, 7 checks passed; top not run | `signoff run signoff/bfc_part.toml` on R2, runs/part-routed.rst |
 | Clock arrival, partitions against the top's flops | same mean arrival | partition pins 432.9 ps plus the view's mean insertion 432.4 ps against 870.7 ps at the top's flops (slow, placement parasitics), 5 delay buffers | runs/top-trunk.rst (tree step of dc9f963) |
