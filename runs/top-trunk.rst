@@ -81,6 +81,13 @@ buffers. In the second pass the pins were reached at 523 to 564 ps on a
 macro tree with the clock gates, and the register tree was delayed about
 590 ps by 441 delay buffers (runs/top-clock-gates.rst).
 
+The views of the routed partition (R2 of runs/part-routed.rst, written
+one corner a session from ``6_final.odb`` with extracted parasitics) give
+a much shorter tree, 176.6 to 270.5 ps in the slow view against 345.7 to
+519.1 ps in the clock-tree views used here, so the balance above is
+about 200 ps off for the final partition. The next pass of the top reads
+the final views.
+
 The tree builder still puts the top's 497 clock gates on a macro tree of
 their own and delays the register tree to them, so the top's flops sit at
 871 ps. Setup after the tree (slow corner, placement parasitics, probe on
