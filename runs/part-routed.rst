@@ -162,6 +162,28 @@ The project's own measurements on the final database:
 Flat timing and the clock arrival across levels need the top's final
 database and were not run.
 
+The 8 scan-in pins were traced after the run. In ``3_place.odb`` the
+pin of ``u_hist_merge/hist_data[33]`` is on ``_0219_`` with its chain
+neighbour; in ``4_cts.odb`` it points at
+``g_codebook[1].u_codebook.u_table/net8962``, a hold buffer's net that
+does not list it. The restitch of the chains after the tree disconnects
+every scan-in pin and then removes buffers left without loads, which
+took the port buffers that drive a chain's head net, and the net was
+then connected again after it had been destroyed. A probe that
+restitches ``3_place.odb`` alone and checks that every scan-in pin is on
+a live net that lists it:
+
+.. code-block:: text
+
+   flow of 56856de:  Scan: 14 buffers without loads removed
+                     DEAD g_hist\[2\].u_hist/queue_data\[2\]\[42\]$_DFFE_PP_ on freed net id 23398   (and 3 more)
+   with the fix:     Scan: 0 buffers without loads removed
+                     RESULT scan-in pins not on their net's list: 0
+
+The head nets are now kept (``flow/common/scan.tcl``). Whether the
+freed nets also account for the equivalence differences above was not
+checked; the routed databases of this record were built before the fix.
+
 The routed layout, with fill, is ``runs/bfc_part_routed.png``
 (``scripts/layout_png.py``).
 

@@ -249,12 +249,12 @@ proc bfc_chain_ends {port} {
 }
 
 # Buffers left without loads once scan-in pins move, back to their source
-proc bfc_remove_dead_buffers {nets} {
+proc bfc_remove_dead_buffers {nets {keep {}}} {
   set removed 0
   while {[llength $nets]} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
-    if {[llength [$net getBTerms]]} continue
+    if {[llength [$net getBTerms]] || [$net getName] in $keep} continue
     set driver ""
     set loads 0
     foreach iterm [$net getITerms] {
@@ -310,8 +310,13 @@ proc bfc_restitch_chains {flops first count} {
     lappend touched [$load getNet]
     $load disconnect
   }
+  # A chain's head net is often a port buffer's output, which has no load
+  # once the scan-in pins are off. Removed as a dead buffer, it was then
+  # connected again as a destroyed net, and 8 scan-in pins of the routed
+  # partition ended on other nets (runs/part-routed.rst).
   set touched [lsort -unique $touched]
-  set removed [bfc_remove_dead_buffers $touched]
+  set heads [lmap end $ends {[lindex $end 0] getName}]
+  set removed [bfc_remove_dead_buffers $touched $heads]
 
   # Units in tree order, synchronizer stages kept together
   set units {}
