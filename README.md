@@ -32,7 +32,7 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Worst-case rate | derived in the specification (section 12) | 24.000 on the worst-case data, which does not reach the derived bound | bench `test=worst` at 21b7a0a |
 | Pass-through latency | 2 `fab_clk` cycles | 2, checked in every run | bench at 21b7a0a |
 | Coverage | 90% of lines and branches | top 100% lines, 100% branches; partition 100% lines, 99.2% branches (before the last merge and egress change) | `signoff --only coverage`, tb/README.rst |
-| Mutants caught | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 (one survivor in `bfc_encoder`) | `signoff --only mutants` on the area RTL, runs/top-area.rst |
+| Mutants caught | 26 of 30 and 14 of 20 | top 30 of 30 and 19 of 20 (one survivor in `bfc_encoder`); the partition's own draw in its full sign-off run 19 of 30 (63.3%, limit 85%), its 11 survivors not yet met by better tests | `signoff --only mutants` on the area RTL, runs/top-area.rst; `signoff run` on R2, runs/part-routed.rst |
 | Cells, partition | 24,000 (estimate) | 60,989 and 4,809 buffers | runs/trial-synthesis.rst |
 | Cells, top's own | 17,000 (estimate), size bar 51,000 | 56,108 (87,257 before the area work), over the bar | runs/top-area.rst |
 | SLVT share | at most 32% | partition 19.0% of cells (final database of R2); top 13.2% of cells (trial database) | `make measure-slvt`, runs/part-routed.rst |
@@ -47,7 +47,7 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Routing, GDS, extraction | both levels routed, clean | partition routed with GDS: global route 313 units of overflow, 345 detailed-routing violations left after 8 passes (263 at one channel mouth); top: global route 363,988 units, most of it around the horizontal channel that 15,446 of its cells fill; not detail-routed | runs/part-routed.rst (R2), runs/top-trunk.rst |
 | Setup and hold at SS and FF, extracted; IR drop; DRC, LVS | limits files | partition (final database without the ECO stage): setup -168.7 ps at SS (507 endpoints), hold -28.1 ps at FF (211 endpoints), DRC 22 markers in 4 rules, LVS 34 shorts and 8 opens, IR and power not run (the workload fails on the netlist), equivalence with the synthesized netlist fails on 14 registers; `signoff run` SIGNOFF FAIL, 7 checks passed; top not run | `signoff run signoff/bfc_part.toml` on R2, runs/part-routed.rst |
 | Clock arrival, partitions against the top's flops | same mean arrival | partition pins 432.9 ps plus the view's mean insertion 432.4 ps against 870.7 ps at the top's flops (slow, placement parasitics), 5 delay buffers | runs/top-trunk.rst (tree step of dc9f963) |
-| `signoff --early` | passes | partition on its placed database (placement with taps, exceptions, constrained, sdc) and top on its synthesized netlist pass | CI flow on a clean checkout of cc2c417 |
+| `signoff --early` | passes | partition on its placed database (placement with taps, exceptions, constrained, sdc) and top on its synthesized netlist pass; the partition's R2 placement passes too | CI flow on a clean checkout of cc2c417; R2 placement, runs/part-routed.rst |
 
 ## RTL freeze
 
