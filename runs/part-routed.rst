@@ -88,6 +88,11 @@ ties, spread mouths                        -           666
 R2, ties, short rows removed               835         313
 =========================================  ==========  =================
 
+R2's placement passed the CI flow's checks: ``make floorplan-check-part``
+(14 of 14 items, utilization 52.1%), ``make constraints-check`` in both
+modes and ``signoff run --early``. Placed WNS was +34.5 ps
+(``scripts/report_timing.tcl``).
+
 R2 was detail-routed with the same bound (8 threads, 67 minutes):
 
 =====  ==========  ==========
@@ -141,7 +146,8 @@ final report, GDS), without the ECO stage, and its grid check passed:
            fail rule/M4.S.2: 12 of 'Min. horizontal spacing between M4 : 40nm' at (120.99, 90.54) ...
    SIGNOFF FAIL bfc_part (not signed off): 7 passed; failed: crossings, placement, macros, grid, antenna, corners, parasitics, constrained, rebuilt; open: mutants, gatesim, equiv, rtl, structure, routing, power, ir, drc, lvs, slack, clocks, electrical, record
 
-The checks under "failed" other than ``constrained`` failed only because
+The partition's own mutant draw caught 19 of 30 (63.3% against 85%);
+its 11 survivors have no better test yet. The checks under "failed" other than ``constrained`` failed only because
 their rows in ``signoff/pending`` had nothing left to hold (placement,
 grid, antenna, macros, crossings, corners, parasitics and rebuilt pass
 now); those rows were removed. The rest are listed there with their
