@@ -214,7 +214,8 @@ Repair took setup from -231.6 to -123.5 ps and hold from -28.1 to
 route stopped once on DRT-1231 and was started again with that net's
 wires taken off. With 4,987 nets' wires removed the router's first pass
 worked over the whole partition again (28,337 violations at its start,
-7,970 after it, about 20 minutes a pass with 8 threads), so the ECO
+7,970 after it, then 6,555 and 4,994 after the next two passes, about
+20 minutes for the first with 8 threads), so the ECO
 costs about as much as the first detailed route. It had not ended when
 this record was written, and no database from it was finished or signed
 off. Its repair should next be bounded to the endpoints that miss by
