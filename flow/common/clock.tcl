@@ -218,6 +218,11 @@ if {![info exists ::bfc_sram_clocks]} {
     bfc_restitch_chains $flops $first $count
   }
 
+  # Restitched chain nets are new and unbuffered. Left alone, 313 scan-in
+  # pins of the partition ended over the slew limit (0.85 ns at worst).
+  estimate_parasitics -placement
+  repair_design
+
   # The platform bars every xp cell, the hold buffers HB1xp67 to HB4xp67
   # among them. Each gives several buffers' delay in one cell, so hold
   # repair may use them.
