@@ -177,12 +177,13 @@ if {![info exists ::bfc_sram_clocks]} {
   # Leaf for each SRAM clock pin
   # The tree builder delays some leaves by chains of buffers, and an SRAM
   # on the nearest leaf was clocked up to 350 ps after the flops that
-  # write it at the top; a leaf chosen by arrival alone, up to 80 um away,
-  # clocked the partition's tile buffers 70 to 125 ps late through the wire
-  # to the pin. Each SRAM clock pin joins the leaf of its own net with the
-  # least sum of its arrival's distance from the median leaf and 1 ps for
-  # every micron between leaf and pin, or the net itself where the tree
-  # left it unbuffered.
+  # write it at the top. A leaf chosen by arrival at 1 ps a micron of
+  # distance put the top's output stages on a leaf whose wire to the pin
+  # took 226 ps at the fast corner, since a long clock wire's delay grows
+  # with the square of its length. Each SRAM clock pin now joins, of the
+  # leaves of its own net within 30 um of the pin, the one whose arrival
+  # is nearest the median leaf's; the reach doubles until a leaf is found.
+  # Where the tree left the net unbuffered, the pin stays on the net.
   set median {}
   foreach name [dict keys $leaves] {
     set sorted [lsort -real [lmap leaf [dict get $leaves $name] {lindex $leaf 3}]]
@@ -193,20 +194,29 @@ if {![info exists ::bfc_sram_clocks]} {
     lassign $entry iterm name
     lassign [$iterm getAvgXY] found x y
     set best [$block findNet $name]
+    set reach 30.0
     set cost ""
-    if {[dict exists $leaves $name]} {
+    while {[dict exists $leaves $name] && $cost eq ""} {
       foreach leaf [dict get $leaves $name] {
         lassign $leaf leaf_x leaf_y net time
         set distance [expr {(abs($leaf_x - $x) + abs($leaf_y - $y)) / double($dbu)}]
-        set c [expr {abs($time - [dict get $median $name]) + $distance}]
+        if {$distance > $reach} continue
+        set c [expr {abs($time - [dict get $median $name])}]
         if {$cost eq "" || $c < $cost} {
           set cost $c
           set best $net
+          set best_distance $distance
         }
       }
+      set reach [expr {2 * $reach}]
     }
     $iterm connect $best
-    puts "Clock: [[$iterm getInst] getName] on [$best getName]"
+    if {$cost eq ""} {
+      puts "Clock: [[$iterm getInst] getName] on [$best getName]"
+    } else {
+      puts [format "Clock: %s on %s, %.1f um away, %.1f ps from the median leaf" \
+        [[$iterm getInst] getName] [$best getName] $best_distance $cost]
+    }
   }
 
   # Chains cut again in tree order, each level's groups of ports as its
