@@ -52,27 +52,27 @@ export ADDER_MAP_FILE        =
 # freeze. The narrower outline (W x 0.94 H) holds the four partitions, the
 # channels and the top's own cells, taps and macros at 54%; the base adds
 # the empty north strip and is 1.6 times as wide as it is high. The top's
-# own placed area is the frozen netlist's synthesized cell area (8,951 um2)
-# scaled by the ratio of placed to synthesized area in the trial netlist
-# (14,570 / 12,226). W and H are rounded up to the site (0.054 um) and row
-# (0.27 um) grid.
+# own cells and taps are those measured in the third pass's placement
+# (runs/top-trunk.rst), whose utilization came out at 57.7% on the outline
+# that an estimate of 10,667 um2 had given. W and H are rounded up to the
+# site (0.054 um) and row (0.27 um) grid.
 #
 #   partition, measured           241.488 x 162.000 um                            39,121 um2
 #   four partitions                                                              156,484 um2
 #   channels, 12 um wide          12 (2 x 241.488 + 12) + 12 x 2 x 162.000         9,828 um2
-#   top's own cells, placed       8,951 x 14,570 / 12,226                         10,667 um2
-#   top's own taps                                                                   288 um2
+#   top's own cells, placed       third pass, measured                            11,964 um2
+#   top's own taps                                                                   277 um2
 #   top's own macros                                                               7,412 um2
-#   top's own area at 54%         18,367 / 0.54                                   34,013 um2
-#   narrower outline, W x 0.94 H  sum of the above                               200,325 um2
-#   H                             sqrt(200,325 / (1.6 x 0.94))                    364.959 um
-#   W                             1.6 H                                           583.934 um
-#   base die, on the grid         583.956 x 365.040 um                           213,167 um2
-#   narrower die                  583.956 x 343.138 um                           200,377 um2
-#   columns beside partitions     583.956 - 2.16 - 2 x 241.488 - 12                86.820 um
-#   room below the strip          343.138 - 1.08 - 2 x 162.000 - 12                 6.058 um
-export DIE_AREA          = 0 0 583.956 365.040
-export CORE_AREA         = 1.080 1.080 582.876 363.960
+#   top's own area at 54%         19,653 / 0.54                                   36,394 um2
+#   narrower outline, W x 0.94 H  sum of the above                               202,706 um2
+#   H                             sqrt(202,706 / (1.6 x 0.94))                    367.121 um
+#   W                             1.6 H                                           587.394 um
+#   base die, on the grid         587.412 x 367.200 um                           215,698 um2
+#   narrower die                  587.412 x 345.168 um                           202,756 um2
+#   columns beside partitions     587.412 - 2.16 - 2 x 241.488 - 12                90.276 um
+#   room below the strip          345.168 - 1.08 - 2 x 162.000 - 12                 8.088 um
+export DIE_AREA          = 0 0 587.412 367.200
+export CORE_AREA         = 1.080 1.080 586.332 366.120
 
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4

@@ -34,9 +34,12 @@ if {$core_bottom + 2 * $part_height + $channel > $strip} {
   error "two partition rows and the channel reach into the north strip"
 }
 
-# The columns share what the partitions leave, a quarter of it west.
+# The columns share what the partitions leave, a tenth of it west. With a
+# quarter west (20.9 um), the third pass's west column held 1,391 um2 of
+# cells in 7,000 um2 of rows, while the east units overflowed their column
+# and filled the channels with 3,684 um2 of cells (runs/top-trunk.rst).
 set columns [expr {$core_right - $core_left - 2 * $part_width - $channel}]
-set west_column [expr {round(0.24 * $columns / 0.054) * 0.054}]
+set west_column [expr {round(0.10 * $columns / 0.054) * 0.054}]
 set west_x  [expr {$core_left + $west_column}]
 set east_x  [expr {$west_x + $part_width + $channel}]
 # The room left below the strip becomes a band of rows under the south
