@@ -10,11 +10,13 @@
 # clock_tree_synthesis.
 source $::env(BFC_ROOT)/flow/common/legalize.tcl
 source $::env(BFC_ROOT)/flow/bfc_top/trunk.tcl
-if {![info exists ::bfc_sram_clocks]} {
+set before_tree [expr {![info exists ::bfc_sram_clocks]}]
+if {$before_tree} {
   bfc_hold_partition_clocks
 } else {
   bfc_build_trunk
 }
+
 # Clock gates split to groups of at most 40 sinks
 set ::bfc_gate_sinks 40
 
@@ -29,3 +31,51 @@ set ::bfc_repair_args {-hold}
 set ::bfc_chain_groups {{clk 0 44} {fab_clk 44 3} {reg_clk 47 1}}
 
 source $::env(BFC_ROOT)/flow/common/clock.tcl
+
+if {$before_tree} {
+  # SRAMs behind a split clock gate
+  # A gate's copies share its clock and enable, so an SRAM clocked by the
+  # gate may take any copy's net. Left on the first copy, whose 40 sinks lay
+  # anywhere, a build store's nearest leaf was 629 um away and its inputs
+  # missed hold by 1,685 ps. Each SRAM now takes the copy whose sinks'
+  # centre lies nearest its clock pin, chosen once the gates are split.
+  set block [ord::get_db_block]
+  set retargeted {}
+  foreach entry $::bfc_sram_clocks {
+    lassign $entry iterm name
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best $name
+    set best_distance ""
+    set copies [list [$block findNet $name]]
+    foreach net [$block getNets] {
+      set suffix [string range [$net getName] [string length $name] end]
+      if {[string first $name [$net getName]] == 0 && [regexp {^_split\d+$} $suffix]} {
+        lappend copies $net
+      }
+    }
+    foreach net $copies {
+      if {$net eq "NULL"} continue
+      set xs {}
+      set ys {}
+      foreach sink [$net getITerms] {
+        if {[$sink isOutputSignal]} continue
+        lassign [[$sink getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      if {$xs eq ""} continue
+      set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+      set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best_distance $distance
+        set best [$net getName]
+      }
+    }
+    if {$best ne $name} {
+      puts "Clock: [[$iterm getInst] getName] moved from $name to its copy $best"
+    }
+    lappend retargeted [list $iterm $best]
+  }
+  set ::bfc_sram_clocks $retargeted
+}
