@@ -228,22 +228,39 @@ proc bfc_chain_ends {port} {
     error "scan_in\[$port\] reaches no scan flop"
   }
 
+  # The chain's last flop also drives logic, and the buffers that placement
+  # put on its output can serve that logic and the port together. The pin
+  # that moves to the new chain end is the last one, seen from the port,
+  # whose net leads to the port alone; the buffers behind it stay with the
+  # logic. Moving the furthest buffer's input took 7 logic pins of the tile
+  # buffer's read address to another flop.
   set load [$block findBTerm "scan_out\[$port\]"]
+  set cut $load
+  set shared 0
   for {set depth 0} {$depth < 8} {incr depth} {
     set net [$load getNet]
     set driver ""
+    set loads [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
+      } else {
+        incr loads
       }
+    }
+    if {$loads > 1} {
+      set shared 1
     }
     if {$driver eq ""} break
     set cell [$driver getInst]
     if {[string match SDFH* [[$cell getMaster] getName]]} {
-      return [list $head $load]
+      return [list $head $cut]
     }
     if {![string match BUF* [[$cell getMaster] getName]]} break
     set load [$cell findITerm A]
+    if {!$shared} {
+      set cut $load
+    }
   }
   error "scan_out\[$port\] is not driven by a scan flop"
 }
@@ -307,8 +324,18 @@ proc bfc_restitch_chains {flops first count} {
   }
   foreach end $ends {
     set load [lindex $end 1]
-    lappend touched [$load getNet]
+    set net [$load getNet]
+    lappend touched $net
     $load disconnect
+    # A net that keeps logic after its port left must not keep the port's
+    # name, which a written netlist would read as the port.
+    if {[string match scan_out* [$net getName]] && [llength [$net getITerms]] > 1} {
+      set name "[$net getName]_logic"
+      for {set k 1} {[$block findNet $name] ne "NULL"} {incr k} {
+        set name "[$net getName]_logic$k"
+      }
+      $net rename $name
+    }
   }
   # A chain's head net is often a port buffer's output, which has no load
   # once the scan-in pins are off. Removed as a dead buffer, it was then
