@@ -714,6 +714,7 @@ module bfc_tb;
   int           fab_edges_since_release = 0;
   bit           fab_low_last_edge = 1'b0;
   bit           fab_low_two_edges = 1'b0;
+  bit           pt_reset_done = 1'b0;
   int           pt_valid_percent = 70;
   longint       pt_checked = 0;
   longint       pt_dropped = 0;
@@ -722,9 +723,18 @@ module bfc_tb;
     bit quiet;
     bit in_window;
 
+    // The pass-through registers start unknown, and the reset reaches them
+    // through the fab_clk synchronizer: pt_out_valid means nothing before
+    // the third fab_clk edge of the first fab_rst_n pulse.
+    if (fab_low_two_edges)
+      pt_reset_done = 1'b1;
+
     // Output against the input two cycles back
     in_window = !pt_history_quiet[1] || !fab_rst_n || fab_low_last_edge;
-    if (fab_low_two_edges && pt_out_valid)
+    if (!pt_reset_done) begin
+      // not judged before the reset has acted
+    end
+    else if (fab_low_two_edges && pt_out_valid)
       fail("pt_out_valid high after the second fab_clk edge of fab_rst_n");
     else if (pt_out_valid) begin
       if (!pt_history_valid[1])
