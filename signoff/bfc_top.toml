@@ -58,3 +58,52 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.request_toggle", "u_regs.request_seen"]
+reason = "register request toggle into clk and its answer toggle back into reg_clk, two flops each"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.hold_addr", "u_regs.hold_write", "u_regs.hold_wdata"]
+reason = "request held in reg_clk from its toggle until the answer; clk reads it only after the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.answer_rdata", "u_regs.answer_error"]
+reason = "answer held in clk until the next request; reg_clk reads it only after the synchronized answer toggle changes"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_reset.stage1", "u_core_reset.stage2"]
+modes  = ["func"]
+reason = "core reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["fab_rst_n"]
+to     = ["u_fab_reset.stage1", "u_fab_reset.stage2"]
+modes  = ["func"]
+reason = "fabric reset, asserted asynchronously and released through its synchronizer"
+
+# The handshake outputs are forced low by the reset's level, so the
+# registers that count or hold a transfer see rst_n itself. Their
+# synchronous reset comes from the core reset synchronizer, which asserts
+# with rst_n and releases two clk edges after it, so a capture near either
+# edge of rst_n is overwritten by the reset.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_ingress.ready_q", "u_ingress.entry_valid", "u_ingress.g_entry_gate*", "u_egress.tiles_emitted", "u_egress.g_out_entry*"]
+modes  = ["func"]
+reason = "in_ready and out_valid gated by the reset level; the registers behind them are reset through the core reset synchronizer"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_part*.scan_in"]
+modes  = ["func"]
+reason = "scan data into the partitions' chains, read only while scan_en is high, which the functional mode holds low"
