@@ -59,7 +59,18 @@
   "seconds": 40,
   "instance": "dut.u_part0",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=worst",
+   "+test=edges",
+   "+test=marks",
+   "+test=outliers",
+   "+test=scale",
+   "+test=stalls",
+   "+test=rst_core",
+   "+test=rst_fab",
+   "+test=rst_reg",
+   "+test=rst_min",
+   "+test=rst_edge"
   ],
   "timescale": "1ns/1ps"
  },
