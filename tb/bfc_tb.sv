@@ -1327,6 +1327,22 @@ module bfc_tb;
         add_special({1'b0, 8'(e), 7'(m)}, scale);
     push_special_tiles(scale);
 
+    // Positive subnormals kept raw under R near 2^125. Each m x Mr is less
+    // than 128 above 2^30, so X lies within 2^-24 above the tie at 1/2.
+    for (int i = 0; i < 3; i++) begin
+      logic [15:0] value;
+      value = i == 0 ? 16'h007F : i == 1 ? 16'h0064 : 16'h0041;
+      scale = i == 0 ? 32'h7E01_0205 : i == 1 ? 32'h7E23_D70B : 32'h7E7C_0FC1;
+      for (int copy = 0; copy < 24; copy++)
+        add_special(value, scale);
+      push_special_tiles(scale);
+    end
+
+    // A tile of zeros uses symbol 0 alone
+    wait_accepted();
+    for (int b = 0; b < 512; b++)
+      push_beat('0, b % 64 == 63, b == 511);
+
     // Largest inputs under the smallest R accepted
     scale = 32'h0380_0000;
     for (int e = 230; e < 255; e++)
