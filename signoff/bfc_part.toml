@@ -21,6 +21,13 @@ sdc  = ["constraints/bfc_part.func.sdc"]
 name = "shift"
 sdc  = ["constraints/bfc_part.shift.sdc"]
 
+# Port-level bench of the partition, for what the top does not pass on
+[[extra_bench]]
+top       = "bfc_part_tb"
+files     = ["tb/bfc_part_tb.sv"]
+plusargs  = ["+test=ports"]
+timescale = "1ns/1ps"
+
 # Memories
 [[macro]]
 name  = "fakeregfile_128x64"
