@@ -144,9 +144,7 @@ module bfc_part_tb;
   chunk_word_t  expected_chunks[$];
 
   int tiles_made;
-  int tiles_sent;
   int hist_tiles;
-  int record_tiles;
   int chunk_tiles;
   int beats_made;
   int record_words_made;
@@ -289,9 +287,7 @@ module bfc_part_tb;
     expected_records.delete();
     expected_chunks.delete();
     tiles_made        = 0;
-    tiles_sent        = 0;
     hist_tiles        = 0;
-    record_tiles      = 0;
     chunk_tiles       = 0;
     beats_made        = 0;
     record_words_made = 0;
@@ -347,8 +343,6 @@ module bfc_part_tb;
         in_row_end  <= beat.row_end;
         in_tile_end <= beat.tile_end;
         beats_sent  = beats_sent + 1;
-        if (beat.tile_end)
-          tiles_sent = tiles_sent + 1;
       end
 
       hist_ready <= !hist_hold && ($urandom % 100) < hist_ready_percent;
@@ -452,8 +446,6 @@ module bfc_part_tb;
           record_checked = record_checked + 1;
           if (olr_data != word.data || olr_last != word.last)
             fail($sformatf("record word %h last %b, expected %h last %b", olr_data, olr_last, word.data, word.last));
-          if (word.last)
-            record_tiles = record_tiles + 1;
         end
       end
       if (enc_valid) begin
