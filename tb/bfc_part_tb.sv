@@ -529,7 +529,7 @@ module bfc_part_tb;
     wait_drained();
   endtask
 
-  // Record counts that end the tiles' words at every fill of the word FIFO
+  // Record counts that end the tiles' words at different places in the word FIFO
   task automatic run_records();
     for (int n = 1; n <= 12; n++)
       make_tile(8 + int'($urandom % 80), n % 7 == 0 ? 0 : n + int'($urandom % 3));
