@@ -1,0 +1,91 @@
+==========================================
+Top: fourth pass, outline and east column
+==========================================
+
+The third pass (runs/top-trunk.rst) ended global routing at 363,988 units
+of overflow, with the channels between the partitions full of the top's
+cells. A count by region on its tree database showed why:
+
+=====================  ==============  ==================
+Region                 Rows (um2)      Top's cells (um2)
+=====================  ==============  ==================
+west column, 20.9 um   about 7,000     1,391
+east column, 66.0 um   14,768 free     9,255
+channels               about 9,800     3,684
+=====================  ==============  ==================
+
+The east column, after its eight SRAMs, could not hold the east units, and
+the west column stood four fifths empty.
+
+Changes
+=======
+
+- The outline is derived again by the plan's rule with the third pass's
+  measured placed area (cells 11,964 um2 and taps 277 um2 against the
+  estimate of 10,667 um2 used before): 587.412 x 367.200 um, narrower
+  587.412 x 345.168 um (``flow/bfc_top/config.mk``, doc/plan.rst, section
+  Sizes and margins).
+- The west column takes a tenth of the columns' width (9.0 um) instead of
+  a quarter, so the east column is 81.3 um wide instead of 66.0 um.
+- An SRAM clocked behind a split clock gate takes the gate copy whose
+  sinks lie nearest its clock pin. In a first run of this pass the build
+  store stayed on the first copy and joined a leaf 628.6 um away:
+
+  .. code-block:: text
+
+     Clock: u_huff.u_queue_store/u_macro on clknet_1_0__leaf_u_huff.builder_clk, 628.6 um away, 0.0 ps from the median leaf
+     ... hold repair: -1685.218 ps at u_huff.u_queue_store/u_macro/wd_in[11]
+
+  With the change it is 13.1 um from its leaf.
+- The chain restitch after the tree no longer moves logic pins that share
+  a buffer with a chain's end (found on the partition, where 7 pins of the
+  tile buffer's read address had moved to another flop), and restitched
+  chains get ``repair_design``.
+
+Results
+=======
+
+Placement passes the floorplan check (14 of 14, own utilization 55.2%,
+cells 12,421 um2, taps 290, macros 7,412 over 36,444 um2). Placed timing
+(``scripts/report_timing.tcl`` on ``3_place.odb``) is worse than the
+third pass's -169.5 ps, on internal paths of the egress and the builder:
+
+.. code-block:: text
+
+   worst slack max -374.55
+   tns max -120604.77
+   slack  -374.6 ps  arrival  1294.6 ps  levels  24  u_egress/enc_head[*]$_SDFFE_PN0P_ -> u_egress/g_stage[*].u_stage/u_macro/wd_in[*]
+   slack  -295.0 ps  arrival  1242.5 ps  levels  33  u_huff.u_depth/prefix[*]$_SDFFCE_PN0P_ -> u_huff.u_depth/boundary_offset[*][*]$_SDFFCE_PN0P_
+
+The tree stage took 15 minutes. The trunk needed 26 delay buffers to bring
+the partitions' pins (790 ps) to the top's flops (1,020 ps, median), and
+hold repair inserted 4,102 buffers (9,849 in the third pass) and ended at
+-152.1 ps on an output stage's write data.
+
+Global routing ended at 78,028 units (363,988 in the third pass), 51,304
+of them on M6:
+
+.. code-block:: text
+
+   M2             1415622        578805           40.89%             8 /  1 / 8836
+   M4             1366951        544645           39.84%             7 /  1 / 8300
+   M6             2323394       1007309           43.36%             8 /  1 / 51304
+   Total         12082711       4017462           33.25%            28 / 15 / 78028
+
+After five extra iterations, 57% of the congestion report's overflow lay
+in the 100 um square at x 400 to 500 um, y 100 to 250 um, where the
+horizontal channel meets the east column and every net from the channel
+enters the column over the east partitions.
+
+Clock-gate enables
+==================
+
+A probe on the tree database with propagated clocks (slow libraries,
+placement parasitics) found the worst setup path at the input register's
+clock-gate copies: -1,915.9 ps from ``in_valid``. Splitting the gate into
+copies of at most 40 sinks spreads the copies along the channel, and the
+enable net reaching them was buffered by the repair after the split as a
+chain of 28 BUFx2 cells (at placement the same path had 445 ps to spare
+with ideal clocks). Ten passes of ``repair_timing -setup`` in that probe
+took the worst slack to -946.7 ps in 10 minutes, so setup repair after the
+tree stays off, and these misses stand in signoff/pending.
