@@ -50,6 +50,12 @@ model = ["sim/macros/fakeram7_256x32.v"]
 name  = "fakeram7_256x256"
 model = ["sim/macros/fakeram7_256x256.v"]
 
+# Unread inputs
+[[allow]]
+what   = "unread_input"
+names  = ["in_scale[31]"]
+reason = "sign of R; the register port refuses a negative R, so the partition never sees the bit set"
+
 # Scan
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
