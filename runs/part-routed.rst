@@ -220,3 +220,82 @@ costs about as much as the first detailed route. It had not ended when
 this record was written, and no database from it was finished or signed
 off. Its repair should next be bounded to the endpoints that miss by
 more than the extraction's spread, so that fewer nets lose their wires.
+
+Run R3: chain restitch mended, SRAM leaves by distance
+======================================================
+
+Three causes were found after R2's sign-off:
+
+- The gate-level failure at 0.837 ns came from the bench, which judged
+  ``pt_out_valid`` before the ``fab_clk`` reset had reached the
+  pass-through registers (their random start). The same binary failed on
+  the RTL alone with the same seeds. The bench now waits for the third
+  ``fab_clk`` edge of the first ``fab_rst_n`` pulse.
+- The restitch of the chains after the tree moved the input of the
+  furthest buffer behind ``scan_out`` to the new chain end. Placement had
+  given chain 13's end (``u_tile_buffer/read_address[0]``) a buffer that
+  also drove 7 logic pins, and those pins then read
+  ``u_ingress/entries[5][117]``. This accounts for the 14 registers and
+  four address pins of the equivalence check, and for the 2,666 registers
+  of the RTL comparison. Only the part of a buffer path that serves the
+  port alone now moves (``flow/common/scan.tcl``).
+- Restitched chain nets were left unbuffered, so ``repair_design`` now
+  follows the restitch.
+
+The SRAM clock pins now join, among the leaves of their net within 30 um,
+the one whose arrival is nearest the median (the reach doubles until one
+is found), since the cost of 1 ps a micron had put an output stage of the
+top on a leaf 226 ps of wire away. R3 was rebuilt from the floorplan with
+these changes (commit 752d3b2). Global routing ended at 666 units of
+overflow (313 in R2) and detailed routing at 676 violations after 8
+passes (345 in R2).
+
+The ECO stage started on R3 (repair: 686 cells added, 467 resized, wires
+taken off 4,619 nets) was killed by the kernel for memory during its
+second router pass, while the top's detailed route (17 GB) ran beside
+it. R3 was finished without it, by the flow's finish stage called
+directly, and its views were written one corner a session. Its LEF is
+byte for byte R2's.
+
+``signoff run signoff/bfc_part.toml`` on R3, both modes:
+
+.. code-block:: text
+
+   PASS  design, bench, coverage, mutants, crossings, macros, placement, grid, size, parasitics, corners, sdc, exceptions
+   FAIL  equiv        6 of 7 items passed   fail pending/*: nothing fails under the pending row bfc_part:equiv: remove the row
+   FAIL  gatesim      24 of 25 items passed fail pending/*: nothing fails under the pending row bfc_part:gatesim: remove the row
+   FAIL  rtl          6 of 7 items passed   fail pending/*: nothing fails under the pending row bfc_part:rtl: remove the row
+   OPEN  slack        fail setup/func/SS: -0.25114 ns, reset$_DFF_P_/QN to g_codebook[2].u_codebook.entry_select[0]$_DFFE_PP_/D; 695 of 20958 endpoints miss
+                      fail hold/func/FF: -0.015826 ns, u_tile_buffer/first_beat[39]$_DFF_P_/QN to u_tile_buffer/g_buffer[2].u_ram/u_macro/wd_in[39]; 76 of 20958 endpoints miss
+   OPEN  lvs          fail shorts: 70 shorts: VDD to VSS to g_codebook[0].u_codebook.read_word[16] ...
+   OPEN  ir           fail drop/VDD: 1.0936 % (at most 0.8), 7.65 mV at u_predict/g_line[1].u_line/u_macro (45.98, 15.024)
+   SIGNOFF FAIL bfc_part (not signed off): 14 passed; failed: gatesim, equiv, rtl, power, constrained, record; open: structure, routing, ir, drc, lvs, slack, clocks, electrical
+
+The failures of gatesim, equiv, rtl, power and constrained are their
+pending rows, which had nothing left to hold, and were removed. The table
+compares the two routed partitions.
+
+==============================  ====================  ====================
+Check                           R2                    R3
+==============================  ====================  ====================
+equivalence with synthesis      14 registers differ   pass
+RTL comparison                  2,666 registers       pass
+gate-level workload             fails at 0.837 ns     pass, 4 starts
+unconstrained endpoints         8                     0
+mutants                         19 of 30              29 of 30
+setup at SS                     -168.7 ps (507)       -251.1 ps (695)
+hold at FF                      -28.1 ps (211)        -15.8 ps (76)
+router violations               345                   719 (sign-off count)
+LVS                             34 shorts, 8 opens    70 shorts, 0 opens
+DRC markers                     22                    20
+slew misses at SS               313 (scan nets)       340
+static drop, VDD                not run               1.09% (share 0.8%)
+power                           not run               161.7 mW (130.6 in SRAMs)
+utilization                     53.8%                 53.9%
+==============================  ====================  ====================
+
+Of R3's 719 violations, 326 lie at tile buffer 2's channel mouth and 195
+at codebook 0's, where the VDD to VSS short of the LVS check lies. The
+placement, tree and route of R3 were not compared with R2's cell by cell,
+so the cause of the higher overflow (666 against 313) is not known; the
+tree stage changed (SRAM leaves, repair after the restitch).
