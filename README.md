@@ -32,21 +32,21 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Worst-case rate | derived in the specification (section 12) | 24.000 on the worst-case data, which does not reach the derived bound | bench `test=worst` at 21b7a0a |
 | Pass-through latency | 2 `fab_clk` cycles | 2, checked in every run | bench at 21b7a0a |
 | Coverage | 90% of lines and branches | top 100% lines, 100% branches; partition 100% lines, 99.2% branches (before the last merge and egress change) | `signoff --only coverage`, tb/README.rst |
-| Mutants caught | 26 of 30 and 14 of 20 | top 30 of 30 and 19 of 20 (one survivor in `bfc_encoder`); the partition's own draw in its full sign-off run 19 of 30 (63.3%, limit 85%), its 11 survivors not yet met by better tests | `signoff --only mutants` on the area RTL, runs/top-area.rst; `signoff run` on R2, runs/part-routed.rst |
+| Mutants caught | 26 of 30 and 14 of 20 | top 30 of 30 and 19 of 20 (one survivor in `bfc_encoder`); partition 29 of 30 and 19 of 20, five of its catches by the partition's own port-level bench, which a release does not count (24 of 30 without it) | `signoff run` on R3, runs/part-routed.rst; tb/README.rst |
 | Cells, partition | 24,000 (estimate) | 60,989 and 4,809 buffers | runs/trial-synthesis.rst |
 | Cells, top's own | 17,000 (estimate), size bar 51,000 | 56,108 (87,257 before the area work), over the bar | runs/top-area.rst |
 | SLVT share | at most 32% | partition 19.0% of cells (final database of R2); top 13.2% of cells (trial database) | `make measure-slvt`, runs/part-routed.rst |
 | Scan chains | one domain, at most 512 flops | partition 20 chains of 483 to 484 flops, shifted in simulation; top 48 chains of its own | `make scan-shift`, `make floorplan-check` |
-| Outline at RTL freeze | 1.6:1, partitions at 50%, top's own at 54% in the narrower outline | base 583.956 x 365.040 um (213,167 um2), narrower 583.956 x 343.138 um (200,377 um2) | flow/bfc_top/config.mk |
+| Outline at RTL freeze | 1.6:1, partitions at 50%, top's own at 54% in the narrower outline | base 587.412 x 367.200 um (215,698 um2), narrower 587.412 x 345.168 um (202,756 um2), from the third pass's measured placed area | flow/bfc_top/config.mk, runs/top-fourth-pass.rst |
 | Channels between partitions | at most 12 um | 12.000 um by construction | flow/bfc_top/floorplan.tcl, `make measure-channels` |
-| North strip | 6% of the height, free | kept free; the keep-out check passes on the trial placement | `make floorplan-check` |
-| Top placed, floorplan targets | utilization 54% of the top's own area, keep-outs, pin sides, macros, chains | 57.7% (11,964 um2 of cells, 277 of taps, 7,412 of macros), over the check's window of 51% to 57%; the other 13 items pass | `make floorplan-check-top` on the third pass, runs/top-trunk.rst |
-| Top placed timing | within 5% of 1.0 ns | WNS -169.5 ps (`out_ready` to `tiles_emitted[*]`), TNS -106.5 ns; after the tree gate enables miss by up to 1,052 ps (placement parasitics), hold ends at -277.8 ps after 9,849 buffers | runs/top-trunk.rst (third pass, dc9f963) |
-| Partition placed timing | within 5% of 1.0 ns | +34.5 ps placed (R2); routed and extracted -168.7 ps at SS, see below | runs/part-routed.rst (R2, 33f024d) |
-| Partition utilization | 50% | 52.1% placed, 53.8% in the final database (over the own check's 47% to 53%) | `make floorplan-check-part` and `measure-utilization` on R2, runs/part-routed.rst |
+| North strip | 6% of the height, free | kept free; the keep-out check passes on the fourth pass's placement | `make floorplan-check-top`, runs/top-fourth-pass.rst |
+| Top placed, floorplan targets | utilization 54% of the top's own area, keep-outs, pin sides, macros, chains | 55.2% (12,421 um2 of cells, 290 of taps, 7,412 of macros over 36,444 um2); all 14 items pass | `make floorplan-check-top` on the fourth pass, runs/top-fourth-pass.rst |
+| Top placed timing | within 5% of 1.0 ns | WNS -374.6 ps (`u_egress` `enc_head` to the output stages' write data), TNS -120.6 ns; after the tree the input register's gate enables miss by up to 1,916 ps (propagated clocks, placement parasitics), hold ends at -152.1 ps after 4,102 buffers | runs/top-fourth-pass.rst (fourth pass, a6b1682) |
+| Partition placed timing | within 5% of 1.0 ns | +34.5 ps placed (R2); routed and extracted -251.1 ps at SS (R3, without the ECO stage) | runs/part-routed.rst |
+| Partition utilization | 50% | 52.1% placed (R2), 53.9% in R3's final database (sign-off's figure) | `make floorplan-check-part` on R2, `signoff run` on R3, runs/part-routed.rst |
 | Routing, GDS, extraction | both levels routed, clean | partition routed with GDS: global route 313 units of overflow, 345 detailed-routing violations left after 8 passes (263 at one channel mouth); top: global route 363,988 units, most of it around the horizontal channel that 15,446 of its cells fill; not detail-routed | runs/part-routed.rst (R2), runs/top-trunk.rst |
 | Setup and hold at SS and FF, extracted; IR drop; DRC, LVS | limits files | partition (final database without the ECO stage): setup -168.7 ps at SS (507 endpoints), hold -28.1 ps at FF (211 endpoints), DRC 22 markers in 4 rules, LVS 34 shorts and 8 opens, IR and power not run (the workload fails on the netlist), equivalence with the synthesized netlist fails on 14 registers; `signoff run` SIGNOFF FAIL, 7 checks passed; top not run | `signoff run signoff/bfc_part.toml` on R2, runs/part-routed.rst |
-| Clock arrival, partitions against the top's flops | same mean arrival | partition pins 432.9 ps plus the view's mean insertion 432.4 ps against 870.7 ps at the top's flops (slow, placement parasitics), 5 delay buffers | runs/top-trunk.rst (tree step of dc9f963) |
+| Clock arrival, partitions against the top's flops | same mean arrival | partition pins 790.1 ps plus the final view's mean insertion 223.5 ps against 1,020.1 ps at the top's flops (slow, placement parasitics), 26 delay buffers | runs/top-fourth-pass.rst (tree step) |
 | `signoff --early` | passes | partition on its placed database (placement with taps, exceptions, constrained, sdc) and top on its synthesized netlist pass; the partition's R2 placement passes too | CI flow on a clean checkout of cc2c417; R2 placement, runs/part-routed.rst |
 
 ## RTL freeze
