@@ -173,6 +173,8 @@ not been run. Every miss stands in `signoff/pending`.
   survives (tb/README.rst). The four-state simulation of the
   netlists (not of the RTL) shows unknown control outputs; its cause is not
   known.
-- **CI time.** The flow part of CI places the partition and synthesizes the
-  top for the early check, over the 20-minute aim.
+- **CI time.** `.ci/run` passed in 1,122 s from an empty build folder and
+  an empty HOME at commit f991a07, on a machine that was also routing the
+  top; the flow part places the partition and synthesizes the top for the
+  early check.
 - **Narrower revision** is not built.
