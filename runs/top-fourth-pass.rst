@@ -89,3 +89,26 @@ chain of 28 BUFx2 cells (at placement the same path had 445 ps to spare
 with ideal clocks). Ten passes of ``repair_timing -setup`` in that probe
 took the worst slack to -946.7 ps in 10 minutes, so setup repair after the
 tree stays off, and these misses stand in signoff/pending.
+
+Detailed routing
+================
+
+The router's first pass took 38 minutes (7 threads) and left 97,384
+violations; the second was on course for 45 minutes, so the run was
+stopped and started again with the router bounded to
+``DETAILED_ROUTE_END_ITERATION = 1``, which runs passes 0 and 1. The
+restarted run (8 threads, sharing the machine with the partition's
+sign-off and CI) took 110 minutes:
+
+=====  ==========
+Pass   Violations
+=====  ==========
+0      97,384
+1      45,583
+=====  ==========
+
+The top was placed, clocked and routed on the partition's R2 views. The
+partition of record is now R3, whose LEF is the same and whose timing
+views differ, so the top's stamps from the floorplan on were removed and
+``make`` builds the top again on R3's views. The finish stage of this
+database (fill, final report, GDS with R3's layout) was called directly.
