@@ -112,3 +112,48 @@ partition of record is now R3, whose LEF is the same and whose timing
 views differ, so the top's stamps from the floorplan on were removed and
 ``make`` builds the top again on R3's views. The finish stage of this
 database (fill, final report, GDS with R3's layout) was called directly.
+
+Measurements on the final databases
+===================================
+
+The project's own checks on the top's final database (this pass) and R3's:
+
+.. code-block:: text
+
+   FAIL utilization bfc_part: 53.9% (cells 9696, taps 69, macros 10861 over a core of 38254 um2), target 50% (47% to 53%)
+   FAIL utilization bfc_top base: 62.5% (cells 15351, macros 7412 over 36444 um2 ...), target 54% (51% to 57%)
+   PASS slvt bfc_part: 18.8% of cells (13219 of 70273)
+   PASS slvt bfc_top: 11.8% of cells (10740 of 90667)
+   FAIL horizontal channel, west column: 11.976 um, planned 12.000 um (at most 12 um)
+   PASS north strip: 0 cells, 0 macros or partitions, 0 signal pins above y = 345.168 um
+   FAIL clock arrival slow u_part0: top's 1536 registers at 1026.1 ps, partition's 482 port registers at 1216.3 ps, difference -190.1 ps, limit 50.0 ps
+   FAIL clock arrival slow u_part2: top's 1536 registers at 1004.9 ps, partition's 482 port registers at 1216.9 ps, difference -212.0 ps, limit 50.0 ps
+   SCAN SHIFT PASS (partition R3: 20 chains, 9,668 flops, 548 cycles)
+   FOUR STATE PASS (RTL)
+
+The top's own cells grew from 12,421 um2 placed to 15,351 um2 in the
+final database (hold buffers, trunk and repair), so the outline that
+gives 54% at placement gives 62.5% at the end. The horizontal channel
+is 24 nm narrower than planned because the north partitions' y is
+snapped to a 0.048 um grid when they are placed.
+
+Flat timing (``make flat-timing``: both final netlists with parasitics
+extracted by OpenROAD, one corner a session, the top's functional SDC):
+
+.. code-block:: text
+
+   FAIL setup slow: worst slack -2580.3 ps, TNS -1766918.4 ps, limit 0 ps
+   FAIL hold slow: worst slack -166.1 ps, TNS -17464.5 ps, limit 0 ps
+   FAIL setup slow partition to top: worst slack -1328.7 ps from u_part2/enc_valid$_SDFF_PP0_/QN to clone_1_u_egress/g_queue[2].g_slot[5].u_gate.u_icg_split3/ENA
+   FAIL hold slow top to partition: worst slack -166.1 ps from u_ingress/beat_data[91]$_DFF_P_/QN to u_part0/in_data_q[91]$_DFF_P_/D
+   FAIL hold fast: worst slack -188.7 ps, TNS -54284.6 ps, limit 0 ps
+   FAIL hold fast top to partition: worst slack -141.1 ps from u_huff.u_code/cb_data[58]$_SDFFCE_PP0P_/QN to u_part2/cb_data_q[58]$_DFF_P_/D
+   PASS hold fast partition to top: worst slack 53.9 ps
+
+The partitions' port registers are clocked about 190 ps after the top's
+registers. The trunk balanced the partitions' pins (790 ps) against the
+view's mean insertion of 223.5 ps; in flat timing the same registers sit
+about 420 ps behind the pins, so the view understates the partition's
+insertion by about 200 ps, and the hold misses into the partitions
+follow from it. The cause of the difference between the view and flat
+timing was not found in this pass.
