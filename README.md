@@ -11,9 +11,9 @@ in ASAP7 as four placements of one hardened lane partition (`bfc_part`) and a
 top level (`bfc_top`) with the shared logic, a 512-bit pass-through bus and
 the pins.
 
-![the top level after its clock tree: four partitions (orange, 2 x 2), the east column of SRAMs, the top's own cells (blue), which also fill the channels, and the empty north strip](runs/bfc_top_cts.png)
+![the routed top level with fill: four partitions (orange, 2 x 2), the east column of SRAMs, the top's own rows (blue) in the columns, channels and south band, and the empty north strip](runs/bfc_top_routed.png)
 
-The picture is drawn by `scripts/layout_png.py` from the third pass's clock-tree database of the top (runs/top-trunk.rst).
+The picture is drawn by `scripts/layout_png.py` from the final database of the top's fourth pass (runs/top-fourth-pass.rst).
 
 The specification is [doc/plan.rst](doc/plan.rst), the port and register
 description [doc/interface.rst](doc/interface.rst), the review table
