@@ -44,9 +44,9 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Top placed timing | within 5% of 1.0 ns | WNS -374.6 ps (`u_egress` `enc_head` to the output stages' write data), TNS -120.6 ns; after the tree the input register's gate enables miss by up to 1,916 ps (propagated clocks, placement parasitics), hold ends at -152.1 ps after 4,102 buffers | runs/top-fourth-pass.rst (fourth pass, a6b1682) |
 | Partition placed timing | within 5% of 1.0 ns | +34.5 ps placed (R2); routed and extracted -251.1 ps at SS (R3, without the ECO stage) | runs/part-routed.rst |
 | Partition utilization | 50% | 52.1% placed (R2), 53.9% in R3's final database (sign-off's figure) | `make floorplan-check-part` on R2, `signoff run` on R3, runs/part-routed.rst |
-| Routing, GDS, extraction | both levels routed, clean | partition routed with GDS: global route 313 units of overflow, 345 detailed-routing violations left after 8 passes (263 at one channel mouth); top: global route 363,988 units, most of it around the horizontal channel that 15,446 of its cells fill; not detail-routed | runs/part-routed.rst (R2), runs/top-trunk.rst |
-| Setup and hold at SS and FF, extracted; IR drop; DRC, LVS | limits files | partition (final database without the ECO stage): setup -168.7 ps at SS (507 endpoints), hold -28.1 ps at FF (211 endpoints), DRC 22 markers in 4 rules, LVS 34 shorts and 8 opens, IR and power not run (the workload fails on the netlist), equivalence with the synthesized netlist fails on 14 registers; `signoff run` SIGNOFF FAIL, 7 checks passed; top not run | `signoff run signoff/bfc_part.toml` on R2, runs/part-routed.rst |
-| Clock arrival, partitions against the top's flops | same mean arrival | partition pins 790.1 ps plus the final view's mean insertion 223.5 ps against 1,020.1 ps at the top's flops (slow, placement parasitics), 26 delay buffers | runs/top-fourth-pass.rst (tree step) |
+| Routing, GDS, extraction | both levels routed, clean | partition R3: global route 666 units, 719 violations left after 8 passes; top fourth pass: global route 78,028 units, 45,583 violations left after 2 passes; both streamed to GDS and extracted | runs/part-routed.rst (R3), runs/top-fourth-pass.rst |
+| Setup and hold at SS and FF, extracted; IR drop; DRC, LVS | limits files | partition R3: setup -251.1 ps at SS, hold -15.8 ps at FF, drop 1.09% (share 0.8%), DRC 20 markers, LVS 70 shorts, equivalence, RTL comparison, gate-level workload and power pass, SIGNOFF FAIL with 14 checks passed; top: setup -2,580.3 ps at SS, hold -161.1 ps at TT, drop 12.2% (share 2.2%), LVS 551 shorts, equivalence and gate-level workload pass | `signoff run` on R3 and on the top's fourth pass, runs/part-routed.rst, runs/top-fourth-pass.rst |
+| Clock arrival, partitions against the top's flops | same mean arrival | tree step: pins 790.1 ps plus the view's mean insertion 223.5 ps against 1,020.1 ps; final databases, flat: partitions' port registers 1,208.9 to 1,216.9 ps against the top's 1,004.9 to 1,032.7 ps (176 to 212 ps apart, limit 50) | runs/top-fourth-pass.rst, `make measure-clock-arrival` |
 | `signoff --early` | passes | partition on its placed database (placement with taps, exceptions, constrained, sdc) and top on its synthesized netlist pass; the partition's R2 placement passes too | CI flow on a clean checkout of cc2c417; R2 placement, runs/part-routed.rst |
 
 ## RTL freeze
@@ -121,37 +121,35 @@ are copied here.
 
 ## Open items
 
-The design is **not signed off**. The partition is routed, streamed to
-GDS and run through the full `signoff run` (SIGNOFF FAIL); the top has
-no routed database, so its sign-off run, flat timing, the views from a
-final partition in the top and the measurements on final databases have
-not been run. Every miss stands in `signoff/pending`.
+The design is **not signed off**. Both levels are routed and streamed to
+GDS and have been through the full `signoff run` in both modes (SIGNOFF
+FAIL at both); flat timing and the clock arrival across the levels have
+been run on the final databases. Every miss stands in `signoff/pending`.
 
-- **Partition routing.** 345 violations are left after the bounded
-  detailed route, 263 of them at the mouth of tile buffer 2's channel,
-  where the hold and repair buffers of the ring, the read multiplexer and
-  the channel's 266 nets meet (runs/part-routed.rst).
-- **Partition timing.** Routed and extracted, setup misses by 168.7 ps
-  at SS on the histogram-to-merge paths and clock-gate enables, and hold
-  by 28.1 ps at FF on the line buffers' inputs. The ECO stage
-  (`make eco-part`, scripts/eco.tcl) was not part of the final database
-  that was signed off.
-- **Partition equivalence.** The sign-off's equivalence check finds 14
-  registers of the tile buffer and the address LSB of four tile buffers
-  different between the synthesized and the final netlist, 8 scan-in
-  pins on nets that also reach codebook read-address pins, and the
-  gate-level workload fails on both netlists. The cause was not found.
-- **Top clock tree.** The partitions now have a trunk of their own,
-  balanced with the top's flops. The clock gates still sit on a macro
-  tree, their enables miss by up to 1,052 ps, and hold repair ends at
-  -277.8 ps after 9,849 buffers, mostly on the output stages, whose clock
-  pins hang on a distant leaf (runs/top-trunk.rst).
-- **Top placement.** 15,446 of the top's cells fill the channels between
-  the partitions, which leaves the global route at 363,988 units of
-  overflow; blocking the channels made global placement fail, since the
-  columns cannot hold the cells at the placement density. Placed WNS is
-  -169.5 ps and the top's own utilization 57.7%, over the window of 51%
-  to 57%.
+- **Top routing.** Global routing ends at 78,028 units of overflow, most
+  of it where the horizontal channel meets the east column, and the
+  detailed router is bounded to two passes, which leave 45,583
+  violations; the top's LVS finds 551 shorts from them
+  (runs/top-fourth-pass.rst). The top was placed and routed on the
+  partition's R2 views; `make` rebuilds it on R3's.
+- **Top timing.** Setup misses by 2,580 ps at SS, led by the input
+  register's clock-gate copies, whose enable reaches them through long
+  buffer chains, and hold by 122 to 161 ps. The partitions' port
+  registers are clocked about 190 ps after the top's registers in flat
+  timing, against the trunk's balance on the view.
+- **Top power grid.** The static drop reaches 12.2% on VDD inside
+  `u_part2` against the top's 2.2%.
+- **Partition routing and timing.** R3 leaves 719 violations, at tile
+  buffer 2's and codebook 0's channel mouths, with 70 LVS shorts (one of
+  them VDD to VSS); setup misses by 251 ps and hold by 16 ps. The ECO
+  stage was killed for memory beside the top's route and is not in R3
+  (runs/part-routed.rst).
+- **Utilization.** The top's own cells grow from 55.2% of their area at
+  placement to 62.5% in the final database; the partition ends at 53.9%.
+- **RTL comparison at the top.** 217 registers of the builder and two
+  build-store address pins differ between the RTL and the final netlist,
+  while the final netlist equals the synthesized one and the gate-level
+  workload passes; the cause was not found.
 - **Register-port reset.** `reg_rst_n` is now timed on its `reg_clk` budget
   rather than a one-cycle bound that no path could meet; it has not been
   through a sign-off run yet.
