@@ -35,7 +35,7 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Mutants caught | 26 of 30 and 14 of 20 | top 30 of 30 and 19 of 20 (one survivor in `bfc_encoder`); partition 29 of 30 and 19 of 20, five of its catches by the partition's own port-level bench, which a release does not count (24 of 30 without it) | `signoff run` on R3, runs/part-routed.rst; tb/README.rst |
 | Cells, partition | 24,000 (estimate) | 60,989 and 4,809 buffers | runs/trial-synthesis.rst |
 | Cells, top's own | 17,000 (estimate), size bar 51,000 | 56,108 (87,257 before the area work), over the bar | runs/top-area.rst |
-| SLVT share | at most 32% | partition 19.0% of cells (final database of R2); top 13.2% of cells (trial database) | `make measure-slvt`, runs/part-routed.rst |
+| SLVT share | at most 32% | partition 18.8% of cells (R3), top 11.8% of cells (fourth pass), final databases | `make measure-slvt` |
 | Scan chains | one domain, at most 512 flops | partition 20 chains of 483 to 484 flops; top 128 chains (48 of its own, 81 to 342 flops, and the partitions' 80) with 15,724 own flops; every chain shifted in simulation on the final databases | `make scan-shift-part`, `make scan-shift-top` on R3 and the fourth pass |
 | Outline at RTL freeze | 1.6:1, partitions at 50%, top's own at 54% in the narrower outline | base 587.412 x 367.200 um (215,698 um2), narrower 587.412 x 345.168 um (202,756 um2), from the third pass's measured placed area | flow/bfc_top/config.mk, runs/top-fourth-pass.rst |
 | Channels between partitions | at most 12 um | 12.000 um by construction | flow/bfc_top/floorplan.tcl, `make measure-channels` |
@@ -47,6 +47,7 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Routing, GDS, extraction | both levels routed, clean | partition R3: global route 666 units, 719 violations left after 8 passes; top fourth pass: global route 78,028 units, 45,583 violations left after 2 passes; both streamed to GDS and extracted | runs/part-routed.rst (R3), runs/top-fourth-pass.rst |
 | Setup and hold at SS and FF, extracted; IR drop; DRC, LVS | limits files | partition R3: setup -251.1 ps at SS, hold -15.8 ps at FF, drop 1.09% (share 0.8%), DRC 20 markers, LVS 70 shorts, equivalence, RTL comparison, gate-level workload and power pass, SIGNOFF FAIL with 14 checks passed; top: setup -2,580.3 ps at SS, hold -161.1 ps at TT, drop 12.2% (share 2.2%), LVS 551 shorts, equivalence and gate-level workload pass | `signoff run` on R3 and on the top's fourth pass, runs/part-routed.rst, runs/top-fourth-pass.rst |
 | Clock arrival, partitions against the top's flops | same mean arrival | tree step: pins 790.1 ps plus the view's mean insertion 223.5 ps against 1,020.1 ps; final databases, flat: partitions' port registers 1,208.9 to 1,216.9 ps against the top's 1,004.9 to 1,032.7 ps (176 to 212 ps apart, limit 50) | runs/top-fourth-pass.rst, `make measure-clock-arrival` |
+| Flat timing across the partitions' edges | setup and hold met | slow: setup -1,328.7 ps (partition to a top gate enable), hold -166.1 ps (top to partition); fast: hold -141.1 ps (top to partition); whole design setup -2,580.3 ps, hold -188.7 ps | `make flat-timing` on the final databases, runs/top-fourth-pass.rst |
 | `signoff --early` | passes | partition on its placed database (placement with taps, exceptions, constrained, sdc) and top on its synthesized netlist pass; the partition's R2 placement passes too | CI flow on a clean checkout of cc2c417; R2 placement, runs/part-routed.rst |
 
 ## RTL freeze
