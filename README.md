@@ -56,7 +56,12 @@ The RTL is frozen at commit 21b7a0a. Its last changes were made for
 reports of the first placed top: the area of `bfc_egress` and `bfc_huff`
 (runs/top-area.rst) and the logic depth of `bfc_merge` and of the output
 handshake (runs/top-rtl-timing.rst). The outline above is derived from
-that netlist by the specification's floorplan rule.
+that netlist by the specification's floorplan rule, with the top's own
+cell area as measured in its third placement (doc/plan.rst, section Sizes
+and margins). The runs since have called for one more RTL change that was
+not made: the input register's clock-gate enable is formed from `in_valid`
+inside the cycle, which the spread gate copies cannot meet
+(runs/top-fourth-pass.rst).
 
 ## Building and testing
 
