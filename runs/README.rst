@@ -241,3 +241,23 @@ reach that stage or did not measure the figure.
      - -
      - -
      - top-trunk.rst
+   * - top, fourth pass: outline from measured area, narrow west column (55cf99c to a6b1682)
+     - bfc_top
+     - GDS and full sign-off (SIGNOFF FAIL), router bounded to two passes
+     - -374.6 placed, -2,580.3 routed at SS
+     - -120,605 placed
+     - -188.7 at FF after 4,102 hold buffers
+     - 78,028
+     - 45,583 after the second pass; 5,961 DRC markers, 551 shorts
+     - 55.2% placed, 62.5% final own utilization
+     - top-fourth-pass.rst
+   * - partition R3, chain restitch mended, SRAM leaves by distance (752d3b2)
+     - bfc_part
+     - GDS and full sign-off (SIGNOFF FAIL), ECO stage killed for memory
+     - -251.1 routed at SS
+     - -
+     - -15.8 at FF (76 endpoints)
+     - 666
+     - 676 after the eighth pass; 20 DRC markers, 70 shorts
+     - 53.9%
+     - part-routed.rst
