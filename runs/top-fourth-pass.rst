@@ -191,3 +191,8 @@ mesh through the partition grid's M5 to M6 connection; the partition's
 own drop is 1.09%. Whether the partitions' straps are joined to every M6
 strap above them was not checked in this pass. The RTL comparison's 217
 registers were not traced either.
+
+A second full run with ``--record``, after the pending rows above were
+removed and the crossing entry was extended, ended with 19 checks passed
+and the rest open on their rows (size, rtl, routing, ir, drc, lvs, slack,
+clocks, electrical, levels); its figures are in runs/signoff.csv.

@@ -45,7 +45,7 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Partition placed timing | within 5% of 1.0 ns | +34.5 ps placed (R2); routed and extracted -251.1 ps at SS (R3, without the ECO stage) | runs/part-routed.rst |
 | Partition utilization | 50% | 52.1% placed (R2), 53.9% in R3's final database (sign-off's figure) | `make floorplan-check-part` on R2, `signoff run` on R3, runs/part-routed.rst |
 | Routing, GDS, extraction | both levels routed, clean | partition R3: global route 666 units, 719 violations left after 8 passes; top fourth pass: global route 78,028 units, 45,583 violations left after 2 passes; both streamed to GDS and extracted | runs/part-routed.rst (R3), runs/top-fourth-pass.rst |
-| Setup and hold at SS and FF, extracted; IR drop; DRC, LVS | limits files | partition R3: setup -251.1 ps at SS, hold -15.8 ps at FF, drop 1.09% (share 0.8%), DRC 20 markers, LVS 70 shorts, equivalence, RTL comparison, gate-level workload and power pass, SIGNOFF FAIL with 14 checks passed; top: setup -2,580.3 ps at SS, hold -161.1 ps at TT, drop 12.2% (share 2.2%), LVS 551 shorts, equivalence and gate-level workload pass | `signoff run` on R3 and on the top's fourth pass, runs/part-routed.rst, runs/top-fourth-pass.rst |
+| Setup and hold at SS and FF, extracted; IR drop; DRC, LVS | limits files | partition R3: setup -251.1 ps at SS, hold -15.8 ps at FF, drop 1.09% (share 0.8%), DRC 20 markers, LVS 70 shorts, equivalence, RTL comparison, gate-level workload and power pass, SIGNOFF FAIL with 14 checks passed; top: setup -2,580.3 ps at SS, hold -161.1 ps at TT, drop 12.2% (share 2.2%), LVS 551 shorts, equivalence, crossings and gate-level workload pass, SIGNOFF FAIL with 19 checks passed | `signoff run` on R3 and on the top's fourth pass, runs/part-routed.rst, runs/top-fourth-pass.rst |
 | Clock arrival, partitions against the top's flops | same mean arrival | tree step: pins 790.1 ps plus the view's mean insertion 223.5 ps against 1,020.1 ps; final databases, flat: partitions' port registers 1,208.9 to 1,216.9 ps against the top's 1,004.9 to 1,032.7 ps (176 to 212 ps apart, limit 50) | runs/top-fourth-pass.rst, `make measure-clock-arrival` |
 | Flat timing across the partitions' edges | setup and hold met | slow: setup -1,328.7 ps (partition to a top gate enable), hold -166.1 ps (top to partition); fast: hold -141.1 ps (top to partition); whole design setup -2,580.3 ps, hold -188.7 ps | `make flat-timing` on the final databases, runs/top-fourth-pass.rst |
 | `signoff --early` | passes | partition on its placed database (placement with taps, exceptions, constrained, sdc) and top on its synthesized netlist pass; the partition's R2 placement passes too | CI flow on a clean checkout of cc2c417; R2 placement, runs/part-routed.rst |
