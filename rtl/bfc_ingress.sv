@@ -58,92 +58,98 @@ module bfc_ingress
   // Input register slice, two entries
   // ------------------------------------------------------------
 
-  // No beat is accepted while CTRL.enable is 0. Each entry keeps the SCALE
+  // No beat is accepted while CTRL.enable is 0. Each slot keeps the SCALE
   // value in effect when its beat was accepted,
   // because a tile's first beat can wait here for a free tile record while
   // later register writes complete.
 
-  logic [1:0]                entry_valid;
-  logic [1:0][IN_WIDTH-1:0]  entry_data;
-  logic [1:0]                entry_row_end;
-  logic [1:0]                entry_tile_end;
-  logic [1:0][31:0]          entry_scale;
+  logic [1:0]                slot_valid;
+  logic [1:0][IN_WIDTH-1:0]  slot_data;
+  logic [1:0]                slot_row_end;
+  logic [1:0]                slot_tile_end;
+  logic [1:0][31:0]          slot_scale;
+  logic                      write_slot;
+  logic                      read_slot;
   logic                      ready_q;
+  (* keep *) logic           port_ready;
   logic                      take;
   logic                      admit;
-  logic [1:0]                load_entry;
   logic [1:0]                next_valid;
-  logic                      entry0_from_port;
-  logic [1:0]                entry_clk;
+  logic [1:0]                slot_clk;
+  logic                      head_valid;
+  logic [IN_WIDTH-1:0]       head_data;
+  logic                      head_row_end;
+  logic                      head_tile_end;
+  logic [31:0]               head_scale;
 
-  assign in_ready = ready_q & rst_n_pin;
+  assign in_ready = port_ready & rst_n_pin;
   assign take     = in_valid & in_ready;
 
   always_comb begin
-    next_valid       = entry_valid;
-    load_entry       = 2'b00;
-    entry0_from_port = 1'b1;
+    next_valid = slot_valid;
     if (admit) begin
-      next_valid = {1'b0, entry_valid[1]};
-      if (entry_valid[1]) begin
-        load_entry[0]    = 1'b1;
-        entry0_from_port = 1'b0;
-      end
+      next_valid[read_slot] = 1'b0;
     end
     if (take) begin
-      if (!next_valid[0]) begin
-        load_entry[0] = 1'b1;
-        next_valid[0] = 1'b1;
-      end
-      else begin
-        load_entry[1] = 1'b1;
-        next_valid[1] = 1'b1;
-      end
+      next_valid[write_slot] = 1'b1;
     end
   end
 
+  // port_ready is a copy of ready_q that drives only in_ready, so that it
+  // can sit beside the west pin while ready_q sits with the slots' gates.
   always_ff @(posedge clk) begin
     if (reset) begin
-      entry_valid <= 2'b00;
-      ready_q     <= 1'b0;
+      slot_valid <= 2'b00;
+      write_slot <= 1'b0;
+      read_slot  <= 1'b0;
+      ready_q    <= 1'b0;
+      port_ready <= 1'b0;
     end
     else begin
-      entry_valid <= next_valid;
-      ready_q     <= ~next_valid[1] & cfg_enable;
+      slot_valid <= next_valid;
+      write_slot <= write_slot ^ take;
+      read_slot  <= read_slot ^ admit;
+      ready_q    <= ~&next_valid & cfg_enable;
+      port_ready <= ~&next_valid & cfg_enable;
     end
   end
 
-  for (genvar e = 0; e < 2; e++) begin : g_entry_gate
+  // The slot under write_slot is free whenever ready_q is set, so it
+  // captures the port in every such cycle, and slot_valid alone tells a
+  // beat from an idle cycle. The gates' enables then come from registers.
+  for (genvar e = 0; e < 2; e++) begin : g_slot_gate
     bfc_clock_gate u_gate (
       .clk       (clk),
-      .enable    (load_entry[e]),
+      .enable    (ready_q && (write_slot == 1'(e))),
       .reset     (reset),
       .test_mode (test_mode),
-      .clk_gated (entry_clk[e])
+      .clk_gated (slot_clk[e])
     );
+
+    logic [IN_WIDTH-1:0] data;
+    logic                row_end;
+    logic                tile_end;
+    logic [31:0]         scale;
+
+    always_ff @(posedge slot_clk[e]) begin
+      data     <= in_data;
+      row_end  <= in_row_end;
+      tile_end <= in_tile_end;
+      scale    <= cfg_scale;
+    end
+
+    assign slot_data[e]     = data;
+    assign slot_row_end[e]  = row_end;
+    assign slot_tile_end[e] = tile_end;
+    assign slot_scale[e]    = scale;
   end
 
-  always_ff @(posedge entry_clk[0]) begin
-    if (entry0_from_port) begin
-      entry_data[0]     <= in_data;
-      entry_row_end[0]  <= in_row_end;
-      entry_tile_end[0] <= in_tile_end;
-      entry_scale[0]    <= cfg_scale;
-    end
-    else begin
-      entry_data[0]     <= entry_data[1];
-      entry_row_end[0]  <= entry_row_end[1];
-      entry_tile_end[0] <= entry_tile_end[1];
-      entry_scale[0]    <= entry_scale[1];
-    end
-  end
-
-  always_ff @(posedge entry_clk[1]) begin
-    entry_data[1]     <= in_data;
-    entry_row_end[1]  <= in_row_end;
-    entry_tile_end[1] <= in_tile_end;
-    entry_scale[1]    <= cfg_scale;
-  end
+  // Oldest beat
+  assign head_valid    = slot_valid[read_slot];
+  assign head_data     = slot_data[read_slot];
+  assign head_row_end  = slot_row_end[read_slot];
+  assign head_tile_end = slot_tile_end[read_slot];
+  assign head_scale    = slot_scale[read_slot];
 
   // ------------------------------------------------------------
   // Configuration, readies and credit returns, registered
@@ -183,6 +189,7 @@ module bfc_ingress
   logic [PARTITIONS-1:0][7:0] credits;
   logic                       credits_ok;
   logic [3:0]                 tiles_reserved;
+  logic                       tile_room;
   logic                       tile_starts;
   logic                       ready_all;
   logic                       row_full;
@@ -197,37 +204,29 @@ module bfc_ingress
 
   assign ready_all = &ready_copy;
 
-  always_comb begin
-    credits_ok = 1'b1;
-    for (int p = 0; p < PARTITIONS; p++) begin
-      if (credits[p] < 8'd2) begin
-        credits_ok = 1'b0;
-      end
-    end
-  end
 
   assign tile_starts = !hold_valid || hold_tile_end;
 
   // A new tile needs a free record slot, so the egress never meets more
   // tiles in flight than its header ring holds.
-  assign admit = entry_valid[0]
+  assign admit = head_valid
               && enable_q
               && credits_ok
-              && (!tile_starts || (tiles_reserved < 4'(TILE_RECORDS)))
+              && (!tile_starts || tile_room)
               && (!hold_valid || ready_all);
 
   assign force_close = hold_valid
                     && !hold_tile_end
-                    && (!enable_q || (entry_valid[0] && !credits_ok));
+                    && (!enable_q || (head_valid && !credits_ok));
 
   assign release_hold = hold_valid && ready_all && (admit || hold_tile_end);
   assign push_record  = release_hold && hold_tile_end;
 
   // Mark check against the source position
   assign row_full          = (source_beat == 6'd63);
-  assign row_close         = row_full || entry_row_end[0];
-  assign source_tile_close = entry_tile_end[0] || ((source_row == 3'd7) && row_close);
-  assign early_row_end     = entry_row_end[0] && !row_full;
+  assign row_close         = row_full || head_row_end;
+  assign source_tile_close = head_tile_end || ((source_row == 3'd7) && row_close);
+  assign early_row_end     = head_row_end && !row_full;
   assign natural_end       = source_tile_close || early_row_end;
 
   always_ff @(posedge clk) begin
@@ -239,7 +238,7 @@ module bfc_ingress
     end
     else begin
       row_mark_error  <= admit && early_row_end;
-      tile_mark_error <= admit && (entry_tile_end[0] != ((source_row == 3'd7) && row_close));
+      tile_mark_error <= admit && (head_tile_end != ((source_row == 3'd7) && row_close));
       if (admit) begin
         if (source_tile_close) begin
           source_beat <= 6'd0;
@@ -286,23 +285,38 @@ module bfc_ingress
   );
 
   always_ff @(posedge hold_clk) begin
-    hold_data    <= entry_data[0];
+    hold_data    <= head_data;
     hold_beat    <= source_beat;
     hold_row_end <= row_close || natural_end;
   end
 
   // Credits per partition
-  always_ff @(posedge clk) begin
+  // credits_ok is registered from the next counts, so the admission and
+  // the gates behind it start from registers.
+  logic [PARTITIONS-1:0][7:0] next_credits;
+  logic                       next_credits_ok;
+
+  always_comb begin
+    next_credits_ok = 1'b1;
     for (int p = 0; p < PARTITIONS; p++) begin
-      if (reset) begin
-        credits[p] <= 8'(OUTLIER_WORDS);
+      next_credits[p] = credits[p]
+                      + {6'd0, release_q[p]}
+                      + {7'd0, return_q[p]}
+                      - (admit ? 8'd2 : 8'd0);
+      if (next_credits[p] < 8'd2) begin
+        next_credits_ok = 1'b0;
       end
-      else begin
-        credits[p] <= credits[p]
-                    + {6'd0, release_q[p]}
-                    + {7'd0, return_q[p]}
-                    - (admit ? 8'd2 : 8'd0);
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credits    <= {PARTITIONS{8'(OUTLIER_WORDS)}};
+      credits_ok <= 1'b1;
+    end
+    else begin
+      credits    <= next_credits;
+      credits_ok <= next_credits_ok;
     end
   end
 
@@ -326,7 +340,7 @@ module bfc_ingress
     end
     else if (admit) begin
       if (tile_starts) begin
-        open_scale      <= entry_scale[0];
+        open_scale      <= head_scale;
         open_first_beat <= {source_row, source_beat};
         open_beat_count <= 10'd1;
         open_sequence   <= next_sequence;
@@ -377,6 +391,9 @@ module bfc_ingress
   logic [2:0]                    record_write;
   logic [2:0]                    record_read;
   logic [3:0]                    record_count;
+  logic [3:0]                    next_reserved;
+
+  assign next_reserved = tiles_reserved + {3'd0, admit && tile_starts} - {3'd0, tile_done};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -384,6 +401,7 @@ module bfc_ingress
       record_read    <= 3'd0;
       record_count   <= 4'd0;
       tiles_reserved <= 4'd0;
+      tile_room      <= 1'b1;
     end
     else begin
       if (push_record) begin
@@ -393,7 +411,8 @@ module bfc_ingress
         record_read <= record_read + 3'd1;
       end
       record_count   <= record_count + {3'd0, push_record} - {3'd0, tile_done};
-      tiles_reserved <= tiles_reserved + {3'd0, admit && tile_starts} - {3'd0, tile_done};
+      tiles_reserved <= next_reserved;
+      tile_room      <= next_reserved < 4'(TILE_RECORDS);
     end
   end
 
@@ -431,6 +450,6 @@ module bfc_ingress
   assign tile_beat_count = record_head[50:41];
   assign tile_sequence   = record_head[66:51];
 
-  assign busy = (entry_valid != 2'b00) || hold_valid || beat_valid;
+  assign busy = (slot_valid != 2'b00) || hold_valid || beat_valid;
 
 endmodule
