@@ -105,27 +105,56 @@ module bfc_egress
   // Chunk word queues, one per partition
   // ------------------------------------------------------------
 
+  // Words are registered on arrival and written into their slot a cycle
+  // later, so every slot's gate enable comes from a register of this unit.
+  // The fill count reserves the slot of an arriving word at once and frees a
+  // popped slot a cycle late, which keeps the pop off the ready path.
+  logic [PARTITIONS-1:0]                arrival_valid;
+  enc_entry_t [PARTITIONS-1:0]          arrival_word;
+  logic [PARTITIONS-1:0][15:0]          arrival_bits;
+  logic [PARTITIONS-1:0][ENC_DEPTH-1:0] slot_write;
   logic [PARTITIONS-1:0][ENC_DEPTH-1:0] enc_slot_clk;
   enc_entry_t [PARTITIONS-1:0][ENC_DEPTH-1:0] enc_queue;
-  logic [PARTITIONS-1:0][2:0]     enc_head;
-  logic [PARTITIONS-1:0][2:0]     enc_tail;
-  logic [PARTITIONS-1:0][2:0]     enc_count;
-  logic [PARTITIONS-1:0][2:0]     enc_count_next;
-  logic [PARTITIONS-1:0]          enc_pop;
-  enc_entry_t [PARTITIONS-1:0]    head_word;
-  logic [PARTITIONS-1:0]          second_last;
-  logic [PARTITIONS-1:0]          pair_ready;
-  logic [PARTITIONS-1:0]          pair_last;
+  logic [PARTITIONS-1:0][2:0]           enc_head;
+  logic [PARTITIONS-1:0][2:0]           enc_tail;
+  logic [PARTITIONS-1:0][2:0]           enc_count;
+  logic [PARTITIONS-1:0][2:0]           enc_fill;
+  logic [PARTITIONS-1:0][2:0]           enc_fill_next;
+  logic [PARTITIONS-1:0]                enc_pop;
+  logic [PARTITIONS-1:0]                pop_done;
+  logic [PARTITIONS-1:0]                head_last;
+  logic [PARTITIONS-1:0]                second_last;
+  logic [PARTITIONS-1:0]                pair_ready;
+  logic [PARTITIONS-1:0]                pair_last;
 
   function automatic logic [2:0] ring_next(input logic [2:0] pointer);
     return (pointer == 3'(ENC_DEPTH - 1)) ? 3'd0 : pointer + 3'd1;
   endfunction
 
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_queue
+    always_ff @(posedge clk) begin
+      arrival_word[p].data <= enc_data[p];
+      arrival_word[p].last <= enc_last[p];
+      arrival_bits[p]      <= enc_bits[p];
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        arrival_valid[p] <= 1'b0;
+        slot_write[p]    <= '0;
+      end
+      else begin
+        arrival_valid[p] <= enc_valid[p];
+        for (int e = 0; e < ENC_DEPTH; e++) begin
+          slot_write[p][e] <= enc_valid[p] && (enc_tail[p] == 3'(e));
+        end
+      end
+    end
+
     for (genvar e = 0; e < ENC_DEPTH; e++) begin : g_slot
       bfc_clock_gate u_gate (
         .clk       (clk),
-        .enable    (enc_valid[p] && (enc_tail[p] == 3'(e))),
+        .enable    (slot_write[p][e]),
         .reset     (reset),
         .test_mode (test_mode),
         .clk_gated (enc_slot_clk[p][e])
@@ -134,28 +163,26 @@ module bfc_egress
       enc_entry_t slot;
 
       always_ff @(posedge enc_slot_clk[p][e]) begin
-        slot.data <= enc_data[p];
-        slot.last <= enc_last[p];
+        slot <= arrival_word[p];
       end
 
       assign enc_queue[p][e] = slot;
     end
 
-    // Words leave one at a time, so only the head word is read out. A
-    // chunk with an odd word count ends with a half row, upper half zero.
-    // Wide selections are written as AND-OR over decoded selects, which
-    // maps to far fewer cells than an indexed mux.
+    // Only the last flags of the head and the word behind it steer the pops
     always_comb begin
-      head_word[p] = '0;
+      head_last[p]   = 1'b0;
+      second_last[p] = 1'b0;
       for (int e = 0; e < ENC_DEPTH; e++) begin
-        head_word[p] = head_word[p] | (enc_queue[p][e] & {(ENC_WIDTH + 1){enc_head[p] == 3'(e)}});
+        head_last[p]   = head_last[p] | (enc_queue[p][e].last & (enc_head[p] == 3'(e)));
+        second_last[p] = second_last[p] | (enc_queue[p][e].last & (ring_next(enc_head[p]) == 3'(e)));
       end
     end
-    assign second_last[p] = enc_queue[p][ring_next(enc_head[p])].last;
-    assign pair_ready[p]  = head_word[p].last ? (enc_count[p] != 3'd0) : (enc_count[p] >= 3'd2);
-    assign pair_last[p]   = head_word[p].last || second_last[p];
 
-    assign enc_count_next[p] = enc_count[p] + {2'd0, enc_valid[p]} - {2'd0, enc_pop[p]};
+    assign pair_ready[p] = head_last[p] ? (enc_count[p] != 3'd0) : (enc_count[p] >= 3'd2);
+    assign pair_last[p]  = head_last[p] || second_last[p];
+
+    assign enc_fill_next[p] = enc_fill[p] + {2'd0, enc_valid[p]} - {2'd0, pop_done[p]};
 
     // Ready stays high only while four more words fit beyond those received
     always_ff @(posedge clk) begin
@@ -163,6 +190,8 @@ module bfc_egress
         enc_head[p]  <= 3'd0;
         enc_tail[p]  <= 3'd0;
         enc_count[p] <= 3'd0;
+        enc_fill[p]  <= 3'd0;
+        pop_done[p]  <= 1'b0;
         enc_ready[p] <= 1'b0;
       end
       else begin
@@ -172,12 +201,47 @@ module bfc_egress
         if (enc_valid[p]) begin
           enc_tail[p] <= ring_next(enc_tail[p]);
         end
-        enc_count[p] <= enc_count_next[p];
-        enc_ready[p] <= (enc_count_next[p] <= 3'(ENC_DEPTH - 4));
+        enc_count[p] <= enc_count[p] + {2'd0, arrival_valid[p]} - {2'd0, enc_pop[p]};
+        enc_fill[p]  <= enc_fill_next[p];
+        pop_done[p]  <= enc_pop[p];
+        enc_ready[p] <= (enc_fill_next[p] <= 3'(ENC_DEPTH - 4));
       end
     end
   end
 
+  // Popped words are read out a cycle after their pop, through a slot select
+  // registered for every 32-bit group of the word. The slot stays intact for
+  // that cycle, because an arriving word only takes a slot that was free
+  // before the pop.
+  localparam int GROUPS      = 4;
+  localparam int GROUP_WIDTH = ENC_WIDTH / GROUPS;
+
+  logic [PARTITIONS-1:0][ENC_WIDTH-1:0] popped_data;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_popped
+    logic [PARTITIONS-1:0][ENC_DEPTH-1:0] popped_slot;
+
+    // Kept apart from the copies of the other groups
+    (* keep *)
+    always_ff @(posedge clk) begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        for (int e = 0; e < ENC_DEPTH; e++) begin
+          popped_slot[p][e] <= (enc_head[p] == 3'(e));
+        end
+      end
+    end
+
+    always_comb begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        popped_data[p][g*GROUP_WIDTH +: GROUP_WIDTH] = '0;
+        for (int e = 0; e < ENC_DEPTH; e++) begin
+          popped_data[p][g*GROUP_WIDTH +: GROUP_WIDTH] = popped_data[p][g*GROUP_WIDTH +: GROUP_WIDTH]
+                                                       | (enc_queue[p][e].data[g*GROUP_WIDTH +: GROUP_WIDTH]
+                                                          & {GROUP_WIDTH{popped_slot[p][e]}});
+        end
+      end
+    end
+  end
   // ------------------------------------------------------------
   // Oldest incomplete chunk in emission order
   // ------------------------------------------------------------
@@ -276,25 +340,30 @@ module bfc_egress
   // Writes into the output stages
   // ------------------------------------------------------------
 
-  // A row is gathered in two steps. The first word of a pair waits in the
-  // bank's low half, and the second is written straight from its queue head
-  // together with it. Length rows are gathered from the codebook broadcast,
-  // row r of a tile in the register of bank r[0].
-  logic [1:0]                 low_valid;
-  logic [1:0]                 low_last;
+  // A row takes three steps. A bank pops the words of a row from the queue
+  // heads, loads them into its row register in the next cycle and writes the
+  // row from that register in the cycle after, so the macro's data, address
+  // and write enable come from registers. A write has priority over a read
+  // of its bank, which is held back for that cycle. Length rows are gathered
+  // from the codebook broadcast, row r of a tile in the register of bank r[0].
+  logic [1:0]                 pair_open;
   logic [1:0][1:0]            low_partition;
   logic [1:0][7:0]            low_row;
-  logic [1:0][127:0]          low_data;
-  logic [1:0]                 low_clk;
   logic [1:0]                 bank_read;
-  logic [1:0]                 bank_write;
   logic [1:0]                 code_write;
-  logic [1:0]                 pair_write;
+  logic [1:0]                 high_take;
   logic [1:0]                 low_load;
+  logic [1:0]                 row_done;
   logic [1:0][1:0]            source;
+  logic [1:0][7:0]            row_address;
+  logic [1:0]                 load_low;
+  logic [1:0]                 load_high;
+  logic [1:0]                 row_loaded;
+  logic [1:0][7:0]            loaded_row;
+  logic [1:0]                 bank_write;
   logic [1:0][7:0]            write_row;
   logic [1:0][255:0]          write_data;
-  logic [1:0][127:0]          bus;
+  logic [1:0][1:0]            row_clk;
   logic [PARTITIONS-1:0]      pair_taken;
   logic [1:0][255:0]          length_row;
   logic [1:0]                 length_full;
@@ -331,39 +400,36 @@ module bfc_egress
   always_comb begin
     locked = '0;
     for (int b = 0; b < 2; b++) begin
-      if (low_valid[b] && !low_last[b]) begin
+      if (pair_open[b]) begin
         locked[low_partition[b]] = 1'b1;
       end
     end
   end
 
+  // Pops of each bank
   always_comb begin
-    bank_read       = '0;
-    code_write      = '0;
-    pair_write      = '0;
-    low_load        = '0;
-    source          = low_partition;
-    write_row       = low_row;
-    pair_taken      = '0;
-    enc_pop         = '0;
-    candidates      = '0;
-    candidate       = 2'd0;
+    code_write  = '0;
+    high_take   = '0;
+    low_load    = '0;
+    row_done    = '0;
+    source      = low_partition;
+    row_address = low_row;
+    pair_taken  = '0;
+    enc_pop     = '0;
+    candidates  = '0;
+    candidate   = 2'd0;
     for (int b = 0; b < 2; b++) begin
-      // A full length row goes first, because the next row for the bank
-      // arrives 16 codebook words later.
-      bank_read[b] = read_issue && (read_bank == 1'(b));
-      if (length_full[b]) begin
-        code_write[b] = !bank_read[b];
-        write_row[b]  = {4'hF, ring_write, length_high[b]};
+      if (pair_open[b]) begin
+        high_take[b]              = 1'b1;
+        row_done[b]               = 1'b1;
+        enc_pop[low_partition[b]] = 1'b1;
       end
-      else if (low_valid[b]) begin
-        pair_write[b] = !bank_read[b];
-        if (pair_write[b] && !low_last[b]) begin
-          enc_pop[low_partition[b]] = 1'b1;
-        end
+      else if (length_full[b]) begin
+        code_write[b]  = 1'b1;
+        row_done[b]    = 1'b1;
+        row_address[b] = {4'hF, ring_write, length_high[b]};
       end
-      // The bus carries the waiting pair's second word until it is written
-      if (!low_valid[b] || (pair_write[b] && low_last[b])) begin
+      else begin
         candidates = (b == 0) ? even_candidate : odd_candidate;
         for (int i = PARTITIONS - 1; i >= 0; i--) begin
           candidate = oldest + 2'(i);
@@ -375,6 +441,8 @@ module bfc_egress
         if (low_load[b]) begin
           pair_taken[source[b]] = 1'b1;
           enc_pop[source[b]]    = 1'b1;
+          row_address[b]        = tail_row[source[b]];
+          row_done[b]           = head_last[source[b]];
         end
       end
     end
@@ -383,47 +451,90 @@ module bfc_egress
   assign code_ready = code_valid && (rows_written == 3'd4);
 
   for (genvar b = 0; b < 2; b++) begin : g_bank_write
-    always_comb begin
-      bus[b] = '0;
-      for (int p = 0; p < PARTITIONS; p++) begin
-        bus[b] = bus[b] | (head_word[p].data & {ENC_WIDTH{source[b] == 2'(p)}});
-      end
-    end
-
-    assign bank_write[b] = code_write[b] || pair_write[b];
-    assign write_data[b] = code_write[b] ? length_row[b]
-                         : {low_last[b] ? 128'd0 : bus[b], low_data[b]};
-
     always_ff @(posedge clk) begin
       if (reset) begin
-        low_valid[b]     <= 1'b0;
-        low_last[b]      <= 1'b0;
+        pair_open[b]     <= 1'b0;
         low_partition[b] <= 2'd0;
         low_row[b]       <= 8'd0;
+        load_low[b]      <= 1'b0;
+        load_high[b]     <= 1'b0;
+        row_loaded[b]    <= 1'b0;
+        loaded_row[b]    <= 8'd0;
+        bank_write[b]    <= 1'b0;
+        write_row[b]     <= 8'd0;
       end
       else begin
+        pair_open[b] <= low_load[b] && !row_done[b];
         if (low_load[b]) begin
-          low_valid[b]     <= 1'b1;
-          low_last[b]      <= head_word[source[b]].last;
           low_partition[b] <= source[b];
-          low_row[b]       <= tail_row[source[b]];
+          low_row[b]       <= row_address[b];
         end
-        else if (pair_write[b]) begin
-          low_valid[b] <= 1'b0;
-        end
+        load_low[b]   <= low_load[b] || code_write[b];
+        load_high[b]  <= row_done[b];
+        row_loaded[b] <= row_done[b];
+        loaded_row[b] <= row_address[b];
+        bank_write[b] <= row_loaded[b];
+        write_row[b]  <= loaded_row[b];
       end
     end
 
-    bfc_clock_gate u_gate (
+    bfc_clock_gate u_low_gate (
       .clk       (clk),
-      .enable    (low_load[b]),
+      .enable    (load_low[b]),
       .reset     (reset),
       .test_mode (test_mode),
-      .clk_gated (low_clk[b])
+      .clk_gated (row_clk[b][0])
     );
 
-    always_ff @(posedge low_clk[b]) begin
-      low_data[b] <= bus[b];
+    bfc_clock_gate u_high_gate (
+      .clk       (clk),
+      .enable    (load_high[b]),
+      .reset     (reset),
+      .test_mode (test_mode),
+      .clk_gated (row_clk[b][1])
+    );
+
+    // Row register halves, each 32-bit group with its own copy of the
+    // selects. A half with no select set loads zero, which pads the half row
+    // that ends a chunk with an odd word count.
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      logic [PARTITIONS:0]    low_select;
+      logic [PARTITIONS:0]    high_select;
+      logic [GROUP_WIDTH-1:0] low_word;
+      logic [GROUP_WIDTH-1:0] high_word;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        for (int p = 0; p < PARTITIONS; p++) begin
+          low_select[p]  <= low_load[b] && (source[b] == 2'(p));
+          high_select[p] <= high_take[b] && (source[b] == 2'(p));
+        end
+        low_select[PARTITIONS]  <= code_write[b];
+        high_select[PARTITIONS] <= code_write[b];
+      end
+
+      always_comb begin
+        low_word  = length_row[b][g*GROUP_WIDTH +: GROUP_WIDTH] & {GROUP_WIDTH{low_select[PARTITIONS]}};
+        high_word = length_row[b][ENC_WIDTH + g*GROUP_WIDTH +: GROUP_WIDTH] & {GROUP_WIDTH{high_select[PARTITIONS]}};
+        for (int p = 0; p < PARTITIONS; p++) begin
+          low_word  = low_word | (popped_data[p][g*GROUP_WIDTH +: GROUP_WIDTH] & {GROUP_WIDTH{low_select[p]}});
+          high_word = high_word | (popped_data[p][g*GROUP_WIDTH +: GROUP_WIDTH] & {GROUP_WIDTH{high_select[p]}});
+        end
+      end
+
+      logic [GROUP_WIDTH-1:0] low_half;
+      logic [GROUP_WIDTH-1:0] high_half;
+
+      always_ff @(posedge row_clk[b][0]) begin
+        low_half <= low_word;
+      end
+
+      always_ff @(posedge row_clk[b][1]) begin
+        high_half <= high_word;
+      end
+
+      assign write_data[b][g*GROUP_WIDTH +: GROUP_WIDTH]             = low_half;
+      assign write_data[b][ENC_WIDTH + g*GROUP_WIDTH +: GROUP_WIDTH] = high_half;
     end
   end
 
@@ -508,7 +619,7 @@ module bfc_egress
 
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_tail
     assign chunk_complete[p] = pair_taken[p] && pair_last[p];
-    assign chunk_push[p]     = enc_pop[p] && head_word[p].last;
+    assign chunk_push[p]     = enc_pop[p] && head_last[p];
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -576,6 +687,7 @@ module bfc_egress
   logic [PARTITIONS-1:0][3:0]              chunk_queue_count;
   logic [PARTITIONS-1:0]                   chunk_queue_pop;
   logic [PARTITIONS-1:0][2:0]              bits_write;
+  logic [PARTITIONS-1:0][RING_SLOTS-1:0]   bits_slot_write;
 
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_chunk_queue
     always_ff @(posedge clk) begin
@@ -584,8 +696,12 @@ module bfc_egress
         chunk_queue_read[p]  <= 3'd0;
         chunk_queue_count[p] <= 4'd0;
         bits_write[p]        <= 3'd0;
+        bits_slot_write[p]   <= '0;
       end
       else begin
+        for (int e = 0; e < RING_SLOTS; e++) begin
+          bits_slot_write[p][e] <= enc_valid[p] && enc_last[p] && (bits_write[p] == 3'(e));
+        end
         if (chunk_push[p]) begin
           chunk_queue_write[p] <= chunk_queue_write[p] + 3'd1;
         end
@@ -618,7 +734,7 @@ module bfc_egress
 
       bfc_clock_gate u_bits_gate (
         .clk       (clk),
-        .enable    (enc_valid[p] && enc_last[p] && (bits_write[p] == 3'(e))),
+        .enable    (bits_slot_write[p][e]),
         .reset     (reset),
         .test_mode (test_mode),
         .clk_gated (bits_clk)
@@ -629,7 +745,7 @@ module bfc_egress
       end
 
       always_ff @(posedge bits_clk) begin
-        bits <= enc_bits[p];
+        bits <= arrival_bits[p];
       end
 
       assign start_queue[e] = start;
@@ -831,6 +947,9 @@ module bfc_egress
   logic [255:0] side_word;
   chunk_t      chunk_head;
   logic [7:0]  chunk_head_words;
+  logic        chunk_head_valid;
+  logic [1:0]  head_partition;
+  chunk_t      next_head;
   logic [1:0]  out_count;
   logic        land_valid;
   logic        land_side;
@@ -839,8 +958,24 @@ module bfc_egress
   logic [255:0] side_register;
   logic        side_clk;
 
-  assign chunk_head       = chunk_queue_head[emit_partition];
-  assign chunk_head_words = chunk_head.bits[15:8] + {7'd0, chunk_head.bits[7:0] != 8'd0};
+  // Chunk head ahead of use. While a chunk's data is read out, the head of
+  // the next partition is prepared, because only the emitted queue moves.
+  assign head_partition = (emit_state == EMIT_CHUNK_DATA) ? emit_partition + 2'd1 : emit_partition;
+  assign next_head      = chunk_queue_head[head_partition];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      chunk_head_valid <= 1'b0;
+    end
+    else begin
+      chunk_head_valid <= (chunk_queue_count[head_partition] != 4'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    chunk_head       <= next_head;
+    chunk_head_words <= next_head.bits[15:8] + {7'd0, next_head.bits[7:0] != 8'd0};
+  end
 
   // Every word lands two cycles after its issue, so three output entries
   // keep one word a cycle flowing.
@@ -870,8 +1005,8 @@ module bfc_egress
         side_word  = {141'd0, tile_sequence, tile_outliers, tile_beat_count, tile_first_beat, tile_scale};
       end
       EMIT_LENGTHS: begin
-        issue      = issue_room;
-        read_issue = issue_room;
+        issue      = issue_room && !bank_write[emit_step[0]];
+        read_issue = issue;
         read_row   = {4'hF, ring_read, emit_step[1]};
         read_bank  = emit_step[0];
       end
@@ -882,19 +1017,19 @@ module bfc_egress
         word_taken = issue;
       end
       EMIT_CHUNK_LENGTH: begin
-        issue      = issue_room && (chunk_queue_count[emit_partition] != 4'd0);
+        issue      = issue_room && chunk_head_valid;
         issue_side = 1'b1;
         side_word  = {240'd0, chunk_head.bits};
       end
       default: begin
-        issue          = issue_room;
-        read_issue     = issue_room;
+        issue          = issue_room && !bank_write[data_offset[0]];
+        read_issue     = issue;
         read_row       = {data_block, data_offset[3:1]};
         read_bank      = data_offset[0];
-        block_release  = issue_room && ((data_offset == 4'd15) || (data_left == 8'd1));
-        chunk_queue_pop[emit_partition] = issue_room && (data_left == 8'd1);
+        block_release  = issue && ((data_offset == 4'd15) || (data_left == 8'd1));
+        chunk_queue_pop[emit_partition] = issue && (data_left == 8'd1);
         issue_tile_end = (data_left == 8'd1) && (emit_partition == 2'd3);
-        tile_done      = issue_room && issue_tile_end;
+        tile_done      = issue && issue_tile_end;
       end
     endcase
   end
@@ -995,6 +1130,7 @@ module bfc_egress
   logic [1:0][255:0]  bank_read_data;
 
   for (genvar b = 0; b < 2; b++) begin : g_stage
+    assign bank_read[b]    = read_issue && (read_bank == 1'(b));
     assign bank_enable[b]  = bank_write[b] || bank_read[b];
     assign bank_address[b] = bank_write[b] ? write_row[b] : read_row;
 
@@ -1131,20 +1267,28 @@ module bfc_egress
   // Status
   // ------------------------------------------------------------
 
+  // The count follows the tile's last word by a cycle, which keeps the
+  // increment off out_ready.
+  logic tile_emitted;
+
   always_ff @(posedge clk) begin
     if (reset) begin
+      tile_emitted  <= 1'b0;
       tiles_emitted <= 32'd0;
     end
-    else if (pop && out_tile_end) begin
-      tiles_emitted <= tiles_emitted + 32'd1;
+    else begin
+      tile_emitted <= pop && out_tile_end;
+      if (tile_emitted) begin
+        tiles_emitted <= tiles_emitted + 32'd1;
+      end
     end
   end
 
   always_comb begin
     busy = (emit_state != EMIT_IDLE) || (out_entry_valid != '0) || land_valid || (ring_count != 4'd0)
-        || (low_valid != '0);
+        || (pair_open != '0) || (row_loaded != '0) || (bank_write != '0) || tile_emitted;
     for (int p = 0; p < PARTITIONS; p++) begin
-      if ((enc_count[p] != 3'd0) || chunk_open[p] || (chunk_queue_count[p] != 4'd0)) begin
+      if ((enc_fill[p] != 3'd0) || chunk_open[p] || (chunk_queue_count[p] != 4'd0)) begin
         busy = 1'b1;
       end
     end
