@@ -63,6 +63,13 @@ module bfc_huff_count (
   logic         key_valid;
   logic [5:0]   key_index;
   logic [27:0]  key_word;
+  logic         key_load;
+  logic         skid_valid;
+  logic [5:0]   skid_index;
+  logic [2:0]   skid_used;
+  logic [27:0]  skid_word;
+  logic         merged_take;
+  logic [2:0]   slot_busy;
 
   logic         key_store;
   logic         zero_write;
@@ -131,25 +138,54 @@ module bfc_huff_count (
       bucket_write_data[26:0] = bucket_write_data[26:0] | (bucket_counts[27*w +: 27] & {27{dump_word == 5'(w)}});
   end
 
-  assign accept       = (state == KEYS || (state == IDLE && !token_valid && !key_slot_busy[key_slot])) && !seen_last;
-  assign merged_ready = accept && (!key_valid || key_pop);
-
-  // Key register
+  // The busy key slots are registered, so a slot is seen free one cycle
+  // late. It is seen busy in time, because the depth stage marks it at
+  // least three cycles before the count stage can start the tile that
+  // reuses it.
   always_ff @(posedge clk) begin
     if (!rst_n)
-      key_valid <= 1'b0;
-    else if (merged_valid && merged_ready)
-      key_valid <= 1'b1;
-    else if (key_pop)
-      key_valid <= 1'b0;
+      slot_busy <= 3'd0;
+    else
+      slot_busy <= key_slot_busy;
+  end
+
+  // Ready comes from registers only, and a skid register takes the word
+  // that arrives while the key register waits for the store.
+  assign accept       = (state == KEYS || (state == IDLE && !token_valid && !slot_busy[key_slot])) && !seen_last;
+  assign merged_ready = accept && !skid_valid;
+  assign merged_take  = merged_valid && merged_ready;
+  assign key_load     = !key_valid || key_pop;
+
+  // Key and skid registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      key_valid  <= 1'b0;
+      skid_valid <= 1'b0;
+    end
+    else begin
+      if (key_load)
+        key_valid <= skid_valid || merged_take;
+      skid_valid <= skid_valid ? !key_load : merged_take && !key_load;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (merged_valid && merged_ready) begin
+    if (merged_take && !key_load) begin
+      skid_index <= merged_index;
+      skid_used  <= merged_used;
+      skid_word  <= merged_keys;
+    end
+    if (key_load && skid_valid) begin
+      key_index <= skid_index;
+      key_used  <= skid_used;
+    end
+    else if (key_load && merged_take) begin
       key_index <= merged_index;
       key_used  <= merged_used;
     end
-    if (merged_valid && merged_ready)
+    if (key_load && skid_valid)
+      key_word <= skid_word;
+    else if (key_load && merged_take)
       key_word <= merged_keys;
     else if (read_valid)
       key_word <= key_read_data[27:0];
@@ -199,7 +235,7 @@ module bfc_huff_count (
       token_valid <= 1'b0;
     end
     else begin
-      if (merged_valid && merged_ready && merged_last)
+      if (merged_take && merged_last)
         seen_last <= 1'b1;
       if (token_accept)
         token_valid <= 1'b0;
@@ -209,7 +245,7 @@ module bfc_huff_count (
           word       <= 6'd0;
           dump_word  <= 5'd0;
           used_count <= 9'd0;
-          if (merged_valid && merged_ready)
+          if (merged_take)
             state <= KEYS;
         end
 
@@ -256,7 +292,7 @@ module bfc_huff_count (
   end
 
   always_ff @(posedge clk) begin
-    if (merged_valid && merged_ready && merged_last)
+    if (merged_take && merged_last)
       tile_outliers <= merged_outliers;
   end
 

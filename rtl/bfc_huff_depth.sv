@@ -60,17 +60,21 @@ module bfc_huff_depth (
   logic [19:0]  excess;
 
   // Boundaries and first codes
-  logic [3:0]   prepare_index;
+  logic [MAX_LENGTH:0] prepare_select;
+  logic [8:0]   long_count;
+  logic [8:0]   short_count;
   logic [8:0]   above [1:MAX_LENGTH-1];
   logic [8:0]   above_sum;
   logic [12:0]  code_sum;
   logic [11:0]  first [1:MAX_LENGTH];
   logic [5:0]   scan_word;
+  logic         scan_reading;
   logic         scan_data_valid;
+  logic         scan_sum_valid;
   logic         scan_process;
   logic [26:0]  scan_data;
-  logic [4:0]   scan_bucket_word;
-  logic [8:0]   prefix;
+  logic [8:0]   scan_sum [1:3];
+  logic [6:0]   scan_key_base;
   logic [6:0]   boundary_key [1:MAX_LENGTH-1];
   logic [8:0]   boundary_offset [1:MAX_LENGTH-1];
   logic [MAX_LENGTH-1:1] boundary_found;
@@ -182,50 +186,66 @@ module bfc_huff_depth (
       length_count[d] <= length_count_next[d];
   end
 
-  // Bucket scan, three buckets a word
-  logic [8:0]   scan_prefix [4];
+  // Bucket scan, three buckets a word. Each above(L) counts down by the
+  // word's total while its boundary is not found, so a bucket is tested
+  // against the word's own running sums, and the sign of each difference
+  // is the comparison.
+  logic [9:0]   scan_rest [1:MAX_LENGTH-1][1:3];
   logic [6:0]   scan_key_next [1:MAX_LENGTH-1];
   logic [8:0]   scan_offset_next [1:MAX_LENGTH-1];
   logic [MAX_LENGTH-1:1] scan_found_next;
 
   always_comb begin
-    scan_prefix[0] = prefix;
-    for (int b = 0; b < 3; b++)
-      scan_prefix[b+1] = scan_prefix[b] + scan_data[9*b +: 9];
-    // One subtraction for each length, on the prefix of the bucket found
     for (int l = 1; l < MAX_LENGTH; l++) begin
-      logic [8:0] start;
-      logic       found;
-      scan_key_next[l] = boundary_key[l];
-      scan_found_next[l] = boundary_found[l];
-      start = 9'd0;
-      found = 1'b0;
-      for (int b = 0; b < 3; b++)
-        if (!scan_found_next[l] && above[l] < scan_prefix[b+1]) begin
-          scan_key_next[l]   = 7'(3 * scan_bucket_word + 5'(b));
-          scan_found_next[l] = 1'b1;
-          start = scan_prefix[b];
-          found = 1'b1;
+      for (int b = 1; b <= 3; b++)
+        scan_rest[l][b] = {1'b0, above[l]} - {1'b0, scan_sum[b]};
+      scan_found_next[l]  = boundary_found[l] || scan_rest[l][3][9];
+      scan_key_next[l]    = boundary_key[l];
+      scan_offset_next[l] = boundary_offset[l];
+      if (!boundary_found[l]) begin
+        if (scan_rest[l][1][9]) begin
+          scan_key_next[l]    = scan_key_base;
+          scan_offset_next[l] = above[l];
         end
-      scan_offset_next[l] = found ? above[l] - start : boundary_offset[l];
+        else if (scan_rest[l][2][9]) begin
+          scan_key_next[l]    = scan_key_base + 7'd1;
+          scan_offset_next[l] = scan_rest[l][1][8:0];
+        end
+        else if (scan_rest[l][3][9]) begin
+          scan_key_next[l]    = scan_key_base + 7'd2;
+          scan_offset_next[l] = scan_rest[l][2][8:0];
+        end
+      end
     end
   end
 
+  // Both store requests leave registers, because they set the other
+  // stages' grants.
   assign tree_accept    = state == IDLE && tree_valid;
-  assign record_request = state == FETCH;
   assign record_address = {3'b110, record_slot, step_index[7:4]};
-  assign bucket_request = state == SCAN && scan_word < 6'd31;
+  assign bucket_request = scan_reading;
   assign bucket_address = {3'd2 + {1'b0, count_slot}, scan_word[4:0]};
   assign busy           = state != IDLE || code_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state      <= IDLE;
-      code_valid <= 1'b0;
+      state          <= IDLE;
+      code_valid     <= 1'b0;
+      record_request <= 1'b0;
+      prepare_select <= '0;
+      scan_reading   <= 1'b0;
     end
     else begin
       if (code_accept)
         code_valid <= 1'b0;
+
+      record_request <= (state == IDLE && tree_valid && tree_used >= 9'd2)
+                        || (state == WALK && steps_left != {7'd0, walk_steps} && step_index[3:0] < 4'(walk_steps));
+      prepare_select <= {prepare_select[MAX_LENGTH-1:0], state == HOLD && !code_valid};
+      if (prepare_select[MAX_LENGTH])
+        scan_reading <= 1'b1;
+      else if (scan_word == 6'd30)
+        scan_reading <= 1'b0;
 
       case (state)
         IDLE:
@@ -257,11 +277,11 @@ module bfc_huff_depth (
             state <= PREPARE;
 
         PREPARE:
-          if (prepare_index == 4'(MAX_LENGTH))
+          if (prepare_select[MAX_LENGTH])
             state <= SCAN;
 
         default:
-          if (scan_process && scan_bucket_word == 5'd30) begin
+          if (scan_process && scan_key_base == 7'd90) begin
             state      <= IDLE;
             code_valid <= 1'b1;
           end
@@ -303,56 +323,88 @@ module bfc_huff_depth (
           code_outliers <= outliers;
         end
 
-      LIMIT: begin
+      LIMIT:
         if (excess != 20'd0)
           excess <= excess - 20'd1;
-        prepare_index <= 4'd0;
-        above_sum     <= 9'd0;
-        code_sum      <= 13'd0;
-      end
-
-      PREPARE: begin
-        // Suffix sums from the longest length down, first codes from the shortest up
-        if (prepare_index != 4'(MAX_LENGTH)) begin
-          above_sum <= above_sum + length_count[4'(MAX_LENGTH) - prepare_index];
-          if (prepare_index != 4'(MAX_LENGTH - 1))
-            above[4'(MAX_LENGTH - 1) - prepare_index] <= above_sum + length_count[4'(MAX_LENGTH) - prepare_index];
-          first[prepare_index + 4'd1] <= code_sum[11:0];
-          prepare_index <= prepare_index + 4'd1;
-          code_sum <= (code_sum + {4'd0, length_count[prepare_index + 4'd1]}) << 1;
-        end
-        scan_word       <= 6'd0;
-        scan_data_valid <= 1'b0;
-        scan_process    <= 1'b0;
-        scan_bucket_word <= 5'd0;
-        prefix          <= 9'd0;
-        boundary_found  <= '0;
-        for (int l = 1; l < MAX_LENGTH; l++) begin
-          boundary_key[l]    <= 7'd127;
-          boundary_offset[l] <= 9'd0;
-        end
-      end
-
-      SCAN: begin
-        if (bucket_request)
-          scan_word <= scan_word + 6'd1;
-        scan_data_valid <= bucket_request;
-        scan_process    <= scan_data_valid;
-        if (scan_data_valid)
-          scan_data <= bucket_read_data[26:0];
-        if (scan_process) begin
-          scan_bucket_word <= scan_bucket_word + 5'd1;
-          prefix           <= scan_prefix[3];
-          boundary_found   <= scan_found_next;
-          for (int l = 1; l < MAX_LENGTH; l++) begin
-            boundary_key[l]    <= scan_key_next[l];
-            boundary_offset[l] <= scan_offset_next[l];
-          end
-        end
-      end
 
       default: ;
     endcase
+  end
+
+  // Suffix sums from the longest length down, first codes from the
+  // shortest up. Bit i of the select is set in step i, and the two counts
+  // that step adds are picked one cycle ahead.
+  logic [8:0]   long_pick;
+  logic [8:0]   short_pick;
+
+  always_comb begin
+    long_pick  = 9'd0;
+    short_pick = 9'd0;
+    for (int i = 0; i < MAX_LENGTH - 1; i++) begin
+      long_pick  = long_pick | (length_count[MAX_LENGTH - 1 - i] & {9{prepare_select[i]}});
+      short_pick = short_pick | (length_count[i + 2] & {9{prepare_select[i]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == HOLD) begin
+      long_count  <= length_count[MAX_LENGTH];
+      short_count <= length_count[1];
+      above_sum   <= 9'd0;
+      code_sum    <= 13'd0;
+    end
+    else begin
+      long_count  <= long_pick;
+      short_count <= short_pick;
+      if (prepare_select[MAX_LENGTH-1:0] != '0) begin
+        above_sum <= above_sum + long_count;
+        code_sum  <= (code_sum + {4'd0, short_count}) << 1;
+      end
+    end
+
+    for (int i = 0; i < MAX_LENGTH; i++) begin
+      if (prepare_select[i] && i != MAX_LENGTH - 1)
+        above[MAX_LENGTH - 1 - i] <= above_sum + long_count;
+      if (prepare_select[i])
+        first[i + 1] <= code_sum[11:0];
+    end
+
+    // Bucket scan
+    if (prepare_select[MAX_LENGTH]) begin
+      scan_word       <= 6'd0;
+      scan_data_valid <= 1'b0;
+      scan_sum_valid  <= 1'b0;
+      scan_process    <= 1'b0;
+      scan_key_base   <= 7'd0;
+      boundary_found  <= '0;
+      for (int l = 1; l < MAX_LENGTH; l++) begin
+        boundary_key[l]    <= 7'd127;
+        boundary_offset[l] <= 9'd0;
+      end
+    end
+    else begin
+      if (bucket_request)
+        scan_word <= scan_word + 6'd1;
+      scan_data_valid <= bucket_request;
+      scan_sum_valid  <= scan_data_valid;
+      scan_process    <= scan_sum_valid;
+      if (scan_data_valid)
+        scan_data <= bucket_read_data[26:0];
+      if (scan_sum_valid) begin
+        scan_sum[1] <= scan_data[8:0];
+        scan_sum[2] <= scan_data[8:0] + scan_data[17:9];
+        scan_sum[3] <= scan_data[8:0] + scan_data[17:9] + scan_data[26:18];
+      end
+      if (scan_process) begin
+        scan_key_base  <= scan_key_base + 7'd3;
+        boundary_found <= scan_found_next;
+        for (int l = 1; l < MAX_LENGTH; l++) begin
+          above[l]           <= scan_rest[l][3][8:0];
+          boundary_key[l]    <= scan_key_next[l];
+          boundary_offset[l] <= scan_offset_next[l];
+        end
+      end
+    end
   end
 
   // Boundaries and first codes are the token itself
