@@ -165,7 +165,13 @@ Module              Work
 ==================  ================================================================
 
 The count stage takes one merged word a cycle and writes its four keys to the
-key store, keeping one bit a word for words that hold a used symbol. It then
+key store, keeping one bit a word for words that hold a used symbol. Its
+``merged_ready`` is formed from registers only, and a skid register holds the
+word that arrives while the key register waits for a store grant, so the
+merge's controls never depend on the other stages' store requests. The busy
+key slots are registered as well, which is safe because a slot is marked busy
+at least three cycles before the count stage can start the tile that reuses
+it. It then
 reads those words back, one read every four cycles, and counts their keys one
 a cycle into the 92 bucket sizes (9-bit counters). Words without a used symbol
 are passed over in one cycle without a read. At the end of the tile it writes
@@ -178,8 +184,8 @@ twelve nonempty buckets, from which a leaf generator makes up to two leaf
 weights a cycle into a five-entry leaf queue. The internal queue is held as
 eight head registers, a ring of 64 words in the queue store (two 14-bit
 weights a word) and a two-entry tail. A new node goes straight to the head
-registers while the ring is empty and no read is pending, and otherwise to the
-tail, which is written as one word when full. A read is issued whenever the
+registers while the ring is empty, no read is pending and the head had room at
+the start of the cycle, and otherwise to the tail, which is written as one word when full. A read is issued whenever the
 ring holds words and the head has room for two more. The merge takes one step
 a cycle when two leaves and two internal nodes are known. Its two-bit records
 are packed 16 to a word and written to the key store.
@@ -192,14 +198,18 @@ canonical code of each length, and reads the bucket sizes once more. For each
 ``O(L)`` of that rank within the bucket. A symbol of key ``k`` that is the
 ``j``-th of its bucket in symbol order is longer than ``L`` exactly when
 ``k < K(L)``, or ``k = K(L)`` and ``j < O(L)``. If no bucket holds rank
-``Q(L)``, ``K(L)`` is 127.
+``Q(L)``, ``K(L)`` is 127. The scan sums the three sizes of a word in a stage
+of its own and keeps, for each ``L`` not yet found, ``Q(L)`` less the sizes
+already passed, so a bucket is found from the sign of one subtraction.
 
 The code stage reads the keys of the tile in word order, four symbols a word.
 Its length is 1 plus the number of lengths ``L`` that the symbol exceeds, with
 a counter per ``L`` that starts at ``O(L)`` and counts down the symbols of
 bucket ``K(L)`` seen so far. The code of a symbol is the next code of its
 length, and these counters start at the first codes. Each word gives one
-codebook word.
+codebook word. The words pass through five register stages: keys, key and
+boundary comparisons, lengths, codes, and the codebook word with the codes
+bit-reversed.
 
 
 =============
@@ -257,9 +267,9 @@ depth    records, 16 words                    16 x (2 + 8) = 160                
 depth    excess and limit                     E + 2
 depth    wait for the code stage              0 in steady state
 depth    suffix sums and first codes          13
-depth    bucket scan, three a cycle           33                        31 R
+depth    bucket scan, three a cycle           34                        31 R
 depth    token out                            1
-code     keys, lengths, codes, broadcast      64 + 3 (+ store waits)                 64 R
+code     keys, lengths, codes, broadcast      64 + 5 (+ store waits)                 64 R
 =======  ===================================  ========================  ===========  ===========
 
 In one tile time the stores therefore see at most 349 accesses on the queue
@@ -276,8 +286,8 @@ Stage       Cycles a tile (bound)           Worst measured, 256 symbols
 ==========  ==============================  ============================
 count       353 + store waits               not separately measured
 tree        255 + waits                     365 (flat-like and deep tiles)
-depth       210 + E, at most 464            326 (E = 117)
-code        67 + key store waits, <= 227    157
+depth       211 + E, at most 465            327 (E = 117)
+code        69 + key store waits, <= 229    159
 ==========  ==============================  ============================
 
 Every stage holds a tile for less than 512 cycles, and a tile moves on as soon
@@ -289,14 +299,14 @@ bits.
 
 The latency from the tile's last beat is the partition readout plus the sum
 of the stage times, since no stage is still busy with the previous tile when a
-tile arrives: 3 cycles of merge, 353 of the count stage, 365 of the tree, 464
-of the depth stage and 227 of the code stage, 1,412 cycles in all. The code
+tile arrives: 3 cycles of merge, 353 of the count stage, 365 of the tree, 465
+of the depth stage and 229 of the code stage, 1,415 cycles in all. The code
 stage's bound counts one lost cycle for each of the 160 higher-priority key
 store accesses of a tile. The partitions' readout of their lane histograms
-and their own merge may therefore take up to 124 cycles for a code to be ready
+and their own merge may therefore take up to 121 cycles for a code to be ready
 within 1,536 cycles. In the unit test, with the readout starting 16 cycles
 after the last beat and the streams at full rate, the worst latency over 32
-back-to-back tiles was 1,209 cycles. These figures assume a bank credit is
+back-to-back tiles was 1,211 cycles. These figures assume a bank credit is
 free when the code stage starts.
 
 

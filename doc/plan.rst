@@ -664,9 +664,9 @@ is
 At the specified bounds (``C_b = 512``, ``L = 1536``, ``E = 512``) the
 denominator is 256 words at 5%, so ``alpha_max`` cannot exceed 0.47 beats a
 cycle (11.3 values a cycle) even with ``D_p = 0`` and ``P = 5``. With the
-builder's own bounds (``C_b = 464``, ``L = 1,412`` plus a readout of 80
-cycles, section 13.6) and ``E = 512`` it is 0.49 beats (11.8 values) a cycle,
-and with its measured worst case (``C_b = 365``, ``L = 1,209``) 0.58 beats
+builder's own bounds (``C_b = 465``, ``L = 1,415`` plus a readout of 80
+cycles, section 13.6) and ``E = 512`` it is 0.49 beats (11.7 values) a cycle,
+and with its measured worst case (``C_b = 365``, ``L = 1,211``) 0.58 beats
 (13.9 values) a cycle. These figures still take ``D_p = 0`` and the bound on
 ``E``, so the limit with the measured ``E`` and ``D_p`` is to be measured.
 The ingress also admits at most 8 compressed tiles between admission and
@@ -699,8 +699,8 @@ with ``D_front`` the cycles from the ingress to the last histogram update
 (quantizer, predictor and histogram pipeline) and ``D_free`` the cycles from
 the last word read to the credit's return at the partition ingress. The
 builder takes a new tile every ``C_b`` cycles, the longest of its stage times
-(section 13.6: depth stage at most 464, count stage 353 plus store waits,
-code stage at most 227, tree stage 365 in the worst measured case), and the
+(section 13.6: depth stage at most 465, count stage 353 plus store waits,
+code stage at most 229, tree stage 365 in the worst measured case), and the
 egress must send the tile's ``W_out`` words. A tile period is therefore
 
 ``T = max(512 + H, C_b, W_out)``
@@ -714,13 +714,13 @@ below one word a cycle the first term decides, and the rate is at most
 On such data the readout of tile ``n`` waits for the stall at the start of
 tile ``n+2``, so its code is ready about ``512 + 2H + L_b`` cycles after its
 last beat, where ``L_b`` is the builder's latency after the readout. At the
-builder's stage bounds ``L_b`` is 1,348 cycles (section 13.6 less the count
-stage's 64 key cycles), which gives ``1,988 + 2 (D_front + D_free)`` cycles.
-At its measured worst case (1,209 cycles including a readout of 80) ``L_b`` is
-1,129, which gives ``1,769 + 2 (D_front + D_free)`` cycles. Three tile periods
+builder's stage bounds ``L_b`` is 1,351 cycles (section 13.6 less the count
+stage's 64 key cycles), which gives ``1,991 + 2 (D_front + D_free)`` cycles.
+At its measured worst case (1,211 cycles including a readout of 80) ``L_b`` is
+1,131, which gives ``1,771 + 2 (D_front + D_free)`` cycles. Three tile periods
 ``T``, which is what the five tile buffers need, are
 ``1,728 + 3 (D_front + D_free)`` cycles. The latency therefore stays within
-them only when ``D_front + D_free`` exceeds 41 cycles (measured case) or 260
+them only when ``D_front + D_free`` exceeds 43 cycles (measured case) or 263
 cycles (bounds). Otherwise the partitions also wait for a free tile buffer on
 this data and the rate falls below ``24 * 512 / T``, and the 1,536-cycle target
 is missed. The latency is to be measured in the same run.

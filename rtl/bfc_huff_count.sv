@@ -296,11 +296,20 @@ module bfc_huff_count (
       tile_outliers <= merged_outliers;
   end
 
-  // Bucket sizes
+  // Bucket sizes, cleared the cycle after the last dump write so that the
+  // gate enable leaves registers
+  logic dump_end;
   logic bucket_clear;
   logic bucket_clk;
 
-  assign bucket_clear = !rst_n || (state == DUMP && bucket_grant && dump_word == 5'd30);
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      dump_end <= 1'b0;
+    else
+      dump_end <= state == DUMP && bucket_grant && dump_word == 5'd30;
+  end
+
+  assign bucket_clear = !rst_n || dump_end;
 
   bfc_clock_gate u_bucket_gate (
     .clk       (clk),

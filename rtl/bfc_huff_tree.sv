@@ -144,17 +144,26 @@ module bfc_huff_tree (
   assign take_two_leaves = l1 <= i0;
   assign take_two_inner  = !take_two_leaves && i1 < l0;
 
+  // All three sums are formed alongside the comparisons
+  logic [13:0]  sum_leaves;
+  logic [13:0]  sum_inner;
+  logic [13:0]  sum_mixed;
+
+  assign sum_leaves = l0[13:0] + l1[13:0];
+  assign sum_inner  = i0[13:0] + i1[13:0];
+  assign sum_mixed  = l0[13:0] + i0[13:0];
+
   always_comb begin
     if (take_two_leaves) begin
-      sum          = l0[13:0] + l1[13:0];
+      sum          = sum_leaves;
       step_leaves  = 2'd2;
     end
     else if (take_two_inner) begin
-      sum          = i0[13:0] + i1[13:0];
+      sum          = sum_inner;
       step_leaves  = 2'd0;
     end
     else begin
-      sum          = l0[13:0] + i0[13:0];
+      sum          = sum_mixed;
       step_leaves  = 2'd1;
     end
   end
@@ -204,6 +213,8 @@ module bfc_huff_tree (
   // Nodes go to the head registers only while the ring is empty and no read
   // is pending, because an older node in the ring must leave it first. A pair
   // written this cycle also keeps the new node in the tail for the same reason.
+  // The room for them is counted before this cycle's takes, so the head
+  // writes and their gate enables do not wait for the merge decision.
   always_comb begin
     // Entries waiting behind the store, oldest first
     items[0] = tail[0];
@@ -226,13 +237,11 @@ module bfc_huff_tree (
       head_count_next = head_kept + 4'd2;
     end
     else begin
-      head_count_next = head_kept;
       if (direct && !pair_written)
         for (int i = 0; i < 3; i++)
-          if (i < 32'(item_count) && head_count_next < 4'(HEAD_DEPTH)) begin
-            head_count_next = head_count_next + 4'd1;
+          if (i < 32'(item_count) && 4'(i) < head_free)
             moved = moved + 2'd1;
-          end
+      head_count_next = head_kept + {2'd0, moved};
     end
 
     // Values written behind the last head entry this cycle
