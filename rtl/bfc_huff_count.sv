@@ -69,7 +69,7 @@ module bfc_huff_count (
   logic [2:0]   skid_used;
   logic [27:0]  skid_word;
   logic         merged_take;
-  logic [2:0]   slot_busy;
+  logic         slot_busy;
 
   logic         key_store;
   logic         zero_write;
@@ -138,20 +138,21 @@ module bfc_huff_count (
       bucket_write_data[26:0] = bucket_write_data[26:0] | (bucket_counts[27*w +: 27] & {27{dump_word == 5'(w)}});
   end
 
-  // The busy key slots are registered, so a slot is seen free one cycle
-  // late. It is seen busy in time, because the depth stage marks it at
-  // least three cycles before the count stage can start the tile that
-  // reuses it.
+  // The next key slot's busy flag is registered, so the slot is seen free
+  // one cycle late. It is seen busy in time, because the depth stage marks
+  // it at least three cycles before the count stage can start the tile
+  // that reuses it, and the token raised with a new slot covers the cycle
+  // in which the flag still follows the old one.
   always_ff @(posedge clk) begin
     if (!rst_n)
-      slot_busy <= 3'd0;
+      slot_busy <= 1'b0;
     else
-      slot_busy <= key_slot_busy;
+      slot_busy <= key_slot_busy[key_slot];
   end
 
   // Ready comes from registers only, and a skid register takes the word
   // that arrives while the key register waits for the store.
-  assign accept       = (state == KEYS || (state == IDLE && !token_valid && !slot_busy[key_slot])) && !seen_last;
+  assign accept       = (state == KEYS || (state == IDLE && !token_valid && !slot_busy)) && !seen_last;
   assign merged_ready = accept && !skid_valid;
   assign merged_take  = merged_valid && merged_ready;
   assign key_load     = !key_valid || key_pop;
