@@ -2,7 +2,9 @@
 // bfc_huff.sv - Huffman builder and codebook broadcast
 // ================================================================
 
-module bfc_huff (
+module bfc_huff
+  import bfc_pkg::*;
+(
   input  logic            clk,
   input  logic            rst_n,
   input  logic            test_mode,
@@ -15,11 +17,11 @@ module bfc_huff (
   input  logic            merged_last,
   input  logic [47:0]     merged_outliers,
 
-  // Codebook broadcast to every partition
-  output logic            cb_valid,
-  output logic [5:0]      cb_index,
-  output logic [63:0]     cb_data,
-  output logic            cb_last,
+  // Codebook broadcast, a copy for each partition and the last for the egress
+  output logic [PARTITIONS:0]       cb_valid,
+  output logic [PARTITIONS:0][5:0]  cb_index,
+  output logic [PARTITIONS:0][63:0] cb_data,
+  output logic [PARTITIONS:0]       cb_last,
   input  logic [3:0]      cb_free,
 
   // Code record to the egress

@@ -2,7 +2,9 @@
 // bfc_huff_code.sv - code lengths, canonical codes, codebook words
 // ================================================================
 
-module bfc_huff_code (
+module bfc_huff_code
+  import bfc_pkg::*;
+(
   input  logic             clk,
   input  logic             rst_n,
 
@@ -28,11 +30,11 @@ module bfc_huff_code (
   input  logic [31:0]      key_read_data,
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Codebook broadcast
-  output logic             cb_valid,
-  output logic [5:0]       cb_index,
-  output logic [63:0]      cb_data,
-  output logic             cb_last,
+  // Codebook broadcast, a copy for each partition and the last for the egress
+  output logic [PARTITIONS:0]       cb_valid,
+  output logic [PARTITIONS:0][5:0]  cb_index,
+  output logic [PARTITIONS:0][63:0] cb_data,
+  output logic [PARTITIONS:0]       cb_last,
 
   // Code record to the egress
   output logic             code_valid,
@@ -171,7 +173,6 @@ module bfc_huff_code (
       compare_valid <= 1'b0;
       length_valid  <= 1'b0;
       entry_valid   <= 1'b0;
-      cb_valid      <= 1'b0;
       code_valid    <= 1'b0;
     end
     else begin
@@ -189,7 +190,6 @@ module bfc_huff_code (
       compare_valid <= key_valid;
       length_valid  <= compare_valid;
       entry_valid   <= length_valid;
-      cb_valid      <= entry_valid;
     end
   end
 
@@ -231,11 +231,41 @@ module bfc_huff_code (
       for (int i = 0; i < 4; i++)
         entry_code[i] <= code_word[i];
     end
-    if (entry_valid) begin
-      cb_index <= entry_index;
-      cb_data  <= entries;
-      cb_last  <= entry_index == 6'd63;
+  end
+
+  // Broadcast registers
+  // Each partition and the egress get a register copy of their own. One
+  // register feeding all four partitions, which lie up to 500 um apart,
+  // missed a partition's input budget by 246 ps after placement.
+  for (genvar d = 0; d <= PARTITIONS; d++) begin : g_broadcast
+    logic        valid;
+    logic [5:0]  index;
+    logic [63:0] data;
+    logic        last;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid <= 1'b0;
+      end
+      else begin
+        valid <= entry_valid;
+      end
     end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (entry_valid) begin
+        index <= entry_index;
+        data  <= entries;
+        last  <= entry_index == 6'd63;
+      end
+    end
+
+    assign cb_valid[d] = valid;
+    assign cb_index[d] = index;
+    assign cb_data[d]  = data;
+    assign cb_last[d]  = last;
   end
 
 endmodule

@@ -106,10 +106,10 @@ module bfc_top
   logic [47:0]                      merged_outliers;
 
   // Codes
-  logic                             cb_valid;
-  logic [5:0]                       cb_index;
-  logic [63:0]                      cb_data;
-  logic                             cb_last;
+  logic [PARTITIONS:0]              cb_valid;
+  logic [PARTITIONS:0][5:0]         cb_index;
+  logic [PARTITIONS:0][63:0]        cb_data;
+  logic [PARTITIONS:0]              cb_last;
   logic [PARTITIONS-1:0]            cb_free;
   logic                             code_valid;
   logic                             code_ready;
@@ -181,10 +181,10 @@ module bfc_top
     .hist_index  (hist_index[0]),
     .hist_data   (hist_data[0]),
     .hist_last   (hist_last[0]),
-    .cb_valid    (cb_valid),
-    .cb_index    (cb_index),
-    .cb_data     (cb_data),
-    .cb_last     (cb_last),
+    .cb_valid    (cb_valid[0]),
+    .cb_index    (cb_index[0]),
+    .cb_data     (cb_data[0]),
+    .cb_last     (cb_last[0]),
     .cb_free     (cb_free[0]),
     .olr_valid   (olr_valid[0]),
     .olr_data    (olr_data[0]),
@@ -217,10 +217,10 @@ module bfc_top
     .hist_index  (hist_index[1]),
     .hist_data   (hist_data[1]),
     .hist_last   (hist_last[1]),
-    .cb_valid    (cb_valid),
-    .cb_index    (cb_index),
-    .cb_data     (cb_data),
-    .cb_last     (cb_last),
+    .cb_valid    (cb_valid[1]),
+    .cb_index    (cb_index[1]),
+    .cb_data     (cb_data[1]),
+    .cb_last     (cb_last[1]),
     .cb_free     (cb_free[1]),
     .olr_valid   (olr_valid[1]),
     .olr_data    (olr_data[1]),
@@ -253,10 +253,10 @@ module bfc_top
     .hist_index  (hist_index[2]),
     .hist_data   (hist_data[2]),
     .hist_last   (hist_last[2]),
-    .cb_valid    (cb_valid),
-    .cb_index    (cb_index),
-    .cb_data     (cb_data),
-    .cb_last     (cb_last),
+    .cb_valid    (cb_valid[2]),
+    .cb_index    (cb_index[2]),
+    .cb_data     (cb_data[2]),
+    .cb_last     (cb_last[2]),
     .cb_free     (cb_free[2]),
     .olr_valid   (olr_valid[2]),
     .olr_data    (olr_data[2]),
@@ -289,10 +289,10 @@ module bfc_top
     .hist_index  (hist_index[3]),
     .hist_data   (hist_data[3]),
     .hist_last   (hist_last[3]),
-    .cb_valid    (cb_valid),
-    .cb_index    (cb_index),
-    .cb_data     (cb_data),
-    .cb_last     (cb_last),
+    .cb_valid    (cb_valid[3]),
+    .cb_index    (cb_index[3]),
+    .cb_data     (cb_data[3]),
+    .cb_last     (cb_last[3]),
     .cb_free     (cb_free[3]),
     .olr_valid   (olr_valid[3]),
     .olr_data    (olr_data[3]),
@@ -436,9 +436,9 @@ module bfc_top
     .tile_first_beat      (tile_first_beat),
     .tile_beat_count      (tile_beat_count),
     .tile_sequence        (tile_sequence),
-    .cb_valid             (cb_valid),
-    .cb_index             (cb_index),
-    .cb_data              (cb_data),
+    .cb_valid             (cb_valid[PARTITIONS]),
+    .cb_index             (cb_index[PARTITIONS]),
+    .cb_data              (cb_data[PARTITIONS]),
     .code_valid           (code_valid),
     .code_ready           (code_ready),
     .code_room            (code_room),

@@ -21,7 +21,7 @@ fi
 
 verilator --binary -j 2 --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
   --top-module tb_builder -Mdir "$BUILD/obj" -o sim \
-  "$ROOT/sim/cells/ICGx1_ASAP7_75t_R.v" "$ROOT/sim/macros/fakeram7_256x32.v" \
+  "$ROOT/rtl/bfc_pkg.sv" "$ROOT/sim/cells/ICGx1_ASAP7_75t_R.v" "$ROOT/sim/macros/fakeram7_256x32.v" \
   "$ROOT/rtl/bfc_clock_gate.sv" "$ROOT/rtl/bfc_sram_fakeram7_256x32.sv" \
   "$ROOT/rtl/bfc_merge.sv" "$ROOT/rtl/bfc_huff_count.sv" "$ROOT/rtl/bfc_huff_tree.sv" \
   "$ROOT/rtl/bfc_huff_depth.sv" "$ROOT/rtl/bfc_huff_code.sv" "$ROOT/rtl/bfc_huff.sv" \

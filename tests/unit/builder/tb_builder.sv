@@ -51,10 +51,14 @@ module tb_builder;
   logic [55:0]   merged_bins;
   logic          merged_last;
   logic [47:0]   merged_outliers;
-  logic          cb_valid;
-  logic [5:0]    cb_index;
-  logic [63:0]   cb_data;
-  logic          cb_last;
+  logic [4:0]       cb_copy_valid;
+  logic [4:0][5:0]  cb_copy_index;
+  logic [4:0][63:0] cb_copy_data;
+  logic [4:0]       cb_copy_last;
+  logic             cb_valid;
+  logic [5:0]       cb_index;
+  logic [63:0]      cb_data;
+  logic             cb_last;
   logic [3:0]    cb_free;
   logic          code_valid;
   logic          code_ready;
@@ -89,10 +93,10 @@ module tb_builder;
     .merged_bins     (merged_bins),
     .merged_last     (merged_last),
     .merged_outliers (merged_outliers),
-    .cb_valid        (cb_valid),
-    .cb_index        (cb_index),
-    .cb_data         (cb_data),
-    .cb_last         (cb_last),
+    .cb_valid        (cb_copy_valid),
+    .cb_index        (cb_copy_index),
+    .cb_data         (cb_copy_data),
+    .cb_last         (cb_copy_last),
     .cb_free         (cb_free),
     .code_valid      (code_valid),
     .code_ready      (code_ready),
@@ -153,6 +157,26 @@ module tb_builder;
         end
         else
           part_word[p] <= w + 1;
+      end
+    end
+  end
+
+  // Broadcast copies
+  // Every partition and the egress get a copy of their own, which must
+  // equal the first in every cycle.
+  assign cb_valid = cb_copy_valid[0];
+  assign cb_index = cb_copy_index[0];
+  assign cb_data  = cb_copy_data[0];
+  assign cb_last  = cb_copy_last[0];
+
+  always @(posedge clk) begin
+    for (int d = 1; d < 5; d++) begin
+      if (rst_n && (cb_copy_valid[d] !== cb_valid
+                    || (cb_valid && (cb_copy_index[d] !== cb_index
+                                     || cb_copy_data[d] !== cb_data
+                                     || cb_copy_last[d] !== cb_last)))) begin
+        $display("ERROR codebook broadcast copy %0d differs from copy 0", d);
+        errors++;
       end
     end
   end
