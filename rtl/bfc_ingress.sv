@@ -145,8 +145,25 @@ module bfc_ingress
   end
 
   // Oldest beat
+  // Each partition's slice has a copy of the read pointer of its own, so
+  // that no single register selects all 384 bits across the channel.
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_head_slice
+    logic read_copy;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        read_copy <= 1'b0;
+      end
+      else begin
+        read_copy <= read_slot ^ admit;
+      end
+    end
+
+    assign head_data[p*SLICE_WIDTH +: SLICE_WIDTH] = slot_data[read_copy][p*SLICE_WIDTH +: SLICE_WIDTH];
+  end
+
   assign head_valid    = slot_valid[read_slot];
-  assign head_data     = slot_data[read_slot];
   assign head_row_end  = slot_row_end[read_slot];
   assign head_tile_end = slot_tile_end[read_slot];
   assign head_scale    = slot_scale[read_slot];
