@@ -87,7 +87,10 @@ export PDN_TCL               = $(BFC_ROOT)/flow/bfc_top/pdn.tcl
 # Placement
 # ----------------------------------------------------------------
 
-export PLACE_DENSITY         = 0.60
+# The east units are fenced into the east column, where their cells fill
+# about two thirds of the rows that its SRAMs leave, so the target density
+# must lie above that.
+export PLACE_DENSITY         = 0.72
 
 # With the stock step bound (1.05) global placement diverged and reverted
 # to a snapshot at 18.8% overflow, which left 19,925 cells over the

@@ -95,5 +95,28 @@ foreach row [$block getRows] {
 # 10 um placement halo, and the bus
 # between them keeps the full cycle.
 set sram_x [expr {$core_right - $stage_width}]
+set column_x [expr {$east_x + $part_width}]
 bfc_fence u_pass_west $core_left $core_bottom [expr {$core_left + 4.0}] $strip
 bfc_fence u_pass_east [expr {$sram_x - 16.0}] $core_bottom [expr {$sram_x - 12.0}] $strip
+
+# The east units in the east column, on both sides of the second stage's
+# strip. Placed freely, their cells spread over the channels to the
+# partitions' east edges, and placed paths inside the egress and the
+# builder lost up to 1 ns to wire (runs/top-fifth-pass.rst).
+bfc_fence u_egress $column_x $core_bottom [expr {$sram_x - 16.0}] $strip
+set east_group [$block findGroup u_egress]
+odb::dbBox_create [$east_group getRegion] [expr {round(($sram_x - 12.0) * $dbu)}] [expr {round($core_bottom * $dbu)}] \
+  [expr {round($core_right * $dbu)}] [expr {round($strip * $dbu)}]
+foreach prefix {u_huff u_merge u_outlier u_regs} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string first "$prefix." [$inst getName]] == 0 || [string first "$prefix/" [$inst getName]] == 0} {
+      $east_group addInst $inst
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "no cells of $prefix to fence"
+  }
+  puts "Floorplan: $count cells of $prefix fenced with u_egress"
+}

@@ -16,12 +16,24 @@ set height [expr {[$die dy] / double($dbu)}]
 set low  [expr {0.02 * $height}]
 set high [expr {0.92 * $height}]
 
-# West: input stream and pass-through in
-bfc_place_edge [bfc_ports {in_valid in_row_end in_tile_end in_data* in_ready}] west M4 $low $high
+# West: input stream and pass-through in. The handshake and marks sit
+# between the two halves of the data, beside the horizontal channel that
+# holds the ingress's control. At the bottom of the edge, in_valid was
+# 330 um from in_ready and 400 um from the registers it feeds.
+set data [bfc_ports in_data*]
+set half [expr {[llength $data] / 2}]
+set west [concat [lrange $data 0 [expr {$half - 1}]] \
+  [bfc_ports {in_valid in_ready in_row_end in_tile_end}] [lrange $data $half end]]
+bfc_place_edge $west west M4 $low $high
 bfc_place_edge [bfc_ports {pt_in_valid pt_in_data*}] west M6 $low $high
 
-# East: output stream and pass-through out
-bfc_place_edge [bfc_ports {out_valid out_tile_end out_ready out_data*}] east M4 $low $high
+# East: output stream and pass-through out, the handshake between the
+# data's halves, beside the egress
+set data [bfc_ports out_data*]
+set half [expr {[llength $data] / 2}]
+set east [concat [lrange $data 0 [expr {$half - 1}]] \
+  [bfc_ports {out_valid out_ready out_tile_end}] [lrange $data $half end]]
+bfc_place_edge $east east M4 $low $high
 bfc_place_edge [bfc_ports {pt_out_valid pt_out_data*}] east M6 $low $high
 
 # South: core and fabric clocks and resets in the middle, where the trunks
