@@ -80,7 +80,9 @@ eco-part: route-part
 finish-part: eco-part
 
 # Timing repair on the routed database (scripts/eco.tcl), from the router's
-# own result into 5_4_eco.odb, which the finish stage reads as 5_route.odb
+# own result into 5_4_eco.odb, which the finish stage reads as 5_route.odb.
+# The stage script removes 5_4_eco.odb when its inputs changed, so a
+# database that is still there is current.
 PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 corner_libs = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(PLATFORM_LIB)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)))
 PART_MACRO_LIBS := $(addprefix $(PLATFORM_LIB)/,fakeregfile_128x64.lib fakeregfile_64x64.lib fakeram_256x128.lib)
@@ -88,15 +90,19 @@ PART_DIR := $(BUILD_DIR)/bfc_part
 
 eco-part:
 	$(call stage,prepare bfc_part,eco,$(PART_RTL))
-	ECO_IN=$(PART_DIR)/5_3_fillcell.odb ECO_OUT=$(PART_DIR)/5_4_eco.odb \
-	  ECO_SDC=constraints/bfc_part.func.sdc ECO_HOLD_MARGIN=15 ECO_ROUTE_ITERATIONS=8 ECO_THREADS=$(NUM_CORES) \
-	  ECO_LIBS_SLOW="$(call corner_libs,SS) $(PART_MACRO_LIBS)" \
-	  ECO_LIBS_FAST="$(call corner_libs,FF) $(PART_MACRO_LIBS)" \
-	  DONT_USE_CELLS="$(DONT_USE)" FLOW_HOME=$(FLOW_HOME) \
-	  openroad -exit -no_init -threads $(NUM_CORES) scripts/eco.tcl > $(PART_DIR)/logs/5_4_eco.log 2>&1 \
-	  || { tail -40 $(PART_DIR)/logs/5_4_eco.log; exit 1; }
-	grep "^ECO:" $(PART_DIR)/logs/5_4_eco.log
-	cp $(PART_DIR)/5_4_eco.odb $(PART_DIR)/5_route.odb
+	if [ -f $(PART_DIR)/5_4_eco.odb ]; then \
+	  echo "eco-part: 5_4_eco.odb is up to date"; \
+	else \
+	  ECO_IN=$(PART_DIR)/5_3_fillcell.odb ECO_OUT=$(PART_DIR)/5_4_eco.odb \
+	    ECO_SDC=constraints/bfc_part.func.sdc ECO_HOLD_MARGIN=15 ECO_ROUTE_ITERATIONS=8 ECO_THREADS=$(NUM_CORES) \
+	    ECO_LIBS_SLOW="$(call corner_libs,SS) $(PART_MACRO_LIBS)" \
+	    ECO_LIBS_FAST="$(call corner_libs,FF) $(PART_MACRO_LIBS)" \
+	    DONT_USE_CELLS="$(DONT_USE)" FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_init -threads $(NUM_CORES) scripts/eco.tcl > $(PART_DIR)/logs/5_4_eco.log 2>&1 \
+	    || { tail -40 $(PART_DIR)/logs/5_4_eco.log; exit 1; }; \
+	  grep "^ECO:" $(PART_DIR)/logs/5_4_eco.log; \
+	  cp $(PART_DIR)/5_4_eco.odb $(PART_DIR)/5_route.odb; \
+	fi
 	$(call stage,done bfc_part,eco,$(PART_RTL))
 
 # Abstract and timing views for the top, one corner a session. By default
