@@ -40,9 +40,9 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Outline at RTL freeze | 1.6:1, partitions at 50%, top's own at 54% in the narrower outline | base 587.412 x 367.200 um (215,698 um2), narrower 587.412 x 345.168 um (202,756 um2), from the third pass's measured placed area | flow/bfc_top/config.mk, runs/top-fourth-pass.rst |
 | Channels between partitions | at most 12 um | 12.000 um by construction | flow/bfc_top/floorplan.tcl, `make measure-channels` |
 | North strip | 6% of the height, free | kept free; the keep-out check passes on the fourth pass's placement | `make floorplan-check-top`, runs/top-fourth-pass.rst |
-| Top placed, floorplan targets | utilization 54% of the top's own area, keep-outs, pin sides, macros, chains | 55.2% (12,421 um2 of cells, 290 of taps, 7,412 of macros over 36,444 um2); all 14 items pass | `make floorplan-check-top` on the fourth pass, runs/top-fourth-pass.rst |
-| Top placed timing | within 5% of 1.0 ns | WNS -374.6 ps (`u_egress` `enc_head` to the output stages' write data), TNS -120.6 ns; after the tree the input register's gate enables miss by up to 1,916 ps (propagated clocks, placement parasitics), hold ends at -152.1 ps after 4,102 buffers | runs/top-fourth-pass.rst (fourth pass, a6b1682) |
-| Partition placed timing | within 5% of 1.0 ns | +34.5 ps placed (R2); routed and extracted -251.1 ps at SS (R3, without the ECO stage) | runs/part-routed.rst |
+| Top placed, floorplan targets | utilization 54% of the top's own area, keep-outs, pin sides, macros, chains | 55.3% (12,439 um2 of cells, 290 of taps, 7,412 of macros over 36,444 um2); all 14 items pass | `make floorplan-check-top` on the fifth pass at 275199f, runs/top-fifth-pass.rst |
+| Top placed timing | within 5% of 1.0 ns | WNS -1.0 ps, TNS -1.0 ps (one endpoint, `u_ingress` `beat_scale` to `u_part0` `in_scale`), hold +8.0 ps, on the partition's post-ECO views; the clock tree of this placement has not been built | `scripts/report_timing.tcl` on the fifth pass's `3_place.odb` at 275199f, runs/top-fifth-pass.rst |
+| Partition placed timing | within 5% of 1.0 ns | +34.5 ps placed (R2); routed and extracted -251.1 ps at SS in R3, -66.5 ps after the ECO stage (its own extraction, with 15,063 router violations left) | runs/part-routed.rst, runs/part-eco.rst |
 | Partition utilization | 50% | 52.1% placed (R2), 53.9% in R3's final database (sign-off's figure) | `make floorplan-check-part` on R2, `signoff run` on R3, runs/part-routed.rst |
 | Routing, GDS, extraction | both levels routed, clean | partition R3: global route 666 units, 719 violations left after 8 passes; top fourth pass: global route 78,028 units, 45,583 violations left after 2 passes; both streamed to GDS and extracted | runs/part-routed.rst (R3), runs/top-fourth-pass.rst |
 | Setup and hold at SS and FF, extracted; IR drop; DRC, LVS | limits files | partition R3: setup -251.1 ps at SS, hold -15.8 ps at FF, drop 1.09% (share 0.8%), DRC 20 markers, LVS 70 shorts, equivalence, RTL comparison, gate-level workload and power pass, SIGNOFF FAIL with 14 checks passed; top: setup -2,580.3 ps at SS, hold -161.1 ps at TT, drop 12.2% (share 2.2%), LVS 551 shorts, equivalence, crossings and gate-level workload pass, SIGNOFF FAIL with 19 checks passed | `signoff run` on R3 and on the top's fourth pass, runs/part-routed.rst, runs/top-fourth-pass.rst |
@@ -52,16 +52,16 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 
 ## RTL freeze
 
-The RTL is frozen at commit 21b7a0a. Its last changes were made for
-reports of the first placed top: the area of `bfc_egress` and `bfc_huff`
-(runs/top-area.rst) and the logic depth of `bfc_merge` and of the output
-handshake (runs/top-rtl-timing.rst). The outline above is derived from
-that netlist by the specification's floorplan rule, with the top's own
-cell area as measured in its third placement (doc/plan.rst, section Sizes
-and margins). The runs since have called for one more RTL change that was
-not made: the input register's clock-gate enable is formed from `in_valid`
-inside the cycle, which the spread gate copies cannot meet
-(runs/top-fourth-pass.rst).
+The RTL is frozen at commit 1197d41. Its last changes were made for the
+paths of the fourth pass's placed top and its clock tree: the ingress's
+slot gates and admission from registers, the egress's output-stage write
+port from registers, the builder's and merge's deep logic split over more
+register stages (latency bound 1,415 cycles), and a broadcast register per
+partition (runs/top-fifth-pass.rst). The outline above stays as derived
+from the third placement's measured area by the specification's
+floorplan rule (doc/plan.rst, section Sizes and margins): the frozen RTL's
+placement measures the top's own utilization at 55.3% in the base outline,
+within the floorplan check's window.
 
 ## Building and testing
 
@@ -138,18 +138,27 @@ been run on the final databases. Every miss stands in `signoff/pending`.
   violations; the top's LVS finds 551 shorts from them
   (runs/top-fourth-pass.rst). The top was placed and routed on the
   partition's R2 views; `make` rebuilds it on R3's.
-- **Top timing.** Setup misses by 2,580 ps at SS, led by the input
-  register's clock-gate copies, whose enable reaches them through long
-  buffer chains, and hold by 122 to 161 ps. The partitions' port
-  registers are clocked about 190 ps after the top's registers in flat
-  timing, against the trunk's balance on the view.
+- **Top timing.** The frozen RTL placed with the east units fenced into
+  the east column meets setup at placement (-1.0 ps), but its clock tree,
+  routing and sign-off were not run. In the fourth pass, setup missed by
+  2,580 ps at SS after the tree, led by the input register's clock-gate
+  copies (whose enables now come from registers), and hold by 122 to
+  161 ps. The partitions' port registers were clocked about 190 ps after
+  the top's registers in flat timing, against the trunk's balance on the
+  view.
 - **Top power grid.** The static drop reaches 12.2% on VDD inside
   `u_part2` against the top's 2.2%.
-- **Partition routing and timing.** R3 leaves 719 violations, at tile
+- **Partition routing and timing.** R3 left 719 violations, at tile
   buffer 2's and codebook 0's channel mouths, with 70 LVS shorts (one of
-  them VDD to VSS); setup misses by 251 ps and hold by 16 ps. The ECO
-  stage was killed for memory beside the top's route and is not in R3
-  (runs/part-routed.rst).
+  them VDD to VSS), setup -251 ps and hold -16 ps. The ECO stage, now in
+  the partition of record, takes setup to -66.5 ps and hold to -27.8 ps by
+  its own extraction but leaves 15,063 router violations, because it
+  routes again every net whose cells changed, threshold swaps included,
+  and restarted the router after a pin-access error
+  (runs/part-eco.rst). Sign-off has not been run on it.
+- **`make signoff`** has not been run from a clean checkout. The
+  partition's stages up to its views are current in the build cache, and
+  the top's run to GDS takes about three and a half hours alone.
 - **Utilization.** The top's own cells grow from 55.2% of their area at
   placement to 62.5% in the final database; the partition ends at 53.9%.
 - **RTL comparison at the top.** 217 registers of the builder and two
