@@ -261,3 +261,23 @@ reach that stage or did not measure the figure.
      - 676 after the eighth pass; 20 DRC markers, 70 shorts
      - 53.9%
      - part-routed.rst
+   * - partition R3 with the ECO stage (30358f0)
+     - bfc_part
+     - ECO on the routed database, router bounded to eight passes after a restart
+     - -66.5 at SS (own extraction)
+     - -29,503
+     - -27.8 at FF
+     - -
+     - 15,063
+     - -
+     - part-eco.rst
+   * - top, fifth pass: frozen RTL, east units fenced, handshake pins centred (275199f)
+     - bfc_top
+     - placement (clock tree not built within the session)
+     - -1.0 placed
+     - -1.0 placed
+     - +8.0 placed
+     - -
+     - -
+     - 55.3% placed own utilization
+     - top-fifth-pass.rst
