@@ -85,8 +85,46 @@ config.mk). D passes the floorplan check (14 of 14, own utilization
 
 The same configuration in the project's own build, on the partition's
 views after its ECO stage (runs/part-eco.rst), started repair from 51
-endpoints; its placed figures are in runs/README.rst. The clock tree,
-routing and sign-off of this pass were not run within the session.
+endpoints: WNS -1.0 ps, TNS -1.0 ps, hold +8.0 ps, own utilization 55.3%
+(floorplan check 14 of 14).
+
+Clock tree
+==========
+
+The tree stage of that build split the clock gates into 382 copies of at
+most 40 sinks, brought the partitions' pins to the top's flops with 15
+trunk delay buffers (pins 595.8 ps against flops 819.7 ps) and inserted
+9,660 hold buffers (4,102 in the fourth pass). Timed with propagated
+clocks at SS on placement parasitics:
+
+.. code-block:: text
+
+   worst slack max -996.89
+   tns max -139727.28
+   worst slack min -100.21
+
+Endpoints under -100 ps, by group (copies counted together):
+
+===============================================  =========
+Endpoint                                         Endpoints
+===============================================  =========
+u_huff.u_tree/g_head[*].entry[*]                 97
+u_huff.u_gate (builder gate) ENA                 45
+u_huff.u_count/u_bucket_gate ENA                 32
+u_egress chunk-queue start gates ENA             32
+u_egress block-link gates ENA                    30
+u_ingress slot gates ENA                         23
+u_pass_east.out_data                             16
+u_ingress hold gate ENA                          16
+===============================================  =========
+
+The slot gates' enables now come from two registers, yet their copies
+still miss by more than 100 ps, so after the tree the cost lies in
+reaching the spread gate copies (the split's repair buffers the enable
+as a chain of small repeaters, runs/top-fourth-pass.rst), not in the
+logic before them. The worst setup is half the fourth pass's probe
+(-1,915.9 ps). Global routing of this database was started; routing and
+sign-off were not run within the session.
 
 Open
 ====
