@@ -273,11 +273,11 @@ reach that stage or did not measure the figure.
      - part-eco.rst
    * - top, fifth pass: frozen RTL, east units fenced, handshake pins centred (275199f)
      - bfc_top
-     - placement (clock tree not built within the session)
+     - global route (detailed route not run)
+     - -1.0 placed, -996.9 after the tree
      - -1.0 placed
-     - -1.0 placed
-     - +8.0 placed
-     - -
+     - +8.0 placed, -100.2 after 9,660 hold buffers
+     - 16,502
      - -
      - 55.3% placed own utilization
      - top-fifth-pass.rst

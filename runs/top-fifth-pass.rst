@@ -123,8 +123,20 @@ still miss by more than 100 ps, so after the tree the cost lies in
 reaching the spread gate copies (the split's repair buffers the enable
 as a chain of small repeaters, runs/top-fourth-pass.rst), not in the
 logic before them. The worst setup is half the fourth pass's probe
-(-1,915.9 ps). Global routing of this database was started; routing and
-sign-off were not run within the session.
+(-1,915.9 ps).
+
+Global routing (31 minutes) ended at 16,502 units of overflow, against
+78,028 in the fourth pass, 10,513 of them on M6:
+
+.. code-block:: text
+
+   M2             1404866        514790           36.64%             8 /  0 / 2961
+   M4             1366951        486665           35.60%             6 /  0 / 2771
+   M6             2323394        685450           29.50%             5 /  0 / 10513
+   Total         12071955       3135689           25.97%            22 / 11 / 16502
+
+Detailed routing and sign-off were not run within the session; the
+stages up to global route are current in the build cache.
 
 Open
 ====
