@@ -134,10 +134,25 @@ def index_of(level, stage):
     return names.index(stage)
 
 
+def newest_source():
+    newest = 0.0
+    for folder in ("rtl", "constraints", "flow", "scripts", "signoff", "designs"):
+        for path in glob.glob(os.path.join(ROOT, folder, "**"), recursive=True):
+            if os.path.isfile(path):
+                newest = max(newest, os.path.getmtime(path))
+    views = os.environ.get("BFC_PART_VIEWS", os.path.join(build_dir(), "bfc_part"))
+    for path in glob.glob(os.path.join(views, "bfc_part*.l*")):
+        newest = max(newest, os.path.getmtime(path))
+    return newest
+
+
 def prepare(level, stage):
     last = index_of(level, stage)
     hashes = stage_hashes(level)
-    moment = time.time() - 60.0
+    # Results are dated a minute back, but never before the newest source,
+    # since a checkout made within that minute would otherwise look newer
+    # than its results to the flow.
+    moment = max(time.time() - 60.0, newest_source() + 1.0)
     # The flow's own objects (library copies) come before every stage.
     objects = sorted(glob.glob(os.path.join(build_dir(), level, "objects", "**"), recursive=True))
     fresh = True
