@@ -20,12 +20,10 @@ if {$before_tree} {
 # Clock gates split to groups of at most 40 sinks
 set ::bfc_gate_sinks 40
 
-# Setup repair after the tree spent hours on clock-gate enables that miss
-# by up to 1,090 ps through clock skew, which it cannot recover (900
-# iterations with no gain, and neither -max_passes nor -max_iterations
-# ended it). This pass repairs hold only, and the setup misses stand in
-# signoff/pending.
-set ::bfc_repair_args {-hold}
+# Setup and hold repair after the tree. With the gate-copy enables rebuilt
+# before the tree (below), setup repair took 5 minutes from -249 ps to
+# -12.6 ps, where it had spent hours on enables that missed by 1,090 ps.
+set ::bfc_repair_args {}
 
 # Chains of the top's own flops, by clock
 set ::bfc_chain_groups {{clk 0 44} {fab_clk 44 3} {reg_clk 47 1}}
@@ -78,4 +76,20 @@ if {$before_tree} {
     lappend retargeted [list $iterm $best]
   }
   set ::bfc_sram_clocks $retargeted
+
+  # Gate-copy enables
+  # Each split gate's enable now reaches copies spread along a channel, and
+  # repair_design buffers such a net as one chain of small repeaters (on the
+  # ingress's hold gate 30 of them, 1.1 ns). The tree then clocks each copy
+  # 250 to 320 ps before the flops that drive its enable, because the copy's
+  # own subtree lies below it. Setup repair rebuilds the enable nets while
+  # the clocks are still ideal, with each copy's clock pin taken 250 ps
+  # early. The latency is removed again before the tree is built.
+  set gate_clocks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == CLK"]
+  set_clock_latency -250 $gate_clocks
+  estimate_parasitics -placement
+  report_worst_slack -max
+  repair_timing -setup -skip_last_gasp -repair_tns 100
+  report_worst_slack -max
+  unset_clock_latency $gate_clocks
 }
