@@ -328,25 +328,28 @@ partitions, which sample them in their own input registers.
 Register budget
 ==================
 
-The flops and cells of each module were counted with Yosys, mapping to the
-ASAP7 RVT library without sizing or buffering, with the two store macros as
-black boxes and each clock gate counted as one cell. The table gives the
-counts.
+The flops and cells of each module were counted with Yosys on the frozen
+RTL (``scripts/register_budget.sh``), mapping to the ASAP7 RVT library
+without sizing or buffering, with the two store macros as black boxes. A
+module's cells exclude its clock-gate wrappers, which the totals include
+with two cells each. The table gives the counts.
 
-==================  =====  ======  ============  ====================================
+==================  =====  ======  ============  ==============================================
 Module              Flops  Cells   Area (um2)    Main registers
-==================  =====  ======  ============  ====================================
-``bfc_merge``       1,772  3,843   832           four queues of 6 x 55 bits
-``bfc_huff_count``  1,072  4,895   691           92 bucket counters, used words
-``bfc_huff_tree``   736    3,990   545           leaf, bucket and internal queues
-``bfc_huff_depth``  798    5,765   692           depth counts, boundaries, first codes
-``bfc_huff_code``   437    4,161   465           code counters, codebook word
-``bfc_huff`` total  3,055  18,629  2,390         including 12 credit flops
-==================  =====  ======  ============  ====================================
+==================  =====  ======  ============  ==============================================
+``bfc_merge``       1,760  3,977   842           four queues of 6 x 55 bits
+``bfc_huff_count``  1,112  4,796   702           92 bucket counters, used words
+``bfc_huff_tree``   736    3,938   536           leaf, bucket and internal queues
+``bfc_huff_depth``  848    5,667   722           depth counts, boundaries, first codes
+``bfc_huff_code``   896    5,297   665           code counters, codebook word, five broadcast copies
+``bfc_huff`` total  3,604  20,089  2,660         including 12 credit flops and 30 gate wrappers
+==================  =====  ======  ============  ==============================================
 
-The merge and the builder together hold 4,827 flops in about 22,500 cells.
-The largest single items are the four merge queues, which the
-registered-ready rule sizes, and the 92 bucket counters.
+The merge and the builder together hold 5,364 flops in about 24,100 cells
+(4,029 in the merge with its 26 clock gates). The largest single items are
+the four merge queues, which the registered-ready rule sizes, the 92 bucket
+counters and the broadcast copies, one register for each partition and one
+for the egress.
 
 
 ===========
