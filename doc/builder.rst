@@ -342,7 +342,7 @@ Module              Flops  Cells   Area (um2)    Main registers
 ``bfc_huff_tree``   736    3,938   536           leaf, bucket and internal queues
 ``bfc_huff_depth``  848    5,667   722           depth counts, boundaries, first codes
 ``bfc_huff_code``   896    5,297   665           code counters, codebook word, five broadcast copies
-``bfc_huff`` total  3,604  20,089  2,660         including 12 credit flops and 30 gate wrappers
+``bfc_huff`` total  3,604  20,089  2,660         including 12 credit flops, 28 clock gates
 ==================  =====  ======  ============  ==============================================
 
 The merge and the builder together hold 5,364 flops in about 24,100 cells
