@@ -670,6 +670,159 @@ module bfc_tb;
     for (int s = 0; s < 256; s++)
       if ((symbol_count[s] > 0) != (lengths[s] > 0))
         fail($sformatf("%s: symbol %0d used %0d times with length %0d", where, s, symbol_count[s], lengths[s]));
+
+    // Lengths of the specified builder for the decoded histogram
+    builder_lengths();
+    begin
+      int differing;
+      int first;
+      differing = 0;
+      first     = -1;
+      for (int s = 0; s < 256; s++)
+        if (builder_length[s] != lengths[s]) begin
+          if (first < 0)
+            first = s;
+          differing = differing + 1;
+        end
+      if (differing > 0)
+        fail($sformatf("%s: %0d code lengths differ from the builder's, first symbol %0d (count %0d, length %0d, expected %0d)",
+                       where, differing, first, symbol_count[first], lengths[first], builder_length[first]));
+    end
+  endfunction
+
+  // ==============================================================
+  // Code lengths of the specified builder
+  // ==============================================================
+
+  int symbol_key[256];
+  int rank_symbol[256];
+  int leaf_weight[256];
+  int inner_weight[256];
+  int step_leaves[256];
+  int depth_count[13];
+  int builder_length[256];
+
+  // Counts below 16 exact, above that an exponent and three mantissa bits
+  function automatic int bucket_key(input int count);
+    int e;
+    if (count < 16)
+      return count;
+    e = 4;
+    while ((count >> (e + 1)) != 0)
+      e = e + 1;
+    return 8 * (e - 2) + ((count >> (e - 3)) & 7);
+  endfunction
+
+  // Smallest count of a key
+  function automatic int key_weight(input int key);
+    if (key < 16)
+      return key;
+    return (8 + key % 8) << (key / 8 - 1);
+  endfunction
+
+  function automatic void builder_lengths();
+    int used;
+    int leaf_next;
+    int inner_next;
+    int inner_count;
+    int depth;
+    int remaining;
+    int below;
+    int excess;
+    int rank;
+    int never;
+    never = 1 << 30;
+    for (int s = 0; s < 256; s++) begin
+      builder_length[s] = 0;
+      symbol_key[s] = symbol_count[s] > 0 ? bucket_key(symbol_count[s]) : 0;
+    end
+    for (int d = 0; d <= 12; d++)
+      depth_count[d] = 0;
+
+    // Rank by key, then by symbol
+    used = 0;
+    for (int k = 1; k < 128; k++)
+      for (int s = 0; s < 256; s++)
+        if (symbol_key[s] == k) begin
+          rank_symbol[used] = s;
+          leaf_weight[used] = key_weight(k);
+          used = used + 1;
+        end
+    if (used == 0)
+      return;
+    if (used == 1) begin
+      builder_length[rank_symbol[0]] = 1;
+      return;
+    end
+
+    // Two-queue merge, a leaf wins a tie
+    leaf_next   = 0;
+    inner_next  = 0;
+    inner_count = 0;
+    for (int step = 0; step < used - 1; step++) begin
+      int l0;
+      int l1;
+      int i0;
+      int i1;
+      l0 = leaf_next < used ? leaf_weight[leaf_next] : never;
+      l1 = leaf_next + 1 < used ? leaf_weight[leaf_next + 1] : never;
+      i0 = inner_next < inner_count ? inner_weight[inner_next] : never;
+      i1 = inner_next + 1 < inner_count ? inner_weight[inner_next + 1] : never;
+      if (l1 <= i0) begin
+        inner_weight[inner_count] = l0 + l1;
+        leaf_next = leaf_next + 2;
+        step_leaves[step] = 2;
+      end
+      else if (i1 < l0) begin
+        inner_weight[inner_count] = i0 + i1;
+        inner_next = inner_next + 2;
+        step_leaves[step] = 0;
+      end
+      else begin
+        inner_weight[inner_count] = l0 + i0;
+        leaf_next  = leaf_next + 1;
+        inner_next = inner_next + 1;
+        step_leaves[step] = 1;
+      end
+      inner_count = inner_count + 1;
+    end
+
+    // Leaves per depth from the root down, deeper leaves counted at 12
+    depth     = 0;
+    remaining = 1;
+    below     = 0;
+    for (int step = used - 2; step >= 0; step--) begin
+      depth_count[depth + 1 > 12 ? 12 : depth + 1] += step_leaves[step];
+      below     = below + 2 - step_leaves[step];
+      remaining = remaining - 1;
+      if (remaining == 0) begin
+        depth     = depth + 1;
+        remaining = below;
+        below     = 0;
+      end
+    end
+
+    // Limit
+    excess = -4096;
+    for (int d = 1; d <= 12; d++)
+      excess = excess + (depth_count[d] << (12 - d));
+    for (int i = 0; i < excess; i++) begin
+      int b;
+      b = 11;
+      while (b > 1 && depth_count[b] == 0)
+        b = b - 1;
+      depth_count[b]     -= 1;
+      depth_count[b + 1] += 2;
+      depth_count[12]    -= 1;
+    end
+
+    // Longest codes to the lowest ranks
+    rank = 0;
+    for (int l = 12; l >= 1; l--)
+      for (int i = 0; i < depth_count[l]; i++) begin
+        builder_length[rank_symbol[rank]] = l;
+        rank = rank + 1;
+      end
   endfunction
 
   // One value: raw decision, q and the bound
