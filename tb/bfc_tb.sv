@@ -1410,6 +1410,38 @@ module bfc_tb;
     end while (special_values.size() > 0);
   endtask
 
+  // Counts of symbols 1 and 2 (first) and 3 and 4 (second) in each tile.
+  // Symbol 0 takes the rest, so its count reaches the keys above 84.
+  localparam int KEY_TILES = 21;
+  localparam int KEY_FIRST [KEY_TILES] = '{6144, 5632, 5120, 4608, 4096, 3840, 3584, 3328, 3072, 2560, 2304,
+                                           1664, 1536, 1280,  960,  320, 2816, 1792, 1152,  832,  768};
+  localparam int KEY_SECOND[KEY_TILES] = '{   0,    0,    0,    0,    0,    0,    0,    0,    0,  256,  256,
+                                            640,  512,  256,   64,  192, 1920, 1408,  896, 1024, 1216};
+
+  // A full source tile under R = 1 with chosen symbol counts. Even rows hold
+  // r at even strip columns and zeros elsewhere, odd rows are all zeros, so
+  // each column pair gives residuals r and -r in both rows and q never leaves
+  // the exact BF16 integers. Each pair adds 2 to symbols 2r and 2r - 1.
+  task automatic push_key_tile(input int first_count, input int second_count);
+    for (int b = 0; b < 512; b++) begin
+      logic [383:0] data;
+      int row;
+      data = '0;
+      row  = b / 64;
+      if (row % 2 == 0)
+        for (int p = 0; p < 4; p++)
+          for (int l = 0; l < 6; l += 2) begin
+            int pair;
+            pair = ((row / 2) * 4 + p) * 192 + (6 * (b % 64) + l) / 2;
+            if (pair < first_count / 2)
+              data[16 * (6 * p + l) +: 16] = 16'h3F80;
+            else if (pair < (first_count + second_count) / 2)
+              data[16 * (6 * p + l) +: 16] = 16'h4000;
+          end
+      push_beat(data, b % 64 == 63, b == 511);
+    end
+  endtask
+
   task automatic run_edges();
     logic [31:0] scale;
     watchdog_ns = 120000.0;
@@ -1495,6 +1527,12 @@ module bfc_tb;
     wait_accepted();
     for (int b = 0; b < 512; b++)
       push_beat('0, b % 64 == 63, b == 511);
+
+    // Symbol counts in every bucket key from 60 to 91
+    wait_accepted();
+    expect_write(8'h01, SCALE_ONE, 1'b0);
+    for (int t = 0; t < KEY_TILES; t++)
+      push_key_tile(KEY_FIRST[t], KEY_SECOND[t]);
 
     // Largest inputs under the smallest R accepted
     scale = 32'h0380_0000;
