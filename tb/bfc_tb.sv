@@ -1738,6 +1738,24 @@ module bfc_tb;
     expect_status(0, 1);
     clear_status(32'h102);
     expect_status(0, 0);
+
+    // One-beat tiles behind tiles of zeros. At one bit a value, chunks of 491
+    // and 470 beats end 2 and 4 bits into a 128-bit chunk word, so their last
+    // beat leaves a remainder word as the one-beat tile starts.
+    for (int t = 0; t < 2; t++) begin
+      int count;
+      count = t == 0 ? 491 : 470;
+      for (int b = 0; b < count; b++)
+        push_beat('0, b % 64 == 63, b == count - 1);
+      generate_beats(SCALE_FOUR, tile_counter, 0, 1);
+      push_beat(generated.pop_front(), 1'b0, 1'b1);
+      tile_counter = tile_counter + 1;
+    end
+    push_tile(SCALE_FOUR);
+    wait_drained();
+    expect_status(0, 1);
+    clear_status(32'h2);
+
     push_tile(SCALE_FOUR);
     wait_drained();
     check_idle_registers();
