@@ -32,7 +32,7 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Worst-case rate | derived in the specification (section 12) | 24.000 on the worst-case data, which does not reach the derived bound | bench `test=worst` at 21b7a0a |
 | Pass-through latency | 2 `fab_clk` cycles | 2, checked in every run | bench at 21b7a0a |
 | Coverage | 90% of lines and branches | top 100% lines, 100% branches; partition 100% lines, 99.2% branches (before the last merge and egress change) | `signoff --only coverage`, tb/README.rst |
-| Mutants caught | 26 of 30 and 14 of 20 | top: the mutants check passes on the frozen RTL with three survivors (`bfc_huff_count.sv:328`, `bfc_huff_tree.sv:557`, `bfc_encoder.sv:448`), which have no better test yet; partition 29 of 30 and 19 of 20, five of its catches by the partition's own port-level bench, which a release does not count (24 of 30 without it) | `signoff run --only lock,design,bench,coverage,mutants` on 1197d41 (top), `signoff run` on R3, runs/part-routed.rst; tb/README.rst |
+| Mutants caught | 26 of 30 and 14 of 20 | top 30 of 30 and 19 of 20 with one survivor (`bfc_huff_tree.sv:557`, `bucket_read_done` stuck at 0), which no port can show from the all-ones start of the mutation runs (tb/README.rst); partition 29 of 30 and 19 of 20, five of its catches by the partition's own port-level bench, which a release does not count (24 of 30 without it) | `signoff run --only lock,design,bench,mutants` at e22572e's bench (top), `signoff run` on R3, runs/part-routed.rst; tb/README.rst |
 | Cells, partition | 24,000 (estimate) | 60,989 and 4,809 buffers | runs/trial-synthesis.rst |
 | Cells, top's own | 17,000 (estimate), size bar 51,000 | 56,108 (87,257 before the area work), over the bar | runs/top-area.rst |
 | SLVT share | at most 32% | partition 18.8% of cells (R3), top 11.8% of cells (fourth pass), final databases | `make measure-slvt` |
@@ -182,8 +182,9 @@ been run on the final databases. Every miss stands in `signoff/pending`.
   corrected and gained a slow-core run that catches an early acknowledge.
   An acknowledge one `reg_clk` early (the synchronizer's first stage) is
   still not caught, and the specification's extra synchronizer of the core
-  reset into `reg_clk` is not in `bfc_regs`. One mutant of `bfc_encoder`
-  survives (tb/README.rst). The four-state simulation of the
+  reset into `reg_clk` is not in `bfc_regs`. One mutant of `bfc_huff_tree`
+  survives, which the ports cannot show from the all-ones memory start of
+  the mutation runs (tb/README.rst). The four-state simulation of the
   netlists (not of the RTL) shows unknown control outputs; its cause is not
   known.
 - **CI time.** `.ci/run` passed in about 19 minutes from an empty clone
