@@ -20,10 +20,23 @@ proc setting {name} {
   return [expr {[info exists ::env($name)] ? $::env($name) : ""}]
 }
 
+# Hierarchical names of the cells of the given types below a module, with
+# escaped names closed by a space
+proc flop_paths {instances module path types} {
+  set paths {}
+  foreach {type name} [dict get $instances $module] {
+    set step [expr {[string index $name 0] eq "\\" ? "$name " : $name}]
+    if {$type in $types} {
+      lappend paths "$path.$step"
+    } elseif {[dict exists $instances $type]} {
+      lappend paths {*}[flop_paths $instances $type "$path.$step" $types]
+    }
+  }
+  return $paths
+}
+
 set models [list {*}[lsort [glob [file join $root sim macros *.v]]]]
-set file [open [file join $root sim cells ICGx1_ASAP7_75t_R.v]]
-set gate_model [read $file]
-close $file
+set trial_flops {}
 
 if {[setting FOUR_STATE_NETLIST] eq ""} {
 
@@ -87,7 +100,18 @@ if {[setting FOUR_STATE_NETLIST] eq ""} {
 
   # Standard cells from the kit's slow Liberty. read_liberty leaves out the
   # clock gates, so each gate of the kit gets the project's ICG model under
-  # its name, and cells without signal pins get an empty module.
+  # its name, and cells without signal pins get an empty module. The
+  # positive-edge flops get the project's trial models in place of the
+  # Liberty ones.
+  set names {}
+  foreach netlist $design {
+    set input [open $netlist]
+    lappend names {*}[regexp -all -inline -line {^\s*(?:ICG|TAPCELL|FILLER|DECAP|DFFHQNx\d|SDFHx\d)\w*_ASAP7_75t_\w+} [read $input]]
+    close $input
+  }
+  set names [lsort -unique [lmap name $names {string trim $name}]]
+  set flop_types [lsearch -all -inline -regexp $names {^(DFFHQN|SDFH)}]
+
   set platform [file join $::env(FLOW_HOME) platforms asap7]
   set libraries {}
   foreach group {AO INVBUF OA SEQ SIMPLE} {
@@ -96,30 +120,76 @@ if {[setting FOUR_STATE_NETLIST] eq ""} {
     }
   }
   set cells [file join $work cells.v]
-  if {[catch {exec yosys -q -p "[join [lmap library $libraries {list read_liberty -ignore_miss_func $library}] {; }]; write_verilog -noattr $cells" \
-      > [file join $work yosys.log] 2>@1} message]} {
+  set script [lmap library $libraries {list read_liberty -ignore_miss_func $library}]
+  if {[llength $flop_types]} {
+    lappend script "delete [join $flop_types]"
+  }
+  lappend script "write_verilog -noattr $cells"
+  if {[catch {exec yosys -q -p [join $script {; }] > [file join $work yosys.log] 2>@1} message]} {
     puts "FAIL cell models: [lindex [split $message \n] 0], see [file join $work yosys.log]"
     finish FAIL
   }
 
   set extra [file join $work extra_cells.v]
   set file [open $extra w]
-  set names {}
-  foreach netlist $design {
-    set input [open $netlist]
-    lappend names {*}[regexp -all -inline -line {^\s*(?:ICG|TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+} [read $input]]
-    close $input
-  }
-  foreach name [lsort -unique [lmap name $names {string trim $name}]] {
-    if {[string match ICG* $name]} {
-      puts $file [regsub {module ICGx1_ASAP7_75t_R} $gate_model "module $name"]
+  foreach name $names {
+    if {[regexp {^(ICG|DFFHQN|SDFH)} $name - family]} {
+      set template [dict get {ICG ICGx1_ASAP7_75t_R DFFHQN DFFHQNx1_ASAP7_75t_R SDFH SDFHx1_ASAP7_75t_R} $family]
+      set input [open [file join $root sim cells $template.v]]
+      puts $file [regsub "module $template" [read $input] "module $name"]
+      close $input
     } else {
       puts $file "module $name;\nendmodule\n"
     }
   }
   close $file
+
+  # Instances of every module, to find the path of each trial flop
+  set instances [dict create]
+  foreach netlist $design {
+    set input [open $netlist]
+    set text [read $input]
+    close $input
+    foreach body [lrange [split [string map [list "\nendmodule" \x01] $text] \x01] 0 end-1] {
+      if {![regexp {(?:^|\n)\s*module\s+(\\\S+|[\w$]+)} $body - module]} {
+        continue
+      }
+      set members {}
+      foreach {- type name} [regexp -all -inline -line {^\s*(\\?[\w$.\[\]]+)\s+(\\\S+|[\w$]+)\s*\(} $body] {
+        if {$type ne "module"} {
+          lappend members $type $name
+        }
+      }
+      dict set instances $module $members
+    }
+  }
+  set trial_flops [flop_paths $instances bfc_top four_state_tb.dut $flop_types]
+  puts "Trial flops: [llength $trial_flops]"
   lappend models $cells $extra
 }
+
+# ----------------------------------------------------------------
+# Trial driver
+# ----------------------------------------------------------------
+
+# The testbench calls resolve just before every clock edge. It is empty for
+# the RTL.
+set trial [file join $work four_state_trial.v]
+set file [open $trial w]
+puts $file "module four_state_trial;\n"
+puts $file "  longint trials;"
+puts $file "  longint resolved;\n"
+puts $file "  task automatic count(input hint);"
+puts $file "    trials++;"
+puts $file "    resolved += (hint !== 1'bx);"
+puts $file "  endtask\n"
+puts $file "  task automatic resolve;"
+foreach path $trial_flops {
+  puts $file "    if (${path}.state === 1'bx && ${path}.next_state === 1'bx) begin ${path}.trial; count(${path}.hint); end"
+}
+puts $file "  endtask\n"
+puts $file "endmodule"
+close $file
 
 # ----------------------------------------------------------------
 # Simulation
@@ -127,7 +197,7 @@ if {[setting FOUR_STATE_NETLIST] eq ""} {
 
 set program [file join $work four_state.vvp]
 set start [clock seconds]
-if {[catch {exec iverilog -g2012 -s four_state_tb -o $program {*}$design {*}$models \
+if {[catch {exec iverilog -g2012 -s four_state_tb -s four_state_trial -o $program {*}$design {*}$models $trial \
     [file join $root scripts four_state_tb.sv] > [file join $work iverilog.log] 2>@1} message]} {
   puts "FAIL iverilog: [lindex [split $message \n] 0], see [file join $work iverilog.log]"
   finish FAIL

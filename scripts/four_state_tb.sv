@@ -17,30 +17,39 @@ module four_state_tb;
   logic fab_rst_n = 1'b1;
   logic reg_rst_n = 1'b1;
 
+  // Each rising edge follows the netlist flops' trial by 1 ps
+  realtime resolved_at = -1.0;
+
   initial begin
-    #0.5;
+    #0.499;
     forever begin
-      clk = 1'b1;
+      four_state_trial.resolve();
+      resolved_at = $realtime;
+      #0.001 clk = 1'b1;
       #0.5 clk = 1'b0;
-      #0.5;
+      #0.499;
     end
   end
 
   initial begin
-    #0.837;
+    #0.836;
     forever begin
-      fab_clk = 1'b1;
+      four_state_trial.resolve();
+      resolved_at = $realtime;
+      #0.001 fab_clk = 1'b1;
       #0.5 fab_clk = 1'b0;
-      #0.5;
+      #0.499;
     end
   end
 
   initial begin
-    #3.171;
+    #3.170;
     forever begin
-      reg_clk = 1'b1;
+      four_state_trial.resolve();
+      resolved_at = $realtime;
+      #0.001 reg_clk = 1'b1;
       #2.0 reg_clk = 1'b0;
-      #2.0;
+      #1.999;
     end
   end
 
@@ -136,6 +145,17 @@ module four_state_tb;
   // ------------------------------------------------------------
   // Checks at every edge
   // ------------------------------------------------------------
+
+  // A trial result holds only until its edge, so an input that changes in
+  // between fails the run.
+  int late_changes;
+
+  always @(rst_n, fab_rst_n, reg_rst_n, in_valid, in_row_end, in_tile_end, in_data, out_ready,
+           pt_in_valid, pt_in_data, reg_req, reg_write, reg_addr, reg_wdata)
+    if ($realtime - resolved_at < 0.0015) begin
+      late_changes++;
+      $display("FAIL %0t ps: an input changed between a trial and its clock edge", $time);
+    end
 
   int control_faults;
   int data_faults;
@@ -271,10 +291,12 @@ module four_state_tb;
     access(1'b0, 8'h04, '0);
     access(1'b1, 8'h00, 32'h1);
     access(1'b0, 8'h02, '0);
-    #700;
+    #700.05;
 
     // Each reset alone in mid-traffic, with a request around the register
-    // reset and the enable set again after the core reset
+    // reset and the enable set again after the core reset. The delays after
+    // an access end 50 ps past a reg_clk edge, so that no reset falls
+    // between a trial and its edge.
     pulse_fabric_reset();
     #40;
     fork
@@ -284,7 +306,7 @@ module four_state_tb;
         pulse_register_reset();
       end
     join
-    #40;
+    #40.05;
     pulse_core_reset();
     access(1'b0, 8'h00, '0);
     access(1'b1, 8'h00, 32'h1);
@@ -298,7 +320,10 @@ module four_state_tb;
              beats, words, tiles, passed_words, answers, refused);
     $display("Checked: %0d samples, %0d unknown control outputs, %0d unknown data words",
              samples, control_faults, data_faults);
-    if (control_faults == 0 && data_faults == 0 && beats > 0 && words > 0 && passed_words > 0 && answers > 0)
+    $display("Trials: %0d, %0d with a known next state, %0d inputs changed too late",
+             four_state_trial.trials, four_state_trial.resolved, late_changes);
+    if (control_faults == 0 && data_faults == 0 && late_changes == 0
+        && beats > 0 && words > 0 && passed_words > 0 && answers > 0)
       $display("CHECK PASS");
     else
       $display("CHECK FAIL");
