@@ -97,7 +97,7 @@ reason = "fabric reset, asserted asynchronously and released through its synchro
 [[crossing]]
 scheme = "other"
 from   = ["rst_n"]
-to     = ["u_ingress.ready_q", "u_ingress.entry_valid", "u_ingress.g_entry_gate*", "clone_*_u_ingress.g_entry_gate*", "u_egress.tiles_emitted", "u_egress.g_out_entry*"]
+to     = ["u_ingress.port_ready", "u_ingress.slot_valid", "u_ingress.write_slot", "u_egress.tile_emitted", "u_egress.g_out_entry*"]
 modes  = ["func"]
 reason = "in_ready and out_valid gated by the reset level; the registers behind them are reset through the core reset synchronizer"
 
