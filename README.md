@@ -95,7 +95,7 @@ fail on a bad input kept in `tests/cases/`.
 | `make floorplan-check` | utilization, keep-outs, pin sides and layers, macro orientation, chains, routing layers of a placed level |
 | `make constraints-check` | unconstrained endpoints and unmatched constraints in each mode |
 | `make scan-shift-part`, `scan-shift-top` | a pattern shifted through every chain in simulation |
-| `make four-state` | no control output unknown after the resets (Icarus, four-state) |
+| `make four-state` | no control output unknown after the resets (Icarus, four-state, on the RTL or with `FOUR_STATE_NETLIST` and `FOUR_STATE_PART_NETLIST` on the netlists, about 20 minutes) |
 | `make measure-utilization`, `measure-channels`, `measure-slvt` | utilization by the specification's definition, channel widths and strip, SLVT share |
 | `make flat-timing`, `measure-clock-arrival` | setup and hold across the partitions' edges with both netlists and their parasitics, and clock arrival at port registers across levels |
 
@@ -184,9 +184,15 @@ been run on the final databases. Every miss stands in `signoff/pending`.
   still not caught, and the specification's extra synchronizer of the core
   reset into `reg_clk` is not in `bfc_regs`. One mutant of `bfc_huff_tree`
   survives, which the ports cannot show from the all-ones memory start of
-  the mutation runs (tb/README.rst). The four-state simulation of the
-  netlists (not of the RTL) shows unknown control outputs; its cause is not
-  known.
+  the mutation runs (tb/README.rst). The four-state simulation passes
+  on the RTL and on the netlists at da54a34 (the top's synthesized netlist with the
+  partition's final one). The netlists' earlier unknown control outputs were
+  simulation pessimism: `depth` in `bfc_huff_depth` has no reset and is
+  cleared in IDLE, which the netlist builds as `q & ~q`. The netlist run
+  therefore tries each unknown flop at 0 and at 1 just before its clock edge
+  and loads a next state that is the same both times; a netlist copy
+  without `out_valid`'s reset still fails. The memory models treat an
+  unknown enable as inactive, which can hide an unknown in both runs.
 - **CI time.** `.ci/run` passed in about 19 minutes from an empty clone
   and an empty HOME at commit d604347, on a machine that was also building
   the top's clock tree; the flow part places the partition and synthesizes the top for the
