@@ -7,10 +7,10 @@ bfc_part,core_area_um2,38254.2
 bfc_part,die_area_um2,39121.1
 bfc_part,excepted_endpoints,0
 bfc_part,exceptions,4
-bfc_part,hold_slack_ns,-0.015826
+bfc_part,hold_slack_ns,-0.027815
 bfc_part,period_ns,1
 bfc_part,power_mw,161.7
-bfc_part,setup_slack_ns,-0.251142
+bfc_part,setup_slack_ns,-0.066455
 bfc_part,synth_cells,65715
 bfc_part,timed_endpoints,42518
 bfc_part,wire_length_um,582773
