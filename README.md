@@ -13,7 +13,7 @@ the pins.
 
 ![the routed top level with fill: four partitions (orange, 2 x 2), the east column of SRAMs, the top's own rows (blue) in the columns, channels and south band, and the empty north strip](runs/bfc_top_routed.png)
 
-The picture is drawn by `scripts/layout_png.py` from the final database of the top's fourth pass (runs/top-fourth-pass.rst).
+The picture is drawn by `scripts/layout_png.py` from the final database of the top's fifth pass, routed by `make signoff` from a clean checkout (runs/clean-signoff.rst).
 
 The specification is [doc/plan.rst](doc/plan.rst), the port and register
 description [doc/interface.rst](doc/interface.rst), the review table
@@ -35,19 +35,20 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Mutants caught | 26 of 30 and 14 of 20 | top 30 of 30 and 19 of 20 with one survivor (`bfc_huff_tree.sv:557`, `bucket_read_done` stuck at 0), which no port can show from the all-ones start of the mutation runs (tb/README.rst); partition 29 of 30 and 19 of 20, five of its catches by the partition's own port-level bench, which a release does not count (24 of 30 without it) | `signoff run --only lock,design,bench,mutants` at e22572e's bench (top), `signoff run` on R3, runs/part-routed.rst; tb/README.rst |
 | Cells, partition | 24,000 (estimate) | 60,989 and 4,809 buffers | runs/trial-synthesis.rst |
 | Cells, top's own | 17,000 (estimate), size bar 51,000 | 56,108 (87,257 before the area work), over the bar | runs/top-area.rst |
-| SLVT share | at most 32% | partition 18.8% of cells (R3), top 11.8% of cells (fourth pass), final databases | `make measure-slvt` |
+| SLVT share | at most 32% | partition 19.3% of cells, top 9.0% of cells, final databases | `make measure-slvt` in the clean-checkout run |
 | Scan chains | one domain, at most 512 flops | partition 20 chains of 483 to 484 flops; top 128 chains (48 of its own, 81 to 342 flops, and the partitions' 80) with 15,724 own flops; every chain shifted in simulation on the final databases | `make scan-shift-part`, `make scan-shift-top` on R3 and the fourth pass |
 | Outline at RTL freeze | 1.6:1, partitions at 50%, top's own at 54% in the narrower outline | base 587.412 x 367.200 um (215,698 um2), narrower 587.412 x 345.168 um (202,756 um2), from the third pass's measured placed area | flow/bfc_top/config.mk, runs/top-fourth-pass.rst |
 | Channels between partitions | at most 12 um | 12.000 um by construction | flow/bfc_top/floorplan.tcl, `make measure-channels` |
 | North strip | 6% of the height, free | kept free; the keep-out check passes on the fourth pass's placement | `make floorplan-check-top`, runs/top-fourth-pass.rst |
 | Top placed, floorplan targets | utilization 54% of the top's own area, keep-outs, pin sides, macros, chains | 55.3% (12,439 um2 of cells, 290 of taps, 7,412 of macros over 36,444 um2); all 14 items pass | `make floorplan-check-top` on the fifth pass at 275199f, runs/top-fifth-pass.rst |
-| Top placed timing | within 5% of 1.0 ns | WNS -1.0 ps, TNS -1.0 ps (one endpoint, `u_ingress` `beat_scale` to `u_part0` `in_scale`), hold +8.0 ps, on the partition's post-ECO views; the clock tree of this placement has not been built | `scripts/report_timing.tcl` on the fifth pass's `3_place.odb` at 275199f, runs/top-fifth-pass.rst |
-| Partition placed timing | within 5% of 1.0 ns | +34.5 ps placed (R2); routed and extracted -251.1 ps at SS in R3, -66.5 ps after the ECO stage (its own extraction, with 15,063 router violations left) | runs/part-routed.rst, runs/part-eco.rst |
+| Top placed timing | within 5% of 1.0 ns | WNS -1.0 ps, TNS -1.0 ps (one endpoint, `u_ingress` `beat_scale` to `u_part0` `in_scale`), hold +8.0 ps, on the partition's post-ECO views | `scripts/report_timing.tcl` on the fifth pass's `3_place.odb` at 275199f, runs/top-fifth-pass.rst |
+| Top after the clock tree | setup and hold met | sixth pass (gate-copy enables rebuilt): setup -180.6 ps, TNS -8.4 ns, hold -28.0 ps at SS with placement parasitics, against -1,068.8 ps and -144.8 ns in the fifth pass | runs/top-sixth-pass.rst |
+| Partition placed timing | within 5% of 1.0 ns | +34.5 ps placed (R2); routed and extracted -251.1 ps at SS in R3, -66.5 ps after the ECO stage (sign-off) | runs/part-routed.rst, runs/part-eco.rst, runs/clean-signoff.rst |
 | Partition utilization | 50% | 52.1% placed (R2), 53.9% in R3's final database (sign-off's figure) | `make floorplan-check-part` on R2, `signoff run` on R3, runs/part-routed.rst |
-| Routing, GDS, extraction | both levels routed, clean | partition R3: global route 666 units, 719 violations left after 8 passes; top fourth pass: global route 78,028 units, 45,583 violations left after 2 passes; both streamed to GDS and extracted | runs/part-routed.rst (R3), runs/top-fourth-pass.rst |
-| Setup and hold at SS and FF, extracted; IR drop; DRC, LVS | limits files | partition R3: setup -251.1 ps at SS, hold -15.8 ps at FF, drop 1.09% (share 0.8%), DRC 20 markers, LVS 70 shorts, equivalence, RTL comparison, gate-level workload and power pass, SIGNOFF FAIL with 14 checks passed; top: setup -2,580.3 ps at SS, hold -161.1 ps at TT, drop 12.2% (share 2.2%), LVS 551 shorts, equivalence, crossings and gate-level workload pass, SIGNOFF FAIL with 19 checks passed | `signoff run` on R3 and on the top's fourth pass, runs/part-routed.rst, runs/top-fourth-pass.rst |
-| Clock arrival, partitions against the top's flops | same mean arrival | tree step: pins 790.1 ps plus the view's mean insertion 223.5 ps against 1,020.1 ps; final databases, flat: partitions' port registers 1,208.9 to 1,216.9 ps against the top's 1,004.9 to 1,032.7 ps (176 to 212 ps apart, limit 50) | runs/top-fourth-pass.rst, `make measure-clock-arrival` |
-| Flat timing across the partitions' edges | setup and hold met | slow: setup -1,328.7 ps (partition to a top gate enable), hold -166.1 ps (top to partition); fast: hold -141.1 ps (top to partition); whole design setup -2,580.3 ps, hold -188.7 ps | `make flat-timing` on the final databases, runs/top-fourth-pass.rst |
+| Routing, GDS, extraction | both levels routed, clean | partition after its ECO stage: 7,796 router violations in sign-off's count; top fifth pass: global route 16,502 units, 24,036 violations after 2 passes; both streamed to GDS and extracted by `make signoff` from a clean checkout | runs/clean-signoff.rst |
+| Setup and hold at SS and FF, extracted; IR drop; DRC, LVS | limits files | partition (after ECO): setup -66.5 ps at SS, hold -27.8 ps at FF, drop 1.09% (share 0.8%), DRC 313 markers, LVS 68 shorts, SIGNOFF FAIL with 19 checks passed; top fifth pass: setup -1,317.4 ps at SS, hold -180.4 ps at SS, drop 12.2% (share 2.2%), DRC 3,646 markers, LVS 1,030 shorts, equivalence, gate-level workload and power pass, SIGNOFF FAIL with 17 checks passed (crossings mended since) | `make signoff` on a clean checkout of 15ca6e2, runs/clean-signoff.rst |
+| Clock arrival, partitions against the top's flops | same mean arrival | final databases, flat: partitions' port registers 131 to 144 ps after the top's (limit 50), spread 169 ps | `make measure-clock-arrival` in the clean-checkout run, runs/clean-signoff.rst |
+| Flat timing across the partitions' edges | setup and hold met | slow: setup -500.6 ps (broadcast copy to a partition), hold -86.1 ps (broadcast copy to a partition); fast: hold -90.2 ps across the edge; whole design setup -1,317.4 ps, hold -136.4 ps at fast | `make flat-timing` in the clean-checkout run, runs/clean-signoff.rst |
 | `signoff --early` | passes | partition on its placed database (placement with taps, exceptions, constrained, sdc) and top on its synthesized netlist pass; the partition's R2 placement passes too | CI flow on a clean checkout of cc2c417; R2 placement, runs/part-routed.rst |
 
 ## RTL freeze
