@@ -93,6 +93,8 @@ flat-timing                       fail    slow: setup -1,317.4 ps, hold -86.5 ps
                                           -296.7 ps (``hist_valid`` to a merge gate), hold -86.1 ps
                                           (broadcast copy to ``u_part1`` ``cb_data_q``); fast: hold -136.4 ps
 scan-shift-part                   pass    20 chains of 483 to 484 flops, 548 shift cycles
+scan-shift-top                    pass    128 chains (the top's 48 and the partitions' 80), 81 to 484 flops
+four-state (RTL)                  pass    4,041 samples, no control output unknown
 ================================  ======  ==================================================================
 
 The hold misses across the partitions' edges are the new broadcast
@@ -103,5 +105,6 @@ Not run or not judged
 =====================
 
 ``make signoff`` runs the four-state check on the RTL only; the netlist run
-was made separately (README). The top's record figures stand at the fourth
+was made separately (README). The whole target ended at 19:20 after 3 h 37
+min and failed, as it must while checks miss. The top's record figures stand at the fourth
 pass's values. The narrower revision was not built.
