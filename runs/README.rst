@@ -281,3 +281,33 @@ reach that stage or did not measure the figure.
      - -
      - 55.3% placed own utilization
      - top-fifth-pass.rst
+   * - make signoff from a clean checkout of 15ca6e2, partition after its ECO stage
+     - bfc_part
+     - GDS and full sign-off (SIGNOFF FAIL, 19 checks passed)
+     - -66.5 at SS
+     - -
+     - -27.8 at FF (8 endpoints)
+     - -
+     - 7,796 router violations; 313 DRC markers, 68 shorts
+     - 54.1%
+     - clean-signoff.rst
+   * - make signoff from a clean checkout of 15ca6e2, top fifth pass routed
+     - bfc_top
+     - GDS and full sign-off (SIGNOFF FAIL, 17 checks passed), router bounded to two passes
+     - -1,317.4 at SS
+     - -508,200
+     - -180.4 at SS, -172.2 at FF
+     - 16,502
+     - 24,036 router violations; 3,646 DRC markers, 1,030 shorts
+     - 62.1% final own utilization
+     - clean-signoff.rst
+   * - top, sixth pass: gate-copy enables rebuilt before the tree (20e71d5)
+     - bfc_top
+     - global route; detailed route started
+     - -1.0 placed, -180.6 after the tree
+     - -8,408 after the tree
+     - -28.0 at SS after the tree
+     - 16,982
+     - -
+     - -
+     - top-sixth-pass.rst
