@@ -96,3 +96,57 @@ ingress's cells lie in the channel between x 400 and 500 um, a third of
 that stretch's area, against 19.8 um2 between x 300 and 400 um. The next pass
 needs those cells out of the channel, or a channel route for them, before
 detailed routing can end clean.
+
+Detailed route and sign-off
+===========================
+
+The sixth pass was routed with the same two bounded passes (69 minutes
+at 12 threads, after a first attempt was stopped by the out-of-memory
+killer while three jobs shared the machine). The router left 26,476
+violations, and sign-off counted 25,642 (24,036 in the fifth pass). Sign-off
+ran on the routed database with ``--only
+parasitics,corners,slack,clocks,electrical,routing,crossings,equiv``; DRC,
+LVS, IR and the rest were not run on it within the session.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.59185 ns (at least 0), u_outlier/g_store[2].input_word[18]$_DFF_P_/QN to u_outlier/g_store[2].u_store/u_macro/wdata_in[18]; 1208 of 37100 endpoints miss, by 90.92 ns in all
+   fail hold/func/SS: -0.2648 ns (at least 0), in_data[329] to u_ingress/g_slot_gate[1].data[329]$_DFF_P_/D; 150 of 37096 endpoints miss, by 5.617 ns in all
+   fail hold/func/FF: -0.24861 ns (at least 0), in_data[329] to u_ingress/g_slot_gate[1].data[329]$_DFF_P_/D; 2578 of 37096 endpoints miss, by 88.71 ns in all
+   fail pulse_width/func/SS: -0.46905 ns (at least 0), u_ingress/g_slot_gate[1].data[306]$_DFF_P_/CLK; 10 of 17392 endpoints miss, by 3.133 ns in all
+
+The table compares the two routed tops in sign-off.
+
+===================================  ===============  ===============
+Figure (sign-off, extracted)         Fifth pass       Sixth pass
+===================================  ===============  ===============
+Setup WNS at SS                      -1,317.4 ps      -591.9 ps
+Setup endpoints failing at SS        2,617            1,208
+Setup TNS at SS                      -508.2 ns        -90.9 ns
+Setup WNS at TT / FF                 -608.9 / -268.9  -190.6 / -56.7
+Hold WNS at SS / FF                  -180.4 / -172.2  -264.8 / -248.6
+Hold endpoints failing at FF         1,632            2,578
+Pulse width at an input slot clock   -240.2 ps        -469.1 ps
+Router violations (sign-off)         24,036           25,642
+Crossings                            7 of 9           9 of 9
+===================================  ===============  ===============
+
+Setup improved by 726 ps and the failing endpoints halved. Hold became
+worse, because hold repair after the tree now runs after setup repair and
+may not take back the setup it gained (RSZ-0064 at -97 ps in the tree
+stage), and the worst hold paths are the input port into the ingress's
+slots, whose gate copies lie along the channel with a clock slew that
+the router's left violations on their clock nets make worse (the pulse
+width misses at the same slots). The clocks check had not finished when
+this record was written.
+
+Open
+====
+
+- Hold at the input slots: the input port's hold against the slot gate
+  copies' late clock needs delay on ``in_data`` at the west edge and a
+  repair margin that setup leaves room for.
+- The ingress's cells in the channel's east half, which hold most of the
+  global-route overflow.
+- The pass-through bus (``u_pass_west`` to ``u_pass_east``) at -190.6 ps
+  at TT and -143.1 ps at its output port at SS.
