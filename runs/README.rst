@@ -303,11 +303,11 @@ reach that stage or did not measure the figure.
      - clean-signoff.rst
    * - top, sixth pass: gate-copy enables rebuilt before the tree (20e71d5)
      - bfc_top
-     - global route; detailed route started
-     - -1.0 placed, -180.6 after the tree
-     - -8,408 after the tree
-     - -28.0 at SS after the tree
+     - GDS, sign-off of timing, clocks, electrical and routing (DRC, LVS, IR not run)
+     - -1.0 placed, -180.6 after the tree, -591.9 routed at SS
+     - -8,408 after the tree, -90,920 routed
+     - -264.8 at SS, -248.6 at FF routed
      - 16,982
-     - -
+     - 25,642 router violations
      - -
      - top-sixth-pass.rst

@@ -46,7 +46,7 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Partition placed timing | within 5% of 1.0 ns | +34.5 ps placed (R2); routed and extracted -251.1 ps at SS in R3, -66.5 ps after the ECO stage (sign-off) | runs/part-routed.rst, runs/part-eco.rst, runs/clean-signoff.rst |
 | Partition utilization | 50% | 52.1% placed (R2), 53.9% in R3's final database (sign-off's figure) | `make floorplan-check-part` on R2, `signoff run` on R3, runs/part-routed.rst |
 | Routing, GDS, extraction | both levels routed, clean | partition after its ECO stage: 7,796 router violations in sign-off's count; top fifth pass: global route 16,502 units, 24,036 violations after 2 passes; both streamed to GDS and extracted by `make signoff` from a clean checkout | runs/clean-signoff.rst |
-| Setup and hold at SS and FF, extracted; IR drop; DRC, LVS | limits files | partition (after ECO): setup -66.5 ps at SS, hold -27.8 ps at FF, drop 1.09% (share 0.8%), DRC 313 markers, LVS 68 shorts, SIGNOFF FAIL with 19 checks passed; top fifth pass: setup -1,317.4 ps at SS, hold -180.4 ps at SS, drop 12.2% (share 2.2%), DRC 3,646 markers, LVS 1,030 shorts, equivalence, gate-level workload and power pass, SIGNOFF FAIL with 17 checks passed (crossings mended since) | `make signoff` on a clean checkout of 15ca6e2, runs/clean-signoff.rst |
+| Setup and hold at SS and FF, extracted; IR drop; DRC, LVS | limits files | partition (after ECO): setup -66.5 ps at SS, hold -27.8 ps at FF, drop 1.09% (share 0.8%), DRC 313 markers, LVS 68 shorts, SIGNOFF FAIL with 19 checks passed; top fifth pass: setup -1,317.4 ps at SS, hold -180.4 ps at SS, drop 12.2% (share 2.2%), DRC 3,646 markers, LVS 1,030 shorts, equivalence, gate-level workload and power pass, SIGNOFF FAIL with 17 checks passed (crossings mended since); top sixth pass (committed tree stage): setup -591.9 ps at SS, hold -264.8 ps at SS, 25,642 router violations, crossings 9 of 9, DRC, LVS and IR not run on it | `make signoff` on a clean checkout of 15ca6e2, runs/clean-signoff.rst; `signoff run --only parasitics,corners,slack,clocks,electrical,routing,crossings,equiv` on the sixth pass, runs/top-sixth-pass.rst |
 | Clock arrival, partitions against the top's flops | same mean arrival | final databases, flat: partitions' port registers 131 to 144 ps after the top's (limit 50), spread 169 ps | `make measure-clock-arrival` in the clean-checkout run, runs/clean-signoff.rst |
 | Flat timing across the partitions' edges | setup and hold met | slow: setup -500.6 ps (broadcast copy to a partition), hold -86.1 ps (broadcast copy to a partition); fast: hold -90.2 ps across the edge; whole design setup -1,317.4 ps, hold -136.4 ps at fast | `make flat-timing` in the clean-checkout run, runs/clean-signoff.rst |
 | `signoff --early` | passes | partition on its placed database (placement with taps, exceptions, constrained, sdc) and top on its synthesized netlist pass; the partition's R2 placement passes too | CI flow on a clean checkout of cc2c417; R2 placement, runs/part-routed.rst |
