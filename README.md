@@ -133,37 +133,37 @@ GDS and have been through the full `signoff run` in both modes (SIGNOFF
 FAIL at both); flat timing and the clock arrival across the levels have
 been run on the final databases. Every miss stands in `signoff/pending`.
 
-- **Top routing.** Global routing ends at 78,028 units of overflow, most
-  of it where the horizontal channel meets the east column, and the
-  detailed router is bounded to two passes, which leave 45,583
-  violations; the top's LVS finds 551 shorts from them
-  (runs/top-fourth-pass.rst). The top was placed and routed on the
-  partition's R2 views; `make` rebuilds it on R3's.
-- **Top timing.** The frozen RTL placed with the east units fenced into
-  the east column meets setup at placement (-1.0 ps), but its clock tree,
-  routing and sign-off were not run. In the fourth pass, setup missed by
-  2,580 ps at SS after the tree, led by the input register's clock-gate
-  copies (whose enables now come from registers), and hold by 122 to
-  161 ps. The partitions' port registers were clocked about 190 ps after
-  the top's registers in flat timing, against the trunk's balance on the
-  view.
+- **Top routing.** Global routing ends at about 16,500 to 17,000 units of
+  overflow, most of it in the horizontal channel's east half, where the
+  ingress's tile records were placed, and the detailed router is bounded to
+  two passes, which leave about 25,000 violations; the fifth pass's LVS
+  finds 1,030 shorts and its DRC 3,646 markers from them
+  (runs/clean-signoff.rst, runs/top-sixth-pass.rst). The grid's M6 to M7
+  via arrays also break V6 spacing (44 markers).
+- **Top timing.** With the gate-copy enables rebuilt before the tree, the
+  routed top misses setup by 591.9 ps at SS (1,208 endpoints, outlier
+  store 2's write data and the pass-through bus) and hold by 264.8 ps at
+  the input slots (`in_data`), where the slots' clock also breaks the
+  pulse width (runs/top-sixth-pass.rst). DRC, LVS and IR were not run on
+  the sixth pass. In flat timing of the fifth pass the partitions' port
+  registers were clocked 131 to 144 ps after the top's, and the broadcast
+  copies miss hold into the partitions by 86 to 90 ps.
 - **Top power grid.** The static drop reaches 12.2% on VDD inside
   `u_part2` against the top's 2.2%.
-- **Partition routing and timing.** R3 left 719 violations, at tile
-  buffer 2's and codebook 0's channel mouths, with 70 LVS shorts (one of
-  them VDD to VSS), setup -251 ps and hold -16 ps. The ECO stage, now in
-  the partition of record, takes setup to -66.5 ps and hold to -27.8 ps by
-  its own extraction but leaves 15,063 router violations, because it
-  routes again every net whose cells changed, threshold swaps included,
-  and restarted the router after a pin-access error
-  (runs/part-eco.rst). Sign-off has not been run on it.
-- **`make signoff`** has not been run from a clean checkout. The
-  partition's stages up to its views are current in the build cache, and
-  the top's run to GDS takes about three and a half hours alone.
-- **Utilization.** The top's own cells grow from 55.2% of their area at
-  placement to 62.5% in the final database; the partition ends at 53.9%.
-- **RTL comparison at the top.** 217 registers of the builder and two
-  build-store address pins differ between the RTL and the final netlist,
+- **Partition routing and timing.** The ECO stage, in the partition of
+  record, takes setup to -66.5 ps and hold to -27.8 ps in sign-off but
+  leaves 7,796 router violations, 313 DRC markers and 68 LVS shorts,
+  because it routes again every net whose cells changed, threshold swaps
+  included, and restarted the router after a pin-access error
+  (runs/part-eco.rst, runs/clean-signoff.rst).
+- **`make signoff`** ran from a clean checkout of 15ca6e2 in 3 h 37 min
+  with the build cache holding the earlier stages (runs/clean-signoff.rst).
+  Its top is the fifth pass; the committed tree stage gives the sixth.
+- **Utilization.** The top's own cells grow from 55.3% of their area at
+  placement to 62.1% in the final database; the partition ends at 54.1%.
+- **RTL comparison at the top.** 2,246 registers (the merge's queue heads
+  first) and 24 partition input pins differ between the RTL and the final
+  netlist,
   while the final netlist equals the synthesized one and the gate-level
   workload passes; the cause was not found.
 - **Register-port reset.** `reg_rst_n` is now timed on its `reg_clk` budget
