@@ -127,6 +127,8 @@ Setup WNS at TT / FF                 -608.9 / -268.9  -190.6 / -56.7
 Hold WNS at SS / FF                  -180.4 / -172.2  -264.8 / -248.6
 Hold endpoints failing at FF         1,632            2,578
 Pulse width at an input slot clock   -240.2 ps        -469.1 ps
+Port skew, clk / fab_clk at SS       198 / 60.5 ps    266.5 / 165.6 ps
+Clock slew at TT                     638 ps           866 ps
 Router violations (sign-off)         24,036           25,642
 Crossings                            7 of 9           9 of 9
 ===================================  ===============  ===============
@@ -137,8 +139,11 @@ may not take back the setup it gained (RSZ-0064 at -97 ps in the tree
 stage), and the worst hold paths are the input port into the ingress's
 slots, whose gate copies lie along the channel with a clock slew that
 the router's left violations on their clock nets make worse (the pulse
-width misses at the same slots). The clocks check had not finished when
-this record was written.
+width misses at the same slots). The clocks check also got worse: port skew
+266.5 ps on ``clk`` (177 of 1,037 port registers, the input slots first)
+and 165.6 ps on ``fab_clk`` (129 of 1,026, ``u_pass_east``), and a clock
+slew of 866 ps at TT at an input slot's gate copy (90 pins over 60 ps),
+against 198 ps, 70.5 ps and 638 ps in the fifth pass.
 
 Open
 ====
