@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 34000                      # twice the estimate of 17,000 cells of the top's own
+cells = 56000                      # the top's own cells at RTL freeze (56,108), which replaces the estimate of 17,000
 
 [limits]
 ir_drop_pct = 2.2                  # the top's share of the 3% static drop
@@ -105,3 +105,11 @@ load_ff = 10
 [[goal]]
 figure = "bench_values_per_cycle"  # from the workload's FIGURE values_per_cycle
 min = 24.0
+
+# Outline at RTL freeze: partitions at 50%, 12 um channels, the top's own
+# cells and macros at 54% in the narrower outline, 1.6:1, the north strip
+# added (588.708 x 368.010 um)
+
+[[goal]]
+figure = "die_area_um2"
+max = 216650
