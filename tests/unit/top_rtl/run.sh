@@ -14,21 +14,29 @@ status=0
 
 build() {
   local name=$1
-  shift
+  local dir=$2
+  shift 2
   if ! verilator --binary --timing -j $threads -Wno-fatal -Wno-lint -Wno-style \
-       --Mdir "$out/$name" $common "$@" tests/unit/top_rtl/$name.sv \
-       --top-module $name -o $name > "$out/$name.build.log" 2>&1; then
-    echo "FAIL $name: build, see $out/$name.build.log"
+       --Mdir "$out/$dir" $common "$@" tests/unit/top_rtl/$name.sv \
+       --top-module $name -o $name > "$out/$dir.build.log" 2>&1; then
+    echo "FAIL $dir: build, see $out/$dir.build.log"
     status=1
     return 1
   fi
+}
+
+verdict() {
+  local dir=$1
+  local name=$2
+  shift 2
+  "$out/$dir/$name" "$@" | grep -E "^(PASS|FAIL)"
 }
 
 check() {
   local name=$1
   shift
   local result
-  result=$("$out/$name/$name" "$@" | grep -E "^(PASS|FAIL)")
+  result=$(verdict $name $name "$@")
   echo "${result:-FAIL $name: no verdict} ($*)"
   case "$result" in
     PASS*) ;;
@@ -37,7 +45,7 @@ check() {
 }
 
 # Egress packing, back-pressure, chunk sizes up to 144 words
-if build tb_egress $rtl/bfc_outlier.sv $rtl/bfc_egress.sv; then
+if build tb_egress tb_egress $rtl/bfc_outlier.sv $rtl/bfc_egress.sv; then
   for seed in 1 2 3; do
     check tb_egress +verilator+seed+$seed
   done
@@ -46,16 +54,33 @@ if build tb_egress $rtl/bfc_outlier.sv $rtl/bfc_egress.sv; then
 fi
 
 # Ingress framing, marks, credits, enable
-if build tb_ingress $rtl/bfc_ingress.sv; then
+if build tb_ingress tb_ingress $rtl/bfc_ingress.sv; then
   for seed in 1 2 3; do
     check tb_ingress +verilator+seed+$seed
   done
 fi
 
 # Register port, also with clk slower than reg_clk
-if build tb_regs $rtl/bfc_regs.sv; then
+if build tb_regs tb_regs $rtl/bfc_regs.sv; then
   check tb_regs +verilator+seed+1
   check tb_regs +verilator+seed+2 +clk_half_period=5 +req_hold=2
 fi
+
+# Bad copies of bfc_regs.sv, each must make tb_regs fail
+for bad in tests/cases/regs/*.patch; do
+  dir=tb_regs_$(basename "$bad" .patch)
+  if ! patch -o "$out/$dir.sv" $rtl/bfc_regs.sv "$bad" > "$out/$dir.patch.log" 2>&1; then
+    echo "FAIL $dir: patch, see $out/$dir.patch.log"
+    status=1
+    continue
+  fi
+  build tb_regs $dir "$out/$dir.sv" || continue
+  result=$(verdict $dir tb_regs +verilator+seed+1; verdict $dir tb_regs +verilator+seed+2 +clk_half_period=5 +req_hold=2)
+  case "$result" in
+    *FAIL*) echo "PASS $dir: bad copy caught, $(grep -c FAIL <<< "$result") of 2 runs fail" ;;
+    *)      echo "FAIL $dir: bad copy not caught"
+            status=1 ;;
+  esac
+done
 
 exit $status

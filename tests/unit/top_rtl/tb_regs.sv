@@ -107,6 +107,28 @@ module tb_regs;
     ack_rose   = 1'b1;
   end
 
+  // Answer toggle to reg_ack
+  // The answer toggle changes on clk edges, which never meet a reg_clk edge
+  // at these periods, so reading it at reg_clk edges cannot race. reg_ack
+  // may rise at the third reg_clk edge after the change at the earliest,
+  // one for each synchronizer stage and one for the acknowledge register.
+  logic answer_level = 1'b0;
+  int   answer_edges = 0;
+
+  always @(posedge reg_clk) begin
+    if (u_dut.answer_toggle !== answer_level) begin
+      answer_level = u_dut.answer_toggle;
+      answer_edges = 1;
+    end
+    else if (answer_edges < 3) begin
+      answer_edges++;
+    end
+  end
+
+  always @(posedge reg_ack) begin
+    if (answer_edges < 3) fail($sformatf("ack %0d reg_clk edges after the answer toggle", answer_edges));
+  end
+
   // Four-phase master on reg_clk
   task automatic access(input logic write, input logic [7:0] address, input logic [31:0] data,
                         output logic [31:0] rdata, output logic error);
