@@ -330,10 +330,10 @@ A register request crosses from ``reg_clk`` to ``clk`` as a toggle through
 ``bfc_sync``, and the answer returns as a toggle. Address, write data and
 answer data are held stable in their source domain from the toggle until the
 other side has answered, so they cross without synchronizers. The core's
-synchronized reset is passed to ``reg_clk`` through one more ``bfc_sync``, so
-the port refuses a request without sending it while it sees the core in
-reset. No other signal crosses between domains. The pass-through
-bus has no crossing, because it enters and leaves on ``fab_clk``.
+reset does not cross to ``reg_clk``. A core in reset still returns the answer
+toggle, with ``reg_error = 1``, so the port needs no view of that reset. No
+other signal crosses between domains. The pass-through bus has no crossing,
+because it enters and leaves on ``fab_clk``.
 
 ``clk`` enters at the middle of the south edge, climbs the vertical channel
 and branches along the horizontal channel to the four partitions' clock pins
@@ -403,7 +403,8 @@ The core domain's longest chain runs to registers behind a clock gate inside
 a partition: the partition's reset register loads the reset at the second
 edge, the gate's latch opens during the following low phase, and the gated
 register is cleared at the third edge. The register request needs no extra
-length, because the core answers requests while it is in reset.
+length, because the core answers requests while it is in reset and the port
+does not see the core's reset.
 
 The fabric domain's chain is the gate of a pass-through stage, whose latch
 opens in the low phase after the first edge, so the stage is cleared at the
