@@ -12,9 +12,10 @@ Boarfish-COMP specification, sections 2 to 8.
 1. Top ports
 ----------------
 
-The top's ports are listed below. A reset pin is asserted asynchronously and
-released on any edge. Every other input is sampled on the rising edge of the
-clock named.
+The top's ports are listed below. ``rst_n`` and ``fab_rst_n`` are asserted
+asynchronously and released on any edge. ``reg_rst_n`` is driven from a
+register on ``reg_clk`` and meets the register port's input budget. Every
+other input is sampled on the rising edge of the clock named.
 
 ==================  =====  =====  ===========  ==============================================================
 Port                Dir    Width  Clock        Description
@@ -24,7 +25,7 @@ Port                Dir    Width  Clock        Description
 ``reg_clk``         in     1                   register-port clock, 4.0 ns
 ``rst_n``           in     1                   core reset, active low
 ``fab_rst_n``       in     1                   fabric reset, active low
-``reg_rst_n``       in     1                   register-port reset, active low
+``reg_rst_n``       in     1      ``reg_clk``  register-port reset, active low, from a ``reg_clk`` register
 ``in_valid``        in     1      ``clk``      a beat is offered
 ``in_ready``        out    1      ``clk``      a beat can be taken (a register AND ``rst_n``)
 ``in_data``         in     384    ``clk``      value ``i`` at ``[16i+15:16i]``
@@ -288,9 +289,11 @@ Reset          Seen at the ports
 ``fab_rst_n``  ``pt_out_valid`` is low from the second ``fab_clk`` edge after the fall until
                a word presented after the release has passed. Words in flight and words
                presented during the reset are lost.
-``reg_rst_n``  ``reg_ack`` falls with the pin. A request in progress is dropped at the
-               port, and it takes effect in the core once or not at all. The compressor
-               and the pass-through bus are not affected.
+``reg_rst_n``  Driven from a ``reg_clk`` register. ``reg_ack`` falls with the pin through
+               one AND gate, so it is low at the first ``reg_clk`` edge after the fall. A
+               request in progress is dropped at the port, and it takes effect in the
+               core once or not at all. The compressor and the pass-through bus are not
+               affected.
 =============  ===========================================================================
 
 A transfer offered in the first cycle after a reset ends is handled as in

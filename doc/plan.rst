@@ -364,6 +364,13 @@ their reset. ``in_ready``, ``out_valid`` and ``reg_ack`` are each the AND of a
 register and the raw level of their domain's reset pin, so a reset that falls
 within a cycle cannot complete a handshake.
 
+``rst_n`` and ``fab_rst_n`` may change at any time. ``reg_rst_n`` must be
+driven from a register on ``reg_clk`` outside the block, so that both of its
+edges follow a ``reg_clk`` edge within the register port's input budget. Its
+path through the AND to ``reg_ack`` is then an ordinary ``reg_clk`` path of
+4.0 ns less 1.6 ns at each end and 30 ps of uncertainty, which leaves 770 ps
+inside the block.
+
 =========================
 Reset of one domain alone
 =========================
@@ -396,8 +403,10 @@ Minimum lengths
 
 Each reset must be held low until every register it clears has seen an
 applied edge and every crossing it must realign has settled, counted from
-the pin's fall and without relying on the synchronizer's release. The first edge after the fall is not counted,
-because the fall is asynchronous to the clock.
+the pin's fall and without relying on the synchronizer's release. The first
+edge after the fall is not counted, because ``rst_n`` and ``fab_rst_n`` fall
+asynchronously to their clocks. ``reg_rst_n`` keeps the same count although
+it falls on ``reg_clk``.
 
 The core domain's longest chain runs to registers behind a clock gate inside
 a partition: the partition's reset register loads the reset at the second

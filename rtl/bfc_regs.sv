@@ -102,6 +102,8 @@ module bfc_regs
     end
   end
 
+  // reg_rst_n_pin arrives from a reg_clk register outside, so this gate is
+  // timed as a reg_clk path and pulls reg_ack low in the cycle of the fall.
   assign reg_ack   = ack_q & reg_rst_n_pin;
   assign reg_rdata = rdata_q;
   assign reg_error = error_q;
