@@ -13,9 +13,9 @@ Boarfish-COMP specification, sections 2 to 8.
 ----------------
 
 The top's ports are listed below. ``rst_n`` and ``fab_rst_n`` are asserted
-asynchronously and released on any edge. ``reg_rst_n`` is driven from a
-register on ``reg_clk`` and meets the register port's input budget. Every
-other input is sampled on the rising edge of the clock named.
+asynchronously and released on any edge, and ``reg_rst_n`` is timed on
+``reg_clk`` (section 6). Every other input is sampled on the rising edge of
+the clock named.
 
 ==================  =====  =====  ===========  ==============================================================
 Port                Dir    Width  Clock        Description
@@ -289,11 +289,11 @@ Reset          Seen at the ports
 ``fab_rst_n``  ``pt_out_valid`` is low from the second ``fab_clk`` edge after the fall until
                a word presented after the release has passed. Words in flight and words
                presented during the reset are lost.
-``reg_rst_n``  Driven from a ``reg_clk`` register. ``reg_ack`` falls with the pin through
-               one AND gate, so it is low at the first ``reg_clk`` edge after the fall. A
-               request in progress is dropped at the port, and it takes effect in the
-               core once or not at all. The compressor and the pass-through bus are not
-               affected.
+``reg_rst_n``  ``reg_ack`` falls with the pin through one AND gate. Because the pin is
+               driven from a ``reg_clk`` register, ``reg_ack`` is low at the first
+               ``reg_clk`` edge after the fall. A request in progress is dropped at the
+               port, and it takes effect in the core once or not at all. The compressor
+               and the pass-through bus are not affected.
 =============  ===========================================================================
 
 A transfer offered in the first cycle after a reset ends is handled as in
