@@ -330,10 +330,10 @@ A register request crosses from ``reg_clk`` to ``clk`` as a toggle through
 ``bfc_sync``, and the answer returns as a toggle. Address, write data and
 answer data are held stable in their source domain from the toggle until the
 other side has answered, so they cross without synchronizers. The core's
-synchronized reset is passed to ``reg_clk`` through one more ``bfc_sync``, so
-the port refuses a request without sending it while it sees the core in
-reset. No other signal crosses between domains. The pass-through
-bus has no crossing, because it enters and leaves on ``fab_clk``.
+reset does not cross to ``reg_clk``. A core in reset still returns the answer
+toggle, with ``reg_error = 1``, so the port needs no view of that reset. No
+other signal crosses between domains. The pass-through bus has no crossing,
+because it enters and leaves on ``fab_clk``.
 
 ``clk`` enters at the middle of the south edge, climbs the vertical channel
 and branches along the horizontal channel to the four partitions' clock pins
@@ -363,6 +363,13 @@ asserted, so registers behind a closed gate still see the edges that apply
 their reset. ``in_ready``, ``out_valid`` and ``reg_ack`` are each the AND of a
 register and the raw level of their domain's reset pin, so a reset that falls
 within a cycle cannot complete a handshake.
+
+``rst_n`` and ``fab_rst_n`` may change at any time. ``reg_rst_n`` must be
+driven from a register on ``reg_clk`` outside the block, so that both of its
+edges follow a ``reg_clk`` edge within the register port's input budget. Its
+path through the AND to ``reg_ack`` is then an ordinary ``reg_clk`` path of
+4.0 ns less 1.6 ns at each end and 30 ps of uncertainty, which leaves 770 ps
+inside the block.
 
 =========================
 Reset of one domain alone
@@ -396,14 +403,17 @@ Minimum lengths
 
 Each reset must be held low until every register it clears has seen an
 applied edge and every crossing it must realign has settled, counted from
-the pin's fall and without relying on the synchronizer's release. The first edge after the fall is not counted,
-because the fall is asynchronous to the clock.
+the pin's fall and without relying on the synchronizer's release. The first
+edge after the fall is not counted, because ``rst_n`` and ``fab_rst_n`` fall
+asynchronously to their clocks. ``reg_rst_n`` keeps the same count although
+it falls on ``reg_clk``.
 
 The core domain's longest chain runs to registers behind a clock gate inside
 a partition: the partition's reset register loads the reset at the second
 edge, the gate's latch opens during the following low phase, and the gated
 register is cleared at the third edge. The register request needs no extra
-length, because the core answers requests while it is in reset.
+length, because the core answers requests while it is in reset and the port
+does not see the core's reset.
 
 The fabric domain's chain is the gate of a pass-through stage, whose latch
 opens in the low phase after the first edge, so the stage is cleared at the
