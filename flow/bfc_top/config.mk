@@ -120,17 +120,15 @@ export POST_CTS_TCL          = $(BFC_ROOT)/flow/bfc_top/clock.tcl
 # Routing
 # ----------------------------------------------------------------
 
-# Global routing hands what overflow is left after ten extra iterations to
-# the detailed router, whose iterations are bounded so that a run ends. The
-# fourth pass left 78,028 units of overflow. The router's first pass took
-# 38 minutes and left 97,384 violations, and the second was on course for
-# 45, so the router stops after its first pass with what is left.
-# Timing repair after global routing is skipped in this pass: after the
-# tree the clock-gate enables miss by up to 965 ps through clock skew
-# (runs/top-clock-gates.rst), which repair cannot recover, and it ran for
-# hours. The misses stand in signoff/pending. ASAP7 has no antenna rules.
+# Global routing may end with overflow, so that its congestion map can be
+# read; the detailed router is only started on a global route without
+# overflow, and runs to convergence.
+# Timing repair after global routing is skipped: after the tree the
+# clock-gate enables missed by up to 965 ps through clock skew
+# (runs/top-clock-gates.rst), which repair could not recover, and it ran
+# for hours. Setup and hold are repaired after the tree. ASAP7 has no
+# antenna rules.
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR   = 1
 

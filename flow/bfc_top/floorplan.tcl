@@ -34,12 +34,14 @@ if {$core_bottom + 2 * $part_height + $channel > $strip} {
   error "two partition rows and the channel reach into the north strip"
 }
 
-# The columns share what the partitions leave, a tenth of it west. With a
+# The columns share what the partitions leave, 15% of it west. With a
 # quarter west (20.9 um), the third pass's west column held 1,391 um2 of
 # cells in 7,000 um2 of rows, while the east units overflowed their column
 # and filled the channels with 3,684 um2 of cells (runs/top-trunk.rst).
+# With a tenth (9.0 um) the ingress left 950 um2 of its cells in the
+# horizontal channel, where global routing overflowed (runs/top-seventh-pass.rst).
 set columns [expr {$core_right - $core_left - 2 * $part_width - $channel}]
-set west_column [expr {round(0.10 * $columns / 0.054) * 0.054}]
+set west_column [expr {round(0.15 * $columns / 0.054) * 0.054}]
 set west_x  [expr {$core_left + $west_column}]
 set east_x  [expr {$west_x + $part_width + $channel}]
 # The room left below the strip becomes a band of rows under the south
@@ -97,6 +99,12 @@ foreach row [$block getRows] {
 set sram_x [expr {$core_right - $stage_width}]
 set column_x [expr {$east_x + $part_width}]
 bfc_fence u_pass_west $core_left $core_bottom [expr {$core_left + 4.0}] $strip
+
+# The ingress beside the first stage, between it and the west partitions.
+# Unfenced, its slots and tile records spread along the horizontal
+# channel, and a slot gate's copy then clocked flops 240 um apart (866 ps
+# of clock slew at sign-off).
+bfc_fence u_ingress [expr {$core_left + 4.0}] $core_bottom $west_x $strip
 bfc_fence u_pass_east [expr {$sram_x - 16.0}] $core_bottom [expr {$sram_x - 12.0}] $strip
 
 # The east units in the east column, on both sides of the second stage's

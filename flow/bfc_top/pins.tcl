@@ -38,16 +38,18 @@ bfc_place_edge [bfc_ports {pt_out_valid pt_out_data*}] east M6 $low $high
 
 # South: core and fabric clocks and resets in the middle, where the trunks
 # enter, test to the west, and the register port with its own clock and
-# reset at the east end under bfc_regs. reg_rst_n reaches reg_ack through
-# one gate, so it stays beside it.
+# reset at the east end under bfc_regs. The port stays inside the east
+# column's span, since from under the south-east partition its wires ran
+# along the band there and overflowed it. reg_rst_n reaches reg_ack
+# through one gate, so it stays beside it.
 bfc_place_edge [bfc_ports {scan_in* scan_en test_mode scan_out*}] south M5 \
   [expr {0.05 * $width}] [expr {0.45 * $width}]
 bfc_place_edge [bfc_ports {fab_rst_n fab_clk rst_n clk}] south M7 \
   [expr {0.47 * $width}] [expr {0.53 * $width}]
 bfc_place_edge [bfc_ports {reg_clk reg_rst_n}] south M7 \
-  [expr {0.78 * $width}] [expr {0.79 * $width}]
+  [expr {0.875 * $width}] [expr {0.885 * $width}]
 bfc_place_edge [bfc_ports {reg_req reg_write reg_addr* reg_wdata* reg_ack reg_error reg_rdata*}] south M5 \
-  [expr {0.80 * $width}] [expr {0.97 * $width}]
+  [expr {0.89 * $width}] [expr {0.99 * $width}]
 
 # Every port must have a place
 foreach bterm [$block getBTerms] {

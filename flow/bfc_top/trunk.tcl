@@ -42,38 +42,26 @@ proc bfc_hold_partition_clocks {} {
   puts "Trunk: 4 partition clock pins held off the tree"
 }
 
-# The partitions' insertion delay at the slow corner: the middle of the
-# clock pin's min_clock_tree_path and max_clock_tree_path arcs (rise) in
-# the slow timing view, which span the partition's earliest and latest
-# register
+# The partitions' insertion delay at the slow corner: the mean clock
+# arrival at the partition's port registers, which the slow view's session
+# writes beside the view (scripts/write_abstract.tcl). The middle of the
+# view's clock-tree-path arcs served before, but those span every register
+# of the partition, and the view was then timed without its SPEF read back
+# (223.5 ps where sign-off sees 375 ps), so the partitions came out 103 to
+# 121 ps late against the top's flops (runs/top-seventh-pass.rst).
 proc bfc_partition_latency {} {
-  set file $::env(BFC_PART_VIEWS)/bfc_part_slow.lib
+  set file $::env(BFC_PART_VIEWS)/bfc_part_slow.latency
+  if {![file exists $file]} {
+    error "no partition insertion delay in $file"
+  }
   set in [open $file]
-  set text [read $in]
+  set text [string trim [read $in]]
   close $in
-  if {![regexp -indices {pin\s*\(\s*"?clk"?\s*\)} $text where]} {
-    error "no clk pin in $file"
+  if {![string is double -strict $text] || $text <= 0} {
+    error "unparsed insertion delay '$text' in $file"
   }
-  set start [lindex $where 0]
-  if {![regexp {time_unit\s*:\s*"1(ps|ns)"} $text -> unit]} {
-    error "no time_unit of 1ps or 1ns in $file"
-  }
-  set ends {}
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    set at [string first "timing_type : $type" $text $start]
-    if {$at < 0} {
-      error "no $type arc on clk in $file"
-    }
-    set rise [string first "cell_rise" $text $at]
-    if {![regexp -start $rise {values\s*\(\s*\"([-0-9.eE+, ]+)\"} $text -> numbers]} {
-      error "unparsed $type values in $file"
-    }
-    set list [lmap v [split $numbers ","] {string trim $v}]
-    lappend ends [expr {[tcl::mathop::+ {*}$list] / double([llength $list])}]
-  }
-  set latency [expr {([lindex $ends 0] + [lindex $ends 1]) / 2.0}]
-  puts [format "Trunk: partition clock tree %.1f to %.1f ps in the slow view" {*}[lmap v $ends {expr {$unit eq "ns" ? $v * 1000.0 : $v}}]]
-  return [expr {$unit eq "ns" ? $latency * 1000.0 : $latency}]
+  puts [format "Trunk: partition port registers clocked at %.1f ps in the slow view's session" $text]
+  return $text
 }
 
 # Clock pins of the flops below a net, through buffers, inverters and
