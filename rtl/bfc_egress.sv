@@ -451,6 +451,8 @@ module bfc_egress
   assign code_ready = code_valid && (rows_written == 3'd4);
 
   for (genvar b = 0; b < 2; b++) begin : g_bank_write
+    // Kept, because synthesis otherwise merges load_high into row_loaded.
+    (* keep *)
     always_ff @(posedge clk) begin
       if (reset) begin
         pair_open[b]     <= 1'b0;

@@ -97,6 +97,9 @@ module bfc_ingress
 
   // port_ready is a copy of ready_q that drives only in_ready, so that it
   // can sit beside the west pin while ready_q sits with the slots' gates.
+  // The block is kept, because synthesis otherwise merges ready_q into
+  // port_ready and read_slot into a slice's read_copy.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (reset) begin
       slot_valid <= 2'b00;

@@ -40,10 +40,14 @@ module bfc_merge (
   logic [5:0]       store_index [4][STORE];
   logic [47:0]      store_bins  [4][STORE];
   logic             store_last  [4][STORE];
-  logic [2:0]       store_read  [4];
-  logic [2:0]       store_write [4];
-  logic [STORE-1:0] store_fill  [4];
-  logic [DEPTH-1:0] queue_fill  [4];
+
+  // Pointers and fill levels
+  // These are packed, because synthesis turns unpacked arrays of them into
+  // memories widened to words of two queues, which renames the flip-flops.
+  logic [3:0][2:0]       store_read;
+  logic [3:0][2:0]       store_write;
+  logic [3:0][STORE-1:0] store_fill;
+  logic [3:0][DEPTH-1:0] queue_fill;
 
   logic [3:0]       lowest;
   logic [3:0]       take;
