@@ -97,6 +97,7 @@ module bfc_huff_tree (
   logic [3:0]   record_word;
   logic         record_pending;
   logic [31:0]  record_data;
+  logic [4:0]   record_offset;
 
   function automatic logic [13:0] key_weight(input logic [6:0] key);
     if (key < 7'd16)
@@ -198,6 +199,11 @@ module bfc_huff_tree (
 
   assign record_request    = state == RUN && record_pending;
   assign record_write_data = record_data;
+
+  // Only the offset within the record region is a register, because base
+  // bits held in a register without reset are tied to the base by synthesis
+  // but stay unknown in the RTL until the first record.
+  assign record_address = {3'b110, record_offset};
 
   // Queue update
   logic [13:0]  items [3];
@@ -606,7 +612,7 @@ module bfc_huff_tree (
           for (int f = 0; f < 16; f++)
             if (record_fill == 4'(f))
               record_data[2*f +: 2] <= step_leaves;
-          record_address <= {3'b110, record_slot, record_word};
+          record_offset  <= {record_slot, record_word};
           record_word    <= record_word + 4'd1;
         end
       end
