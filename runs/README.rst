@@ -311,3 +311,13 @@ reach that stage or did not measure the figure.
      - 25,642 router violations
      - -
      - top-sixth-pass.rst
+   * - rtl check on four databases of one synthesis, then the top synthesized with its register names kept (fae6b67, b582ea5)
+     - bfc_top
+     - synthesis (rtl check on it: pass)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-rtl-check.rst
