@@ -1318,13 +1318,14 @@ module bfc_tb;
     endcase
   endtask
 
-  function automatic void print_rate(input string figure);
+  function automatic real print_rate(input string figure);
     real rate;
     longint span;
     span = last_accept_cycle - first_accept_cycle + 1;
     rate = real'(beats_accepted * 24) / real'(span);
     $display("FIGURE %s %0.3f", figure, rate);
     $display("FIGURE cycles %0d", span);
+    return rate;
   endfunction
 
   // ------------------------------------------------------------
@@ -1351,7 +1352,10 @@ module bfc_tb;
     check_idle_registers();
     if (forced_closes != 0)
       fail($sformatf("%0d forced closes on the workload", forced_closes));
-    print_rate("values_per_cycle");
+
+    // One beat every cycle at full rate
+    if (print_rate("values_per_cycle") < 24.0)
+      fail("workload below 24 values a cycle");
   endtask
 
   // ------------------------------------------------------------
@@ -1822,7 +1826,7 @@ module bfc_tb;
 
     // SCALE writes between source tiles pause the input; those cycles are left out
     last_accept_cycle = last_accept_cycle - paused_cycles;
-    print_rate("worst_values_per_cycle");
+    void'(print_rate("worst_values_per_cycle"));
   endtask
 
   // ------------------------------------------------------------
