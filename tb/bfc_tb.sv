@@ -198,6 +198,12 @@ module bfc_tb;
 
   int accepted_while_disabled = 0;
 
+  // Build latency bound, last beat to the tile's first word
+  bit     measure_latency = 1'b0;
+  longint build_latency_max = 0;
+  int     latency_tiles = 0;
+  longint first_word_cycle = 0;
+
   expected_beat_t pending[$];
 
   // ==============================================================
@@ -321,6 +327,8 @@ module bfc_tb;
       words_received = words_received + 1;
       last_output_cycle = cycle;
       tile_words.push_back(out_data);
+      if (tile_words.size() == 1)
+        first_word_cycle = cycle;
       if (out_tile_end) begin
         decode_tile();
         tile_words.delete();
@@ -445,6 +453,13 @@ module bfc_tb;
     end
     for (int i = 0; i < beat_count; i++)
       beats.push_back(pending.pop_front());
+    if (measure_latency) begin
+      longint latency;
+      latency = first_word_cycle - longint'(beats[beat_count - 1].cycle);
+      if (latency > build_latency_max)
+        build_latency_max = latency;
+      latency_tiles = latency_tiles + 1;
+    end
     tile_epoch = -1;
     if (scale != beats[0].scale_a && scale != beats[0].scale_b)
       fail($sformatf("%s: R %h, the first beat expects %h or %h", where, scale, beats[0].scale_a, beats[0].scale_b));
@@ -1808,6 +1823,7 @@ module bfc_tb;
     watchdog_ns = 100000.0;
     power_up(20.0);
     wait_clk(10);
+    measure_latency = 1'b1;
     load_model_case("worst");
     if (model_beat_count == 0) begin
       note("no model case tests/cases/worst, the bench draws uniform steps");
@@ -1827,6 +1843,15 @@ module bfc_tb;
     // SCALE writes between source tiles pause the input; those cycles are left out
     last_accept_cycle = last_accept_cycle - paused_cycles;
     void'(print_rate("worst_values_per_cycle"));
+
+    // A tile's first word leaves only after its code and the previous tile's
+    // last word, which the ports cannot tell apart. The limit is therefore the
+    // code's 1,536 cycles plus one tile time of output.
+    $display("FIGURE build_latency_max %0d", build_latency_max);
+    if (latency_tiles == 0)
+      fail("no tile measured for the build latency");
+    else if (build_latency_max > 2048)
+      fail($sformatf("first word %0d cycles after the last beat, above 2,048", build_latency_max));
   endtask
 
   // ------------------------------------------------------------
