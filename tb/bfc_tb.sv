@@ -1317,29 +1317,31 @@ module bfc_tb;
 
   task automatic run_test(input string name);
     case (name)
-      "workload": run_workload();
-      "edges":    run_edges();
-      "scale":    run_scale();
-      "marks":    run_marks();
-      "outliers": run_outliers();
-      "worst":    run_worst();
-      "stalls":   run_stalls();
-      "rst_core": run_rst_core();
-      "rst_fab":  run_rst_fab();
-      "rst_reg":  run_rst_reg();
-      "rst_min":  run_rst_min();
-      "rst_edge": run_rst_edge();
-      default:    fail($sformatf("unknown test %s", name));
+      "workload":  run_workload();
+      "edges":     run_edges();
+      "scale":     run_scale();
+      "marks":     run_marks();
+      "outliers":  run_outliers();
+      "outliers5": run_outliers5();
+      "worst":     run_worst();
+      "stalls":    run_stalls();
+      "rst_core":  run_rst_core();
+      "rst_fab":   run_rst_fab();
+      "rst_reg":   run_rst_reg();
+      "rst_min":   run_rst_min();
+      "rst_edge":  run_rst_edge();
+      default:     fail($sformatf("unknown test %s", name));
     endcase
   endtask
 
-  function automatic real print_rate(input string figure);
+  function automatic real print_rate(input string figure, input bit with_cycles = 1'b1);
     real rate;
     longint span;
     span = last_accept_cycle - first_accept_cycle + 1;
     rate = real'(beats_accepted * 24) / real'(span);
     $display("FIGURE %s %0.3f", figure, rate);
-    $display("FIGURE cycles %0d", span);
+    if (with_cycles)
+      $display("FIGURE cycles %0d", span);
     return rate;
   endfunction
 
@@ -1813,6 +1815,71 @@ module bfc_tb;
       fail("no tile was closed early by outlier space");
     else
       note($sformatf("%0d tiles closed early", forced_closes));
+  endtask
+
+  // ------------------------------------------------------------
+  // 5% outliers at full rate, spread evenly and in bursts
+  // ------------------------------------------------------------
+
+  // Raw values: NaN, infinities and 65536, whose q would exceed 32767
+  function automatic logic [15:0] raw_value(input int kind);
+    case (kind % 5)
+      0:       return 16'h7FC1;
+      1:       return 16'h7F80;
+      2:       return 16'hFF80;
+      3:       return 16'h4780;
+      default: return 16'hC780;
+    endcase
+  endfunction
+
+  // Outliers at distinct random values of one beat
+  function automatic logic [383:0] add_outliers(input logic [383:0] beat, input int count);
+    int placed;
+    placed = 0;
+    while (placed < count) begin
+      int v;
+      v = int'($urandom % 24);
+      if (beat[16 * v + 7 +: 8] != 8'hFF && beat[16 * v +: 16] != 16'h4780 && beat[16 * v +: 16] != 16'hC780) begin
+        beat[16 * v +: 16] = raw_value(int'($urandom % 5));
+        placed = placed + 1;
+      end
+    end
+    return beat;
+  endfunction
+
+  task automatic run_outliers5();
+    real rate;
+    watchdog_ns = 100000.0;
+    strict_framing = 1'b0;
+    spike_per_mille = 0;
+    power_up(20.0);
+    wait_clk(10);
+    enable_core(SCALE_FOUR);
+
+    // Even: 6 outliers every 5 beats. Bursts: 24 every 5 beats in the
+    // first 32 of every 128 beats. Both give 5% of the values.
+    for (int t = 0; t < 6; t++) begin
+      generate_beats(SCALE_FOUR, t, 0, 512);
+      for (int b = 0; b < 512; b++) begin
+        logic [383:0] data;
+        int count;
+        data = generated.pop_front();
+        if (t % 2 == 0)
+          count = 1 + (b % 5 == 0);
+        else
+          count = b % 128 < 32 ? 4 + (b % 5 == 0) : 0;
+        push_beat(add_outliers(data, count), b % 64 == 63, b == 511);
+      end
+    end
+    wait_drained();
+    check_idle_registers();
+
+    if (values_checked != beats_accepted * 24)
+      fail($sformatf("%0d of %0d values decoded", values_checked, beats_accepted * 24));
+    rate = print_rate("values_per_cycle_outliers", 1'b0);
+    note($sformatf("%0d of %0d values raw, %0d tiles, %0d closed early", raw_checked, values_checked, tiles_decoded, forced_closes));
+    if (rate < 24.0)
+      fail("5% outliers below 24 values a cycle");
   endtask
 
   // ------------------------------------------------------------
