@@ -198,6 +198,12 @@ module bfc_tb;
 
   int accepted_while_disabled = 0;
 
+  // Build latency bound, last beat to the tile's first word
+  bit     measure_latency = 1'b0;
+  longint build_latency_max = 0;
+  int     latency_tiles = 0;
+  longint first_word_cycle = 0;
+
   expected_beat_t pending[$];
 
   // ==============================================================
@@ -321,6 +327,8 @@ module bfc_tb;
       words_received = words_received + 1;
       last_output_cycle = cycle;
       tile_words.push_back(out_data);
+      if (tile_words.size() == 1)
+        first_word_cycle = cycle;
       if (out_tile_end) begin
         decode_tile();
         tile_words.delete();
@@ -445,6 +453,13 @@ module bfc_tb;
     end
     for (int i = 0; i < beat_count; i++)
       beats.push_back(pending.pop_front());
+    if (measure_latency) begin
+      longint latency;
+      latency = first_word_cycle - longint'(beats[beat_count - 1].cycle);
+      if (latency > build_latency_max)
+        build_latency_max = latency;
+      latency_tiles = latency_tiles + 1;
+    end
     tile_epoch = -1;
     if (scale != beats[0].scale_a && scale != beats[0].scale_b)
       fail($sformatf("%s: R %h, the first beat expects %h or %h", where, scale, beats[0].scale_a, beats[0].scale_b));
@@ -1302,29 +1317,32 @@ module bfc_tb;
 
   task automatic run_test(input string name);
     case (name)
-      "workload": run_workload();
-      "edges":    run_edges();
-      "scale":    run_scale();
-      "marks":    run_marks();
-      "outliers": run_outliers();
-      "worst":    run_worst();
-      "stalls":   run_stalls();
-      "rst_core": run_rst_core();
-      "rst_fab":  run_rst_fab();
-      "rst_reg":  run_rst_reg();
-      "rst_min":  run_rst_min();
-      "rst_edge": run_rst_edge();
-      default:    fail($sformatf("unknown test %s", name));
+      "workload":  run_workload();
+      "edges":     run_edges();
+      "scale":     run_scale();
+      "marks":     run_marks();
+      "outliers":  run_outliers();
+      "outliers5": run_outliers5();
+      "worst":     run_worst();
+      "stalls":    run_stalls();
+      "rst_core":  run_rst_core();
+      "rst_fab":   run_rst_fab();
+      "rst_reg":   run_rst_reg();
+      "rst_min":   run_rst_min();
+      "rst_edge":  run_rst_edge();
+      default:     fail($sformatf("unknown test %s", name));
     endcase
   endtask
 
-  function automatic void print_rate(input string figure);
+  function automatic real print_rate(input string figure, input bit with_cycles = 1'b1);
     real rate;
     longint span;
     span = last_accept_cycle - first_accept_cycle + 1;
     rate = real'(beats_accepted * 24) / real'(span);
     $display("FIGURE %s %0.3f", figure, rate);
-    $display("FIGURE cycles %0d", span);
+    if (with_cycles)
+      $display("FIGURE cycles %0d", span);
+    return rate;
   endfunction
 
   // ------------------------------------------------------------
@@ -1351,7 +1369,10 @@ module bfc_tb;
     check_idle_registers();
     if (forced_closes != 0)
       fail($sformatf("%0d forced closes on the workload", forced_closes));
-    print_rate("values_per_cycle");
+
+    // One beat every cycle at full rate
+    if (print_rate("values_per_cycle") < 24.0)
+      fail("workload below 24 values a cycle");
   endtask
 
   // ------------------------------------------------------------
@@ -1797,6 +1818,71 @@ module bfc_tb;
   endtask
 
   // ------------------------------------------------------------
+  // 5% outliers at full rate, spread evenly and in bursts
+  // ------------------------------------------------------------
+
+  // Raw values: NaN, infinities and 65536, whose q would exceed 32767
+  function automatic logic [15:0] raw_value(input int kind);
+    case (kind % 5)
+      0:       return 16'h7FC1;
+      1:       return 16'h7F80;
+      2:       return 16'hFF80;
+      3:       return 16'h4780;
+      default: return 16'hC780;
+    endcase
+  endfunction
+
+  // Outliers at distinct random values of one beat
+  function automatic logic [383:0] add_outliers(input logic [383:0] beat, input int count);
+    int placed;
+    placed = 0;
+    while (placed < count) begin
+      int v;
+      v = int'($urandom % 24);
+      if (beat[16 * v + 7 +: 8] != 8'hFF && beat[16 * v +: 16] != 16'h4780 && beat[16 * v +: 16] != 16'hC780) begin
+        beat[16 * v +: 16] = raw_value(int'($urandom % 5));
+        placed = placed + 1;
+      end
+    end
+    return beat;
+  endfunction
+
+  task automatic run_outliers5();
+    real rate;
+    watchdog_ns = 100000.0;
+    strict_framing = 1'b0;
+    spike_per_mille = 0;
+    power_up(20.0);
+    wait_clk(10);
+    enable_core(SCALE_FOUR);
+
+    // Even: 6 outliers every 5 beats. Bursts: 24 every 5 beats in the
+    // first 32 of every 128 beats. Both give 5% of the values.
+    for (int t = 0; t < 6; t++) begin
+      generate_beats(SCALE_FOUR, t, 0, 512);
+      for (int b = 0; b < 512; b++) begin
+        logic [383:0] data;
+        int count;
+        data = generated.pop_front();
+        if (t % 2 == 0)
+          count = 1 + (b % 5 == 0);
+        else
+          count = b % 128 < 32 ? 4 + (b % 5 == 0) : 0;
+        push_beat(add_outliers(data, count), b % 64 == 63, b == 511);
+      end
+    end
+    wait_drained();
+    check_idle_registers();
+
+    if (values_checked != beats_accepted * 24)
+      fail($sformatf("%0d of %0d values decoded", values_checked, beats_accepted * 24));
+    rate = print_rate("values_per_cycle_outliers", 1'b0);
+    note($sformatf("%0d of %0d values raw, %0d tiles, %0d closed early", raw_checked, values_checked, tiles_decoded, forced_closes));
+    if (rate < 24.0)
+      fail("5% outliers below 24 values a cycle");
+  endtask
+
+  // ------------------------------------------------------------
   // Worst case: every histogram word touched
   // ------------------------------------------------------------
 
@@ -1804,6 +1890,7 @@ module bfc_tb;
     watchdog_ns = 100000.0;
     power_up(20.0);
     wait_clk(10);
+    measure_latency = 1'b1;
     load_model_case("worst");
     if (model_beat_count == 0) begin
       note("no model case tests/cases/worst, the bench draws uniform steps");
@@ -1822,7 +1909,16 @@ module bfc_tb;
 
     // SCALE writes between source tiles pause the input; those cycles are left out
     last_accept_cycle = last_accept_cycle - paused_cycles;
-    print_rate("worst_values_per_cycle");
+    void'(print_rate("worst_values_per_cycle"));
+
+    // A tile's first word leaves only after its code and the previous tile's
+    // last word, which the ports cannot tell apart. The limit is therefore the
+    // code's 1,536 cycles plus one tile time of output.
+    $display("FIGURE build_latency_max %0d", build_latency_max);
+    if (latency_tiles == 0)
+      fail("no tile measured for the build latency");
+    else if (build_latency_max > 2048)
+      fail($sformatf("first word %0d cycles after the last beat, above 2,048", build_latency_max));
   endtask
 
   // ------------------------------------------------------------
