@@ -20,6 +20,16 @@ if {$before_tree} {
 # Clock gates split to groups of at most 40 sinks
 set ::bfc_gate_sinks 40
 
+# Tree builder options
+# The builder puts the clock gates' copies on a macro tree of their own and
+# by default clusters them four at a time within 483 um. The seventh pass's
+# first tree so joined copies from across the die and clocked the top's
+# flops at 996 ps (median), with 8,025 hold misses after it. Copies are
+# now clustered eight at a time within 40 um, the span of one copy's sinks.
+if {$before_tree} {
+  set ::env(CTS_ARGS) "-sink_clustering_enable -repair_clock_nets -macro_clustering_size 8 -macro_clustering_max_diameter 40"
+}
+
 # Setup and hold repair after the tree. With the gate-copy enables rebuilt
 # before the tree (below), setup repair took 5 minutes from -249 ps to
 # -12.6 ps, where it had spent hours on enables that missed by 1,090 ps.
