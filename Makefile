@@ -330,3 +330,63 @@ ci-flow:
 	mkdir -p $(CI_DIR)
 	BUILD=$(BUILD) NUM_CORES=8 scripts/ci_flow.sh > $(CI_DIR)/flow.log 2>&1 || { tail -60 $(CI_DIR)/flow.log; exit 1; }
 	grep -E "SIGNOFF|PASS|FAIL" $(CI_DIR)/flow.log | tail -40
+
+# ================================================================
+# Narrower revision
+# ================================================================
+
+# The base top's frozen netlist in the outline without the north strip.
+# The floorplan comes from the base's final database, the stages after it
+# run the flow's own steps on flow/bfc_top_narrow/config.mk, and each stage
+# is redone when its database or scripts are newer than its result.
+NARROW_BASE ?= $(BUILD_DIR)/bfc_top
+NARROW_DIR  := $(BUILD_DIR)/bfc_top_narrow
+
+narrow_steps = $(call orfs,bfc_top_narrow,$(TOP_SHARED) $(TOP_RTL)) $(1)
+
+.PHONY: floorplan-narrow place-narrow cts-narrow grt-narrow route-narrow finish-narrow bumps-narrow clean-narrow
+
+floorplan-narrow: $(NARROW_DIR)/2_floorplan.odb
+place-narrow: $(NARROW_DIR)/3_place.odb
+cts-narrow: $(NARROW_DIR)/4_cts.odb
+grt-narrow: $(NARROW_DIR)/5_1_grt.odb
+route-narrow: $(NARROW_DIR)/5_route.odb
+finish-narrow: $(NARROW_DIR)/6_final.odb
+
+$(NARROW_DIR)/2_floorplan.odb: $(NARROW_BASE)/6_final.odb flow/bfc_top_narrow/floorplan.tcl flow/bfc_top/pdn.tcl \
+                               flow/common/fences.tcl flow/common/macros.tcl
+	mkdir -p $(NARROW_DIR)/logs
+	cp constraints/bfc_top.func.sdc $(NARROW_DIR)/2_floorplan.sdc
+	NARROW_BASE_DB=$< NARROW_OUT=$@ BFC_ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/bfc_top_narrow/floorplan.tcl \
+	  > $(NARROW_DIR)/logs/2_floorplan.log 2>&1 || { tail -20 $(NARROW_DIR)/logs/2_floorplan.log; exit 1; }
+	grep "^Narrow:" $(NARROW_DIR)/logs/2_floorplan.log
+
+$(NARROW_DIR)/flow/clock.tcl: flow/bfc_top/clock.tcl eco/bfc_top_narrow.clock.patch
+	mkdir -p $(NARROW_DIR)/flow
+	patch -s -o $@ flow/bfc_top/clock.tcl eco/bfc_top_narrow.clock.patch
+
+$(NARROW_DIR)/3_place.odb: $(NARROW_DIR)/2_floorplan.odb flow/bfc_top_narrow/config.mk flow/bfc_top/config.mk \
+                           flow/bfc_top_narrow/place.tcl flow/common/legalize.tcl flow/common/place_repair.tcl
+	$(call narrow_steps,do-place)
+
+$(NARROW_DIR)/4_cts.odb: $(NARROW_DIR)/3_place.odb $(NARROW_DIR)/flow/clock.tcl flow/bfc_top/trunk.tcl \
+                         flow/common/clock.tcl $(PART_VIEW_DIR)/bfc_part_slow.latency
+	$(call narrow_steps,do-cts)
+
+$(NARROW_DIR)/5_1_grt.odb: $(NARROW_DIR)/4_cts.odb flow/common/route.tcl
+	$(call narrow_steps,do-grt)
+
+$(NARROW_DIR)/5_route.odb: $(NARROW_DIR)/5_1_grt.odb
+	$(call narrow_steps,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+$(NARROW_DIR)/6_final.odb: $(NARROW_DIR)/5_route.odb flow/bfc_top/final.tcl
+	$(call narrow_steps,do-finish do-gds)
+
+# Sign-off's IR feed points under the narrower outline's bump array
+bumps-narrow: $(NARROW_DIR)/2_floorplan.odb
+	CHECK_DB=$< BUMP_FILE=signoff/bfc_top_narrow.bumps.toml \
+	  openroad -exit -no_init -threads $(NUM_CORES) scripts/bump_sources.tcl
+
+clean-narrow:
+	rm -rf $(NARROW_DIR)
