@@ -390,3 +390,32 @@ bumps-narrow: $(NARROW_DIR)/2_floorplan.odb
 
 clean-narrow:
 	rm -rf $(NARROW_DIR)
+
+# ----------------------------------------------------------------
+# Pin comparison
+# ----------------------------------------------------------------
+
+# Every kept pin of the narrower revision against the base, from both
+# final databases and from both top LEFs (make handoff writes the LEFs).
+PINS_DIR        ?= $(BUILD_DIR)/compare-pins
+PINS_BASE_DB    ?= $(NARROW_BASE)/6_final.odb
+PINS_NARROW_DB  ?= $(NARROW_DIR)/6_final.odb
+PINS_BASE_LEF   ?= $(HANDOFF_DIR)/bfc_top/bfc_top.lef
+PINS_NARROW_LEF ?= $(HANDOFF_DIR)/bfc_top_narrow/bfc_top_narrow.lef
+
+.PHONY: compare-pins compare-pins-cases
+
+compare-pins:
+	mkdir -p $(PINS_DIR)
+	CHECK_DB=$(PINS_BASE_DB) PIN_FILE=$(PINS_DIR)/bfc_top.pins \
+	  openroad -exit -no_init -threads $(NUM_CORES) scripts/pin_order.tcl > $(PINS_DIR)/bfc_top.log 2>&1
+	CHECK_DB=$(PINS_NARROW_DB) PIN_FILE=$(PINS_DIR)/bfc_top_narrow.pins \
+	  openroad -exit -no_init -threads $(NUM_CORES) scripts/pin_order.tcl > $(PINS_DIR)/bfc_top_narrow.log 2>&1
+	status=0; \
+	python3 scripts/compare_pins.py $(PINS_DIR)/bfc_top.pins $(PINS_DIR)/bfc_top_narrow.pins || status=1; \
+	python3 scripts/compare_pins.py $(PINS_BASE_LEF) $(PINS_NARROW_LEF) || status=1; \
+	exit $$status
+
+# The comparison on its cases in tests/cases/pins
+compare-pins-cases:
+	tests/cases/pins/run.sh $(BUILD_DIR)/compare-pins-cases
