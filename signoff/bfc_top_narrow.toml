@@ -26,14 +26,12 @@ figure = "die_area_um2"
 max = 203651
 
 # Frozen against the base
-# Only the top is placed, clocked and routed again, so its logic, its
-# signal pins and their order stay the base's. The supply pins are the
-# grid's M9 straps, which end at the narrower die's north edge.
+# Only the top is placed, clocked and routed again. Buffers, sizes and the
+# clock tree may differ under the logic rule, and the scan chains are
+# kept, so nothing is excepted.
 [frozen]
-start  = "build/bfc_top/6_final.odb"
-keep   = ["logic", "pins", "pin_order"]
-except = ["VDD", "VSS"]
-reason = "VDD and VSS are the power grid's M9 straps, cut at the narrower die's north edge"
+start = "build/bfc_top/6_final.odb"
+keep  = ["logic", "pins", "pin_order"]
 
 # Modes
 [[mode]]
