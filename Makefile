@@ -419,3 +419,66 @@ compare-pins:
 # The comparison on its cases in tests/cases/pins
 compare-pins-cases:
 	tests/cases/pins/run.sh $(BUILD_DIR)/compare-pins-cases
+
+# ----------------------------------------------------------------
+# Sign-off of the narrower revision
+# ----------------------------------------------------------------
+
+.PHONY: signoff-narrow
+
+signoff-narrow: finish-narrow
+	mkdir -p $(SIGNOFF_DIR)
+	status=0; \
+	signoff run signoff/bfc_top_narrow.toml --out $(SIGNOFF_DIR)/bfc_top_narrow > $(SIGNOFF_DIR)/bfc_top_narrow.log 2>&1 || status=1; \
+	tail -3 $(SIGNOFF_DIR)/bfc_top_narrow.log; \
+	$(MAKE) --no-print-directory compare-pins > $(SIGNOFF_DIR)/compare-pins.log 2>&1 || status=1; \
+	echo "compare-pins: $$(tail -1 $(SIGNOFF_DIR)/compare-pins.log)"; \
+	exit $$status
+
+# ================================================================
+# Hand-off
+# ================================================================
+
+# Each revision's views under build/handoff/<revision>/, the partition's
+# under build/handoff/bfc_part/. Liberty and SPEF come one corner a
+# session. The slow and fast Liberty views rest on the SRAMs' typical
+# models and carry a line that says so.
+HANDOFF_DIR       ?= $(BUILD_DIR)/handoff
+HANDOFF_REVISIONS ?= bfc_top bfc_top_narrow
+HANDOFF_CORNERS   := slow typical fast
+ESTIMATE_LINE      = /* Estimate: the SRAM arcs in this $(1) view come from their typical models, derated by 10%. */
+
+.PHONY: handoff handoff-part $(addprefix handoff-,$(HANDOFF_REVISIONS))
+
+handoff: handoff-part $(addprefix handoff-,$(HANDOFF_REVISIONS))
+
+$(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%:
+	mkdir -p $(HANDOFF_DIR)/$*/logs
+	cp $(BUILD_DIR)/$*/6_final.odb $(HANDOFF_DIR)/$*/$*.odb
+	cp $(BUILD_DIR)/$*/6_final.gds $(HANDOFF_DIR)/$*/$*.gds
+	cp $(BUILD_DIR)/$*/6_final.v $(HANDOFF_DIR)/$*/$*.v
+	cp constraints/bfc_top.func.sdc $(HANDOFF_DIR)/$*/$*.func.sdc
+	cp constraints/bfc_top.shift.sdc $(HANDOFF_DIR)/$*/$*.shift.sdc
+	CHECK_DB=$(BUILD_DIR)/$*/6_final.odb PIN_FILE=$(HANDOFF_DIR)/$*/$*.pins PIN_TITLE="$* pin order" \
+	  openroad -exit -no_init -threads $(NUM_CORES) scripts/pin_order.tcl > $(HANDOFF_DIR)/$*/logs/pins.log 2>&1
+	for corner in $(HANDOFF_CORNERS); do \
+	  CHECK_DB=$(BUILD_DIR)/$*/6_final.odb HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR)/$* HANDOFF_NAME=$* \
+	  HANDOFF_PART_VIEWS=$(PART_VIEW_DIR) FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_init -threads $(NUM_CORES) scripts/write_handoff.tcl \
+	    > $(HANDOFF_DIR)/$*/logs/$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$*/logs/$$corner.log; exit 1; }; \
+	  grep "^Handoff:" $(HANDOFF_DIR)/$*/logs/$$corner.log; \
+	done
+
+handoff-part:
+	mkdir -p $(HANDOFF_DIR)/bfc_part
+	cp $(PART_VIEW_DIR)/bfc_part.lef $(HANDOFF_DIR)/bfc_part/bfc_part.lef
+	cp $(PART_VIEW_DIR)/bfc_part_typical.lib $(HANDOFF_DIR)/bfc_part/bfc_part_typical.lib
+	for corner in slow fast; do \
+	  { echo "$(call ESTIMATE_LINE,$$corner)"; cat $(PART_VIEW_DIR)/bfc_part_$$corner.lib; } \
+	    > $(HANDOFF_DIR)/bfc_part/bfc_part_$$corner.lib || exit 1; \
+	done
+	cp $(BUILD_DIR)/bfc_part/6_final.gds $(HANDOFF_DIR)/bfc_part/bfc_part.gds
+	cp $(BUILD_DIR)/bfc_part/6_final.v $(HANDOFF_DIR)/bfc_part/bfc_part.v
+	cp $(BUILD_DIR)/bfc_part/6_final.spef $(HANDOFF_DIR)/bfc_part/bfc_part.spef
+	cp constraints/bfc_part.func.sdc $(HANDOFF_DIR)/bfc_part/bfc_part.func.sdc
+	cp constraints/bfc_part.shift.sdc $(HANDOFF_DIR)/bfc_part/bfc_part.shift.sdc
