@@ -125,8 +125,8 @@ Reset          Cycles            Time
 
 The resets may be asserted alone or together and released in any order.
 After the pin rises, each domain stays in reset for two more edges of its
-clock. ``test_mode`` bypasses the synchronizers, so in ``shift`` the pins
-drive the resets directly.
+clock (three inside a partition). ``test_mode`` bypasses the
+synchronizers, so in ``shift`` the pins drive the resets directly.
 
 Three outputs are the AND of a register and a reset pin: ``in_ready`` and
 ``out_valid`` with ``rst_n``, and ``reg_ack`` with ``reg_rst_n``. The arcs
