@@ -1,0 +1,102 @@
+===================================================
+Narrower revision: flow, pin comparison and views
+===================================================
+
+The narrower revision places, clocks and routes the base top's final
+netlist in the outline without the north strip. No final database of the
+current pass existed, so the flow was proved on the previous pass's base
+top and partition, with at most four threads at a time.
+
+Floorplan
+=========
+
+``make floorplan-narrow`` read the base's final database, cut the die at
+0.94 of its height and kept the pins, macros, taps and rows, all of which
+lie below the strip. It removed the routing, the fill, the grid and the
+clock tree, and rebuilt the grid with the base's grid script::
+
+    Narrow: base die 587.412 x 367.200 um, narrower die 587.412 x 345.168 um
+    Narrow: routing of 89934 nets, the grid and 91193 fill cells removed
+    Narrow: 3001 clock tree buffers and 1257 dummy loads removed
+    Narrow: 83856 standard cells left for placement
+    Narrow: 2013 pins as in the base
+
+A first version ran the base's floorplan script on the narrower die to place
+the macros and draw the fences. It stopped, because that script's west
+column rule (15% of the columns) has changed since the previous pass placed
+``u_part0`` at x = 10.128 um (a tenth)::
+
+    Error: floorplan.tcl, 218 u_part0 placed at R0 14640 182928, the base has R0 10128 182928
+
+The macros now stay where the base's database has them, and the fences are
+drawn from those places.
+
+Placement
+=========
+
+``make place-narrow`` ran the flow's placement with the base's settings and
+kept the base's scan chains. The placer's buffer removal took out 23,664 of
+the base's buffers, and port buffering and repair added 14,352 cells.
+
+The placed figures are compared with the base's below.
+
+==============================  ========================  ========================
+Figure                          Base                      Narrower
+==============================  ========================  ========================
+die                             587.412 x 367.200 um      587.412 x 345.168 um
+die area                        215,698 um²               202,756 um²
+rows, top edge                  345.060 um                345.060 um
+setup after placement repair    +0.133 ps                 +0.096 ps
+==============================  ========================  ========================
+
+The sign-off command was run on the placed narrower database for the checks
+that do not need routing. Its results are listed below.
+
+==========================  ==============================================================
+Check                       Result
+==========================  ==============================================================
+frozen                      logic, pins and pin order 0 changes against the base
+placement                   legal, every cell within 12.42 um of a tap
+macros                      19 of 19 items
+goals, ``die_area_um2``     202,756 um², at most 203,651 and 216,650
+==========================  ==============================================================
+
+The ``[frozen]`` table first listed the supply pins as exceptions. The check
+does not compare supply pins, so on the floorplan it failed with
+``2 frozen.except names that match no change: VDD, VSS``, and the exceptions
+were dropped. The goals check also asked for the bench's figure, which a
+layout run does not measure.
+
+Pin comparison
+==============
+
+``make compare-pins-cases`` passed 5 of 5. The comparison fails on a pin
+moved north by one M4 track and on a pin in the strip, and passes on
+identical inputs::
+
+    FAIL pin in_valid: base M4 (0.000 4.032 0.192 4.056), narrower M4 (0.000 4.080 0.192 4.104)
+    FAIL pins: 1 difference between tests/cases/pins/base.lef and tests/cases/pins/narrow_moved.lef
+
+The base's LEF abstract and its pin order file, read from its database,
+agree on all 2,013 pins.
+
+Hand-off
+========
+
+``make handoff-part handoff-bfc_top`` wrote the base's views of the previous
+pass, 1.4 GB in all, in about ten minutes. Each corner's session took about
+three minutes, most of it extraction. The slow and fast Liberty views carry
+the estimate line. The views were then removed.
+
+Not run
+=======
+
+The narrower revision was not taken past the clock tree here (global
+routing at most, and no detailed route, because of the memory it needs
+while other routes run). Its routing, final database, GDS, sign-off, hand-off
+views and the LEF half of the pin comparison are still to be run on the
+current pass's base. The floorplan check (``make floorplan-check-top``)
+measures the strip as 6% of the die it reads, so it does not apply to the
+narrower die and was not run on it. The hand-off Liberty of the base was read
+back by the timing tool, but its arcs were not compared with sign-off's
+timing.
