@@ -5,9 +5,6 @@
 # Usage: NARROW_BASE_DB=<base 6_final.odb> NARROW_OUT=<.odb>
 #   BFC_ROOT=<repository> FLOW_HOME=<flow>
 #   openroad -exit -no_init flow/bfc_top_narrow/floorplan.tcl
-# The base's database keeps its netlist, pins, macros, taps and rows. Its
-# routing, fill, grid and clock tree go, the die loses the north strip,
-# and the standard cells are left for the placer.
 
 read_db $::env(NARROW_BASE_DB)
 set block [ord::get_db_block]
@@ -199,22 +196,24 @@ puts "Narrow: $unplaced standard cells left for placement"
 # Fences
 # ----------------------------------------------------------------
 
-# The base's fences, drawn from the places its database gives the
-# partitions and the output stages, up to the die's top
+# The base's fences, drawn from the places that its database gives the
+# partitions and the output stages. The base's floorplan script is not
+# run, because it places the macros by its current rule, which need not
+# be the rule that the database was built with.
 source $::env(BFC_ROOT)/flow/common/macros.tcl
 source $::env(BFC_ROOT)/flow/common/fences.tcl
 set core_left   [expr {[$core xMin] / double($dbu)}]
 set core_right  [expr {[$core xMax] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
-set strip       [expr {$top / double($dbu)}]
+set die_top     [expr {$top / double($dbu)}]
 set west_x   [expr {[[[lindex [bfc_macros bfc_part] 0] getBBox] xMin] / double($dbu)}]
 set column_x [expr {[[[lindex [bfc_macros bfc_part] 1] getBBox] xMax] / double($dbu)}]
 set sram_x   [expr {[[[lindex [bfc_macros fakeram7_256x256] 0] getBBox] xMin] / double($dbu)}]
 
-bfc_fence u_pass_west $core_left $core_bottom [expr {$core_left + 4.0}] $strip
-bfc_fence u_ingress [expr {$core_left + 4.0}] $core_bottom $west_x $strip
-bfc_fence u_pass_east [expr {$sram_x - 16.0}] $core_bottom [expr {$sram_x - 12.0}] $strip
-bfc_fence u_egress $column_x $core_bottom [expr {$sram_x - 16.0}] $strip
+bfc_fence u_pass_west $core_left $core_bottom [expr {$core_left + 4.0}] $die_top
+bfc_fence u_ingress [expr {$core_left + 4.0}] $core_bottom $west_x $die_top
+bfc_fence u_pass_east [expr {$sram_x - 16.0}] $core_bottom [expr {$sram_x - 12.0}] $die_top
+bfc_fence u_egress $column_x $core_bottom [expr {$sram_x - 16.0}] $die_top
 set east_group [$block findGroup u_egress]
 odb::dbBox_create [$east_group getRegion] [expr {round(($sram_x - 12.0) * $dbu)}] [expr {round($core_bottom * $dbu)}] \
   [expr {round($core_right * $dbu)}] $top
@@ -237,9 +236,15 @@ source $::env(BFC_ROOT)/flow/bfc_top/pdn.tcl
 pdngen
 
 # ----------------------------------------------------------------
-# Pins
+# Pins and macros
 # ----------------------------------------------------------------
 
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  if {[list [$inst getOrient] {*}[$inst getLocation]] ne [dict get $base_macros [$inst getName]]} {
+    error "[$inst getName] differs from the base's place"
+  }
+}
 set kept 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
