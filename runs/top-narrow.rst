@@ -67,6 +67,34 @@ does not compare supply pins, so on the floorplan it failed with
 were dropped. The goals check also asked for the bench's figure, which a
 layout run does not measure.
 
+Clock tree
+==========
+
+``make cts-narrow`` ran the base's clock script with the chains kept. The
+trunk was balanced to the partitions' insertion delay with 13 delay
+buffers::
+
+    Trunk: top flops 939.1 ps (median of 4071), partition pins 320.8 ps, insertion 373.5 ps, difference -244.8 ps
+    Trunk: 13 delay buffers, top flops 939.1 ps, partition pins 560.8 ps, difference -4.8 ps
+
+The stage ended with setup repair at -101.4 ps and hold repair unable to
+close within its margin. The frozen check still passed, with 27,531 cells
+added, 23,726 removed and 2,057 resized. Timed afterwards at SS with
+propagated clocks and placement parasitics, in ``func`` with the test
+controls held, the two clock tree databases compare as below.
+
+=====================  ===========================  ===========================
+Figure                 Base, previous pass          Narrower
+=====================  ===========================  ===========================
+setup                  -265.3 ps, TNS -23.5 ns      -385.6 ps, TNS -199.7 ns
+hold                   -138.0 ps                    -185.5 ps
+=====================  ===========================  ===========================
+
+The worst setup paths run from the ingress into ``u_part0`` ``in_data`` and
+into the egress's chunk-queue gate enables, and on ``fab_clk`` into
+``u_pass_east``. The base's figures come from that pass's own scripts, so
+the two columns differ in more than the outline.
+
 Pin comparison
 ==============
 
@@ -91,11 +119,10 @@ the estimate line. The views were then removed.
 Not run
 =======
 
-The narrower revision was not taken past the clock tree here (global
-routing at most, and no detailed route, because of the memory it needs
-while other routes run). Its routing, final database, GDS, sign-off, hand-off
-views and the LEF half of the pin comparison are still to be run on the
-current pass's base. The floorplan check (``make floorplan-check-top``)
+No detailed route was run on the narrower revision, because of the memory
+it needs while other routes run. Its routing, final database, GDS, sign-off,
+hand-off views and the LEF half of the pin comparison are still to be run on
+the current pass's base. The floorplan check (``make floorplan-check-top``)
 measures the strip as 6% of the die it reads, so it does not apply to the
 narrower die and was not run on it. The hand-off Liberty of the base was read
 back by the timing tool, but its arcs were not compared with sign-off's
