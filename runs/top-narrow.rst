@@ -95,6 +95,31 @@ into the egress's chunk-queue gate enables, and on ``fab_clk`` into
 ``u_pass_east``. The base's figures come from that pass's own scripts, so
 the two columns differ in more than the outline.
 
+Global route
+============
+
+``make grt-narrow`` ended after its ten extra iterations with 104,779 units
+of overflow, most of it on M6, M3 and M5, against 16,982 in the previous
+pass's base. The route's resources are compared below.
+
+=====================  ===========================  ===========================
+Figure                 Base, previous pass          Narrower
+=====================  ===========================  ===========================
+resources, M2 to M7    12,071,974                   8,669,852
+usage                  26.1%                        41.6%
+overflow               16,982                       104,779
+wire length            2,056,448 um                 2,373,233 um
+=====================  ===========================  ===========================
+
+The die lost 6% of its area, but the route lost 28% of its resources. The
+narrower revision's grid comes from the current grid script (M7 straps
+every 4 um, M8 and M9 every 6 um, M6 straps every 2.7 um over the
+partitions), while the previous pass's base had M7, M8 and M9 straps every
+25 um. The grid is the likely cause, but the two effects were not
+separated, since no base with the current grid had been routed. The
+current pass's base is to be routed with the same grid before the narrower
+revision's congestion can be judged.
+
 Pin comparison
 ==============
 
@@ -120,7 +145,10 @@ Not run
 =======
 
 No detailed route was run on the narrower revision, because of the memory
-it needs while other routes run. Its routing, final database, GDS, sign-off,
+it needs while other routes run. The global route was started with make's
+``-o`` on the clock tree database, because a later edit to the floorplan
+script (a check of the macro places before writing) would otherwise have
+redone every stage. Its routing, final database, GDS, sign-off,
 hand-off views and the LEF half of the pin comparison are still to be run on
 the current pass's base. The floorplan check (``make floorplan-check-top``)
 measures the strip as 6% of the die it reads, so it does not apply to the
