@@ -321,3 +321,23 @@ reach that stage or did not measure the figure.
      - -
      - -
      - top-rtl-check.rst
+   * - top, seventh pass: ingress fenced in the west column, grid for the partitions' current, trunk to the partitions' port registers, gate copies clustered locally (54012b9 and 786efff)
+     - bfc_top
+     - global route (detailed route not started: overflow)
+     - -12.1 placed, -134.9 after the tree
+     - -
+     - +3.3 placed, +38.6 after the tree (SS)
+     - 12,707
+     - -
+     - -
+     - top-seventh-pass.rst
+   * - narrower revision on the sixth pass's base database, through global route
+     - bfc_top_narrow
+     - global route (no detailed route)
+     - -385.6 after the tree (SS)
+     - -
+     - -185.5 after the tree
+     - 104,779
+     - -
+     - -
+     - top-narrow.rst

@@ -4,7 +4,8 @@
 # ================================================================
 
 # Usage: layout_png.py BOX_FILE PNG_FILE [WIDTH]
-# Macros are drawn orange, standard cells blue, on a white die.
+# Macros are drawn orange, standard cells blue, on a white die, and the
+# wires of each listed layer in a colour of its own over them.
 
 import struct
 import sys
@@ -43,8 +44,11 @@ def main():
     scale = width / (die[2] - die[0])
     height = int((die[3] - die[1]) * scale) + 1
     pixels = bytearray([255]) * (width * height * 3)
-    colours = {"cell": (70, 100, 200), "macro": (240, 150, 40)}
-    for kind, (x0, y0, x1, y1) in sorted(boxes, key=lambda b: b[0] == "macro"):
+    colours = {"cell": (70, 100, 200), "macro": (240, 150, 40),
+               "wire_M4": (120, 200, 120), "wire_M5": (200, 80, 200), "wire_M6": (40, 170, 90),
+               "wire_M7": (200, 60, 60), "wire_M8": (150, 150, 150), "wire_M9": (90, 90, 90)}
+    order = {"cell": 0, "macro": 1}
+    for kind, (x0, y0, x1, y1) in sorted(boxes, key=lambda b: order.get(b[0], 2)):
         colour = colours[kind]
         px0 = int((x0 - die[0]) * scale)
         px1 = max(px0 + 1, int((x1 - die[0]) * scale))

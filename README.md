@@ -32,7 +32,7 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Worst-case rate | derived in the specification (section 12) | 24.000 on the worst-case data, which does not reach the derived bound | bench `test=worst` at 21b7a0a |
 | Pass-through latency | 2 `fab_clk` cycles | 2, checked in every run | bench at 21b7a0a |
 | Coverage | 90% of lines and branches | top 100% lines, 100% branches; partition 100% lines, 99.2% branches (before the last merge and egress change) | `signoff --only coverage`, tb/README.rst |
-| Mutants caught | 26 of 30 and 14 of 20 | top 30 of 30 and 19 of 20 with one survivor (`bfc_huff_tree.sv:557`, `bucket_read_done` stuck at 0), which no port can show from the all-ones start of the mutation runs (tb/README.rst); partition 29 of 30 and 19 of 20, five of its catches by the partition's own port-level bench, which a release does not count (24 of 30 without it) | `signoff run --only lock,design,bench,mutants` at e22572e's bench (top), `signoff run` on R3, runs/part-routed.rst; tb/README.rst |
+| Mutants caught | 26 of 30 and 14 of 20 | top 30 of 30 and 19 of 20 with one survivor (`bfc_huff_tree.sv:557`, `bucket_read_done` stuck at 0), which no port can show from the all-ones start of the mutation runs (tb/README.rst); partition 29 of 30 and 19 of 20 with its own port-level bench; with the top's bench alone, as a release counts, 25 of 30 (bar 26) and 19 of 20, the four survivors changing nothing that the top's ports carry (tb/README.rst, section 5) | `signoff run --only lock,design,bench,mutants` at e22572e's bench (top) and e7d55e4's bench (partition without its own bench); tb/README.rst |
 | Cells, partition | 24,000 (estimate) | 60,989 and 4,809 buffers | runs/trial-synthesis.rst |
 | Cells, top's own | 17,000 (estimate), size bar 51,000 | 56,108 (87,257 before the area work), over the bar | runs/top-area.rst |
 | SLVT share | at most 32% | partition 19.3% of cells, top 9.0% of cells, final databases | `make measure-slvt` in the clean-checkout run |
@@ -42,12 +42,13 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | North strip | 6% of the height, free | kept free; the keep-out check passes on the fourth pass's placement | `make floorplan-check-top`, runs/top-fourth-pass.rst |
 | Top placed, floorplan targets | utilization 54% of the top's own area, keep-outs, pin sides, macros, chains | 55.3% (12,439 um2 of cells, 290 of taps, 7,412 of macros over 36,444 um2); all 14 items pass | `make floorplan-check-top` on the fifth pass at 275199f, runs/top-fifth-pass.rst |
 | Top placed timing | within 5% of 1.0 ns | WNS -1.0 ps, TNS -1.0 ps (one endpoint, `u_ingress` `beat_scale` to `u_part0` `in_scale`), hold +8.0 ps, on the partition's post-ECO views | `scripts/report_timing.tcl` on the fifth pass's `3_place.odb` at 275199f, runs/top-fifth-pass.rst |
-| Top after the clock tree | setup and hold met | sixth pass (gate-copy enables rebuilt): setup -180.6 ps, TNS -8.4 ns, hold -28.0 ps at SS with placement parasitics, against -1,068.8 ps and -144.8 ns in the fifth pass | runs/top-sixth-pass.rst |
+| Top after the clock tree | setup and hold met | seventh pass (ingress fenced west, gate copies clustered within 40 um): setup -134.9 ps, hold +38.6 ps at SS with placement parasitics, top flops' median clock arrival 877.6 ps; sixth pass -180.6 ps and -28.0 ps | `scripts/report_timing.tcl` on the tree stage, runs/top-seventh-pass.rst |
+| Top global route | no overflow before detailed routing | seventh pass 12,707 units (sixth 16,982), at the east column's west edge, between the store stacks and at the east column's south corner; detailed routing not started | runs/top-seventh-pass.rst, runs/bfc_top_congestion.png |
 | Partition placed timing | within 5% of 1.0 ns | +34.5 ps placed (R2); routed and extracted -251.1 ps at SS in R3, -66.5 ps after the ECO stage (sign-off) | runs/part-routed.rst, runs/part-eco.rst, runs/clean-signoff.rst |
 | Partition utilization | 50% | 52.1% placed (R2), 53.9% in R3's final database (sign-off's figure) | `make floorplan-check-part` on R2, `signoff run` on R3, runs/part-routed.rst |
 | Routing, GDS, extraction | both levels routed, clean | partition after its ECO stage: 7,796 router violations in sign-off's count; top fifth pass: global route 16,502 units, 24,036 violations after 2 passes; both streamed to GDS and extracted by `make signoff` from a clean checkout | runs/clean-signoff.rst |
 | Setup and hold at SS and FF, extracted; IR drop; DRC, LVS | limits files | partition (after ECO): setup -66.5 ps at SS, hold -27.8 ps at FF, drop 1.09% (share 0.8%), DRC 313 markers, LVS 68 shorts, SIGNOFF FAIL with 19 checks passed; top fifth pass: setup -1,317.4 ps at SS, hold -180.4 ps at SS, drop 12.2% (share 2.2%), DRC 3,646 markers, LVS 1,030 shorts, equivalence, gate-level workload and power pass, SIGNOFF FAIL with 17 checks passed (crossings mended since); top sixth pass (committed tree stage): setup -591.9 ps at SS, hold -264.8 ps at SS, 25,642 router violations, crossings 9 of 9, DRC, LVS and IR not run on it | `make signoff` on a clean checkout of 15ca6e2, runs/clean-signoff.rst; `signoff run --only parasitics,corners,slack,clocks,electrical,routing,crossings,equiv` on the sixth pass, runs/top-sixth-pass.rst |
-| Clock arrival, partitions against the top's flops | same mean arrival | final databases, flat: partitions' port registers 131 to 144 ps after the top's (limit 50), spread 169 ps | `make measure-clock-arrival` in the clean-checkout run, runs/clean-signoff.rst |
+| Clock arrival, partitions against the top's flops | same mean arrival | fifth pass, flat: partitions' port registers 131 to 144 ps after the top's (limit 50), spread 169 ps; sixth pass 103 to 121 ps (slow). The cause was views timed without their SPEF read back (223.5 ps of partition insertion delay where sign-off sees 373.5 ps); the trunk is now balanced to the measured 373.5 ps, not yet measured routed | `make measure-clock-arrival` in the clean-checkout run, runs/clean-signoff.rst; runs/top-seventh-pass.rst |
 | Flat timing across the partitions' edges | setup and hold met | slow: setup -500.6 ps (broadcast copy to a partition), hold -86.1 ps (broadcast copy to a partition); fast: hold -90.2 ps across the edge; whole design setup -1,317.4 ps, hold -136.4 ps at fast | `make flat-timing` in the clean-checkout run, runs/clean-signoff.rst |
 | `signoff --early` | passes | partition on its placed database (placement with taps, exceptions, constrained, sdc) and top on its synthesized netlist pass; the partition's R2 placement passes too | CI flow on a clean checkout of cc2c417; R2 placement, runs/part-routed.rst |
 
@@ -84,6 +85,8 @@ of `bfc_part` with the floorplan, scan and constraint checks and `signoff run
 | `make finish-top` | the top on the partition's views, to GDS under `build/bfc_top/` |
 | `make signoff` | every level to GDS, `signoff run` at each level and the project's own checks below |
 | `make bumps` | the IR feed points under the bump array, from the top's grid |
+| `make finish-narrow`, `signoff-narrow` | the narrower revision from the base top's final database, and its sign-off with the pin comparison (runs/top-narrow.rst) |
+| `make handoff` | each revision's database, GDS, LEF, Liberty and SPEF of three corners, netlist, SDC and pin order under `build/handoff/`, with the partition's views (doc/integration.rst) |
 
 A stage of the flow is redone when the content of its inputs changes
 (`scripts/stages.py`), not their dates, so a fresh checkout keeps a build.
@@ -99,6 +102,7 @@ fail on a bad input kept in `tests/cases/`.
 | `make four-state` | no control output unknown after the resets (Icarus, four-state, on the RTL or with `FOUR_STATE_NETLIST` and `FOUR_STATE_PART_NETLIST` on the netlists, about 20 minutes) |
 | `make measure-utilization`, `measure-channels`, `measure-slvt` | utilization by the specification's definition, channel widths and strip, SLVT share |
 | `make flat-timing`, `measure-clock-arrival` | setup and hold across the partitions' edges with both netlists and their parasitics, and clock arrival at port registers across levels |
+| `make compare-pins`, `compare-pins-cases` | every kept pin of the narrower revision against the base, from both databases and both LEFs, and none in the strip |
 
 `build/` holds everything built; make rebuilds it from committed files.
 
@@ -128,74 +132,66 @@ are copied here.
 
 ## Open items
 
-The design is **not signed off**. Both levels are routed and streamed to
-GDS and have been through the full `signoff run` in both modes (SIGNOFF
-FAIL at both); flat timing and the clock arrival across the levels have
-been run on the final databases. Every miss stands in `signoff/pending`.
+The design is **not signed off**. The last full `signoff run` of both
+levels is the clean-checkout run of 15ca6e2 (SIGNOFF FAIL at both,
+runs/clean-signoff.rst); every miss stands in `signoff/pending` with its
+figure and cause. The top's passes since then are judged at global route.
 
-- **Top routing.** Global routing ends at about 16,500 to 17,000 units of
-  overflow, most of it in the horizontal channel's east half, where the
-  ingress's tile records were placed, and the detailed router is bounded to
-  two passes, which leave about 25,000 violations; the fifth pass's LVS
-  finds 1,030 shorts and its DRC 3,646 markers from them
-  (runs/clean-signoff.rst, runs/top-sixth-pass.rst). The grid's M6 to M7
-  via arrays also break V6 spacing (44 markers).
-- **Top timing.** With the gate-copy enables rebuilt before the tree, the
-  routed top misses setup by 591.9 ps at SS (1,208 endpoints, outlier
-  store 2's write data and the pass-through bus) and hold by 264.8 ps at
-  the input slots (`in_data`), where the slots' clock also breaks the
-  pulse width (runs/top-sixth-pass.rst). DRC, LVS and IR were not run on
-  the sixth pass. In flat timing of the fifth pass the partitions' port
-  registers were clocked 131 to 144 ps after the top's, and the broadcast
-  copies miss hold into the partitions by 86 to 90 ps.
-- **Top power grid.** The static drop reaches 12.2% on VDD inside
-  `u_part2` against the top's 2.2%.
-- **Partition routing and timing.** The ECO stage, in the partition of
-  record, takes setup to -66.5 ps and hold to -27.8 ps in sign-off but
-  leaves 7,796 router violations, 313 DRC markers and 68 LVS shorts,
-  because it routes again every net whose cells changed, threshold swaps
-  included, and restarted the router after a pin-access error
-  (runs/part-eco.rst, runs/clean-signoff.rst).
-- **`make signoff`** ran from a clean checkout of 15ca6e2 in 3 h 37 min
-  with the build cache holding the earlier stages (runs/clean-signoff.rst).
-  Its top is the fifth pass; the committed tree stage gives the sixth.
-- **Utilization.** The top's own cells grow from 55.3% of their area at
-  placement to 62.1% in the final database; the partition ends at 54.1%.
-- **RTL comparison at the top.** 2,246 registers (the merge's queue heads
-  first) and 24 partition input pins differ between the RTL and the final
-  netlist,
-  while the final netlist equals the synthesized one and the gate-level
-  workload passes; the cause was not found.
-- **Register-port reset.** `reg_rst_n` is now timed on its `reg_clk` budget
-  rather than a one-cycle bound that no path could meet; it has not been
-  through a sign-off run yet.
-- **Area.** The top's own netlist (56,108 cells) is over the size bar of
-  51,000 (runs/top-area.rst); the builder's latency bound on worst-case
-  data rose with the serial key count.
-- **Outline.** The outline uses an estimate of the top's placed area
-  (10,667 um2); the first placement measured 11,191 um2, so the top's own
-  utilization is 55.4% against 54%.
-- **Outlier rate.** At 5% outliers the 384-record stores limit the input to
-  at most 11.3 to 16.4 values a cycle (specification, section 12), the open
-  case of the design review.
-- **Tests.** The register-port unit test expected SCALE exponents 1 and 254
-  to be accepted, against the interface's range of 7 to 252; it was
-  corrected and gained a slow-core run that catches an early acknowledge.
-  An acknowledge one `reg_clk` early (the synchronizer's first stage) is
-  still not caught, and the specification's extra synchronizer of the core
-  reset into `reg_clk` is not in `bfc_regs`. One mutant of `bfc_huff_tree`
-  survives, which the ports cannot show from the all-ones memory start of
-  the mutation runs (tb/README.rst). The four-state simulation passes
-  on the RTL and on the netlists at da54a34 (the top's synthesized netlist with the
-  partition's final one). The netlists' earlier unknown control outputs were
-  simulation pessimism: `depth` in `bfc_huff_depth` has no reset and is
-  cleared in IDLE, which the netlist builds as `q & ~q`. The netlist run
-  therefore tries each unknown flop at 0 and at 1 just before its clock edge
-  and loads a next state that is the same both times; a netlist copy
-  without `out_valid`'s reset still fails. The memory models treat an
-  unknown enable as inactive, which can hide an unknown in both runs.
-- **CI time.** `.ci/run` passed in about 19 minutes from an empty clone
-  and an empty HOME at commit d604347, on a machine that was also building
-  the top's clock tree; the flow part places the partition and synthesizes the top for the
-  early check.
-- **Narrower revision** is not built.
+- **Top routing.** The seventh pass's global route ends at 12,707 units of
+  overflow (16,982 in the sixth), at the east column's west edge where the
+  channel's buses arrive, between the store stacks and at the east
+  column's south corner (runs/top-seventh-pass.rst). Detailed routing is
+  started only on a global route without overflow, so the top has no
+  routed database of the current flow; the fifth pass's DRC (3,646
+  markers) and LVS (1,030 shorts) came from a router bounded to two
+  passes, which the flow no longer bounds. The eighth pass moves the east
+  units clear of the partitions' edge and widens the gap between the
+  store stacks.
+- **Top timing.** After the tree the seventh pass misses setup by
+  134.9 ps inside the egress and meets hold at SS with placement
+  parasitics; routed figures are the sixth pass's (setup -591.9 ps,
+  hold -264.8 ps at the input slots, runs/top-sixth-pass.rst).
+- **Top power grid.** The grid now carries the partitions' current (M8 and
+  M9 straps of 2 um every 6 um, M7 every 4 um, M6 straps of the partitions'
+  own every 2.7 um, SRAM straps on M5). On the sixth pass's placement
+  sign-off's IR script reads 14.0 mV (2.01%, share 2.2%) where it read
+  85.2 mV (12.2%); sign-off's own IR check needs a routed top and has not
+  run on it. The denser grid takes 18% of M6's and 26% of M7's routing
+  resources.
+- **Clock trees.** The partitions' views were timed on parasitics that
+  the timer had not read in full, 150 ps short in the clock; the views are
+  now timed from read-back SPEF and the trunk is balanced to the
+  partitions' measured port-register arrival (373.5 ps at SS). The top's
+  tree clocks its flops at 877.6 ps (median), a long tree; port skew and
+  clock slew are not yet measured on the new floorplan.
+- **Partition.** After its ECO stage: setup -66.5 ps, hold -27.8 ps,
+  7,796 router violations, 313 DRC markers, 68 LVS shorts, drop 1.09%,
+  clock slew 83.4 ps and port skew 56.5 ps (runs/clean-signoff.rst). An
+  incremental ECO round, cell-free rows at the channel mouths, a stronger
+  grid at the line buffers and tree repairs are in work; their figures
+  are in their run records once measured.
+- **Outlier rate.** At 5% outliers the present RTL takes 9.954 values a
+  cycle (`+test=outliers5`, run by hand, not in the bench's run list)
+  against 24. A record path that travels with its tile has been specified,
+  reviewed (doc/design_review.rst, section 3) and modelled; see the RTL
+  freeze section for its state.
+- **Tests.** The top's bench alone catches 25 of 30 partition mutants
+  (bar 26); the four survivors change nothing that the top's ports carry
+  (tb/README.rst). `test=worst` bounds the code latency at the ports by
+  1,863 cycles to a tile's first output word; the latency to the last
+  codebook write (1,536 allowed) cannot be measured at the ports, and the
+  bench may not probe inside the design. The four-state simulation passes
+  on the RTL and on the netlists at da54a34; the memory models treat an
+  unknown enable as inactive, which can hide an unknown.
+- **Register port.** `reg_rst_n` must be driven from a `reg_clk` register
+  (doc/interface.rst); the early acknowledge is now caught by the unit
+  test. `answer_toggle` in `bfc_regs` duplicates `request_seen` and is
+  merged by synthesis, which left one synchronizer stage without a partner
+  in the `rtl` check's failing runs (runs/top-rtl-check.rst).
+- **Utilization.** The top's own cells grew from 55.3% of their area at
+  placement to 62.1% in the fifth pass's final database; not measured on a
+  final database since.
+- **Narrower revision.** Its scripts, sign-off configuration, pin
+  comparison and hand-off targets exist (runs/top-narrow.rst); on the
+  sixth pass's base it reached global route with 104,779 units of
+  overflow. It is not routed.
