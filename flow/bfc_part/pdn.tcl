@@ -40,6 +40,22 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300 \
   -extend_to_boundary
+
+# Second strap pair over each line buffer
+# With one pair over a line buffer, its current went through one V4 cut a
+# supply bar, and line buffer 1 dropped 7.65 mV (1.09%). A second pair half
+# a pitch from the regular ones, nearest the macro's middle, halves that
+# current. It is a full strap and a pin like the others.
+set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} continue
+  set box [$inst getBBox]
+  set middle [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu - $core_left}]
+  set step [expr {round(($middle - 3.0) / 5.4)}]
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
+    -offset [expr {3.0 + 5.4 * $step}] -number_of_straps 1 -extend_to_boundary
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
