@@ -84,6 +84,35 @@ set x [expr {$core_left + 0.14 * $core_width + $north_channel}]
 bfc_place_row $north $x [expr {$core_top - 0.27}] $north_channel R0 1
 block_row $north $north_channel
 
+# Channel mouths
+# The channels' nets fan out to the rows at each mouth, and at tile buffer
+# 2 and codebook 0 the router left shorts and end-of-line markers on M2 to
+# M4 where they met the pins of the first rows' cells. Each mouth keeps its
+# first rows free of cells, from the channel's outer edge to a few microns
+# past the macro's corner.
+proc block_mouth {insts channel depth reach side} {
+  global dbu_block
+  set block [ord::get_db_block]
+  foreach inst $insts {
+    set box   [$inst getBBox]
+    set left  [expr {[$box xMin] - round($channel * $dbu_block)}]
+    set right [expr {[$box xMin] + round($reach * $dbu_block)}]
+    if {$side eq "north"} {
+      set bottom [expr {[$box yMax] + $dbu_block}]
+      set top    [expr {$bottom + round($depth * $dbu_block)}]
+    } else {
+      set top    [expr {[$box yMin] - $dbu_block}]
+      set bottom [expr {$top - round($depth * $dbu_block)}]
+    }
+    odb::dbBlockage_create $block $left $bottom $right $top
+  }
+}
+
+set mouth_depth 2.7
+set mouth_reach 2.5
+block_mouth $tile_buffers $tile_channel $mouth_depth $mouth_reach north
+block_mouth $north $north_channel $mouth_depth $mouth_reach south
+
 # Rows under hard blockages
 # The rows under a blocked channel would get taps and end caps that serve
 # no cell, and rows without them fail the tap check, so every row is cut
