@@ -311,3 +311,13 @@ reach that stage or did not measure the figure.
      - 25,642 router violations
      - -
      - top-sixth-pass.rst
+   * - partition ECO stage, swaps kept and unchanged cells locked, on R3's routed database
+     - bfc_part
+     - detailed route, first pass (stopped in the second to free memory)
+     - -251.1 before repair at SS
+     - -97,762 before repair
+     - -15.8 before repair at FF
+     - -
+     - 29,083 router violations after the first pass (3,673 nets rerouted)
+     - -
+     - part-eco-incremental.rst

@@ -76,13 +76,36 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
-# Pins of every net before repair
+# Cells and nets before repair
+# A threshold swap keeps the footprint and the pin shapes, so a swapped
+# cell keeps its place and its nets keep their wires. Only cells that move
+# or change pin geometry put their nets back to the router.
+proc eco_footprint {master} {
+  global footprints
+  set name [$master getName]
+  if {![dict exists $footprints $name]} {
+    set shapes [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend shapes [$mterm getName] [[$box getTechLayer] getName] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+      }
+    }
+    dict set footprints $name $shapes
+  }
+  return [dict get $footprints $name]
+}
+
+proc eco_cell {inst} {
+  return [list [eco_footprint [$inst getMaster]] {*}[$inst getLocation] [$inst getOrient]]
+}
+
 proc eco_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
-      [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
   }
   foreach bterm [$net getBTerms] {
     lappend pins [$bterm getName]
@@ -90,6 +113,7 @@ proc eco_pins {net} {
   return [lsort $pins]
 }
 
+set footprints {}
 set net_pins {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
@@ -97,8 +121,10 @@ foreach net [$block getNets] {
   }
 }
 set cell_masters {}
+set cell_shapes {}
 foreach inst [$block getInsts] {
   dict set cell_masters [$inst getName] [[$inst getMaster] getName]
+  dict set cell_shapes [$inst getName] [eco_cell $inst]
 }
 
 # Cells repair may use
@@ -140,16 +166,25 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
   -max_passes 50 -max_iterations 200 -max_buffer_percent 5 -verbose
 
 # Legalize new and resized cells only
+# Swapped cells keep their footprint and stay locked with the rest.
 set added 0
 set resized 0
+set swapped 0
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cell_masters $name]} {
     incr added
-  } elseif {[dict get $cell_masters $name] ne [[$inst getMaster] getName]} {
-    incr resized
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    continue
+  }
+  if {[dict get $cell_masters $name] ne [[$inst getMaster] getName]} {
+    if {[dict get $cell_shapes $name] ne [eco_cell $inst]} {
+      incr resized
+      continue
+    }
+    incr swapped
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -161,28 +196,48 @@ foreach inst $locked {
 check_placement
 
 # Wires off changed nets
+# A net loses its wires when a pin was added or removed, or when a cell on
+# it moved or changed its pin shapes.
 set changed 0
+set kept 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
-  if {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [eco_pins $net]} {
+  set dirty [expr {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [eco_pins $net]}]
+  set swaps 0
+  foreach iterm [$net getITerms] {
+    if {$dirty} break
+    set inst [$iterm getInst]
+    set cell [$inst getName]
+    if {[dict get $cell_shapes $cell] ne [eco_cell $inst]} {
+      set dirty 1
+    } elseif {[dict get $cell_masters $cell] ne [[$inst getMaster] getName]} {
+      set swaps 1
+    }
+  }
+  if {$dirty} {
     incr changed
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+  } elseif {$swaps} {
+    incr kept
   }
 }
-puts "ECO: $added cells added, $resized resized, wires taken off $changed nets"
+puts "ECO: $added cells added, $resized resized, $swapped swapped in place"
+puts "ECO: wires taken off $changed nets, kept on $kept nets with swapped cells only"
 
 global_route -end_incremental -allow_congestion
 
 # Detailed routing
-# An ECO route on a routed block has stopped with DRT-1231 (a pin without
-# an access point) on nets that repair had not touched. The wires of the
-# named pins' nets come off too, and routing runs once more.
+# On a routed block the router starts from the wires it finds and routes
+# the nets without them, so its first pass is local. It has stopped with
+# DRT-1231 (a pin without an access point) on pins of cells that repair had
+# not touched. Those nets lose their wires too, and the router runs again
+# from the database, at most twice more.
 set route_iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 20}]
 set route_args [list \
   -droute_end_iter $route_iterations \
@@ -196,7 +251,7 @@ for {set attempt 1} {1} {incr attempt} {
     break
   }
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-  if {$attempt > 1 || $pins eq ""} {
+  if {$attempt >= 3 || $pins eq ""} {
     error "ECO: detailed routing failed: $message"
   }
   foreach {- pin} $pins {
@@ -216,6 +271,7 @@ for {set attempt 1} {1} {incr attempt} {
     }
   }
 }
+puts "ECO: routed in $attempt attempt[expr {$attempt > 1 ? "s" : ""}]"
 set violations [drt::detailed_route_num_drvs]
 
 # Fillers back in
@@ -232,7 +288,7 @@ eco_extract $design_out $spef
 set after [eco_timing]
 
 # Summary
-puts "ECO: cells added $added, resized $resized"
+puts "ECO: cells added $added, resized $resized, swapped $swapped"
 puts [format "ECO: setup WNS %.2f -> %.2f ps, TNS %.2f -> %.2f ps (slow)" \
   [lindex $before 0] [lindex $after 0] [lindex $before 1] [lindex $after 1]]
 puts [format "ECO: hold WNS %.2f -> %.2f ps, TNS %.2f -> %.2f ps (fast)" \
