@@ -321,3 +321,13 @@ reach that stage or did not measure the figure.
      - 29,083 router violations after the first pass (3,673 nets rerouted)
      - -
      - part-eco-incremental.rst
+   * - partition, free channel mouths, line buffer straps, tree buffers moved (5f5c5f6, bb33fbb)
+     - bfc_part
+     - global route (routed figures in the record)
+     - +0.1 after the tree
+     - -
+     - +15.0 after the tree (margin met)
+     - 163
+     - -
+     - 52.1% placed
+     - part-mouths-grid-tree.rst
