@@ -57,7 +57,7 @@ make with the make target's settings and 4 threads:
    [INFO DRT-0267] cpu time = 01:19:09, elapsed time = 00:20:52, memory = 23239.40 (MB), peak = 24506.60 (MB)
 
 Repair matched the earlier stage exactly. The earlier stage took the wires
-off 4,619 nets; 946 of them keep their wires now. Of the 686 new cells,
+off 4,619 nets, and 946 of them keep their wires now. Of the 686 new cells,
 603 are HB4xp67 hold buffers (the hold repair's 15 ps margin reaches 542
 endpoints, where 76 missed at R3's sign-off) and 83 setup buffers and
 clones.

@@ -122,3 +122,24 @@ and ``repair_clock_nets``    22.5                71.7        13
 The mean here is over every clock pin, not only the port registers as in
 the sign-off's check. Placement parasitics do not show the SRAM branch,
 whose long wire appears only after routing.
+
+4. Rebuild
+==========
+
+The three changes were built together from the floorplan (``make
+grt-part`` in the kept floorplan's build, then ``make route-part
+NUM_CORES=4``). The detailed router's passes, against R3's with 8 threads:
+
+=====  ==========  ==========
+Pass   R3          Rebuild
+=====  ==========  ==========
+0      36,330      34,053
+1      9,243       7,673
+2      8,428       7,197
+=====  ==========  ==========
+
+With 4 threads the first three passes took 27, 32 and 25 min. The route
+had not ended when this record was written, so the ECO stage, the finish
+stage and ``signoff run`` (routing, drc, lvs, ir, clocks, slack,
+electrical) were not run on it, and the mouths' markers, the drop with
+the cells' power, and the routed slew and port skew are still open.
