@@ -341,3 +341,23 @@ reach that stage or did not measure the figure.
      - -
      - -
      - top-narrow.rst
+   * - partition ECO stage, swaps kept and unchanged cells locked, on R3's routed database
+     - bfc_part
+     - detailed route, first pass (stopped in the second to free memory)
+     - -251.1 before repair at SS
+     - -97,762 before repair
+     - -15.8 before repair at FF
+     - -
+     - 29,083 router violations after the first pass (3,673 nets rerouted)
+     - -
+     - part-eco-incremental.rst
+   * - partition, free channel mouths, line buffer straps, tree buffers moved (5f5c5f6, bb33fbb)
+     - bfc_part
+     - global route (routed figures in the record)
+     - +0.1 after the tree
+     - -
+     - +15.0 after the tree (margin met)
+     - 163
+     - -
+     - 52.1% placed
+     - part-mouths-grid-tree.rst
