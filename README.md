@@ -166,10 +166,19 @@ figure and cause. The top's passes since then are judged at global route.
   clock slew are not yet measured on the new floorplan.
 - **Partition.** After its ECO stage: setup -66.5 ps, hold -27.8 ps,
   7,796 router violations, 313 DRC markers, 68 LVS shorts, drop 1.09%,
-  clock slew 83.4 ps and port skew 56.5 ps (runs/clean-signoff.rst). An
-  incremental ECO round, cell-free rows at the channel mouths, a stronger
-  grid at the line buffers and tree repairs are in work; their figures
-  are in their run records once measured.
+  clock slew 83.4 ps and port skew 56.5 ps (runs/clean-signoff.rst). The
+  committed partition flow has changed since (runs/part-mouths-grid-tree.rst,
+  runs/part-eco-incremental.rst): cell-free rows at every channel mouth
+  (global-route overflow 666 to 163 units), a second M5 strap pair over
+  each line buffer (7.65 to 4.04 mV at line buffer 1 by sign-off's IR
+  script on the grid with the macros' power), tree buffers moved to their
+  loads (port-register skew 50.4 to 19.7 ps, clock slew 94.1 to 72.0 ps,
+  placement parasitics), and an ECO stage that keeps threshold swaps'
+  wires (3,673 nets rerouted instead of 4,619). Its rebuild had not
+  finished detailed routing, so none of these has a routed or sign-off
+  figure, and the build cache still holds the earlier partition. The
+  ECO's hold margin of 15 ps adds about 600 hold buffers, which cause most
+  of its rerouting.
 - **Outlier rate.** At 5% outliers the present RTL takes 9.954 values a
   cycle (`+test=outliers5`, run by hand, not in the bench's run list)
   against 24. A record path that travels with its tile has been specified,
