@@ -75,10 +75,7 @@ set store_width [expr {[[[lindex $outliers 0] getMaster] getWidth] / double($dbu
 set below [bfc_place_column $output_stages [expr {$core_right - $stage_width}] $top_y 2.0 R0]
 
 set outer_x [expr {$core_right - $store_width}]
-# The outer stack's pins face the gap between the stacks. With 10 um the
-# builder's count logic there overflowed global routing by 2,300 units at
-# the key store's pins (runs/top-seventh-pass.rst).
-set inner_x [expr {$outer_x - 16.0 - $store_width}]
+set inner_x [expr {$outer_x - 10.0 - $store_width}]
 bfc_place_column [list [lindex $outliers 0] [lindex $outliers 1] [lindex $builders 0]] \
   $outer_x [expr {$below - 4.0}] 2.0 R0
 bfc_place_column [list [lindex $outliers 2] [lindex $outliers 3] [lindex $builders 1]] \
@@ -114,11 +111,7 @@ bfc_fence u_pass_east [expr {$sram_x - 16.0}] $core_bottom [expr {$sram_x - 12.0
 # strip. Placed freely, their cells spread over the channels to the
 # partitions' east edges, and placed paths inside the egress and the
 # builder lost up to 1 ns to wire (runs/top-fifth-pass.rst).
-# The fence starts 6 um east of the partitions' edge. Where the east
-# units' cells reached the edge, the buses from the horizontal channel and
-# the east partitions' pins overflowed global routing by 2,500 units there
-# (runs/top-seventh-pass.rst).
-bfc_fence u_egress [expr {$column_x + 6.0}] $core_bottom [expr {$sram_x - 16.0}] $strip
+bfc_fence u_egress $column_x $core_bottom [expr {$sram_x - 16.0}] $strip
 set east_group [$block findGroup u_egress]
 odb::dbBox_create [$east_group getRegion] [expr {round(($sram_x - 12.0) * $dbu)}] [expr {round($core_bottom * $dbu)}] \
   [expr {round($core_right * $dbu)}] [expr {round($strip * $dbu)}]
