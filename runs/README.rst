@@ -361,3 +361,13 @@ reach that stage or did not measure the figure.
      - -
      - 52.1% placed
      - part-mouths-grid-tree.rst
+   * - top, eighth pass: east units 6 um clear of the partitions' edge, 16 um between the store stacks (reverted)
+     - bfc_top
+     - global route
+     - -56.6 placed, -288.8 after the tree
+     - -
+     - +3.7 placed, +37.7 after the tree (SS)
+     - 23,142
+     - -
+     - -
+     - top-seventh-pass.rst

@@ -144,9 +144,9 @@ figure and cause. The top's passes since then are judged at global route.
   started only on a global route without overflow, so the top has no
   routed database of the current flow; the fifth pass's DRC (3,646
   markers) and LVS (1,030 shorts) came from a router bounded to two
-  passes, which the flow no longer bounds. The eighth pass moves the east
-  units clear of the partitions' edge and widens the gap between the
-  store stacks.
+  passes, which the flow no longer bounds. An eighth pass that kept the
+  east units 6 um clear of the partitions' edge and widened the gap
+  between the store stacks raised the overflow to 23,142 and was reverted.
 - **Top timing.** After the tree the seventh pass misses setup by
   134.9 ps inside the egress and meets hold at SS with placement
   parasitics; routed figures are the sixth pass's (setup -591.9 ps,
