@@ -188,32 +188,53 @@ partitions' pins arrive, and the outer store stack's pins faced a gap of
 10 um. Detailed routing was not started, since the guide is a global route
 without overflow and this one has 12,707 units.
 
-6. Next pass
-============
+6. Eighth pass
+==============
 
-The eighth pass (floorplan stage of ``flow/bfc_top/floorplan.tcl`` at
-the commit after this record's first) keeps the east units 6 um clear of
-the partitions' east edge and puts 16 um between the store stacks. Its
-results are in section 7.
+The eighth pass kept the east units 6 um clear of the partitions' east
+edge (the fence of ``u_egress`` and its companions started at the edge
+plus 6 um) and put 16 um between the store stacks, both at the floorplan
+stage, and ran to global route. It made things worse:
+
+================================  ==============  ==============
+Figure                            Seventh pass    Eighth pass
+================================  ==============  ==============
+Placed setup WNS (SS)             -12.1 ps        -56.6 ps
+Placed hold WNS (SS)              +3.3 ps         +3.7 ps
+Setup WNS after the tree          -134.9 ps       -288.8 ps
+Hold WNS after the tree (SS)      +38.6 ps        +37.7 ps
+Hold buffers of the tree stage    7               4,354
+Top flops, median clock arrival   877.6 ps        932.4 ps
+Global route overflow             12,707          23,142
+================================  ==============  ==============
+
+The narrower fence packed the egress against the output stages, whose
+write data then missed setup by 288.8 ps after 4,354 hold buffers, and
+7,639 units of overflow gathered in one 25 um bin beside them (x 525 um,
+y 250 um), with M3 and M5 overflowing (6,098 and 4,635 units) where the
+seventh pass's had 705 and 849. The floorplan change was reverted
+(89de12f), so the committed flow is the seventh pass's.
 
 7. Results
 ==========
 
-================================  ==============  ==============  ==============
-Figure                            Sixth pass      Seventh pass    Eighth pass
-================================  ==============  ==============  ==============
-Placed setup WNS (SS)             -1.0 ps         -12.1 ps        to come
-Placed hold WNS (SS)              +8.0 ps         +3.3 ps         to come
-Setup WNS after the tree          -180.6 ps       -134.9 ps       to come
-Hold WNS after the tree (SS)      -28.0 ps        +38.6 ps        to come
-Global route overflow             16,982          12,707          to come
-Grid drop, sixth placement        85.2 mV         14.0 mV (1)     -
-================================  ==============  ==============  ==============
+================================  ==============  ==============
+Figure                            Sixth pass      Seventh pass
+================================  ==============  ==============
+Placed setup WNS (SS)             -1.0 ps         -12.1 ps
+Placed hold WNS (SS)              +8.0 ps         +3.3 ps
+Setup WNS after the tree          -180.6 ps       -134.9 ps
+Hold WNS after the tree (SS)      -28.0 ps        +38.6 ps
+Global route overflow             16,982          12,707
+Grid drop, sixth placement        85.2 mV         14.0 mV (1)
+================================  ==============  ==============
 
 (1) Sign-off's IR script on the sixth pass's placement with this pass's
 grid (section 2). Sign-off's own IR check needs a routed database and was
 not run on this pass.
 
 Not run: detailed routing, extraction, sign-off, flat timing and the
-clock-arrival script on this pass. The clock arrival across the levels is
-therefore not yet measured with the corrected insertion delay.
+clock-arrival script on either pass, so the clock arrival across the
+levels is not yet measured with the corrected insertion delay. The build
+cache holds the eighth pass's stages, which the reverted floorplan script
+no longer matches, so make redoes the top from its floorplan.
