@@ -89,43 +89,50 @@ def build_code(histogram):
 # one compressed tile
 # ----------------------------------------------------------------
 
+def partition_symbols(beats, tile, partition):
+    """Quantized values, residuals, symbols, records and touched histogram words of one strip."""
+    first_row = tile.first_position // BEATS_PER_ROW
+    grid = {}
+    quantized = []
+    residuals = []
+    symbols = []
+    records = []
+    lane_words = [set() for _ in range(LANES)]
+    for offset in range(tile.count):
+        beat = beats[tile.first_index + offset]
+        position = tile.first_position + offset
+        row = position // BEATS_PER_ROW - first_row
+        beat_in_row = position % BEATS_PER_ROW
+        for lane in range(LANES):
+            bits = beat.values[LANES * partition + lane]
+            column = LANES * beat_in_row + lane
+            q, raw = quantize(bits, tile.scale)
+            grid[(column, row)] = q
+
+            # Lorenzo residual, outside the tile reads 0
+            residual = (q - grid.get((column - 1, row), 0) - grid.get((column, row - 1), 0)
+                        + grid.get((column - 1, row - 1), 0))
+            if raw or abs(residual) > 127:
+                symbol = OUTLIER
+                records.append(outlier_record(bits, raw, residual))
+            else:
+                symbol = zigzag(residual)
+            quantized.append((q, raw))
+            residuals.append(residual)
+            symbols.append(symbol)
+            lane_words[lane].add(symbol >> 2)
+    return quantized, residuals, symbols, records, lane_words
+
+
 def compress_tile(beats, tile, sequence):
     result = CompressedTile(tile.first_index, tile.count, tile.first_position,
                             tile.source_tile, tile.scale, sequence & 0xFFFF, tile.close)
-    first_row = tile.first_position // BEATS_PER_ROW
     histogram = [0] * 256
 
     for partition in range(PARTITIONS):
-        grid = {}
-        quantized = []
-        residuals = []
-        symbols = []
-        records = []
-        lane_words = [set() for _ in range(LANES)]
-        for offset in range(tile.count):
-            beat = beats[tile.first_index + offset]
-            position = tile.first_position + offset
-            row = position // BEATS_PER_ROW - first_row
-            beat_in_row = position % BEATS_PER_ROW
-            for lane in range(LANES):
-                bits = beat.values[LANES * partition + lane]
-                column = LANES * beat_in_row + lane
-                q, raw = quantize(bits, tile.scale)
-                grid[(column, row)] = q
-
-                # Lorenzo residual, outside the tile reads 0
-                residual = (q - grid.get((column - 1, row), 0) - grid.get((column, row - 1), 0)
-                            + grid.get((column - 1, row - 1), 0))
-                if raw or abs(residual) > 127:
-                    symbol = OUTLIER
-                    records.append(outlier_record(bits, raw, residual))
-                else:
-                    symbol = zigzag(residual)
-                quantized.append((q, raw))
-                residuals.append(residual)
-                symbols.append(symbol)
-                histogram[symbol] += 1
-                lane_words[lane].add(symbol >> 2)
+        quantized, residuals, symbols, records, lane_words = partition_symbols(beats, tile, partition)
+        for symbol in symbols:
+            histogram[symbol] += 1
         result.quantized.append(quantized)
         result.residuals.append(residuals)
         result.symbols.append(symbols)
@@ -208,9 +215,17 @@ def tile_words(tile):
 # whole input
 # ----------------------------------------------------------------
 
-def compress(beats, scales, forced_closes=(), first_sequence=0):
-    """Compress a list of Beat at R per source tile into the output stream."""
-    ingress = split(beats, scales, forced_closes)
+def compress(beats, scales, forced_closes=(), first_sequence=0, record_space=True):
+    """Compress a list of Beat at R per source tile into the output stream.
+
+    forced_closes are closes the test adds (a cleared enable). With record_space the
+    closes for tile buffer space are added as the ingress decides them.
+    """
+    closes = set(forced_closes)
+    if record_space:
+        from .store import space_closes
+        closes |= set(space_closes(beats, scales, forced_closes))
+    ingress = split(beats, scales, sorted(closes))
     tiles = []
     words = []
     tile_ends = []

@@ -1,53 +1,90 @@
 # ================================================================
-# store.py - outlier store occupancy estimate
+# store.py - tile buffer record space and close rule
 # ================================================================
 
-from .ingress import LANES, PARTITIONS
+from .ingress import LANES, PARTITIONS, split
 
-HEADER_WORDS = 5
+BUFFER_WORDS = 256
+BUFFER_WORD_BITS = 128
+SYMBOL_BITS = 8 * LANES
+RECORDS_PER_WORD = 6
+RECORDS_PER_SLOT = 3
 STORE_WORDS = 128
-STORE_RECORDS = 384
+STORE_RECORDS = STORE_WORDS * RECORDS_PER_SLOT
 
 
-def occupancy(stream, latency=1536, in_flight=16):
-    """Peak outlier store use per partition with one beat a cycle and the output always ready.
+def symbol_words(beats):
+    """Tile buffer words taken by the symbols of a tile, from word 0 up."""
+    return (SYMBOL_BITS * beats + BUFFER_WORD_BITS - 1) // BUFFER_WORD_BITS
 
-    Beat i enters at cycle i. A tile's code is ready latency cycles after its
-    last beat, and its emission starts then or when the previous tile's ends.
-    Its store words leave once the header and outlier words are out.
-    in_flight beats are held in reserve at 2 words each, as the ingress credits do.
+
+def record_words(records):
+    """Tile buffer words taken by a partition-tile's records, from word 255 down."""
+    return (records + RECORDS_PER_WORD - 1) // RECORDS_PER_WORD
+
+
+def record_slots(records):
+    """64-bit slots of three records, as sent on olr_ and kept in the top's store."""
+    return (records + RECORDS_PER_SLOT - 1) // RECORDS_PER_SLOT
+
+
+def fits(beats, records):
+    return symbol_words(beats) + record_words(records) <= BUFFER_WORDS
+
+
+def admits(beats, records, pending=0):
+    """The ingress check for one more beat on an open tile of beats beats.
+
+    records counts the records of the tile's returned beats. Each of the pending
+    beats not yet returned, and the next beat, makes at most six records and so
+    opens at most one record word.
     """
-    events = [[] for _ in range(PARTITIONS)]
-    emission_end = 0
-    for tile in stream.tiles:
-        last_beat = tile.first_index + tile.count - 1
-        start = max(last_beat + latency, emission_end)
-        slots = sum((n + 2) // 3 for n in tile.outliers)
-        release = start + HEADER_WORDS + (slots + 3) // 4
-        emission_end = start + len(tile.words)
-        for partition in range(PARTITIONS):
-            symbols = tile.symbols[partition]
-            seen = 0
-            for offset in range(tile.count):
-                beat_records = sum(1 for s in symbols[LANES * offset:LANES * offset + LANES] if s == 255)
-                if beat_records:
-                    opened = (seen + beat_records + 2) // 3 - (seen + 2) // 3
-                    events[partition].append((tile.first_index + offset, 0, beat_records, opened))
-                    seen += beat_records
-            if seen:
-                events[partition].append((release, -1, -seen, -((seen + 2) // 3)))
+    return symbol_words(beats + 1) + record_words(records) + pending + 1 <= BUFFER_WORDS
 
-    result = []
-    for partition in range(PARTITIONS):
-        records = 0
-        words = 0
-        peak_records = 0
-        peak_words = 0
-        for _, _, record_step, word_step in sorted(events[partition]):
-            records += record_step
-            words += word_step
-            peak_records = max(peak_records, records)
-            peak_words = max(peak_words, words)
-        result.append({"records": peak_records, "words": peak_words,
-                       "words_with_reserve": peak_words + 2 * in_flight})
-    return result
+
+def beat_records(symbols, count):
+    return [sum(1 for s in symbols[LANES * offset:LANES * offset + LANES] if s == 255)
+            for offset in range(count)]
+
+
+def space_closes(beats, scales, forced_closes=()):
+    """Input beat indices on which the ingress closes a tile for tile buffer space.
+
+    Tiles are formed in order. For the open tile the records of each beat are found
+    in that tile's own prediction context, and the tile closes on the beat before
+    the first beat that the check refuses with every return in.
+    """
+    from .compress import partition_symbols
+
+    closes = []
+    start = 0
+    while True:
+        ingress = split(beats, scales, sorted(set(forced_closes) | set(closes)))
+        tile = next((t for t in ingress.tiles if t.first_index >= start), None)
+        if tile is None:
+            return closes
+        counts = []
+        for partition in range(PARTITIONS):
+            symbols = partition_symbols(beats, tile, partition)[2]
+            counts.append(beat_records(symbols, tile.count))
+        totals = [0] * PARTITIONS
+        refused = None
+        for offset in range(tile.count):
+            if offset and not all(admits(offset, totals[p]) for p in range(PARTITIONS)):
+                refused = offset
+                break
+            for partition in range(PARTITIONS):
+                totals[partition] += counts[partition][offset]
+        if refused is None:
+            start = tile.first_index + tile.count
+        else:
+            closes.append(tile.first_index + refused - 1)
+            start = tile.first_index + refused
+
+
+def tile_space(tile):
+    """Symbol words, record words per partition and free words of a compressed tile."""
+    used = [symbol_words(tile.count) + record_words(n) for n in tile.outliers]
+    return {"symbol_words": symbol_words(tile.count),
+            "record_words": [record_words(n) for n in tile.outliers],
+            "free_words": [BUFFER_WORDS - u for u in used]}

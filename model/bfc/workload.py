@@ -25,6 +25,11 @@ def fp32_from_bits(bits):
     return struct.unpack("<f", struct.pack("<I", bits))[0]
 
 
+def fp32_bits_value(bf16):
+    """Value of a BF16 bit pattern."""
+    return fp32_from_bits(bf16 << 16)
+
+
 def bf16_bits(value):
     """Nearest BF16 (ties to even) of a Python float."""
     if math.isnan(value):
@@ -109,6 +114,51 @@ def burst(tiles=4, seed=2, scale=WORKLOAD_SCALE, runs=6, run_beats=48):
         for index in range(start, start + run_beats):
             beats[index].values = [rnd.choice(specials) for _ in range(VALUES)]
     return beats, scales
+
+
+def spread(tiles=8, seed=3, scale=WORKLOAD_SCALE, spike_rate=0.0146):
+    """Workload field with spikes at a rate that gives about 5% outliers, evenly spread.
+
+    A spike makes outliers of itself, its right neighbour and the two values below,
+    so the outlier share is a little under four times the spike rate.
+    """
+    grid = field_rows(tiles * ROWS_PER_TILE, seed, scale, spike_rate=spike_rate)
+    beats = beats_from_grid(grid, marked(BEATS_PER_ROW) * tiles)
+    return beats, [scale] * tiles
+
+
+def outlier_runs(tiles=8, seed=4, scale=WORKLOAD_SCALE, run_beats=48, density=0.16, period=512):
+    """Field without spikes plus runs of beats thick with spikes, about 5% outliers in all.
+
+    One run of run_beats beats starts at a random offset in every period beats, so at
+    the default period every source tile holds one run. At the default density about
+    half the values of a run are outliers.
+    """
+    grid = field_rows(tiles * ROWS_PER_TILE, seed, scale, spike_rate=0.0)
+    beats = beats_from_grid(grid, marked(BEATS_PER_ROW) * tiles)
+    rnd = random.Random(seed + 2000)
+    for start in range(0, len(beats) - period + 1, period):
+        first = start + rnd.randrange(0, period - run_beats)
+        for index in range(first, first + run_beats):
+            values = beats[index].values
+            for v in range(VALUES):
+                if rnd.random() < density:
+                    steps = rnd.choice((-1, 1)) * rnd.uniform(300.0, 3000.0)
+                    values[v] = bf16_bits(fp32_bits_value(values[v]) + steps / fp32_from_bits(scale))
+    return beats, [scale] * tiles
+
+
+def dense_runs(tiles=8, seed=5, scale=WORKLOAD_SCALE, run_beats=48, period=950):
+    """Field without spikes plus runs of beats whose every value is an outlier (5% in all)."""
+    grid = field_rows(tiles * ROWS_PER_TILE, seed, scale, spike_rate=0.0)
+    beats = beats_from_grid(grid, marked(BEATS_PER_ROW) * tiles)
+    rnd = random.Random(seed + 3000)
+    specials = (BF16_NAN, 0xFFC1, BF16_INF, BF16_NEG_INF, bf16_bits(3e30), bf16_bits(-1e25))
+    for start in range(0, len(beats) - period + 1, period):
+        first = start + rnd.randrange(0, period - run_beats)
+        for index in range(first, first + run_beats):
+            beats[index].values = [rnd.choice(specials) for _ in range(VALUES)]
+    return beats, [scale] * tiles
 
 
 # ----------------------------------------------------------------

@@ -18,7 +18,9 @@ from model.bfc.decode import DecodeError, check_stream                       # n
 from model.bfc.floats import fp32_value, scale_value                         # noqa: E402
 from model.bfc.ingress import split                                          # noqa: E402
 from model.bfc.quant import quantize, quantize_exact, reconstruct, within_bound  # noqa: E402
-from model.bfc.store import STORE_RECORDS, STORE_WORDS, occupancy            # noqa: E402
+from model.bfc.flow import simulate                                          # noqa: E402
+from model.bfc.store import (BUFFER_WORDS, STORE_WORDS, admits, fits, record_words,  # noqa: E402
+                             space_closes, symbol_words, tile_space)
 from model.bfc.workload import boundary_pairs, burst, fp32_bits              # noqa: E402
 
 passed = 0
@@ -285,13 +287,38 @@ print("workload: outlier residuals %.3f%%, per partition-tile mean %.1f min %d m
       % (100.0 * sum(outliers) / values, sum(outliers) / len(outliers), min(outliers), max(outliers)))
 print("workload: code bits %d, optimal 12-bit Huffman %d, loss %.2f%%"
       % (code_bits, exact_bits, 100.0 * (code_bits - exact_bits) / exact_bits))
-for latency in (512, 1024, 1536, 2048):
-    peaks = occupancy(stream, latency)
-    print("workload: code latency %4d, peak store per partition: records %s, words %s (+32 reserve)"
-          % (latency, [p["records"] for p in peaks], [p["words"] for p in peaks]))
-peaks = occupancy(streams["workload"][2], 1536)
-check(max(p["words_with_reserve"] for p in peaks) <= STORE_WORDS
-      and max(p["records"] for p in peaks) <= STORE_RECORDS, "workload fits the outlier store at latency 1536")
+
+# ----------------------------------------------------------------
+# record space in the tile buffers
+# ----------------------------------------------------------------
+
+check(symbol_words(512) == 192 and symbol_words(8) == 3 and symbol_words(1) == 1, "symbol words, 3 a 8 beats")
+check(record_words(384) == 64 and record_words(385) == 65, "record words, 6 records a word")
+check(fits(512, 384) and not fits(512, 385), "a full tile holds 384 records a partition")
+check(admits(511, 378) and not admits(511, 379), "the last beat of a full tile is refused above 378 records")
+check(admits(511, 300, 13) and not admits(511, 300, 14), "reservations count one record word a beat")
+
+for name in ("workload", "worst", "edges", "marks"):
+    beats, scales, stream = streams[name]
+    check(not space_closes(beats, scales), "case %s closes no tile for record space" % name)
+
+beats, scales = burst(4)
+closed = compress(beats, scales)
+forced = [t for t in closed.tiles if t.close == "forced"]
+check(forced, "burst closes a tile for record space")
+check(all(min(tile_space(t)["free_words"]) >= 0 for t in closed.tiles), "every burst tile fits its tile buffers")
+check(all(t.count < 512 - t.first_position or max(record_words(n) for n in t.outliers) + 192 <= BUFFER_WORDS
+          for t in closed.tiles), "no full burst tile exceeds its record words")
+print("burst: %d tiles, %d closed for record space, beats %s"
+      % (len(closed.tiles), len(forced), [t.count for t in closed.tiles]))
+
+beats, scales, stream = streams["workload"]
+figures = simulate(stream)
+print("workload: values a cycle %.3f, peak store per partition %s words of %d, records a partition-tile at most %d"
+      % (figures["values_per_cycle"], figures["store_peak"], STORE_WORDS, figures["records_peak"]))
+check(figures["values_per_cycle"] == 24.0, "workload takes 24 values a cycle with the output ready")
+check(max(figures["store_peak"]) <= STORE_WORDS, "workload fits the outlier stores")
+check(figures["latency_peak"] <= 1536, "workload code latency within 1,536 cycles")
 
 print("%d passed, %d failed" % (passed, failed))
 sys.exit(1 if failed else 0)
