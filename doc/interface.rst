@@ -83,7 +83,9 @@ beats has space. A beat in the buffer is admitted only while all of these hold:
 
 * ``CTRL.enable`` is 1 (its reset value is 0),
 * every partition can take another beat,
-* every partition's outlier store has at least 2 free words,
+* every partition's tile buffer has room in the open tile for the beat's
+  symbols and six more records, counted as in the Boarfish-COMP
+  specification, section 6.3,
 * for a tile's first beat, fewer than 8 compressed tiles are between
   admission and emission.
 
@@ -100,11 +102,13 @@ count closes it, or when ``CTRL.enable`` is cleared.
 ~~~~~~~~~~~~~~~~~
 
 A compressed tile ends at a source tile's close, at a source row's close
-before its 64th beat, at a forced close for outlier space, or when
+before its 64th beat, at a forced close for tile buffer space, or when
 ``CTRL.enable`` is cleared. The source position, the marks and the forced
 close are defined in the Boarfish-COMP specification, section 6. A forced
 close never changes the source position, so the marks after it are checked as
-if no close had happened.
+if no close had happened. It is decided on exact record counts, so the input
+alone (beats, marks and R) fixes where it falls, and output back-pressure
+never moves it. A tile closed for space has at least 186 beats.
 
 
 -----------------
@@ -340,13 +344,19 @@ allowed and the bench accepts either.
    * - ``CTRL.enable`` set again after being cleared
      - The next beat starts a new compressed tile at the current source
        position.
-   * - Forced close for outlier space and a mark on the same beat
+   * - Forced close for tile buffer space and a mark on the same beat
      - One close. The beat is the tile's last, and the mark is checked against
        the source position as usual.
-   * - Forced close for outlier space and ``CTRL.enable`` cleared together
+   * - Forced close for tile buffer space and ``CTRL.enable`` cleared
+       together
      - One close on the held beat.
-   * - Outlier space lacking while the open tile has no beat
-     - No close. The input waits for space.
+   * - Tile buffer space checked while reservations of the open tile are
+       outstanding
+     - The ingress waits for their reports and decides on exact counts, so
+       the close falls on the same beat whatever the timing.
+   * - Output held low while records of the next tiles arrive
+     - The partitions' record streams wait on ``olr_ready``. No tile is
+       closed and no record is lost.
    * - ``in_row_end`` and ``in_tile_end`` on the same beat
      - Both act, and each error bit is judged on its own. On the 64th beat of
        the 8th row neither bit is set.
@@ -381,9 +391,10 @@ allowed and the bench accepts either.
      - Each domain ends as after its own reset alone.
    * - Two register requests
      - Never overlap, because the handshake serializes them.
-   * - A record word read out of a store in the same cycle as a beat reserves
-       words, or as ``olr_release`` returns words
-     - All are counted in that cycle, so the free count changes by their sum.
+   * - A beat that reserves a record word in the same cycle as an
+       ``olr_beat`` report of an earlier beat
+     - Both are counted in that cycle, so the count of the open tile's record
+       words changes by their sum.
    * - ``cb_free`` in the same cycle as the top spends a bank credit
      - Both are counted. A broadcast starts only while the credit of every
        partition is at least 1.
@@ -429,10 +440,12 @@ Port               Dir    Width  Description
 ``cb_data``        in     64     entries of symbols ``4*index+j`` at ``[16j+15:16j]``
 ``cb_last``        in     1      with word 63
 ``cb_free``        out    1      one-cycle pulse, a codebook bank became free
-``olr_valid``      out    1      record word
-``olr_data``       out    64     record ``j`` at ``[21j+20:21j]``, unused slots and bit 63 zero
-``olr_last``       out    1      the tile's last record word
-``olr_release``    out    2      reserved words returned for one handled beat, 0..2
+``olr_valid``      out    1      record slot
+``olr_ready``      in     1      flow control, rule F
+``olr_data``       out    64     record ``j`` at ``[21j+20:21j]``, unused records and bit 63 zero
+``olr_last``       out    1      the tile's last record slot
+``olr_beat``       out    1      one-cycle pulse, the packer has handled one beat, in beat order
+``olr_opened``     out    1      with ``olr_beat``, the beat opened a record word
 ``enc_valid``      out    1      chunk word
 ``enc_ready``      in     1      flow control, rule F
 ``enc_data``       out    128    chunk bits, from bit 0 of the first word
@@ -451,9 +464,9 @@ flop and keeps it high only while it can still take 4 more words beyond every
 word it has already received. The 4 words of slack absorb the round trip.
 
 While the partition is in reset, ``in_ready``, ``hist_valid``, ``olr_valid``,
-``enc_valid``, ``cb_free`` and ``olr_release`` are low or 0 from the first
-edge after its registered reset, and ``hist_ready`` and ``enc_ready`` are
-ignored.
+``enc_valid``, ``cb_free``, ``olr_beat`` and ``olr_opened`` are low from the
+first edge after its registered reset, and ``hist_ready``, ``olr_ready`` and
+``enc_ready`` are ignored.
 
 8.3 Beats
 ~~~~~~~~~
@@ -486,16 +499,24 @@ and one returns with each ``cb_free`` pulse. A partition starts encoding tile
 complete, and it frees tile ``n``'s bank with ``cb_free`` when it starts tile
 ``n+1``.
 
-8.6 Outlier records and credits
+8.6 Outlier records and reports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The partition sends its records in stream order, three to a word, in tile
-order, with ``olr_last`` on each tile's last word. A tile without records
-sends no word. ``olr_release`` returns, in one cycle for each handled beat,
-2 minus the words that the beat newly opened. A word is opened when its first
-record slot is used, and padding the last word of a tile opens nothing. The
-top's store accepts a record word in every cycle and has no ready signal,
-because the top reserved the space before admitting the beat.
+The partition keeps each tile's records in its tile buffers with the
+symbols. It sends them once it has started to encode the tile, so after the
+tile's code is complete. The records go in stream order, three to a 64-bit
+slot, in tile order, with ``olr_last`` on each tile's last slot. A tile
+without records sends no slot. The slots follow rule F with ``olr_ready``,
+which the top holds high only while the partition's store has room for 4
+more slots beyond those received. The record stream never waits for
+``enc_ready``, and the chunk never waits for ``olr_ready``.
+
+For every beat that its packer handles, in beat order, the partition pulses
+``olr_beat`` once, with ``olr_opened`` high if the beat opened a record word.
+A record word is opened when its first record is placed, six records fill
+it, and padding the last word of a tile opens nothing. The top reserves one
+record word for every beat it sends and returns the reservation of each
+report with ``olr_opened`` low.
 
 8.7 Chunk words
 ~~~~~~~~~~~~~~~

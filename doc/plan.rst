@@ -31,12 +31,13 @@ A beat is split into four slices of six values, one slice for each partition.
 Inside a partition each value is quantized to a 16-bit integer, a 2-D Lorenzo
 residual is formed against its left and upper neighbours, and the residual
 becomes an 8-bit symbol or an outlier record. Symbols are counted in per-lane
-histograms and kept in tile buffers. Outlier records go to a store in the
-top. When a tile is complete, the top merges the 24 lane histograms, builds
-one canonical Huffman code of at most 12 bits for the tile, and broadcasts it
-to every lane's codebook. Each partition's encoder then turns the tile's
-symbols into a chunk of code bits. The top emits the tile as a header, the
-outlier records and the four chunks in partition order.
+histograms. Symbols and records are kept together in the partition's tile
+buffers, so the records travel with their tile. When a tile is complete, the
+top merges the 24 lane histograms, builds one canonical Huffman code of at
+most 12 bits for the tile, and broadcasts it to every lane's codebook. Each
+partition then sends the tile's records to its outlier store in the top and
+turns the tile's symbols into a chunk of code bits. The top emits the tile as
+a header, the outlier records and the four chunks in partition order.
 
 The partition contains the units below, in data-flow order.
 
@@ -48,10 +49,10 @@ Unit                   Function                                              Mem
 ``bfc_predict``        Lorenzo residual, symbol or record                    2 x fakeregfile_64x64
 ``bfc_hist`` (x6)      per-lane count and readout                            6 x fakeregfile_128x64
 ``bfc_hist_merge``     sum of the six lane streams                           none
-``bfc_tile_buffer``    ring of five tile buffers                             5 x fakeram_256x128
+``bfc_tile_buffer``    ring of five tile buffers, symbols and records        5 x fakeram_256x128
 ``bfc_codebook`` (x6)  current and next code of one lane                     6 x fakeregfile_128x64
 ``bfc_encoder``        lookup, prefix sum, bit pointer, scatter              none
-``bfc_outlier_pack``   three records to a 64-bit word                        none
+``bfc_outlier_pack``   six records to a buffer word, back to 64-bit slots    none
 =====================  ====================================================  ==============================
 
 The top contains the units below.
@@ -64,7 +65,7 @@ Unit               Place   Function                                            M
                    east
 ``bfc_merge``      east    sum of the four partition histogram streams         none
 ``bfc_huff``       east    code lengths, canonical codes, broadcast            2 x fakeram7_256x32
-``bfc_outlier``    east    one record store per partition                      4 x fakeregfile_128x64
+``bfc_outlier``    east    one record queue per partition, near emission       4 x fakeregfile_128x64
 ``bfc_egress``     east    header, records, chunk order, output port           2 x fakeram7_256x256
 ``bfc_regs``       east    register port and its crossing to ``clk``           none
 =================  ======  ==================================================  ==============================
@@ -185,9 +186,11 @@ Outlier records
 Every value with symbol 255 produces one 21-bit record. Bit 20 is the raw
 flag. A raw record carries the BF16 bits in bits 15:0 and zeros in bits
 19:16. Any other record carries ``r`` in two's complement in bits 17:0 and
-zeros in bits 19:18. Records leave a partition in stream order (beat order,
-then lane 0..5), three to a 64-bit word, and each partition's records are
-kept in its own store in the top until the tile is emitted.
+zeros in bits 19:18. Records are kept in stream order (beat order, then lane
+0..5). A partition holds them in the tile's buffer, six to a word
+(section 12.2), until it starts to encode the tile. They then leave the
+partition three to a 64-bit slot and wait in the partition's own store in the
+top until ``bfc_egress`` emits them after the tile's header (section 12.3).
 
 
 ############
@@ -242,7 +245,7 @@ It ends at the first of these events:
 * the source tile closes,
 * a source row closes before its 64th beat (an early row mark closes the
   row and the compressed tile),
-* a forced close for outlier space,
+* a forced close for tile buffer space (section 6.3),
 * ``CTRL.enable`` is cleared.
 
 The header gives the tile's first beat (the source position of its first
@@ -268,17 +271,49 @@ close token. Note that a tile whose source pauses stays open, with its last
 beat held, until the source continues, a mark arrives or the enable is
 cleared.
 
-``bfc_ingress`` keeps, for each partition, the number of free 64-bit words
-in that partition's outlier store (128 after reset). Admitting a beat
-reserves 2 words in every partition, enough for the six records that the
-beat can produce. When the partition's packer has handled the beat, it
-returns the 2 words minus those it newly opened for the beat (a word is
-opened when its first record slot is used, and padding the last word of a
-tile opens nothing). Each word that ``bfc_egress`` reads out of a store
-returns one word. Before admitting a beat the ingress needs 2 free words in
-every partition. If any partition lacks them while the open compressed tile
-has beats, the ingress closes that tile on its held beat and then waits for
-space. The error bound is never traded for space.
+A tile's symbols and records must fit in one tile buffer of 256 words in
+every partition. The symbols of ``b`` beats take ``ceil(3b/8)`` words and the
+records take one word for every six of the partition-tile (section 12.2).
+``bfc_ingress`` knows ``b`` from its own count. For the records it keeps, for
+each partition, the record words ``W`` that the open compressed tile has
+opened or reserved. Admitting a beat reserves one record word in every
+partition, which covers the six records that the beat can make. When the
+partition's packer has handled the beat, it reports whether the beat opened a
+record word (``olr_beat`` and ``olr_opened``), and a reservation that opened
+nothing is returned. Reports arrive in beat order, so those for beats of an
+earlier tile are told apart by count and free nothing of the open tile.
+
+Before admitting a beat to the open tile, the ingress checks in every
+partition that
+
+``ceil(3(b+1)/8) + W + 1 <= 256``,
+
+with ``b`` the beats already in the tile. The last term is the record word
+that the new beat can open. If the check fails while reservations of the open
+tile are outstanding, the ingress waits for their reports and checks again.
+If it fails with every report in, the ingress closes the tile on its held
+beat, and the refused beat starts the next tile, whose first beat always
+fits. A forced close is therefore decided on exact record counts. Unless
+``CTRL.enable`` is cleared, the same beats, marks and R always give the same
+tiles, whatever the output's timing.
+The wait costs cycles only when a partition-tile is within about 17 words of
+the limit (section 12.3).
+
+The top's outlier stores take no part in admission. A record leaves the tile
+buffer only while its store has room (``olr_ready``), so a full store slows a
+partition's record stream but never closes a tile. The error bound is never
+traded for space.
+
+No record can be lost on this path, for these reasons:
+
+* every beat has its record word reserved before it is admitted, and the
+  check keeps a tile's symbol words (from word 0 up) and record words (from
+  word 255 down) apart within its buffer,
+* a buffer returns to the ring only after both its symbols and its records
+  have been read (section 12.2),
+* the write queue in front of the buffers is covered by the partition
+  ingress's own credits, the record stream to the top by rule F on
+  ``olr_ready``, and every read of a store by its count of stored slots.
 
 =====
 Marks
@@ -621,58 +656,150 @@ A partition needs one buffer for the tile being written, one for each tile
 that waits for its code, and one for the tile being encoded. A code is ready
 within 1,536 cycles of the tile's last beat, three tile times at full rate,
 so up to three tiles wait. The ring therefore holds ``1 + 1536/512 + 1 = 5``
-buffers. A buffer of 256 words of 128 bits holds 512 beats at two beats a
-word. The histogram banks (two per lane) and codebook banks (two per lane)
+buffers. The histogram banks (two per lane) and codebook banks (two per lane)
 cover the tile being counted and the one being read out, and the current and
 next code.
+
+A buffer of 256 words of 128 bits holds one partition-tile's symbols and
+records. The symbols are kept as a stream of 48-bit beats (six 8-bit
+symbols, lane 0 in the low byte) packed upwards from bit 0 of word 0, so
+eight beats fill exactly three words and a full tile takes words 0 to 191.
+The records are kept six to a word, record ``j`` of a word at bits
+``21j+20:21j`` and bits 127:126 zero, filled in stream order from word 255
+downwards. A partition-tile of ``b`` beats and ``n`` records fits when
+
+``ceil(3b/8) + ceil(n/6) <= 256``.
+
+The record space this leaves is given below for some tile lengths.
+
+=============  ============  ============  ===========================
+Beats ``b``    Symbol words  Record words  Records a partition-tile
+=============  ============  ============  ===========================
+512            192           64            384 (12.5% of the values)
+384            144           112           672
+186            70            186           1,116 (6 a beat)
+64             24            232           384 (6 a beat)
+=============  ============  ============  ===========================
+
+A tile of up to 186 beats can hold six records a beat, so a tile closed for
+space has at least 186 beats. A 21-bit record could also ride in the 32
+free bits of a two-beat symbol word, but that gives one slot for every two
+beats at the time the word is written. The macro has no write mask, so the
+records of a full tile's last beats would find no word left to take them.
+
+Every word is written once and whole. The symbol words and record words of
+the tile being written share the macro's single port. At one beat a cycle
+the symbols take 3 writes in 8 cycles and the records one write for every
+six, so with an outlier share ``d`` the port is busy ``3/8 + d`` of the
+cycles and keeps up for ``d`` up to 62.5%. Completed words wait in a write
+queue of 8 words, symbol words first, and the partition ingress admits a beat
+only while the queue has room for the two words (one of symbols, one of
+records) that the beat can complete. A run of beats whose every value is an
+outlier needs 11 writes in 8 cycles, so once the queue has filled, after
+about 21 such beats, the run is taken at 8 beats in 11 cycles. At a tile's
+close the part-filled symbol word and record word are written with zero
+padding, and the tile is complete for the encoder once both are written,
+within 10 cycles of the last beat's arrival at the buffers.
+
+The encoder reads the symbol words in order, three in eight cycles at one
+beat a cycle. When it starts a tile, the tile's record words are read in the
+other cycles, from word 255 down, and leave on ``olr_`` as two 64-bit slots
+each (records 0 to 2 and 3 to 5 of the word, a slot with no record dropped).
+The two streams have their own flow control, the symbols ``enc_ready`` and
+the records ``olr_ready``. Full output stages therefore never hold back the
+records, which the egress needs before any chunk. A buffer returns to the
+ring when both streams have finished with it. The records of a full tile take
+at most 128 slot cycles, well inside the 512 cycles of its symbols, so the
+record stream adds no cycles to the ring's timing.
 
 =============
 Outlier store
 =============
 
-A record waits in its partition's store from its beat until ``bfc_egress``
-reads it, right after the tile's header. With ``f`` the outlier fraction,
-``alpha`` the admitted beats a cycle, ``B`` the tile's beats, ``L`` the cycles
-from the tile's last beat to its code, ``E`` the cycles from the code to the
-tile's first record word leaving the store, ``P`` the padded words of the
-tiles in the store and ``D_p`` the beats whose reservation has not come back
-from the packer, the store holds at its peak, just before tile ``n``'s first
-word leaves,
+A record enters its partition's store in the top when the partition starts
+to encode the tile, which is no earlier than the completion of the tile's
+code, and leaves when ``bfc_egress`` emits it after the tile's header. Each
+store is a queue of 128 slots of three records between one partition's
+record stream and the egress. Partition ``p`` sends its
+``S_p = ceil(n_p/3)`` slots at one a cycle from its encode start, which comes
+within a few cycles of the tile's header because both wait for the same code.
+The egress reads the slots in partition order, one a cycle, and packs four to
+an output word.
 
-``O = 2f * (B + alpha * (L + E)) + P + 2 * D_p`` words,
+A store therefore holds the slots of the tile being emitted and at most
+those of the next tile, which its partition can start once it has encoded the
+current one. Partition 3's slots wait longest, behind the
+``S_0 + S_1 + S_2`` reads of the others, so a store's peak is about one
+partition-tile's slots. That is 11 slots at 1% and 52 at 5% on average, and
+128 for a full tile at its limit of 384 records. A shorter tile can have more
+slots than the store holds. ``olr_ready`` then keeps its partition's records
+in the tile buffer until the egress has read the earlier slots, so the store
+never overflows and no tile is closed for store space.
 
-because a beat makes ``6f`` records and a word holds three. The ingress admits
-a beat only while ``O <= 126`` (two words must stay free).
+The input takes one beat a cycle, with the output always ready, while these
+four conditions hold.
 
-On the workload (``f = 1%``, ``alpha = 1``, ``B = 512``) a partition-tile
-makes 30.7 records in 11 words. With the specified bounds ``L = 1536`` and
-``E <= 512`` (a tile's output fits in its tile time), the records of tiles
-``n`` to ``n+4`` make about 56 words including padding, so the workload runs
-without a forced close while ``D_p <= 34`` beats. ``D_p`` is to be measured
-(partition front latency plus the ``olr_release`` path), and the model
-reports the peak occupancy on the workload.
+1. No tile closes early. At 5% a partition-tile makes 153.6 records on
+   average, and the last beat of a full tile is refused only above 378
+   records. The ingress's wait for reports (section 6.3) costs cycles only
+   above about ``(64 - 17) * 6 = 282`` records, with 16 beats outstanding.
+   On the evenly spread field a spike makes about four outliers, and the
+   partition-tiles vary with a standard deviation of 23 records, so 282 is
+   more than five deviations away. Bursts keep the rate while no source
+   tile's strip holds more than about 9% outliers.
+2. The tile buffer's port keeps up, which holds for up to 62.5% outliers in
+   any run of beats (section 12.2).
+3. The egress's own work on a tile fits in a tile time. It sends 5 header
+   words, reads ``S`` slots at one a cycle and sends 4 length words and the
+   chunks' ``W_c`` data words, so it takes ``E = 9 + S + W_c`` cycles. At 5% on
+   the workload field ``S`` is about 207 and ``W_c`` about 248, so ``E`` is
+   about 464 of the 512 cycles. This is the tightest condition, and on this
+   field it limits the outlier share at full rate to about 6%.
+4. The builder keeps its period and latency (section 13). The record path
+   does not touch the histograms, so the bounds of section 5 stand: a code is
+   ready within 1,536 cycles of a tile's last beat, and one code is finished
+   every 512 cycles.
 
-At ``f = 5%`` a full tile makes 153.6 records (52 words), and at full rate
-the window of ``512 + L + E`` cycles would need about 256 words, twice the
-store. The ingress then closes tiles early and stalls. Tiles cannot be
-shorter on average than the beats admitted in one builder period ``C_b``
-(cycles per code), so ``B >= alpha * C_b`` and the highest sustainable rate
-is
+The reference model's flow estimate (``python3 -m model.bfc.flow``) runs 16
+source tiles a case through admission, builder stages, encoders, record
+streams and egress, with the output always ready. It takes the latencies in
+front of the buffers and of the reports as 16 cycles each, and these are to
+be measured on the RTL. The cases are these:
 
-``alpha_max = (126 - P - 2 * D_p) / (2f * (C_b + L + E))``.
+* workload 1%, the workload field with its spikes,
+* spread 5%, the same field with spikes at 1.46% of the values,
+* runs 5%, a field without spikes and one run of 48 beats in every source
+  tile, with about half of the run's values outliers,
+* clustered 5%, such runs every 456 beats at random places, so that two can
+  fall in one source tile,
+* dense 5%, one run of 48 beats of outliers only in every 950 beats.
 
-At the specified bounds (``C_b = 512``, ``L = 1536``, ``E = 512``) the
-denominator is 256 words at 5%, so ``alpha_max`` cannot exceed 0.47 beats a
-cycle (11.3 values a cycle) even with ``D_p = 0`` and ``P = 5``. With the
-builder's own bounds (``C_b = 465``, ``L = 1,415`` plus a readout of 80
-cycles, section 13.6) and ``E = 512`` it is 0.49 beats (11.7 values) a cycle,
-and with its measured worst case (``C_b = 365``, ``L = 1,211``) 0.58 beats
-(13.9 values) a cycle. These figures still take ``D_p = 0`` and the bound on
-``E``, so the limit with the measured ``E`` and ``D_p`` is to be measured.
+The model gives the figures below. Store peaks are in slots of the fullest
+store, records in the fullest partition-tile.
+
+=============  ========  ==============  ==========  =========  ==============  ============
+Case           Outliers  Values a cycle  Store peak  Records    Egress work     Code latency
+                                                     peak       mean, peak      peak
+=============  ========  ==============  ==========  =========  ==============  ============
+workload 1%    1.03%     24.000          20          60         298, 318        719
+spread 5%      5.02%     24.000          74          220        463, 503        852
+runs 5%        5.09%     24.000          71          213        465, 495        700
+clustered 5%   5.00%     23.895          124         352        460, 691        671
+dense 5%       4.70%     23.713          98          291        445, 638        701
+=============  ========  ==============  ==========  =========  ==============  ============
+
+The first three cases run at 24 values a cycle without a forced close. The
+last two show the limits. In the clustered case a strip reaches 352 records
+in one tile, and the waits for reports near the limit cost 36 cycles in
+8,192. In the dense case the runs exceed the tile buffer's port and cost 96
+cycles. In both, some tiles need more than 512 cycles of egress work, which
+the following tiles absorb. No case comes near the 1,536-cycle code latency.
+The bench's outlier run (``test=outliers``), whose runs of 200 beats make
+about 1,200 records in a partition-tile, closes tiles for space.
+
 The ingress also admits at most 8 compressed tiles between admission and
-emission, and each partition holds at most 5 in its tile buffers, which the
-formula does not need at these tile lengths. This is a known limit of the 384-record
-store, and the bench's outlier run (``test=outliers``) measures it.
+emission, and each partition holds at most 5 in its tile buffers, neither of
+which binds in these cases.
 
 =====================
 Worst-case input rate
