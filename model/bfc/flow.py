@@ -76,7 +76,6 @@ def simulate(stream, timing=Timing()):
     tiles = stream.tiles
     count = len(tiles)
     admitted = []
-    tile_first = [0] * count
     tile_last = [0] * count
     code_ready = [0] * count
     encode_start = [0] * count
@@ -145,7 +144,6 @@ def simulate(stream, timing=Timing()):
             admitted.append(t)
             last_time = t
 
-        tile_first[n] = beat_times[0]
         tile_last[n] = beat_times[-1]
         written = tile_last[n] + timing.front + max(backlog)
 
@@ -257,11 +255,11 @@ def report_line(name, stream, figures):
     stalls = ", ".join("%s %d" % item for item in sorted(figures["stalls"].items())) or "none"
     return ("%-13s outliers %5.2f%%  values/cycle %6.3f  tiles %3d (forced %d)  store peak %3d words  "
             "records peak %3d (%2d words, %2d free)  egress work mean %3.0f peak %3d  "
-            "code latency %4d  stalls: %s"
+            "code latency %4d  output stages %3d of %d words  stalls: %s"
             % (name, outlier_share(stream), figures["values_per_cycle"], figures["tiles"], figures["forced"],
                max(figures["store_peak"]), figures["records_peak"], figures["record_words_peak"],
                figures["free_words_min"], figures["work_mean"], figures["work_peak"],
-               figures["latency_peak"], stalls))
+               figures["latency_peak"], figures["stage_peak"], OUTPUT_STAGE_WORDS, stalls))
 
 
 SCENARIOS = (
