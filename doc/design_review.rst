@@ -198,3 +198,100 @@ floorplan check runs in CI on the placed design.
        kept across a forced close (section 6.1).
      - test=marks; test=outliers (correct marks across forced closes, no error
        bit set)
+
+
+----------------------------------------
+3. Review of the outlier record path
+----------------------------------------
+
+The change that keeps outlier records in the tile buffers until their tile is
+encoded was reviewed against the requirements and the specification alone,
+and its findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18
+     - Held beat in the space check. The ingress keeps its last admitted beat
+       until the next beat is admitted or a close is decided, so the report
+       of that beat cannot arrive while the next beat is checked. In a run of
+       beats that are all outliers, the check for beat 187 gives
+       71 + 186 + 1 = 258 with the reservation of the held beat 186 still
+       open. Section 6.3 then waits for a report that never comes, and the
+       input stops until software clears ``CTRL.enable``. If the held beat is
+       not reserved, as the interface's section 8.6 reads (a reservation for
+       every beat sent), a full tile with 378 records in its first 510 beats
+       passes the check for beat 512 (192 + 63 + 1 = 256). Beats 511 and 512
+       with 6 and 1 records then open record words 64 and 65, and record word
+       65 is written over symbol word 191.
+     - high
+     - The held beat keeps its reservation and counts as an opened word, and
+       the ingress waits only for the reports of beats it has sent. The check
+       stays deterministic because it never uses the held beat's records, and
+       a tile closed for space still has at least 186 beats. The full-tile
+       figure of section 12.3 becomes 372 records in the first 510 beats, and
+       both documents state the same rule.
+     - test=outliers (a run of outliers only that forces a close, and a full
+       tile with 378 records in 510 beats followed by 6 and 1, decoded)
+   * - R19
+     - Write-queue credits against the path in front of the buffers. The
+       partition ingress reserves two queue words for every beat it admits,
+       so the 8 words cover 4 beats. A reservation is held through the
+       quantizer, the predictor's line-buffer read and the packer until the
+       words are written, and the flow estimate takes that path as 16 cycles.
+       The partition then takes at most 4 beats in 16 cycles, which is 6
+       values a cycle at any outlier share, and even an 8-cycle path halves
+       the rate. If the check counts only the words already in the queue, the
+       16 beats in flight of a run of outliers only complete about 22 words
+       into a queue with room for 2, and words are lost.
+     - high
+     - Make the credit loop cover its round trip. Either the queue and its
+       credits hold two words for every cycle that a reservation is held
+       (about 36 words for 18 cycles), or the stages in front of the packer
+       stall together when the queue is nearly full, which keeps the loop to
+       a few cycles. The chosen depth and loop length are stated, and the
+       flow model uses the same rule.
+     - test=workload (24 values a cycle at 1% and 5%); test=outliers (runs
+       of outliers only, every record decoded)
+   * - R20
+     - Padding words at a close. The queue keeps room for two words a beat,
+       but a tile's last beat can put four words in it. In a tile of 3 beats
+       closed by an early row mark, with 4 records in beats 1 and 2 and 3 in
+       beat 3, beat 3 completes symbol word 0 and record word 0 and leaves
+       symbol word 1 (16 bits) and record word 1 (one record) to be padded.
+       With 6 words queued during a run above 62.5% outliers, two of the four
+       words find no entry.
+     - medium
+     - A beat with ``in_tile_end`` reserves four words, or the next tile's
+       first beat waits until both padding words are in the queue.
+     - test=outliers (closes by mark, count and enable at beat counts of 3
+       and 6 modulo 8 during dense runs, decoded)
+   * - R21
+     - Beats outstanding at the space check. Section 12.3 places the start of
+       the waits at 282 records with 16 beats outstanding, and the flow
+       estimate takes both the path in front of the buffers and the reports
+       as 16 cycles. A report is made by the packer at the end of that path
+       and then crosses the partition's output flop and the top's input flop,
+       so at least 18 beats are outstanding, and 32 if the two latencies add.
+       At 32 the waits start above (64 - 33) x 6 = 186 records, 1.4
+       deviations above the mean of 153.6 at 5%, so about one partition-tile
+       in 12 and one tile in 4 of the spread 5% case would wait.
+     - low
+     - State the admission-to-report latency as one figure and derive the
+       threshold from it. The rate at spread 5% holds while about 25 beats
+       or fewer are outstanding, which keeps the threshold three deviations
+       above the mean, and the latency is measured on the RTL.
+     - test=workload at spread 5% (report latency and wait cycles counted)
+   * - R22
+     - Figures of the dense 5% case. A rate of 23.713 values a cycle over
+       8,192 beats is 24 x 8,192 / 23.713 - 8,192 = 99 lost cycles, but the
+       text gives 96. The clustered case agrees with its text (36 cycles).
+     - low
+     - Correct the table or the text from the model's output.
+     - flow estimate (``python3 -m model.bfc.flow``)
