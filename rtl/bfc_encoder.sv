@@ -15,8 +15,10 @@ module bfc_encoder #(
   // Tile buffer
   input  logic                  tile_valid,
   input  logic [8:0]            tile_last_beat,
+  input  logic [7:0]            tile_last_word,
   output logic                  read_enable,
-  input  logic [16*LANES-1:0]   read_data,
+  output logic                  read_first,
+  input  logic [127:0]          read_data,
   output logic                  read_release,
 
   // Codebooks
@@ -42,13 +44,16 @@ module bfc_encoder #(
   localparam int FIELD_BITS = MAX_CODE_BITS * LANES;
   localparam int LEVELS     = $clog2(LANES);
   localparam int WORD_BITS  = ENC_WIDTH;
+  localparam int BUFFER_BITS = 128;
 
   // ----------------------------------------------------------------
   // Pipeline clock
   // ----------------------------------------------------------------
 
-  // The gate closes when the pipeline is empty and no tile can start, and
-  // while the registered enc_ready is low, which stalls every stage at once.
+  // The gate closes when the pipeline is empty, and while the registered
+  // enc_ready is low, which stalls every stage at once. Fetches from the
+  // tile buffer run on the free clock, because the buffer's port is shared
+  // with the record reads and a fetched word must be taken when it lands.
   logic step;
   logic pipe_clock;
   logic pipe_busy;
@@ -61,7 +66,7 @@ module bfc_encoder #(
   logic                  beat_bank;
   logic [BEAT_BITS-1:0]  beat_symbols;
 
-  assign step = out_ready & (pipe_busy | (tile_valid & code_ready));
+  assign step = out_ready & pipe_busy;
 
   bfc_clock_gate u_pipe_gate (
     .clk       (clk),
@@ -76,70 +81,165 @@ module bfc_encoder #(
   // ----------------------------------------------------------------
 
   logic [7:0]            fetch_left;
-  logic                  fetch_single;
-  logic                  fetch_bank;
-  logic                  word_present;
-  logic                  word_half;
-  logic                  word_last;
-  logic                  word_single;
-  logic                  word_bank;
-  logic                  word_first;
-
-  logic                  word_done;
-  logic                  slot_free;
-  logic                  fetch_next;
+  logic                  fetch_room;
+  logic                  fetch_issue;
   logic                  tile_start;
+  logic                  in_flight;
+  logic [1:0]            word_count;
+  logic                  word_head;
+  logic                  word_tail;
+  logic [1:0]            word_pops;
+  logic [BUFFER_BITS-1:0] words [2];
 
-  assign word_done  = word_present & (word_half | (word_last & word_single));
-  assign slot_free  = ~word_present | word_done;
-  assign fetch_next = slot_free & (fetch_left != 8'd0);
-  assign tile_start = step & ~reset & slot_free & (fetch_left == 8'd0) & tile_valid & code_ready;
+  logic                  next_valid;
+  logic [8:0]            next_last_beat;
+  logic                  next_bank;
 
-  assign read_enable  = (step & ~reset & fetch_next) | tile_start;
-  assign read_release = step & ~reset & word_done & word_last;
+  // Two words and one in flight cover the three words that eight beats take
+  assign fetch_room  = ({1'b0, word_count} + {2'd0, in_flight}) < 3'd2;
+  assign fetch_issue = fetch_room & (fetch_left != 8'd0);
+  assign tile_start  = fetch_room & (fetch_left == 8'd0) & ~next_valid & tile_valid & code_ready & ~reset;
 
-  always_ff @(posedge pipe_clock) begin
+  assign read_enable = (fetch_issue & ~reset) | tile_start;
+  assign read_first  = tile_start;
+
+  always_ff @(posedge clk) begin
     if (reset) begin
-      fetch_left   <= 8'd0;
-      fetch_single <= 1'b0;
-      fetch_bank   <= 1'b0;
-      word_present <= 1'b0;
-      word_half    <= 1'b0;
-      word_last    <= 1'b0;
-      word_single  <= 1'b0;
-      word_bank    <= 1'b0;
-      word_first   <= 1'b0;
+      fetch_left     <= 8'd0;
+      in_flight      <= 1'b0;
+      word_count     <= 2'd0;
+      word_head      <= 1'b0;
+      word_tail      <= 1'b0;
+      next_last_beat <= 9'd0;
+      next_bank      <= 1'b0;
     end
     else begin
-      if (word_present & ~word_done) begin
-        word_half <= 1'b1;
+      in_flight  <= read_enable;
+      word_count <= word_count + 2'(in_flight) - word_pops;
+      if (in_flight) begin
+        word_tail <= ~word_tail;
       end
-
+      if (word_pops[0]) begin
+        word_head <= ~word_head;
+      end
       if (tile_start) begin
-        fetch_left   <= tile_last_beat[8:1];
-        fetch_single <= ~tile_last_beat[0];
-        fetch_bank   <= lookup_bank_next;
-        word_present <= 1'b1;
-        word_half    <= 1'b0;
-        word_last    <= (tile_last_beat[8:1] == 8'd0);
-        word_single  <= ~tile_last_beat[0];
-        word_bank    <= lookup_bank_next;
-        word_first   <= 1'b1;
+        fetch_left     <= tile_last_word;
+        next_last_beat <= tile_last_beat;
+        next_bank      <= lookup_bank_next;
       end
-      else if (fetch_next) begin
-        fetch_left   <= fetch_left - 8'd1;
-        word_present <= 1'b1;
-        word_half    <= 1'b0;
-        word_last    <= (fetch_left == 8'd1);
-        word_single  <= fetch_single;
-        word_bank    <= fetch_bank;
-        word_first   <= 1'b0;
-      end
-      else if (word_done) begin
-        word_present <= 1'b0;
+      else if (fetch_issue) begin
+        fetch_left <= fetch_left - 8'd1;
       end
     end
   end
+
+  for (genvar w = 0; w < 2; w++) begin : g_word
+    logic word_clock;
+
+    bfc_clock_gate u_word_gate (
+      .clk       (clk),
+      .enable    (in_flight && (word_tail == 1'(w))),
+      .reset     (reset),
+      .test_mode (test_mode),
+      .clk_gated (word_clock)
+    );
+
+    logic [BUFFER_BITS-1:0] word;
+
+    always_ff @(posedge word_clock) begin
+      word <= read_data;
+    end
+
+    assign words[w] = word;
+  end
+
+  // ----------------------------------------------------------------
+  // Beats out of the word stream
+  // ----------------------------------------------------------------
+
+  // Beat k of eight sits at bit 48k of three words. Beats 2 and 5 straddle
+  // two words, and the word is dropped after beats 2, 5 and 7 and after the
+  // tile's last beat.
+  logic                  extract_active;
+  logic [2:0]            extract_phase;
+  logic [8:0]            extract_left;
+  logic                  extract_bank;
+  logic                  extract_first;
+  logic                  straddle;
+  logic                  produce;
+  logic                  extract_last;
+  logic                  extract_load;
+  logic [BUFFER_BITS-1:0] head_word;
+  logic [31:0]           next_word;
+  logic [BEAT_BITS-1:0]  extracted;
+
+  assign head_word    = words[word_head];
+  assign next_word    = words[~word_head][31:0];
+  assign straddle     = (extract_phase == 3'd2) | (extract_phase == 3'd5);
+  assign produce      = extract_active & (word_count >= (straddle ? 2'd2 : 2'd1));
+  assign extract_last = (extract_left == 9'd0);
+  assign extract_load = next_valid & (~extract_active | (produce & extract_last));
+
+  always_comb begin
+    word_pops = 2'd0;
+    if (step & produce) begin
+      if (extract_last) begin
+        word_pops = straddle ? 2'd2 : 2'd1;
+      end
+      else if (straddle | (extract_phase == 3'd7)) begin
+        word_pops = 2'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    case (extract_phase)
+      3'd0:    extracted = head_word[47:0];
+      3'd1:    extracted = head_word[95:48];
+      3'd2:    extracted = {next_word[15:0], head_word[127:96]};
+      3'd3:    extracted = head_word[63:16];
+      3'd4:    extracted = head_word[111:64];
+      3'd5:    extracted = {next_word[31:0], head_word[127:112]};
+      3'd6:    extracted = head_word[79:32];
+      default: extracted = head_word[127:80];
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      next_valid     <= 1'b0;
+      extract_active <= 1'b0;
+      extract_phase  <= 3'd0;
+      extract_left   <= 9'd0;
+      extract_bank   <= 1'b0;
+      extract_first  <= 1'b0;
+    end
+    else begin
+      if (tile_start) begin
+        next_valid <= 1'b1;
+      end
+      else if (step & extract_load) begin
+        next_valid <= 1'b0;
+      end
+      if (step) begin
+        if (extract_load) begin
+          extract_active <= 1'b1;
+          extract_phase  <= 3'd0;
+          extract_left   <= next_last_beat;
+          extract_bank   <= next_bank;
+          extract_first  <= 1'b1;
+        end
+        else if (produce) begin
+          extract_active <= ~extract_last;
+          extract_phase  <= extract_phase + 3'd1;
+          extract_left   <= extract_left - 9'd1;
+          extract_first  <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign read_release = step & produce & extract_last;
 
   // ----------------------------------------------------------------
   // Code banks and credits
@@ -184,15 +284,15 @@ module bfc_encoder #(
       beat_first <= 1'b0;
     end
     else begin
-      beat_valid <= word_present;
-      beat_last  <= word_done & word_last;
-      beat_first <= word_present & word_first & ~word_half;
+      beat_valid <= produce;
+      beat_last  <= produce & extract_last;
+      beat_first <= produce & extract_first;
     end
   end
 
   always_ff @(posedge pipe_clock) begin
-    beat_bank    <= word_bank;
-    beat_symbols <= word_half ? read_data[2*BEAT_BITS-1:BEAT_BITS] : read_data[BEAT_BITS-1:0];
+    beat_bank    <= extract_bank;
+    beat_symbols <= extracted;
   end
 
   assign lookup_enable  = step & ~reset & beat_valid;
@@ -478,9 +578,9 @@ module bfc_encoder #(
   // Activity
   // ----------------------------------------------------------------
 
-  assign pipe_busy = (fetch_left != 8'd0) | word_present | beat_valid | lookup_valid | entry_valid
+  assign pipe_busy = next_valid | extract_active | beat_valid | lookup_valid | entry_valid
                    | offset_valid | field_valid | rotate_valid | pending;
 
-  assign busy = pipe_busy | enc_valid;
+  assign busy = pipe_busy | enc_valid | (fetch_left != 8'd0) | in_flight | (word_count != 2'd0);
 
 endmodule

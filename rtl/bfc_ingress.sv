@@ -1,5 +1,5 @@
 // ================================================================
-// bfc_ingress.sv - input port, tile framing and outlier credits
+// bfc_ingress.sv - input port, tile framing and buffer space
 // ================================================================
 
 module bfc_ingress
@@ -30,9 +30,9 @@ module bfc_ingress
   output logic                        beat_tile_end,
   input  logic [PARTITIONS-1:0]       beat_ready,
 
-  // Outlier store credits
-  input  logic [PARTITIONS-1:0][1:0]  olr_release,
-  input  logic [PARTITIONS-1:0]       word_return,
+  // Beat reports of the partitions' packers
+  input  logic [PARTITIONS-1:0]       olr_beat,
+  input  logic [PARTITIONS-1:0]       olr_opened,
 
   // Tile records to the egress
   output logic                        tile_valid,
@@ -49,6 +49,7 @@ module bfc_ingress
 );
 
   localparam int TILE_RECORDS = 8;
+  localparam int BUFFER_WORDS = 256;
 
   logic reset;
 
@@ -169,26 +170,26 @@ module bfc_ingress
   assign head_scale    = slot_scale[read_slot];
 
   // ------------------------------------------------------------
-  // Configuration, readies and credit returns, registered
+  // Configuration, readies and beat reports, registered
   // ------------------------------------------------------------
 
   logic                       enable_q;
   logic [PARTITIONS-1:0]      ready_copy;
-  logic [PARTITIONS-1:0][1:0] release_q;
-  logic [PARTITIONS-1:0]      return_q;
+  logic [PARTITIONS-1:0]      report_q;
+  logic [PARTITIONS-1:0]      opened_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       enable_q   <= 1'b0;
       ready_copy <= '0;
-      release_q  <= '0;
-      return_q   <= '0;
+      report_q   <= '0;
+      opened_q   <= '0;
     end
     else begin
       enable_q   <= cfg_enable;
       ready_copy <= beat_ready;
-      release_q  <= olr_release;
-      return_q   <= word_return;
+      report_q   <= olr_beat;
+      opened_q   <= olr_beat & olr_opened;
     end
   end
 
@@ -203,8 +204,9 @@ module bfc_ingress
   logic [5:0]                 hold_beat;
   logic                       hold_row_end;
   logic                       hold_tile_end;
-  logic [PARTITIONS-1:0][7:0] credits;
-  logic                       credits_ok;
+  logic                       space_ok;
+  logic                       space_close;
+  logic [9:0]                 open_beat_count;
   logic [3:0]                 tiles_reserved;
   logic                       tile_room;
   logic                       tile_starts;
@@ -225,16 +227,16 @@ module bfc_ingress
   assign tile_starts = !hold_valid || hold_tile_end;
 
   // A new tile needs a free record slot, so the egress never meets more
-  // tiles in flight than its header ring holds.
+  // tiles in flight than its header ring holds. A beat joins the open tile
+  // only while every partition's tile buffer has room for it.
   assign admit = head_valid
               && enable_q
-              && credits_ok
-              && (!tile_starts || tile_room)
+              && (tile_starts ? tile_room : space_ok)
               && (!hold_valid || ready_all);
 
   assign force_close = hold_valid
                     && !hold_tile_end
-                    && (!enable_q || (head_valid && !credits_ok));
+                    && (!enable_q || (head_valid && space_close));
 
   assign release_hold = hold_valid && ready_all && (admit || hold_tile_end);
   assign push_record  = release_hold && hold_tile_end;
@@ -307,33 +309,80 @@ module bfc_ingress
     hold_row_end <= row_close || natural_end;
   end
 
-  // Credits per partition
-  // credits_ok is registered from the next counts, so the admission and
-  // the gates behind it start from registers.
-  logic [PARTITIONS-1:0][7:0] next_credits;
-  logic                       next_credits_ok;
+  // Tile buffer space per partition
+  // The open tile's record words count every word its reported beats
+  // opened and one reservation for each beat not yet reported, the held
+  // beat included. Only reports of sent beats are waited for, because the
+  // held beat is sent after the decision.
+  logic [PARTITIONS-1:0][6:0] outstanding;
+  logic [PARTITIONS-1:0][6:0] earlier;
+  logic [PARTITIONS-1:0][8:0] record_words;
+  logic [9:0]                 beats_next;
+  logic [10:0]                symbol_bits;
+  logic [7:0]                 symbol_words;
+  logic                       next_space_ok;
+  logic                       next_space_close;
+
+  logic [PARTITIONS-1:0][6:0] outstanding_next;
+  logic [PARTITIONS-1:0][6:0] earlier_next;
+  logic [PARTITIONS-1:0][8:0] record_words_next;
 
   always_comb begin
-    next_credits_ok = 1'b1;
+    if (admit && tile_starts) begin
+      beats_next = 10'd1;
+    end
+    else if (admit) begin
+      beats_next = open_beat_count + 10'd1;
+    end
+    else begin
+      beats_next = open_beat_count;
+    end
+    symbol_bits  = 11'(3 * (int'(beats_next) + 1) + 7);
+    symbol_words = symbol_bits[10:3];
+  end
+
+  always_comb begin
+    next_space_ok    = 1'b1;
+    next_space_close = 1'b0;
     for (int p = 0; p < PARTITIONS; p++) begin
-      next_credits[p] = credits[p]
-                      + {6'd0, release_q[p]}
-                      + {7'd0, return_q[p]}
-                      - (admit ? 8'd2 : 8'd0);
-      if (next_credits[p] < 8'd2) begin
-        next_credits_ok = 1'b0;
+      logic report_open;
+      logic fits;
+
+      report_open          = report_q[p] && (earlier[p] == 7'd0);
+      outstanding_next[p]  = outstanding[p] + 7'(release_hold) - 7'(report_q[p]);
+      if (admit && tile_starts) begin
+        earlier_next[p]      = outstanding_next[p];
+        record_words_next[p] = 9'd1;
+      end
+      else begin
+        earlier_next[p]      = earlier[p] - 7'(report_q[p] && !report_open);
+        record_words_next[p] = record_words[p] + 9'(admit) - 9'(report_open && !opened_q[p]);
+      end
+
+      fits = (10'(symbol_words) + 10'(record_words_next[p]) + 10'd1) <= 10'(BUFFER_WORDS);
+      if (!fits) begin
+        next_space_ok = 1'b0;
+        if (outstanding_next[p] == earlier_next[p]) begin
+          next_space_close = 1'b1;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      credits    <= {PARTITIONS{8'(OUTLIER_WORDS)}};
-      credits_ok <= 1'b1;
+      outstanding  <= '0;
+      earlier      <= '0;
+      record_words <= '0;
+      space_ok     <= 1'b1;
+      space_close  <= 1'b0;
     end
     else begin
-      credits    <= next_credits;
-      credits_ok <= next_credits_ok;
+      outstanding  <= outstanding_next;
+      earlier      <= earlier_next;
+      record_words <= record_words_next;
+      space_ok     <= next_space_ok;
+      space_close  <= next_space_close;
     end
   end
 
@@ -343,7 +392,6 @@ module bfc_ingress
 
   logic [31:0] open_scale;
   logic [8:0]  open_first_beat;
-  logic [9:0]  open_beat_count;
   logic [15:0] open_sequence;
   logic [15:0] next_sequence;
 

@@ -9,20 +9,21 @@ module bfc_outlier
   input  logic                        rst_n,
   input  logic                        test_mode,
 
-  // Record words from the partitions
+  // Record slots from the partitions, rule F
   input  logic [PARTITIONS-1:0]       olr_valid,
   input  logic [PARTITIONS-1:0][63:0] olr_data,
+  output logic [PARTITIONS-1:0]       olr_ready,
 
   // Reads by the egress
   input  logic                        read_request,
   input  logic [1:0]                  read_partition,
   output logic                        read_valid,
   output logic [63:0]                 read_data,
-  output logic [PARTITIONS-1:0][7:0]  stored_words,
-
-  // Credits back to the ingress
-  output logic [PARTITIONS-1:0]       word_return
+  output logic [PARTITIONS-1:0][7:0]  stored_words
 );
+
+  localparam int SLOTS = OUTLIER_WORDS;
+  localparam int SLACK = 4;
 
   logic                        reset;
   logic [PARTITIONS-1:0]       write_valid;
@@ -68,22 +69,28 @@ module bfc_outlier
 
     assign read_select[p] = read_request && (read_partition == 2'(p));
 
+    // Slots received count from the input register. The four that can be
+    // in flight behind a falling ready fill the room left.
+    logic [7:0] stored_next;
+
+    assign stored_next = stored_words[p] + {7'd0, write_valid[p]} - {7'd0, read_select[p]};
+
     always_ff @(posedge clk) begin
       if (reset) begin
         write_pointer[p] <= 7'd0;
         read_pointer[p]  <= 7'd0;
         stored_words[p]  <= 8'd0;
-        word_return[p]   <= 1'b0;
+        olr_ready[p]     <= 1'b0;
       end
       else begin
-        word_return[p] <= read_select[p];
+        olr_ready[p] <= (stored_next <= 8'(SLOTS - SLACK));
         if (write_valid[p]) begin
           write_pointer[p] <= write_pointer[p] + 7'd1;
         end
         if (read_select[p]) begin
           read_pointer[p] <= read_pointer[p] + 7'd1;
         end
-        stored_words[p] <= stored_words[p] + {7'd0, write_valid[p]} - {7'd0, read_select[p]};
+        stored_words[p] <= stored_next;
       end
     end
 

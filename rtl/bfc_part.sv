@@ -35,9 +35,11 @@ module bfc_part (
 
   // Outlier records
   output logic                  olr_valid,
+  input  logic                  olr_ready,
   output logic [63:0]           olr_data,
   output logic                  olr_last,
-  output logic [1:0]            olr_release,
+  output logic                  olr_beat,
+  output logic                  olr_opened,
 
   // Chunk words
   output logic                  enc_valid,
@@ -51,7 +53,7 @@ module bfc_part (
 
   localparam int LANES         = bfc_pkg::LANES;
   localparam int QUANT_LATENCY = 3;
-  localparam int PACK_DEPTH    = 21;
+  localparam int QUEUE_DEPTH   = 16;
 
   // Scan chains are stitched after placement
   assign scan_out = '0;
@@ -77,6 +79,7 @@ module bfc_part (
   logic                  in_row_end_q;
   logic                  in_tile_end_q;
   logic                  hist_ready_q;
+  logic                  olr_ready_q;
   logic                  cb_valid_q;
   logic [5:0]            cb_index_q;
   logic [63:0]           cb_data_q;
@@ -87,12 +90,14 @@ module bfc_part (
     if (reset) begin
       in_valid_q   <= 1'b0;
       hist_ready_q <= 1'b0;
+      olr_ready_q  <= 1'b0;
       cb_valid_q   <= 1'b0;
       enc_ready_q  <= 1'b0;
     end
     else begin
       in_valid_q   <= in_valid;
       hist_ready_q <= hist_ready;
+      olr_ready_q  <= olr_ready;
       cb_valid_q   <= cb_valid;
       enc_ready_q  <= enc_ready;
     end
@@ -116,8 +121,8 @@ module bfc_part (
   logic                  in_ready_next;
   logic                  hist_bank_free;
   logic                  buffer_free;
-  logic [1:0]            pack_release;
-  logic                  pack_word_sent;
+  logic [1:0]            pack_return;
+  logic                  queue_pop;
   logic                  beat_valid;
   logic [95:0]           beat_data;
   logic [31:0]           beat_scale;
@@ -127,7 +132,7 @@ module bfc_part (
   logic                  ingress_busy;
 
   bfc_part_ingress #(
-    .PACK_DEPTH (PACK_DEPTH)
+    .QUEUE_DEPTH (QUEUE_DEPTH)
   ) u_ingress (
     .clk            (clk),
     .reset          (reset),
@@ -140,8 +145,8 @@ module bfc_part (
     .in_tile_end    (in_tile_end_q),
     .hist_bank_free (hist_bank_free),
     .buffer_free    (buffer_free),
-    .pack_release   (pack_release),
-    .pack_word_sent (pack_word_sent),
+    .pack_return    (pack_return),
+    .queue_pop      (queue_pop),
     .beat_valid     (beat_valid),
     .beat_data      (beat_data),
     .beat_scale     (beat_scale),
@@ -256,56 +261,94 @@ module bfc_part (
   );
 
   // ----------------------------------------------------------------
-  // Outlier records
+  // Outlier records and tile buffers
   // ----------------------------------------------------------------
 
+  logic                  report_beat;
+  logic                  report_opened;
+  logic                  record_valid;
+  logic [127:0]          record_data;
+  logic                  record_end;
+  logic                  record_end_valid;
+  logic [127:0]          record_end_data;
+  logic [10:0]           record_end_count;
+  logic                  record_take;
+  logic                  record_read_valid;
+  logic [127:0]          record_read_data;
+  logic [2:0]            record_read_count;
+  logic                  record_read_last;
   logic                  olr_valid_next;
   logic [63:0]           olr_data_next;
   logic                  olr_last_next;
-  logic [1:0]            olr_release_next;
+  logic                  pack_busy;
 
-  bfc_outlier_pack #(
-    .PACK_DEPTH (PACK_DEPTH)
-  ) u_outlier_pack (
-    .clk            (clk),
-    .reset          (reset),
-    .sym_valid      (sym_valid),
-    .sym_symbols    (sym_symbols),
-    .sym_records    (sym_records),
-    .sym_tile_end   (sym_tile_end),
-    .olr_valid      (olr_valid_next),
-    .olr_data       (olr_data_next),
-    .olr_last       (olr_last_next),
-    .olr_release    (olr_release_next),
-    .pack_release   (pack_release),
-    .pack_word_sent (pack_word_sent)
-  );
-
-  // ----------------------------------------------------------------
-  // Tile buffers
-  // ----------------------------------------------------------------
-
-  logic                  tile_valid;
-  logic [8:0]            tile_last_beat;
-  logic                  read_enable;
-  logic [LANES*16-1:0]   read_data;
-  logic                  read_release;
-  logic                  buffer_busy;
-
-  bfc_tile_buffer u_tile_buffer (
+  bfc_outlier_pack u_outlier_pack (
     .clk            (clk),
     .reset          (reset),
     .test_mode      (test_mode),
     .sym_valid      (sym_valid),
     .sym_symbols    (sym_symbols),
+    .sym_records    (sym_records),
     .sym_tile_end   (sym_tile_end),
-    .buffer_free    (buffer_free),
-    .tile_valid     (tile_valid),
-    .tile_last_beat (tile_last_beat),
-    .read_enable    (read_enable),
-    .read_data      (read_data),
-    .read_release   (read_release),
-    .busy           (buffer_busy)
+    .report_beat    (report_beat),
+    .report_opened  (report_opened),
+    .pack_return    (pack_return),
+    .word_valid     (record_valid),
+    .word_data      (record_data),
+    .end_valid      (record_end),
+    .end_word_valid (record_end_valid),
+    .end_word_data  (record_end_data),
+    .end_records    (record_end_count),
+    .read_take      (record_take),
+    .read_valid     (record_read_valid),
+    .read_data      (record_read_data),
+    .read_count     (record_read_count),
+    .read_last      (record_read_last),
+    .olr_ready      (olr_ready_q),
+    .olr_valid      (olr_valid_next),
+    .olr_data       (olr_data_next),
+    .olr_last       (olr_last_next),
+    .busy           (pack_busy)
+  );
+
+  logic                  tile_valid;
+  logic [8:0]            tile_last_beat;
+  logic [7:0]            tile_last_word;
+  logic                  read_enable;
+  logic                  read_first;
+  logic [127:0]          read_data;
+  logic                  read_release;
+  logic                  buffer_busy;
+
+  bfc_tile_buffer #(
+    .QUEUE_DEPTH (QUEUE_DEPTH)
+  ) u_tile_buffer (
+    .clk               (clk),
+    .reset             (reset),
+    .test_mode         (test_mode),
+    .sym_valid         (sym_valid),
+    .sym_symbols       (sym_symbols),
+    .sym_tile_end      (sym_tile_end),
+    .record_valid      (record_valid),
+    .record_data       (record_data),
+    .record_end_valid  (record_end_valid),
+    .record_end_data   (record_end_data),
+    .record_end_count  (record_end_count),
+    .queue_pop         (queue_pop),
+    .buffer_free       (buffer_free),
+    .tile_valid        (tile_valid),
+    .tile_last_beat    (tile_last_beat),
+    .tile_last_word    (tile_last_word),
+    .read_enable       (read_enable),
+    .read_first        (read_first),
+    .read_data         (read_data),
+    .read_release      (read_release),
+    .record_take       (record_take),
+    .record_read_valid (record_read_valid),
+    .record_read_data  (record_read_data),
+    .record_read_count (record_read_count),
+    .record_read_last  (record_read_last),
+    .busy              (buffer_busy)
   );
 
   // ----------------------------------------------------------------
@@ -352,7 +395,9 @@ module bfc_part (
     .out_ready      (enc_ready_q),
     .tile_valid     (tile_valid),
     .tile_last_beat (tile_last_beat),
+    .tile_last_word (tile_last_word),
     .read_enable    (read_enable),
+    .read_first     (read_first),
     .read_data      (read_data),
     .read_release   (read_release),
     .code_complete  (&code_complete),
@@ -394,7 +439,8 @@ module bfc_part (
       hist_valid  <= 1'b0;
       cb_free     <= 1'b0;
       olr_valid   <= 1'b0;
-      olr_release <= 2'd0;
+      olr_beat    <= 1'b0;
+      olr_opened  <= 1'b0;
       enc_valid   <= 1'b0;
       sts_busy    <= 1'b0;
     end
@@ -403,10 +449,11 @@ module bfc_part (
       hist_valid  <= hist_valid_next;
       cb_free     <= cb_free_next;
       olr_valid   <= olr_valid_next;
-      olr_release <= olr_release_next;
+      olr_beat    <= report_beat;
+      olr_opened  <= report_opened;
       enc_valid   <= enc_valid_next;
       sts_busy    <= ingress_busy | (|beat_flight) | hist_busy
-                   | hist_valid_next | olr_valid_next | buffer_busy | encoder_busy;
+                   | hist_valid_next | pack_busy | olr_valid | buffer_busy | encoder_busy;
     end
   end
 
@@ -425,6 +472,6 @@ module bfc_part (
   logic unused_inputs;
   // verilator lint_on UNUSEDSIGNAL
 
-  assign unused_inputs = scan_en ^ (^scan_in) ^ sym_row_end;
+  assign unused_inputs = scan_en ^ (^scan_in) ^ sym_row_end ^ record_end;
 
 endmodule

@@ -118,13 +118,14 @@ module bfc_top
 
   // Outlier records
   logic [PARTITIONS-1:0]            olr_valid;
+  logic [PARTITIONS-1:0]            olr_ready;
   logic [PARTITIONS-1:0][63:0]      olr_data;
-  // The stores count words, so the tile mark on the record stream is not needed
+  // The stores count slots, so the tile mark on the record stream is not needed
   /* verilator lint_off UNUSEDSIGNAL */
   logic [PARTITIONS-1:0]            olr_last;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [PARTITIONS-1:0][1:0]       olr_release;
-  logic [PARTITIONS-1:0]            word_return;
+  logic [PARTITIONS-1:0]            olr_beat;
+  logic [PARTITIONS-1:0]            olr_opened;
   logic                             store_read_request;
   logic [1:0]                       store_read_partition;
   logic                             store_read_valid;
@@ -187,9 +188,11 @@ module bfc_top
     .cb_last     (cb_last[0]),
     .cb_free     (cb_free[0]),
     .olr_valid   (olr_valid[0]),
+    .olr_ready   (olr_ready[0]),
     .olr_data    (olr_data[0]),
     .olr_last    (olr_last[0]),
-    .olr_release (olr_release[0]),
+    .olr_beat    (olr_beat[0]),
+    .olr_opened  (olr_opened[0]),
     .enc_valid   (enc_valid[0]),
     .enc_ready   (enc_ready[0]),
     .enc_data    (enc_data[0]),
@@ -223,9 +226,11 @@ module bfc_top
     .cb_last     (cb_last[1]),
     .cb_free     (cb_free[1]),
     .olr_valid   (olr_valid[1]),
+    .olr_ready   (olr_ready[1]),
     .olr_data    (olr_data[1]),
     .olr_last    (olr_last[1]),
-    .olr_release (olr_release[1]),
+    .olr_beat    (olr_beat[1]),
+    .olr_opened  (olr_opened[1]),
     .enc_valid   (enc_valid[1]),
     .enc_ready   (enc_ready[1]),
     .enc_data    (enc_data[1]),
@@ -259,9 +264,11 @@ module bfc_top
     .cb_last     (cb_last[2]),
     .cb_free     (cb_free[2]),
     .olr_valid   (olr_valid[2]),
+    .olr_ready   (olr_ready[2]),
     .olr_data    (olr_data[2]),
     .olr_last    (olr_last[2]),
-    .olr_release (olr_release[2]),
+    .olr_beat    (olr_beat[2]),
+    .olr_opened  (olr_opened[2]),
     .enc_valid   (enc_valid[2]),
     .enc_ready   (enc_ready[2]),
     .enc_data    (enc_data[2]),
@@ -295,9 +302,11 @@ module bfc_top
     .cb_last     (cb_last[3]),
     .cb_free     (cb_free[3]),
     .olr_valid   (olr_valid[3]),
+    .olr_ready   (olr_ready[3]),
     .olr_data    (olr_data[3]),
     .olr_last    (olr_last[3]),
-    .olr_release (olr_release[3]),
+    .olr_beat    (olr_beat[3]),
+    .olr_opened  (olr_opened[3]),
     .enc_valid   (enc_valid[3]),
     .enc_ready   (enc_ready[3]),
     .enc_data    (enc_data[3]),
@@ -331,8 +340,8 @@ module bfc_top
     .beat_row_end    (beat_row_end),
     .beat_tile_end   (beat_tile_end),
     .beat_ready      (beat_ready),
-    .olr_release     (olr_release),
-    .word_return     (word_return),
+    .olr_beat        (olr_beat),
+    .olr_opened      (olr_opened),
     .tile_valid      (tile_valid),
     .tile_done       (tile_done),
     .tile_scale      (tile_scale),
@@ -417,12 +426,12 @@ module bfc_top
     .test_mode      (test_mode),
     .olr_valid      (olr_valid),
     .olr_data       (olr_data),
+    .olr_ready      (olr_ready),
     .read_request   (store_read_request),
     .read_partition (store_read_partition),
     .read_valid     (store_read_valid),
     .read_data      (store_read_data),
-    .stored_words   (stored_words),
-    .word_return    (word_return)
+    .stored_words   (stored_words)
   );
 
   bfc_egress u_egress (
