@@ -352,8 +352,9 @@ allowed and the bench accepts either.
      - One close on the held beat.
    * - Tile buffer space checked while reservations of the open tile are
        outstanding
-     - The ingress waits for their reports and decides on exact counts, so
-       the close falls on the same beat whatever the timing.
+     - The ingress waits for the reports of the beats it has sent, never for
+       the held beat, whose reservation stays counted. The close falls on the
+       same beat whatever the timing.
    * - Output held low while records of the next tiles arrive
      - The partitions' record streams wait on ``olr_ready``. No tile is
        closed and no record is lost.
@@ -515,8 +516,10 @@ For every beat that its packer handles, in beat order, the partition pulses
 ``olr_beat`` once, with ``olr_opened`` high if the beat opened a record word.
 A record word is opened when its first record is placed, six records fill
 it, and padding the last word of a tile opens nothing. The top reserves one
-record word for every beat it sends and returns the reservation of each
-report with ``olr_opened`` low.
+record word for every beat it admits, the held beat included, and returns the
+reservation of each report with ``olr_opened`` low. A partition pulses
+``olr_beat`` for a beat 10 cycles after the beat was on ``in_``, or later
+while earlier beats wait in its input FIFO.
 
 8.7 Chunk words
 ~~~~~~~~~~~~~~~

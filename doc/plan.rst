@@ -281,23 +281,33 @@ partition, which covers the six records that the beat can make. When the
 partition's packer has handled the beat, it reports whether the beat opened a
 record word (``olr_beat`` and ``olr_opened``), and a reservation that opened
 nothing is returned. Reports arrive in beat order, so those for beats of an
-earlier tile are told apart by count and free nothing of the open tile.
+earlier tile are told apart by count and free nothing of the open tile. The
+held beat is sent only after the decision on the next beat, so its
+reservation is always part of ``W``.
 
 Before admitting a beat to the open tile, the ingress checks in every
 partition that
 
 ``ceil(3(b+1)/8) + W + 1 <= 256``,
 
-with ``b`` the beats already in the tile. The last term is the record word
-that the new beat can open. If the check fails while reservations of the open
-tile are outstanding, the ingress waits for their reports and checks again.
-If it fails with every report in, the ingress closes the tile on its held
-beat, and the refused beat starts the next tile, whose first beat always
-fits. A forced close is therefore decided on exact record counts. Unless
-``CTRL.enable`` is cleared, the same beats, marks and R always give the same
-tiles, whatever the output's timing.
-The wait costs cycles only when a partition-tile is within about 17 words of
-the limit (section 12.3).
+with ``b`` the beats already in the tile, the held beat included. The last
+term is the record word that the new beat can open. If the check fails while
+sent beats of the open tile are not yet reported, the ingress waits for their
+reports and checks again. It never waits for the held beat, whose report
+cannot come before the decision. If the check fails with every sent beat
+reported, the ingress closes the tile on its held beat, and the refused beat
+starts the next tile, whose first beat always fits. A forced close is
+therefore decided on the exact records of every beat but the held one, which
+counts as one opened word. Unless ``CTRL.enable`` is cleared, the same
+beats, marks and R always give the same tiles, whatever the output's timing.
+In a run of beats that all make six records, beat 187 is refused
+(71 + 186 + 1 = 258), so a tile closed for space has at least 186 beats.
+
+A beat's report reaches the check 13 cycles after the beat is sent, which is
+14 cycles after its admission at one beat a cycle. Every check therefore
+carries 13 reservations beyond the exact count (12 sent beats and the held
+one), and the wait costs cycles only when a partition-tile's symbol and
+record words come within 14 of the 256 (section 12.3).
 
 The top's outlier stores take no part in admission. A record leaves the tile
 buffer only while its store has room (``olr_ready``), so a full store slows a
@@ -312,8 +322,9 @@ No record can be lost on this path, for these reasons:
 * a buffer returns to the ring only after both its symbols and its records
   have been read (section 12.2),
 * the write queue in front of the buffers is covered by the partition
-  ingress's own credits, the record stream to the top by rule F on
-  ``olr_ready``, and every read of a store by its count of stored slots.
+  ingress's own credits, which reserve every entry that a beat can fill
+  (section 12.2), the record stream to the top by rule F on ``olr_ready``,
+  and every read of a store by its count of stored slots.
 
 =====
 Marks
@@ -691,15 +702,28 @@ Every word is written once and whole. The symbol words and record words of
 the tile being written share the macro's single port. At one beat a cycle
 the symbols take 3 writes in 8 cycles and the records one write for every
 six, so with an outlier share ``d`` the port is busy ``3/8 + d`` of the
-cycles and keeps up for ``d`` up to 62.5%. Completed words wait in a write
-queue of 8 words, symbol words first, and the partition ingress admits a beat
-only while the queue has room for the two words (one of symbols, one of
-records) that the beat can complete. A run of beats whose every value is an
-outlier needs 11 writes in 8 cycles, so once the queue has filled, after
-about 21 such beats, the run is taken at 8 beats in 11 cycles. At a tile's
-close the part-filled symbol word and record word are written with zero
-padding, and the tile is complete for the encoder once both are written,
-within 10 cycles of the last beat's arrival at the buffers.
+cycles and keeps up for ``d`` up to 62.5%.
+
+Completed words wait in a write queue of 16 words, symbol words first. A
+beat pushes at most one symbol word and one record word. A full record word
+stays open until the next record arrives, and the word that a group's eighth
+beat fills goes with the next beat, so a tile's first beat pushes nothing. At
+a tile's close the part-filled symbol word and record word are padded with
+zeros and pushed in the following cycle, which the next tile's first beat
+leaves free. The tile is complete for the encoder once its last word is
+written.
+
+The partition ingress admits a beat only while the queue's credits cover
+every entry that the beat can fill. These are the symbol word of its place in
+the group (offsets 2, 5 and, after the first group, 0), one record word, and
+on a tile's last beat the two padded words, at most 4 in all. The packer
+returns the unused record entries 7 cycles after the reservation, and a used
+entry returns when its word leaves the queue, at least 10 cycles after the
+reservation. At one beat a cycle about 11 entries are therefore held
+(``7 + 10 * 3/8``), and 16 entries keep the rate with room for the tile ends
+and a short burst. A run of beats whose every value is an outlier needs 11
+writes in 8 cycles, so once the queue has filled the run is taken at 8 beats
+in 11 cycles.
 
 The encoder reads the symbol words in order, three in eight cycles at one
 beat a cycle. When it starts a tile, the tile's record words are read in the
@@ -740,13 +764,14 @@ The input takes one beat a cycle, with the output always ready, while these
 four conditions hold.
 
 1. No tile closes early. At 5% a partition-tile makes 153.6 records on
-   average, and the last beat of a full tile is refused only above 378
-   records. The ingress's wait for reports (section 6.3) costs cycles only
-   above about ``(64 - 17) * 6 = 282`` records, with 16 beats outstanding.
-   On the evenly spread field a spike makes about four outliers, and the
-   partition-tiles vary with a standard deviation of 23 records, so 282 is
-   more than five deviations away. Bursts keep the rate while no source
-   tile's strip holds more than about 9% outliers.
+   average, and the last beat of a full tile is refused only above 372
+   records in its first 510 beats. The ingress's wait for reports (section
+   6.3) costs cycles only above about ``(64 - 14) * 6 = 300`` records, with
+   13 reservations outstanding. On the evenly spread field a spike makes
+   about four outliers, and the partition-tiles vary with a standard
+   deviation of 23 records, so 300 is more than six deviations away. Bursts
+   keep the rate while no source tile's strip holds more than about 10%
+   outliers.
 2. The tile buffer's port keeps up, which holds for up to 62.5% outliers in
    any run of beats (section 12.2).
 3. The egress's own work on a tile fits in a tile time. It sends 5 header
@@ -762,9 +787,10 @@ four conditions hold.
 
 The reference model's flow estimate (``python3 -m model.bfc.flow``) runs 16
 source tiles a case through admission, builder stages, encoders, record
-streams and egress, with the output always ready. It takes the latencies in
-front of the buffers and of the reports as 16 cycles each, and these are to
-be measured on the RTL. The cases are these:
+streams and egress, with the output always ready. It uses the latencies
+measured on the RTL (14 cycles from a beat's admission to the write of its
+words, 13 from its send to its report in the check) and the write queue's
+credits of section 12.2. The cases are these:
 
 * workload 1%, the workload field with its spikes,
 * spread 5%, the same field with spikes at 1.46% of the values,
@@ -781,18 +807,18 @@ store, records in the fullest partition-tile.
 Case           Outliers  Values a cycle  Store peak  Records    Egress work     Code latency
                                                      peak       mean, peak      peak
 =============  ========  ==============  ==========  =========  ==============  ============
-workload 1%    1.03%     24.000          20          60         298, 318        719
-spread 5%      5.02%     24.000          74          220        463, 503        852
-runs 5%        5.09%     24.000          71          213        465, 495        700
-clustered 5%   5.00%     23.895          124         352        460, 691        671
-dense 5%       4.70%     23.713          98          291        445, 638        701
+workload 1%    1.03%     24.000          20          60         298, 318        717
+spread 5%      5.02%     24.000          74          220        463, 503        850
+runs 5%        5.09%     24.000          71          213        465, 495        698
+clustered 5%   5.00%     23.918          124         352        460, 691        669
+dense 5%       4.70%     23.673          98          291        445, 638        699
 =============  ========  ==============  ==========  =========  ==============  ============
 
 The first three cases run at 24 values a cycle without a forced close. The
 last two show the limits. In the clustered case a strip reaches 352 records
-in one tile, and the waits for reports near the limit cost 36 cycles in
-8,192. In the dense case the runs exceed the tile buffer's port and cost 96
-cycles. In both, some tiles need more than 512 cycles of egress work, which
+in one tile, and the waits for reports near the limit cost 28 cycles in
+8,192. In the dense case the runs exceed the tile buffer's port, and the
+waits for write queue credits cost 113 cycles. In both, some tiles need more than 512 cycles of egress work, which
 the following tiles absorb. No case comes near the 1,536-cycle code latency.
 The bench's outlier run (``test=outliers``), whose runs of 200 beats make
 about 1,200 records in a partition-tile, closes tiles for space.

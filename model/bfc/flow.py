@@ -2,13 +2,15 @@
 # flow.py - cycle estimate of the record path and emission
 # ================================================================
 
+import heapq
 import math
 import sys
 from dataclasses import dataclass
 
 from . import huffman
 from .ingress import PARTITIONS
-from .store import BUFFER_WORDS, admits, STORE_WORDS, beat_records, record_slots, record_words, symbol_words
+from .store import (BUFFER_WORDS, QUEUE_WORDS, STORE_WORDS, admits, beat_records, queue_reserve, record_pushes,
+                    record_slots, record_words, sends_symbol_word, symbol_words)
 
 HEADER_WORDS = 5
 OUTPUT_STAGE_WORDS = 480
@@ -16,10 +18,12 @@ OUTPUT_STAGE_WORDS = 480
 
 @dataclass
 class Timing:
-    """Latencies in cycles. Figures not yet measured on the RTL are allowances."""
-    front: int = 16            # admission to the tile buffer write side
-    returns: int = 16          # admission to the record word return at the ingress
-    write_queue: int = 8       # words waiting for the tile buffer write port
+    """Latencies in cycles, measured on the RTL where noted."""
+    front: int = 14            # admission to the write of the beat's words, RTL
+    reports: int = 13          # a beat's send to its report counted in the space check, RTL
+    queue_words: int = QUEUE_WORDS
+    queue_unused: int = 7      # reservation to the return of its unused part, RTL
+    queue_enter: int = 9       # reservation to the first cycle a pushed word can be written, RTL
     readout_start: int = 16    # last beat to the first histogram word read
     merge: int = 3
     bank_return: int = 8
@@ -71,7 +75,9 @@ def simulate(stream, timing=Timing()):
     """Admission, code, encode, record stream and emission times with the output always ready.
 
     Beats are admitted one a cycle unless a tile buffer, a histogram bank, a tile
-    record, the tile buffer write port or a reservation not yet returned holds them.
+    record, the write queue credits or a report not yet counted holds them. The
+    partition ingress's queue credits are taken at the admission time, which
+    differs from the RTL by a fixed offset.
     """
     tiles = stream.tiles
     count = len(tiles)
@@ -90,17 +96,26 @@ def simulate(stream, timing=Timing()):
     stage_start = [[0] * count for _ in range(4)]
     record_done = [[0] * count for _ in range(PARTITIONS)]
 
-    backlog = [0] * PARTITIONS
+    queue_returns = [[] for _ in range(PARTITIONS)]
+    queue_held = [0] * PARTITIONS
+    port_free = [0] * PARTITIONS
     store_events = [[] for _ in range(PARTITIONS)]
     store_reads = [[] for _ in range(PARTITIONS)]
     last_time = -1
     out_free = 0
     stalls = {}
 
+    def queue_room(p, t):
+        while queue_returns[p] and queue_returns[p][0][0] <= t:
+            queue_held[p] -= heapq.heappop(queue_returns[p])[1]
+        return timing.queue_words - queue_held[p]
+
     for n, tile in enumerate(tiles):
         per_beat = [beat_records(tile.symbols[p], tile.count) for p in range(PARTITIONS)]
-        totals = [0] * PARTITIONS
+        pushes = [record_pushes(per_beat[p]) for p in range(PARTITIONS)]
+        sent = [0] * PARTITIONS
         beat_times = []
+        last_write = 0
         for offset in range(tile.count):
             holds = {"none": last_time + 1}
             if offset == 0:
@@ -111,41 +126,58 @@ def simulate(stream, timing=Timing()):
                 if n >= timing.tile_records:
                     holds["tile record"] = done[n - timing.tile_records]
                 if n and tiles[n - 1].close == "forced":
-                    holds["close decision"] = tile_last[n - 1] + timing.returns
-            holds["write port"] = max(last_time + backlog[p] - (timing.write_queue - 2) for p in range(PARTITIONS))
+                    holds["close decision"] = tile_last[n - 1] + timing.reports
             cause = max(holds, key=lambda key: holds[key])
             t = holds[cause]
             if t > last_time + 1:
                 stalls[cause] = stalls.get(cause, 0) + t - last_time - 1
 
-            # near a full tile buffer the ingress waits for the returns of its reservations
-            if offset:
-                while True:
+            # write queue credits, then the space check, which waits only for
+            # reports of sent beats; beat i is sent when beat i + 1 is admitted
+            tile_end = offset == tile.count - 1
+            reserve = queue_reserve(offset, tile_end)
+            while True:
+                if not all(queue_room(p, t) >= reserve for p in range(PARTITIONS)):
+                    t += 1
+                    stalls["write queue"] = stalls.get("write queue", 0) + 1
+                    continue
+                if offset:
                     reported = [0] * PARTITIONS
                     pending = 0
-                    for index, when in enumerate(beat_times):
-                        if when + timing.returns <= t:
+                    for index in range(offset - 1):
+                        if beat_times[index + 1] + timing.reports <= t:
                             for p in range(PARTITIONS):
                                 reported[p] += per_beat[p][index]
                         else:
                             pending += 1
-                    if pending == 0 or all(admits(offset, reported[p], pending) for p in range(PARTITIONS)):
-                        break
-                    t += 1
-                    stalls["returns"] = stalls.get("returns", 0) + 1
-                assert all(admits(offset, totals[p]) for p in range(PARTITIONS))
+                    if pending and not all(admits(offset, reported[p], pending + 1) for p in range(PARTITIONS)):
+                        t += 1
+                        stalls["reports"] = stalls.get("reports", 0) + 1
+                        continue
+                    assert all(admits(offset, sent[p]) for p in range(PARTITIONS))
+                break
 
+            # reservation, words pushed in order, unused part returned
             for p in range(PARTITIONS):
-                added = (symbol_words(offset + 1) - symbol_words(offset)
-                         + record_words(totals[p] + per_beat[p][offset]) - record_words(totals[p]))
-                backlog[p] = max(0, backlog[p] - (t - last_time)) + added
-                totals[p] += per_beat[p][offset]
+                complete, flushed = pushes[p][offset]
+                words = [t + timing.queue_enter] * (int(sends_symbol_word(offset)) + complete)
+                if tile_end:
+                    words += [t + timing.queue_enter + 1] * (1 + flushed)
+                queue_held[p] += reserve
+                heapq.heappush(queue_returns[p], (t + timing.queue_unused, reserve - len(words)))
+                for enter in words:
+                    pop = max(enter, port_free[p])
+                    port_free[p] = pop + 1
+                    heapq.heappush(queue_returns[p], (pop + 1, 1))
+                    last_write = max(last_write, pop + 1)
+                if offset:
+                    sent[p] += per_beat[p][offset - 1]
             beat_times.append(t)
             admitted.append(t)
             last_time = t
 
         tile_last[n] = beat_times[-1]
-        written = tile_last[n] + timing.front + max(backlog)
+        written = max(last_write, tile_last[n] + timing.front)
 
         # histogram readout and builder stages
         words = len({s >> 2 for s in range(256) if tile.histogram[s]})

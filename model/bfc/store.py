@@ -11,6 +11,7 @@ RECORDS_PER_WORD = 6
 RECORDS_PER_SLOT = 3
 STORE_WORDS = 128
 STORE_RECORDS = STORE_WORDS * RECORDS_PER_SLOT
+QUEUE_WORDS = 16
 
 
 def symbol_words(beats):
@@ -32,14 +33,44 @@ def fits(beats, records):
     return symbol_words(beats) + record_words(records) <= BUFFER_WORDS
 
 
-def admits(beats, records, pending=0):
+def admits(beats, records, pending=1):
     """The ingress check for one more beat on an open tile of beats beats.
 
-    records counts the records of the tile's returned beats. Each of the pending
-    beats not yet returned, and the next beat, makes at most six records and so
+    records counts the records of the tile's reported beats. pending counts the
+    reservations still open, which are the sent beats not yet reported and the
+    held beat. Each of them, and the next beat, makes at most six records and so
     opens at most one record word.
     """
     return symbol_words(beats + 1) + record_words(records) + pending + 1 <= BUFFER_WORDS
+
+
+def sends_symbol_word(offset):
+    """A beat pushes a symbol word at offsets 2 and 5 of its group of eight, and
+    the word that offset 7 fills goes with the next beat or the tile end."""
+    phase = offset % 8
+    return phase in (2, 5) or (phase == 0 and offset > 0)
+
+
+def queue_reserve(offset, tile_end):
+    """Write queue entries the partition ingress reserves for one beat."""
+    return int(sends_symbol_word(offset)) + 1 + (2 if tile_end else 0)
+
+
+def record_pushes(counts):
+    """Record words each beat completes, and the flushed last word, for one partition-tile.
+
+    The open word keeps up to six records, and a full word stays open until the
+    next record or the tile end. Returns a list of (completed, flushed) per beat.
+    """
+    result = []
+    open_count = 0
+    for index, n in enumerate(counts):
+        total = open_count + n
+        complete = total > RECORDS_PER_WORD
+        open_count = total - RECORDS_PER_WORD if complete else total
+        flushed = index == len(counts) - 1 and open_count > 0
+        result.append((int(complete), int(flushed)))
+    return result
 
 
 def beat_records(symbols, count):
@@ -52,7 +83,9 @@ def space_closes(beats, scales, forced_closes=()):
 
     Tiles are formed in order. For the open tile the records of each beat are found
     in that tile's own prediction context, and the tile closes on the beat before
-    the first beat that the check refuses with every return in.
+    the first beat that the check refuses with every sent beat reported. The held
+    beat, the last one admitted, keeps its reservation, so the check never uses
+    its records.
     """
     from .compress import partition_symbols
 
@@ -67,14 +100,15 @@ def space_closes(beats, scales, forced_closes=()):
         for partition in range(PARTITIONS):
             symbols = partition_symbols(beats, tile, partition)[2]
             counts.append(beat_records(symbols, tile.count))
-        totals = [0] * PARTITIONS
+        sent = [0] * PARTITIONS
         refused = None
         for offset in range(tile.count):
-            if offset and not all(admits(offset, totals[p]) for p in range(PARTITIONS)):
+            if offset and not all(admits(offset, sent[p]) for p in range(PARTITIONS)):
                 refused = offset
                 break
-            for partition in range(PARTITIONS):
-                totals[partition] += counts[partition][offset]
+            if offset:
+                for partition in range(PARTITIONS):
+                    sent[partition] += counts[partition][offset - 1]
         if refused is None:
             start = tile.first_index + tile.count
         else:

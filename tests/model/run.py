@@ -19,8 +19,9 @@ from model.bfc.floats import fp32_value, scale_value                         # n
 from model.bfc.ingress import split                                          # noqa: E402
 from model.bfc.quant import quantize, quantize_exact, reconstruct, within_bound  # noqa: E402
 from model.bfc.flow import simulate                                          # noqa: E402
-from model.bfc.store import (BUFFER_WORDS, STORE_WORDS, admits, fits, record_words,  # noqa: E402
-                             space_closes, symbol_words, tile_space)
+from model.bfc.store import (BUFFER_WORDS, STORE_WORDS, admits, fits, queue_reserve,  # noqa: E402
+                             record_pushes, record_words, sends_symbol_word, space_closes,
+                             symbol_words, tile_space)
 from model.bfc.workload import boundary_pairs, burst, fp32_bits              # noqa: E402
 
 passed = 0
@@ -295,8 +296,24 @@ print("workload: code bits %d, optimal 12-bit Huffman %d, loss %.2f%%"
 check(symbol_words(512) == 192 and symbol_words(8) == 3 and symbol_words(1) == 1, "symbol words, 3 a 8 beats")
 check(record_words(384) == 64 and record_words(385) == 65, "record words, 6 records a word")
 check(fits(512, 384) and not fits(512, 385), "a full tile holds 384 records a partition")
-check(admits(511, 378) and not admits(511, 379), "the last beat of a full tile is refused above 378 records")
+check(admits(511, 372) and not admits(511, 373), "the last beat of a full tile is refused above 372 records in its first 510 beats")
 check(admits(511, 300, 13) and not admits(511, 300, 14), "reservations count one record word a beat")
+check(admits(185, 0, 185) and not admits(186, 0, 186), "a tile closed for space keeps at least 186 beats")
+
+# write queue reservations against the words each beat pushes
+check(record_pushes([6, 6, 6]) == [(0, 0), (1, 0), (1, 1)], "a full record word waits for the next record")
+check(record_pushes([5, 1, 0]) == [(0, 0), (0, 0), (0, 1)], "six records fill a word without opening one")
+check(max(queue_reserve(offset, True) for offset in range(512)) == 4, "a tile's last beat reserves at most four words")
+rng = random.Random(7)
+covered = True
+for trial in range(200):
+    length = rng.randint(1, 40)
+    counts = [rng.choice((0, 0, 1, 6, rng.randint(0, 6))) for _ in range(length)]
+    for offset, (complete, flushed) in enumerate(record_pushes(counts)):
+        end = offset == length - 1
+        words = int(sends_symbol_word(offset)) + complete + (1 + flushed if end else 0)
+        covered = covered and words <= queue_reserve(offset, end)
+check(covered, "every beat's pushes fit its reservation")
 
 for name in ("workload", "worst", "edges", "marks"):
     beats, scales, stream = streams[name]
