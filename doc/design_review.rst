@@ -256,7 +256,11 @@ and its findings are listed below.
        (about 36 words for 18 cycles), or the stages in front of the packer
        stall together when the queue is nearly full, which keeps the loop to
        a few cycles. The chosen depth and loop length are stated, and the
-       flow model uses the same rule.
+       flow model uses the same rule. Done with a queue of 16 words whose
+       credits cover the loop: a beat reserves its symbol word only where
+       its place in the group of eight completes one, and the packer returns
+       unused record entries 7 cycles after the reservation, so about 11
+       entries are held at one beat a cycle (section 12.2).
      - test=workload (24 values a cycle at 1% and 5%); test=outliers (runs
        of outliers only, every record decoded)
    * - R20
@@ -269,7 +273,9 @@ and its findings are listed below.
        words find no entry.
      - medium
      - A beat with ``in_tile_end`` reserves four words, or the next tile's
-       first beat waits until both padding words are in the queue.
+       first beat waits until both padding words are in the queue. Done with
+       the reservation (one record word, the symbol word of its place and
+       the two padded words, at most four).
      - test=outliers (closes by mark, count and enable at beat counts of 3
        and 6 modulo 8 during dense runs, decoded)
    * - R21
@@ -286,12 +292,18 @@ and its findings are listed below.
      - State the admission-to-report latency as one figure and derive the
        threshold from it. The rate at spread 5% holds while about 25 beats
        or fewer are outstanding, which keeps the threshold three deviations
-       above the mean, and the latency is measured on the RTL.
+       above the mean, and the latency is measured on the RTL. Measured at
+       13 cycles from a beat's send to its report in the check (14 from its
+       admission), so 13 reservations are outstanding and the waits start
+       above 300 records, more than six deviations above the mean.
      - test=workload at spread 5% (report latency and wait cycles counted)
    * - R22
      - Figures of the dense 5% case. A rate of 23.713 values a cycle over
        8,192 beats is 24 x 8,192 / 23.713 - 8,192 = 99 lost cycles, but the
        text gives 96. The clustered case agrees with its text (36 cycles).
      - low
-     - Correct the table or the text from the model's output.
+     - Correct the table or the text from the model's output. The 96 left out
+       3 cycles of waits for reports. The figures were redone with the
+       measured latencies and the write queue's credits, and the text now
+       gives the model's 113 cycles for a rate of 23.673.
      - flow estimate (``python3 -m model.bfc.flow``)
