@@ -7,7 +7,7 @@
 module tb_chain;
 
   localparam int LANES      = 6;
-  localparam int PACK_DEPTH = 21;
+  localparam int QUEUE_DEPTH = 16;
   localparam int TILES      = 12;
 
   logic clk = 1'b0;
@@ -26,8 +26,8 @@ module tb_chain;
   logic         in_tile_end = 1'b0;
   logic         hist_bank_free;
   logic         buffer_free = 1'b0;
-  logic [1:0]   pack_release;
-  logic         pack_word_sent;
+  logic [1:0]   pack_return;
+  logic         queue_pop = 1'b0;
   logic         beat_valid;
   logic [95:0]  beat_data;
   logic [31:0]  beat_scale;
@@ -36,7 +36,7 @@ module tb_chain;
   logic         beat_tile_end;
   logic         busy;
 
-  bfc_part_ingress #(.PACK_DEPTH(PACK_DEPTH)) u_ingress (.*);
+  bfc_part_ingress #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_ingress (.*);
 
   logic [6*17-1:0] quant_q;
   logic [5:0]      quant_raw;
@@ -98,12 +98,48 @@ module tb_chain;
 
   bfc_hist_merge u_merge (.*, .hist_ready(1'b1), .busy(hist_busy));
 
+  logic         report_beat;
+  logic         report_opened;
+  logic         word_valid;
+  logic [127:0] word_data;
+  logic         end_valid;
+  logic         end_word_valid;
+  logic [127:0] end_word_data;
+  logic [10:0]  end_records;
+  logic         read_take;
   logic         olr_valid;
   logic [63:0]  olr_data;
   logic         olr_last;
-  logic [1:0]   olr_release;
+  logic         pack_busy;
 
-  bfc_outlier_pack #(.PACK_DEPTH(PACK_DEPTH)) u_pack (.*);
+  bfc_outlier_pack u_pack (
+    .clk            (clk),
+    .reset          (reset),
+    .test_mode      (1'b0),
+    .sym_valid      (sym_valid),
+    .sym_symbols    (sym_symbols),
+    .sym_records    (sym_records),
+    .sym_tile_end   (sym_tile_end),
+    .report_beat    (report_beat),
+    .report_opened  (report_opened),
+    .pack_return    (pack_return),
+    .word_valid     (word_valid),
+    .word_data      (word_data),
+    .end_valid      (end_valid),
+    .end_word_valid (end_word_valid),
+    .end_word_data  (end_word_data),
+    .end_records    (end_records),
+    .read_take      (read_take),
+    .read_valid     (1'b0),
+    .read_data      ('0),
+    .read_count     (3'd0),
+    .read_last      (1'b0),
+    .olr_ready      (1'b0),
+    .olr_valid      (olr_valid),
+    .olr_data       (olr_data),
+    .olr_last       (olr_last),
+    .busy           (pack_busy)
+  );
 
   // ------------------------------------------------------------
   // Checks: totals per tile and the beat rate
@@ -115,6 +151,9 @@ module tb_chain;
   int outliers;
   int record_words;
   int buffers_done;
+  int queue_level = 0;
+  int sym_phase = 0;
+  bit sym_first = 1'b1;
 
   always @(negedge clk) begin
     if (!reset) begin
@@ -134,7 +173,20 @@ module tb_chain;
         for (int lane = 0; lane < LANES; lane++) outliers += sym_symbols[8*lane +: 8] == 8'hFF;
         if (sym_tile_end) buffers_done++;
       end
-      record_words += olr_valid;
+      record_words += word_valid + end_word_valid;
+
+      // write queue: symbol words by the beat's place, record words from the
+      // packer, one word leaves a cycle
+      if (sym_valid) begin
+        queue_level += ((sym_phase == 0 && !sym_first) || sym_phase == 2 || sym_phase == 5) ? 1 : 0;
+        queue_level += sym_tile_end ? 1 : 0;
+        sym_first = sym_tile_end;
+        sym_phase = sym_tile_end ? 0 : (sym_phase + 1) % 8;
+      end
+      queue_level += word_valid + end_word_valid;
+      queue_pop = queue_level > 0;
+      if (queue_pop) queue_level--;
+
       // tile buffers drain at once in this bench
       buffer_free = buffers_done > 0;
       if (buffer_free) buffers_done--;
@@ -210,7 +262,7 @@ module tb_chain;
     stop = $realtime;
     $display("INFO %0d beats in %0.0f cycles, %0d outliers, %0d record words", symbol_beats,
              stop - start, outliers, record_words);
-    $display("INFO ingress stalls: %0d empty, %0d tile credits, %0d packer credits", stall_empty,
+    $display("INFO ingress stalls: %0d empty, %0d tile credits, %0d queue credits", stall_empty,
              stall_tile, stall_pack);
     if (stop - start > 512.0 * TILES + 100.0) begin
       $display("MISMATCH beat rate below one a cycle");

@@ -1,15 +1,13 @@
 // ================================================================
-// tb_pack.sv - bfc_outlier_pack words, marks and releases
+// tb_pack.sv - bfc_outlier_pack words, reports and slots
 // ================================================================
 
 `timescale 1ns / 1ps
 
 module tb_pack;
 
-  localparam int LANES      = 6;
-  localparam int PACK_DEPTH = 21;
-  localparam int PIPE_DELAY = 6;
-  localparam int BEATS      = 30000;
+  localparam int LANES = 6;
+  localparam int BEATS = 30000;
 
   logic clk = 1'b0;
   logic reset = 1'b1;
@@ -19,161 +17,239 @@ module tb_pack;
   logic [47:0]  sym_symbols = '0;
   logic [125:0] sym_records = '0;
   logic         sym_tile_end = 1'b0;
+  logic         report_beat;
+  logic         report_opened;
+  logic [1:0]   pack_return;
+  logic         word_valid;
+  logic [127:0] word_data;
+  logic         end_valid;
+  logic         end_word_valid;
+  logic [127:0] end_word_data;
+  logic [10:0]  end_records;
+  logic         read_take;
+  logic         read_valid = 1'b0;
+  logic [127:0] read_data = '0;
+  logic [2:0]   read_count = '0;
+  logic         read_last = 1'b0;
+  logic         olr_ready = 1'b0;
   logic         olr_valid;
   logic [63:0]  olr_data;
   logic         olr_last;
-  logic [1:0]   olr_release;
-  logic [1:0]   pack_release;
-  logic         pack_word_sent;
+  logic         busy;
 
-  bfc_outlier_pack #(.PACK_DEPTH(PACK_DEPTH)) dut (.*);
+  bfc_outlier_pack dut (.test_mode(1'b0), .*);
 
   // ------------------------------------------------------------
-  // Reference: words and releases in order
+  // Reference: reports, words of each tile, slots
   // ------------------------------------------------------------
-  logic [64:0] want_words [$];
-  int          want_release [$];
+
+  typedef struct {
+    bit opened;
+    int returned;
+  } report_t;
+
+  report_t     want_reports [$];
   logic [20:0] tile_records [$];
+  logic [20:0] ended_records [$][$];
+  int          open_count;
   int          errors;
-  int          words_checked;
-  int          releases_checked;
   int          records_total;
-  int          credits;
-  int          peak;
+  int          words_checked;
+  int          slots_checked;
+  int          tiles_checked;
+
+  // Words of ended tiles, handed back on read_take
+  logic [129:0] read_words [$];
+  logic [64:0]  want_slots [$];
+  logic [127:0] got_words [$];
 
   task automatic reference(logic [47:0] symbols, logic [125:0] records, logic tile_end);
-    int opened;
-    opened = 0;
+    int n;
+    int total;
+    int records_earlier;
+    bit complete;
+    bit flushed;
+    n = 0;
+    records_earlier = tile_records.size();
     for (int lane = 0; lane < LANES; lane++) begin
       if (symbols[8*lane +: 8] == 8'hFF) begin
-        if (tile_records.size() % 3 == 0) opened++;
         tile_records.push_back(records[21*lane +: 21]);
         records_total++;
+        n++;
       end
     end
-    want_release.push_back(2 - opened);
+    total      = open_count + n;
+    complete   = total > 6;
+    open_count = complete ? total - 6 : total;
+    flushed    = tile_end && open_count > 0;
+    // a word is opened when its first record is placed
+    want_reports.push_back('{opened: (tile_records.size() + 5) / 6 > (records_earlier + 5) / 6,
+                             returned: (complete ? 0 : 1) + ((tile_end && !flushed) ? 1 : 0)});
     if (tile_end) begin
-      for (int first = 0; first < tile_records.size(); first += 3) begin
-        logic [63:0] word;
-        word = '0;
-        for (int slot = 0; slot < 3 && first + slot < tile_records.size(); slot++)
-          word[21*slot +: 21] = tile_records[first + slot];
-        want_words.push_back({first + 3 >= tile_records.size(), word});
-      end
+      open_count = 0;
+      ended_records.push_back(tile_records);
       tile_records.delete();
     end
   endtask
 
-  logic [64:0] got_words [$];
+  function automatic logic [127:0] tile_word(logic [20:0] tile_records [$], int first);
+    logic [127:0] word;
+    word = '0;
+    for (int slot = 0; slot < 6 && first + slot < tile_records.size(); slot++)
+      word[21*slot +: 21] = tile_records[first + slot];
+    return word;
+  endfunction
+
+  // Tile end: the pushed words and the flushed word against the records
+  task automatic check_tile(logic [127:0] end_word, bit end_present, int count);
+    logic [20:0] tile_records [$];
+    int words;
+    tile_records = ended_records.pop_front();
+    words = (tile_records.size() + 5) / 6;
+    if (count != tile_records.size()) begin
+      if (errors < 10) $display("MISMATCH tile %0d: %0d records, want %0d", tiles_checked, count,
+                                tile_records.size());
+      errors++;
+    end
+    if (end_present) got_words.push_back(end_word);
+    if (got_words.size() != words) begin
+      if (errors < 10) $display("MISMATCH tile %0d: %0d words, want %0d", tiles_checked,
+                                got_words.size(), words);
+      errors++;
+    end
+    for (int w = 0; w < words; w++) begin
+      logic [127:0] want;
+      logic [127:0] got;
+      want = tile_word(tile_records, 6 * w);
+      got  = '0;
+      if (got_words.size() > 0) got = got_words.pop_front();
+      if (got !== want) begin
+        if (errors < 10) $display("MISMATCH tile %0d word %0d: %h want %h", tiles_checked, w, got, want);
+        errors++;
+      end
+      words_checked++;
+      read_words.push_back({3'(tile_records.size() - 6 * w > 6 ? 6 : tile_records.size() - 6 * w),
+                            w == words - 1, want[125:0]});
+      for (int half = 0; half < 2; half++) begin
+        if (tile_records.size() > 6 * w + 3 * half)
+          want_slots.push_back({tile_records.size() <= 6 * w + 3 * half + 3,
+                                1'b0, half ? want[125:63] : want[62:0]});
+      end
+    end
+    got_words.delete();
+    tiles_checked++;
+  endtask
+
+  // ------------------------------------------------------------
+  // Output checks
+  // ------------------------------------------------------------
+
+  bit  report_due = 1'b0;
 
   always @(negedge clk) begin
     if (!reset) begin
-      if (olr_valid) got_words.push_back({olr_last, olr_data});
-      // A word leaves before its tile ends, so compare as both arrive
-      while (got_words.size() > 0 && want_words.size() > 0) begin
-        logic [64:0] got;
-        logic [64:0] want;
-        got  = got_words.pop_front();
-        want = want_words.pop_front();
-        if (got !== want) begin
-          if (errors < 10)
-            $display("MISMATCH word %0d: %0d %h want %0d %h", words_checked, got[64], got[63:0],
-                     want[64], want[63:0]);
-          errors++;
-        end
-        words_checked++;
-      end
-      if (olr_release != pack_release) begin
-        $display("MISMATCH olr_release differs from pack_release");
+      if (report_beat != report_due) begin
+        $display("MISMATCH report_beat %b, want %b", report_beat, report_due);
         errors++;
       end
-      if (dut.count > peak) peak = dut.count;
+      if (report_beat) begin
+        report_t want;
+        want = want_reports.pop_front();
+        if (report_opened != want.opened || pack_return != 2'(want.returned)) begin
+          if (errors < 10) $display("MISMATCH report: opened %b return %0d, want %b %0d", report_opened,
+                                    pack_return, want.opened, want.returned);
+          errors++;
+        end
+      end
+      if (word_valid) got_words.push_back(word_data);
+      if (end_valid) check_tile(end_word_data, end_word_valid, end_records);
     end
   end
 
-  // Releases follow the beats one cycle later, in order
-  logic release_due = 1'b0;
+  // Slots are taken at the edge, with the ready of that cycle
+  always @(posedge clk) begin
+    if (!reset && olr_valid) begin
+      logic [64:0] want;
+      want = want_slots.pop_front();
+      if ({olr_last, olr_data} !== want) begin
+        if (errors < 10) $display("MISMATCH slot %0d: %b %h want %b %h", slots_checked, olr_last,
+                                  olr_data, want[64], want[63:0]);
+        errors++;
+      end
+      slots_checked++;
+    end
+  end
+
+  // Tile buffer reads: a take is granted at random, data one cycle later
+  bit granted = 1'b0;
+
+  always @(posedge clk) begin
+    if (granted && read_words.size() > 0) begin
+      logic [129:0] word;
+      word = read_words.pop_front();
+      read_valid <= 1'b1;
+      read_count <= word[129:127];
+      read_last  <= word[126];
+      read_data  <= {2'b00, word[125:0]};
+    end
+    else begin
+      read_valid <= 1'b0;
+      read_data  <= 128'(~0);
+    end
+  end
 
   always @(negedge clk) begin
-    if (!reset) begin
-      if (release_due) begin
-        int want;
-        want = want_release.pop_front();
-        if (pack_release != 2'(want)) begin
-          if (errors < 10) $display("MISMATCH release %0d: %0d want %0d", releases_checked,
-                                    pack_release, want);
-          errors++;
-        end
-        releases_checked++;
-      end else if (pack_release != 2'd0) begin
-        $display("MISMATCH release without a beat");
-        errors++;
-      end
-    end
+    granted   = !reset && read_take && read_words.size() > 0 && $urandom_range(0, 3) != 0;
+    olr_ready = !reset && $urandom_range(0, 4) != 0;
   end
 
   // ------------------------------------------------------------
-  // Stimulus behind the ingress credit rule
+  // Stimulus, one beat a cycle at most
   // ------------------------------------------------------------
-  typedef struct {
-    bit         valid;
-    bit [47:0]  symbols;
-    bit [125:0] records;
-    bit         tile_end;
-  } beat_t;
-
-  beat_t pipe [PIPE_DELAY];
 
   initial begin
     int sent;
     int density;
     sent = 0;
-    credits = PACK_DEPTH;
     density = 5;
-    for (int k = 0; k < PIPE_DELAY; k++) pipe[k].valid = 1'b0;
+    errors = 0;
+    open_count = 0;
     repeat (3) @(negedge clk);
     reset = 1'b0;
 
-    while ((sent < BEATS || want_words.size() > 0 || pipe[PIPE_DELAY-1].valid || sym_valid)
-           && $realtime < 200000.0) begin
-      beat_t beat;
-      @(negedge clk);
-      credits += pack_release + pack_word_sent;
-      if (credits > PACK_DEPTH) begin
-        $display("MISMATCH credits above PACK_DEPTH");
-        errors++;
-      end
-      release_due = sym_valid;
-
-      beat.valid = 1'b0;
-      if (sent < BEATS && credits >= 2 && $urandom_range(0, 9) != 0) begin
+    while (sent < BEATS && $realtime < 400000.0) begin
+      @(posedge clk);
+      #0.1;
+      report_due = sym_valid;
+      sym_valid = 1'b0;
+      sym_tile_end = 1'b0;
+      if ($urandom_range(0, 9) != 0) begin
         if ($urandom_range(0, 199) == 0) density = $urandom_range(0, 100);
-        beat.valid = 1'b1;
-        beat.tile_end = $urandom_range(0, 29) == 0 || sent == BEATS - 1;
+        sym_valid = 1'b1;
+        sym_tile_end = $urandom_range(0, 29) == 0 || sent == BEATS - 1;
         for (int lane = 0; lane < LANES; lane++) begin
-          beat.symbols[8*lane +: 8] = ($urandom_range(0, 99) < density) ? 8'hFF
-                                                                         : 8'($urandom_range(0, 254));
-          beat.records[21*lane +: 21] = 21'($urandom);
+          sym_symbols[8*lane +: 8] = ($urandom_range(0, 99) < density) ? 8'hFF : 8'($urandom_range(0, 254));
+          sym_records[21*lane +: 21] = 21'($urandom);
         end
-        credits -= 2;
+        reference(sym_symbols, sym_records, sym_tile_end);
         sent++;
       end
-      for (int k = PIPE_DELAY - 1; k > 0; k--) pipe[k] = pipe[k-1];
-      pipe[0] = beat;
-
-      sym_valid    = pipe[PIPE_DELAY-1].valid;
-      sym_symbols  = pipe[PIPE_DELAY-1].symbols;
-      sym_records  = pipe[PIPE_DELAY-1].records;
-      sym_tile_end = pipe[PIPE_DELAY-1].valid && pipe[PIPE_DELAY-1].tile_end;
-      if (sym_valid) reference(sym_symbols, sym_records, sym_tile_end);
     end
-    repeat (4) @(negedge clk);
+    @(posedge clk);
+    #0.1;
+    report_due = sym_valid;
+    sym_valid = 1'b0;
+    sym_tile_end = 1'b0;
+    @(posedge clk);
+    #0.1;
+    report_due = 1'b0;
+    while ((want_slots.size() > 0 || busy) && $realtime < 800000.0) @(negedge clk);
 
-    if (errors == 0 && releases_checked == BEATS && got_words.size() == 0 && want_words.size() == 0 && want_release.size() == 0 && peak <= PACK_DEPTH)
-      $display("PASS tb_pack %0d beats, %0d records, %0d words, peak FIFO %0d of %0d", BEATS,
-               records_total, words_checked, peak, PACK_DEPTH);
+    if (errors == 0 && want_slots.size() == 0 && want_reports.size() == 0 && read_words.size() == 0)
+      $display("PASS tb_pack %0d beats, %0d records, %0d words, %0d slots, %0d tiles", BEATS,
+               records_total, words_checked, slots_checked, tiles_checked);
     else
-      $display("FAIL tb_pack %0d errors, %0d releases, peak %0d", errors, releases_checked, peak);
+      $display("FAIL tb_pack %0d errors, %0d slots left", errors, want_slots.size());
     $finish;
   end
 
