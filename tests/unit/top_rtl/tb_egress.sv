@@ -39,7 +39,8 @@ module tb_egress;
   logic [PARTITIONS-1:0][7:0]            stored_words;
   logic [PARTITIONS-1:0]                 olr_valid;
   logic [PARTITIONS-1:0][63:0]           olr_data;
-  logic [PARTITIONS-1:0]                 word_return;
+  logic [PARTITIONS-1:0]                 olr_ready;
+  logic [PARTITIONS-1:0]                 olr_ready_copy;
   logic                                  out_valid;
   logic                                  out_ready;
   logic [OUT_WIDTH-1:0]                  out_data;
@@ -94,7 +95,7 @@ module tb_egress;
     .read_valid     (store_read_valid),
     .read_data      (store_read_data),
     .stored_words   (stored_words),
-    .word_return    (word_return)
+    .olr_ready      (olr_ready)
   );
 
   // ------------------------------------------------------------
@@ -284,7 +285,6 @@ module tb_egress;
   logic [3:0]    ready_copy;
   int            record_tile [PARTITIONS];
   int            record_slot [PARTITIONS];
-  int            store_used  [PARTITIONS];
   int            rate        [PARTITIONS];
 
   initial begin
@@ -293,7 +293,6 @@ module tb_egress;
       send_word[p] = 0;
       record_tile[p] = 0;
       record_slot[p] = 0;
-      store_used[p] = 0;
       rate[p] = 1 + p;
     end
     if ($test$plusargs("fast")) begin
@@ -313,9 +312,11 @@ module tb_egress;
       enc_valid  <= '0;
       ready_copy <= '0;
       olr_valid  <= '0;
+      olr_ready_copy <= '0;
     end
     else begin
       ready_copy <= enc_ready;
+      olr_ready_copy <= olr_ready;
       for (int p = 0; p < PARTITIONS; p++) begin
         // chunk words
         enc_valid[p] <= 1'b0;
@@ -334,19 +335,22 @@ module tb_egress;
           end
         end
 
-        // record words, never beyond the store
+        // record slots, rule F on olr_ready
         olr_valid[p] <= 1'b0;
         if ((record_tile[p] < TILES) && (record_slot[p] >= slot_count[record_tile[p]][p])) begin
           record_tile[p] <= record_tile[p] + 1;
           record_slot[p] <= 0;
         end
         else if ((record_tile[p] < TILES) && (record_tile[p] < tiles_done_count + IN_FLIGHT)
-                 && (store_used[p] + (olr_valid[p] ? 1 : 0) < 128) && ($urandom_range(0, 2) == 0)) begin
+                 && olr_ready_copy[p] && ($urandom_range(0, 2) == 0)) begin
           olr_valid[p]   <= 1'b1;
           olr_data[p]    <= slot_store[slot_base[record_tile[p]][p] + record_slot[p]];
           record_slot[p] <= record_slot[p] + 1;
         end
-        store_used[p] <= store_used[p] + (olr_valid[p] ? 1 : 0) - (word_return[p] ? 1 : 0);
+        if (u_outlier.stored_words[p] > 8'd128) begin
+          $display("ERROR store %0d holds %0d slots", p, u_outlier.stored_words[p]);
+          $finish;
+        end
       end
     end
   end

@@ -1,5 +1,5 @@
 // ================================================================
-// tb_ingress.sv - ingress framing, marks, credits and enable
+// tb_ingress.sv - ingress framing, marks, buffer space and enable
 // ================================================================
 
 module tb_ingress;
@@ -25,8 +25,8 @@ module tb_ingress;
   logic                        beat_row_end;
   logic                        beat_tile_end;
   logic [PARTITIONS-1:0]       beat_ready;
-  logic [PARTITIONS-1:0][1:0]  olr_release;
-  logic [PARTITIONS-1:0]       word_return;
+  logic [PARTITIONS-1:0]       olr_beat;
+  logic [PARTITIONS-1:0]       olr_opened;
   logic                        tile_valid;
   logic                        tile_done;
   logic [31:0]                 tile_scale;
@@ -56,8 +56,8 @@ module tb_ingress;
     .beat_row_end    (beat_row_end),
     .beat_tile_end   (beat_tile_end),
     .beat_ready      (beat_ready),
-    .olr_release     (olr_release),
-    .word_return     (word_return),
+    .olr_beat        (olr_beat),
+    .olr_opened      (olr_opened),
     .tile_valid      (tile_valid),
     .tile_done       (tile_done),
     .tile_scale      (tile_scale),
@@ -165,6 +165,7 @@ module tb_ingress;
   int   cycle = 0;
   logic starve = 1'b0;
   logic force_allowed = 1'b0;
+  logic space_phase = 1'b0;
   int   scale_change_cycle = -1;
   logic [31:0] old_scale = 32'h3F80_0000;
   logic [31:0] new_scale = 32'h42C8_0000;
@@ -196,49 +197,72 @@ module tb_ingress;
   end
 
   // ------------------------------------------------------------
-  // Credit returns from the partitions and the egress
+  // Beat reports of the partitions' packers
   // ------------------------------------------------------------
 
-  int release_queue [PARTITIONS][$];
-  int return_due    [PARTITIONS][$];
-  int outstanding_words [PARTITIONS];
+  // Every sent beat is reported in order 10 to 13 cycles later. While
+  // starving, every beat opens a record word, as six records a beat would.
+  int   report_due    [PARTITIONS][$];
+  logic report_opened [PARTITIONS][$];
+  int   last_due      [PARTITIONS];
+  int   tile_opened   [PARTITIONS][$];
 
-  initial for (int p = 0; p < PARTITIONS; p++) outstanding_words[p] = 0;
+  initial for (int p = 0; p < PARTITIONS; p++) last_due[p] = 0;
 
-  // Store occupancy seen from outside: reservations of admitted beats plus
-  // words opened and not yet read must never pass the store size.
   always @(posedge clk) begin
     for (int p = 0; p < PARTITIONS; p++) begin
-      outstanding_words[p] = outstanding_words[p]
-                           + (u_dut.admit ? 2 : 0)
-                           - int'(olr_release[p])
-                           - (word_return[p] ? 1 : 0);
-      if (outstanding_words[p] > 128) begin
-        $display("ERROR cycle %0d: partition %0d store would hold %0d words", cycle, p, outstanding_words[p]);
-        $finish;
+      olr_beat[p]   <= 1'b0;
+      olr_opened[p] <= 1'b0;
+      if ((report_due[p].size() != 0) && (report_due[p][0] <= cycle)) begin
+        void'(report_due[p].pop_front());
+        olr_beat[p]   <= 1'b1;
+        olr_opened[p] <= report_opened[p].pop_front();
       end
     end
   end
 
-  always @(posedge clk) begin
+  task automatic report_beat();
     for (int p = 0; p < PARTITIONS; p++) begin
-      olr_release[p] <= 2'd0;
-      word_return[p] <= 1'b0;
-      if (beat_valid) begin
-        int opened;
-        opened = starve ? 2 : (($urandom_range(0, 9) == 0) ? 1 : 0);
-        release_queue[p].push_back(2 - opened);
-        for (int w = 0; w < opened; w++) return_due[p].push_back(cycle + (starve ? 400 : 60));
-      end
-      if (release_queue[p].size() != 0) begin
-        olr_release[p] <= 2'(release_queue[p].pop_front());
-      end
-      if ((return_due[p].size() != 0) && (return_due[p][0] <= cycle) && ($urandom_range(0, 2) == 0)) begin
-        void'(return_due[p].pop_front());
-        word_return[p] <= 1'b1;
-      end
+      logic opened;
+      int   due;
+      opened = starve || ($urandom_range(0, 19) == 0);
+      due = cycle + 10 + $urandom_range(0, 3);
+      if (due < last_due[p]) due = last_due[p];
+      last_due[p] = due;
+      report_due[p].push_back(due);
+      report_opened[p].push_back(opened);
+      tile_opened[p].push_back(opened);
     end
-  end
+  endtask
+
+  function automatic int symbol_words(int beats);
+    return (3 * beats + 7) / 8;
+  endfunction
+
+  // A tile's words fit its buffer, and a close for space falls on the first
+  // beat that the exact check refuses (the held beat counts as one word).
+  task automatic check_space(int count, logic forced_here);
+    logic refused;
+    refused = 1'b0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      int words;
+      int sent_words;
+      words = 0;
+      sent_words = 0;
+      for (int k = 0; k < count; k++) begin
+        // beat k was admitted with the exact words of beats 0 to k-2 and the held beat
+        if (k > 0 && symbol_words(k + 1) + sent_words + 2 > 256)
+          fail($sformatf("partition %0d beat %0d of a tile admitted past the space check", p, k));
+        words += tile_opened[p][k];
+        if (k > 0) sent_words += tile_opened[p][k - 1];
+      end
+      sent_words = words - tile_opened[p][count - 1];
+      if (symbol_words(count) + words > 256) fail($sformatf("partition %0d tile of %0d beats needs %0d words", p, count, symbol_words(count) + words));
+      if (symbol_words(count + 1) + sent_words + 2 > 256) refused = 1'b1;
+      for (int k = 0; k < count; k++) void'(tile_opened[p].pop_front());
+    end
+    if (forced_here && !refused) fail($sformatf("tile of %0d beats closed with space left", count));
+  endtask
 
   // ------------------------------------------------------------
   // Checks
@@ -269,10 +293,8 @@ module tb_ingress;
     if (!rst_n && in_ready) fail("in_ready high in reset");
     if (row_mark_error) row_errors++;
     if (tile_mark_error) tile_errors++;
-    for (int p = 0; p < PARTITIONS; p++) begin
-      if (u_dut.credits[p] > 8'd128) fail($sformatf("credit count of partition %0d out of range", p));
-    end
     if (beat_valid) begin
+      report_beat();
       if (ready_history[1] != 4'hF) fail("beat sent without a registered ready");
       if (seen >= source.size()) begin
         fail("extra beat");
@@ -299,6 +321,7 @@ module tb_ingress;
         end
         tile_count[tile_count.size()-1]++;
         tile_is_open = !beat_tile_end;
+        if (beat_tile_end) check_space(tile_count[tile_count.size()-1], !b.natural_end && space_phase);
       end
       seen++;
     end
@@ -350,17 +373,19 @@ module tb_ingress;
     cfg_scale = new_scale;
     scale_change_cycle = cycle;
 
-    // credit starvation in the middle of a tile
+    // every beat opens a record word in the middle of a tile
     wait (seen > 3300);
     force_allowed = 1'b1;
+    space_phase = 1'b1;
     starve = 1'b1;
     forced_before = forced;
     repeat (1500) @(posedge clk);
     starve = 1'b0;
     repeat (600) @(posedge clk);
     force_allowed = 1'b0;
-    if (forced == forced_before) fail("no close for outlier space");
-    $display("INFO forced closes for outlier space: %0d", forced - forced_before);
+    space_phase = 1'b0;
+    if (forced == forced_before) fail("no close for tile buffer space");
+    $display("INFO forced closes for tile buffer space: %0d", forced - forced_before);
 
     // enable cleared in the middle of a tile
     wait (tile_is_open && (tile_count[tile_count.size()-1] > 5));
@@ -393,7 +418,7 @@ module tb_ingress;
     if (row_errors != expected_row_errors) fail($sformatf("row mark errors %0d expected %0d", row_errors, expected_row_errors));
     if (tile_errors != expected_tile_errors) fail($sformatf("tile mark errors %0d expected %0d", tile_errors, expected_tile_errors));
     for (int p = 0; p < PARTITIONS; p++) begin
-      if (u_dut.credits[p] != 8'd128) fail($sformatf("partition %0d credits %0d after drain", p, u_dut.credits[p]));
+      if (u_dut.outstanding[p] != 7'd0) fail($sformatf("partition %0d has %0d reports due after drain", p, u_dut.outstanding[p]));
     end
     if (busy) fail("busy after drain");
 
