@@ -5,7 +5,9 @@
 """Writes input beats of a smooth noisy field and one fixed code table.
 
 Tiles are full (512 beats) or short, closed at a row mark. A few NaN and
-spike values make outliers.
+spike values make outliers, and two tiles are dense: one with a run of 150
+beats of NaN only, which fills the write queue, and a full one with 2%
+spikes.
 """
 
 import argparse
@@ -63,10 +65,11 @@ def main():
     with open(os.path.join(args.out, "lengths.txt"), "w") as handle:
         handle.write(" ".join(str(l) for l in lengths) + "\n")
 
-    # (beats, short rows close the tile at a row mark)
-    tiles = [512, 100, 1, 3, 512, 70]
+    # (beats, short rows close the tile at a row mark), spike share, NaN run
+    tiles = [(512, 0.005, None), (100, 0.005, None), (1, 0.005, None), (3, 0.005, None),
+             (512, 0.005, None), (70, 0.005, None), (200, 0.005, (20, 170)), (512, 0.02, None)]
     lines = []
-    for tile, count in enumerate(tiles):
+    for tile, (count, share, run) in enumerate(tiles):
         for b in range(count):
             row, beat = divmod(b, 64)
             last = b == count - 1
@@ -75,9 +78,9 @@ def main():
             for lane in range(LANES):
                 column = 6 * beat + lane
                 value = 20 * math.sin(column / 37 + tile) + 15 * math.cos(row / 2.5) + rng.gauss(0, 0.3)
-                if rng.random() < 0.005:
+                if run and run[0] <= b < run[1] or rng.random() < 0.005:
                     value = float("nan")
-                elif rng.random() < 0.005:
+                elif rng.random() < share:
                     value += rng.choice([-1, 1]) * 300
                 data |= bf16(value) << (16 * lane)
             word = (int(last) << 103) | (int(row_end) << 102) | (beat << 96) | data

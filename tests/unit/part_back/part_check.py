@@ -51,6 +51,24 @@ def main():
     if sum(map(len, symbols)) != 6 * expected_beats:
         errors.append("%d symbols, expected %d" % (sum(map(len, symbols)), 6 * expected_beats))
 
+    # records of each tile in stream order, three to a slot
+    records = [[(int(b[2], 16) >> (21 * l)) & 0x1FFFFF for b in tile for l in range(6)
+                if (int(b[1], 16) >> (8 * l)) & 255 == 255] for tile in beats]
+    slots = []
+    for tile in records:
+        for first in range(0, len(tile), 3):
+            value = sum(r << (21 * k) for k, r in enumerate(tile[first:first + 3]))
+            slots.append((int(first + 3 >= len(tile)), value))
+    got_slots = [(int(w[0]), int(w[1], 16)) for w in olr]
+    if got_slots != slots:
+        first = next((i for i, (a, b) in enumerate(zip(got_slots, slots)) if a != b), min(len(slots), len(got_slots)))
+        errors.append("record slots differ from slot %d" % first)
+    reported, opened = (int(x) for x in read(os.path.join(directory, "report.log"))[0])
+    if reported != expected_beats:
+        errors.append("%d beats reported, expected %d" % (reported, expected_beats))
+    if opened != sum((len(tile) + 5) // 6 for tile in records):
+        errors.append("%d record words opened, expected %d" % (opened, sum((len(tile) + 5) // 6 for tile in records)))
+
     olr_expected = 0
     for t, tile in enumerate(symbols):
         counts = [0] * 256

@@ -56,8 +56,10 @@ module tb_encoder;
   logic                  buffer_free;
   logic                  tile_valid;
   logic [8:0]            tile_last_beat;
+  logic [7:0]            tile_last_word;
   logic                  read_enable;
-  logic [16*LANES-1:0]   read_data;
+  logic                  read_first;
+  logic [127:0]          read_data;
   logic                  read_release;
   logic                  buffer_busy;
 
@@ -86,12 +88,26 @@ module tb_encoder;
     .sym_valid      (sym_valid),
     .sym_symbols    (sym_symbols),
     .sym_tile_end   (sym_tile_end),
+    // Symbols only: no record words, and the record reader idles
+    .record_valid      (1'b0),
+    .record_data       ('0),
+    .record_end_valid  (1'b0),
+    .record_end_data   ('0),
+    .record_end_count  (11'd0),
+    .queue_pop         (),
     .buffer_free    (buffer_free),
     .tile_valid     (tile_valid),
     .tile_last_beat (tile_last_beat),
+    .tile_last_word (tile_last_word),
     .read_enable    (read_enable),
+    .read_first     (read_first),
     .read_data      (read_data),
     .read_release   (read_release),
+    .record_take       (1'b0),
+    .record_read_valid (),
+    .record_read_data  (),
+    .record_read_count (),
+    .record_read_last  (),
     .busy           (buffer_busy)
   );
 
@@ -118,7 +134,9 @@ module tb_encoder;
     .out_ready      (out_ready),
     .tile_valid     (tile_valid),
     .tile_last_beat (tile_last_beat),
+    .tile_last_word (tile_last_word),
     .read_enable    (read_enable),
+    .read_first     (read_first),
     .read_data      (read_data),
     .read_release   (read_release),
     .code_complete  (&code_complete),

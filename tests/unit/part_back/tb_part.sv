@@ -24,6 +24,7 @@ module tb_part;
   int            sym_file;
   int            hist_file;
   int            olr_file;
+  int            report_file;
   int            enc_file;
 
   initial begin
@@ -63,7 +64,9 @@ module tb_part;
   logic          olr_valid;
   logic [63:0]   olr_data;
   logic          olr_last;
-  logic [1:0]    olr_release;
+  logic          olr_ready;
+  logic          olr_beat;
+  logic          olr_opened;
   logic          enc_valid;
   logic          enc_ready;
   logic [127:0]  enc_data;
@@ -97,9 +100,11 @@ module tb_part;
     .cb_last     (cb_last),
     .cb_free     (cb_free),
     .olr_valid   (olr_valid),
+    .olr_ready   (olr_ready),
     .olr_data    (olr_data),
     .olr_last    (olr_last),
-    .olr_release (olr_release),
+    .olr_beat    (olr_beat),
+    .olr_opened  (olr_opened),
     .enc_valid   (enc_valid),
     .enc_ready   (enc_ready),
     .enc_data    (enc_data),
@@ -123,6 +128,9 @@ module tb_part;
   int  hist_late;
   int  enc_late;
   int  in_stalled;
+  int  reports;
+  int  opened;
+  int  olr_late;
 
   always @(posedge clk) begin : top_side
     int spend;
@@ -131,6 +139,7 @@ module tb_part;
       in_valid      <= 1'b0;
       in_ready_copy <= 1'b0;
       hist_ready    <= 1'b0;
+      olr_ready     <= 1'b0;
       enc_ready     <= 1'b0;
       cb_valid      <= 1'b0;
       cb_last       <= 1'b0;
@@ -153,6 +162,7 @@ module tb_part;
 
       // Ready with random drops
       hist_ready <= ($urandom % 100) < 70;
+      olr_ready  <= ($urandom % 100) < 50;
       enc_ready  <= ($urandom % 100) < 60;
 
       // The fixed code for each tile whose histogram has arrived
@@ -184,10 +194,13 @@ module tb_part;
       hist_late  <= 0;
       enc_late   <= 0;
       in_stalled <= 0;
+      reports    <= 0;
+      opened     <= 0;
+      olr_late   <= 0;
     end
     else begin
       if (u_part.sym_valid) begin
-        $fwrite(sym_file, "%0d %012x\n", u_part.sym_tile_end, u_part.sym_symbols);
+        $fwrite(sym_file, "%0d %012x %032x\n", u_part.sym_tile_end, u_part.sym_symbols, u_part.sym_records);
       end
       if (hist_valid) begin
         $fwrite(hist_file, "%0d %0d %016x\n", hist_last, hist_index, hist_data);
@@ -204,6 +217,18 @@ module tb_part;
       in_stalled <= in_stalled + int'(!in_ready && sent < beats);
 
       // At most four words after ready falls
+      reports <= reports + int'(olr_beat);
+      opened  <= opened + int'(olr_opened);
+      if (olr_opened && !olr_beat) begin
+        $display("ERROR olr_opened without olr_beat");
+        errors <= errors + 1;
+      end
+      olr_late  <= olr_ready ? 0 : olr_late + int'(olr_valid);
+      if (!olr_ready && olr_valid && olr_late >= 4) begin
+        $display("ERROR record slot beyond the slack of rule F");
+        errors <= errors + 1;
+      end
+
       hist_late <= hist_ready ? 0 : hist_late + int'(hist_valid);
       enc_late  <= enc_ready ? 0 : enc_late + int'(enc_valid);
       if (!hist_ready && hist_valid && hist_late >= 4) begin
@@ -242,6 +267,9 @@ module tb_part;
     $fclose(sym_file);
     $fclose(hist_file);
     $fclose(olr_file);
+    report_file = $fopen({directory, "/report.log"}, "w");
+    $fwrite(report_file, "%0d %0d\n", reports, opened);
+    $fclose(report_file);
     $fclose(enc_file);
     if (errors == 0) $display("PASS ports: %0d beats, %0d tiles in %0d cycles, in_ready low %0d cycles",
                              beats, tiles, cycles, in_stalled);
