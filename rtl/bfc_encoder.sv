@@ -98,9 +98,10 @@ module bfc_encoder #(
   // Two words and one in flight cover the three words that eight beats take
   assign fetch_room  = ({1'b0, word_count} + {2'd0, in_flight}) < 3'd2;
   assign fetch_issue = fetch_room & (fetch_left != 8'd0);
-  assign tile_start  = fetch_room & (fetch_left == 8'd0) & ~next_valid & tile_valid & code_ready & ~reset;
+  assign tile_start  = fetch_room & (fetch_left == 8'd0) & ~next_valid & tile_valid & code_ready;
 
-  assign read_enable = (fetch_issue & ~reset) | tile_start;
+  // A read during reset changes no state, so reset is left off the enable
+  assign read_enable = fetch_issue | tile_start;
   assign read_first  = tile_start;
 
   always_ff @(posedge clk) begin
