@@ -80,22 +80,22 @@ module bfc_encoder #(
   // Fetch from the tile buffer
   // ----------------------------------------------------------------
 
-  logic [7:0]            fetch_left;
-  logic                  fetch_room;
-  logic                  fetch_issue;
-  logic                  tile_start;
-  logic                  in_flight;
-  logic [1:0]            word_count;
-  logic                  word_head;
-  logic                  word_tail;
-  logic [1:0]            word_pops;
-  logic [BUFFER_BITS-1:0] words [2];
+  logic [7:0]                   fetch_left;
+  logic                         fetch_room;
+  logic                         fetch_issue;
+  logic                         tile_start;
+  logic                         in_flight;
+  logic [1:0]                   word_count;
+  logic                         word_head;
+  logic                         word_tail;
+  logic [1:0]                   word_pops;
+  logic [BUFFER_BITS-1:0]       words [2];
 
-  logic                  next_valid;
-  logic [8:0]            next_last_beat;
-  logic                  next_bank;
+  logic                         next_valid;
+  logic [8:0]                   next_last_beat;
+  logic                         next_bank;
 
-  // Two words and one in flight cover the three words that eight beats take
+  // Two word registers, the one in flight counted, keep one beat a cycle
   assign fetch_room  = ({1'b0, word_count} + {2'd0, in_flight}) < 3'd2;
   assign fetch_issue = fetch_room & (fetch_left != 8'd0);
   assign tile_start  = fetch_room & (fetch_left == 8'd0) & ~next_valid & tile_valid & code_ready;
@@ -161,18 +161,18 @@ module bfc_encoder #(
   // Beat k of eight sits at bit 48k of three words. Beats 2 and 5 straddle
   // two words, and the word is dropped after beats 2, 5 and 7 and after the
   // tile's last beat.
-  logic                  extract_active;
-  logic [2:0]            extract_phase;
-  logic [8:0]            extract_left;
-  logic                  extract_bank;
-  logic                  extract_first;
-  logic                  straddle;
-  logic                  produce;
-  logic                  extract_last;
-  logic                  extract_load;
-  logic [BUFFER_BITS-1:0] head_word;
-  logic [31:0]           next_word;
-  logic [BEAT_BITS-1:0]  extracted;
+  logic                         extract_active;
+  logic [2:0]                   extract_phase;
+  logic [8:0]                   extract_left;
+  logic                         extract_bank;
+  logic                         extract_first;
+  logic                         straddle;
+  logic                         produce;
+  logic                         extract_last;
+  logic                         extract_load;
+  logic [BUFFER_BITS-1:0]       head_word;
+  logic [31:0]                  next_word;
+  logic [BEAT_BITS-1:0]         extracted;
 
   assign head_word    = words[word_head];
   assign next_word    = words[~word_head][31:0];

@@ -77,11 +77,11 @@ module bfc_outlier_pack (
     end
   end
 
-  assign total    = 4'(open_count) + 4'(prefix[LANES]);
-  assign complete = (total > 4'd6);
-  assign opened   = (prefix[LANES] != 3'd0) && ((open_count == 3'd0) || complete);
+  assign total     = 4'(open_count) + 4'(prefix[LANES]);
+  assign complete  = (total > 4'd6);
+  assign opened    = (prefix[LANES] != 3'd0) && ((open_count == 3'd0) || complete);
   assign open_next = complete ? 3'(total - 4'd6) : total[2:0];
-  assign flush    = sym_tile_end && (open_next != 3'd0);
+  assign flush     = sym_tile_end && (open_next != 3'd0);
 
   logic             a_valid;
   logic [20:0]      a_compact [LANES];
