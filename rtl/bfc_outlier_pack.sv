@@ -13,12 +13,12 @@ module bfc_outlier_pack (
   input  logic [6*21-1:0]      sym_records,
   input  logic                 sym_tile_end,
 
-  // Beat reports to the top and queue credits to the partition ingress
+  // Beat reports to the top
   output logic                 report_beat,
   output logic                 report_opened,
-  output logic [1:0]           pack_return,
 
-  // Record words to the tile buffer's write queue
+  // Record words to the tile buffer's write queue; the completed word in the
+  // beat's cycle, the tile's last word in the cycle after its last beat
   output logic                 word_valid,
   output logic [127:0]         word_data,
   output logic                 end_valid,
@@ -45,158 +45,132 @@ module bfc_outlier_pack (
   localparam int LANES = 6;
 
   // ------------------------------------------------------------
-  // Stage A: compact the beat's records, word accounting
+  // Records placed behind the open word
   // ------------------------------------------------------------
 
+  // The beat's symbols are taken as they are and only the results are
+  // qualified by sym_valid, which keeps its fanout off the record path.
   // The open word keeps up to six records. A full word stays open until
-  // the next record or the tile end, so a tile's first beat never pushes.
-  logic [LANES-1:0] select;
-  logic [2:0]       prefix [LANES+1];
-  logic [20:0]      compact [LANES];
-  logic [2:0]       open_count;
-  logic [3:0]       total;
-  logic             complete;
-  logic             opened;
-  logic             flush;
-  logic [2:0]       open_next;
-  logic [10:0]      tile_records;
+  // the next record or the tile end, so a tile's first beat never pushes,
+  // and the tile's last word is pushed from the open word in the next cycle.
+  logic [LANES-1:0]   select;
+  logic [2:0]         prefix [LANES+1];
+  logic [2:0]         count;
+  logic [2:0]         open_count;
+  logic [20:0]        open_slots [LANES];
+  logic [20:0]        slots [2*LANES];
+  logic [20:0]        kept [LANES];
+  logic [3:0]         total;
+  logic               complete;
+  logic               opened;
+  logic [2:0]         open_next;
+  logic [10:0]        tile_records;
+  logic [10:0]        records_next;
+
+  // Each record goes straight to its slot behind the open records, so the
+  // word to the queue takes one AND-OR level after the slot decode.
+  logic [3:0]         position [LANES];
 
   always_comb begin
-    prefix[0] = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      select[lane]   = sym_valid && (sym_symbols[8*lane +: 8] == 8'hFF);
-      prefix[lane+1] = prefix[lane] + 3'(select[lane]);
+      select[lane] = (sym_symbols[8*lane +: 8] == 8'hFF);
     end
-    for (int slot = 0; slot < LANES; slot++) begin
-      compact[slot] = '0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (select[lane] && prefix[lane] == 3'(slot)) begin
-          compact[slot] = compact[slot] | sym_records[21*lane +: 21];
-        end
+    for (int lane = 0; lane <= LANES; lane++) begin
+      prefix[lane] = '0;
+      for (int earlier = 0; earlier < lane; earlier++) begin
+        prefix[lane] = prefix[lane] + 3'(select[earlier]);
       end
     end
-  end
-
-  assign total     = 4'(open_count) + 4'(prefix[LANES]);
-  assign complete  = (total > 4'd6);
-  assign opened    = (prefix[LANES] != 3'd0) && ((open_count == 3'd0) || complete);
-  assign open_next = complete ? 3'(total - 4'd6) : total[2:0];
-  assign flush     = sym_tile_end && (open_next != 3'd0);
-
-  logic             a_valid;
-  logic [20:0]      a_compact [LANES];
-  logic [2:0]       a_count;
-  logic [2:0]       a_open_count;
-  logic             a_complete;
-  logic             a_tile_end;
-  logic             a_flush;
-  logic [10:0]      a_records;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      a_valid       <= 1'b0;
-      open_count    <= 3'd0;
-      tile_records  <= 11'd0;
-      report_beat   <= 1'b0;
-      report_opened <= 1'b0;
-      pack_return   <= 2'd0;
-    end
-    else begin
-      a_valid       <= sym_valid;
-      report_beat   <= sym_valid;
-      report_opened <= sym_valid && opened;
-      pack_return   <= sym_valid ? 2'(!complete) + 2'(sym_tile_end && !flush) : 2'd0;
-      if (sym_valid) begin
-        open_count   <= sym_tile_end ? 3'd0 : open_next;
-        tile_records <= sym_tile_end ? 11'd0 : tile_records + 11'(prefix[LANES]);
-      end
+    for (int lane = 0; lane < LANES; lane++) begin
+      position[lane] = 4'(open_count) + 4'(prefix[lane]);
     end
   end
 
-  logic a_clock;
-
-  bfc_clock_gate u_a_gate (
-    .clk       (clk),
-    .enable    (sym_valid),
-    .reset     (reset),
-    .test_mode (test_mode),
-    .clk_gated (a_clock)
-  );
-
-  always_ff @(posedge a_clock) begin
-    a_compact    <= compact;
-    a_count      <= prefix[LANES];
-    a_open_count <= open_count;
-    a_complete   <= complete;
-    a_tile_end   <= sym_tile_end;
-    a_flush      <= flush;
-    a_records    <= tile_records + 11'(prefix[LANES]);
-  end
-
-  // ------------------------------------------------------------
-  // Stage B: place records behind the open word
-  // ------------------------------------------------------------
-
-  logic         b_clock;
-
-  bfc_clock_gate u_b_gate (
-    .clk       (clk),
-    .enable    (a_valid),
-    .reset     (reset),
-    .test_mode (test_mode),
-    .clk_gated (b_clock)
-  );
-
-  logic [20:0]  open_slots [LANES];
-  logic [20:0]  slots [2*LANES];
-  logic [20:0]  kept [LANES];
-  logic [125:0] full_word;
-  logic [125:0] kept_word;
+  assign count        = prefix[LANES];
+  assign total        = 4'(open_count) + 4'(count);
+  assign complete     = (total > 4'd6);
+  assign opened       = (count != 3'd0) && ((open_count == 3'd0) || complete);
+  assign open_next    = complete ? 3'(total - 4'd6) : total[2:0];
+  assign records_next = tile_records + 11'(count);
 
   always_comb begin
     for (int slot = 0; slot < 2 * LANES; slot++) begin
       slots[slot] = '0;
-      if (slot < LANES && slot < int'(a_open_count)) begin
+      if (slot < LANES && slot < int'(open_count)) begin
         slots[slot] = open_slots[slot % LANES];
       end
-      else if (slot >= int'(a_open_count) && slot - int'(a_open_count) < int'(a_count)) begin
-        slots[slot] = a_compact[(slot - int'(a_open_count)) % LANES];
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (select[lane] && position[lane] == 4'(slot)) begin
+          slots[slot] = slots[slot] | sym_records[21*lane +: 21];
+        end
       end
     end
     for (int slot = 0; slot < LANES; slot++) begin
-      kept[slot] = a_complete ? slots[slot + LANES] : slots[slot];
+      kept[slot] = complete ? slots[slot + LANES] : slots[slot];
     end
-    full_word = {slots[5], slots[4], slots[3], slots[2], slots[1], slots[0]};
-    kept_word = {kept[5], kept[4], kept[3], kept[2], kept[1], kept[0]};
   end
 
-  always_ff @(posedge b_clock) begin
-    if (reset) begin
-      open_slots <= '{default: '0};
-    end
-    else if (a_valid) begin
-      open_slots <= a_tile_end ? '{default: '0} : kept;
-    end
-  end
+  assign word_valid = sym_valid && complete;
+  assign word_data  = {2'b00, slots[5], slots[4], slots[3], slots[2], slots[1], slots[0]};
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      word_valid     <= 1'b0;
+      open_count     <= 3'd0;
+      tile_records   <= 11'd0;
+      report_beat    <= 1'b0;
+      report_opened  <= 1'b0;
       end_valid      <= 1'b0;
       end_word_valid <= 1'b0;
     end
     else begin
-      word_valid     <= a_valid && a_complete;
-      end_valid      <= a_valid && a_tile_end;
-      end_word_valid <= a_valid && a_flush;
+      report_beat    <= sym_valid;
+      report_opened  <= sym_valid && opened;
+      end_valid      <= sym_valid && sym_tile_end;
+      end_word_valid <= sym_valid && sym_tile_end && (open_next != 3'd0);
+      if (sym_valid) begin
+        open_count   <= sym_tile_end ? 3'd0 : open_next;
+        tile_records <= sym_tile_end ? 11'd0 : records_next;
+      end
     end
   end
 
-  always_ff @(posedge b_clock) begin
-    word_data     <= {2'b00, full_word};
-    end_word_data <= {2'b00, kept_word};
-    end_records   <= a_records;
+  // The open word is kept through a tile end for the next cycle's push. The
+  // next tile's first beat finds an open count of 0 and ignores it.
+  logic open_clock;
+
+  bfc_clock_gate u_open_gate (
+    .clk       (clk),
+    .enable    (sym_valid),
+    .reset     (reset),
+    .test_mode (test_mode),
+    .clk_gated (open_clock)
+  );
+
+  always_ff @(posedge open_clock) begin
+    if (reset) begin
+      open_slots <= '{default: '0};
+    end
+    else begin
+      open_slots <= kept;
+    end
   end
+
+  logic end_clock;
+
+  bfc_clock_gate u_end_gate (
+    .clk       (clk),
+    .enable    (sym_valid && sym_tile_end),
+    .reset     (reset),
+    .test_mode (test_mode),
+    .clk_gated (end_clock)
+  );
+
+  always_ff @(posedge end_clock) begin
+    end_records <= records_next;
+  end
+
+  assign end_word_data = {2'b00, open_slots[5], open_slots[4], open_slots[3],
+                          open_slots[2], open_slots[1], open_slots[0]};
 
   // ------------------------------------------------------------
   // Read side: words from the tile buffer, two entries
@@ -272,8 +246,7 @@ module bfc_outlier_pack (
   assign olr_data  = {1'b0, half ? held_data[held_head][125:63] : held_data[held_head][62:0]};
   assign olr_last  = held_last[held_head] && word_done;
 
-  assign busy = a_valid || word_valid || end_valid || (open_count != 3'd0)
-              || (held_count != 2'd0);
+  assign busy = end_valid || (open_count != 3'd0) || (held_count != 2'd0);
 
   // verilator lint_off UNUSEDSIGNAL
   logic [1:0] unused_read_bits;

@@ -53,7 +53,6 @@ module bfc_part (
 
   localparam int LANES         = bfc_pkg::LANES;
   localparam int QUANT_LATENCY = 3;
-  localparam int QUEUE_DEPTH   = 16;
 
   // Scan chains are stitched after placement
   assign scan_out = '0;
@@ -121,8 +120,7 @@ module bfc_part (
   logic                  in_ready_next;
   logic                  hist_bank_free;
   logic                  buffer_free;
-  logic [1:0]            pack_return;
-  logic                  queue_pop;
+  logic                  queue_room;
   logic                  beat_valid;
   logic [95:0]           beat_data;
   logic [31:0]           beat_scale;
@@ -131,9 +129,7 @@ module bfc_part (
   logic                  beat_tile_end;
   logic                  ingress_busy;
 
-  bfc_part_ingress #(
-    .QUEUE_DEPTH (QUEUE_DEPTH)
-  ) u_ingress (
+  bfc_part_ingress u_ingress (
     .clk            (clk),
     .reset          (reset),
     .in_valid       (in_valid_q),
@@ -145,8 +141,7 @@ module bfc_part (
     .in_tile_end    (in_tile_end_q),
     .hist_bank_free (hist_bank_free),
     .buffer_free    (buffer_free),
-    .pack_return    (pack_return),
-    .queue_pop      (queue_pop),
+    .queue_room     (queue_room),
     .beat_valid     (beat_valid),
     .beat_data      (beat_data),
     .beat_scale     (beat_scale),
@@ -292,7 +287,6 @@ module bfc_part (
     .sym_tile_end   (sym_tile_end),
     .report_beat    (report_beat),
     .report_opened  (report_opened),
-    .pack_return    (pack_return),
     .word_valid     (record_valid),
     .word_data      (record_data),
     .end_valid      (record_end),
@@ -320,9 +314,7 @@ module bfc_part (
   logic                  read_release;
   logic                  buffer_busy;
 
-  bfc_tile_buffer #(
-    .QUEUE_DEPTH (QUEUE_DEPTH)
-  ) u_tile_buffer (
+  bfc_tile_buffer u_tile_buffer (
     .clk               (clk),
     .reset             (reset),
     .test_mode         (test_mode),
@@ -334,7 +326,7 @@ module bfc_part (
     .record_end_valid  (record_end_valid),
     .record_end_data   (record_end_data),
     .record_end_count  (record_end_count),
-    .queue_pop         (queue_pop),
+    .queue_room        (queue_room),
     .buffer_free       (buffer_free),
     .tile_valid        (tile_valid),
     .tile_last_beat    (tile_last_beat),

@@ -3,9 +3,8 @@
 // ================================================================
 
 module bfc_part_ingress #(
-  parameter int DEPTH       = 8,
-  parameter int SLACK       = 5,
-  parameter int QUEUE_DEPTH = 16
+  parameter int DEPTH = 8,
+  parameter int SLACK = 5
 ) (
   input  logic                 clk,
   input  logic                 reset,
@@ -22,8 +21,7 @@ module bfc_part_ingress #(
   // Credit returns
   input  logic                 hist_bank_free,
   input  logic                 buffer_free,
-  input  logic [1:0]           pack_return,
-  input  logic                 queue_pop,
+  input  logic                 queue_room,
 
   // Beat bus to the quantizers and the predictor
   output logic                 beat_valid,
@@ -38,7 +36,6 @@ module bfc_part_ingress #(
 
   localparam int POINTER_BITS = $clog2(DEPTH);
   localparam int COUNT_BITS   = $clog2(DEPTH + 1);
-  localparam int QUEUE_BITS   = $clog2(QUEUE_DEPTH + 4);
   localparam int ENTRY_BITS   = 96 + 32 + 6 + 2;
 
   // ------------------------------------------------------------
@@ -88,40 +85,26 @@ module bfc_part_ingress #(
   // ------------------------------------------------------------
 
   // A tile's first beat takes a histogram bank and a tile buffer. Every
-  // beat reserves the write queue entries it can fill: the symbol word its
-  // place in the 8-beat group completes, one record word, and at a tile end
-  // the two flushed words. Returns of this cycle count at once.
-  logic                  tile_first;
-  logic [2:0]            phase;
-  logic [1:0]            hist_credits;
-  logic [2:0]            buffer_credits;
-  logic [QUEUE_BITS-1:0] queue_credits;
-  logic [QUEUE_BITS-1:0] queue_available;
-  logic                  sym_word;
-  logic [2:0]            reserve;
-  logic                  tile_ok;
+  // beat waits while the tile buffer's write queue is above its low mark.
+  logic       tile_first;
+  logic [1:0] hist_credits;
+  logic [2:0] buffer_credits;
+  logic       tile_ok;
 
-  assign sym_word        = ((phase == 3'd0) && !tile_first) || (phase == 3'd2) || (phase == 3'd5);
-  assign reserve         = 3'(sym_word) + 3'd1 + (head[0] ? 3'd2 : 3'd0);
-  assign queue_available = queue_credits + QUEUE_BITS'(pack_return) + QUEUE_BITS'(queue_pop);
-  assign tile_ok         = !tile_first || (hist_credits != 2'd0 && buffer_credits != 3'd0);
-  assign pop             = (count != '0) && tile_ok && (queue_available >= QUEUE_BITS'(reserve));
+  assign tile_ok = !tile_first || (hist_credits != 2'd0 && buffer_credits != 3'd0);
+  assign pop     = (count != '0) && tile_ok && queue_room;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       tile_first     <= 1'b1;
-      phase          <= 3'd0;
       hist_credits   <= 2'd2;
       buffer_credits <= 3'd5;
-      queue_credits  <= QUEUE_BITS'(QUEUE_DEPTH);
     end else begin
       if (pop) begin
         tile_first <= head[0];
-        phase      <= head[0] ? 3'd0 : phase + 3'd1;
       end
       hist_credits   <= hist_credits + 2'(hist_bank_free) - 2'(pop && tile_first);
       buffer_credits <= buffer_credits + 3'(buffer_free) - 3'(pop && tile_first);
-      queue_credits  <= queue_available - (pop ? QUEUE_BITS'(reserve) : '0);
     end
   end
 

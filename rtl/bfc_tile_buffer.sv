@@ -4,7 +4,8 @@
 
 module bfc_tile_buffer #(
   parameter int LANES       = bfc_pkg::LANES,
-  parameter int QUEUE_DEPTH = 16
+  parameter int QUEUE_DEPTH = 8,
+  parameter int QUEUE_LOW   = 2
 ) (
   input  logic                  clk,
   input  logic                  reset,
@@ -22,8 +23,8 @@ module bfc_tile_buffer #(
   input  logic [127:0]          record_end_data,
   input  logic [10:0]           record_end_count,
 
-  // Credits to the partition ingress
-  output logic                  queue_pop,
+  // Admission and credits to the partition ingress
+  output logic                  queue_room,
   output logic                  buffer_free,
 
   // Encoder side
@@ -46,7 +47,6 @@ module bfc_tile_buffer #(
 );
 
   localparam int BUFFERS      = 5;
-  localparam int BEAT_BITS    = 8 * LANES;
   localparam int WORD_BITS    = 128;
   localparam int POINTER_BITS = $clog2(QUEUE_DEPTH);
   localparam int COUNT_BITS   = $clog2(QUEUE_DEPTH + 1);
@@ -59,99 +59,70 @@ module bfc_tile_buffer #(
   // Symbol packing, eight beats to three words
   // ----------------------------------------------------------------
 
-  logic                  s_valid;
-  logic [BEAT_BITS-1:0]  s_symbols;
-  logic                  s_tile_end;
-  logic                  s_clock;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      s_valid <= 1'b0;
-    end
-    else begin
-      s_valid <= sym_valid;
-    end
-  end
-
-  bfc_clock_gate u_s_gate (
-    .clk       (clk),
-    .enable    (sym_valid),
-    .reset     (reset),
-    .test_mode (test_mode),
-    .clk_gated (s_clock)
-  );
-
-  always_ff @(posedge s_clock) begin
-    s_symbols  <= sym_symbols;
-    s_tile_end <= sym_tile_end;
-  end
-
   // Beat k of eight lands at bit 48k of a 384-bit group. The word that the
   // eighth beat fills is held until the next beat or the tile end, so the
-  // last entry of a tile is always written in the flush cycle.
+  // last entry of a tile is always pushed in the flush cycle.
   logic [2:0]            phase;
   logic                  first;
   logic [8:0]            beat_index;
   logic [WORD_BITS-1:0]  accumulator;
   logic [WORD_BITS-1:0]  accumulator_next;
-  logic                  sym_push_next;
-  logic [WORD_BITS-1:0]  sym_word_next;
+  logic                  sym_push;
+  logic [WORD_BITS-1:0]  sym_word;
 
   always_comb begin
     accumulator_next = accumulator;
-    sym_push_next    = 1'b0;
-    sym_word_next    = accumulator;
+    sym_push         = 1'b0;
+    sym_word         = accumulator;
     case (phase)
       3'd0: begin
-        sym_push_next    = ~first;
-        accumulator_next = {80'd0, s_symbols};
+        sym_push         = ~first;
+        accumulator_next = {80'd0, sym_symbols};
       end
       3'd1: begin
-        accumulator_next[95:48] = s_symbols;
+        accumulator_next[95:48] = sym_symbols;
       end
       3'd2: begin
-        sym_push_next    = 1'b1;
-        sym_word_next    = {s_symbols[31:0], accumulator[95:0]};
-        accumulator_next = {112'd0, s_symbols[47:32]};
+        sym_push         = 1'b1;
+        sym_word         = {sym_symbols[31:0], accumulator[95:0]};
+        accumulator_next = {112'd0, sym_symbols[47:32]};
       end
       3'd3: begin
-        accumulator_next[63:16] = s_symbols;
+        accumulator_next[63:16] = sym_symbols;
       end
       3'd4: begin
-        accumulator_next[111:64] = s_symbols;
+        accumulator_next[111:64] = sym_symbols;
       end
       3'd5: begin
-        sym_push_next    = 1'b1;
-        sym_word_next    = {s_symbols[15:0], accumulator[111:0]};
-        accumulator_next = {96'd0, s_symbols[47:16]};
+        sym_push         = 1'b1;
+        sym_word         = {sym_symbols[15:0], accumulator[111:0]};
+        accumulator_next = {96'd0, sym_symbols[47:16]};
       end
       3'd6: begin
-        accumulator_next[79:32] = s_symbols;
+        accumulator_next[79:32] = sym_symbols;
       end
       default: begin
-        accumulator_next[127:80] = s_symbols;
+        accumulator_next[127:80] = sym_symbols;
       end
     endcase
   end
 
-  logic                  sym_push;
-  logic [WORD_BITS-1:0]  sym_word;
-  logic                  sym_end;
-  logic [8:0]            sym_end_beat;
+  // Flush in the next cycle, from the accumulator and the packer's open
+  // word. The next tile's first beat pushes nothing, so the two never meet.
+  logic                  flush;
+  logic [8:0]            flush_beat;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      phase      <= 3'd0;
-      first      <= 1'b1;
-      beat_index <= 9'd0;
-      sym_push   <= 1'b0;
-      sym_end    <= 1'b0;
+      phase        <= 3'd0;
+      first        <= 1'b1;
+      beat_index   <= 9'd0;
+      flush        <= 1'b0;
     end
     else begin
-      sym_push <= s_valid & sym_push_next;
-      sym_end  <= s_valid & s_tile_end;
-      if (s_valid) begin
-        if (s_tile_end) begin
+      flush        <= sym_valid & sym_tile_end;
+      if (sym_valid) begin
+        if (sym_tile_end) begin
           phase      <= 3'd0;
           first      <= 1'b1;
           beat_index <= 9'd0;
@@ -169,52 +140,15 @@ module bfc_tile_buffer #(
 
   bfc_clock_gate u_pack_gate (
     .clk       (clk),
-    .enable    (s_valid),
+    .enable    (sym_valid),
     .reset     (reset),
     .test_mode (test_mode),
     .clk_gated (pack_clock)
   );
 
   always_ff @(posedge pack_clock) begin
-    accumulator  <= accumulator_next;
-    sym_word     <= sym_word_next;
-    sym_end_beat <= beat_index;
-  end
-
-  // ----------------------------------------------------------------
-  // Flush of a tile's open words
-  // ----------------------------------------------------------------
-
-  // The flush takes the cycle after the tile's last beat has pushed. The
-  // next tile's first beat pushes nothing, so the two never meet.
-  logic                  flush;
-  logic                  flush_record;
-  logic [WORD_BITS-1:0]  flush_sym_word;
-  logic [WORD_BITS-1:0]  flush_record_word;
-  logic                  flush_clock;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      flush        <= 1'b0;
-      flush_record <= 1'b0;
-    end
-    else begin
-      flush        <= sym_end;
-      flush_record <= sym_end & record_end_valid;
-    end
-  end
-
-  bfc_clock_gate u_flush_gate (
-    .clk       (clk),
-    .enable    (sym_end),
-    .reset     (reset),
-    .test_mode (test_mode),
-    .clk_gated (flush_clock)
-  );
-
-  always_ff @(posedge flush_clock) begin
-    flush_sym_word    <= accumulator;
-    flush_record_word <= record_end_data;
+    accumulator <= accumulator_next;
+    flush_beat  <= beat_index;
   end
 
   // Tile length and record count, kept per buffer from the flush
@@ -226,7 +160,7 @@ module bfc_tile_buffer #(
     if (reset) begin
       pack_pointer <= 3'd0;
     end
-    else if (sym_end) begin
+    else if (flush) begin
       pack_pointer <= ring_next(pack_pointer);
     end
   end
@@ -236,7 +170,7 @@ module bfc_tile_buffer #(
 
     bfc_clock_gate u_meta_gate (
       .clk       (clk),
-      .enable    (sym_end && (pack_pointer == 3'(b))),
+      .enable    (flush && (pack_pointer == 3'(b))),
       .reset     (reset),
       .test_mode (test_mode),
       .clk_gated (meta_clock)
@@ -251,7 +185,7 @@ module bfc_tile_buffer #(
         records <= 11'd0;
       end
       else begin
-        beats   <= sym_end_beat;
+        beats   <= flush_beat;
         records <= record_end_count;
       end
     end
@@ -283,23 +217,32 @@ module bfc_tile_buffer #(
     return (pointer == POINTER_BITS'(QUEUE_DEPTH - 1)) ? '0 : pointer + 1'b1;
   endfunction
 
+  // The entry data is chosen by registers alone, and the late valid and
+  // record word complete only the count and the entry enables.
   always_comb begin
-    push_first  = '0;
-    push_second = '0;
-    push_count  = 2'd0;
     if (flush) begin
-      push_first  = '{last: ~flush_record, record: 1'b0, data: flush_sym_word};
-      push_second = '{last: 1'b1, record: 1'b1, data: flush_record_word};
-      push_count  = flush_record ? 2'd2 : 2'd1;
+      push_first  = '{last: ~record_end_valid, record: 1'b0, data: accumulator};
+      push_second = '{last: 1'b1, record: 1'b1, data: record_end_data};
     end
     else if (sym_push) begin
       push_first  = '{last: 1'b0, record: 1'b0, data: sym_word};
       push_second = '{last: 1'b0, record: 1'b1, data: record_data};
-      push_count  = record_valid ? 2'd2 : 2'd1;
     end
-    else if (record_valid) begin
+    else begin
       push_first  = '{last: 1'b0, record: 1'b1, data: record_data};
-      push_count  = 2'd1;
+      push_second = '{last: 1'b0, record: 1'b1, data: record_data};
+    end
+  end
+
+  always_comb begin
+    if (flush) begin
+      push_count = record_end_valid ? 2'd2 : 2'd1;
+    end
+    else if (sym_valid & sym_push) begin
+      push_count = record_valid ? 2'd2 : 2'd1;
+    end
+    else begin
+      push_count = record_valid ? 2'd1 : 2'd0;
     end
   end
 
@@ -308,11 +251,13 @@ module bfc_tile_buffer #(
   assign queue_write_second = queue_next(queue_write);
 
   for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
+    logic at_first;
     logic take_first;
     logic take_second;
     logic entry_clock;
 
-    assign take_first  = (push_count != 2'd0) && (queue_write == POINTER_BITS'(e));
+    assign at_first    = (queue_write == POINTER_BITS'(e));
+    assign take_first  = (push_count != 2'd0) && at_first;
     assign take_second = (push_count == 2'd2) && (queue_write_second == POINTER_BITS'(e));
 
     bfc_clock_gate u_entry_gate (
@@ -326,20 +271,26 @@ module bfc_tile_buffer #(
     entry_t entry;
 
     always_ff @(posedge entry_clock) begin
-      entry <= take_first ? push_first : push_second;
+      entry <= at_first ? push_first : push_second;
     end
 
     assign entries[e] = entry;
   end
 
-  assign pop = (queue_count != '0);
+  // The partition ingress admits a beat only while the queue holds at most
+  // QUEUE_LOW words. The beats already past it push at most six words more
+  // than the port writes meanwhile, which the depth of 8 covers.
+  logic [COUNT_BITS-1:0]   queue_count_next;
+
+  assign pop              = (queue_count != '0);
+  assign queue_count_next = queue_count + COUNT_BITS'(push_count) - COUNT_BITS'(pop);
+  assign queue_room       = (queue_count <= COUNT_BITS'(QUEUE_LOW));
 
   always_ff @(posedge clk) begin
     if (reset) begin
       queue_write <= '0;
       queue_read  <= '0;
       queue_count <= '0;
-      queue_pop   <= 1'b0;
     end
     else begin
       if (push_count == 2'd1) begin
@@ -351,13 +302,12 @@ module bfc_tile_buffer #(
       if (pop) begin
         queue_read <= queue_next(queue_read);
       end
-      queue_count <= queue_count + COUNT_BITS'(push_count) - COUNT_BITS'(pop);
-      queue_pop   <= pop;
+      queue_count <= queue_count_next;
     end
   end
 
   // ----------------------------------------------------------------
-  // Write stage
+  // Writes from the queue head
   // ----------------------------------------------------------------
 
   logic                  write_valid;
@@ -368,29 +318,9 @@ module bfc_tile_buffer #(
   logic [7:0]            write_address;
   logic [7:0]            last_word [BUFFERS];
   logic [2:0]            complete_count;
-  logic                  write_clock;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      write_valid <= 1'b0;
-    end
-    else begin
-      write_valid <= pop;
-    end
-  end
-
-  bfc_clock_gate u_write_gate (
-    .clk       (clk),
-    .enable    (pop),
-    .reset     (reset),
-    .test_mode (test_mode),
-    .clk_gated (write_clock)
-  );
-
-  always_ff @(posedge write_clock) begin
-    write_entry <= entries[queue_read];
-  end
-
+  assign write_valid   = pop;
+  assign write_entry   = entries[queue_read];
   assign write_address = write_entry.record ? record_address : sym_address;
 
   always_ff @(posedge clk) begin
@@ -606,7 +536,6 @@ module bfc_tile_buffer #(
     end
   end
 
-  assign busy = s_valid | sym_push | sym_end | flush | ~first | (queue_count != '0) | write_valid
-              | (held_tiles != 3'd0) | record_read_valid;
+  assign busy = flush | ~first | (queue_count != '0) | (held_tiles != 3'd0) | record_read_valid;
 
 endmodule

@@ -5,9 +5,9 @@
 """Writes input beats of a smooth noisy field and one fixed code table.
 
 Tiles are full (512 beats) or short, closed at a row mark. A few NaN and
-spike values make outliers, and two tiles are dense: one with a run of 150
-beats of NaN only, which fills the write queue, and a full one with 2%
-spikes.
+spike values make outliers, and some tiles are dense: one with a run of 150
+beats of NaN only, which fills the write queue, a full one with 2% spikes,
+and short tiles of NaN only around another run of 150.
 """
 
 import argparse
@@ -67,7 +67,9 @@ def main():
 
     # (beats, short rows close the tile at a row mark), spike share, NaN run
     tiles = [(512, 0.005, None), (100, 0.005, None), (1, 0.005, None), (3, 0.005, None),
-             (512, 0.005, None), (70, 0.005, None), (200, 0.005, (20, 170)), (512, 0.02, None)]
+             (512, 0.005, None), (70, 0.005, None), (200, 0.005, (20, 170)), (512, 0.02, None),
+             (1, 0.0, (0, 1)), (2, 0.0, (0, 2)), (3, 0.0, (0, 3)), (150, 0.0, (0, 150)),
+             (1, 0.0, (0, 1)), (7, 0.0, (0, 7))]
     lines = []
     for tile, (count, share, run) in enumerate(tiles):
         for b in range(count):

@@ -131,6 +131,7 @@ module tb_part;
   int  reports;
   int  opened;
   int  olr_late;
+  int  queue_peak;
 
   always @(posedge clk) begin : top_side
     int spend;
@@ -197,6 +198,7 @@ module tb_part;
       reports    <= 0;
       opened     <= 0;
       olr_late   <= 0;
+      queue_peak <= 0;
     end
     else begin
       if (u_part.sym_valid) begin
@@ -217,6 +219,12 @@ module tb_part;
       in_stalled <= in_stalled + int'(!in_ready && sent < beats);
 
       // At most four words after ready falls
+      queue_peak <= (int'(u_part.u_tile_buffer.queue_count) > queue_peak)
+                    ? int'(u_part.u_tile_buffer.queue_count) : queue_peak;
+      if (u_part.u_tile_buffer.queue_count > 4'd8) begin
+        $display("ERROR write queue holds %0d words", u_part.u_tile_buffer.queue_count);
+        errors <= errors + 1;
+      end
       reports <= reports + int'(olr_beat);
       opened  <= opened + int'(olr_opened);
       if (olr_opened && !olr_beat) begin
@@ -255,7 +263,13 @@ module tb_part;
       @(posedge clk);
       cycles++;
     end
+    // the record stream can trail the chunks by a tile's slots
     repeat (300) @(posedge clk);
+    while (sts_busy && cycles < 100000) begin
+      @(posedge clk);
+      cycles++;
+    end
+    repeat (20) @(posedge clk);
     if (sts_busy) begin
       $display("ERROR sts_busy still high after the last word");
       errors++;
@@ -271,8 +285,8 @@ module tb_part;
     $fwrite(report_file, "%0d %0d\n", reports, opened);
     $fclose(report_file);
     $fclose(enc_file);
-    if (errors == 0) $display("PASS ports: %0d beats, %0d tiles in %0d cycles, in_ready low %0d cycles",
-                             beats, tiles, cycles, in_stalled);
+    if (errors == 0) $display("PASS ports: %0d beats, %0d tiles in %0d cycles, in_ready low %0d cycles, write queue peak %0d",
+                             beats, tiles, cycles, in_stalled, queue_peak);
     else $display("FAIL %0d errors", errors);
     $finish;
   end

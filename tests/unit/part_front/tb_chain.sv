@@ -7,7 +7,7 @@
 module tb_chain;
 
   localparam int LANES      = 6;
-  localparam int QUEUE_DEPTH = 16;
+  localparam int QUEUE_LOW = 2;
   localparam int TILES      = 12;
 
   logic clk = 1'b0;
@@ -26,8 +26,7 @@ module tb_chain;
   logic         in_tile_end = 1'b0;
   logic         hist_bank_free;
   logic         buffer_free = 1'b0;
-  logic [1:0]   pack_return;
-  logic         queue_pop = 1'b0;
+  logic         queue_room = 1'b1;
   logic         beat_valid;
   logic [95:0]  beat_data;
   logic [31:0]  beat_scale;
@@ -36,7 +35,7 @@ module tb_chain;
   logic         beat_tile_end;
   logic         busy;
 
-  bfc_part_ingress #(.QUEUE_DEPTH(QUEUE_DEPTH)) u_ingress (.*);
+  bfc_part_ingress u_ingress (.*);
 
   logic [6*17-1:0] quant_q;
   logic [5:0]      quant_raw;
@@ -122,7 +121,6 @@ module tb_chain;
     .sym_tile_end   (sym_tile_end),
     .report_beat    (report_beat),
     .report_opened  (report_opened),
-    .pack_return    (pack_return),
     .word_valid     (word_valid),
     .word_data      (word_data),
     .end_valid      (end_valid),
@@ -177,15 +175,14 @@ module tb_chain;
 
       // write queue: symbol words by the beat's place, record words from the
       // packer, one word leaves a cycle
+      if (queue_level > 0) queue_level--;
       if (sym_valid) begin
         queue_level += ((sym_phase == 0 && !sym_first) || sym_phase == 2 || sym_phase == 5) ? 1 : 0;
-        queue_level += sym_tile_end ? 1 : 0;
         sym_first = sym_tile_end;
         sym_phase = sym_tile_end ? 0 : (sym_phase + 1) % 8;
       end
-      queue_level += word_valid + end_word_valid;
-      queue_pop = queue_level > 0;
-      if (queue_pop) queue_level--;
+      queue_level += word_valid + (end_valid ? 1 : 0) + end_word_valid;
+      queue_room = queue_level <= QUEUE_LOW;
 
       // tile buffers drain at once in this bench
       buffer_free = buffers_done > 0;
@@ -262,7 +259,7 @@ module tb_chain;
     stop = $realtime;
     $display("INFO %0d beats in %0.0f cycles, %0d outliers, %0d record words", symbol_beats,
              stop - start, outliers, record_words);
-    $display("INFO ingress stalls: %0d empty, %0d tile credits, %0d queue credits", stall_empty,
+    $display("INFO ingress stalls: %0d empty, %0d tile credits, %0d write queue", stall_empty,
              stall_tile, stall_pack);
     if (stop - start > 512.0 * TILES + 100.0) begin
       $display("MISMATCH beat rate below one a cycle");

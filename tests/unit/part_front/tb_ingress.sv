@@ -6,7 +6,7 @@
 
 module tb_ingress;
 
-  localparam int QUEUE_DEPTH   = 16;
+  localparam int QUEUE_LOW     = 2;
   localparam int RELEASE_DELAY = 6;
   localparam int BEATS         = 20000;
 
@@ -23,8 +23,7 @@ module tb_ingress;
   logic         in_tile_end;
   logic         hist_bank_free = 1'b0;
   logic         buffer_free = 1'b0;
-  logic [1:0]   pack_return = '0;
-  logic         queue_pop = 1'b0;
+  logic         queue_room = 1'b1;
   logic         beat_valid;
   logic [95:0]  beat_data;
   logic [31:0]  beat_scale;
@@ -33,7 +32,7 @@ module tb_ingress;
   logic         beat_tile_end;
   logic         busy;
 
-  bfc_part_ingress #(.QUEUE_DEPTH(QUEUE_DEPTH)) dut (.*);
+  bfc_part_ingress dut (.*);
 
   // ------------------------------------------------------------
   // Sender of rule F, then the partition's input register
@@ -73,13 +72,13 @@ module tb_ingress;
   end
 
   // ------------------------------------------------------------
-  // Consumers: banks, buffers and write queue entries
+  // Consumers: banks, buffers and the write queue
   // ------------------------------------------------------------
   int  tiles_open;
   int  tiles_done;
   int  buffers_held;
   int  buffers_done;
-  int  reserved;
+  int  queued;
   int  release_line [RELEASE_DELAY];
   int  unsent_words;
   bit  first_beat;
@@ -92,7 +91,6 @@ module tb_ingress;
       // credits returned in this cycle take effect at the next edge
       if (hist_bank_free) begin tiles_open--; tiles_done--; end
       if (buffer_free) begin buffers_held--; buffers_done--; end
-      reserved -= pack_return + queue_pop;
 
       if (beat_valid) begin
         word_t want;
@@ -106,54 +104,44 @@ module tb_ingress;
           tiles_open++;
           buffers_held++;
         end
-        // the symbol word of the beat's place, one record word, two at a tile end
+        // words the beat pushes into the write queue some cycles later
         begin
           int symbol;
           int record;
           symbol = ((phase == 0 && !first_beat) || phase == 2 || phase == 5) ? 1 : 0;
           record = fast ? 0 : $urandom_range(0, 1);
-          reserved += symbol + 1 + (beat_tile_end ? 2 : 0);
-          // words pushed, and the unused record entries returned later
-          unsent_line_push(symbol + record + (beat_tile_end ? 1 + (fast ? 0 : $urandom_range(0, 1)) : 0),
-                           symbol + 1 + (beat_tile_end ? 2 : 0));
+          unsent_line_push(symbol + record + (beat_tile_end ? 1 + (fast ? 0 : $urandom_range(0, 1)) : 0));
         end
         first_beat = beat_tile_end;
         phase = beat_tile_end ? 0 : (phase + 1) % 8;
         if (beat_tile_end) begin tiles_done++; buffers_done++; end
       end
       else begin
-        unsent_line_push(-1, 0);
+        unsent_line_push(-1);
       end
-      if (tiles_open > 2 || buffers_held > 5 || reserved > QUEUE_DEPTH) begin
+      if (tiles_open > 2 || buffers_held > 5 || queued > 8) begin
         $display("MISMATCH credit overrun: tiles %0d buffers %0d words %0d", tiles_open,
-                 buffers_held, reserved);
+                 buffers_held, queued);
         errors++;
       end
 
-      // packer: each beat returns its unused entries after a delay,
-      // pushed words leave the queue one a cycle
-      pack_return = 2'd0;
+      // write queue: a beat's words arrive after a delay, one leaves a
+      // cycle, and the ingress sees the room of this cycle
       if (release_line[RELEASE_DELAY-1] >= 0) begin
-        pack_return = 2'(reserve_line[RELEASE_DELAY-1] - release_line[RELEASE_DELAY-1]);
         unsent_words += release_line[RELEASE_DELAY-1];
       end
-      queue_pop = unsent_words > 0 && (fast || $urandom_range(0, 2) != 0);
-      if (queue_pop) unsent_words--;
+      queued = unsent_words;
+      if (unsent_words > 0) unsent_words--;
+      queue_room = unsent_words <= QUEUE_LOW;
 
       hist_bank_free = tiles_done > 0 && (fast || $urandom_range(0, 40) == 0);
       buffer_free = buffers_done > 0 && (fast || $urandom_range(0, 60) == 0);
     end
   end
 
-  int reserve_line [RELEASE_DELAY];
-
-  function automatic void unsent_line_push(int used, int reserve);
-    for (int k = RELEASE_DELAY - 1; k > 0; k--) begin
-      release_line[k] = release_line[k-1];
-      reserve_line[k] = reserve_line[k-1];
-    end
-    release_line[0] = used;
-    reserve_line[0] = reserve;
+  function automatic void unsent_line_push(int words);
+    for (int k = RELEASE_DELAY - 1; k > 0; k--) release_line[k] = release_line[k-1];
+    release_line[0] = words;
   endfunction
 
   // ------------------------------------------------------------

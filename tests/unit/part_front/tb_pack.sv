@@ -19,7 +19,6 @@ module tb_pack;
   logic         sym_tile_end = 1'b0;
   logic         report_beat;
   logic         report_opened;
-  logic [1:0]   pack_return;
   logic         word_valid;
   logic [127:0] word_data;
   logic         end_valid;
@@ -45,7 +44,6 @@ module tb_pack;
 
   typedef struct {
     bit opened;
-    int returned;
   } report_t;
 
   report_t     want_reports [$];
@@ -83,8 +81,7 @@ module tb_pack;
     open_count = complete ? total - 6 : total;
     flushed    = tile_end && open_count > 0;
     // a word is opened when its first record is placed
-    want_reports.push_back('{opened: (tile_records.size() + 5) / 6 > (records_earlier + 5) / 6,
-                             returned: (complete ? 0 : 1) + ((tile_end && !flushed) ? 1 : 0)});
+    want_reports.push_back('{opened: (tile_records.size() + 5) / 6 > (records_earlier + 5) / 6});
     if (tile_end) begin
       open_count = 0;
       ended_records.push_back(tile_records);
@@ -155,9 +152,8 @@ module tb_pack;
       if (report_beat) begin
         report_t want;
         want = want_reports.pop_front();
-        if (report_opened != want.opened || pack_return != 2'(want.returned)) begin
-          if (errors < 10) $display("MISMATCH report: opened %b return %0d, want %b %0d", report_opened,
-                                    pack_return, want.opened, want.returned);
+        if (report_opened != want.opened) begin
+          if (errors < 10) $display("MISMATCH report: opened %b, want %b", report_opened, want.opened);
           errors++;
         end
       end
