@@ -256,11 +256,14 @@ and its findings are listed below.
        (about 36 words for 18 cycles), or the stages in front of the packer
        stall together when the queue is nearly full, which keeps the loop to
        a few cycles. The chosen depth and loop length are stated, and the
-       flow model uses the same rule. Done with a queue of 16 words whose
-       credits cover the loop: a beat reserves its symbol word only where
-       its place in the group of eight completes one, and the packer returns
-       unused record entries 7 cycles after the reservation, so about 11
-       entries are held at one beat a cycle (section 12.2).
+       flow model uses the same rule. Done by the partition ingress, which
+       admits a beat only while the queue of 8 words holds at most 2. The
+       words are pushed in the predictor's output cycle, 6 cycles after
+       admission, and the beats past the check raise the queue to at most 7
+       (section 12.2). Credits covering the loop would have needed about 16
+       entries, and the partition's flops would have exceeded its 20 scan
+       chains. Runs of outliers only are taken at about 8 beats in 15
+       cycles.
      - test=workload (24 values a cycle at 1% and 5%); test=outliers (runs
        of outliers only, every record decoded)
    * - R20
@@ -273,9 +276,10 @@ and its findings are listed below.
        words find no entry.
      - medium
      - A beat with ``in_tile_end`` reserves four words, or the next tile's
-       first beat waits until both padding words are in the queue. Done with
-       the reservation (one record word, the symbol word of its place and
-       the two padded words, at most four).
+       first beat waits until both padding words are in the queue. Done
+       otherwise: the padding words are pushed in the cycle after the last
+       beat, which the next tile's first beat leaves free, and the peak of 7
+       words counts two tile closes.
      - test=outliers (closes by mark, count and enable at beat counts of 3
        and 6 modulo 8 during dense runs, decoded)
    * - R21
@@ -304,6 +308,6 @@ and its findings are listed below.
      - low
      - Correct the table or the text from the model's output. The 96 left out
        3 cycles of waits for reports. The figures were redone with the
-       measured latencies and the write queue's credits, and the text now
-       gives the model's 113 cycles for a rate of 23.673.
+       measured latencies and the write queue's rule, and the text now gives
+       the model's 306 cycles for a rate of 23.136.
      - flow estimate (``python3 -m model.bfc.flow``)

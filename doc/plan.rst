@@ -321,10 +321,11 @@ No record can be lost on this path, for these reasons:
   word 255 down) apart within its buffer,
 * a buffer returns to the ring only after both its symbols and its records
   have been read (section 12.2),
-* the write queue in front of the buffers is covered by the partition
-  ingress's own credits, which reserve every entry that a beat can fill
-  (section 12.2), the record stream to the top by rule F on ``olr_ready``,
-  and every read of a store by its count of stored slots.
+* the write queue in front of the buffers never fills, because the
+  partition ingress admits a beat only while the queue is near empty
+  (section 12.2), the record stream to the top follows rule F on
+  ``olr_ready``, and every read of a store is made against its count of
+  stored slots.
 
 =====
 Marks
@@ -704,26 +705,27 @@ the symbols take 3 writes in 8 cycles and the records one write for every
 six, so with an outlier share ``d`` the port is busy ``3/8 + d`` of the
 cycles and keeps up for ``d`` up to 62.5%.
 
-Completed words wait in a write queue of 16 words, symbol words first. A
-beat pushes at most one symbol word and one record word. A full record word
-stays open until the next record arrives, and the word that a group's eighth
-beat fills goes with the next beat, so a tile's first beat pushes nothing. At
-a tile's close the part-filled symbol word and record word are padded with
-zeros and pushed in the following cycle, which the next tile's first beat
-leaves free. The tile is complete for the encoder once its last word is
-written.
+Completed words wait in a write queue of 8 words, symbol words first, and
+one word a cycle is written. A beat pushes at most one symbol word (at
+offsets 2 and 5 of its group of eight, and at offset 0 the word that the
+previous group's eighth beat filled) and one record word. A full record word
+stays open until the next record arrives, so a tile's first beat pushes
+nothing. At a tile's close the part-filled symbol word and record word are
+padded with zeros and pushed in the following cycle, which the next tile's
+first beat leaves free. The tile is complete for the encoder once its last
+word is written.
 
-The partition ingress admits a beat only while the queue's credits cover
-every entry that the beat can fill. These are the symbol word of its place in
-the group (offsets 2, 5 and, after the first group, 0), one record word, and
-on a tile's last beat the two padded words, at most 4 in all. The packer
-returns the unused record entries 7 cycles after the reservation, and a used
-entry returns when its word leaves the queue, at least 10 cycles after the
-reservation. At one beat a cycle about 11 entries are therefore held
-(``7 + 10 * 3/8``), and 16 entries keep the rate with room for the tile ends
-and a short burst. A run of beats whose every value is an outlier needs 11
-writes in 8 cycles, so once the queue has filled the run is taken at 8 beats
-in 11 cycles.
+The partition ingress admits a beat only while the queue holds at most 2
+words. A beat pushes its words 6 cycles after its admission, so up to 6 beats
+are past the check when it is made. Words arrive faster than they are
+written only in cycles with two pushes, which are the symbol offsets and the
+flush cycles, and the histogram banks allow at most two tile closes in so
+short a time. A search over every such pattern of beats that are all
+outliers, with and without gaps, gives a peak of 7 words. At low outlier
+shares the queue rarely holds more than one word, so the check costs no
+cycles. A run of beats whose every value is an outlier needs 11 writes in 8
+cycles and is taken at about 8 beats in 15 cycles, because the queue runs
+empty while the admissions that restart it take effect.
 
 The encoder reads the symbol words in order, three in eight cycles at one
 beat a cycle. When it starts a tile, the tile's record words are read in the
@@ -788,9 +790,9 @@ four conditions hold.
 The reference model's flow estimate (``python3 -m model.bfc.flow``) runs 16
 source tiles a case through admission, builder stages, encoders, record
 streams and egress, with the output always ready. It uses the latencies
-measured on the RTL (14 cycles from a beat's admission to the write of its
+measured on the RTL (11 cycles from a beat's admission to the write of its
 words, 13 from its send to its report in the check) and the write queue's
-credits of section 12.2. The cases are these:
+rule of section 12.2. The cases are these:
 
 * workload 1%, the workload field with its spikes,
 * spread 5%, the same field with spikes at 1.46% of the values,
@@ -807,18 +809,18 @@ store, records in the fullest partition-tile.
 Case           Outliers  Values a cycle  Store peak  Records    Egress work     Code latency
                                                      peak       mean, peak      peak
 =============  ========  ==============  ==========  =========  ==============  ============
-workload 1%    1.03%     24.000          20          60         298, 318        717
-spread 5%      5.02%     24.000          74          220        463, 503        850
-runs 5%        5.09%     24.000          71          213        465, 495        698
-clustered 5%   5.00%     23.918          124         352        460, 691        669
-dense 5%       4.70%     23.673          98          291        445, 638        699
+workload 1%    1.03%     24.000          20          60         298, 318        714
+spread 5%      5.02%     24.000          74          220        463, 503        847
+runs 5%        5.09%     24.000          71          213        465, 495        695
+clustered 5%   5.00%     23.918          124         352        460, 691        666
+dense 5%       4.70%     23.136          98          291        445, 638        696
 =============  ========  ==============  ==========  =========  ==============  ============
 
 The first three cases run at 24 values a cycle without a forced close. The
 last two show the limits. In the clustered case a strip reaches 352 records
 in one tile, and the waits for reports near the limit cost 28 cycles in
 8,192. In the dense case the runs exceed the tile buffer's port, and the
-waits for write queue credits cost 113 cycles. In both, some tiles need more than 512 cycles of egress work, which
+waits for the write queue cost 306 cycles. In both, some tiles need more than 512 cycles of egress work, which
 the following tiles absorb. No case comes near the 1,536-cycle code latency.
 The bench's outlier run (``test=outliers``), whose runs of 200 beats make
 about 1,200 records in a partition-tile, closes tiles for space.

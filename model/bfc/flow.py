@@ -2,15 +2,14 @@
 # flow.py - cycle estimate of the record path and emission
 # ================================================================
 
-import heapq
 import math
 import sys
 from dataclasses import dataclass
 
 from . import huffman
 from .ingress import PARTITIONS
-from .store import (BUFFER_WORDS, QUEUE_WORDS, STORE_WORDS, admits, beat_records, queue_reserve, record_pushes,
-                    record_slots, record_words, sends_symbol_word, symbol_words)
+from .store import (BUFFER_WORDS, QUEUE_LOW, QUEUE_PUSH, STORE_WORDS, admits, beat_records, queue_words,
+                    record_pushes, record_slots, record_words, symbol_words)
 
 HEADER_WORDS = 5
 OUTPUT_STAGE_WORDS = 480
@@ -19,11 +18,10 @@ OUTPUT_STAGE_WORDS = 480
 @dataclass
 class Timing:
     """Latencies in cycles, measured on the RTL where noted."""
-    front: int = 14            # admission to the write of the beat's words, RTL
+    front: int = 11            # admission to the write of the beat's words, RTL
     reports: int = 13          # a beat's send to its report counted in the space check, RTL
-    queue_words: int = QUEUE_WORDS
-    queue_unused: int = 7      # reservation to the return of its unused part, RTL
-    queue_enter: int = 9       # reservation to the first cycle a pushed word can be written, RTL
+    queue_low: int = QUEUE_LOW     # write queue words at most for an admission
+    queue_push: int = QUEUE_PUSH   # admission to the push of the beat's words, RTL
     readout_start: int = 16    # last beat to the first histogram word read
     merge: int = 3
     bank_return: int = 8
@@ -75,9 +73,9 @@ def simulate(stream, timing=Timing()):
     """Admission, code, encode, record stream and emission times with the output always ready.
 
     Beats are admitted one a cycle unless a tile buffer, a histogram bank, a tile
-    record, the write queue credits or a report not yet counted holds them. The
-    partition ingress's queue credits are taken at the admission time, which
-    differs from the RTL by a fixed offset.
+    record, a write queue above its low mark or a report not yet counted holds
+    them. The partition ingress's queue check is taken at the admission time,
+    which differs from the RTL by a fixed offset.
     """
     tiles = stream.tiles
     count = len(tiles)
@@ -96,8 +94,7 @@ def simulate(stream, timing=Timing()):
     stage_start = [[0] * count for _ in range(4)]
     record_done = [[0] * count for _ in range(PARTITIONS)]
 
-    queue_returns = [[] for _ in range(PARTITIONS)]
-    queue_held = [0] * PARTITIONS
+    queue_spans = [[] for _ in range(PARTITIONS)]
     port_free = [0] * PARTITIONS
     store_events = [[] for _ in range(PARTITIONS)]
     store_reads = [[] for _ in range(PARTITIONS)]
@@ -105,10 +102,12 @@ def simulate(stream, timing=Timing()):
     out_free = 0
     stalls = {}
 
-    def queue_room(p, t):
-        while queue_returns[p] and queue_returns[p][0][0] <= t:
-            queue_held[p] -= heapq.heappop(queue_returns[p])[1]
-        return timing.queue_words - queue_held[p]
+    def queue_level(p, t):
+        """Words in the queue in cycle t: pushed before t and written at t or later."""
+        spans = queue_spans[p]
+        while spans and spans[0][1] < t:
+            spans.pop(0)
+        return sum(1 for pushed, written in spans if pushed < t <= written)
 
     for n, tile in enumerate(tiles):
         per_beat = [beat_records(tile.symbols[p], tile.count) for p in range(PARTITIONS)]
@@ -132,12 +131,11 @@ def simulate(stream, timing=Timing()):
             if t > last_time + 1:
                 stalls[cause] = stalls.get(cause, 0) + t - last_time - 1
 
-            # write queue credits, then the space check, which waits only for
+            # write queue low mark, then the space check, which waits only for
             # reports of sent beats; beat i is sent when beat i + 1 is admitted
             tile_end = offset == tile.count - 1
-            reserve = queue_reserve(offset, tile_end)
             while True:
-                if not all(queue_room(p, t) >= reserve for p in range(PARTITIONS)):
+                if not all(queue_level(p, t) <= timing.queue_low for p in range(PARTITIONS)):
                     t += 1
                     stalls["write queue"] = stalls.get("write queue", 0) + 1
                     continue
@@ -157,19 +155,16 @@ def simulate(stream, timing=Timing()):
                     assert all(admits(offset, sent[p]) for p in range(PARTITIONS))
                 break
 
-            # reservation, words pushed in order, unused part returned
+            # words pushed in order, one written a cycle
             for p in range(PARTITIONS):
                 complete, flushed = pushes[p][offset]
-                words = [t + timing.queue_enter] * (int(sends_symbol_word(offset)) + complete)
-                if tile_end:
-                    words += [t + timing.queue_enter + 1] * (1 + flushed)
-                queue_held[p] += reserve
-                heapq.heappush(queue_returns[p], (t + timing.queue_unused, reserve - len(words)))
-                for enter in words:
-                    pop = max(enter, port_free[p])
-                    port_free[p] = pop + 1
-                    heapq.heappush(queue_returns[p], (pop + 1, 1))
-                    last_write = max(last_write, pop + 1)
+                now, later = queue_words(offset, complete, tile_end, flushed)
+                words = [t + timing.queue_push] * now + [t + timing.queue_push + 1] * later
+                for pushed in words:
+                    written = max(pushed + 1, port_free[p])
+                    port_free[p] = written + 1
+                    queue_spans[p].append((pushed, written))
+                    last_write = max(last_write, written + 1)
                 if offset:
                     sent[p] += per_beat[p][offset - 1]
             beat_times.append(t)

@@ -11,7 +11,9 @@ RECORDS_PER_WORD = 6
 RECORDS_PER_SLOT = 3
 STORE_WORDS = 128
 STORE_RECORDS = STORE_WORDS * RECORDS_PER_SLOT
-QUEUE_WORDS = 16
+QUEUE_WORDS = 8
+QUEUE_LOW = 2
+QUEUE_PUSH = 6
 
 
 def symbol_words(beats):
@@ -51,9 +53,36 @@ def sends_symbol_word(offset):
     return phase in (2, 5) or (phase == 0 and offset > 0)
 
 
-def queue_reserve(offset, tile_end):
-    """Write queue entries the partition ingress reserves for one beat."""
-    return int(sends_symbol_word(offset)) + 1 + (2 if tile_end else 0)
+def queue_words(offset, complete, tile_end, flushed):
+    """Words a beat pushes into the write queue: (in its own cycle, in the next cycle)."""
+    return int(sends_symbol_word(offset)) + complete, (1 + flushed if tile_end else 0)
+
+
+def queue_peak(beats, admit_gaps=()):
+    """Peak write queue words for beats of (complete, tile_end, flushed), one a cycle.
+
+    The partition ingress admits a beat only while the queue holds at most
+    QUEUE_LOW words. A beat pushes QUEUE_PUSH cycles after its admission, the
+    flush one cycle later, and the port writes one word a cycle.
+    """
+    level = 0
+    arrivals = {}
+    index = 0
+    offset = 0
+    peak = 0
+    t = 0
+    while index < len(beats) or any(c >= t for c in arrivals):
+        if index < len(beats) and level <= QUEUE_LOW and t not in admit_gaps:
+            complete, tile_end, flushed = beats[index]
+            now, later = queue_words(offset, complete, tile_end, flushed)
+            arrivals[t + QUEUE_PUSH] = arrivals.get(t + QUEUE_PUSH, 0) + now
+            arrivals[t + QUEUE_PUSH + 1] = arrivals.get(t + QUEUE_PUSH + 1, 0) + later
+            offset = 0 if tile_end else offset + 1
+            index += 1
+        level += arrivals.pop(t, 0) - (1 if level else 0)
+        peak = max(peak, level)
+        t += 1
+    return peak
 
 
 def record_pushes(counts):

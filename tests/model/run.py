@@ -19,8 +19,8 @@ from model.bfc.floats import fp32_value, scale_value                         # n
 from model.bfc.ingress import split                                          # noqa: E402
 from model.bfc.quant import quantize, quantize_exact, reconstruct, within_bound  # noqa: E402
 from model.bfc.flow import simulate                                          # noqa: E402
-from model.bfc.store import (BUFFER_WORDS, STORE_WORDS, admits, fits, queue_reserve,  # noqa: E402
-                             record_pushes, record_words, sends_symbol_word, space_closes,
+from model.bfc.store import (BUFFER_WORDS, QUEUE_WORDS, STORE_WORDS, admits, fits,  # noqa: E402
+                             queue_peak, record_pushes, record_words, space_closes,
                              symbol_words, tile_space)
 from model.bfc.workload import boundary_pairs, burst, fp32_bits              # noqa: E402
 
@@ -300,20 +300,33 @@ check(admits(511, 372) and not admits(511, 373), "the last beat of a full tile i
 check(admits(511, 300, 13) and not admits(511, 300, 14), "reservations count one record word a beat")
 check(admits(185, 0, 185) and not admits(186, 0, 186), "a tile closed for space keeps at least 186 beats")
 
-# write queue reservations against the words each beat pushes
+# write queue: words of each beat, and the peak behind the low mark
 check(record_pushes([6, 6, 6]) == [(0, 0), (1, 0), (1, 1)], "a full record word waits for the next record")
 check(record_pushes([5, 1, 0]) == [(0, 0), (0, 0), (0, 1)], "six records fill a word without opening one")
-check(max(queue_reserve(offset, True) for offset in range(512)) == 4, "a tile's last beat reserves at most four words")
+
+
+def outlier_run(length, ends):
+    """Beats of six records each; a tile's first beat completes no word."""
+    beats = []
+    first = False
+    for index in range(length):
+        beats.append((0 if first else 1, index in ends, index in ends))
+        first = index in ends
+    return beats
+
+
+# The histogram banks let at most two tiles end in so short a window.
+worst = 0
+for ends in [()] + [(a,) for a in range(24)] + [(a, b) for a in range(24) for b in range(a + 1, 24)]:
+    for lead in range(8):
+        worst = max(worst, queue_peak(outlier_run(30, set(e + lead for e in ends))))
 rng = random.Random(7)
-covered = True
-for trial in range(200):
-    length = rng.randint(1, 40)
-    counts = [rng.choice((0, 0, 1, 6, rng.randint(0, 6))) for _ in range(length)]
-    for offset, (complete, flushed) in enumerate(record_pushes(counts)):
-        end = offset == length - 1
-        words = int(sends_symbol_word(offset)) + complete + (1 + flushed if end else 0)
-        covered = covered and words <= queue_reserve(offset, end)
-check(covered, "every beat's pushes fit its reservation")
+for trial in range(300):
+    ends = set(rng.sample(range(30), rng.randint(0, 2)))
+    gaps = set(t for t in range(60) if rng.random() < 0.3)
+    worst = max(worst, queue_peak(outlier_run(30, ends), gaps))
+print("write queue: peak %d words of %d in runs of outliers only" % (worst, QUEUE_WORDS))
+check(worst < QUEUE_WORDS, "the write queue keeps a free word behind its low mark")
 
 for name in ("workload", "worst", "edges", "marks"):
     beats, scales, stream = streams[name]
