@@ -114,13 +114,13 @@ module bfc_tile_buffer #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      phase        <= 3'd0;
-      first        <= 1'b1;
-      beat_index   <= 9'd0;
-      flush        <= 1'b0;
+      phase      <= 3'd0;
+      first      <= 1'b1;
+      beat_index <= 9'd0;
+      flush      <= 1'b0;
     end
     else begin
-      flush        <= sym_valid & sym_tile_end;
+      flush <= sym_valid & sym_tile_end;
       if (sym_valid) begin
         if (sym_tile_end) begin
           phase      <= 3'd0;
@@ -278,8 +278,8 @@ module bfc_tile_buffer #(
   end
 
   // The partition ingress admits a beat only while the queue holds at most
-  // QUEUE_LOW words. The beats already past it push at most six words more
-  // than the port writes meanwhile, which the depth of 8 covers.
+  // QUEUE_LOW words. The six beats already past it can raise the queue to
+  // 7 words at most, even when every value is an outlier.
   logic [COUNT_BITS-1:0]   queue_count_next;
 
   assign pop              = (queue_count != '0);
