@@ -257,13 +257,13 @@ and its findings are listed below.
        stall together when the queue is nearly full, which keeps the loop to
        a few cycles. The chosen depth and loop length are stated, and the
        flow model uses the same rule. Done by the partition ingress, which
-       admits a beat only while the queue of 8 words holds at most 2. The
-       words are pushed in the predictor's output cycle, 6 cycles after
-       admission, and the beats past the check raise the queue to at most 7
-       (section 12.2). Credits covering the loop would have needed about 16
-       entries, and the partition's flops would have exceeded its 20 scan
-       chains. Runs of outliers only are taken at about 8 beats in 15
-       cycles.
+       admits a beat only while the words of the 8-word queue and the beats
+       admitted in the last 5 cycles are at most 7. The words are pushed in
+       the predictor's output cycle, 6 cycles after admission, and a search
+       over runs of outliers only puts the queue's peak at 7 (section 12.2).
+       Credits covering the loop would have needed about 16 entries, and the
+       partition's flops would have exceeded its 20 scan chains. Runs of
+       outliers only are taken at 8 beats in 11 cycles.
      - test=workload (24 values a cycle at 1% and 5%); test=outliers (runs
        of outliers only, every record decoded)
    * - R20
@@ -309,5 +309,5 @@ and its findings are listed below.
      - Correct the table or the text from the model's output. The 96 left out
        3 cycles of waits for reports. The figures were redone with the
        measured latencies and the write queue's rule, and the text now gives
-       the model's 306 cycles for a rate of 23.136.
+       the model's 143 cycles for a rate of 23.588.
      - flow estimate (``python3 -m model.bfc.flow``)

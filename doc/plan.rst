@@ -715,17 +715,18 @@ padded with zeros and pushed in the following cycle, which the next tile's
 first beat leaves free. The tile is complete for the encoder once its last
 word is written.
 
-The partition ingress admits a beat only while the queue holds at most 2
-words. A beat pushes its words 6 cycles after its admission, so up to 6 beats
-are past the check when it is made. Words arrive faster than they are
-written only in cycles with two pushes, which are the symbol offsets and the
-flush cycles, and the histogram banks allow at most two tile closes in so
-short a time. A search over every such pattern of beats that are all
-outliers, with and without gaps, gives a peak of 7 words. At low outlier
-shares the queue rarely holds more than one word, so the check costs no
-cycles. A run of beats whose every value is an outlier needs 11 writes in 8
-cycles and is taken at about 8 beats in 15 cycles, because the queue runs
-empty while the admissions that restart it take effect.
+The partition ingress admits a beat only while the words in the queue and
+the beats that it admitted in the last 5 cycles are at most 7 together. A
+beat pushes its words 6 cycles after its admission, so these beats are the
+ones whose words the queue does not yet hold. Words arrive faster than they
+are written only in cycles with two pushes, which are the symbol offsets and
+the flush cycles, and the histogram banks allow at most two tile closes in
+so short a time. A search over every such pattern of beats that are all
+outliers, with and without gaps, gives a peak of 7 words. At one beat a
+cycle the check lets the queue hold 2 words, which it rarely exceeds at low
+outlier shares, so it costs no cycles there. A run of beats whose every value
+is an outlier needs 11 writes in 8 cycles and is taken at 8 beats in 11
+cycles, the port's own limit.
 
 The encoder reads the symbol words in order, three in eight cycles at one
 beat a cycle. When it starts a tile, the tile's record words are read in the
@@ -813,14 +814,14 @@ workload 1%    1.03%     24.000          20          60         298, 318        
 spread 5%      5.02%     24.000          74          220        463, 503        847
 runs 5%        5.09%     24.000          71          213        465, 495        695
 clustered 5%   5.00%     23.918          124         352        460, 691        666
-dense 5%       4.70%     23.136          98          291        445, 638        696
+dense 5%       4.70%     23.588          98          291        445, 638        696
 =============  ========  ==============  ==========  =========  ==============  ============
 
 The first three cases run at 24 values a cycle without a forced close. The
 last two show the limits. In the clustered case a strip reaches 352 records
 in one tile, and the waits for reports near the limit cost 28 cycles in
 8,192. In the dense case the runs exceed the tile buffer's port, and the
-waits for the write queue cost 306 cycles. In both, some tiles need more than 512 cycles of egress work, which
+waits for the write queue cost 143 cycles. In both, some tiles need more than 512 cycles of egress work, which
 the following tiles absorb. No case comes near the 1,536-cycle code latency.
 The bench's outlier run (``test=outliers``), whose runs of 200 beats make
 about 1,200 records in a partition-tile, closes tiles for space.

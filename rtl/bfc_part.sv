@@ -120,7 +120,7 @@ module bfc_part (
   logic                  in_ready_next;
   logic                  hist_bank_free;
   logic                  buffer_free;
-  logic                  queue_room;
+  logic [3:0]            queue_words;
   logic                  beat_valid;
   logic [95:0]           beat_data;
   logic [31:0]           beat_scale;
@@ -141,7 +141,7 @@ module bfc_part (
     .in_tile_end    (in_tile_end_q),
     .hist_bank_free (hist_bank_free),
     .buffer_free    (buffer_free),
-    .queue_room     (queue_room),
+    .queue_words    (queue_words),
     .beat_valid     (beat_valid),
     .beat_data      (beat_data),
     .beat_scale     (beat_scale),
@@ -326,7 +326,7 @@ module bfc_part (
     .record_end_valid  (record_end_valid),
     .record_end_data   (record_end_data),
     .record_end_count  (record_end_count),
-    .queue_room        (queue_room),
+    .queue_words       (queue_words),
     .buffer_free       (buffer_free),
     .tile_valid        (tile_valid),
     .tile_last_beat    (tile_last_beat),

@@ -3,8 +3,9 @@
 // ================================================================
 
 module bfc_part_ingress #(
-  parameter int DEPTH = 8,
-  parameter int SLACK = 5
+  parameter int DEPTH       = 8,
+  parameter int SLACK       = 5,
+  parameter int QUEUE_LIMIT = 7
 ) (
   input  logic                 clk,
   input  logic                 reset,
@@ -21,7 +22,7 @@ module bfc_part_ingress #(
   // Credit returns
   input  logic                 hist_bank_free,
   input  logic                 buffer_free,
-  input  logic                 queue_room,
+  input  logic [3:0]           queue_words,
 
   // Beat bus to the quantizers and the predictor
   output logic                 beat_valid,
@@ -84,22 +85,32 @@ module bfc_part_ingress #(
   // Credits
   // ------------------------------------------------------------
 
-  // A tile's first beat takes a histogram bank and a tile buffer. Every
-  // beat waits while the tile buffer's write queue is above its low mark.
+  // A tile's first beat takes a histogram bank and a tile buffer. A beat
+  // pushes its words 6 cycles after it leaves here, so it waits while the
+  // write queue's words and the beats of the last 5 cycles exceed 7. A
+  // search over runs of outliers only puts the queue's peak at 7 of 8.
   logic       tile_first;
   logic [1:0] hist_credits;
   logic [2:0] buffer_credits;
+  logic [4:0] recent;
+  logic [2:0] recent_count;
+  logic       queue_ok;
   logic       tile_ok;
 
-  assign tile_ok = !tile_first || (hist_credits != 2'd0 && buffer_credits != 3'd0);
-  assign pop     = (count != '0) && tile_ok && queue_room;
+  assign queue_ok = ({1'b0, queue_words} + {2'd0, recent_count}) <= 5'(QUEUE_LIMIT);
+  assign tile_ok  = !tile_first || (hist_credits != 2'd0 && buffer_credits != 3'd0);
+  assign pop      = (count != '0) && tile_ok && queue_ok;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       tile_first     <= 1'b1;
       hist_credits   <= 2'd2;
       buffer_credits <= 3'd5;
+      recent         <= '0;
+      recent_count   <= 3'd0;
     end else begin
+      recent         <= {recent[3:0], pop};
+      recent_count   <= recent_count + 3'(pop) - 3'(recent[4]);
       if (pop) begin
         tile_first <= head[0];
       end

@@ -4,8 +4,7 @@
 
 module bfc_tile_buffer #(
   parameter int LANES       = bfc_pkg::LANES,
-  parameter int QUEUE_DEPTH = 8,
-  parameter int QUEUE_LOW   = 2
+  parameter int QUEUE_DEPTH = 8
 ) (
   input  logic                  clk,
   input  logic                  reset,
@@ -24,7 +23,7 @@ module bfc_tile_buffer #(
   input  logic [10:0]           record_end_count,
 
   // Admission and credits to the partition ingress
-  output logic                  queue_room,
+  output logic [3:0]            queue_words,
   output logic                  buffer_free,
 
   // Encoder side
@@ -277,14 +276,11 @@ module bfc_tile_buffer #(
     assign entries[e] = entry;
   end
 
-  // The partition ingress admits a beat only while the queue holds at most
-  // QUEUE_LOW words. The six beats already past it can raise the queue to
-  // 7 words at most, even when every value is an outlier.
   logic [COUNT_BITS-1:0]   queue_count_next;
 
   assign pop              = (queue_count != '0);
   assign queue_count_next = queue_count + COUNT_BITS'(push_count) - COUNT_BITS'(pop);
-  assign queue_room       = (queue_count <= COUNT_BITS'(QUEUE_LOW));
+  assign queue_words      = 4'(queue_count);
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -8,7 +8,7 @@ from dataclasses import dataclass
 
 from . import huffman
 from .ingress import PARTITIONS
-from .store import (BUFFER_WORDS, QUEUE_LOW, QUEUE_PUSH, STORE_WORDS, admits, beat_records, queue_words,
+from .store import (BUFFER_WORDS, QUEUE_LIMIT, QUEUE_PUSH, STORE_WORDS, admits, beat_records, queue_words,
                     record_pushes, record_slots, record_words, symbol_words)
 
 HEADER_WORDS = 5
@@ -20,7 +20,7 @@ class Timing:
     """Latencies in cycles, measured on the RTL where noted."""
     front: int = 11            # admission to the write of the beat's words, RTL
     reports: int = 13          # a beat's send to its report counted in the space check, RTL
-    queue_low: int = QUEUE_LOW     # write queue words at most for an admission
+    queue_limit: int = QUEUE_LIMIT # write queue words and recent beats at most for an admission
     queue_push: int = QUEUE_PUSH   # admission to the push of the beat's words, RTL
     readout_start: int = 16    # last beat to the first histogram word read
     merge: int = 3
@@ -73,8 +73,7 @@ def simulate(stream, timing=Timing()):
     """Admission, code, encode, record stream and emission times with the output always ready.
 
     Beats are admitted one a cycle unless a tile buffer, a histogram bank, a tile
-    record, a write queue above its low mark or a report not yet counted holds
-    them. The partition ingress's queue check is taken at the admission time,
+    record, a full write queue or a report not yet counted holds them. The partition ingress's queue check is taken at the admission time,
     which differs from the RTL by a fixed offset.
     """
     tiles = stream.tiles
@@ -131,11 +130,12 @@ def simulate(stream, timing=Timing()):
             if t > last_time + 1:
                 stalls[cause] = stalls.get(cause, 0) + t - last_time - 1
 
-            # write queue low mark, then the space check, which waits only for
-            # reports of sent beats; beat i is sent when beat i + 1 is admitted
+            # write queue, then the space check, which waits only for reports
+            # of sent beats; beat i is sent when beat i + 1 is admitted
             tile_end = offset == tile.count - 1
             while True:
-                if not all(queue_level(p, t) <= timing.queue_low for p in range(PARTITIONS)):
+                recent = sum(1 for a in admitted[-timing.queue_push:] if a > t - timing.queue_push)
+                if not all(queue_level(p, t) + recent <= timing.queue_limit for p in range(PARTITIONS)):
                     t += 1
                     stalls["write queue"] = stalls.get("write queue", 0) + 1
                     continue

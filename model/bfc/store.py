@@ -12,7 +12,7 @@ RECORDS_PER_SLOT = 3
 STORE_WORDS = 128
 STORE_RECORDS = STORE_WORDS * RECORDS_PER_SLOT
 QUEUE_WORDS = 8
-QUEUE_LOW = 2
+QUEUE_LIMIT = 7
 QUEUE_PUSH = 6
 
 
@@ -61,9 +61,10 @@ def queue_words(offset, complete, tile_end, flushed):
 def queue_peak(beats, admit_gaps=()):
     """Peak write queue words for beats of (complete, tile_end, flushed), one a cycle.
 
-    The partition ingress admits a beat only while the queue holds at most
-    QUEUE_LOW words. A beat pushes QUEUE_PUSH cycles after its admission, the
-    flush one cycle later, and the port writes one word a cycle.
+    The partition ingress admits a beat only while the queue's words and the
+    beats it admitted in the last QUEUE_PUSH - 1 cycles are at most QUEUE_LIMIT.
+    A beat pushes QUEUE_PUSH cycles after its admission, the flush one cycle
+    later, and the port writes one word a cycle.
     """
     level = 0
     arrivals = {}
@@ -71,14 +72,17 @@ def queue_peak(beats, admit_gaps=()):
     offset = 0
     peak = 0
     t = 0
+    admitted = []
     while index < len(beats) or any(c >= t for c in arrivals):
-        if index < len(beats) and level <= QUEUE_LOW and t not in admit_gaps:
+        recent = sum(1 for a in admitted[-QUEUE_PUSH:] if a > t - QUEUE_PUSH)
+        if index < len(beats) and level + recent <= QUEUE_LIMIT and t not in admit_gaps:
             complete, tile_end, flushed = beats[index]
             now, later = queue_words(offset, complete, tile_end, flushed)
             arrivals[t + QUEUE_PUSH] = arrivals.get(t + QUEUE_PUSH, 0) + now
             arrivals[t + QUEUE_PUSH + 1] = arrivals.get(t + QUEUE_PUSH + 1, 0) + later
             offset = 0 if tile_end else offset + 1
             index += 1
+            admitted.append(t)
         level += arrivals.pop(t, 0) - (1 if level else 0)
         peak = max(peak, level)
         t += 1

@@ -300,7 +300,7 @@ check(admits(511, 372) and not admits(511, 373), "the last beat of a full tile i
 check(admits(511, 300, 13) and not admits(511, 300, 14), "reservations count one record word a beat")
 check(admits(185, 0, 185) and not admits(186, 0, 186), "a tile closed for space keeps at least 186 beats")
 
-# write queue: words of each beat, and the peak behind the low mark
+# write queue: words of each beat, and the peak behind the admission check
 check(record_pushes([6, 6, 6]) == [(0, 0), (1, 0), (1, 1)], "a full record word waits for the next record")
 check(record_pushes([5, 1, 0]) == [(0, 0), (0, 0), (0, 1)], "six records fill a word without opening one")
 
@@ -326,7 +326,7 @@ for trial in range(300):
     gaps = set(t for t in range(60) if rng.random() < 0.3)
     worst = max(worst, queue_peak(outlier_run(30, ends), gaps))
 print("write queue: peak %d words of %d in runs of outliers only" % (worst, QUEUE_WORDS))
-check(worst < QUEUE_WORDS, "the write queue keeps a free word behind its low mark")
+check(worst < QUEUE_WORDS, "the write queue keeps a free word behind the admission check")
 
 for name in ("workload", "worst", "edges", "marks"):
     beats, scales, stream = streams[name]

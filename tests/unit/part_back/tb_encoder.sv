@@ -94,7 +94,7 @@ module tb_encoder;
     .record_end_valid  (1'b0),
     .record_end_data   ('0),
     .record_end_count  (11'd0),
-    .queue_room        (),
+    .queue_words       (),
     .buffer_free    (buffer_free),
     .tile_valid     (tile_valid),
     .tile_last_beat (tile_last_beat),

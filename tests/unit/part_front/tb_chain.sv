@@ -7,7 +7,6 @@
 module tb_chain;
 
   localparam int LANES      = 6;
-  localparam int QUEUE_LOW = 2;
   localparam int TILES      = 12;
 
   logic clk = 1'b0;
@@ -26,7 +25,7 @@ module tb_chain;
   logic         in_tile_end = 1'b0;
   logic         hist_bank_free;
   logic         buffer_free = 1'b0;
-  logic         queue_room = 1'b1;
+  logic [3:0]   queue_words = '0;
   logic         beat_valid;
   logic [95:0]  beat_data;
   logic [31:0]  beat_scale;
@@ -182,7 +181,7 @@ module tb_chain;
         sym_phase = sym_tile_end ? 0 : (sym_phase + 1) % 8;
       end
       queue_level += word_valid + (end_valid ? 1 : 0) + end_word_valid;
-      queue_room = queue_level <= QUEUE_LOW;
+      queue_words = 4'(queue_level);
 
       // tile buffers drain at once in this bench
       buffer_free = buffers_done > 0;

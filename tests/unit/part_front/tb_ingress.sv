@@ -6,7 +6,6 @@
 
 module tb_ingress;
 
-  localparam int QUEUE_LOW     = 2;
   localparam int RELEASE_DELAY = 6;
   localparam int BEATS         = 20000;
 
@@ -23,7 +22,7 @@ module tb_ingress;
   logic         in_tile_end;
   logic         hist_bank_free = 1'b0;
   logic         buffer_free = 1'b0;
-  logic         queue_room = 1'b1;
+  logic [3:0]   queue_words = '0;
   logic         beat_valid;
   logic [95:0]  beat_data;
   logic [31:0]  beat_scale;
@@ -132,7 +131,7 @@ module tb_ingress;
       end
       queued = unsent_words;
       if (unsent_words > 0) unsent_words--;
-      queue_room = unsent_words <= QUEUE_LOW;
+      queue_words = 4'(unsent_words);
 
       hist_bank_free = tiles_done > 0 && (fast || $urandom_range(0, 40) == 0);
       buffer_free = buffers_done > 0 && (fast || $urandom_range(0, 60) == 0);
