@@ -17,10 +17,13 @@ module bfc_part_tb;
   int    max_errors_shown = 30;
   real   watchdog_ns = 100000.0;
 
-  localparam int  MAX_ROWS   = 3;
+  localparam int  MAX_ROWS   = 8;
   localparam int  COLUMNS    = 384;
   localparam logic [31:0] SCALE_ONE = 32'h3F80_0000;
   localparam logic [15:0] NAN_VALUE = 16'h7FC0;
+
+  // Report of a beat no earlier than this many cycles after it was on in_
+  localparam int  REPORT_LATENCY = 10;
 
   // ==============================================================
   // Clock, reset and design under test
@@ -53,9 +56,11 @@ module bfc_part_tb;
   logic          cb_last;
   logic          cb_free;
   logic          olr_valid;
+  logic          olr_ready;
   logic [63:0]   olr_data;
   logic          olr_last;
-  logic [1:0]    olr_release;
+  logic          olr_beat;
+  logic          olr_opened;
   logic          enc_valid;
   logic          enc_ready;
   logic [127:0]  enc_data;
@@ -89,9 +94,11 @@ module bfc_part_tb;
     .cb_last     (cb_last),
     .cb_free     (cb_free),
     .olr_valid   (olr_valid),
+    .olr_ready   (olr_ready),
     .olr_data    (olr_data),
     .olr_last    (olr_last),
-    .olr_release (olr_release),
+    .olr_beat    (olr_beat),
+    .olr_opened  (olr_opened),
     .enc_valid   (enc_valid),
     .enc_ready   (enc_ready),
     .enc_data    (enc_data),
@@ -129,6 +136,7 @@ module bfc_part_tb;
 
   typedef struct {
     bit          last;
+    int          tile;
     logic [63:0] data;
   } record_word_t;
 
@@ -142,16 +150,22 @@ module bfc_part_tb;
   hist_word_t   expected_hist[$];
   record_word_t expected_records[$];
   chunk_word_t  expected_chunks[$];
+  bit           expected_opened[$];
+  longint       beat_on_input[$];
 
   int tiles_made;
   int hist_tiles;
   int chunk_tiles;
   int beats_made;
   int record_words_made;
-  int release_sum;
+  int reports_seen;
+  int opened_seen;
   int hist_checked   = 0;
   int record_checked = 0;
   int chunk_checked  = 0;
+  int report_checked = 0;
+  int report_latency_min = 1 << 30;
+  int report_latency_max = 0;
 
   function automatic logic [15:0] to_bf16(input int value);
     int magnitude;
@@ -172,9 +186,23 @@ module bfc_part_tb;
     return result;
   endfunction
 
+  // Raw under R = 1: NaN, infinities and 65536, whose q would exceed 32767
+  function automatic logic [15:0] raw_value(input int kind);
+    case (kind % 5)
+      0:       return NAN_VALUE;
+      1:       return 16'h7F80;
+      2:       return 16'hFF80;
+      3:       return 16'h4780;
+      default: return 16'hC780;
+    endcase
+  endfunction
+
   // A tile of full rows from beat 0, the last row possibly shorter. Values
-  // are integers under R = 1, so q is the value itself.
-  task automatic make_tile(input int beat_count, input int nan_count, input int spread = 15);
+  // are integers under R = 1, so q is the value itself. Raw values go to
+  // distinct random places before the last beat, and the last beat's first
+  // lanes take last_raw_count more.
+  task automatic make_tile(input int beat_count, input int raw_count, input int spread = 15,
+                           input int last_raw_count = 0);
     int           q[MAX_ROWS][COLUMNS];
     bit           raw[MAX_ROWS][COLUMNS];
     logic [15:0]  value[MAX_ROWS][COLUMNS];
@@ -186,6 +214,8 @@ module bfc_part_tb;
     record_word_t record_word;
     chunk_word_t  chunk_word;
     int           bit_count;
+    int           beat_records;
+    int           tile_records;
 
     // Values, then NaNs at random places
     for (int k = 0; k < beat_count * 6; k++) begin
@@ -199,12 +229,22 @@ module bfc_part_tb;
       raw[y][c]   = 1'b0;
       value[y][c] = to_bf16(v);
     end
-    for (int n = 0; n < nan_count; n++) begin
+    if (raw_count >= (beat_count - 1) * 6)
+      raw_count = (beat_count - 1) * 6;
+    for (int n = 0; n < raw_count + last_raw_count; n++) begin
       int k;
-      k = int'($urandom % (beat_count * 6));
+      if (n >= raw_count)
+        k = (beat_count - 1) * 6 + n - raw_count;
+      else if (raw_count == (beat_count - 1) * 6)
+        k = n;
+      else begin
+        do
+          k = int'($urandom % ((beat_count - 1) * 6));
+        while (raw[k / COLUMNS][k % COLUMNS]);
+      end
       raw[k / COLUMNS][k % COLUMNS]   = 1'b1;
       q[k / COLUMNS][k % COLUMNS]     = 0;
-      value[k / COLUMNS][k % COLUMNS] = NAN_VALUE;
+      value[k / COLUMNS][k % COLUMNS] = raw_value(int'($urandom % 5));
     end
 
     // Beats
@@ -218,9 +258,11 @@ module bfc_part_tb;
       send_queue.push_back(beat);
     end
 
-    // Symbols and records in stream order
+    // Symbols and records in stream order, one report a beat
     for (int s = 0; s < 256; s++)
       counts[s] = 0;
+    beat_records = 0;
+    tile_records = 0;
     for (int k = 0; k < beat_count * 6; k++) begin
       int y;
       int c;
@@ -242,6 +284,16 @@ module bfc_part_tb;
         symbol = residual >= 0 ? 8'(2 * residual) : 8'(-2 * residual - 1);
       symbols.push_back(symbol);
       counts[symbol] = counts[symbol] + 1;
+
+      // A beat opens a record word when one of its records is a word's first
+      if (symbol == 8'hFF)
+        beat_records = beat_records + 1;
+      if (k % 6 == 5) begin
+        expected_opened.push_back(beat_records > 0
+                                  && (tile_records % 6 == 0 || (tile_records + beat_records - 1) / 6 != tile_records / 6));
+        tile_records = tile_records + beat_records;
+        beat_records = 0;
+      end
     end
 
     // Histogram words, touched words only
@@ -261,9 +313,10 @@ module bfc_part_tb;
       for (int j = 0; j < 3 && r + j < records.size(); j++)
         record_word.data[21 * j +: 21] = records[r + j];
       record_word.last = r + 3 >= records.size();
+      record_word.tile = tiles_made;
       expected_records.push_back(record_word);
-      record_words_made = record_words_made + 1;
     end
+    record_words_made = record_words_made + (tile_records + 5) / 6;
 
     // Chunk words under the fixed code of eight bits
     bit_count = 8 * symbols.size();
@@ -286,12 +339,15 @@ module bfc_part_tb;
     expected_hist.delete();
     expected_records.delete();
     expected_chunks.delete();
+    expected_opened.delete();
+    beat_on_input.delete();
     tiles_made        = 0;
     hist_tiles        = 0;
     chunk_tiles       = 0;
     beats_made        = 0;
     record_words_made = 0;
-    release_sum       = 0;
+    reports_seen      = 0;
+    opened_seen       = 0;
   endfunction
 
   // ==============================================================
@@ -299,8 +355,15 @@ module bfc_part_tb;
   // ==============================================================
 
   bit hist_hold;
+  bit olr_hold;
+  bit enc_hold;
   int hist_ready_percent = 70;
+  int olr_ready_percent  = 70;
   int enc_ready_percent  = 60;
+  longint cycle = 0;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
   bit in_ready_copy;
   int beats_sent;
   int code_credits;
@@ -321,6 +384,7 @@ module bfc_part_tb;
       in_valid      <= 1'b0;
       in_ready_copy <= 1'b0;
       hist_ready    <= 1'b0;
+      olr_ready     <= 1'b0;
       enc_ready     <= 1'b0;
       cb_valid      <= 1'b0;
       cb_last       <= 1'b0;
@@ -343,10 +407,12 @@ module bfc_part_tb;
         in_row_end  <= beat.row_end;
         in_tile_end <= beat.tile_end;
         beats_sent  = beats_sent + 1;
+        beat_on_input.push_back(cycle + 1);
       end
 
       hist_ready <= !hist_hold && ($urandom % 100) < hist_ready_percent;
-      enc_ready  <= ($urandom % 100) < enc_ready_percent;
+      olr_ready  <= !olr_hold && ($urandom % 100) < olr_ready_percent;
+      enc_ready  <= !enc_hold && ($urandom % 100) < enc_ready_percent;
 
       // One broadcast for each tile whose histogram has arrived
       spend = 0;
@@ -378,13 +444,12 @@ module bfc_part_tb;
   bit started      = 1'b0;
   bit quiet;
   int hist_late    = 0;
+  int olr_late     = 0;
   int enc_late     = 0;
 
   logic [5:0]  last_hist_index;
   logic [63:0] last_hist_data;
   logic        last_hist_last;
-  logic [63:0] last_olr_data;
-  logic        last_olr_last;
 
   always @(posedge clk) begin : checks
     // Low from the first edge after the registered reset
@@ -394,7 +459,8 @@ module bfc_part_tb;
       if (olr_valid)          fail("olr_valid high in reset");
       if (enc_valid)          fail("enc_valid high in reset");
       if (cb_free)            fail("cb_free high in reset");
-      if (olr_release != 2'd0) fail("olr_release not 0 in reset");
+      if (olr_beat)           fail("olr_beat high in reset");
+      if (olr_opened)         fail("olr_opened high in reset");
     end
     part_reset_1 <= part_reset;
     part_reset   <= !rst_n;
@@ -402,24 +468,25 @@ module bfc_part_tb;
     if (scan_out != 20'd0)
       fail("scan_out not tied low");
 
-    // Held between words. A reset can cut off a word whose data still loads.
+    // Histogram held between words. A reset can cut off a word whose data still loads.
     if (started && !quiet && !hist_valid && {hist_index, hist_data, hist_last} != {last_hist_index, last_hist_data, last_hist_last})
       fail("hist_index, hist_data or hist_last changed without hist_valid");
-    if (started && !quiet && !olr_valid && {olr_data, olr_last} != {last_olr_data, last_olr_last})
-      fail("olr_data or olr_last changed without olr_valid");
     last_hist_index <= hist_index;
     last_hist_data  <= hist_data;
     last_hist_last  <= hist_last;
-    last_olr_data   <= olr_data;
-    last_olr_last   <= olr_last;
 
     // Rule F: at most four words once ready has fallen
     hist_late <= hist_ready ? 0 : hist_late + int'(hist_valid);
+    olr_late  <= olr_ready ? 0 : olr_late + int'(olr_valid);
     enc_late  <= enc_ready ? 0 : enc_late + int'(enc_valid);
     if (!hist_ready && hist_valid && hist_late >= 4)
       fail("histogram word beyond the slack of rule F");
+    if (!olr_ready && olr_valid && olr_late >= 4)
+      fail("record slot beyond the slack of rule F");
     if (!enc_ready && enc_valid && enc_late >= 4)
       fail("chunk word beyond the slack of rule F");
+    if (olr_opened && !olr_beat)
+      fail("olr_opened without olr_beat");
 
     // Words of the current run only; a reset in progress drops them
     if (!quiet) begin
@@ -445,8 +512,31 @@ module bfc_part_tb;
           word = expected_records.pop_front();
           record_checked = record_checked + 1;
           if (olr_data != word.data || olr_last != word.last)
-            fail($sformatf("record word %h last %b, expected %h last %b", olr_data, olr_last, word.data, word.last));
+            fail($sformatf("tile %0d record slot %h last %b, expected %h last %b", word.tile, olr_data, olr_last, word.data, word.last));
+          if (codes_sent <= word.tile)
+            fail($sformatf("tile %0d record slot before the tile's code was broadcast", word.tile));
         end
+      end
+      if (olr_beat) begin
+        if (expected_opened.size() == 0 || beat_on_input.size() == 0)
+          fail("olr_beat for a beat not sent");
+        else begin
+          bit     opened;
+          longint latency;
+          opened  = expected_opened.pop_front();
+          latency = cycle - beat_on_input.pop_front();
+          report_checked = report_checked + 1;
+          if (olr_opened != opened)
+            fail($sformatf("report %0d: olr_opened %b, expected %b", reports_seen, olr_opened, opened));
+          if (latency < REPORT_LATENCY)
+            fail($sformatf("report %0d: olr_beat %0d cycles after the beat, expected at least %0d", reports_seen, latency, REPORT_LATENCY));
+          if (latency < report_latency_min)
+            report_latency_min = int'(latency);
+          if (latency > report_latency_max)
+            report_latency_max = int'(latency);
+        end
+        reports_seen = reports_seen + 1;
+        opened_seen  = opened_seen + int'(olr_opened);
       end
       if (enc_valid) begin
         if (expected_chunks.size() == 0)
@@ -464,7 +554,6 @@ module bfc_part_tb;
             chunk_tiles = chunk_tiles + 1;
         end
       end
-      release_sum = release_sum + int'(olr_release);
     end
   end
 
@@ -501,8 +590,10 @@ module bfc_part_tb;
       end
     end
     wait_clk(20);
-    if (2 * beats_made - record_words_made != release_sum)
-      fail($sformatf("olr_release returned %0d words, expected %0d", release_sum, 2 * beats_made - record_words_made));
+    if (reports_seen != beats_made || expected_opened.size() != 0)
+      fail($sformatf("%0d olr_beat reports for %0d beats", reports_seen, beats_made));
+    if (opened_seen != record_words_made)
+      fail($sformatf("olr_opened with %0d reports, the tiles opened %0d record words", opened_seen, record_words_made));
     if (sts_busy)
       fail("sts_busy high with every tile sent");
   endtask
@@ -536,6 +627,55 @@ module bfc_part_tb;
     make_tile(20, 0, 100);
     make_tile(70, 40);
     wait_drained();
+  endtask
+
+  // Records and chunk words leave on their own flow control
+  task automatic run_streams();
+    int slots;
+    int chunks;
+    int waited;
+
+    // Chunk words while olr_ready is held low
+    olr_hold = 1'b1;
+    chunks = chunk_tiles;
+    make_tile(64, 60);
+    slots = expected_records.size();
+    waited = 0;
+    while (chunk_tiles == chunks && waited < 4000) begin
+      @(posedge clk);
+      waited = waited + 1;
+    end
+    if (chunk_tiles == chunks)
+      fail("the chunk waited for olr_ready");
+    if (expected_records.size() != slots)
+      fail($sformatf("%0d record slots sent while olr_ready was held low", slots - expected_records.size()));
+    olr_hold = 1'b0;
+    wait_drained();
+
+    // Record slots while enc_ready is held low
+    enc_hold = 1'b1;
+    chunks = chunk_checked;
+    make_tile(64, 60);
+    waited = 0;
+    while (expected_records.size() > 0 && waited < 4000) begin
+      @(posedge clk);
+      waited = waited + 1;
+    end
+    if (expected_records.size() > 0)
+      fail($sformatf("%0d record slots waited for enc_ready", expected_records.size()));
+    if (chunk_checked != chunks)
+      fail("chunk words sent while enc_ready was held low");
+    enc_hold = 1'b0;
+    wait_drained();
+  endtask
+
+  // Tile buffers filled exactly, symbols from the bottom and records from the top
+  task automatic run_limits();
+    olr_ready_percent = 30;
+    make_tile(186, 185 * 6, 15, 6);
+    make_tile(512, 378, 15, 6);
+    wait_drained(40000);
+    olr_ready_percent = 70;
   endtask
 
   // Resets while idle and in mid-traffic
@@ -574,12 +714,15 @@ module bfc_part_tb;
     in_row_end  = 1'b0;
     in_tile_end = 1'b0;
     hist_ready  = 1'b0;
+    olr_ready   = 1'b0;
     enc_ready   = 1'b0;
     cb_valid    = 1'b0;
     cb_index    = '0;
     cb_data     = '0;
     cb_last     = 1'b0;
     hist_hold   = 1'b0;
+    olr_hold    = 1'b0;
+    enc_hold    = 1'b0;
     beats_sent  = 0;
     quiet       = 1'b1;
     reset_bookkeeping();
@@ -595,6 +738,8 @@ module bfc_part_tb;
       "ports": begin
         run_banks();
         run_records();
+        run_streams();
+        run_limits();
         run_resets();
       end
       default: fail($sformatf("unknown test %s", test_name));
@@ -613,6 +758,10 @@ module bfc_part_tb;
   task automatic finish_run();
     $display("bfc_part_tb: %0d beats sent, %0d histogram, %0d record and %0d chunk words checked",
              beats_sent, hist_checked, record_checked, chunk_checked);
+    $display("bfc_part_tb: %0d reports checked, %0d to %0d cycles after their beats", report_checked,
+             report_latency_min, report_latency_max);
+    if (report_checked == 0 || report_latency_min != REPORT_LATENCY)
+      fail($sformatf("shortest report latency %0d cycles, expected %0d", report_latency_min, REPORT_LATENCY));
     if (error_count == 0)
       $display("BENCH PASS");
     else begin
