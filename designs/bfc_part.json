@@ -64,11 +64,11 @@
    "+test=edges",
    "+test=marks",
    "+test=outliers",
+   "+test=outliers5",
    "+test=scale",
    "+test=stalls",
    "+test=rst_core",
-   "+test=rst_fab",
-   "+test=rst_reg",
+   "+test=rst_fab_reg",
    "+test=rst_min",
    "+test=rst_edge"
   ],

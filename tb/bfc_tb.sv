@@ -198,6 +198,20 @@ module bfc_tb;
 
   int accepted_while_disabled = 0;
 
+  // Tile shapes expected from the admission rule
+  typedef struct {
+    int first;
+    int count;
+  } shape_t;
+
+  shape_t expected_shapes[$];
+  bit     check_shapes = 1'b0;
+  int     unmarked_lengths[$];
+
+  // Cycle of one chosen accepted beat
+  longint marked_beat = -1;
+  longint marked_cycle = 0;
+
   // Build latency bound, last beat to the tile's first word
   bit     measure_latency = 1'b0;
   longint build_latency_max = 0;
@@ -259,6 +273,8 @@ module bfc_tb;
       if (beats_accepted == 0)
         first_accept_cycle = cycle;
       last_accept_cycle = cycle;
+      if (beats_accepted == marked_beat)
+        marked_cycle = cycle;
       beats_accepted = beats_accepted + 1;
       void'(source_queue.pop_front());
     end
@@ -453,6 +469,16 @@ module bfc_tb;
     end
     for (int i = 0; i < beat_count; i++)
       beats.push_back(pending.pop_front());
+    if (check_shapes) begin
+      if (expected_shapes.size() == 0)
+        fail($sformatf("%s: first beat %0d, %0d beats, no tile expected", where, first_beat, beat_count));
+      else begin
+        shape_t shape;
+        shape = expected_shapes.pop_front();
+        if (shape.first != first_beat || shape.count != beat_count)
+          fail($sformatf("%s: first beat %0d, %0d beats, expected %0d and %0d", where, first_beat, beat_count, shape.first, shape.count));
+      end
+    end
     if (measure_latency) begin
       longint latency;
       latency = first_word_cycle - longint'(beats[beat_count - 1].cycle);
@@ -483,6 +509,7 @@ module bfc_tb;
     end
     if (!beats[beat_count - 1].must_end) begin
       forced_closes = forced_closes + 1;
+      unmarked_lengths.push_back(beat_count);
       if (strict_framing)
         fail($sformatf("%s: tile ends at source position %0d without a mark or count close", where, beats[beat_count - 1].position));
     end
@@ -1062,8 +1089,13 @@ module bfc_tb;
                                    input bit immediate = 1'b0);
     if (address == 8'h01 && scale_valid(wdata))
       scale_b = wdata;
-    if (address == 8'h00 && !wdata[0] && enable_state != 0)
+    // The input buffer's two beats can still wait for admission as the clear lands
+    if (address == 8'h00 && !wdata[0] && enable_state != 0) begin
       enable_state = 3;
+      for (int i = pending.size() - 2; i < pending.size(); i++)
+        if (i >= 0)
+          pending[i].epoch_any = 1'b1;
+    end
     if (address == 8'h00 && wdata[0])
       enable_state = enable_state == 0 ? 2 : enable_state;
     reg_access(1'b1, address, wdata, immediate);
@@ -1317,20 +1349,21 @@ module bfc_tb;
 
   task automatic run_test(input string name);
     case (name)
-      "workload":  run_workload();
-      "edges":     run_edges();
-      "scale":     run_scale();
-      "marks":     run_marks();
-      "outliers":  run_outliers();
-      "outliers5": run_outliers5();
-      "worst":     run_worst();
-      "stalls":    run_stalls();
-      "rst_core":  run_rst_core();
-      "rst_fab":   run_rst_fab();
-      "rst_reg":   run_rst_reg();
-      "rst_min":   run_rst_min();
-      "rst_edge":  run_rst_edge();
-      default:     fail($sformatf("unknown test %s", name));
+      "workload":    run_workload();
+      "edges":       run_edges();
+      "scale":       run_scale();
+      "marks":       run_marks();
+      "outliers":    run_outliers();
+      "outliers5":   run_outliers5();
+      "worst":       run_worst();
+      "stalls":      run_stalls();
+      "rst_core":    run_rst_core();
+      "rst_fab":     run_rst_fab();
+      "rst_reg":     run_rst_reg();
+      "rst_fab_reg": run_rst_fab_reg();
+      "rst_min":     run_rst_min();
+      "rst_edge":    run_rst_edge();
+      default:       fail($sformatf("unknown test %s", name));
     endcase
   endtask
 
@@ -1810,11 +1843,14 @@ module bfc_tb;
       end
     end
     wait_drained();
-    check_idle_registers();
     if (forced_closes == 0)
       fail("no tile was closed early by outlier space");
     else
       note($sformatf("%0d tiles closed early", forced_closes));
+    run_record_path();
+    check_idle_registers();
+    if (values_checked != beats_accepted * 24)
+      fail($sformatf("%0d of %0d values decoded", values_checked, beats_accepted * 24));
   endtask
 
   // ------------------------------------------------------------
@@ -1880,6 +1916,215 @@ module bfc_tb;
     note($sformatf("%0d of %0d values raw, %0d tiles, %0d closed early", raw_checked, values_checked, tiles_decoded, forced_closes));
     if (rate < 24.0)
       fail("5% outliers below 24 values a cycle");
+  endtask
+
+  // ------------------------------------------------------------
+  // Record path: space closes, dense runs, closes at 3 and 6 modulo 8
+  // ------------------------------------------------------------
+
+  // Source position and open tile of the admission rule
+  int plan_row;
+  int plan_beat;
+  int plan_first;
+  int plan_count;
+  int plan_records[4];
+  int plan_held[4];
+
+  // BF16 of a small integer, exact
+  function automatic logic [15:0] small_value(input int value);
+    int magnitude;
+    int exponent;
+    if (value == 0)
+      return 16'h0000;
+    magnitude = value < 0 ? -value : value;
+    exponent = 0;
+    while ((magnitude >> (exponent + 1)) != 0)
+      exponent = exponent + 1;
+    return {1'(value < 0), 8'(127 + exponent), 7'((magnitude << (7 - exponent)) & 32'h7F)};
+  endfunction
+
+  function automatic void plan_close();
+    shape_t shape;
+    if (plan_first < 0)
+      return;
+    shape.first = plan_first;
+    shape.count = plan_count;
+    expected_shapes.push_back(shape);
+    plan_first = -1;
+  endfunction
+
+  // One beat under R = 1. Integers up to 15 keep every residual a symbol,
+  // so a partition's records are exactly its raw values. The tile shape
+  // follows the space check with the held beat counted as one opened word.
+  task automatic plan_push(input int records[4], input bit row_end, input bit tile_end);
+    logic [383:0] data;
+    bit           row_closes;
+    bit           tile_closes;
+    bit           fits;
+
+    for (int p = 0; p < 4; p++) begin
+      logic [5:0] used;
+      int         placed;
+      for (int l = 0; l < 6; l++)
+        data[16 * (6 * p + l) +: 16] = small_value(int'($urandom % 31) - 15);
+      used   = '0;
+      placed = 0;
+      while (placed < records[p]) begin
+        int l;
+        l = int'($urandom % 6);
+        if (!used[l]) begin
+          used[l] = 1'b1;
+          data[16 * (6 * p + l) +: 16] = raw_value(int'($urandom % 5));
+          placed = placed + 1;
+        end
+      end
+    end
+
+    // Space check before the beat joins the open tile
+    row_closes  = plan_beat == 63 || row_end;
+    tile_closes = (row_closes && plan_row == 7) || tile_end;
+    if (plan_first >= 0) begin
+      fits = 1'b1;
+      for (int p = 0; p < 4; p++)
+        if ((3 * (plan_count + 1) + 7) / 8 + (plan_records[p] + 5) / 6 + 2 > 256)
+          fits = 1'b0;
+      if (fits) begin
+        for (int p = 0; p < 4; p++)
+          plan_records[p] = plan_records[p] + plan_held[p];
+        plan_count = plan_count + 1;
+      end
+      else begin
+        plan_close();
+      end
+    end
+    if (plan_first < 0) begin
+      plan_first = plan_row * 64 + plan_beat;
+      plan_count = 1;
+      for (int p = 0; p < 4; p++)
+        plan_records[p] = 0;
+    end
+    for (int p = 0; p < 4; p++)
+      plan_held[p] = records[p];
+    if (tile_closes || (row_closes && plan_beat != 63))
+      plan_close();
+
+    if (tile_closes) begin
+      plan_row  = 0;
+      plan_beat = 0;
+    end
+    else if (row_closes) begin
+      plan_row  = plan_row + 1;
+      plan_beat = 0;
+    end
+    else begin
+      plan_beat = plan_beat + 1;
+    end
+    push_beat(data, row_end, tile_end);
+  endtask
+
+  task automatic plan_dense(input int count, input int records, input bit row_end_last, input bit tile_end_last = 1'b0);
+    int all[4];
+    for (int p = 0; p < 4; p++)
+      all[p] = records;
+    for (int b = 0; b < count; b++)
+      plan_push(all, row_end_last && b == count - 1, tile_end_last && b == count - 1);
+  endtask
+
+  // Source pauses with its last beat held, then the enable is cleared
+  task automatic plan_enable_close();
+    wait_accepted();
+    wait_clk(40);
+    expect_write(8'h00, 32'h0, 1'b0);
+    plan_close();
+    expect_write(8'h00, 32'h1, 1'b0);
+  endtask
+
+  task automatic run_record_path();
+    int     records[4];
+    int     lengths[8];
+    bit     residue_seen[8];
+    longint span;
+
+    wait_drained();
+    ready_low_percent = 0;
+    check_shapes = 1'b1;
+    plan_first   = -1;
+    plan_row     = 0;
+    plan_beat    = 0;
+
+    // Full tiles at the space limit. The limit pattern puts 372 records in
+    // beats 0 to 508, then 6, 6 and 1: 378 records in the first 510 beats
+    // refuse beat 512. With 366 in beats 0 to 508 the whole tile fits.
+    // Tile 0 has the pattern in every partition, tile 1 in partition 3
+    // alone, and tile 2 the fitting one in partition 1.
+    for (int t = 0; t < 3; t++)
+      for (int b = 0; b < 512; b++) begin
+        for (int p = 0; p < 4; p++) begin
+          int spread;
+          spread = t == 2 ? 366 : 372;
+          if (t == 0 || (t == 1 && p == 3) || (t == 2 && p == 1))
+            records[p] = b < 509 ? (b + 1) * spread / 509 - b * spread / 509 : b < 511 ? 6 : 1;
+          else
+            records[p] = b % 4 == 0;
+        end
+        plan_push(records, b % 64 == 63, b == 511);
+      end
+
+    // Outliers only: closes at 186 beats while the input keeps flowing
+    wait_accepted();
+    marked_beat = beats_accepted;
+    plan_dense(512, 6, 1'b0);
+    wait_accepted();
+    span = last_accept_cycle - marked_cycle + 1;
+    note($sformatf("512 beats of outliers only taken in %0d cycles", span));
+    if (span > 1024)
+      fail($sformatf("512 beats of outliers only took %0d cycles, under one beat in two", span));
+
+    // Mark closes at 3 and 6 modulo 8 within a dense run
+    lengths = '{3, 6, 11, 14, 19, 22, 27, 30};
+    for (int r = 0; r < 8; r++)
+      plan_dense(lengths[r], 6, 1'b1, r == 7);
+
+    // Count closes after a space close: 186 and 6, then 189 and 3
+    for (int t = 0; t < 2; t++) begin
+      for (int r = 0; r < 5; r++)
+        plan_dense(5, 6, 1'b1);
+      if (t == 1)
+        plan_dense(5, 0, 1'b0);
+      plan_dense(t == 0 ? 192 : 187, 6, 1'b0);
+    end
+
+    // Enable closes at 3 and 6 beats with the source paused
+    plan_dense(3, 6, 1'b0);
+    plan_enable_close();
+    plan_dense(6, 6, 1'b0);
+    plan_enable_close();
+    plan_dense(5, 6, 1'b1);
+    wait_drained();
+    if (expected_shapes.size() != 0)
+      fail($sformatf("%0d expected tiles not emitted", expected_shapes.size()));
+    check_shapes = 1'b0;
+
+    // Enable cleared 0 to 23 cycles into a dense row
+    unmarked_lengths.delete();
+    for (int t = 0; t < 24; t++) begin
+      longint start;
+      wait_accepted();
+      start = beats_accepted;
+      plan_dense(40, 6, 1'b1);
+      wait (beats_accepted > start);
+      wait_clk(t);
+      expect_write(8'h00, 32'h0, 1'b0);
+      expect_write(8'h00, 32'h1, 1'b0);
+    end
+    wait_drained();
+    for (int i = 0; i < 8; i++)
+      residue_seen[i] = 1'b0;
+    foreach (unmarked_lengths[i])
+      residue_seen[unmarked_lengths[i] % 8] = 1'b1;
+    note($sformatf("enable closes in dense rows after %p beats", unmarked_lengths));
+    if (!residue_seen[3] || !residue_seen[6])
+      fail("no enable close in a dense row at 3 or 6 beats modulo 8");
   endtask
 
   // ------------------------------------------------------------
@@ -2105,6 +2350,13 @@ module bfc_tb;
     power_up(20.0);
     wait_clk(10);
     enable_core(SCALE_FOUR);
+    fab_reset_trials();
+    wait_drained();
+    check_idle_registers();
+    check_reset_bypass();
+  endtask
+
+  task automatic fab_reset_trials();
     for (int t = 0; t < 3; t++)
       push_tile(SCALE_FOUR);
     for (int i = 0; i < 8; i++) begin
@@ -2115,9 +2367,6 @@ module bfc_tb;
       wait_clk(5);
       pt_valid_percent = 70;
     end
-    wait_drained();
-    check_idle_registers();
-    check_reset_bypass();
   endtask
 
   // The core is held in reset while test_mode is high, because every
@@ -2158,14 +2407,34 @@ module bfc_tb;
   // ------------------------------------------------------------
 
   task automatic run_rst_reg();
-    logic [31:0] data;
-    logic [31:0] old_scale;
-    logic [31:0] new_scale;
-    bit error;
     watchdog_ns = 100000.0;
     power_up(20.0);
     wait_clk(10);
     enable_core(SCALE_FOUR);
+    reg_reset_trials();
+    wait_drained();
+    check_idle_registers();
+  endtask
+
+  // Both side domains in one run, the core kept running
+  task automatic run_rst_fab_reg();
+    watchdog_ns = 150000.0;
+    power_up(20.0);
+    wait_clk(10);
+    enable_core(SCALE_FOUR);
+    reg_reset_trials();
+    wait_drained();
+    fab_reset_trials();
+    wait_drained();
+    check_idle_registers();
+    check_reset_bypass();
+  endtask
+
+  task automatic reg_reset_trials();
+    logic [31:0] data;
+    logic [31:0] old_scale;
+    logic [31:0] new_scale;
+    bit error;
     for (int t = 0; t < 4; t++)
       push_tile(SCALE_FOUR);
     for (int i = 0; i < 12; i++) begin
@@ -2194,8 +2463,6 @@ module bfc_tb;
       expect_read(8'h00, 32'h1, 32'h1);
       wait_clk(100);
     end
-    wait_drained();
-    check_idle_registers();
   endtask
 
   // ------------------------------------------------------------
