@@ -2173,9 +2173,7 @@ module bfc_tb;
   task automatic run_stalls();
     longint held_from;
     watchdog_ns = 150000.0;
-    // A long output stall fills the outlier stores, so the block may close
-    // tiles early here; values are still checked after decoding.
-    strict_framing = 1'b0;
+    // Output stalls hold records in the tile buffers but never close a tile
     valid_gap_percent = 30;
     ready_low_percent = 40;
     spike_per_mille = 10;
@@ -2475,10 +2473,6 @@ module bfc_tb;
     logic [31:0] new_scale;
     bit error;
     bit write_error;
-    // Output back-pressure and dense outliers around the resets can fill an
-    // outlier store, and the block then closes tiles early; values are still
-    // checked after decoding.
-    strict_framing = 1'b0;
     watchdog_ns = 150000.0;
 
     // Together from the power-up state
@@ -2572,10 +2566,6 @@ module bfc_tb;
   task automatic run_rst_edge();
     logic [31:0] data;
     bit error;
-    // Output back-pressure and dense outliers around the resets can fill an
-    // outlier store, and the block then closes tiles early; values are still
-    // checked after decoding.
-    strict_framing = 1'b0;
     watchdog_ns = 100000.0;
     power_up(20.0);
     wait_clk(10);
