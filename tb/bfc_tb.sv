@@ -2105,24 +2105,39 @@ module bfc_tb;
       fail($sformatf("%0d expected tiles not emitted", expected_shapes.size()));
     check_shapes = 1'b0;
 
-    // Enable cleared 0 to 23 cycles into a dense row
+    // Enable cleared in each cycle from 8 before a dense row to its 24th.
+    // The row starts at a set phase of reg_clk, so the points do not depend
+    // on the seed.
     unmarked_lengths.delete();
-    for (int t = 0; t < 24; t++) begin
-      longint start;
+    for (int t = -8; t < 24; t++) begin
       wait_accepted();
-      start = beats_accepted;
-      plan_dense(40, 6, 1'b1);
-      wait (beats_accepted > start);
-      wait_clk(t);
-      expect_write(8'h00, 32'h0, 1'b0);
-      expect_write(8'h00, 32'h1, 1'b0);
+      wait_clk(20);
+      @(posedge reg_clk);
+      fork
+        begin
+          wait_clk(t < 0 ? 3 - t : 3 - t % 4);
+          plan_dense(40, 6, 1'b1);
+        end
+        begin
+          repeat (t < 0 ? 0 : t / 4)
+            @(posedge reg_clk);
+          expect_write(8'h00, 32'h0, 1'b0);
+          expect_write(8'h00, 32'h1, 1'b0);
+        end
+      join
     end
     wait_drained();
     for (int i = 0; i < 8; i++)
       residue_seen[i] = 1'b0;
     foreach (unmarked_lengths[i])
       residue_seen[unmarked_lengths[i] % 8] = 1'b1;
-    note($sformatf("enable closes in dense rows after %p beats", unmarked_lengths));
+    begin
+      string lengths_seen;
+      lengths_seen = "";
+      foreach (unmarked_lengths[i])
+        lengths_seen = {lengths_seen, $sformatf(" %0d", unmarked_lengths[i])};
+      note($sformatf("enable closes in dense rows after%s beats", lengths_seen));
+    end
     if (!residue_seen[3] || !residue_seen[6])
       fail("no enable close in a dense row at 3 or 6 beats modulo 8");
   endtask
