@@ -330,3 +330,155 @@ ci-flow:
 	mkdir -p $(CI_DIR)
 	BUILD=$(BUILD) NUM_CORES=8 scripts/ci_flow.sh > $(CI_DIR)/flow.log 2>&1 || { tail -60 $(CI_DIR)/flow.log; exit 1; }
 	grep -E "SIGNOFF|PASS|FAIL" $(CI_DIR)/flow.log | tail -40
+
+# ================================================================
+# Narrower revision
+# ================================================================
+
+# The base top's frozen netlist in the outline without the north strip.
+# The floorplan comes from the base's final database, the stages after it
+# run the flow's own steps on flow/bfc_top_narrow/config.mk, and each stage
+# is redone when its database or scripts are newer than its result.
+NARROW_BASE ?= $(BUILD_DIR)/bfc_top
+NARROW_DIR  := $(BUILD_DIR)/bfc_top_narrow
+
+narrow_steps = $(call orfs,bfc_top_narrow,$(TOP_SHARED) $(TOP_RTL)) $(1)
+
+.PHONY: floorplan-narrow place-narrow cts-narrow grt-narrow route-narrow finish-narrow bumps-narrow clean-narrow
+
+floorplan-narrow: $(NARROW_DIR)/2_floorplan.odb
+place-narrow: $(NARROW_DIR)/3_place.odb
+cts-narrow: $(NARROW_DIR)/4_cts.odb
+grt-narrow: $(NARROW_DIR)/5_1_grt.odb
+route-narrow: $(NARROW_DIR)/5_route.odb
+finish-narrow: $(NARROW_DIR)/6_final.odb
+
+$(NARROW_DIR)/2_floorplan.odb: $(NARROW_BASE)/6_final.odb flow/bfc_top_narrow/floorplan.tcl flow/bfc_top/pdn.tcl \
+                               flow/common/fences.tcl flow/common/macros.tcl
+	mkdir -p $(NARROW_DIR)/logs
+	cp constraints/bfc_top.func.sdc $(NARROW_DIR)/2_floorplan.sdc
+	NARROW_BASE_DB=$< NARROW_OUT=$@ BFC_ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/bfc_top_narrow/floorplan.tcl \
+	  > $(NARROW_DIR)/logs/2_floorplan.log 2>&1 || { tail -20 $(NARROW_DIR)/logs/2_floorplan.log; exit 1; }
+	grep "^Narrow:" $(NARROW_DIR)/logs/2_floorplan.log
+
+$(NARROW_DIR)/flow/clock.tcl: flow/bfc_top/clock.tcl eco/bfc_top_narrow.clock.patch
+	mkdir -p $(NARROW_DIR)/flow
+	patch -s -o $@ flow/bfc_top/clock.tcl eco/bfc_top_narrow.clock.patch
+
+$(NARROW_DIR)/3_place.odb: $(NARROW_DIR)/2_floorplan.odb flow/bfc_top_narrow/config.mk flow/bfc_top/config.mk \
+                           flow/bfc_top_narrow/place.tcl flow/common/legalize.tcl flow/common/place_repair.tcl
+	$(call narrow_steps,do-place)
+
+$(NARROW_DIR)/4_cts.odb: $(NARROW_DIR)/3_place.odb $(NARROW_DIR)/flow/clock.tcl flow/bfc_top/trunk.tcl \
+                         flow/common/clock.tcl $(PART_VIEW_DIR)/bfc_part_slow.latency
+	$(call narrow_steps,do-cts)
+
+$(NARROW_DIR)/5_1_grt.odb: $(NARROW_DIR)/4_cts.odb flow/common/route.tcl
+	$(call narrow_steps,do-grt)
+
+$(NARROW_DIR)/5_route.odb: $(NARROW_DIR)/5_1_grt.odb
+	$(call narrow_steps,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+$(NARROW_DIR)/6_final.odb: $(NARROW_DIR)/5_route.odb flow/bfc_top/final.tcl
+	$(call narrow_steps,do-finish do-gds)
+
+# Sign-off's IR feed points under the narrower outline's bump array
+bumps-narrow: $(NARROW_DIR)/2_floorplan.odb
+	CHECK_DB=$< BUMP_FILE=signoff/bfc_top_narrow.bumps.toml \
+	  openroad -exit -no_init -threads $(NUM_CORES) scripts/bump_sources.tcl
+
+clean-narrow:
+	rm -rf $(NARROW_DIR)
+
+# ----------------------------------------------------------------
+# Pin comparison
+# ----------------------------------------------------------------
+
+# Every kept pin of the narrower revision against the base, from both
+# final databases and from both top LEFs (make handoff writes the LEFs).
+PINS_DIR        ?= $(BUILD_DIR)/compare-pins
+PINS_BASE_DB    ?= $(NARROW_BASE)/6_final.odb
+PINS_NARROW_DB  ?= $(NARROW_DIR)/6_final.odb
+PINS_BASE_LEF   ?= $(HANDOFF_DIR)/bfc_top/bfc_top.lef
+PINS_NARROW_LEF ?= $(HANDOFF_DIR)/bfc_top_narrow/bfc_top_narrow.lef
+
+.PHONY: compare-pins compare-pins-cases
+
+compare-pins:
+	mkdir -p $(PINS_DIR)
+	CHECK_DB=$(PINS_BASE_DB) PIN_FILE=$(PINS_DIR)/bfc_top.pins \
+	  openroad -exit -no_init -threads $(NUM_CORES) scripts/pin_order.tcl > $(PINS_DIR)/bfc_top.log 2>&1
+	CHECK_DB=$(PINS_NARROW_DB) PIN_FILE=$(PINS_DIR)/bfc_top_narrow.pins \
+	  openroad -exit -no_init -threads $(NUM_CORES) scripts/pin_order.tcl > $(PINS_DIR)/bfc_top_narrow.log 2>&1
+	status=0; \
+	python3 scripts/compare_pins.py $(PINS_DIR)/bfc_top.pins $(PINS_DIR)/bfc_top_narrow.pins || status=1; \
+	python3 scripts/compare_pins.py $(PINS_BASE_LEF) $(PINS_NARROW_LEF) || status=1; \
+	exit $$status
+
+# The comparison on its cases in tests/cases/pins
+compare-pins-cases:
+	tests/cases/pins/run.sh $(BUILD_DIR)/compare-pins-cases
+
+# ----------------------------------------------------------------
+# Sign-off of the narrower revision
+# ----------------------------------------------------------------
+
+.PHONY: signoff-narrow
+
+signoff-narrow: finish-narrow
+	mkdir -p $(SIGNOFF_DIR)
+	status=0; \
+	signoff run signoff/bfc_top_narrow.toml --out $(SIGNOFF_DIR)/bfc_top_narrow > $(SIGNOFF_DIR)/bfc_top_narrow.log 2>&1 || status=1; \
+	tail -3 $(SIGNOFF_DIR)/bfc_top_narrow.log; \
+	$(MAKE) --no-print-directory compare-pins > $(SIGNOFF_DIR)/compare-pins.log 2>&1 || status=1; \
+	echo "compare-pins: $$(tail -1 $(SIGNOFF_DIR)/compare-pins.log)"; \
+	exit $$status
+
+# ================================================================
+# Hand-off
+# ================================================================
+
+# Each revision's views under build/handoff/<revision>/, the partition's
+# under build/handoff/bfc_part/. Liberty and SPEF come one corner a
+# session. The slow and fast Liberty views rest on the SRAMs' typical
+# models and carry a line that says so.
+HANDOFF_DIR       ?= $(BUILD_DIR)/handoff
+HANDOFF_REVISIONS ?= bfc_top bfc_top_narrow
+HANDOFF_CORNERS   := slow typical fast
+ESTIMATE_LINE      = /* Estimate: the SRAM arcs in this $(1) view come from their typical models, derated by 10%. */
+
+.PHONY: handoff handoff-part $(addprefix handoff-,$(HANDOFF_REVISIONS))
+
+handoff: handoff-part $(addprefix handoff-,$(HANDOFF_REVISIONS))
+
+$(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%:
+	mkdir -p $(HANDOFF_DIR)/$*/logs
+	cp $(BUILD_DIR)/$*/6_final.odb $(HANDOFF_DIR)/$*/$*.odb
+	cp $(BUILD_DIR)/$*/6_final.gds $(HANDOFF_DIR)/$*/$*.gds
+	cp $(BUILD_DIR)/$*/6_final.v $(HANDOFF_DIR)/$*/$*.v
+	cp constraints/bfc_top.func.sdc $(HANDOFF_DIR)/$*/$*.func.sdc
+	cp constraints/bfc_top.shift.sdc $(HANDOFF_DIR)/$*/$*.shift.sdc
+	CHECK_DB=$(BUILD_DIR)/$*/6_final.odb PIN_FILE=$(HANDOFF_DIR)/$*/$*.pins PIN_TITLE="$* pin order" \
+	  openroad -exit -no_init -threads $(NUM_CORES) scripts/pin_order.tcl > $(HANDOFF_DIR)/$*/logs/pins.log 2>&1
+	for corner in $(HANDOFF_CORNERS); do \
+	  CHECK_DB=$(BUILD_DIR)/$*/6_final.odb HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR)/$* HANDOFF_NAME=$* \
+	  HANDOFF_PART_VIEWS=$(PART_VIEW_DIR) FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_init -threads $(NUM_CORES) scripts/write_handoff.tcl \
+	    > $(HANDOFF_DIR)/$*/logs/$$corner.log 2>&1 || { tail -20 $(HANDOFF_DIR)/$*/logs/$$corner.log; exit 1; }; \
+	  grep "^Handoff:" $(HANDOFF_DIR)/$*/logs/$$corner.log; \
+	done
+
+handoff-part:
+	mkdir -p $(HANDOFF_DIR)/bfc_part
+	cp $(PART_VIEW_DIR)/bfc_part.lef $(HANDOFF_DIR)/bfc_part/bfc_part.lef
+	cp $(PART_VIEW_DIR)/bfc_part_typical.lib $(HANDOFF_DIR)/bfc_part/bfc_part_typical.lib
+	for corner in slow fast; do \
+	  { echo "$(call ESTIMATE_LINE,$$corner)"; cat $(PART_VIEW_DIR)/bfc_part_$$corner.lib; } \
+	    > $(HANDOFF_DIR)/bfc_part/bfc_part_$$corner.lib || exit 1; \
+	done
+	cp $(BUILD_DIR)/bfc_part/6_final.gds $(HANDOFF_DIR)/bfc_part/bfc_part.gds
+	cp $(BUILD_DIR)/bfc_part/6_final.v $(HANDOFF_DIR)/bfc_part/bfc_part.v
+	cp $(BUILD_DIR)/bfc_part/6_final.spef $(HANDOFF_DIR)/bfc_part/bfc_part.spef
+	cp constraints/bfc_part.func.sdc $(HANDOFF_DIR)/bfc_part/bfc_part.func.sdc
+	cp constraints/bfc_part.shift.sdc $(HANDOFF_DIR)/bfc_part/bfc_part.shift.sdc

@@ -321,3 +321,43 @@ reach that stage or did not measure the figure.
      - -
      - -
      - top-rtl-check.rst
+   * - top, seventh pass: ingress fenced in the west column, grid for the partitions' current, trunk to the partitions' port registers, gate copies clustered locally (54012b9 and 786efff)
+     - bfc_top
+     - global route (detailed route not started: overflow)
+     - -12.1 placed, -134.9 after the tree
+     - -
+     - +3.3 placed, +38.6 after the tree (SS)
+     - 12,707
+     - -
+     - -
+     - top-seventh-pass.rst
+   * - narrower revision on the sixth pass's base database, through global route
+     - bfc_top_narrow
+     - global route (no detailed route)
+     - -385.6 after the tree (SS)
+     - -
+     - -185.5 after the tree
+     - 104,779
+     - -
+     - -
+     - top-narrow.rst
+   * - partition ECO stage, swaps kept and unchanged cells locked, on R3's routed database
+     - bfc_part
+     - detailed route, first pass (stopped in the second to free memory)
+     - -251.1 before repair at SS
+     - -97,762 before repair
+     - -15.8 before repair at FF
+     - -
+     - 29,083 router violations after the first pass (3,673 nets rerouted)
+     - -
+     - part-eco-incremental.rst
+   * - partition, free channel mouths, line buffer straps, tree buffers moved (5f5c5f6, bb33fbb)
+     - bfc_part
+     - global route (routed figures in the record)
+     - +0.1 after the tree
+     - -
+     - +15.0 after the tree (margin met)
+     - 163
+     - -
+     - 52.1% placed
+     - part-mouths-grid-tree.rst
