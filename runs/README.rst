@@ -361,3 +361,13 @@ reach that stage or did not measure the figure.
      - -
      - 52.1% placed
      - part-mouths-grid-tree.rst
+   * - bench on the outlier record path that travels with its tile (bench afc6ae7; outliers5 24.000 values a cycle)
+     - top RTL
+     - simulation, coverage, mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - tb/README.rst

@@ -31,8 +31,8 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Error bound after decoding | every value within 1/(2R) | all values of all twelve bench runs within the bound, raw values bit-exact | bench at 21b7a0a |
 | Worst-case rate | derived in the specification (section 12) | 24.000 on the worst-case data, which does not reach the derived bound | bench `test=worst` at 21b7a0a |
 | Pass-through latency | 2 `fab_clk` cycles | 2, checked in every run | bench at 21b7a0a |
-| Coverage | 90% of lines and branches | top 100% lines, 100% branches; partition 100% lines, 99.2% branches (before the last merge and egress change) | `signoff --only coverage`, tb/README.rst |
-| Mutants caught | 26 of 30 and 14 of 20 | top 30 of 30 and 19 of 20 with one survivor (`bfc_huff_tree.sv:557`, `bucket_read_done` stuck at 0), which no port can show from the all-ones start of the mutation runs (tb/README.rst); partition 29 of 30 and 19 of 20 with its own port-level bench; with the top's bench alone, as a release counts, 25 of 30 (bar 26) and 19 of 20, the four survivors changing nothing that the top's ports carry (tb/README.rst, section 5) | `signoff run --only lock,design,bench,mutants` at e22572e's bench (top) and e7d55e4's bench (partition without its own bench); tb/README.rst |
+| Coverage | 90% of lines and branches | top 100% of lines and 99.9% of branches (one else arm in the egress), partition 100% and 100%, on the record-path RTL | `signoff --only coverage` at 1484d82, tb/README.rst |
+| Mutants caught | 26 of 30 and 14 of 20 | top 30 of 30 and 19 of 20 with one survivor (`bfc_huff_tree.sv:557`, `bucket_read_done` stuck at 0), which no port can show from the all-ones start of the mutation runs (tb/README.rst); on the record-path RTL: top 30 of 30 and 17 of 20; partition 29 of 30 and 19 of 20 with its own port-level bench, and 27 of 30 and 19 of 20 with the top's bench alone, as a release counts; each survivor argued in tb/README.rst, section 5 | `signoff run --only lock,design,bench,coverage,mutants` at 1484d82 (top, partition with its bench) and afc6ae7 (partition, top's bench alone); tb/README.rst |
 | Cells, partition | 24,000 (estimate) | 60,989 and 4,809 buffers | runs/trial-synthesis.rst |
 | Cells, top's own | 17,000 (estimate), size bar 51,000 | 56,108 (87,257 before the area work), over the bar | runs/top-area.rst |
 | SLVT share | at most 32% | partition 19.3% of cells, top 9.0% of cells, final databases | `make measure-slvt` in the clean-checkout run |
@@ -54,16 +54,20 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 
 ## RTL freeze
 
-The RTL is frozen at commit 1197d41. Its last changes were made for the
-paths of the fourth pass's placed top and its clock tree: the ingress's
-slot gates and admission from registers, the egress's output-stage write
-port from registers, the builder's and merge's deep logic split over more
-register stages (latency bound 1,415 cycles), and a broadcast register per
-partition (runs/top-fifth-pass.rst). The outline above stays as derived
-from the third placement's measured area by the specification's
-floorplan rule (doc/plan.rst, section Sizes and margins): the frozen RTL's
-placement measures the top's own utilization at 55.3% in the base outline,
-within the floorplan check's window.
+The RTL was frozen at commit 1197d41 and has changed three times since,
+each from a sign-off failure or a review: the register copies that
+synthesis merged are kept apart and the merge's pointers packed, so that
+the `rtl` check can pair every flip-flop (5703a48, runs/top-rtl-check.rst);
+the register port's documents and one comment (5f2a2a4); and the outlier
+record path, which travels with its tile through the tile buffers so that
+5% outliers no longer limit the input (reviewed in doc/design_review.rst,
+section 3, before its RTL). The freeze moves to the commit that merges the
+record path, named in runs/README.rst's last rows. The top's seventh and
+eighth passes were built from 5703a48 and the partition of record from
+1197d41, so the next passes take the new netlists. The outline by the
+specification's rule needs the new netlist's placed area and has not been
+redone; the outline in use (587.412 x 367.200 um, 215,698 um2) meets the
+locked goal of 216,650 um2 for the earlier netlist.
 
 ## Building and testing
 
@@ -179,22 +183,28 @@ figure and cause. The top's passes since then are judged at global route.
   figure, and the build cache still holds the earlier partition. The
   ECO's hold margin of 15 ps adds about 600 hold buffers, which cause most
   of its rerouting.
-- **Outlier rate.** At 5% outliers the present RTL takes 9.954 values a
-  cycle (`+test=outliers5`, run by hand, not in the bench's run list)
-  against 24. A record path that travels with its tile has been specified,
-  reviewed (doc/design_review.rst, section 3) and modelled; see the RTL
-  freeze section for its state.
-- **Tests.** The top's bench alone catches 25 of 30 partition mutants
-  (bar 26); the four survivors change nothing that the top's ports carry
-  (tb/README.rst). `test=worst` bounds the code latency at the ports by
+- **Outlier rate.** The record path that travels with its tile is in the
+  RTL (see the RTL freeze). At 5% outliers the bench's `outliers5` run
+  takes 24.000 values a cycle with every tile decoded (9.954 on the RTL
+  before it). The model states 23.918 and 23.588 values a cycle for 5%
+  outliers in clustered bursts and in dense runs of outliers only, where
+  the tile buffer's write port limits the rate (specification, section
+  Outlier store). No netlist of this RTL has been placed yet.
+- **Tests.** Five mutants survive the benches and are argued in
+  tb/README.rst; two of them (`recent` in the partition ingress losing its
+  reset, `pending` in the encoder) are not equivalent and no run reaches
+  them. The reset runs of the fabric and register clocks share one bench
+  run (`rst_fab_reg`), since a bench may have twelve runs. `test=worst` bounds the code latency at the ports by
   1,863 cycles to a tile's first output word; the latency to the last
   codebook write (1,536 allowed) cannot be measured at the ports, and the
   bench may not probe inside the design. The four-state simulation passes
   on the RTL and on the netlists at da54a34; the memory models treat an
   unknown enable as inactive, which can hide an unknown.
 - **Register port.** `reg_rst_n` must be driven from a `reg_clk` register
-  (doc/interface.rst); the early acknowledge is now caught by the unit
-  test. `answer_toggle` in `bfc_regs` duplicates `request_seen` and is
+  (doc/interface.rst); an acknowledge from the synchronizer's first
+  stage is now caught by the unit test (tests/cases/regs), and the
+  specification no longer places a synchronizer of the core reset in
+  `reg_clk`, since a request meeting a core in reset is answered there. `answer_toggle` in `bfc_regs` duplicates `request_seen` and is
   merged by synthesis, which left one synchronizer stage without a partner
   in the `rtl` check's failing runs (runs/top-rtl-check.rst).
 - **Utilization.** The top's own cells grew from 55.3% of their area at
