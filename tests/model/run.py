@@ -18,7 +18,10 @@ from model.bfc.decode import DecodeError, check_stream                       # n
 from model.bfc.floats import fp32_value, scale_value                         # noqa: E402
 from model.bfc.ingress import split                                          # noqa: E402
 from model.bfc.quant import quantize, quantize_exact, reconstruct, within_bound  # noqa: E402
-from model.bfc.store import STORE_RECORDS, STORE_WORDS, occupancy            # noqa: E402
+from model.bfc.flow import simulate                                          # noqa: E402
+from model.bfc.store import (BUFFER_WORDS, QUEUE_WORDS, STORE_WORDS, admits, fits,  # noqa: E402
+                             queue_peak, record_pushes, record_words, space_closes,
+                             symbol_words, tile_space)
 from model.bfc.workload import boundary_pairs, burst, fp32_bits              # noqa: E402
 
 passed = 0
@@ -285,13 +288,67 @@ print("workload: outlier residuals %.3f%%, per partition-tile mean %.1f min %d m
       % (100.0 * sum(outliers) / values, sum(outliers) / len(outliers), min(outliers), max(outliers)))
 print("workload: code bits %d, optimal 12-bit Huffman %d, loss %.2f%%"
       % (code_bits, exact_bits, 100.0 * (code_bits - exact_bits) / exact_bits))
-for latency in (512, 1024, 1536, 2048):
-    peaks = occupancy(stream, latency)
-    print("workload: code latency %4d, peak store per partition: records %s, words %s (+32 reserve)"
-          % (latency, [p["records"] for p in peaks], [p["words"] for p in peaks]))
-peaks = occupancy(streams["workload"][2], 1536)
-check(max(p["words_with_reserve"] for p in peaks) <= STORE_WORDS
-      and max(p["records"] for p in peaks) <= STORE_RECORDS, "workload fits the outlier store at latency 1536")
+
+# ----------------------------------------------------------------
+# record space in the tile buffers
+# ----------------------------------------------------------------
+
+check(symbol_words(512) == 192 and symbol_words(8) == 3 and symbol_words(1) == 1, "symbol words, 3 a 8 beats")
+check(record_words(384) == 64 and record_words(385) == 65, "record words, 6 records a word")
+check(fits(512, 384) and not fits(512, 385), "a full tile holds 384 records a partition")
+check(admits(511, 372) and not admits(511, 373), "the last beat of a full tile is refused above 372 records in its first 510 beats")
+check(admits(511, 300, 13) and not admits(511, 300, 14), "reservations count one record word a beat")
+check(admits(185, 0, 185) and not admits(186, 0, 186), "a tile closed for space keeps at least 186 beats")
+
+# write queue: words of each beat, and the peak behind the admission check
+check(record_pushes([6, 6, 6]) == [(0, 0), (1, 0), (1, 1)], "a full record word waits for the next record")
+check(record_pushes([5, 1, 0]) == [(0, 0), (0, 0), (0, 1)], "six records fill a word without opening one")
+
+
+def outlier_run(length, ends):
+    """Beats of six records each; a tile's first beat completes no word."""
+    beats = []
+    first = False
+    for index in range(length):
+        beats.append((0 if first else 1, index in ends, index in ends))
+        first = index in ends
+    return beats
+
+
+# The histogram banks let at most two tiles end in so short a window.
+worst = 0
+for ends in [()] + [(a,) for a in range(24)] + [(a, b) for a in range(24) for b in range(a + 1, 24)]:
+    for lead in range(8):
+        worst = max(worst, queue_peak(outlier_run(30, set(e + lead for e in ends))))
+rng = random.Random(7)
+for trial in range(300):
+    ends = set(rng.sample(range(30), rng.randint(0, 2)))
+    gaps = set(t for t in range(60) if rng.random() < 0.3)
+    worst = max(worst, queue_peak(outlier_run(30, ends), gaps))
+print("write queue: peak %d words of %d in runs of outliers only" % (worst, QUEUE_WORDS))
+check(worst < QUEUE_WORDS, "the write queue keeps a free word behind the admission check")
+
+for name in ("workload", "worst", "edges", "marks"):
+    beats, scales, stream = streams[name]
+    check(not space_closes(beats, scales), "case %s closes no tile for record space" % name)
+
+beats, scales = burst(4)
+closed = compress(beats, scales)
+forced = [t for t in closed.tiles if t.close == "forced"]
+check(forced, "burst closes a tile for record space")
+check(all(min(tile_space(t)["free_words"]) >= 0 for t in closed.tiles), "every burst tile fits its tile buffers")
+check(all(t.count < 512 - t.first_position or max(record_words(n) for n in t.outliers) + 192 <= BUFFER_WORDS
+          for t in closed.tiles), "no full burst tile exceeds its record words")
+print("burst: %d tiles, %d closed for record space, beats %s"
+      % (len(closed.tiles), len(forced), [t.count for t in closed.tiles]))
+
+beats, scales, stream = streams["workload"]
+figures = simulate(stream)
+print("workload: values a cycle %.3f, peak store per partition %s words of %d, records a partition-tile at most %d"
+      % (figures["values_per_cycle"], figures["store_peak"], STORE_WORDS, figures["records_peak"]))
+check(figures["values_per_cycle"] == 24.0, "workload takes 24 values a cycle with the output ready")
+check(max(figures["store_peak"]) <= STORE_WORDS, "workload fits the outlier stores")
+check(figures["latency_peak"] <= 1536, "workload code latency within 1,536 cycles")
 
 print("%d passed, %d failed" % (passed, failed))
 sys.exit(1 if failed else 0)
