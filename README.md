@@ -61,8 +61,8 @@ the `rtl` check can pair every flip-flop (5703a48, runs/top-rtl-check.rst);
 the register port's documents and one comment (5f2a2a4); and the outlier
 record path, which travels with its tile through the tile buffers so that
 5% outliers no longer limit the input (reviewed in doc/design_review.rst,
-section 3, before its RTL). The freeze moves to the commit that merges the
-record path, named in runs/README.rst's last rows. The top's seventh and
+section 3, before its RTL). The RTL is frozen again at 7d19594, which
+merges the record path. The top's seventh and
 eighth passes were built from 5703a48 and the partition of record from
 1197d41, so the next passes take the new netlists. The outline by the
 specification's rule needs the new netlist's placed area and has not been
