@@ -60,7 +60,7 @@ set_output_delay {*}$outside -max $budget $west_outputs
 set_output_delay {*}$outside -min 0       $west_outputs
 
 # East: histogram, codebook, outlier and chunk streams, status
-set east_inputs  [get_ports {hist_* cb_* enc_*} -filter "direction == input"]
+set east_inputs  [get_ports {hist_* cb_* olr_* enc_*} -filter "direction == input"]
 set east_outputs [get_ports {hist_* cb_* olr_* enc_* sts_*} -filter "direction == output"]
 set_input_delay  {*}$outside -max $budget $east_inputs
 set_input_delay  {*}$outside -min 0       $east_inputs
