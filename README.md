@@ -214,3 +214,6 @@ figure and cause. The top's passes since then are judged at global route.
   comparison and hand-off targets exist (runs/top-narrow.rst); on the
   sixth pass's base it reached global route with 104,779 units of
   overflow. It is not routed.
+- **CI.** `.ci/run` passed in 13 min 52 s from an empty clone and an empty
+  HOME at 6ddaeb0, after its early check of the partition found the record
+  path's new input `olr_ready` without an input delay (fixed there).
