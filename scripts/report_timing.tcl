@@ -34,7 +34,12 @@ read_db $database
 # Timed as sign-off times the mode, with the test controls held
 set ::env(SIGNOFF_MODE) $mode
 read_sdc [file join $root constraints $level.$mode.sdc]
-source $platform/setRC.tcl
+if {$level eq "bfc_top"} {
+  set ::env(PLATFORM_DIR) $platform
+  source [file join $root flow bfc_top parasitics.tcl]
+} else {
+  source $platform/setRC.tcl
+}
 estimate_parasitics -placement
 
 report_worst_slack -max

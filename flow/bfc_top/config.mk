@@ -87,6 +87,8 @@ export PDN_TCL               = $(BFC_ROOT)/flow/bfc_top/pdn.tcl
 # Placement
 # ----------------------------------------------------------------
 
+export LAYER_PARASITICS_FILE = $(BFC_ROOT)/flow/bfc_top/parasitics.tcl
+
 # The east units are fenced into the east column, where their cells fill
 # about two thirds of the rows that its SRAMs leave, so the target density
 # must lie above that.
@@ -99,7 +101,7 @@ export PLACE_DENSITY         = 0.72
 export MAX_PLACE_STEP_COEF   = 1.02
 export POST_GLOBAL_PLACE_TCL = $(BFC_ROOT)/flow/bfc_top/place.tcl
 export PRE_DETAIL_PLACE_TCL  = $(BFC_ROOT)/flow/common/legalize.tcl
-export POST_DETAIL_PLACE_TCL = $(BFC_ROOT)/flow/common/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(BFC_ROOT)/flow/bfc_top/detail_place.tcl
 export TNS_END_PERCENT       = 100
 export SKIP_REPORT_METRICS   = 1
 

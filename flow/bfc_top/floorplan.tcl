@@ -74,12 +74,43 @@ set stage_width [expr {[[[lindex $output_stages 0] getMaster] getWidth] / double
 set store_width [expr {[[[lindex $outliers 0] getMaster] getWidth] / double($dbu)}]
 set below [bfc_place_column $output_stages [expr {$core_right - $stage_width}] $top_y 2.0 R0]
 
+# The builder's two stores stand in the inner stack, facing its logic, and
+# the four outlier stores in the outer one. With a build store in each
+# stack, the builder's cells filled the 10 um gap at the outer store's pins,
+# and global routing overflowed there by 2,317 units
+# (runs/top-seventh-pass.rst). The gap is kept free of cells, so that it
+# carries only the outer stack's pin wires.
 set outer_x [expr {$core_right - $store_width}]
 set inner_x [expr {$outer_x - 10.0 - $store_width}]
-bfc_place_column [list [lindex $outliers 0] [lindex $outliers 1] [lindex $builders 0]] \
-  $outer_x [expr {$below - 4.0}] 2.0 R0
-bfc_place_column [list [lindex $outliers 2] [lindex $outliers 3] [lindex $builders 1]] \
-  $inner_x [expr {$below - 4.0}] 2.0 R0
+set outer_bottom [bfc_place_column $outliers $outer_x [expr {$below - 4.0}] 2.0 R0]
+bfc_place_column $builders $inner_x [expr {$below - 4.0}] 2.0 R0
+# The gap loses its rows. A placement blockage there was taken off the free
+# area of every fence by global placement, which then diverged (GPL-0305).
+set gap_x0 [expr {round(($inner_x + $store_width) * $dbu)}]
+set gap_x1 [expr {round($outer_x * $dbu)}]
+set gap_y0 [expr {round($outer_bottom * $dbu)}]
+set gap_y1 [expr {round(($below - 4.0) * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $gap_y0 || [$box yMin] >= $gap_y1} continue
+  if {[$box xMax] <= $gap_x0 || [$box xMin] >= $gap_x1} continue
+  set site  [$row getSite]
+  set step  [$row getSpacing]
+  lassign [$row getOrigin] x y
+  set count [$row getSiteCount]
+  set name  [$row getName]
+  set orient [$row getOrient]
+  set left  [expr {max(0, ($gap_x0 - $x) / $step)}]
+  set right [expr {min($count, ($gap_x1 - $x + $step - 1) / $step)}]
+  odb::dbRow_destroy $row
+  if {$left > 0} {
+    odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $left $step
+  }
+  if {$right < $count} {
+    odb::dbRow_create $block ${name}_east $site [expr {$x + $right * $step}] $y $orient HORIZONTAL \
+      [expr {$count - $right}] $step
+  }
+}
 
 # The north strip holds nothing: its rows go, so that no tap or cell can
 # be placed there.

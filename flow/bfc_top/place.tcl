@@ -7,6 +7,9 @@ source $::env(BFC_ROOT)/flow/common/scan.tcl
 source $::env(BFC_ROOT)/flow/common/fences.tcl
 bfc_drop_fences
 
+# Before the chains, whose stitching adds loads to the stages' outputs
+source $::env(BFC_ROOT)/flow/bfc_top/repeaters.tcl
+
 # The top's own chains, one clock domain each, stitched by location. The
 # partitions' chains are wired to their ports in the RTL.
 set core     [bfc_domain_flops clk]
