@@ -54,11 +54,12 @@ proc block_row {insts channel} {
 }
 
 # South row: line buffers, then the tile ring. A tile buffer's channel
-# carries about 230 used pins north on M3 and M5, and 12.5 um leaves room
-# for them with the layer adjustment and the M5 straps. The ring's logic
-# stands north of the ring (flow/bfc_part/legalize.tcl).
+# carries its used pins north on M3 and M5, 266 since the outlier records
+# fill the words' last 32 bits (202 and 32 tie cells before). The channel
+# is 16 um, from 12.5, for the added pins. The ring grows east into the
+# strip beside it that is blocked already, so the cells keep their rows.
 set line_channel 9.0
-set tile_channel 12.5
+set tile_channel 16.0
 set x [expr {$core_left + 0.06 * $core_width + $line_channel}]
 set x [bfc_place_row $line_buffers $x $core_bottom $line_channel R0]
 set x [expr {$x - $line_channel + $tile_channel}]

@@ -113,7 +113,11 @@ foreach net [$block getNets] {
   lappend nets $net
 }
 
-# One repeater a net, at the mean height of its ends
+# One repeater a net, at the mean height of its ends, and a buffer of the
+# same size beside the driver. The flops and inverters that drive these
+# nets cannot take 260 um of M6 alone, and repair_design then buffered the
+# wire over the partition, where the legalizer moved the buffer into the
+# horizontal channel (676 buffers of the bus there).
 set repeater_cell BUFx12f_ASAP7_75t_L
 set count 0
 foreach net $nets {
@@ -124,8 +128,13 @@ foreach net $nets {
     incr pins
   }
   set y [expr {$sum / double($pins) / $dbu}]
+  set driver [bfc_driver $net]
+  lassign [[$driver getInst] getLocation] driver_x driver_y
   insert_buffer -buffer_cell $repeater_cell -net [$net getName] \
     -location [list $channel_mid $y] -buffer_name channel_repeater
+  insert_buffer -buffer_cell $repeater_cell -net [[$driver getNet] getName] \
+    -location [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]] \
+    -buffer_name column_driver
   incr count
 }
 puts "Repeaters: $count nets from the west column to the east column, $pulled cells pulled east"
