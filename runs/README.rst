@@ -381,3 +381,63 @@ reach that stage or did not measure the figure.
      - -
      - -
      - tb/README.rst
+   * - partition on the record path's RTL (7d19594), committed flow with 12.5 um tile channels
+     - bfc_part
+     - global route; detailed route stopped in its third pass (55,813 violations after the second)
+     - -
+     - -
+     - -
+     - 31,399
+     - -
+     - 9,726 um2 of cells at placement
+     - part-tile-channels.rst
+   * - partition, 16 um tile channels (d8a1380), and the ring reordered (dropped)
+     - bfc_part
+     - global route
+     - -
+     - -
+     - -
+     - 24,794; 24,422 reordered
+     - -
+     - 52.9% placed (CI flow)
+     - part-tile-channels.rst
+   * - partition outlines at 50%: 247.914 x 166.860 um and 241.488 x 171.450 um (not committed)
+     - bfc_part
+     - global route
+     - -
+     - -
+     - -
+     - 15,878 and 11,227
+     - -
+     - -
+     - part-tile-channels.rst
+   * - top, ninth pass: wire estimate at M6 and M7, column-to-column repeaters and drivers, build stores together, no rows in the store gap (5746e49, d8a1380)
+     - bfc_top
+     - global route
+     - +2.5 placed, -361.4 after the tree
+     - -26,706.7 after the tree
+     - +1.0 placed, +40.6 after the tree (SS)
+     - 163,406
+     - -
+     - 52.1% of the top's own area placed
+     - top-ninth-pass.rst
+   * - top, tenth pass: gap rows kept, 2.16 um stage fences, west column 12%
+     - bfc_top
+     - global route
+     - +5.5 placed, -231.4 after the tree
+     - -1,475.5 after the tree
+     - +3.1 placed, +40.4 after the tree (SS)
+     - 13,882 (11,824 in the west column)
+     - -
+     - 52.0% of the top's own area placed
+     - top-ninth-pass.rst
+   * - top, eleventh pass: west column 14%
+     - bfc_top
+     - global route (detailed route not started: overflow)
+     - +15.9 placed, -113.0 after the tree
+     - -2,429.0 after the tree
+     - +1.9 placed, +40.4 after the tree (SS)
+     - 7,252
+     - -
+     - -
+     - top-ninth-pass.rst

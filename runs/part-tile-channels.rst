@@ -82,6 +82,42 @@ overflow are left in the band and 1,465 at the mouths, and the rest spills
 across the tile buffers (8,522 units on edges of no capacity) and the
 north row (2,206).
 
+Outline by the rule
+===================
+
+The placed partition (CI flow at d8a1380) holds 9,304 um2 of cells, 73 of
+taps and 10,861 of macros, 52.9% of its 38,254 um2 core. At the
+specification's 50% the core must be 40,476 um2. Two outlines of that
+area were built to global route in build folders of their own, with the
+16 um channels. The band above the ring grows with the height:
+
+==================================  ========  ============  =============
+Outline                             Overflow  Wire length   Band height
+==================================  ========  ============  =============
+241.488 x 162.000 um (in use)       24,794    928,551 um    42.0 um
+247.914 x 166.860 um                15,878    880,722 um    46.8 um
+241.488 x 171.450 um                11,227    837,872 um    51.4 um
+==================================  ========  ============  =============
+
+The middle outline is the one that the top's outline rule admits: with the
+top's own cells of the ninth pass (11,588 um2, 257 of taps, 7,412 of
+macros) at 54%, the rule gives a base outline of 599.616 x 374.760 um
+(224,712 um2, over the locked goal of 216,650 um2 by 3.7%) and a narrower
+one of 599.616 x 352.274 um (211,230 um2), and two partition rows of
+166.86 um then leave a band of 5.47 um below them, just above the
+floorplan's minimum of 5.4 um. A taller partition does not fit below the
+north strip. In every outline the overflow stays over the tile buffers
+(8,980 units on edges of no capacity in the middle outline) and in the
+band (3,198), at x 120 to 160 um, where the ring's multiplexers and write
+drivers stand. A band of the height needed is not reachable by the outline
+alone. The ring's floorplan has to change, for example with the ring in
+the middle of the partition's height, so that every channel opens into a
+band at both ends.
+
+None of these outlines is committed: the outline in use stays until the
+partition's floorplan routes, since the top's outline, grid and feed
+points follow it.
+
 Not done: detailed routing of the rebuilt partition was started once on
 the 12.5 um global route and stopped in its third pass (55,813
 violations after the second), since that guide has 31,399 units of

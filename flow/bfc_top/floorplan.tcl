@@ -34,14 +34,17 @@ if {$core_bottom + 2 * $part_height + $channel > $strip} {
   error "two partition rows and the channel reach into the north strip"
 }
 
-# The columns share what the partitions leave, 15% of it west. With a
+# The columns share what the partitions leave, 14% of it west. With a
 # quarter west (20.9 um), the third pass's west column held 1,391 um2 of
 # cells in 7,000 um2 of rows, while the east units overflowed their column
 # and filled the channels with 3,684 um2 of cells (runs/top-trunk.rst).
-# With a tenth (9.0 um) the ingress left 950 um2 of its cells in the
-# horizontal channel, where global routing overflowed (runs/top-seventh-pass.rst).
+# With a tenth (9.0 um) and no fence, the ingress left 950 um2 of its cells
+# in the horizontal channel (runs/top-seventh-pass.rst). With 12% the
+# ingress's wires to the partitions overflowed the column's vertical
+# tracks by about 11% (runs/top-ninth-pass.rst), so 14% is taken; the east
+# units keep most of the rows that the narrow stage fences free.
 set columns [expr {$core_right - $core_left - 2 * $part_width - $channel}]
-set west_column [expr {round(0.15 * $columns / 0.054) * 0.054}]
+set west_column [expr {round(0.14 * $columns / 0.054) * 0.054}]
 set west_x  [expr {$core_left + $west_column}]
 set east_x  [expr {$west_x + $part_width + $channel}]
 # The room left below the strip becomes a band of rows under the south
@@ -78,39 +81,13 @@ set below [bfc_place_column $output_stages [expr {$core_right - $stage_width}] $
 # the four outlier stores in the outer one. With a build store in each
 # stack, the builder's cells filled the 10 um gap at the outer store's pins,
 # and global routing overflowed there by 2,317 units
-# (runs/top-seventh-pass.rst). The gap is kept free of cells, so that it
-# carries only the outer stack's pin wires.
+# (runs/top-seventh-pass.rst). The gap keeps its rows: without them the
+# column's logic, already at 80% of its rows, overflowed by 163,406 units
+# (runs/top-ninth-pass.rst).
 set outer_x [expr {$core_right - $store_width}]
 set inner_x [expr {$outer_x - 10.0 - $store_width}]
-set outer_bottom [bfc_place_column $outliers $outer_x [expr {$below - 4.0}] 2.0 R0]
+bfc_place_column $outliers $outer_x [expr {$below - 4.0}] 2.0 R0
 bfc_place_column $builders $inner_x [expr {$below - 4.0}] 2.0 R0
-# The gap loses its rows. A placement blockage there was taken off the free
-# area of every fence by global placement, which then diverged (GPL-0305).
-set gap_x0 [expr {round(($inner_x + $store_width) * $dbu)}]
-set gap_x1 [expr {round($outer_x * $dbu)}]
-set gap_y0 [expr {round($outer_bottom * $dbu)}]
-set gap_y1 [expr {round(($below - 4.0) * $dbu)}]
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] <= $gap_y0 || [$box yMin] >= $gap_y1} continue
-  if {[$box xMax] <= $gap_x0 || [$box xMin] >= $gap_x1} continue
-  set site  [$row getSite]
-  set step  [$row getSpacing]
-  lassign [$row getOrigin] x y
-  set count [$row getSiteCount]
-  set name  [$row getName]
-  set orient [$row getOrient]
-  set left  [expr {max(0, ($gap_x0 - $x) / $step)}]
-  set right [expr {min($count, ($gap_x1 - $x + $step - 1) / $step)}]
-  odb::dbRow_destroy $row
-  if {$left > 0} {
-    odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $left $step
-  }
-  if {$right < $count} {
-    odb::dbRow_create $block ${name}_east $site [expr {$x + $right * $step}] $y $orient HORIZONTAL \
-      [expr {$count - $right}] $step
-  }
-}
 
 # The north strip holds nothing: its rows go, so that no tap or cell can
 # be placed there.
@@ -124,25 +101,26 @@ foreach row [$block getRows] {
 # Pass-through stages beside their pins. Placed freely, stage 2 spread
 # along the whole bus between the columns, and its paths to the east pins
 # (450 ps of the cycle) came out 157 ps short. Each stage is fenced into a
-# 4 um strip, at the west edge and west of the east SRAMs beyond their
-# 10 um placement halo, and the bus
-# between them keeps the full cycle.
+# strip of 2.16 um, one flop a row, at the west edge and 12 um west of the
+# east SRAMs, and the bus between them keeps the full cycle. Strips of
+# 4 um were three quarters empty, and the east units need the rows.
 set sram_x [expr {$core_right - $stage_width}]
 set column_x [expr {$east_x + $part_width}]
-bfc_fence u_pass_west $core_left $core_bottom [expr {$core_left + 4.0}] $strip
+set stage_strip 2.16
+bfc_fence u_pass_west $core_left $core_bottom [expr {$core_left + $stage_strip}] $strip
 
 # The ingress beside the first stage, between it and the west partitions.
 # Unfenced, its slots and tile records spread along the horizontal
 # channel, and a slot gate's copy then clocked flops 240 um apart (866 ps
 # of clock slew at sign-off).
-bfc_fence u_ingress [expr {$core_left + 4.0}] $core_bottom $west_x $strip
-bfc_fence u_pass_east [expr {$sram_x - 16.0}] $core_bottom [expr {$sram_x - 12.0}] $strip
+bfc_fence u_ingress [expr {$core_left + $stage_strip}] $core_bottom $west_x $strip
+bfc_fence u_pass_east [expr {$sram_x - 12.0 - $stage_strip}] $core_bottom [expr {$sram_x - 12.0}] $strip
 
 # The east units in the east column, on both sides of the second stage's
 # strip. Placed freely, their cells spread over the channels to the
 # partitions' east edges, and placed paths inside the egress and the
 # builder lost up to 1 ns to wire (runs/top-fifth-pass.rst).
-bfc_fence u_egress $column_x $core_bottom [expr {$sram_x - 16.0}] $strip
+bfc_fence u_egress $column_x $core_bottom [expr {$sram_x - 12.0 - $stage_strip}] $strip
 set east_group [$block findGroup u_egress]
 odb::dbBox_create [$east_group getRegion] [expr {round(($sram_x - 12.0) * $dbu)}] [expr {round($core_bottom * $dbu)}] \
   [expr {round($core_right * $dbu)}] [expr {round($strip * $dbu)}]

@@ -37,16 +37,16 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Cells, top's own | 17,000 (estimate), size bar 51,000 | 56,108 (87,257 before the area work), over the bar | runs/top-area.rst |
 | SLVT share | at most 32% | partition 19.3% of cells, top 9.0% of cells, final databases | `make measure-slvt` in the clean-checkout run |
 | Scan chains | one domain, at most 512 flops | partition 20 chains of 483 to 484 flops; top 128 chains (48 of its own, 81 to 342 flops, and the partitions' 80) with 15,724 own flops; every chain shifted in simulation on the final databases | `make scan-shift-part`, `make scan-shift-top` on R3 and the fourth pass |
-| Outline at RTL freeze | 1.6:1, partitions at 50%, top's own at 54% in the narrower outline | base 587.412 x 367.200 um (215,698 um2), narrower 587.412 x 345.168 um (202,756 um2), from the third pass's measured placed area | flow/bfc_top/config.mk, runs/top-fourth-pass.rst |
+| Outline at RTL freeze | 1.6:1, partitions at 50%, top's own at 54% in the narrower outline | base 587.412 x 367.200 um (215,698 um2), narrower 587.412 x 345.168 um (202,756 um2), from the third pass's measured placed area; by the rule on the netlists of 7d19594: base 599.616 x 374.760 um (224,712 um2, over the locked 216,650 um2 by 3.7%) with partitions of 247.914 x 166.860 um, not adopted since that partition still overflows | flow/bfc_top/config.mk, runs/top-fourth-pass.rst, runs/part-tile-channels.rst |
 | Channels between partitions | at most 12 um | 12.000 um by construction | flow/bfc_top/floorplan.tcl, `make measure-channels` |
 | North strip | 6% of the height, free | kept free; the keep-out check passes on the fourth pass's placement | `make floorplan-check-top`, runs/top-fourth-pass.rst |
 | Top placed, floorplan targets | utilization 54% of the top's own area, keep-outs, pin sides, macros, chains | 55.3% (12,439 um2 of cells, 290 of taps, 7,412 of macros over 36,444 um2); all 14 items pass | `make floorplan-check-top` on the fifth pass at 275199f, runs/top-fifth-pass.rst |
-| Top placed timing | within 5% of 1.0 ns | WNS -1.0 ps, TNS -1.0 ps (one endpoint, `u_ingress` `beat_scale` to `u_part0` `in_scale`), hold +8.0 ps, on the partition's post-ECO views | `scripts/report_timing.tcl` on the fifth pass's `3_place.odb` at 275199f, runs/top-fifth-pass.rst |
-| Top after the clock tree | setup and hold met | seventh pass (ingress fenced west, gate copies clustered within 40 um): setup -134.9 ps, hold +38.6 ps at SS with placement parasitics, top flops' median clock arrival 877.6 ps; sixth pass -180.6 ps and -28.0 ps | `scripts/report_timing.tcl` on the tree stage, runs/top-seventh-pass.rst |
-| Top global route | no overflow before detailed routing | seventh pass 12,707 units (sixth 16,982), at the east column's west edge, between the store stacks and at the east column's south corner; detailed routing not started | runs/top-seventh-pass.rst, runs/bfc_top_congestion.png |
+| Top placed timing | within 5% of 1.0 ns | eleventh pass: WNS +15.9 ps, hold +1.9 ps on the partition's clock-tree views; fifth pass -1.0 ps, +8.0 ps on the partition's post-ECO views | `scripts/report_timing.tcl` on `3_place.odb`, runs/top-ninth-pass.rst, runs/top-fifth-pass.rst |
+| Top after the clock tree | setup and hold met | eleventh pass (channel repeaters, wire estimate at M6 and M7, 2.16 um stage fences, west column 14%): setup -113.0 ps (TNS -2,429.0 ps), hold +40.4 ps at SS with placement parasitics, on the partition's clock-tree views; seventh pass -134.9 ps and +38.6 ps | `scripts/report_timing.tcl` on the tree stage, runs/top-ninth-pass.rst, runs/top-seventh-pass.rst |
+| Top global route | no overflow before detailed routing | eleventh pass 7,252 units (seventh 12,707, ninth 163,406, tenth 13,882): west column beside the south-west partition 3,687, east column's south corner 1,318, beside the output stages 919; detailed routing not started | runs/top-ninth-pass.rst, runs/bfc_top_congestion.png |
 | Partition placed timing | within 5% of 1.0 ns | +34.5 ps placed (R2); routed and extracted -251.1 ps at SS in R3, -66.5 ps after the ECO stage (sign-off) | runs/part-routed.rst, runs/part-eco.rst, runs/clean-signoff.rst |
-| Partition utilization | 50% | 52.1% placed (R2), 53.9% in R3's final database (sign-off's figure) | `make floorplan-check-part` on R2, `signoff run` on R3, runs/part-routed.rst |
-| Routing, GDS, extraction | both levels routed, clean | partition after its ECO stage: 7,796 router violations in sign-off's count; top fifth pass: global route 16,502 units, 24,036 violations after 2 passes; both streamed to GDS and extracted by `make signoff` from a clean checkout | runs/clean-signoff.rst |
+| Partition utilization | 50% | 52.9% placed on the RTL of 7d19594 (CI flow at d8a1380); earlier RTL 52.1% placed (R2), 53.9% in R3's final database (sign-off's figure) | `make ci` at d8a1380; `make floorplan-check-part` on R2, `signoff run` on R3, runs/part-routed.rst |
+| Routing, GDS, extraction | both levels routed, clean | partition rebuilt on the RTL of 7d19594: global route 24,794 units of overflow in the band above the tile ring, detailed routing not run (runs/part-tile-channels.rst); earlier RTL: partition after its ECO stage: 7,796 router violations in sign-off's count; top fifth pass: global route 16,502 units, 24,036 violations after 2 passes; both streamed to GDS and extracted by `make signoff` from a clean checkout | runs/clean-signoff.rst |
 | Setup and hold at SS and FF, extracted; IR drop; DRC, LVS | limits files | partition (after ECO): setup -66.5 ps at SS, hold -27.8 ps at FF, drop 1.09% (share 0.8%), DRC 313 markers, LVS 68 shorts, SIGNOFF FAIL with 19 checks passed; top fifth pass: setup -1,317.4 ps at SS, hold -180.4 ps at SS, drop 12.2% (share 2.2%), DRC 3,646 markers, LVS 1,030 shorts, equivalence, gate-level workload and power pass, SIGNOFF FAIL with 17 checks passed (crossings mended since); top sixth pass (committed tree stage): setup -591.9 ps at SS, hold -264.8 ps at SS, 25,642 router violations, crossings 9 of 9, DRC, LVS and IR not run on it | `make signoff` on a clean checkout of 15ca6e2, runs/clean-signoff.rst; `signoff run --only parasitics,corners,slack,clocks,electrical,routing,crossings,equiv` on the sixth pass, runs/top-sixth-pass.rst |
 | Clock arrival, partitions against the top's flops | same mean arrival | fifth pass, flat: partitions' port registers 131 to 144 ps after the top's (limit 50), spread 169 ps; sixth pass 103 to 121 ps (slow). The cause was views timed without their SPEF read back (223.5 ps of partition insertion delay where sign-off sees 373.5 ps); the trunk is now balanced to the measured 373.5 ps, not yet measured routed | `make measure-clock-arrival` in the clean-checkout run, runs/clean-signoff.rst; runs/top-seventh-pass.rst |
 | Flat timing across the partitions' edges | setup and hold met | slow: setup -500.6 ps (broadcast copy to a partition), hold -86.1 ps (broadcast copy to a partition); fast: hold -90.2 ps across the edge; whole design setup -1,317.4 ps, hold -136.4 ps at fast | `make flat-timing` in the clean-checkout run, runs/clean-signoff.rst |
@@ -62,12 +62,19 @@ the register port's documents and one comment (5f2a2a4); and the outlier
 record path, which travels with its tile through the tile buffers so that
 5% outliers no longer limit the input (reviewed in doc/design_review.rst,
 section 3, before its RTL). The RTL is frozen again at 7d19594, which
-merges the record path. The top's seventh and
-eighth passes were built from 5703a48 and the partition of record from
-1197d41, so the next passes take the new netlists. The outline by the
-specification's rule needs the new netlist's placed area and has not been
-redone; the outline in use (587.412 x 367.200 um, 215,698 um2) meets the
-locked goal of 216,650 um2 for the earlier netlist.
+merges the record path. The top's ninth and tenth passes and the
+rebuilt partition take its netlists.
+
+The outline was redone by the specification's rule on the new netlists.
+The placed partition fills 52.9% of its core (CI flow at d8a1380), so at
+50% it needs a core of 40,476 um2; with the top's own cells of the ninth
+pass at 54%, the rule gives partitions of 247.914 x 166.860 um and a base
+outline of 599.616 x 374.760 um (224,712 um2), which misses the locked goal
+of 216,650 um2 by 3.7%, and a narrower one of 599.616 x 352.274 um
+(211,230 um2). That outline was tried on the partition and does not remove
+its routing overflow (runs/part-tile-channels.rst), so the outline in use
+(587.412 x 367.200 um, 215,698 um2, partitions of 241.488 x 162.000 um)
+stays until the partition's floorplan routes.
 
 ## Building and testing
 
