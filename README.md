@@ -148,18 +148,21 @@ levels is the clean-checkout run of 15ca6e2 (SIGNOFF FAIL at both,
 runs/clean-signoff.rst); every miss stands in `signoff/pending` with its
 figure and cause. The top's passes since then are judged at global route.
 
-- **Top routing.** The seventh pass's global route ends at 12,707 units of
-  overflow (16,982 in the sixth), at the east column's west edge where the
-  channel's buses arrive, between the store stacks and at the east
-  column's south corner (runs/top-seventh-pass.rst). Detailed routing is
-  started only on a global route without overflow, so the top has no
-  routed database of the current flow; the fifth pass's DRC (3,646
-  markers) and LVS (1,030 shorts) came from a router bounded to two
-  passes, which the flow no longer bounds. An eighth pass that kept the
-  east units 6 um clear of the partitions' edge and widened the gap
-  between the store stacks raised the overflow to 23,142 and was reverted.
-- **Top timing.** After the tree the seventh pass misses setup by
-  134.9 ps inside the egress and meets hold at SS with placement
+- **Top routing.** The eleventh pass's global route ends at 7,252 units
+  of overflow (12,707 in the seventh), in the west column beside the
+  south-west partition, at the east column's south corner and beside the
+  output stages (runs/top-ninth-pass.rst, runs/bfc_top_congestion.png).
+  The pass-through bus and the other column-to-column nets now get one
+  repeater in the vertical channel and a driver beside their source, and
+  the wire estimate is M6 and M7's, so repair buffers no longer drag the
+  bus through the horizontal channel. Detailed routing is started only on
+  a global route without overflow, so the top has no routed database of
+  the current flow; the fifth pass's DRC (3,646 markers) and LVS (1,030
+  shorts) came from a router bounded to two passes, which the flow no
+  longer bounds. The ninth to eleventh passes ran on the partition's
+  clock-tree views of its 12.5 um-channel build.
+- **Top timing.** After the tree the eleventh pass misses setup by
+  113.0 ps inside the egress and meets hold at SS with placement
   parasitics; routed figures are the sixth pass's (setup -591.9 ps,
   hold -264.8 ps at the input slots, runs/top-sixth-pass.rst).
 - **Top power grid.** The grid now carries the partitions' current (M8 and
@@ -172,31 +175,32 @@ figure and cause. The top's passes since then are judged at global route.
 - **Clock trees.** The partitions' views were timed on parasitics that
   the timer had not read in full, 150 ps short in the clock; the views are
   now timed from read-back SPEF and the trunk is balanced to the
-  partitions' measured port-register arrival (373.5 ps at SS). The top's
+  partitions' measured port-register arrival (373.5 ps at SS). The seventh pass's
   tree clocks its flops at 877.6 ps (median), a long tree; port skew and
   clock slew are not yet measured on the new floorplan.
-- **Partition.** After its ECO stage: setup -66.5 ps, hold -27.8 ps,
-  7,796 router violations, 313 DRC markers, 68 LVS shorts, drop 1.09%,
-  clock slew 83.4 ps and port skew 56.5 ps (runs/clean-signoff.rst). The
-  committed partition flow has changed since (runs/part-mouths-grid-tree.rst,
-  runs/part-eco-incremental.rst): cell-free rows at every channel mouth
-  (global-route overflow 666 to 163 units), a second M5 strap pair over
-  each line buffer (7.65 to 4.04 mV at line buffer 1 by sign-off's IR
-  script on the grid with the macros' power), tree buffers moved to their
-  loads (port-register skew 50.4 to 19.7 ps, clock slew 94.1 to 72.0 ps,
-  placement parasitics), and an ECO stage that keeps threshold swaps'
-  wires (3,673 nets rerouted instead of 4,619). Its rebuild had not
-  finished detailed routing, so none of these has a routed or sign-off
-  figure, and the build cache still holds the earlier partition. The
-  ECO's hold margin of 15 ps adds about 600 hold buffers, which cause most
-  of its rerouting.
+- **Partition.** Rebuilt on the RTL of 7d19594, its global route ends
+  at 24,794 units of overflow with the tile channels widened from 12.5 to
+  16 um (31,399 before; 163 on the earlier RTL). The record path moved the
+  record packing into the tile buffer, with an eight-word write queue and
+  a second 128-bit read multiplexer, and the band between the tile ring
+  and the north row lacks the horizontal tracks for them; outlines at 50%
+  utilization reduce the overflow to 15,878 and 11,227 units and do not
+  remove it (runs/part-tile-channels.rst). The partition is not routed on
+  this RTL. Its last sign-off figures are those of the earlier RTL after
+  its ECO stage: setup -66.5 ps, hold -27.8 ps, 7,796 router violations,
+  313 DRC markers, 68 LVS shorts, drop 1.09%, clock slew 83.4 ps and port
+  skew 56.5 ps (runs/clean-signoff.rst). The flow's changes since then
+  (free channel mouths, a second M5 strap pair over each line buffer, tree
+  buffers moved to their loads, an ECO stage that keeps threshold swaps'
+  wires; runs/part-mouths-grid-tree.rst, runs/part-eco-incremental.rst)
+  have no routed figure yet.
 - **Outlier rate.** The record path that travels with its tile is in the
   RTL (see the RTL freeze). At 5% outliers the bench's `outliers5` run
   takes 24.000 values a cycle with every tile decoded (9.954 on the RTL
   before it). The model states 23.918 and 23.588 values a cycle for 5%
   outliers in clustered bursts and in dense runs of outliers only, where
   the tile buffer's write port limits the rate (specification, section
-  Outlier store). No netlist of this RTL has been placed yet.
+  Outlier store). Its netlists are placed but not routed.
 - **Tests.** Five mutants survive the benches and are argued in
   tb/README.rst; two of them (`recent` in the partition ingress losing its
   reset, `pending` in the encoder) are not equivalent and no run reaches
@@ -221,6 +225,5 @@ figure and cause. The top's passes since then are judged at global route.
   comparison and hand-off targets exist (runs/top-narrow.rst); on the
   sixth pass's base it reached global route with 104,779 units of
   overflow. It is not routed.
-- **CI.** `.ci/run` passed in 13 min 52 s from an empty clone and an empty
-  HOME at 6ddaeb0, after its early check of the partition found the record
-  path's new input `olr_ready` without an input delay (fixed there).
+- **CI.** `.ci/run` passed in 14 min 27 s from an empty clone and an empty
+  HOME at dc7ad09 (13 min 24 s at d8a1380).
