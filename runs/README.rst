@@ -441,3 +441,23 @@ reach that stage or did not measure the figure.
      - -
      - -
      - top-ninth-pass.rst
+   * - partition north row: codebooks in the ring's middle (E), 36-row spread (EC), ring mirrored (EM), codebooks flush east (A), all in 241.488 x 162.000 um
+     - bfc_part
+     - global route
+     - -
+     - -
+     - -
+     - 16,874; 16,532; 18,472; 10,435
+     - -
+     - -
+     - part-north-row.rst
+   * - partition at 50% (247.914 x 166.860 um): A's north row (R), histograms mirrored (VM), two histograms in the south row (V3, committed)
+     - bfc_part
+     - global route
+     - no setup violations placed (R, V3)
+     - -
+     - -
+     - 5,352; 4,069; 878
+     - -
+     - 49.9% placed (V3, `make floorplan-check-part`)
+     - part-north-row.rst

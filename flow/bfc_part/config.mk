@@ -41,12 +41,13 @@ export ADDER_MAP_FILE        =
 # Floorplan
 # ----------------------------------------------------------------
 
-# Outline at 50% utilization from the trial netlist: 7,534 um2 of cells,
-# 582 um2 more for scan flops, about 150 um2 of taps and 10,861 um2 of macros
-# give a core of 38,254 um2, which is 239.3 x 159.8 um at 1.5:1. The die adds
-# four rows all round.
-export DIE_AREA          = 0 0 241.488 162.000
-export CORE_AREA         = 1.080 1.080 240.408 160.920
+# Outline at 50% utilization from the netlist of the RTL freeze at
+# 7d19594: 9,304 um2 of cells, 73 of taps and 10,861 of macros (CI flow at
+# d8a1380) need a core of 40,476 um2, which is 245.754 x 164.700 um at the
+# earlier outline's 1.49:1. The die adds four rows all round. The earlier
+# outline (241.488 x 162.000 um) put the same netlist at 52.9%.
+export DIE_AREA          = 0 0 247.914 166.860
+export CORE_AREA         = 1.080 1.080 246.834 165.780
 
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
@@ -89,12 +90,11 @@ export PRE_GLOBAL_ROUTE_TCL  = $(BFC_ROOT)/flow/common/route.tcl
 # Routing
 # ----------------------------------------------------------------
 
-# Global routing leaves about 300 units of overflow after ten extra
-# iterations (runs/part-routed.rst) and hands them to the detailed router.
-# Its passes are bounded at 8: from the fifth on each took off under 7%
-# of what was left, near one channel mouth. ASAP7 has no antenna rules.
+# Global routing ends with about 900 units of overflow after ten extra
+# iterations, at tile buffer 2 (runs/part-north-row.rst), and hands them
+# to the detailed router, which runs until it converges. ASAP7 has no
+# antenna rules.
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 8
 
 # Timing repair with global-route parasitics worked through 2,786 endpoints
 # at about one a second with WNS held at -55 ps, so this pass skips the

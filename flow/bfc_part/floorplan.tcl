@@ -5,10 +5,11 @@
 source $::env(BFC_ROOT)/flow/common/macros.tcl
 
 # Data flows west to east. The quantizers and the predictor fill the west
-# part, the line buffers and the tile ring stand along the south edge, the
-# lane histograms and codebooks along the north edge, and the encoder and
-# the output registers use the free east end. The middle band between the
-# rows carries the symbols from the predictor to the encoder.
+# part, two histograms, the line buffers and the tile ring stand along the
+# south edge, the other four histograms and the codebooks along the north
+# edge, and the encoder and the output registers use the free east end.
+# The band between the rows carries the symbols from the predictor to the
+# encoder.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -53,18 +54,23 @@ proc block_row {insts channel} {
   }
 }
 
-# South row: line buffers, then the tile ring. A tile buffer's channel
-# carries its used pins north on M3 and M5, 266 since the outlier records
-# fill the words' last 32 bits (202 and 32 tie cells before). The channel
-# is 16 um, from 12.5, for the added pins. The ring grows east into the
-# strip beside it that is blocked already, so the cells keep their rows.
-set line_channel 9.0
-set tile_channel 16.0
-set x [expr {$core_left + 0.06 * $core_width + $line_channel}]
+# South row: histograms 0 and 1, the line buffers, then the tile ring. A
+# tile buffer's channel carries its used pins north on M3 and M5, 266
+# since the outlier records fill the words' last 32 bits. The channel is
+# 16 um, from 12.5, for the added pins. With two histograms here the ring
+# ends 17.7 um from the core's east edge, in the strip that is blocked
+# anyway (runs/part-north-row.rst).
+set line_channel  9.0
+set tile_channel  16.0
+set north_channel 6.5
+set south_histograms [lrange $histograms 0 1]
+set x [bfc_place_row $south_histograms [expr {$core_left + $north_channel}] $core_bottom $north_channel R0]
+set x [expr {$x - $north_channel + $line_channel}]
 set x [bfc_place_row $line_buffers $x $core_bottom $line_channel R0]
 set x [expr {$x - $line_channel + $tile_channel}]
 bfc_place_row $tile_buffers $x $core_bottom $tile_channel R0
 block_row $line_buffers $line_channel
+block_row $south_histograms $north_channel
 block_row $tile_buffers $tile_channel
 
 # The read multiplexer and the encoder's first registers were placed east
@@ -76,13 +82,26 @@ set ring_box [[lindex $tile_buffers end] getBBox]
 odb::dbBlockage_create $block [$ring_box xMax] [expr {[$ring_box yMin] - $dbu}] \
   [$core xMax] [expr {[$ring_box yMax] + $dbu}]
 
-# North row: histograms, then codebooks, in lane order. The row hangs one
+# North row
+# Over a macro only M5 is free, and it runs north-south, so every east-west
+# wire crosses the ring in the band between the rows, 47 um high where a
+# regfile stands over a tile buffer. Histograms 2 to 5 stand at the west
+# end beside the predictor and the codebooks at the east end beside the
+# encoder, so that the middle of the ring has the full height above it for
+# the ring's multiplexers and write queue and for the wires that cross
+# them. The lanes' own logic then finds rows beside its histograms, at
+# both ends of the west part (runs/part-north-row.rst). The row hangs one
 # cell row below the core's top, since place_macro moves a macro up onto
 # the M4 tracks.
-set north [concat $histograms $codebooks]
-set north_channel 6.5
-set x [expr {$core_left + 0.14 * $core_width + $north_channel}]
-bfc_place_row $north $x [expr {$core_top - 0.27}] $north_channel R0 1
+set north_top     [expr {$core_top - 0.27}]
+set core_right    [expr {[$core xMax] / double($dbu)}]
+set regfile_width [expr {[[[lindex $codebooks 0] getMaster] getWidth] / double($dbu)}]
+set count         [llength $codebooks]
+set north_histograms [lrange $histograms 2 end]
+bfc_place_row $north_histograms [expr {$core_left + $north_channel}] $north_top $north_channel R0 1
+bfc_place_row $codebooks [expr {$core_right - $count * $regfile_width - ($count - 1) * $north_channel}] \
+  $north_top $north_channel R0 1
+set north [concat $north_histograms $codebooks]
 block_row $north $north_channel
 
 # Channel mouths
@@ -112,6 +131,7 @@ proc block_mouth {insts channel depth reach side} {
 set mouth_depth 2.7
 set mouth_reach 2.5
 block_mouth $tile_buffers $tile_channel $mouth_depth $mouth_reach north
+block_mouth $south_histograms $north_channel $mouth_depth $mouth_reach north
 block_mouth $north $north_channel $mouth_depth $mouth_reach south
 
 # Rows under hard blockages

@@ -10,9 +10,10 @@ set die   [$block getDieArea]
 set width  [expr {[$die dx] / double($dbu)}]
 set height [expr {[$die dy] / double($dbu)}]
 
-# West: the input slice, into the quantizers
+# West: the input slice, into the quantizers, between the histograms in
+# the south-west and north-west corners (floorplan.tcl)
 set west [bfc_ports {in_valid in_row_end in_tile_end in_beat* in_scale* in_data* in_ready}]
-bfc_place_edge $west west M4 [expr {0.08 * $height}] [expr {0.92 * $height}]
+bfc_place_edge $west west M4 [expr {0.24 * $height}] [expr {0.74 * $height}]
 
 # East: chunks beside the encoder at the south end, codebook words at the
 # north end below the codebook row, the other streams between them

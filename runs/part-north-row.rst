@@ -1,0 +1,130 @@
+==================================
+Partition: north row and outline
+==================================
+
+The partition on the record path's RTL (7d19594) ended global routing
+with 24,794 units of overflow (runs/part-tile-channels.rst), over the
+tile buffers and in the band between the tile ring and the north row.
+Over a macro only M5 is free, and M5 runs north-south, so an east-west
+wire can cross the ring only in the band. Where a regfile of the north
+row stands over a tile buffer the band is 42 um high, and that is where
+the ring's read and write bits, the histograms' wires and the symbols
+from the predictor all crossed.
+
+Every variant below was built from the same synthesized netlist with
+``make grt-part`` (four threads) in a build folder of its own and judged
+at global route after ten extra iterations. The congestion report was
+binned in 20 um squares, and cell area was summed per unit and square on
+the same database, in scratch sessions.
+
+1. Variants
+===========
+
+The committed floorplan had the north row in one piece, histograms then
+codebooks, from 14% of the core's width. The variants move the north row
+first, then the outline, then the histograms.
+
+E
+  Codebooks 0 and 1 over the channels of tile buffers 2 and 3, the other
+  four at the east end, so that no regfile stands over tile buffers 1 to
+  3. West pins from 8% to 74% of the height, below the histogram row.
+EC, EM
+  E with the ring's held cells spread over 36 rows instead of 12
+  (``flow/bfc_part/legalize.tcl``), and EC with the tile buffers
+  mirrored (MX) so that their read pins face the band.
+A
+  The codebooks flush at the east end, histograms at the west end, which
+  leaves x 90 to 158 um free at the full height; 36-row spread.
+R
+  A in the outline that the specification's rule gives at 50%
+  (247.914 x 166.860 um, runs/part-tile-channels.rst).
+VM
+  R with the histograms mirrored (MY), pins and channels on their east
+  sides, where most of their logic was placed.
+V3
+  R with histograms 0 and 1 in the south row, west of the line buffers,
+  and histograms 2 to 5 at the north-west corner; the ring moves 15 um
+  east into the strip that was blocked anyway, and the west pins lie
+  from 24% to 74% of the height, between the two corners.
+
+The global route of each:
+
+========  =========  ======  ======  ============
+Variant   Overflow   M2      M4      Wire length
+========  =========  ======  ======  ============
+E         16,874     9,918   6,291   884,332 um
+EC        16,532     10,244  5,761   875,952 um
+EM        18,472     12,381  5,459   938,957 um
+A         10,435     6,626   3,007   873,592 um
+R         5,352      3,438   1,572   860,170 um
+VM        4,069      2,966   804     847,029 um
+V3        878        445     314     827,107 um
+========  =========  ======  ======  ============
+
+Variants with the histograms stacked two high at the north-west corner,
+and with only the tile buffers mirrored, were built to global route in an
+earlier session and were worse than A; their logs were not kept.
+
+2. Findings
+===========
+
+In E the overflow moved to the codebooks in the middle of the ring
+(2,213 units in the squares around codebook 0 and 1,987 around codebook
+1, y 120 to 160 um), where the ring's multiplexers and write queue stand
+(u_tile_buffer cells of 225 and 207 um2 in the squares at x 140 and
+160 um, y 100 um). A regfile in the middle
+takes rows that those cells need, and its wires to the encoder cross
+the ring's wires. Mirroring the ring lengthened the wires by 7%.
+
+A and R keep the middle free. The rest of R's overflow sat at the east
+end of the histogram row (1,272 units over histogram 5, x 80 to 100 um,
+y 120 to 166 um) and over tile buffers 1 to 3 on their read bits:
+
+.. code-block:: text
+
+   srcs: net:g_hist\[3\].u_hist/read_data\[29\] net:g_hist\[4\].u_hist/read_data\[42\] ...
+   comment: capacity:5 usage:12 overflow:7
+   bbox = (89.4900, 131.6700) - (90.0600, 132.2400)
+
+The lanes' logic (2,972 um2, the largest unit) does not fit beside its
+histograms in the west part, which the quantizers, the ingress and the
+predictor fill, so the placer put about 1,300 um2 of it east of the
+row, and its wires ran back over the histograms, which have no
+horizontal tracks. Mirroring the histograms (VM) saved one macro
+crossing per lane and took 1,283 units off. Moving two histograms to the
+south-west corner (V3) shortens the north row to 60 um, so the whole
+ring from tile buffer 0 to 2 has the full height above it, and lanes 0
+and 1 find rows beside their histograms at the south edge. The overflow
+fell to 878 units, in the band at tile buffer 2's mouth and over that
+buffer, on its read bits:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              841699        272145           32.33%             7 /  0 / 445
+   M3             1061049        485211           45.73%             0 /  7 / 91
+   M4              818660        258856           31.62%             4 /  0 / 314
+   M5              765912        170319           22.24%             0 /  4 / 28
+   Total          3487320       1186531           34.02%            11 / 11 / 878
+
+V3 placed without setup violations (``No setup violations found`` after
+detailed placement) and is committed: ``flow/bfc_part/floorplan.tcl``,
+``flow/bfc_part/pins.tcl``, the 36-row spread in
+``flow/bfc_part/legalize.tcl`` and the outline in
+``flow/bfc_part/config.mk``. The detailed router's bound of 8 passes is
+removed, so that it runs until it converges.
+
+3. Outline
+==========
+
+The outline of 241.488 x 162.000 um put the frozen netlist at 52.9%,
+over the specification's 50%, and no floorplan tried in it came below
+10,000 units. The outline at 50% is taken, and the top's outline follows
+the rule from it: 599.616 x 374.760 um (224,712 um2), over the locked
+goal of 216,650 um2 by 3.7%, with a narrower outline of 599.616 x
+352.274 um (211,230 um2). The goal came from the netlists of the first
+freeze, before the record path moved into the tile buffers. The miss
+stands in ``signoff/pending``.
+
+Not done: the stacked and mirrored-ring variants of the earlier session
+were not rebuilt; V3 with mirrored histograms was not built.
