@@ -461,3 +461,13 @@ reach that stage or did not measure the figure.
      - -
      - 49.9% placed (V3, `make floorplan-check-part`)
      - part-north-row.rst
+   * - top, twelfth pass: each input slice beside its partition's pins, on the views of partition variant E's tree
+     - bfc_top
+     - global route (detailed route not started: hold after the tree)
+     - no setup violations placed; +0.3 after the tree's setup repair
+     - -
+     - -93.6 after the tree's hold repair (10,171 endpoints before it, worst -435.3)
+     - 2,170 (west column 11)
+     - -
+     - -
+     - top-twelfth-pass.rst

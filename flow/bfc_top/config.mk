@@ -48,31 +48,37 @@ export ADDER_MAP_FILE        =
 # Floorplan
 # ----------------------------------------------------------------
 
-# Outline by the floorplan rule of the plan, from measured areas at RTL
-# freeze. The narrower outline (W x 0.94 H) holds the four partitions, the
-# channels and the top's own cells, taps and macros at 54%; the base adds
-# the empty north strip and is 1.6 times as wide as it is high. The top's
-# own cells and taps are those measured in the third pass's placement
-# (runs/top-trunk.rst), whose utilization came out at 57.7% on the outline
-# that an estimate of 10,667 um2 had given. W and H are rounded up to the
-# site (0.054 um) and row (0.27 um) grid.
+# Outline by the floorplan rule of the plan, from measured areas on the
+# netlists of the RTL freeze at 7d19594. The narrower outline (W x 0.94 H)
+# holds the four partitions at 50%, the channels and the top's own cells,
+# taps and macros at 54%; the base adds the empty north strip and is 1.6
+# times as wide as it is high. The partition holds 9,304 um2 of cells, 73
+# of taps and 10,861 of macros (CI flow at d8a1380), and the top's own
+# cells and taps are those of the ninth pass's placement
+# (runs/top-ninth-pass.rst). W and H are rounded up to the site (0.054 um)
+# and row (0.27 um) grid.
 #
-#   partition, measured           241.488 x 162.000 um                            39,121 um2
-#   four partitions                                                              156,484 um2
-#   channels, 12 um wide          12 (2 x 241.488 + 12) + 12 x 2 x 162.000         9,828 um2
-#   top's own cells, placed       third pass, measured                            11,964 um2
-#   top's own taps                                                                   277 um2
+#   partition at 50%              247.914 x 166.860 um                            41,367 um2
+#   four partitions                                                              165,468 um2
+#   channels, 12 um wide          12 (2 x 247.914 + 12) + 12 x 2 x 166.860        10,099 um2
+#   top's own cells, placed       ninth pass, measured                            11,588 um2
+#   top's own taps                                                                   257 um2
 #   top's own macros                                                               7,412 um2
-#   top's own area at 54%         19,653 / 0.54                                   36,394 um2
-#   narrower outline, W x 0.94 H  sum of the above                               202,706 um2
-#   H                             sqrt(202,706 / (1.6 x 0.94))                    367.121 um
-#   W                             1.6 H                                           587.394 um
-#   base die, on the grid         587.412 x 367.200 um                           215,698 um2
-#   narrower die                  587.412 x 345.168 um                           202,756 um2
-#   columns beside partitions     587.412 - 2.16 - 2 x 241.488 - 12                90.276 um
-#   room below the strip          345.168 - 1.08 - 2 x 162.000 - 12                 8.088 um
-export DIE_AREA          = 0 0 587.412 367.200
-export CORE_AREA         = 1.080 1.080 586.332 366.120
+#   top's own area at 54%         19,257 / 0.54                                   35,661 um2
+#   narrower outline, W x 0.94 H  sum of the above                               211,228 um2
+#   H                             sqrt(211,228 / (1.6 x 0.94))                    374.758 um
+#   W                             1.6 H                                           599.613 um
+#   base die, on the grid         599.616 x 374.760 um                           224,712 um2
+#   narrower die                  599.616 x 352.274 um                           211,230 um2
+#   columns beside partitions     599.616 - 2.16 - 2 x 247.914 - 12                89.628 um
+#   room below the strip          352.274 - 1.08 - 2 x 166.860 - 12                 5.474 um
+#
+# The base die is over the locked goal of 216,650 um2 (3.7%), which came
+# from the netlists of the first freeze; the partition of that freeze's
+# outline (241.488 x 162.000 um) is at 52.9% and its global route
+# overflowed (runs/part-north-row.rst).
+export DIE_AREA          = 0 0 599.616 374.760
+export CORE_AREA         = 1.080 1.080 598.536 373.680
 
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4

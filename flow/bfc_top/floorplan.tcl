@@ -4,6 +4,7 @@
 
 source $::env(BFC_ROOT)/flow/common/macros.tcl
 source $::env(BFC_ROOT)/flow/common/fences.tcl
+source $::env(BFC_ROOT)/flow/bfc_top/rows.tcl
 
 # Data crosses the block west to east. The four partitions form a 2 x 2
 # grid with 12 um channels, their south edges on the horizontal channel, so
@@ -20,7 +21,6 @@ set core_left   [expr {[$core xMin] / double($dbu)}]
 set core_right  [expr {[$core xMax] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set strip       [expr {0.94 * [$die yMax] / double($dbu)}]
-set channel     12.0
 
 # Partitions in name order: 0 north-west, 1 north-east, 2 south-west, 3 south-east
 set partitions [bfc_macros bfc_part]
@@ -30,9 +30,6 @@ if {[llength $partitions] != 4} {
 set master [[lindex $partitions 0] getMaster]
 set part_width  [expr {[$master getWidth] / double($dbu)}]
 set part_height [expr {[$master getHeight] / double($dbu)}]
-if {$core_bottom + 2 * $part_height + $channel > $strip} {
-  error "two partition rows and the channel reach into the north strip"
-}
 
 # The columns share what the partitions leave, 14% of it west. With a
 # quarter west (20.9 um), the third pass's west column held 1,391 um2 of
@@ -42,21 +39,12 @@ if {$core_bottom + 2 * $part_height + $channel > $strip} {
 # in the horizontal channel (runs/top-seventh-pass.rst). With 12% the
 # ingress's wires to the partitions overflowed the column's vertical
 # tracks by about 11% (runs/top-ninth-pass.rst), so 14% is taken; the east
-# units keep most of the rows that the narrow stage fences free.
-set columns [expr {$core_right - $core_left - 2 * $part_width - $channel}]
-set west_column [expr {round(0.14 * $columns / 0.054) * 0.054}]
-set west_x  [expr {$core_left + $west_column}]
-set east_x  [expr {$west_x + $part_width + $channel}]
-# The room left below the strip becomes a band of rows under the south
-# partitions, so that the south pins (test, clocks, register port) reach
-# rows of their own instead of lying under a partition.
-set band    [expr {floor(($strip - $core_bottom - 2 * $part_height - $channel) / 0.27) * 0.27}]
-set south_y [expr {$core_bottom + $band}]
-set north_y [expr {$south_y + $part_height + $channel}]
-puts "Floorplan: band of [format %.3f $band] um below the south partitions"
-if {$band < 5.4} {
-  error "less than 5.4 um of rows below the south partitions"
-}
+# units keep most of the rows that the narrow stage fences free. The room
+# left below the strip becomes a band of rows under the south partitions,
+# so that the south pins (test, clocks, register port) reach rows of their
+# own instead of lying under a partition.
+lassign [bfc_partition_grid] west_x east_x south_y north_y
+puts "Floorplan: band of [format %.3f [expr {$south_y - $core_bottom}]] um below the south partitions"
 lassign $partitions part0 part1 part2 part3
 place_macro -macro_name [$part0 getName] -location [list $west_x $north_y] -orientation R0
 place_macro -macro_name [$part1 getName] -location [list $east_x $north_y] -orientation R0

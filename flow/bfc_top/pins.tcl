@@ -16,15 +16,42 @@ set height [expr {[$die dy] / double($dbu)}]
 set low  [expr {0.02 * $height}]
 set high [expr {0.92 * $height}]
 
-# West: input stream and pass-through in. The handshake and marks sit
-# between the two halves of the data, beside the horizontal channel that
-# holds the ingress's control. At the bottom of the edge, in_valid was
-# 330 um from in_ready and 400 um from the registers it feeds.
-set data [bfc_ports in_data*]
-set half [expr {[llength $data] / 2}]
-set west [concat [lrange $data 0 [expr {$half - 1}]] \
-  [bfc_ports {in_valid in_ready in_row_end in_tile_end}] [lrange $data $half end]]
-bfc_place_edge $west west M4 $low $high
+# West: input stream and pass-through in. Each partition's 96-bit slice
+# enters beside the partition pins that it feeds, so that its wires run
+# straight east through the ingress. In bit order from the edge's south
+# end, slice 0 had entered beside the south-west partition and slice 2
+# beside the north-west one, and their crossing overflowed the west
+# column's vertical tracks (runs/top-twelfth-pass.rst). Slices 0 and 1 go
+# bit by bit beside the north-west partition's input data pins, slices 2
+# and 3 beside the south-west one's in the flipped order, and the handshake
+# and marks between them at the horizontal channel, which holds the
+# ingress's control.
+source $::env(BFC_ROOT)/flow/bfc_top/rows.tcl
+lassign [bfc_partition_grid] west_x east_x south_y north_y
+set part [[ord::get_db] findMaster bfc_part]
+set part_height [expr {[$part getHeight] / double($dbu)}]
+proc bfc_pin_y {master name} {
+  set box [lindex [[lindex [[$master findMTerm $name] getMPins] 0] getGeometry] 0]
+  return [expr {([$box yMin] + [$box yMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+set slice_width [llength [lsearch -all -glob [lmap mterm [$part getMTerms] {$mterm getName}] {in_data\[*}]]
+set first [bfc_pin_y $part {in_data[0]}]
+set last  [bfc_pin_y $part "in_data\[[expr {$slice_width - 1}]\]"]
+
+set north_slices {}
+set south_slices {}
+for {set bit 0} {$bit < $slice_width} {incr bit} {
+  lappend north_slices "in_data\[$bit\]" "in_data\[[expr {$slice_width + $bit}]\]"
+  set flipped [expr {$slice_width - 1 - $bit}]
+  lappend south_slices "in_data\[[expr {2 * $slice_width + $flipped}]\]" "in_data\[[expr {3 * $slice_width + $flipped}]\]"
+}
+set pitch [expr {($last - $first) / ($slice_width - 1.0)}]
+bfc_place_edge $south_slices west M4 \
+  [expr {$south_y + $part_height - $last - $pitch / 2}] [expr {$south_y + $part_height - $first + $pitch / 2}]
+bfc_place_edge $north_slices west M4 \
+  [expr {$north_y + $first - $pitch / 2}] [expr {$north_y + $last + $pitch / 2}]
+bfc_place_edge [bfc_ports {in_valid in_ready in_row_end in_tile_end}] west M4 \
+  [expr {$north_y - 12.0}] $north_y
 bfc_place_edge [bfc_ports {pt_in_valid pt_in_data*}] west M6 $low $high
 
 # East: output stream and pass-through out, the handshake between the

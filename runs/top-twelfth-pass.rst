@@ -1,0 +1,87 @@
+===================================
+Top: twelfth pass, input pin order
+===================================
+
+The eleventh pass (runs/top-ninth-pass.rst) ended global routing with
+7,252 units of overflow, 3,687 of them in the west column beside the
+south-west partition, mostly on vertical edges. The top's ``in_data``
+pins lay in bit order from the edge's south end, with the handshake and
+marks between the halves. Slice 0 (bits 0 to 95), which feeds
+``u_part0`` in the north-west, therefore entered beside the south-west
+partition, and slice 2, which feeds ``u_part2``, entered beside the
+north-west one. The ingress's registers sit beside the pins, so each
+slice climbed or fell the whole column to reach its partition, and the
+two crossed in the 12.6 um column.
+
+1. Change
+=========
+
+Each slice now enters beside the partition pins that it feeds
+(``flow/bfc_top/pins.tcl``). Slices 0 and 1 are interleaved bit by bit
+over the span of the north-west partition's ``in_data`` pins, and slices
+2 and 3 over the south-west partition's span in the flipped order, since
+that partition stands in FS. The handshake and marks lie in the 12 um
+below the north partitions, beside the horizontal channel that holds the
+ingress's control. The partitions' corners, which the pin placement
+needs before the floorplan places them, are computed once in
+``flow/bfc_top/rows.tcl`` and used by both scripts. Pin positions were
+listed on the floorplan's database in a scratch session and matched the
+partitions' pins.
+
+2. Result
+=========
+
+The pass ran ``make grt-top TOP_DEPS=none PART_VIEWS=cts`` (four
+threads) on the views of a partition variant's clock-tree stage (E in
+runs/part-north-row.rst, outline 241.488 x 162.000 um, port registers
+clocked at 391.7 ps at SS). Placement found no setup violations. Global
+route after ten extra iterations:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1410444        560190           39.72%             5 /  0 / 558
+   M3             1804494        625279           34.65%             1 /  2 / 60
+   M4             1373618        515558           37.53%             3 /  0 / 453
+   M5             1357999        346557           25.52%             0 /  2 / 54
+   M6             1899435        629616           33.15%             3 /  0 / 1017
+   M7             2819021        181326            6.43%             0 /  1 / 28
+   Total         10665011       2858526           26.80%            12 /  5 / 2170
+
+The west column holds 11 units (40 um squares at x 0 to 80 um). What is
+left lies at the east column, on the egress's nets: 685 units beside the
+output stages (x 520 to 560 um, y 200 to 280 um), 544 at the column's
+south corner (x 480 to 520 um, y 0 to 40 um) and 168 at the vertical
+channel (x 240 um, y 120 um).
+
+============================  ==============  ==============
+Figure                        Eleventh pass   Twelfth pass
+============================  ==============  ==============
+global-route overflow         7,252           2,170
+west column                   3,687           11
+setup placed                  +15.9 ps        no violations
+============================  ==============  ==============
+
+3. Clock tree
+=============
+
+The tree stage's own repair met setup (+0.3 ps after its setup pass) and
+then found 10,171 endpoints with hold violations, the worst -435.3 ps at
+``u_pass_west`` (scan enable) and -273.2 ps at its data gate. Hold repair
+stopped at -93.6 ps (``u_egress`` output stage 0's write data) with 40
+hold buffers and RSZ-0064. The trunk report gives the cause:
+
+.. code-block:: text
+
+   Trunk: top flops 960.0 ps (median of 4086), partition pins 330.3 ps, insertion 391.7 ps, difference -238.0 ps
+   Trunk: 8 delay buffers, top flops 960.0 ps, partition pins 481.4 ps, difference -86.9 ps
+
+The top's own flops are clocked 960 ps after the clock port at SS (the
+tree stage added 382 clock-gate copies of at most 40 sinks), so paths
+from the input ports and from flops on shallower branches miss hold by
+up to that delay less their own.
+The tree's depth is the next fix (section 4 of the closure work), ahead
+of any hold buffer. Detailed routing was not started.
+
+The pin order is kept. The thirteenth pass takes it onto the outline at
+50% (runs/part-north-row.rst).
