@@ -80,8 +80,39 @@ The top's own flops are clocked 960 ps after the clock port at SS (the
 tree stage added 382 clock-gate copies of at most 40 sinks), so paths
 from the input ports and from flops on shallower branches miss hold by
 up to that delay less their own.
-The tree's depth is the next fix (section 4 of the closure work), ahead
-of any hold buffer. Detailed routing was not started.
+The clock arrival of the top's flops, by unit, on the tree stage's
+database with placement parasitics at SS (a script in a scratch session):
+
+==============  ======  ========  ========  ========
+Unit            Flops   Minimum   Median    Maximum
+==============  ======  ========  ========  ========
+u_ingress       2,416   1,117.8   1,167.9   1,235.7
+u_egress        8,117   1,029.1   1,125.9   1,297.5
+u_huff          3,555   1,043.6   1,220.9   1,324.6
+u_merge         1,760   1,054.5   1,104.6   1,324.2
+u_outlier       420     1,062.9   1,154.1   1,338.6
+u_pass_west     513     602.7     737.2     784.8
+u_pass_east     513     598.2     713.7     751.1
+==============  ======  ========  ========  ========
+
+The clock path of a median flop of the egress passes 16 delay buffers
+(``delaybuf_*``, about 23 ps each, 10 of them in a row behind the root
+buffer), which the tree builder inserted to balance its gated subtrees
+against each other:
+
+.. code-block:: text
+
+   [INFO CTS-0033] Balancing latency for clock clk
+   [INFO CTS-0036]  inserted 161 delay buffers
+   [INFO CTS-0037] Total number of delay buffers: 181
+
+and two wires of 132 and 172 ps behind single 24x buffers (the root's
+first branch and a leaf buffer). So the tree is about 370 ps deeper than
+its wiring needs, and its spread of about 300 ps between units remains.
+The tree's structure is the next fix (section 4 of the closure work),
+ahead of any hold buffer: a trunk that reaches the columns' leaves with
+matched wire, and no latency balancing by delay buffers. Detailed routing
+was not started.
 
 The pin order is kept. The thirteenth pass takes it onto the outline at
 50% (runs/part-north-row.rst).
