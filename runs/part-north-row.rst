@@ -46,6 +46,9 @@ V3
   and histograms 2 to 5 at the north-west corner; the ring moves 15 um
   east into the strip that was blocked anyway, and the west pins lie
   from 24% to 74% of the height, between the two corners.
+V3M
+  V3 with the north histograms mirrored (MY), built after V3 on three
+  threads.
 
 The global route of each:
 
@@ -59,6 +62,7 @@ A         10,435     6,626   3,007   873,592 um
 R         5,352      3,438   1,572   860,170 um
 VM        4,069      2,966   804     847,029 um
 V3        878        445     314     827,107 um
+V3M       1,197      819     252     822,283 um
 ========  =========  ======  ======  ============
 
 Variants with the histograms stacked two high at the north-west corner,
@@ -126,5 +130,8 @@ goal of 216,650 um2 by 3.7%, with a narrower outline of 599.616 x
 freeze, before the record path moved into the tile buffers. The miss
 stands in ``signoff/pending``.
 
+Mirroring the four north histograms of V3 (V3M) added 319 units, most of
+them on M2, so the histograms keep R0.
+
 Not done: the stacked and mirrored-ring variants of the earlier session
-were not rebuilt; V3 with mirrored histograms was not built.
+were not rebuilt.
