@@ -471,3 +471,13 @@ reach that stage or did not measure the figure.
      - -
      - -
      - top-twelfth-pass.rst
+   * - top, thirteenth pass: outline by the rule from the partition at 50% (599.616 x 374.760 um), on the committed partition's tree views
+     - bfc_top
+     - global route (detailed route not started: south corner, hold after the tree)
+     - +37.9 placed, -17.2 after the tree
+     - -32.2 after the tree
+     - -73.8 after the tree's hold repair (9,365 endpoints before it)
+     - 2,135 (east column's south corner 923)
+     - -
+     - 54.0% of the top's own area placed
+     - top-twelfth-pass.rst

@@ -1,6 +1,6 @@
-===================================
-Top: twelfth pass, input pin order
-===================================
+==================================================
+Top: twelfth and thirteenth passes, pins, outline
+==================================================
 
 The eleventh pass (runs/top-ninth-pass.rst) ended global routing with
 7,252 units of overflow, 3,687 of them in the west column beside the
@@ -114,5 +114,63 @@ ahead of any hold buffer: a trunk that reaches the columns' leaves with
 matched wire, and no latency balancing by delay buffers. Detailed routing
 was not started.
 
-The pin order is kept. The thirteenth pass takes it onto the outline at
-50% (runs/part-north-row.rst).
+The pin order is kept.
+
+4. Thirteenth pass, outline at 50%
+==================================
+
+The thirteenth pass takes the pin order onto the outline that the rule
+gives from the partition at 50% (599.616 x 374.760 um,
+``flow/bfc_top/config.mk``), on the views of the committed partition's
+clock-tree stage (V3 in runs/part-north-row.rst, port registers clocked
+at 495.0 ps at SS), with ``make grt-top TOP_DEPS=none PART_VIEWS=cts``
+on four threads. The band below the south partitions is 5.4 um, the
+floorplan's minimum, and the bump array gives the same feed points as
+before (``make bumps``'s script on the new floorplan left
+``signoff/bfc_top.bumps.toml`` unchanged). ``make floorplan-check-top``
+passes its 14 items on the placement, at 54.0% of the top's own area
+(11,554 um2 of cells, 282 of taps, 7,412 of macros over 35,663 um2).
+Placement repair ended at +37.9 ps.
+
+The trunk now matches the partitions to the top's flops:
+
+.. code-block:: text
+
+   Trunk: top flops 895.4 ps (median of 4086), partition pins 336.9 ps, insertion 495.0 ps, difference -63.6 ps
+   Trunk: 3 delay buffers, top flops 895.4 ps, partition pins 399.8 ps, difference -0.6 ps
+
+After the tree, setup repair ended at -17.2 ps (2 endpoints, a gate
+copy's enable in the egress), and hold repair found 9,365 endpoints and
+stopped at -73.8 ps (TNS -838.8 ps) with RSZ-0064. The tree builder
+inserted 132 delay buffers on clk, against 161 in the twelfth pass.
+
+Global route after ten extra iterations:
+
+.. code-block:: text
+
+   M2             1409556        530788           37.66%             3 /  0 / 211
+   M4             1375028        496677           36.12%             3 /  0 / 279
+   M6             1953916        672009           34.39%             3 /  0 / 1606
+   Total         10839913       2834899           26.15%             9 /  8 / 2135
+
+The squares beside the output stages are clear. 923 units lie at the
+east column's south corner (x 480 to 520 um, y 0 to 40 um), on the
+register port's nets (``reg_wdata``, ``reg_addr``) and the egress's
+status words (``tiles_emitted``, ``tile_scale``), and the rest is spread
+over the partitions on M6 (x 240 to 480 um) in units of 10 to 80 per
+40 um square.
+
+==========================  =============  ===============
+Figure                      Twelfth pass   Thirteenth pass
+==========================  =============  ===============
+outline (um)                587.4 x 367.2  599.6 x 374.8
+global-route overflow       2,170          2,135
+east column's south corner  544            923
+beside the output stages    685            8
+setup after the tree        +0.3 ps        -17.2 ps
+hold after the tree         -93.6 ps       -73.8 ps
+hold TNS after the tree     -32,790.8 ps   -838.8 ps
+==========================  =============  ===============
+
+Detailed routing was not started: the south corner and the tree come
+first.
