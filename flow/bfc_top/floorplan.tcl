@@ -46,10 +46,46 @@ set part_height [expr {[$master getHeight] / double($dbu)}]
 lassign [bfc_partition_grid] west_x east_x south_y north_y
 puts "Floorplan: band of [format %.3f [expr {$south_y - $core_bottom}]] um below the south partitions"
 lassign $partitions part0 part1 part2 part3
-place_macro -macro_name [$part0 getName] -location [list $west_x $north_y] -orientation R0
-place_macro -macro_name [$part1 getName] -location [list $east_x $north_y] -orientation R0
 place_macro -macro_name [$part2 getName] -location [list $west_x $south_y] -orientation MX
-place_macro -macro_name [$part3 getName] -location [list $east_x $south_y] -orientation MX
+
+# place_macro snaps a partition onto its pins' tracks, which widened the
+# channels to 12.006 and 12.024 um on the outline at 50%. Each partition
+# east or north of a placed one steps back until its channel is 12 um at
+# most.
+proc bfc_place_beside {inst x y orientation neighbour side} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  for {set step 0} {$step < 20} {incr step} {
+    if {$step > 0} {
+      $inst setPlacementStatus NONE
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    set box [$inst getBBox]
+    set near [$neighbour getBBox]
+    if {$side eq "east"} {
+      set gap [expr {([$box xMin] - [$near xMax]) / double($dbu)}]
+      set x [expr {$x - 0.006}]
+    } else {
+      set gap [expr {([$box yMin] - [$near yMax]) / double($dbu)}]
+      set y [expr {$y - 0.006}]
+    }
+    if {$gap <= 12.0} {
+      return $gap
+    }
+  }
+  error "[$inst getName]: no place within 12 um of [$neighbour getName]"
+}
+set vertical   [bfc_place_beside $part3 $east_x $south_y MX $part2 east]
+set east_x     [expr {[[$part3 getBBox] xMin] / double($dbu)}]
+set horizontal [bfc_place_beside $part0 $west_x $north_y R0 $part2 north]
+bfc_place_beside $part1 $east_x $north_y R0 $part3 north
+set north_y    [expr {[[$part0 getBBox] yMin] / double($dbu)}]
+foreach {west east} [list $part0 $part1 $part2 $part3] {
+  set gap [expr {([[$east getBBox] xMin] - [[$west getBBox] xMax]) / double($dbu)}]
+  if {$gap > 12.0} {
+    error "vertical channel of $gap um between [$west getName] and [$east getName]"
+  }
+}
+puts [format "Floorplan: channels of %.3f um (vertical) and %.3f um (horizontal)" $vertical $horizontal]
 
 # East column: the output stages stacked against the east edge below the
 # strip, then two stacks of the narrow stores below them. Every SRAM's pins
