@@ -481,3 +481,23 @@ reach that stage or did not measure the figure.
      - -
      - 54.0% of the top's own area placed
      - top-twelfth-pass.rst
+   * - partition V3, detailed route without a bound (stopped in pass 12 for the next floorplan)
+     - bfc_part
+     - detailed route, pass 11
+     - -
+     - -
+     - -
+     - 878
+     - 600 router violations after pass 11 (29,080 after pass 0)
+     - -
+     - part-north-row.rst
+   * - partition, ring cells held from 12 um above the ring over 48 rows (committed)
+     - bfc_part
+     - global route
+     - +2.9 after the tree
+     - -
+     - +15.0 after the tree
+     - 251
+     - -
+     - -
+     - part-north-row.rst

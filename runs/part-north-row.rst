@@ -118,7 +118,56 @@ detailed placement) and is committed: ``flow/bfc_part/floorplan.tcl``,
 ``flow/bfc_part/config.mk``. The detailed router's bound of 8 passes is
 removed, so that it runs until it converges.
 
-3. Outline
+3. Detailed routing of V3, and the channel mouths
+=================================================
+
+V3 was routed with ``make route-part`` on eight threads, without a bound
+on the router's passes. The violations after each pass:
+
+=====  ==========  =====  ==========  =====  ==========
+Pass   Violations  Pass   Violations  Pass   Violations
+=====  ==========  =====  ==========  =====  ==========
+0      29,080      4      2,369       8      1,170
+1      10,829      5      1,872       9      964
+2      9,530       6      1,603       10     784
+3      3,489       7      1,270       11     600
+=====  ==========  =====  ==========  =====  ==========
+
+Each pass took 8 to 10 minutes and removed 8% to 23% of what was left.
+The router's report after pass 5 put 1,624 of its 1,872 markers in the
+band just above tile buffers 1 to 3 (x 120 to 180 um, y 80 to 100 um),
+817 of them end-of-line keep-outs and 561 shorts, on M2 (820), M3 and
+M4:
+
+.. code-block:: text
+
+   violation type: Short
+     srcs: net:u_tile_buffer/net8080 net:u_tile_buffer/_04138_
+     bbox = (162.3370, 89.7120) - (162.4190, 89.7300) on Layer M2
+
+Those are the channel mouths, where every read bit turns out of its
+channel into the band, and where the ring's held cells stood: the
+multiplexers sit above the mean of the pins that they use, and their
+rows started 4 um above the ring. In a build of its own the held cells
+were started 12 um above the ring and spread over 48 rows instead of 36
+(``flow/bfc_part/legalize.tcl``), so that the mouths keep their rows for
+the wires. Global route then ended at 251 units:
+
+.. code-block:: text
+
+   M2              841887        293004           34.80%             5 /  0 / 86
+   M3             1061049        505996           47.69%             0 /  6 / 74
+   M4              818660        250566           30.61%             2 /  1 / 74
+   M5              765912        147182           19.22%             0 /  4 / 17
+   Total          3487508       1196748           34.32%             7 / 11 / 251
+
+The rest lies at tile buffer 2's mouth (x 140 to 160 um, 124 units) and
+at codebook 0's south-west corner (x 160 to 180 um, 119). The tree stage's repair ended at +2.9 ps setup
+and +15.0 ps hold, wire length 841,031 um. The change is committed, and
+V3's detailed route was stopped in its twelfth pass (600 violations after
+the eleventh) so that this floorplan is routed instead.
+
+4. Outline
 ==========
 
 The outline of 241.488 x 162.000 um put the frozen netlist at 52.9%,
@@ -132,6 +181,13 @@ stands in ``signoff/pending``.
 
 Mirroring the four north histograms of V3 (V3M) added 319 units, most of
 them on M2, so the histograms keep R0.
+
+The layer adjustments that shorten detailed routing elsewhere (0.65 on
+M2, 0.5 on M3 and 0.15 above, in place of the platform's 0.25) were set
+ahead of V3's global route in a build of its own. They take M2's
+capacity from 841,699 to 364,173 and leave 12,292 units, 6,403 of them
+on M2, so the platform's setting stays and the adjustments are not
+committed.
 
 Not done: the stacked and mirrored-ring variants of the earlier session
 were not rebuilt.

@@ -123,11 +123,14 @@ proc bfc_place_macro_ties {} {
 
 # Tile ring cells north of the ring
 # Every cell on a tile buffer's signal net is put in the band north of the
-# ring, above the mean of the pins that it uses, spread over 36 rows
-# above the free rows at the channel mouths. Ahead of global placement all of them are moved and
-# held (FIRM), so that the encoder and the predictor are placed around
-# them; ahead of each legalization only those that lie below the ring's
-# top are moved.
+# ring, above the mean of the pins that it uses, spread over 48 rows from
+# 12 um above the ring. Starting 4 um above it, the multiplexers filled
+# the rows at the channel mouths, where the read bits turn out of the
+# channels, and the mouths of tile buffers 1 to 3 kept the last global
+# route overflow and most router violations (runs/part-north-row.rst).
+# Ahead of global placement all of them are moved and held (FIRM), so
+# that the encoder and the predictor are placed around them; ahead of
+# each legalization only those that lie below the ring's top are moved.
 proc bfc_lift_ring_cells {hold} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -164,7 +167,7 @@ proc bfc_lift_ring_cells {hold} {
     if {!$hold && $y >= $ring_top} continue
     set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
     set x [expr {min(max($x, $ring_left), $ring_right)}]
-    set y [expr {$ring_top + 4 * $dbu + ($lifted % 36) * $row_height}]
+    set y [expr {$ring_top + 12 * $dbu + ($lifted % 48) * $row_height}]
     $inst setLocation $x $y
     $inst setPlacementStatus [expr {$hold ? "FIRM" : "PLACED"}]
     if {$hold} {
