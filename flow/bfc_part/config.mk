@@ -90,9 +90,10 @@ export PRE_GLOBAL_ROUTE_TCL  = $(BFC_ROOT)/flow/common/route.tcl
 # Routing
 # ----------------------------------------------------------------
 
-# Global routing ends with about 900 units of overflow after ten extra
-# iterations, at tile buffer 2 (runs/part-north-row.rst), and hands them
-# to the detailed router, which runs until it converges. ASAP7 has no
+# Global routing ends with about 250 units of overflow after ten extra
+# iterations, at tile buffer 2's mouth and codebook 0's corner
+# (runs/part-north-row.rst), and hands them to the detailed router, which
+# runs until it converges. ASAP7 has no
 # antenna rules.
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 
