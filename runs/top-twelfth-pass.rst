@@ -109,6 +109,10 @@ against each other:
 and two wires of 132 and 172 ps behind single 24x buffers (the root's
 first branch and a leaf buffer). So the tree is about 370 ps deeper than
 its wiring needs, and its spread of about 300 ps between units remains.
+The tree stage was run again on the twelfth pass's placement in a build
+of its own with ``-delay_buffer_derate 0`` added to the tree builder's
+options; the builder inserted the same 161 delay buffers, so that option
+does not govern this balancing, and the run was stopped after the tree.
 The tree's structure is the next fix (section 4 of the closure work),
 ahead of any hold buffer: a trunk that reaches the columns' leaves with
 matched wire, and no latency balancing by delay buffers. Detailed routing
