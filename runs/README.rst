@@ -501,3 +501,13 @@ reach that stage or did not measure the figure.
      - -
      - -
      - part-north-row.rst
+   * - top, fourteenth pass: channels stepped back onto the snap grid (kept), top-level glue fenced in the east column (reverted)
+     - bfc_top
+     - global route
+     - -168.7 placed
+     - -307.2 placed
+     - -14.4 after the tree's hold repair
+     - 6,148 (beside the output stages 4,680)
+     - -
+     - -
+     - top-twelfth-pass.rst

@@ -1,6 +1,6 @@
-==================================================
-Top: twelfth and thirteenth passes, pins, outline
-==================================================
+================================================
+Top: twelfth to fourteenth passes, pins, outline
+================================================
 
 The eleventh pass (runs/top-ninth-pass.rst) ended global routing with
 7,252 units of overflow, 3,687 of them in the west column beside the
@@ -178,3 +178,33 @@ hold TNS after the tree     -32,790.8 ps   -838.8 ps
 
 Detailed routing was not started: the south corner and the tree come
 first.
+
+5. Fourteenth pass, glue fence (reverted)
+=========================================
+
+The fourteenth pass added two floorplan changes to the thirteenth: the
+partitions step back onto place_macro's 0.048 um grid until each channel
+is 12 um at most (11.958 and 11.976 um, where the snap had made them
+12.006 and 12.024 um), and the 2,025 cells that synthesis names at the
+top level joined the east column's fence, since 270 of them had stood
+in the band below ``u_part3``. The south corner cleared (at most 14
+units a 40 um square at y 0 to 40 um), but placement repair ended at
+-168.7 ps on ``u_pass_west.out_valid`` and global routing at 6,148
+units, 4,680 of them beside the output stages (x 520 to 560 um, y 200 to
+280 um) on the egress's nets:
+
+.. code-block:: text
+
+   M2             1407496        543330           38.60%             7 /  0 / 2316
+   M4             1376005        513739           37.34%             6 /  0 / 1852
+   M6             1953872        679915           34.80%             5 /  0 / 1716
+   Total         10838647       2914740           26.89%            21 /  9 / 6148
+
+The fence also took the few top-level cells of the west column's paths
+(10 of them lay west of x 300 um in the thirteenth pass) into the east
+column, which fits the placed miss at the first pass-through stage; the
+overflow beside the output stages was not traced further. The glue fence
+is reverted; a fence of only the glue that joins the east
+units is left for the next pass. The channel step-back stays, since the
+specification allows at most 12 um.
+
