@@ -22,11 +22,14 @@ north edge. Their sizes are listed below.
 ===================  =========================  ============  ================================
 Revision             Die                        Area          Sign-off outline goal
 ===================  =========================  ============  ================================
-``bfc_top``          587.412 x 367.200 um       215,698 um²   at most 216,650 um²
-``bfc_top_narrow``   587.412 x 345.168 um       202,756 um²   at most 203,651 um²
+``bfc_top``          599.616 x 374.760 um       224,712 um²   at most 216,650 um² (missed)
+``bfc_top_narrow``   599.616 x 352.274 um       211,229 um²   at most 211,230 um²
 ===================  =========================  ============  ================================
 
-The strip is the base's band from y = 345.168 um to 367.200 um (22.032 um).
+The strip is the base's band from y = 352.274 um to 374.760 um (22.486 um).
+The base outline follows the specification's rule from the partition at
+50% utilization and misses the locked outline goal, which came from the
+netlists of the first freeze (signoff/pending).
 In the base it holds no partition, macro, row, placed cell or pin. The
 narrower revision
 is the base's netlist placed, clocked and routed again without the strip.
@@ -43,26 +46,33 @@ column. The chip floorplan may take the narrower outline as the base's lower
 
 Every pin lies on the west, east or south edge, and none on the north edge.
 Each group is spread evenly over a band of its edge, on the layer's tracks.
-The bands are fixed fractions of the base's width W and height H, so they
-are the same in both revisions. The west and east bands end at 0.92 H, below
-the strip. The pin map is given below.
+Most bands are fixed fractions of the base's width W and height H. The
+input data enter beside the input pins of the partition that they feed,
+slices 0 and 1 interleaved bit by bit beside ``u_part0`` and slices 2 and 3
+beside ``u_part2`` in the flipped order, with the handshake and marks
+between them at the horizontal channel. Every band lies in both revisions,
+below the strip. The pin map is given below.
 
 ======================  ======  =====  ==================  ======================  ======================================
 Group                   Edge    Layer  Band                Band, um                Pins
 ======================  ======  =====  ==================  ======================  ======================================
-input stream            west    M4     0.02 H to 0.92 H    y 7.3 to 337.8          388 (``in_*``)
-pass-through in         west    M6     0.02 H to 0.92 H    y 7.3 to 337.8          513 (``pt_in_*``)
-output stream           east    M4     0.02 H to 0.92 H    y 7.3 to 337.8          259 (``out_*``)
-pass-through out        east    M6     0.02 H to 0.92 H    y 7.3 to 337.8          513 (``pt_out_*``)
-test                    south   M5     0.05 W to 0.45 W    x 29.4 to 264.3         258 (``scan_*``, ``test_mode``)
-clocks and resets       south   M7     0.47 W to 0.53 W    x 276.1 to 311.3        4 (``clk``, ``fab_clk``, ``*rst_n``)
-register clock, reset   south   M7     0.875 W to 0.885 W  x 514.0 to 519.9        2 (``reg_clk``, ``reg_rst_n``)
-register port           south   M5     0.89 W to 0.99 W    x 522.8 to 581.5        76 (``reg_*``)
+input data, slices 0-1  west    M4     beside ``u_part0``  y 250.3 to 308.0        192 (``in_data[191:0]``)
+input data, slices 2-3  west    M4     beside ``u_part2``  y 50.7 to 108.3         192 (``in_data[383:192]``)
+input handshake, marks  west    M4     12 um below north   y 174.8 to 183.9        4 (``in_valid``, ``in_ready``, marks)
+pass-through in         west    M6     0.02 H to 0.92 H    y 7.8 to 344.5          513 (``pt_in_*``)
+output stream           east    M4     0.02 H to 0.92 H    y 8.1 to 344.1          259 (``out_*``)
+pass-through out        east    M6     0.02 H to 0.92 H    y 7.8 to 344.5          513 (``pt_out_*``)
+test                    south   M5     0.05 W to 0.45 W    x 30.4 to 269.3         258 (``scan_*``, ``test_mode``)
+clocks and resets       south   M7     0.47 W to 0.53 W    x 286.3 to 313.3        4 (``clk``, ``fab_clk``, ``*rst_n``)
+register clock, reset   south   M7     0.875 W to 0.885 W  x 526.2 to 529.2        2 (``reg_clk``, ``reg_rst_n``)
+register port           south   M5     0.89 W to 0.99 W    x 534.1 to 593.2        76 (``reg_*``)
 ======================  ======  =====  ==================  ======================  ======================================
 
 The west edge carries 901 pins, the east edge 772 and the south edge 340,
-2,013 in all. The data pins of each stream are split in two halves with the
-handshake between them. The pin order file (section 7) gives the edge,
+2,013 in all. The output and pass-through data are split in two halves
+with the handshake between them. Band figures in um are the pins' centres
+in the base's floorplan of the fourteenth pass (runs/top-twelfth-pass.rst).
+The pin order file (section 7) gives the edge,
 order, layer and shape of every pin.
 
 

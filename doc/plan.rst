@@ -648,27 +648,35 @@ from the measured cell areas of the trial netlist, solving the height
 condition together with the area rule, and a partition shape that cannot
 meet them is changed before the partition is hardened.
 
-The outline in use is derived from measured areas: the hardened partition
-(241.488 x 162.000 um) and the top's own cells and taps as placed in the
-third pass of the top. The derivation is given in the following table.
+The outline in use is derived from measured areas on the netlists of the
+RTL freeze at 7d19594: the partition at 50% utilization (247.914 x
+166.860 um, a core of 40,476 um² for 9,304 um² of cells, 73 of taps and
+10,861 of macros) and the top's own cells and taps as placed in the top's
+ninth pass. The derivation is given in the following table.
 
 =======================  =================================  ====================
 Quantity                 Rule                               Value
 =======================  =================================  ====================
-four partitions          ``4 w_p h_p``                      156,484 um²
-channels                 ``A_ch``                           9,828 um²
-top's own cells, placed  measured                           11,964 um²
-top's own taps           measured                           277 um²
+four partitions          ``4 w_p h_p``                      165,468 um²
+channels                 ``A_ch``                           10,099 um²
+top's own cells, placed  measured                           11,588 um²
+top's own taps           measured                           257 um²
 top's own macros         ``M_t``                            7,412 um²
-top's own area           ``(11,964 + 277 + 7,412) / 0.54``  36,394 um²
-narrower outline         ``W * 0.94 H``                     202,706 um²
-base die, on the grid    ``W x H``                          587.412 x 367.200 um
-narrower die             ``W x 0.94 H``                     587.412 x 345.168 um
-columns                  ``W - 2.16 - 2 w_p - 12``          90.276 um
+top's own area           ``(11,588 + 257 + 7,412) / 0.54``  35,661 um²
+narrower outline         ``W * 0.94 H``                     211,228 um²
+base die, on the grid    ``W x H``                          599.616 x 374.760 um
+narrower die             ``W x 0.94 H``                     599.616 x 352.274 um
+columns                  ``W - 2.16 - 2 w_p - 12``          89.628 um
 =======================  =================================  ====================
 
-The west column holds only the ingress and pass-through stage 1, and takes a
-tenth of the columns' width (9.0 um). The east column takes the rest (81.3 um).
+The base die (224,712 um²) is 3.7% over the locked outline goal of
+216,650 um², which was set from the netlists of the first freeze, before
+the outlier records moved into the tile buffers.
+
+The west column holds only the ingress and pass-through stage 1, and takes
+14% of the columns' width (12.552 um as placed), which the
+ingress's wires to the west partitions need. The east column takes the
+rest.
 
 ============
 Tile buffers

@@ -511,3 +511,13 @@ reach that stage or did not measure the figure.
      - -
      - -
      - top-twelfth-pass.rst
+   * - partition, committed floorplan (ring cells clear of the mouths), detailed route without a bound (stopped in pass 4 at the end of the session)
+     - bfc_part
+     - detailed route, pass 3
+     - -
+     - -
+     - -
+     - 251
+     - 1,881 router violations after pass 3 (V3 3,489)
+     - 49.9% placed
+     - part-north-row.rst

@@ -163,9 +163,29 @@ the wires. Global route then ended at 251 units:
 
 The rest lies at tile buffer 2's mouth (x 140 to 160 um, 124 units) and
 at codebook 0's south-west corner (x 160 to 180 um, 119). The tree stage's repair ended at +2.9 ps setup
-and +15.0 ps hold, wire length 841,031 um. The change is committed, and
-V3's detailed route was stopped in its twelfth pass (600 violations after
+and +15.0 ps hold, wire length 841,031 um. The layout after the tree is
+``runs/bfc_part_placed.png`` (``scripts/layout_png.py``): histograms in
+the north-west and south-west corners, codebooks in the north-east, the
+ring along the south edge, and the cells filling the band and the gap
+above the ring's middle. The change is committed, and V3's detailed
+route was stopped in its twelfth pass (600 violations after
 the eleventh) so that this floorplan is routed instead.
+
+The committed floorplan was then routed the same way, beside the top's
+fourteenth pass on four threads, and stopped in its fifth pass at the end
+of the session:
+
+=====  ===================  ========================
+Pass   Committed floorplan  V3
+=====  ===================  ========================
+0      27,777               29,080
+1      9,037                10,829
+2      8,253                9,530
+3      1,881                3,489
+=====  ===================  ========================
+
+Not done: the router did not reach convergence on either floorplan, so
+no ECO, finish, views or sign-off run was made on this RTL.
 
 4. Outline
 ==========

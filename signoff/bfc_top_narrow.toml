@@ -20,10 +20,10 @@ odb   = "build/bfc_top_narrow/6_final.odb"
 gds   = "build/bfc_top_narrow/6_final.gds"
 
 # Outline of the late change: the narrower outline that the floorplan
-# rule gives for the frozen netlist
+# rule gives for the frozen netlist of 7d19594 (599.616 x 352.274 um)
 [[goal]]
 figure = "die_area_um2"
-max = 203651
+max = 211230
 
 # Frozen against the base
 # Only the top is placed, clocked and routed again. Buffers, sizes and the

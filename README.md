@@ -37,20 +37,20 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Cells, top's own | 17,000 (estimate), size bar 51,000 | 56,108 (87,257 before the area work), over the bar | runs/top-area.rst |
 | SLVT share | at most 32% | partition 19.3% of cells, top 9.0% of cells, final databases | `make measure-slvt` in the clean-checkout run |
 | Scan chains | one domain, at most 512 flops | partition 20 chains of 483 to 484 flops; top 128 chains (48 of its own, 81 to 342 flops, and the partitions' 80) with 15,724 own flops; every chain shifted in simulation on the final databases | `make scan-shift-part`, `make scan-shift-top` on R3 and the fourth pass |
-| Outline at RTL freeze | 1.6:1, partitions at 50%, top's own at 54% in the narrower outline | base 587.412 x 367.200 um (215,698 um2), narrower 587.412 x 345.168 um (202,756 um2), from the third pass's measured placed area; by the rule on the netlists of 7d19594: base 599.616 x 374.760 um (224,712 um2, over the locked 216,650 um2 by 3.7%) with partitions of 247.914 x 166.860 um, not adopted since that partition still overflows | flow/bfc_top/config.mk, runs/top-fourth-pass.rst, runs/part-tile-channels.rst |
-| Channels between partitions | at most 12 um | 12.000 um by construction | flow/bfc_top/floorplan.tcl, `make measure-channels` |
+| Outline at RTL freeze | 1.6:1, partitions at 50%, top's own at 54% in the narrower outline | by the rule on the netlists of 7d19594: base 599.616 x 374.760 um (224,712 um2, over the locked goal of 216,650 um2 by 3.7%), narrower 599.616 x 352.274 um (211,230 um2), partitions of 247.914 x 166.860 um; the earlier 587.412 x 367.200 um met the goal with the partition at 52.9% | flow/bfc_top/config.mk, runs/part-north-row.rst |
+| Channels between partitions | at most 12 um | 11.958 um (vertical) and 11.976 um (horizontal) after the floorplan's step back onto the snap grid (12.006 and 12.024 um before); the own check holds the planned 12.000 um exactly and fails | `make measure-channels` on the thirteenth and fourteenth passes' global routes, runs/top-twelfth-pass.rst, signoff/pending |
 | North strip | 6% of the height, free | kept free; the keep-out check passes on the fourth pass's placement | `make floorplan-check-top`, runs/top-fourth-pass.rst |
-| Top placed, floorplan targets | utilization 54% of the top's own area, keep-outs, pin sides, macros, chains | 55.3% (12,439 um2 of cells, 290 of taps, 7,412 of macros over 36,444 um2); all 14 items pass | `make floorplan-check-top` on the fifth pass at 275199f, runs/top-fifth-pass.rst |
-| Top placed timing | within 5% of 1.0 ns | eleventh pass: WNS +15.9 ps, hold +1.9 ps on the partition's clock-tree views; fifth pass -1.0 ps, +8.0 ps on the partition's post-ECO views | `scripts/report_timing.tcl` on `3_place.odb`, runs/top-ninth-pass.rst, runs/top-fifth-pass.rst |
-| Top after the clock tree | setup and hold met | eleventh pass (channel repeaters, wire estimate at M6 and M7, 2.16 um stage fences, west column 14%): setup -113.0 ps (TNS -2,429.0 ps), hold +40.4 ps at SS with placement parasitics, on the partition's clock-tree views; seventh pass -134.9 ps and +38.6 ps | `scripts/report_timing.tcl` on the tree stage, runs/top-ninth-pass.rst, runs/top-seventh-pass.rst |
-| Top global route | no overflow before detailed routing | eleventh pass 7,252 units (seventh 12,707, ninth 163,406, tenth 13,882): west column beside the south-west partition 3,687, east column's south corner 1,318, beside the output stages 919; detailed routing not started | runs/top-ninth-pass.rst, runs/bfc_top_congestion.png |
-| Partition placed timing | within 5% of 1.0 ns | +34.5 ps placed (R2); routed and extracted -251.1 ps at SS in R3, -66.5 ps after the ECO stage (sign-off) | runs/part-routed.rst, runs/part-eco.rst, runs/clean-signoff.rst |
-| Partition utilization | 50% | 52.9% placed on the RTL of 7d19594 (CI flow at d8a1380); earlier RTL 52.1% placed (R2), 53.9% in R3's final database (sign-off's figure) | `make ci` at d8a1380; `make floorplan-check-part` on R2, `signoff run` on R3, runs/part-routed.rst |
-| Routing, GDS, extraction | both levels routed, clean | partition rebuilt on the RTL of 7d19594: global route 24,794 units of overflow in the band above the tile ring, detailed routing not run (runs/part-tile-channels.rst); earlier RTL: partition after its ECO stage: 7,796 router violations in sign-off's count; top fifth pass: global route 16,502 units, 24,036 violations after 2 passes; both streamed to GDS and extracted by `make signoff` from a clean checkout | runs/clean-signoff.rst |
+| Top placed, floorplan targets | utilization 54% of the top's own area, keep-outs, pin sides, macros, chains | thirteenth pass: 54.0% (11,554 um2 of cells, 282 of taps, 7,412 of macros over 35,663 um2); all 14 items pass | `make floorplan-check-top` on the thirteenth pass (1f5e299), runs/top-twelfth-pass.rst |
+| Top placed timing | within 5% of 1.0 ns | thirteenth pass: placement repair ends at +37.9 ps; twelfth pass no setup violations; eleventh +15.9 ps | detailed placement's repair log, runs/top-twelfth-pass.rst, runs/top-ninth-pass.rst |
+| Top after the clock tree | setup and hold met | thirteenth pass: setup -17.2 ps, hold -73.8 ps (TNS -838.8 ps; 9,365 endpoints before hold repair), placement parasitics, trunk matched to the partitions within 0.6 ps; twelfth pass +0.3 ps and -93.6 ps (TNS -32,790.8 ps); the tree builder's 132 to 161 latency-balancing delay buffers clock the top's flops 1.03 to 1.34 ns after the port at SS | the tree stage's repair logs, runs/top-twelfth-pass.rst |
+| Top global route | no overflow before detailed routing | thirteenth pass 2,135 units (east column's south corner 923, the rest on M6 over the partitions); twelfth 2,170 (west column 3,687 to 11 with each input slice beside its partition's pins); eleventh 7,252; detailed routing not started | runs/top-twelfth-pass.rst, runs/top-ninth-pass.rst |
+| Partition placed timing | within 5% of 1.0 ns | outline at 50%: no setup violations after detailed placement; earlier RTL +34.5 ps placed (R2), routed -251.1 ps at SS in R3, -66.5 ps after the ECO stage (sign-off) | runs/part-north-row.rst, runs/part-routed.rst, runs/clean-signoff.rst |
+| Partition utilization | 50% | 49.9% placed on the outline at 50% (9,276 um2 of cells, 66 of taps, 10,861 of macros over 40,476 um2); 52.9% on the earlier outline | `make floorplan-check-part` at e6b27ce, CI at 00a0904 |
+| Routing, GDS, extraction | both levels routed, clean | partition on the RTL of 7d19594 at 50%: global route 251 units of overflow (24,794 before the north row, outline and ring-cell change); detailed route of the previous floorplan (878 units) 600 violations after pass 11, of this one 27,777, 9,037, 8,253 and 1,881 violations after passes 0 to 3 (3,489 for the previous floorplan after pass 3), stopped in pass 4 at the end of the session; earlier RTL: partition after its ECO stage 7,796 router violations in sign-off's count; top fifth pass 24,036 violations after 2 passes; both streamed to GDS and extracted by `make signoff` from a clean checkout of 15ca6e2 | runs/part-north-row.rst, runs/clean-signoff.rst |
 | Setup and hold at SS and FF, extracted; IR drop; DRC, LVS | limits files | partition (after ECO): setup -66.5 ps at SS, hold -27.8 ps at FF, drop 1.09% (share 0.8%), DRC 313 markers, LVS 68 shorts, SIGNOFF FAIL with 19 checks passed; top fifth pass: setup -1,317.4 ps at SS, hold -180.4 ps at SS, drop 12.2% (share 2.2%), DRC 3,646 markers, LVS 1,030 shorts, equivalence, gate-level workload and power pass, SIGNOFF FAIL with 17 checks passed (crossings mended since); top sixth pass (committed tree stage): setup -591.9 ps at SS, hold -264.8 ps at SS, 25,642 router violations, crossings 9 of 9, DRC, LVS and IR not run on it | `make signoff` on a clean checkout of 15ca6e2, runs/clean-signoff.rst; `signoff run --only parasitics,corners,slack,clocks,electrical,routing,crossings,equiv` on the sixth pass, runs/top-sixth-pass.rst |
 | Clock arrival, partitions against the top's flops | same mean arrival | fifth pass, flat: partitions' port registers 131 to 144 ps after the top's (limit 50), spread 169 ps; sixth pass 103 to 121 ps (slow). The cause was views timed without their SPEF read back (223.5 ps of partition insertion delay where sign-off sees 373.5 ps); the trunk is now balanced to the measured 373.5 ps, not yet measured routed | `make measure-clock-arrival` in the clean-checkout run, runs/clean-signoff.rst; runs/top-seventh-pass.rst |
 | Flat timing across the partitions' edges | setup and hold met | slow: setup -500.6 ps (broadcast copy to a partition), hold -86.1 ps (broadcast copy to a partition); fast: hold -90.2 ps across the edge; whole design setup -1,317.4 ps, hold -136.4 ps at fast | `make flat-timing` in the clean-checkout run, runs/clean-signoff.rst |
-| `signoff --early` | passes | partition on its placed database (placement with taps, exceptions, constrained, sdc) and top on its synthesized netlist pass; the partition's R2 placement passes too | CI flow on a clean checkout of cc2c417; R2 placement, runs/part-routed.rst |
+| `signoff --early` | passes | partition on its placed database (placement with taps, exceptions, constrained, sdc) and top on its synthesized netlist pass, on the outline at 50% | `.ci/run` with an empty HOME on a clean checkout of 00a0904 (17 min 28 s) |
 
 ## RTL freeze
 
@@ -66,15 +66,16 @@ merges the record path. The top's ninth and tenth passes and the
 rebuilt partition take its netlists.
 
 The outline was redone by the specification's rule on the new netlists.
-The placed partition fills 52.9% of its core (CI flow at d8a1380), so at
-50% it needs a core of 40,476 um2; with the top's own cells of the ninth
-pass at 54%, the rule gives partitions of 247.914 x 166.860 um and a base
-outline of 599.616 x 374.760 um (224,712 um2), which misses the locked goal
-of 216,650 um2 by 3.7%, and a narrower one of 599.616 x 352.274 um
-(211,230 um2). That outline was tried on the partition and does not remove
-its routing overflow (runs/part-tile-channels.rst), so the outline in use
-(587.412 x 367.200 um, 215,698 um2, partitions of 241.488 x 162.000 um)
-stays until the partition's floorplan routes.
+The placed partition filled 52.9% of the earlier core, so at 50% it
+needs a core of 40,476 um2, and the partition is now 247.914 x 166.860 um
+(49.9% placed). With the top's own cells of the ninth pass at 54%, the
+rule gives a base outline of 599.616 x 374.760 um (224,712 um2), which
+misses the locked goal of 216,650 um2 by 3.7%, and a narrower one of
+599.616 x 352.274 um (211,230 um2). The earlier outline (587.412 x
+367.200 um) met the goal only with the partition at 52.9%, and no
+partition floorplan in it came below 10,000 units of global-route
+overflow (runs/part-north-row.rst). The late change's own goal in
+`signoff/bfc_top_narrow.toml` follows the rule at this freeze.
 
 ## Building and testing
 
@@ -148,23 +149,27 @@ levels is the clean-checkout run of 15ca6e2 (SIGNOFF FAIL at both,
 runs/clean-signoff.rst); every miss stands in `signoff/pending` with its
 figure and cause. The top's passes since then are judged at global route.
 
-- **Top routing.** The eleventh pass's global route ends at 7,252 units
-  of overflow (12,707 in the seventh), in the west column beside the
-  south-west partition, at the east column's south corner and beside the
-  output stages (runs/top-ninth-pass.rst, runs/bfc_top_congestion.png).
-  The pass-through bus and the other column-to-column nets now get one
-  repeater in the vertical channel and a driver beside their source, and
-  the wire estimate is M6 and M7's, so repair buffers no longer drag the
-  bus through the horizontal channel. Detailed routing is started only on
-  a global route without overflow, so the top has no routed database of
-  the current flow; the fifth pass's DRC (3,646 markers) and LVS (1,030
-  shorts) came from a router bounded to two passes, which the flow no
-  longer bounds. The ninth to eleventh passes ran on the partition's
-  clock-tree views of its 12.5 um-channel build.
-- **Top timing.** After the tree the eleventh pass misses setup by
-  113.0 ps inside the egress and meets hold at SS with placement
-  parasitics; routed figures are the sixth pass's (setup -591.9 ps,
-  hold -264.8 ps at the input slots, runs/top-sixth-pass.rst).
+- **Top routing.** The thirteenth pass, on the outline at 50%, ends
+  global routing at 2,135 units of overflow: 923 at the east column's
+  south corner on the register port's and the egress's status nets, and
+  the rest on M6 over the partitions. Each input slice now enters beside
+  the partition pins that it feeds, which cleared the west column (3,687
+  units to 11). A fourteenth pass that also fenced the top-level glue
+  into the east column cleared the south corner but left 6,148 units
+  beside the output stages and a placed miss at the first pass-through
+  stage, so that fence is reverted; its channel step-back (channels of
+  11.958 and 11.976 um) is kept. Detailed routing is started only on a
+  global route without overflow, so the top has no routed database of
+  the current flow (runs/top-twelfth-pass.rst).
+- **Top timing and clock tree.** After the tree the thirteenth pass
+  misses setup by 17.2 ps and hold by 73.8 ps (TNS -838.8 ps) with
+  placement parasitics; the trunk now matches the partitions' port
+  registers to the top's flops within 0.6 ps. The top's own tree is too
+  deep: the tree builder balances its gated subtrees with 132 to 161
+  delay buffers, and the twelfth pass clocks the top's flops 1.03 to
+  1.34 ns after the port at SS, so input ports and shallow branches miss
+  hold. Routed figures are still the sixth pass's (setup -591.9 ps, hold
+  -264.8 ps, runs/top-sixth-pass.rst).
 - **Top power grid.** The grid now carries the partitions' current (M8 and
   M9 straps of 2 um every 6 um, M7 every 4 um, M6 straps of the partitions'
   own every 2.7 um, SRAM straps on M5). On the sixth pass's placement
@@ -172,27 +177,21 @@ figure and cause. The top's passes since then are judged at global route.
   85.2 mV (12.2%); sign-off's own IR check needs a routed top and has not
   run on it. The denser grid takes 18% of M6's and 26% of M7's routing
   resources.
-- **Clock trees.** The partitions' views were timed on parasitics that
-  the timer had not read in full, 150 ps short in the clock; the views are
-  now timed from read-back SPEF and the trunk is balanced to the
-  partitions' measured port-register arrival (373.5 ps at SS). The seventh pass's
-  tree clocks its flops at 877.6 ps (median), a long tree; port skew and
-  clock slew are not yet measured on the new floorplan.
-- **Partition.** Rebuilt on the RTL of 7d19594, its global route ends
-  at 24,794 units of overflow with the tile channels widened from 12.5 to
-  16 um (31,399 before; 163 on the earlier RTL). The record path moved the
-  record packing into the tile buffer, with an eight-word write queue and
-  a second 128-bit read multiplexer, and the band between the tile ring
-  and the north row lacks the horizontal tracks for them; outlines at 50%
-  utilization reduce the overflow to 15,878 and 11,227 units and do not
-  remove it (runs/part-tile-channels.rst). The partition is not routed on
-  this RTL. Its last sign-off figures are those of the earlier RTL after
-  its ECO stage: setup -66.5 ps, hold -27.8 ps, 7,796 router violations,
-  313 DRC markers, 68 LVS shorts, drop 1.09%, clock slew 83.4 ps and port
-  skew 56.5 ps (runs/clean-signoff.rst). The flow's changes since then
-  (free channel mouths, a second M5 strap pair over each line buffer, tree
-  buffers moved to their loads, an ECO stage that keeps threshold swaps'
-  wires; runs/part-mouths-grid-tree.rst, runs/part-eco-incremental.rst)
+- **Partition.** On the RTL of 7d19594 the partition takes the outline
+  at 50% (247.914 x 166.860 um), with histograms 0 and 1 in the south
+  row and the north row split, so that the tile ring has the full height
+  above its middle, and the ring's multiplexers are held clear of the
+  channel mouths. Global routing ends at 251 units of overflow (24,794
+  before), at tile buffer 2's mouth and codebook 0's corner
+  (runs/part-north-row.rst). The detailed router, no longer bounded,
+  took the previous floorplan (878 units) to 600 violations in eleven
+  passes; on this one it reached 1,881 violations after pass 3, where the previous one had 3,489, and was stopped in pass 4 at the end of the session, so the partition has no finished routed database on this RTL. Its last sign-off
+  figures are those of the earlier RTL after its ECO stage: setup
+  -66.5 ps, hold -27.8 ps, 7,796 router violations, 313 DRC markers, 68
+  LVS shorts, drop 1.09%, clock slew 83.4 ps and port skew 56.5 ps
+  (runs/clean-signoff.rst). The flow's changes since then (free channel
+  mouths, a second M5 strap pair over each line buffer, tree buffers
+  moved to their loads, an ECO stage that keeps threshold swaps' wires)
   have no routed figure yet.
 - **Outlier rate.** The record path that travels with its tile is in the
   RTL (see the RTL freeze). At 5% outliers the bench's `outliers5` run
