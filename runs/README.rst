@@ -521,3 +521,13 @@ reach that stage or did not measure the figure.
      - 1,881 router violations after pass 3 (V3 3,489)
      - 49.9% placed
      - part-north-row.rst
+   * - top clock-tree probes V0 to V5 (tree builder alone; own trunk and column taps; balance to the partitions' port registers)
+     - bfc_top
+     - clock tree, before repair
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-clock-spine.rst

@@ -2,11 +2,11 @@
 # clock.tcl - clock trees of the top level
 # ================================================================
 
-# clk enters at the middle of the south edge. The tree builder clocks the
-# top's own registers; the partitions get a trunk of their own, balanced
-# against their insertion delay from the slow view (flow/bfc_top/trunk.tcl).
-# fab_clk gets a tree of its own to the two pass-through stages, and
-# reg_clk stays local to bfc_regs. Sourced before and after
+# clk enters at the middle of the south edge. A trunk of the project's own
+# reaches the partitions and a tree of taps in each column
+# (flow/bfc_top/trunk.tcl); the tree builder clocks the top's registers
+# below the taps. fab_clk gets a tree of its own to the two pass-through
+# stages, and reg_clk stays local to bfc_regs. Sourced before and after
 # clock_tree_synthesis.
 source $::env(BFC_ROOT)/flow/common/legalize.tcl
 source $::env(BFC_ROOT)/flow/bfc_top/trunk.tcl
@@ -14,7 +14,10 @@ set before_tree [expr {![info exists ::bfc_sram_clocks]}]
 if {$before_tree} {
   bfc_hold_partition_clocks
 } else {
-  bfc_build_trunk
+  set target [bfc_partition_target]
+  bfc_advance_gates $target
+  bfc_balance_columns $target
+  bfc_balance_partitions
 }
 
 # Clock gates split to groups of at most 40 sinks
@@ -41,6 +44,50 @@ set ::bfc_chain_groups {{clk 0 44} {fab_clk 44 3} {reg_clk 47 1}}
 source $::env(BFC_ROOT)/flow/common/clock.tcl
 
 if {$before_tree} {
+  # Nested gates
+  # A gate copy that clocks both registers and further gates puts its
+  # registers one gate delay ahead of theirs. The further gates move to a
+  # copy of their own, which the tree's balance can then clock earlier.
+  set block [ord::get_db_block]
+  set nested 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set gates {}
+    set others 0
+    foreach iterm [$gated getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend gates $iterm
+      } else {
+        incr others
+      }
+    }
+    if {[llength $gates] == 0 || $others == 0} continue
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_nested"]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "[$gated getName]_nested"]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    set x 0
+    set y 0
+    foreach iterm $gates {
+      lassign [[$iterm getInst] getLocation] gx gy
+      set x [expr {$x + $gx / [llength $gates]}]
+      set y [expr {$y + $gy / [llength $gates]}]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr nested
+  }
+  global_connect
+  puts "Clock: $nested copies for nested gates"
+
   # SRAMs behind a split clock gate
   # A gate's copies share its clock and enable, so an SRAM clocked by the
   # gate may take any copy's net. Left on the first copy, whose 40 sinks lay
@@ -102,4 +149,26 @@ if {$before_tree} {
   repair_timing -setup -skip_last_gasp -repair_tns 100
   report_worst_slack -max
   unset_clock_latency $gate_clocks
+}
+
+if {$before_tree} {
+  # Trunk, partition branch and the columns' taps, before the tree
+  bfc_build_spine
+
+  # The tree builder builds only below the taps and the gates' outputs, so
+  # that it neither buffers the trunk again nor balances the gates' copies
+  # against each other across the die.
+  set tree_nets $::bfc_tap_nets
+  foreach port {fab_clk reg_clk} {
+    lappend tree_nets [[[[ord::get_db_block] findBTerm $port] getNet] getName]
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      lappend tree_nets [$gated getName]
+    }
+  }
+  set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join $tree_nets " "]}"
+  puts "Clock: tree built below [llength $tree_nets] nets"
 }

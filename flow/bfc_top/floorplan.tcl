@@ -161,3 +161,40 @@ foreach prefix {u_huff u_merge u_outlier u_regs} {
   }
   puts "Floorplan: $count cells of $prefix fenced with u_egress"
 }
+
+# Top-level cells between east units
+# Synthesis leaves some logic at the top level, outside every unit. In the
+# thirteenth pass 270 such cells of the register port's and the egress's
+# nets stood in the band below u_part3, west of the column, where global
+# routing overflowed by 923 units (runs/top-twelfth-pass.rst). A fence of
+# every top-level cell took the west column's few along too, and their
+# paths lost 169 ps. Only the cells whose every net stays within the east
+# units join the column's fence.
+set east_units {u_egress u_huff u_merge u_outlier u_regs}
+set glue 0
+foreach inst [$block getInsts] {
+  if {[regexp {[./]} [$inst getName]] || [[$inst getMaster] isBlock] || [[$inst getMaster] getType] ne "CORE"} continue
+  set units {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    foreach other [$net getITerms] {
+      if {[regexp {^(u_[a-z_0-9]+)[./]} [[$other getInst] getName] - unit]} {
+        dict set units $unit 1
+      }
+    }
+  }
+  set units [dict keys $units]
+  if {[llength $units] == 0} continue
+  set outside 0
+  foreach unit $units {
+    if {$unit ni $east_units} {
+      set outside 1
+    }
+  }
+  if {!$outside} {
+    $east_group addInst $inst
+    incr glue
+  }
+}
+puts "Floorplan: $glue top-level cells between east units fenced with u_egress"

@@ -105,7 +105,7 @@ puts "Narrow: routing of $wires nets, the grid and $fill fill cells removed"
 # The tree builder's buffers and dummy loads and the trunk go, and every
 # sink returns to the net above them. The stage scripts then build the
 # trees again on the new placement.
-set tree_names {^(clkbuf|clkload|delaybuf|bfc_trunk|bfc_clk_delay|bfc_clk_regs_root_buf)}
+set tree_names {^(clkbuf|clkload|delaybuf|bfc_trunk|bfc_spine|bfc_tap|bfc_clk_delay|bfc_clk_balance)}
 set buffers 0
 set loads 0
 foreach inst [$block getInsts] {
