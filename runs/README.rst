@@ -531,3 +531,13 @@ reach that stage or did not measure the figure.
      - -
      - -
      - top-clock-spine.rst
+   * - top, fifteenth pass: own clk trunk and column taps, east-unit glue fenced (7acd8c3)
+     - bfc_top
+     - global route
+     - +12.4 placed, -25.0 after the tree
+     - -25.0 after the tree
+     - +15.0 after the tree's hold repair (1,280 buffers)
+     - 1,339 (M6 over the east partitions 1,193)
+     - -
+     - -
+     - top-clock-spine.rst

@@ -118,3 +118,59 @@ repair after the tree:
 The cause was not found. ``fab_clk`` stays on the tree builder's own tree
 (registers at 534 to 625 ps in V5, against a port skew limit of 50 ps
 about the mean); this is an open item.
+
+4. Fifteenth pass
+=================
+
+The fifteenth pass ran ``make grt-top TOP_DEPS=none PART_VIEWS=cts``
+(four threads) on commit 7acd8c3, with views written from the committed
+partition's clock-tree stage (port registers at 490.1 ps at SS). Its
+floorplan also fences the 652 top-level cells whose every net stays
+within the east units into the east column (``flow/bfc_top/floorplan.tcl``),
+in place of the fourteenth pass's fence of every top-level cell.
+
+Placement repair ended at +12.4 ps. The tree step reproduced V5's
+figures (target 841.6 ps, 639 balance buffers, 9.5 ps left between the
+partitions and the top's median). Repair after the tree found 57 setup
+and 3,939 hold endpoints (hold -463.7 ps, TNS -171,447.7 ps, on the
+first pass-through stage's scan enables), and ended at -25.0 ps setup
+on one gate enable (``u_egress/g_out_entry[0].u_gate.u_icg/ENA``) and
++15.0 ps hold with 1,280 hold buffers, in 185 s (the thirteenth pass's
+repair took 911 s and ended at -17.2 ps and -73.8 ps). Global route:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1407524        507419           36.05%             1 /  0 / 59
+   M3             1806894        601885           33.31%             0 /  1 / 2
+   M4             1376005        477249           34.68%             1 /  0 / 77
+   M5             1356267        326105           24.04%             0 /  2 / 7
+   M6             1953872        646782           33.10%             3 /  0 / 1193
+   M7             2938113        188391            6.41%             0 /  1 / 1
+   Total         10838675       2747831           25.35%             5 /  4 / 1339
+
+The east column's south corner is clear (no unit in 40 um squares at
+x 480 to 520 um, y 0 to 40 um, where the thirteenth pass had 923).
+What is left is horizontal, on M6 over the east partitions (x 240 to
+520 um), most of it between y 120 and 200 um and at y 280 um. The nets
+there run from the pass-through bus's repeaters in the vertical channel
+(``channel_repeater*``, x 267 um) and from buffers beside them to the
+second stage and to the egress's arrival registers in the east column,
+about 270 um of M6 each. Over a partition M6 is the only horizontal
+layer the top has, so these buses need their rows spread evenly over the
+partitions' height; that is not yet done.
+
+=======================  ===============  ===============
+Figure                   Thirteenth pass  Fifteenth pass
+=======================  ===============  ===============
+top flops, p10 to p90    843 to 923 ps    822 to 839 ps
+setup after the tree     -17.2 ps         -25.0 ps
+hold after the tree      -73.8 ps         +15.0 ps
+hold buffers             not recorded     1,280
+global-route overflow    2,135            1,339
+south corner overflow    923              0
+=======================  ===============  ===============
+
+Arrivals are the probe's, with placement parasitics; the setup and hold
+figures are the flow's own after its repair. Neither pass was
+detail-routed or extracted.
