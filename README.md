@@ -41,9 +41,9 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Channels between partitions | at most 12 um | 11.958 um (vertical) and 11.976 um (horizontal) after the floorplan's step back onto the snap grid (12.006 and 12.024 um before); the own check holds the planned 12.000 um exactly and fails | `make measure-channels` on the thirteenth and fourteenth passes' global routes, runs/top-twelfth-pass.rst, signoff/pending |
 | North strip | 6% of the height, free | kept free; the keep-out check passes on the fourth pass's placement | `make floorplan-check-top`, runs/top-fourth-pass.rst |
 | Top placed, floorplan targets | utilization 54% of the top's own area, keep-outs, pin sides, macros, chains | thirteenth pass: 54.0% (11,554 um2 of cells, 282 of taps, 7,412 of macros over 35,663 um2); all 14 items pass | `make floorplan-check-top` on the thirteenth pass (1f5e299), runs/top-twelfth-pass.rst |
-| Top placed timing | within 5% of 1.0 ns | thirteenth pass: placement repair ends at +37.9 ps; twelfth pass no setup violations; eleventh +15.9 ps | detailed placement's repair log, runs/top-twelfth-pass.rst, runs/top-ninth-pass.rst |
-| Top after the clock tree | setup and hold met | thirteenth pass: setup -17.2 ps, hold -73.8 ps (TNS -838.8 ps; 9,365 endpoints before hold repair), placement parasitics, trunk matched to the partitions within 0.6 ps; twelfth pass +0.3 ps and -93.6 ps (TNS -32,790.8 ps); the tree builder's 132 to 161 latency-balancing delay buffers clock the top's flops 1.03 to 1.34 ns after the port at SS | the tree stage's repair logs, runs/top-twelfth-pass.rst |
-| Top global route | no overflow before detailed routing | thirteenth pass 2,135 units (east column's south corner 923, the rest on M6 over the partitions); twelfth 2,170 (west column 3,687 to 11 with each input slice beside its partition's pins); eleventh 7,252; detailed routing not started | runs/top-twelfth-pass.rst, runs/top-ninth-pass.rst |
+| Top placed timing | within 5% of 1.0 ns | fifteenth pass: placement repair ends at +12.4 ps; thirteenth pass +37.9 ps | detailed placement's repair log, runs/top-clock-spine.rst, runs/top-twelfth-pass.rst |
+| Top after the clock tree | setup and hold met | fifteenth pass (7acd8c3), own trunk and column taps balanced to the partitions' port registers: the top's flops at 822 to 839 ps from the 10th to the 90th percentile (target 841.6 ps, the thirteenth pass 843 to 923 ps), setup -25.0 ps at one gate enable, hold +15.0 ps after 1,280 hold buffers, placement parasitics; `fab_clk` still on the tree builder's tree (534 to 625 ps) | the tree stage's log, runs/top-clock-spine.rst |
+| Top global route | no overflow before detailed routing | fifteenth pass 1,339 units, 1,193 of them on M6 over the east partitions, the east column's south corner clear (thirteenth pass 2,135, 923 there); detailed routing not started | runs/top-clock-spine.rst, runs/top-twelfth-pass.rst |
 | Partition placed timing | within 5% of 1.0 ns | outline at 50%: no setup violations after detailed placement; earlier RTL +34.5 ps placed (R2), routed -251.1 ps at SS in R3, -66.5 ps after the ECO stage (sign-off) | runs/part-north-row.rst, runs/part-routed.rst, runs/clean-signoff.rst |
 | Partition utilization | 50% | 49.9% placed on the outline at 50% (9,276 um2 of cells, 66 of taps, 10,861 of macros over 40,476 um2); 52.9% on the earlier outline | `make floorplan-check-part` at e6b27ce, CI at 00a0904 |
 | Routing, GDS, extraction | both levels routed, clean | partition on the RTL of 7d19594 at 50%: global route 251 units of overflow (24,794 before the north row, outline and ring-cell change); detailed route of the previous floorplan (878 units) 600 violations after pass 11, of this one 27,777, 9,037, 8,253 and 1,881 violations after passes 0 to 3 (3,489 for the previous floorplan after pass 3), stopped in pass 4 at the end of the session; earlier RTL: partition after its ECO stage 7,796 router violations in sign-off's count; top fifth pass 24,036 violations after 2 passes; both streamed to GDS and extracted by `make signoff` from a clean checkout of 15ca6e2 | runs/part-north-row.rst, runs/clean-signoff.rst |
