@@ -541,3 +541,13 @@ reach that stage or did not measure the figure.
      - -
      - -
      - top-clock-spine.rst
+   * - top, sixteenth pass: east registers of west-partition buses at their pins' height
+     - bfc_top
+     - global route
+     - +10.8 placed, +1.0 after the tree
+     - 0 after the tree
+     - -11.4 after the tree's hold repair (TNS -46.3)
+     - 1,259 (M6 1,053)
+     - -
+     - -
+     - top-clock-spine.rst

@@ -174,3 +174,35 @@ south corner overflow    923              0
 Arrivals are the probe's, with placement parasitics; the setup and hold
 figures are the flow's own after its repair. Neither pass was
 detail-routed or extracted.
+
+5. Sixteenth pass, east registers at their pins' height
+=======================================================
+
+The egress's 516 arrival registers, which take the chunk words of the
+west partitions, had gathered at y 140 to 280 um (258 of them at y 140
+to 180 um), while the partitions' pins and the pass-through bus are
+spread evenly over the height (about 30 bits each 20 um). After global
+placement, ``flow/bfc_top/repeaters.tcl`` now moves every east-column
+register whose data comes from a west partition's pin, through the
+buffers that placement put on the net, to that pin's height (416
+registers). The pass ran from placement on the fifteenth pass's
+floorplan (worktree of 26b5b25 with the change, four threads).
+
+=======================  ===============  ===============
+Figure                   Fifteenth pass   Sixteenth pass
+=======================  ===============  ===============
+placement repair         +12.4 ps         +10.8 ps
+setup after the tree     -25.0 ps         +1.0 ps
+hold after the tree      +15.0 ps         -11.4 ps (TNS -46.3 ps, an
+                                          output stage's write data)
+global-route overflow    1,339            1,259
+M6                       1,193            1,053
+=======================  ===============  ===============
+
+The overflow left is still horizontal over the east partitions, now
+spread from y 0 to 320 um rather than gathered at the registers. With
+both west partitions' east buses and the pass-through bus crossing the
+east partitions on M6, the demand there is the floorplan's, not the
+placement's; moving part of it into the horizontal channel's M2 and M4
+is not yet tried. The hold miss is at an SRAM input, left for the repair
+after routing.

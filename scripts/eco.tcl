@@ -161,7 +161,10 @@ estimate_parasitics -global_routing
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
-repair_timing -setup -max_passes 50 -max_iterations 200 -skip_last_gasp -verbose
+# Removing a buffer merges two nets, which the incremental global router
+# refused on the routed partition (GRT-0013, net1178 into net9195), so
+# setup repair keeps the buffers it finds.
+repair_timing -setup -max_passes 50 -max_iterations 200 -skip_last_gasp -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
   -max_passes 50 -max_iterations 200 -max_buffer_percent 5 -verbose
 

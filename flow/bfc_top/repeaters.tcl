@@ -141,3 +141,38 @@ puts "Repeaters: $count nets from the west column to the east column, $pulled ce
 if {$count < 512} {
   error "only $count nets cross from the west column to the east column, the pass-through bus alone has 513"
 }
+
+# Registers of the east column that take a west partition's outputs
+# (chunk words, histogram and outlier streams) stand at the height of the
+# pin that drives them. Placed freely, the egress's 516 arrival registers
+# gathered at y 140 to 280 um, and the buses that cross the east
+# partitions to them on M6, the top's only horizontal layer there,
+# overflowed by 1,193 units (runs/top-clock-spine.rst). At their pins'
+# height each wire crosses the partition straight, spread as the pins are.
+set aligned 0
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]] || [bfc_inst_x $inst] < $east_edge} continue
+  set data [$inst findITerm D]
+  if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
+  # Back through the buffers that placement put on the net
+  set stages {}
+  set driver [bfc_driver [$data getNet]]
+  while {$driver ne "" && [bfc_is_stage [$driver getInst]] && [llength [[$driver getNet] getITerms]] == 2} {
+    lappend stages [$driver getInst]
+    set input ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    set driver [expr {$input eq "" ? "" : [bfc_driver $input]}]
+  }
+  if {$driver eq "" || [[[$driver getInst] getMaster] getName] ne "bfc_part"} continue
+  if {[[[$driver getInst] getBBox] xMin] != $west_edge} continue
+  lassign [$driver getAvgXY] found pin_x pin_y
+  foreach cell [concat $inst $stages] {
+    $cell setLocation [bfc_inst_x $cell] [expr {round($pin_y)}]
+  }
+  incr aligned
+}
+puts "Repeaters: $aligned east-column registers at their west partition pin's height"

@@ -405,35 +405,42 @@ proc bfc_fill_delays {name children latest target step added_var count_var} {
   }
 }
 
-# Balance the top's own registers below the column branches to a target
-# arrival, a high quantile of their arrivals, in two rounds: the first with
-# a step longer than a delay buffer's, so that it never overshoots.
-proc bfc_balance_columns {target {nets ""}} {
-  if {$nets eq ""} {
-    set nets $::bfc_column_nets
-  }
+# The tree below the column branches as it is timed now: each net's
+# children and registers' arrivals, and the latest register below each
+# net. Returns every register's arrival, sorted.
+proc bfc_tree_state {children_var arrivals_var latest_var} {
+  upvar $children_var children
+  upvar $arrivals_var arrivals
+  upvar $latest_var latest
   set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set children {}
+  set flops {}
+  foreach name $::bfc_column_nets {
+    bfc_tree_walk [$block findNet $name] children flops
+  }
+  set arrivals {}
+  set all {}
+  dict for {name pins} $flops {
+    set times [lmap pin $pins {bfc_arrival $pin}]
+    dict set arrivals $name $times
+    lappend all {*}$times
+  }
+  set latest {}
+  foreach name $::bfc_column_nets {
+    bfc_latest_below $name $children $arrivals latest
+  }
+  return [lsort -real $all]
+}
+
+# Balance the top's own registers below the column branches to a target
+# arrival in two rounds, the first with a step longer than a delay
+# buffer's, so that it never overshoots.
+proc bfc_balance_columns {target} {
   foreach round {1 2} {
-    estimate_parasitics -placement
-    set children {}
-    set flops {}
-    foreach name $nets {
-      bfc_tree_walk [$block findNet $name] children flops
-    }
-    set arrivals {}
-    set all {}
-    dict for {name pins} $flops {
-      set times [lmap pin $pins {bfc_arrival $pin}]
-      dict set arrivals $name $times
-      lappend all {*}$times
-    }
-    set all [lsort -real $all]
-    set latest {}
-    foreach name $nets {
-      bfc_latest_below $name $children $arrivals latest
-    }
+    set all [bfc_tree_state children arrivals latest]
     set count 0
-    foreach name $nets {
+    foreach name $::bfc_column_nets {
       set added 0.0
       bfc_fill_delays $name $children $latest $target [expr {$round == 1 ? 22.0 : 18.0}] added count
     }
@@ -459,34 +466,15 @@ proc bfc_net_arrival {net} {
 # most ::bfc_advance_loads gates a net.
 set ::bfc_advance_reach 50.0
 set ::bfc_advance_loads 8
-proc bfc_advance_gates {target {nets ""}} {
-  if {$nets eq ""} {
-    set nets $::bfc_column_nets
-  }
+proc bfc_advance_gates {target} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  estimate_parasitics -placement
-  set children {}
-  set flops {}
-  foreach name $nets {
-    bfc_tree_walk [$block findNet $name] children flops
-  }
+  bfc_tree_state children arrivals latest
   set parent {}
   dict for {name list} $children {
     foreach child $list {
       dict set parent $child $name
     }
-  }
-  set arrivals {}
-  set all {}
-  dict for {name pins} $flops {
-    set times [lmap pin $pins {bfc_arrival $pin}]
-    dict set arrivals $name $times
-    lappend all {*}$times
-  }
-  set latest {}
-  foreach name $nets {
-    bfc_latest_below $name $children $arrivals latest
   }
   set moved 0
   set loads {}
