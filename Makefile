@@ -94,7 +94,7 @@ eco-part:
 	  echo "eco-part: 5_4_eco.odb is up to date"; \
 	else \
 	  ECO_IN=$(PART_DIR)/5_3_fillcell.odb ECO_OUT=$(PART_DIR)/5_4_eco.odb \
-	    ECO_SDC=constraints/bfc_part.func.sdc ECO_HOLD_MARGIN=15 ECO_ROUTE_ITERATIONS=8 ECO_THREADS=$(NUM_CORES) \
+	    ECO_SDC=constraints/bfc_part.func.sdc ECO_HOLD_MARGIN=15 ECO_THREADS=$(NUM_CORES) \
 	    ECO_LIBS_SLOW="$(call corner_libs,SS) $(PART_MACRO_LIBS)" \
 	    ECO_LIBS_FAST="$(call corner_libs,FF) $(PART_MACRO_LIBS)" \
 	    DONT_USE_CELLS="$(DONT_USE)" FLOW_HOME=$(FLOW_HOME) \

@@ -241,7 +241,10 @@ global_route -end_incremental -allow_congestion
 # DRT-1231 (a pin without an access point) on pins of cells that repair had
 # not touched. Those nets lose their wires too, and the router runs again
 # from the database, at most twice more.
-set route_iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 20}]
+# The router runs to its own end (64 passes) or to no violation. Bounded
+# to 8 passes, a round that had 12,607 violations after its first pass
+# could not have finished.
+set route_iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 64}]
 set route_args [list \
   -droute_end_iter $route_iterations \
   -output_drc [file rootname $design_out]_drc.rpt \
