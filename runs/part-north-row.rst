@@ -211,3 +211,36 @@ committed.
 
 Not done: the stacked and mirrored-ring variants of the earlier session
 were not rebuilt.
+
+5. Detailed routing to the end
+==============================
+
+The committed floorplan was routed once more from its global route,
+``make route-part NUM_CORES=8`` on 1557cef, and this time the router ran
+to its own end: 57 passes in 3 h 56 min (peak 26.6 GB).
+
+.. code-block:: text
+
+   passes  0-4:  36,989  9,454  8,529  1,910  1,217
+   passes  5-9:     977    677    574    479    413
+   passes 10-14:    297    256    236    232    232
+   passes 15-19:    231    209    693    221    122
+   passes 20-24:    105     99     43     38     14
+   passes 25-29:     18     15     15      7      7
+   passes 30-56:  7, 7, 4, 4, 4, then 3 to the end
+
+(The router's own count after each pass; pass 0's 27,777 of the
+previous session was read part-way through the pass.) Three shorts are
+left, all on M4 at codebook 0's pins (x 164.2 to 166.7 um, y 139.8 to
+150.4 um), one of them to VSS:
+
+.. code-block:: text
+
+   violation type: Short
+     srcs: net:g_codebook\[0\].u_codebook.u_table/net9618 net:VSS
+     bbox = (164.2220, 150.3840) - (166.7390, 150.4080) on Layer M4
+
+The routed partition's timing, from its own extraction in the ECO stage,
+is setup -199.62 ps (TNS -73,322.17 ps) at SS and hold -20.09 ps (TNS
+-129.47 ps) at FF, where the tree stage's estimate had +2.9 ps and
++15.0 ps.
