@@ -149,27 +149,30 @@ levels is the clean-checkout run of 15ca6e2 (SIGNOFF FAIL at both,
 runs/clean-signoff.rst); every miss stands in `signoff/pending` with its
 figure and cause. The top's passes since then are judged at global route.
 
-- **Top routing.** The thirteenth pass, on the outline at 50%, ends
-  global routing at 2,135 units of overflow: 923 at the east column's
-  south corner on the register port's and the egress's status nets, and
-  the rest on M6 over the partitions. Each input slice now enters beside
-  the partition pins that it feeds, which cleared the west column (3,687
-  units to 11). A fourteenth pass that also fenced the top-level glue
-  into the east column cleared the south corner but left 6,148 units
-  beside the output stages and a placed miss at the first pass-through
-  stage, so that fence is reverted; its channel step-back (channels of
-  11.958 and 11.976 um) is kept. Detailed routing is started only on a
-  global route without overflow, so the top has no routed database of
-  the current flow (runs/top-twelfth-pass.rst).
-- **Top timing and clock tree.** After the tree the thirteenth pass
-  misses setup by 17.2 ps and hold by 73.8 ps (TNS -838.8 ps) with
-  placement parasitics; the trunk now matches the partitions' port
-  registers to the top's flops within 0.6 ps. The top's own tree is too
-  deep: the tree builder balances its gated subtrees with 132 to 161
-  delay buffers, and the twelfth pass clocks the top's flops 1.03 to
-  1.34 ns after the port at SS, so input ports and shallow branches miss
-  hold. Routed figures are still the sixth pass's (setup -591.9 ps, hold
-  -264.8 ps, runs/top-sixth-pass.rst).
+- **Top routing.** The sixteenth pass (68770f9) ends global routing at
+  1,259 units of overflow, 1,053 of them on M6 over the east partitions,
+  where the west partitions' east buses and the pass-through bus cross
+  to the east column on the top's only horizontal layer there. Each
+  input slice enters beside the partition pins that it feeds (west
+  column 3,687 units to 11), the top-level cells between east units are
+  fenced into the east column (south corner 923 units to 0), and the
+  east registers of the west partitions' buses stand at their pins'
+  height (1,339 to 1,259). Detailed routing is started only on a global
+  route without overflow, so the top has no routed database of the
+  current flow (runs/top-clock-spine.rst, runs/top-twelfth-pass.rst).
+- **Top timing and clock tree.** The core clock now has a trunk of the
+  project's own to the channels' crossing and a tree of eight taps in
+  each column, and the tree builder works only below the taps; the top's
+  registers are balanced to the partitions' port registers (target
+  841.6 ps at SS, set by the partition's own insertion delay of 490.1 ps),
+  and 80% of them arrive within 822 to 839 ps, where the tree builder's
+  own tree spread them from 843 to 923 ps. After the tree the sixteenth
+  pass meets setup (+1.0 ps) and misses hold by 11.4 ps at one SRAM
+  input, with placement parasitics. `fab_clk` stays on the tree
+  builder's tree (534 to 625 ps); the same structure for it stopped the
+  repair after the tree with ORD-2018, cause not found. Routed figures
+  are still the sixth pass's (setup -591.9 ps, hold -264.8 ps,
+  runs/top-sixth-pass.rst).
 - **Top power grid.** The grid now carries the partitions' current (M8 and
   M9 straps of 2 um every 6 um, M7 every 4 um, M6 straps of the partitions'
   own every 2.7 um, SRAM straps on M5). On the sixth pass's placement
@@ -182,17 +185,16 @@ figure and cause. The top's passes since then are judged at global route.
   row and the north row split, so that the tile ring has the full height
   above its middle, and the ring's multiplexers are held clear of the
   channel mouths. Global routing ends at 251 units of overflow (24,794
-  before), at tile buffer 2's mouth and codebook 0's corner
-  (runs/part-north-row.rst). The detailed router, no longer bounded,
-  took the previous floorplan (878 units) to 600 violations in eleven
-  passes; on this one it reached 1,881 violations after pass 3, where the previous one had 3,489, and was stopped in pass 4 at the end of the session, so the partition has no finished routed database on this RTL. Its last sign-off
-  figures are those of the earlier RTL after its ECO stage: setup
-  -66.5 ps, hold -27.8 ps, 7,796 router violations, 313 DRC markers, 68
-  LVS shorts, drop 1.09%, clock slew 83.4 ps and port skew 56.5 ps
-  (runs/clean-signoff.rst). The flow's changes since then (free channel
-  mouths, a second M5 strap pair over each line buffer, tree buffers
-  moved to their loads, an ECO stage that keeps threshold swaps' wires)
-  have no routed figure yet.
+  before). The detailed router, no longer bounded, ran to its own end
+  in 57 passes (3 h 56 min on eight threads) and left 3 shorts at
+  codebook 0's pins (runs/part-north-row.rst, section 5). Routed and
+  extracted, the partition misses setup by 199.6 ps (TNS -73.3 ns) and
+  hold by 20.1 ps before its ECO round, whose repair takes them to
+  -15.7 ps and -16.1 ps; that round's routing, the finish stage, the
+  views and the partition's sign-off run on this RTL are not complete
+  at this commit. The last sign-off figures are still those of the
+  earlier RTL: setup -66.5 ps, hold -27.8 ps, 313 DRC markers, 68 LVS
+  shorts, drop 1.09% (runs/clean-signoff.rst).
 - **Outlier rate.** The record path that travels with its tile is in the
   RTL (see the RTL freeze). At 5% outliers the bench's `outliers5` run
   takes 24.000 values a cycle with every tile decoded (9.954 on the RTL
@@ -224,5 +226,5 @@ figure and cause. The top's passes since then are judged at global route.
   comparison and hand-off targets exist (runs/top-narrow.rst); on the
   sixth pass's base it reached global route with 104,779 units of
   overflow. It is not routed.
-- **CI.** `.ci/run` passed in 14 min 27 s from an empty clone and an empty
-  HOME at dc7ad09 (13 min 24 s at d8a1380).
+- **CI.** `.ci/run` passed in 14 min 4 s from an empty clone and an empty
+  HOME at d6529ed.
