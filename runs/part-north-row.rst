@@ -244,3 +244,8 @@ The routed partition's timing, from its own extraction in the ECO stage,
 is setup -199.62 ps (TNS -73,322.17 ps) at SS and hold -20.09 ps (TNS
 -129.47 ps) at FF, where the tree stage's estimate had +2.9 ps and
 +15.0 ps.
+
+``runs/bfc_part_routed.png`` is drawn from this routed database
+(``5_route.odb``, before the ECO round) by ``scripts/layout_boxes.tcl``
+and ``scripts/layout_png.py``: macros orange, cells blue and the M5
+wiring, the partition's supply straps among it, in magenta.

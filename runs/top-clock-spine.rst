@@ -206,3 +206,8 @@ east partitions on M6, the demand there is the floorplan's, not the
 placement's; moving part of it into the horizontal channel's M2 and M4
 is not yet tried. The hold miss is at an SRAM input, left for the repair
 after routing.
+
+``runs/bfc_top_congestion.png`` (``scripts/congestion_png.py`` on the
+sixteenth pass's congestion report) shows the overflow as short
+horizontal runs over both east partitions and along the vertical
+channel's east side, where the channel's repeaters hand the buses to M6.
