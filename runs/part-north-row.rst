@@ -249,3 +249,34 @@ is setup -199.62 ps (TNS -73,322.17 ps) at SS and hold -20.09 ps (TNS
 (``5_route.odb``, before the ECO round) by ``scripts/layout_boxes.tcl``
 and ``scripts/layout_png.py``: macros orange, cells blue and the M5
 wiring, the partition's supply straps among it, in magenta.
+
+6. ECO round on the routed partition
+====================================
+
+``make eco-part NUM_CORES=8`` (``scripts/eco.tcl``) repaired the routed
+partition on its own extraction: 616 cells added, 124 resized and 176
+swapped in place, with the repair's estimate at -15.67 ps setup and
+-16.08 ps hold. Its first run stopped in setup repair:
+
+.. code-block:: text
+
+   [ERROR GRT-0013] Net net1178 is not present in FastRouteCore structures when trying to merge with net net9195
+
+A buffer removal merges two nets, which the incremental global router
+refused, so setup repair now keeps the buffers it finds
+(``-skip_buffer_removal``). The round's router, which the Makefile had
+bounded to 8 passes, now runs to its own end; it took the wires off
+2,065 nets and went 12,607, 2,184, 1,709, 660, 499, 322, 159, 130, 121,
+77, 56, 30, 10, 10 and then 3 or 4 violations to pass 52. After the new
+extraction:
+
+.. code-block:: text
+
+   ECO: setup WNS -199.62 -> -94.75 ps, TNS -73322.17 -> -1663.59 ps (slow)
+   ECO: hold WNS -20.09 -> -15.99 ps, TNS -129.47 -> -18.53 ps (fast)
+   ECO: drc violations 3
+
+The rerouted nets lost 79 ps of the repair's estimate. The three router
+violations are the shorts at codebook 0's pins that the routing left.
+Not done in this session: a second round, the finish stage's figures,
+the views from the finished partition and its sign-off run.
