@@ -551,3 +551,13 @@ reach that stage or did not measure the figure.
      - -
      - -
      - top-clock-spine.rst
+   * - partition, routed to the router's end, ECO round, finish and sign-off run (1557cef flow, RTL 7d19594)
+     - bfc_part
+     - sign-off (SIGNOFF FAIL, 20 checks passed)
+     - -94.8
+     - -1,663.6
+     - -16.0 at FF
+     - 251
+     - 3 router shorts, DRC clean, LVS 1 short
+     - 49.9% placed
+     - part-north-row.rst

@@ -280,3 +280,35 @@ The rerouted nets lost 79 ps of the repair's estimate. The three router
 violations are the shorts at codebook 0's pins that the routing left.
 Not done in this session: a second round, the finish stage's figures,
 the views from the finished partition and its sign-off run.
+
+7. Sign-off run
+===============
+
+After the ECO round the partition went through the finish stage, its
+views (one corner a session; port registers at 448.6 ps at SS, against
+490.1 ps in the clock-tree stage's views) and a full
+``signoff run signoff/bfc_part.toml``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL bfc_part (not signed off): 20 passed; failed: ir, drc, record; open: routing, lvs, slack, clocks, electrical
+
+========================  =============================  ==============================
+Check                     Earlier RTL (15ca6e2)          This RTL, after the ECO round
+========================  =============================  ==============================
+setup at SS               -66.5 ps (53 endpoints)        -94.8 ps (81 endpoints)
+hold at FF                -27.8 ps (8 endpoints)         -16.0 ps (3 endpoints)
+router violations         7,796                          3 (M4 shorts)
+DRC                       313 markers                    none beyond a stock block's
+LVS                       68 shorts                      1 short (VSS to a codebook net)
+static IR drop            1.09%                          within the partition's share
+clock slew at TT          83.4 ps at 27 pins             71.5 ps at 16 pins
+port skew                 56.5 ps                        within 50 ps
+slew over 0.32 ns at SS   321 pins                       607 pins
+========================  =============================  ==============================
+
+``drc`` and ``ir`` fail only because nothing fails under their pending
+rows, which are removed. ``record`` fails because the figures of this
+RTL and floorplan were not yet in runs/signoff.csv; a run with
+``--record`` was started after this one. Mutants, gate-level simulation,
+the ``rtl`` check and equivalence pass.
