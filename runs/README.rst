@@ -553,7 +553,7 @@ reach that stage or did not measure the figure.
      - top-clock-spine.rst
    * - partition, routed to the router's end, ECO round, finish and sign-off run (1557cef flow, RTL 7d19594)
      - bfc_part
-     - sign-off (SIGNOFF FAIL, 20 checks passed)
+     - sign-off (SIGNOFF OPEN with --record, 22 checks passed)
      - -94.8
      - -1,663.6
      - -16.0 at FF

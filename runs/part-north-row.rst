@@ -309,6 +309,8 @@ slew over 0.32 ns at SS   321 pins                       607 pins
 
 ``drc`` and ``ir`` fail only because nothing fails under their pending
 rows, which are removed. ``record`` fails because the figures of this
-RTL and floorplan were not yet in runs/signoff.csv; a run with
-``--record`` was started after this one. Mutants, gate-level simulation,
+RTL and floorplan were not yet in runs/signoff.csv. The run with
+``--record`` that followed wrote them and ended at ``SIGNOFF OPEN bfc_part
+(not signed off): 22 passed; open: routing, lvs, slack, clocks,
+electrical``, every miss on the pending list. Mutants, gate-level simulation,
 the ``rtl`` check and equivalence pass.

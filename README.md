@@ -47,7 +47,7 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Partition placed timing | within 5% of 1.0 ns | outline at 50%: no setup violations after detailed placement; earlier RTL +34.5 ps placed (R2), routed -251.1 ps at SS in R3, -66.5 ps after the ECO stage (sign-off) | runs/part-north-row.rst, runs/part-routed.rst, runs/clean-signoff.rst |
 | Partition utilization | 50% | 49.9% placed on the outline at 50% (9,276 um2 of cells, 66 of taps, 10,861 of macros over 40,476 um2); 52.9% on the earlier outline | `make floorplan-check-part` at e6b27ce, CI at 00a0904 |
 | Routing, GDS, extraction | both levels routed, clean | partition on the RTL of 7d19594 at 50%: global route 251 units of overflow (24,794 before the north row, outline and ring-cell change); detailed route to the router's end, 57 passes, 3 shorts left at codebook 0's pins (1557cef, runs/part-north-row.rst, section 5); after the ECO round setup -94.8 ps and hold -16.0 ps (flow's extraction), router 3 violations; top: detailed routing not started on this RTL (fifth pass of the earlier RTL 24,036 violations after 2 passes); both levels last streamed to GDS and extracted by `make signoff` from a clean checkout of 15ca6e2 | runs/part-north-row.rst, runs/clean-signoff.rst |
-| Setup and hold at SS and FF, extracted; IR drop; DRC, LVS | limits files | partition, RTL of 7d19594 after the ECO round: setup -94.8 ps at SS, hold -16.0 ps at FF, IR drop and DRC pass, LVS 1 short, SIGNOFF FAIL with 20 checks passed (runs/part-north-row.rst, section 7); earlier RTL (15ca6e2) -66.5 ps, -27.8 ps, drop 1.09%, DRC 313, LVS 68; top fifth pass: setup -1,317.4 ps at SS, hold -180.4 ps at SS, drop 12.2% (share 2.2%), DRC 3,646 markers, LVS 1,030 shorts, equivalence, gate-level workload and power pass, SIGNOFF FAIL with 17 checks passed (crossings mended since); top sixth pass (committed tree stage): setup -591.9 ps at SS, hold -264.8 ps at SS, 25,642 router violations, crossings 9 of 9, DRC, LVS and IR not run on it | `make signoff` on a clean checkout of 15ca6e2, runs/clean-signoff.rst; `signoff run --only parasitics,corners,slack,clocks,electrical,routing,crossings,equiv` on the sixth pass, runs/top-sixth-pass.rst |
+| Setup and hold at SS and FF, extracted; IR drop; DRC, LVS | limits files | partition, RTL of 7d19594 after the ECO round: setup -94.8 ps at SS, hold -16.0 ps at FF, IR drop and DRC pass, LVS 1 short, SIGNOFF OPEN with 22 checks passed (runs/part-north-row.rst, section 7); earlier RTL (15ca6e2) -66.5 ps, -27.8 ps, drop 1.09%, DRC 313, LVS 68; top fifth pass: setup -1,317.4 ps at SS, hold -180.4 ps at SS, drop 12.2% (share 2.2%), DRC 3,646 markers, LVS 1,030 shorts, equivalence, gate-level workload and power pass, SIGNOFF FAIL with 17 checks passed (crossings mended since); top sixth pass (committed tree stage): setup -591.9 ps at SS, hold -264.8 ps at SS, 25,642 router violations, crossings 9 of 9, DRC, LVS and IR not run on it | `make signoff` on a clean checkout of 15ca6e2, runs/clean-signoff.rst; `signoff run --only parasitics,corners,slack,clocks,electrical,routing,crossings,equiv` on the sixth pass, runs/top-sixth-pass.rst |
 | Clock arrival, partitions against the top's flops | same mean arrival | fifth pass, flat: partitions' port registers 131 to 144 ps after the top's (limit 50), spread 169 ps; sixth pass 103 to 121 ps (slow). The cause was views timed without their SPEF read back (223.5 ps of partition insertion delay where sign-off sees 373.5 ps); the trunk is now balanced to the measured 373.5 ps, not yet measured routed | `make measure-clock-arrival` in the clean-checkout run, runs/clean-signoff.rst; runs/top-seventh-pass.rst |
 | Flat timing across the partitions' edges | setup and hold met | slow: setup -500.6 ps (broadcast copy to a partition), hold -86.1 ps (broadcast copy to a partition); fast: hold -90.2 ps across the edge; whole design setup -1,317.4 ps, hold -136.4 ps at fast | `make flat-timing` in the clean-checkout run, runs/clean-signoff.rst |
 | `signoff --early` | passes | partition on its placed database (placement with taps, exceptions, constrained, sdc) and top on its synthesized netlist pass, on the outline at 50% | `.ci/run` with an empty HOME on a clean checkout of d6529ed (14 min 4 s) |
@@ -145,7 +145,7 @@ are copied here.
 ## Open items
 
 The design is **not signed off**. The partition's last full `signoff
-run` is this session's on the RTL of 7d19594 (SIGNOFF FAIL,
+run` is this session's on the RTL of 7d19594 (SIGNOFF OPEN,
 runs/part-north-row.rst), the top's the clean-checkout run of 15ca6e2
 (SIGNOFF FAIL, runs/clean-signoff.rst); every miss stands in `signoff/pending` with its
 figure and cause. The top's passes since then are judged at global route.
@@ -192,7 +192,8 @@ figure and cause. The top's passes since then are judged at global route.
   extracted, the partition misses setup by 199.6 ps (TNS -73.3 ns) and
   hold by 20.1 ps before its ECO round, and by 94.8 ps (TNS -1.66 ns)
   and 16.0 ps after it, with the same 3 shorts (runs/part-north-row.rst,
-  section 6). Its sign-off run on this RTL is SIGNOFF FAIL: setup
+  section 6). Its sign-off run on this RTL is SIGNOFF OPEN with the
+  figures recorded (22 checks passed, every miss listed): setup
   -94.8 ps at SS, hold -16.0 ps at FF, 1 LVS short and 3 router shorts at
   codebook 0's pins, clock slew 71.5 ps at 16 pins, slew over 0.32 ns at
   607 pins; DRC, IR drop, port skew, mutants, gate-level simulation and
