@@ -59,7 +59,7 @@ STAGES = {
                            "flow/common/legalize.tcl", "flow/common/place_repair.tcl"]),
         ("cts", ["4_"], ["$VIEWS/bfc_part_slow.latency", "flow/bfc_top/clock.tcl", "flow/bfc_top/trunk.tcl",
                          "flow/common/clock.tcl"]),
-        ("grt", ["5_1_"], ["flow/common/legalize.tcl", "flow/common/route.tcl"]),
+        ("grt", ["5_1_"], ["flow/common/legalize.tcl", "flow/common/route.tcl", "flow/bfc_top/route.tcl"]),
         ("route", ["5_2_", "5_3_", "5_route"], []),
         ("finish", ["6_"], ["flow/bfc_top/final.tcl"]),
     ],

@@ -121,7 +121,7 @@ export BC_LIB_FILES          = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(BFC_PART_VIEW
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN     = 15
 export PRE_CTS_TCL           = $(BFC_ROOT)/flow/bfc_top/clock.tcl
-export PRE_GLOBAL_ROUTE_TCL  = $(BFC_ROOT)/flow/common/route.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(BFC_ROOT)/flow/bfc_top/route.tcl
 export POST_CTS_TCL          = $(BFC_ROOT)/flow/bfc_top/clock.tcl
 
 # ----------------------------------------------------------------

@@ -1,0 +1,25 @@
+# ================================================================
+# route.tcl - ahead of the top's global routing
+# ================================================================
+#
+# The shared steps (clock nets' rules, incremental routes that may end
+# with overflow) come first.
+source $::env(BFC_ROOT)/flow/common/route.tcl
+
+# M6 reserve
+# The platform keeps back a quarter of every layer's tracks for the detailed
+# router's pin access and vias. M6 holds no pin of the top: over the
+# partitions, where M1 to M5 are the partition's, it carries only straight
+# wires with no vias below them, and elsewhere it passes vias from M7 down.
+# On the sixteenth pass the whole of the top's overflow (1,053 units of
+# 1,259 on M6, at most 2 over a gcell's 1 to 3 tracks) was horizontal over
+# the east partitions, where the west partitions' east buses, the broadcast
+# buses to the west partitions and the pass-through bus cross
+# (runs/top-clock-spine.rst section 5). M6 therefore keeps a tenth of its
+# tracks back, and the layers with pins keep the quarter.
+# A reserve by region (set_global_routing_region_adjustment) was tried
+# first, a quarter outside the partitions and 5% over them: on the
+# sixteenth pass's database a region adjustment of 0.5 gave M6 4.9 times
+# its tracks (GRT resource table, -392% reduction), so it is not used.
+set_global_routing_layer_adjustment M6 0.10
+puts "Route: M6 keeps 10% of its tracks back, the other layers the platform's 25%"
