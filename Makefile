@@ -52,7 +52,7 @@ orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS="$(DONT_USE)"
 
 .PHONY: $(addsuffix -part,synth floorplan place cts grt route eco finish) abstract-part
-.PHONY: $(addsuffix -top,synth floorplan place cts grt route finish) bumps
+.PHONY: $(addsuffix -top,synth floorplan place cts grt route eco finish) bumps
 .PHONY: floorplan-check floorplan-check-part floorplan-check-top constraints-check clean-part clean-top
 .PHONY: ci ci-model ci-function ci-flow
 
@@ -79,14 +79,25 @@ route-part: grt-part
 eco-part: route-part
 finish-part: eco-part
 
-# Timing repair on the routed database (scripts/eco.tcl), from the router's
-# own result into 5_4_eco.odb, which the finish stage reads as 5_route.odb.
-# The stage script removes 5_4_eco.odb when its inputs changed, so a
-# database that is still there is current.
+# Timing repair on the routed database (scripts/eco.tcl), in two rounds.
+# The first takes the router's own result into 5_4_eco.odb; the second
+# repairs slew on the extracted wires, swaps hold buffers off failing setup
+# paths, repairs timing again and reroutes the nets of the first round's
+# router violations, into 5_4_eco2.odb, which the finish stage reads as
+# 5_route.odb. The stage script removes both databases when their inputs
+# changed, so a database that is still there is current.
 PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 corner_libs = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(PLATFORM_LIB)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)))
 PART_MACRO_LIBS := $(addprefix $(PLATFORM_LIB)/,fakeregfile_128x64.lib fakeregfile_64x64.lib fakeram_256x128.lib)
 PART_DIR := $(BUILD_DIR)/bfc_part
+# $(call eco_round,LEVEL,LOG,SLOW MACRO VIEWS,FAST MACRO VIEWS)
+eco_round = ECO_SDC=constraints/$(1).func.sdc ECO_HOLD_MARGIN=15 ECO_THREADS=$(NUM_CORES) \
+	    ECO_LIBS_SLOW="$(call corner_libs,SS) $(3)" \
+	    ECO_LIBS_FAST="$(call corner_libs,FF) $(4)" \
+	    DONT_USE_CELLS="$(DONT_USE)" FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_init -threads $(NUM_CORES) scripts/eco.tcl > $(BUILD_DIR)/$(1)/logs/$(2).log 2>&1 \
+	    || { tail -40 $(BUILD_DIR)/$(1)/logs/$(2).log; exit 1; }; \
+	  grep "^ECO:" $(BUILD_DIR)/$(1)/logs/$(2).log | grep -v "^ECO: kept\|^ECO: .* -> "
 
 eco-part:
 	$(call stage,prepare bfc_part,eco,$(PART_RTL))
@@ -94,15 +105,16 @@ eco-part:
 	  echo "eco-part: 5_4_eco.odb is up to date"; \
 	else \
 	  ECO_IN=$(PART_DIR)/5_3_fillcell.odb ECO_OUT=$(PART_DIR)/5_4_eco.odb \
-	    ECO_SDC=constraints/bfc_part.func.sdc ECO_HOLD_MARGIN=15 ECO_THREADS=$(NUM_CORES) \
-	    ECO_LIBS_SLOW="$(call corner_libs,SS) $(PART_MACRO_LIBS)" \
-	    ECO_LIBS_FAST="$(call corner_libs,FF) $(PART_MACRO_LIBS)" \
-	    DONT_USE_CELLS="$(DONT_USE)" FLOW_HOME=$(FLOW_HOME) \
-	    openroad -exit -no_init -threads $(NUM_CORES) scripts/eco.tcl > $(PART_DIR)/logs/5_4_eco.log 2>&1 \
-	    || { tail -40 $(PART_DIR)/logs/5_4_eco.log; exit 1; }; \
-	  grep "^ECO:" $(PART_DIR)/logs/5_4_eco.log; \
-	  cp $(PART_DIR)/5_4_eco.odb $(PART_DIR)/5_route.odb; \
+	    $(call eco_round,bfc_part,5_4_eco,$(PART_MACRO_LIBS),$(PART_MACRO_LIBS)); \
 	fi
+	if [ -f $(PART_DIR)/5_4_eco2.odb ]; then \
+	  echo "eco-part: 5_4_eco2.odb is up to date"; \
+	else \
+	  ECO_IN=$(PART_DIR)/5_4_eco.odb ECO_OUT=$(PART_DIR)/5_4_eco2.odb \
+	    ECO_TRIM_HOLD=1 ECO_DRC_IN=$(PART_DIR)/5_4_eco_drc.rpt \
+	    $(call eco_round,bfc_part,5_4_eco2,$(PART_MACRO_LIBS),$(PART_MACRO_LIBS)); \
+	fi
+	cp $(PART_DIR)/5_4_eco2.odb $(PART_DIR)/5_route.odb
 	$(call stage,done bfc_part,eco,$(PART_RTL))
 
 # Abstract and timing views for the top, one corner a session. By default
@@ -144,7 +156,25 @@ place-top: floorplan-top
 cts-top: place-top
 grt-top: cts-top
 route-top: grt-top
-finish-top: route-top
+eco-top: route-top
+finish-top: eco-top
+
+# Timing and electrical repair on the routed top (scripts/eco.tcl), one
+# round with the second partition round's steps, from the router's result
+# into 5_4_eco.odb, which the finish stage reads as 5_route.odb.
+TOP_DIR := $(BUILD_DIR)/bfc_top
+TOP_SRAM_LIBS := $(addprefix $(PLATFORM_LIB)/,fakeregfile_128x64.lib fakeram7_256x32.lib fakeram7_256x256.lib)
+eco-top:
+	$(call stage,prepare bfc_top,eco,$(TOP_SHARED) $(TOP_RTL))
+	if [ -f $(TOP_DIR)/5_4_eco.odb ]; then \
+	  echo "eco-top: 5_4_eco.odb is up to date"; \
+	else \
+	  ECO_IN=$(TOP_DIR)/5_3_fillcell.odb ECO_OUT=$(TOP_DIR)/5_4_eco.odb \
+	    ECO_REPAIR_DESIGN=1 ECO_TRIM_HOLD=1 \
+	    $(call eco_round,bfc_top,5_4_eco,$(TOP_SRAM_LIBS) $(PART_VIEW_DIR)/bfc_part_slow.lib,$(TOP_SRAM_LIBS) $(PART_VIEW_DIR)/bfc_part_fast.lib); \
+	fi
+	cp $(TOP_DIR)/5_4_eco.odb $(TOP_DIR)/5_route.odb
+	$(call stage,done bfc_top,eco,$(TOP_SHARED) $(TOP_RTL))
 
 # Sign-off's IR feed points under the bump array, from the top's grid
 bumps: floorplan-top

@@ -161,6 +161,78 @@ estimate_parasitics -global_routing
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
+# Electrical repair (ECO_REPAIR_DESIGN)
+# After the first round, sign-off read slew over 0.32 ns at 607 pins at
+# SS, most of them scan enables and restitched scan inputs, whose nets the
+# flow had last repaired on placement estimates. A later round repairs
+# slew and capacitance on the extracted wires, 10% inside the limits.
+# On the partition's first-round database it stopped with RSZ-0074 (a net
+# whose global route reached 7 of its 8 pins), and with placement
+# estimates in place of the global routes it left 136 pins over the limit
+# and hold at -39.1 ps, so the partition's second round runs without it.
+if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+}
+
+# Hold buffers on failing setup paths (ECO_TRIM_HOLD)
+# Hold repair in the flow, on clock and wire estimates, put delay buffers
+# (HB4xp67, about 40 ps at FF and 105 ps at SS) on paths that now miss
+# setup while they meet hold by over 100 ps. Each such buffer on a failing
+# path is swapped for a plain buffer; where the hold slack at its output
+# then falls under the margin, the swap is taken back. The swap is a
+# resize, so the cell is legalized and its nets rerouted below.
+proc eco_trim_hold {margin plain} {
+  set tried {}
+  set swapped 0
+  for {set pass 1} {$pass <= 5} {incr pass} {
+    # Names first: a swap invalidates the timer's paths.
+    set names {}
+    foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 \
+        -group_path_count 2000 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set inst [$pin instance]
+        set name [get_full_name $inst]
+        if {[string match HB*xp67_* [get_property $inst ref_name]] && $name ni $tried && $name ni $names} {
+          lappend names $name
+        }
+      }
+    }
+    set found 0
+    foreach name $names {
+      lappend tried $name
+      set inst [get_cells $name]
+      set master [get_property $inst ref_name]
+      replace_cell $inst $plain
+      # The timer's incremental worst slack went stale after a swap (it
+      # read -591.9 ps where a full update and report_checks read -26.4),
+      # so each swap is timed afresh.
+      sta::delays_invalid
+      set slack [get_property [get_pins -of_objects [get_cells $name] -filter "direction == output"] slack_min]
+      if {$slack < $margin} {
+        replace_cell [get_cells $name] $master
+        sta::delays_invalid
+        puts [format "ECO: kept %s (%s), hold at its output %.1f ps with %s" $name $master $slack $plain]
+      } else {
+        incr swapped
+        incr found
+        puts [format "ECO: %s %s -> %s, hold at its output %.1f ps" $name $master $plain $slack]
+      }
+    }
+    if {$found == 0} {
+      break
+    }
+  }
+  puts [format "ECO: %d hold buffers on failing setup paths swapped for %s, setup %.2f ps (slow), hold %.2f ps (fast)" \
+    $swapped $plain [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
+}
+if {[info exists ::env(ECO_TRIM_HOLD)] && $::env(ECO_TRIM_HOLD)} {
+  eco_trim_hold $::env(ECO_HOLD_MARGIN) BUFx2_ASAP7_75t_R
+}
+
 # Removing a buffer merges two nets, which the incremental global router
 # refused on the routed partition (GRT-0013, net1178 into net9195), so
 # setup repair keeps the buffers it finds.
@@ -232,6 +304,36 @@ foreach net [$block getNets] {
 }
 puts "ECO: $added cells added, $resized resized, $swapped swapped in place"
 puts "ECO: wires taken off $changed nets, kept on $kept nets with swapped cells only"
+
+# Nets of the input's router violations (ECO_DRC_IN)
+# The router's violations that a round leaves (shorts at a macro's pins)
+# are not on nets that repair touches. Their nets lose their wires too, so
+# that the router routes them again from their guides.
+if {[info exists ::env(ECO_DRC_IN)] && $::env(ECO_DRC_IN) ne ""} {
+  if {![file isfile $::env(ECO_DRC_IN)]} {
+    error "ECO: no router report at $::env(ECO_DRC_IN)"
+  }
+  set file [open $::env(ECO_DRC_IN)]
+  set report [read $file]
+  close $file
+  set rerouted {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} $report] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "ECO: the router report names net $name, which is not in the block"
+    }
+    if {[$net isSpecial] || $name in $rerouted} {
+      continue
+    }
+    lappend rerouted $name
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr changed
+    }
+  }
+  puts "ECO: wires taken off [llength $rerouted] nets of the input's router violations: $rerouted"
+}
 
 global_route -end_incremental -allow_congestion
 

@@ -61,6 +61,7 @@ STAGES = {
                          "flow/common/clock.tcl"]),
         ("grt", ["5_1_"], ["flow/common/legalize.tcl", "flow/common/route.tcl", "flow/bfc_top/route.tcl"]),
         ("route", ["5_2_", "5_3_", "5_route"], []),
+        ("eco", ["5_4_"], ["scripts/eco.tcl"]),
         ("finish", ["6_"], ["flow/bfc_top/final.tcl"]),
     ],
 }
