@@ -28,9 +28,9 @@ puts "Route: M6 keeps 10% of its tracks back, the other layers the platform's 25
 # With 10 extra rounds (the flow's GLOBAL_ROUTE_ARGS) the seventeenth pass's
 # overflow fell from 10,134 units after the fifth round to 2,318 after the
 # tenth and 1,404 at the end, nearly all of it one wire over a gcell of 3
-# tracks; 432 units lay on one gcell row at y 53 um, where four in_data
-# broadcast wires run straight from the west column to the east
-# partitions' pins. The rounds are raised to 40 here, where the stage's
+# tracks; 432 units lay on one gcell row at y 53 um, where four bits of
+# an input slice (beat_data) run straight from the ingress in the west
+# column over the south-west partition to the south-east partition's pins. The rounds are raised to 40 here, where the stage's
 # own inputs hold them.
 if {![regsub -- {-congestion_iterations \d+} $::env(GLOBAL_ROUTE_ARGS) {-congestion_iterations 40} args]} {
   error "route.tcl: GLOBAL_ROUTE_ARGS has no -congestion_iterations"
