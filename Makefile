@@ -111,7 +111,7 @@ eco-part:
 	  echo "eco-part: 5_4_eco2.odb is up to date"; \
 	else \
 	  ECO_IN=$(PART_DIR)/5_4_eco.odb ECO_OUT=$(PART_DIR)/5_4_eco2.odb \
-	    ECO_TRIM_HOLD=1 ECO_DRC_IN=$(PART_DIR)/5_4_eco_drc.rpt \
+	    ECO_TRIM_HOLD=1 ECO_TRIM_WINDOW=100 ECO_SETUP_MARGIN=20 ECO_DRC_IN=$(PART_DIR)/5_4_eco_drc.rpt \
 	    $(call eco_round,bfc_part,5_4_eco2,$(PART_MACRO_LIBS),$(PART_MACRO_LIBS)); \
 	fi
 	cp $(PART_DIR)/5_4_eco2.odb $(PART_DIR)/5_route.odb
@@ -170,7 +170,7 @@ eco-top:
 	  echo "eco-top: 5_4_eco.odb is up to date"; \
 	else \
 	  ECO_IN=$(TOP_DIR)/5_3_fillcell.odb ECO_OUT=$(TOP_DIR)/5_4_eco.odb \
-	    ECO_REPAIR_DESIGN=1 ECO_TRIM_HOLD=1 \
+	    ECO_REPAIR_DESIGN=1 ECO_TRIM_HOLD=1 ECO_TRIM_WINDOW=100 ECO_SETUP_MARGIN=20 \
 	    $(call eco_round,bfc_top,5_4_eco,$(TOP_SRAM_LIBS) $(PART_VIEW_DIR)/bfc_part_slow.lib,$(TOP_SRAM_LIBS) $(PART_VIEW_DIR)/bfc_part_fast.lib); \
 	fi
 	cp $(TOP_DIR)/5_4_eco.odb $(TOP_DIR)/5_route.odb

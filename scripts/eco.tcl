@@ -170,24 +170,44 @@ foreach corner {slow fast} {
 # whose global route reached 7 of its 8 pins), and with placement
 # estimates in place of the global routes it left 136 pins over the limit
 # and hold at -39.1 ps, so the partition's second round runs without it.
+# Where it stops so on another database, the round goes on without it and
+# says so.
 if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
-  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  if {[catch {repair_design -slew_margin 10 -cap_margin 10 -verbose} message]} {
+    puts "ECO: repair_design stopped ($message); the round goes on without it"
+  }
 }
 
-# Hold buffers on failing setup paths (ECO_TRIM_HOLD)
-# Hold repair in the flow, on clock and wire estimates, put delay buffers
-# (HB4xp67, about 40 ps at FF and 105 ps at SS) on paths that now miss
-# setup while they meet hold by over 100 ps. Each such buffer on a failing
-# path is swapped for a plain buffer; where the hold slack at its output
-# then falls under the margin, the swap is taken back. The swap is a
-# resize, so the cell is legalized and its nets rerouted below.
-proc eco_trim_hold {margin plain} {
+# Removing a buffer merges two nets, which the incremental global router
+# refused on the routed partition (GRT-0013, net1178 into net9195), so
+# setup repair keeps the buffers it finds.
+# A later round aims past zero (ECO_SETUP_MARGIN ps), since the rerouted
+# nets came out slower than their estimates.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+repair_timing -setup -setup_margin $setup_margin \
+  -max_passes 50 -max_iterations 200 -skip_last_gasp -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -max_passes 50 -max_iterations 200 -max_buffer_percent 5 -verbose
+
+# Hold buffers on near-critical setup paths (ECO_TRIM_HOLD)
+# Hold repair, on clock and wire estimates, put delay buffers (HB4xp67,
+# about 40 ps at FF and 105 ps at SS) on paths that meet hold by over
+# 100 ps and then missed setup once rerouted: the first round's repair
+# estimated -15.7 ps, and its routed result read -94.8 ps through two such
+# buffers. After repair, each such buffer on a path with less setup slack
+# than ECO_TRIM_WINDOW ps is swapped for a plain buffer; where the hold
+# slack at its output then falls under the margin, the swap is taken back.
+# The swap is a resize, so the cell is legalized and its nets rerouted
+# below. It comes after repair: a repair_timing after replace_cell stopped
+# with EST-0104 (inconsistent parasitics state), even with the parasitics
+# estimated and read again.
+proc eco_trim_hold {margin plain window} {
   set tried {}
   set swapped 0
   for {set pass 1} {$pass <= 5} {incr pass} {
     # Names first: a swap invalidates the timer's paths.
     set names {}
-    foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 \
+    foreach path [find_timing_paths -path_delay max -corner slow -slack_max $window \
         -group_path_count 2000 -endpoint_path_count 1] {
       foreach point [get_property $path points] {
         set pin [get_property $point pin]
@@ -226,19 +246,13 @@ proc eco_trim_hold {margin plain} {
       break
     }
   }
-  puts [format "ECO: %d hold buffers on failing setup paths swapped for %s, setup %.2f ps (slow), hold %.2f ps (fast)" \
-    $swapped $plain [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
+  puts [format "ECO: %d hold buffers on paths under %s ps of setup slack swapped for %s, setup %.2f ps (slow), hold %.2f ps (fast)" \
+    $swapped $window $plain [sta::worst_slack -corner slow -max] [sta::worst_slack -corner fast -min]]
 }
 if {[info exists ::env(ECO_TRIM_HOLD)] && $::env(ECO_TRIM_HOLD)} {
-  eco_trim_hold $::env(ECO_HOLD_MARGIN) BUFx2_ASAP7_75t_R
+  eco_trim_hold $::env(ECO_HOLD_MARGIN) BUFx2_ASAP7_75t_R $::env(ECO_TRIM_WINDOW)
 }
 
-# Removing a buffer merges two nets, which the incremental global router
-# refused on the routed partition (GRT-0013, net1178 into net9195), so
-# setup repair keeps the buffers it finds.
-repair_timing -setup -max_passes 50 -max_iterations 200 -skip_last_gasp -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
-  -max_passes 50 -max_iterations 200 -max_buffer_percent 5 -verbose
 
 # Legalize new and resized cells only
 # Swapped cells keep their footprint and stay locked with the rest.
