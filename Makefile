@@ -83,8 +83,12 @@ finish-part: eco-part
 # The first takes the router's own result into 5_4_eco.odb; the second
 # repairs slew on the extracted wires, swaps hold buffers off failing setup
 # paths, repairs timing again and reroutes the nets of the first round's
-# router violations, into 5_4_eco2.odb, which the finish stage reads as
-# 5_route.odb. The stage script removes both databases when their inputs
+# router violations, into 5_4_eco2.odb; the third only swaps hold buffers
+# on the extracted wires, into 5_4_eco3.odb; the fourth repairs setup by
+# threshold swaps only, which keep the wires, into 5_4_eco4.odb, which the
+# finish stage reads as 5_route.odb. The swap's window is 30 ps: at 100 ps the second round
+# had swapped 197 buffers and kept 47 in 20 minutes, still on its first
+# pass. The stage script removes both databases when their inputs
 # changed, so a database that is still there is current.
 PLATFORM_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 corner_libs = $(foreach vt,LVT RVT SLVT,$(sort $(wildcard $(PLATFORM_LIB)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)))
@@ -111,10 +115,24 @@ eco-part:
 	  echo "eco-part: 5_4_eco2.odb is up to date"; \
 	else \
 	  ECO_IN=$(PART_DIR)/5_4_eco.odb ECO_OUT=$(PART_DIR)/5_4_eco2.odb \
-	    ECO_TRIM_HOLD=1 ECO_TRIM_WINDOW=100 ECO_SETUP_MARGIN=20 ECO_DRC_IN=$(PART_DIR)/5_4_eco_drc.rpt \
+	    ECO_TRIM_HOLD=1 ECO_TRIM_WINDOW=30 ECO_SETUP_MARGIN=20 ECO_DRC_IN=$(PART_DIR)/5_4_eco_drc.rpt \
 	    $(call eco_round,bfc_part,5_4_eco2,$(PART_MACRO_LIBS),$(PART_MACRO_LIBS)); \
 	fi
-	cp $(PART_DIR)/5_4_eco2.odb $(PART_DIR)/5_route.odb
+	if [ -f $(PART_DIR)/5_4_eco3.odb ]; then \
+	  echo "eco-part: 5_4_eco3.odb is up to date"; \
+	else \
+	  ECO_IN=$(PART_DIR)/5_4_eco2.odb ECO_OUT=$(PART_DIR)/5_4_eco3.odb \
+	    ECO_SKIP_REPAIR=1 ECO_TRIM_HOLD=1 ECO_TRIM_WINDOW=30 ECO_DRC_IN=$(PART_DIR)/5_4_eco2_drc.rpt \
+	    $(call eco_round,bfc_part,5_4_eco3,$(PART_MACRO_LIBS),$(PART_MACRO_LIBS)); \
+	fi
+	if [ -f $(PART_DIR)/5_4_eco4.odb ]; then \
+	  echo "eco-part: 5_4_eco4.odb is up to date"; \
+	else \
+	  ECO_IN=$(PART_DIR)/5_4_eco3.odb ECO_OUT=$(PART_DIR)/5_4_eco4.odb \
+	    ECO_FOOTPRINT_ONLY=1 ECO_SETUP_MARGIN=5 \
+	    $(call eco_round,bfc_part,5_4_eco4,$(PART_MACRO_LIBS),$(PART_MACRO_LIBS)); \
+	fi
+	cp $(PART_DIR)/5_4_eco4.odb $(PART_DIR)/5_route.odb
 	$(call stage,done bfc_part,eco,$(PART_RTL))
 
 # Abstract and timing views for the top, one corner a session. By default
@@ -170,7 +188,7 @@ eco-top:
 	  echo "eco-top: 5_4_eco.odb is up to date"; \
 	else \
 	  ECO_IN=$(TOP_DIR)/5_3_fillcell.odb ECO_OUT=$(TOP_DIR)/5_4_eco.odb \
-	    ECO_REPAIR_DESIGN=1 ECO_TRIM_HOLD=1 ECO_TRIM_WINDOW=100 ECO_SETUP_MARGIN=20 \
+	    ECO_REPAIR_DESIGN=1 ECO_TRIM_HOLD=1 ECO_TRIM_WINDOW=30 ECO_SETUP_MARGIN=20 \
 	    $(call eco_round,bfc_top,5_4_eco,$(TOP_SRAM_LIBS) $(PART_VIEW_DIR)/bfc_part_slow.lib,$(TOP_SRAM_LIBS) $(PART_VIEW_DIR)/bfc_part_fast.lib); \
 	fi
 	cp $(TOP_DIR)/5_4_eco.odb $(TOP_DIR)/5_route.odb

@@ -314,3 +314,66 @@ RTL and floorplan were not yet in runs/signoff.csv. The run with
 (not signed off): 22 passed; open: routing, lvs, slack, clocks,
 electrical``, every miss on the pending list. Mutants, gate-level simulation,
 the ``rtl`` check and equivalence pass.
+
+8. Second and third ECO rounds
+==============================
+
+The first round's routed result missed setup by 94.8 ps on a path from
+the tile buffer's queue pointer to tile buffer 1's write data that held
+two hold buffers (HB4xp67, 107 and 136 ps at SS); on the extracted wires
+their outputs met hold by 127 and 54 ps. The ECO stage now runs further
+rounds from the round before (``scripts/eco.tcl``; the Makefile's
+``eco-part``), each on its own extraction. They were run from the first
+round's database of the session before, with the stage's stamps recorded
+after them, since the first round's steps did not change.
+
+Second round (``5_4_eco2.odb``): setup repair aiming 20 ps past zero, hold
+repair, then each HB4xp67 on a path within 30 ps of setup swapped for a
+BUFx2 where its output keeps 15 ps of hold, and the two nets of the first
+round's shorts rerouted. Three tries stopped before the router:
+
+============================  ===================================================
+Try                           Stop
+============================  ===================================================
+slew repair first             RSZ-0074 in ``repair_design`` (a net whose global
+                              route reached 7 of its 8 pins); with placement
+                              estimates in a probe it left 136 pins over the
+                              limit and hold at -39.1 ps, so it is not used
+swap before repair            SIGABRT in ``get_property`` on a timing path
+                              after ``replace_cell``; then EST-0104
+                              (inconsistent parasitics state) in the repair
+                              after the swaps, also with the parasitics
+                              estimated and read again (probe)
+swap after repair, 100 ps     197 swaps and 47 taken back in 20 minutes, on
+                              the first of its passes; stopped
+============================  ===================================================
+
+A probe also showed the timer's incremental worst slack going stale after
+a swap (-591.9 ps, where a full update and ``report_checks`` read
+-26.4 ps), so each swap is now timed afresh. The round that ran: repair's
+estimate +3.25 ps (41 endpoints under the 20 ps aim), 48 hold buffers,
+37 swaps, 63 cells added, 83 resized and 67 swapped in place, wires taken
+off 298 nets; the router went from 6,197 violations to 2 in its passes.
+
+.. code-block:: text
+
+   ECO: setup WNS -94.75 -> -42.63 ps, TNS -1894.41 -> -1418.10 ps (slow)
+   ECO: hold WNS -15.99 -> 7.84 ps, TNS -18.53 -> 0.00 ps (fast)
+   ECO: drc violations 2
+
+net9609's short is gone; net9618 (codebook 0's read address bit 5, driven
+from a hold buffer below the macro) shorts again to the macro and to VSS,
+now at y 139.7 um. The worst path is the same, 52 ps faster by threshold
+swaps on its first cells; its two hold buffers were not swapped, since on
+the repair's estimates the path lay more than 30 ps inside setup, which
+the routed wires did not bear out.
+
+The sign-off run on it (``build/signoff14/bfc_part``): hold now passes
+at every corner (35 of 36 slack items), setup -42.6 ps at SS (25 of
+21,883 endpoints, 0.31 ns in all), LVS 1 short (net9618 to VSS), clock
+slew 71.5 ps at 16 pins at TT, slew over 0.32 ns at 623 pins at SS.
+
+Third round (``5_4_eco3.odb``): no repair, only the swap, on the second
+round's extraction, and net9618 rerouted once more.
+
+(to be completed)

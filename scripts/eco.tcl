@@ -183,11 +183,27 @@ if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
 # setup repair keeps the buffers it finds.
 # A later round aims past zero (ECO_SETUP_MARGIN ps), since the rerouted
 # nets came out slower than their estimates.
+# A round with ECO_SKIP_REPAIR set only swaps hold buffers, on the
+# extracted wires: the second round's repair estimated +3.25 ps, and its
+# routed result read -42.6 ps on a path that still held two hold buffers
+# with 21 and 103 ps of hold to spare, which the swap, run after repair on
+# the estimates, had not seen within its window.
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
-repair_timing -setup -setup_margin $setup_margin \
-  -max_passes 50 -max_iterations 200 -skip_last_gasp -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
-  -max_passes 50 -max_iterations 200 -max_buffer_percent 5 -verbose
+# A round with ECO_FOOTPRINT_ONLY set repairs setup by cells of the same
+# footprint only (in ASAP7 a threshold swap), which keep every wire, so
+# that its result is timed on the extracted wires as repair saw them.
+if {[info exists ::env(ECO_SKIP_REPAIR)] && $::env(ECO_SKIP_REPAIR)} {
+  puts "ECO: no repair in this round"
+} elseif {[info exists ::env(ECO_FOOTPRINT_ONLY)] && $::env(ECO_FOOTPRINT_ONLY)} {
+  repair_timing -setup -setup_margin $setup_margin -match_cell_footprint \
+    -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -skip_last_gasp \
+    -max_passes 50 -max_iterations 200 -verbose
+} else {
+  repair_timing -setup -setup_margin $setup_margin \
+    -max_passes 50 -max_iterations 200 -skip_last_gasp -skip_buffer_removal -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+    -max_passes 50 -max_iterations 200 -max_buffer_percent 5 -verbose
+}
 
 # Hold buffers on near-critical setup paths (ECO_TRIM_HOLD)
 # Hold repair, on clock and wire estimates, put delay buffers (HB4xp67,
