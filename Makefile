@@ -85,8 +85,9 @@ finish-part: eco-part
 # paths, repairs timing again and reroutes the nets of the first round's
 # router violations, into 5_4_eco2.odb; the third only swaps hold buffers
 # on the extracted wires, into 5_4_eco3.odb; the fourth repairs setup by
-# threshold swaps only, which keep the wires, into 5_4_eco4.odb, which the
-# finish stage reads as 5_route.odb. The swap's window is 30 ps: at 100 ps the second round
+# cells of the same footprint, into 5_4_eco4.odb; the fifth by threshold
+# swaps alone, which keep every wire and need no router, into
+# 5_4_eco5.odb, which the finish stage reads as 5_route.odb. The swap's window is 30 ps: at 100 ps the second round
 # had swapped 197 buffers and kept 47 in 20 minutes, still on its first
 # pass. The stage script removes both databases when their inputs
 # changed, so a database that is still there is current.
@@ -132,7 +133,14 @@ eco-part:
 	    ECO_FOOTPRINT_ONLY=1 ECO_SETUP_MARGIN=5 \
 	    $(call eco_round,bfc_part,5_4_eco4,$(PART_MACRO_LIBS),$(PART_MACRO_LIBS)); \
 	fi
-	cp $(PART_DIR)/5_4_eco4.odb $(PART_DIR)/5_route.odb
+	if [ -f $(PART_DIR)/5_4_eco5.odb ]; then \
+	  echo "eco-part: 5_4_eco5.odb is up to date"; \
+	else \
+	  ECO_IN=$(PART_DIR)/5_4_eco4.odb ECO_OUT=$(PART_DIR)/5_4_eco5.odb \
+	    ECO_FOOTPRINT_ONLY=1 ECO_SEQUENCE=vt_swap ECO_SETUP_MARGIN=5 \
+	    $(call eco_round,bfc_part,5_4_eco5,$(PART_MACRO_LIBS),$(PART_MACRO_LIBS)); \
+	fi
+	cp $(PART_DIR)/5_4_eco5.odb $(PART_DIR)/5_route.odb
 	$(call stage,done bfc_part,eco,$(PART_RTL))
 
 # Abstract and timing views for the top, one corner a session. By default

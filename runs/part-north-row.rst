@@ -374,6 +374,33 @@ at every corner (35 of 36 slack items), setup -42.6 ps at SS (25 of
 slew 71.5 ps at 16 pins at TT, slew over 0.32 ns at 623 pins at SS.
 
 Third round (``5_4_eco3.odb``): no repair, only the swap, on the second
-round's extraction, and net9618 rerouted once more.
+round's extraction, and net9618 rerouted once more. 86 hold buffers were
+swapped (setup -26.34 ps on the extracted wires before routing); the
+router went 1,126, 363, 295, ... 16, then 2 violations from pass 13 to
+its end, again net9618.
+
+Fourth round (``5_4_eco4.odb``): setup repair with cells of the same
+footprint only (``-match_cell_footprint``, no buffering, cloning or pin
+swaps), aiming 5 ps past zero. The repair's estimate went from -23.5 ps
+to +5.2 ps with 13 cells (11 sized up, 2 threshold swaps), 8 of which
+changed their pin shapes, so 15 nets lost their wires; the router went
+782, 87, 19, 7, 7, 2, ... and reached 0 violations at pass 34, the short
+of net9618 gone with them.
+
+Fifth round (``5_4_eco5.odb``): threshold swaps alone (``-sequence
+vt_swap``), which keep every wire, so the round needs no router.
+
+=================  ===============  ===============  ==========
+Round              Setup at SS      Hold at FF       Router
+=================  ===============  ===============  ==========
+first (d06549f)    -94.75 ps        -15.99 ps        3
+second             -42.63 ps        +7.84 ps         2
+third              -23.54 ps        +7.84 ps         2
+fourth             -10.26 ps        +7.79 ps         0
+=================  ===============  ===============  ==========
+
+Figures are the ECO stage's own extraction and timing (``ECO: setup WNS``
+lines of ``build/bfc_part/logs/5_4_eco*.log``); TNS went -1,894.4,
+-1,418.1, -870.9 and -82.6 ps.
 
 (to be completed)
