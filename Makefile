@@ -85,9 +85,8 @@ finish-part: eco-part
 # paths, repairs timing again and reroutes the nets of the first round's
 # router violations, into 5_4_eco2.odb; the third only swaps hold buffers
 # on the extracted wires, into 5_4_eco3.odb; the fourth repairs setup by
-# cells of the same footprint, into 5_4_eco4.odb; the fifth by threshold
-# swaps alone, which keep every wire and need no router, into
-# 5_4_eco5.odb, which the finish stage reads as 5_route.odb. The swap's window is 30 ps: at 100 ps the second round
+# cells of the same footprint, into 5_4_eco4.odb, which the finish stage
+# reads as 5_route.odb. The swap's window is 30 ps: at 100 ps the second round
 # had swapped 197 buffers and kept 47 in 20 minutes, still on its first
 # pass. The stage script removes both databases when their inputs
 # changed, so a database that is still there is current.
@@ -104,43 +103,22 @@ eco_round = ECO_SDC=constraints/$(1).func.sdc ECO_HOLD_MARGIN=15 ECO_THREADS=$(N
 	    || { tail -40 $(BUILD_DIR)/$(1)/logs/$(2).log; exit 1; }; \
 	  grep "^ECO:" $(BUILD_DIR)/$(1)/logs/$(2).log | grep -v "^ECO: kept\|^ECO: .* -> "
 
+# $(call part_eco,ROUND,FROM,SETTINGS): one round into 5_4_ROUND.odb,
+# skipped where that database is still there.
+part_eco = if [ -f $(PART_DIR)/5_4_$(1).odb ]; then \
+	  echo "eco-part: 5_4_$(1).odb is up to date"; \
+	else \
+	  ECO_IN=$(PART_DIR)/$(2).odb ECO_OUT=$(PART_DIR)/5_4_$(1).odb $(3) \
+	    $(call eco_round,bfc_part,5_4_$(1),$(PART_MACRO_LIBS),$(PART_MACRO_LIBS)); \
+	fi
+
 eco-part:
 	$(call stage,prepare bfc_part,eco,$(PART_RTL))
-	if [ -f $(PART_DIR)/5_4_eco.odb ]; then \
-	  echo "eco-part: 5_4_eco.odb is up to date"; \
-	else \
-	  ECO_IN=$(PART_DIR)/5_3_fillcell.odb ECO_OUT=$(PART_DIR)/5_4_eco.odb \
-	    $(call eco_round,bfc_part,5_4_eco,$(PART_MACRO_LIBS),$(PART_MACRO_LIBS)); \
-	fi
-	if [ -f $(PART_DIR)/5_4_eco2.odb ]; then \
-	  echo "eco-part: 5_4_eco2.odb is up to date"; \
-	else \
-	  ECO_IN=$(PART_DIR)/5_4_eco.odb ECO_OUT=$(PART_DIR)/5_4_eco2.odb \
-	    ECO_TRIM_HOLD=1 ECO_TRIM_WINDOW=30 ECO_SETUP_MARGIN=20 ECO_DRC_IN=$(PART_DIR)/5_4_eco_drc.rpt \
-	    $(call eco_round,bfc_part,5_4_eco2,$(PART_MACRO_LIBS),$(PART_MACRO_LIBS)); \
-	fi
-	if [ -f $(PART_DIR)/5_4_eco3.odb ]; then \
-	  echo "eco-part: 5_4_eco3.odb is up to date"; \
-	else \
-	  ECO_IN=$(PART_DIR)/5_4_eco2.odb ECO_OUT=$(PART_DIR)/5_4_eco3.odb \
-	    ECO_SKIP_REPAIR=1 ECO_TRIM_HOLD=1 ECO_TRIM_WINDOW=30 ECO_DRC_IN=$(PART_DIR)/5_4_eco2_drc.rpt \
-	    $(call eco_round,bfc_part,5_4_eco3,$(PART_MACRO_LIBS),$(PART_MACRO_LIBS)); \
-	fi
-	if [ -f $(PART_DIR)/5_4_eco4.odb ]; then \
-	  echo "eco-part: 5_4_eco4.odb is up to date"; \
-	else \
-	  ECO_IN=$(PART_DIR)/5_4_eco3.odb ECO_OUT=$(PART_DIR)/5_4_eco4.odb \
-	    ECO_FOOTPRINT_ONLY=1 ECO_SETUP_MARGIN=5 \
-	    $(call eco_round,bfc_part,5_4_eco4,$(PART_MACRO_LIBS),$(PART_MACRO_LIBS)); \
-	fi
-	if [ -f $(PART_DIR)/5_4_eco5.odb ]; then \
-	  echo "eco-part: 5_4_eco5.odb is up to date"; \
-	else \
-	  ECO_IN=$(PART_DIR)/5_4_eco4.odb ECO_OUT=$(PART_DIR)/5_4_eco5.odb \
-	    ECO_FOOTPRINT_ONLY=1 ECO_SEQUENCE=vt_swap ECO_SETUP_MARGIN=5 \
-	    $(call eco_round,bfc_part,5_4_eco5,$(PART_MACRO_LIBS),$(PART_MACRO_LIBS)); \
-	fi
-	cp $(PART_DIR)/5_4_eco5.odb $(PART_DIR)/5_route.odb
+	$(call part_eco,eco,5_3_fillcell,)
+	$(call part_eco,eco2,5_4_eco,ECO_TRIM_HOLD=1 ECO_TRIM_WINDOW=30 ECO_SETUP_MARGIN=20 ECO_DRC_IN=$(PART_DIR)/5_4_eco_drc.rpt)
+	$(call part_eco,eco3,5_4_eco2,ECO_SKIP_REPAIR=1 ECO_TRIM_HOLD=1 ECO_TRIM_WINDOW=30 ECO_DRC_IN=$(PART_DIR)/5_4_eco2_drc.rpt)
+	$(call part_eco,eco4,5_4_eco3,ECO_FOOTPRINT_ONLY=1 ECO_SETUP_MARGIN=5)
+	cp $(PART_DIR)/5_4_eco4.odb $(PART_DIR)/5_route.odb
 	$(call stage,done bfc_part,eco,$(PART_RTL))
 
 # Abstract and timing views for the top, one corner a session. By default

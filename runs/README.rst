@@ -561,3 +561,23 @@ reach that stage or did not measure the figure.
      - 3 router shorts, DRC clean, LVS 1 short
      - 49.9% placed
      - part-north-row.rst
+   * - partition, ECO rounds 2 to 4 on the routed partition, finish and sign-off run (flow of 94c025f, RTL 7d19594)
+     - bfc_part
+     - sign-off (SIGNOFF FAIL only on the pending rows of routing and LVS, which were removed; open: slack, clocks, electrical)
+     - -5.3
+     - -6.0
+     - +7.8 at FF (ECO stage)
+     - 251
+     - router 0, DRC and LVS clean
+     - 49.9% placed
+     - part-north-row.rst
+   * - top seventeenth pass, finished partition's views, M6 reserve 10%, 40 global-route rounds (flow of 90b4b8b)
+     - bfc_top
+     - global route; detailed route started
+     - -4.6 after the tree
+     - -
+     - -12.9 after the tree's hold repair (TNS -141.5)
+     - 20 (1,413 after 10 rounds)
+     - -
+     - -
+     - top-seventeenth-pass.rst

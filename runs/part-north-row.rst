@@ -387,8 +387,13 @@ changed their pin shapes, so 15 nets lost their wires; the router went
 782, 87, 19, 7, 7, 2, ... and reached 0 violations at pass 34, the short
 of net9618 gone with them.
 
-Fifth round (``5_4_eco5.odb``): threshold swaps alone (``-sequence
-vt_swap``), which keep every wire, so the round needs no router.
+A fifth round, threshold swaps alone (``-sequence vt_swap``) with the
+router skipped since no net had lost its wires, made 3 swaps (-10.26 to
+-10.14 ps in the stage's timing). Its sign-off run, stopped before the
+end, found the 9 nets on those three cells open (LVS opens, and no or
+partial parasitics at every corner), so a swapped cell's wires need the
+router after all; the round and the skip were taken out, and the stage
+ends at the fourth round.
 
 =================  ===============  ===============  ==========
 Round              Setup at SS      Hold at FF       Router
@@ -403,4 +408,37 @@ Figures are the ECO stage's own extraction and timing (``ECO: setup WNS``
 lines of ``build/bfc_part/logs/5_4_eco*.log``); TNS went -1,894.4,
 -1,418.1, -870.9 and -82.6 ps.
 
-(to be completed)
+Sign-off run on the fourth round, after the finish stage
+(``signoff run signoff/bfc_part.toml --record``, ``build/signoff14/bfc_part3``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL bfc_part (not signed off): 22 passed; failed: routing, lvs; open: slack, clocks, electrical
+
+``routing`` and ``lvs`` fail only because nothing fails under their
+pending rows any more (0 router violations, no short, no open), so both
+rows are removed. The rest:
+
+=========================  ====================  ==========================
+Check                      First round           Fourth round
+=========================  ====================  ==========================
+setup at SS                -94.8 ps (81)         -5.3 ps (2 endpoints, the
+                                                 synchronized reset register
+                                                 to g_hist[5]'s clock-gate
+                                                 enable)
+hold                       -16.0 ps at FF (3)    met at every corner
+router violations          3 shorts              0
+LVS                        1 short               clean
+DRC, IR drop               pass                  pass
+clock slew at TT           71.5 ps at 16 pins    71.5 ps at 16 pins
+slew over 0.32 ns at SS    607 pins              625 pins
+capacitance                1 pin (25.6 fF)       1 pin (25.7 fF)
+=========================  ====================  ==========================
+
+The figures went into runs/signoff.csv with ``--record``. The slew
+misses are the scan inputs of the restitched chains and the scan enables,
+whose nets were last repaired on placement estimates; the ECO stage's slew
+repair stopped with RSZ-0074 (above). The clock slew is one leaf of
+g_hist[0]'s gated clock whose wire runs to its bins SRAM's clock pins.
+The partition's views were not written again in this session, so the
+top's seventeenth pass rests on the first round's views.

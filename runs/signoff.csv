@@ -4,18 +4,18 @@ bfc_part,bench_cycles,4096
 bfc_part,bench_values_per_cycle,24
 bfc_part,bench_values_per_cycle_outliers,24
 bfc_part,bench_worst_values_per_cycle,24
-bfc_part,cell_area_um2,10300.5
+bfc_part,cell_area_um2,10306.3
 bfc_part,core_area_um2,40475.7
 bfc_part,die_area_um2,41366.9
 bfc_part,excepted_endpoints,0
 bfc_part,exceptions,4
-bfc_part,hold_slack_ns,-0.015987
+bfc_part,hold_slack_ns,0.00779
 bfc_part,period_ns,1
-bfc_part,power_mw,160.79
-bfc_part,setup_slack_ns,-0.094755
+bfc_part,power_mw,160.803
+bfc_part,setup_slack_ns,-0.00529
 bfc_part,synth_cells,67044
 bfc_part,timed_endpoints,44384
-bfc_part,wire_length_um,697112
+bfc_part,wire_length_um,697235
 bfc_top,bench_cycles,4096
 bfc_top,bench_values_per_cycle,24
 bfc_top,bench_worst_values_per_cycle,24

@@ -195,11 +195,7 @@ set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP
 if {[info exists ::env(ECO_SKIP_REPAIR)] && $::env(ECO_SKIP_REPAIR)} {
   puts "ECO: no repair in this round"
 } elseif {[info exists ::env(ECO_FOOTPRINT_ONLY)] && $::env(ECO_FOOTPRINT_ONLY)} {
-  # ECO_SEQUENCE narrows the moves further (vt_swap: threshold swaps only;
-  # the fourth round's size-ups moved pins, and its 15 rerouted nets came
-  # out 15 ps slower than its estimate).
-  set sequence [expr {[info exists ::env(ECO_SEQUENCE)] ? [list -sequence $::env(ECO_SEQUENCE)] : {}}]
-  repair_timing -setup -setup_margin $setup_margin -match_cell_footprint {*}$sequence \
+  repair_timing -setup -setup_margin $setup_margin -match_cell_footprint \
     -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -skip_last_gasp \
     -max_passes 50 -max_iterations 200 -verbose
 } else {
@@ -380,48 +376,44 @@ global_route -end_incremental -allow_congestion
 # The router runs to its own end (64 passes) or to no violation. Bounded
 # to 8 passes, a round that had 12,607 violations after its first pass
 # could not have finished.
-# With no net changed (threshold swaps only) the wires stand as they are,
-# and the router is not run.
+# The router runs in every round, also where only threshold swaps were
+# made: a round of three swaps that kept its wires and skipped the router
+# left the 9 nets on those cells open in sign-off's LVS and parasitics.
 set route_iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 64}]
 set route_args [list \
   -droute_end_iter $route_iterations \
   -output_drc [file rootname $design_out]_drc.rpt \
   -verbose 1]
-if {$changed == 0} {
-  puts "ECO: no net changed, the router is not run"
-  set violations "not routed in this round"
-} else {
-  for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-    if {$attempt >= 3 || $pins eq ""} {
-      error "ECO: detailed routing failed: $message"
-    }
-    foreach {- pin} $pins {
-      set iterm [$block findITerm $pin]
-      if {$iterm ne "NULL"} {
-        set net [$iterm getNet]
-      } else {
-        set bterm [$block findBTerm [regsub {^PIN/} $pin ""]]
-        if {$bterm eq "NULL"} {
-          error "ECO: DRT-1231 names $pin, which is not in the block"
-        }
-        set net [$bterm getNet]
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+  if {$attempt >= 3 || $pins eq ""} {
+    error "ECO: detailed routing failed: $message"
+  }
+  foreach {- pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm ne "NULL"} {
+      set net [$iterm getNet]
+    } else {
+      set bterm [$block findBTerm [regsub {^PIN/} $pin ""]]
+      if {$bterm eq "NULL"} {
+        error "ECO: DRT-1231 names $pin, which is not in the block"
       }
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        puts "ECO: wires taken off [$net getName] for DRT-1231 on $pin"
-        odb::dbWire_destroy [$net getWire]
-      }
+      set net [$bterm getNet]
+    }
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      puts "ECO: wires taken off [$net getName] for DRT-1231 on $pin"
+      odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "ECO: routed in $attempt attempt[expr {$attempt > 1 ? "s" : ""}]"
-  set violations [drt::detailed_route_num_drvs]
 }
+puts "ECO: routed in $attempt attempt[expr {$attempt > 1 ? "s" : ""}]"
+set violations [drt::detailed_route_num_drvs]
 
 # Fillers back in
 if {$filler_masters ne ""} {
