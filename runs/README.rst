@@ -563,7 +563,7 @@ reach that stage or did not measure the figure.
      - part-north-row.rst
    * - partition, ECO rounds 2 to 4 on the routed partition, finish and sign-off run (flow of 94c025f, RTL 7d19594)
      - bfc_part
-     - sign-off (SIGNOFF FAIL only on the pending rows of routing and LVS, which were removed; open: slack, clocks, electrical)
+     - sign-off (SIGNOFF OPEN, 25 checks passed; open: slack, clocks, electrical)
      - -5.3
      - -6.0
      - +7.8 at FF (ECO stage)
@@ -573,7 +573,7 @@ reach that stage or did not measure the figure.
      - part-north-row.rst
    * - top seventeenth pass, finished partition's views, M6 reserve 10%, 40 global-route rounds (flow of 90b4b8b)
      - bfc_top
-     - global route; detailed route started
+     - global route; detailed route, first pass 67,369 violations, not finished
      - -4.6 after the tree
      - -
      - -12.9 after the tree's hold repair (TNS -141.5)

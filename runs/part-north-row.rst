@@ -435,7 +435,17 @@ slew over 0.32 ns at SS    607 pins              625 pins
 capacitance                1 pin (25.6 fF)       1 pin (25.7 fF)
 =========================  ====================  ==========================
 
-The figures went into runs/signoff.csv with ``--record``. The slew
+The figures went into runs/signoff.csv with ``--record``. After the fifth
+round was dropped, the finish stage rebuilt ``6_final`` from the fourth
+round, and a plain sign-off run on it (``build/signoff14/bfc_part4``)
+ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN bfc_part (not signed off): 25 passed; open: slack, clocks, electrical
+
+with the same figures (setup -5.29 ps at 2 endpoints), every miss on the
+pending list and the record check passing. The slew
 misses are the scan inputs of the restitched chains and the scan enables,
 whose nets were last repaired on placement estimates; the ECO stage's slew
 repair stopped with RSZ-0074 (above). The clock slew is one leaf of
