@@ -573,7 +573,7 @@ reach that stage or did not measure the figure.
      - part-north-row.rst
    * - top seventeenth pass, finished partition's views, M6 reserve 10%, 40 global-route rounds (flow of 90b4b8b)
      - bfc_top
-     - global route; detailed route, first pass 67,369 violations, not finished
+     - global route; detailed route, passes at 67,369, 22,281 and 19,837 violations, not finished
      - -4.6 after the tree
      - -
      - -12.9 after the tree's hold repair (TNS -141.5)

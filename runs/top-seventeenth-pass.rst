@@ -121,7 +121,7 @@ route would have taken another three to four hours, which this session
 did not have, and the router's own passes work over single wires in
 isolated gcells. The route stage (``make route-top TOP_DEPS=none
 NUM_CORES=10``) began once the partition's ECO rounds had left memory,
-at 04:09. Its first pass ended after about 65 minutes with 67,369
-violations (22 to 24 GB); the later passes had not finished when this
-record was written, so the top has no routed database of the current flow yet, and
+at 04:09. Its passes ended at 67,369 violations (about 65 minutes, 22 to
+24 GB), 22,281 and 19,837, and the fourth stood at about 17,300 at
+06:15; the router had not finished when this record was written, so the top has no routed database of the current flow yet, and
 its ECO stage (``make eco-top``) has not run.

@@ -159,7 +159,7 @@ figure and cause. The top's passes since then are judged at global route.
   it stood at 1,413, and the sixteenth pass at 1,259. Detailed routing was
   started on it, against the rule of a global route without overflow,
   since another global route would have taken three to four hours; its
-  first pass ended at 67,369 violations, and the later passes had not
+  passes ended at 67,369, 22,281 and 19,837 violations, and it had not
   finished when this state was committed
   (runs/top-seventeenth-pass.rst). Region-wise reserves
   (`set_global_routing_region_adjustment`) gave M6 4.9 times its tracks in
