@@ -87,13 +87,14 @@ beats has space. A beat in the buffer is admitted only while all of these hold:
 * every partition's tile buffer has room in the open tile for the beat's
   symbols and six more records, counted as in the Boarfish-COMP
   specification, section 6.3,
-* for a tile's first beat, fewer than 8 compressed tiles are between
-  admission and emission.
+* for a tile's first beat, fewer than 8 compressed tiles are admitted and
+  not yet fully emitted (their last word transferred).
 
 While admission is stopped the buffer fills and ``in_ready`` falls. No beat is
-transferred while ``CTRL.enable`` is 0, so every beat is taken with the
-``SCALE`` value in effect at its transfer. Beats already in the buffer when
-``CTRL.enable`` is cleared are admitted once it is set again.
+transferred while ``CTRL.enable`` is 0 at the input (section 7), so every
+beat is taken with the ``SCALE`` value in effect at its transfer. Beats
+already in the buffer when ``CTRL.enable`` is cleared are admitted once it is
+set again.
 
 A source that pauses in mid-tile leaves the tile's last admitted beat held in
 the block. The tile is completed when the source continues, when a mark or
@@ -269,8 +270,11 @@ tile. A compressed tile uses the ``SCALE`` value in effect when its first beat
 was accepted at ``in_``, so a write applies from the next tile whose first
 beat is accepted after the write's ``reg_ack``, and a read returns the last
 value written.
-``busy`` is 1 while the block holds any admitted beat, record, code or chunk of
-a tile that has not been fully emitted, including a beat held at the input.
+``busy`` is 1 while the block holds any beat, record, code or chunk of a tile
+that has not been fully emitted, including beats that wait in the input
+buffer, also while ``CTRL.enable`` is 0. ``busy`` is taken from a register on
+``clk``, so a read whose ``reg_req`` is first sampled before the first ``clk``
+edge after the transfer of a tile's last word may still show 1.
 ``TILES`` counts up when the word with ``out_tile_end`` is transferred.
 
 
@@ -290,9 +294,8 @@ Reset          Seen at the ports
                has sequence number 0 and first beat 0. Register requests that reach the
                core during the reset are answered with ``reg_error = 1``. The
                pass-through bus is not affected.
-``fab_rst_n``  ``pt_out_valid`` is low from the second ``fab_clk`` edge after the fall until
-               a word presented after the release has passed. Words in flight and words
-               presented during the reset are lost.
+``fab_rst_n``  ``pt_out_valid`` is low from the second ``fab_clk`` edge after the fall.
+               Words in flight and words presented until the reset ends are lost.
 ``reg_rst_n``  ``reg_ack`` falls with the pin through one AND gate. Because the pin is
                driven from a ``reg_clk`` register, ``reg_ack`` is low at the first
                ``reg_clk`` edge after the fall. A request in progress is dropped at the
@@ -300,9 +303,9 @@ Reset          Seen at the ports
                and the pass-through bus are not affected.
 =============  ===========================================================================
 
-A transfer offered in the first cycle after a reset ends is handled as in
-normal operation. A beat waits for ``in_ready``, and a register request that
-is high when ``reg_rst_n`` ends is taken as a new request and answered.
+A reset ends at the second edge of its own clock after the pin rises (the two
+more edges of the Boarfish-COMP specification, section 8.3). A transfer
+offered at a later edge is handled as in normal operation.
 
 
 -------------------------------
@@ -311,7 +314,10 @@ is high when ``reg_rst_n`` ends is taken as a new request and answered.
 
 The table gives the outcome wherever two requests can meet on one register,
 one resource or one beat. Where the order is free, both outcomes are
-allowed and the bench accepts either.
+allowed and the bench accepts either. A request meets a core reset's start
+when ``rst_n`` falls, and its end when the core leaves reset two ``clk`` edges
+after ``rst_n`` rises, between the first ``reg_clk`` edge that samples
+``reg_req`` high and the rise of ``reg_ack``.
 
 .. list-table::
    :header-rows: 1
@@ -334,12 +340,10 @@ allowed and the bench accepts either.
    * - ``STATUS`` or ``TILES`` read in the cycle the value changes
      - Old or new value, order free. A read never mixes the two.
    * - ``CTRL.enable`` cleared while beats are transferred
-     - The open tile closes on the last beat admitted before the clear reaches
-       the input. Beats already transferred but not yet admitted wait, and
-       start a new tile after ``enable`` is set again. Which beat is the last
-       is order free within a few cycles of the write, and ``in_ready`` is low
-       once ``reg_ack`` of the write has risen and the input buffer is
-       full.
+     - The clear reaches the input at a ``clk`` edge between the first
+       ``reg_clk`` edge that samples the write's ``reg_req`` high and the rise
+       of its ``reg_ack``, and the tile closes on the beat then held.
+       ``in_ready`` is low from the same edge.
    * - ``CTRL.enable`` cleared with no tile open
      - Nothing is closed and no empty tile is sent.
    * - ``CTRL.enable`` written to 1 while it is 1
@@ -374,12 +378,12 @@ allowed and the bench accepts either.
      - Ignored.
    * - Register request that reaches the core while it is in reset
      - Answered with ``reg_error = 1``, no effect.
-   * - Register request within a few cycles of a core reset's start
+   * - Register request that meets a core reset's start
      - Performed before the reset, which then returns every register to its
        reset value, or refused with ``reg_error = 1``. If the reset meets the
        answer in its crossing, ``reg_error`` may read either value and a read's
        ``reg_rdata`` is not reliable.
-   * - Register request within a few cycles of a core reset's end
+   * - Register request that meets a core reset's end
      - Refused with ``reg_error = 1`` and no effect, or performed after the
        reset and answered normally. Order free, and never both.
    * - ``reg_rst_n`` during a request

@@ -212,7 +212,9 @@ encoder places ``code_rev << offset``. A codebook entry is 16 bits,
 ``{len[3:0], code_rev[11:0]}``, where length 0 marks an unused symbol.
 
 The code of a tile is ready in every codebook within 1,536 cycles of the
-tile's last beat, and one code is finished every 512 cycles.
+tile's last beat, and one code is finished every 512 cycles. The egress offers
+word 0 of a tile's header once every earlier tile has been sent, within 8
+cycles of the code when the output is idle.
 
 
 #######
@@ -338,14 +340,14 @@ Bit                      Set when
 =======================  ===============================================================
 ``row_mark_error``       ``in_row_end`` arrives on a beat that is not the source row's
                          64th
-``tile_mark_error``      ``in_tile_end`` arrives on a beat that is not the source
-                         tile's last by count, or the 8th row ends without
+``tile_mark_error``      ``in_tile_end`` arrives on a beat that does not end the
+                         source tile's 8th row (its 64th beat or an earlier beat
+                         with ``in_row_end``), or the 8th row ends without
                          ``in_tile_end``
 =======================  ===============================================================
 
 The row or tile is closed at the mark or by the count, whichever comes
-first. ``in_row_end`` is optional on a row's 64th beat, and ``in_tile_end`` is
-expected on the last beat of the 8th row.
+first. ``in_row_end`` is optional on a row's 64th beat.
 
 ======
 Enable
@@ -372,6 +374,11 @@ Clock          Period      Shift       Domain
 ``fab_clk``    1.0 ns      10 ns       the two pass-through stages
 ``reg_clk``    4.0 ns      10 ns       the register-port side of ``bfc_regs``
 =============  ==========  ==========  ======================================================
+
+Each clock may run slower than its period in the table. ``clk`` must keep at
+least four times the frequency of ``reg_clk``, because the minimum length of
+``reg_rst_n`` counts a round trip across ``clk``, and the ``reg_ack`` bound of
+the Boarfish-COMP interface (section 5.1) holds at the periods in the table.
 
 A register request crosses from ``reg_clk`` to ``clk`` as a toggle through
 ``bfc_sync``, and the answer returns as a toggle. Address, write data and
@@ -486,7 +493,8 @@ Reset          Chain (edges of its own clock)                    Own cycles  ns 
 
 The resets may be asserted and released in any order and with any overlap.
 Each domain's outcome is then the same as for its own reset alone. Every
-clock must run while its reset is asserted.
+clock must run while its reset is asserted, and ``clk`` also while
+``reg_rst_n`` is asserted.
 
 After the pin rises, each domain stays in reset for two more edges of its
 clock (three inside a partition). After a core reset no beat is admitted
