@@ -53,7 +53,7 @@ orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: $(addsuffix -part,synth floorplan place cts grt route eco finish) abstract-part
 .PHONY: $(addsuffix -top,synth floorplan place cts grt route eco finish) bumps
-.PHONY: floorplan-check floorplan-check-part floorplan-check-top constraints-check clean-part clean-top
+.PHONY: floorplan-check floorplan-check-part floorplan-check-top floorplan-check-cases constraints-check clean-part clean-top
 .PHONY: ci ci-model ci-function ci-flow
 
 # Each stage is redone when the content of its inputs changes
@@ -193,8 +193,11 @@ clean-top:
 # ----------------------------------------------------------------
 
 # The placed databases by default; the top is checked once it is placed.
+# Global placement drops the top's fences, so they are read from its
+# floorplan.
 PART_PLACED ?= $(BUILD_DIR)/bfc_part/3_place.odb
 TOP_PLACED  ?= $(BUILD_DIR)/bfc_top/3_place.odb
+TOP_FENCES  ?= $(BUILD_DIR)/bfc_top/2_floorplan.odb
 
 floorplan-check: floorplan-check-part floorplan-check-top
 
@@ -203,8 +206,12 @@ floorplan-check-part:
 	  openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
 floorplan-check-top:
-	CHECK_DB=$(TOP_PLACED) CHECK_LEVEL=bfc_top \
+	CHECK_DB=$(TOP_PLACED) CHECK_FENCES=$(TOP_FENCES) CHECK_LEVEL=bfc_top \
 	  openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+# The check on the narrower revision's old fences in tests/cases/fences
+floorplan-check-cases:
+	FLOW_HOME=$(FLOW_HOME) tests/cases/fences/run.sh $(BUILD_DIR)/floorplan-check-cases
 
 constraints-check:
 	for mode in func shift; do \
@@ -379,6 +386,7 @@ NARROW_DIR  := $(BUILD_DIR)/bfc_top_narrow
 narrow_steps = $(call orfs,bfc_top_narrow,$(TOP_SHARED) $(TOP_RTL)) $(1)
 
 .PHONY: floorplan-narrow place-narrow cts-narrow grt-narrow route-narrow finish-narrow bumps-narrow clean-narrow
+.PHONY: floorplan-check-narrow
 
 floorplan-narrow: $(NARROW_DIR)/2_floorplan.odb
 place-narrow: $(NARROW_DIR)/3_place.odb
@@ -388,13 +396,13 @@ route-narrow: $(NARROW_DIR)/5_route.odb
 finish-narrow: $(NARROW_DIR)/6_final.odb
 
 $(NARROW_DIR)/2_floorplan.odb: $(NARROW_BASE)/6_final.odb flow/bfc_top_narrow/floorplan.tcl flow/bfc_top/pdn.tcl \
-                               flow/common/fences.tcl flow/common/macros.tcl
+                               flow/common/top_fences.tcl flow/common/fences.tcl flow/common/macros.tcl
 	mkdir -p $(NARROW_DIR)/logs
 	cp constraints/bfc_top.func.sdc $(NARROW_DIR)/2_floorplan.sdc
 	NARROW_BASE_DB=$< NARROW_OUT=$@ BFC_ROOT=$(ROOT) FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/bfc_top_narrow/floorplan.tcl \
 	  > $(NARROW_DIR)/logs/2_floorplan.log 2>&1 || { tail -20 $(NARROW_DIR)/logs/2_floorplan.log; exit 1; }
-	grep "^Narrow:" $(NARROW_DIR)/logs/2_floorplan.log
+	grep -E "^(Narrow|Floorplan):" $(NARROW_DIR)/logs/2_floorplan.log
 
 $(NARROW_DIR)/flow/clock.tcl: flow/bfc_top/clock.tcl eco/bfc_top_narrow.clock.patch
 	mkdir -p $(NARROW_DIR)/flow
@@ -421,6 +429,15 @@ $(NARROW_DIR)/6_final.odb: $(NARROW_DIR)/5_route.odb flow/bfc_top/final.tcl
 bumps-narrow: $(NARROW_DIR)/2_floorplan.odb
 	CHECK_DB=$< BUMP_FILE=signoff/bfc_top_narrow.bumps.toml \
 	  openroad -exit -no_init -threads $(NUM_CORES) scripts/bump_sources.tcl
+
+# The floorplan check on the placed narrower revision, with the fences
+# from its floorplan
+NARROW_PLACED ?= $(NARROW_DIR)/3_place.odb
+NARROW_FENCES ?= $(NARROW_DIR)/2_floorplan.odb
+
+floorplan-check-narrow:
+	CHECK_DB=$(NARROW_PLACED) CHECK_FENCES=$(NARROW_FENCES) CHECK_LEVEL=bfc_top_narrow \
+	  openroad -exit -no_init -threads $(NUM_CORES) scripts/check_floorplan.tcl
 
 clean-narrow:
 	rm -rf $(NARROW_DIR)
@@ -467,6 +484,8 @@ signoff-narrow: finish-narrow
 	tail -3 $(SIGNOFF_DIR)/bfc_top_narrow.log; \
 	$(MAKE) --no-print-directory compare-pins > $(SIGNOFF_DIR)/compare-pins.log 2>&1 || status=1; \
 	echo "compare-pins: $$(tail -1 $(SIGNOFF_DIR)/compare-pins.log)"; \
+	$(MAKE) --no-print-directory floorplan-check-narrow > $(SIGNOFF_DIR)/floorplan-check-narrow.log 2>&1 || status=1; \
+	echo "floorplan-check-narrow: $$(tail -1 $(SIGNOFF_DIR)/floorplan-check-narrow.log)"; \
 	exit $$status
 
 # ================================================================

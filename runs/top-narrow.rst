@@ -28,8 +28,53 @@ column rule (15% of the columns) has changed since the previous pass placed
 
     Error: floorplan.tcl, 218 u_part0 placed at R0 14640 182928, the base has R0 10128 182928
 
-The macros now stay where the base's database has them, and the fences are
-drawn from those places.
+The macros now stay where the base's database has them. The fences are
+drawn from those places by the base's own procedure
+(``flow/common/top_fences.tcl``), up to the narrower die's north edge.
+
+Fences
+======
+
+The narrower floorplan drew a copy of the base's fences that had fallen
+behind the base. Its pass-through stage strips were 4.0 um wide where the
+base's are 2.16 um, and the 652 top-level cells between the east units,
+which the base fences with the east column, were left free. Both revisions
+now call one procedure. The floorplan check reads the fences from each
+revision's floorplan database, because global placement drops them, and
+``make floorplan-check-narrow`` runs it on the narrower revision.
+
+No final base database existed, so the base's floorplan database (current
+netlist, partition views from the partition's floorplan) stood in for it,
+with its fences removed. The narrower floorplan was made from it with the
+old fence code and with the shared procedure. The check on the old fences::
+
+    FAIL stage_strips: target 2.160 um wide, the east one 12.000 um west of the output stages, 2 faults {u_pass_west 4.000 um wide} {u_pass_east 4.000 um wide}
+    FAIL east_glue: 652 top-level cells between east units, 652 of them outside u_egress's fence, 0 other top-level cells inside it _1986_ _1987_ _1988_ _1989_ _2028_
+
+The fence checks on both floorplans are listed below.
+
+==================  ==========================  ==========================
+Check               Old fence code              Shared procedure
+==================  ==========================  ==========================
+``fences``          pass                        pass
+``stage_strips``    fail, 4.000 um strips       pass, 2.160 um
+``fence_edges``     pass                        pass
+``fence_members``   pass, 62,985 cells          pass, 62,985 cells
+``east_glue``       fail, 652 of 652 outside    pass, 652 inside
+==================  ==========================  ==========================
+
+The shared procedure draws the base's regions exactly, and the base's
+floorplan database is byte for byte the same before and after its fence
+code moved into it. ``make floorplan-check-cases`` keeps the old fence code
+as a bad input on a small top in the narrower outline (``tests/cases/fences``)
+and passes 2 of 2.
+
+Two checks outside the fences fail on both narrower floorplans. The core
+ends at the top row (352.080 um), below the north edges of ``u_part0`` and
+``u_part1`` (352.188 um) and of the upper output stage (352.224 um), so
+``macros`` reports those three outside the core. ``scan_chains`` fails on
+every floorplan database, because the top's chains are stitched after global
+placement. Neither was changed.
 
 Placement
 =========
@@ -150,8 +195,7 @@ it needs while other routes run. The global route was started with make's
 script (a check of the macro places before writing) would otherwise have
 redone every stage. Its routing, final database, GDS, sign-off,
 hand-off views and the LEF half of the pin comparison are still to be run on
-the current pass's base. The floorplan check (``make floorplan-check-top``)
-measures the strip as 6% of the die it reads, so it does not apply to the
-narrower die and was not run on it. The hand-off Liberty of the base was read
+the current pass's base. The floorplan check has not been run on a placed
+narrower database. The hand-off Liberty of the base was read
 back by the timing tool, but its arcs were not compared with sign-off's
 timing.

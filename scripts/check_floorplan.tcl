@@ -2,7 +2,8 @@
 # check_floorplan.tcl - floorplan and scan targets on a placed design
 # ================================================================
 
-# Usage: CHECK_DB=<placed .odb> CHECK_LEVEL=bfc_part|bfc_top openroad -exit -no_init scripts/check_floorplan.tcl
+# Usage: CHECK_DB=<placed .odb> CHECK_LEVEL=bfc_part|bfc_top|bfc_top_narrow
+#   [CHECK_FENCES=<floorplan .odb>] openroad -exit -no_init scripts/check_floorplan.tcl
 # Prints one line a failure and ends with the number of checks passed and
 # failed; the exit code is 1 on any failure.
 
@@ -45,6 +46,8 @@ set targets {
     power_pins  M9
     keep_out    0.06
     max_chain   512
+    stage_strip 2.16
+    stage_gap   12.0
     sides {
       {in_*       west  {M4 M6}}
       {pt_in_*    west  {M4 M6}}
@@ -58,6 +61,12 @@ set targets {
     }
   }
 }
+# The narrower revision cuts the base's die at the strip and keeps the rest.
+dict set targets bfc_top_narrow [dict merge [dict get $targets bfc_top] {
+  aspect      {1.6 1.8}
+  keep_out    0.0
+  die_height  0.94
+}]
 if {![dict exists $targets $level]} {
   error "unknown level $level"
 }
@@ -95,15 +104,21 @@ set core  [$block getCoreArea]
 # Flow settings
 # ----------------------------------------------------------------
 
-set config_file [file join $root flow $level config.mk]
-set config {}
-set file [open $config_file]
-foreach line [split [read $file] "\n"] {
-  if {[regexp {^\s*export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> key value]} {
-    dict set config $key $value
+proc read_config {path} {
+  global root
+  set config {}
+  set file [open $path]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*include\s+\$\(BFC_ROOT\)/(\S+)\s*$} $line -> included]} {
+      set config [dict merge $config [read_config [file join $root $included]]]
+    } elseif {[regexp {^\s*export\s+(\w+)\s*=\s*(.*?)\s*$} $line -> key value]} {
+      dict set config $key $value
+    }
   }
+  close $file
+  return $config
 }
-close $file
+set config [read_config [file join $root flow $level config.mk]]
 
 set max_layer [expr {[dict exists $config MAX_ROUTING_LAYER] ? [dict get $config MAX_ROUTING_LAYER] : "unset"}]
 check routing_layer [expr {$max_layer eq [dict get $target top_layer]}] \
@@ -111,8 +126,13 @@ check routing_layer [expr {$max_layer eq [dict get $target top_layer]}] \
 
 if {[dict exists $config DIE_AREA]} {
   set configured [lmap value [dict get $config DIE_AREA] {expr {round($value * $dbu)}}]
+  set detail "DIE_AREA {[dict get $config DIE_AREA]}"
+  if {[dict exists $target die_height]} {
+    lset configured 3 [expr {round([dict get $target die_height] * [lindex $configured 3])}]
+    append detail " cut at [dict get $target die_height] of its height"
+  }
   set built [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
-  check outline [expr {$configured eq $built}] "DIE_AREA {[dict get $config DIE_AREA]} against the database"
+  check outline [expr {$configured eq $built}] "$detail against the database"
 }
 
 set aspect [expr {double([$die dx]) / [$die dy]}]
@@ -148,7 +168,8 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 if {[llength $partitions]} {
   lassign $partitions - part_width part_height
   set channels [expr {12.0 * (2 * $part_width + 12.0) + 12.0 * 2 * $part_height}]
-  set core_area [expr {[um [$die dx]] * 0.94 * [um [$die dy]] - 4 * $part_width * $part_height - $channels}]
+  set outline [expr {(1.0 - [dict get $target keep_out]) * [um [$die dy]]}]
+  set core_area [expr {[um [$die dx]] * $outline - 4 * $part_width * $part_height - $channels}]
 }
 set utilization [expr {($cell_area + $tap_area + $macro_area) / $core_area}]
 lassign [dict get $target utilization] low high
@@ -281,6 +302,196 @@ foreach inst [$block getInsts] {
 }
 check macros [expr {[llength $faults] == 0}] \
   "[llength $macros] macros, [llength $faults] faults [lrange $faults 0 4]"
+
+# ----------------------------------------------------------------
+# Fences
+# ----------------------------------------------------------------
+
+# Global placement drops the fences, so they are read from the floorplan
+# database (CHECK_FENCES, by default CHECK_DB). The ingress's fence may end
+# up to a site short of the west partitions, which place_macro moves onto
+# their pins' tracks.
+proc fence_boxes {block name} {
+  set group [$block findGroup $name]
+  if {$group eq "NULL" || [$group getRegion] eq "NULL"} {
+    return {}
+  }
+  set boxes {}
+  foreach box [[$group getRegion] getBoundaries] {
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return [lsort -integer -index 0 $boxes]
+}
+
+if {[dict exists $target stage_strip]} {
+  set fence_path [expr {[info exists ::env(CHECK_FENCES)] ? $::env(CHECK_FENCES) : $database}]
+  set fence_block $block
+  if {[file normalize $fence_path] ne [file normalize $database]} {
+    set fence_db [odb::dbDatabase_create]
+    odb::read_db $fence_db $fence_path
+    set fence_block [[$fence_db getChip] getBlock]
+  }
+  set fence_die  [$fence_block getDieArea]
+  set fence_core [$fence_block getCoreArea]
+  set fence_top  [expr {[$fence_die yMax] - round([dict get $target keep_out] * [$fence_die dy])}]
+  set strip_width [expr {round([dict get $target stage_strip] * $dbu)}]
+  set stage_gap   [expr {round([dict get $target stage_gap] * $dbu)}]
+
+  # Presence and height
+  set fence_faults {}
+  foreach name {u_pass_west u_ingress u_pass_east u_egress} {
+    set group [$fence_block findGroup $name]
+    if {$group eq "NULL" || [$group getRegion] eq "NULL"} {
+      lappend fence_faults "$name missing"
+      continue
+    }
+    if {[[$group getRegion] getRegionType] ne "INCLUSIVE"} {
+      lappend fence_faults "$name [[$group getRegion] getRegionType]"
+    }
+    foreach box [fence_boxes $fence_block $name] {
+      if {[lindex $box 1] != [$fence_core yMin] || [lindex $box 3] != $fence_top} {
+        lappend fence_faults [format "%s from y = %.3f to %.3f um" $name [um [lindex $box 1]] [um [lindex $box 3]]]
+      }
+    }
+  }
+  check fences [expr {[llength $fence_faults] == 0}] \
+    [format "4 fences from y = %.3f to %.3f um in %s, %d faults %s" \
+      [um [$fence_core yMin]] [um $fence_top] [file tail $fence_path] [llength $fence_faults] [lrange $fence_faults 0 4]]
+
+  # Column edges from the macros
+  set west_edge ""
+  set east_edge ""
+  set sram_x    ""
+  foreach inst [$fence_block getInsts] {
+    set box [$inst getBBox]
+    switch [[$inst getMaster] getName] {
+      bfc_part {
+        if {$west_edge eq "" || [$box xMin] < $west_edge} {
+          set west_edge [$box xMin]
+        }
+        if {$east_edge eq "" || [$box xMax] > $east_edge} {
+          set east_edge [$box xMax]
+        }
+      }
+      fakeram7_256x256 {
+        if {$sram_x eq "" || [$box xMin] < $sram_x} {
+          set sram_x [$box xMin]
+        }
+      }
+    }
+  }
+  set site [[[lindex [$fence_block getRows] 0] getSite] getWidth]
+
+  # Stage strips
+  set west_strip [fence_boxes $fence_block u_pass_west]
+  set east_strip [fence_boxes $fence_block u_pass_east]
+  set strip_faults {}
+  if {[llength $west_strip] != 1 || [llength $east_strip] != 1 || $sram_x eq ""} {
+    lappend strip_faults "[llength $west_strip] and [llength $east_strip] boxes for the strips, output stages [expr {$sram_x eq "" ? "missing" : "placed"}]"
+  } else {
+    lassign [lindex $west_strip 0] wx0 - wx1
+    lassign [lindex $east_strip 0] ex0 - ex1
+    if {$wx0 != [$fence_core xMin]} {
+      lappend strip_faults [format "u_pass_west at x = %.3f um" [um $wx0]]
+    }
+    if {$wx1 - $wx0 != $strip_width} {
+      lappend strip_faults [format "u_pass_west %.3f um wide" [um [expr {$wx1 - $wx0}]]]
+    }
+    if {$ex1 - $ex0 != $strip_width} {
+      lappend strip_faults [format "u_pass_east %.3f um wide" [um [expr {$ex1 - $ex0}]]]
+    }
+    if {$sram_x - $ex1 != $stage_gap} {
+      lappend strip_faults [format "u_pass_east %.3f um west of the output stages" [um [expr {$sram_x - $ex1}]]]
+    }
+  }
+  check stage_strips [expr {[llength $strip_faults] == 0}] \
+    [format "target %.3f um wide, the east one %.3f um west of the output stages, %d faults %s" \
+      [dict get $target stage_strip] [dict get $target stage_gap] [llength $strip_faults] $strip_faults]
+
+  # Ingress and east column
+  set edge_faults {}
+  set ingress [fence_boxes $fence_block u_ingress]
+  set column  [fence_boxes $fence_block u_egress]
+  if {[llength $ingress] != 1 || [llength $west_strip] != 1 || $west_edge eq ""} {
+    lappend edge_faults "u_ingress in [llength $ingress] boxes"
+  } else {
+    lassign [lindex $ingress 0] ix0 - ix1
+    if {$ix0 != [lindex $west_strip 0 2] || $ix1 > $west_edge || $west_edge - $ix1 >= $site} {
+      lappend edge_faults [format "u_ingress from x = %.3f to %.3f um, west strip ends at %.3f, partitions at %.3f" \
+        [um $ix0] [um $ix1] [um [lindex $west_strip 0 2]] [um $west_edge]]
+    }
+  }
+  if {[llength $column] != 2 || [llength $east_strip] != 1 || $east_edge eq ""} {
+    lappend edge_faults "u_egress in [llength $column] boxes"
+  } else {
+    set expected [list $east_edge [lindex $east_strip 0 0] [lindex $east_strip 0 2] [$fence_core xMax]]
+    set drawn [list [lindex $column 0 0] [lindex $column 0 2] [lindex $column 1 0] [lindex $column 1 2]]
+    if {$drawn ne $expected} {
+      lappend edge_faults "u_egress from x = [lmap value $drawn {format %.3f [um $value]}] um,\
+ expected [lmap value $expected {format %.3f [um $value]}]"
+    }
+  }
+  check fence_edges [expr {[llength $edge_faults] == 0}] "[llength $edge_faults] faults $edge_faults"
+
+  # Members
+  set homes {
+    u_pass_west u_pass_west  u_ingress u_ingress  u_pass_east u_pass_east
+    u_egress u_egress  u_huff u_egress  u_merge u_egress  u_outlier u_egress  u_regs u_egress
+  }
+  set east_units {u_egress u_huff u_merge u_outlier u_regs}
+  set members 0
+  set strays {}
+  set glue 0
+  set glue_out {}
+  set glue_in {}
+  foreach inst [$fence_block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set name  [$inst getName]
+    set group [$inst getGroup]
+    set group [expr {$group eq "NULL" ? "none" : [$group getName]}]
+    if {[regexp {[./]} $name]} {
+      if {[regexp {^(u_[a-z_0-9]+)[./]} $name - unit] && [dict exists $homes $unit]} {
+        incr members
+        if {$group ne [dict get $homes $unit]} {
+          lappend strays "$name in $group"
+        }
+      }
+      continue
+    }
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set units {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      foreach other [$net getITerms] {
+        if {[regexp {^(u_[a-z_0-9]+)[./]} [[$other getInst] getName] - unit]} {
+          dict set units $unit 1
+        }
+      }
+    }
+    set units [dict keys $units]
+    if {[llength $units] == 0} continue
+    set east 1
+    foreach unit $units {
+      if {$unit ni $east_units} {
+        set east 0
+      }
+    }
+    if {$east} {
+      incr glue
+      if {$group ne "u_egress"} {
+        lappend glue_out $name
+      }
+    } elseif {$group eq "u_egress"} {
+      lappend glue_in $name
+    }
+  }
+  check fence_members [expr {$members > 0 && [llength $strays] == 0}] \
+    "$members cells of the fenced units, [llength $strays] outside their fence [lrange $strays 0 4]"
+  check east_glue [expr {[llength $glue_out] == 0 && [llength $glue_in] == 0}] \
+    "$glue top-level cells between east units, [llength $glue_out] of them outside u_egress's fence,\
+ [llength $glue_in] other top-level cells inside it [lrange [concat $glue_out $glue_in] 0 4]"
+}
 
 # ----------------------------------------------------------------
 # Power grid

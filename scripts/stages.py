@@ -52,7 +52,7 @@ STAGES = {
         ("floorplan", ["2_"], ["$VIEWS/bfc_part.lef", "$VIEWS/bfc_part_*.lib",
                                "flow/bfc_top/setup.tcl", "flow/bfc_top/pins.tcl",
                                "flow/bfc_top/floorplan.tcl", "flow/bfc_top/rows.tcl", "flow/bfc_top/pdn.tcl",
-                               "flow/common/fences.tcl",
+                               "flow/common/fences.tcl", "flow/common/top_fences.tcl",
                                "flow/common/scan.tcl", "flow/common/pins.tcl",
                                "flow/common/macros.tcl"]),
         ("place", ["3_"], ["flow/bfc_top/place.tcl", "flow/bfc_top/parasitics.tcl", "flow/bfc_top/repeaters.tcl", "flow/bfc_top/detail_place.tcl",
