@@ -9,7 +9,7 @@ NUM_CORES ?= 4
 ROOT      := $(CURDIR)
 
 # The project's own checks that make signoff runs after the sign-off command
-OWN_CHECKS ?= floorplan-check constraints-check measure-utilization measure-channels measure-slvt \
+OWN_CHECKS ?= floorplan-check constraints-check constraints-check-top measure-utilization measure-channels measure-slvt \
               measure-clock-arrival flat-timing scan-shift-part scan-shift-top four-state
 BUILD_DIR := $(abspath $(BUILD))
 
@@ -213,11 +213,28 @@ floorplan-check-top:
 floorplan-check-cases:
 	FLOW_HOME=$(FLOW_HOME) tests/cases/fences/run.sh $(BUILD_DIR)/floorplan-check-cases
 
+# $(call constraints_check,LEVEL,DATABASE): both modes, and the functional
+# SDC as the flow reads it
+constraints_check = status=0; \
+	for mode in func shift flow; do \
+	  CHECK_DB=$(2) CHECK_LEVEL=$(1) CHECK_MODE=$$mode FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_init -threads $(NUM_CORES) scripts/check_constraints.tcl || status=1; \
+	done; \
+	exit $$status
+
+# CI places only the partition, so the top has a target of its own.
+.PHONY: constraints-check-top
 constraints-check:
-	for mode in func shift; do \
-	  CHECK_DB=$(PART_PLACED) CHECK_LEVEL=bfc_part CHECK_MODE=$$mode FLOW_HOME=$(FLOW_HOME) \
-	    openroad -exit -no_init -threads $(NUM_CORES) scripts/check_constraints.tcl || exit 1; \
-	done
+	$(call constraints_check,bfc_part,$(PART_PLACED))
+
+constraints-check-top:
+	$(call constraints_check,bfc_top,$(TOP_PLACED))
+
+# The check on its bad inputs in tests/cases/constraints
+.PHONY: constraints-cases
+constraints-cases:
+	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+	  tests/cases/constraints/run.sh $(BUILD_DIR)/constraints-cases $(PART_PLACED) $(TOP_PLACED)
 
 # ----------------------------------------------------------------
 # Sign-off
@@ -501,17 +518,27 @@ HANDOFF_REVISIONS ?= bfc_top bfc_top_narrow
 HANDOFF_CORNERS   := slow typical fast
 ESTIMATE_LINE      = /* Estimate: the SRAM arcs in this $(1) view come from their typical models, derated by 10%. */
 
-.PHONY: handoff handoff-part $(addprefix handoff-,$(HANDOFF_REVISIONS))
+# $(call handoff_sdc,LEVEL,DATABASE,FOLDER,NAME): the constraints of both
+# modes, read on the final database and written back resolved
+handoff_sdc = for mode in func shift; do \
+	  CHECK_DB=$(2) HANDOFF_LEVEL=$(1) HANDOFF_MODE=$$mode HANDOFF_SDC=$(3)/$(4).$$mode.sdc \
+	  HANDOFF_PART_VIEWS=$(PART_VIEW_DIR) FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_init -threads $(NUM_CORES) scripts/write_handoff_sdc.tcl \
+	    > $(3)/logs/sdc_$$mode.log 2>&1 || { tail -20 $(3)/logs/sdc_$$mode.log; exit 1; }; \
+	  grep "^Handoff:" $(3)/logs/sdc_$$mode.log; \
+	done
+
+.PHONY: handoff handoff-part handoff-check $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
 handoff: handoff-part $(addprefix handoff-,$(HANDOFF_REVISIONS))
+	$(MAKE) --no-print-directory handoff-check
 
 $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%:
 	mkdir -p $(HANDOFF_DIR)/$*/logs
 	cp $(BUILD_DIR)/$*/6_final.odb $(HANDOFF_DIR)/$*/$*.odb
 	cp $(BUILD_DIR)/$*/6_final.gds $(HANDOFF_DIR)/$*/$*.gds
 	cp $(BUILD_DIR)/$*/6_final.v $(HANDOFF_DIR)/$*/$*.v
-	cp constraints/bfc_top.func.sdc $(HANDOFF_DIR)/$*/$*.func.sdc
-	cp constraints/bfc_top.shift.sdc $(HANDOFF_DIR)/$*/$*.shift.sdc
+	$(call handoff_sdc,bfc_top,$(BUILD_DIR)/$*/6_final.odb,$(HANDOFF_DIR)/$*,$*)
 	CHECK_DB=$(BUILD_DIR)/$*/6_final.odb PIN_FILE=$(HANDOFF_DIR)/$*/$*.pins PIN_TITLE="$* pin order" \
 	  openroad -exit -no_init -threads $(NUM_CORES) scripts/pin_order.tcl > $(HANDOFF_DIR)/$*/logs/pins.log 2>&1
 	for corner in $(HANDOFF_CORNERS); do \
@@ -523,7 +550,7 @@ $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%:
 	done
 
 handoff-part:
-	mkdir -p $(HANDOFF_DIR)/bfc_part
+	mkdir -p $(HANDOFF_DIR)/bfc_part/logs
 	cp $(PART_VIEW_DIR)/bfc_part.lef $(HANDOFF_DIR)/bfc_part/bfc_part.lef
 	cp $(PART_VIEW_DIR)/bfc_part_typical.lib $(HANDOFF_DIR)/bfc_part/bfc_part_typical.lib
 	for corner in slow fast; do \
@@ -533,5 +560,22 @@ handoff-part:
 	cp $(BUILD_DIR)/bfc_part/6_final.gds $(HANDOFF_DIR)/bfc_part/bfc_part.gds
 	cp $(BUILD_DIR)/bfc_part/6_final.v $(HANDOFF_DIR)/bfc_part/bfc_part.v
 	cp $(BUILD_DIR)/bfc_part/6_final.spef $(HANDOFF_DIR)/bfc_part/bfc_part.spef
-	cp constraints/bfc_part.func.sdc $(HANDOFF_DIR)/bfc_part/bfc_part.func.sdc
-	cp constraints/bfc_part.shift.sdc $(HANDOFF_DIR)/bfc_part/bfc_part.shift.sdc
+	$(call handoff_sdc,bfc_part,$(BUILD_DIR)/bfc_part/6_final.odb,$(HANDOFF_DIR)/bfc_part,bfc_part)
+
+# Each hand-off SDC read alone, as a timer without this machine's settings
+# reads it. The top's check finds the partition's views in the hand-off.
+handoff-check:
+	status=0; \
+	for mode in func shift; do \
+	  CHECK_HANDOFF=1 CHECK_SDC=$(HANDOFF_DIR)/bfc_part/bfc_part.$$mode.sdc \
+	  CHECK_LOG=$(HANDOFF_DIR)/bfc_part/logs/check_$$mode.log CHECK_DB=$(BUILD_DIR)/bfc_part/6_final.odb \
+	  CHECK_LEVEL=bfc_part CHECK_MODE=$$mode FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_init -threads $(NUM_CORES) scripts/check_constraints.tcl || status=1; \
+	  for revision in $(HANDOFF_REVISIONS); do \
+	    CHECK_HANDOFF=1 CHECK_SDC=$(HANDOFF_DIR)/$$revision/$$revision.$$mode.sdc \
+	    CHECK_LOG=$(HANDOFF_DIR)/$$revision/logs/check_$$mode.log CHECK_DB=$(HANDOFF_DIR)/$$revision/$$revision.odb \
+	    CHECK_LEVEL=bfc_top CHECK_MODE=$$mode FLOW_HOME=$(FLOW_HOME) \
+	      openroad -exit -no_init -threads $(NUM_CORES) scripts/check_constraints.tcl || status=1; \
+	  done; \
+	done; \
+	exit $$status

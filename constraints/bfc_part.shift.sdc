@@ -31,9 +31,11 @@ set_timing_derate -late  -cell_delay 1.10 $sram_cells
 # Test controls
 # ----------------------------------------------------------------
 
-# Shift holds scan_en and test_mode high, which opens every clock gate.
+# In shift the chip drives scan_en and test_mode high, and only scan_en is
+# held by case analysis. test_mode reaches only the clock gates' SE pins,
+# and OpenSTA passes no clock edge through an ICG whose SE is held at 1,
+# which would leave every register behind a gate untimed.
 set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports test_mode]
 
 # ----------------------------------------------------------------
 # Drivers and loads

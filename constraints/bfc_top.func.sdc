@@ -40,12 +40,10 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
 } else {
-  # In the flow, setup at the functional clock on the test ports is not a
-  # real path: the controls change only between modes, and the chain ports
-  # shift at 10 ns, which the shift mode checks. Hold stays, for the shift
-  # paths.
-  set_false_path -setup -from [get_ports {scan_en test_mode scan_in*}]
-  set_false_path -setup -to [get_ports scan_out*]
+  # In the flow, setup at the functional clock from the test controls is
+  # not a real path, because they change only between modes. Hold stays,
+  # for the shift paths.
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
 # ----------------------------------------------------------------
@@ -117,12 +115,14 @@ set_output_delay {*}$fabric   -min 0   $fabric_scan_out
 set_output_delay {*}$register -max 500 $register_scan_out
 set_output_delay {*}$register -min 0   $register_scan_out
 
-# In func, scan_en is held low, so the partitions' and the top's flops
-# select D and no scan_in bit reaches a register, and scan_out carries
-# nothing that the chip uses. The partitions' views keep their scan pins'
-# checks whatever scan_en is, so the chain ports are timed in shift only.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# In func, scan_en is held low, so no scan_in bit reaches a register and
+# scan_out carries nothing that the chip uses. The partitions' views keep
+# their scan pins' checks whatever scan_en is, so the chain ports are cut
+# for setup, which shift times at 10 ns. Their hold paths are the same in
+# both modes and stay, so that the flow repairs hold from scan_in into each
+# chain's first flop and from each chain's last flop into scan_out.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
 
 set_input_delay  {*}$core     -max 500 $test_controls
 set_input_delay  {*}$core     -min 0   $test_controls

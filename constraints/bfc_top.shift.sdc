@@ -34,10 +34,37 @@ set_timing_derate -late  -cell_delay 1.10 $sram_cells
 # Test controls
 # ----------------------------------------------------------------
 
-# Shift holds scan_en and test_mode high, which bypasses the reset
-# synchronizers and opens every clock gate.
+# In shift the chip drives scan_en and test_mode high. scan_en is held at
+# its port.
 set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports test_mode]
+
+# test_mode stays free at the clock gates' SE pins, because OpenSTA passes
+# no clock edge through an ICG whose SE is held at 1 and would leave every
+# register behind a gate untimed. It is held only at the other leaf cells
+# on its net, the select logic of the three reset synchronizers' bypass,
+# found through the buffers that the flow may add. The partitions' own
+# gates stay free too.
+set bypass_pins {}
+set nets [get_nets test_mode]
+while {[llength $nets]} {
+  set loads [get_pins -of_objects $nets -filter "direction == input"]
+  set nets {}
+  foreach pin $loads {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_buffer]} {
+      lappend nets {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    } elseif {![get_property $cell is_clock_gate] && ![get_property $cell is_macro]
+              && ![get_property $cell is_hierarchical]} {
+      lappend bypass_pins $pin
+    }
+  }
+}
+if {![llength $bypass_pins]} {
+  error "no reset bypass logic found on test_mode"
+}
+
+# Reset synchronizers bypassed
+set_case_analysis 1 $bypass_pins
 
 # ----------------------------------------------------------------
 # Drivers and loads

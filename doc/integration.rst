@@ -222,8 +222,8 @@ Liberty                ``<r>_slow.lib``,               the final database with i
                        ``<r>_fast.lib``                Liberty of the same corner
 netlist                ``<r>.v``                       the final netlist, partitions and SRAMs as instances
 SPEF                   ``<r>_<corner>.spef``           extraction of the final database
-SDC                    ``<r>.func.sdc``,               the block's constraints of each mode
-                       ``<r>.shift.sdc``
+SDC                    ``<r>.func.sdc``,               each mode's constraints, written back by the
+                       ``<r>.shift.sdc``               timer from the final database
 pin order              ``<r>.pins``                    the final database, supply pins left out
 =====================  ==============================  ====================================================
 
@@ -232,8 +232,18 @@ revisions. The Liberty views time ``func`` with ``test_mode`` and ``scan_en``
 held low, from the functional SDC without its driving cells
 (``<r>.abstract.sdc``). The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C)
 and FF (0.77 V, 0 C). The platform has one set of extraction rules, so the
-three SPEF files hold the same values. The SDC files count the port budgets
-from the mean clock arrival through the sign-off tool's ``at_mean_arrival``.
+three SPEF files hold the same values.
+
+Each SDC file states its mode's case analysis and reads without any file or
+setting of the build machine. It gives every port budget as a number
+against the ideal edge of its clock, whereas sign-off counts the same
+budgets from the mean clock arrival at the registers. In ``shift``,
+``test_mode`` is held high only at the select logic of the top's reset
+synchronizer bypass and is left free in the partition, because a timer
+passes no clock edge through a clock gate whose test enable is held high.
+``make handoff`` ends with ``make handoff-check``, which reads each SDC
+file alone and fails on a sourced file, a variable, a test of the
+environment or a missing case analysis.
 
 The partition's folder holds ``bfc_part.lef``, its Liberty views of the three
 corners, ``bfc_part.gds``, ``bfc_part.v``, ``bfc_part.spef`` and its SDC

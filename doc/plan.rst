@@ -510,6 +510,14 @@ runs at 10 ns from its own pin, ``test_mode`` and ``scan_en`` are high, the
 reset synchronizers are bypassed and every clock gate is held open through
 its test enable.
 
+The shift constraints hold ``scan_en`` high at its port but ``test_mode``
+only at the select logic of the reset synchronizers' bypass. OpenSTA passes
+no clock edge through an ICG whose test enable is held at 1, so the test
+enables are left free and every register behind a gate is timed for setup
+and hold. The functional constraints cut the chain ports for setup only,
+because their hold paths are the same in both modes and are repaired in
+the flow.
+
 The design is fully scanned. Every register has a synchronous reset or none,
 so every flop maps to a scan flop. Only the two flops of each reset
 synchronizer are asynchronous, and they stay off the chains. A chain holds

@@ -6,13 +6,13 @@
 #   HANDOFF_NAME=<revision> HANDOFF_PART_VIEWS=<partition views> FLOW_HOME=<flow>
 #   openroad -exit -no_init scripts/write_handoff.tcl
 # One corner a session, as for the partition's views
-# (scripts/write_abstract.tcl).
+# (scripts/write_abstract.tcl). The functional SDC of the hand-off,
+# written by scripts/write_handoff_sdc.tcl, must be in HANDOFF_DIR.
 
 set database $::env(CHECK_DB)
 set corner   $::env(HANDOFF_CORNER)
 set out      $::env(HANDOFF_DIR)
 set name     $::env(HANDOFF_NAME)
-set root     [file dirname [file dirname [file normalize [info script]]]]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set suffix   [dict get {slow SS typical TT fast FF} $corner]
 
@@ -29,9 +29,9 @@ read_liberty $::env(HANDOFF_PART_VIEWS)/bfc_part_$corner.lib
 read_db $database
 
 # Constraints without port drivers
-# The integrator's drivers take their place. The functional mode is
-# timed as sign-off times it, with scan_en and test_mode held low.
-set sdc_in [open [file join $root constraints bfc_top.func.sdc]]
+# The integrator's drivers take their place. The functional mode is the
+# hand-off's own, with scan_en and test_mode held low.
+set sdc_in [open [file join $out $name.func.sdc]]
 set kept {}
 set dropped 0
 foreach line [split [read $sdc_in] "\n"] {
@@ -49,8 +49,6 @@ set sdc_copy [file join $out $name.abstract.sdc]
 set sdc_out [open $sdc_copy w]
 puts $sdc_out [join $kept "\n"]
 close $sdc_out
-set ::env(SIGNOFF_MODE) func
-set ::clock_tree_built 1
 read_sdc $sdc_copy
 set_propagated_clock [all_clocks]
 

@@ -109,7 +109,8 @@ fail on a bad input kept in `tests/cases/`.
 | Target | Check |
 |---|---|
 | `make floorplan-check` | utilization, keep-outs, pin sides and layers, macro orientation, chains, routing layers of a placed level |
-| `make constraints-check` | unconstrained endpoints and unmatched constraints in each mode |
+| `make constraints-check`, `constraints-check-top` | unconstrained endpoints, unmatched constraints, clock gates held open and untimed scan inputs in each mode and in the flow's reading of the functional SDC; `make constraints-cases` runs it on the old shift and functional SDC files in `tests/cases/constraints` |
+| `make handoff-check` | each hand-off SDC file read alone: no sourced file, variable or test of the environment, and the mode's case analysis present |
 | `make scan-shift-part`, `scan-shift-top` | a pattern shifted through every chain in simulation |
 | `make four-state` | no control output unknown after the resets (Icarus, four-state, on the RTL or with `FOUR_STATE_NETLIST` and `FOUR_STATE_PART_NETLIST` on the netlists, about 20 minutes) |
 | `make measure-utilization`, `measure-channels`, `measure-slvt` | utilization by the specification's definition, channel widths and strip, SLVT share |
