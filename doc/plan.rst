@@ -777,25 +777,39 @@ record stream adds no cycles to the ring's timing.
 Outlier store
 =============
 
-A record enters its partition's store in the top when the partition starts
+A record enters its partition's queue in the top when the partition starts
 to encode the tile, which is no earlier than the completion of the tile's
 code, and leaves when ``bfc_egress`` emits it after the tile's header. Each
-store is a queue of 128 slots of three records between one partition's
-record stream and the egress. Partition ``p`` sends its
-``S_p = ceil(n_p/3)`` slots at one a cycle from its encode start, which comes
-within a few cycles of the tile's header because both wait for the same code.
-The egress reads the slots in partition order, one a cycle, and packs four to
-an output word.
+partition has a queue of 128 slots of three records between its record
+stream and the egress. Partition ``p`` sends its ``S_p = ceil(n_p/3)`` slots
+at one a cycle from its encode start, which comes within a few cycles of the
+tile's header because both wait for the same code.
 
-A store therefore holds the slots of the tile being emitted and at most
-those of the next tile, which its partition can start once it has encoded the
-current one. Partition 3's slots wait longest, behind the
-``S_0 + S_1 + S_2`` reads of the others, so a store's peak is about one
-partition-tile's slots. That is 11 slots at 1% and 52 at 5% on average, and
-128 for a full tile at its limit of 384 records. A shorter tile can have more
-slots than the store holds. ``olr_ready`` then keeps its partition's records
-in the tile buffer until the egress has read the earlier slots, so the store
-never overflows and no tile is closed for store space.
+The four queues are spread over the four stores. Slot ``k`` of partition
+``p``'s queue is kept in store ``k mod 4`` at row
+``32p + (floor(k/4) mod 32)``, so any four consecutive slots of a queue are
+read in one cycle. Store ``s`` takes a write only from partition
+``(s - t) mod 4`` in cycle ``t``, so no two partitions write one store at
+once. An arriving slot waits for its store's turn in one of four registers
+of its partition, at most three cycles, and the slots of a queue are still
+written in order.
+
+The egress reads a tile's slots in partition order. Each read takes as many
+slots of one partition as the current output word has room for, at most
+four, and the words are assembled in three registers ahead of emission. A
+word therefore leaves in the cycle after the one before it. A word shared by
+two partitions needs a read for each, which costs one cycle, so a tile loses
+at most three cycles this way.
+
+A queue holds the slots of the tile being emitted and at most those of the
+next tile, which its partition can start once it has encoded the current
+one. Partition 3's slots wait longest, behind the
+``(S_0 + S_1 + S_2)/4`` word reads of the others, so a queue's peak is about
+one partition-tile's slots. That is 11 slots at 1% and 52 at 5% on average,
+and 128 for a full tile at its limit of 384 records. A shorter tile can have
+more slots than the queue holds. ``olr_ready`` then keeps its partition's
+records in the tile buffer until the egress has read the earlier slots, so
+the queue never overflows and no tile is closed for its space.
 
 The input takes one beat a cycle, with the output always ready, while these
 four conditions hold.
@@ -812,11 +826,14 @@ four conditions hold.
 2. The tile buffer's port keeps up, which holds for up to 62.5% outliers in
    any run of beats (section 12.2).
 3. The egress's own work on a tile fits in a tile time. It sends 5 header
-   words, reads ``S`` slots at one a cycle and sends 4 length words and the
-   chunks' ``W_c`` data words, so it takes ``E = 9 + S + W_c`` cycles. At 5% on
-   the workload field ``S`` is about 207 and ``W_c`` about 248, so ``E`` is
-   about 464 of the 512 cycles. This is the tightest condition, and on this
-   field it limits the outlier share at full rate to about 6%.
+   words, ``ceil(S/4)`` record words, 4 length words and the chunks' ``W_c``
+   data words, and spends one cycle to start the tile and at most three on
+   shared record words, so it takes at most ``E = 13 + ceil(S/4) + W_c``
+   cycles. At 5% on the workload field ``S`` is about 207 and ``W_c`` about
+   248, so ``E`` is about 313 of the 512 cycles. At the queues' limit
+   (``S = 512``) the records take 128 words, and the condition holds while
+   the chunks take at most 371 words. It therefore no longer limits the
+   outlier share, and condition 1 binds first.
 4. The builder keeps its period and latency (section 13). The record path
    does not touch the histograms, so the bounds of section 5 stand: a code is
    ready within 1,536 cycles of a tile's last beat, and one code is finished
@@ -826,8 +843,9 @@ The reference model's flow estimate (``python3 -m model.bfc.flow``) runs 16
 source tiles a case through admission, builder stages, encoders, record
 streams and egress, with the output always ready. It uses the latencies
 measured on the RTL (11 cycles from a beat's admission to the write of its
-words, 13 from its send to its report in the check) and the write queue's
-rule of section 12.2. The cases are these:
+words, 13 from its send to its report in the check, 3 from a record read to
+its word's emission), the write queue's rule of section 12.2, the stores'
+write turns and the egress's three word registers. The cases are these:
 
 * workload 1%, the workload field with its spikes,
 * spread 5%, the same field with spikes at 1.46% of the values,
@@ -837,26 +855,28 @@ rule of section 12.2. The cases are these:
   fall in one source tile,
 * dense 5%, one run of 48 beats of outliers only in every 950 beats.
 
-The model gives the figures below. Store peaks are in slots of the fullest
-store, records in the fullest partition-tile.
+The model gives the figures below. Queue peaks are in slots of the fullest
+queue, records in the fullest partition-tile.
 
 =============  ========  ==============  ==========  =========  ==============  ============
-Case           Outliers  Values a cycle  Store peak  Records    Egress work     Code latency
+Case           Outliers  Values a cycle  Queue peak  Records    Egress work     Code latency
                                                      peak       mean, peak      peak
 =============  ========  ==============  ==========  =========  ==============  ============
-workload 1%    1.03%     24.000          20          60         298, 318        714
-spread 5%      5.02%     24.000          74          220        463, 503        847
-runs 5%        5.09%     24.000          71          213        465, 495        695
-clustered 5%   5.00%     23.918          124         352        460, 691        666
-dense 5%       4.70%     23.588          98          291        445, 638        696
+workload 1%    1.03%     24.000          20          60         269, 285        714
+spread 5%      5.02%     24.000          74          220        314, 352        847
+runs 5%        5.09%     24.000          71          213        313, 358        695
+clustered 5%   5.00%     23.918          118         352        311, 364        666
+dense 5%       4.70%     23.588          97          291        301, 352        696
 =============  ========  ==============  ==========  =========  ==============  ============
 
 The first three cases run at 24 values a cycle without a forced close. The
 last two show the limits. In the clustered case a strip reaches 352 records
 in one tile, and the waits for reports near the limit cost 28 cycles in
 8,192. In the dense case the runs exceed the tile buffer's port, and the
-waits for the write queue cost 143 cycles. In both, some tiles need more than 512 cycles of egress work, which
-the following tiles absorb. No case comes near the 1,536-cycle code latency.
+waits for the write queue cost 143 cycles. No tile needs more than 364
+cycles of egress work, and no case comes near the 1,536-cycle code latency.
+The model does not hold the encoders back when the output stages are full,
+so an egress that lags shows in its work figure and not in the rate.
 The bench's outlier run (``test=outliers``), whose runs of 200 beats make
 about 1,200 records in a partition-tile, closes tiles for space.
 

@@ -40,8 +40,9 @@ module bfc_egress
   // Outlier stores
   output logic                              store_read_request,
   output logic [1:0]                        store_read_partition,
-  input  logic                              store_read_valid,
-  input  logic [63:0]                       store_read_data,
+  output logic [2:0]                        store_read_count,
+  output logic [1:0]                        store_read_lane,
+  input  logic [3:0][63:0]                  store_read_data,
   input  logic [PARTITIONS-1:0][7:0]        stored_words,
 
   // Output stream
@@ -764,38 +765,56 @@ module bfc_egress
   end
 
   // ------------------------------------------------------------
-  // Outlier words: reads, slot packing
+  // Record words: reads, word entries
   // ------------------------------------------------------------
 
-  logic [47:0]      tile_outliers;
-  logic             outliers_present;
-  logic             outlier_start;
-  logic             reader_active;
-  logic [1:0]       reader_partition;
-  logic [11:0]      reader_left;
-  logic             reader_issue;
-  logic             reader_last;
-  logic [1:0]       following_partition;
-  logic             following_found;
-  logic             request_last;
-  logic [1:0]       tag_pipe;
-  logic [2:0]       reads_in_flight;
-  logic [2:0]       packer_count;
-  logic             packer_done;
-  logic             packer_last;
-  logic [3:0][63:0] packer_slots;
-  logic             packer_move;
-  logic             slot_arrives;
-  logic [1:0]       slot_position;
-  logic             slot_last;
-  logic             word_valid;
-  logic             word_last;
-  logic [255:0]     word_data;
-  logic             word_taken;
-  logic [3:0]       slots_committed;
-  logic             packer_clk;
-  logic             word_clk;
-  logic [7:0]       reader_stored;
+  // A read takes up to four slots of one partition, as many as the word has
+  // room for, and its data land in a word entry two cycles after the
+  // issue. An entry taken for emission accepts a new read in the same
+  // cycle, so three entries keep one word a cycle flowing.
+  localparam int RECORD_ENTRIES = 3;
+
+  logic [47:0]                      tile_outliers;
+  logic                             outliers_present;
+  logic                             outlier_start;
+  logic                             reader_active;
+  logic [1:0]                       reader_partition;
+  logic [11:0]                      reader_left;
+  logic [1:0]                       reader_lane;
+  logic [2:0]                       reader_slots;
+  logic [2:0]                       reader_room;
+  logic [2:0]                       reader_count;
+  logic [4:0]                       reader_records;
+  logic                             reader_ends;
+  logic                             reader_last;
+  logic                             reader_completes;
+  logic [7:0]                       reader_stored;
+  logic                             reader_issue;
+  logic [1:0]                       following_partition;
+  logic                             following_found;
+  logic [3:0]                       issue_lanes;
+  logic [3:0]                       issue_zero;
+  logic [1:0]                       request_entry;
+  logic [3:0]                       request_lanes;
+  logic [3:0]                       request_zero;
+  logic                             request_completes;
+  logic                             request_last;
+  logic [RECORD_ENTRIES-1:0][3:0]   landing_load;
+  logic [3:0]                       landing_zero;
+  logic [1:0]                       landing_entry;
+  logic                             landing_completes;
+  logic                             landing_last;
+  logic [1:0]                       fill_entry;
+  logic [1:0]                       emit_entry;
+  logic [1:0]                       entries_used;
+  logic [RECORD_ENTRIES-1:0]        word_ready;
+  logic [RECORD_ENTRIES-1:0]        word_last;
+  logic [RECORD_ENTRIES-1:0][255:0] word_data;
+  logic                             word_taken;
+
+  function automatic logic [1:0] entry_next(input logic [1:0] entry);
+    return (entry == 2'(RECORD_ENTRIES - 1)) ? 2'd0 : entry + 2'd1;
+  endfunction
 
   always_comb begin
     tile_outliers = 48'd0;
@@ -817,32 +836,77 @@ module bfc_egress
     end
   end
 
-  assign reader_stored   = stored_words[reader_partition];
-  assign slots_committed = {1'b0, reads_in_flight} + {1'b0, packer_count} + (word_valid ? 4'd4 : 4'd0);
-  assign reader_issue    = reader_active
-                        && (reader_stored > {7'd0, store_read_request && (store_read_partition == reader_partition)})
-                        && (slots_committed < 4'd8);
-  assign reader_last     = (reader_left <= 12'd3) && !following_found;
+  // Slots left in the partition, 5 standing for more than four
+  always_comb begin
+    if (reader_left > 12'd12) begin
+      reader_slots = 3'd5;
+    end
+    else if (reader_left > 12'd9) begin
+      reader_slots = 3'd4;
+    end
+    else if (reader_left > 12'd6) begin
+      reader_slots = 3'd3;
+    end
+    else if (reader_left > 12'd3) begin
+      reader_slots = 3'd2;
+    end
+    else begin
+      reader_slots = 3'd1;
+    end
+  end
+
+  // Size of the next read
+  assign reader_room      = 3'd4 - {1'b0, reader_lane};
+  assign reader_ends      = (reader_slots <= reader_room);
+  assign reader_count     = reader_ends ? reader_slots : reader_room;
+  assign reader_records   = {reader_count, 1'b0} + {2'd0, reader_count};
+  assign reader_last      = reader_ends && !following_found;
+  assign reader_completes = (reader_count == reader_room) || reader_last;
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      issue_zero[l]  = reader_last && (3'(l) >= ({1'b0, reader_lane} + reader_count));
+      issue_lanes[l] = (3'(l) >= {1'b0, reader_lane})
+                    && ((3'(l) < ({1'b0, reader_lane} + reader_count)) || reader_last);
+    end
+  end
+
+  // The store's count still holds the slots of the request in flight
+  assign reader_stored = stored_words[reader_partition]
+                       - (((store_read_request && (store_read_partition == reader_partition))) ? {5'd0, store_read_count} : 8'd0);
+  assign reader_issue  = reader_active
+                      && ({5'd0, reader_count} <= reader_stored)
+                      && ((reader_lane != 2'd0) || (entries_used != 2'(RECORD_ENTRIES)) || word_taken);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       reader_active        <= 1'b0;
       reader_partition     <= 2'd0;
       reader_left          <= 12'd0;
+      reader_lane          <= 2'd0;
+      fill_entry           <= 2'd0;
+      emit_entry           <= 2'd0;
+      entries_used         <= 2'd0;
       store_read_request   <= 1'b0;
       store_read_partition <= 2'd0;
-      request_last         <= 1'b0;
-      tag_pipe             <= 2'b00;
-      reads_in_flight      <= 3'd0;
+      store_read_count     <= 3'd0;
+      store_read_lane      <= 2'd0;
     end
     else begin
       store_read_request   <= reader_issue;
       store_read_partition <= reader_partition;
-      request_last         <= reader_issue && reader_last;
-      tag_pipe             <= {tag_pipe[0], request_last};
-      reads_in_flight      <= reads_in_flight + {2'd0, reader_issue} - {2'd0, store_read_valid};
+      store_read_count     <= reader_count;
+      store_read_lane      <= reader_lane;
+      if (reader_issue && reader_completes) begin
+        fill_entry <= entry_next(fill_entry);
+      end
+      if (word_taken) begin
+        emit_entry <= entry_next(emit_entry);
+      end
+      entries_used <= entries_used + {1'b0, reader_issue && (reader_lane == 2'd0)} - {1'b0, word_taken};
       if (outlier_start) begin
         reader_active <= outliers_present;
+        reader_lane   <= 2'd0;
         for (int p = PARTITIONS - 1; p >= 0; p--) begin
           if (tile_outliers[12*p +: 12] != 12'd0) begin
             reader_partition <= 2'(p);
@@ -851,8 +915,9 @@ module bfc_egress
         end
       end
       else if (reader_issue) begin
-        if (reader_left > 12'd3) begin
-          reader_left <= reader_left - 12'd3;
+        reader_lane <= reader_lane + 2'(reader_count);
+        if (!reader_ends) begin
+          reader_left <= reader_left - {7'd0, reader_records};
         end
         else if (following_found) begin
           reader_partition <= following_partition;
@@ -865,71 +930,66 @@ module bfc_egress
     end
   end
 
-  // Packing four slots to a word; the first slot clears the others so a
-  // short last word is zero-padded.
-  assign slot_arrives  = store_read_valid;
-  assign slot_last     = tag_pipe[1];
-  assign packer_move   = packer_done && (!word_valid || word_taken);
-  assign slot_position = packer_done ? 2'd0 : packer_count[1:0];
+  // Request and landing stages
+  always_ff @(posedge clk) begin
+    request_entry     <= fill_entry;
+    request_lanes     <= issue_lanes;
+    request_zero      <= issue_zero;
+    request_completes <= reader_issue && reader_completes;
+    request_last      <= reader_last;
+    landing_zero      <= request_zero;
+    landing_entry     <= request_entry;
+    landing_last      <= request_last;
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      packer_count <= 3'd0;
-      packer_done  <= 1'b0;
-      packer_last  <= 1'b0;
-      word_valid   <= 1'b0;
-      word_last    <= 1'b0;
+      landing_load      <= '0;
+      landing_completes <= 1'b0;
     end
     else begin
-      if (slot_arrives) begin
-        packer_count <= {1'b0, slot_position} + 3'd1;
-        packer_done  <= (slot_position == 2'd3) || slot_last;
-        packer_last  <= slot_last;
+      for (int e = 0; e < RECORD_ENTRIES; e++) begin
+        landing_load[e] <= (store_read_request && (request_entry == 2'(e))) ? request_lanes : 4'd0;
       end
-      else if (packer_move) begin
-        packer_count <= 3'd0;
-        packer_done  <= 1'b0;
-        packer_last  <= 1'b0;
-      end
-      if (packer_move) begin
-        word_valid <= 1'b1;
-        word_last  <= packer_last;
-      end
-      else if (word_taken) begin
-        word_valid <= 1'b0;
-      end
+      landing_completes <= store_read_request && request_completes;
     end
   end
 
-  bfc_clock_gate u_packer_gate (
-    .clk       (clk),
-    .enable    (slot_arrives),
-    .reset     (reset),
-    .test_mode (test_mode),
-    .clk_gated (packer_clk)
-  );
+  // Word entries, one gate for each lane. The lanes after a tile's last slot
+  // load zeros.
+  for (genvar e = 0; e < RECORD_ENTRIES; e++) begin : g_word
+    for (genvar l = 0; l < 4; l++) begin : g_lane
+      logic        lane_clk;
+      logic [63:0] lane;
 
-  always_ff @(posedge packer_clk) begin
-    for (int s = 0; s < 4; s++) begin
-      if (slot_position == 2'(s)) begin
-        packer_slots[s] <= store_read_data;
+      bfc_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (landing_load[e][l]),
+        .reset     (reset),
+        .test_mode (test_mode),
+        .clk_gated (lane_clk)
+      );
+
+      always_ff @(posedge lane_clk) begin
+        lane <= store_read_data[l] & {64{!landing_zero[l]}};
       end
-      else if (slot_position == 2'd0) begin
-        packer_slots[s] <= 64'd0;
+
+      assign word_data[e][64*l +: 64] = lane;
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        word_ready[e] <= 1'b0;
+        word_last[e]  <= 1'b0;
+      end
+      else if (landing_completes && (landing_entry == 2'(e))) begin
+        word_ready[e] <= 1'b1;
+        word_last[e]  <= landing_last;
+      end
+      else if (word_taken && (emit_entry == 2'(e))) begin
+        word_ready[e] <= 1'b0;
       end
     end
-  end
-
-  bfc_clock_gate u_word_gate (
-    .clk       (clk),
-    .enable    (packer_move),
-    .reset     (reset),
-    .test_mode (test_mode),
-    .clk_gated (word_clk)
-  );
-
-  always_ff @(posedge word_clk) begin
-    word_data <= packer_slots;
   end
 
   // ------------------------------------------------------------
@@ -1013,9 +1073,9 @@ module bfc_egress
         read_bank  = emit_step[0];
       end
       EMIT_OUTLIERS: begin
-        issue      = issue_room && word_valid;
+        issue      = issue_room && word_ready[emit_entry];
         issue_side = 1'b1;
-        side_word  = word_data;
+        side_word  = word_data[emit_entry];
         word_taken = issue;
       end
       EMIT_CHUNK_LENGTH: begin
@@ -1086,7 +1146,7 @@ module bfc_egress
           end
         end
         EMIT_OUTLIERS: begin
-          if (issue && word_last) begin
+          if (issue && word_last[emit_entry]) begin
             emit_state <= EMIT_CHUNK_LENGTH;
           end
         end
@@ -1288,7 +1348,8 @@ module bfc_egress
 
   always_comb begin
     busy = (emit_state != EMIT_IDLE) || (out_entry_valid != '0) || land_valid || (ring_count != 4'd0)
-        || (pair_open != '0) || (row_loaded != '0) || (bank_write != '0) || tile_emitted;
+        || (pair_open != '0) || (row_loaded != '0) || (bank_write != '0) || tile_emitted
+        || (entries_used != 2'd0);
     for (int p = 0; p < PARTITIONS; p++) begin
       if ((enc_fill[p] != 3'd0) || chunk_open[p] || (chunk_queue_count[p] != 4'd0)) begin
         busy = 1'b1;

@@ -128,8 +128,9 @@ module bfc_top
   logic [PARTITIONS-1:0]            olr_opened;
   logic                             store_read_request;
   logic [1:0]                       store_read_partition;
-  logic                             store_read_valid;
-  logic [63:0]                      store_read_data;
+  logic [2:0]                       store_read_count;
+  logic [1:0]                       store_read_lane;
+  logic [3:0][63:0]                 store_read_data;
   logic [PARTITIONS-1:0][7:0]       stored_words;
 
   // Chunks
@@ -429,7 +430,8 @@ module bfc_top
     .olr_ready      (olr_ready),
     .read_request   (store_read_request),
     .read_partition (store_read_partition),
-    .read_valid     (store_read_valid),
+    .read_count     (store_read_count),
+    .read_lane      (store_read_lane),
     .read_data      (store_read_data),
     .stored_words   (stored_words)
   );
@@ -459,7 +461,8 @@ module bfc_top
     .enc_ready            (enc_ready),
     .store_read_request   (store_read_request),
     .store_read_partition (store_read_partition),
-    .store_read_valid     (store_read_valid),
+    .store_read_count     (store_read_count),
+    .store_read_lane      (store_read_lane),
     .store_read_data      (store_read_data),
     .stored_words         (stored_words),
     .out_valid            (out_valid),

@@ -28,7 +28,8 @@ class Timing:
     encode_pipe: int = 10
     record_pipe: int = 6       # encode start to the first slot in the top's store
     store_slack: int = 4       # rule F slack on olr_ready
-    slot_read: int = 3         # slot in the store to its place in an output word
+    record_read: int = 3       # read of a word's last slots to the word's emission, RTL
+    record_entries: int = 3    # record words read ahead of emission, RTL
     buffers: int = 5
     banks: int = 2
     tile_records: int = 8
@@ -199,30 +200,49 @@ def simulate(stream, timing=Timing()):
         encode_start[n] = max(code_ready[n] + 2, written, symbols_done[n - 1] if n else 0)
         symbols_done[n] = encode_start[n] + tile.count + timing.encode_pipe
         header[n] = max(code_ready[n] + 1, done[n - 1] if n else 0)
+        out_free = max(out_free, header[n]) + HEADER_WORDS
+
+        # record slots enter their partition's queue one a cycle while the
+        # store has room, and wait for the write turn of their store
+        first = [max(encode_start[n] + timing.record_pipe, record_done[p][n - 1] + 1 if n else 0)
+                 for p in range(PARTITIONS)]
+        arrival = [start - 1 for start in first]
+
+        def stored(p):
+            arrival[p] += 1
+            limit = len(store_events[p]) - (timing.store_words - timing.store_slack)
+            if limit >= 0:
+                arrival[p] = max(arrival[p], store_reads[p][limit] + timing.store_slack)
+            index = len(store_events[p])
+            store_events[p].append(arrival[p])
+            write = arrival[p] + (index - p - arrival[p]) % 4
+            return write + 1
+
+        # one read a cycle of up to four slots of one partition within a word,
+        # and a word emitted when its last read has landed
         read_time = header[n]
-        tile_reads = []
+        lane = 0
+        emitted = []
         for p in range(PARTITIONS):
             slots = record_slots(tile.outliers[p])
-            arrival = max(encode_start[n] + timing.record_pipe, record_done[p][n - 1] + 1 if n else 0)
-            for slot in range(slots):
-                if slot:
-                    arrival += 1
-
-                # olr_ready falls while the store lacks room beyond the rule F slack
-                limit = len(store_events[p]) - (timing.store_words - timing.store_slack)
-                if limit >= 0:
-                    arrival = max(arrival, store_reads[p][limit] + timing.store_slack)
-                store_events[p].append(arrival)
-                read_time = max(read_time + 1, arrival + 1)
-                store_reads[p].append(read_time)
-                tile_reads.append(read_time)
-            record_done[p][n] = arrival
+            taken = 0
+            while taken < slots:
+                size = min(4 - lane, slots - taken)
+                issue = max([read_time + 1] + [stored(p) for _ in range(size)])
+                if lane == 0 and len(emitted) >= timing.record_entries:
+                    issue = max(issue, emitted[-timing.record_entries])
+                store_reads[p].extend([issue] * size)
+                read_time = issue
+                taken += size
+                lane = (lane + size) % 4
+                if lane == 0 or (taken == slots and not any(tile.outliers[q] for q in range(p + 1, PARTITIONS))):
+                    out_free = max(out_free, issue + timing.record_read) + 1
+                    emitted.append(out_free - 1)
+                    lane = 0
+            record_done[p][n] = max(arrival[p], first[p])
         release[n] = max([symbols_done[n]] + [record_done[p][n] for p in range(PARTITIONS)])
 
-        # emission: header, record words, chunks in partition order
-        out_free = max(out_free, header[n]) + HEADER_WORDS
-        for start in range(0, len(tile_reads), 4):
-            out_free = max(out_free, tile_reads[min(start + 3, len(tile_reads) - 1)] + timing.slot_read) + 1
+        # chunks in partition order
         chunk_words = [1 + (bits + 255) // 256 for bits in tile.chunk_bits]
         work.append(out_free - header[n] + sum(chunk_words))
         for p in range(PARTITIONS):

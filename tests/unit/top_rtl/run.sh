@@ -44,13 +44,15 @@ check() {
   esac
 }
 
-# Egress packing, back-pressure, chunk sizes up to 144 words
+# Egress packing, back-pressure, chunk sizes up to 144 words, record
+# words at one a cycle while the output is always ready
 if build tb_egress tb_egress $rtl/bfc_outlier.sv $rtl/bfc_egress.sv; then
   for seed in 1 2 3; do
     check tb_egress +verilator+seed+$seed
   done
   check tb_egress +verilator+seed+4 +slow0
   check tb_egress +verilator+seed+5 +fast +always_ready
+  check tb_egress +verilator+seed+6 +always_ready
 fi
 
 # Ingress framing, marks, credits, enable

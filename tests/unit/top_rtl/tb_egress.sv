@@ -7,6 +7,7 @@ module tb_egress;
 
   localparam int TILES     = 48;
   localparam int IN_FLIGHT = 8;
+  localparam int LEAD      = 8;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -34,8 +35,9 @@ module tb_egress;
   logic [PARTITIONS-1:0]                 enc_ready;
   logic                                  store_read_request;
   logic [1:0]                            store_read_partition;
-  logic                                  store_read_valid;
-  logic [63:0]                           store_read_data;
+  logic [2:0]                            store_read_count;
+  logic [1:0]                            store_read_lane;
+  logic [3:0][63:0]                      store_read_data;
   logic [PARTITIONS-1:0][7:0]            stored_words;
   logic [PARTITIONS-1:0]                 olr_valid;
   logic [PARTITIONS-1:0][63:0]           olr_data;
@@ -73,7 +75,8 @@ module tb_egress;
     .enc_ready            (enc_ready),
     .store_read_request   (store_read_request),
     .store_read_partition (store_read_partition),
-    .store_read_valid     (store_read_valid),
+    .store_read_count     (store_read_count),
+    .store_read_lane      (store_read_lane),
     .store_read_data      (store_read_data),
     .stored_words         (stored_words),
     .out_valid            (out_valid),
@@ -92,7 +95,8 @@ module tb_egress;
     .olr_data       (olr_data),
     .read_request   (store_read_request),
     .read_partition (store_read_partition),
-    .read_valid     (store_read_valid),
+    .read_count     (store_read_count),
+    .read_lane      (store_read_lane),
     .read_data      (store_read_data),
     .stored_words   (stored_words),
     .olr_ready      (olr_ready)
@@ -116,6 +120,29 @@ module tb_egress;
   int unsigned   chunk_base  [TILES][PARTITIONS];
   int unsigned   chunk_count [TILES][PARTITIONS];
   logic [256:0]  expected [$];
+  // Place of each tile in the stream, its record words and slot send times
+  int unsigned   first_word   [TILES];
+  int unsigned   record_words [TILES];
+  int unsigned   extra_reads  [TILES];
+  int            slot_sent    [];
+  int            clock_cycle = 0;
+
+  // Record counts of the first tiles
+  localparam int CASES = 12;
+  localparam int unsigned CASE_RECORDS [CASES][PARTITIONS] = '{
+    '{0, 0, 0, 0},
+    '{0, 0, 1, 0},
+    '{3, 0, 0, 2},
+    '{0, 7, 0, 0},
+    '{1, 3, 2, 3},
+    '{0, 0, 0, 12},
+    '{4, 9, 0, 0},
+    '{384, 384, 384, 384},
+    '{384, 0, 0, 0},
+    '{0, 0, 1116, 0},
+    '{0, 0, 0, 13},
+    '{6, 1, 200, 5}
+  };
 
   function automatic int unsigned pick_bits(int t, int p);
     int unsigned r;
@@ -138,6 +165,7 @@ module tb_egress;
   function automatic int unsigned pick_outliers(int t, int p);
     int unsigned r;
     r = $urandom_range(0, 99);
+    if (t < CASES) return CASE_RECORDS[t][p];
     if (t % 5 == 0) return 0;
     if (t % 11 == 4) return (p == 1) ? 384 : 0;
     if (r < 30) return 0;
@@ -149,6 +177,7 @@ module tb_egress;
   initial begin
     logic [255:0] word;
     logic [63:0]  flat [$];
+    int           owner [$];
     int           position;
     for (int t = 0; t < TILES; t++) begin
       scales[t] = $urandom();
@@ -173,6 +202,8 @@ module tb_egress;
       end
     end
 
+    slot_sent = new[slot_store.size()];
+
     // Reference stream
     for (int t = 0; t < TILES; t++) begin
       word = '0;
@@ -183,18 +214,26 @@ module tb_egress;
         word[51 + 12*p +: 12] = 12'(outliers[t][p]);
       end
       word[114:99] = 16'(t);
+      first_word[t] = expected.size();
       expected.push_back({1'b0, word});
       for (int k = 0; k < 4; k++) begin
         expected.push_back({1'b0, lengths[t][256*k +: 256]});
       end
       flat.delete();
+      owner.delete();
       for (int p = 0; p < PARTITIONS; p++) begin
-        for (int s = 0; s < slot_count[t][p]; s++) flat.push_back(slot_store[slot_base[t][p] + s]);
+        for (int s = 0; s < slot_count[t][p]; s++) begin
+          flat.push_back(slot_store[slot_base[t][p] + s]);
+          owner.push_back(p);
+        end
       end
+      record_words[t] = (flat.size() + 3) / 4;
+      extra_reads[t]  = 0;
       position = 0;
       word = '0;
       for (int s = 0; s < flat.size(); s++) begin
         word[64*position +: 64] = flat[s];
+        if ((position != 0) && (owner[s] != owner[s-1])) extra_reads[t]++;
         position++;
         if (position == 4) begin
           expected.push_back({1'b0, word});
@@ -286,6 +325,7 @@ module tb_egress;
   int            record_tile [PARTITIONS];
   int            record_slot [PARTITIONS];
   int            rate        [PARTITIONS];
+  int            slot_rate = 2;
 
   initial begin
     for (int p = 0; p < PARTITIONS; p++) begin
@@ -297,6 +337,7 @@ module tb_egress;
     end
     if ($test$plusargs("fast")) begin
       for (int p = 0; p < PARTITIONS; p++) rate[p] = 0;
+      slot_rate = 0;
     end
     // Partition 0 slow, the others at full rate, to fill the stages
     if ($test$plusargs("slow0")) begin
@@ -315,6 +356,7 @@ module tb_egress;
       olr_ready_copy <= '0;
     end
     else begin
+      clock_cycle <= clock_cycle + 1;
       ready_copy <= enc_ready;
       olr_ready_copy <= olr_ready;
       for (int p = 0; p < PARTITIONS; p++) begin
@@ -342,13 +384,14 @@ module tb_egress;
           record_slot[p] <= 0;
         end
         else if ((record_tile[p] < TILES) && (record_tile[p] < tiles_done_count + IN_FLIGHT)
-                 && olr_ready_copy[p] && ($urandom_range(0, 2) == 0)) begin
+                 && olr_ready_copy[p] && ($urandom_range(0, slot_rate) == 0)) begin
           olr_valid[p]   <= 1'b1;
           olr_data[p]    <= slot_store[slot_base[record_tile[p]][p] + record_slot[p]];
           record_slot[p] <= record_slot[p] + 1;
+          slot_sent[slot_base[record_tile[p]][p] + record_slot[p]] = clock_cycle;
         end
-        if (u_outlier.stored_words[p] > 8'd128) begin
-          $display("ERROR store %0d holds %0d slots", p, u_outlier.stored_words[p]);
+        if (u_outlier.held_slots[p] > 8'd128) begin
+          $display("ERROR store %0d holds %0d slots", p, u_outlier.held_slots[p]);
           $finish;
         end
       end
@@ -359,12 +402,32 @@ module tb_egress;
   // Output side: back-pressure and checks
   // ------------------------------------------------------------
 
+  function automatic bit slots_early(int t, int start);
+    int index;
+    index = 0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int s = 0; s < slot_count[t][p]; s++) begin
+        if (slot_sent[slot_base[t][p] + s] + LEAD > start + index / 4) return 1'b0;
+        index++;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   int            received = 0;
   int            errors = 0;
   int            cycle = 0;
   int            ready_mode = 0;
   logic          last_stalled = 1'b0;
   logic [256:0]  last_word;
+  // Record words must leave at one a cycle, with one more cycle for each
+  // extra read of a word shared by two partitions, in a tile whose every
+  // slot was sent LEAD cycles before its word's earliest turn.
+  int            word_tile = 0;
+  int            header_cycle = 0;
+  int            records_start = 0;
+  int            spans_checked = 0;
+  int            case_timed [CASES];
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -393,6 +456,22 @@ module tb_egress;
                      out_data, out_tile_end, expected[received][255:0], expected[received][256]);
           errors++;
         end
+        if ((word_tile < TILES) && (received == first_word[word_tile])) header_cycle = clock_cycle;
+        if ((word_tile < TILES) && (record_words[word_tile] != 0)) begin
+          if (received == first_word[word_tile] + 5) records_start = clock_cycle;
+          if ((received == first_word[word_tile] + 4 + record_words[word_tile]) && $test$plusargs("always_ready")
+              && slots_early(word_tile, header_cycle + 5)) begin
+            spans_checked++;
+            if (word_tile < CASES) case_timed[word_tile] = 1;
+            if (clock_cycle - records_start + 1 > record_words[word_tile] + extra_reads[word_tile]) begin
+              $display("ERROR tile %0d: %0d record words took %0d cycles, at most %0d", word_tile,
+                       record_words[word_tile], clock_cycle - records_start + 1,
+                       record_words[word_tile] + extra_reads[word_tile]);
+              errors++;
+            end
+          end
+        end
+        if (out_tile_end) word_tile++;
         received <= received + 1;
       end
     end
@@ -420,7 +499,14 @@ module tb_egress;
       $display("ERROR: busy after the last tile");
       errors++;
     end
-    if (errors == 0) $display("PASS tb_egress: %0d tiles, %0d words, %0d cycles", TILES, received, peak_wait);
+    // The full stores and partition 0 alone must have been timed
+    if ($test$plusargs("always_ready") && !(case_timed[7] && case_timed[8] && (spans_checked >= 10))) begin
+      $display("ERROR: record timing checked on %0d tiles, full stores %0d, partition 0 alone %0d",
+               spans_checked, case_timed[7], case_timed[8]);
+      errors++;
+    end
+    if (errors == 0) $display("PASS tb_egress: %0d tiles, %0d words, %0d cycles, %0d record spans timed", TILES,
+                              received, peak_wait, spans_checked);
     else             $display("FAIL tb_egress: %0d errors", errors);
     $finish;
   end
