@@ -35,7 +35,7 @@ histograms. Symbols and records are kept together in the partition's tile
 buffers, so the records travel with their tile. When a tile is complete, the
 top merges the 24 lane histograms, builds one canonical Huffman code of at
 most 12 bits for the tile, and broadcasts it to every lane's codebook. Each
-partition then sends the tile's records to its outlier store in the top and
+partition then sends the tile's records to its record queue in the top and
 turns the tile's symbols into a chunk of code bits. The top emits the tile as
 a header, the outlier records and the four chunks in partition order.
 
@@ -189,8 +189,8 @@ flag. A raw record carries the BF16 bits in bits 15:0 and zeros in bits
 zeros in bits 19:18. Records are kept in stream order (beat order, then lane
 0..5). A partition holds them in the tile's buffer, six to a word
 (section 12.2), until it starts to encode the tile. They then leave the
-partition three to a 64-bit slot and wait in the partition's own store in the
-top until ``bfc_egress`` emits them after the tile's header (section 12.3).
+partition three to a 64-bit slot and wait in the partition's record queue in
+the top, which is spread over the four outlier stores, until ``bfc_egress`` emits them after the tile's header (section 12.3).
 
 
 ############
@@ -311,8 +311,8 @@ carries 13 reservations beyond the exact count (12 sent beats and the held
 one), and the wait costs cycles only when a partition-tile's symbol and
 record words come within 14 of the 256 (section 12.3).
 
-The top's outlier stores take no part in admission. A record leaves the tile
-buffer only while its store has room (``olr_ready``), so a full store slows a
+The top's record queues take no part in admission. A record leaves the tile
+buffer only while its queue has room (``olr_ready``), so a full queue slows a
 partition's record stream but never closes a tile. The error bound is never
 traded for space.
 
@@ -323,9 +323,9 @@ No record can be lost on this path, for these reasons:
   word 255 down) apart within its buffer,
 * a buffer returns to the ring only after both its symbols and its records
   have been read (section 12.2),
-* the write queue in front of the buffers never fills, because the
-  partition ingress admits a beat only while the queue is near empty
-  (section 12.2), the record stream to the top follows rule F on
+* the write queue in front of the buffers never overflows, because the
+  partition ingress admits a beat only while every word that can still
+  arrive fits (section 12.2), the record stream to the top follows rule F on
   ``olr_ready``, and every read of a store is made against its count of
   stored slots.
 
@@ -749,18 +749,29 @@ padded with zeros and pushed in the following cycle, which the next tile's
 first beat leaves free. The tile is complete for the encoder once its last
 word is written.
 
-The partition ingress admits a beat only while the words in the queue and
-the beats that it admitted in the last 5 cycles are at most 7 together. A
-beat pushes its words 6 cycles after its admission, so these beats are the
-ones whose words the queue does not yet hold. Words arrive faster than they
-are written only in cycles with two pushes, which are the symbol offsets and
-the flush cycles, and the histogram banks allow at most two tile closes in
-so short a time. A search over every such pattern of beats that are all
-outliers, with and without gaps, gives a peak of 7 words. At one beat a
-cycle the check lets the queue hold 2 words, which it rarely exceeds at low
-outlier shares, so it costs no cycles there. A run of beats whose every value
-is an outlier needs 11 writes in 8 cycles and is taken at 8 beats in 11
-cycles, the port's own limit.
+The partition ingress admits a beat only while the queue cannot overflow,
+whatever records the beats in flight make. A beat pushes its words 6 cycles
+after its admission, and a tile's flush follows one cycle later. Because a
+word is written in every cycle that begins with one, a cycle that pushes one
+word never raises the count above the larger of the words held and 1, and a
+cycle that pushes two words raises that bound by one. Only a cycle with a
+symbol word or a flush can push two. The ingress therefore keeps the symbol
+offset of each beat, counts the cycles still to come that can push two
+words, and admits a beat only while
+
+``max(q, 1) + c + s + e <= 8``,
+
+with ``q`` the words in the queue, ``c`` those cycles, ``s`` 1 when the beat
+pushes a symbol word and ``e`` 1 when it closes its tile. The bound then
+holds in every later cycle, whether more beats are admitted or not, so the
+queue never overflows for any data.
+
+In the middle of a tile 7 consecutive beats push at most 3 symbol words, so
+at one beat a cycle a beat waits only while the queue holds more than 5
+words. A run of 48 beats with half their values outliers uses 7/8 of the
+port's cycles and holds at most 3 words on the RTL, so its beats never wait.
+A run of beats whose every value is an outlier needs 11 writes in 8 cycles,
+fills the queue and is taken at 8 beats in 11 cycles, the port's own limit.
 
 The encoder reads the symbol words in order, three in eight cycles at one
 beat a cycle. When it starts a tile, the tile's record words are read in the

@@ -425,6 +425,8 @@ module bfc_part (
     end
   end
 
+  // sts_busy reaches the top a cycle after the top's ingress has let go of a
+  // beat, so the beat on in_valid and in the input register counts as held.
   always_ff @(posedge clk) begin
     if (reset) begin
       in_ready    <= 1'b0;
@@ -444,7 +446,7 @@ module bfc_part (
       olr_beat    <= report_beat;
       olr_opened  <= report_opened;
       enc_valid   <= enc_valid_next;
-      sts_busy    <= ingress_busy | (|beat_flight) | hist_busy
+      sts_busy    <= in_valid | in_valid_q | ingress_busy | (|beat_flight) | hist_busy
                    | hist_valid_next | pack_busy | olr_valid | buffer_busy | encoder_busy;
     end
   end

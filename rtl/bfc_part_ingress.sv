@@ -5,7 +5,8 @@
 module bfc_part_ingress #(
   parameter int DEPTH       = 8,
   parameter int SLACK       = 5,
-  parameter int QUEUE_LIMIT = 7
+  parameter int QUEUE_DEPTH = 8,
+  parameter int PUSH_DELAY  = 6
 ) (
   input  logic                 clk,
   input  logic                 reset,
@@ -85,37 +86,65 @@ module bfc_part_ingress #(
   // Credits
   // ------------------------------------------------------------
 
-  // A tile's first beat takes a histogram bank and a tile buffer. A beat
-  // pushes its words 6 cycles after it leaves here, so it waits while the
-  // write queue's words and the beats of the last 5 cycles exceed 7. A
-  // search over runs of outliers only puts the queue's peak at 7 of 8.
+  // A tile's first beat takes a histogram bank and a tile buffer.
   logic       tile_first;
   logic [1:0] hist_credits;
   logic [2:0] buffer_credits;
-  logic [4:0] recent;
-  logic [2:0] recent_count;
-  logic       queue_ok;
   logic       tile_ok;
 
-  assign queue_ok = ({1'b0, queue_words} + {2'd0, recent_count}) <= 5'(QUEUE_LIMIT);
-  assign tile_ok  = !tile_first || (hist_credits != 2'd0 && buffer_credits != 3'd0);
-  assign pop      = (count != '0) && tile_ok && queue_ok;
+  assign tile_ok = !tile_first || (hist_credits != 2'd0 && buffer_credits != 3'd0);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       tile_first     <= 1'b1;
       hist_credits   <= 2'd2;
       buffer_credits <= 3'd5;
-      recent         <= '0;
-      recent_count   <= 3'd0;
     end else begin
-      recent         <= {recent[3:0], pop};
-      recent_count   <= recent_count + 3'(pop) - 3'(recent[4]);
       if (pop) begin
         tile_first <= head[0];
       end
       hist_credits   <= hist_credits + 2'(hist_bank_free) - 2'(pop && tile_first);
       buffer_credits <= buffer_credits + 3'(buffer_free) - 3'(pop && tile_first);
+    end
+  end
+
+  // ------------------------------------------------------------
+  // Write queue room
+  // ------------------------------------------------------------
+
+  // A beat pushes its words PUSH_DELAY cycles after it leaves here, and a
+  // tile's flush follows a cycle later. The queue writes a word in every
+  // cycle that starts with one, so only a cycle that pushes two words, which
+  // takes a symbol word or a flush, can raise the count above the larger of
+  // the words held and one. A beat waits while that bound, such cycles still
+  // to come and its own could exceed the queue.
+  logic [2:0]          phase;
+  logic [PUSH_DELAY:0] double_cycles;
+  logic [2:0]          double_count;
+  logic                symbol_word;
+  logic [4:0]          queue_level;
+  logic [4:0]          queue_bound;
+  logic                queue_ok;
+
+  assign symbol_word = (phase == 3'd0) ? !tile_first : (phase == 3'd2 || phase == 3'd5);
+  assign queue_level = (queue_words == 4'd0) ? 5'd1 : {1'b0, queue_words};
+  assign queue_bound = queue_level + {2'd0, double_count} + {4'd0, symbol_word};
+  assign queue_ok    = (queue_bound + {4'd0, head[0]}) <= 5'(QUEUE_DEPTH);
+  assign pop         = (count != '0) && tile_ok && queue_ok;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      phase         <= 3'd0;
+      double_cycles <= '0;
+      double_count  <= 3'd0;
+    end else begin
+      if (pop) begin
+        phase <= head[0] ? 3'd0 : phase + 3'd1;
+      end
+      double_cycles                 <= {pop && head[0], double_cycles[PUSH_DELAY:1]};
+      double_cycles[PUSH_DELAY - 1] <= double_cycles[PUSH_DELAY] | (pop && symbol_word);
+      double_count                  <= double_count - 3'(double_cycles[0])
+                                     + 3'(pop && symbol_word) + 3'(pop && head[0]);
     end
   end
 

@@ -6,8 +6,10 @@
 
 module tb_ingress;
 
-  localparam int RELEASE_DELAY = 6;
-  localparam int BEATS         = 20000;
+  localparam int PUSH_DELAY  = 6;
+  localparam int QUEUE_DEPTH = 8;
+  localparam int BEATS       = 24000;
+  localparam int WINDOW      = 2000;
 
   logic clk = 1'b0;
   logic reset = 1'b1;
@@ -71,19 +73,53 @@ module tb_ingress;
   end
 
   // ------------------------------------------------------------
-  // Consumers: banks, buffers and the write queue
+  // Consumers: banks, buffers and the tile buffer's write queue
   // ------------------------------------------------------------
-  int  tiles_open;
-  int  tiles_done;
-  int  buffers_held;
-  int  buffers_done;
-  int  queued;
-  int  release_line [RELEASE_DELAY];
-  int  unsent_words;
-  bit  first_beat;
-  int  phase;
-  int  received;
-  bit  fast;
+
+  // Record words per beat
+  typedef enum int {
+    RECORDS_RANDOM,
+    RECORDS_ALL,
+    RECORDS_HALF
+  } records_t;
+
+  records_t records_mode;
+  bit       fast;
+  int       tiles_open;
+  int       tiles_done;
+  int       buffers_held;
+  int       buffers_done;
+  int       received;
+  int       refusals;
+  bit       first_beat;
+  int       phase;
+  int       open_records;
+  int       cycle;
+  int       arrivals [int];
+  int       queued;
+  int       queue_peak;
+
+  // Words of one beat, in its push cycle and in the flush cycle after it
+  task automatic beat_words(input bit tile_end, output int now, output int later);
+    int records;
+    int total;
+    bit complete;
+    case (records_mode)
+      RECORDS_ALL:  records = 6;
+      RECORDS_HALF: records = $urandom_range(0, 1) + $urandom_range(0, 1) + $urandom_range(0, 1)
+                            + $urandom_range(0, 1) + $urandom_range(0, 1) + $urandom_range(0, 1);
+      default:      records = $urandom_range(0, 6);
+    endcase
+    total    = open_records + records;
+    complete = total > 6;
+    now      = int'((phase == 0 && !first_beat) || phase == 2 || phase == 5) + int'(complete);
+    open_records = complete ? total - 6 : total;
+    later = 0;
+    if (tile_end) begin
+      later = 1 + int'(open_records != 0);
+      open_records = 0;
+    end
+  endtask
 
   always @(negedge clk) begin
     if (!reset) begin
@@ -91,8 +127,11 @@ module tb_ingress;
       if (hist_bank_free) begin tiles_open--; tiles_done--; end
       if (buffer_free) begin buffers_held--; buffers_done--; end
 
+      // a beat on the bus left the FIFO in the cycle before
       if (beat_valid) begin
         word_t want;
+        int    now;
+        int    later;
         want = sent_words.pop_front();
         if ({beat_data, beat_scale, beat_index, beat_row_end, beat_tile_end} !== want) begin
           if (errors < 10) $display("MISMATCH beat %0d", received);
@@ -103,45 +142,44 @@ module tb_ingress;
           tiles_open++;
           buffers_held++;
         end
-        // words the beat pushes into the write queue some cycles later
-        begin
-          int symbol;
-          int record;
-          symbol = ((phase == 0 && !first_beat) || phase == 2 || phase == 5) ? 1 : 0;
-          record = fast ? 0 : $urandom_range(0, 1);
-          unsent_line_push(symbol + record + (beat_tile_end ? 1 + (fast ? 0 : $urandom_range(0, 1)) : 0));
-        end
+        beat_words(beat_tile_end, now, later);
+        arrivals[cycle + PUSH_DELAY - 1] += now;
+        arrivals[cycle + PUSH_DELAY] += later;
         first_beat = beat_tile_end;
         phase = beat_tile_end ? 0 : (phase + 1) % 8;
         if (beat_tile_end) begin tiles_done++; buffers_done++; end
       end
-      else begin
-        unsent_line_push(-1);
-      end
-      if (tiles_open > 2 || buffers_held > 5 || queued > 8) begin
-        $display("MISMATCH credit overrun: tiles %0d buffers %0d words %0d", tiles_open,
-                 buffers_held, queued);
+      if (tiles_open > 2 || buffers_held > 5) begin
+        $display("MISMATCH credit overrun: tiles %0d buffers %0d", tiles_open, buffers_held);
         errors++;
       end
 
-      // write queue: a beat's words arrive after a delay, one leaves a
-      // cycle, and the ingress sees the room of this cycle
-      if (release_line[RELEASE_DELAY-1] >= 0) begin
-        unsent_words += release_line[RELEASE_DELAY-1];
+      // a FIFO entry that the credits allow and the ingress keeps
+      if (dut.count != '0 && dut.tile_ok && !dut.pop) refusals++;
+
+      // the queue writes one word in every cycle that starts with one
+      if (arrivals.exists(cycle)) begin
+        queued = queued - int'(queued > 0) + arrivals[cycle];
+        arrivals.delete(cycle);
       end
-      queued = unsent_words;
-      if (unsent_words > 0) unsent_words--;
-      queue_words = 4'(unsent_words);
+      else begin
+        queued = queued - int'(queued > 0);
+      end
+      if (queued > queue_peak) queue_peak = queued;
+      if (queued > QUEUE_DEPTH) begin
+        $display("MISMATCH write queue holds %0d words", queued);
+        errors++;
+      end
 
       hist_bank_free = tiles_done > 0 && (fast || $urandom_range(0, 40) == 0);
       buffer_free = buffers_done > 0 && (fast || $urandom_range(0, 60) == 0);
+      cycle++;
     end
   end
 
-  function automatic void unsent_line_push(int words);
-    for (int k = RELEASE_DELAY - 1; k > 0; k--) release_line[k] = release_line[k-1];
-    release_line[0] = words;
-  endfunction
+  always @(posedge clk) begin
+    queue_words <= 4'(queued);
+  end
 
   // ------------------------------------------------------------
   // Stimulus
@@ -151,15 +189,33 @@ module tb_ingress;
             position % 64 == 63, tile_end};
   endfunction
 
-  initial begin
-    realtime start;
+  // Full-rate window with immediate credits, beats counted and refusals
+  task automatic measure(input string name, input records_t mode, output int taken, output int kept);
     int start_count;
+    int start_refusals;
+    records_mode = mode;
+    fast = 1'b1;
+    send_enable = 1'b1;
+    repeat (50) @(negedge clk);
+    queue_peak = 0;
+    start_count = received;
+    start_refusals = refusals;
+    repeat (WINDOW) @(negedge clk);
+    taken = received - start_count;
+    kept = refusals - start_refusals;
+    $display("INFO %s: %0d beats in %0d cycles, %0d refusals, write queue peak %0d", name, taken,
+             WINDOW, kept, queue_peak);
+  endtask
+
+  initial begin
+    int taken;
+    int kept;
     errors = 0;
     first_beat = 1'b1;
     phase = 0;
     fast = 1'b0;
+    records_mode = RECORDS_RANDOM;
     send_enable = 1'b1;
-    for (int k = 0; k < RELEASE_DELAY; k++) release_line[k] = -1;
     for (int beat = 0; beat < BEATS; beat++) begin
       word_t word;
       word = make_beat(beat, $urandom_range(0, 99) == 0);
@@ -169,25 +225,28 @@ module tb_ingress;
     repeat (3) @(negedge clk);
     reset = 1'b0;
 
-    // Slow and bursty consumers
-    while (received < BEATS / 2 && $realtime < 1.0e6) begin
+    // Slow and bursty consumers, any record pattern
+    while (received < BEATS / 3 && $realtime < 1.0e6) begin
       @(negedge clk);
       send_enable = $urandom_range(0, 7) != 0;
+      records_mode = records_t'($urandom_range(0, 1));
     end
 
-    // Consumers at full rate: the beat rate must reach one a cycle
-    fast = 1'b1;
-    send_enable = 1'b1;
-    repeat (50) @(negedge clk);
-    start = $realtime;
-    start_count = received;
-    repeat (2000) @(negedge clk);
-    $display("INFO beat rate with immediate credits %0.3f per cycle",
-             real'(received - start_count) / (($realtime - start) / 1.0));
-    if (received - start_count < 1990) begin
-      $display("MISMATCH beat rate below one a cycle");
+    // Half the values outliers: the port keeps up, so no beat waits
+    measure("half the values outliers", RECORDS_HALF, taken, kept);
+    if (taken != WINDOW || kept != 0) begin
+      $display("MISMATCH beats wait while the port keeps up");
       errors++;
     end
+
+    // Every value an outlier: 11 words in 8 beats, the port's limit
+    measure("every value an outlier", RECORDS_ALL, taken, kept);
+    if (taken < WINDOW * 8 / 11 - 20 || queue_peak != QUEUE_DEPTH) begin
+      $display("MISMATCH outlier run not taken at the port's rate");
+      errors++;
+    end
+
+    records_mode = RECORDS_RANDOM;
     while (received < BEATS && $realtime < 1.0e6) @(negedge clk);
     repeat (20) @(negedge clk);
 

@@ -327,6 +327,12 @@ module tb_ingress;
     end
   end
 
+  // A beat counts as held from its transfer until its cycle on beat_valid,
+  // after which the partition's own busy covers it
+  always @(negedge clk) begin
+    if (rst_n && (sent > seen) && !busy) fail($sformatf("busy low with %0d beats held", sent - seen));
+  end
+
   // Egress side: take records after a delay and compare
   int record_wait = 0;
 
