@@ -13,6 +13,7 @@ module bfc_egress
   // Tile records from the ingress
   input  logic                              tile_valid,
   output logic                              tile_done,
+  output logic                              tile_sent,
   input  logic [31:0]                       tile_scale,
   input  logic [8:0]                        tile_first_beat,
   input  logic [9:0]                        tile_beat_count,
@@ -1329,8 +1330,8 @@ module bfc_egress
   // Status
   // ------------------------------------------------------------
 
-  // The count follows the tile's last word by a cycle, which keeps the
-  // increment off out_ready.
+  // The count and the ingress's tile credit follow the tile's last word by
+  // a cycle, which keeps them off out_ready.
   logic tile_emitted;
 
   always_ff @(posedge clk) begin
@@ -1345,6 +1346,8 @@ module bfc_egress
       end
     end
   end
+
+  assign tile_sent = tile_emitted;
 
   always_comb begin
     busy = (emit_state != EMIT_IDLE) || (out_entry_valid != '0) || land_valid || (ring_count != 4'd0)

@@ -37,6 +37,7 @@ module bfc_ingress
   // Tile records to the egress
   output logic                        tile_valid,
   input  logic                        tile_done,
+  input  logic                        tile_sent,
   output logic [31:0]                 tile_scale,
   output logic [8:0]                  tile_first_beat,
   output logic [9:0]                  tile_beat_count,
@@ -461,7 +462,9 @@ module bfc_ingress
   logic [3:0]                    record_count;
   logic [3:0]                    next_reserved;
 
-  assign next_reserved = tiles_reserved + {3'd0, admit && tile_starts} - {3'd0, tile_done};
+  // A tile holds its reservation until its last word is transferred, and
+  // its record only until its last word is issued.
+  assign next_reserved = tiles_reserved + {3'd0, admit && tile_starts} - {3'd0, tile_sent};
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -143,6 +143,7 @@ module bfc_top
   // Tile records
   logic                             tile_valid;
   logic                             tile_done;
+  logic                             tile_sent;
   logic [31:0]                      tile_scale;
   logic [8:0]                       tile_first_beat;
   logic [9:0]                       tile_beat_count;
@@ -345,6 +346,7 @@ module bfc_top
     .olr_opened      (olr_opened),
     .tile_valid      (tile_valid),
     .tile_done       (tile_done),
+    .tile_sent       (tile_sent),
     .tile_scale      (tile_scale),
     .tile_first_beat (tile_first_beat),
     .tile_beat_count (tile_beat_count),
@@ -443,6 +445,7 @@ module bfc_top
     .test_mode            (test_mode),
     .tile_valid           (tile_valid),
     .tile_done            (tile_done),
+    .tile_sent            (tile_sent),
     .tile_scale           (tile_scale),
     .tile_first_beat      (tile_first_beat),
     .tile_beat_count      (tile_beat_count),

@@ -57,6 +57,7 @@ module tb_egress;
     .test_mode            (1'b0),
     .tile_valid           (tile_valid),
     .tile_done            (tile_done),
+    .tile_sent            (),
     .tile_scale           (tile_scale),
     .tile_first_beat      (tile_first_beat),
     .tile_beat_count      (tile_beat_count),

@@ -29,6 +29,8 @@ module tb_ingress;
   logic [PARTITIONS-1:0]       olr_opened;
   logic                        tile_valid;
   logic                        tile_done;
+  logic                        tile_sent;
+  logic [2:0]                  sent_delay = '0;
   logic [31:0]                 tile_scale;
   logic [8:0]                  tile_first_beat;
   logic [9:0]                  tile_beat_count;
@@ -60,6 +62,7 @@ module tb_ingress;
     .olr_opened      (olr_opened),
     .tile_valid      (tile_valid),
     .tile_done       (tile_done),
+    .tile_sent       (tile_sent),
     .tile_scale      (tile_scale),
     .tile_first_beat (tile_first_beat),
     .tile_beat_count (tile_beat_count),
@@ -335,6 +338,13 @@ module tb_ingress;
 
   // Egress side: take records after a delay and compare
   int record_wait = 0;
+
+  // The last word's transfer follows its issue by a few cycles
+  always @(posedge clk) begin
+    sent_delay <= {sent_delay[1:0], tile_done};
+  end
+
+  assign tile_sent = sent_delay[2];
 
   always @(posedge clk) begin
     tile_done <= 1'b0;
