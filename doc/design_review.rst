@@ -240,9 +240,9 @@ and its findings are listed below.
      - test=outliers (a run of outliers only that forces a close, and a full
        tile with 378 records in 510 beats followed by 6 and 1, decoded)
    * - R19
-     - Write-queue credits against the path in front of the buffers. The
+     - Write-queue credits against the path in front of the buffers. If the
        partition ingress reserves two queue words for every beat it admits,
-       so the 8 words cover 4 beats. A reservation is held through the
+       the 8 words cover 4 beats. A reservation is held through the
        quantizer, the predictor's line-buffer read and the packer until the
        words are written, and the flow estimate takes that path as 16 cycles.
        The partition then takes at most 4 beats in 16 cycles, which is 6
@@ -257,13 +257,15 @@ and its findings are listed below.
        stall together when the queue is nearly full, which keeps the loop to
        a few cycles. The chosen depth and loop length are stated, and the
        flow model uses the same rule. Done by the partition ingress, which
-       admits a beat only while the words of the 8-word queue and the beats
-       admitted in the last 5 cycles are at most 7. The words are pushed in
-       the predictor's output cycle, 6 cycles after admission, and a search
-       over runs of outliers only puts the queue's peak at 7 (section 12.2).
+       admits a beat only while ``max(q, 1) + c + s + e <= 8``, with ``q``
+       the words in the 8-word queue, ``c`` the coming cycles that can push
+       two words, and ``s`` and ``e`` 1 when the beat pushes a symbol word
+       and when it closes its tile. The words are pushed in the predictor's
+       output cycle, 6 cycles after admission, and a tile's flush one cycle
+       later. The queue then cannot overflow for any data (section 12.2).
        Credits covering the loop would have needed about 16 entries, and the
        partition's flops would have exceeded its 20 scan chains. Runs of
-       outliers only are taken at 8 beats in 11 cycles.
+       outliers only fill the queue and are taken at 8 beats in 11 cycles.
      - test=workload (24 values a cycle at 1% and 5%); test=outliers (runs
        of outliers only, every record decoded)
    * - R20
@@ -278,8 +280,8 @@ and its findings are listed below.
      - A beat with ``in_tile_end`` reserves four words, or the next tile's
        first beat waits until both padding words are in the queue. Done
        otherwise: the padding words are pushed in the cycle after the last
-       beat, which the next tile's first beat leaves free, and the peak of 7
-       words counts two tile closes.
+       beat, which the next tile's first beat leaves free, and the admission
+       rule counts that cycle as one that can push two words.
      - test=outliers (closes by mark, count and enable at beat counts of 3
        and 6 modulo 8 during dense runs, decoded)
    * - R21
@@ -309,5 +311,5 @@ and its findings are listed below.
      - Correct the table or the text from the model's output. The 96 left out
        3 cycles of waits for reports. The figures were redone with the
        measured latencies and the write queue's rule, and the text now gives
-       the model's 143 cycles for a rate of 23.588.
+       the model's 112 cycles for a rate of 23.676.
      - flow estimate (``python3 -m model.bfc.flow``)

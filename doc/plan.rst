@@ -877,14 +877,14 @@ workload 1%    1.03%     24.000          20          60         269, 285        
 spread 5%      5.02%     24.000          74          220        314, 352        847
 runs 5%        5.09%     24.000          71          213        313, 358        695
 clustered 5%   5.00%     23.918          118         352        311, 364        666
-dense 5%       4.70%     23.588          97          291        301, 352        696
+dense 5%       4.70%     23.676          97          291        301, 352        696
 =============  ========  ==============  ==========  =========  ==============  ============
 
 The first three cases run at 24 values a cycle without a forced close. The
 last two show the limits. In the clustered case a strip reaches 352 records
 in one tile, and the waits for reports near the limit cost 28 cycles in
 8,192. In the dense case the runs exceed the tile buffer's port, and the
-waits for the write queue cost 143 cycles. No tile needs more than 364
+waits for the write queue cost 112 cycles. No tile needs more than 364
 cycles of egress work, and no case comes near the 1,536-cycle code latency.
 The model does not hold the encoders back when the output stages are full,
 so an egress that lags shows in its work figure and not in the rate.

@@ -8,8 +8,8 @@ from dataclasses import dataclass
 
 from . import huffman
 from .ingress import PARTITIONS
-from .store import (BUFFER_WORDS, QUEUE_LIMIT, QUEUE_PUSH, STORE_WORDS, admits, beat_records, queue_words,
-                    record_pushes, record_slots, record_words, symbol_words)
+from .store import (BUFFER_WORDS, QUEUE_PUSH, STORE_WORDS, admits, beat_records, queue_admits, queue_doubles,
+                    queue_words, record_pushes, record_slots, record_words, sends_symbol_word, symbol_words)
 
 HEADER_WORDS = 5
 OUTPUT_STAGE_WORDS = 480
@@ -20,7 +20,6 @@ class Timing:
     """Latencies in cycles, measured on the RTL where noted."""
     front: int = 11            # admission to the write of the beat's words, RTL
     reports: int = 13          # a beat's send to its report counted in the space check, RTL
-    queue_limit: int = QUEUE_LIMIT # write queue words and recent beats at most for an admission
     queue_push: int = QUEUE_PUSH   # admission to the push of the beat's words, RTL
     readout_start: int = 16    # last beat to the first histogram word read
     merge: int = 3
@@ -74,12 +73,15 @@ def simulate(stream, timing=Timing()):
     """Admission, code, encode, record stream and emission times with the output always ready.
 
     Beats are admitted one a cycle unless a tile buffer, a histogram bank, a tile
-    record, a full write queue or a report not yet counted holds them. The partition ingress's queue check is taken at the admission time,
-    which differs from the RTL by a fixed offset.
+    record, the write queue's room or a report not yet counted holds them. The
+    partition ingress's queue check is taken at the admission time, which
+    differs from the RTL by a fixed offset.
     """
     tiles = stream.tiles
     count = len(tiles)
     admitted = []
+    symbol_admits = []
+    end_admits = []
     tile_last = [0] * count
     code_ready = [0] * count
     encode_start = [0] * count
@@ -135,8 +137,8 @@ def simulate(stream, timing=Timing()):
             # of sent beats; beat i is sent when beat i + 1 is admitted
             tile_end = offset == tile.count - 1
             while True:
-                recent = sum(1 for a in admitted[-timing.queue_push:] if a > t - timing.queue_push)
-                if not all(queue_level(p, t) + recent <= timing.queue_limit for p in range(PARTITIONS)):
+                doubles = queue_doubles(symbol_admits, end_admits, t, timing.queue_push)
+                if not all(queue_admits(queue_level(p, t), doubles, offset, tile_end) for p in range(PARTITIONS)):
                     t += 1
                     stalls["write queue"] = stalls.get("write queue", 0) + 1
                     continue
@@ -170,6 +172,10 @@ def simulate(stream, timing=Timing()):
                     sent[p] += per_beat[p][offset - 1]
             beat_times.append(t)
             admitted.append(t)
+            if sends_symbol_word(offset):
+                symbol_admits.append(t)
+            if tile_end:
+                end_admits.append(t)
             last_time = t
 
         tile_last[n] = beat_times[-1]

@@ -12,7 +12,6 @@ RECORDS_PER_SLOT = 3
 STORE_WORDS = 128
 STORE_RECORDS = STORE_WORDS * RECORDS_PER_SLOT
 QUEUE_WORDS = 8
-QUEUE_LIMIT = 7
 QUEUE_PUSH = 6
 
 
@@ -58,13 +57,30 @@ def queue_words(offset, complete, tile_end, flushed):
     return int(sends_symbol_word(offset)) + complete, (1 + flushed if tile_end else 0)
 
 
-def queue_peak(beats, admit_gaps=()):
-    """Peak write queue words for beats of (complete, tile_end, flushed), one a cycle.
+def queue_admits(level, doubles, offset, tile_end):
+    """The partition ingress's write queue check for the beat at offset of its tile.
 
-    The partition ingress admits a beat only while the queue's words and the
-    beats it admitted in the last QUEUE_PUSH - 1 cycles are at most QUEUE_LIMIT.
-    A beat pushes QUEUE_PUSH cycles after its admission, the flush one cycle
-    later, and the port writes one word a cycle.
+    level is the queue's words at the start of the cycle and doubles the cycles
+    from this one on that can push two words. A cycle that pushes one word never
+    raises the count above max(level, 1) and one that pushes two raises that
+    bound by one, so the queue never overflows, whatever the records.
+    """
+    return max(level, 1) + doubles + int(sends_symbol_word(offset)) + int(tile_end) <= QUEUE_WORDS
+
+
+def queue_doubles(symbol_admits, end_admits, t, push=QUEUE_PUSH):
+    """Two-push cycles still to come in cycle t, from the admission cycles of the
+    beats with a symbol word and of the tile ends before t. A symbol word is
+    pushed push cycles after its admission and a flush one cycle later."""
+    return (sum(1 for a in symbol_admits[-push:] if a >= t - push)
+            + sum(1 for a in end_admits[-push - 1:] if a >= t - push - 1))
+
+
+def queue_run(beats, admit_gaps=()):
+    """Peak write queue words and admission cycles for beats of (complete, tile_end, flushed).
+
+    A beat is offered every cycle but those in admit_gaps, and the port writes
+    one word a cycle.
     """
     level = 0
     arrivals = {}
@@ -72,21 +88,28 @@ def queue_peak(beats, admit_gaps=()):
     offset = 0
     peak = 0
     t = 0
+    symbol_admits = []
+    end_admits = []
     admitted = []
     while index < len(beats) or any(c >= t for c in arrivals):
-        recent = sum(1 for a in admitted[-QUEUE_PUSH:] if a > t - QUEUE_PUSH)
-        if index < len(beats) and level + recent <= QUEUE_LIMIT and t not in admit_gaps:
+        if index < len(beats) and t not in admit_gaps:
             complete, tile_end, flushed = beats[index]
-            now, later = queue_words(offset, complete, tile_end, flushed)
-            arrivals[t + QUEUE_PUSH] = arrivals.get(t + QUEUE_PUSH, 0) + now
-            arrivals[t + QUEUE_PUSH + 1] = arrivals.get(t + QUEUE_PUSH + 1, 0) + later
-            offset = 0 if tile_end else offset + 1
-            index += 1
-            admitted.append(t)
+            doubles = queue_doubles(symbol_admits, end_admits, t)
+            if queue_admits(level, doubles, offset, tile_end):
+                now, later = queue_words(offset, complete, tile_end, flushed)
+                arrivals[t + QUEUE_PUSH] = arrivals.get(t + QUEUE_PUSH, 0) + now
+                arrivals[t + QUEUE_PUSH + 1] = arrivals.get(t + QUEUE_PUSH + 1, 0) + later
+                if sends_symbol_word(offset):
+                    symbol_admits.append(t)
+                if tile_end:
+                    end_admits.append(t)
+                offset = 0 if tile_end else offset + 1
+                index += 1
+                admitted.append(t)
         level += arrivals.pop(t, 0) - (1 if level else 0)
         peak = max(peak, level)
         t += 1
-    return peak
+    return peak, admitted
 
 
 def record_pushes(counts):

@@ -20,7 +20,7 @@ from model.bfc.ingress import split                                          # n
 from model.bfc.quant import quantize, quantize_exact, reconstruct, within_bound  # noqa: E402
 from model.bfc.flow import simulate                                          # noqa: E402
 from model.bfc.store import (BUFFER_WORDS, QUEUE_WORDS, STORE_WORDS, admits, fits,  # noqa: E402
-                             queue_peak, record_pushes, record_words, space_closes,
+                             queue_run, record_pushes, record_words, space_closes,
                              symbol_words, tile_space)
 from model.bfc.workload import boundary_pairs, burst, fp32_bits              # noqa: E402
 
@@ -315,18 +315,53 @@ def outlier_run(length, ends):
     return beats
 
 
-# The histogram banks let at most two tiles end in so short a window.
+def tile_beats(tiles):
+    """Beats of (complete, tile_end, flushed) for tiles given as records a beat."""
+    beats = []
+    for counts in tiles:
+        for index, (complete, flushed) in enumerate(record_pushes(counts)):
+            beats.append((complete, index == len(counts) - 1, flushed))
+    return beats
+
+
 worst = 0
 for ends in [()] + [(a,) for a in range(24)] + [(a, b) for a in range(24) for b in range(a + 1, 24)]:
     for lead in range(8):
-        worst = max(worst, queue_peak(outlier_run(30, set(e + lead for e in ends))))
+        worst = max(worst, queue_run(outlier_run(30, set(e + lead for e in ends)))[0])
 rng = random.Random(7)
 for trial in range(300):
     ends = set(rng.sample(range(30), rng.randint(0, 2)))
     gaps = set(t for t in range(60) if rng.random() < 0.3)
-    worst = max(worst, queue_peak(outlier_run(30, ends), gaps))
+    worst = max(worst, queue_run(outlier_run(30, ends), gaps)[0])
 print("write queue: peak %d words of %d in runs of outliers only" % (worst, QUEUE_WORDS))
-check(worst < QUEUE_WORDS, "the write queue keeps a free word behind the admission check")
+check(worst <= QUEUE_WORDS, "the write queue never overflows in runs of outliers only")
+
+# any records, tiles of any length and gaps, with no bank limit on tile ends
+worst = 0
+for trial in range(2000):
+    tiles = []
+    beats_made = 0
+    while beats_made < 60:
+        length = rng.choice((1, 1, 2, 3, rng.randint(1, 20)))
+        tiles.append([rng.choice((0, 6, 6, rng.randint(0, 6))) for _ in range(length)])
+        beats_made += length
+    gaps = set(t for t in range(150) if rng.random() < rng.choice((0, 0.1, 0.3)))
+    worst = max(worst, queue_run(tile_beats(tiles), gaps)[0])
+print("write queue: peak %d words of %d with any records and tile ends" % (worst, QUEUE_WORDS))
+check(worst <= QUEUE_WORDS, "the write queue never overflows for any records and tile ends")
+
+peak, admitted = queue_run(tile_beats([[6] * 512]))
+print("write queue: a full tile of outliers only, %d cycles and peak %d" % (admitted[-1] + 1, peak))
+check(peak == QUEUE_WORDS and admitted[-1] + 1 <= 512 * 11 // 8, "outliers only fill the queue at the port's rate")
+waits = 0
+worst = 0
+for trial in range(50):
+    counts = [sum(rng.random() < 0.5 for _ in range(6)) for _ in range(512)]
+    peak, admitted = queue_run(tile_beats([counts]))
+    waits += admitted[-1] + 1 - 512
+    worst = max(worst, peak)
+print("write queue: half the values outliers, %d waits in 50 full tiles, peak %d" % (waits, worst))
+check(waits == 0, "half the values outliers take one beat a cycle")
 
 for name in ("workload", "worst", "edges", "marks"):
     beats, scales, stream = streams[name]
