@@ -899,52 +899,77 @@ which binds in these cases.
 Worst-case input rate
 =====================
 
-A lane histogram's read port is taken by its read-modify-write in every cycle
-that brings a symbol of a word not already in the update pipeline, and the
-readout of the finished bank uses only the other cycles. On data whose
-symbols touch a new word in every lane and every cycle, no read cycle is free
-while beats flow. The bank of tile ``n`` is needed again at the first beat of
-tile ``n+2``, so the partition stalls there until tile ``n``'s readout is
-done and ``hist_bank_free`` has returned the credit.
+A lane histogram has one read port for its own read-modify-writes and for
+the readout of its finished bank, and the updates take it first. A symbol
+needs no read when its word is untouched in the tile or is counted by one of
+the two updates ahead of it. Any other symbol is held if its word holds
+none. It is written as bit 15 of its bin through the macro's write mask,
+which is free because a lane counts at most 512 symbols a tile, and one held
+bit for each of the lane's 128 words records it. The next read of the word,
+by an update or by the readout, adds the held symbol to the count. The table
+gives the four cases in the order in which they are decided.
 
-The readout is paced by the merge in the top. ``bfc_merge`` takes one word of
-each partition a cycle, and the builder's count stage stores the four 7-bit
-bucket keys of a merged word in one write (sections 13.2 and 13.6), so a
-tile touching all 64 words takes 64 cycles of readout. A design that stored
-the 16-bit bins in the 32-bit build store would need two writes a word and
-128 cycles. The stall per tile is
+=====================================  =========  ===========================
+Word of the symbol                     Read port  Written
+=====================================  =========  ===========================
+untouched in the tile                  free       count 1
+counted by one of the updates ahead    free       forwarded count plus 1
+touched, holding no symbol             free       bit 15 of the bin
+touched, holding a symbol              taken      read count plus 2 symbols
+=====================================  =========  ===========================
 
-``H = D_front + 64 + D_free``,
+The readout clears a bank's held bits together with its touched bits. Every
+update read therefore counts a symbol held earlier in the same tile, and of
+the first ``L`` symbols of a tile at most ``floor(L/2)`` take the read port,
+whatever the symbols. A full tile leaves at least 256 of its 512 cycles to
+the readout.
 
-with ``D_front`` the cycles from the ingress to the last histogram update
-(quantizer, predictor and histogram pipeline) and ``D_free`` the cycles from
-the last word read to the credit's return at the partition ingress. The
-builder takes a new tile every ``C_b`` cycles, the longest of its stage times
-(section 13.6: depth stage at most 465, count stage 353 plus store waits,
-code stage at most 229, tree stage 365 in the worst measured case), and the
-egress must send the tile's ``W_out`` words. A tile period is therefore
+A bank completes 4 cycles after its tile's last symbol reaches the lane, and
+the next tile's symbols may start 3 cycles before that. In the first ``L``
+cycles after completion the updates therefore take at most
+``floor((L+2)/2)``, and the readout finds its 64 free cycles within 129.
+``hist_bank_free`` returns the bank 2 cycles after the last read, at most
+134 cycles after the tile's last symbol. The partition ingress needs the
+bank again for the first beat of tile ``n+2``, which comes 512 cycles after
+that symbol when tile ``n+1`` is full.
 
-``T = max(512 + H, C_b, W_out)``
+This bound holds for each lane while the merges take its words.
+``bfc_hist_merge`` takes a word only when all six lanes of the partition
+show one, and ``bfc_merge`` only when all four partitions do. A lane queues
+three words and the top six of each partition. A lane whose updates hold the
+port for a long run therefore stops the merges once its queue is empty. On a
+field and on data that meets a new word in every lane and beat, the runs are
+short and the readout stays within the bound. Lanes that are set against
+each other delay it further. In such data each lane in turn spends up to 63
+held symbols in one run while the others hold new ones. The unit test's
+staggered case does this in one partition. Its readout takes up to 553
+cycles, and the input waits 122 cycles for banks in eight tiles (23.3 values
+a cycle).
 
-and the worst-case rate is ``24 * 512 / T`` values a cycle. With the output
-below one word a cycle the first term decides, and the rate is at most
-``24 * 512 / 576 = 21.3`` values a cycle, less the latencies ``D_front`` and
-``D_free``, which are to be measured. The bench's worst-case run
-(``test=worst``) measures the rate on such data.
+Once the last words have passed the merges, the builder paces the code.
+``bfc_merge`` takes one word of each partition a cycle, and the count stage
+stores the four bucket keys of a merged word in one write (sections 13.2 and
+13.6), so the keys arrive as fast as the readout delivers them. After the
+last merged word the builder needs ``L_b`` cycles, 1,351 at its stage
+bounds (section 13.6 less the count stage's 64 key cycles). A code is ready
+within
 
-On such data the readout of tile ``n`` waits for the stall at the start of
-tile ``n+2``, so its code is ready about ``512 + 2H + L_b`` cycles after its
-last beat, where ``L_b`` is the builder's latency after the readout. At the
-builder's stage bounds ``L_b`` is 1,351 cycles (section 13.6 less the count
-stage's 64 key cycles), which gives ``1,991 + 2 (D_front + D_free)`` cycles.
-At its measured worst case (1,211 cycles including a readout of 80) ``L_b`` is
-1,131, which gives ``1,771 + 2 (D_front + D_free)`` cycles. Three tile periods
-``T``, which is what the five tile buffers need, are
-``1,728 + 3 (D_front + D_free)`` cycles. The latency therefore stays within
-them only when ``D_front + D_free`` exceeds 43 cycles (measured case) or 263
-cycles (bounds). Otherwise the partitions also wait for a free tile buffer on
-this data and the rate falls below ``24 * 512 / T``, and the 1,536-cycle target
-is missed. The latency is to be measured in the same run.
+``D_front + 134 + D_merge + L_b``
+
+cycles of the tile's last beat, where ``D_front`` is the 8 cycles from the
+top's ingress to the lanes and ``D_merge`` is the time the last words take
+from the bank's release through the two merges. At the stage bounds this is
+``1,493 + D_merge`` cycles, within the 1,536-cycle target while ``D_merge``
+is at most 43 cycles.
+
+Every builder stage holds a tile for less than 512 cycles (section 13.6),
+and with the output below one word a cycle the egress sends a tile within a
+tile time. A full tile therefore takes 512 cycles, and apart from lanes set
+against each other the input keeps the requirement's 24 values a cycle. The
+bench's worst-case run (``test=worst``) measures the rate and the build
+latency on data that meets a new histogram word in every lane and beat. The
+Boarfish-COMP overview lists the figures in its section Targets and measured
+results.
 
 
 ============

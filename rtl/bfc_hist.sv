@@ -28,6 +28,7 @@ module bfc_hist (
   // ------------------------------------------------------------
   typedef struct packed {
     logic       valid;
+    logic       mark;
     logic [6:0] address;
     logic [1:0] bin;
     logic       tile_end;
@@ -35,6 +36,8 @@ module bfc_hist (
     logic       fresh;
     logic       hit_newer;
     logic       hit_older;
+    logic       marked;
+    logic [1:0] marked_bin;
   } update_t;
 
   localparam int QUEUE = 3;
@@ -59,34 +62,52 @@ module bfc_hist (
   );
 
   // ------------------------------------------------------------
-  // Entry: bank, touched bit, read decision
+  // Entry: bank, touched and held bits, read decision
   // ------------------------------------------------------------
-  // A symbol whose word is in one of the two updates ahead of it takes
-  // the word from the write-back history, and an untouched word starts
-  // from zero. Only the other symbols use the read port.
+  // A symbol whose word is counted by one of the two updates ahead of it
+  // takes the word from the write-back history, and an untouched word starts
+  // from zero. Any other symbol is held if its word holds none. It is
+  // written as bit 15 of its bin through the write mask, and the next read
+  // of the word adds it to the count. A symbol whose word already holds
+  // one reads the word and counts both.
   logic         write_bank;
   logic         read_bank;
   logic [127:0] touched;
   logic [127:0] touched_next;
+  logic [127:0] held;
+  logic [127:0] held_next;
   logic [6:0]   entry_address;
   logic         entry_touched;
+  logic         entry_held;
   logic         match_newer;
   logic         match_older;
+  logic         mark_newer;
+  logic         mark_older;
+  logic         entry_counted;
   update_t      entry;
 
   assign entry_address = {write_bank, sym_symbol[7:2]};
   assign entry_touched = touched[entry_address];
-  assign match_newer   = stage0.valid && (stage0.address == entry_address);
-  assign match_older   = stage1.valid && (stage1.address == entry_address);
+  assign entry_held    = held[entry_address];
+  assign match_newer   = stage0.valid && !stage0.mark && (stage0.address == entry_address);
+  assign match_older   = stage1.valid && !stage1.mark && (stage1.address == entry_address);
+  assign mark_newer    = stage0.valid && stage0.mark && (stage0.address == entry_address);
+  assign mark_older    = stage1.valid && stage1.mark && (stage1.address == entry_address);
+  assign entry_counted = sym_valid && entry_touched && !match_newer && !match_older;
 
-  assign entry = '{valid:     sym_valid,
-                   address:   entry_address,
-                   bin:       sym_symbol[1:0],
-                   tile_end:  sym_tile_end,
-                   need_read: sym_valid && entry_touched && !match_newer && !match_older,
-                   fresh:     !entry_touched,
-                   hit_newer: match_newer,
-                   hit_older: match_older && !match_newer};
+  // A held bit set in the last two cycles is not yet in the macro, so its
+  // bin comes from the marking update.
+  assign entry = '{valid:      sym_valid,
+                   mark:       entry_counted && !entry_held,
+                   address:    entry_address,
+                   bin:        sym_symbol[1:0],
+                   tile_end:   sym_tile_end,
+                   need_read:  entry_counted && entry_held,
+                   fresh:      !entry_touched,
+                   hit_newer:  match_newer,
+                   hit_older:  match_older && !match_newer,
+                   marked:     entry_counted && entry_held && (mark_newer || mark_older),
+                   marked_bin: mark_newer ? stage0.bin : stage1.bin};
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -107,6 +128,9 @@ module bfc_hist (
   // ------------------------------------------------------------
   // The readout takes a free cycle while the lane holds a finished bank
   // with unread words and the queue has room for the word in flight.
+  // Every update read counts a symbol held earlier in the same tile.
+  // Update reads therefore take at most half of the cycles from a tile's
+  // first symbol, and the readout of the other bank gets the rest.
   logic        read_go;
   logic [5:0]  read_index;
   logic        read_pending;
@@ -129,12 +153,14 @@ module bfc_hist (
   // ------------------------------------------------------------
   // Count and write back
   // ------------------------------------------------------------
+  // A lane counts at most 512 symbols a tile, so a count fits bits 9:0 of
+  // its bin and bit 15 is free to carry a held symbol.
   logic [63:0] newer_word;
   logic [63:0] older_word;
   logic [63:0] base_word;
-  logic [15:0] base_count;
-  logic [15:0] new_count;
   logic [63:0] new_word;
+  logic [63:0] write_word;
+  logic [63:0] write_mask;
 
   always_comb begin
     if (stage2.fresh) begin
@@ -146,14 +172,17 @@ module bfc_hist (
     end else begin
       base_word = read_word;
     end
-    base_count = base_word[16*stage2.bin +: 16];
-    new_count  = base_count + 16'd1;
-    new_word   = base_word;
     // Decoded count write: Yosys turns a variable part-select into a shift
     // whose written-back form simulates wrong.
-    for (int b = 0; b < 4; b++)
-      if (stage2.bin == 2'(b))
-        new_word[16*b +: 16] = new_count;
+    for (int b = 0; b < 4; b++) begin
+      new_word[16*b +: 16] = {6'd0, base_word[16*b +: 10] + 10'(base_word[16*b+15])
+                                    + 10'(stage2.bin == 2'(b))
+                                    + 10'(stage2.marked && stage2.marked_bin == 2'(b))};
+      write_word[16*b +: 16] = {stage2.mark, new_word[16*b +: 15]};
+      write_mask[16*b +: 16] = !stage2.mark           ? 16'hFFFF
+                             : stage2.bin == 2'(b)    ? 16'h8000
+                             : 16'h0000;
+    end
   end
 
   always_ff @(posedge gated_clk) begin
@@ -168,8 +197,8 @@ module bfc_hist (
     .read_data     (read_data),
     .write_enable  (stage2.valid),
     .write_address (stage2.address),
-    .write_data    (new_word),
-    .write_mask    ({64{1'b1}})
+    .write_data    (write_word),
+    .write_mask    (write_mask)
   );
 
   // ------------------------------------------------------------
@@ -191,6 +220,20 @@ module bfc_hist (
     end
     if (read_go) begin
       touched_next[{read_bank, read_index}] = 1'b0;
+    end
+  end
+
+  // Held bits
+  always_comb begin
+    for (int word = 0; word < 128; word++) begin
+      held_next[word] = held[word];
+      if (sym_valid && entry_address == 7'(word) && touched[word]
+          && !match_newer && !match_older) begin
+        held_next[word] = !held[word];
+      end
+    end
+    if (read_go) begin
+      held_next[{read_bank, read_index}] = 1'b0;
     end
   end
 
@@ -226,12 +269,14 @@ module bfc_hist (
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       touched      <= '0;
+      held         <= '0;
       read_bank    <= 1'b0;
       finished     <= '0;
       read_index   <= '0;
       read_pending <= 1'b0;
     end else begin
       touched      <= touched_next;
+      held         <= held_next;
       read_bank    <= read_bank_next;
       finished     <= finished + 2'(stage2.valid && stage2.tile_end) - 2'(bank_done);
       read_index   <= first_index;
@@ -251,6 +296,7 @@ module bfc_hist (
   // ------------------------------------------------------------
   // The macro output is written straight into the queue, one cycle after
   // the read, so that a lane reading every cycle needs only three entries.
+  // A held symbol of the word is added on the way.
   // A popped slot is held for one cycle and drives readout_data, which is
   // zero in every other cycle. The slot cannot be refilled in that cycle,
   // because the read that would refill it starts after the pop.
@@ -261,15 +307,21 @@ module bfc_hist (
   logic [1:0]  queue_tail;
   logic [5:0]  read_index_1;
   logic        read_last_1;
+  logic [63:0] read_total;
 
   always_ff @(posedge gated_clk) begin
     read_index_1 <= read_index;
     read_last_1  <= read_last;
   end
 
+  always_comb begin
+    for (int b = 0; b < 4; b++)
+      read_total[16*b +: 16] = {6'd0, read_data[16*b +: 10] + 10'(read_data[16*b+15])};
+  end
+
   always_ff @(posedge gated_clk) begin
     if (read_1) begin
-      queue_data[queue_tail]  <= read_data;
+      queue_data[queue_tail]  <= read_total;
       queue_index[queue_tail] <= read_index_1;
       queue_last[queue_tail]  <= read_last_1;
     end

@@ -157,8 +157,37 @@ module tb_hist;
   end
 
   // ------------------------------------------------------------
+  // Readout time: tile end at the lanes to bank release
+  // ------------------------------------------------------------
+  // A bank completes 4 cycles after its tile's last symbol. Update reads
+  // of the next tile then leave the readout 64 cycles within 129, and the
+  // release follows 2 cycles after the last read.
+  localparam int READOUT_BOUND = 4 + 128 + 2;
+
+  int cycle;
+  int end_cycle  [$];
+  int free_cycle [$];
+
+  always @(posedge clk) begin
+    cycle++;
+    if (!reset && sym_valid && sym_tile_end) end_cycle.push_back(cycle);
+    if (!reset && hist_bank_free) free_cycle.push_back(cycle);
+  end
+
+  function automatic int longest_readout(int first, int last);
+    int longest;
+    longest = 0;
+    for (int tile = first; tile < last; tile++)
+      if (free_cycle[tile] - end_cycle[tile] > longest) longest = free_cycle[tile] - end_cycle[tile];
+    return longest;
+  endfunction
+
+  // ------------------------------------------------------------
   // Stimulus: tiles through a credit check and a pipeline delay
   // ------------------------------------------------------------
+  localparam int STYLES    = 10;
+  localparam int STAGGERED = 9;
+
   typedef struct {
     bit        valid;
     bit [47:0] symbols;
@@ -167,6 +196,7 @@ module tb_hist;
 
   beat_t pipe [PIPE_DELAY];
   int    credits;
+  int    credit_waits;
   int    tiles_sent;
 
   task automatic step(beat_t beat);
@@ -179,7 +209,9 @@ module tb_hist;
     sym_tile_end = pipe[PIPE_DELAY-1].valid && pipe[PIPE_DELAY-1].tile_end;
   endtask
 
-  function automatic bit [7:0] draw(int style, int lane, int position);
+  // Uniform spread (7) and stride (8) touch every word of a lane and never
+  // repeat a word within three symbols.
+  function automatic bit [7:0] draw(int style, int lane, int position, int salt);
     case (style)
       0: return ($urandom_range(0, 9) == 0) ? 8'($urandom_range(0, 255))
                                               : 8'($clog2($urandom_range(1, 64)));
@@ -190,8 +222,71 @@ module tb_hist;
       5: return 8'(4 * ((5 * position + lane) % 64) + lane % 4);
       6: return (position / 64 == lane) ? 8'(4 * (position % 64))
                                          : 8'(4 * (position % 3) + 1);
+      7: return 8'((97 * position + 41 * lane + 13 * salt) % 255);
+      8: return 8'(4 * ((5 * position + 11 * lane + salt) % 63) + (position + lane) % 4);
       default: return 8'hFF;
     endcase
+  endfunction
+
+  // Staggered lanes: each lane holds one symbol on every word it can, and
+  // the lane with the most held symbols then spends them in a run of
+  // update reads while the others hold again. Word 63 is the filler. The
+  // held and the free touched words of a lane are kept in two rings.
+  int spending_lane;
+  int spending_left;
+  int touched_words [LANES];
+  int written_at    [LANES][64];
+  int held_ring     [LANES][64];
+  int free_ring     [LANES][64];
+  int held_head     [LANES];
+  int held_tail     [LANES];
+  int free_head     [LANES];
+  int free_tail     [LANES];
+
+  function automatic bit [47:0] staggered_beat(int position);
+    bit [47:0] symbols;
+    int        word;
+    if (position == 0) begin
+      spending_left = 0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        touched_words[lane] = 0;
+        held_head[lane]     = 0;
+        held_tail[lane]     = 0;
+        free_head[lane]     = 0;
+        free_tail[lane]     = 0;
+      end
+    end
+
+    if (spending_left == 0) begin
+      spending_lane = 0;
+      for (int lane = 1; lane < LANES; lane++)
+        if (held_tail[lane] - held_head[lane] > held_tail[spending_lane] - held_head[spending_lane])
+          spending_lane = lane;
+      spending_left = held_tail[spending_lane] - held_head[spending_lane];
+    end
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      int oldest_free;
+      oldest_free = free_ring[lane][free_head[lane] % 64];
+      if (lane == spending_lane && held_tail[lane] > held_head[lane]) begin
+        word = held_ring[lane][held_head[lane]++ % 64];
+        free_ring[lane][free_tail[lane]++ % 64] = word;
+        written_at[lane][word] = position;
+      end else if (free_tail[lane] > free_head[lane]
+                   && written_at[lane][oldest_free] <= position - 3) begin
+        word = free_ring[lane][free_head[lane]++ % 64];
+        held_ring[lane][held_tail[lane]++ % 64] = word;
+      end else if (touched_words[lane] < 63) begin
+        word = touched_words[lane]++;
+        free_ring[lane][free_tail[lane]++ % 64] = word;
+        written_at[lane][word] = position;
+      end else begin
+        word = 63;
+      end
+      symbols[8*lane +: 8] = 8'(4 * word + (position + lane) % 4);
+    end
+    if (spending_left > 0) spending_left--;
+    return symbols;
   endfunction
 
   task automatic send_tile(int beats, int style, int idle_chance);
@@ -201,13 +296,19 @@ module tb_hist;
       beat_t beat;
       beat.valid = 1'b1;
       beat.tile_end = position == beats - 1;
-      for (int lane = 0; lane < LANES; lane++) begin
-        beat.symbols[8*lane +: 8] = draw(style, lane, position);
-        tile[beat.symbols[8*lane +: 8]]++;
+      if (style == STAGGERED) begin
+        beat.symbols = staggered_beat(position);
+      end else begin
+        for (int lane = 0; lane < LANES; lane++)
+          beat.symbols[8*lane +: 8] = draw(style, lane, position, tiles_sent);
       end
+      for (int lane = 0; lane < LANES; lane++) tile[beat.symbols[8*lane +: 8]]++;
       // first beat waits for a bank
       if (position == 0) begin
-        while (credits == 0) step('{valid: 1'b0, symbols: '0, tile_end: 1'b0});
+        while (credits == 0) begin
+          step('{valid: 1'b0, symbols: '0, tile_end: 1'b0});
+          credit_waits++;
+        end
         credits--;
       end
       while (idle_chance > 0 && $urandom_range(0, 99) < idle_chance)
@@ -227,10 +328,35 @@ module tb_hist;
     end
   endtask
 
-  initial begin
+  // Eight full tiles back to back, timed from the first beat to the last
+  int slow_runs;
+
+  task automatic full_tiles(int style, int period, bit timed);
     realtime start;
     realtime stop;
-    int worst_styles [3] = '{1, 5, 6};
+    int      first;
+    int      waits;
+    int      longest;
+    drain_period = period;
+    first = tiles_sent;
+    waits = credit_waits;
+    start = $realtime;
+    for (int tile = 0; tile < 8; tile++) send_tile(512, style, 0);
+    stop = $realtime;
+    drain();
+    waits   = credit_waits - waits;
+    longest = longest_readout(first, tiles_sent);
+    $display("INFO style %0d, receiver period %0d: %0.1f cycles a tile, %0d credit waits, readout %0d",
+             style, period, (stop - start) / 8.0, waits, longest);
+    if (timed && (waits != 0 || longest > READOUT_BOUND)) begin
+      $display("MISMATCH style %0d: readout %0d cycles (bound %0d), %0d credit waits", style, longest,
+               READOUT_BOUND, waits);
+      slow_runs++;
+    end
+  endtask
+
+  initial begin
+    int worst_styles [6] = '{1, 5, 6, 7, 8, 0};
     credits = 2;
     drain_period = 1;
     for (int k = 0; k < PIPE_DELAY; k++) pipe[k].valid = 1'b0;
@@ -238,44 +364,30 @@ module tb_hist;
     reset = 1'b0;
 
     // Short tiles, back to back, every style
-    for (int tile = 0; tile < 120; tile++)
-      send_tile($urandom_range(1, 6), tile % 8, 0);
+    for (int tile = 0; tile < 150; tile++)
+      send_tile($urandom_range(1, 6), tile % STYLES, 0);
     // Random lengths and styles, with idle cycles and a slow receiver
-    for (int tile = 0; tile < 80; tile++) begin
+    for (int tile = 0; tile < 100; tile++) begin
       drain_period = $urandom_range(1, 3);
-      send_tile($urandom_range(1, 512), $urandom_range(0, 7), $urandom_range(0, 1) * 20);
+      send_tile($urandom_range(1, 512), $urandom_range(0, STYLES - 1), $urandom_range(0, 1) * 20);
     end
     drain_period = 1;
     drain();
 
-    // Throughput: smooth full tiles at full receiver rate
-    start = $realtime;
-    for (int tile = 0; tile < 8; tile++) send_tile(512, 0, 0);
-    stop = $realtime;
-    $display("INFO smooth tiles: %0.1f cycles per tile", (stop - start) / 8.0);
-    drain();
+    // Full tiles at one beat a cycle: every word touched, then smooth
+    foreach (worst_styles[index])
+      for (int period = 1; period <= 2; period++)
+        full_tiles(worst_styles[index], period, 1'b1);
 
-    // Worst case: every word touched in every lane, random and strided
-    foreach (worst_styles[index]) begin
-      int style;
-      style = worst_styles[index];
-      for (int period = 1; period <= 2; period++) begin
-        drain_period = period;
-        start = $realtime;
-        for (int tile = 0; tile < 8; tile++) send_tile(512, style, 0);
-        stop = $realtime;
-        $display("INFO all-word tiles style %0d, receiver 1 word per %0d cycles: %0.1f cycles per tile",
-                 style, period, (stop - start) / 8.0);
-        drain();
-      end
-    end
-    drain_period = 1;
+    // Lanes that spend their held symbols in turns hold the merge, which
+    // needs a word of every lane. Measured, not bounded.
+    full_tiles(STAGGERED, 1, 1'b0);
 
-    if (errors == 0 && tile_checked == tiles_sent && frees == tiles_sent)
+    if (errors == 0 && slow_runs == 0 && tile_checked == tiles_sent && frees == tiles_sent)
       $display("PASS tb_hist %0d tiles, %0d words", tile_checked, words_checked);
     else
-      $display("FAIL tb_hist %0d errors, %0d of %0d tiles, %0d bank frees", errors, tile_checked,
-               tiles_sent, frees);
+      $display("FAIL tb_hist %0d errors, %0d slow runs, %0d of %0d tiles, %0d bank frees", errors,
+               slow_runs, tile_checked, tiles_sent, frees);
     $finish;
   end
 
