@@ -154,6 +154,8 @@ module bfc_tb;
   longint beats_accepted = 0;
   longint values_checked = 0;
   longint raw_checked = 0;
+  longint records_checked = 0;
+  int     records_peak = 0;
   longint tiles_decoded = 0;
   longint tiles_since_reset;
   longint forced_closes = 0;
@@ -218,6 +220,12 @@ module bfc_tb;
   int     latency_tiles = 0;
   longint first_word_cycle = 0;
 
+  // Port event times for the STATUS.busy reads
+  real accept_time = 0.0;
+  real tile_end_time = 0.0;
+  real request_time = 0.0;
+  real answer_time = 0.0;
+
   expected_beat_t pending[$];
 
   // ==============================================================
@@ -273,6 +281,7 @@ module bfc_tb;
       if (beats_accepted == 0)
         first_accept_cycle = cycle;
       last_accept_cycle = cycle;
+      accept_time = $realtime;
       if (beats_accepted == marked_beat)
         marked_cycle = cycle;
       beats_accepted = beats_accepted + 1;
@@ -346,6 +355,7 @@ module bfc_tb;
       if (tile_words.size() == 1)
         first_word_cycle = cycle;
       if (out_tile_end) begin
+        tile_end_time = $realtime;
         decode_tile();
         tile_words.delete();
       end
@@ -444,8 +454,12 @@ module bfc_tb;
     first_beat      = int'(header[40:32]);
     beat_count      = int'(header[50:41]);
     sequence_number = int'(header[114:99]);
-    for (int p = 0; p < 4; p++)
+    for (int p = 0; p < 4; p++) begin
       outlier_count[p] = int'(header[51 + 12 * p +: 12]);
+      records_checked  = records_checked + outlier_count[p];
+      if (outlier_count[p] > records_peak)
+        records_peak = outlier_count[p];
+    end
     if (header[255:115] != 0)
       fail($sformatf("%s: header bits 255:115 not zero", where));
     if (sequence_number != (expected_sequence & 16'hFFFF))
@@ -1002,6 +1016,10 @@ module bfc_tb;
       if (reg_ack && last_reg_ack && (reg_rdata != last_reg_rdata || reg_error != last_reg_error))
         fail("reg_rdata or reg_error changed while reg_ack was high");
     end
+    if (reg_req && !last_reg_req)
+      request_time = $realtime;
+    if (reg_ack && !last_reg_ack)
+      answer_time = $realtime;
     last_reg_req   <= reg_req;
     last_reg_ack   <= reg_ack;
     last_reg_rdata <= reg_rdata;
@@ -1170,6 +1188,7 @@ module bfc_tb;
   int  field_kind = 0;
   real noise_steps = 4.0;
   int  spike_per_mille = 2;
+  int  spike_spacing = 0;
   int  tile_counter = 0;
 
   function automatic real field_steps(input int tile, input int row, input int column);
@@ -1182,6 +1201,10 @@ module bfc_tb;
     noise = noise * noise_steps;
     if (($urandom % 1000) < spike_per_mille)
       noise = noise + (($urandom % 2) ? 1.0 : -1.0) * real'(300 + $urandom % 3000);
+
+    // Spikes every spike_spacing strip columns, moved by 13 a row
+    if (spike_spacing > 0 && (column % 384) % spike_spacing == (13 * row + 7 * tile) % spike_spacing)
+      noise = noise + (($urandom % 2) ? 1.0 : -1.0) * real'(400 + $urandom % 2000);
     return base + noise;
   endfunction
 
@@ -1344,6 +1367,9 @@ module bfc_tb;
   localparam logic [31:0] SCALE_FIVE    = 32'h40A3_3333;
   localparam logic [31:0] SCALE_HUNDRED = 32'h42C8_0000;
 
+  // R = 4.0973, which keeps every product of the field out of the guard band
+  localparam logic [31:0] SCALE_SPIKES  = 32'h4083_1D15;
+
   // Run times
   real run_start_ns;
 
@@ -1375,6 +1401,14 @@ module bfc_tb;
     $display("FIGURE %s %0.3f", figure, rate);
     if (with_cycles)
       $display("FIGURE cycles %0d", span);
+    return rate;
+  endfunction
+
+  // Rate over the beats from marked_beat on
+  function automatic real print_segment_rate(input string figure);
+    real rate;
+    rate = real'((beats_accepted - marked_beat) * 24) / real'(last_accept_cycle - marked_cycle + 1);
+    $display("FIGURE %s %0.3f", figure, rate);
     return rate;
   endfunction
 
@@ -1720,6 +1754,75 @@ module bfc_tb;
     tile_counter = tile_counter + 1;
   endtask
 
+  // A lone beat from idle, then STATUS reads until the tile has left. The
+  // reg_clk edges fall 0.171 ns after clk edges, so the first read's request
+  // is first sampled delay + 0.171 ns after the beat's transfer.
+  task automatic busy_trial(input int delay);
+    logic [383:0] beat;
+    logic [31:0]  data;
+    bit           error;
+    real          start;
+    real          transfer;
+    real          sample;
+    int           rounds;
+    int           lead;
+    longint       tiles_before;
+    longint       transfer_cycle;
+    bit           ended;
+
+    wait_drained();
+    generate_beats(SCALE_FOUR, tile_counter, 0, 1);
+    beat = generated.pop_front();
+    tile_counter = tile_counter + 1;
+    tiles_before = tiles_decoded;
+
+    // Beat at clk edge lead + 2 after the first one, request raised after
+    // reg_clk edge rounds - 1
+    rounds = (delay + 6) / 4 < 2 ? 2 : (delay + 6) / 4;
+    lead   = 4 * rounds - delay - 3;
+    @(posedge reg_clk);
+    start = $realtime;
+    @(posedge clk);
+    transfer = $realtime + real'(lead + 2) * clk_period;
+    sample   = start + 4.0 * real'(rounds);
+    fork
+      begin
+        wait_clk(lead);
+        #0.1;
+        push_beat(beat, 1'b0, 1'b1);
+      end
+      begin
+        #(start + 4.0 * real'(rounds - 1) + 0.1 - $realtime);
+        reg_access(1'b0, 8'h02, 32'h0, 1'b1);
+      end
+    join
+    transfer_cycle = last_accept_cycle;
+    if (accept_time < transfer - 0.01 || accept_time > transfer + 0.01 || request_time < sample - 0.01 || request_time > sample + 0.01)
+      fail($sformatf("busy trial %0d: beat at %0.3f ns and request at %0.3f ns, planned %0.3f and %0.3f", delay, accept_time, request_time, transfer, sample));
+
+    // Busy until the last word, clear once a request follows it by a clk edge
+    for (int reads = 0; reads < 400; reads++) begin
+      if (reads > 0)
+        reg_access(1'b0, 8'h02, 32'h0);
+      data  = register_rdata;
+      error = register_error || register_aborted;
+      ended = tiles_decoded > tiles_before;
+      if (error)
+        fail("STATUS read answered with reg_error");
+      else if ((!ended || answer_time < tile_end_time) && !data[8])
+        fail($sformatf("STATUS %h without busy: request sampled %0.3f ns after the beat at cycle %0d, answered by cycle %0d, %s",
+                       data, request_time - accept_time, transfer_cycle, transfer_cycle + longint'((answer_time - accept_time) / clk_period),
+                       ended ? $sformatf("last word at cycle %0d", last_output_cycle) : "tile not yet emitted"));
+      else if (ended && request_time > tile_end_time + clk_period && data[8])
+        fail($sformatf("STATUS %h with busy: request sampled %0.3f ns after the last word at cycle %0d",
+                       data, request_time - tile_end_time, last_output_cycle));
+      if (ended && request_time > tile_end_time + clk_period)
+        break;
+      if (reads == 399)
+        fail($sformatf("busy trial %0d: tile not emitted within 400 STATUS reads", delay));
+    end
+  endtask
+
   task automatic run_marks();
     int marks[$];
     watchdog_ns = 150000.0;
@@ -1810,6 +1913,13 @@ module bfc_tb;
     expect_status(0, 1);
     clear_status(32'h2);
 
+    // STATUS.busy over the life of a one-beat tile, read at eleven phases
+    for (int delay = 0; delay <= 10; delay++)
+      busy_trial(delay);
+    wait_drained();
+    expect_status(0, 1);
+    clear_status(32'h2);
+
     push_tile(SCALE_FOUR);
     wait_drained();
     check_idle_registers();
@@ -1883,6 +1993,44 @@ module bfc_tb;
     return beat;
   endfunction
 
+  // A value whose product under an R of 4 or more is beyond 32767.5
+  function automatic logic [15:0] range_raw();
+    return {1'($urandom), 8'(141 + $urandom % 4), 7'($urandom)};
+  endfunction
+
+  // Counts at the start of a group of tiles
+  longint segment_words;
+  longint segment_closes;
+  longint segment_tiles;
+  longint segment_values;
+  longint segment_records;
+
+  function automatic void start_segment();
+    marked_beat     = beats_accepted;
+    segment_words   = words_received;
+    segment_closes  = forced_closes;
+    segment_tiles   = tiles_decoded;
+    segment_values  = values_checked;
+    segment_records = records_checked;
+    records_peak    = 0;
+  endfunction
+
+  // Full source tiles from an idle block, taken at one beat a cycle without a forced close
+  task automatic check_segment(input string figure, input string name);
+    real rate;
+    wait_drained();
+    rate = print_segment_rate(figure);
+    note($sformatf("%s: %0d beats in %0d cycles, %0d tiles, %0.2f%% outliers, at most %0d records a partition-tile, %0.1f output bits a beat",
+                   name, beats_accepted - marked_beat, last_accept_cycle - marked_cycle + 1, tiles_decoded - segment_tiles,
+                   100.0 * real'(records_checked - segment_records) / real'(values_checked - segment_values), records_peak,
+                   256.0 * real'(words_received - segment_words) / real'(beats_accepted - marked_beat)));
+    if (forced_closes != segment_closes)
+      fail($sformatf("%s: %0d tiles closed early", name, forced_closes - segment_closes));
+    if (rate < 24.0)
+      fail($sformatf("%s below 24 values a cycle: %0d beats from cycle %0d to %0d", name, beats_accepted - marked_beat,
+                     marked_cycle, last_accept_cycle));
+  endtask
+
   task automatic run_outliers5();
     real rate;
     watchdog_ns = 100000.0;
@@ -1909,13 +2057,41 @@ module bfc_tb;
     end
     wait_drained();
     check_idle_registers();
-
-    if (values_checked != beats_accepted * 24)
-      fail($sformatf("%0d of %0d values decoded", values_checked, beats_accepted * 24));
     rate = print_rate("values_per_cycle_outliers", 1'b0);
     note($sformatf("%0d of %0d values raw, %0d tiles, %0d closed early", raw_checked, values_checked, tiles_decoded, forced_closes));
     if (rate < 24.0)
       fail("5% outliers below 24 values a cycle");
+
+    // Each value of beats 100 to 147 raw by range with probability 1/2
+    expect_write(8'h01, SCALE_SPIKES, 1'b0);
+    start_segment();
+    for (int t = 0; t < 16; t++) begin
+      generate_beats(SCALE_SPIKES, tile_counter, 0, 512);
+      for (int b = 0; b < 512; b++) begin
+        logic [383:0] data;
+        data = generated.pop_front();
+        if (b >= 100 && b < 148)
+          for (int v = 0; v < value_count; v++)
+            if ($urandom % 2)
+              data[16 * v +: 16] = range_raw();
+        push_beat(data, b % 64 == 63, b == 511);
+      end
+      tile_counter = tile_counter + 1;
+    end
+    check_segment("values_per_cycle_runs", "runs");
+
+    // Isolated spikes every 40 strip columns, four outliers each. A
+    // partition-tile holds at most 292 records, so no beat waits for space.
+    spike_spacing = 40;
+    start_segment();
+    for (int t = 0; t < 16; t++)
+      push_tile(SCALE_SPIKES);
+    check_segment("values_per_cycle_spikes", "spikes");
+    spike_spacing = 0;
+
+    check_idle_registers();
+    if (values_checked != beats_accepted * 24)
+      fail($sformatf("%0d of %0d values decoded", values_checked, beats_accepted * 24));
   endtask
 
   // ------------------------------------------------------------
@@ -2146,6 +2322,33 @@ module bfc_tb;
   // Worst case: every histogram word touched
   // ------------------------------------------------------------
 
+  // A source tile under R = 1 whose even rows step lane by lane with the
+  // residuals of symbols 4w to 4w + 3, w = (5i + 11l + 7p + 3t) mod 63 at
+  // tile beat i. Each step's sign keeps q within 126, and the odd rows of
+  // zeros repeat the steps negated, so every lane meets a new histogram word
+  // in every beat.
+  task automatic push_spread_tile(input int tile);
+    int level[4];
+    for (int b = 0; b < 512; b++) begin
+      logic [383:0] data;
+      data = '0;
+      if (b % 64 == 0)
+        level = '{0, 0, 0, 0};
+      if ((b / 64) % 2 == 0)
+        for (int p = 0; p < partition_count; p++)
+          for (int l = 0; l < lane_count; l++) begin
+            int w;
+            w = (5 * b + 11 * l + 7 * p + 3 * tile) % 63;
+            if (level[p] > 0)
+              level[p] = level[p] - 2 * w - 1 - int'($urandom % 2);
+            else
+              level[p] = level[p] + 2 * w + int'($urandom % 2);
+            data[16 * (6 * p + l) +: 16] = small_value(level[p]);
+          end
+      push_beat(data, b % 64 == 63, b == 511);
+    end
+  endtask
+
   task automatic run_worst();
     watchdog_ns = 100000.0;
     power_up(20.0);
@@ -2169,7 +2372,17 @@ module bfc_tb;
 
     // SCALE writes between source tiles pause the input; those cycles are left out
     last_accept_cycle = last_accept_cycle - paused_cycles;
-    void'(print_rate("worst_values_per_cycle"));
+    if (print_rate("worst_values_per_cycle") < 24.0)
+      fail("worst case below 24 values a cycle");
+
+    // A new histogram word in every lane and beat, R = 1
+    compare_words = 1'b0;
+    expect_write(8'h01, SCALE_ONE, 1'b0);
+    start_segment();
+    for (int t = 0; t < 4; t++)
+      push_spread_tile(t);
+    check_segment("spread_values_per_cycle", "spread");
+    check_idle_registers();
 
     // A tile's first word leaves only after its code and the previous tile's
     // last word, which the ports cannot tell apart. The limit is therefore the
