@@ -313,3 +313,76 @@ and its findings are listed below.
        measured latencies and the write queue's rule, and the text now gives
        the model's 112 cycles for a rate of 23.676.
      - flow estimate (``python3 -m model.bfc.flow``)
+
+
+--------------------------------------------------
+4. Faults found by verification of the top level
+--------------------------------------------------
+
+Verification of the top level against the requirements, the interface and
+the specification found the faults below after layout. Each change to the
+architecture that they led to was then worked through again with concrete
+cases, and those findings follow them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R23
+     - ``STATUS.busy`` while a lone beat enters the partitions. From idle,
+       one beat with ``in_tile_end`` is transferred, and a ``STATUS`` read
+       reaches the core 4 to 5 cycles later. The top's ingress drops its
+       busy when its beat register empties, and a partition counts the beat
+       only once it is in its input FIFO and reports that a cycle late, so
+       the read returns 0 while the tile is still about 160 cycles from its
+       last word.
+     - medium
+     - A partition's busy includes the beat on its input and in its input
+       register. Every other hand-over between units was checked for a word
+       that neither side counts (interface, section 5.2).
+     - test=marks (``STATUS`` read at every ``clk`` phase over the life of
+       one-beat tiles from idle)
+   * - R24
+     - Histogram readout on high-entropy data. A lane's read port served
+       the update first and the readout of the finished bank only in free
+       cycles. With symbols spread evenly over 0 to 254, no cycle is free
+       while beats flow, the first beat of tile n+2 waits 68 to 84 cycles
+       for tile n's bank, the input takes 21.65 to 22.18 values a cycle and
+       codes are ready up to 1,664 cycles after their tile's last beat.
+     - high
+     - A symbol whose counted word holds none is held in bit 15 of its bin
+       by a masked write, so at most half of a tile's symbols read the port
+       and the readout ends within 129 cycles of its bank's completion
+       (section 12.4).
+     - test=worst (sixteen tiles meeting a new word in every lane and beat),
+       histogram unit test (bank release bound on random, stride and spread
+       data)
+   * - R25
+     - Outlier records above about 6%. The egress read the stores one
+       64-bit slot a cycle and packed four to a word, so a tile cost it
+       ``9 + S + W_c`` cycles. At 7.7% spread outliers that passes 512
+       cycles a tile from the 13th tile on, and the input takes 22.83 to
+       23.23 values a cycle (19.5 to 21.1 at 9.8%).
+     - high
+     - Each partition's record queue is spread over the four stores, so
+       four consecutive slots are read in one cycle, and the egress's work
+       on a tile is at most ``13 + ceil(S/4) + W_c`` cycles (section 12.3).
+     - test=outliers5 (16 tiles of spikes at 9.4% outliers), egress unit
+       test (record words timed with the output always ready)
+   * - R26
+     - Half-raw runs at the write queue. The partition ingress admitted a
+       beat only while the queue's words and the beats of the last 5 cycles
+       were at most 7, so at one beat a cycle the queue could hold 2 words.
+       A run of 48 beats with half their values raw needs 3, and the input
+       stalls 5 cycles at beat 149 of a source tile (23.985 values a cycle).
+     - medium
+     - The ingress admits a beat while ``max(q,1) + c + s + e <= 8``, which
+       keeps the queue from overflowing for any data and lets it fill
+       (section 12.2).
+     - test=outliers5 (16 tiles with half-raw runs), partition ingress unit
+       test (queue modelled cycle by cycle)

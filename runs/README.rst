@@ -581,3 +581,23 @@ reach that stage or did not measure the figure.
      - -
      - -
      - top-seventeenth-pass.rst
+   * - partition laid out again on the RTL of 2dfcd31 (held histogram symbols, new write-queue admission, busy), synthesis to detailed route
+     - bfc_part
+     - detailed route (running at this record)
+     - +1.7 after the tree; -109 at global route
+     - -
+     - +15.0 after the tree
+     - 239
+     - -
+     - 50.6% placed
+     - part-relayout.rst
+   * - top on the RTL of 2dfcd31 (spread record queues, tile credit on transfer), partition views from the relayout's clock tree, synthesis to the clock tree
+     - bfc_top
+     - clock tree
+     - +7.6 placed
+     - -
+     - -
+     - -
+     - -
+     - 56.5% of own area placed
+     - part-relayout.rst

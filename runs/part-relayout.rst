@@ -1,0 +1,81 @@
+=========================================
+Partition laid out again on the new RTL
+=========================================
+
+The partition's RTL changed at 8c5fd83 (``STATUS.busy`` and the write
+queue's admission) and 7be6933 (the lane histogram's held symbols), and
+its shift constraints at 6493d70. The netlist of 2dfcd31 was laid out from
+synthesis with the committed floorplan and flow, ``make grt-part
+NUM_CORES=8`` and then ``make route-part NUM_CORES=8``, on an empty build
+folder.
+
+1. Synthesis and placement
+==========================
+
+Synthesis gives 70,256 cells (sign-off's ``size`` figure, which passes).
+The placed design fills 50.6% of the core by the specification's rule,
+against 49.9% on the RTL of 7d19594, and the floorplan check passes every
+item.
+
+.. code-block:: text
+
+   PASS utilization: 50.6% (cells 9567, taps 66, macros 10861 over 40476 um2; target 47% to 53%)
+   PASS scan_flops: 10042 scan flops, 0 reset synchronizer flops, 0 plain flops
+   PASS scan_chains: 20 chains of 502 to 503 flops, 0 scan flops off the chains
+
+The chains hold 502 to 503 flops of the 512 allowed. After the clock tree
+the repair ends with setup met (+1.7 ps) and hold at +15.0 ps, with
+placement parasitics. Global routing leaves 239 units of overflow (251 on
+the earlier RTL), and its timing estimate gives an achievable period of
+1,109 ps, since this flow does not repair after global routing. Synthesis
+to global route took 23 minutes on 8 threads.
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              841738        283903           33.73%             7 /  0 / 85
+   M3             1061049        468875           44.19%             1 /  5 / 67
+   M4              818660        254955           31.14%             2 /  0 / 69
+   M5              765912        152082           19.86%             0 /  4 / 18
+   Total          3487359       1159815           33.26%            10 /  9 / 239
+
+The overflow lies where it lay before, on a line from tile buffer 2's
+mouth to codebook 0's corner (``runs/bfc_part_congestion.png``, drawn by
+``scripts/congestion_png.py``), so the floorplan keeps its known weak
+spot. Detailed routing was started on it against the rule of no overflow,
+as for the earlier RTL, whose router ended at 3 shorts there that the ECO
+stage removed (runs/part-north-row.rst, sections 5 and 8).
+
+2. Detailed routing
+===================
+
+.. code-block:: text
+
+   pass 0: 35,853 (36,989 on the earlier RTL)
+
+3. Top on the new RTL
+=====================
+
+The top's RTL changed at bc699c2 (record queues spread over the outlier
+stores, record words at one a cycle) and b8fb201 (the tile credit on the
+last word's transfer). Its netlist of 2dfcd31 was placed and given its
+clock tree on the partition's views written from the relayout's clock
+tree (``PART_VIEWS=cts``), since the routed partition was not ready:
+``make cts-top PART_VIEWS=cts TOP_DEPS=none NUM_CORES=6``. These views
+give the partition's port registers 479.6 ps of insertion delay at SS, 31
+ps more than the finished partition's of the earlier RTL.
+
+.. code-block:: text
+
+   PASS utilization: 56.5% (cells 12461, taps 282, macros 7412 over 35663 um2; target 51% to 57%)
+   PASS east_glue: 680 top-level cells between east units, 0 of them outside u_egress's fence, 0 other top-level cells inside it
+   Trunk: balance round 2, 17409 registers from 753.9 to 821.5 ps (median 788.2), target 831.3 ps, 281 delay buffers
+
+The top's own cells grow from 11,554 um2 (thirteenth pass) to 12,461 um2,
+most of it the egress's word registers and the stores' write turns, so the
+placed share rises from 54.0% to 56.5% of the top's own area, inside the
+floorplan check's 51% to 57%. Every one of the check's 19 items passes.
+Placement repair ends at +7.6 ps. After the tree the repair leaves setup
+at +0.6 ps and hold at -1.3 ps at the Huffman queue store's write data
+(4,224 hold endpoints before repair, 12 hold buffers), with placement
+parasitics.

@@ -27,25 +27,26 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Values accepted a cycle, workload | 24 | 24.000 (4,096 beats in 4,096 cycles) | `signoff --only design,bench,coverage` at 21b7a0a |
-| Error bound after decoding | every value within 1/(2R) | all values of all twelve bench runs within the bound, raw values bit-exact | bench at 21b7a0a |
-| Worst-case rate | derived in the specification (section 12) | 24.000 on the worst-case data, which does not reach the derived bound | bench `test=worst` at 21b7a0a |
-| Pass-through latency | 2 `fab_clk` cycles | 2, checked in every run | bench at 21b7a0a |
-| Coverage | 90% of lines and branches | top 100% of lines and 99.9% of branches (one else arm in the egress), partition 100% and 100%, on the record-path RTL | `signoff --only coverage` at 1484d82, tb/README.rst |
+| Values accepted a cycle, workload | 24 | 24.000 (4,096 beats in 4,096 cycles) | `signoff run --only lock,design,bench,coverage,mutants` at 2dfcd31 |
+| Error bound after decoding | every value within 1/(2R) | all values of all twelve bench runs within the bound, raw values bit-exact | bench at 2dfcd31 |
+| Rate on hard data | 24 while the output needs under 256 bits a beat (requirement 4) | 24.000 on the model's worst case, on four tiles meeting a new histogram word in every lane and beat (23.022 before the histogram's held symbols), on 16 tiles of spikes at 9.4% outliers (21.412 before the egress's spread record queues) and on 16 tiles of half-raw runs (23.985 before the write queue's new admission); lanes set against each other in turn still stop the histogram merges, 23.3 values a cycle in the histogram unit test (specification, section 12.4) | bench `test=worst` and `test=outliers5` at 2dfcd31, tests/unit/part_front |
+| Code latency | code ready within 1,536 cycles of a tile's last beat | first output word of a tile at most 1,864 cycles after its last beat at the ports (the bench's bound is 2,048, the latency plus a tile time of output); longest code latency 1,305 cycles in a scratch run with internal probes on random words (1,653 before) | bench `test=worst` at 2dfcd31; doc/design_review.rst, R24 |
+| Pass-through latency | 2 `fab_clk` cycles | 2, checked in every run | bench at 2dfcd31 |
+| Coverage | 90% of lines and branches | top 100% of lines and 99.9% of branches, partition 100% and 100% | `signoff run --only coverage` at 2dfcd31, tb/README.rst |
 | Mutants caught | 26 of 30 and 14 of 20 | top 30 of 30 and 19 of 20 with one survivor (`bfc_huff_tree.sv:557`, `bucket_read_done` stuck at 0), which no port can show from the all-ones start of the mutation runs (tb/README.rst); on the record-path RTL: top 30 of 30 and 17 of 20; partition 29 of 30 and 19 of 20 with its own port-level bench, and 27 of 30 and 19 of 20 with the top's bench alone, as a release counts; each survivor argued in tb/README.rst, section 5 | `signoff run --only lock,design,bench,coverage,mutants` at 1484d82 (top, partition with its bench) and afc6ae7 (partition, top's bench alone); tb/README.rst |
-| Cells, partition | 24,000 (estimate) | 60,989 and 4,809 buffers | runs/trial-synthesis.rst |
+| Cells, partition | 24,000 (estimate) | 70,256 at synthesis on the RTL of 2dfcd31 (sign-off's `size` figure, which passes); 60,989 and 4,809 buffers at trial synthesis | `signoff run --only size`, runs/part-relayout.rst, runs/trial-synthesis.rst |
 | Cells, top's own | 17,000 (estimate), size bar 51,000 | 56,108 (87,257 before the area work), over the bar | runs/top-area.rst |
 | SLVT share | at most 32% | partition 19.3% of cells, top 9.0% of cells, final databases | `make measure-slvt` in the clean-checkout run |
 | Scan chains | one domain, at most 512 flops | partition 20 chains of 483 to 484 flops; top 128 chains (48 of its own, 81 to 342 flops, and the partitions' 80) with 15,724 own flops; every chain shifted in simulation on the final databases | `make scan-shift-part`, `make scan-shift-top` on R3 and the fourth pass |
 | Outline at RTL freeze | 1.6:1, partitions at 50%, top's own at 54% in the narrower outline | by the rule on the netlists of 7d19594: base 599.616 x 374.760 um (224,712 um2, over the locked goal of 216,650 um2 by 3.7%), narrower 599.616 x 352.274 um (211,230 um2), partitions of 247.914 x 166.860 um; the earlier 587.412 x 367.200 um met the goal with the partition at 52.9% | flow/bfc_top/config.mk, runs/part-north-row.rst |
 | Channels between partitions | at most 12 um | 11.958 um (vertical) and 11.976 um (horizontal) after the floorplan's step back onto the snap grid (12.006 and 12.024 um before); the own check holds the planned 12.000 um exactly and fails | `make measure-channels` on the thirteenth and fourteenth passes' global routes, runs/top-twelfth-pass.rst, signoff/pending |
 | North strip | 6% of the height, free | kept free; the keep-out check passes on the fourth pass's placement | `make floorplan-check-top`, runs/top-fourth-pass.rst |
-| Top placed, floorplan targets | utilization 54% of the top's own area, keep-outs, pin sides, macros, chains | thirteenth pass: 54.0% (11,554 um2 of cells, 282 of taps, 7,412 of macros over 35,663 um2); all 14 items pass | `make floorplan-check-top` on the thirteenth pass (1f5e299), runs/top-twelfth-pass.rst |
+| Top placed, floorplan targets | utilization 54% of the top's own area, keep-outs, pin sides, macros, chains | thirteenth pass: 54.0% (11,554 um2 of cells, 282 of taps, 7,412 of macros over 35,663 um2); all 14 items of the check of that time pass (it now has 19, with the fences) | `make floorplan-check-top` on the thirteenth pass (1f5e299), runs/top-twelfth-pass.rst |
 | Top placed timing | within 5% of 1.0 ns | fifteenth pass: placement repair ends at +12.4 ps; thirteenth pass +37.9 ps | detailed placement's repair log, runs/top-clock-spine.rst, runs/top-twelfth-pass.rst |
 | Top after the clock tree | setup and hold met | seventeenth pass, first on the finished partition's views (port registers at 448.6 ps, target 796.7 ps): the top's registers at 728.3 to 792.3 ps (median 758.5) after two balance rounds, setup -4.6 ps and hold -12.9 ps (TNS -141.5 ps) at the Huffman queue store's write data after repair, placement parasitics; sixteenth pass (clock-tree-stage views) +1.0 and -11.4 ps; `fab_clk` still on the tree builder's tree | the tree stage's log, runs/top-seventeenth-pass.rst, runs/top-clock-spine.rst |
 | Top global route | no overflow before detailed routing | seventeenth pass, M6 reserve 10% and 40 negotiation rounds: 20 units in 16 gcells (one wire over each; 1,413 after 10 rounds, sixteenth pass 1,259); detailed routing started on it, against the rule of none, since another global route would have taken 3 to 4 hours | runs/top-seventeenth-pass.rst |
-| Partition placed timing | within 5% of 1.0 ns | outline at 50%: no setup violations after detailed placement; earlier RTL +34.5 ps placed (R2), routed -251.1 ps at SS in R3, -66.5 ps after the ECO stage (sign-off) | runs/part-north-row.rst, runs/part-routed.rst, runs/clean-signoff.rst |
-| Partition utilization | 50% | 49.9% placed on the outline at 50% (9,276 um2 of cells, 66 of taps, 10,861 of macros over 40,476 um2); 52.9% on the earlier outline | `make floorplan-check-part` at e6b27ce, CI at 00a0904 |
+| Partition placed timing | within 5% of 1.0 ns | RTL of 2dfcd31: setup met after the tree (+1.7 ps) and hold +15.0 ps with placement parasitics, -109 ps with global-route parasitics (achievable period 1,109 ps, no repair there); earlier RTL routed -251.1 ps at SS in R3, -66.5 ps after the ECO stage (sign-off) | runs/part-relayout.rst, runs/part-routed.rst, runs/clean-signoff.rst |
+| Partition utilization | 50% | 50.6% placed on the RTL of 2dfcd31 (9,567 um2 of cells, 66 of taps, 10,861 of macros over 40,476 um2); 49.9% on the RTL of 7d19594 | `make floorplan-check-part` on the relayout's placement, runs/part-relayout.rst |
 | Routing, GDS, extraction | both levels routed, clean | partition on the RTL of 7d19594 at 50%: global route 251 units of overflow; detailed route to the router's end (57 passes, 3 shorts at codebook 0's pins), then four ECO rounds on the routed database, the last router pass at 0 violations, DRC and LVS clean (runs/part-north-row.rst, sections 5, 6 and 8); top: seventeenth pass globally routed to 20 units of overflow, detailed routing started (runs/top-seventeenth-pass.rst); both levels last streamed to GDS and extracted by `make signoff` from a clean checkout of 15ca6e2 | runs/part-north-row.rst, runs/top-seventeenth-pass.rst, runs/clean-signoff.rst |
 | Setup and hold at SS and FF, extracted; IR drop; DRC, LVS | limits files | partition, RTL of 7d19594 after four ECO rounds: setup -5.3 ps at SS (2 endpoints), hold met at every corner, IR drop, DRC and LVS pass; open: setup, clock slew 71.5 ps at 16 pins (TT), slew over 0.32 ns at 625 pins and capacitance at 1 pin (SS); SIGNOFF OPEN with 25 checks passed, once the two pending rows that nothing failed under any more were removed (runs/part-north-row.rst, section 8); top fifth pass: setup -1,317.4 ps at SS, hold -180.4 ps at SS, drop 12.2% (share 2.2%), DRC 3,646 markers, LVS 1,030 shorts, SIGNOFF FAIL with 17 checks passed; top sixth pass: setup -591.9 ps, hold -264.8 ps, 25,642 router violations | `signoff run signoff/bfc_part.toml --record` on the fourth ECO round (flow of 94c025f), runs/part-north-row.rst; `make signoff` on a clean checkout of 15ca6e2, runs/clean-signoff.rst; runs/top-sixth-pass.rst |
 | Clock arrival, partitions against the top's flops | same mean arrival | fifth pass, flat: partitions' port registers 131 to 144 ps after the top's (limit 50), spread 169 ps; sixth pass 103 to 121 ps (slow). The cause was views timed without their SPEF read back (223.5 ps of partition insertion delay where sign-off sees 373.5 ps); the trunk is now balanced to the measured 373.5 ps, not yet measured routed | `make measure-clock-arrival` in the clean-checkout run, runs/clean-signoff.rst; runs/top-seventh-pass.rst |
@@ -64,6 +65,19 @@ record path, which travels with its tile through the tile buffers so that
 section 3, before its RTL). The RTL is frozen again at 7d19594, which
 merges the record path. The top's ninth and tenth passes and the
 rebuilt partition take its netlists.
+
+Verification of the top level then found four faults of function and of
+requirement 4, and the RTL changed for them (doc/design_review.rst,
+section 4): `STATUS.busy` counts a beat entering a partition (8c5fd83),
+the partition ingress admits beats by the write queue's real bound
+(8c5fd83), the egress reads a tile's records four slots a cycle from
+queues spread over the four outlier stores (bc699c2) and returns a tile's
+admission credit when its last word is transferred (b8fb201), and a lane
+histogram holds a symbol in its bin's free bit instead of reading, so that
+the readout of the finished bank always finds its cycles (7be6933). The
+layout figures below that name 7d19594 or an earlier pass are of the RTL
+before these changes. The partition is being laid out again on the new
+RTL (runs/part-relayout.rst), and the top has not been laid out on it.
 
 The outline was redone by the specification's rule on the new netlists.
 The placed partition filled 52.9% of the earlier core, so at 50% it
@@ -145,13 +159,28 @@ are copied here.
 
 ## Open items
 
-The design is **not signed off**. The partition's last full `signoff
-run` is this session's on the fourth ECO round (SIGNOFF OPEN, 25 checks
+The design is **not signed off**. The RTL changed after the last layout
+(see the RTL freeze), so neither level has a routed database of the
+current RTL. The partition is being routed again on it
+(runs/part-relayout.rst), and the top has reached its clock tree on the
+partition's clock-tree views. The last sign-off runs are of the RTL of
+7d19594: the partition's on its fourth ECO round (SIGNOFF OPEN, 25 checks
 passed; open: setup -5.3 ps, clock slew, slew; runs/part-north-row.rst,
-section 8), the
-top's the clean-checkout run of 15ca6e2 (SIGNOFF FAIL,
-runs/clean-signoff.rst); every miss stands in `signoff/pending` with its
-figure and cause. The top's passes since then are judged at global route.
+section 8) and the top's the clean-checkout run of 15ca6e2 (SIGNOFF FAIL,
+runs/clean-signoff.rst). Every miss stands in `signoff/pending` with its
+figure and cause. The shift constraints now time every register behind a
+clock gate (6493d70), so shift-mode hold on those registers has not been
+signed off at either level.
+
+- **Histogram merges against set lanes.** A lane histogram gives its
+  readout at least half of its read port's cycles over any stretch from a
+  tile's start, but `bfc_hist_merge` and `bfc_merge` take a word only when
+  every lane and partition shows one, behind three-word lane queues. Data
+  whose lanes in turn spend long runs of held symbols delays the readout
+  beyond the bank's reuse: the histogram unit test's staggered case gives
+  23.3 values a cycle (specification, section 12.4). The field, the
+  high-entropy data of the bench and the spread and stride patterns keep
+  24.000. No fix within the memories has been found.
 
 - **Top routing.** The seventeenth pass, the first on the finished
   partition's views, ends global routing at 20 units of overflow in 16
