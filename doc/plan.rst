@@ -836,15 +836,41 @@ four conditions hold.
    outliers.
 2. The tile buffer's port keeps up, which holds for up to 62.5% outliers in
    any run of beats (section 12.2).
-3. The egress's own work on a tile fits in a tile time. It sends 5 header
-   words, ``ceil(S/4)`` record words, 4 length words and the chunks' ``W_c``
-   data words, and spends one cycle to start the tile and at most three on
-   shared record words, so it takes at most ``E = 13 + ceil(S/4) + W_c``
-   cycles. At 5% on the workload field ``S`` is about 207 and ``W_c`` about
-   248, so ``E`` is about 313 of the 512 cycles. At the queues' limit
-   (``S = 512``) the records take 128 words, and the condition holds while
-   the chunks take at most 371 words. It therefore no longer limits the
-   outlier share, and condition 1 binds first.
+3. The egress keeps up with the encoders, and its own work on a tile fits
+   in a tile time. The output stages hold 30 blocks of 16 rows, and a chunk
+   of at most 144 rows takes at most 9. A chunk that is not the oldest
+   incomplete one in emission order gets a block only while the chunks
+   after the oldest hold at most 21 blocks, so the oldest can always get
+   its 9 and every chunk finishes. At one beat a cycle the four chunks of a
+   tile finish together, the emission frees their blocks from then on, and
+   the next tile's chunks take their first blocks before the first one is
+   freed. No encoder therefore waits for a block while each tile's chunks
+   take at most 26 blocks, and those of partitions 1 to 3 at most 18, which
+   leaves 3 of the 21 for the next tile's first blocks while partition 0
+   finishes. Chunks of up to 96 rows meet this, which is 196.5 output bits
+   a beat without records. At 256 output bits a beat a tile's chunks would need about 500
+   rows, more than the stages hold, so requirement 4 holds on long runs
+   only up to this bound.
+
+   Bank ``b`` of the stages is written only in alternate cycles and read
+   only in the others, so a read never waits for a write, and the writes
+   take up to one row a cycle over the two banks. A chunk word waits in its
+   partition's queue of 8 words, of which rule F (Boarfish-COMP interface,
+   section 8.2) keeps 4 for words in flight, and each bank pops the fullest
+   queue first. Rows that crowd onto one bank can still hold an encoder for
+   a cycle. The egress unit test's steady case, four encoders at about 180
+   bits a beat, shows no such cycle in 48 tiles.
+
+   The emission sends 5 header words, ``ceil(S/4)`` record words, 4 length
+   words and the chunks' ``W_c`` data words. It spends one cycle to start
+   the tile, at most three on shared record words, and at most one for the
+   bank's turn before the first read of the code lengths and of each chunk,
+   so it takes at most ``E = 18 + ceil(S/4) + W_c`` cycles. At 5% on the
+   workload field ``S`` is about 207 and ``W_c`` about 248, so ``E`` is
+   about 318 of the 512 cycles. At the queues' limit (``S = 512``) the
+   records take 128 words, and the condition holds while the chunks take
+   at most 366 words. It therefore no longer limits the outlier share, and
+   condition 1 binds first.
 4. The builder keeps its period and latency (section 13). The record path
    does not touch the histograms, so the bounds of section 5 stand: a code is
    ready within 1,536 cycles of a tile's last beat, and one code is finished

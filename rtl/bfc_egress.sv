@@ -57,7 +57,7 @@ module bfc_egress
   output logic                              busy
 );
 
-  localparam int ENC_DEPTH    = 6;
+  localparam int ENC_DEPTH    = 8;
   localparam int BLOCKS       = 30;
   localparam int CHUNK_BLOCKS = 9;
   localparam int RING_SLOTS   = 8;
@@ -102,6 +102,7 @@ module bfc_egress
   logic                           block_release;
   logic [4:0]                     released_block;
   logic [PARTITIONS-1:0]          locked;
+  logic                           newer_room;
 
   // ------------------------------------------------------------
   // Chunk word queues, one per partition
@@ -109,8 +110,10 @@ module bfc_egress
 
   // Words are registered on arrival and written into their slot a cycle
   // later, so every slot's gate enable comes from a register of this unit.
-  // The fill count reserves the slot of an arriving word at once and frees a
-  // popped slot a cycle late, which keeps the pop off the ready path.
+  // A word can be popped from the arrival register already, its last flag
+  // taken from there until its slot holds it. The fill count reserves the
+  // slot of an arriving word at once and frees a popped slot in the cycle of
+  // the pop.
   logic [PARTITIONS-1:0]                arrival_valid;
   enc_entry_t [PARTITIONS-1:0]          arrival_word;
   logic [PARTITIONS-1:0][15:0]          arrival_bits;
@@ -119,11 +122,12 @@ module bfc_egress
   enc_entry_t [PARTITIONS-1:0][ENC_DEPTH-1:0] enc_queue;
   logic [PARTITIONS-1:0][2:0]           enc_head;
   logic [PARTITIONS-1:0][2:0]           enc_tail;
-  logic [PARTITIONS-1:0][2:0]           enc_count;
-  logic [PARTITIONS-1:0][2:0]           enc_fill;
-  logic [PARTITIONS-1:0][2:0]           enc_fill_next;
+  logic [PARTITIONS-1:0][3:0]           enc_count;
+  logic [PARTITIONS-1:0][ENC_DEPTH-1:0] enc_fill;
+  logic [PARTITIONS-1:0][3:0]           enc_words;
   logic [PARTITIONS-1:0]                enc_pop;
-  logic [PARTITIONS-1:0]                pop_done;
+  logic [PARTITIONS-1:0]                slot_head_last;
+  logic [PARTITIONS-1:0]                slot_second_last;
   logic [PARTITIONS-1:0]                head_last;
   logic [PARTITIONS-1:0]                second_last;
   logic [PARTITIONS-1:0]                pair_ready;
@@ -173,27 +177,29 @@ module bfc_egress
 
     // Only the last flags of the head and the word behind it steer the pops
     always_comb begin
-      head_last[p]   = 1'b0;
-      second_last[p] = 1'b0;
+      slot_head_last[p]   = 1'b0;
+      slot_second_last[p] = 1'b0;
       for (int e = 0; e < ENC_DEPTH; e++) begin
-        head_last[p]   = head_last[p] | (enc_queue[p][e].last & (enc_head[p] == 3'(e)));
-        second_last[p] = second_last[p] | (enc_queue[p][e].last & (ring_next(enc_head[p]) == 3'(e)));
+        slot_head_last[p]   = slot_head_last[p] | (enc_queue[p][e].last & (enc_head[p] == 3'(e)));
+        slot_second_last[p] = slot_second_last[p] | (enc_queue[p][e].last & (ring_next(enc_head[p]) == 3'(e)));
       end
     end
 
-    assign pair_ready[p] = head_last[p] ? (enc_count[p] != 3'd0) : (enc_count[p] >= 3'd2);
-    assign pair_last[p]  = head_last[p] || second_last[p];
+    assign enc_words[p]   = enc_count[p] + {3'd0, arrival_valid[p]};
+    assign head_last[p]   = (enc_count[p] != 4'd0) ? slot_head_last[p] : arrival_word[p].last;
+    assign second_last[p] = (enc_count[p] >= 4'd2) ? slot_second_last[p] : arrival_word[p].last;
+    assign pair_ready[p]  = head_last[p] ? (enc_words[p] != 4'd0) : (enc_words[p] >= 4'd2);
+    assign pair_last[p]   = head_last[p] || second_last[p];
 
-    assign enc_fill_next[p] = enc_fill[p] + {2'd0, enc_valid[p]} - {2'd0, pop_done[p]};
-
-    // Ready stays high only while four more words fit beyond those received
+    // Ready stays high only while four more words fit beyond those received.
+    // The fill is a thermometer code, bit k set while more than k words are
+    // held, so the arrival and the pop only select among shifted copies.
     always_ff @(posedge clk) begin
       if (reset) begin
         enc_head[p]  <= 3'd0;
         enc_tail[p]  <= 3'd0;
-        enc_count[p] <= 3'd0;
-        enc_fill[p]  <= 3'd0;
-        pop_done[p]  <= 1'b0;
+        enc_count[p] <= 4'd0;
+        enc_fill[p]  <= '0;
         enc_ready[p] <= 1'b0;
       end
       else begin
@@ -203,18 +209,26 @@ module bfc_egress
         if (enc_valid[p]) begin
           enc_tail[p] <= ring_next(enc_tail[p]);
         end
-        enc_count[p] <= enc_count[p] + {2'd0, arrival_valid[p]} - {2'd0, enc_pop[p]};
-        enc_fill[p]  <= enc_fill_next[p];
-        pop_done[p]  <= enc_pop[p];
-        enc_ready[p] <= (enc_fill_next[p] <= 3'(ENC_DEPTH - 4));
+        enc_count[p] <= enc_count[p] + {3'd0, arrival_valid[p]} - {3'd0, enc_pop[p]};
+        if (enc_valid[p] == enc_pop[p]) begin
+          enc_ready[p] <= !enc_fill[p][ENC_DEPTH-4];
+        end
+        else if (enc_valid[p]) begin
+          enc_fill[p]  <= {enc_fill[p][ENC_DEPTH-2:0], 1'b1};
+          enc_ready[p] <= !enc_fill[p][ENC_DEPTH-5];
+        end
+        else begin
+          enc_fill[p]  <= {1'b0, enc_fill[p][ENC_DEPTH-1:1]};
+          enc_ready[p] <= !enc_fill[p][ENC_DEPTH-3];
+        end
       end
     end
   end
 
   // Popped words are read out a cycle after their pop, through a slot select
   // registered for every 32-bit group of the word. The slot stays intact for
-  // that cycle, because an arriving word only takes a slot that was free
-  // before the pop.
+  // that cycle, because a word that takes it arrives no earlier than the pop
+  // and is written two cycles after its arrival.
   localparam int GROUPS      = 4;
   localparam int GROUP_WIDTH = ENC_WIDTH / GROUPS;
 
@@ -254,6 +268,7 @@ module bfc_egress
   logic [PARTITIONS-1:0][5:0] chunk_order;
   logic [1:0]                 oldest_search;
   logic                       oldest_stable;
+  logic [5:0]                 oldest_place;
   logic [PARTITIONS-1:0]      chunk_complete;
 
   always_comb begin
@@ -272,10 +287,12 @@ module bfc_egress
     if (reset) begin
       oldest        <= 2'd0;
       oldest_stable <= 1'b0;
+      oldest_place  <= 6'd0;
     end
     else begin
       oldest        <= oldest_search;
       oldest_stable <= (chunk_complete == '0) && !tile_done;
+      oldest_place  <= {chunks_received[oldest_search], oldest_search};
     end
   end
 
@@ -284,7 +301,10 @@ module bfc_egress
   // ------------------------------------------------------------
 
   // A chunk other than the oldest incomplete one takes a block only while
-  // the oldest could still get all of its blocks, so it always finishes.
+  // the chunks after the oldest in emission order hold at most
+  // BLOCKS - CHUNK_BLOCKS blocks with it. The other blocks then serve the
+  // oldest and the finished chunks before it, which the emission frees, so
+  // the oldest always finishes.
   logic [PARTITIONS-1:0]      tail_open;
   logic [PARTITIONS-1:0][4:0] tail_block;
   logic [PARTITIONS-1:0][3:0] tail_offset;
@@ -299,7 +319,7 @@ module bfc_egress
   always_comb begin
     for (int p = 0; p < PARTITIONS; p++) begin
       block_wanted[p] = pair_ready[p] && !tail_open[p] && !locked[p] && (free_count != 6'd0)
-                     && (((2'(p) == oldest) && oldest_stable) || (free_count > 6'(CHUNK_BLOCKS)));
+                     && (((2'(p) == oldest) && oldest_stable) || newer_room);
     end
     allocate           = 1'b0;
     allocate_partition = oldest;
@@ -339,16 +359,76 @@ module bfc_egress
   end
 
   // ------------------------------------------------------------
+  // Blocks held after the oldest chunk
+  // ------------------------------------------------------------
+
+  // A chunk's place in emission order is its partition's count of received
+  // chunks and the partition. A partition's share counts its open chunk unless that is
+  // the oldest, and its finished chunks that follow the oldest. The last
+  // finished one follows when the partition's place is more than 4 beyond
+  // the oldest's, and the one before it when more than 8, which is counted
+  // as the whole limit. The place of the oldest is a cycle old, which only
+  // counts more chunks, because the oldest never moves back. The shares are
+  // registered and so is the room, so the allocations of the two cycles in
+  // between are added to the sum.
+  logic [PARTITIONS-1:0][3:0] open_blocks;
+  logic [PARTITIONS-1:0][3:0] finished_blocks;
+  logic [PARTITIONS-1:0][5:0] order_distance;
+  logic [PARTITIONS-1:0][4:0] newer_share;
+  logic                       newer_allocate;
+  logic                       newer_allocated;
+  logic [6:0]                 newer_sum;
+
+  assign newer_allocate = allocate && !((allocate_partition == oldest) && oldest_stable);
+
+  for (genvar p = 0; p < PARTITIONS; p++) begin : g_share
+    assign order_distance[p] = {chunks_received[p], 2'(p)} - oldest_place;
+
+    always_ff @(posedge clk) begin
+      if (order_distance[p] > 6'd8) begin
+        newer_share[p] <= 5'(BLOCKS - CHUNK_BLOCKS);
+      end
+      else begin
+        newer_share[p] <= ({1'b0, open_blocks[p]} & {5{chunk_open[p] && (order_distance[p] != 6'd0)}})
+                        + ({1'b0, finished_blocks[p]} & {5{order_distance[p] > 6'd4}});
+      end
+    end
+  end
+
+  always_comb begin
+    newer_sum = {6'd0, newer_allocated};
+    for (int p = 0; p < PARTITIONS; p++) begin
+      newer_sum = newer_sum + {2'd0, newer_share[p]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      newer_allocated <= 1'b0;
+      newer_room      <= 1'b0;
+    end
+    else begin
+      newer_allocated <= newer_allocate;
+      if (newer_allocate) begin
+        newer_room <= newer_sum < 7'(BLOCKS - CHUNK_BLOCKS - 1);
+      end
+      else begin
+        newer_room <= newer_sum < 7'(BLOCKS - CHUNK_BLOCKS);
+      end
+    end
+  end
+
+  // ------------------------------------------------------------
   // Writes into the output stages
   // ------------------------------------------------------------
 
   // A row takes three steps. A bank pops the words of a row from the queue
   // heads, loads them into its row register in the next cycle and writes the
   // row from that register in the cycle after, so the macro's data, address
-  // and write enable come from registers. A write has priority over a read
-  // of its bank, which is held back for that cycle. Length rows are gathered
-  // from the codebook broadcast, row r of a tile in the register of bank r[0].
+  // and write enable come from registers. Length rows are gathered from the
+  // codebook broadcast, row r of a tile in the register of bank r[0].
   logic [1:0]                 pair_open;
+  logic [1:0]                 pair_single;
   logic [1:0][1:0]            low_partition;
   logic [1:0][7:0]            low_row;
   logic [1:0]                 bank_read;
@@ -387,16 +467,84 @@ module bfc_egress
     end
   end
 
-  logic [PARTITIONS-1:0]      even_candidate;
-  logic [PARTITIONS-1:0]      odd_candidate;
-  logic [PARTITIONS-1:0]      candidates;
-  logic [1:0]                 candidate;
-  logic [PARTITIONS-1:0][7:0] tail_row;
+  logic                                  write_phase;
+  logic [PARTITIONS-1:0]                 tail_bank;
+  logic [PARTITIONS-1:0][7:0]            tail_row;
+  logic [PARTITIONS-1:0][1:0]            pop_rank;
+  logic [PARTITIONS-1:0][PARTITIONS-1:0] pop_before;
+  logic [1:0][PARTITIONS-1:0]            bank_candidates;
+  logic [1:0][PARTITIONS-1:0]            bank_winner;
 
+  // Bank b is written only in the cycles whose write_phase is b, and the
+  // emission reads it only in the others, so neither waits for the other.
+  // A row is written two cycles after its last pop, so a bank ends its rows
+  // in its own phase and starts two-word rows in the other. A chunk's last
+  // word alone may start in either, and its row then ends a cycle later with
+  // an empty high half. The rows of odd partitions start in bank 1, which
+  // spreads partitions that run in step over both banks.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_phase <= 1'b0;
+    end
+    else begin
+      write_phase <= !write_phase;
+    end
+  end
+
+  // A bank pops the fullest queue first and, between equal fills, the chunk
+  // nearest the oldest in emission order. The order is registered from the
+  // fills and arrivals of the cycle before, which keeps the comparisons off
+  // the pops. The arrivals only pick among results prepared from the fills.
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_candidate
-    assign even_candidate[p] = pair_ready[p] && tail_open[p] && !locked[p] && !tail_offset[p][0];
-    assign odd_candidate[p]  = pair_ready[p] && tail_open[p] && !locked[p] && tail_offset[p][0];
-    assign tail_row[p]       = {tail_block[p], tail_offset[p][3:1]};
+    assign tail_bank[p] = tail_offset[p][0] ^ 1'(p);
+    assign tail_row[p]  = {tail_block[p], tail_offset[p][3:1]};
+    assign pop_rank[p]  = 2'(p) - oldest;
+
+    for (genvar q = 0; q < PARTITIONS; q++) begin : g_order
+      logic [ENC_DEPTH-1:0] fill_up;
+      logic [ENC_DEPTH-1:0] fill_other_up;
+      logic                 nearer;
+      logic                 level_before;
+      logic                 gaining_before;
+      logic                 losing_before;
+
+      assign fill_up        = {enc_fill[p][ENC_DEPTH-2:0], 1'b1};
+      assign fill_other_up  = {enc_fill[q][ENC_DEPTH-2:0], 1'b1};
+      assign nearer         = pop_rank[p] < pop_rank[q];
+      assign level_before   = ((enc_fill[p] & ~enc_fill[q]) != '0) || ((enc_fill[p] == enc_fill[q]) && nearer);
+      assign gaining_before = ((fill_up & ~enc_fill[q]) != '0) || ((fill_up == enc_fill[q]) && nearer);
+      assign losing_before  = ((enc_fill[p] & ~fill_other_up) != '0) || ((enc_fill[p] == fill_other_up) && nearer);
+
+      always_ff @(posedge clk) begin
+        if (enc_valid[p] == enc_valid[q]) begin
+          pop_before[p][q] <= level_before;
+        end
+        else if (enc_valid[p]) begin
+          pop_before[p][q] <= gaining_before;
+        end
+        else begin
+          pop_before[p][q] <= losing_before;
+        end
+      end
+    end
+
+    for (genvar b = 0; b < 2; b++) begin : g_bank
+      assign bank_candidates[b][p] = pair_ready[p] && tail_open[p] && !locked[p] && (tail_bank[p] == 1'(b))
+                                  && (head_last[p] || (write_phase != 1'(b)));
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        bank_winner[b][p] = bank_candidates[b][p];
+        for (int q = 0; q < PARTITIONS; q++) begin
+          if ((q != p) && bank_candidates[b][q] && !pop_before[p][q]) begin
+            bank_winner[b][p] = 1'b0;
+          end
+        end
+      end
+    end
   end
 
   always_comb begin
@@ -418,33 +566,33 @@ module bfc_egress
     row_address = low_row;
     pair_taken  = '0;
     enc_pop     = '0;
-    candidates  = '0;
-    candidate   = 2'd0;
     for (int b = 0; b < 2; b++) begin
       if (pair_open[b]) begin
-        high_take[b]              = 1'b1;
+        high_take[b]              = !pair_single[b];
         row_done[b]               = 1'b1;
-        enc_pop[low_partition[b]] = 1'b1;
+        enc_pop[low_partition[b]] = !pair_single[b];
       end
       else if (length_full[b]) begin
-        code_write[b]  = 1'b1;
-        row_done[b]    = 1'b1;
-        row_address[b] = {4'hF, ring_write, length_high[b]};
+        // A full length row takes the bank's next own phase, and no row
+        // starts in the cycle before it
+        if (write_phase == 1'(b)) begin
+          code_write[b]  = 1'b1;
+          row_done[b]    = 1'b1;
+          row_address[b] = {4'hF, ring_write, length_high[b]};
+        end
       end
       else begin
-        candidates = (b == 0) ? even_candidate : odd_candidate;
-        for (int i = PARTITIONS - 1; i >= 0; i--) begin
-          candidate = oldest + 2'(i);
-          if (candidates[candidate]) begin
+        for (int p = 0; p < PARTITIONS; p++) begin
+          if (bank_winner[b][p]) begin
             low_load[b] = 1'b1;
-            source[b]   = candidate;
+            source[b]   = 2'(p);
           end
         end
         if (low_load[b]) begin
           pair_taken[source[b]] = 1'b1;
           enc_pop[source[b]]    = 1'b1;
           row_address[b]        = tail_row[source[b]];
-          row_done[b]           = head_last[source[b]];
+          row_done[b]           = (write_phase == 1'(b));
         end
       end
     end
@@ -458,6 +606,7 @@ module bfc_egress
     always_ff @(posedge clk) begin
       if (reset) begin
         pair_open[b]     <= 1'b0;
+        pair_single[b]   <= 1'b0;
         low_partition[b] <= 2'd0;
         low_row[b]       <= 8'd0;
         load_low[b]      <= 1'b0;
@@ -468,7 +617,8 @@ module bfc_egress
         write_row[b]     <= 8'd0;
       end
       else begin
-        pair_open[b] <= low_load[b] && !row_done[b];
+        pair_open[b]   <= low_load[b] && !row_done[b];
+        pair_single[b] <= head_last[source[b]];
         if (low_load[b]) begin
           low_partition[b] <= source[b];
           low_row[b]       <= row_address[b];
@@ -511,7 +661,7 @@ module bfc_egress
       always_ff @(posedge clk) begin
         for (int p = 0; p < PARTITIONS; p++) begin
           low_select[p]  <= low_load[b] && (source[b] == 2'(p));
-          high_select[p] <= high_take[b] && (source[b] == 2'(p));
+          high_select[p] <= high_take[b] && (low_partition[b] == 2'(p));
         end
         low_select[PARTITIONS]  <= code_write[b];
         high_select[PARTITIONS] <= code_write[b];
@@ -617,13 +767,24 @@ module bfc_egress
   end
 
   // Tails and chunk completion. A chunk is complete for block allocation
-  // when its last pair starts, and for emission when its last word has left
-  // the queue, which is when its last row is written or held.
+  // when its last pair starts, and for emission a cycle after its last word
+  // has left the queue, when its last row is written or held. Its start
+  // block is taken in that cycle too, before the partition's next chunk,
+  // which opens after the tail has closed and the bank has let go of the
+  // partition, can change it.
   logic [PARTITIONS-1:0] chunk_push;
 
   for (genvar p = 0; p < PARTITIONS; p++) begin : g_tail
     assign chunk_complete[p] = pair_taken[p] && pair_last[p];
-    assign chunk_push[p]     = enc_pop[p] && head_last[p];
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        chunk_push[p] <= 1'b0;
+      end
+      else begin
+        chunk_push[p] <= enc_pop[p] && head_last[p];
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -633,6 +794,8 @@ module bfc_egress
         chunk_open[p]      <= 1'b0;
         chunk_start[p]     <= 5'd0;
         chunks_received[p] <= 4'd0;
+        open_blocks[p]     <= 4'd0;
+        finished_blocks[p] <= 4'd0;
       end
       else begin
         if (allocate && (allocate_partition == 2'(p))) begin
@@ -642,6 +805,10 @@ module bfc_egress
           if (!chunk_open[p]) begin
             chunk_open[p]  <= 1'b1;
             chunk_start[p] <= allocated_block;
+            open_blocks[p] <= 4'd1;
+          end
+          else begin
+            open_blocks[p] <= open_blocks[p] + 4'd1;
           end
         end
         else if (pair_taken[p]) begin
@@ -652,6 +819,7 @@ module bfc_egress
           if (pair_last[p]) begin
             chunk_open[p]      <= 1'b0;
             chunks_received[p] <= chunks_received[p] + 4'd1;
+            finished_blocks[p] <= open_blocks[p];
           end
         end
       end
@@ -1003,6 +1171,7 @@ module bfc_egress
   logic [4:0]  data_block;
   logic [3:0]  data_offset;
   logic [7:0]  data_left;
+  logic        data_bank;
   logic        issue_room;
   logic        issue;
   logic        issue_side;
@@ -1040,6 +1209,11 @@ module bfc_egress
     chunk_head_words <= next_head.bits[15:8] + {7'd0, next_head.bits[7:0] != 8'd0};
   end
 
+  // A read waits for the cycle outside its bank's write phase. Successive
+  // reads alternate between the banks, so only the first read after a side
+  // word can lose a cycle.
+  assign data_bank = data_offset[0] ^ emit_partition[0];
+
   // Every word lands two cycles after its issue, so three output entries
   // keep one word a cycle flowing.
   assign issue_room = ({1'b0, out_count} + {2'd0, land_valid}) <= 3'd2;
@@ -1068,7 +1242,7 @@ module bfc_egress
         side_word  = {141'd0, tile_sequence, tile_outliers, tile_beat_count, tile_first_beat, tile_scale};
       end
       EMIT_LENGTHS: begin
-        issue      = issue_room && !bank_write[emit_step[0]];
+        issue      = issue_room && (write_phase != emit_step[0]);
         read_issue = issue;
         read_row   = {4'hF, ring_read, emit_step[1]};
         read_bank  = emit_step[0];
@@ -1085,10 +1259,10 @@ module bfc_egress
         side_word  = {240'd0, chunk_head.bits};
       end
       default: begin
-        issue          = issue_room && !bank_write[data_offset[0]];
+        issue          = issue_room && (write_phase != data_bank);
         read_issue     = issue;
         read_row       = {data_block, data_offset[3:1]};
-        read_bank      = data_offset[0];
+        read_bank      = data_bank;
         block_release  = issue && ((data_offset == 4'd15) || (data_left == 8'd1));
         chunk_queue_pop[emit_partition] = issue && (data_left == 8'd1);
         issue_tile_end = (data_left == 8'd1) && (emit_partition == 2'd3);
@@ -1354,7 +1528,7 @@ module bfc_egress
         || (pair_open != '0) || (row_loaded != '0) || (bank_write != '0) || tile_emitted
         || (entries_used != 2'd0);
     for (int p = 0; p < PARTITIONS; p++) begin
-      if ((enc_fill[p] != 3'd0) || chunk_open[p] || (chunk_queue_count[p] != 4'd0)) begin
+      if (enc_fill[p][0] || chunk_open[p] || (chunk_queue_count[p] != 4'd0)) begin
         busy = 1'b1;
       end
     end

@@ -45,7 +45,8 @@ check() {
 }
 
 # Egress packing, back-pressure, chunk sizes up to 144 words, record
-# words at one a cycle while the output is always ready
+# words at one a cycle and stage reads without waits while the output is
+# always ready, four encoders at one beat a cycle over 48 full tiles
 if build tb_egress tb_egress $rtl/bfc_outlier.sv $rtl/bfc_egress.sv; then
   for seed in 1 2 3; do
     check tb_egress +verilator+seed+$seed
@@ -53,6 +54,7 @@ if build tb_egress tb_egress $rtl/bfc_outlier.sv $rtl/bfc_egress.sv; then
   check tb_egress +verilator+seed+4 +slow0
   check tb_egress +verilator+seed+5 +fast +always_ready
   check tb_egress +verilator+seed+6 +always_ready
+  check tb_egress +verilator+seed+7 +steady +always_ready
 fi
 
 # Ingress framing, marks, credits, enable

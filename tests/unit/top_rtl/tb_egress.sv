@@ -8,6 +8,7 @@ module tb_egress;
   localparam int TILES     = 48;
   localparam int IN_FLIGHT = 8;
   localparam int LEAD      = 8;
+  localparam int BEATS     = 512;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -123,10 +124,16 @@ module tb_egress;
   logic [256:0]  expected [$];
   // Place of each tile in the stream, its record words and slot send times
   int unsigned   first_word   [TILES];
+  int unsigned   length_word  [TILES][PARTITIONS];
   int unsigned   record_words [TILES];
   int unsigned   extra_reads  [TILES];
   int            slot_sent    [];
   int            clock_cycle = 0;
+  // Code bits of every beat of a full tile, for the steady encoders
+  bit            steady = 1'b0;
+  int unsigned   code_min = 6;
+  int unsigned   code_max = 9;
+  byte unsigned  beat_bits [TILES][PARTITIONS][BEATS];
 
   // Record counts of the first tiles
   localparam int CASES = 12;
@@ -175,21 +182,38 @@ module tb_egress;
     return $urandom_range(121, 300);
   endfunction
 
+  // Full tiles without records, six codes of code_min to code_max bits a beat
+  function automatic int unsigned steady_bits(int t, int p);
+    int unsigned total;
+    total = 0;
+    for (int b = 0; b < BEATS; b++) begin
+      beat_bits[t][p][b] = 0;
+      for (int l = 0; l < 6; l++) begin
+        beat_bits[t][p][b] += 8'($urandom_range(code_min, code_max));
+      end
+      total += beat_bits[t][p][b];
+    end
+    return total;
+  endfunction
+
   initial begin
     logic [255:0] word;
     logic [63:0]  flat [$];
     int           owner [$];
     int           position;
+    steady = $test$plusargs("steady");
+    void'($value$plusargs("code_min=%d", code_min));
+    void'($value$plusargs("code_max=%d", code_max));
     for (int t = 0; t < TILES; t++) begin
       scales[t] = $urandom();
       firsts[t] = 9'($urandom());
-      counts[t] = 10'($urandom_range(1, 512));
+      counts[t] = steady ? 10'(BEATS) : 10'($urandom_range(1, 512));
       for (int k = 0; k < 32; k++) begin
         lengths[t][32*k +: 32] = $urandom();
       end
       for (int p = 0; p < PARTITIONS; p++) begin
-        outliers[t][p] = pick_outliers(t, p);
-        bits[t][p]     = pick_bits(t, p);
+        outliers[t][p] = steady ? 0 : pick_outliers(t, p);
+        bits[t][p]     = steady ? steady_bits(t, p) : pick_bits(t, p);
         slot_base[t][p]   = slot_store.size();
         slot_count[t][p]  = (outliers[t][p] + 2) / 3;
         chunk_base[t][p]  = chunk_store.size();
@@ -244,6 +268,7 @@ module tb_egress;
       end
       if (position != 0) expected.push_back({1'b0, word});
       for (int p = 0; p < PARTITIONS; p++) begin
+        length_word[t][p] = expected.size();
         expected.push_back({1'b0, 240'd0, 16'(bits[t][p])});
         for (int w = 0; w < chunk_count[t][p]; w += 2) begin
           if (w + 1 < chunk_count[t][p])
@@ -295,10 +320,10 @@ module tb_egress;
         code_tile  <= code_tile + 1;
       end
       else if (!code_valid && (cb_word < 0) && code_room && (code_tile < TILES)
-               && (code_tile < tiles_done_count + IN_FLIGHT) && ($urandom_range(0, 3) == 0)) begin
+               && (code_tile < tiles_done_count + IN_FLIGHT) && (steady || ($urandom_range(0, 3) == 0))) begin
         cb_word <= 0;
       end
-      else if ((cb_word >= 0) && ($urandom_range(0, 3) != 0)) begin
+      else if ((cb_word >= 0) && (steady || ($urandom_range(0, 3) != 0))) begin
         cb_valid <= 1'b1;
         cb_index <= 6'(cb_word);
         for (int i = 0; i < 4; i++) begin
@@ -322,6 +347,17 @@ module tb_egress;
 
   int            send_tile [PARTITIONS];
   int            send_word [PARTITIONS];
+  // Steady encoders: beat, open word bits, a last word held for the next
+  // step, and two register stages to enc_valid as in the partition
+  int            send_beat    [PARTITIONS];
+  int unsigned   open_bits    [PARTITIONS];
+  bit            held_last    [PARTITIONS];
+  int            held_tile    [PARTITIONS];
+  logic [PARTITIONS-1:0]                 staged_valid;
+  logic [PARTITIONS-1:0][ENC_WIDTH-1:0]  staged_data;
+  logic [PARTITIONS-1:0]                 staged_last;
+  logic [PARTITIONS-1:0][15:0]           staged_bits;
+  int            stall_cycles [PARTITIONS];
   logic [3:0]    ready_copy;
   int            record_tile [PARTITIONS];
   int            record_slot [PARTITIONS];
@@ -332,6 +368,11 @@ module tb_egress;
     for (int p = 0; p < PARTITIONS; p++) begin
       send_tile[p] = 0;
       send_word[p] = 0;
+      send_beat[p] = 0;
+      open_bits[p] = 0;
+      held_last[p] = 1'b0;
+      held_tile[p] = 0;
+      stall_cycles[p] = 0;
       record_tile[p] = 0;
       record_slot[p] = 0;
       rate[p] = 1 + p;
@@ -350,8 +391,11 @@ module tb_egress;
   end
 
   always @(posedge clk) begin
+    bit beat_open;
+    bit final_beat;
     if (!rst_n) begin
       enc_valid  <= '0;
+      staged_valid <= '0;
       ready_copy <= '0;
       olr_valid  <= '0;
       olr_ready_copy <= '0;
@@ -363,7 +407,52 @@ module tb_egress;
       for (int p = 0; p < PARTITIONS; p++) begin
         // chunk words
         enc_valid[p] <= 1'b0;
-        if (ready_copy[p] && (send_tile[p] < TILES) && (send_tile[p] < tiles_done_count + IN_FLIGHT)
+        if (steady) begin
+          // One beat a step while the copy of enc_ready is high, the word
+          // two cycles later on enc_valid
+          enc_valid[p]    <= staged_valid[p];
+          enc_data[p]     <= staged_data[p];
+          enc_last[p]     <= staged_last[p];
+          enc_bits[p]     <= staged_bits[p];
+          staged_valid[p] <= 1'b0;
+          beat_open = (send_tile[p] < TILES) && (send_tile[p] < code_tile) && (send_tile[p] < tiles_done_count + IN_FLIGHT);
+          if ((beat_open || held_last[p]) && !ready_copy[p]) stall_cycles[p]++;
+          if ((beat_open || held_last[p]) && ready_copy[p]) begin
+            if (held_last[p]) begin
+              staged_valid[p] <= 1'b1;
+              staged_data[p]  <= chunk_store[chunk_base[held_tile[p]][p] + chunk_count[held_tile[p]][p] - 1];
+              staged_last[p]  <= 1'b1;
+              staged_bits[p]  <= 16'(bits[held_tile[p]][p]);
+              held_last[p] = 1'b0;
+            end
+            if (beat_open) begin
+              open_bits[p] += beat_bits[send_tile[p]][p][send_beat[p]];
+              final_beat = (send_beat[p] == BEATS - 1);
+              if ((open_bits[p] >= 128) || final_beat) begin
+                staged_valid[p] <= 1'b1;
+                staged_data[p]  <= chunk_store[chunk_base[send_tile[p]][p] + send_word[p]];
+                staged_last[p]  <= final_beat && (open_bits[p] <= 128);
+                staged_bits[p]  <= 16'(bits[send_tile[p]][p]);
+                send_word[p]++;
+                if (final_beat && (open_bits[p] > 128)) begin
+                  held_last[p] = 1'b1;
+                  held_tile[p] = send_tile[p];
+                end
+                open_bits[p] = (open_bits[p] >= 128) ? open_bits[p] - 128 : 0;
+              end
+              if (final_beat) begin
+                open_bits[p] = 0;
+                send_beat[p] = 0;
+                send_word[p] = 0;
+                send_tile[p]++;
+              end
+              else begin
+                send_beat[p]++;
+              end
+            end
+          end
+        end
+        else if (ready_copy[p] && (send_tile[p] < TILES) && (send_tile[p] < tiles_done_count + IN_FLIGHT)
             && ($urandom_range(0, rate[p]) == 0)) begin
           enc_valid[p] <= 1'b1;
           enc_data[p]  <= chunk_store[chunk_base[send_tile[p]][p] + send_word[p]];
@@ -429,6 +518,13 @@ module tb_egress;
   int            records_start = 0;
   int            spans_checked = 0;
   int            case_timed [CASES];
+  // Reads of the output stages must not wait for their writes. With the
+  // output always ready the four code length words follow the header, and a
+  // chunk's data words its length word, at one a cycle after at most one
+  // cycle for the bank's turn.
+  int            length_cycle = 0;
+  int            chunk_part = 0;
+  int            reads_timed = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -458,6 +554,26 @@ module tb_egress;
           errors++;
         end
         if ((word_tile < TILES) && (received == first_word[word_tile])) header_cycle = clock_cycle;
+        if ((word_tile < TILES) && $test$plusargs("always_ready")) begin
+          if ((received == first_word[word_tile] + 4) && (clock_cycle - header_cycle > 5)) begin
+            $display("ERROR tile %0d: code length words ended %0d cycles after the header, at most 5", word_tile,
+                     clock_cycle - header_cycle);
+            errors++;
+          end
+          if (received == first_word[word_tile]) chunk_part = 0;
+          if ((chunk_part < PARTITIONS) && (received == length_word[word_tile][chunk_part])) length_cycle = clock_cycle;
+          if ((chunk_part < PARTITIONS)
+              && (received == length_word[word_tile][chunk_part] + (chunk_count[word_tile][chunk_part] + 1) / 2)) begin
+            reads_timed++;
+            if (clock_cycle - length_cycle > (chunk_count[word_tile][chunk_part] + 1) / 2 + 1) begin
+              $display("ERROR tile %0d partition %0d: %0d chunk data words took %0d cycles after the length word, at most %0d",
+                       word_tile, chunk_part, (chunk_count[word_tile][chunk_part] + 1) / 2, clock_cycle - length_cycle,
+                       (chunk_count[word_tile][chunk_part] + 1) / 2 + 1);
+              errors++;
+            end
+            chunk_part++;
+          end
+        end
         if ((word_tile < TILES) && (record_words[word_tile] != 0)) begin
           if (received == first_word[word_tile] + 5) records_start = clock_cycle;
           if ((received == first_word[word_tile] + 4 + record_words[word_tile]) && $test$plusargs("always_ready")
@@ -501,9 +617,25 @@ module tb_egress;
       errors++;
     end
     // The full stores and partition 0 alone must have been timed
-    if ($test$plusargs("always_ready") && !(case_timed[7] && case_timed[8] && (spans_checked >= 10))) begin
+    if ($test$plusargs("always_ready") && !steady && !(case_timed[7] && case_timed[8] && (spans_checked >= 10))) begin
       $display("ERROR: record timing checked on %0d tiles, full stores %0d, partition 0 alone %0d",
                spans_checked, case_timed[7], case_timed[8]);
+      errors++;
+    end
+    // An encoder has no spare cycle, so every cycle it is held is lost to
+    // the input for good
+    if (steady) begin
+      $display("tb_egress: encoder stall cycles %0d %0d %0d %0d", stall_cycles[0], stall_cycles[1], stall_cycles[2],
+               stall_cycles[3]);
+      for (int p = 0; p < PARTITIONS; p++) begin
+        if (stall_cycles[p] != 0) begin
+          $display("ERROR: encoder %0d held %0d cycles by enc_ready", p, stall_cycles[p]);
+          errors++;
+        end
+      end
+    end
+    if ($test$plusargs("always_ready") && (reads_timed < TILES * PARTITIONS)) begin
+      $display("ERROR: chunk reads timed for %0d chunks", reads_timed);
       errors++;
     end
     if (errors == 0) $display("PASS tb_egress: %0d tiles, %0d words, %0d cycles, %0d record spans timed", TILES,
