@@ -2349,6 +2349,46 @@ module bfc_tb;
     end
   endtask
 
+  // Slots of one even row of a strip column pair. Each of the row pair's
+  // words 0 to 3 takes eight, a zero (z) one and the filler (f) the rest.
+  // The gaps are chosen so that a held bit out of step marks a bin that
+  // already holds a symbol.
+  localparam string TIE_ROW = "ff2f0f0ff1ff03fff203f1ff1f3f2f1f201ff23ff2fff31ff30z3ff1f0310f22";
+
+  // A source tile under R = 1 laid out as the key tiles, whose symbol
+  // counts sit at a Huffman tie. Group g takes the residuals 2w + 1 of the
+  // words w = g mod 4, four words to each pair of rows, so that symbols
+  // 4w + 1, 4w + 2 and 0 all count 192. Word 0 also holds symbol 0, so
+  // residual 4 stands in for it. The filler's symbols lie outside the group.
+  task automatic push_tie_tile(input int group);
+    int filler;
+    filler = group < 2 ? 62 : 66;
+    for (int b = 0; b < 512; b++) begin
+      logic [383:0] data;
+      int row;
+      data = '0;
+      row  = b / 64;
+      if (row % 2 == 0)
+        for (int p = 0; p < partition_count; p++)
+          for (int k = 0; k < 3; k++) begin
+            byte slot;
+            int  word;
+            int  x;
+            slot = TIE_ROW[b % 64];
+            if (slot == "f")
+              x = filler;
+            else if (slot == "z")
+              x = 0;
+            else begin
+              word = group + 4 * (4 * (row / 2) + (int'(slot - "0") + 3 * p + k) % 4);
+              x    = word == 0 ? 4 : 2 * word + 1;
+            end
+            data[16 * (6 * p + 2 * k) +: 16] = small_value(x);
+          end
+      push_beat(data, b % 64 == 63, b == 511);
+    end
+  endtask
+
   task automatic run_worst();
     watchdog_ns = 100000.0;
     power_up(20.0);
@@ -2379,7 +2419,7 @@ module bfc_tb;
     compare_words = 1'b0;
     expect_write(8'h01, SCALE_ONE, 1'b0);
     start_segment();
-    for (int t = 0; t < 4; t++)
+    for (int t = 0; t < 16; t++)
       push_spread_tile(t);
     check_segment("spread_values_per_cycle", "spread");
     check_idle_registers();
@@ -2392,6 +2432,12 @@ module bfc_tb;
       fail("no tile measured for the build latency");
     else if (build_latency_max > 2048)
       fail($sformatf("first word %0d cycles after the last beat, above 2,048", build_latency_max));
+
+    // Counts at a Huffman tie, each group in both banks
+    for (int t = 0; t < 8; t++)
+      push_tie_tile(t / 2);
+    wait_drained();
+    check_idle_registers();
   endtask
 
   // ------------------------------------------------------------
