@@ -386,3 +386,53 @@ cases, and those findings follow them.
        (section 12.2).
      - test=outliers5 (16 tiles with half-raw runs), partition ingress unit
        test (queue modelled cycle by cycle)
+   * - R27
+     - Chunk intake on long high-entropy runs. With uniform steps under
+       R = 1 (179 output bits a beat) and the output always ready, the
+       input holds 24 values a cycle for 4 tiles but falls to 22.949 after
+       16 and 21.642 after 32. An encoder needs one cycle a beat, and the
+       egress held every encoder about 87 cycles a tile, mostly because a
+       chunk after the oldest got no block while fewer than 10 were free.
+     - high
+     - A chunk after the oldest gets a block while the chunks after the
+       oldest hold at most 21 of the 30, each output stage bank is written
+       and read in alternate cycles, and the chunk queues hold 8 words. No
+       encoder waits while a tile's chunks take at most 26 blocks (196.5
+       output bits a beat). Above that bound requirement 4 is not met on
+       long runs, because a tile's chunks need more rows than the stages
+       hold while the next tile starts (section 12.3, condition 3).
+     - test=worst (sixteen tiles at 196.5 bits a beat), egress unit test
+       (steady case at about 180 bits a beat)
+   * - R28
+     - Egress work bound. A code-length or chunk read waited whenever its
+       bank took a row write in the same cycle, which the bound
+       ``13 + ceil(S/4) + W_c`` left out: a tile of 228 chunk words and no
+       records took 350 cycles in the egress unit test.
+     - medium
+     - Reads and writes of a bank take alternate cycles, and the bound
+       becomes ``18 + ceil(S/4) + W_c`` (section 12.3).
+     - egress unit test (read timing with the output always ready)
+   * - R29
+     - Write-queue refusals near the port's limit. With outliers drawn at
+       random for each value at 60% to 62%, below the 62.5% that the tile
+       buffer's port carries, the partition ingress refuses a beat 1 to 7
+       times in 2,000 beats, with the queue at 6 to 7 words.
+     - low
+     - None. Evenly spread records at the same shares are never refused,
+       and random records so close to the port's limit queue as any
+       8-word queue does. Section 12.2 claims no wait only for the runs it
+       names.
+     - partition ingress unit test
+   * - R30
+     - Routing of the spread record queues. Spreading each partition's queue
+       over the four outlier stores gives each store a choice of write data
+       from all four partitions and the egress a path from every store to
+       every lane of its word registers. The top's global route on the new
+       netlist reports 21,944 units of overflow after its tenth round,
+       18,823 of them around the stores in the east column, against 2,318
+       on the netlist before.
+     - high
+     - Open. The stores' places and room in the east column, or a ring of
+       registers between neighbouring stores in place of the four-way
+       choice, are to be worked out at the top's next floorplan.
+     - the top's global route (runs/part-relayout.rst, section 3)

@@ -989,10 +989,12 @@ from the bank's release through the two merges. At the stage bounds this is
 is at most 43 cycles.
 
 Every builder stage holds a tile for less than 512 cycles (section 13.6),
-and with the output below one word a cycle the egress sends a tile within a
-tile time. A full tile therefore takes 512 cycles, and apart from lanes set
-against each other the input keeps the requirement's 24 values a cycle. The
-bench's worst-case run (``test=worst``) measures the rate and the build
+and the egress takes the encoders' words at one beat a cycle while a tile's
+chunks fit the output stages' bound of section 12.3, condition 3 (196.5
+output bits a beat without records). A full tile therefore takes 512
+cycles, and apart from lanes set against each other and output above that
+bound the input keeps the requirement's 24 values a cycle. The bench's
+worst-case run (``test=worst``) measures the rate and the build
 latency on data that meets a new histogram word in every lane and beat. The
 Boarfish-COMP overview lists the figures in its section Targets and measured
 results.

@@ -79,3 +79,22 @@ Placement repair ends at +7.6 ps. After the tree the repair leaves setup
 at +0.6 ps and hold at -1.3 ps at the Huffman queue store's write data
 (4,224 hold endpoints before repair, 12 hold buffers), with placement
 parasitics.
+
+The global route of this top (``make grt-top PART_VIEWS=cts TOP_DEPS=none
+NUM_CORES=5``, 40 negotiation rounds) was started beside the partition's
+detailed route. Its reports after the fifth and tenth rounds give 29,633
+and 21,944 units of overflow, against 10,134 and 2,318 for the seventeenth
+pass on the RTL before the changes (runs/top-seventeenth-pass.rst). Binned
+by 50 um, 18,823 units lie in the east column between y 50 and 150 um,
+around the outlier stores, and the nets in the report are mostly
+``u_outlier``'s (61,076 mentions, against 15,277 for ``u_egress`` and 11,855
+for ``u_huff``) (``runs/bfc_top_relayout_congestion.png``, after the tenth
+round). Spreading each partition's record queue over the four stores gives
+every store a 4-to-1 choice of 64-bit write data from the four partitions
+and the egress a 64-bit path from every store to every lane of its word
+registers, where each store used to serve one partition and one 64-bit
+read path. The stores are placed as before, stacked in the east column, so
+those paths meet there. The floorplan (room and halos around the stores,
+their order along the column) or the record path's structure (for example
+a ring of registers between neighbouring stores in place of the 4-to-1
+choice) must change before the top can route; neither was tried.

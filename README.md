@@ -29,8 +29,8 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 |---|---|---|---|
 | Values accepted a cycle, workload | 24 | 24.000 (4,096 beats in 4,096 cycles) | `signoff run --only lock,design,bench,coverage,mutants` at 2dfcd31 |
 | Error bound after decoding | every value within 1/(2R) | all values of all twelve bench runs within the bound, raw values bit-exact | bench at 2dfcd31 |
-| Rate on hard data | 24 while the output needs under 256 bits a beat (requirement 4) | 24.000 on the model's worst case, on four tiles meeting a new histogram word in every lane and beat (23.022 before the histogram's held symbols), on 16 tiles of spikes at 9.4% outliers (21.412 before the egress's spread record queues) and on 16 tiles of half-raw runs (23.985 before the write queue's new admission); lanes set against each other in turn still stop the histogram merges, 23.3 values a cycle in the histogram unit test (specification, section 12.4) | bench `test=worst` and `test=outliers5` at 2dfcd31, tests/unit/part_front |
-| Code latency | code ready within 1,536 cycles of a tile's last beat | first output word of a tile at most 1,864 cycles after its last beat at the ports (the bench's bound is 2,048, the latency plus a tile time of output); longest code latency 1,305 cycles in a scratch run with internal probes on random words (1,653 before) | bench `test=worst` at 2dfcd31; doc/design_review.rst, R24 |
+| Rate on hard data | 24 while the output needs under 256 bits a beat (requirement 4) | 24.000 on the model's worst case, on sixteen tiles meeting a new histogram word in every lane and beat at 196.5 output bits a beat (23.022 on four tiles before the histogram's held symbols, 22.064 on sixteen before the egress's block rule), on 16 tiles of spikes at 9.4% outliers (21.412 before the egress's spread record queues) and on 16 tiles of half-raw runs (23.985 before the write queue's new admission); not met above 196.5 output bits a beat on long runs, where a tile's chunks exceed what the output stages can hold while the next tile starts (specification, section 12.3, condition 3); lanes set against each other in turn still stop the histogram merges, 23.3 values a cycle in the histogram unit test (section 12.4) | bench `test=worst` and `test=outliers5` at 0221feb, tests/unit/part_front, tests/unit/top_rtl |
+| Code latency | code ready within 1,536 cycles of a tile's last beat | first output word of a tile at most 1,434 cycles after its last beat at the ports (the bench's bound is 2,048, the latency plus a tile time of output); longest code latency 1,305 cycles in a scratch run with internal probes on random words (1,653 before) | bench `test=worst` at 0221feb; doc/design_review.rst, R24 |
 | Pass-through latency | 2 `fab_clk` cycles | 2, checked in every run | bench at 2dfcd31 |
 | Coverage | 90% of lines and branches | top 100% of lines and 99.9% of branches, partition 100% and 100% | `signoff run --only coverage` at 2dfcd31, tb/README.rst |
 | Mutants caught | 26 of 30 and 14 of 20 | top 30 of 30 and 19 of 20 with one survivor (`bfc_huff_tree.sv:557`, `bucket_read_done` stuck at 0), which no port can show from the all-ones start of the mutation runs (tb/README.rst); on the record-path RTL: top 30 of 30 and 17 of 20; partition 29 of 30 and 19 of 20 with its own port-level bench, and 27 of 30 and 19 of 20 with the top's bench alone, as a release counts; each survivor argued in tb/README.rst, section 5 | `signoff run --only lock,design,bench,coverage,mutants` at 1484d82 (top, partition with its bench) and afc6ae7 (partition, top's bench alone); tb/README.rst |
@@ -172,6 +172,15 @@ figure and cause. The shift constraints now time every register behind a
 clock gate (6493d70), so shift-mode hold on those registers has not been
 signed off at either level.
 
+- **Requirement 4 above 196.5 output bits a beat.** The output stages hold
+  30 blocks of 16 rows. The egress gives a chunk after the oldest a block
+  while the chunks after the oldest hold at most 21, so no encoder waits
+  while a tile's chunks take at most 26 blocks, which is 196.5 output bits
+  a beat without records. Up to 256 bits a beat a tile's chunks need up to
+  about 500 rows, more than the stages hold while the next tile starts, so
+  on long runs of such data the input falls below 24 values a cycle
+  (specification, section 12.3, condition 3). The two memories and the
+  stream format are fixed, so no mend has been found.
 - **Histogram merges against set lanes.** A lane histogram gives its
   readout at least half of its read port's cycles over any stretch from a
   tile's start, but `bfc_hist_merge` and `bfc_merge` take a word only when
