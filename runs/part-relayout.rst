@@ -49,9 +49,22 @@ stage removed (runs/part-north-row.rst, sections 5 and 8).
 2. Detailed routing
 ===================
 
+``make route-part NUM_CORES=8``, started at 16:52 beside the top's runs.
+The router's count after each pass, with the earlier RTL's run below it
+(runs/part-north-row.rst, section 5):
+
 .. code-block:: text
 
-   pass 0: 35,853 (36,989 on the earlier RTL)
+   passes  0-4:   35,853  9,771  8,485  2,174  1,468
+   earlier RTL:   36,989  9,454  8,529  1,910  1,217
+   passes  5-9:    1,086    897    649    553    468
+   earlier RTL:      977    677    574    479    413
+   passes 10-15:     405    283    264    235    197    147
+   earlier RTL:      297    256    236    232    232    231
+
+The router was still running when this record was written, and follows
+the earlier run's course, which ended at 3 shorts after 57 passes. Its ECO
+rounds, finish, views and sign-off run follow it.
 
 3. Top on the new RTL
 =====================
@@ -98,3 +111,8 @@ those paths meet there. The floorplan (room and halos around the stores,
 their order along the column) or the record path's structure (for example
 a ring of registers between neighbouring stores in place of the 4-to-1
 choice) must change before the top can route; neither was tried.
+
+The rounds went on without converging: 20,267 units after the fifteenth
+and 21,081 after the twentieth (159 and about 80 on the seventeenth pass).
+The run was stopped in its 22nd round to free the machine for other work,
+so it wrote no global-route database.

@@ -33,7 +33,7 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Code latency | code ready within 1,536 cycles of a tile's last beat | first output word of a tile at most 1,434 cycles after its last beat at the ports (the bench's bound is 2,048, the latency plus a tile time of output); longest code latency 1,305 cycles in a scratch run with internal probes on random words (1,653 before) | bench `test=worst` at 0221feb; doc/design_review.rst, R24 |
 | Pass-through latency | 2 `fab_clk` cycles | 2, checked in every run | bench at 2dfcd31 |
 | Coverage | 90% of lines and branches | top 100% of lines and 99.9% of branches, partition 100% and 100% | `signoff run --only coverage` at 2dfcd31, tb/README.rst |
-| Mutants caught | 26 of 30 and 14 of 20 | top 30 of 30 and 19 of 20 with one survivor (`bfc_huff_tree.sv:557`, `bucket_read_done` stuck at 0), which no port can show from the all-ones start of the mutation runs (tb/README.rst); on the record-path RTL: top 30 of 30 and 17 of 20; partition 29 of 30 and 19 of 20 with its own port-level bench, and 27 of 30 and 19 of 20 with the top's bench alone, as a release counts; each survivor argued in tb/README.rst, section 5 | `signoff run --only lock,design,bench,coverage,mutants` at 1484d82 (top, partition with its bench) and afc6ae7 (partition, top's bench alone); tb/README.rst |
+| Mutants caught | 26 of 30 and 14 of 20 | top 29 of 30 and 19 of 20: survivors a lane histogram's write-mask net stuck at 0 (it writes bin bits that nothing reads, equivalent) and `bucket_read_done` stuck at 0 (passes only from the all-ones start of the mutation runs); partition 26 of 30 and 20 of 20 with the top's bench alone, as a release counts (27 of 30 with its own bench), survivors argued as timing-only or equivalent; every survivor argued in tb/README.rst, sections 4 and 6 | `.ci/run` at 631b6d9 (top); `signoff run --only lock,design,bench,coverage,mutants` at 631b6d9 (partition) |
 | Cells, partition | 24,000 (estimate) | 70,256 at synthesis on the RTL of 2dfcd31 (sign-off's `size` figure, which passes); 60,989 and 4,809 buffers at trial synthesis | `signoff run --only size`, runs/part-relayout.rst, runs/trial-synthesis.rst |
 | Cells, top's own | 17,000 (estimate), size bar 51,000 | 56,108 (87,257 before the area work), over the bar | runs/top-area.rst |
 | SLVT share | at most 32% | partition 19.3% of cells, top 9.0% of cells, final databases | `make measure-slvt` in the clean-checkout run |
@@ -51,7 +51,7 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Setup and hold at SS and FF, extracted; IR drop; DRC, LVS | limits files | partition, RTL of 7d19594 after four ECO rounds: setup -5.3 ps at SS (2 endpoints), hold met at every corner, IR drop, DRC and LVS pass; open: setup, clock slew 71.5 ps at 16 pins (TT), slew over 0.32 ns at 625 pins and capacitance at 1 pin (SS); SIGNOFF OPEN with 25 checks passed, once the two pending rows that nothing failed under any more were removed (runs/part-north-row.rst, section 8); top fifth pass: setup -1,317.4 ps at SS, hold -180.4 ps at SS, drop 12.2% (share 2.2%), DRC 3,646 markers, LVS 1,030 shorts, SIGNOFF FAIL with 17 checks passed; top sixth pass: setup -591.9 ps, hold -264.8 ps, 25,642 router violations | `signoff run signoff/bfc_part.toml --record` on the fourth ECO round (flow of 94c025f), runs/part-north-row.rst; `make signoff` on a clean checkout of 15ca6e2, runs/clean-signoff.rst; runs/top-sixth-pass.rst |
 | Clock arrival, partitions against the top's flops | same mean arrival | fifth pass, flat: partitions' port registers 131 to 144 ps after the top's (limit 50), spread 169 ps; sixth pass 103 to 121 ps (slow). The cause was views timed without their SPEF read back (223.5 ps of partition insertion delay where sign-off sees 373.5 ps); the trunk is now balanced to the measured 373.5 ps, not yet measured routed | `make measure-clock-arrival` in the clean-checkout run, runs/clean-signoff.rst; runs/top-seventh-pass.rst |
 | Flat timing across the partitions' edges | setup and hold met | slow: setup -500.6 ps (broadcast copy to a partition), hold -86.1 ps (broadcast copy to a partition); fast: hold -90.2 ps across the edge; whole design setup -1,317.4 ps, hold -136.4 ps at fast | `make flat-timing` in the clean-checkout run, runs/clean-signoff.rst |
-| `signoff --early` | passes | partition on its placed database (placement with taps, exceptions, constrained, sdc) and top on its synthesized netlist pass, on the outline at 50% | `.ci/run` with an empty HOME on a clean checkout of 94c025f (25 min 42 s beside other runs) |
+| `signoff --early` | passes | partition on its placed database (placement with taps, exceptions, constrained, sdc) and top on its synthesized netlist pass, on the outline at 50% | `.ci/run` with an empty HOME on a clean checkout of 631b6d9 (16 min 52 s beside other runs) |
 
 ## RTL freeze
 
@@ -172,6 +172,23 @@ figure and cause. The shift constraints now time every register behind a
 clock gate (6493d70), so shift-mode hold on those registers has not been
 signed off at either level.
 
+- **Top on the new RTL.** Placed at 56.5% of its own area (54.0% before)
+  and given its clock tree on the partition's clock-tree views (setup
+  +0.6 ps, hold -1.3 ps with placement parasitics), its global route did
+  not converge: 21,944 units after 10 rounds and 21,081 after 20, against
+  2,318 and about 80 on the seventeenth pass, mostly around the outlier
+  stores in the east column, where each store now takes write data from
+  all four partitions and feeds every lane of the egress's word registers
+  (runs/part-relayout.rst, section 3; doc/design_review.rst, R30). The
+  top's floorplan around the stores, or the record path's structure, must
+  change before it can route.
+- **Partition relayout.** On the new RTL the partition placed at 50.6%,
+  met setup after the tree with placement parasitics and ended global
+  routing at 239 units (251 before), at the same tile buffer and codebook
+  mouths; detailed routing was started on it and was at 264 violations
+  after 13 passes when this state was committed (runs/part-relayout.rst).
+  Its ECO rounds, finish, views and sign-off run are still to come, and the
+  egress change of 3093e50 came after the top's run above.
 - **Requirement 4 above 196.5 output bits a beat.** The output stages hold
   30 blocks of 16 rows. The egress gives a chunk after the oldest a block
   while the chunks after the oldest hold at most 21, so no encoder waits
@@ -244,16 +261,16 @@ signed off at either level.
 - **Outlier rate.** The record path that travels with its tile is in the
   RTL (see the RTL freeze). At 5% outliers the bench's `outliers5` run
   takes 24.000 values a cycle with every tile decoded (9.954 on the RTL
-  before it). The model states 23.918 and 23.588 values a cycle for 5%
-  outliers in clustered bursts and in dense runs of outliers only, where
-  the tile buffer's write port limits the rate (specification, section
-  Outlier store). Its netlists are placed but not routed.
-- **Tests.** Five mutants survive the benches and are argued in
-  tb/README.rst; two of them (`recent` in the partition ingress losing its
-  reset, `pending` in the encoder) are not equivalent and no run reaches
-  them. The reset runs of the fabric and register clocks share one bench
-  run (`rst_fab_reg`), since a bench may have twelve runs. `test=worst` bounds the code latency at the ports by
-  1,863 cycles to a tile's first output word; the latency to the last
+  before it), and its groups of half-raw runs and of spikes at 9.4%
+  outliers take 24.000 too. The model states 23.918 and 23.676 values a
+  cycle for 5% outliers in clustered bursts and in dense runs of outliers
+  only, where the space check and the tile buffer's write port limit the
+  rate (specification, section 12.3).
+- **Tests.** Two top and three partition mutants survive the benches and
+  are argued in tb/README.rst. The reset runs of the fabric and register
+  clocks share one bench run (`rst_fab_reg`), since a bench may have
+  twelve runs. `test=worst` bounds the code latency at the ports by
+  1,434 cycles to a tile's first output word; the latency to the last
   codebook write (1,536 allowed) cannot be measured at the ports, and the
   bench may not probe inside the design. The four-state simulation passes
   on the RTL and on the netlists at da54a34; the memory models treat an
@@ -272,6 +289,6 @@ signed off at either level.
   comparison and hand-off targets exist (runs/top-narrow.rst); on the
   sixth pass's base it reached global route with 104,779 units of
   overflow. It is not routed.
-- **CI.** `.ci/run` passed in 25 min 42 s from an empty clone and an empty
-  HOME at 94c025f, beside the top's detailed route and the partition's
-  sign-off run (14 min 4 s alone at d6529ed).
+- **CI.** `.ci/run` passed in 16 min 52 s from an empty clone and an empty
+  HOME at 631b6d9, beside the partition's detailed route (14 min 4 s alone
+  at d6529ed).
