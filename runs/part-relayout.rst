@@ -59,8 +59,8 @@ The router's count after each pass, with the earlier RTL's run below it
    earlier RTL:   36,989  9,454  8,529  1,910  1,217
    passes  5-9:    1,086    897    649    553    468
    earlier RTL:      977    677    574    479    413
-   passes 10-15:     405    283    264    235    197    147
-   earlier RTL:      297    256    236    232    232    231
+   passes 10-16:     405    283    264    235    197    147    147
+   earlier RTL:      297    256    236    232    232    231    209
 
 The router was still running when this record was written, and follows
 the earlier run's course, which ended at 3 shorts after 57 passes. Its ECO
