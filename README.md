@@ -185,8 +185,8 @@ signed off at either level.
 - **Partition relayout.** On the new RTL the partition placed at 50.6%,
   met setup after the tree with placement parasitics and ended global
   routing at 239 units (251 before), at the same tile buffer and codebook
-  mouths; detailed routing was started on it and was at 264 violations
-  after 13 passes when this state was committed (runs/part-relayout.rst).
+  mouths; detailed routing was started on it and was at 147 violations
+  after 17 passes when this state was committed (runs/part-relayout.rst).
   Its ECO rounds, finish, views and sign-off run are still to come, and the
   egress change of 3093e50 came after the top's run above.
 - **Requirement 4 above 196.5 output bits a beat.** The output stages hold
