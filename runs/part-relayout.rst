@@ -116,3 +116,12 @@ The rounds went on without converging: 20,267 units after the fifteenth
 and 21,081 after the twentieth (159 and about 80 on the seventeenth pass).
 The run was stopped in its 22nd round to free the machine for other work,
 so it wrote no global-route database.
+
+The constraints check on this placed top in shift mode, with the partition
+views of its clock tree, times every scan flop's data pin:
+
+.. code-block:: text
+
+   bfc_top shift: 40409 endpoints, 18514 scan flops, 16577 of them behind 232 clock gates
+   bfc_top shift: scan flop data pins timed for setup and hold 37025 (behind gates 33154), setup only 2, hold only 0, constant 1, untimed 0
+   Constraints bfc_top shift: PASS

@@ -13,23 +13,9 @@ set level    $::env(CHECK_LEVEL)
 set mode     $::env(CHECK_MODE)
 set handoff  [expr {[info exists ::env(CHECK_HANDOFF)] && $::env(CHECK_HANDOFF)}]
 set root     [file dirname [file dirname [file normalize [info script]]]]
-set platform $::env(FLOW_HOME)/platforms/asap7
 
-# Slow libraries of every flavour, and the macros that the level uses
-foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*]] {
-  if {[regexp {_(LVT|RVT|SLVT)_SS_} $file]} {
-    read_liberty $file
-  }
-}
-set file [open [file join $root flow $level config.mk]]
-set config [read $file]
-close $file
-foreach {- name} [regexp -all -inline {lib/NLDM/(\w+)\.lib} $config] {
-  read_liberty $platform/lib/NLDM/$name.lib
-}
-if {$level eq "bfc_top"} {
-  read_liberty [file join [file dirname $database] .. bfc_part bfc_part_slow.lib]
-}
+source [file join $root scripts slow_libraries.tcl]
+bfc_read_slow_libraries $root $level [file join [file dirname $database] .. bfc_part]
 read_db $database
 
 set failures {}

@@ -12,23 +12,10 @@ set level    $::env(CHECK_LEVEL)
 set mode     [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
 set root     [file dirname [file dirname [file normalize [info script]]]]
 set platform $::env(FLOW_HOME)/platforms/asap7
+set views    [expr {[info exists ::env(CHECK_VIEWS)] ? $::env(CHECK_VIEWS) : [file join [file dirname $database] .. bfc_part]}]
 
-# Slow libraries of every flavour, and the macros that the level uses
-foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*]] {
-  if {[regexp {_(LVT|RVT|SLVT)_SS_} $file]} {
-    read_liberty $file
-  }
-}
-set file [open [file join $root flow $level config.mk]]
-set config [read $file]
-close $file
-foreach {- name} [regexp -all -inline {lib/NLDM/(\w+)\.lib} $config] {
-  read_liberty $platform/lib/NLDM/$name.lib
-}
-if {$level eq "bfc_top"} {
-  set views [expr {[info exists ::env(CHECK_VIEWS)] ? $::env(CHECK_VIEWS) : [file join [file dirname $database] .. bfc_part]}]
-  read_liberty [file join $views bfc_part_slow.lib]
-}
+source [file join $root scripts slow_libraries.tcl]
+bfc_read_slow_libraries $root $level $views
 read_db $database
 
 # Timed as sign-off times the mode, with the test controls held

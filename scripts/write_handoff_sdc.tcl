@@ -11,23 +11,10 @@ set level    $::env(HANDOFF_LEVEL)
 set mode     $::env(HANDOFF_MODE)
 set out      $::env(HANDOFF_SDC)
 set root     [file dirname [file dirname [file normalize [info script]]]]
-set platform $::env(FLOW_HOME)/platforms/asap7
+set views    [expr {$level eq "bfc_top" ? $::env(HANDOFF_PART_VIEWS) : ""}]
 
-# Slow libraries and the level's macros
-foreach file [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*]] {
-  if {[regexp {_(LVT|RVT|SLVT)_SS_} $file]} {
-    read_liberty $file
-  }
-}
-set file [open [file join $root flow $level config.mk]]
-set config [read $file]
-close $file
-foreach {- name} [regexp -all -inline {lib/NLDM/(\w+)\.lib} $config] {
-  read_liberty $platform/lib/NLDM/$name.lib
-}
-if {$level eq "bfc_top"} {
-  read_liberty $::env(HANDOFF_PART_VIEWS)/bfc_part_slow.lib
-}
+source [file join $root scripts slow_libraries.tcl]
+bfc_read_slow_libraries $root $level $views
 read_db $database
 
 # The mode's constraints as sign-off reads them, with the clocks ideal.
