@@ -399,10 +399,13 @@ cases, and those findings follow them.
        and read in alternate cycles, and the chunk queues hold 8 words. No
        encoder waits while a tile's chunks take at most 26 blocks (196.5
        output bits a beat). Above that bound requirement 4 is not met on
-       long runs, because a tile's chunks need more rows than the stages
-       hold while the next tile starts (section 12.3, condition 3).
-     - test=worst (sixteen tiles at 196.5 bits a beat), egress unit test
-       (steady case at about 180 bits a beat)
+       long runs. Above 244.5 bits a beat no allocation can meet it, since
+       a tile's complete chunks then need more than the 480 rows that the
+       two output stages of requirement 3 leave for chunks (section 12.3,
+       condition 3).
+     - test=worst (sixteen tiles at 196.5 bits a beat, and eight tiles
+       of a field with noise of 28 steps at about 201 bits a beat with
+       records), egress unit test (steady case at about 180 bits a beat)
    * - R28
      - Egress work bound. A code-length or chunk read waited whenever its
        bank took a row write in the same cycle, which the bound

@@ -848,9 +848,19 @@ four conditions hold.
    take at most 26 blocks, and those of partitions 1 to 3 at most 18, which
    leaves 3 of the 21 for the next tile's first blocks while partition 0
    finishes. Chunks of up to 96 rows meet this, which is 196.5 output bits
-   a beat without records. At 256 output bits a beat a tile's chunks would need about 500
-   rows, more than the stages hold, so requirement 4 holds on long runs
-   only up to this bound.
+   a beat without records.
+
+   No allocation of the stages carries requirement 4 up to 256 output bits
+   a beat. A chunk's length word leads it, so no word of a chunk leaves
+   before the chunk is complete, and at one beat a cycle the four chunks of
+   a tile complete together. The stages then hold the whole tile's chunk
+   data at once, ``2 B_c`` rows at ``B_c`` data bits a beat. The header's
+   code lengths take 32 of the 512 rows, which leaves 480 for chunks. At
+   256 output bits a beat without records ``B_c`` is 251.5 (the header and
+   length words take 4.5), so a tile needs 503 rows. Even without blocks a
+   tile can hold at most 480 rows, which is 244.5 output bits a beat, and
+   the two output stages of requirement 3 cannot meet requirement 4 above
+   that. This egress meets it up to 196.5.
 
    Bank ``b`` of the stages is written only in alternate cycles and read
    only in the others, so a read never waits for a write, and the writes

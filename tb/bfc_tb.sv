@@ -183,6 +183,7 @@ module bfc_tb;
   // Model stream comparison
   logic [256:0] model_words[8192];
   int           model_word_count = 0;
+  longint       model_word_base = 0;
   bit           compare_words = 1'b0;
   bit           no_compare = 1'b0;
 
@@ -217,6 +218,7 @@ module bfc_tb;
   // Build latency bound, last beat to the tile's first word
   bit     measure_latency = 1'b0;
   longint build_latency_max = 0;
+  longint run_latency_max = 0;
   int     latency_tiles = 0;
   longint first_word_cycle = 0;
 
@@ -344,10 +346,11 @@ module bfc_tb;
 
     if (out_valid && out_ready && rst_n) begin
       if (compare_words && !no_compare) begin
-        if (words_received >= model_word_count)
-          fail($sformatf("output word %0d beyond the model stream of %0d words", words_received, model_word_count));
-        else if ({out_tile_end, out_data} !== model_words[words_received])
-          fail($sformatf("output word %0d differs from the model: %h %h, model %h", words_received, out_tile_end, out_data, model_words[words_received]));
+        if (words_received - model_word_base >= model_word_count)
+          fail($sformatf("output word %0d beyond the model stream of %0d words", words_received - model_word_base, model_word_count));
+        else if ({out_tile_end, out_data} !== model_words[words_received - model_word_base])
+          fail($sformatf("output word %0d differs from the model: %h %h, model %h", words_received - model_word_base, out_tile_end, out_data,
+                         model_words[words_received - model_word_base]));
       end
       words_received = words_received + 1;
       last_output_cycle = cycle;
@@ -1404,6 +1407,14 @@ module bfc_tb;
     return rate;
   endfunction
 
+  // Largest build latency of one part, kept for the run's figure
+  function automatic void print_part_latency(input string figure);
+    $display("FIGURE %s %0d", figure, build_latency_max);
+    if (build_latency_max > run_latency_max)
+      run_latency_max = build_latency_max;
+    build_latency_max = 0;
+  endfunction
+
   // Rate over the beats from marked_beat on
   function automatic real print_segment_rate(input string figure);
     real rate;
@@ -2414,6 +2425,24 @@ module bfc_tb;
     last_accept_cycle = last_accept_cycle - paused_cycles;
     if (print_rate("worst_values_per_cycle") < 24.0)
       fail("worst case below 24 values a cycle");
+    print_part_latency("worst_build_latency_max");
+
+    // Model case noise28, from a reset because its words start at sequence 0
+    pulse_core_reset(20.0);
+    wait_clk(10);
+    load_model_case("noise28");
+    if (model_beat_count == 0) begin
+      fail("no model case tests/cases/noise28");
+    end
+    else begin
+      compare_words = model_word_count > 0;
+      enable_core(model_scales[0]);
+      start_segment();
+      push_model_beats();
+      check_segment("noise28_values_per_cycle", "noise28");
+      check_idle_registers();
+      print_part_latency("noise28_build_latency_max");
+    end
 
     // A new histogram word in every lane and beat, R = 1
     compare_words = 1'b0;
@@ -2427,6 +2456,8 @@ module bfc_tb;
     // A tile's first word leaves only after its code and the previous tile's
     // last word, which the ports cannot tell apart. The limit is therefore the
     // code's 1,536 cycles plus one tile time of output.
+    print_part_latency("spread_build_latency_max");
+    build_latency_max = run_latency_max;
     $display("FIGURE build_latency_max %0d", build_latency_max);
     if (latency_tiles == 0)
       fail("no tile measured for the build latency");
@@ -2949,6 +2980,7 @@ module bfc_tb;
   task automatic load_model_case(input string name);
     string directory;
     directory = {"tests/cases/", name, "/"};
+    model_word_base   = words_received;
     model_beat_count  = count_lines({directory, "input.hex"});
     model_scale_count = count_lines({directory, "scale.hex"});
     model_word_count  = count_lines({directory, "expect.hex"});

@@ -161,6 +161,17 @@ def dense_runs(tiles=8, seed=5, scale=WORKLOAD_SCALE, run_beats=48, period=950):
     return beats, [scale] * tiles
 
 
+def noisy(tiles=8, seed=6, scale=WORKLOAD_SCALE, noise=28.0):
+    """Workload field without spikes, its Gaussian noise given in quantization steps.
+
+    At 28 steps about 2% of the values come out as outliers and the stream takes
+    about 201 bits a beat.
+    """
+    grid = field_rows(tiles * ROWS_PER_TILE, seed, scale, noise=noise, spike_rate=0.0)
+    beats = beats_from_grid(grid, marked(BEATS_PER_ROW) * tiles)
+    return beats, [scale] * tiles
+
+
 # ----------------------------------------------------------------
 # worst case for the histograms
 # ----------------------------------------------------------------
