@@ -159,7 +159,10 @@ puts "Narrow: $buffers clock tree buffers and $loads dummy loads removed"
 # ----------------------------------------------------------------
 
 $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] $top]
-$block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [$core xMax] $row_top]
+# The core reaches the die's north edge. The last row below it ends at
+# 352.080 um, while the north partitions and the upper output stage keep
+# the base's places up to 352.224 um, and a macro must lie in the core.
+$block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [$core xMax] $top]
 
 # Tracks count from the die's lower left corner, which stays, so the
 # pins keep their tracks.
