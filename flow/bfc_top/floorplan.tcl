@@ -98,17 +98,22 @@ set stage_width [expr {[[[lindex $output_stages 0] getMaster] getWidth] / double
 set store_width [expr {[[[lindex $outliers 0] getMaster] getWidth] / double($dbu)}]
 set below [bfc_place_column $output_stages [expr {$core_right - $stage_width}] $top_y 2.0 R0]
 
-# The builder's two stores stand in the inner stack, facing its logic, and
-# the four outlier stores in the outer one. With a build store in each
-# stack, the builder's cells filled the 10 um gap at the outer store's pins,
-# and global routing overflowed there by 2,317 units
+# The four outlier stores stand in the inner stack, facing the column's
+# logic, and the builder's two stores in the outer one, behind them. Each
+# outlier store takes write data from all four partitions and feeds every
+# lane of the egress's word registers. In the outer stack those nets had to
+# leave through the 10 um gap between the stacks, and global routing of the
+# top did not converge there (21,081 units after 20 rounds, R30 in the
+# design review). The build stores have under a third of their pins. With a
+# build store in each stack, the builder's cells filled the gap at the
+# outer store's pins, and global routing overflowed there by 2,317 units
 # (runs/top-seventh-pass.rst). The gap keeps its rows: without them the
 # column's logic, already at 80% of its rows, overflowed by 163,406 units
 # (runs/top-ninth-pass.rst).
 set outer_x [expr {$core_right - $store_width}]
 set inner_x [expr {$outer_x - 10.0 - $store_width}]
-bfc_place_column $outliers $outer_x [expr {$below - 4.0}] 2.0 R0
-bfc_place_column $builders $inner_x [expr {$below - 4.0}] 2.0 R0
+bfc_place_column $builders $outer_x [expr {$below - 4.0}] 2.0 R0
+bfc_place_column $outliers $inner_x [expr {$below - 4.0}] 2.0 R0
 
 # The north strip holds nothing: its rows go, so that no tap or cell can
 # be placed there.
