@@ -435,7 +435,10 @@ cases, and those findings follow them.
        18,823 of them around the stores in the east column, against 2,318
        on the netlist before.
      - high
-     - Open. The stores' places and room in the east column, or a ring of
-       registers between neighbouring stores in place of the four-way
-       choice, are to be worked out at the top's next floorplan.
-     - the top's global route (runs/part-relayout.rst, section 3)
+     - The outlier stores stand in the inner stack of the east column,
+       their pins facing the column's logic, and the build stores, with
+       under a third of the pins, stand at the foot of the outer stack
+       beside the builder's logic. The top's global route then gives
+       2,003 units after ten rounds (2,318 before the spread queues), 91
+       of them in the east column.
+     - the top's global route (runs/top-outlier-stack.rst)

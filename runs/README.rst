@@ -601,3 +601,33 @@ reach that stage or did not measure the figure.
      - -
      - 56.5% of own area placed
      - part-relayout.rst
+   * - bench ``test=worst`` with the noise case (eight tiles, noise of 28 steps, 201 output bits a beat), commit 15d327f: 24.000 values a cycle, 22.036 on the RTL of 95830ea
+     - top RTL
+     - simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top-outlier-stack.rst
+   * - top on the RTL of 23a4474, outlier stores in the inner stack, build stores at the top of the outer one (2e12177), clock-tree views, to the tenth global-route round
+     - bfc_top
+     - global route, stopped
+     - -90.1 after the tree (flow's repair), -156.3 sign-off mode
+     - -
+     - met by the flow's repair, 1,930 hold buffers
+     - 10,757 after 10 rounds (7,011 in the east column)
+     - -
+     - 58.5% of own area placed
+     - top-outlier-stack.rst
+   * - top as above with the build stores at the foot of the outer stack
+     - bfc_top
+     - global route
+     - -47.1 after the tree (flow's repair), -93.1 sign-off mode
+     - -
+     - +15.0 flow's repair, -32.6 sign-off mode, 2,175 hold buffers
+     - 10,218 after 5 rounds, 2,003 after 10 (91 in the east column)
+     - -
+     - 58.5% of own area placed
+     - top-outlier-stack.rst

@@ -110,10 +110,19 @@ set below [bfc_place_column $output_stages [expr {$core_right - $stage_width}] $
 # (runs/top-seventh-pass.rst). The gap keeps its rows: without them the
 # column's logic, already at 80% of its rows, overflowed by 163,406 units
 # (runs/top-ninth-pass.rst).
+#
+# The build stores stand at the foot of the outer stack. The builder's logic
+# fills the foot of the column, and with its stores at the top of the outer
+# stack its store buses crossed the column beside outlier store 2, where
+# global routing overflowed by 7,011 units after ten rounds.
 set outer_x [expr {$core_right - $store_width}]
 set inner_x [expr {$outer_x - 10.0 - $store_width}]
-bfc_place_column $builders $outer_x [expr {$below - 4.0}] 2.0 R0
 bfc_place_column $outliers $inner_x [expr {$below - 4.0}] 2.0 R0
+set builders_top [expr {$core_bottom + 4.0}]
+foreach inst $builders {
+  set builders_top [expr {$builders_top + [[$inst getMaster] getHeight] / double($dbu) + 2.0}]
+}
+bfc_place_column $builders $outer_x [expr {$builders_top - 2.0}] 2.0 R0
 
 # The north strip holds nothing: its rows go, so that no tap or cell can
 # be placed there.

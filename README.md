@@ -29,8 +29,8 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 |---|---|---|---|
 | Values accepted a cycle, workload | 24 | 24.000 (4,096 beats in 4,096 cycles) | `signoff run --only lock,design,bench,coverage,mutants` at 2dfcd31 |
 | Error bound after decoding | every value within 1/(2R) | all values of all twelve bench runs within the bound, raw values bit-exact | bench at 2dfcd31 |
-| Rate on hard data | 24 while the output needs under 256 bits a beat (requirement 4) | 24.000 on the model's worst case, on sixteen tiles meeting a new histogram word in every lane and beat at 196.5 output bits a beat (23.022 on four tiles before the histogram's held symbols, 22.064 on sixteen before the egress's block rule), on 16 tiles of spikes at 9.4% outliers (21.412 before the egress's spread record queues) and on 16 tiles of half-raw runs (23.985 before the write queue's new admission); not met above 196.5 output bits a beat on long runs, where a tile's chunks exceed what the output stages can hold while the next tile starts (specification, section 12.3, condition 3); lanes set against each other in turn still stop the histogram merges, 23.3 values a cycle in the histogram unit test (section 12.4) | bench `test=worst` and `test=outliers5` at 0221feb, tests/unit/part_front, tests/unit/top_rtl |
-| Code latency | code ready within 1,536 cycles of a tile's last beat | first output word of a tile at most 1,434 cycles after its last beat at the ports (the bench's bound is 2,048, the latency plus a tile time of output); longest code latency 1,305 cycles in a scratch run with internal probes on random words (1,653 before) | bench `test=worst` at 0221feb; doc/design_review.rst, R24 |
+| Rate on hard data | 24 while the output needs under 256 bits a beat (requirement 4) | 24.000 on the model's worst case, on eight tiles of a field with noise of 28 steps at 201 output bits a beat with 2% outliers (22.036 on the RTL of 95830ea), on sixteen tiles meeting a new histogram word in every lane and beat at 196.5 output bits a beat (23.022 on four tiles before the histogram's held symbols, 22.064 on sixteen before the egress's block rule), on 16 tiles of spikes at 9.4% outliers (21.412 before the egress's spread record queues) and on 16 tiles of half-raw runs (23.985 before the write queue's new admission); **not met** above 196.5 output bits a beat without records on long runs, where a tile's chunks exceed what this egress's blocks of the output stages hold while the next tile starts, and above 244.5 by no allocation of the two output stages of requirement 3 (specification, section 12.3, condition 3); lanes set against each other in turn still stop the histogram merges, 23.3 values a cycle in the histogram unit test (section 12.4) | bench `test=worst` at 15d327f, `test=outliers5` at 0221feb, tests/unit/part_front, tests/unit/top_rtl |
+| Code latency | code ready within 1,536 cycles of a tile's last beat | first output word of a tile at most 1,450 cycles after its last beat at the ports (1,427 on the model's worst case, 1,450 on the noise case, 1,435 on the spread tiles; the bench's bound is 2,048, the latency plus a tile time of output); longest code latency 1,305 cycles in a scratch run with internal probes on random words (1,653 before) | bench `test=worst` at 15d327f; doc/design_review.rst, R24 |
 | Pass-through latency | 2 `fab_clk` cycles | 2, checked in every run | bench at 2dfcd31 |
 | Coverage | 90% of lines and branches | top 100% of lines and 99.9% of branches, partition 100% and 100% | `signoff run --only coverage` at 2dfcd31, tb/README.rst |
 | Mutants caught | 26 of 30 and 14 of 20 | top 29 of 30 and 19 of 20: survivors a lane histogram's write-mask net stuck at 0 (it writes bin bits that nothing reads, equivalent) and `bucket_read_done` stuck at 0 (passes only from the all-ones start of the mutation runs); partition 26 of 30 and 20 of 20 with the top's bench alone, as a release counts (27 of 30 with its own bench), survivors argued as timing-only or equivalent; every survivor argued in tb/README.rst, sections 4 and 6 | `.ci/run` at 631b6d9 (top); `signoff run --only lock,design,bench,coverage,mutants` at 631b6d9 (partition) |
@@ -41,10 +41,10 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Outline at RTL freeze | 1.6:1, partitions at 50%, top's own at 54% in the narrower outline | by the rule on the netlists of 7d19594: base 599.616 x 374.760 um (224,712 um2, over the locked goal of 216,650 um2 by 3.7%), narrower 599.616 x 352.274 um (211,230 um2), partitions of 247.914 x 166.860 um; the earlier 587.412 x 367.200 um met the goal with the partition at 52.9% | flow/bfc_top/config.mk, runs/part-north-row.rst |
 | Channels between partitions | at most 12 um | 11.958 um (vertical) and 11.976 um (horizontal) after the floorplan's step back onto the snap grid (12.006 and 12.024 um before); the own check holds the planned 12.000 um exactly and fails | `make measure-channels` on the thirteenth and fourteenth passes' global routes, runs/top-twelfth-pass.rst, signoff/pending |
 | North strip | 6% of the height, free | kept free; the keep-out check passes on the fourth pass's placement | `make floorplan-check-top`, runs/top-fourth-pass.rst |
-| Top placed, floorplan targets | utilization 54% of the top's own area, keep-outs, pin sides, macros, chains | thirteenth pass: 54.0% (11,554 um2 of cells, 282 of taps, 7,412 of macros over 35,663 um2); all 14 items of the check of that time pass (it now has 19, with the fences) | `make floorplan-check-top` on the thirteenth pass (1f5e299), runs/top-twelfth-pass.rst |
+| Top placed, floorplan targets | utilization 54% of the top's own area, keep-outs, pin sides, macros, chains | RTL of 23a4474 (outlier stores in the inner stack): **58.5%** (13,153 um2 of cells, 289 of taps, 7,412 of macros over 35,663 um2), over the check's 57%; the other 18 items pass. Thirteenth pass, before the RTL changes: 54.0% | `make floorplan-check-top` on the placement of 2e12177 plus the build stores' move, runs/top-outlier-stack.rst; runs/top-twelfth-pass.rst |
 | Top placed timing | within 5% of 1.0 ns | fifteenth pass: placement repair ends at +12.4 ps; thirteenth pass +37.9 ps | detailed placement's repair log, runs/top-clock-spine.rst, runs/top-twelfth-pass.rst |
-| Top after the clock tree | setup and hold met | seventeenth pass, first on the finished partition's views (port registers at 448.6 ps, target 796.7 ps): the top's registers at 728.3 to 792.3 ps (median 758.5) after two balance rounds, setup -4.6 ps and hold -12.9 ps (TNS -141.5 ps) at the Huffman queue store's write data after repair, placement parasitics; sixteenth pass (clock-tree-stage views) +1.0 and -11.4 ps; `fab_clk` still on the tree builder's tree | the tree stage's log, runs/top-seventeenth-pass.rst, runs/top-clock-spine.rst |
-| Top global route | no overflow before detailed routing | seventeenth pass, M6 reserve 10% and 40 negotiation rounds: 20 units in 16 gcells (one wire over each; 1,413 after 10 rounds, sixteenth pass 1,259); detailed routing started on it, against the rule of none, since another global route would have taken 3 to 4 hours | runs/top-seventeenth-pass.rst |
+| Top after the clock tree | setup and hold met | RTL of 23a4474 on the partition's clock-tree views: the flow's repair ends at setup -47.1 ps (2 endpoints, an egress output register's gate enable) and hold met, with 2,175 hold buffers, 772 of them on `in_data`, whose input slots the tree clocks 120 ps after the port budget's reference register; timed as sign-off times the functional mode, setup -93.1 ps and hold -32.6 ps (placement parasitics). Seventeenth pass, before the RTL changes, on the finished partition's views: setup -4.6 ps and hold -12.9 ps | the tree stage's log and a scratch timing run, runs/top-outlier-stack.rst; runs/top-seventeenth-pass.rst |
+| Top global route | no overflow before detailed routing | RTL of 23a4474, clock-tree views: 10,218 units after 5 rounds and 2,003 after 10 (91 in the east column; 10,757 after 10 with the build stores at the top of the outer stack, 21,944 with the outlier stores there); seventeenth pass, before the RTL changes: 20 units after 40 rounds (2,318 after 10), detailed routing started on it | runs/top-outlier-stack.rst, runs/top-seventeenth-pass.rst |
 | Partition placed timing | within 5% of 1.0 ns | RTL of 2dfcd31: setup met after the tree (+1.7 ps) and hold +15.0 ps with placement parasitics, -109 ps with global-route parasitics (achievable period 1,109 ps, no repair there); earlier RTL routed -251.1 ps at SS in R3, -66.5 ps after the ECO stage (sign-off) | runs/part-relayout.rst, runs/part-routed.rst, runs/clean-signoff.rst |
 | Partition utilization | 50% | 50.6% placed on the RTL of 2dfcd31 (9,567 um2 of cells, 66 of taps, 10,861 of macros over 40,476 um2); 49.9% on the RTL of 7d19594 | `make floorplan-check-part` on the relayout's placement, runs/part-relayout.rst |
 | Routing, GDS, extraction | both levels routed, clean | partition on the RTL of 7d19594 at 50%: global route 251 units of overflow; detailed route to the router's end (57 passes, 3 shorts at codebook 0's pins), then four ECO rounds on the routed database, the last router pass at 0 violations, DRC and LVS clean (runs/part-north-row.rst, sections 5, 6 and 8); top: seventeenth pass globally routed to 20 units of overflow, detailed routing started (runs/top-seventeenth-pass.rst); both levels last streamed to GDS and extracted by `make signoff` from a clean checkout of 15ca6e2 | runs/part-north-row.rst, runs/top-seventeenth-pass.rst, runs/clean-signoff.rst |
@@ -172,16 +172,19 @@ figure and cause. The shift constraints now time every register behind a
 clock gate (6493d70), so shift-mode hold on those registers has not been
 signed off at either level.
 
-- **Top on the new RTL.** Placed at 56.5% of its own area (54.0% before)
-  and given its clock tree on the partition's clock-tree views (setup
-  +0.6 ps, hold -1.3 ps with placement parasitics), its global route did
-  not converge: 21,944 units after 10 rounds and 21,081 after 20, against
-  2,318 and about 80 on the seventeenth pass, mostly around the outlier
-  stores in the east column, where each store now takes write data from
-  all four partitions and feeds every lane of the egress's word registers
-  (runs/part-relayout.rst, section 3; doc/design_review.rst, R30). The
-  top's floorplan around the stores, or the record path's structure, must
-  change before it can route.
+- **Top on the new RTL.** With the outlier stores in the inner stack of
+  the east column, facing its logic, and the build stores at the foot of
+  the outer stack, the top's global route on the partition's clock-tree
+  views gives 2,003 units after 10 rounds (2,318 before the spread record
+  queues), 91 of them in the east column, where the stores' old places
+  left 21,944 (runs/top-outlier-stack.rst; doc/design_review.rst, R30).
+  The top's own cells fill 58.5% of its area, over the floorplan check's
+  57%, after the egress's deeper chunk queues. After the clock tree the
+  ingress's input slots are clocked 120 ps after the port budget's
+  reference register, which costs two hold buffers on each `in_data` bit,
+  and the outlier stores' write data miss setup by up to 93 ps in the
+  sign-off reading. The top is still to be laid out on the finished
+  partition's views.
 - **Partition relayout.** On the new RTL the partition placed at 50.6%,
   met setup after the tree with placement parasitics and ended global
   routing at 239 units (251 before), at the same tile buffer and codebook
@@ -193,11 +196,15 @@ signed off at either level.
   30 blocks of 16 rows. The egress gives a chunk after the oldest a block
   while the chunks after the oldest hold at most 21, so no encoder waits
   while a tile's chunks take at most 26 blocks, which is 196.5 output bits
-  a beat without records. Up to 256 bits a beat a tile's chunks need up to
-  about 500 rows, more than the stages hold while the next tile starts, so
-  on long runs of such data the input falls below 24 values a cycle
-  (specification, section 12.3, condition 3). The two memories and the
-  stream format are fixed, so no mend has been found.
+  a beat without records, and on long runs of denser data the input falls
+  below 24 values a cycle. A chunk's length word leads it, so the four
+  chunks of a tile, which complete together at one beat a cycle, stay in
+  the stages whole. At 256 output bits a beat they take 503 rows, and the
+  two output stages of requirement 3 leave 480 for chunks, so no
+  allocation meets requirement 4 above 244.5 bits a beat (specification,
+  section 12.3, condition 3). This conflict between requirements 3 and 4
+  stays open. The cases of the worst run, up to 201 output bits a beat
+  with records, keep 24 values a cycle.
 - **Histogram merges against set lanes.** A lane histogram gives its
   readout at least half of its read port's cycles over any stretch from a
   tile's start, but `bfc_hist_merge` and `bfc_merge` take a word only when
