@@ -35,13 +35,14 @@ script) gives 10,094 units after five rounds, 2,752 after ten and 869 at
 its end, spread over the channels and none around the stores.
 
 The clock tree stage then inserted 1,930 hold buffers for 4,022 hold
-endpoints (12 on the earlier RTL): 772 at the ingress's input slots, one
-on each bit of ``in_data``, and about 800 at the outlier stores' inputs.
-An outlier store's write clock arrives about 150 ps after the queue
-registers that launch its data (store 2: 957 ps against 808 ps at SS,
-placement parasitics), because the store hangs on a register leaf that
-the trunk's balance delays by a chain of ten buffers. Setup repair ends at
--90.1 ps at an egress output register's gate enable. Timed as sign-off
+endpoints (12 on the earlier RTL): 772 on the data pins of the ingress's
+two input slots, the rest spread over scan inputs, partition inputs and
+the outlier stores' write data.
+A hold check into an outlier store compares the store's late write clock
+(store 2: 957 ps at SS, placement parasitics) with the early clock of the
+queue registers that launch its data (808 ps), and the macro asks for
+50 ps of hold, so the write data needed two delay cells a bit. Setup
+repair ends at -90.1 ps at an egress output register's gate enable. Timed as sign-off
 times the functional mode, the worst paths are the write turn's select to
 the stores' write data (-156.3 ps, through two of those hold buffers) and
 ``out_ready`` to the egress's output-register gates (-119.8 ps).
@@ -76,17 +77,18 @@ gives 10,095 units after five rounds and 3,971 after ten, again none in
 the east column.
 
 The clock tree stage inserted 2,175 hold buffers (4,180 endpoints), 772 of
-them again on ``in_data``, and setup repair ended at -47.1 ps at an egress
+them again on the input slots' data pins, and setup repair ended at -47.1 ps at an egress
 output register's gate enable (2 endpoints). Timed as sign-off times the
 functional mode (placement parasitics, slow corner), setup is -93.1 ps at
 the write turn's select to the outlier stores' write data and -84.6 ps
 inside the builder (tree counts to the count stage); hold is -32.6 ps.
-The ``in_data`` buffers come from the port budget's reference register,
-which the tree clocks at 817 ps, while the ingress's input slots, behind
-their gate copies, are clocked at 938 ps; every input bit then needs about
-120 ps of delay (two HB4xp67 cells). The trunk's second balance round
-reports every register between 754.0 and 831.9 ps in its own timing, so it
-did not see that spread.
+The ``in_data`` buffers come from the 5% on-chip variation on a long
+clock insertion. The port budget's reference register (an egress register)
+is clocked at 817 ps early and 948 ps late, and the input slots at 938 ps
+late, so a hold check from the port to a slot sees 120 ps of clock skew,
+and every input bit needs about that much delay (two HB4xp67 cells). The
+slots and the reference register lie within 10 ps of each other in the
+late arrivals by which the trunk balances the tree.
 
 The flow's global route, against the first run and the seventeenth pass
 (runs/top-seventeenth-pass.rst) on the netlist before the spread queues:
