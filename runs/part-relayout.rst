@@ -125,3 +125,24 @@ views of its clock tree, times every scan flop's data pin:
    bfc_top shift: 40409 endpoints, 18514 scan flops, 16577 of them behind 232 clock gates
    bfc_top shift: scan flop data pins timed for setup and hold 37025 (behind gates 33154), setup only 2, hold only 0, constant 1, untimed 0
    Constraints bfc_top shift: PASS
+
+4. Hand-off constraints on the clock-tree database
+==================================================
+
+No finished partition exists yet, so the hand-off SDC writer
+(``scripts/write_handoff_sdc.tcl``) and the hand-off reading of the
+constraints check (``CHECK_HANDOFF=1``) were run on the relayout's clock
+tree (``4_cts.odb``) into a scratch folder, each mode in a session of its
+own, with the commands of ``make handoff`` and ``make handoff-check``.
+The functional file states ``set_case_analysis 0`` on ``scan_en`` and
+``test_mode``, the shift file ``set_case_analysis 1`` on ``scan_en``, and
+every port delay as a number (350 ps, the top's side of the cycle):
+
+.. code-block:: text
+
+   bfc_part func: scan flop data pins timed for setup and hold 20083 (behind gates 14648), setup only 0, hold only 0, constant 1, untimed 0
+   Constraints bfc_part func: PASS
+   bfc_part shift: scan flop data pins timed for setup and hold 20083 (behind gates 14648), setup only 0, hold only 0, constant 1, untimed 0
+   Constraints bfc_part shift: PASS
+
+The files of the final database, and the top's, are still to be written.

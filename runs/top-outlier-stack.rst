@@ -107,6 +107,16 @@ had them (``runs/bfc_top_stack_congestion.png``, drawn by
 ``scripts/congestion_png.py`` from the tenth round's report over the
 clock tree's macros).
 
+The constraints check on this placement (``scripts/check_constraints.tcl``
+with the clock-tree views, from a scratch folder, since the check reads
+the views beside the database) passes in all three readings:
+
+.. code-block:: text
+
+   bfc_top shift: 42763 endpoints, 19683 scan flops, 17609 of them behind 240 clock gates
+   bfc_top shift: scan flop data pins timed for setup and hold 39363 (behind gates 35218), setup only 2, hold only 0, constant 1, untimed 0
+   Constraints bfc_top shift: PASS
+
 3. Not done
 ===========
 
