@@ -128,9 +128,11 @@ the views beside the database) passes in all three readings:
 3. Not done
 ===========
 
-The routes above are of the partition's clock-tree views. The top has to
-be laid out again on the finished partition's views, and its clock tree
-needs the ingress slots and the outlier stores clocked with the port
-reference and the stores' data registers; neither was attempted here. The
-utilization of 58.5% is over the floorplan check's 57% and stands in
-``signoff/pending``.
+The routes above are of the partition's clock-tree views, and the top has
+to be laid out again on the finished partition's views. The horizontal
+overflow that twenty rounds leave over the east partitions, where the top
+has only M6 for horizontal wires, was not worked on. The hold buffers that
+the 5% on-chip variation on the tree's insertion asks for at the input
+slots and the outlier stores cost area and, at the stores, setup; a
+shorter insertion was not tried. The utilization of 58.5% is over the
+floorplan check's 57% and stands in ``signoff/pending``.
