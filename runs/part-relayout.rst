@@ -49,9 +49,11 @@ stage removed (runs/part-north-row.rst, sections 5 and 8).
 2. Detailed routing
 ===================
 
-``make route-part NUM_CORES=8``, started at 16:52 beside the top's runs.
-The router's count after each pass, with the earlier RTL's run below it
-(runs/part-north-row.rst, section 5):
+``make route-part NUM_CORES=8`` was started beside the top's runs and
+ended with the session after 18 passes. It was started again from the
+same global route with ten threads (``NUM_CORES=10``) and gave the same
+counts pass for pass. The router's count after each pass, with the
+earlier RTL's run below it (runs/part-north-row.rst, section 5):
 
 .. code-block:: text
 
@@ -61,10 +63,21 @@ The router's count after each pass, with the earlier RTL's run below it
    earlier RTL:      977    677    574    479    413
    passes 10-16:     405    283    264    235    197    147    147
    earlier RTL:      297    256    236    232    232    231    209
+   passes 17-23:     897    450    263    198    193    192    188
+   earlier RTL:      693    221    122    105     99     43     38
 
-The router was still running when this record was written, and follows
-the earlier run's course, which ended at 3 shorts after 57 passes. Its ECO
-rounds, finish, views and sign-off run follow it.
+From pass 20 the count stayed between 188 and 198 while each pass took 8
+to 13 minutes, where the earlier run had fallen to 38. After 4 h 25 min
+the run was stopped, since it could not end before the session did and
+the router keeps no database between passes. It stalled in one spot of
+the band between the rows: after pass 20, 161 of its 198 markers lay
+between x 160 and 170 um and y 100 and 110 um (M2 end-of-line keep-outs
+and shorts, M4 end-of-line), on the line from tile buffer 2's mouth to
+codebook 0's corner where global routing had left its overflow, against
+the rule of starting detailed routing only without overflow. The partition
+therefore has no routed database of the current RTL; its ECO rounds,
+finish, views and sign-off run wait for a floorplan whose global route
+is free of overflow (section 5).
 
 3. Top on the new RTL
 =====================
@@ -146,3 +159,31 @@ every port delay as a number (350 ps, the top's side of the cycle):
    Constraints bfc_part shift: PASS
 
 The files of the final database, and the top's, are still to be written.
+
+5. Mouths of the channels at global route
+=========================================
+
+The router's stall lies where global routing overflows, at tile buffer
+2's mouth and codebook 0's corner, where the channels' nets fan out to the
+band between the rows. Four floorplans were taken from the same synthesis
+to global route, each in a build folder of its own (``make grt-part
+NUM_CORES=7``, two at a time). The mouth blockages keep the first rows at
+each channel's mouth free of cells, ``depth`` um deep and from the
+channel's outer edge to ``reach`` um past the macro's corner:
+
+============================================  ========  ======================================
+Floorplan                                     Overflow  Where
+============================================  ========  ======================================
+depth 2.7, reach 2.5 (section 1)              239       tile buffer 2's mouth, codebook 0's corner
+depth 5.4, reach 5.0                          115       the same two places
+depth 8.1, reach 5.0                          174       the same two places
+depth 5.4, reach 10.0                         43        14 units at each of the two places
+codebook channels of 9.0 um in place of 6.5   8,670     -
+============================================  ========  ======================================
+
+The wider codebook channels push the codebook row 15 um west, over the
+middle of the ring, and are dropped. The floorplan now keeps depth 5.4
+and reach 10.0. On it the floorplan check passes all 14 items (50.6%), and
+the clock tree stage ends at setup +2.2 ps and hold met with placement
+parasitics. The global route still has 43 units, so it does not yet meet
+the rule for detailed routing, and no detailed route was run on it.

@@ -108,8 +108,11 @@ block_row $north $north_channel
 # The channels' nets fan out to the rows at each mouth, and at tile buffer
 # 2 and codebook 0 the router left shorts and end-of-line markers on M2 to
 # M4 where they met the pins of the first rows' cells. Each mouth keeps its
-# first rows free of cells, from the channel's outer edge to a few microns
-# past the macro's corner.
+# first rows free of cells, from the channel's outer edge to 10 um past the
+# macro's corner. Global routing left 239 units at those two mouths with
+# 2.7 um of rows kept free to 2.5 um past the corner, 115 with 5.4 um to
+# 5 um past it, 174 with 8.1 um to 5 um, and 43 with 5.4 um to 10 um
+# (runs/part-relayout.rst).
 proc block_mouth {insts channel depth reach side} {
   global dbu_block
   set block [ord::get_db_block]
@@ -128,8 +131,8 @@ proc block_mouth {insts channel depth reach side} {
   }
 }
 
-set mouth_depth 2.7
-set mouth_reach 2.5
+set mouth_depth 5.4
+set mouth_reach 10.0
 block_mouth $tile_buffers $tile_channel $mouth_depth $mouth_reach north
 block_mouth $south_histograms $north_channel $mouth_depth $mouth_reach north
 block_mouth $north $north_channel $mouth_depth $mouth_reach south
