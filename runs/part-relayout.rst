@@ -181,8 +181,8 @@ depth 5.4, reach 10.0                         43        14 units at each of the 
 codebook channels of 9.0 um in place of 6.5   8,670     -
 ============================================  ========  ======================================
 
-The wider codebook channels push the codebook row 15 um west, over the
-middle of the ring, and are dropped. The floorplan now keeps depth 5.4
+The wider codebook channels move the codebook row 12.5 um west; where
+their 8,670 units lie was not looked at, and they are dropped. The floorplan now keeps depth 5.4
 and reach 10.0. On it the floorplan check passes all 14 items (50.6%), and
 the clock tree stage ends at setup +2.2 ps and hold met with placement
 parasitics. The global route still has 43 units, so it does not yet meet
