@@ -631,3 +631,23 @@ reach that stage or did not measure the figure.
      - -
      - 58.5% of own area placed
      - top-outlier-stack.rst
+   * - partition, RTL of 2dfcd31, detailed route again with ten threads from the relayout's global route, stopped after pass 23
+     - bfc_part
+     - detailed route, stopped
+     - -
+     - -
+     - -
+     - 239 (global route)
+     - 188 router markers
+     - 50.6% placed
+     - part-relayout.rst
+   * - partition floorplans at global route: mouths 5.4 um deep to 5.0 um past the corner; 8.1 to 5.0; 5.4 to 10.0 (committed, fbfb84d); codebook channels of 9.0 um
+     - bfc_part
+     - global route
+     - +1.8, -, +2.2, +0.1 after the tree
+     - -
+     - met after the tree
+     - 115, 174, 43, 8,670
+     - -
+     - 50.7%, 50.6%, 50.6%, 50.7% placed
+     - part-relayout.rst

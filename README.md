@@ -45,9 +45,9 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Top placed timing | within 5% of 1.0 ns | fifteenth pass: placement repair ends at +12.4 ps; thirteenth pass +37.9 ps | detailed placement's repair log, runs/top-clock-spine.rst, runs/top-twelfth-pass.rst |
 | Top after the clock tree | setup and hold met | RTL of 23a4474 on the partition's clock-tree views: the flow's repair ends at setup -47.1 ps (2 endpoints, an egress output register's gate enable) and hold met, with 2,175 hold buffers, 772 of them on `in_data`, where the 5% on-chip variation on about 880 ps of clock insertion leaves 120 ps between the port budget's reference register (early) and the input slots (late); timed as sign-off times the functional mode, setup -93.1 ps and hold -32.6 ps (placement parasitics). Seventeenth pass, before the RTL changes, on the finished partition's views: setup -4.6 ps and hold -12.9 ps | the tree stage's log and a scratch timing run, runs/top-outlier-stack.rst; runs/top-seventeenth-pass.rst |
 | Top global route | no overflow before detailed routing | RTL of 23a4474, clock-tree views: 10,218 units after 5 rounds, 2,003 after 10 (91 in the east column) and 3,428 after 20, nearly all horizontal over the east partitions and in the horizontal channel (10,757 after 10 with the build stores at the top of the outer stack, 21,944 with the outlier stores there); seventeenth pass, before the RTL changes: 20 units after 40 rounds (2,318 after 10), detailed routing started on it | runs/top-outlier-stack.rst, runs/top-seventeenth-pass.rst |
-| Partition placed timing | within 5% of 1.0 ns | RTL of 2dfcd31: setup met after the tree (+1.7 ps) and hold +15.0 ps with placement parasitics, -109 ps with global-route parasitics (achievable period 1,109 ps, no repair there); earlier RTL routed -251.1 ps at SS in R3, -66.5 ps after the ECO stage (sign-off) | runs/part-relayout.rst, runs/part-routed.rst, runs/clean-signoff.rst |
+| Partition placed timing | within 5% of 1.0 ns | floorplan of fbfb84d (wider channel mouths): setup met after the tree (+2.2 ps), hold met, placement parasitics; RTL of 2dfcd31 on the floorplan before: setup met after the tree (+1.7 ps) and hold +15.0 ps with placement parasitics, -109 ps with global-route parasitics (achievable period 1,109 ps, no repair there); earlier RTL routed -251.1 ps at SS in R3, -66.5 ps after the ECO stage (sign-off) | runs/part-relayout.rst, runs/part-routed.rst, runs/clean-signoff.rst |
 | Partition utilization | 50% | 50.6% placed on the RTL of 2dfcd31 (9,567 um2 of cells, 66 of taps, 10,861 of macros over 40,476 um2); 49.9% on the RTL of 7d19594 | `make floorplan-check-part` on the relayout's placement, runs/part-relayout.rst |
-| Routing, GDS, extraction | both levels routed, clean | partition on the RTL of 7d19594 at 50%: global route 251 units of overflow; detailed route to the router's end (57 passes, 3 shorts at codebook 0's pins), then four ECO rounds on the routed database, the last router pass at 0 violations, DRC and LVS clean (runs/part-north-row.rst, sections 5, 6 and 8); top: seventeenth pass globally routed to 20 units of overflow, detailed routing started (runs/top-seventeenth-pass.rst); both levels last streamed to GDS and extracted by `make signoff` from a clean checkout of 15ca6e2 | runs/part-north-row.rst, runs/top-seventeenth-pass.rst, runs/clean-signoff.rst |
+| Routing, GDS, extraction | both levels routed, clean | partition on the RTL of 2dfcd31: global route 239 units, detailed route stalled at 188 markers after 23 passes and stopped; global route 43 units with the wider channel mouths of fbfb84d, not yet routed (runs/part-relayout.rst, sections 2 and 5); partition on the RTL of 7d19594 at 50%: global route 251 units of overflow; detailed route to the router's end (57 passes, 3 shorts at codebook 0's pins), then four ECO rounds on the routed database, the last router pass at 0 violations, DRC and LVS clean (runs/part-north-row.rst, sections 5, 6 and 8); top: seventeenth pass globally routed to 20 units of overflow, detailed routing started (runs/top-seventeenth-pass.rst); both levels last streamed to GDS and extracted by `make signoff` from a clean checkout of 15ca6e2 | runs/part-north-row.rst, runs/top-seventeenth-pass.rst, runs/clean-signoff.rst |
 | Setup and hold at SS and FF, extracted; IR drop; DRC, LVS | limits files | partition, RTL of 7d19594 after four ECO rounds: setup -5.3 ps at SS (2 endpoints), hold met at every corner, IR drop, DRC and LVS pass; open: setup, clock slew 71.5 ps at 16 pins (TT), slew over 0.32 ns at 625 pins and capacitance at 1 pin (SS); SIGNOFF OPEN with 25 checks passed, once the two pending rows that nothing failed under any more were removed (runs/part-north-row.rst, section 8); top fifth pass: setup -1,317.4 ps at SS, hold -180.4 ps at SS, drop 12.2% (share 2.2%), DRC 3,646 markers, LVS 1,030 shorts, SIGNOFF FAIL with 17 checks passed; top sixth pass: setup -591.9 ps, hold -264.8 ps, 25,642 router violations | `signoff run signoff/bfc_part.toml --record` on the fourth ECO round (flow of 94c025f), runs/part-north-row.rst; `make signoff` on a clean checkout of 15ca6e2, runs/clean-signoff.rst; runs/top-sixth-pass.rst |
 | Clock arrival, partitions against the top's flops | same mean arrival | fifth pass, flat: partitions' port registers 131 to 144 ps after the top's (limit 50), spread 169 ps; sixth pass 103 to 121 ps (slow). The cause was views timed without their SPEF read back (223.5 ps of partition insertion delay where sign-off sees 373.5 ps); the trunk is now balanced to the measured 373.5 ps, not yet measured routed | `make measure-clock-arrival` in the clean-checkout run, runs/clean-signoff.rst; runs/top-seventh-pass.rst |
 | Flat timing across the partitions' edges | setup and hold met | slow: setup -500.6 ps (broadcast copy to a partition), hold -86.1 ps (broadcast copy to a partition); fast: hold -90.2 ps across the edge; whole design setup -1,317.4 ps, hold -136.4 ps at fast | `make flat-timing` in the clean-checkout run, runs/clean-signoff.rst |
@@ -187,13 +187,17 @@ signed off at either level.
   buffers on each `in_data` bit, and the outlier stores' write data miss
   setup by up to 93 ps in the sign-off reading. The top is still to be laid out on the finished
   partition's views.
-- **Partition relayout.** On the new RTL the partition placed at 50.6%,
-  met setup after the tree with placement parasitics and ended global
-  routing at 239 units (251 before), at the same tile buffer and codebook
-  mouths; detailed routing was started on it and was at 147 violations
-  after 17 passes when this state was committed (runs/part-relayout.rst).
-  Its ECO rounds, finish, views and sign-off run are still to come, and the
-  egress change of 3093e50 came after the top's run above.
+- **Partition relayout.** On the new RTL the partition placed at 50.6%
+  and met setup after the tree with placement parasitics, but global
+  routing left 239 units at tile buffer 2's mouth and codebook 0's corner.
+  Detailed routing on it, started against the rule of no overflow,
+  stalled at 188 to 198 markers from its twentieth pass, nearly all at
+  that spot, and was stopped after 23 passes, so no routed partition of
+  the current RTL exists (runs/part-relayout.rst, section 2). With the
+  channel mouths kept free 5.4 um deep and to 10 um past each macro's
+  corner the global route leaves 43 units (section 5); that floorplan is
+  committed and not yet routed. ECO rounds, finish, views and sign-off
+  follow a route without overflow.
 - **Requirement 4 above 196.5 output bits a beat.** The output stages hold
   30 blocks of 16 rows. The egress gives a chunk after the oldest a block
   while the chunks after the oldest hold at most 21, so no encoder waits
