@@ -644,9 +644,9 @@ reach that stage or did not measure the figure.
    * - partition floorplans at global route: mouths 5.4 um deep to 5.0 um past the corner; 8.1 to 5.0; 5.4 to 10.0 (committed, fbfb84d); codebook channels of 9.0 um
      - bfc_part
      - global route
-     - +1.8, -, +2.2, +0.1 after the tree
+     - +1.8, +0.0, +2.2, +0.1 after the tree
      - -
-     - met after the tree
+     - +15.0, -1.1, +15.0, +11.6 after the tree
      - 115, 174, 43, 8,670
      - -
      - 50.7%, 50.6%, 50.6%, 50.7% placed
