@@ -102,16 +102,22 @@ Round          Seventeenth pass    Build stores on top    Build stores at
 15             -                   -                      3,479
 17             159                 -                      -
 20             -                   -                      3,428
+25             -                   -                      1,590
+30             -                   -                      728
+35             -                   -                      981
+40             20                  -                      -
 =============  ==================  =====================  ==================
 
 After ten rounds 91 units lie in the east column, and the rest on the
 rows over the partitions and in the channels where the seventeenth pass
 had them. From there the rounds no longer converge as the seventeenth
-pass's did: after twenty rounds 3,345 of the 3,428 units are horizontal,
+pass's did, and fall again only after twenty: after twenty rounds 3,345
+of the 3,428 units are horizontal,
 on gcell rows over the east partitions and in the horizontal channel,
 where the west partitions' east buses and the broadcast buses cross on
 M6 (``tile_scale``, ``cb_data`` and ``tile_first_beat`` lead the named
-nets), and 77 lie in the east column. ``runs/bfc_top_stack_congestion.png``
+nets), and 77 lie in the east column. After 35 rounds 981 units are
+left, 51 of them in the east column. ``runs/bfc_top_stack_congestion.png``
 is drawn by ``scripts/congestion_png.py`` from the twentieth round's
 report over the clock tree's macros.
 
