@@ -76,8 +76,10 @@ admission credit when its last word is transferred (b8fb201), and a lane
 histogram holds a symbol in its bin's free bit instead of reading, so that
 the readout of the finished bank always finds its cycles (7be6933). The
 layout figures below that name 7d19594 or an earlier pass are of the RTL
-before these changes. The partition is being laid out again on the new
-RTL (runs/part-relayout.rst), and the top has not been laid out on it.
+before these changes. The partition has been placed and globally routed
+on the new RTL (runs/part-relayout.rst), and the top globally routed on
+the partition's clock-tree views (runs/top-outlier-stack.rst); neither is
+detailed-routed.
 
 The outline was redone by the specification's rule on the new netlists.
 The placed partition filled 52.9% of the earlier core, so at 50% it
@@ -161,9 +163,9 @@ are copied here.
 
 The design is **not signed off**. The RTL changed after the last layout
 (see the RTL freeze), so neither level has a routed database of the
-current RTL. The partition is being routed again on it
-(runs/part-relayout.rst), and the top has reached its clock tree on the
-partition's clock-tree views. The last sign-off runs are of the RTL of
+current RTL. The partition's global route leaves 43 units on the
+committed floorplan (runs/part-relayout.rst), and the top's 981 after 35
+rounds on the partition's clock-tree views (runs/top-outlier-stack.rst). The last sign-off runs are of the RTL of
 7d19594: the partition's on its fourth ECO round (SIGNOFF OPEN, 25 checks
 passed; open: setup -5.3 ps, clock slew, slew; runs/part-north-row.rst,
 section 8) and the top's the clean-checkout run of 15ca6e2 (SIGNOFF FAIL,
