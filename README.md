@@ -51,7 +51,7 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Setup and hold at SS and FF, extracted; IR drop; DRC, LVS | limits files | partition, RTL of 7d19594 after four ECO rounds: setup -5.3 ps at SS (2 endpoints), hold met at every corner, IR drop, DRC and LVS pass; open: setup, clock slew 71.5 ps at 16 pins (TT), slew over 0.32 ns at 625 pins and capacitance at 1 pin (SS); SIGNOFF OPEN with 25 checks passed, once the two pending rows that nothing failed under any more were removed (runs/part-north-row.rst, section 8); top fifth pass: setup -1,317.4 ps at SS, hold -180.4 ps at SS, drop 12.2% (share 2.2%), DRC 3,646 markers, LVS 1,030 shorts, SIGNOFF FAIL with 17 checks passed; top sixth pass: setup -591.9 ps, hold -264.8 ps, 25,642 router violations | `signoff run signoff/bfc_part.toml --record` on the fourth ECO round (flow of 94c025f), runs/part-north-row.rst; `make signoff` on a clean checkout of 15ca6e2, runs/clean-signoff.rst; runs/top-sixth-pass.rst |
 | Clock arrival, partitions against the top's flops | same mean arrival | fifth pass, flat: partitions' port registers 131 to 144 ps after the top's (limit 50), spread 169 ps; sixth pass 103 to 121 ps (slow). The cause was views timed without their SPEF read back (223.5 ps of partition insertion delay where sign-off sees 373.5 ps); the trunk is now balanced to the measured 373.5 ps, not yet measured routed | `make measure-clock-arrival` in the clean-checkout run, runs/clean-signoff.rst; runs/top-seventh-pass.rst |
 | Flat timing across the partitions' edges | setup and hold met | slow: setup -500.6 ps (broadcast copy to a partition), hold -86.1 ps (broadcast copy to a partition); fast: hold -90.2 ps across the edge; whole design setup -1,317.4 ps, hold -136.4 ps at fast | `make flat-timing` in the clean-checkout run, runs/clean-signoff.rst |
-| `signoff --early` | passes | partition on its placed database (placement with taps, exceptions, constrained, sdc) and top on its synthesized netlist pass, on the outline at 50% | `.ci/run` with an empty HOME on a clean checkout of 020ef9e (13 min 21 s beside other runs) |
+| `signoff --early` | passes | partition on its placed database (placement with taps, exceptions, constrained, sdc) and top on its synthesized netlist pass, on the outline at 50% | `.ci/run` with an empty HOME on a clean checkout of 3a86b1b (13 min 5 s beside other runs) |
 
 ## RTL freeze
 
@@ -297,13 +297,14 @@ signed off at either level.
   `reg_clk`, since a request meeting a core in reset is answered there. `answer_toggle` in `bfc_regs` duplicates `request_seen` and is
   merged by synthesis, which left one synchronizer stage without a partner
   in the `rtl` check's failing runs (runs/top-rtl-check.rst).
-- **Utilization.** The top's own cells grew from 55.3% of their area at
-  placement to 62.1% in the fifth pass's final database; not measured on a
-  final database since.
+- **Utilization.** The top's own cells fill 58.5% of their area at
+  placement on the current RTL, over the check's 57%; they grew to 62.1%
+  in the fifth pass's final database, and no final database has been
+  measured since.
 - **Narrower revision.** Its scripts, sign-off configuration, pin
   comparison and hand-off targets exist (runs/top-narrow.rst); on the
   sixth pass's base it reached global route with 104,779 units of
   overflow. It is not routed.
-- **CI.** `.ci/run` passed in 13 min 21 s from an empty clone and an empty
-  HOME at 020ef9e, beside the partition's detailed route (16 min 52 s at
-  631b6d9).
+- **CI.** `.ci/run` passed in 13 min 5 s from an empty clone and an empty
+  HOME at 3a86b1b, beside the partition's global-route trials (16 min 28 s
+  at 2e12177).
