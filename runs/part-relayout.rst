@@ -165,7 +165,7 @@ The files of the final database, and the top's, are still to be written.
 
 The router's stall lies where global routing overflows, at tile buffer
 2's mouth and codebook 0's corner, where the channels' nets fan out to the
-band between the rows. Four floorplans were taken from the same synthesis
+band between the rows. Six floorplans were taken from the same synthesis
 to global route, each in a build folder of its own (``make grt-part
 NUM_CORES=7``, two at a time). The mouth blockages keep the first rows at
 each channel's mouth free of cells, ``depth`` um deep and from the
@@ -178,10 +178,14 @@ depth 2.7, reach 2.5 (section 1)              239       tile buffer 2's mouth, c
 depth 5.4, reach 5.0                          115       the same two places
 depth 8.1, reach 5.0                          174       the same two places
 depth 5.4, reach 10.0                         43        14 units at each of the two places
+depth 5.4, reach 15.0                         93        -
+depth 5.4, reach 20.0                         43        -
 codebook channels of 9.0 um in place of 6.5   8,670     -
 ============================================  ========  ======================================
 
-The wider codebook channels move the codebook row 12.5 um west; where
+Reaches of 15 and 20 um, run after the others, left 93 and 43 units, so
+the reach has done what it can, and the last units need another cause
+found. The wider codebook channels move the codebook row 12.5 um west; where
 their 8,670 units lie was not looked at, and they are dropped. The floorplan now keeps depth 5.4
 and reach 10.0. On it the floorplan check passes all 14 items (50.6%), and
 the clock tree stage ends at setup +2.2 ps and hold met with placement
