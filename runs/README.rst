@@ -627,7 +627,7 @@ reach that stage or did not measure the figure.
      - -47.1 after the tree (flow's repair), -93.1 sign-off mode
      - -
      - +15.0 flow's repair, -32.6 sign-off mode, 2,175 hold buffers
-     - 10,218 after 5 rounds, 2,003 after 10 (91 in the east column)
+     - 10,218 after 5 rounds, 2,003 after 10 (91 in the east column), 87 after 40
      - -
      - 58.5% of own area placed
      - top-outlier-stack.rst

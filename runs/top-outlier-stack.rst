@@ -105,7 +105,7 @@ Round          Seventeenth pass    Build stores on top    Build stores at
 25             -                   -                      1,590
 30             -                   -                      728
 35             -                   -                      981
-40             20                  -                      -
+40             20                  -                      87
 =============  ==================  =====================  ==================
 
 After ten rounds 91 units lie in the east column, and the rest on the
@@ -117,7 +117,18 @@ on gcell rows over the east partitions and in the horizontal channel,
 where the west partitions' east buses and the broadcast buses cross on
 M6 (``tile_scale``, ``cb_data`` and ``tile_first_beat`` lead the named
 nets), and 77 lie in the east column. After 35 rounds 981 units are
-left, 51 of them in the east column. ``runs/bfc_top_stack_congestion.png``
+left, 51 of them in the east column, and the run ends after 40 rounds
+(4 h 5 min) at 87, where the seventeenth pass ended at 20:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M5             1355831        475797           35.09%             0 /  1 / 29
+   M6             2267908        607179           26.77%             1 /  0 / 23
+   M7             2938113        520215           17.71%             0 /  1 / 13
+   Total         11140217       3589625           32.22%             3 /  3 / 87
+
+Its final report places 24 of its units in the east column. ``runs/bfc_top_stack_congestion.png``
 is drawn by ``scripts/congestion_png.py`` from the twentieth round's
 report over the clock tree's macros.
 

@@ -44,7 +44,7 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Top placed, floorplan targets | utilization 54% of the top's own area, keep-outs, pin sides, macros, chains | RTL of 23a4474 (outlier stores in the inner stack): **58.5%** (13,153 um2 of cells, 289 of taps, 7,412 of macros over 35,663 um2), over the check's 57%; the other 18 items pass. Thirteenth pass, before the RTL changes: 54.0% | `make floorplan-check-top` on the placement of 2e12177 plus the build stores' move, runs/top-outlier-stack.rst; runs/top-twelfth-pass.rst |
 | Top placed timing | within 5% of 1.0 ns | fifteenth pass: placement repair ends at +12.4 ps; thirteenth pass +37.9 ps | detailed placement's repair log, runs/top-clock-spine.rst, runs/top-twelfth-pass.rst |
 | Top after the clock tree | setup and hold met | RTL of 23a4474 on the partition's clock-tree views: the flow's repair ends at setup -47.1 ps (2 endpoints, an egress output register's gate enable) and hold met, with 2,175 hold buffers, 772 of them on `in_data`, where the 5% on-chip variation on about 880 ps of clock insertion leaves 120 ps between the port budget's reference register (early) and the input slots (late); timed as sign-off times the functional mode, setup -93.1 ps and hold -32.6 ps (placement parasitics). Seventeenth pass, before the RTL changes, on the finished partition's views: setup -4.6 ps and hold -12.9 ps | the tree stage's log and a scratch timing run, runs/top-outlier-stack.rst; runs/top-seventeenth-pass.rst |
-| Top global route | no overflow before detailed routing | RTL of 23a4474, clock-tree views: 10,218 units after 5 rounds, 2,003 after 10 (91 in the east column) 3,428 after 20, nearly all horizontal over the east partitions and in the horizontal channel, and 981 after 35 (10,757 after 10 with the build stores at the top of the outer stack, 21,944 with the outlier stores there); seventeenth pass, before the RTL changes: 20 units after 40 rounds (2,318 after 10), detailed routing started on it | runs/top-outlier-stack.rst, runs/top-seventeenth-pass.rst |
+| Top global route | no overflow before detailed routing | RTL of 23a4474, clock-tree views: 10,218 units after 5 rounds, 2,003 after 10 (91 in the east column) 3,428 after 20, nearly all horizontal over the east partitions and in the horizontal channel, 981 after 35 and 87 at the end of 40 (24 in the east column) (10,757 after 10 with the build stores at the top of the outer stack, 21,944 with the outlier stores there); seventeenth pass, before the RTL changes: 20 units after 40 rounds (2,318 after 10), detailed routing started on it | runs/top-outlier-stack.rst, runs/top-seventeenth-pass.rst |
 | Partition placed timing | within 5% of 1.0 ns | floorplan of fbfb84d (wider channel mouths): setup met after the tree (+2.2 ps), hold met, placement parasitics; RTL of 2dfcd31 on the floorplan before: setup met after the tree (+1.7 ps) and hold +15.0 ps with placement parasitics, -109 ps with global-route parasitics (achievable period 1,109 ps, no repair there); earlier RTL routed -251.1 ps at SS in R3, -66.5 ps after the ECO stage (sign-off) | runs/part-relayout.rst, runs/part-routed.rst, runs/clean-signoff.rst |
 | Partition utilization | 50% | 50.6% placed on the RTL of 2dfcd31 (9,567 um2 of cells, 66 of taps, 10,861 of macros over 40,476 um2); 49.9% on the RTL of 7d19594 | `make floorplan-check-part` on the relayout's placement, runs/part-relayout.rst |
 | Routing, GDS, extraction | both levels routed, clean | partition on the RTL of 2dfcd31: global route 239 units, detailed route stalled at 188 markers after 23 passes and stopped; global route 43 units with the wider channel mouths of fbfb84d, not yet routed (runs/part-relayout.rst, sections 2 and 5); partition on the RTL of 7d19594 at 50%: global route 251 units of overflow; detailed route to the router's end (57 passes, 3 shorts at codebook 0's pins), then four ECO rounds on the routed database, the last router pass at 0 violations, DRC and LVS clean (runs/part-north-row.rst, sections 5, 6 and 8); top: seventeenth pass globally routed to 20 units of overflow, detailed routing started (runs/top-seventeenth-pass.rst); both levels last streamed to GDS and extracted by `make signoff` from a clean checkout of 15ca6e2 | runs/part-north-row.rst, runs/top-seventeenth-pass.rst, runs/clean-signoff.rst |
@@ -164,7 +164,7 @@ are copied here.
 The design is **not signed off**. The RTL changed after the last layout
 (see the RTL freeze), so neither level has a routed database of the
 current RTL. The partition's global route leaves 43 units on the
-committed floorplan (runs/part-relayout.rst), and the top's 981 after 35
+committed floorplan (runs/part-relayout.rst), and the top's 87 after 40
 rounds on the partition's clock-tree views (runs/top-outlier-stack.rst). The last sign-off runs are of the RTL of
 7d19594: the partition's on its fourth ECO round (SIGNOFF OPEN, 25 checks
 passed; open: setup -5.3 ps, clock slew, slew; runs/part-north-row.rst,
@@ -182,7 +182,8 @@ signed off at either level.
   left 21,944 (runs/top-outlier-stack.rst; doc/design_review.rst, R30).
   The later rounds converge more slowly than before: 3,428 units after
   20 and 981 after 35, on M6 rows over the east partitions and in the
-  horizontal channel, where the seventeenth pass's last 20 units lay.
+  horizontal channel, and the route ends at 87 units after 40 rounds,
+  where the seventeenth pass ended at 20.
   The top's own cells fill 58.5% of its area, over the floorplan check's
   57%, after the egress's deeper chunk queues. After the clock tree the
   5% on-chip variation on about 880 ps of clock insertion costs two hold
