@@ -440,5 +440,5 @@ cases, and those findings follow them.
        under a third of the pins, stand at the foot of the outer stack
        beside the builder's logic. The top's global route then gives
        2,003 units after ten rounds (2,318 before the spread queues), 91
-       of them in the east column.
+       of them in the east column, and ends at 87 after forty.
      - the top's global route (runs/top-outlier-stack.rst)
