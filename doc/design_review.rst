@@ -134,8 +134,9 @@ floorplan check runs in CI on the placed design.
        in which the lane's read port is free, so data that touch a new word in
        every cycle stall the input.
      - note
-     - None, because it is a property of the chosen port use. The worst case
-       is derived and stated (section 12.4).
+     - None, because it is a property of the chosen port use. The readout
+       now claims the port first, and the worst case is derived and stated
+       (section 12.4).
      - test=workload; test=worst
 
 
@@ -355,10 +356,9 @@ cases, and those findings follow them.
        for tile n's bank, the input takes 21.65 to 22.18 values a cycle and
        codes are ready up to 1,664 cycles after their tile's last beat.
      - high
-     - A symbol whose counted word holds none is held in bit 15 of its bin
-       by a masked write, so at most half of a tile's symbols read the port
-       and the readout ends within 129 cycles of its bank's completion
-       (section 12.4).
+     - The readout claims the read port first, and a symbol that meets a
+       touched word in a claimed cycle is held in a slot of the word by a
+       masked write (R31, section 12.4).
      - test=worst (sixteen tiles meeting a new word in every lane and beat),
        histogram unit test (bank release bound on random, stride and spread
        data)
@@ -442,3 +442,22 @@ cases, and those findings follow them.
        2,003 units after ten rounds (2,318 before the spread queues), 91
        of them in the east column, and ends at 87 after forty.
      - the top's global route (runs/top-outlier-stack.rst)
+   * - R31
+     - Histogram merges against set lanes. The updates took the lane's read
+       port first, and the merges take a word only when all 24 lanes show
+       one, behind queues of three words. With the lanes of one partition
+       set against each other, each spending a long run of held symbols in
+       turn while the others hold new ones, some lane's readout always
+       waits. Over sixteen full tiles at R = 1.0 the top takes 8,859 to
+       9,009 cycles for 8,192 beats (21.8 to 22.2 values a cycle), waiting
+       at each tile's first beat for a bank.
+     - high
+     - The readout claims the port one cycle ahead whenever it can read, and
+       a symbol meeting a touched word in a claimed cycle is held in one of
+       seven three-bit slots of the word. Only a word with all seven slots
+       full takes a claimed cycle, at most 9 a lane and tile, so a bank
+       returns within 286 cycles of its tile's last symbol for any data
+       (section 12.4).
+     - test=worst (sixteen tiles with the lanes of partition 0 set against
+       each other), histogram unit test (staggered lanes, slot attack,
+       bank release bound)

@@ -936,51 +936,51 @@ Worst-case input rate
 =====================
 
 A lane histogram has one read port for its own read-modify-writes and for
-the readout of its finished bank, and the updates take it first. A symbol
-needs no read when its word is untouched in the tile or is counted by one of
-the two updates ahead of it. Any other symbol is held if its word holds
-none. It is written as bit 15 of its bin through the macro's write mask,
-which is free because a lane counts at most 512 symbols a tile, and one held
-bit for each of the lane's 128 words records it. The next read of the word,
-by an update or by the readout, adds the held symbol to the count. The table
-gives the four cases in the order in which they are decided.
+the readout of its finished bank. The readout claims the port one cycle
+ahead whenever it holds a finished bank with unread words and its queue has
+room, and the symbol entering in that cycle then gives way where it can. A
+count takes bits 9:0 of its 16-bit bin, because a lane counts at most 512
+symbols a tile, and bits 15:10 of the four bins form seven slots of three
+bits (a valid bit and a bin), each of which holds one symbol written through
+the macro's write mask alone. A register of three bits for each of the 64
+words of the bank being written gives the next free slot. The table gives
+the cases in the order in which they are decided.
 
-=====================================  =========  ===========================
-Word of the symbol                     Read port  Written
-=====================================  =========  ===========================
-untouched in the tile                  free       count 1
-counted by one of the updates ahead    free       forwarded count plus 1
-touched, holding no symbol             free       bit 15 of the bin
-touched, holding a symbol              taken      read count plus 2 symbols
-=====================================  =========  ===========================
+=========================================  =========  ======================================
+Word of the symbol                         Read port  Written
+=========================================  =========  ======================================
+untouched in the tile                      free       count 1, slots empty
+counted by one of the two updates ahead    free       forwarded count plus 1, slots empty
+touched, cycle not claimed                 taken      read count plus held symbols plus 1,
+                                                      slots empty
+touched, cycle claimed, a slot free        free       next slot
+touched, cycle claimed, seven slots full   taken      as an unclaimed read
+=========================================  =========  ======================================
 
-The readout clears a bank's held bits together with its touched bits. Every
-update read therefore counts a symbol held earlier in the same tile, and of
-the first ``L`` symbols of a tile at most ``floor(L/2)`` take the read port,
-whatever the symbols. A full tile leaves at least 256 of its 512 cycles to
-the readout.
+Every read, by an update or by the readout, adds the held symbols of the
+word to its counts, as does a forwarded count. A symbol is held only in a
+claimed cycle in which the readout reads, so a tile's symbols fill at most
+as many slots as the readout reads words of the other bank, which is at
+most 64. A claimed cycle is lost to the readout only by a symbol whose word
+holds seven, and each such read empties seven slots. A lane therefore
+delays its readout by at most 9 cycles a tile, whatever the symbols.
 
-A bank completes 4 cycles after its tile's last symbol reaches the lane, and
-the next tile's symbols may start 3 cycles before that. In the first ``L``
-cycles after completion the updates therefore take at most
-``floor((L+2)/2)``, and the readout finds its 64 free cycles within 129.
-``hist_bank_free`` returns the bank 2 cycles after the last read, at most
-134 cycles after the tile's last symbol. The partition ingress needs the
-bank again for the first beat of tile ``n+2``, which comes 512 cycles after
-that symbol when tile ``n+1`` is full.
-
-This bound holds for each lane while the merges take its words.
+A bank completes 4 cycles after its tile's last symbol reaches the lane.
+While the merges take a word a cycle, a lane reads its 64 words in 64
+cycles plus its delays, and ``hist_bank_free`` returns the bank 2 cycles
+after the last read, 70 cycles after the tile's last symbol without delays.
 ``bfc_hist_merge`` takes a word only when all six lanes of the partition
-show one, and ``bfc_merge`` only when all four partitions do. A lane queues
-three words and the top six of each partition. A lane whose updates hold the
-port for a long run therefore stops the merges once its queue is empty. On a
-field and on data that meets a new word in every lane and beat, the runs are
-short and the readout stays within the bound. Lanes that are set against
-each other delay it further. In such data each lane in turn spends up to 63
-held symbols in one run while the others hold new ones. The unit test's
-staggered case does this in one partition. Its readout takes up to 553
-cycles, and the input waits 122 cycles for banks in eight tiles (23.3 values
-a cycle).
+show one, and ``bfc_merge`` only when all four partitions do, so a delay in
+any of the 24 lanes can hold every readout back by a cycle. With 9 in each
+lane the bank returns within 286 cycles. The partition ingress needs the
+bank again for the first beat of tile ``n+2``, which comes 512 cycles after
+the tile's last symbol when tile ``n+1`` is full, so the input keeps its
+rate for any symbols. The unit test's staggered case, in which the lanes
+in turn spend long runs of symbols on words touched before, reads out in
+69 cycles and never waits for a bank. Its slot case fills the slots of six
+to eight words in each lane and then spends them in turns, lane after lane,
+while the readout still reads. It loses 41 cycles, 6 to 8 a lane, and
+reads out in 110, against the partition's bound of 124 (4 + 64 + 2 + 54).
 
 Once the last words have passed the merges, the builder paces the code.
 ``bfc_merge`` takes one word of each partition a cycle, and the count stage
@@ -990,22 +990,26 @@ last merged word the builder needs ``L_b`` cycles, 1,351 at its stage
 bounds (section 13.6 less the count stage's 64 key cycles). A code is ready
 within
 
-``D_front + 134 + D_merge + L_b``
+``D_front + 70 + D_lanes + D_merge + L_b``
 
 cycles of the tile's last beat, where ``D_front`` is the 8 cycles from the
-top's ingress to the lanes and ``D_merge`` is the time the last words take
-from the bank's release through the two merges. At the stage bounds this is
-``1,493 + D_merge`` cycles, within the 1,536-cycle target while ``D_merge``
-is at most 43 cycles.
+top's ingress to the lanes, ``D_lanes`` the lanes' delays of the readout
+(at most 216) and ``D_merge`` the time the last words take from the bank's
+release through the two merges. At the stage bounds this is
+``1,429 + D_lanes + D_merge`` cycles, within the 1,536-cycle target while
+``D_lanes + D_merge`` is at most 107 cycles. Symbols that fill and spend
+slots in every lane of every partition could delay a code beyond the
+target by up to 109 cycles at the stage bounds.
 
 Every builder stage holds a tile for less than 512 cycles (section 13.6),
 and the egress takes the encoders' words at one beat a cycle while a tile's
 chunks fit the output stages' bound of section 12.3, condition 3 (196.5
 output bits a beat without records). A full tile therefore takes 512
-cycles, and apart from lanes set against each other and output above that
-bound the input keeps the requirement's 24 values a cycle. The bench's
-worst-case run (``test=worst``) measures the rate and the build
-latency on data that meets a new histogram word in every lane and beat. The
+cycles, and apart from output above that bound the input keeps the
+requirement's 24 values a cycle. The bench's worst-case run
+(``test=worst``) measures the rate and the build latency on data that meets
+a new histogram word in every lane and beat, and on lanes of one partition
+set against each other as in the unit test's staggered case. The
 Boarfish-COMP overview lists the figures in its section Targets and measured
 results.
 

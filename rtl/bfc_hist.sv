@@ -31,16 +31,20 @@ module bfc_hist (
     logic       mark;
     logic [6:0] address;
     logic [1:0] bin;
+    logic [2:0] slot;
     logic       tile_end;
     logic       need_read;
     logic       fresh;
     logic       hit_newer;
     logic       hit_older;
-    logic       marked;
-    logic [1:0] marked_bin;
+    logic       marked_newer;
+    logic [1:0] marked_newer_bin;
+    logic       marked_older;
+    logic [1:0] marked_older_bin;
   } update_t;
 
   localparam int QUEUE = 3;
+  localparam int SLOTS = 7;
 
   update_t          stage0;
   update_t          stage1;
@@ -62,52 +66,108 @@ module bfc_hist (
   );
 
   // ------------------------------------------------------------
-  // Entry: bank, touched and held bits, read decision
+  // Held symbol slots
+  // ------------------------------------------------------------
+  // A count takes bits 9:0 of its 16-bit bin, since a lane counts at most
+  // 512 symbols a tile. Bits 15:10 of the four bins form 24 free bits, and
+  // slot s of a word is free bits 3s+2:3s, a valid bit and the bin of one
+  // held symbol. A held symbol is written through the write mask alone.
+  function automatic logic [63:0] slot_position(logic [2:0] slot);
+    logic [63:0] position;
+    position = '0;
+    for (int field = 0; field < 3 * SLOTS; field++) begin
+      if (field / 3 == int'(slot)) begin
+        position[16 * (field / 6) + 10 + field % 6] = 1'b1;
+      end
+    end
+    return position;
+  endfunction
+
+  function automatic logic [63:0] slot_data(logic [2:0] slot, logic [1:0] bin);
+    logic [63:0] data;
+    data = '0;
+    for (int field = 0; field < 3 * SLOTS; field++) begin
+      if (field / 3 == int'(slot)) begin
+        case (field % 3)
+          0:       data[16 * (field / 6) + 10 + field % 6] = 1'b1;
+          1:       data[16 * (field / 6) + 10 + field % 6] = bin[0];
+          default: data[16 * (field / 6) + 10 + field % 6] = bin[1];
+        endcase
+      end
+    end
+    return data;
+  endfunction
+
+  // Counts with the held symbols of the word added, slots emptied
+  function automatic logic [63:0] word_total(logic [63:0] word);
+    logic [63:0] total;
+    logic [23:0] free;
+    for (int field = 0; field < 24; field++) begin
+      free[field] = word[16 * (field / 6) + 10 + field % 6];
+    end
+    for (int b = 0; b < 4; b++) begin
+      logic [9:0] count;
+      count = word[16*b +: 10];
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        count = count + 10'(free[3*slot] && free[3*slot+1 +: 2] == 2'(b));
+      end
+      total[16*b +: 16] = {6'd0, count};
+    end
+    return total;
+  endfunction
+
+  // ------------------------------------------------------------
+  // Entry: bank, touched bits, slot level, read decision
   // ------------------------------------------------------------
   // A symbol whose word is counted by one of the two updates ahead of it
   // takes the word from the write-back history, and an untouched word starts
-  // from zero. Any other symbol is held if its word holds none. It is
-  // written as bit 15 of its bin through the write mask, and the next read
-  // of the word adds it to the count. A symbol whose word already holds
-  // one reads the word and counts both.
+  // from zero. Any other symbol reads its word, except in a cycle that the
+  // readout has claimed, where it is held in the word's next free slot. Only
+  // a word with all its slots full takes the port from the readout, and a
+  // read adds every held symbol to the counts and empties the slots.
   logic         write_bank;
   logic         read_bank;
   logic [127:0] touched;
   logic [127:0] touched_next;
-  logic [127:0] held;
-  logic [127:0] held_next;
+  logic [63:0][2:0] level;
+  logic [2:0]   entry_level;
   logic [6:0]   entry_address;
   logic         entry_touched;
-  logic         entry_held;
   logic         match_newer;
   logic         match_older;
   logic         mark_newer;
   logic         mark_older;
   logic         entry_counted;
+  logic         entry_mark;
+  logic         claim;
   update_t      entry;
 
   assign entry_address = {write_bank, sym_symbol[7:2]};
   assign entry_touched = touched[entry_address];
-  assign entry_held    = held[entry_address];
+  assign entry_level   = level[sym_symbol[7:2]];
   assign match_newer   = stage0.valid && !stage0.mark && (stage0.address == entry_address);
   assign match_older   = stage1.valid && !stage1.mark && (stage1.address == entry_address);
   assign mark_newer    = stage0.valid && stage0.mark && (stage0.address == entry_address);
   assign mark_older    = stage1.valid && stage1.mark && (stage1.address == entry_address);
   assign entry_counted = sym_valid && entry_touched && !match_newer && !match_older;
+  assign entry_mark    = entry_counted && claim && (entry_level != 3'(SLOTS));
 
-  // A held bit set in the last two cycles is not yet in the macro, so its
-  // bin comes from the marking update.
-  assign entry = '{valid:      sym_valid,
-                   mark:       entry_counted && !entry_held,
-                   address:    entry_address,
-                   bin:        sym_symbol[1:0],
-                   tile_end:   sym_tile_end,
-                   need_read:  entry_counted && entry_held,
-                   fresh:      !entry_touched,
-                   hit_newer:  match_newer,
-                   hit_older:  match_older && !match_newer,
-                   marked:     entry_counted && entry_held && (mark_newer || mark_older),
-                   marked_bin: mark_newer ? stage0.bin : stage1.bin};
+  // Held symbols of the two marks ahead are not yet in the macro when the
+  // read is made, so their bins come from the marking updates.
+  assign entry = '{valid:            sym_valid,
+                   mark:             entry_mark,
+                   address:          entry_address,
+                   bin:              sym_symbol[1:0],
+                   slot:             entry_level,
+                   tile_end:         sym_tile_end,
+                   need_read:        entry_counted && !entry_mark,
+                   fresh:            !entry_touched,
+                   hit_newer:        match_newer,
+                   hit_older:        match_older && !match_newer,
+                   marked_newer:     entry_counted && !entry_mark && mark_newer,
+                   marked_newer_bin: stage0.bin,
+                   marked_older:     entry_counted && !entry_mark && mark_older,
+                   marked_older_bin: stage1.bin};
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -123,14 +183,21 @@ module bfc_hist (
     end
   end
 
+  // Slot level of each word of the bank being written. A read, a forwarded
+  // count and a first symbol all leave the word with its slots empty.
+  always_ff @(posedge gated_clk) begin
+    if (sym_valid) begin
+      level[sym_symbol[7:2]] <= entry_mark ? entry_level + 3'd1 : 3'd0;
+    end
+  end
+
   // ------------------------------------------------------------
-  // Read port: update reads first, readout in free cycles
+  // Read port: readout first, full words excepted
   // ------------------------------------------------------------
-  // The readout takes a free cycle while the lane holds a finished bank
-  // with unread words and the queue has room for the word in flight.
-  // Every update read counts a symbol held earlier in the same tile.
-  // Update reads therefore take at most half of the cycles from a tile's
-  // first symbol, and the readout of the other bank gets the rest.
+  // The readout reads while the lane holds a finished bank with unread
+  // words and the queue has room for the word in flight. The claim gives
+  // the same condition one cycle ahead, for the symbol entering now, so a
+  // symbol is held only in a cycle that the readout uses.
   logic        read_go;
   logic [5:0]  read_index;
   logic        read_pending;
@@ -140,11 +207,19 @@ module bfc_hist (
   logic [6:0]  read_address;
   logic [63:0] read_data;
   logic [63:0] read_word;
+  logic [1:0]  finished_next;
+  logic [2:0]  queue_next;
+  logic [5:0]  first_index;
+  logic        first_any;
 
-  assign queue_space  = 3'(queue_count) + 3'(read_1) < 3'(QUEUE);
-  assign read_go      = (finished != 2'd0) && read_pending && !stage0.need_read && queue_space;
-  assign read_enable  = stage0.need_read || read_go;
-  assign read_address = stage0.need_read ? stage0.address : {read_bank, read_index};
+  assign queue_space   = 3'(queue_count) + 3'(read_1) < 3'(QUEUE);
+  assign read_go       = (finished != 2'd0) && read_pending && !stage0.need_read && queue_space;
+  assign read_enable   = stage0.need_read || read_go;
+  assign read_address  = stage0.need_read ? stage0.address : {read_bank, read_index};
+
+  assign finished_next = finished + 2'(stage2.valid && stage2.tile_end) - 2'(bank_done);
+  assign queue_next    = 3'(queue_count) + 3'(read_1) - 3'(readout_pop) + 3'(read_go);
+  assign claim         = (finished_next != 2'd0) && first_any && (queue_next < 3'(QUEUE));
 
   always_ff @(posedge gated_clk) begin
     read_word <= read_data;
@@ -153,11 +228,10 @@ module bfc_hist (
   // ------------------------------------------------------------
   // Count and write back
   // ------------------------------------------------------------
-  // A lane counts at most 512 symbols a tile, so a count fits bits 9:0 of
-  // its bin and bit 15 is free to carry a held symbol.
   logic [63:0] newer_word;
   logic [63:0] older_word;
   logic [63:0] base_word;
+  logic [63:0] base_total;
   logic [63:0] new_word;
   logic [63:0] write_word;
   logic [63:0] write_mask;
@@ -172,17 +246,17 @@ module bfc_hist (
     end else begin
       base_word = read_word;
     end
+    base_total = word_total(base_word);
     // Decoded count write: Yosys turns a variable part-select into a shift
     // whose written-back form simulates wrong.
     for (int b = 0; b < 4; b++) begin
-      new_word[16*b +: 16] = {6'd0, base_word[16*b +: 10] + 10'(base_word[16*b+15])
+      new_word[16*b +: 16] = {6'd0, base_total[16*b +: 10]
                                     + 10'(stage2.bin == 2'(b))
-                                    + 10'(stage2.marked && stage2.marked_bin == 2'(b))};
-      write_word[16*b +: 16] = {stage2.mark, new_word[16*b +: 15]};
-      write_mask[16*b +: 16] = !stage2.mark           ? 16'hFFFF
-                             : stage2.bin == 2'(b)    ? 16'h8000
-                             : 16'h0000;
+                                    + 10'(stage2.marked_newer && stage2.marked_newer_bin == 2'(b))
+                                    + 10'(stage2.marked_older && stage2.marked_older_bin == 2'(b))};
     end
+    write_word = stage2.mark ? slot_data(stage2.slot, stage2.bin) : new_word;
+    write_mask = stage2.mark ? slot_position(stage2.slot) : '1;
   end
 
   always_ff @(posedge gated_clk) begin
@@ -209,8 +283,6 @@ module bfc_hist (
   // bits as they will be after this cycle.
   logic        read_bank_next;
   logic [63:0] pending_next;
-  logic [5:0]  first_index;
-  logic        first_any;
   logic [63:0] pending_now;
 
   always_comb begin
@@ -220,20 +292,6 @@ module bfc_hist (
     end
     if (read_go) begin
       touched_next[{read_bank, read_index}] = 1'b0;
-    end
-  end
-
-  // Held bits
-  always_comb begin
-    for (int word = 0; word < 128; word++) begin
-      held_next[word] = held[word];
-      if (sym_valid && entry_address == 7'(word) && touched[word]
-          && !match_newer && !match_older) begin
-        held_next[word] = !held[word];
-      end
-    end
-    if (read_go) begin
-      held_next[{read_bank, read_index}] = 1'b0;
     end
   end
 
@@ -269,16 +327,14 @@ module bfc_hist (
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       touched      <= '0;
-      held         <= '0;
       read_bank    <= 1'b0;
       finished     <= '0;
       read_index   <= '0;
       read_pending <= 1'b0;
     end else begin
       touched      <= touched_next;
-      held         <= held_next;
       read_bank    <= read_bank_next;
-      finished     <= finished + 2'(stage2.valid && stage2.tile_end) - 2'(bank_done);
+      finished     <= finished_next;
       read_index   <= first_index;
       read_pending <= first_any;
     end
@@ -296,7 +352,7 @@ module bfc_hist (
   // ------------------------------------------------------------
   // The macro output is written straight into the queue, one cycle after
   // the read, so that a lane reading every cycle needs only three entries.
-  // A held symbol of the word is added on the way.
+  // The held symbols of the word are added on the way.
   // A popped slot is held for one cycle and drives readout_data, which is
   // zero in every other cycle. The slot cannot be refilled in that cycle,
   // because the read that would refill it starts after the pop.
@@ -314,10 +370,7 @@ module bfc_hist (
     read_last_1  <= read_last;
   end
 
-  always_comb begin
-    for (int b = 0; b < 4; b++)
-      read_total[16*b +: 16] = {6'd0, read_data[16*b +: 10] + 10'(read_data[16*b+15])};
-  end
+  assign read_total = word_total(read_data);
 
   always_ff @(posedge gated_clk) begin
     if (read_1) begin

@@ -90,12 +90,11 @@ export PRE_GLOBAL_ROUTE_TCL  = $(BFC_ROOT)/flow/common/route.tcl
 # Routing
 # ----------------------------------------------------------------
 
-# Global routing ends with about 250 units of overflow after ten extra
-# iterations, at tile buffer 2's mouth and codebook 0's corner
-# (runs/part-north-row.rst), and hands them to the detailed router, which
-# runs until it converges. ASAP7 has no
-# antenna rules.
-export GLOBAL_ROUTE_ARGS     = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# With the channel mouths kept free, ten extra iterations left 43 units of
+# overflow around tile buffer 2's mouth and 25 left none
+# (runs/part-relayout.rst). The iterations stop once the overflow is gone.
+# ASAP7 has no antenna rules.
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 60 -congestion_report_iter_step 10 -allow_congestion -verbose
 
 # Timing repair with global-route parasitics worked through 2,786 endpoints
 # at about one a second with WNS held at -55 ps, so this pass skips the

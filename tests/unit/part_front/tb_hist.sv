@@ -159,10 +159,18 @@ module tb_hist;
   // ------------------------------------------------------------
   // Readout time: tile end at the lanes to bank release
   // ------------------------------------------------------------
-  // A bank completes 4 cycles after its tile's last symbol. Update reads
-  // of the next tile then leave the readout 64 cycles within 129, and the
-  // release follows 2 cycles after the last read.
-  localparam int READOUT_BOUND = 4 + 128 + 2;
+  // A bank completes 4 cycles after its tile's last symbol, its 64 words
+  // leave at the receiver's rate and the release follows 2 cycles after the
+  // last read. A lane can lose at most 9 claimed cycles a tile to symbols on
+  // words with seven slots held, and the merge waits for all six lanes, so
+  // up to 54 cycles are added. The bound is 124 cycles for a receiver that
+  // takes a word every cycle and 188 for one that takes a word every second
+  // cycle.
+  localparam int LANE_DELAY = 9;
+
+  function automatic int readout_bound(int period);
+    return 4 + 64 * period + 2 + LANES * LANE_DELAY;
+  endfunction
 
   int cycle;
   int end_cycle  [$];
@@ -185,8 +193,9 @@ module tb_hist;
   // ------------------------------------------------------------
   // Stimulus: tiles through a credit check and a pipeline delay
   // ------------------------------------------------------------
-  localparam int STYLES    = 10;
+  localparam int STYLES    = 11;
   localparam int STAGGERED = 9;
+  localparam int SLOTS     = 10;
 
   typedef struct {
     bit        valid;
@@ -228,10 +237,11 @@ module tb_hist;
     endcase
   endfunction
 
-  // Staggered lanes: each lane holds one symbol on every word it can, and
-  // the lane with the most held symbols then spends them in a run of
-  // update reads while the others hold again. Word 63 is the filler. The
-  // held and the free touched words of a lane are kept in two rings.
+  // Staggered lanes: each lane hits again every word it touched three or
+  // more beats before, and the lane with the most words hit twice then hits
+  // them all a third time in one run while the others go on. Word 63 is the
+  // filler. The twice-hit and the free touched words of a lane are kept in
+  // two rings.
   int spending_lane;
   int spending_left;
   int touched_words [LANES];
@@ -289,6 +299,73 @@ module tb_hist;
     return symbols;
   endfunction
 
+  // Slot attack: during the readout of the previous bank each lane fills the
+  // seven slots of its hot words and then, in a run of its own, hits each
+  // full word once, so every such hit costs its readout a claimed cycle. The
+  // runs follow one another and the merge waits for each. While another
+  // lane's run holds the merge a lane sends the filler (word 63), because
+  // its readout claims no cycles then and a hit on a held word would only
+  // empty the slots. FIRST_RUN and RUN_GAP were tuned on the present lanes.
+  localparam int FIRST_RUN  = 50;
+  localparam int RUN_GAP    = 3;
+  localparam int ATTACK_END = 140;
+  localparam int HOT_MAX    = 8;
+  localparam int HOT_WORDS [LANES] = '{6, 6, 7, 7, 7, 8};
+
+  int run_start  [LANES];
+  int slots_held [LANES][HOT_MAX];
+  int last_hit   [LANES][HOT_MAX];
+  int next_hot   [LANES];
+
+  function automatic bit other_run(int lane, int position);
+    for (int other = 0; other < LANES; other++)
+      if (other != lane && position >= run_start[other] + RUN_GAP
+          && position < run_start[other] + HOT_WORDS[other] + RUN_GAP)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit [47:0] slot_beat(int position);
+    bit [47:0] symbols;
+    if (position == 0) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        run_start[lane] = lane == 0 ? FIRST_RUN : run_start[lane-1] + HOT_WORDS[lane-1] + RUN_GAP;
+        next_hot[lane]  = 0;
+        for (int hot = 0; hot < HOT_MAX; hot++) slots_held[lane][hot] = 0;
+      end
+    end
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      int word;
+      word = 63;
+      if (position < HOT_WORDS[lane]) begin
+        word = position;
+      end else if (position < ATTACK_END && !other_run(lane, position)) begin
+        for (int k = 0; k < HOT_WORDS[lane] && word == 63; k++) begin
+          int hot;
+          hot = (next_hot[lane] + k) % HOT_WORDS[lane];
+          if (last_hit[lane][hot] <= position - 3) begin
+            if (slots_held[lane][hot] < 7) begin
+              slots_held[lane][hot]++;
+              word = hot;
+            end else if (position >= run_start[lane]) begin
+              slots_held[lane][hot] = 0;
+              word = hot;
+            end
+          end
+        end
+        if (word != 63) next_hot[lane] = (word + 1) % HOT_WORDS[lane];
+      end else if (position >= ATTACK_END) begin
+        // sweep for the next readout
+        word = (position - ATTACK_END) % 64;
+      end
+
+      if (word < HOT_MAX) last_hit[lane][word] = position;
+      symbols[8*lane +: 8] = 8'(4 * word + (position + lane) % 4);
+    end
+    return symbols;
+  endfunction
+
   task automatic send_tile(int beats, int style, int idle_chance);
     int tile [256];
     for (int symbol = 0; symbol < 256; symbol++) tile[symbol] = 0;
@@ -298,6 +375,8 @@ module tb_hist;
       beat.tile_end = position == beats - 1;
       if (style == STAGGERED) begin
         beat.symbols = staggered_beat(position);
+      end else if (style == SLOTS) begin
+        beat.symbols = slot_beat(position);
       end else begin
         for (int lane = 0; lane < LANES; lane++)
           beat.symbols[8*lane +: 8] = draw(style, lane, position, tiles_sent);
@@ -331,7 +410,7 @@ module tb_hist;
   // Eight full tiles back to back, timed from the first beat to the last
   int slow_runs;
 
-  task automatic full_tiles(int style, int period, bit timed);
+  task automatic full_tiles(int style, int period);
     realtime start;
     realtime stop;
     int      first;
@@ -346,17 +425,17 @@ module tb_hist;
     drain();
     waits   = credit_waits - waits;
     longest = longest_readout(first, tiles_sent);
-    $display("INFO style %0d, receiver period %0d: %0.1f cycles a tile, %0d credit waits, readout %0d",
-             style, period, (stop - start) / 8.0, waits, longest);
-    if (timed && (waits != 0 || longest > READOUT_BOUND)) begin
+    $display("INFO style %0d, receiver period %0d: %0.1f cycles a tile, %0d credit waits, readout %0d of %0d",
+             style, period, (stop - start) / 8.0, waits, longest, readout_bound(period));
+    if (waits != 0 || longest > readout_bound(period)) begin
       $display("MISMATCH style %0d: readout %0d cycles (bound %0d), %0d credit waits", style, longest,
-               READOUT_BOUND, waits);
+               readout_bound(period), waits);
       slow_runs++;
     end
   endtask
 
   initial begin
-    int worst_styles [6] = '{1, 5, 6, 7, 8, 0};
+    int worst_styles [8] = '{1, 5, 6, 7, 8, 0, STAGGERED, SLOTS};
     credits = 2;
     drain_period = 1;
     for (int k = 0; k < PIPE_DELAY; k++) pipe[k].valid = 1'b0;
@@ -374,14 +453,10 @@ module tb_hist;
     drain_period = 1;
     drain();
 
-    // Full tiles at one beat a cycle: every word touched, then smooth
+    // Full tiles at one beat a cycle
     foreach (worst_styles[index])
       for (int period = 1; period <= 2; period++)
-        full_tiles(worst_styles[index], period, 1'b1);
-
-    // Lanes that spend their held symbols in turns hold the merge, which
-    // needs a word of every lane. Measured, not bounded.
-    full_tiles(STAGGERED, 1, 1'b0);
+        full_tiles(worst_styles[index], period);
 
     if (errors == 0 && slow_runs == 0 && tile_checked == tiles_sent && frees == tiles_sent)
       $display("PASS tb_hist %0d tiles, %0d words", tile_checked, words_checked);
