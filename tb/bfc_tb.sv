@@ -2400,6 +2400,147 @@ module bfc_tb;
     end
   endtask
 
+  // Lanes of partition 0 set against each other. The held and free words
+  // of a lane sit in rings of 64, because Verilator shares one queue among
+  // the elements of an array of queues.
+  int spending_lane;
+  int spending_left;
+  int lane_touched[6];
+  int lane_counted_at[6][64];
+  int held_ring[6][64];
+  int held_head[6];
+  int held_tail[6];
+  int free_ring[6][64];
+  int free_head[6];
+  int free_tail[6];
+  int lane_word[6];
+
+  // Words of partition 0 at one tile beat. Each lane keeps its touched
+  // words that hold an extra symbol and those that hold none, oldest first,
+  // and word 63 fills in once the others are used.
+  function automatic void next_set_words(input int beat);
+    if (beat == 0) begin
+      spending_left = 0;
+      for (int l = 0; l < lane_count; l++) begin
+        lane_touched[l] = 0;
+        held_head[l]    = 0;
+        held_tail[l]    = 0;
+        free_head[l]    = 0;
+        free_tail[l]    = 0;
+      end
+    end
+
+    // The lane holding the most spends them all in one run
+    if (spending_left == 0) begin
+      spending_lane = 0;
+      for (int l = 1; l < lane_count; l++)
+        if (held_tail[l] - held_head[l] > held_tail[spending_lane] - held_head[spending_lane])
+          spending_lane = l;
+      spending_left = held_tail[spending_lane] - held_head[spending_lane];
+    end
+
+    for (int l = 0; l < lane_count; l++) begin
+      int word;
+      if (l == spending_lane && held_tail[l] > held_head[l]) begin
+        word = held_ring[l][held_head[l] % 64];
+        held_head[l] = held_head[l] + 1;
+        free_ring[l][free_tail[l] % 64] = word;
+        free_tail[l] = free_tail[l] + 1;
+        lane_counted_at[l][word] = beat;
+      end
+      else if (free_tail[l] > free_head[l] && lane_counted_at[l][free_ring[l][free_head[l] % 64]] <= beat - 3) begin
+        word = free_ring[l][free_head[l] % 64];
+        free_head[l] = free_head[l] + 1;
+        held_ring[l][held_tail[l] % 64] = word;
+        held_tail[l] = held_tail[l] + 1;
+      end
+      else if (lane_touched[l] < 63) begin
+        word = lane_touched[l];
+        lane_touched[l] = lane_touched[l] + 1;
+        free_ring[l][free_tail[l] % 64] = word;
+        free_tail[l] = free_tail[l] + 1;
+        lane_counted_at[l][word] = beat;
+      end
+      else
+        word = 63;
+      lane_word[l] = word;
+    end
+    if (spending_left > 0)
+      spending_left = spending_left - 1;
+  endfunction
+
+  // q from the prediction and the symbol of the word nearest 0, lowest
+  // symbol on a tie. Symbol 255 is left out, as it means an outlier.
+  function automatic int nearest_value(input int prediction, input int word);
+    int best;
+    best = 1 << 20;
+    for (int s = 4 * word; s < 4 * word + 4 && s < 255; s++) begin
+      int value;
+      value = prediction + (s % 2 == 0 ? s / 2 : -(s + 1) / 2);
+      if ((value < 0 ? -value : value) < (best < 0 ? -best : best))
+        best = value;
+    end
+    return best;
+  endfunction
+
+  int set_above[4][384];
+  int set_current[4][384];
+
+  // Loop bounds held in variables, so the compiler keeps these loops rolled
+  int word_count     = 64;
+  int set_tile_count = 16;
+
+  // A source tile under R = 1. Partition 0 follows the set words, the
+  // others draw random words. Every value is built back through the
+  // predictor from its symbol.
+  task automatic push_set_lanes_tile();
+    for (int b = 0; b < 512; b++) begin
+      logic [383:0] data;
+      if (b % 64 == 0)
+        for (int p = 0; p < partition_count; p++)
+          for (int c = 0; c < 384; c++)
+            set_above[p][c] = b == 0 ? 0 : set_current[p][c];
+      next_set_words(b);
+
+      for (int p = 0; p < partition_count; p++)
+        for (int l = 0; l < lane_count; l++) begin
+          int column;
+          int prediction;
+          int value;
+          column = 6 * (b % 64) + l;
+          prediction = set_above[p][column];
+          if (column > 0)
+            prediction = prediction + set_current[p][column - 1] - set_above[p][column - 1];
+
+          // A random draw whose value passes 127 is drawn again, because
+          // the field would otherwise grow past the exact BF16 integers.
+          if (p == 0)
+            value = nearest_value(prediction, lane_word[l]);
+          else begin
+            int draws;
+            draws = 0;
+            do begin
+              value = nearest_value(prediction, int'($urandom % 64));
+              draws = draws + 1;
+            end while ((value > 127 || value < -127) && draws < 8);
+            if (value > 127 || value < -127)
+              for (int w = 0; w < word_count; w++) begin
+                int other;
+                other = nearest_value(prediction, w);
+                if ((other < 0 ? -other : other) < (value < 0 ? -value : value))
+                  value = other;
+              end
+          end
+
+          if (value > 255 || value < -255)
+            fail($sformatf("set lanes: q %0d at beat %0d, lane %0d of partition %0d is no exact BF16 integer", value, b, l, p));
+          set_current[p][column] = value;
+          data[16 * (6 * p + l) +: 16] = small_value(value);
+        end
+      push_beat(data, b % 64 == 63, b == 511);
+    end
+  endtask
+
   task automatic run_worst();
     watchdog_ns = 100000.0;
     power_up(20.0);
@@ -2468,6 +2609,19 @@ module bfc_tb;
     for (int t = 0; t < 8; t++)
       push_tie_tile(t / 2);
     wait_drained();
+    check_idle_registers();
+
+    // Partition 0's lanes spend held symbols in turns, from a core reset
+    pulse_core_reset(20.0);
+    wait_clk(10);
+    expect_read(8'h01, SCALE_ONE);
+    expect_write(8'h00, 32'h1, 1'b0);
+    start_segment();
+    for (int t = 0; t < set_tile_count; t++)
+      push_set_lanes_tile();
+    check_segment("setlanes_values_per_cycle", "set lanes");
+    if (records_checked != segment_records)
+      fail($sformatf("set lanes: %0d outlier records, the tiles should hold none", records_checked - segment_records));
     check_idle_registers();
   endtask
 
