@@ -155,7 +155,7 @@ The block has two modes. In ``func`` the chip holds ``test_mode`` and
 ``scan_en`` low. In ``shift`` it drives both high and runs every clock at
 10 ns from its own pin, and every clock gate is held open.
 
-The block is fully scanned with 128 chains of one clock domain each and at
+The block is fully scanned with 132 chains of one clock domain each and at
 most 512 flops. Only the two flops of each reset synchronizer stay off the
 chains. The chains are assigned as below.
 
@@ -165,7 +165,7 @@ Level               Ports                              Domain        Chains
 top                 ``scan_in[43:0]``                  ``clk``       44
 top                 ``scan_in[46:44]``                 ``fab_clk``   3
 top                 ``scan_in[47]``                    ``reg_clk``   1
-partition ``p``     ``scan_in[48+20p+19:48+20p]``      ``clk``       20
+partition ``p``     ``scan_in[48+21p+20:48+21p]``      ``clk``       21
 ==================  =================================  ============  =======
 
 Each chain's output is the ``scan_out`` bit of the same index. The narrower

@@ -48,12 +48,12 @@ Port                Dir    Width  Clock        Description
 ``reg_error``       out    1      ``reg_clk``  request refused, valid while ``reg_ack`` is high
 ``test_mode``       in     1                   0 in ``func``, 1 in ``shift``
 ``scan_en``         in     1                   0 in ``func``, 1 in ``shift``
-``scan_in``         in     128                 chain inputs, see below
-``scan_out``        out    128                 chain outputs, see below
+``scan_in``         in     132                 chain inputs, see below
+``scan_out``        out    132                 chain outputs, see below
 ==================  =====  =====  ===========  ==============================================================
 
 Bits 47:0 of ``scan_in`` and ``scan_out`` are the top's own chains, and bits
-``48+20p+19 : 48+20p`` are those of partition ``p``. The chain assignment is
+``48+21p+20 : 48+21p`` are those of partition ``p``. The chain assignment is
 given in the Boarfish-COMP specification, section 9. In ``func`` the scan
 outputs carry no meaning.
 
@@ -429,8 +429,8 @@ Port               Dir    Width  Description
                                  once inside
 ``test_mode``      in     1      as at the top
 ``scan_en``        in     1      as at the top
-``scan_in``        in     20     chain inputs
-``scan_out``       out    20     chain outputs, tied 0 in the RTL
+``scan_in``        in     21     chain inputs
+``scan_out``       out    21     chain outputs, tied 0 in the RTL
 ``in_valid``       in     1      a beat for this partition
 ``in_ready``       out    1      flow control, rule F
 ``in_data``        in     96     lane ``l`` at ``[16l+15:16l]``

@@ -528,7 +528,7 @@ allocated as below.
 ==============  =======  ========================  ============  ====================
 Level           Chains   Ports                     Domain        Flops at most
 ==============  =======  ========================  ============  ====================
-``bfc_part``    20       ``scan_in[19:0]``         ``clk``       10,240
+``bfc_part``    21       ``scan_in[20:0]``         ``clk``       10,752
 ``bfc_top``     44       ``scan_in[43:0]``         ``clk``       22,528
 ``bfc_top``     3        ``scan_in[46:44]``        ``fab_clk``   1,536
 ``bfc_top``     1        ``scan_in[47]``           ``reg_clk``   512
@@ -537,9 +537,11 @@ Level           Chains   Ports                     Domain        Flops at most
 The fabric domain holds two stages of 513 flops (1,026), which needs three
 chains. The trial netlist of the top holds about 20,960 flops, of which about
 19,400 are in the ``clk`` domain, so that domain takes 44 chains with some
-room for repair and the top carries 48 chains of its own.
+room for repair and the top carries 48 chains of its own. The partition
+holds 10,588 flops since its lane histograms keep a slot level for each
+word (section 12.4), so it takes 21 chains.
 
-Partition ``p``'s chains are on ``scan_in[48+20p+19 : 48+20p]`` of the
+Partition ``p``'s chains are on ``scan_in[48+21p+20 : 48+21p]`` of the
 top, and its ``scan_out`` pins on the same bits of ``scan_out``.
 
 

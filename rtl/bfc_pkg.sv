@@ -20,7 +20,7 @@ package bfc_pkg;
   localparam int ENC_WIDTH      = 128;
 
   // Scan chains
-  localparam int PART_CHAINS    = 20;
+  localparam int PART_CHAINS    = 21;
   localparam int TOP_CHAINS     = 48;
   localparam int SCAN_PORTS     = TOP_CHAINS + PARTITIONS * PART_CHAINS;
 

@@ -21,13 +21,13 @@ file mkdir $work
 # First port, chain count and clock domain of each group of chains
 set allocation {
   bfc_part {
-    {0  20 clk}
+    {0  21 clk}
   }
   bfc_top {
     {0  44 clk}
     {44 3  fab_clk}
     {47 1  reg_clk}
-    {48 80 partition}
+    {48 84 partition}
   }
 }
 set max_flops 512

@@ -67,14 +67,14 @@ module bfc_part_tb;
   logic          enc_last;
   logic [15:0]   enc_bits;
   logic          sts_busy;
-  logic [19:0]   scan_out;
+  logic [20:0]   scan_out;
 
   bfc_part dut (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_mode   (1'b0),
     .scan_en     (1'b0),
-    .scan_in     (20'd0),
+    .scan_in     (21'd0),
     .scan_out    (scan_out),
     .in_valid    (in_valid),
     .in_ready    (in_ready),
@@ -465,7 +465,7 @@ module bfc_part_tb;
     part_reset_1 <= part_reset;
     part_reset   <= !rst_n;
 
-    if (scan_out != 20'd0)
+    if (scan_out != 21'd0)
       fail("scan_out not tied low");
 
     // Histogram held between words. A reset can cut off a word whose data still loads.

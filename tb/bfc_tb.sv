@@ -82,8 +82,8 @@ module bfc_tb;
   logic         reg_error;
   logic         test_mode;
   logic         scan_en;
-  logic [127:0] scan_in;
-  logic [127:0] scan_out;
+  logic [131:0] scan_in;
+  logic [131:0] scan_out;
 
   assign scan_en   = 1'b0;
   assign scan_in   = '0;

@@ -14,5 +14,5 @@ foreach name $::bfc_held_cells {
   }
 }
 
-# Twenty chains on clk, stitched by location
-bfc_stitch_chains [bfc_scan_flops] 0 20
+# Twenty-one chains on clk, stitched by location
+bfc_stitch_chains [bfc_scan_flops] 0 21

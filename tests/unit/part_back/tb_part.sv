@@ -73,14 +73,14 @@ module tb_part;
   logic          enc_last;
   logic [15:0]   enc_bits;
   logic          sts_busy;
-  logic [19:0]   scan_out;
+  logic [20:0]   scan_out;
 
   bfc_part u_part (
     .clk         (clk),
     .rst_n       (rst_n),
     .test_mode   (1'b0),
     .scan_en     (1'b0),
-    .scan_in     (20'd0),
+    .scan_in     (21'd0),
     .scan_out    (scan_out),
     .in_valid    (in_valid),
     .in_ready    (in_ready),
@@ -247,7 +247,7 @@ module tb_part;
         $display("ERROR enc word beyond the slack of rule F");
         errors <= errors + 1;
       end
-      if (scan_out != 20'd0) begin
+      if (scan_out != 21'd0) begin
         $display("ERROR scan_out not tied low");
         errors <= errors + 1;
       end
