@@ -7,8 +7,8 @@ module bfc_part (
   input  logic                  rst_n,
   input  logic                  test_mode,
   input  logic                  scan_en,
-  input  logic [19:0]           scan_in,
-  output logic [19:0]           scan_out,
+  input  logic [bfc_pkg::PART_CHAINS-1:0] scan_in,
+  output logic [bfc_pkg::PART_CHAINS-1:0] scan_out,
 
   // Beats
   input  logic                  in_valid,
