@@ -1919,6 +1919,23 @@ module bfc_tb;
       push_beat(generated.pop_front(), 1'b0, 1'b1);
       tile_counter = tile_counter + 1;
     end
+
+    // A one-beat tile behind a full tile whose chunks end 2 bits into a word.
+    // A residual pair in row 7 of each strip gives symbols 1 and 2 codes of
+    // 2 bits (3,074 bits a chunk). A full tile ends on the last beat of a
+    // group of eight, so the encoder has the next tile's word in time and the
+    // one-beat tile's beat follows the remainder word without a gap.
+    for (int b = 0; b < 512; b++) begin
+      logic [383:0] data;
+      data = '0;
+      if (b == 448)
+        for (int p = 0; p < partition_count; p++)
+          data[96 * p +: 16] = 16'h3E80;
+      push_beat(data, b % 64 == 63, b == 511);
+    end
+    generate_beats(SCALE_FOUR, tile_counter, 0, 1);
+    push_beat(generated.pop_front(), 1'b0, 1'b1);
+    tile_counter = tile_counter + 1;
     push_tile(SCALE_FOUR);
     wait_drained();
     expect_status(0, 1);
@@ -2400,6 +2417,99 @@ module bfc_tb;
     end
   endtask
 
+  // Slot tiles
+  localparam int SLOT_WORDS = 7;
+  localparam int SLOT_FIRST = 8;
+  localparam int FILLER     = 62;
+  localparam int UNSET      = 1000;
+
+  int slot_value[4][4][384];
+  int slot_need[128];
+
+  // A source tile under R = 1 whose first row fills the seven slots of
+  // words 1 to 7 in every lane, with every bin in every slot. The odd rows
+  // are zeros, so an even-row position adds one to each symbol of its pair
+  // {2a - 1, 2a}. A loss tile puts symbols 3 to 36 at 192, the lowest count
+  // of key 44, and a gain tile puts symbols 3 to 32 at 207, the highest.
+  task automatic push_slot_tile(input int tile, input bit gain);
+    int tie_last;
+    int next_pair;
+    tie_last = gain ? 16 : 18;
+    for (int pair = 0; pair < 128; pair++)
+      slot_need[pair] = pair >= 2 && pair <= tie_last ? (gain ? 207 : 192) : 0;
+
+    // Held hits
+    for (int p = 0; p < partition_count; p++)
+      for (int c = 0; c < 384; c++) begin
+        int beat;
+        int word;
+        int hit;
+        int symbol;
+        beat = c / 6;
+        word = 0;
+        hit  = 0;
+        if (beat < SLOT_WORDS)
+          word = beat + 1;
+        else if (beat >= SLOT_FIRST && beat < SLOT_FIRST + 7 * SLOT_WORDS) begin
+          word = (beat - SLOT_FIRST) % SLOT_WORDS + 1;
+          hit  = (beat - SLOT_FIRST) / SLOT_WORDS + 1;
+        end
+        for (int d = 0; d < 4; d++)
+          slot_value[p][d][c] = UNSET;
+        if (word > 0) begin
+          symbol = 4 * word + (word + hit + c % 6 + p + tile) % 4;
+          slot_value[p][0][c] = symbol % 2 == 0 ? symbol / 2 : -(symbol + 1) / 2;
+          slot_need[(symbol + 1) / 2] -= 1;
+        end
+
+        // Row 2 touches every word of every lane, so that the readout of
+        // this bank keeps the port through the next slot tile's held hits.
+        if (beat < 32) begin
+          slot_value[p][1][c] = 4 * ((beat + c % 6) % 32) + 2;
+          slot_need[slot_value[p][1][c]] -= 1;
+        end
+      end
+
+    // Tie pairs, then the filler, each signed towards q = 0
+    next_pair = 0;
+    for (int d = 0; d < 4; d++)
+      for (int p = 0; p < partition_count; p++) begin
+        int level;
+        level = 0;
+        for (int c = 0; c < 384; c++) begin
+          int pair;
+          if (d == 0 && slot_value[p][d][c] != UNSET)
+            level = level + slot_value[p][d][c];
+          else begin
+            pair = slot_value[p][d][c];
+            if (pair == UNSET) begin
+              pair = FILLER;
+              while (d > 0 && next_pair <= tie_last && slot_need[next_pair] <= 0)
+                next_pair = next_pair + 1;
+              if (d > 0 && next_pair <= tie_last) begin
+                pair = next_pair;
+                slot_need[next_pair] -= 1;
+              end
+            end
+            level = level > 0 ? level - pair : level + pair;
+          end
+          if (level > 255 || level < -255)
+            fail($sformatf("slot tile: q %0d at column %0d of partition %0d", level, c, p));
+          slot_value[p][d][c] = level;
+        end
+      end
+
+    for (int b = 0; b < 512; b++) begin
+      logic [383:0] data;
+      data = '0;
+      if ((b / 64) % 2 == 0)
+        for (int p = 0; p < partition_count; p++)
+          for (int l = 0; l < lane_count; l++)
+            data[16 * (6 * p + l) +: 16] = small_value(slot_value[p][b / 128][6 * (b % 64) + l]);
+      push_beat(data, b % 64 == 63, b == 511);
+    end
+  endtask
+
   // Lanes of partition 0 set against each other. The held and free words
   // of a lane sit in rings of 64, because Verilator shares one queue among
   // the elements of an array of queues.
@@ -2605,9 +2715,19 @@ module bfc_tb;
     else if (build_latency_max > 2048)
       fail($sformatf("first word %0d cycles after the last beat, above 2,048", build_latency_max));
 
-    // Counts at a Huffman tie, each group in both banks
-    for (int t = 0; t < 8; t++)
+    // Counts at a Huffman tie, each group in both banks. The first four tie
+    // tiles are each followed by a spread tile and a slot tile. The spread
+    // tile's readout keeps the port through the slot tile's held hits, and
+    // the short build of the tie tile leaves the builder free to take that
+    // readout without a pause. The first two slot tiles check losses and
+    // the last two gains.
+    for (int t = 0; t < 8; t++) begin
       push_tie_tile(t / 2);
+      if (t < 4) begin
+        push_spread_tile(16 + t);
+        push_slot_tile(t, t >= 2);
+      end
+    end
     wait_drained();
     check_idle_registers();
 
