@@ -10,10 +10,21 @@ bfc_lift_ring_cells 1
 # Target density of global placement
 # At the configured 0.70 the grown lane histograms of 6b85c07 spread their
 # logic into the band over tile buffer 2, where the ring's multiplexer
-# already fills the rows, and global routing oscillated between 72 and 168
-# units without reaching zero in 66 iterations. At 0.75 the cells stay
-# nearer their nets (868 mm of wire for 910) and global routing ends
-# without overflow after 29 iterations (runs/part-relayout.rst). The pass
-# without the ports keeps 0.70.
+# already fills the rows, and global routing stopped at 168 units after 66
+# iterations. At 0.75 the cells stay nearer their nets. The pass without
+# the ports keeps 0.70.
 set ::env(PLACE_DENSITY) 0.75
 
+# Density screen over tile buffer 2
+# The ring's read multiplexer gathers the five buffers' words in the band
+# over tile buffer 2, and the global router's overflow stays there. During
+# global placement the band from tile buffer 1 to tile buffer 3, up into
+# codebook 0's mouth, takes cells to 40% of its area only (a partial
+# blockage); place.tcl removes it before legalization. With both, global
+# routing ends without overflow after 14 iterations, where 0.75 alone
+# left 155 units after 30 (runs/part-relayout.rst).
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set screen [odb::dbBlockage_create $block [expr {130 * $dbu}] [expr {84 * $dbu}] \
+  [expr {180 * $dbu}] [expr {145 * $dbu}]]
+$screen setMaxDensity 40

@@ -16,3 +16,10 @@ foreach name $::bfc_held_cells {
 
 # Twenty-one chains on clk, stitched by location
 bfc_stitch_chains [bfc_scan_flops] 0 21
+
+# Density screen off before legalization
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {![$blockage isSoft] && [$blockage getMaxDensity] == 40} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
