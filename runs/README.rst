@@ -651,3 +651,43 @@ reach that stage or did not measure the figure.
      - -
      - 50.7%, 50.6%, 50.6%, 50.7% placed
      - part-relayout.rst
+   * - bench on the lane histogram with slots (6b85c07) and the set-lanes part of test=worst (60254d6)
+     - top RTL
+     - simulation
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bench-set-lanes.rst
+   * - partition, RTL of 6b85c07, floorplan of fbfb84d, up to 60 global-route rounds; probe of the same placement to 100 rounds
+     - bfc_part
+     - global route
+     - +0.23 after the tree
+     - -
+     - +15.0 after the tree
+     - 631 after 10, 78 after 40, 145 at 60; 168 at the probe's stop after 66
+     - -
+     - -
+     - part-relayout.rst
+   * - partition, RTL of 6b85c07, placements: 55% and 40% screens over tile buffer 2 (at 0.70), target density 0.75 (308ace1)
+     - bfc_part
+     - global route
+     - +0.18, +0.66, +0.16 after the tree
+     - -
+     - +10.7, +15.0, +15.0 after the tree
+     - 67 and 35 after 30 (stopped), 0 after 29
+     - -
+     - -
+     - part-relayout.rst
+   * - partition, 21 scan chains (ec24216): density 0.75; 0.75 with the 40% screen (2d1cdc0, taken)
+     - bfc_part
+     - global route; detailed route started on the second
+     - +0.22, +0.89 after the tree
+     - -
+     - +15.0, +15.0 after the tree
+     - 155 after 30 (stopped); 0 after 14
+     - -
+     - 51.8% placed
+     - part-relayout.rst

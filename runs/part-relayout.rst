@@ -191,3 +191,78 @@ and reach 10.0. On it the floorplan check passes all 14 items (50.6%), and
 the clock tree stage ends at setup +2.2 ps and hold met with placement
 parasitics. The global route still has 43 units, so it does not yet meet
 the rule for detailed routing, and no detailed route was run on it.
+
+
+6. Lane histograms with slots
+=============================
+
+The lane histogram's readout now claims the read port first and holds
+symbols in seven slots of their words (6b85c07). Each lane's histogram
+grew from 512 to 590 um2 at synthesis (19,453 to 19,929 um2 for the
+partition with its macros), and its slot levels add 384 flops. The flow
+of that commit was run from synthesis, ``make grt-part NUM_CORES=8``, on
+the floorplan of fbfb84d, with up to 60 negotiation rounds of global
+routing in place of 10.
+
+Global routing did not converge. The overflow lies where it lay before,
+between tile buffer 2's mouth and codebook 0's corner, where 4,219 cells
+of the tile ring share 30 x 55 um with 1,600 cells of the lane
+histograms, the histogram merge and the encoder at 58% density (50% on
+the RTL before, with 1,000 such cells). Total wire grew from 817 to
+910 mm (``runs/bfc_part_density_070.png``, overflow after 10 rounds).
+
+.. code-block:: text
+
+   Rounds      10    20    30    40    50    60    end
+   Overflow   631   492   359    78    99   157    145
+
+A probe of the same placement with up to 100 rounds stopped after 66 at
+168 units (``GRT-0230``, the overflow may not increase any more).
+Three placements were taken from the same floorplan to global route, each
+in a build folder of its own with four threads. Two put a partial
+blockage over the band during global placement only (the global placer
+honours its density; the instance padding of ``set_placement_padding``
+left the placement unchanged). The third raised the target density of the
+global placement pass from 0.70 to 0.75.
+
+============================================  ======  ======  ======  ==========
+Placement                                     10      20      30      End
+============================================  ======  ======  ======  ==========
+target density 0.70 (the committed flow)      631     492     359     145 (60)
+55% screen over x 138-172, y 84-132 um        128     71      67      stopped
+40% screen over x 130-180, y 84-145 um        64      38      35      stopped
+target density 0.75                           125     49      -       0 (29)
+============================================  ======  ======  ======  ==========
+
+The screens cut the band's density after global placement from 0.48 to
+0.28 and 0.19. At 0.75 it falls only to 0.45, but the cells stay nearer
+their nets (868 mm of wire) and the route ends without overflow after 29
+rounds (``runs/bfc_part_density_075.png``, after 10 rounds). The clock
+tree stage ends at setup +0.16 ps and hold met with placement parasitics.
+The flow takes 0.75 for the global placement pass (308ace1).
+
+The floorplan check then failed on the scan chains: 10,588 scan flops in
+twenty chains of 529 to 530, over the 512 allowed. The partition now has
+21 chains and scan ports (3fe3243, ec24216), and the top 132. That changes
+the netlist, so placement and global routing were run again.
+
+With 21 chains (``make grt-part NUM_CORES=12`` on ec24216) the target
+density of 0.75 alone left 533, 270 and 155 units after 10, 20 and 30
+rounds. A build with the 40% screen added, in its own folder on four
+threads from the same floorplan, ended without overflow after 14 rounds
+(860 mm of wire), and its results were taken into the build once the
+screen was committed (2d1cdc0; its script is the trial's, comments
+aside). The clock tree stage ends at setup +0.89 ps and hold met with
+placement parasitics, and the floorplan check passes all 14 items.
+
+.. code-block:: text
+
+   PASS utilization: 51.8% (cells 10044, taps 63, macros 10861 over 40476 um2; target 47% to 53%)
+   PASS scan_chains: 21 chains of 504 to 505 flops, 0 scan flops off the chains
+   Total          3492232       1215032           34.79%             0 /  0 /  0
+
+Detailed routing was started on it with 13 threads
+(``make route-part NUM_CORES=13``). The screens' boxes are placed by
+hand from the layout picture and not derived from the floorplan, so a
+change of the floorplan needs them checked again.
+

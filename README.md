@@ -29,15 +29,15 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 |---|---|---|---|
 | Values accepted a cycle, workload | 24 | 24.000 (4,096 beats in 4,096 cycles) | `signoff run --only lock,design,bench,coverage,mutants` at 2dfcd31 |
 | Error bound after decoding | every value within 1/(2R) | all values of all twelve bench runs within the bound, raw values bit-exact | bench at 2dfcd31 |
-| Rate on hard data | 24 while the output needs under 256 bits a beat (requirement 4) | 24.000 on the model's worst case, on eight tiles of a field with noise of 28 steps at 201 output bits a beat with 2% outliers (22.036 on the RTL of 95830ea), on sixteen tiles meeting a new histogram word in every lane and beat at 196.5 output bits a beat (23.022 on four tiles before the histogram's held symbols, 22.064 on sixteen before the egress's block rule), on 16 tiles of spikes at 9.4% outliers (21.412 before the egress's spread record queues) and on 16 tiles of half-raw runs (23.985 before the write queue's new admission); **not met** above 196.5 output bits a beat without records on long runs, where a tile's chunks exceed what this egress's blocks of the output stages hold while the next tile starts, and above 244.5 by no allocation of the two output stages of requirement 3 (specification, section 12.3, condition 3); lanes set against each other in turn still stop the histogram merges, 23.3 values a cycle in the histogram unit test (section 12.4) | bench `test=worst` at 15d327f, `test=outliers5` at 0221feb, tests/unit/part_front, tests/unit/top_rtl |
-| Code latency | code ready within 1,536 cycles of a tile's last beat | first output word of a tile at most 1,450 cycles after its last beat at the ports (1,427 on the model's worst case, 1,450 on the noise case, 1,435 on the spread tiles; the bench's bound is 2,048, the latency plus a tile time of output); longest code latency 1,305 cycles in a scratch run with internal probes on random words (1,653 before) | bench `test=worst` at 15d327f; doc/design_review.rst, R24 |
+| Rate on hard data | 24 while the output needs under 256 bits a beat (requirement 4) | 24.000 on sixteen tiles with the lanes of partition 0 set against each other (21.824 on the RTL of abb9e41, before the histogram's readout took its port first), on the model's worst case, on eight tiles of a field with noise of 28 steps at 201 output bits a beat with 2% outliers (22.036 on the RTL of 95830ea), on sixteen tiles meeting a new histogram word in every lane and beat at 196.5 output bits a beat (23.022 on four tiles before the histogram's held symbols, 22.064 on sixteen before the egress's block rule), on 16 tiles of spikes at 9.4% outliers (21.412 before the egress's spread record queues) and on 16 tiles of half-raw runs (23.985 before the write queue's new admission); **not met** above 196.5 output bits a beat without records on long runs, where a tile's chunks exceed what this egress's blocks of the output stages hold while the next tile starts, and above 244.5 by no allocation of the two output stages of requirement 3 (specification, section 12.3, condition 3) | bench `test=worst` at 60254d6 (set lanes) and 15d327f, `test=outliers5` at 0221feb, tests/unit/part_front, tests/unit/top_rtl |
+| Code latency | code ready within 1,536 cycles of a tile's last beat | first output word of a tile at most 1,435 cycles after its last beat at the ports (1,427 on the model's worst case, 1,422 on the noise case, 1,435 on the spread tiles; the bench's bound is 2,048, the latency plus a tile time of output); longest code latency 1,305 cycles in a scratch run with internal probes on random words, on the RTL before 6b85c07; at the builder's stage bounds 1,429 cycles plus the lanes' delays of the readout, up to 216 on built data (specification, section 12.4) | bench `test=worst` at 60254d6; doc/design_review.rst, R24 and R31 |
 | Pass-through latency | 2 `fab_clk` cycles | 2, checked in every run | bench at 2dfcd31 |
 | Coverage | 90% of lines and branches | top 100% of lines and 99.9% of branches, partition 100% and 100% | `signoff run --only coverage` at 2dfcd31, tb/README.rst |
-| Mutants caught | 26 of 30 and 14 of 20 | top 29 of 30 and 19 of 20: survivors a lane histogram's write-mask net stuck at 0 (it writes bin bits that nothing reads, equivalent) and `bucket_read_done` stuck at 0 (passes only from the all-ones start of the mutation runs); partition 26 of 30 and 20 of 20 with the top's bench alone, as a release counts (27 of 30 with its own bench), survivors argued as timing-only or equivalent; every survivor argued in tb/README.rst, sections 4 and 6 | `.ci/run` at 631b6d9 (top); `signoff run --only lock,design,bench,coverage,mutants` at 631b6d9 (partition) |
+| Mutants caught | 26 of 30 and 14 of 20 | top 30 of 30 and 19 of 20: survivor `bucket_read_done` stuck at 0 (passes only from the all-ones start of the mutation runs); partition 26 of 30 and 20 of 20 with the top's bench alone, as a release counts (27 of 30 with its own bench), survivors argued as timing-only or equivalent; every survivor argued in tb/README.rst, sections 4 and 6 | `signoff run --only mutants` at 597bf1b (top); `signoff run --only lock,design,bench,coverage,mutants` at 631b6d9 (partition) |
 | Cells, partition | 24,000 (estimate) | 70,256 at synthesis on the RTL of 2dfcd31 (sign-off's `size` figure, which passes); 60,989 and 4,809 buffers at trial synthesis | `signoff run --only size`, runs/part-relayout.rst, runs/trial-synthesis.rst |
 | Cells, top's own | 17,000 (estimate), size bar 51,000 | 56,108 (87,257 before the area work), over the bar | runs/top-area.rst |
 | SLVT share | at most 32% | partition 19.3% of cells, top 9.0% of cells, final databases | `make measure-slvt` in the clean-checkout run |
-| Scan chains | one domain, at most 512 flops | partition 20 chains of 483 to 484 flops; top 128 chains (48 of its own, 81 to 342 flops, and the partitions' 80) with 15,724 own flops; every chain shifted in simulation on the final databases | `make scan-shift-part`, `make scan-shift-top` on R3 and the fourth pass |
+| Scan chains | one domain, at most 512 flops | partition 21 chains of 504 to 505 flops on the placement of ec24216 (20 of 483 to 484 on the RTL of 7d19594); top 132 chains (48 of its own, 81 to 342 flops, and the partitions' 84) with 15,724 own flops; every chain shifted in simulation on the final databases | `make floorplan-check-part` at ec24216; `make scan-shift-part`, `make scan-shift-top` on R3 and the fourth pass (20 chains a partition) |
 | Outline at RTL freeze | 1.6:1, partitions at 50%, top's own at 54% in the narrower outline | by the rule on the netlists of 7d19594: base 599.616 x 374.760 um (224,712 um2, over the locked goal of 216,650 um2 by 3.7%), narrower 599.616 x 352.274 um (211,230 um2), partitions of 247.914 x 166.860 um; the earlier 587.412 x 367.200 um met the goal with the partition at 52.9% | flow/bfc_top/config.mk, runs/part-north-row.rst |
 | Channels between partitions | at most 12 um | 11.958 um (vertical) and 11.976 um (horizontal) after the floorplan's step back onto the snap grid (12.006 and 12.024 um before); the own check holds the planned 12.000 um exactly and fails | `make measure-channels` on the thirteenth and fourteenth passes' global routes, runs/top-twelfth-pass.rst, signoff/pending |
 | North strip | 6% of the height, free | kept free; the keep-out check passes on the fourth pass's placement | `make floorplan-check-top`, runs/top-fourth-pass.rst |
@@ -46,7 +46,7 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Top after the clock tree | setup and hold met | RTL of 23a4474 on the partition's clock-tree views: the flow's repair ends at setup -47.1 ps (2 endpoints, an egress output register's gate enable) and hold met, with 2,175 hold buffers, 772 of them on `in_data`, where the 5% on-chip variation on about 880 ps of clock insertion leaves 120 ps between the port budget's reference register (early) and the input slots (late); timed as sign-off times the functional mode, setup -93.1 ps and hold -32.6 ps (placement parasitics). Seventeenth pass, before the RTL changes, on the finished partition's views: setup -4.6 ps and hold -12.9 ps | the tree stage's log and a scratch timing run, runs/top-outlier-stack.rst; runs/top-seventeenth-pass.rst |
 | Top global route | no overflow before detailed routing | RTL of 23a4474, clock-tree views: 10,218 units after 5 rounds, 2,003 after 10 (91 in the east column) 3,428 after 20, nearly all horizontal over the east partitions and in the horizontal channel, 981 after 35 and 87 at the end of 40 (24 in the east column) (10,757 after 10 with the build stores at the top of the outer stack, 21,944 with the outlier stores there); seventeenth pass, before the RTL changes: 20 units after 40 rounds (2,318 after 10), detailed routing started on it | runs/top-outlier-stack.rst, runs/top-seventeenth-pass.rst |
 | Partition placed timing | within 5% of 1.0 ns | floorplan of fbfb84d (wider channel mouths): setup met after the tree (+2.2 ps), hold met, placement parasitics; RTL of 2dfcd31 on the floorplan before: setup met after the tree (+1.7 ps) and hold +15.0 ps with placement parasitics, -109 ps with global-route parasitics (achievable period 1,109 ps, no repair there); earlier RTL routed -251.1 ps at SS in R3, -66.5 ps after the ECO stage (sign-off) | runs/part-relayout.rst, runs/part-routed.rst, runs/clean-signoff.rst |
-| Partition utilization | 50% | 50.6% placed on the RTL of 2dfcd31 (9,567 um2 of cells, 66 of taps, 10,861 of macros over 40,476 um2); 49.9% on the RTL of 7d19594 | `make floorplan-check-part` on the relayout's placement, runs/part-relayout.rst |
+| Partition utilization | 50% | 51.8% placed on the RTL of ec24216 (10,044 um2 of cells, 63 of taps, 10,861 of macros over 40,476 um2); 50.6% on the RTL of 2dfcd31 | `make floorplan-check-part` on the placement of ec24216, runs/part-relayout.rst |
 | Routing, GDS, extraction | both levels routed, clean | partition on the RTL of 2dfcd31: global route 239 units, detailed route stalled at 188 markers after 23 passes and stopped; global route 43 units with the wider channel mouths of fbfb84d, not yet routed (runs/part-relayout.rst, sections 2 and 5); partition on the RTL of 7d19594 at 50%: global route 251 units of overflow; detailed route to the router's end (57 passes, 3 shorts at codebook 0's pins), then four ECO rounds on the routed database, the last router pass at 0 violations, DRC and LVS clean (runs/part-north-row.rst, sections 5, 6 and 8); top: seventeenth pass globally routed to 20 units of overflow, detailed routing started (runs/top-seventeenth-pass.rst); both levels last streamed to GDS and extracted by `make signoff` from a clean checkout of 15ca6e2 | runs/part-north-row.rst, runs/top-seventeenth-pass.rst, runs/clean-signoff.rst |
 | Setup and hold at SS and FF, extracted; IR drop; DRC, LVS | limits files | partition, RTL of 7d19594 after four ECO rounds: setup -5.3 ps at SS (2 endpoints), hold met at every corner, IR drop, DRC and LVS pass; open: setup, clock slew 71.5 ps at 16 pins (TT), slew over 0.32 ns at 625 pins and capacitance at 1 pin (SS); SIGNOFF OPEN with 25 checks passed, once the two pending rows that nothing failed under any more were removed (runs/part-north-row.rst, section 8); top fifth pass: setup -1,317.4 ps at SS, hold -180.4 ps at SS, drop 12.2% (share 2.2%), DRC 3,646 markers, LVS 1,030 shorts, SIGNOFF FAIL with 17 checks passed; top sixth pass: setup -591.9 ps, hold -264.8 ps, 25,642 router violations | `signoff run signoff/bfc_part.toml --record` on the fourth ECO round (flow of 94c025f), runs/part-north-row.rst; `make signoff` on a clean checkout of 15ca6e2, runs/clean-signoff.rst; runs/top-sixth-pass.rst |
 | Clock arrival, partitions against the top's flops | same mean arrival | fifth pass, flat: partitions' port registers 131 to 144 ps after the top's (limit 50), spread 169 ps; sixth pass 103 to 121 ps (slow). The cause was views timed without their SPEF read back (223.5 ps of partition insertion delay where sign-off sees 373.5 ps); the trunk is now balanced to the measured 373.5 ps, not yet measured routed | `make measure-clock-arrival` in the clean-checkout run, runs/clean-signoff.rst; runs/top-seventh-pass.rst |
@@ -73,8 +73,9 @@ the partition ingress admits beats by the write queue's real bound
 (8c5fd83), the egress reads a tile's records four slots a cycle from
 queues spread over the four outlier stores (bc699c2) and returns a tile's
 admission credit when its last word is transferred (b8fb201), and a lane
-histogram holds a symbol in its bin's free bit instead of reading, so that
-the readout of the finished bank always finds its cycles (7be6933). The
+histogram's readout claims its read port first while symbols that meet
+touched words in claimed cycles are held in slots of the words (6b85c07,
+after a first scheme with one held bit a word, 7be6933). The
 layout figures below that name 7d19594 or an earlier pass are of the RTL
 before these changes. The partition has been placed and globally routed
 on the new RTL (runs/part-relayout.rst), and the top globally routed on
@@ -163,9 +164,11 @@ are copied here.
 
 The design is **not signed off**. The RTL changed after the last layout
 (see the RTL freeze), so neither level has a routed database of the
-current RTL. The partition's global route leaves 43 units on the
-committed floorplan (runs/part-relayout.rst), and the top's 87 after 40
-rounds on the partition's clock-tree views (runs/top-outlier-stack.rst). The last sign-off runs are of the RTL of
+current RTL. The partition's global route on the RTL of ec24216 ends
+without overflow and its detailed route has been started
+(runs/part-relayout.rst, section 6); the top's ends at 87 units after 40
+rounds on the partition's earlier clock-tree views
+(runs/top-outlier-stack.rst). The last sign-off runs are of the RTL of
 7d19594: the partition's on its fourth ECO round (SIGNOFF OPEN, 25 checks
 passed; open: setup -5.3 ps, clock slew, slew; runs/part-north-row.rst,
 section 8) and the top's the clean-checkout run of 15ca6e2 (SIGNOFF FAIL,
@@ -190,17 +193,16 @@ signed off at either level.
   buffers on each `in_data` bit, and the outlier stores' write data miss
   setup by up to 93 ps in the sign-off reading. The top is still to be laid out on the finished
   partition's views.
-- **Partition relayout.** On the new RTL the partition placed at 50.6%
-  and met setup after the tree with placement parasitics, but global
-  routing left 239 units at tile buffer 2's mouth and codebook 0's corner.
-  Detailed routing on it, started against the rule of no overflow,
-  stalled at 188 to 198 markers from its twentieth pass, nearly all at
-  that spot, and was stopped after 23 passes, so no routed partition of
-  the current RTL exists (runs/part-relayout.rst, section 2). With the
-  channel mouths kept free 5.4 um deep and to 10 um past each macro's
-  corner the global route leaves 43 units (section 5); that floorplan is
-  committed and not yet routed. ECO rounds, finish, views and sign-off
-  follow a route without overflow.
+- **Partition relayout.** The lane histograms' slots (6b85c07) added
+  logic and 384 flops, so the partition now has 21 scan chains (ec24216)
+  and places at 51.8%. On the committed floorplan its global route no
+  longer converged at the band between tile buffer 2's mouth and codebook
+  0's corner (145 units after 60 rounds). Global placement now runs at a
+  target density of 0.75 with a 40% density screen over that band, and
+  the route ends without overflow after 14 rounds with setup and hold met
+  after the tree on placement parasitics (runs/part-relayout.rst, section
+  6). Detailed routing has been started on it; ECO rounds, finish, views
+  and sign-off follow. No routed partition of the current RTL exists yet.
 - **Requirement 4 above 196.5 output bits a beat.** The output stages hold
   30 blocks of 16 rows. The egress gives a chunk after the oldest a block
   while the chunks after the oldest hold at most 21, so no encoder waits
@@ -214,15 +216,15 @@ signed off at either level.
   section 12.3, condition 3). This conflict between requirements 3 and 4
   stays open. The cases of the worst run, up to 201 output bits a beat
   with records, keep 24 values a cycle.
-- **Histogram merges against set lanes.** A lane histogram gives its
-  readout at least half of its read port's cycles over any stretch from a
-  tile's start, but `bfc_hist_merge` and `bfc_merge` take a word only when
-  every lane and partition shows one, behind three-word lane queues. Data
-  whose lanes in turn spend long runs of held symbols delays the readout
-  beyond the bank's reuse: the histogram unit test's staggered case gives
-  23.3 values a cycle (specification, section 12.4). The field, the
-  high-entropy data of the bench and the spread and stride patterns keep
-  24.000. No fix within the memories has been found.
+- **Code latency on built data.** A lane histogram's readout claims its
+  read port first, and only a word whose seven slots are full takes a
+  claimed cycle from it, at most 9 cycles a lane and tile. A bank therefore
+  returns within 286 cycles of its tile's last symbol for any data, well
+  before its reuse, but the merges wait for all 24 lanes, so data built to
+  spend full slots in every lane in turn could delay a code by up to 216
+  cycles, 109 beyond the 1,536-cycle target at the builder's stage bounds
+  (specification, section 12.4). The unit test's slot attack loses 41
+  cycles in one partition. No such case has been run at the top.
 
 - **Top routing.** The seventeenth pass, the first on the finished
   partition's views, ends global routing at 20 units of overflow in 16
