@@ -86,10 +86,11 @@ set_input_delay  {*}$register -min 0    [get_ports reg_* -filter "direction == i
 set_output_delay {*}$register -max 1600 [get_ports reg_* -filter "direction == output"]
 set_output_delay {*}$register -min 0    [get_ports reg_* -filter "direction == output"]
 
-# South: test. Chains 0-43 and the partitions' 48-127 shift on clk, 44-46 on
-# fab_clk and 47 on reg_clk. scan_en and test_mode reach every domain.
+# South: test. Chains 44-46 shift on fab_clk, 47 on reg_clk, and the others,
+# the partitions' from 48 on, on clk. scan_en and test_mode reach every domain.
 set core_bits {}
-for {set bit 0} {$bit < 128} {incr bit} {
+set chains [llength [get_ports scan_in*]]
+for {set bit 0} {$bit < $chains} {incr bit} {
   if {$bit < 44 || $bit > 47} {
     lappend core_bits $bit
   }

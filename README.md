@@ -34,7 +34,7 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Pass-through latency | 2 `fab_clk` cycles | 2, checked in every run | bench at 2dfcd31 |
 | Coverage | 90% of lines and branches | top 100% of lines and 99.9% of branches, partition 100% and 100% | `signoff run --only coverage` at 2dfcd31, tb/README.rst |
 | Mutants caught | 26 of 30 and 14 of 20 | top 30 of 30 and 19 of 20: survivor `bucket_read_done` stuck at 0 (passes only from the all-ones start of the mutation runs); partition 26 of 30 and 20 of 20 with the top's bench alone, as a release counts (27 of 30 with its own bench), survivors argued as timing-only or equivalent; every survivor argued in tb/README.rst, sections 4 and 6 | `signoff run --only mutants` at 597bf1b (top); `signoff run --only lock,design,bench,coverage,mutants` at 631b6d9 (partition) |
-| Cells, partition | 24,000 (estimate) | 70,256 at synthesis on the RTL of 2dfcd31 (sign-off's `size` figure, which passes); 60,989 and 4,809 buffers at trial synthesis | `signoff run --only size`, runs/part-relayout.rst, runs/trial-synthesis.rst |
+| Cells, partition | 24,000 (estimate) | 73,243 at synthesis on the RTL of ec24216 (sign-off's `size` figure, which passes; 70,256 on 2dfcd31); 60,989 and 4,809 buffers at trial synthesis | `signoff run --only size`, runs/part-relayout.rst, runs/trial-synthesis.rst |
 | Cells, top's own | 17,000 (estimate), size bar 51,000 | 56,108 (87,257 before the area work), over the bar | runs/top-area.rst |
 | SLVT share | at most 32% | partition 19.3% of cells, top 9.0% of cells, final databases | `make measure-slvt` in the clean-checkout run |
 | Scan chains | one domain, at most 512 flops | partition 21 chains of 504 to 505 flops on the placement of ec24216 (20 of 483 to 484 on the RTL of 7d19594); top 132 chains (48 of its own, 81 to 342 flops, and the partitions' 84) with 15,724 own flops; every chain shifted in simulation on the final databases | `make floorplan-check-part` at ec24216; `make scan-shift-part`, `make scan-shift-top` on R3 and the fourth pass (20 chains a partition) |
