@@ -51,7 +51,7 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Setup and hold at SS and FF, extracted; IR drop; DRC, LVS | limits files | partition, RTL of 7d19594 after four ECO rounds: setup -5.3 ps at SS (2 endpoints), hold met at every corner, IR drop, DRC and LVS pass; open: setup, clock slew 71.5 ps at 16 pins (TT), slew over 0.32 ns at 625 pins and capacitance at 1 pin (SS); SIGNOFF OPEN with 25 checks passed, once the two pending rows that nothing failed under any more were removed (runs/part-north-row.rst, section 8); top fifth pass: setup -1,317.4 ps at SS, hold -180.4 ps at SS, drop 12.2% (share 2.2%), DRC 3,646 markers, LVS 1,030 shorts, SIGNOFF FAIL with 17 checks passed; top sixth pass: setup -591.9 ps, hold -264.8 ps, 25,642 router violations | `signoff run signoff/bfc_part.toml --record` on the fourth ECO round (flow of 94c025f), runs/part-north-row.rst; `make signoff` on a clean checkout of 15ca6e2, runs/clean-signoff.rst; runs/top-sixth-pass.rst |
 | Clock arrival, partitions against the top's flops | same mean arrival | fifth pass, flat: partitions' port registers 131 to 144 ps after the top's (limit 50), spread 169 ps; sixth pass 103 to 121 ps (slow). The cause was views timed without their SPEF read back (223.5 ps of partition insertion delay where sign-off sees 373.5 ps); the trunk is now balanced to the measured 373.5 ps, not yet measured routed | `make measure-clock-arrival` in the clean-checkout run, runs/clean-signoff.rst; runs/top-seventh-pass.rst |
 | Flat timing across the partitions' edges | setup and hold met | slow: setup -500.6 ps (broadcast copy to a partition), hold -86.1 ps (broadcast copy to a partition); fast: hold -90.2 ps across the edge; whole design setup -1,317.4 ps, hold -136.4 ps at fast | `make flat-timing` in the clean-checkout run, runs/clean-signoff.rst |
-| `signoff --early` | passes | partition on its placed database (placement with taps, exceptions, constrained, sdc) and top on its synthesized netlist pass, on the outline at 50% | `.ci/run` with an empty HOME on a clean checkout of 3a86b1b (13 min 5 s beside other runs) |
+| `signoff --early` | passes | partition on its placed database (placement with taps, exceptions, constrained, sdc) and top on its synthesized netlist pass, on the outline at 50% | `.ci/run` with an empty HOME on a clean checkout of 0103f0b (22 min 55 s beside the partition's detailed route on 13 threads) |
 
 ## RTL freeze
 
@@ -191,7 +191,9 @@ signed off at either level.
   57%, after the egress's deeper chunk queues. After the clock tree the
   5% on-chip variation on about 880 ps of clock insertion costs two hold
   buffers on each `in_data` bit, and the outlier stores' write data miss
-  setup by up to 93 ps in the sign-off reading. The top is still to be laid out on the finished
+  setup by up to 93 ps in the sign-off reading. These figures are of the
+  top's netlist before the partitions' 21st scan chain, which adds four
+  scan ports (ec24216). The top is still to be laid out on the finished
   partition's views.
 - **Partition relayout.** The lane histograms' slots (6b85c07) added
   logic and 384 flops, so the partition now has 21 scan chains (ec24216)
@@ -308,6 +310,6 @@ signed off at either level.
   comparison and hand-off targets exist (runs/top-narrow.rst); on the
   sixth pass's base it reached global route with 104,779 units of
   overflow. It is not routed.
-- **CI.** `.ci/run` passed in 13 min 5 s from an empty clone and an empty
-  HOME at 3a86b1b, beside the partition's global-route trials (16 min 28 s
-  at 2e12177).
+- **CI.** `.ci/run` passed in 22 min 55 s from an empty clone and an empty
+  HOME at 0103f0b, beside the partition's detailed route on 13 threads
+  (13 min 5 s at 3a86b1b). Its mutation run gives 30 of 30 and 19 of 20.
