@@ -286,11 +286,13 @@ signed off at either level.
   cycle for 5% outliers in clustered bursts and in dense runs of outliers
   only, where the space check and the tile buffer's write port limit the
   rate (specification, section 12.3).
-- **Tests.** Two top and three partition mutants survive the benches and
-  are argued in tb/README.rst. The reset runs of the fabric and register
-  clocks share one bench run (`rst_fab_reg`), since a bench may have
-  twelve runs. `test=worst` bounds the code latency at the ports by
-  1,434 cycles to a tile's first output word; the latency to the last
+- **Tests.** One top mutant (`bucket_read_done`) and three partition
+  mutants survive the benches and are argued in tb/README.rst; the
+  partition's draw was last run at 631b6d9, before the histogram's slots.
+  The reset runs of the fabric and register clocks share one bench run
+  (`rst_fab_reg`), since a bench may have twelve runs. `test=worst`
+  measures the code latency at the ports as at most 1,435 cycles to a
+  tile's first output word (it fails above 2,048); the latency to the last
   codebook write (1,536 allowed) cannot be measured at the ports, and the
   bench may not probe inside the design. The four-state simulation passes
   on the RTL and on the netlists at da54a34; the memory models treat an
