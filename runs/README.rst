@@ -691,3 +691,13 @@ reach that stage or did not measure the figure.
      - -
      - 51.8% placed
      - part-relayout.rst
+   * - top, RTL of ec24216 (132 scan ports), placed on the partition's clock-tree views of 2d1cdc0
+     - bfc_top
+     - detailed placement
+     - +0.5 (placement repair)
+     - -
+     - -
+     - -
+     - -
+     - 58.4% of own area placed
+     - part-relayout.rst

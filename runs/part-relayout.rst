@@ -266,3 +266,17 @@ Detailed routing was started on it with 13 threads
 hand from the layout picture and not derived from the floorplan, so a
 change of the floorplan needs them checked again.
 
+The partition's clock-tree views of this placement were written and the
+top synthesized and placed on them with two threads (``make place-top
+PART_VIEWS=cts NUM_CORES=2``), beside the detailed route, to see the
+top's netlist with 132 scan ports in its floorplan. Placement repair ends
+at +0.5 ps, and the floorplan check passes 18 of 19 items. Utilization
+fails as before (58.4% against 57%), and the scan chains item passes with
+132 chains.
+
+.. code-block:: text
+
+   FAIL utilization: 58.4% (cells 13129, taps 289, macros 7412 over 35663 um2; target 51% to 57%)
+   PASS pin_sides: 2021 pins, 0 on a wrong edge or layer
+   PASS scan_chains: 132 chains of 0 to 423 flops, 0 scan flops off the chains
+

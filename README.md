@@ -41,7 +41,7 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Outline at RTL freeze | 1.6:1, partitions at 50%, top's own at 54% in the narrower outline | by the rule on the netlists of 7d19594: base 599.616 x 374.760 um (224,712 um2, over the locked goal of 216,650 um2 by 3.7%), narrower 599.616 x 352.274 um (211,230 um2), partitions of 247.914 x 166.860 um; the earlier 587.412 x 367.200 um met the goal with the partition at 52.9% | flow/bfc_top/config.mk, runs/part-north-row.rst |
 | Channels between partitions | at most 12 um | 11.958 um (vertical) and 11.976 um (horizontal) after the floorplan's step back onto the snap grid (12.006 and 12.024 um before); the own check holds the planned 12.000 um exactly and fails | `make measure-channels` on the thirteenth and fourteenth passes' global routes, runs/top-twelfth-pass.rst, signoff/pending |
 | North strip | 6% of the height, free | kept free; the keep-out check passes on the fourth pass's placement | `make floorplan-check-top`, runs/top-fourth-pass.rst |
-| Top placed, floorplan targets | utilization 54% of the top's own area, keep-outs, pin sides, macros, chains | RTL of 23a4474 (outlier stores in the inner stack): **58.5%** (13,153 um2 of cells, 289 of taps, 7,412 of macros over 35,663 um2), over the check's 57%; the other 18 items pass. Thirteenth pass, before the RTL changes: 54.0% | `make floorplan-check-top` on the placement of 2e12177 plus the build stores' move, runs/top-outlier-stack.rst; runs/top-twelfth-pass.rst |
+| Top placed, floorplan targets | utilization 54% of the top's own area, keep-outs, pin sides, macros, chains | RTL of ec24216 (132 scan ports) on the partition's clock-tree views of 2d1cdc0: **58.4%** (13,129 um2 of cells, 289 of taps, 7,412 of macros over 35,663 um2), over the check's 57%; the other 18 items pass (58.5% on the RTL of 23a4474). Thirteenth pass, before the RTL changes: 54.0% | `make floorplan-check-top` on the placement of ec24216 (runs/part-relayout.rst, section 6) and of 2e12177 plus the build stores' move (runs/top-outlier-stack.rst); runs/top-twelfth-pass.rst |
 | Top placed timing | within 5% of 1.0 ns | fifteenth pass: placement repair ends at +12.4 ps; thirteenth pass +37.9 ps | detailed placement's repair log, runs/top-clock-spine.rst, runs/top-twelfth-pass.rst |
 | Top after the clock tree | setup and hold met | RTL of 23a4474 on the partition's clock-tree views: the flow's repair ends at setup -47.1 ps (2 endpoints, an egress output register's gate enable) and hold met, with 2,175 hold buffers, 772 of them on `in_data`, where the 5% on-chip variation on about 880 ps of clock insertion leaves 120 ps between the port budget's reference register (early) and the input slots (late); timed as sign-off times the functional mode, setup -93.1 ps and hold -32.6 ps (placement parasitics). Seventeenth pass, before the RTL changes, on the finished partition's views: setup -4.6 ps and hold -12.9 ps | the tree stage's log and a scratch timing run, runs/top-outlier-stack.rst; runs/top-seventeenth-pass.rst |
 | Top global route | no overflow before detailed routing | RTL of 23a4474, clock-tree views: 10,218 units after 5 rounds, 2,003 after 10 (91 in the east column) 3,428 after 20, nearly all horizontal over the east partitions and in the horizontal channel, 981 after 35 and 87 at the end of 40 (24 in the east column) (10,757 after 10 with the build stores at the top of the outer stack, 21,944 with the outlier stores there); seventeenth pass, before the RTL changes: 20 units after 40 rounds (2,318 after 10), detailed routing started on it | runs/top-outlier-stack.rst, runs/top-seventeenth-pass.rst |
