@@ -27,12 +27,12 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Values accepted a cycle, workload | 24 | 24.000 (4,096 beats in 4,096 cycles) | `signoff run --only lock,design,bench,coverage,mutants` at 2dfcd31 |
-| Error bound after decoding | every value within 1/(2R) | all values of all twelve bench runs within the bound, raw values bit-exact | bench at 2dfcd31 |
+| Values accepted a cycle, workload | 24 | 24.000 (4,096 beats in 4,096 cycles) | `.ci/run` at 0103f0b (`signoff run --only lock,design,bench,coverage,mutants`) |
+| Error bound after decoding | every value within 1/(2R) | all values of all twelve bench runs within the bound, raw values bit-exact | bench in `.ci/run` at 0103f0b |
 | Rate on hard data | 24 while the output needs under 256 bits a beat (requirement 4) | 24.000 on sixteen tiles with the lanes of partition 0 set against each other (21.824 on the RTL of abb9e41, before the histogram's readout took its port first), on the model's worst case, on eight tiles of a field with noise of 28 steps at 201 output bits a beat with 2% outliers (22.036 on the RTL of 95830ea), on sixteen tiles meeting a new histogram word in every lane and beat at 196.5 output bits a beat (23.022 on four tiles before the histogram's held symbols, 22.064 on sixteen before the egress's block rule), on 16 tiles of spikes at 9.4% outliers (21.412 before the egress's spread record queues) and on 16 tiles of half-raw runs (23.985 before the write queue's new admission); **not met** above 196.5 output bits a beat without records on long runs, where a tile's chunks exceed what this egress's blocks of the output stages hold while the next tile starts, and above 244.5 by no allocation of the two output stages of requirement 3 (specification, section 12.3, condition 3) | bench `test=worst` at 60254d6 (set lanes) and 15d327f, `test=outliers5` at 0221feb, tests/unit/part_front, tests/unit/top_rtl |
 | Code latency | code ready within 1,536 cycles of a tile's last beat | first output word of a tile at most 1,435 cycles after its last beat at the ports (1,427 on the model's worst case, 1,422 on the noise case, 1,435 on the spread tiles; the bench's bound is 2,048, the latency plus a tile time of output); longest code latency 1,305 cycles in a scratch run with internal probes on random words, on the RTL before 6b85c07; at the builder's stage bounds 1,429 cycles plus the lanes' delays of the readout, up to 216 on built data (specification, section 12.4) | bench `test=worst` at 60254d6; doc/design_review.rst, R24 and R31 |
-| Pass-through latency | 2 `fab_clk` cycles | 2, checked in every run | bench at 2dfcd31 |
-| Coverage | 90% of lines and branches | top 100% of lines and 99.9% of branches, partition 100% and 100% | `signoff run --only coverage` at 2dfcd31, tb/README.rst |
+| Pass-through latency | 2 `fab_clk` cycles | 2, checked in every run | bench in `.ci/run` at 0103f0b |
+| Coverage | 90% of lines and branches | top 100% of lines and 99.9% of branches (one branch of the egress not reached), partition 100% and 100% | `signoff run --only coverage` in `.ci/run` at 0103f0b, tb/README.rst |
 | Mutants caught | 26 of 30 and 14 of 20 | top 30 of 30 and 19 of 20: survivor `bucket_read_done` stuck at 0 (passes only from the all-ones start of the mutation runs); partition at 83e02b3 25 of 30 and 20 of 20 with the top's bench alone, as a release counts, **below the 26** (26 of 30 with its own bench), three new survivors in the histogram's slot logic not yet answered; every survivor argued in tb/README.rst, sections 4 and 6 | `signoff run --only mutants` at 597bf1b (top) and 83e02b3 (partition); `signoff run --only lock,design,bench,coverage,mutants` at 631b6d9 (partition) |
 | Cells, partition | 24,000 (estimate) | 73,243 at synthesis on the RTL of ec24216 (sign-off's `size` figure, which passes; 70,256 on 2dfcd31); 60,989 and 4,809 buffers at trial synthesis | `signoff run --only size`, runs/part-relayout.rst, runs/trial-synthesis.rst |
 | Cells, top's own | 17,000 (estimate), size bar 51,000 | 56,108 (87,257 before the area work), over the bar | runs/top-area.rst |
