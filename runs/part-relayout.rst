@@ -262,9 +262,21 @@ placement parasitics, and the floorplan check passes all 14 items.
    Total          3492232       1215032           34.79%             0 /  0 /  0
 
 Detailed routing was started on it with 13 threads
-(``make route-part NUM_CORES=13``). The screens' boxes are placed by
-hand from the layout picture and not derived from the floorplan, so a
-change of the floorplan needs them checked again.
+(``make route-part NUM_CORES=13``), beside CI and the top's placement.
+Its passes ended at the counts below, and it was still running when this
+record was committed. After pass 5, 709 of the 885 markers lay in x 160
+to 170 um, y 100 to 110 um, mostly M2 shorts between the tile ring's
+nets and ``ram_data``, where the earlier route stalled (section 2). The
+cells there fill 37% of the area, with the ring's gated clock buffers.
+
+.. code-block:: text
+
+   Pass         0       1      2      3      4     5     6     7
+   Markers  38,975   9,910  8,432  1,757  1,055   885   749   665
+
+The screens' boxes are placed by hand from the layout picture and not
+derived from the floorplan, so a change of the floorplan needs them
+checked again.
 
 The partition's clock-tree views of this placement were written and the
 top synthesized and placed on them with two threads (``make place-top

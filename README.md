@@ -203,8 +203,11 @@ signed off at either level.
   target density of 0.75 with a 40% density screen over that band, and
   the route ends without overflow after 14 rounds with setup and hold met
   after the tree on placement parasitics (runs/part-relayout.rst, section
-  6). Detailed routing has been started on it; ECO rounds, finish, views
-  and sign-off follow. No routed partition of the current RTL exists yet.
+  6). Detailed routing has been started on it and stood at 665 markers
+  after 8 passes (38,975 after the first), most of them at one spot of
+  the ring's logic where the earlier route stalled; it was still running
+  when this state was committed. ECO rounds, finish, views and sign-off
+  follow. No routed partition of the current RTL exists yet.
 - **Requirement 4 above 196.5 output bits a beat.** The output stages hold
   30 blocks of 16 rows. The egress gives a chunk after the oldest a block
   while the chunks after the oldest hold at most 21, so no encoder waits
