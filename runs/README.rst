@@ -688,7 +688,7 @@ reach that stage or did not measure the figure.
      - -
      - +15.0, +15.0 after the tree
      - 155 after 30 (stopped); 0 after 14
-     - -
+     - 665 router markers after pass 7, still running
      - 51.8% placed
      - part-relayout.rst
    * - top, RTL of ec24216 (132 scan ports), placed on the partition's clock-tree views of 2d1cdc0
