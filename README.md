@@ -33,7 +33,7 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Code latency | code ready within 1,536 cycles of a tile's last beat | first output word of a tile at most 1,435 cycles after its last beat at the ports (1,427 on the model's worst case, 1,422 on the noise case, 1,435 on the spread tiles; the bench's bound is 2,048, the latency plus a tile time of output); longest code latency 1,305 cycles in a scratch run with internal probes on random words, on the RTL before 6b85c07; at the builder's stage bounds 1,429 cycles plus the lanes' delays of the readout, up to 216 on built data (specification, section 12.4) | bench `test=worst` at 60254d6; doc/design_review.rst, R24 and R31 |
 | Pass-through latency | 2 `fab_clk` cycles | 2, checked in every run | bench in `.ci/run` at 0103f0b |
 | Coverage | 90% of lines and branches | top 100% of lines and 99.9% of branches (one branch of the egress not reached), partition 100% and 100% | `signoff run --only coverage` in `.ci/run` at 0103f0b, tb/README.rst |
-| Mutants caught | 26 of 30 and 14 of 20 | top 30 of 30 and 19 of 20: survivor `bucket_read_done` stuck at 0 (passes only from the all-ones start of the mutation runs); partition at 83e02b3 25 of 30 and 20 of 20 with the top's bench alone, as a release counts, **below the 26** (26 of 30 with its own bench), three new survivors in the histogram's slot logic not yet answered; every survivor argued in tb/README.rst, sections 4 and 6 | `signoff run --only mutants` at 597bf1b (top) and 83e02b3 (partition); `signoff run --only lock,design,bench,coverage,mutants` at 631b6d9 (partition) |
+| Mutants caught | 26 of 30 and 14 of 20 | top 30 of 30 and 19 of 20: survivor `bucket_read_done` stuck at 0 (passes only from the all-ones start of the mutation runs); partition at 83e02b3 25 of 30 and 20 of 20 with the top's bench alone, as a release counts, **below the 26** (26 of 30 with its own bench), three new survivors in the histogram's slot logic, two equivalent by reasoning and one timing-only; every survivor argued in tb/README.rst, sections 4 and 6 | `signoff run --only mutants` at 597bf1b (top) and 83e02b3 (partition); `signoff run --only lock,design,bench,coverage,mutants` at 631b6d9 (partition) |
 | Cells, partition | 24,000 (estimate) | 73,243 at synthesis on the RTL of ec24216 (sign-off's `size` figure, which passes; 70,256 on 2dfcd31); 60,989 and 4,809 buffers at trial synthesis | `signoff run --only size`, runs/part-relayout.rst, runs/trial-synthesis.rst |
 | Cells, top's own | 17,000 (estimate), size bar 51,000 | 56,108 (87,257 before the area work), over the bar | runs/top-area.rst |
 | SLVT share | at most 32% | partition 19.3% of cells, top 9.0% of cells, final databases | `make measure-slvt` in the clean-checkout run |
@@ -292,9 +292,10 @@ signed off at either level.
 - **Tests.** One top mutant (`bucket_read_done`) survives the top's
   bench, argued in tb/README.rst. The partition's draw on the histogram
   with slots (83e02b3) catches 25 of 30 with the top's bench alone, one
-  below what binds at a release; three new survivors in the slot logic
-  (a slot level bit, and an empty slot's valid bit in the readout's and
-  the update's slot sums) are not yet analysed or answered.
+  below what binds at a release. Of its three new survivors in the slot
+  logic, two (an empty slot's valid bit in the terms of bins 2 and 3) are
+  equivalent by reasoning and one (a slot level bit) changes only the
+  readout's timing; none has a test yet.
   The reset runs of the fabric and register clocks share one bench run
   (`rst_fab_reg`), since a bench may have twelve runs. `test=worst`
   measures the code latency at the ports as at most 1,435 cycles to a
