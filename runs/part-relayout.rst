@@ -271,8 +271,7 @@ cells there fill 37% of the area, with the ring's gated clock buffers.
 Four buffered nets of the ring (``place8137`` and its neighbours, BUFx2
 and BUFx3) carry 57 to 88 loads each within about 12 x 10 um and take 254
 of the markers, and two inverter nets with 42 and 70 loads another 93.
-The global placer's screen does not reach them, because the legalizer
-and the repairs after global placement pack these loads together again.
+Why the screen left these loads packed together was not looked at.
 Padding the ring's cells in detailed placement, which the legalizer
 honours, has not been tried.
 
