@@ -688,15 +688,15 @@ reach that stage or did not measure the figure.
      - -
      - +15.0, +15.0 after the tree
      - 155 after 30 (stopped); 0 after 14
-     - 665 router markers after pass 7, still running
+     - 665 and 449 router markers after passes 7 and 9, still running
      - 51.8% placed
      - part-relayout.rst
    * - top, RTL of ec24216 (132 scan ports), placed on the partition's clock-tree views of 2d1cdc0
      - bfc_top
-     - detailed placement
-     - +0.5 (placement repair)
+     - clock tree
+     - +0.5 (placement repair), +0.5 after the tree
      - -
-     - -
+     - -1.6 after the tree (flow's repair)
      - -
      - -
      - 58.4% of own area placed

@@ -277,8 +277,8 @@ honours, has not been tried.
 
 .. code-block:: text
 
-   Pass         0       1      2      3      4     5     6     7
-   Markers  38,975   9,910  8,432  1,757  1,055   885   749   665
+   Pass         0       1      2      3      4     5     6     7     8     9
+   Markers  38,975   9,910  8,432  1,757  1,055   885   749   665   572   449
 
 The screens' boxes are placed by hand from the layout picture and not
 derived from the floorplan, so a change of the floorplan needs them
@@ -297,4 +297,9 @@ fails as before (58.4% against 57%), and the scan chains item passes with
    FAIL utilization: 58.4% (cells 13129, taps 289, macros 7412 over 35663 um2; target 51% to 57%)
    PASS pin_sides: 2021 pins, 0 on a wrong edge or layer
    PASS scan_chains: 132 chains of 0 to 423 flops, 0 scan flops off the chains
+
+The top's clock tree stage on the same views (``make cts-top
+PART_VIEWS=cts NUM_CORES=2``) ends with setup at +0.5 ps and hold at
+-1.6 ps (one outlier store's write data, RSZ-0064, 4,259 endpoints before
+repair), with placement parasitics. The top was not routed.
 
