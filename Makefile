@@ -76,6 +76,9 @@ place-part: floorplan-part
 cts-part: place-part
 grt-part: cts-part
 route-part: grt-part
+# Late router passes over the tile ring's hot spot take ten minutes each, so
+# the passes are bounded and the ECO stage reroutes what is left.
+route-part: export DETAILED_ROUTE_END_ITERATION := 28
 eco-part: route-part
 finish-part: eco-part
 
