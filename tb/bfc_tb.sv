@@ -222,6 +222,12 @@ module bfc_tb;
   int     latency_tiles = 0;
   longint first_word_cycle = 0;
 
+  // Per-tile latency lines, one name for each tile pushed with a name
+  string  latency_names[$];
+  longint tile_latency[$];
+  longint tile_last_beat[$];
+  longint tile_end_cycle = 0;
+
   // Port event times for the STATUS.busy reads
   real accept_time = 0.0;
   real tile_end_time = 0.0;
@@ -502,7 +508,13 @@ module bfc_tb;
       if (latency > build_latency_max)
         build_latency_max = latency;
       latency_tiles = latency_tiles + 1;
+      tile_latency.push_back(latency);
+      tile_last_beat.push_back(longint'(beats[beat_count - 1].cycle));
+      // A first word right behind the previous tile's last one waited for the port
+      if (latency_names.size() > 0)
+        $display("LATENCY %s %0d after_previous %0d", latency_names.pop_front(), latency, first_word_cycle - tile_end_cycle);
     end
+    tile_end_cycle = cycle;
     tile_epoch = -1;
     if (scale != beats[0].scale_a && scale != beats[0].scale_b)
       fail($sformatf("%s: R %h, the first beat expects %h or %h", where, scale, beats[0].scale_a, beats[0].scale_b));
@@ -1385,6 +1397,7 @@ module bfc_tb;
       "outliers":    run_outliers();
       "outliers5":   run_outliers5();
       "worst":       run_worst();
+      "latency":     run_latency();
       "stalls":      run_stalls();
       "rst_core":    run_rst_core();
       "rst_fab":     run_rst_fab();
@@ -2699,8 +2712,10 @@ module bfc_tb;
     compare_words = 1'b0;
     expect_write(8'h01, SCALE_ONE, 1'b0);
     start_segment();
-    for (int t = 0; t < 16; t++)
+    for (int t = 0; t < 16; t++) begin
+      latency_names.push_back($sformatf("spread %0d", t));
       push_spread_tile(t);
+    end
     check_segment("spread_values_per_cycle", "spread");
     check_idle_registers();
 
@@ -2714,6 +2729,7 @@ module bfc_tb;
       fail("no tile measured for the build latency");
     else if (build_latency_max > 2048)
       fail($sformatf("first word %0d cycles after the last beat, above 2,048", build_latency_max));
+    build_latency_max = 0;
 
     // Counts at a Huffman tie, each group in both banks. The first four tie
     // tiles are each followed by a spread tile and a slot tile. The spread
@@ -2722,14 +2738,18 @@ module bfc_tb;
     // readout without a pause. The first two slot tiles check losses and
     // the last two gains.
     for (int t = 0; t < 8; t++) begin
+      latency_names.push_back($sformatf("tie %0d", t));
       push_tie_tile(t / 2);
       if (t < 4) begin
+        latency_names.push_back($sformatf("spread %0d", 16 + t));
+        latency_names.push_back($sformatf("slot %0d %s", t, t >= 2 ? "gain" : "loss"));
         push_spread_tile(16 + t);
         push_slot_tile(t, t >= 2);
       end
     end
     wait_drained();
     check_idle_registers();
+    print_part_latency("tie_slot_build_latency_max");
 
     // Partition 0's lanes spend held symbols in turns, from a core reset
     pulse_core_reset(20.0);
@@ -2737,11 +2757,420 @@ module bfc_tb;
     expect_read(8'h01, SCALE_ONE);
     expect_write(8'h00, 32'h1, 1'b0);
     start_segment();
-    for (int t = 0; t < set_tile_count; t++)
+    for (int t = 0; t < set_tile_count; t++) begin
+      latency_names.push_back($sformatf("setlanes %0d", t));
       push_set_lanes_tile();
+    end
     check_segment("setlanes_values_per_cycle", "set lanes");
+    print_part_latency("setlanes_build_latency_max");
     if (records_checked != segment_records)
       fail($sformatf("set lanes: %0d outlier records, the tiles should hold none", records_checked - segment_records));
+    check_idle_registers();
+  endtask
+
+  // ------------------------------------------------------------
+  // Build latency under held symbols spent lane after lane
+  // ------------------------------------------------------------
+
+  // Slot pattern of a latency tile
+  int lat_words     = 4;
+  int lat_fill      = 4;
+  int lat_turn      = 0;
+  int lat_gap       = 3;
+  int lat_part_gap  = 2;
+  int lat_lanes     = 24;
+  int lat_order     = 0;
+  int lat_jitter    = 1;
+
+  int plan_word[4][512][6];
+  int plan_tile;
+  bit plan_pattern;
+  int plan_above[4][384];
+  int plan_current[4][384];
+  int plan_fallbacks = 0;
+  int plan_peak = 0;
+
+  function automatic int residual_of(input int symbol);
+    return symbol % 2 == 0 ? symbol / 2 : -(symbol + 1) / 2;
+  endfunction
+
+  // Value of the word's symbol nearest 0. In row 1 the value also keeps
+  // its difference from row 0 within 127, which holds the row within 254.
+  // With other set, the word's other symbol of the same sign is taken where
+  // the value stays within 200, so the counts spread over all four symbols.
+  function automatic int planned_value(input int prediction, input int word, input int step_left, input bit limited,
+                                       input bit other = 1'b0);
+    int best;
+    int second;
+    best   = 1 << 20;
+    second = 1 << 20;
+    for (int s = 4 * word; s < 4 * word + 4 && s < 255; s++) begin
+      int value;
+      int step;
+      value = prediction + residual_of(s);
+      step  = step_left + residual_of(s);
+      if (!limited || (step <= 127 && step >= -127))
+        if ((value < 0 ? -value : value) < (best < 0 ? -best : best))
+          best = value;
+    end
+    if (!other)
+      return best;
+
+    for (int s = 4 * word; s < 4 * word + 4 && s < 255; s++) begin
+      int value;
+      int step;
+      value = prediction + residual_of(s);
+      step  = step_left + residual_of(s);
+      if (value != best && (value > prediction) == (best > prediction) && (!limited || (step <= 127 && step >= -127)))
+        if ((value < 0 ? -value : value) < (second < 0 ? -second : second))
+          second = value;
+    end
+    return second <= 200 && second >= -200 ? second : best;
+  endfunction
+
+  // Fixed bit of a tile position, so that tile A is the same in every pair
+  function automatic bit position_bit(input int tile, input int p, input int b, input int l);
+    int unsigned mixed;
+    mixed = (unsigned'(tile) * 32'd7919 + unsigned'(p) * 32'd104729 + unsigned'(b) * 32'd613 + unsigned'(l) * 32'd17) * 32'd2654435761;
+    return mixed[19];
+  endfunction
+
+  // Words of one tile, K = lat_words. Without the pattern every lane steps
+  // through all 64 words. With it, every lane touches words 1 to K in beats
+  // 0 to K - 1 and fills their slots in turn from beat lat_fill, and the
+  // lanes then hit their K full words in K consecutive beats, one lane
+  // after the other. Other beats of rows 0 and 1 keep off words 1 to K,
+  // because a hit in a cycle the readout has not claimed reads the word and
+  // empties its slots.
+  function automatic void plan_latency_tile(input int tile, input bit pattern);
+    int turn_at[24];
+    int at;
+    plan_tile    = tile;
+    plan_pattern = pattern;
+    for (int q = 0; q < 24; q++)
+      turn_at[q] = -1000;
+    at = lat_fill + 7 * lat_words + lat_turn;
+    for (int k = 0; k < lat_lanes && k < 24; k++) begin
+      int lane;
+      int next;
+      lane = lat_order == 0 ? k : 6 * (k % 4) + k / 4;
+      next = lat_order == 0 ? k + 1 : 6 * ((k + 1) % 4) + (k + 1) / 4;
+      turn_at[lane] = at;
+      at = at + lat_words + (lane / 6 != next / 6 ? lat_part_gap : lat_gap);
+    end
+
+    for (int p = 0; p < partition_count; p++)
+      for (int l = 0; l < lane_count; l++)
+        for (int b = 0; b < 512; b++) begin
+          int w;
+          int q;
+          q = 6 * p + l;
+          w = (5 * b + 11 * l + 7 * p + 3 * tile) % 64;
+          if (pattern && b < 128) begin
+            if (w >= 1 && w <= lat_words)
+              w = w + 32;
+            if (b < lat_words)
+              w = b + 1;
+            else if (b >= lat_fill && b < lat_fill + 7 * lat_words)
+              w = (b - lat_fill) % lat_words + 1;
+            else if (b >= turn_at[q] && b < turn_at[q] + lat_words)
+              w = b - turn_at[q] + 1;
+          end
+          plan_word[p][b][l] = w;
+        end
+  endfunction
+
+  // A source tile under R = 1 from the planned words. Row 0 has nothing
+  // above it, and row 1 keeps its differences from row 0 small, so the
+  // pattern rows stay exact BF16 integers without a change of word.
+  task automatic push_planned_tile();
+    for (int b = 0; b < 512; b++) begin
+      logic [383:0] data;
+      int row;
+      row = b / 64;
+      if (b % 64 == 0)
+        for (int p = 0; p < partition_count; p++)
+          for (int c = 0; c < 384; c++)
+            plan_above[p][c] = row == 0 ? 0 : plan_current[p][c];
+
+      for (int p = 0; p < partition_count; p++)
+        for (int l = 0; l < lane_count; l++) begin
+          int column;
+          int left;
+          int upper_left;
+          int prediction;
+          int value;
+          column     = 6 * (b % 64) + l;
+          left       = column > 0 ? plan_current[p][column - 1] : 0;
+          upper_left = column > 0 ? plan_above[p][column - 1] : 0;
+          prediction = left + plan_above[p][column] - upper_left;
+          value      = planned_value(prediction, plan_word[p][b][l], left - upper_left, row == 1,
+                                      lat_jitter != 0 && !(plan_pattern && b < 128) && position_bit(plan_tile, p, b, l));
+
+          // Outside the pattern rows a value past 255 takes the word whose value lies nearest 0
+          if (value > 255 || value < -255) begin
+            plan_fallbacks = plan_fallbacks + 1;
+            for (int w = 0; w < word_count; w++) begin
+              int other;
+              other = planned_value(prediction, w, 0, 1'b0);
+              if ((other < 0 ? -other : other) < (value < 0 ? -value : value))
+                value = other;
+            end
+          end
+          if (value > 255 || value < -255)
+            fail($sformatf("latency tile: q %0d at beat %0d, lane %0d of partition %0d is no exact BF16 integer", value, b, l, p));
+          if ((value < 0 ? -value : value) > plan_peak)
+            plan_peak = value < 0 ? -value : value;
+          plan_current[p][column] = value;
+          data[16 * (6 * p + l) +: 16] = small_value(value);
+        end
+      push_beat(data, b % 64 == 63, b == 511);
+    end
+  endtask
+
+  function automatic string pattern_name();
+    return $sformatf("K%0d fill%0d turn%0d gap%0d/%0d lanes%0d order%0d", lat_words, lat_fill, lat_turn, lat_gap,
+                     lat_part_gap, lat_lanes, lat_order);
+  endfunction
+
+  // Tile A from an idle block and tile B right behind it. B's first rows
+  // meet A's readout, and A's first word leaves within a few cycles of its
+  // code, so A's latency moves with its readout alone.
+  task automatic latency_pair(input string name, input bit spread_first, input bit pattern, output longint latency);
+    latency_names.push_back({name, " A"});
+    latency_names.push_back({name, " B"});
+    // The same spread tile in every pair
+    if (spread_first) begin
+      void'($urandom(5));
+      push_spread_tile(5);
+    end
+    else begin
+      plan_latency_tile(0, 1'b0);
+      push_planned_tile();
+    end
+    plan_latency_tile(1, pattern);
+    push_planned_tile();
+    wait_drained();
+    wait_clk(100);
+    latency = tile_latency[tile_latency.size() - 2];
+`ifdef LAT_PROBE
+    print_probe({name, " A"}, tile_latency.size() - 2);
+`endif
+  endtask
+
+`ifdef LAT_PROBE
+  // Diagnostic build only. Each partition's last histogram word and the
+  // codebook broadcast's last word, seen on the partitions' ports.
+  longint probe_hist_last0[$];
+  longint probe_hist_last1[$];
+  longint probe_hist_last2[$];
+  longint probe_hist_last3[$];
+  longint probe_cb_last[$];
+  longint probe_cb_first[$];
+  longint probe_words0[$];
+  longint probe_words1[$];
+  longint probe_words2[$];
+  longint probe_words3[$];
+
+  always @(posedge clk)
+    if (rst_n) begin
+      if (dut.u_part0.hist_valid)
+        probe_words0.push_back(cycle);
+      if (dut.u_part1.hist_valid)
+        probe_words1.push_back(cycle);
+      if (dut.u_part2.hist_valid)
+        probe_words2.push_back(cycle);
+      if (dut.u_part3.hist_valid)
+        probe_words3.push_back(cycle);
+      if (dut.u_part0.hist_valid && dut.u_part0.hist_last)
+        probe_hist_last0.push_back(cycle);
+      if (dut.u_part1.hist_valid && dut.u_part1.hist_last)
+        probe_hist_last1.push_back(cycle);
+      if (dut.u_part2.hist_valid && dut.u_part2.hist_last)
+        probe_hist_last2.push_back(cycle);
+      if (dut.u_part3.hist_valid && dut.u_part3.hist_last)
+        probe_hist_last3.push_back(cycle);
+      if (dut.u_part0.cb_valid && dut.u_part0.cb_last)
+        probe_cb_last.push_back(cycle);
+      if (dut.u_part0.cb_valid && dut.u_part0.cb_index == 0)
+        probe_cb_first.push_back(cycle);
+    end
+
+  // Times of tile n, from its last beat on in_
+  function automatic void print_probe(input string name, input int tile);
+    longint beat;
+    beat = tile_last_beat[tile];
+    $display("PROBE %s readout %0d %0d %0d %0d code %0d to %0d", name, probe_hist_last0[tile] - beat, probe_hist_last1[tile] - beat,
+             probe_hist_last2[tile] - beat, probe_hist_last3[tile] - beat, probe_cb_first[tile] - beat, probe_cb_last[tile] - beat);
+    print_word_times("0", probe_words0, tile > 0 ? probe_hist_last0[tile - 1] : 0, probe_hist_last0[tile], beat);
+    print_word_times("1", probe_words1, tile > 0 ? probe_hist_last1[tile - 1] : 0, probe_hist_last1[tile], beat);
+    print_word_times("2", probe_words2, tile > 0 ? probe_hist_last2[tile - 1] : 0, probe_hist_last2[tile], beat);
+    print_word_times("3", probe_words3, tile > 0 ? probe_hist_last3[tile - 1] : 0, probe_hist_last3[tile], beat);
+  endfunction
+
+  // Word cycles of one partition's tile, from the tile's last beat
+  function automatic void print_word_times(input string part, input longint words[$], input longint after, input longint last,
+                                           input longint beat);
+    string line;
+    line = "";
+    foreach (words[i])
+      if (words[i] > after && words[i] <= last)
+        line = {line, $sformatf(" %0d", words[i] - beat)};
+    $display("PROBEWORDS %s%s", part, line);
+  endfunction
+`endif
+
+  function automatic void set_pattern(input int words, input int gap, input int lanes, input int order);
+    lat_words    = words;
+    lat_fill     = words;
+    lat_turn     = 0;
+    lat_gap      = gap;
+    lat_part_gap = 2;
+    lat_lanes    = lanes;
+    lat_order    = order;
+  endfunction
+
+  task automatic pattern_figure(input string figure, input bit spread_first, input longint base);
+    longint latency;
+    latency_pair(figure, spread_first, 1'b1, latency);
+    $display("FIGURE latency_%s %0d", figure, latency);
+    $display("FIGURE latency_%s_delay %0d", figure, latency - base);
+    note($sformatf("%s: %s", figure, pattern_name()));
+  endtask
+
+  longint run_chain_max;
+
+  // Full tiles back to back, each one's first rows against its
+  // predecessor's readout
+  task automatic latency_chain(input string figure, input bit pattern, input int tiles);
+    start_segment();
+    build_latency_max = 0;
+    for (int t = 0; t < tiles; t++) begin
+      latency_names.push_back($sformatf("%s %0d", figure, t));
+      plan_latency_tile(2 + t, pattern);
+      push_planned_tile();
+    end
+    check_segment($sformatf("%s_values_per_cycle", figure), figure);
+`ifdef LAT_PROBE
+    for (int t = 0; t < tiles; t++)
+      print_probe($sformatf("%s %0d", figure, t), tile_latency.size() - tiles + t);
+`endif
+    if (records_checked != segment_records)
+      fail($sformatf("%s: %0d outlier records, the tiles should hold none", figure, records_checked - segment_records));
+    run_chain_max = build_latency_max;
+    print_part_latency($sformatf("%s_build_latency_max", figure));
+    wait_clk(100);
+  endtask
+
+  task automatic run_latency();
+    longint base;
+    longint latency;
+    watchdog_ns = 20000000.0;
+    power_up(20.0);
+    wait_clk(10);
+    measure_latency = 1'b1;
+    enable_core(SCALE_ONE);
+    void'($value$plusargs("lat_jitter=%d", lat_jitter));
+
+    // Readout without held symbols
+    latency_pair("base", 1'b0, 1'b0, base);
+    $display("FIGURE latency_base %0d", base);
+    latency_pair("spread", 1'b1, 1'b0, latency);
+    $display("FIGURE latency_spread %0d", latency);
+
+    // Sweeps of the pattern, back to back and from idle
+    if ($test$plusargs("lat_chain_sweep")) begin
+      for (int words = 3; words <= 7; words++)
+        for (int gap = 2; gap <= 4; gap++)
+          for (int lanes = 6; lanes <= 24; lanes = lanes + 6) begin
+            set_pattern(words, gap, lanes, 0);
+            latency_chain("chain", 1'b1, 8);
+            $display("CHAINSWEEP %s max %0d", pattern_name(), run_chain_max);
+          end
+    end
+    else if ($test$plusargs("lat_sweep")) begin
+      int words_first;
+      int words_last;
+      int fill_last;
+      int turn_first;
+      int turn_last;
+      int gap_first;
+      int gap_last;
+      int part_first;
+      int part_last;
+      int lanes_step;
+      int order_first;
+      int order_last;
+      void'($value$plusargs("lat_words=%d", lat_words));
+      void'($value$plusargs("lat_turn=%d", lat_turn));
+      void'($value$plusargs("lat_gap=%d", lat_gap));
+      void'($value$plusargs("lat_part_gap=%d", lat_part_gap));
+      void'($value$plusargs("lat_order=%d", lat_order));
+      words_first = lat_words;
+      words_last  = lat_words;
+      fill_last   = 0;
+      turn_first  = lat_turn;
+      turn_last   = lat_turn;
+      gap_first   = lat_gap;
+      gap_last    = lat_gap;
+      part_first  = lat_part_gap;
+      part_last   = lat_part_gap;
+      lanes_step  = 24;
+      order_first = lat_order;
+      order_last  = lat_order;
+      void'($value$plusargs("lat_words_last=%d", words_last));
+      void'($value$plusargs("lat_fill_last=%d", fill_last));
+      void'($value$plusargs("lat_turn_first=%d", turn_first));
+      void'($value$plusargs("lat_turn_last=%d", turn_last));
+      void'($value$plusargs("lat_gap_last=%d", gap_last));
+      void'($value$plusargs("lat_part_gap_last=%d", part_last));
+      void'($value$plusargs("lat_lanes_step=%d", lanes_step));
+      void'($value$plusargs("lat_order_last=%d", order_last));
+      for (int order = order_first; order <= order_last; order++)
+        for (int words = words_first; words <= words_last; words++)
+          for (int fill = 0; fill <= fill_last; fill++)
+            for (int turn = turn_first; turn <= turn_last; turn++)
+              for (int gap = gap_first; gap <= gap_last; gap++)
+                for (int part_gap = part_first; part_gap <= part_last; part_gap++)
+                  for (int lanes = lanes_step; lanes <= 24; lanes = lanes + lanes_step) begin
+                    lat_order    = order;
+                    lat_words    = words;
+                    lat_fill     = words + fill;
+                    lat_turn     = turn;
+                    lat_gap      = gap;
+                    lat_part_gap = part_gap;
+                    lat_lanes    = lanes;
+                    latency_pair(pattern_name(), 1'b0, 1'b1, latency);
+                    $display("SWEEP %s latency %0d delay %0d", pattern_name(), latency, latency - base);
+                  end
+    end
+    else begin
+      // Three beats of reads between turns, the best gap of the sweep. The
+      // next lane's claims return only after the merges resume.
+      set_pattern(4, 3, 1, 0);
+      pattern_figure("one_lane", 1'b0, base);
+      set_pattern(4, 3, 6, 0);
+      pattern_figure("one_partition", 1'b0, base);
+      set_pattern(3, 3, 24, 0);
+      pattern_figure("three_words", 1'b0, base);
+      set_pattern(7, 3, 24, 0);
+      pattern_figure("seven_words", 1'b0, base);
+      set_pattern(4, 3, 24, 1);
+      pattern_figure("partitions_alternate", 1'b0, base);
+      set_pattern(4, 3, 24, 0);
+      pattern_figure("all_lanes", 1'b0, base);
+      pattern_figure("spread_all_lanes", 1'b1, latency);
+
+      // Back to back
+      latency_chain("chain_plain", 1'b0, 16);
+      set_pattern(4, 3, 0, 0);
+      latency_chain("chain_filled", 1'b1, 16);
+      set_pattern(4, 3, 24, 0);
+      latency_chain("chain_slots", 1'b1, 16);
+    end
+    note($sformatf("largest |q| %0d, %0d values moved to another word", plan_peak, plan_fallbacks));
+    if (records_checked != 0)
+      fail($sformatf("%0d outlier records, the latency tiles should hold none", records_checked));
     check_idle_registers();
   endtask
 

@@ -30,7 +30,7 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Values accepted a cycle, workload | 24 | 24.000 (4,096 beats in 4,096 cycles) | `.ci/run` at 0103f0b (`signoff run --only lock,design,bench,coverage,mutants`) |
 | Error bound after decoding | every value within 1/(2R) | all values of all twelve bench runs within the bound, raw values bit-exact | bench in `.ci/run` at 0103f0b |
 | Rate on hard data | 24 while the output needs under 256 bits a beat (requirement 4) | 24.000 on sixteen tiles with the lanes of partition 0 set against each other (21.824 on the RTL of abb9e41, before the histogram's readout took its port first), on the model's worst case, on eight tiles of a field with noise of 28 steps at 201 output bits a beat with 2% outliers (22.036 on the RTL of 95830ea), on sixteen tiles meeting a new histogram word in every lane and beat at 196.5 output bits a beat (23.022 on four tiles before the histogram's held symbols, 22.064 on sixteen before the egress's block rule), on 16 tiles of spikes at 9.4% outliers (21.412 before the egress's spread record queues) and on 16 tiles of half-raw runs (23.985 before the write queue's new admission); **not met** above 196.5 output bits a beat without records on long runs, where a tile's chunks exceed what this egress's blocks of the output stages hold while the next tile starts, and above 244.5 by no allocation of the two output stages of requirement 3 (specification, section 12.3, condition 3) | bench `test=worst` at 60254d6 (set lanes) and 15d327f, `test=outliers5` at 0221feb, tests/unit/part_front, tests/unit/top_rtl |
-| Code latency | code ready within 1,536 cycles of a tile's last beat | first output word of a tile at most 1,435 cycles after its last beat at the ports (1,427 on the model's worst case, 1,422 on the noise case, 1,435 on the spread tiles; the bench's bound is 2,048, the latency plus a tile time of output); longest code latency 1,305 cycles in a scratch run with internal probes on random words, on the RTL before 6b85c07; at the builder's stage bounds 1,429 cycles plus the lanes' delays of the readout, up to 216 on built data (specification, section 12.4) | bench `test=worst` at 60254d6; doc/design_review.rst, R24 and R31 |
+| Code latency | code ready within 1,536 cycles of a tile's last beat | first output word of a tile at most 1,435 cycles after its last beat at the ports (1,427 on the model's worst case, 1,422 on the noise case, 1,435 on the spread tiles; the bench's bound is 2,048, the latency plus a tile time of output); longest code latency 1,305 cycles in a scratch run with internal probes on random words, on the RTL before 6b85c07; at the builder's stage bounds 1,429 cycles plus the lanes' delays of the readout, up to 216 on built data (specification, section 12.4); slots spent lane after lane in all 24 lanes: at most 43 cycles of delay from idle, codes complete within 1,138 cycles (probe build), first word up to 1,549 cycles after the last beat back to back | bench `test=worst` at 60254d6; bench `test=latency` (tb/README.rst, section 7); doc/design_review.rst, R24 and R31 |
 | Pass-through latency | 2 `fab_clk` cycles | 2, checked in every run | bench in `.ci/run` at 0103f0b |
 | Coverage | 90% of lines and branches | top 100% of lines and 99.9% of branches (one branch of the egress not reached), partition 100% and 100% | `signoff run --only coverage` in `.ci/run` at 0103f0b, tb/README.rst |
 | Mutants caught | 26 of 30 and 14 of 20 | top 30 of 30 and 19 of 20: survivor `bucket_read_done` stuck at 0 (passes only from the all-ones start of the mutation runs); partition at 83e02b3 25 of 30 and 20 of 20 with the top's bench alone, as a release counts, **below the 26** (26 of 30 with its own bench), three new survivors in the histogram's slot logic, two equivalent by reasoning and one timing-only; every survivor argued in tb/README.rst, sections 4 and 6 | `signoff run --only mutants` at 597bf1b (top) and 83e02b3 (partition); `signoff run --only lock,design,bench,coverage,mutants` at 631b6d9 (partition) |
@@ -229,7 +229,15 @@ signed off at either level.
   spend full slots in every lane in turn could delay a code by up to 216
   cycles, 109 beyond the 1,536-cycle target at the builder's stage bounds
   (specification, section 12.4). The unit test's slot attack loses 41
-  cycles in one partition. No such case has been run at the top.
+  cycles in one partition. At the top the bench's `latency` run (selected
+  by hand, not among the twelve runs) fills slots in all 24 lanes and
+  spends them lane after lane. No pattern of its 1,260 variants delayed a
+  tile from idle by more than 43 cycles, and a build with probes on the
+  partitions' histogram and codebook ports saw every code complete within
+  1,138 cycles. Back to back, a tile's first word left up to 1,549 cycles
+  after its last beat, 2 cycles after the previous tile's last word
+  (tb/README.rst, section 7). The bound of 216 is not shown to be reached
+  or excluded.
 
 - **Top routing.** The seventeenth pass, the first on the finished
   partition's views, ends global routing at 20 units of overflow in 16
