@@ -82,8 +82,9 @@ route-part: export DETAILED_ROUTE_END_ITERATION := 28
 eco-part: route-part
 finish-part: eco-part
 
-# Timing repair on the routed database (scripts/eco.tcl), in two rounds.
-# The first takes the router's own result into 5_4_eco.odb; the second
+# Timing repair on the routed database (scripts/eco.tcl), in four rounds.
+# The first takes the router's own result into 5_4_eco.odb, with the nets
+# of the router's last violations routed again in at most 16 passes; the second
 # repairs slew on the extracted wires, swaps hold buffers off failing setup
 # paths, repairs timing again and reroutes the nets of the first round's
 # router violations, into 5_4_eco2.odb; the third only swaps hold buffers
@@ -117,7 +118,7 @@ part_eco = if [ -f $(PART_DIR)/5_4_$(1).odb ]; then \
 
 eco-part:
 	$(call stage,prepare bfc_part,eco,$(PART_RTL))
-	$(call part_eco,eco,5_3_fillcell,)
+	$(call part_eco,eco,5_3_fillcell,ECO_DRC_IN=$(PART_DIR)/reports/5_route_drc.rpt ECO_ROUTE_ITERATIONS=16)
 	$(call part_eco,eco2,5_4_eco,ECO_TRIM_HOLD=1 ECO_TRIM_WINDOW=30 ECO_SETUP_MARGIN=20 ECO_DRC_IN=$(PART_DIR)/5_4_eco_drc.rpt)
 	$(call part_eco,eco3,5_4_eco2,ECO_SKIP_REPAIR=1 ECO_TRIM_HOLD=1 ECO_TRIM_WINDOW=30 ECO_DRC_IN=$(PART_DIR)/5_4_eco2_drc.rpt)
 	$(call part_eco,eco4,5_4_eco3,ECO_FOOTPRINT_ONLY=1 ECO_SETUP_MARGIN=5)
