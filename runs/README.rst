@@ -688,16 +688,26 @@ reach that stage or did not measure the figure.
      - -
      - +15.0, +15.0 after the tree
      - 155 after 30 (stopped); 0 after 14
-     - 665 and 449 router markers after passes 7 and 9, still running
+     - 665 and 449 router markers after passes 7 and 9; rerun bounded at 28 passes (6e529b1): 112, 89 and 75 after passes 18, 20 and 24, 85 of 89 in the read multiplexer's spot, still running
      - 51.8% placed
+     - part-relayout.rst
+   * - partition as above, read multiplexer's cells spread between their two middle pins (trial, not committed)
+     - bfc_part
+     - global route
+     - +0.73 after the tree
+     - -
+     - +15.0 after the tree
+     - 0 after 33
+     - -
+     - -
      - part-relayout.rst
    * - top, RTL of ec24216 (132 scan ports), placed on the partition's clock-tree views of 2d1cdc0
      - bfc_top
-     - clock tree
+     - global route (40 rounds, two threads)
      - +0.5 (placement repair), +0.5 after the tree
      - -
      - -1.6 after the tree (flow's repair)
-     - -
+     - 769 after 35 rounds (1,725 after 10), east half
      - -
      - 58.4% of own area placed
      - part-relayout.rst

@@ -303,3 +303,106 @@ PART_VIEWS=cts NUM_CORES=2``) ends with setup at +0.5 ps and hold at
 -1.6 ps (one outlier store's write data, RSZ-0064, 4,259 endpoints before
 repair), with placement parasitics. The top was not routed.
 
+
+7. Hot spot of the detailed route
+=================================
+
+The cells in the hot spot were counted on the global route's database
+(``5_1_grt.odb``) in a box of x 158 to 172 um and y 98 to 112 um. Of
+its 374 cells, 337 belong to ``u_tile_buffer`` and 245 of those are
+AO221x1, the tile buffer's read multiplexer, which selects the word of one
+of the five tile buffer macros. Of the multiplexer's 271 AO221x1 cells,
+191 lie in the one 10 x 10 um bin from x 160 and y 100 um.
+
+.. code-block:: text
+
+   masters: AO221x1_ASAP7_75t_SL 245 BUFx24_ASAP7_75t_L 26 HB4xp67_ASAP7_75t_R 18 SDFHx1_ASAP7_75t_L 17 ...
+   net 84 87 u_tile_buffer/net8141
+   net 83 89 u_tile_buffer/net8136
+   net 82 88 u_tile_buffer/net8135
+   net 71 71 u_tile_buffer/_04262_
+
+(Cell count in the box, then for each net its pins in the box and in
+all.) The four nets with 82 to 89 loads are the select lines of the
+multiplexer, buffered by placement repair (BUFx3 ``place8137`` and its
+neighbours). Each bit's inputs come from the five macros along the south
+edge, whose centres lie at x 90, 123, 155, 188 and 221 um, so every bit
+is drawn to the same point above tile buffer 2, between its mouth and
+codebook 0's corner. The cells fill only 37% of the box, but their pin
+density (six pins on M1 for each AO221x1) is what the router cannot
+resolve on M2. The density screen of section 6 did not move them, because
+the multiplexer's cells are not placed by the global placer at all.
+``bfc_lift_ring_cells`` (``flow/bfc_part/legalize.tcl``) holds every cell
+on a tile buffer's pins at the mean x of those pins, in 48 rows above the
+ring, and the tile buffers' data pins lie on their west edges (x 81.5,
+114.2, 147.0, 179.7 and 212.4 um). Each multiplexer cell that joins
+buffers 2 and 3 therefore gets x 163.3 um, and the legalizer spreads the
+stack only locally.
+
+A trial in a build folder of its own spread each group of cells with the
+same pins evenly between its two middle pins, where a cell's distance to
+its macro pins is least and does not change, and kept everything else.
+It was judged at placement and global route only:
+
+=============================================  ==========  ==========
+Figure                                         Committed   Spread
+=============================================  ==========  ==========
+multiplexer cells in the fullest 10 um bin     191         63
+signal pins in the fullest 5 um bin            618         546
+setup after the tree (placement parasitics)    +0.89 ps    +0.73 ps
+global route: rounds to no overflow            14          33
+global route: wire length                      860 mm      881 mm
+=============================================  ==========  ==========
+
+Its detailed route was not run, since the committed route was still
+running and two routers do not fit in the machine's memory. A trial that
+only padded the multiplexer's cells by two sites and lowered the screen
+to 15% over the bin left 186 of them in the bin, as the cells stay held
+during global placement.
+
+The router is now bounded at 28 passes (6e529b1), since its late passes
+over this spot took 8 to 30 minutes each, one worker on the spot while the
+others waited. The first ECO round routes the nets of the router's last
+violations again, in at most 16 passes (f91731a). The route was started
+again from the same global route with 13 threads and repeated the earlier
+counts pass for pass, then went on:
+
+.. code-block:: text
+
+   Pass     17    18    19    20    21    22    23    24
+   Markers  142   112   102    89    81    77    75    75
+
+After pass 20, 85 of its 89 markers lay in the box above (49 M2 end-of-line
+keep-outs, 14 shorts, 12 spacing). When this record was committed the
+router was in pass 25 of 28, and the ECO rounds, finish, views and sign-off
+run of the partition had not started.
+
+8. Top global route on the clock-tree views
+===========================================
+
+The top of section 6 (RTL of ec24216, partition views from the clock-tree
+stage of 2d1cdc0) was globally routed with the flow's 40 rounds on two
+threads, beside the partition's detailed route (``make grt-top
+PART_VIEWS=cts TOP_DEPS=none NUM_CORES=2``). Overflow in the reports that
+the router writes every fifth round (gcells over capacity), against the
+seventeenth pass on the finished views of the earlier RTL
+(runs/top-seventeenth-pass.rst):
+
+======  ==========  ================
+Round   This run    Seventeenth pass
+======  ==========  ================
+5       10,162      10,078
+10      1,663       2,205
+15      3,829       154
+20      3,511       80
+25      1,338       28
+30      772         15
+35      758         3
+======  ==========  ================
+
+After round 35, 713 of the 758 gcells over capacity are horizontal and lie
+over the east half of the die (x 250 to 550 um), with one long net
+(``net18611``) in 136 of them and a codebook broadcast bit (``cb_data[156]``)
+in 106. Why the overflow rose again after round 10 was not looked at, and
+the run's final report was not read when this was written. The top waits
+for the partition's final views in any case.
