@@ -707,7 +707,7 @@ reach that stage or did not measure the figure.
      - +0.5 (placement repair), +0.5 after the tree
      - -
      - -1.6 after the tree (flow's repair)
-     - 769 after 35 rounds (1,725 after 10), east half
+     - 107 after 40 rounds (M6 51), 1,725 after 10, east half
      - -
      - 58.4% of own area placed
      - part-relayout.rst

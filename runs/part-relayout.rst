@@ -403,6 +403,15 @@ Round   This run    Seventeenth pass
 After round 35, 713 of the 758 gcells over capacity are horizontal and lie
 over the east half of the die (x 250 to 550 um), with one long net
 (``net18611``) in 136 of them and a codebook broadcast bit (``cb_data[156]``)
-in 106. Why the overflow rose again after round 10 was not looked at, and
-the run's final report was not read when this was written. The top waits
-for the partition's final views in any case.
+in 106. The final report, after 4 h 25 min of routing, gives 107 units
+(M6 51, M5 23, M4 14), against 20 on the seventeenth pass, and 2,362 mm
+of wire (2,138 mm):
+
+.. code-block:: text
+
+   M5             1355846        481873           35.54%             0 /  1 / 23
+   M6             2267908        601829           26.54%             1 /  0 / 51
+   Total         11140392       3594590           32.27%             3 /  3 / 107
+
+Why the overflow rose again after round 10 was not looked at. The top
+waits for the partition's final views in any case.

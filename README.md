@@ -170,8 +170,8 @@ to 75 markers after pass 24, nearly all in one spot where the flow holds
 the tile buffers' read multiplexer (runs/part-relayout.rst, sections 6
 and 7); a placement that spreads those cells is tried only to global
 route. The top's global route on the partition's clock-tree views of the
-same RTL ends at 769 units after 35 rounds, horizontal over the east
-partitions (runs/part-relayout.rst, section 8). The last sign-off runs are of the RTL of
+same RTL ends at 107 units after 40 rounds, most of them horizontal over
+the east partitions (runs/part-relayout.rst, section 8). The last sign-off runs are of the RTL of
 7d19594: the partition's on its fourth ECO round (SIGNOFF OPEN, 25 checks
 passed; open: setup -5.3 ps, clock slew, slew; runs/part-north-row.rst,
 section 8) and the top's the clean-checkout run of 15ca6e2 (SIGNOFF FAIL,
