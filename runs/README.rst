@@ -683,12 +683,12 @@ reach that stage or did not measure the figure.
      - part-relayout.rst
    * - partition, 21 scan chains (ec24216): density 0.75; 0.75 with the 40% screen (2d1cdc0, taken)
      - bfc_part
-     - global route; detailed route started on the second
+     - global route; detailed route on the second
      - +0.22, +0.89 after the tree
      - -
      - +15.0, +15.0 after the tree
      - 155 after 30 (stopped); 0 after 14
-     - 665 and 449 router markers after passes 7 and 9; rerun bounded at 28 passes (6e529b1): 112, 89 and 75 after passes 18, 20 and 24, 85 of 89 in the read multiplexer's spot, still running
+     - 665 and 449 router markers after passes 7 and 9; rerun bounded at 28 passes (6e529b1): 112, 89 and 75 after passes 18, 20 and 24, 27 at its end after pass 28, all in the read multiplexer's spot
      - 51.8% placed
      - part-relayout.rst
    * - partition as above, read multiplexer's cells spread between their two middle pins (trial, not committed)

@@ -369,13 +369,17 @@ counts pass for pass, then went on:
 
 .. code-block:: text
 
-   Pass     17    18    19    20    21    22    23    24
-   Markers  142   112   102    89    81    77    75    75
+   Pass     17    18    19    20    21    22    23    24    25    26    27    28
+   Markers  142   112   102    89    81    77    75    75    75    75    27    27
 
 After pass 20, 85 of its 89 markers lay in the box above (49 M2 end-of-line
-keep-outs, 14 shorts, 12 spacing). When this record was committed the
-router was in pass 25 of 28, and the ECO rounds, finish, views and sign-off
-run of the partition had not started.
+keep-outs, 14 shorts, 12 spacing). Pass 27, which the router names its
+stubborn tiles pass, took the count from 75 to 27, and the run ended after
+its 29 passes (0 to 28) in 5 h 29 min (peak 29.7 GB) with 27 markers on
+23 nets, every one of them in the box (10 shorts, 7 M2 end-of-line
+keep-outs, 6 spacing; 15 on M2). The ECO rounds were started on it
+(``make eco-part NUM_CORES=14``); their results were not in when this
+record was committed.
 
 8. Top global route on the clock-tree views
 ===========================================

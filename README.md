@@ -47,7 +47,7 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Top global route | no overflow before detailed routing | RTL of 23a4474, clock-tree views: 10,218 units after 5 rounds, 2,003 after 10 (91 in the east column) 3,428 after 20, nearly all horizontal over the east partitions and in the horizontal channel, 981 after 35 and 87 at the end of 40 (24 in the east column) (10,757 after 10 with the build stores at the top of the outer stack, 21,944 with the outlier stores there); seventeenth pass, before the RTL changes: 20 units after 40 rounds (2,318 after 10), detailed routing started on it | runs/top-outlier-stack.rst, runs/top-seventeenth-pass.rst |
 | Partition placed timing | within 5% of 1.0 ns | floorplan of fbfb84d (wider channel mouths): setup met after the tree (+2.2 ps), hold met, placement parasitics; RTL of 2dfcd31 on the floorplan before: setup met after the tree (+1.7 ps) and hold +15.0 ps with placement parasitics, -109 ps with global-route parasitics (achievable period 1,109 ps, no repair there); earlier RTL routed -251.1 ps at SS in R3, -66.5 ps after the ECO stage (sign-off) | runs/part-relayout.rst, runs/part-routed.rst, runs/clean-signoff.rst |
 | Partition utilization | 50% | 51.8% placed on the RTL of ec24216 (10,044 um2 of cells, 63 of taps, 10,861 of macros over 40,476 um2); 50.6% on the RTL of 2dfcd31 | `make floorplan-check-part` on the placement of ec24216, runs/part-relayout.rst |
-| Routing, GDS, extraction | both levels routed, clean | partition on the RTL of 2dfcd31: global route 239 units, detailed route stalled at 188 markers after 23 passes and stopped; global route 43 units with the wider channel mouths of fbfb84d, not yet routed (runs/part-relayout.rst, sections 2 and 5); partition on the RTL of 7d19594 at 50%: global route 251 units of overflow; detailed route to the router's end (57 passes, 3 shorts at codebook 0's pins), then four ECO rounds on the routed database, the last router pass at 0 violations, DRC and LVS clean (runs/part-north-row.rst, sections 5, 6 and 8); partition on the RTL of ec24216: global route without overflow, detailed route 75 markers after pass 24 of 28 (runs/part-relayout.rst, section 7); top: seventeenth pass globally routed to 20 units of overflow, detailed routing started (runs/top-seventeenth-pass.rst); both levels last streamed to GDS and extracted by `make signoff` from a clean checkout of 15ca6e2 | runs/part-north-row.rst, runs/top-seventeenth-pass.rst, runs/clean-signoff.rst |
+| Routing, GDS, extraction | both levels routed, clean | partition on the RTL of 2dfcd31: global route 239 units, detailed route stalled at 188 markers after 23 passes and stopped; global route 43 units with the wider channel mouths of fbfb84d, not yet routed (runs/part-relayout.rst, sections 2 and 5); partition on the RTL of 7d19594 at 50%: global route 251 units of overflow; detailed route to the router's end (57 passes, 3 shorts at codebook 0's pins), then four ECO rounds on the routed database, the last router pass at 0 violations, DRC and LVS clean (runs/part-north-row.rst, sections 5, 6 and 8); partition on the RTL of ec24216: global route without overflow, detailed route bounded at 28 passes, 27 markers at its end (runs/part-relayout.rst, section 7); top: seventeenth pass globally routed to 20 units of overflow, detailed routing started (runs/top-seventeenth-pass.rst); both levels last streamed to GDS and extracted by `make signoff` from a clean checkout of 15ca6e2 | runs/part-north-row.rst, runs/top-seventeenth-pass.rst, runs/clean-signoff.rst |
 | Setup and hold at SS and FF, extracted; IR drop; DRC, LVS | limits files | partition, RTL of 7d19594 after four ECO rounds: setup -5.3 ps at SS (2 endpoints), hold met at every corner, IR drop, DRC and LVS pass; open: setup, clock slew 71.5 ps at 16 pins (TT), slew over 0.32 ns at 625 pins and capacitance at 1 pin (SS); SIGNOFF OPEN with 25 checks passed, once the two pending rows that nothing failed under any more were removed (runs/part-north-row.rst, section 8); top fifth pass: setup -1,317.4 ps at SS, hold -180.4 ps at SS, drop 12.2% (share 2.2%), DRC 3,646 markers, LVS 1,030 shorts, SIGNOFF FAIL with 17 checks passed; top sixth pass: setup -591.9 ps, hold -264.8 ps, 25,642 router violations | `signoff run signoff/bfc_part.toml --record` on the fourth ECO round (flow of 94c025f), runs/part-north-row.rst; `make signoff` on a clean checkout of 15ca6e2, runs/clean-signoff.rst; runs/top-sixth-pass.rst |
 | Clock arrival, partitions against the top's flops | same mean arrival | fifth pass, flat: partitions' port registers 131 to 144 ps after the top's (limit 50), spread 169 ps; sixth pass 103 to 121 ps (slow). The cause was views timed without their SPEF read back (223.5 ps of partition insertion delay where sign-off sees 373.5 ps); the trunk is now balanced to the measured 373.5 ps, not yet measured routed | `make measure-clock-arrival` in the clean-checkout run, runs/clean-signoff.rst; runs/top-seventh-pass.rst |
 | Flat timing across the partitions' edges | setup and hold met | slow: setup -500.6 ps (broadcast copy to a partition), hold -86.1 ps (broadcast copy to a partition); fast: hold -90.2 ps across the edge; whole design setup -1,317.4 ps, hold -136.4 ps at fast | `make flat-timing` in the clean-checkout run, runs/clean-signoff.rst |
@@ -165,11 +165,11 @@ are copied here.
 The design is **not signed off**. The RTL changed after the last layout
 (see the RTL freeze), so neither level has a routed database of the
 current RTL. The partition's global route on the RTL of ec24216 ends
-without overflow, and its detailed route, bounded at 28 passes, came down
-to 75 markers after pass 24, nearly all in one spot where the flow holds
-the tile buffers' read multiplexer (runs/part-relayout.rst, sections 6
-and 7); a placement that spreads those cells is tried only to global
-route. The top's global route on the partition's clock-tree views of the
+without overflow, and its detailed route, bounded at 28 passes, ends at
+27 markers, all in one spot where the flow holds the tile buffers' read
+multiplexer (runs/part-relayout.rst, sections 6 and 7); its ECO rounds
+have been started. A placement that spreads those cells is tried only to
+global route. The top's global route on the partition's clock-tree views of the
 same RTL ends at 107 units after 40 rounds, most of them horizontal over
 the east partitions (runs/part-relayout.rst, section 8). The last sign-off runs are of the RTL of
 7d19594: the partition's on its fourth ECO round (SIGNOFF OPEN, 25 checks
