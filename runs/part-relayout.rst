@@ -377,9 +377,22 @@ keep-outs, 14 shorts, 12 spacing). Pass 27, which the router names its
 stubborn tiles pass, took the count from 75 to 27, and the run ended after
 its 29 passes (0 to 28) in 5 h 29 min (peak 29.7 GB) with 27 markers on
 23 nets, every one of them in the box (10 shorts, 7 M2 end-of-line
-keep-outs, 6 spacing; 15 on M2). The ECO rounds were started on it
-(``make eco-part NUM_CORES=14``); their results were not in when this
-record was committed.
+keep-outs, 6 spacing; 15 on M2).
+
+The ECO rounds were started on it (``make eco-part NUM_CORES=14``). The
+first round's own extraction of the routed database gives setup -184.3 ps
+at SS (2,858 endpoints, TNS -95.8 ns, worst at tile buffer 3's write data
+``wd_in[10]``) and hold -12.3 ps at FF. Its repair reaches -29.8 ps on 56
+endpoints in its own estimate (worst at ``u_encoder/u_pipe_gate.u_icg/SE``)
+with 552 cells added and 595 resized, and 503 hold buffers, with hold left
+at -21.3 ps at tile buffer 2's ``wd_in[35]`` (RSZ-0064). The 21 nets of
+the route's last markers lost their wires with the 1,446 nets that repair
+changed. Its router stopped twice with DRT-1231 on pins of cells that
+repair had not touched (``g_hist[0]``'s ``newer_word[32]`` scan input and
+``u_tile_buffer``'s ``entries[913]`` data input); each time the script took
+the net's wires off and started it again, and the third attempt stood at
+4,771 violations after its second pass when this record was committed.
+The script allows no fourth attempt.
 
 8. Top global route on the clock-tree views
 ===========================================
