@@ -390,9 +390,11 @@ the route's last markers lost their wires with the 1,446 nets that repair
 changed. Its router stopped twice with DRT-1231 on pins of cells that
 repair had not touched (``g_hist[0]``'s ``newer_word[32]`` scan input and
 ``u_tile_buffer``'s ``entries[913]`` data input); each time the script took
-the net's wires off and started it again, and the third attempt stood at
-4,771 violations after its second pass when this record was committed.
-The script allows no fourth attempt.
+the net's wires off and started it again. The third attempt's passes
+ended at 16,141, 4,771, 4,383, 3,455, 3,304, 3,255, 3,246 and 3,232
+violations, so it was not converging to a clean route within its 16
+passes when this record was committed, and where the violations lie was
+not read. The script allows no fourth attempt.
 
 8. Top global route on the clock-tree views
 ===========================================
