@@ -167,8 +167,9 @@ The design is **not signed off**. The RTL changed after the last layout
 current RTL. The partition's global route on the RTL of ec24216 ends
 without overflow, and its detailed route, bounded at 28 passes, ends at
 27 markers, all in one spot where the flow holds the tile buffers' read
-multiplexer (runs/part-relayout.rst, sections 6 and 7); its ECO rounds
-have been started. A placement that spreads those cells is tried only to
+multiplexer (runs/part-relayout.rst, sections 6 and 7). Its first ECO
+round's router, after repair and 503 hold buffers, stood at 3,232
+violations after its eighth pass and was not converging. A placement that spreads those cells is tried only to
 global route. The top's global route on the partition's clock-tree views of the
 same RTL ends at 107 units after 40 rounds, most of them horizontal over
 the east partitions (runs/part-relayout.rst, section 8). The last sign-off runs are of the RTL of
