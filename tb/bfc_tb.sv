@@ -2665,6 +2665,8 @@ module bfc_tb;
   endtask
 
   task automatic run_worst();
+    longint plain_latency;
+    longint filled_latency;
     watchdog_ns = 100000.0;
     power_up(20.0);
     wait_clk(10);
@@ -2765,6 +2767,16 @@ module bfc_tb;
     print_part_latency("setlanes_build_latency_max");
     if (records_checked != segment_records)
       fail($sformatf("set lanes: %0d outlier records, the tiles should hold none", records_checked - segment_records));
+    check_idle_registers();
+
+    // Seven held symbols a word cost the readout no cycle, so tile A must
+    // leave no later behind the filled tile than behind the plain one.
+    latency_pair("held plain", 1'b0, 1'b0, plain_latency);
+    set_pattern(7, 3, 0, 0);
+    latency_pair("held filled", 1'b0, 1'b1, filled_latency);
+    if (filled_latency > plain_latency)
+      fail($sformatf("filled slots: tile A's first word %0d cycles after its last beat, %0d in the plain pair",
+                     filled_latency, plain_latency));
     check_idle_registers();
   endtask
 
