@@ -33,7 +33,7 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Code latency | code ready within 1,536 cycles of a tile's last beat | first output word of a tile at most 1,435 cycles after its last beat at the ports (1,427 on the model's worst case, 1,422 on the noise case, 1,435 on the spread tiles; the bench's bound is 2,048, the latency plus a tile time of output); longest code latency 1,305 cycles in a scratch run with internal probes on random words, on the RTL before 6b85c07; at the builder's stage bounds 1,429 cycles plus the lanes' delays of the readout, up to 216 on built data (specification, section 12.4); slots spent lane after lane in all 24 lanes: at most 43 cycles of delay from idle, codes complete within 1,138 cycles (probe build), first word up to 1,549 cycles after the last beat back to back | bench `test=worst` at 60254d6; bench `test=latency` (tb/README.rst, section 7); doc/design_review.rst, R24 and R31 |
 | Pass-through latency | 2 `fab_clk` cycles | 2, checked in every run | bench in `.ci/run` at 0103f0b |
 | Coverage | 90% of lines and branches | top 100% of lines and 99.9% of branches (one branch of the egress not reached), partition 100% and 100% | `signoff run --only coverage` in `.ci/run` at 0103f0b, tb/README.rst |
-| Mutants caught | 26 of 30 and 14 of 20 | top 30 of 30 and 19 of 20: survivor `bucket_read_done` stuck at 0 (passes only from the all-ones start of the mutation runs); partition at 83e02b3 25 of 30 and 20 of 20 with the top's bench alone, as a release counts, **below the 26** (26 of 30 with its own bench), three new survivors in the histogram's slot logic, two equivalent by reasoning and one timing-only; every survivor argued in tb/README.rst, sections 4 and 6 | `signoff run --only mutants` at 597bf1b (top) and 83e02b3 (partition); `signoff run --only lock,design,bench,coverage,mutants` at 631b6d9 (partition) |
+| Mutants caught | 26 of 30 and 14 of 20 | top 30 of 30 and 19 of 20: survivor `bucket_read_done` stuck at 0 (passes only from the all-ones start of the mutation runs); partition 26 of 30 and 20 of 20 with the top's bench alone, as a release counts (27 of 30 with its own bench; 25 and 26 before the filled pair of `test=worst`), survivors two slot-sum terms equivalent by reasoning and the ingress admission bit, which moves only `in_ready`'s timing; every survivor argued in tb/README.rst, sections 4 and 6 | `signoff run --only mutants` at 597bf1b (top) and 10dbc08 (partition, RTL of 83e02b3); `signoff run --only lock,design,bench,coverage,mutants` at 631b6d9 (partition) |
 | Cells, partition | 24,000 (estimate) | 73,243 at synthesis on the RTL of ec24216 (sign-off's `size` figure, which passes; 70,256 on 2dfcd31); 60,989 and 4,809 buffers at trial synthesis | `signoff run --only size`, runs/part-relayout.rst, runs/trial-synthesis.rst |
 | Cells, top's own | 17,000 (estimate), size bar 51,000 | 56,108 (87,257 before the area work), over the bar | runs/top-area.rst |
 | SLVT share | at most 32% | partition 19.3% of cells, top 9.0% of cells, final databases | `make measure-slvt` in the clean-checkout run |
@@ -303,11 +303,11 @@ signed off at either level.
   rate (specification, section 12.3).
 - **Tests.** One top mutant (`bucket_read_done`) survives the top's
   bench, argued in tb/README.rst. The partition's draw on the histogram
-  with slots (83e02b3) catches 25 of 30 with the top's bench alone, one
-  below what binds at a release. Of its three new survivors in the slot
-  logic, two (an empty slot's valid bit in the terms of bins 2 and 3) are
-  equivalent by reasoning and one (a slot level bit) changes only the
-  readout's timing; none has a test yet.
+  with slots catches 26 of 30 with the top's bench alone (bench of
+  10dbc08), as a release needs. Two of its survivors in the slot logic (an
+  empty slot's valid bit in the terms of bins 2 and 3) are equivalent by
+  reasoning. The slot level bit that moved only the readout's timing is
+  caught by the filled pair at the end of `test=worst`.
   The reset runs of the fabric and register clocks share one bench run
   (`rst_fab_reg`), since a bench may have twelve runs. `test=worst`
   measures the code latency at the ports as at most 1,435 cycles to a
