@@ -434,3 +434,72 @@ of wire (2,138 mm):
 
 Why the overflow rose again after round 10 was not looked at. The top
 waits for the partition's final views in any case.
+
+
+9. Write data strung through the ring
+=====================================
+
+The build folder was empty, so the flow was run from synthesis with the
+spread of section 7 in ``bfc_lift_ring_cells`` (``make grt-part
+NUM_CORES=12``). It repeated the trial: 63 multiplexer cells in the fullest
+10 um bin, setup +0.73 ps and hold met after the tree, and a global route
+without overflow after 33 rounds (881 mm). Its detailed route was started
+and stopped after 40 minutes, once the global route's own timing had been
+read.
+
+That timing was read on ``5_1_grt.odb`` with global-route parasitics and
+propagated clocks at SS, in a session of its own. It is far from the
+placement estimate after the tree:
+
+.. code-block:: text
+
+   PATH slack -322.3 end u_tile_buffer/g_buffer[4].u_ram/u_macro/wd_in[1]
+   PATH slack -130.1 end sts_busy$_SDFF_PP0_/D
+   PATH slack -123.6 end g_hist[5].u_hist/u_bins/u_macro/wdata_in[7]
+   PATH slack  -98.6 end u_tile_buffer/entries[174]$_DFF_P_/D
+   PATH slack  -80.8 end u_hist_merge/queue[1][26]$_DFFE_PP_/D
+
+The worst path's write data bit leaves its driver at x 148 um and reaches
+tile buffer 4 (x 206 um) through four buffers at x 148, 21, 57 and 162 um,
+with 293 and 313 ps on two of its wires. The timing-driven global
+placement buffers long nets as it goes (2,846 buffers in 735 nets here),
+and the split buffers at the channel mouths were only added ahead of
+legalization, so the placer saw each write data net running through the
+ring at the macro pins' height. In ``3_4_place_resized.odb`` those buffers
+stand at y 41 to 66 um, inside the ring, and legalization moved each one
+out to the nearest free rows, some west of the ring, keeping the chain's
+order.
+
+The split buffers are now made ahead of global placement, held there with
+their output nets kept from buffer removal, and freed with the ring's
+cells (``flow/bfc_part/global_place.tcl``, ``flow/bfc_part/place.tcl``).
+``bfc_lift_ring_cells`` counts a macro pin behind a split buffer for the
+cells on the buffer's input, so the ring's write drivers are held where
+they were. The timing repairs after global routing are switched on again
+(``SKIP_INCREMENTAL_REPAIR = 0``), since the first ECO round of section 7,
+which had to make them on the routed database, changed 1,446 nets and its
+router did not converge.
+
+The same synthesis was placed and routed globally again with both changes:
+
+========================================  ==========  ==========
+Figure                                    Spread      Split first
+========================================  ==========  ==========
+buffers kept by global placement          2,846       2,420
+utilization, floorplan check              51.8%       51.8%
+multiplexer cells in the fullest bin      63          64
+setup after the tree (placement)          +0.73 ps    +0.66 ps
+global route: overflow at the end         0 (33)      56 (60)
+global route: wire length                 881 mm      873 mm
+setup on global-route parasitics          -322.3 ps   -137.6 ps
+========================================  ==========  ==========
+
+The spread's setup figure is the probe's above, with no repair on the
+global route. The second one is where the flow's ``repair_timing`` started,
+after ``repair_design`` had run on the global route.
+
+The second global route's 56 units (49 on M4) lie in one column of gcells
+at x 163.0 to 163.6 um, y 88 to 131 um, at the west edge of tile buffer
+3's channel mouth, and the nets in them are mostly the tile ring's. Its
+cause was not found. Repair on the global-route parasitics then started
+from -137.6 ps on 2,728 endpoints.

@@ -96,11 +96,12 @@ export PRE_GLOBAL_ROUTE_TCL  = $(BFC_ROOT)/flow/common/route.tcl
 # ASAP7 has no antenna rules.
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 60 -congestion_report_iter_step 10 -allow_congestion -verbose
 
-# Timing repair with global-route parasitics worked through 2,786 endpoints
-# at about one a second with WNS held at -55 ps, so this pass skips the
-# repairs after global routing and leaves the misses to an ECO on the
-# routed database.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Timing is repaired again on global-route parasitics, which read -322 ps
+# at the tile buffers' write data and -130 ps at sts_busy where the
+# placement estimate after the tree had met setup (runs/part-relayout.rst).
+# Repairs left to the ECO on the routed database changed 1,446 nets, and
+# the router did not converge on them.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 export SKIP_ANTENNA_REPAIR   = 1
 export HOLD_SLACK_MARGIN     = 15

@@ -4,7 +4,22 @@
 
 source $::env(BFC_ROOT)/flow/common/legalize.tcl
 
+# Split buffers ahead of placement
+# The timing-driven placer buffers a net along its pins. Without the split
+# buffers it buffered the tile ring's write data at the macro pins' height,
+# through the ring, and legalization then strung one bit's buffers out from
+# x 20 to x 206 um (-322 ps at global route). With the split buffers in
+# place, each such net ends at the channel mouths. They are held, and their
+# output nets kept from buffer removal, until place.tcl frees them.
 set ::bfc_held_cells {}
+bfc_split_macro_nets
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match split_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    [[$inst findITerm Y] getNet] setDoNotTouch 1
+    lappend ::bfc_held_cells [$inst getName]
+  }
+}
 bfc_lift_ring_cells 1
 
 # Target density of global placement

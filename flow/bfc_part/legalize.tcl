@@ -123,14 +123,19 @@ proc bfc_place_macro_ties {} {
 
 # Tile ring cells north of the ring
 # Every cell on a tile buffer's signal net is put in the band north of the
-# ring, above the mean of the pins that it uses, spread over 48 rows from
-# 12 um above the ring. Starting 4 um above it, the multiplexers filled
-# the rows at the channel mouths, where the read bits turn out of the
-# channels, and the mouths of tile buffers 1 to 3 kept the last global
+# ring, between the middle two of the pins that it uses, spread over 48
+# rows from 12 um above the ring. Starting 4 um above it, the multiplexers
+# filled the rows at the channel mouths, where the read bits turn out of
+# the channels, and the mouths of tile buffers 1 to 3 kept the last global
 # route overflow and most router violations (runs/part-north-row.rst).
-# Ahead of global placement all of them are moved and held (FIRM), so
-# that the encoder and the predictor are placed around them; ahead of
-# each legalization only those that lie below the ring's top are moved.
+# Cells with the same pins are spread evenly between those two pins, where
+# their wire to the pins is shortest. At the mean of the pins, the read
+# multiplexer's cells that join tile buffers 2 and 3 all stood at one x,
+# 191 in one 10 um bin, and the detailed router stalled there
+# (runs/part-relayout.rst). Ahead of global placement all of them are
+# moved and held (FIRM), so that the encoder and the predictor are placed
+# around them; ahead of each legalization only those that lie below the
+# ring's top are moved.
 proc bfc_lift_ring_cells {hold} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -145,6 +150,8 @@ proc bfc_lift_ring_cells {hold} {
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
   # Pin positions that each cell uses
+  # A pin behind its own split buffer counts for the cells on the buffer's
+  # input, and the buffer stays at its channel mouth.
   set pins {}
   foreach ram $rams {
     foreach iterm [$ram getITerms] {
@@ -152,30 +159,55 @@ proc bfc_lift_ring_cells {hold} {
       if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
       if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
       lassign [$iterm getAvgXY] found x y
-      foreach other [$net getITerms] {
+      set others [$net getITerms]
+      foreach other $others {
+        set inst [$other getInst]
+        if {[string match split_* [$inst getName]]} {
+          set others [[[$inst findITerm A] getNet] getITerms]
+          break
+        }
+      }
+      foreach other $others {
         set inst [$other getInst]
         if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+        if {[string match split_* [$inst getName]]} continue
         dict lappend pins [$inst getName] $x
       }
     }
   }
 
-  set lifted 0
+  # Cells to move, grouped by the pins that they use
+  set groups {}
   dict for {name xs} $pins {
     set inst [$block findInst $name]
     lassign [$inst getLocation] x y
     if {!$hold && $y >= $ring_top} continue
-    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-    set x [expr {min(max($x, $ring_left), $ring_right)}]
-    set y [expr {$ring_top + 12 * $dbu + ($lifted % 48) * $row_height}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus [expr {$hold ? "FIRM" : "PLACED"}]
-    if {$hold} {
-      lappend ::bfc_held_cells $name
-    }
-    incr lifted
+    set xs [lsort -integer $xs]
+    set count [llength $xs]
+    set low  [lindex $xs [expr {($count - 1) / 2}]]
+    set high [lindex $xs [expr {$count / 2}]]
+    dict lappend groups [list $low $high] $inst
   }
-  puts "Legalize: $lifted tile ring cells moved north of the ring"
+
+  set lifted 0
+  dict for {span insts} $groups {
+    lassign $span low high
+    set step [expr {($high - $low) / double([llength $insts])}]
+    set index 0
+    foreach inst $insts {
+      set x [expr {round($low + ($index + 0.5) * $step)}]
+      set x [expr {min(max($x, $ring_left), $ring_right)}]
+      set y [expr {$ring_top + 12 * $dbu + ($lifted % 48) * $row_height}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus [expr {$hold ? "FIRM" : "PLACED"}]
+      if {$hold} {
+        lappend ::bfc_held_cells [$inst getName]
+      }
+      incr index
+      incr lifted
+    }
+  }
+  puts "Legalize: $lifted tile ring cells moved north of the ring, [dict size $groups] pin spans"
 }
 
 proc bfc_level_legalize {} {

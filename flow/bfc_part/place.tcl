@@ -11,6 +11,9 @@ foreach name $::bfc_held_cells {
   set inst [$block findInst $name]
   if {$inst ne "NULL"} {
     $inst setPlacementStatus PLACED
+    if {[string match split_* $name]} {
+      [[$inst findITerm Y] getNet] setDoNotTouch 0
+    }
   }
 }
 
