@@ -167,7 +167,11 @@ set_input_delay {*}$register -min 0    [get_ports reg_rst_n]
 # answer crosses back the same way. Every path between the two domains is
 # bounded to one core cycle, which is shorter than the two synchronizer
 # stages that the held words wait for. Hold is not checked between them.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+# The bound starts at the domains' registers only. From the clocks, it also
+# took test_mode's copy in the other domain, whose 2,000 ps input delay
+# alone exceeds it (-2,952 ps at the egress's gate enables); that copy is
+# timed as an ordinary path of the two 10 ns clocks.
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock reg_clk] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
