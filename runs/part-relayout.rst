@@ -501,5 +501,47 @@ after ``repair_design`` had run on the global route.
 The second global route's 56 units (49 on M4) lie in one column of gcells
 at x 163.0 to 163.6 um, y 88 to 131 um, at the west edge of tile buffer
 3's channel mouth, and the nets in them are mostly the tile ring's. Its
-cause was not found. Repair on the global-route parasitics then started
-from -137.6 ps on 2,728 endpoints.
+cause was not found. Repair on the global-route parasitics took setup from
+-137.6 ps on 2,728 endpoints to -2.8 ps on 10, removing 33 buffers and
+resizing 349 cells. Its hold repair then started from -107.9 ps on 593
+endpoints, most of them at the lane histograms' SRAM inputs, where hold had
+been met by the 15 ps margin after the tree, and it was still at -68.7 ps
+(TNS -790.9 ps) after 620 iterations and about 75 minutes:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 2728 endpoints with setup violations.
+       final |      33 |     349 |       93 |      9 |    41 |    +0.1% |   -2.825 |    -1712.4 |      -17.7 |     10 | g_quant\[5\].u_quant/s1_value\[10\]$_DFF_P_/SE
+   [INFO RSZ-0046] Found 593 endpoints with hold violations.
+         620 |      11 |      24 |            0 |    +0.6% | -68.709 | -790.857 | g_hist[4].u_hist/u_bins/u_macro/raddr_in[1]
+
+The run was stopped there, before it wrote its database, for the fault of
+section 10. The setup repair after global routing now keeps every buffer
+(``SKIP_BUFFER_REMOVAL``, set by ``flow/bfc_part/route.tcl``), so that it
+cannot take out the hold buffers that the tree stage put in. Whether that
+shortens the hold repair has not been run yet.
+
+10. Scan chains after the tree
+==============================
+
+The constraints check on the top placed on these views failed in both
+modes with four chain ports untimed, ``scan_in[68]``, ``[89]``, ``[110]``
+and ``[131]``, the 21st chain of each partition. The partition's views have
+no timing arc on ``scan_in[20]``, because in the partition's tree database
+that port drives nothing. The flow stitches 21 chains after global
+placement, and the floorplan check reads that placement (21 chains of 504
+to 505 flops), but the clock tree stage cuts the chains again in tree order
+from a count of its own, which had stayed at 20:
+
+.. code-block:: text
+
+   Scan: chain 20 holds 505 flops
+   Scan: chain 19 restitched in tree order, 530 flops
+
+So every partition laid out since ec24216, the detailed route of section 7
+included, has 20 chains of 529 to 530 flops, over the 512 allowed, and an
+open ``scan_in[20]``. Both stages now take the count from the partition's
+``scan_in`` ports (``flow/bfc_part/place.tcl``, ``flow/bfc_part/clock.tcl``).
+No check sees chains after the tree before the final database, where the
+scan shift simulation runs. The flow was started again from synthesis with
+these changes.

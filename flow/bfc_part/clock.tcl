@@ -6,8 +6,11 @@
 # clock_tree_synthesis.
 source $::env(BFC_ROOT)/flow/common/legalize.tcl
 
-# All flops are on clk, in twenty chains.
-set ::bfc_chain_groups {{{} 0 20}}
+# All flops are on clk, one chain a scan_in port. The count written here
+# had stayed at 20 when the ports grew to 21, so the tree's restitch left
+# scan_in[20] open and 529 to 530 flops on each chain.
+set chains [llength [lsearch -all -glob [lmap port [[ord::get_db_block] getBTerms] {$port getName}] {scan_in*}]]
+set ::bfc_chain_groups [list [list {} 0 $chains]]
 
 set after_tree [info exists ::bfc_sram_clocks]
 source $::env(BFC_ROOT)/flow/common/clock.tcl

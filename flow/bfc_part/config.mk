@@ -84,7 +84,7 @@ export BC_LIB_FILES          = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL           = $(BFC_ROOT)/flow/bfc_part/clock.tcl
 export POST_CTS_TCL          = $(BFC_ROOT)/flow/bfc_part/clock.tcl
-export PRE_GLOBAL_ROUTE_TCL  = $(BFC_ROOT)/flow/common/route.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(BFC_ROOT)/flow/bfc_part/route.tcl
 
 # ----------------------------------------------------------------
 # Routing

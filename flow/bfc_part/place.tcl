@@ -17,8 +17,9 @@ foreach name $::bfc_held_cells {
   }
 }
 
-# Twenty-one chains on clk, stitched by location
-bfc_stitch_chains [bfc_scan_flops] 0 21
+# One chain a scan_in port, all on clk, stitched by location
+set chains [llength [lsearch -all -glob [lmap port [[ord::get_db_block] getBTerms] {$port getName}] {scan_in*}]]
+bfc_stitch_chains [bfc_scan_flops] 0 $chains
 
 # Density screen off before legalization
 foreach blockage [[ord::get_db_block] getBlockages] {
