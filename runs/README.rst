@@ -711,3 +711,33 @@ reach that stage or did not measure the figure.
      - -
      - 58.4% of own area placed
      - part-relayout.rst
+   * - partition, RTL of ec24216, read multiplexer spread between its middle pins, from an empty build
+     - bfc_part
+     - global route; detailed route stopped after 40 minutes
+     - +0.73 after the tree; -322.3 on global-route parasitics (own probe, tile buffer 4's write data)
+     - -
+     - met after the tree
+     - 0 after 33
+     - -
+     - 51.8% placed
+     - part-relayout.rst
+   * - partition as above with split buffers ahead of global placement and repair after global routing (aec95ae)
+     - bfc_part
+     - global route with repair; stopped in the hold repair
+     - +0.66 after the tree; -137.6 before and -2.8 after the setup repair on global-route parasitics
+     - -
+     - -107.9 at the start of the hold repair, -68.7 when stopped
+     - 56 after 60 (M4 49), one column of gcells
+     - -
+     - 51.8% placed
+     - part-relayout.rst
+   * - top, shift mode on its clock-tree database (partition's clock-tree views of the run above)
+     - bfc_top
+     - clock tree, timing read only
+     - -2,952.2 (test_mode into clock gates), met after 7057545
+     - -
+     - -32.8 (u_pass_west)
+     - -
+     - -
+     - -
+     - top-shift-timing.rst

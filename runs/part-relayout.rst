@@ -545,3 +545,35 @@ open ``scan_in[20]``. Both stages now take the count from the partition's
 No check sees chains after the tree before the final database, where the
 scan shift simulation runs. The flow was started again from synthesis with
 these changes.
+
+11. Top global route on the new clock-tree views
+================================================
+
+The top of the same RTL was placed and given its clock tree on the
+partition's clock-tree views of section 9's first run (``make cts-top
+PART_VIEWS=cts TOP_DEPS=none NUM_CORES=2``): after the tree the flow's
+repair leaves setup at -40.4 ps (an egress clock gate's enable) and hold
+met, with 1,850 hold buffers, on placement parasitics. Its own cells fill
+58.3% of its area (13,093 um2), over the floorplan check's 57%; 7,175 um2
+of them are scan flops. The global route (``make grt-top``, one thread)
+was read at the router's reports, in gcells over capacity:
+
+======  ==========  ===============
+Round   This run    Section 8's run
+======  ==========  ===============
+5       10,124      10,162
+10      2,011       1,663
+15      2,011       3,829
+20      3,516       3,511
+25      1,141       1,338
+======  ==========  ===============
+
+After round 15, 1,943 of the 2,011 gcells are horizontal, in bands over
+the two east partitions, along the west edge of the south-east partition
+and in the horizontal channel (``runs/bfc_top_cts_round15.png``, drawn by
+``scripts/congestion_png.py``). The nets named most often are
+``tile_scale`` (267), the codebook broadcast ``cb_data`` (157) and the
+pass-through bus between ``u_pass_west``'s flops and their output
+inverters (``_0269_`` and its neighbours, 135 and fewer each). Why the
+route stays in these bands was not found. The run was still going when
+this record was written.

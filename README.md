@@ -37,7 +37,7 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Cells, partition | 24,000 (estimate) | 73,243 at synthesis on the RTL of ec24216 (sign-off's `size` figure, which passes; 70,256 on 2dfcd31); 60,989 and 4,809 buffers at trial synthesis | `signoff run --only size`, runs/part-relayout.rst, runs/trial-synthesis.rst |
 | Cells, top's own | 17,000 (estimate), size bar 51,000 | 56,108 (87,257 before the area work), over the bar | runs/top-area.rst |
 | SLVT share | at most 32% | partition 19.3% of cells, top 9.0% of cells, final databases | `make measure-slvt` in the clean-checkout run |
-| Scan chains | one domain, at most 512 flops | partition 21 chains of 504 to 505 flops on the placement of ec24216 (20 of 483 to 484 on the RTL of 7d19594); top 132 chains (48 of its own, 81 to 342 flops, and the partitions' 84) with 15,724 own flops; every chain shifted in simulation on the final databases | `make floorplan-check-part` at ec24216; `make scan-shift-part`, `make scan-shift-top` on R3 and the fourth pass (20 chains a partition) |
+| Scan chains | one domain, at most 512 flops | partition 21 chains of 504 to 505 flops on the placement of ec24216 (20 of 483 to 484 on the RTL of 7d19594); the tree stage restitched 20 chains of 529 to 530 flops with `scan_in[20]` open on every layout since ec24216, **over the limit**, counted from the ports since 7b479ba and not yet laid out (runs/part-relayout.rst, section 10); top 132 chains (48 of its own, 81 to 342 flops, and the partitions' 84) with 15,724 own flops; every chain shifted in simulation on the final databases | `make floorplan-check-part` at ec24216; `make scan-shift-part`, `make scan-shift-top` on R3 and the fourth pass (20 chains a partition) |
 | Outline at RTL freeze | 1.6:1, partitions at 50%, top's own at 54% in the narrower outline | by the rule on the netlists of 7d19594: base 599.616 x 374.760 um (224,712 um2, over the locked goal of 216,650 um2 by 3.7%), narrower 599.616 x 352.274 um (211,230 um2), partitions of 247.914 x 166.860 um; the earlier 587.412 x 367.200 um met the goal with the partition at 52.9% | flow/bfc_top/config.mk, runs/part-north-row.rst |
 | Channels between partitions | at most 12 um | 11.958 um (vertical) and 11.976 um (horizontal) after the floorplan's step back onto the snap grid (12.006 and 12.024 um before); the own check holds the planned 12.000 um exactly and fails | `make measure-channels` on the thirteenth and fourteenth passes' global routes, runs/top-twelfth-pass.rst, signoff/pending |
 | North strip | 6% of the height, free | kept free; the keep-out check passes on the fourth pass's placement | `make floorplan-check-top`, runs/top-fourth-pass.rst |
@@ -45,9 +45,9 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Top placed timing | within 5% of 1.0 ns | fifteenth pass: placement repair ends at +12.4 ps; thirteenth pass +37.9 ps | detailed placement's repair log, runs/top-clock-spine.rst, runs/top-twelfth-pass.rst |
 | Top after the clock tree | setup and hold met | RTL of 23a4474 on the partition's clock-tree views: the flow's repair ends at setup -47.1 ps (2 endpoints, an egress output register's gate enable) and hold met, with 2,175 hold buffers, 772 of them on `in_data`, where the 5% on-chip variation on about 880 ps of clock insertion leaves 120 ps between the port budget's reference register (early) and the input slots (late); timed as sign-off times the functional mode, setup -93.1 ps and hold -32.6 ps (placement parasitics). Seventeenth pass, before the RTL changes, on the finished partition's views: setup -4.6 ps and hold -12.9 ps | the tree stage's log and a scratch timing run, runs/top-outlier-stack.rst; runs/top-seventeenth-pass.rst |
 | Top global route | no overflow before detailed routing | RTL of 23a4474, clock-tree views: 10,218 units after 5 rounds, 2,003 after 10 (91 in the east column) 3,428 after 20, nearly all horizontal over the east partitions and in the horizontal channel, 981 after 35 and 87 at the end of 40 (24 in the east column) (10,757 after 10 with the build stores at the top of the outer stack, 21,944 with the outlier stores there); seventeenth pass, before the RTL changes: 20 units after 40 rounds (2,318 after 10), detailed routing started on it | runs/top-outlier-stack.rst, runs/top-seventeenth-pass.rst |
-| Partition placed timing | within 5% of 1.0 ns | floorplan of fbfb84d (wider channel mouths): setup met after the tree (+2.2 ps), hold met, placement parasitics; RTL of 2dfcd31 on the floorplan before: setup met after the tree (+1.7 ps) and hold +15.0 ps with placement parasitics, -109 ps with global-route parasitics (achievable period 1,109 ps, no repair there); earlier RTL routed -251.1 ps at SS in R3, -66.5 ps after the ECO stage (sign-off) | runs/part-relayout.rst, runs/part-routed.rst, runs/clean-signoff.rst |
+| Partition placed timing | within 5% of 1.0 ns | RTL of ec24216, flow of aec95ae (split buffers ahead of global placement): placement repair +1.7 ps, setup met after the tree (+0.66 ps) and hold met with placement parasitics; on global-route parasitics -137.6 ps before repair and -2.8 ps after the setup repair there, hold -68.7 ps when that run was stopped in its hold repair (-322.3 ps at the tile buffers' write data before the split buffers moved ahead of placement); floorplan of fbfb84d (wider channel mouths): setup met after the tree (+2.2 ps), hold met, placement parasitics; RTL of 2dfcd31 on the floorplan before: setup met after the tree (+1.7 ps) and hold +15.0 ps with placement parasitics, -109 ps with global-route parasitics (achievable period 1,109 ps, no repair there); earlier RTL routed -251.1 ps at SS in R3, -66.5 ps after the ECO stage (sign-off) | runs/part-relayout.rst (section 9), runs/part-routed.rst, runs/clean-signoff.rst |
 | Partition utilization | 50% | 51.8% placed on the RTL of ec24216 (10,044 um2 of cells, 63 of taps, 10,861 of macros over 40,476 um2); 50.6% on the RTL of 2dfcd31 | `make floorplan-check-part` on the placement of ec24216, runs/part-relayout.rst |
-| Routing, GDS, extraction | both levels routed, clean | partition on the RTL of 2dfcd31: global route 239 units, detailed route stalled at 188 markers after 23 passes and stopped; global route 43 units with the wider channel mouths of fbfb84d, not yet routed (runs/part-relayout.rst, sections 2 and 5); partition on the RTL of 7d19594 at 50%: global route 251 units of overflow; detailed route to the router's end (57 passes, 3 shorts at codebook 0's pins), then four ECO rounds on the routed database, the last router pass at 0 violations, DRC and LVS clean (runs/part-north-row.rst, sections 5, 6 and 8); partition on the RTL of ec24216: global route without overflow, detailed route bounded at 28 passes, 27 markers at its end (runs/part-relayout.rst, section 7); top: seventeenth pass globally routed to 20 units of overflow, detailed routing started (runs/top-seventeenth-pass.rst); both levels last streamed to GDS and extracted by `make signoff` from a clean checkout of 15ca6e2 | runs/part-north-row.rst, runs/top-seventeenth-pass.rst, runs/clean-signoff.rst |
+| Routing, GDS, extraction | both levels routed, clean | partition on the RTL of 2dfcd31: global route 239 units, detailed route stalled at 188 markers after 23 passes and stopped; global route 43 units with the wider channel mouths of fbfb84d, not yet routed (runs/part-relayout.rst, sections 2 and 5); partition on the RTL of 7d19594 at 50%: global route 251 units of overflow; detailed route to the router's end (57 passes, 3 shorts at codebook 0's pins), then four ECO rounds on the routed database, the last router pass at 0 violations, DRC and LVS clean (runs/part-north-row.rst, sections 5, 6 and 8); partition on the RTL of ec24216: global route without overflow, detailed route bounded at 28 passes, 27 markers at its end (runs/part-relayout.rst, section 7); with the read multiplexer spread and the split buffers ahead of placement (aec95ae) global route 56 units in one column of gcells after 60 rounds, not detailed-routed (section 9); top: seventeenth pass globally routed to 20 units of overflow, detailed routing started (runs/top-seventeenth-pass.rst); both levels last streamed to GDS and extracted by `make signoff` from a clean checkout of 15ca6e2 | runs/part-north-row.rst, runs/top-seventeenth-pass.rst, runs/clean-signoff.rst |
 | Setup and hold at SS and FF, extracted; IR drop; DRC, LVS | limits files | partition, RTL of 7d19594 after four ECO rounds: setup -5.3 ps at SS (2 endpoints), hold met at every corner, IR drop, DRC and LVS pass; open: setup, clock slew 71.5 ps at 16 pins (TT), slew over 0.32 ns at 625 pins and capacitance at 1 pin (SS); SIGNOFF OPEN with 25 checks passed, once the two pending rows that nothing failed under any more were removed (runs/part-north-row.rst, section 8); top fifth pass: setup -1,317.4 ps at SS, hold -180.4 ps at SS, drop 12.2% (share 2.2%), DRC 3,646 markers, LVS 1,030 shorts, SIGNOFF FAIL with 17 checks passed; top sixth pass: setup -591.9 ps, hold -264.8 ps, 25,642 router violations | `signoff run signoff/bfc_part.toml --record` on the fourth ECO round (flow of 94c025f), runs/part-north-row.rst; `make signoff` on a clean checkout of 15ca6e2, runs/clean-signoff.rst; runs/top-sixth-pass.rst |
 | Clock arrival, partitions against the top's flops | same mean arrival | fifth pass, flat: partitions' port registers 131 to 144 ps after the top's (limit 50), spread 169 ps; sixth pass 103 to 121 ps (slow). The cause was views timed without their SPEF read back (223.5 ps of partition insertion delay where sign-off sees 373.5 ps); the trunk is now balanced to the measured 373.5 ps, not yet measured routed | `make measure-clock-arrival` in the clean-checkout run, runs/clean-signoff.rst; runs/top-seventh-pass.rst |
 | Flat timing across the partitions' edges | setup and hold met | slow: setup -500.6 ps (broadcast copy to a partition), hold -86.1 ps (broadcast copy to a partition); fast: hold -90.2 ps across the edge; whole design setup -1,317.4 ps, hold -136.4 ps at fast | `make flat-timing` in the clean-checkout run, runs/clean-signoff.rst |
@@ -164,22 +164,27 @@ are copied here.
 
 The design is **not signed off**. The RTL changed after the last layout
 (see the RTL freeze), so neither level has a routed database of the
-current RTL. The partition's global route on the RTL of ec24216 ends
-without overflow, and its detailed route, bounded at 28 passes, ends at
-27 markers, all in one spot where the flow holds the tile buffers' read
-multiplexer (runs/part-relayout.rst, sections 6 and 7). Its first ECO
-round's router, after repair and 503 hold buffers, stood at 3,232
-violations after its eighth pass and was not converging. A placement that spreads those cells is tried only to
-global route. The top's global route on the partition's clock-tree views of the
-same RTL ends at 107 units after 40 rounds, most of them horizontal over
-the east partitions (runs/part-relayout.rst, section 8). The last sign-off runs are of the RTL of
+current RTL. The last finished layouts are the partition's fourth ECO
+round on the RTL of 7d19594 and the top's clean-checkout run of 15ca6e2.
+The partition's detailed route on the RTL of ec24216 ended at 27 markers,
+all where the flow held the tile buffers' read multiplexer at one x, and
+the first ECO round's router on it did not converge (runs/part-relayout.rst,
+section 7). The flow now spreads those cells, makes the split buffers at
+the channel mouths ahead of global placement, repairs timing after global
+routing and cuts 21 chains after the tree (aec95ae, 7b479ba; sections 9
+and 10); it was started again from synthesis on these changes and has not
+yet reached detailed routing. The top's global route on the partition's
+clock-tree views stays over capacity in horizontal bands over the east
+partitions (section 8). The last sign-off runs are of the RTL of
 7d19594: the partition's on its fourth ECO round (SIGNOFF OPEN, 25 checks
 passed; open: setup -5.3 ps, clock slew, slew; runs/part-north-row.rst,
 section 8) and the top's the clean-checkout run of 15ca6e2 (SIGNOFF FAIL,
 runs/clean-signoff.rst). Every miss stands in `signoff/pending` with its
 figure and cause. The shift constraints now time every register behind a
 clock gate (6493d70), so shift-mode hold on those registers has not been
-signed off at either level.
+signed off at either level; on the clock-tree databases the top's shift
+setup is met since 7057545 and its shift hold misses by 32.8 ps at the
+west pass-through stage (runs/top-shift-timing.rst).
 
 - **Top on the new RTL.** With the outlier stores in the inner stack of
   the east column, facing its logic, and the build stores at the foot of
@@ -200,18 +205,21 @@ signed off at either level.
   scan ports (ec24216). The top is still to be laid out on the finished
   partition's views.
 - **Partition relayout.** The lane histograms' slots (6b85c07) added
-  logic and 384 flops, so the partition now has 21 scan chains (ec24216)
-  and places at 51.8%. On the committed floorplan its global route no
-  longer converged at the band between tile buffer 2's mouth and codebook
-  0's corner (145 units after 60 rounds). Global placement now runs at a
-  target density of 0.75 with a 40% density screen over that band, and
-  the route ends without overflow after 14 rounds with setup and hold met
-  after the tree on placement parasitics (runs/part-relayout.rst, section
-  6). Detailed routing has been started on it and stood at 665 markers
-  after 8 passes (38,975 after the first), most of them at one spot of
-  the ring's logic where the earlier route stalled; it was still running
-  when this state was committed. ECO rounds, finish, views and sign-off
-  follow. No routed partition of the current RTL exists yet.
+  logic and 384 flops, so the partition has 21 scan chains (ec24216) and
+  places at 51.8%. Global placement runs at a target density of 0.75 with
+  a 40% density screen over the band between tile buffer 2's mouth and
+  codebook 0's corner (runs/part-relayout.rst, section 6). The detailed
+  route of that placement ended at 27 markers, all in one spot of the
+  read multiplexer (section 7), whose cells are now spread between their
+  middle pins. Read on global-route parasitics, setup then missed by
+  322.3 ps at the tile buffers' write data, whose buffers the
+  timing-driven placer had strung through the ring before the split
+  buffers existed. With the split buffers made ahead of global placement
+  it reads -137.6 ps, and the flow's repair there reached -2.8 ps, but the
+  global route ends at 56 units in one column of gcells at the west edge
+  of tile buffer 3's channel mouth, cause not found, and the hold repair
+  that followed ran over an hour and was stopped (section 9). No routed
+  partition of the current RTL exists yet.
 - **Requirement 4 above 196.5 output bits a beat.** The output stages hold
   30 blocks of 16 rows. The egress gives a chunk after the oldest a block
   while the chunks after the oldest hold at most 21, so no encoder waits
