@@ -37,7 +37,7 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Cells, partition | 24,000 (estimate) | 73,243 at synthesis on the RTL of ec24216 (sign-off's `size` figure, which passes; 70,256 on 2dfcd31); 60,989 and 4,809 buffers at trial synthesis | `signoff run --only size`, runs/part-relayout.rst, runs/trial-synthesis.rst |
 | Cells, top's own | 17,000 (estimate), size bar 51,000 | 56,108 (87,257 before the area work), over the bar | runs/top-area.rst |
 | SLVT share | at most 32% | partition 19.3% of cells, top 9.0% of cells, final databases | `make measure-slvt` in the clean-checkout run |
-| Scan chains | one domain, at most 512 flops | partition 21 chains of 504 to 505 flops on the placement of ec24216 (20 of 483 to 484 on the RTL of 7d19594); the tree stage restitched 20 chains of 529 to 530 flops with `scan_in[20]` open on every layout since ec24216, **over the limit**, counted from the ports since 7b479ba and not yet laid out (runs/part-relayout.rst, section 10); top 132 chains (48 of its own, 81 to 342 flops, and the partitions' 84) with 15,724 own flops; every chain shifted in simulation on the final databases | `make floorplan-check-part` at ec24216; `make scan-shift-part`, `make scan-shift-top` on R3 and the fourth pass (20 chains a partition) |
+| Scan chains | one domain, at most 512 flops | partition 21 chains of 504 to 505 flops on the placement of ec24216 (20 of 483 to 484 on the RTL of 7d19594); the tree stage restitched 20 chains of 529 to 530 flops with `scan_in[20]` open on every layout since ec24216, **over the limit**, counted from the ports since 7b479ba, whose tree stage restitches 21 chains of 504 to 505 flops (runs/part-relayout.rst, section 10); top 132 chains (48 of its own, 81 to 342 flops, and the partitions' 84) with 15,724 own flops; every chain shifted in simulation on the final databases | `make floorplan-check-part` at ec24216; `make scan-shift-part`, `make scan-shift-top` on R3 and the fourth pass (20 chains a partition) |
 | Outline at RTL freeze | 1.6:1, partitions at 50%, top's own at 54% in the narrower outline | by the rule on the netlists of 7d19594: base 599.616 x 374.760 um (224,712 um2, over the locked goal of 216,650 um2 by 3.7%), narrower 599.616 x 352.274 um (211,230 um2), partitions of 247.914 x 166.860 um; the earlier 587.412 x 367.200 um met the goal with the partition at 52.9% | flow/bfc_top/config.mk, runs/part-north-row.rst |
 | Channels between partitions | at most 12 um | 11.958 um (vertical) and 11.976 um (horizontal) after the floorplan's step back onto the snap grid (12.006 and 12.024 um before); the own check holds the planned 12.000 um exactly and fails | `make measure-channels` on the thirteenth and fourteenth passes' global routes, runs/top-twelfth-pass.rst, signoff/pending |
 | North strip | 6% of the height, free | kept free; the keep-out check passes on the fourth pass's placement | `make floorplan-check-top`, runs/top-fourth-pass.rst |
@@ -51,7 +51,7 @@ slow corner (SS, 0.63 V, 100 C) with 5% OCV and 30 ps setup uncertainty.
 | Setup and hold at SS and FF, extracted; IR drop; DRC, LVS | limits files | partition, RTL of 7d19594 after four ECO rounds: setup -5.3 ps at SS (2 endpoints), hold met at every corner, IR drop, DRC and LVS pass; open: setup, clock slew 71.5 ps at 16 pins (TT), slew over 0.32 ns at 625 pins and capacitance at 1 pin (SS); SIGNOFF OPEN with 25 checks passed, once the two pending rows that nothing failed under any more were removed (runs/part-north-row.rst, section 8); top fifth pass: setup -1,317.4 ps at SS, hold -180.4 ps at SS, drop 12.2% (share 2.2%), DRC 3,646 markers, LVS 1,030 shorts, SIGNOFF FAIL with 17 checks passed; top sixth pass: setup -591.9 ps, hold -264.8 ps, 25,642 router violations | `signoff run signoff/bfc_part.toml --record` on the fourth ECO round (flow of 94c025f), runs/part-north-row.rst; `make signoff` on a clean checkout of 15ca6e2, runs/clean-signoff.rst; runs/top-sixth-pass.rst |
 | Clock arrival, partitions against the top's flops | same mean arrival | fifth pass, flat: partitions' port registers 131 to 144 ps after the top's (limit 50), spread 169 ps; sixth pass 103 to 121 ps (slow). The cause was views timed without their SPEF read back (223.5 ps of partition insertion delay where sign-off sees 373.5 ps); the trunk is now balanced to the measured 373.5 ps, not yet measured routed | `make measure-clock-arrival` in the clean-checkout run, runs/clean-signoff.rst; runs/top-seventh-pass.rst |
 | Flat timing across the partitions' edges | setup and hold met | slow: setup -500.6 ps (broadcast copy to a partition), hold -86.1 ps (broadcast copy to a partition); fast: hold -90.2 ps across the edge; whole design setup -1,317.4 ps, hold -136.4 ps at fast | `make flat-timing` in the clean-checkout run, runs/clean-signoff.rst |
-| `signoff --early` | passes | partition on its placed database (placement with taps, exceptions, constrained, sdc) and top on its synthesized netlist pass, on the outline at 50% | `.ci/run` with an empty HOME on a clean checkout of f91731a (15 min 23 s beside the partition's detailed route on 13 threads) |
+| `signoff --early` | passes | partition on its placed database (placement with taps, exceptions, constrained, sdc) and top on its synthesized netlist pass, on the outline at 50% | `.ci/run` with an empty HOME on a clean checkout of 8e1db77 (21 min 12 s beside the partition's flow on 12 threads) |
 
 ## RTL freeze
 
@@ -339,6 +339,6 @@ west pass-through stage (runs/top-shift-timing.rst).
   comparison and hand-off targets exist (runs/top-narrow.rst); on the
   sixth pass's base it reached global route with 104,779 units of
   overflow. It is not routed.
-- **CI.** `.ci/run` passed in 15 min 23 s from an empty clone and an empty
-  HOME at f91731a, beside the partition's detailed route on 13 threads
-  (13 min 5 s at 3a86b1b). Its mutation run gives 30 of 30 and 19 of 20.
+- **CI.** `.ci/run` passed in 21 min 12 s from an empty clone and an empty
+  HOME at 8e1db77, beside the partition's flow on 12 threads (17 min 32 s
+  at aec95ae). Its mutation run gives 30 of 30 and 19 of 20.
