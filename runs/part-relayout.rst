@@ -544,7 +544,10 @@ open ``scan_in[20]``. Both stages now take the count from the partition's
 ``scan_in`` ports (``flow/bfc_part/place.tcl``, ``flow/bfc_part/clock.tcl``).
 No check sees chains after the tree before the final database, where the
 scan shift simulation runs. The flow was started again from synthesis with
-these changes.
+these changes (``make grt-part NUM_CORES=12`` on 7b479ba). Its tree stage
+restitches 21 chains of 504 to 505 flops, and setup after the tree is
++0.66 ps with hold met on placement parasitics. Its global route was still
+running when this record was committed.
 
 11. Top global route on the new clock-tree views
 ================================================
